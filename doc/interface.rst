@@ -1,0 +1,331 @@
+Porirua-DSF interface
+=====================
+
+The formatter has a stream input from the host buffer manager, a credit-based
+output to the write channel, an AXI4-Lite slave for software, and the clock,
+reset and scan ports. All signals are active high except the resets. The data
+format is given in the specification (``doc/spec.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 133 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     -
+     - control register reset, active low
+   * - ``cfg_phase``
+     - out
+     - 1
+     - core_clk
+     - high in the core cycle that ends on a cfg_clk rising edge
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - core_clk
+     - record bytes, byte ``i`` in bits ``8i+7`` to ``8i``
+   * - ``s_axis_tkeep``
+     - in
+     - 8
+     - core_clk
+     - bytes present on a record's last beat, contiguous from bit 0; all ones
+       on other beats
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - core_clk
+     - last beat of a record
+   * - ``s_axis_tuser``
+     - in
+     - 16
+     - core_clk
+     - declared record length in bytes, read on a record's first beat
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - core_clk
+     - beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - core_clk
+     - beat accepted when high with ``s_axis_tvalid``; from a flop
+   * - ``wch_data``
+     - out
+     - 128
+     - core_clk
+     - beat, from flops
+   * - ``wch_valid``
+     - out
+     - 1
+     - core_clk
+     - beat valid, from a flop; the channel always takes it
+   * - ``wch_credit``
+     - in
+     - 1
+     - core_clk
+     - one pulse for each beat that the channel has freed
+   * - ``s_axil_awaddr``
+     - in
+     - 8
+     - cfg_clk
+     - write address
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1
+     - cfg_clk
+     - write address handshake
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - cfg_clk
+     - write data
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - cfg_clk
+     - byte strobes
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1
+     - cfg_clk
+     - write data handshake
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - cfg_clk
+     - write response: OKAY (0) or SLVERR (2)
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1
+     - cfg_clk
+     - write response handshake
+   * - ``s_axil_araddr``
+     - in
+     - 8
+     - cfg_clk
+     - read address
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1
+     - cfg_clk
+     - read address handshake
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - cfg_clk
+     - read data
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - cfg_clk
+     - read response: OKAY (0) or SLVERR (2)
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1
+     - cfg_clk
+     - read data handshake
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - opens clock gates and bypasses reset synchronisers
+   * - ``scan_in``
+     - in
+     - 8
+     - core_clk
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - core_clk
+     - scan chain outputs, tied low in the RTL until chains are stitched
+
+cfg_clk is internal. The AXI4-Lite master uses cfg_clk, which the chip
+aligns from ``cfg_phase``: its signals change only after a core_clk rising edge
+that ends a cycle with ``cfg_phase`` high, and it samples on those edges.
+
+Stream input
+------------
+
+A beat is taken on a core_clk rising edge with ``s_axis_tvalid`` and
+``s_axis_tready`` both high. The declared length (``s_axis_tuser`` on the first
+beat) wins over ``s_axis_tlast``.
+
+- A record whose ``tlast`` comes before its declared length is padded with zero
+  bytes up to that length. The padding is counted in ``PAD_BYTES``.
+- Bytes present after the declared length, up to and including the ``tlast``
+  beat, are dropped and counted in ``DROP_BYTES``.
+- A zero-length record is a header alone. It still takes one beat with
+  ``tlast`` high, whose present bytes are dropped.
+
+``s_axis_tready`` is low while the core is in reset and for at least the first
+two cycles after ``core_rst_n`` rises.
+
+Write channel
+-------------
+
+A beat is sent in every cycle with ``wch_valid`` high. The channel must accept
+it. The formatter never has more beats in flight than the working credit limit.
+The channel returns one ``wch_credit`` pulse (high for one cycle) for each beat
+that it has freed, at most one a cycle. A pulse that arrives with no beat in
+flight is ignored.
+
+AXI4-Lite slave
+---------------
+
+The slave handles one write and one read at a time, and the two are
+independent.
+
+- Write: ``awready`` and ``wready`` are raised together for one cycle once both
+  ``awvalid`` and ``wvalid`` are high and no response is waiting. The register
+  is written at the end of that cycle, and ``bvalid`` rises in the next cycle
+  and stays high until ``bready``.
+- Read: ``arready`` is raised for one cycle once ``arvalid`` is high and no read
+  data is waiting. The register is sampled at the end of that cycle, and
+  ``rvalid`` rises in the next cycle and stays high until ``rready``.
+- Byte strobes select the bytes written. A write to a read-only or unmapped
+  address, and a read of an unmapped address, returns SLVERR and changes
+  nothing.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x44534631
+     - block identifier
+   * - 0x04
+     - ``CONTROL``
+     - W
+     - 0
+     - bit 0 ``APPLY``: load the working copies; bit 1 ``FLUSH``: close the
+       filling slot at the next record boundary. Reads as zero
+   * - 0x08
+     - ``SET_START``
+     - RW
+     - 0
+     - set number of the first sub data set after the next apply
+   * - 0x0C
+     - ``ROTATION_START``
+     - RW
+     - 0
+     - bits 3 to 0: track rotation of that sub data set
+   * - 0x10
+     - ``CREDIT_LIMIT``
+     - RW
+     - 16
+     - bits 7 to 0: credits of the write channel, 5 to 255
+   * - 0x14
+     - ``STATUS``
+     - R
+     - 0
+     - bit 0 core in reset; bit 1 a slot is filling; bit 2 a slot is encoding;
+       bit 3 credit-limit load pending
+   * - 0x18
+     - ``SET_NUMBER``
+     - R
+     - 0
+     - set number of the slot opened last
+   * - 0x1C
+     - ``SETS_SENT``
+     - R
+     - 0
+     - sub data sets whose last beat has been sent
+   * - 0x20
+     - ``RECORDS``
+     - R
+     - 0
+     - records whose header has been packed
+   * - 0x24
+     - ``PAD_BYTES``
+     - R
+     - 0
+     - zero bytes added to records whose ``tlast`` came early
+   * - 0x28
+     - ``DROP_BYTES``
+     - R
+     - 0
+     - bytes dropped after a record's declared length
+   * - 0x2C
+     - ``CREDITS``
+     - R
+     - 0
+     - bits 7 to 0 beats in flight; 15 to 8 credits reserved; 23 to 16
+       credits available; 31 to 24 working credit limit
+
+``SET_START``, ``ROTATION_START`` and ``CREDIT_LIMIT`` belong to the cfg
+domain and keep their values through a core reset. ``CONTROL`` and everything
+from ``STATUS`` on belong to the core. The counters wrap at 2^32 and clear with
+the core.
+
+A write to ``CREDIT_LIMIT`` whose value, after the strobes, lies outside 5 to
+255 returns SLVERR and leaves the register unchanged. A write to ``CONTROL``
+while the core is in reset returns SLVERR and has no effect; reads of the core
+registers then return zero with OKAY.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - packer write, column read, parity write and row read in one bank
+     - round robin over the four kinds from the kind the bank granted last;
+       losers keep requesting
+   * - two column reads, or two parity writes, in one bank
+     - the lower group wins
+   * - ``APPLY`` while a sub data set is filling
+     - set number and rotation apply from the next slot that opens; the
+       filling slot keeps the values it latched when it opened
+   * - ``APPLY`` with credits reserved or beats in flight
+     - the new limit waits until none is reserved or in flight; no row starts
+       meanwhile
+   * - ``FLUSH`` in the middle of a record
+     - the record is completed, then the slot is closed with zero words
+   * - ``FLUSH`` with no slot open
+     - no effect
+   * - read and write of one register in the same cycle
+     - the read returns the value from before the write
+   * - credit pulse in the cycle a beat is sent
+     - both are counted
+   * - core reset while a row is leaving
+     - ``wch_valid`` falls with the synchronised reset; the channel is reset
+       with the core
+   * - cfg reset while the core runs
+     - the core ignores the cfg domain from the cycle the reset is first seen,
+       and keeps its working copies

@@ -1,0 +1,432 @@
+Porirua-DSF data set formatter
+==============================
+
+The formatter is the write-path block of a tape drive controller. It takes host
+records from a 64-bit AXI4-Stream, packs them into sub data sets of 128 rows by
+48 columns of 10-bit symbols, encodes every column with a Reed-Solomon
+RS(128,112) code and every row with a quasi-cyclic LDPC code, and sends each row
+as five 128-bit beats on a credit-based write channel. Software controls it over
+AXI4-Lite. The block is one flat level, ``dsf_top``, in IHP SG13G2 at 133 MHz.
+Its sign-off level is called ``dsf``.
+
+The ports, the register map and the outcome of every pair of requests that can
+meet are given in the interface specification (``doc/interface.rst``). This
+document gives the data format, the units, the pipeline, the clocking and the
+floorplan.
+
+Data organisation
+-----------------
+
+A sub data set has 128 rows and 48 columns of symbols over GF(2^10). Columns are
+taken in eight groups of six. One group of one row is a word of six symbols,
+symbol ``k`` in bits ``10k+9`` to ``10k``, 60 bits in all. In the buffer the word
+is stored in a 64-bit SRAM word whose bits 63 to 60 are written as zero.
+
+Rows 0 to 111 carry data and rows 112 to 127 carry the RS parity of each
+column.
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - item
+     - value
+   * - symbols per sub data set
+     - 6,144, of which 5,376 carry data
+   * - words per sub data set
+     - 1,024, of which 896 carry data and 128 parity
+   * - data bits per sub data set
+     - 53,760
+   * - buffer
+     - eight banks of 256 x 64 bits, two slots of 128 addresses
+
+Buffer mapping
+~~~~~~~~~~~~~~
+
+The buffer has two slots, 0 and 1. Word (slot ``s``, row ``r``, group ``g``)
+is stored in bank ``(g + r) mod 8`` at address ``128s + r``. The eight words of
+one row are therefore in eight different banks at one address, and eight
+consecutive rows of one group are also in eight different banks.
+
+Record packing
+~~~~~~~~~~~~~~
+
+The data rows of consecutive sub data sets form one bit stream. Data words are
+filled in row order, and within a row in group order, so that data word ``w``
+(0 to 895) of a sub data set is row ``w / 8``, group ``w mod 8``. Bit ``n`` of
+the sub data set's stream is bit ``n mod 60`` of data word ``n / 60``.
+
+Each record is packed as a 20-bit header followed by its bytes, with no gap
+between records, and a record may continue into the next sub data set. Every
+field is packed least significant bit first.
+
+.. list-table:: Record header
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - record marker, always 1
+   * - 3 to 1
+     - zero
+   * - 19 to 4
+     - record length in bytes, 0 to 65,535
+
+A stream bit of zero where a header is expected marks padding. The reader then
+skips to the start of the next sub data set. Padding is written only by a flush
+(see below), so empty records and padding cannot be confused.
+
+Byte ``b`` of a record (byte 0 first) occupies header position plus ``20 + 8b``
+to ``27 + 8b``. On the stream input, byte ``i`` of a beat is
+``s_axis_tdata[8i+7:8i]``, and bytes are taken in order of ``i``.
+
+Reed-Solomon code
+~~~~~~~~~~~~~~~~~
+
+The field is GF(2^10) with the primitive polynomial ``x^10 + x^3 + 1``, and
+``α`` is the element ``0x002``. The generator polynomial has the roots ``α^0`` to
+``α^15``:
+
+``g(x) = (x + α^0)(x + α^1) ... (x + α^15)``.
+
+Each of the 48 columns is one systematic codeword. Row ``k`` holds the
+coefficient of ``x^(127-k)``, so row 0 is sent to the encoder first. The 16
+parity symbols are the remainder of ``m(x) x^16`` divided by ``g(x)``, with the
+coefficient of ``x^15`` in row 112 and that of ``x^0`` in row 127. A received
+column is correct when ``c(α^i) = 0`` for ``i = 0`` to ``15``.
+
+The encoder is the usual shift register: with ``f = m XOR r15`` for each data
+symbol ``m``, every stage ``r_j`` becomes ``r_(j-1) XOR g_j f`` (``r_0``
+becomes ``g_0 f``). After 112 symbols, ``r15`` to ``r0`` are the parity of rows
+112 to 127.
+
+LDPC code
+~~~~~~~~~
+
+Each row has 480 data bits, the eight group words ``d_0`` to ``d_7``, and 120
+parity bits in two 60-bit blocks ``p_0`` and ``p_1``. The parity-check matrix
+has two block rows and ten block columns of 60 x 60 circulants. ``rot(d, s)`` is
+the word whose bit ``i`` is bit ``(i + s) mod 60`` of ``d``.
+
+.. list-table:: Circulant shifts
+   :header-rows: 1
+
+   * - block column
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - block row 0, ``a_j``
+     - 0
+     - 7
+     - 15
+     - 22
+     - 30
+     - 37
+     - 45
+     - 52
+   * - block row 1, ``b_j``
+     - 3
+     - 11
+     - 19
+     - 28
+     - 36
+     - 44
+     - 53
+     - 59
+
+The parity part is dual-diagonal, ``[I 0; I I]``, so
+
+``p_0 = rot(d_0, a_0) XOR ... XOR rot(d_7, a_7)`` and
+``p_1 = p_0 XOR rot(d_0, b_0) XOR ... XOR rot(d_7, b_7)``.
+
+Rows 112 to 127 carry LDPC parity over their RS parity symbols like any other
+row.
+
+Output beats
+~~~~~~~~~~~~
+
+A row leaves as five beats with no gap between them: four data beats and the
+parity beat.
+
+.. list-table:: Beat format
+   :header-rows: 1
+
+   * - bits
+     - beat 0 to 3
+     - beat 4
+   * - 59 to 0
+     - word of group ``2b``
+     - ``p_0``
+   * - 119 to 60
+     - word of group ``2b + 1``
+     - ``p_1``
+   * - 123 to 120
+     - track
+     - track
+   * - 126 to 124
+     - beat number ``b``
+     - 4
+   * - 127
+     - 1 on beat 0 of row 0, else 0
+     - 0
+
+Rows are sent in order 0 to 127. The track of row ``r`` is
+``(r + rotation) mod 16``. A sub data set's rotation is
+``(rotation start + sets since start) mod 16`` and its set number is
+``set number start + sets since start``. Both are latched when the packer opens
+the slot, and are carried with the slot to the framer. "Sets since start" counts
+the slots opened since the working copies were last loaded.
+
+Units
+-----
+
+Every unit is one module in ``rtl/``. SRAMs, clock gates and synchronisers are
+used only through their wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``dsf_top``
+     - ports, unit instances, scan port declarations
+   * - ``dsf_clkctl``
+     - cfg_clk as core_clk through a clock gate enabled every other cycle,
+       reset synchronisers, ``cfg_phase``, test-mode overrides
+   * - ``dsf_packer``
+     - two-entry skid buffer at the pins, length headers, declared length
+       against ``tlast``, gearbox to 60-bit words, slot open, fill and close,
+       flush with zero words
+   * - ``dsf_buffer``, ``dsf_sram_bank``
+     - eight bank wrappers around ``RM_IHPSG13_1P_256x64_c2_bm_bist``, each
+       with its 60-bit read-data register at the macro pins
+   * - ``dsf_bank_arb``
+     - requestor counters, skewed bank indices, per-bank round-robin grant,
+       macro address, enables and write data select
+   * - ``dsf_colmux``
+     - selection of the read registers into the words of the column pass
+   * - ``dsf_rs_enc``, ``dsf_rs_column``
+     - ``COLUMNS`` column encoders, parity hand-off, parity words to the buffer
+   * - ``dsf_ldpc_enc``
+     - row parity from the row's eight data words
+   * - ``dsf_framer``
+     - row buffer, bank-to-group rotation, beats, track tags, credits,
+       output register
+   * - ``dsf_csr``
+     - AXI4-Lite slave on cfg_clk, control and status registers, counters
+       read from the core
+   * - ``dsf_clock_gate``, ``dsf_sync``
+     - wrappers of ``sg13g2_slgcp_1`` and of the two-stage synchroniser
+
+``COLUMNS`` is a parameter of ``dsf_top`` (6, 12 or 18, whole groups). A column
+pass encodes ``COLUMNS / 6`` groups, so there are ``48 / COLUMNS`` passes. At
+18 columns the passes take groups 0 to 2, 3 to 5 and 6 to 7.
+
+Requestors
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requestor
+     - kind
+     - words per cycle
+     - address
+     - raised when
+   * - packer write
+     - 0
+     - 1
+     - filling slot, rows 0 to 111
+     - the packer holds a complete word
+   * - column read
+     - 1
+     - one per group of the pass
+     - encoding slot, rows 0 to 111
+     - the slot is closed and the group's pass is running
+   * - parity write
+     - 2
+     - up to ``COLUMNS / 6``
+     - encoding slot, rows 112 to 127
+     - parity of the previous pass is waiting
+   * - row read
+     - 3
+     - up to 8
+     - reading slot, any row
+     - five credits reserved and the output free 4 cycles after any grant
+
+In each bank the arbiter grants one request per cycle. The four kinds are taken
+in round-robin order: a bank keeps the kind it granted last, and the next kind
+after it that requests wins. Two requests of one kind in one bank (two groups
+of a column pass, or of a parity write) are ordered by group, the lower group
+first. A bank that grants nothing keeps its pointer.
+
+The groups of a column pass keep their own row counters and step on their own
+grants, so a word granted alone is never read twice. Each column encoder steps
+when its group's word arrives. A pass ends when its last group has been
+granted row 111.
+
+The row reader takes the rows of a slot in order. It starts a row only when
+five credits can be reserved, no credit-limit load is pending, and the output
+will be free 4 cycles after any grant, that is, no earlier than 5 cycles after
+the last grant of the row before. A parity row (112 to 127) starts only after
+every parity word of its slot has been written. The row's words are requested in
+their eight banks, and each is requested until it is granted.
+
+Slots
+~~~~~
+
+Slots are used alternately, starting with slot 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - owner
+     - leaves it when
+   * - free
+     - packer
+     - the packer places the first bit of a header or of record data in it
+       (opened)
+   * - filling
+     - packer
+     - its 896th data word is granted (closed)
+   * - closed
+     - encoder
+     - the column encoder is idle and takes it
+   * - encoding
+     - encoder, parity writer, row reader
+     - the last row read of row 127 is granted (freed)
+
+Data rows of a closed slot may be read before or during its column phase.
+A flush closes the filling slot at the next record boundary, and the packer
+writes zero words to the end of row 111. A flush with no slot open has no
+effect.
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - action
+   * - 0
+     - grant; macro address, enable and write data driven
+   * - 1
+     - SRAM access
+   * - 2
+     - read-data register at the macro; column select or row rotation
+   * - 3
+     - column words into the RS encoders, or word into the row buffer
+   * - 4
+     - first beat of the row at the output pins
+
+A row's first beat leaves exactly 4 cycles after the grant of its last word,
+and its five beats leave back to back. The LDPC parity is ready in the cycle
+after the fourth data beat. ``wch_credit`` and the stream inputs are registered
+at their pins before use.
+
+The arbiter loop is one cycle. In it a requestor's counter forms its bank
+index, the bank grant is made, and the grant both updates the counter and
+drives the macro's address, ``A_MEN``, ``A_WEN`` and ``A_REN``. Write data is
+registered ahead of the grant, and the grant only selects it.
+
+Throughput
+~~~~~~~~~~
+
+A fill is exactly 896 packer writes, plus the grants that the packer loses to
+other requestors in its bank. At full input rate (8 bytes of record data every
+cycle, records of 64 bytes or more) the interval between sub data sets is set by
+the fill, about 1,000 cycles, against a limit of 1,200. Records of a few bytes
+are limited by the input instead.
+
+Credits
+~~~~~~~
+
+The framer keeps three counts whose sum is the working credit limit: credits
+available, credits reserved for a started row, and beats in flight (sent, with
+no credit returned yet). A row start moves five credits from available to
+reserved, each beat sent moves one from reserved to in flight, and each
+returned credit moves one from in flight to available. A credit pulse with no
+beat in flight is ignored. At core reset release all credits are available.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - port ``core_clk``
+     - 7.5 ns
+     - 40 ns
+   * - ``cfg_clk``
+     - clock gate in ``dsf_clkctl``, edges 1, 2 and 5 of core_clk
+     - 15 ns
+     - as core_clk, the gate held open by ``test_mode``
+
+The rising edges of cfg_clk coincide with every other rising edge of core_clk,
+so paths between the clocks are single-cycle paths of 7.5 ns and need no
+synchroniser. ``cfg_phase`` is high in the core cycle that ends on a cfg_clk
+rising edge. The core acts on a command from the cfg domain only in that cycle,
+so a command that the cfg domain holds for one cfg cycle acts once.
+
+Resets
+~~~~~~
+
+Both reset ports are synchronised to core_clk in assertion and release by
+two-stage synchronisers, and reach nothing else. The first stage of each
+synchroniser warns the other domain one core cycle ahead of the second. While a
+domain's first stage shows reset, the other domain captures nothing from it.
+This keeps reset assertion, which clears flops at a clock edge, out of captures
+in the running domain. A reset must be held low for at least four core_clk
+cycles with the clock running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - during reset
+     - the other domain
+   * - ``core_rst_n``
+     - slots, packer, arbiter, encoders, framer, credits and counters cleared;
+       ``s_axis_tready`` and ``wch_valid`` low; partial sub data sets lost
+     - CSR values kept; writes to the control register get SLVERR and have no
+       effect; counters read zero
+   * - ``cfg_rst_n``
+     - CSR registers at their defaults; AXI4-Lite ready and valid outputs low
+     - the core keeps running on its working copies
+
+The host and the write channel are reset with ``core_rst_n``. The first beat
+after release starts a record, and the credit counts restart at the working
+credit limit.
+
+The core keeps working copies of set number start, rotation start and credit
+limit. They load from the registers when the core leaves reset and when
+software writes the apply command. Set number and rotation take effect at the
+next slot that the packer opens. The credit limit loads only when no credit is
+reserved and no beat is in flight, and while that load is pending no row
+starts.
+
+The cfg_clk divider is reset by a core_clk synchroniser of the condition that
+both resets are asserted, so either domain can be reset alone while the other
+runs.
+
+Modes
+~~~~~
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1, every clock gate is open through its test input, the
+synchronised resets follow the reset ports, and core_clk runs at 40 ns. There
+are eight scan chains of equal length, within one flop, stitched by placement.
+A chain that crosses between the cfg_clk and core_clk branches gets a lockup
+latch (``sg13g2_dllrq_1``), and no chain ends on a synchroniser's first stage.
+Every register bank with an enable is clock-gated with ``sg13g2_slgcp_1``.
