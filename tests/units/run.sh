@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Each bench must pass as it stands, and must fail under every fault that it is given here.
+# A fault (+fault=NAME) corrupts one value on its way into the check NAME, for example one parity
+# bit of a codeword, so a check that can never fire is caught as well.
+
+set -u
+
+units=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$units/../.." && pwd)
+work=$root/build/D/units
+mkdir -p "$work"
+cd "$root"
+
+passed=0
+failed=0
+
+simulate() {
+  local log=$1
+  shift
+  timeout 600 poppy sim --timescale 1ns/1ps --threads 1 --build-threads 2 "$@" >"$log" 2>&1
+}
+
+# bench TOP "FILES" "FAULTS" [SIMULATOR ARGUMENTS]
+bench() {
+  local top=$1
+  local files=$2
+  local faults=$3
+  shift 3
+  local name=$top${1:+ $*}
+  local tag=$top${1:+_${*//[^A-Za-z0-9]/}}
+  local log=$work/$tag.log
+
+  if simulate "$log" $files "$units/$top.sv" --top "$top" "$@" && grep -q "^PASS $top" "$log"; then
+    echo "pass  $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name (see $log)"
+    failed=$((failed + 1))
+  fi
+
+  local fault
+  for fault in $faults; do
+    log=$work/$tag.fault_$fault.log
+    if ! simulate "$log" $files "$units/$top.sv" --top "$top" "$@" "+fault=$fault" \
+        && grep -q "check $fault:" "$log"; then
+      echo "pass  $name +fault=$fault (failed as it must)"
+      passed=$((passed + 1))
+    else
+      echo "FAIL  $name +fault=$fault did not fail on its check (see $log)"
+      failed=$((failed + 1))
+    fi
+  done
+}
+
+bench tb_rs_column "rtl/dsf_rs_column.sv" "syndrome"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
