@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Each bench must pass as it stands, and must fail under every fault that it is given here.
 # A fault (+fault=NAME) corrupts one value on its way into the check NAME, for example one parity
-# bit of a codeword, so a check that can never fire is caught as well.
+# bit of a codeword, so a check that can never fire is caught as well. NAME=TEXT expects TEXT in
+# the log instead, for faults that trip an assertion in the RTL.
 
 set -u
 
@@ -38,11 +39,18 @@ bench() {
     failed=$((failed + 1))
   fi
 
+  local entry
   local fault
-  for fault in $faults; do
+  local expect
+  for entry in $faults; do
+    fault=${entry%%=*}
+    expect="check $fault:"
+    if [ "$entry" != "$fault" ]; then
+      expect=${entry#*=}
+    fi
     log=$work/$tag.fault_$fault.log
     if ! simulate "$log" $files "$units/$top.sv" --top "$top" "$@" "+fault=$fault" \
-        && grep -q "check $fault:" "$log"; then
+        && grep -qF "$expect" "$log"; then
       echo "pass  $name +fault=$fault (failed as it must)"
       passed=$((passed + 1))
     else
@@ -53,6 +61,12 @@ bench() {
 }
 
 bench tb_rs_column "rtl/dsf_rs_column.sv" "syndrome"
+
+# progress and coverage were seen to fail while the parity consumer never drained in some passes
+rs_enc="rtl/dsf_rs_column.sv rtl/dsf_rs_enc.sv"
+bench tb_rs_enc "$rs_enc" "syndrome pending overrun=rtl/dsf_rs_enc.sv:" -GCOLUMNS=6
+bench tb_rs_enc "$rs_enc" "syndrome pending overrun=rtl/dsf_rs_enc.sv:" -GCOLUMNS=12
+bench tb_rs_enc "$rs_enc" "syndrome pending overrun=rtl/dsf_rs_enc.sv:" -GCOLUMNS=18
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
