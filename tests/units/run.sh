@@ -68,5 +68,7 @@ bench tb_rs_enc "$rs_enc" "syndrome pending overrun=rtl/dsf_rs_enc.sv:" -GCOLUMN
 bench tb_rs_enc "$rs_enc" "syndrome pending overrun=rtl/dsf_rs_enc.sv:" -GCOLUMNS=12
 bench tb_rs_enc "$rs_enc" "syndrome pending overrun=rtl/dsf_rs_enc.sv:" -GCOLUMNS=18
 
+bench tb_ldpc_enc "rtl/dsf_ldpc_enc.sv" "equations"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
