@@ -70,5 +70,10 @@ bench tb_rs_enc "$rs_enc" "syndrome pending overrun=rtl/dsf_rs_enc.sv:" -GCOLUMN
 
 bench tb_ldpc_enc "rtl/dsf_ldpc_enc.sv" "equations"
 
+# the kit's own model of the clock gate cell
+cells=${PDK_ROOT:-/PDK_ROOT-unset}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+kit="-nospecify -v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v"
+bench tb_clkctl "$kit rtl/dsf_sync.sv rtl/dsf_clock_gate.sv rtl/dsf_clkctl.sv" "powerup edges phase sync reset test"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
