@@ -75,5 +75,7 @@ cells=${PDK_ROOT:-/PDK_ROOT-unset}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 kit="-nospecify -v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v"
 bench tb_clkctl "$kit rtl/dsf_sync.sv rtl/dsf_clock_gate.sv rtl/dsf_clkctl.sv" "powerup edges phase sync reset test"
 
+bench tb_csr "rtl/dsf_csr.sv" "reset handshake data response command"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
