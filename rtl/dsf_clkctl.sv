@@ -16,8 +16,6 @@ module dsf_clkctl (
   logic core_rst_late_n;
   logic cfg_rst_seen_n;
   logic cfg_rst_late_n;
-  logic both_rst_n;
-  logic both_rst_seen_n;
   logic both_rst_late_n;
   logic divider_rst_n;
   logic divider;
@@ -52,21 +50,14 @@ module dsf_clkctl (
   assign cfg_rst_warn = ~test_mode & ~cfg_rst_seen_n;
   assign cfg_rst_sync_n = test_mode ? cfg_rst_n : cfg_rst_late_n;
 
-  // divider reset, both domains in reset
-  assign both_rst_n = core_rst_n | cfg_rst_n;
-
-  dsf_sync u_both_rst_sync (
-    .clk (core_clk),
-    .d   (both_rst_n),
-    .q   (both_rst_seen_n)
-  );
-
+  // The divider is reset while both domains are. Its condition is taken after the two port
+  // synchronisers, because a gate in front of a first stage can glitch when both ports turn together.
   always_ff @(posedge core_clk) begin
-    both_rst_late_n <= both_rst_seen_n;
+    both_rst_late_n <= core_rst_seen_n | cfg_rst_seen_n;
   end
 
-  // The divider takes the port bypass as well, because its synchroniser carries scan data in shift.
-  assign divider_rst_n = test_mode ? both_rst_n : both_rst_late_n;
+  // The divider takes the port bypass as well, because the synchronisers carry scan data in shift.
+  assign divider_rst_n = test_mode ? (core_rst_n | cfg_rst_n) : both_rst_late_n;
 
   // divide by two
   always_ff @(posedge core_clk or negedge divider_rst_n) begin
