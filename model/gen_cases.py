@@ -1,0 +1,343 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import dsf_model as model  # noqa: E402
+
+GENERATOR = "model/gen_cases.py"
+RELEASE = 8
+SET_BYTES = model.SET_BITS // 8
+
+WRITE, READ, CORE_RESET, CFG_RESET, STALL = 1, 2, 3, 4, 5
+ID, CONTROL, SET_START, ROTATION_START, CREDIT_LIMIT = 0x00, 0x04, 0x08, 0x0C, 0x10
+STATUS, SET_NUMBER, SETS_SENT, RECORDS, PAD_BYTES, DROP_BYTES, CREDITS = (
+    0x14, 0x18, 0x1C, 0x20, 0x24, 0x28, 0x2C)
+APPLY, FLUSH = 1, 2
+
+
+class Stimulus:
+    def __init__(self, seed, delay=4):
+        self.random = random.Random(seed)
+        self.delay = delay
+        self.beats = []
+        self.ops = []
+
+    def record(self, length, sent=None, gap=0, beat_gap=0, junk=False):
+        sent = length if sent is None else sent
+        count = max(1, (sent + 7) // 8)
+        for index in range(count):
+            present = min(8, sent - 8 * index)
+            keep = (1 << present) - 1
+            last = index == count - 1
+            data = self.random.getrandbits(64)
+            if not junk:
+                data &= (1 << (8 * present)) - 1
+            user = length if index == 0 else (self.random.getrandbits(16) if junk else 0)
+            self.beats.append((gap if index == 0 else beat_gap, (int(last) << 8) | keep, user, data))
+
+    def records(self, total_bytes, shortest, longest, gap=0):
+        sent = 0
+        while sent < total_bytes:
+            length = self.random.randint(shortest, longest)
+            self.record(length, gap=gap)
+            sent += length + 3
+
+    def write(self, cycle, address, data, strobes=0xF):
+        self.ops.append((cycle, WRITE, address, (strobes << 32) | (data & 0xFFFFFFFF)))
+
+    def read(self, cycle, address):
+        self.ops.append((cycle, READ, address, 0))
+
+    def core_reset(self, cycle, length):
+        self.ops.append((cycle, CORE_RESET, 0, length))
+
+    def cfg_reset(self, cycle, length):
+        self.ops.append((cycle, CFG_RESET, 0, length))
+
+    def stall(self, cycle, length):
+        self.ops.append((cycle, STALL, 0, length))
+
+    def save(self, folder, last_cycle, expected_beats=0):
+        os.makedirs(folder, exist_ok=True)
+        config = [(RELEASE,), (self.delay,), (last_cycle,), (expected_beats,), (len(self.beats),), (len(self.ops),)]
+        model.write_memh(os.path.join(folder, "config.memh"), config, GENERATOR)
+        model.write_memh(os.path.join(folder, "beats.memh"), self.beats, GENERATOR)
+        model.write_memh(os.path.join(folder, "ops.memh"), sorted(self.ops, key=lambda op: op[0]), GENERATOR)
+
+
+def run(stimulus, folder, last_cycle, columns):
+    stimulus.save(folder, last_cycle)
+    return model.simulate(model.Case(folder), columns)
+
+
+def last_beat_of_set(beats, count):
+    # cycle of the parity beat of row 127 of the count-th complete sub data set
+    rows = 0
+    done = 0
+    for cycle, data in beats:
+        if (data >> 124) & 7 == 0 and (data >> 127) & 1:
+            rows = 0
+        if (data >> 124) & 7 == 4:
+            rows += 1
+            if rows == model.ROWS:
+                done += 1
+                if done == count:
+                    return cycle
+    return None
+
+
+def finish(stimulus, folder, columns, sets, margin=16, horizon=20000):
+    beats = run(stimulus, folder, horizon, columns).beats
+    end = last_beat_of_set(beats, sets)
+    if end is None:
+        raise SystemExit(f"{folder}: fewer than {sets} sub data sets within {horizon} cycles")
+    return end + margin
+
+
+# cases
+
+def workload(s):
+    # records of 64 bytes or more back to back, credit limit 16 from reset
+    s.records(int(4.4 * SET_BYTES), 64, 512)
+    return 4
+
+
+def short_records(s):
+    s.records(int(3.3 * SET_BYTES * 56 / 36), 1, 8)
+    return 3
+
+
+def core_reset_case(s, columns, folder):
+    s.records(int(2.6 * SET_BYTES), 64, 300)
+    beats = run(s, folder, 4000, columns).beats
+    # reset lands on beat 3 of the 40th row of the first set
+    third = [cycle for cycle, data in beats if (data >> 124) & 7 == 3]
+    reset_at = third[39] - 3
+    length = 8
+    s.core_reset(reset_at, length)
+    s.read(reset_at + 1, RECORDS)
+    s.read(reset_at + length, RECORDS)
+    s.read(reset_at + length + 40, SET_START)
+    s.read(reset_at + length + 40, CREDITS)
+    return 1
+
+
+def cfg_reset_case(s):
+    s.write(RELEASE + 1, SET_START, 1000)
+    s.write(RELEASE + 1, ROTATION_START, 5)
+    s.write(RELEASE + 1, CREDIT_LIMIT, 12)
+    s.write(RELEASE + 1, CONTROL, APPLY)
+    s.record(200, gap=60)
+    s.records(int(3.4 * SET_BYTES), 64, 400)
+    s.write(1500, ROTATION_START, 11)
+    s.cfg_reset(1560, 10)
+    s.read(1570, ROTATION_START)
+    s.read(1570, CREDIT_LIMIT)
+    s.read(1570, SET_NUMBER)
+    s.write(1570, SET_START, 77)
+    return 3
+
+
+def credit_stall_case(s, columns, folder):
+    s.records(int(3.4 * SET_BYTES), 64, 400)
+    s.stall(1250, 150)
+    s.read(1300, CREDITS)
+    # the apply is moved until a row holds reserved credits when it acts
+    base = 1500
+    for offset in range(0, 40):
+        trial = Stimulus(0, s.delay)
+        trial.beats = list(s.beats)
+        trial.ops = list(s.ops)
+        trial.write(base + offset, CREDIT_LIMIT, 8)
+        trial.write(base + offset, CONTROL, APPLY)
+        seen = {}
+
+        def watch(cycle, core, csr, levels):
+            if csr.cmd_apply and levels["cfg_tick"]:
+                seen.setdefault("reserved", core.reserved)
+
+        trial.save(folder, 1700)
+        model.simulate(model.Case(folder), columns, trace=watch)
+        if seen.get("reserved", 0) > 0:
+            break
+    s.write(base + offset, CREDIT_LIMIT, 8)
+    s.write(base + offset, CONTROL, APPLY)
+    s.read(base + offset + 2, CREDITS)
+    s.read(base + offset + 2, STATUS)
+    s.write(2600, CREDIT_LIMIT, 20)
+    s.write(2600, CONTROL, APPLY)
+    s.read(2700, CREDITS)
+    return 3
+
+
+def csr_errors_case(s):
+    cycle = RELEASE + 1
+    for value in (0, 1, 2, 3, 4, 256):
+        s.write(cycle, CREDIT_LIMIT, value)
+    s.write(cycle, CREDIT_LIMIT, 0x105, strobes=0x3)
+    s.write(cycle, CREDIT_LIMIT, 0x100, strobes=0x2)
+    s.write(cycle, CREDIT_LIMIT, 0xFFFFFF05, strobes=0x1)
+    s.read(cycle, CREDIT_LIMIT)
+    s.write(cycle, CREDIT_LIMIT, 255)
+    s.write(cycle, CONTROL, APPLY)
+    for address in (0x30, 0x40, 0xFC):
+        s.write(cycle, address, 0x12345678)
+        s.read(cycle, address)
+    for address in (ID, STATUS, SETS_SENT, CREDITS):
+        s.write(cycle, address, 0xFFFFFFFF)
+    s.read(cycle, ID)
+    s.read(cycle, CREDITS)
+    s.write(cycle, SET_START, 0xA5A5A5A5, strobes=0x5)
+    s.read(cycle, SET_START)
+    s.record(300, gap=300)
+    s.records(int(1.3 * SET_BYTES), 64, 300)
+    s.core_reset(600, 40)
+    s.write(602, CONTROL, APPLY | FLUSH)
+    s.read(602, RECORDS)
+    s.read(602, CREDITS)
+    s.read(602, SET_START)
+    s.read(650, RECORDS)
+    s.write(650, CONTROL, FLUSH)
+    s.read(660, STATUS)
+    return 1
+
+
+def length_tlast_case(s):
+    shapes = [(100, 40), (30, 50), (0, 0), (0, 5), (0, 20), (1000, 3), (8, 8), (9, 8), (16, 17),
+              (64, 1), (7, 0), (200, 200), (13, 64)]
+    for length, sent in shapes:
+        s.record(length, sent)
+    while sum(1 for beat in s.beats) < 1300:
+        length = s.random.randint(0, 200)
+        choice = s.random.random()
+        if choice < 0.3:
+            sent = s.random.randint(0, length)
+        elif choice < 0.6:
+            sent = length + s.random.randint(1, 20)
+        else:
+            sent = length
+        s.record(length, sent, junk=True)
+    s.write(1700, CONTROL, FLUSH)
+    s.read(1800, PAD_BYTES)
+    s.read(1800, DROP_BYTES)
+    s.read(1800, RECORDS)
+    return 2
+
+
+def flush_case(s):
+    # no slot open yet, so the first flush does nothing
+    s.write(RELEASE + 1, CONTROL, FLUSH)
+    s.record(100, gap=60)
+    s.records(1500, 64, 200)
+    s.record(3000)
+    s.write(420, CONTROL, FLUSH)
+    s.write(1100, CONTROL, FLUSH)
+    s.record(100, gap=800)
+    s.records(int(0.5 * SET_BYTES), 64, 200)
+    s.write(2000, CONTROL, FLUSH)
+    s.read(2010, STATUS)
+    return 2
+
+
+def apply_sets_case(s):
+    s.write(RELEASE + 1, SET_START, 0x00ABCDEF)
+    s.write(RELEASE + 1, ROTATION_START, 9)
+    s.write(RELEASE + 1, CONTROL, APPLY)
+    s.record(150, gap=60)
+    s.records(int(0.9 * SET_BYTES), 64, 300)
+    s.write(900, CONTROL, FLUSH)
+    s.read(920, SET_NUMBER)
+    s.write(1300, SET_START, 0xFFFFFFFE)
+    s.write(1300, ROTATION_START, 14)
+    s.write(1300, CONTROL, APPLY)
+    s.record(120, gap=700)
+    s.records(int(3.2 * SET_BYTES), 64, 300)
+    s.read(1500, SET_NUMBER)
+    s.write(2000, ROTATION_START, 3)
+    s.write(2000, CONTROL, APPLY)
+    s.read(2700, SET_NUMBER)
+    s.read(3600, SET_NUMBER)
+    return 4
+
+
+def random_mix_case(s):
+    while len(s.beats) < 1900:
+        length = s.random.randint(0, 400)
+        choice = s.random.random()
+        if choice < 0.1:
+            sent = s.random.randint(0, length)
+        elif choice < 0.2:
+            sent = length + s.random.randint(1, 24)
+        else:
+            sent = length
+        s.record(length, sent, gap=s.random.randint(0, 3), beat_gap=s.random.choice([0, 0, 0, 1, 2]), junk=True)
+    s.stall(900, 60)
+    s.stall(1700, 120)
+    s.write(1800, CONTROL, FLUSH)
+    s.write(2600, CONTROL, FLUSH)
+    return 2
+
+
+def generate(name, folder, columns):
+    seeds = {"workload": 1, "short_records": 2, "core_reset": 3, "cfg_reset": 4, "credit_stall": 5,
+             "csr_errors": 6, "length_tlast": 7, "flush": 8, "apply_sets": 9, "random_mix": 10}
+    delays = {"credit_stall": 6, "random_mix": 3}
+    s = Stimulus(seeds[name], delays.get(name, 4))
+    if name == "workload":
+        sets = workload(s)
+    elif name == "short_records":
+        sets = short_records(s)
+    elif name == "core_reset":
+        sets = core_reset_case(s, columns, folder)
+    elif name == "cfg_reset":
+        sets = cfg_reset_case(s)
+    elif name == "credit_stall":
+        sets = credit_stall_case(s, columns, folder)
+    elif name == "csr_errors":
+        sets = csr_errors_case(s)
+    elif name == "length_tlast":
+        sets = length_tlast_case(s)
+    elif name == "flush":
+        sets = flush_case(s)
+    elif name == "apply_sets":
+        sets = apply_sets_case(s)
+    else:
+        sets = random_mix_case(s)
+    last_cycle = finish(s, folder, columns, sets)
+    result = run(s, folder, last_cycle, columns)
+    beats = result.beats
+    grants = result.grants
+    checks = result.checks
+    cuts = result.cuts
+    s.save(folder, last_cycle, len(beats))
+    model.write_memh(os.path.join(folder, "expect.memh"),
+                     [(cycle, data >> 64, data & ((1 << 64) - 1)) for cycle, data in beats], GENERATOR)
+    model.write_memh(os.path.join(folder, "grants.memh"), grants, GENERATOR)
+    complete, errors = model.syndrome_check(beats, cuts)
+    for message in checks + errors:
+        print(f"{name}: error: {message}")
+    print(f"{name}: {last_cycle + 1} cycles, {len(beats)} beats, {complete} complete sub data sets")
+    return not (checks or errors)
+
+
+CASES = ["workload", "short_records", "core_reset", "cfg_reset", "credit_stall", "csr_errors",
+         "length_tlast", "flush", "apply_sets", "random_mix"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="writes the test cases and their expected traces")
+    parser.add_argument("names", nargs="*", default=CASES)
+    parser.add_argument("--root", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--columns", type=int, default=12, choices=(6, 12, 18))
+    arguments = parser.parse_args()
+    good = True
+    for name in arguments.names:
+        good &= generate(name, os.path.join(arguments.root, name), arguments.columns)
+    return 0 if good else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
