@@ -1,8 +1,4 @@
 #!/usr/bin/env bash
-# Each bench must pass as it stands, and must fail under every fault that it is given here.
-# A fault (+fault=NAME) corrupts one value on its way into the check NAME, for example one parity
-# bit of a codeword, so a check that can never fire is caught as well. NAME=TEXT expects TEXT in
-# the log instead, for faults that trip an assertion in the RTL.
 
 set -u
 
@@ -21,7 +17,9 @@ simulate() {
   timeout 600 poppy sim --timescale 1ns/1ps --threads 1 --build-threads 2 "$@" >"$log" 2>&1
 }
 
-# bench TOP "FILES" "FAULTS" [SIMULATOR ARGUMENTS]
+# A bench must pass as it stands and fail under each of its faults. A fault (+fault=NAME) corrupts
+# one value on its way into the check NAME, such as one parity bit of a codeword, and NAME=TEXT
+# expects TEXT in the log instead, for a fault that trips an assertion in the RTL.
 bench() {
   local top=$1
   local files=$2

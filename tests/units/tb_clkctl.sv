@@ -105,7 +105,7 @@ module tb_clkctl;
     end
   end
 
-  // half a cycle after the next core_clk rising edge
+  // just after the next core_clk rising edge
   task automatic next_cycle();
     @(posedge core_clk);
     #0.5;
@@ -199,7 +199,7 @@ module tb_clkctl;
     check_reset(1'b0, 1'b1, 1'b1);
     check_running(6);
 
-    // both: cfg_clk stops until one of them is released
+    // both at once stop cfg_clk until one is released
     divider_held = 1'b1;
     check_reset(1'b1, 1'b1, 1'b0);
     first = cfg_edges;
@@ -216,7 +216,7 @@ module tb_clkctl;
     check_reset(1'b1, 1'b0, 1'b1);
     check_running(10);
 
-    // test mode: gate open, resets straight from the ports, no warnings
+    // test mode opens the gate and bypasses the synchronisers
     #2.0;
     test_mode = 1'b1;
     first = cfg_edges;

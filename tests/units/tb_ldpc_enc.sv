@@ -20,8 +20,8 @@ module tb_ldpc_enc;
     $error("check %s: %s", name, message);
   endtask
 
-  // every check of H c = 0; row i of block row 0 takes bit (i + a_j) mod 60 of d_j and bit i of p_0,
-  // row i of block row 1 takes bit (i + b_j) mod 60 of d_j and bit i of p_0 and of p_1
+  // Check i of block row 0 sums bit (i + a_j) mod 60 of every d_j and bit i of p_0. Check i of
+  // block row 1 sums bit (i + b_j) mod 60 of every d_j and bit i of both p_0 and p_1.
   task automatic check_row(input logic [479:0] word, input logic [119:0] check_bits);
     logic sum;
     if ($isunknown(check_bits)) begin

@@ -154,7 +154,7 @@ module tb_rs_enc;
           end
         end
 
-        // column symbols; the last one waits until the hand-off is free
+        // column symbols, the last one only into a free hand-off
         step = (passes_loaded[lane] < PASSES) && ($urandom_range(0, 3) != 0 || passes_loaded[lane] % 2 == 0);
         if (step && row[lane] == 111 && remaining[lane] != 0 && fault != "overrun") begin
           step = 1'b0;
