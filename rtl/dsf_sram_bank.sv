@@ -1,0 +1,50 @@
+module dsf_sram_bank (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+  input  logic        write,
+  input  logic        read,
+  input  logic [7:0]  address,
+  input  logic [59:0] write_data,
+  output logic [59:0] read_data
+);
+
+  logic [63:0] dout;
+  logic        read_issued;
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (read),
+    .A_ADDR      (address),
+    .A_DIN       ({4'b0000, write_data}),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'h00),
+    .A_BIST_DIN  (64'h0),
+    .A_BIST_BM   (64'h0)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+    end else begin
+      read_issued <= enable & read;
+    end
+  end
+
+  // read register at the macro pins, loaded only after a read
+  always_ff @(posedge clk) begin
+    if (read_issued) begin
+      read_data <= dout[59:0];
+    end
+  end
+
+endmodule
