@@ -1,0 +1,319 @@
+`timescale 1ns/1ps
+
+module grant_trace_tb;
+
+  localparam int MAX_BEATS = 16384;
+  localparam int MAX_OPS = 256;
+  localparam int MAX_EXPECT = 16384;
+  localparam int MAX_GRANTS = 65536;
+
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         cfg_rst_n = 1'b0;
+  logic         cfg_phase;
+  logic [63:0]  s_axis_tdata = '0;
+  logic [7:0]   s_axis_tkeep = '0;
+  logic         s_axis_tlast = 1'b0;
+  logic [15:0]  s_axis_tuser = '0;
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+  logic [127:0] wch_data;
+  logic         wch_valid;
+  logic         wch_credit = 1'b0;
+  logic [7:0]   s_axil_awaddr = '0;
+  logic         s_axil_awvalid = 1'b0;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata = '0;
+  logic [3:0]   s_axil_wstrb = '0;
+  logic         s_axil_wvalid = 1'b0;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic [7:0]   s_axil_araddr = '0;
+  logic         s_axil_arvalid = 1'b0;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic [7:0]   scan_out;
+
+  always #3.75 core_clk = ~core_clk;
+
+  dsf_top dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .cfg_phase      (cfg_phase),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .wch_data       (wch_data),
+    .wch_valid      (wch_valid),
+    .wch_credit     (wch_credit),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (1'b1),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (1'b1),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (scan_out)
+  );
+
+  // macro pins, and the kind that won each bank
+  logic [7:0] pin_enable;
+  logic [7:0] pin_address [8];
+  logic [3:0] pin_kind [8];
+
+  for (genvar b = 0; b < 8; b++) begin : g_monitor
+    assign pin_enable[b] = dut.u_buffer.g_bank[b].u_bank.u_macro.A_MEN;
+    assign pin_address[b] = dut.u_buffer.g_bank[b].u_bank.u_macro.A_ADDR;
+    assign pin_kind[b] = dut.u_bank_arb.g_bank[b].grant;
+  end
+
+  logic [63:0] config_words [6];
+  logic [63:0] beat_words [4*MAX_BEATS];
+  logic [63:0] op_words [4*MAX_OPS];
+  logic [63:0] expect_words [3*MAX_EXPECT];
+  logic [63:0] grant_words [4*MAX_GRANTS];
+
+  string folder;
+  int release_cycle;
+  int delay;
+  int last_cycle;
+  int expected_beats;
+  int beat_count;
+  int op_count;
+  int grant_count;
+
+  int cycle = 0;
+  int errors = 0;
+  int beats_seen = 0;
+  int grants_seen = 0;
+
+  // stream driver
+  int  stream_index = 0;
+  int  offer_from = 0;
+  bit  stream_held = 0;
+  bit  record_start = 1;
+
+  // write channel
+  int  places [$];
+  int  stalled_until = -1;
+
+  // operations
+  int  op_index = 0;
+  int  op_ready = 0;
+  int  op_busy = 0;
+  int  core_reset_until = -1;
+  int  cfg_reset_until = -1;
+  bit  cfg_edge = 0;
+
+  function automatic int gap_of(int index);
+    return int'(beat_words[4*index]);
+  endfunction
+
+  function automatic bit last_of(int index);
+    return beat_words[4*index+1][8];
+  endfunction
+
+  task automatic core_reset_stream(int now);
+    if (!record_start || now >= offer_from) begin
+      while (stream_index < beat_count) begin
+        stream_index = stream_index + 1;
+        if (last_of(stream_index - 1)) begin
+          break;
+        end
+      end
+    end
+    record_start = 1;
+    stream_held = 1;
+  endtask
+
+  task automatic start_ops(int now);
+    logic [63:0] at;
+    logic [63:0] kind;
+    logic [63:0] address;
+    logic [63:0] data;
+    if (core_reset_until == now) begin
+      stream_held = 0;
+      if (stream_index < beat_count) begin
+        offer_from = now + 1 + gap_of(stream_index);
+      end
+    end
+    while (op_busy == 0 && op_index < op_count) begin
+      at = op_words[4*op_index];
+      kind = op_words[4*op_index+1];
+      address = op_words[4*op_index+2];
+      data = op_words[4*op_index+3];
+      if (now < int'(at) || now < op_ready) begin
+        break;
+      end
+      if (kind == 1 || kind == 2) begin
+        if (!cfg_edge) begin
+          break;
+        end
+        if (kind == 1) begin
+          s_axil_awvalid <= 1'b1;
+          s_axil_wvalid <= 1'b1;
+          s_axil_awaddr <= address[7:0];
+          s_axil_wdata <= data[31:0];
+          s_axil_wstrb <= data[35:32];
+          op_busy = 1;
+        end else begin
+          s_axil_arvalid <= 1'b1;
+          s_axil_araddr <= address[7:0];
+          op_busy = 2;
+        end
+      end else if (kind == 3) begin
+        core_reset_until = now + int'(data);
+        core_reset_stream(now);
+        places.delete();
+        op_ready = now;
+      end else if (kind == 4) begin
+        cfg_reset_until = now + int'(data);
+        op_ready = now;
+      end else begin
+        stalled_until = now + int'(data);
+        op_ready = now;
+      end
+      op_index = op_index + 1;
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("case=%s", folder)) begin
+      $fatal(1, "no +case=FOLDER");
+    end
+    $readmemh({folder, "/config.memh"}, config_words);
+    release_cycle = int'(config_words[0]);
+    delay = int'(config_words[1]);
+    last_cycle = int'(config_words[2]);
+    expected_beats = int'(config_words[3]);
+    beat_count = int'(config_words[4]);
+    op_count = int'(config_words[5]);
+    if (beat_count > 0) begin
+      $readmemh({folder, "/beats.memh"}, beat_words, 0, 4*beat_count-1);
+    end
+    if (op_count > 0) begin
+      $readmemh({folder, "/ops.memh"}, op_words, 0, 4*op_count-1);
+    end
+    if (expected_beats > 0) begin
+      $readmemh({folder, "/expect.memh"}, expect_words, 0, 3*expected_beats-1);
+    end
+    if (!$value$plusargs("grants=%d", grant_count)) begin
+      $fatal(1, "no +grants=N");
+    end
+    if (grant_count > 0) begin
+      $readmemh({folder, "/grants.memh"}, grant_words, 0, 4*grant_count-1);
+    end
+    offer_from = release_cycle + 1 + (beat_count > 0 ? gap_of(0) : 0);
+  end
+
+  always @(posedge core_clk) begin
+    // outputs of the cycle that ends at this edge
+    if (cycle > 0) begin
+      for (int b = 0; b < 8; b++) begin
+        if (pin_enable[b] === 1'b1) begin
+          int kind;
+          kind = 0;
+          for (int k = 0; k < 4; k++) begin
+            if (pin_kind[b][k]) begin
+              kind = k;
+            end
+          end
+          if (grants_seen >= grant_count) begin
+            $display("GRANT MISMATCH cycle %0d bank %0d kind %0d address %0h: no grant expected", cycle - 1, b, kind, pin_address[b]);
+            errors = errors + 1;
+          end else if (grant_words[4*grants_seen] != 64'(cycle - 1) || grant_words[4*grants_seen+1] != 64'(b)
+                       || grant_words[4*grants_seen+2] != 64'(kind) || grant_words[4*grants_seen+3] != 64'(pin_address[b])) begin
+            $display("GRANT MISMATCH cycle %0d bank %0d kind %0d address %0h: expected cycle %0d bank %0d kind %0d address %0h",
+                     cycle - 1, b, kind, pin_address[b], grant_words[4*grants_seen], grant_words[4*grants_seen+1],
+                     grant_words[4*grants_seen+2], grant_words[4*grants_seen+3]);
+            errors = errors + 1;
+          end
+          grants_seen = grants_seen + 1;
+        end
+      end
+      if (wch_valid === 1'b1) begin
+        if (beats_seen >= expected_beats || expect_words[3*beats_seen] != 64'(cycle - 1)
+            || expect_words[3*beats_seen+1] != wch_data[127:64] || expect_words[3*beats_seen+2] != wch_data[63:0]) begin
+          $display("BEAT MISMATCH cycle %0d data %032h", cycle - 1, wch_data);
+          errors = errors + 1;
+        end
+        beats_seen = beats_seen + 1;
+        places.push_back(cycle - 1 + delay);
+      end
+      if (s_axis_tvalid && s_axis_tready) begin
+        stream_index = stream_index + 1;
+        record_start = last_of(stream_index - 1);
+        if (stream_index < beat_count) begin
+          offer_from = cycle + gap_of(stream_index);
+        end
+      end
+      cfg_edge = cfg_phase;
+      if (cfg_phase) begin
+        if (s_axil_awready && s_axil_awvalid && s_axil_wvalid) begin
+          s_axil_awvalid <= 1'b0;
+          s_axil_wvalid <= 1'b0;
+        end
+        if (s_axil_arready && s_axil_arvalid) begin
+          s_axil_arvalid <= 1'b0;
+        end
+        if ((s_axil_bvalid && op_busy == 1) || (s_axil_rvalid && op_busy == 2)) begin
+          op_busy = 0;
+          op_ready = cycle;
+        end
+      end
+      if (errors > 0) begin
+        $fatal(1, "GRANT TRACE FAIL at cycle %0d", cycle - 1);
+      end
+    end
+
+    if (cycle > last_cycle) begin
+      if (grants_seen != grant_count || beats_seen != expected_beats) begin
+        $fatal(1, "GRANT TRACE FAIL: %0d of %0d grants, %0d of %0d beats", grants_seen, grant_count, beats_seen, expected_beats);
+      end
+      $display("GRANT TRACE PASS: %0d grants, %0d beats", grants_seen, beats_seen);
+      $finish;
+    end
+
+    // inputs of the cycle that starts at this edge
+    start_ops(cycle);
+    core_rst_n <= cycle >= release_cycle && !(cycle < core_reset_until);
+    cfg_rst_n <= cycle >= release_cycle && !(cycle < cfg_reset_until);
+    if (!stream_held && stream_index < beat_count && cycle >= offer_from) begin
+      s_axis_tvalid <= 1'b1;
+      s_axis_tdata <= beat_words[4*stream_index+3];
+      s_axis_tkeep <= beat_words[4*stream_index+1][7:0];
+      s_axis_tlast <= beat_words[4*stream_index+1][8];
+      s_axis_tuser <= beat_words[4*stream_index+2][15:0];
+    end else begin
+      s_axis_tvalid <= 1'b0;
+    end
+    if (cycle >= stalled_until && places.size() > 0 && places[0] <= cycle) begin
+      wch_credit <= 1'b1;
+      void'(places.pop_front());
+    end else begin
+      wch_credit <= 1'b0;
+    end
+    cycle = cycle + 1;
+  end
+
+endmodule

@@ -1,0 +1,98 @@
+#!/usr/bin/env bash
+# Runs the RTL on each case and compares every SRAM access at the macro pins with grants.memh,
+# and every output beat with expect.memh. Before the real cases it runs a copy of the first case
+# whose grants.memh has one address changed, which must fail.
+#   tests/grant_trace/run.sh [CASE ...]   (default: every case in tests/cases)
+
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+cases_dir=${CASES:-$root/tests/cases}
+work=$root/build/M/grant_trace
+mkdir -p "$work"
+cd "$root"
+
+for tool in poppy python3; do
+  if ! command -v "$tool" >/dev/null; then
+    echo "FAIL  $tool not found"
+    exit 1
+  fi
+done
+if [ -z "${PDK_ROOT:-}" ]; then
+  echo "FAIL  PDK_ROOT not set"
+  exit 1
+fi
+
+if [ $# -gt 0 ]; then
+  cases=$*
+else
+  cases=$(cd "$cases_dir" && for d in */; do [ -f "$d/grants.memh" ] && printf "%s " "${d%/}"; done)
+fi
+if [ -z "$cases" ]; then
+  echo "FAIL  no cases in $cases_dir"
+  exit 1
+fi
+
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+files="-nospecify +define+FUNCTIONAL -v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v
+  $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+  $rtl $here/grant_trace_tb.sv"
+
+entries() {
+  grep -v '^//' "$1" | wc -l
+}
+
+trace() {
+  local folder=$1
+  local log=$2
+  timeout 900 poppy sim --timescale 1ns/1ps --threads 1 --build-threads 4 $files --top grant_trace_tb \
+    "+case=$folder" "+grants=$(entries "$folder/grants.memh")" >"$log" 2>&1 \
+    && grep -q "^GRANT TRACE PASS" "$log"
+}
+
+passed=0
+failed=0
+
+# a wrong expected file must fail
+first=${cases%% *}
+bad=$work/bad_$first
+rm -rf "$bad"
+cp -r "$cases_dir/$first" "$bad"
+python3 - "$bad/grants.memh" <<'PY'
+import sys
+path = sys.argv[1]
+lines = open(path).read().splitlines()
+index = len(lines) // 2
+fields = lines[index].split()
+fields[3] = format(int(fields[3], 16) ^ 1, "x")
+lines[index] = " ".join(fields)
+open(path, "w").write("\n".join(lines) + "\n")
+PY
+if trace "$bad" "$work/bad_$first.log"; then
+  echo "FAIL  $first with a changed grant passed"
+  failed=$((failed + 1))
+elif grep -q "GRANT MISMATCH" "$work/bad_$first.log"; then
+  echo "pass  $first with a changed grant failed as it must"
+  passed=$((passed + 1))
+else
+  echo "FAIL  $first with a changed grant did not reach the comparison (see $work/bad_$first.log)"
+  failed=$((failed + 1))
+fi
+
+for name in $cases; do
+  log=$work/$name.log
+  if trace "$cases_dir/$name" "$log"; then
+    echo "pass  $name: $(grep '^GRANT TRACE PASS' "$log" | cut -d: -f2)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name (see $log)"
+    grep -m 3 "MISMATCH\|FAIL\|rror" "$log"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
