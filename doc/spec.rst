@@ -430,3 +430,140 @@ are eight scan chains of equal length, within one flop, stitched by placement.
 A chain that crosses between the cfg_clk and core_clk branches gets a lockup
 latch (``sg13g2_dllrq_1``), and no chain ends on a synchroniser's first stage.
 Every register bank with an enable is clock-gated with ``sg13g2_slgcp_1``.
+
+Micro-architecture
+------------------
+
+The model (``model/dsf_model.py``) and the RTL share the timing rules below.
+Cycle numbers count core cycles, and an event "at edge n" is seen in cycle n.
+
+Packer
+~~~~~~
+
+The stream pins load a two-entry buffer. ``s_axis_tready`` is a flop that is
+high when the buffer will hold at most one beat, so a beat taken at edge n can
+be used by the packer in cycle n.
+
+In each cycle the packer takes at most one action.
+
+.. list-table::
+   :header-rows: 1
+
+   * - action
+     - bits pushed
+     - when
+   * - first beat of a record
+     - 20-bit header and up to eight bytes
+     - between records, with a beat in the buffer
+   * - following beat
+     - up to eight bytes
+     - in a record, with a beat in the buffer
+   * - padding
+     - up to eight zero bytes
+     - after a ``tlast`` before the declared length
+   * - dropped beat
+     - none
+     - after the declared length, up to ``tlast``
+   * - flush
+     - up to 64 zero bits, no further than the end of the sub data set
+     - between records, with a flush pending and a slot open
+
+The bits of an action are appended to a 144-bit accumulator. The write-data
+register loads the lowest 60 bits of the accumulator, this cycle's bits
+included, when it is empty or granted in the cycle and 60 bits are there. An
+action waits while it would take the accumulator over 144 bits.
+
+A slot opens in the cycle of the action that pushes the first bit of its sub
+data set, and that action waits until the slot is free. The slot takes the set
+number and rotation of the working copies, which then count up by one. An
+``APPLY`` acting in the same cycle loads the working copies instead, and the
+slot that opens keeps the values from before it.
+
+A ``FLUSH`` acting while a slot is open is held pending. The flush pushes zero
+bits in the cycles in which the packer is between records, until the sub data
+set is complete, and a pending flush lapses when its sub data set completes.
+A ``FLUSH`` acting with no slot open is dropped.
+
+Data word ``w`` is requested in bank ``(w mod 8 + w / 8) mod 8`` as soon as it
+is in the write-data register. Its slot closes at the grant of word 895 and is
+closed from the next cycle.
+
+Arbiter
+~~~~~~~
+
+All requests come from registers. After reset every bank's pointer is at the
+row read, so the packer write comes first. The urgent-row change of the
+requirements enters as one term per bank, which masks that bank's column-read
+and parity-write requests while a row read is requested in it and the urgent
+flag is set. The count of beats in flight is a register of the framer.
+
+Column passes
+~~~~~~~~~~~~~
+
+The encoder takes the slots in turn. It takes a closed slot in the first cycle
+in which it is idle, and the lanes of the first pass request from the next
+cycle. Each lane requests rows 0 to 111 of its group and is idle after the
+grant of row 111. The next pass requests from the second cycle after the last
+lane's last grant. After the last pass the encoder is idle, and it takes the
+next slot one cycle later at the earliest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - column read granted in cycle G
+   * - G + 2
+     - word in the read register and selected for its lane
+   * - G + 3
+     - ``col_step`` with the word, and ``col_last`` for row 111
+   * - G + 4
+     - after row 111, the lane's 16 parity words requested, row 112 first
+
+A slot's parity rows become readable in the cycle after the grant of its last
+parity word.
+
+Row reader
+~~~~~~~~~~
+
+The row reader takes the rows of the slots in turn, row 0 first. A row starts
+in cycle t when, in that cycle, no row is active, four cycles have passed since
+the last grant of the previous row, the slot is closed or encoding (with its
+parity written for rows 112 to 127), five credits are available and no
+credit-limit load is pending. The row's eight words are requested from cycle
+t + 1, and the five credits are reserved at the same edge. The next row can
+therefore be granted five cycles after the previous row's last grant at the
+earliest. The slot is freed by the grant of the last word of row 127 and is
+free from the next cycle.
+
+Framer
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - last word of the row granted in cycle G
+   * - G + 2
+     - read registers rotated by the row number modulo 8 into group order
+   * - G + 3
+     - the row buffer holds the whole row
+   * - G + 4 to G + 7
+     - data beats 0 to 3 at the pins
+   * - G + 8
+     - parity beat, computed from the row buffer in cycle G + 7
+
+A beat counts as in flight from the cycle in which it is at the pins. A
+``wch_credit`` pulse at the pins in cycle c returns its credit at edge c + 2.
+At core reset release and at every ``APPLY`` the register value of the credit
+limit is taken into a pending load, which completes in the first cycle with no
+credit reserved and no beat in flight.
+
+Commands and resets
+~~~~~~~~~~~~~~~~~~~
+
+``APPLY`` and ``FLUSH`` act at the cfg_clk edge that ends the control
+register's command cycle, and only when ``cfg_rst_warn`` is low in the cycle
+before that edge. A ``core_rst_n`` that rises in cycle R releases the core
+flops in cycle R + 3. The working copies load from the registers at edge R + 4,
+``s_axis_tready`` rises in cycle R + 4, and the credits are available from
+cycle R + 5.
