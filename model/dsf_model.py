@@ -224,28 +224,28 @@ class Csr:
         return 2, 0, 0
 
     def clock(self, cycle, master, core_in_reset, status):
+        write_ready = self.write_ready
+        bvalid = self.bvalid
+        read_ready = self.read_ready
+        rvalid = self.rvalid
         self.cmd_apply = 0
         self.cmd_flush = 0
-        if self.bvalid and master.bready:
-            self.bvalid = 0
-        if self.write_ready:
-            self.write_ready = 0
+        self.write_ready = int(master.awvalid and master.wvalid and not write_ready and not bvalid)
+        if write_ready and master.awvalid and master.wvalid:
             response, apply, flush = self.write(master.awaddr, master.wdata, master.wstrb, core_in_reset)
             self.bvalid = 1
             self.bresp = response
             self.cmd_apply = apply
             self.cmd_flush = flush
             master.log_write(cycle, response)
-        elif master.awvalid and master.wvalid and not self.bvalid:
-            self.write_ready = 1
-        if self.rvalid and master.rready:
-            self.rvalid = 0
-        if self.read_ready:
-            self.read_ready = 0
+        elif master.bready:
+            self.bvalid = 0
+        self.read_ready = int(master.arvalid and not read_ready and not rvalid)
+        if read_ready and master.arvalid:
             self.rdata, self.rresp = self.read_value(master.araddr, core_in_reset, status)
             self.rvalid = 1
-        elif master.arvalid and not self.rvalid:
-            self.read_ready = 1
+        elif master.rready:
+            self.rvalid = 0
 
 
 # testbench drivers, as the case format defines them
