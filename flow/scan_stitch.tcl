@@ -183,6 +183,7 @@ if {[llength $cfg_flops] > $count / $chain_count} {
             scan_exchange $i $cfg_chain
         }
     }
+    puts "scan stitch: [llength $cfg_flops] cfg_clk flops in chain $cfg_chain"
 }
 
 # both stages of a synchroniser in one chain
