@@ -1,0 +1,187 @@
+Scan
+====
+
+The formatter has full scan in eight chains. Every flip-flop of the netlist is
+replaced by its scan twin after the floorplan, and the chains are stitched by
+placement after the first global placement. Synthesis adds no scan logic, and
+the RTL only declares the scan ports, with ``scan_out`` tied low.
+
+Shift mode
+----------
+
+In shift, ``scan_en`` and ``test_mode`` are 1, both reset ports are held high
+and core_clk runs at 40 ns. ``test_mode`` opens the clock gates through their
+test pins and bypasses the reset synchronisers, so that all flops are clocked
+by core_clk and none is held in reset. A bit given on ``scan_in[i]`` before a
+rising edge appears on ``scan_out[i]`` after as many rising edges as chain
+``i`` has flops.
+
+Replacement
+-----------
+
+``flow/scan_swap.tcl`` runs in ``POST_FLOORPLAN_TCL``. It must run before the
+power grid is built, because scan replacement on IHP is known to crash once the
+grid exists. The grid step then also connects the supply pins of the new flops.
+Each ``sg13g2_dfrbp_*`` and ``sg13g2_dfrbpq_*`` becomes the matching
+``sg13g2_sdfrbp_*`` or ``sg13g2_sdfrbpq_*`` under the same name, with the same
+connections, place and orientation. The twins have two pins more, which
+``swapMaster`` refuses, so each flop is removed and created again.
+
+``SCE`` of each scan flop is connected to ``scan_en``. ``SCD`` is connected to
+the ``Q`` of the same flop until the chains are stitched, so no tie cell is
+needed in between. The test pin ``SCE`` of each ``sg13g2_slgcp_1`` must reach
+``test_mode``. Synthesis usually ties it low and the flow moves it after
+synthesis, so the script only checks it, and moves a pin that is still tied low.
+The SRAMs and the latches inside the clock gates are not scan cells. A flop of
+any other kind stops the run.
+
+Stitching
+---------
+
+``flow/scan_stitch.tcl`` runs in ``POST_GLOBAL_PLACE_TCL``. The pins are placed
+with the floorplan, so the flow skips the global placement without pins, and
+the first placement of the cells is the one before this hook. The script adds
+the lockup latches, their tie cells and one output buffer a chain, and gives
+them places, which detailed placement then legalises.
+
+The flops are divided into eight regions of equal count by cutting the set in
+halves three times, each time across its longer side. The chains are numbered
+from west to east by the centre of their region, as the scan pins are. Each
+chain is then ordered by a nearest-neighbour walk that starts at its
+``scan_in`` pin, and the last flop drives ``scan_out`` through an
+``sg13g2_buf_1`` that takes the place of the tie cell.
+
+Two kinds of flop are kept together:
+
+- The flops clocked through the divider gate in ``dsf_clkctl`` (the cfg_clk
+  branch) form one run in one chain. That chain is the region that holds most
+  of them, and each one from another region changes place with the nearest
+  plain core_clk flop of that chain.
+- The two stages of each ``dsf_sync`` instance, found by their register names
+  ``first`` and ``q``, follow each other in one chain, first stage first. The
+  first stage then feeds only its second stage, and no chain can end on it.
+
+A lockup latch (``sg13g2_dllrq_1``) is placed wherever a chain passes between
+the cfg_clk and core_clk branches, in either direction. It is transparent while
+the launching clock is low. The cell is open when ``GATE_N`` is low, so
+``GATE_N`` takes the launching flop's clock net without an inverter.
+``RESET_B`` is held high by a ``sg13g2_tiehi`` beside the latch. The latch holds the
+launched bit through the high phase, so it adds no cycle to the chain and
+gives the capturing branch half a period of clock skew.
+
+The script writes the order to ``chains.txt`` in the flow's results folder,
+one line a flop from ``scan_in`` to ``scan_out``, with the chain number and the
+instance name. Lockup latches are named ``scan_lockup_<chain>_<n>`` and are not
+listed.
+
+Chains
+------
+
+These figures are from the placed design of the current RTL, with 6,084 flops.
+Chain lengths must not differ by more than one flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - lockup latches
+     - distance between flops (um)
+   * - 0
+     - 760
+     - 0
+     - 11,800
+   * - 1
+     - 760
+     - 0
+     - 11,769
+   * - 2
+     - 761
+     - 0
+     - 11,091
+   * - 3
+     - 761
+     - 0
+     - 11,210
+   * - 4
+     - 760
+     - 1
+     - 11,935
+   * - 5
+     - 760
+     - 0
+     - 11,529
+   * - 6
+     - 761
+     - 0
+     - 11,339
+   * - 7
+     - 761
+     - 0
+     - 10,819
+
+The 86 cfg_clk flops (the control registers) come first in chain 4, because
+they lie nearest to its ``scan_in`` pin, so the chain has one crossing. Its latch
+``scan_lockup_4_0`` is placed between ``u_csr.s_axil_rdata[25]`` and
+``u_packer.set_number[16]``. The synchronisers of the core reset and the cfg
+reset lie inside chains 4 and 3.
+
+Checks
+------
+
+Both checks run the simulator on a netlist with the kit's cell and SRAM models,
+with cell timing off. A missing file, a crash or a time-out counts as a
+failure.
+
+``tests/scan/scan_shift.sh [NETLIST [CHAINS]]`` shifts through all chains at
+once in shift mode. By default it reads the placed netlist
+``build/dsf/gplace/dsf_top.v`` and ``chains.txt`` of the flow. It first checks
+that the lengths differ by at most one flop and that the netlist has as many
+scan flops as the file lists. Each chain then gets 32 bits of 1100, an 8-bit marker that
+carries the chain number, and zeros. Each ``scan_out`` must return the chain's
+pattern after as many cycles as the chain has flops. A cut or reordered link changes
+the bits or the delay, and two swapped chains return the wrong marker.
+
+``tests/xprop/four_state.sh [NETLIST]`` simulates the synthesized netlist
+``build/dsf/synth/dsf_top.v`` by default, in four states from an unknown start.
+Both resets are held low for 8 cycles with the clock running, and then released
+with all inputs idle. For the 48 cycles that follow, ``s_axis_tready``,
+``wch_valid``, ``cfg_phase``, all ``s_axil_*ready`` and ``s_axil_*valid``,
+``s_axil_bresp`` and ``s_axil_rresp`` must be 0 or 1.
+
+.. list-table:: Results on the current RTL
+   :header-rows: 1
+
+   * - check
+     - netlist
+     - result
+   * - scan shift
+     - placed
+     - pass
+   * - scan shift
+     - after the clock tree
+     - pass
+   * - scan shift
+     - placed, first ``SCD`` of the file tied to 0
+     - fails, 22 bits wrong in one chain
+   * - four-state
+     - synthesized
+     - pass
+   * - four-state
+     - placed, after the clock tree
+     - pass
+   * - four-state
+     - synthesized, reset pin of the ``s_axil_bvalid`` flop tied high
+     - fails, ``s_axil_bvalid`` unknown in all 48 cycles
+
+The commands that make the two bad copies are given at the top of each script.
+
+Not covered
+-----------
+
+The simulations have no cell delays, so they do not test shift timing, hold
+between clock branches or the polarity of the lockup latches. Those rest on
+static timing in the shift mode. The capture cycle, ATPG and fault coverage
+are not tested. The four-state check looks only at the control outputs listed
+above, with idle inputs, and says nothing about the data outputs or about a
+start from random two-state values. The routed netlist has not yet been run.
