@@ -176,12 +176,21 @@ with all inputs idle. For the 48 cycles that follow, ``s_axis_tready``,
 
 The commands that make the two bad copies are given at the top of each script.
 
+Two more runs were made on the same design outside these scripts. The stitched
+placed netlist was proved equivalent to the RTL with ``scan_en`` and
+``test_mode`` held at 0, once ``scan_out`` was taken off both sides. The RTL
+ties ``scan_out`` low, so that port must always be left out of the comparison.
+A static timing run in shift mode after the clock tree, at the fast corner with
+placement parasitics, timed ``scan_lockup_4_0`` as a latch open on the low
+clock phase, with 20.2 ns of hold slack to the core flop behind it. The worst
+hold slack of any shift path was 0.15 ns, before any hold repair.
+
 Not covered
 -----------
 
 The simulations have no cell delays, so they do not test shift timing, hold
 between clock branches or the polarity of the lockup latches. Those rest on
-static timing in the shift mode. The capture cycle, ATPG and fault coverage
+static timing in the shift mode, which sign-off runs. The capture cycle, ATPG and fault coverage
 are not tested. The four-state check looks only at the control outputs listed
 above, with idle inputs, and says nothing about the data outputs or about a
 start from random two-state values. The routed netlist has not yet been run.
