@@ -16,7 +16,7 @@ foreach port {scan_en test_mode} {
 }
 
 # flip-flops to their scan twins
-# The twin has two pins more, which swapMaster refuses, so each flop is built again under its own
+# The twin has two pins more, which swapMaster refuses, so each flop is built again under the same
 # name with the same connections, place and orientation.
 set swapped 0
 set others {}
@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus $status
     }
 
-    # SCD holds the flop's own Q until the chains are stitched, so no tie cell is needed meanwhile
+    # SCD takes the flop's Q until the chains are stitched, so no tie cell is needed meanwhile
     [$inst findITerm SCE] connect $port_net(scan_en)
     set q [$inst findITerm Q]
     set q_net [$q getNet]
@@ -122,7 +122,7 @@ foreach inst [$block getInsts] {
     incr moved
 }
 
-# tie cells whose only loads were test pins
+# drivers left without a load
 foreach net [lsort -unique $freed] {
     set drivers {}
     set loads 0
