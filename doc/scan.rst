@@ -40,7 +40,8 @@ Stitching
 
 ``flow/scan_stitch.tcl`` runs in ``POST_GLOBAL_PLACE_TCL``. The pins are placed
 with the floorplan, so the flow skips the global placement without pins, and
-the first placement of the cells is the one before this hook. The script adds
+the first global placement of the cells is the one that ends just before this
+hook. The script adds
 the lockup latches, their tie cells and one output buffer a chain, and gives
 them places, which detailed placement then legalises.
 
@@ -54,8 +55,8 @@ chain is then ordered by a nearest-neighbour walk that starts at its
 Two kinds of flop are kept together:
 
 - The flops clocked through the divider gate in ``dsf_clkctl`` (the cfg_clk
-  branch) form one run in one chain. That chain is the region that holds most
-  of them, and each one from another region changes place with the nearest
+  branch) form one run in one chain. That chain is the one whose region holds
+  most of them, and each one from another region changes place with the nearest
   plain core_clk flop of that chain.
 - The two stages of each ``dsf_sync`` instance, found by their register names
   ``first`` and ``q``, follow each other in one chain, first stage first. The
@@ -65,12 +66,12 @@ A lockup latch (``sg13g2_dllrq_1``) is placed wherever a chain passes between
 the cfg_clk and core_clk branches, in either direction. It is transparent while
 the launching clock is low. The cell is open when ``GATE_N`` is low, so
 ``GATE_N`` takes the launching flop's clock net without an inverter.
-``RESET_B`` is held high by a ``sg13g2_tiehi`` beside the latch. The latch holds the
-launched bit through the high phase, so it adds no cycle to the chain and
-gives the capturing branch half a period of clock skew.
+``RESET_B`` is held high by a ``sg13g2_tiehi`` beside the latch. The latch
+holds the launched bit through the high phase, so it adds no cycle to the chain
+and gives the capturing branch half a period of clock skew.
 
-The script writes the order to ``chains.txt`` in the flow's results folder,
-one line a flop from ``scan_in`` to ``scan_out``, with the chain number and the
+The script writes the order to ``chains.txt`` in the flow's results folder
+(``build/dsf/orfs/results/ihp-sg13g2/dsf/base``), one line a flop from ``scan_in`` to ``scan_out``, with the chain number and the
 instance name. Lockup latches are named ``scan_lockup_<chain>_<n>`` and are not
 listed.
 
