@@ -1,0 +1,88 @@
+include tools/tools.mk
+
+BUILD ?= build/dsf
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/dsf/base
+FLOW_SCRIPTS = flow/config.mk flow/clock_gates.tcl flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl
+
+.PHONY: all synth floorplan place ci-flow check-floorplan FORCE
+
+all: place
+
+# a stage is redone when the hash of its inputs changes, whatever their dates
+define hash_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+synth: $(BUILD)/synth/dsf_top.v
+
+$(BUILD)/synth/inputs.sha256: $(RTL) constraints/dsf_func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(hash_inputs)
+
+$(BUILD)/synth/dsf_top.v: $(BUILD)/synth/inputs.sha256
+	rm -rf $(BUILD)/synth/stages
+	$(SYNTHESIS) $@ $(BUILD)/synth/stages constraints/dsf_func.sdc dsf_top $(RTL) > $(BUILD)/synth/synth.log 2>&1 \
+		|| { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	grep -A8 '^cells' $(BUILD)/synth/synth.log
+
+floorplan: $(BUILD)/floorplan/done
+
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/dsf_top.v $(FLOW_SCRIPTS) constraints/dsf_func.sdc tools/tools.mk FORCE
+	$(hash_inputs)
+
+$(BUILD)/floorplan/done: $(BUILD)/floorplan/inputs.sha256
+	rm -rf $(BUILD)/orfs
+	$(FLOW) do-yosys do-1_synth do-floorplan
+	cp $< $@
+
+$(BUILD)/gplace/inputs.sha256: $(BUILD)/floorplan/done FORCE
+	$(hash_inputs)
+
+$(BUILD)/gplace/done: $(BUILD)/gplace/inputs.sha256
+	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $< $@
+
+place: $(BUILD)/place/dsf_top.def
+
+$(BUILD)/place/inputs.sha256: $(BUILD)/gplace/done flow/place.tcl FORCE
+	$(hash_inputs)
+
+$(BUILD)/place/dsf_top.def: $(BUILD)/place/inputs.sha256
+	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(RESULTS)/3_place.def $@
+
+ci-flow: $(BUILD)/gplace/checks.log $(BUILD)/equivalence/verdict
+
+$(BUILD)/gplace/check_inputs.sha256: $(BUILD)/gplace/done flow/checks.tcl constraints/dsf_func.sdc FORCE
+	$(hash_inputs)
+
+# a constraint that matches nothing shows as a warning of the timer, which fails the check too
+$(BUILD)/gplace/checks.log: $(BUILD)/gplace/check_inputs.sha256
+	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_SDC=constraints/dsf_func.sdc CHECK_DEF=$(BUILD)/gplace/dsf_top.def \
+		CHECK_NETLIST=$(BUILD)/gplace/dsf_top.v $(LAYOUT) flow/checks.tcl > $@.new 2>&1 \
+		|| { tail -30 $@.new; exit 1; }
+	! grep -E 'not found|does nothing|matches nothing' $@.new
+	mv $@.new $@
+	grep -A3 '^worst slack max' $@
+
+$(BUILD)/equivalence/inputs.sha256: $(BUILD)/gplace/checks.log $(RTL) $(EQUIVALENCE_JOB) FORCE
+	$(hash_inputs)
+
+$(BUILD)/equivalence/verdict: $(BUILD)/equivalence/inputs.sha256
+	rm -rf $(BUILD)/equivalence/in $@
+	mkdir -p $(BUILD)/equivalence/in
+	$(REFERENCE) $(BUILD)/equivalence/in/reference.v $(RTL) > $(BUILD)/equivalence/reference.log 2>&1 \
+		|| { tail -20 $(BUILD)/equivalence/reference.log; exit 1; }
+	cp $(BUILD)/gplace/dsf_top.v $(BUILD)/equivalence/in/placed.v
+	cp -r $(BUILD)/synth/stages $(BUILD)/equivalence/in/stages
+	cp $(SLOW_LIB) $(MACRO_SLOW_LIB) $(BUILD)/equivalence/in/
+	cd $(realpath $(BUILD)/equivalence) && $(EQUIVALENCE) > equivalence.log 2>&1 \
+		|| { tail -5 equivalence.log; exit 1; }
+	grep Verdict $(BUILD)/equivalence/equivalence.log | tee $@
+
+check-floorplan: $(BUILD)/place/dsf_top.def
+	python3 tests/floorplan/check_floorplan.py $< --config flow/config.mk --limits signoff/dsf.limits.toml
+
+-include model/murphi/model.mk

@@ -1,0 +1,73 @@
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+
+# core_clk
+create_clock -name core_clk -period 7.5 [get_ports core_clk]
+
+# cfg_clk
+set divider_gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *u_clkctl.u_cfg_gate.*]
+if {[llength $divider_gate] != 1} {
+    error "expected one divider clock gate in dsf_clkctl, found [llength $divider_gate]"
+}
+# Generated on the output of the divider's clock gate in dsf_clkctl. The gate is an integrated cell whose
+# output has a timing arc from CLK alone, so the latency follows the clock pin and no combinational master
+# is needed. A second clock on the same pin would time the cfg registers at 7.5 ns and stop the tree builder.
+create_generated_clock -name cfg_clk -source [get_ports core_clk] -edges {1 2 5} \
+    [get_pins -of_objects $divider_gate -filter "direction == output"]
+
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 0.22 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# functional mode: scan shift off, clock gates and reset synchronisers in normal use
+set_case_analysis 0 [get_ports scan_en]
+# functional mode, as above
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports wch_*]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+
+# stream input
+set stream_in [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser* s_axis_tvalid}]
+set_input_delay {*}$core_outside -max 3.4 $stream_in
+set_input_delay {*}$core_outside -min 0.0 $stream_in
+set_output_delay {*}$core_outside -max 3.4 [get_ports s_axis_tready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports s_axis_tready]
+
+# write channel
+set_input_delay {*}$core_outside -max 3.8 [get_ports wch_credit]
+set_input_delay {*}$core_outside -min 0.0 [get_ports wch_credit]
+set_output_delay {*}$core_outside -max 3.8 [get_ports {wch_data* wch_valid}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {wch_data* wch_valid}]
+
+# axi4-lite
+set axil_in [get_ports s_axil_* -filter "direction == input"]
+set axil_out [get_ports s_axil_* -filter "direction == output"]
+set_input_delay {*}$cfg_outside -max 7.5 $axil_in
+set_input_delay {*}$cfg_outside -min 0.0 $axil_in
+set_output_delay {*}$cfg_outside -max 7.5 $axil_out
+set_output_delay {*}$cfg_outside -min 0.0 $axil_out
+
+# resets, phase and scan
+set other_in [get_ports {core_rst_n cfg_rst_n scan_en test_mode scan_in*}]
+set other_out [get_ports {cfg_phase scan_out*}]
+set_input_delay {*}$core_outside -max 3.75 $other_in
+set_input_delay {*}$core_outside -min 0.0 $other_in
+set_output_delay {*}$core_outside -max 3.75 $other_out
+set_output_delay {*}$core_outside -min 0.0 $other_out

@@ -1,0 +1,44 @@
+export DESIGN_NAME = dsf_top
+export DESIGN_NICKNAME = dsf
+export PLATFORM = ihp-sg13g2
+
+DSF_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+DSF_MACRO = RM_IHPSG13_1P_256x64_c2_bm_bist
+DSF_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+DSF_BUILD ?= $(DSF_HOME)/build/dsf
+
+# synthesis
+export SYNTH_NETLIST_FILES = $(DSF_BUILD)/synth/dsf_top.v
+export SDC_FILE = $(DSF_HOME)/constraints/dsf_func.sdc
+export DSF_SDC = $(SDC_FILE)
+export POST_SYNTH_TCL = $(DSF_HOME)/flow/clock_gates.tcl
+
+# libraries
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(DSF_PLATFORM)/lef/$(DSF_MACRO).lef
+export ADDITIONAL_SLOW_LIBS = $(DSF_PLATFORM)/lib/$(DSF_MACRO)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(DSF_PLATFORM)/lib/$(DSF_MACRO)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(DSF_PLATFORM)/lib/$(DSF_MACRO)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS = $(DSF_PLATFORM)/gds/$(DSF_MACRO).gds
+export LOAD_ADDITIONAL_FILES = 0
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(DSF_HOME)/flow/outline.tcl
+export FOOTPRINT_TCL = $(DSF_HOME)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(DSF_HOME)/flow/floorplan.tcl
+export MACRO_PLACE_HALO = 0 0
+export PDN_TCL = $(DSF_HOME)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(DSF_HOME)/flow/place.tcl
+
+# repair
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,72 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set row_height 3.78
+set site_width 0.48
+
+# banks in name order
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+        lappend macros [list [$inst getName] $inst]
+    }
+}
+set macros [lsort -dictionary -index 0 $macros]
+if {[llength $macros] != 8} {
+    error "floorplan: expected 8 SRAM banks, found [llength $macros]"
+}
+set macro_width [ord::dbu_to_microns [[[lindex $macros 0 1] getMaster] getWidth]]
+set macro_height [ord::dbu_to_microns [[[lindex $macros 0 1] getMaster] getHeight]]
+
+# stack of two facing pairs, centred between the strips
+set channel [expr {16 * $row_height}]
+set back_gap [expr {2 * $row_height}]
+set stack_height [expr {4 * $macro_height + 2 * $channel + $back_gap}]
+set stack_bottom [expr {$core_bottom + $row_height * round(($core_top - $core_bottom - $stack_height) / 2 / $row_height)}]
+set stack_top [expr {$stack_bottom + $stack_height}]
+set west_x $core_left
+set east_x [expr {$core_left + $site_width * floor(($core_right - $core_left - $macro_width) / $site_width)}]
+
+# macro rows from the top: pins down, channel A, pins up, gap, pins down, channel B, pins up
+set rows [list \
+    [expr {$stack_top - $macro_height}] down \
+    [expr {$stack_top - 2 * $macro_height - $channel}] up \
+    [expr {$stack_bottom + $macro_height + $channel}] down \
+    $stack_bottom up]
+
+# the east column is the mirror image of the west one
+set orientations {west,down R0 west,up MX east,down MY east,up R180}
+set halo 4.8
+set index 0
+foreach entry $macros {
+    lassign $entry name inst
+    set side [expr {$index < 4 ? "west" : "east"}]
+    set x [expr {$side eq "west" ? $west_x : $east_x}]
+    set y [lindex $rows [expr {2 * ($index % 4)}]]
+    set facing [lindex $rows [expr {2 * ($index % 4) + 1}]]
+    place_macro -macro_name $name -location [list $x $y] -orientation [dict get $orientations $side,$facing] -exact
+    $inst setPlacementStatus FIRM
+
+    # keep-outs: a row along the pin edge for pin access, a halo on the channel side
+    if {$facing eq "down"} {
+        create_blockage -region [list $x [expr {$y - $row_height}] [expr {$x + $macro_width}] $y]
+    } else {
+        create_blockage -region [list $x [expr {$y + $macro_height}] [expr {$x + $macro_width}] [expr {$y + $macro_height + $row_height}]]
+    }
+    if {$side eq "west"} {
+        create_blockage -region [list [expr {$x + $macro_width}] $y [expr {$x + $macro_width + $halo}] [expr {$y + $macro_height}]]
+    } else {
+        create_blockage -region [list [expr {$x - $halo}] $y $x [expr {$y + $macro_height}]]
+    }
+    incr index
+}
+
+# nothing between the backs of the two pairs
+foreach x [list $west_x $east_x] {
+    set gap_bottom [expr {$stack_bottom + 2 * $macro_height + $channel}]
+    create_blockage -region [list $x $gap_bottom [expr {$x + $macro_width}] [expr {$gap_bottom + $back_gap}]]
+}
+
