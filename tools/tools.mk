@@ -1,0 +1,21 @@
+THREADS = 6
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_SLOW_LIB = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# synthesis: netlist, stages folder, constraints, top, sources
+SYNTHESIS = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) gatesyn $(CURDIR)/tools/synth.tcl
+
+# reference for the equivalence check: output, sources
+REFERENCE = gatesyn ref --top dsf_top --lib $(SLOW_LIB) --lib $(MACRO_SLOW_LIB) --threads $(THREADS) -o
+
+# place and route, through the stock flow
+LAYOUT_TOOL = /usr/local/bin/laypnr
+LAYOUT = $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS)
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) WORK_HOME=$(CURDIR)/$(BUILD)/orfs DSF_BUILD=$(CURDIR)/$(BUILD)
+
+# equivalence of the placed netlist, run from the job's own folder
+EQUIVALENCE_JOB = tools/eqcheck.yaml
+EQUIVALENCE = eqcheck --config $(CURDIR)/$(EQUIVALENCE_JOB)
