@@ -5,7 +5,7 @@ RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/dsf/base
 FLOW_SCRIPTS = flow/config.mk flow/clock_gates.tcl flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl
 
-.PHONY: all synth floorplan place ci-flow check-floorplan FORCE
+.PHONY: all synth floorplan place ci-flow check-floorplan report FORCE
 
 all: place
 
@@ -86,3 +86,9 @@ check-floorplan: $(BUILD)/place/dsf_top.def
 	python3 tests/floorplan/check_floorplan.py $< --config flow/config.mk --limits signoff/dsf.limits.toml
 
 -include model/murphi/model.mk
+
+# figures of the placed design for runs/runs.csv: slack, area, cells, the arbiter loop and congestion
+report: $(BUILD)/place/dsf_top.def
+	REPORT_ODB=$(RESULTS)/3_place.odb REPORT_SDC=constraints/dsf_func.sdc REPORT_CONGESTION=$(BUILD)/place/congestion.rpt \
+		$(LAYOUT) flow/report.tcl > $(BUILD)/place/report.log 2>&1 || { tail -20 $(BUILD)/place/report.log; exit 1; }
+	grep FIGURES $(BUILD)/place/report.log

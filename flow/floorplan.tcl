@@ -22,7 +22,7 @@ set macro_width [ord::dbu_to_microns [[[lindex $macros 0 1] getMaster] getWidth]
 set macro_height [ord::dbu_to_microns [[[lindex $macros 0 1] getMaster] getHeight]]
 
 # stack of two facing pairs, centred between the strips
-set channel [expr {16 * $row_height}]
+set channel [expr {21 * $row_height}]
 set back_gap [expr {2 * $row_height}]
 set stack_height [expr {4 * $macro_height + 2 * $channel + $back_gap}]
 set stack_bottom [expr {$core_bottom + $row_height * round(($core_top - $core_bottom - $stack_height) / 2 / $row_height)}]
