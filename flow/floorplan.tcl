@@ -40,6 +40,7 @@ set rows [list \
 # the east column is the mirror image of the west one
 set orientations {west,down R0 west,up MX east,down MY east,up R180}
 set halo 4.8
+set faces {}
 set index 0
 foreach entry $macros {
     lassign $entry name inst
@@ -49,6 +50,7 @@ foreach entry $macros {
     set facing [lindex $rows [expr {2 * ($index % 4) + 1}]]
     place_macro -macro_name $name -location [list $x $y] -orientation [dict get $orientations $side,$facing] -exact
     $inst setPlacementStatus FIRM
+    lappend faces $inst $facing
 
     # keep-outs: a row along the pin edge for pin access, a halo on the channel side
     if {$facing eq "down"} {
@@ -70,3 +72,43 @@ foreach x [list $west_x $east_x] {
     create_blockage -region [list $x $gap_bottom [expr {$x + $macro_width}] [expr {$gap_bottom + $back_gap}]]
 }
 
+# read registers in the pin channel under their A_DOUT pins, two rows beyond the keep-out row
+# The macro's A_DOUT load limit reads 6.4e-14 pF, which no wire meets, so repair would put a buffer on
+# every bit. The nets are left alone instead, and the register sits a few microns from its pin.
+set row_orients {}
+foreach row [$block getRows] {
+    dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set placed 0
+foreach {inst facing} $faces {
+    set edge [expr {$facing eq "down" ? [ord::dbu_to_microns [[$inst getBBox] yMin]] : [ord::dbu_to_microns [[$inst getBBox] yMax]]}]
+    if {$facing eq "down"} {
+        set first [expr {$core_bottom + $row_height * (floor(($edge - $core_bottom) / $row_height) - 3)}]
+        set second [expr {$first - $row_height}]
+    } else {
+        set first [expr {$core_bottom + $row_height * (ceil(($edge - $core_bottom) / $row_height) + 1)}]
+        set second [expr {$first + $row_height}]
+    }
+    foreach term [$inst getITerms] {
+        if {![regexp {^A_DOUT\[(\d+)\]$} [[$term getMTerm] getName] -> bit] || [$term getNet] eq "NULL"} {
+            continue
+        }
+        set net [$term getNet]
+        foreach sink [$net getITerms] {
+            set register [$sink getInst]
+            if {$register eq $inst || ![string match sg13g2_*df* [[$register getMaster] getName]]} {
+                continue
+            }
+            set width [ord::dbu_to_microns [[$register getMaster] getWidth]]
+            set pin_x [ord::dbu_to_microns [expr {([[$term getBBox] xMin] + [[$term getBBox] xMax]) / 2}]]
+            set x [expr {$core_left + $site_width * round(($pin_x - $width / 2 - $core_left) / $site_width)}]
+            set y [expr {$bit % 2 ? $second : $first}]
+            $register setOrient [dict get $row_orients [ord::microns_to_dbu $y]]
+            $register setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+            $register setPlacementStatus FIRM
+            incr placed
+        }
+        set_dont_touch $net
+    }
+}
+puts "floorplan: $placed read registers placed at their pins"
