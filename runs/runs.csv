@@ -1,0 +1,9 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow_gcells,area_um2,cells,arbiter_slack_ns,change
+01,synthesis,-1.819,-401.429,,,563915,29850,,first synthesis of the full RTL at 12 columns; slack by ideal clocks and fan-out wires before repair
+02,global placement,-0.545,-16.852,-0.349,,610664,,,outline 2023.20 x 1349.46 um from run 01; 60 um pin channels
+03,detailed placement,0.000,0.000,-0.336,2098,603836,35634,1.526,as run 02
+04,detailed placement,-0.542,-1.576,-0.251,1724,605289,35801,2.282,79 um pin channels; Metal5 macro straps 2.5 um at 40 um
+05,detailed placement,0.000,0.000,-0.251,1686,601733,35388,2.103,setup repair after detailed placement
+06,detailed placement,0.000,0.000,-0.202,1901,601029,35107,1.681,read registers fixed under their A_DOUT pins
+07,detailed placement,-0.848,-17.594,0.163,8183,654512,39768,1.141,unit regions for packer framer RS encoder and control; rejected
+08,detailed placement,-1.010,-2.225,-0.153,6635,612912,36379,1.809,unit regions for packer framer and control; rejected
