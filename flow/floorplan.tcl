@@ -30,8 +30,8 @@ set stack_top [expr {$stack_bottom + $stack_height}]
 set west_x $core_left
 set east_x [expr {$core_left + $site_width * floor(($core_right - $core_left - $macro_width) / $site_width)}]
 
-# macro rows from the top: pins down, channel A, pins up, gap, pins down, channel B, pins up
-set rows [list \
+# macro levels from the top: pins down, channel A, pins up, gap, pins down, channel B, pins up
+set levels [list \
     [expr {$stack_top - $macro_height}] down \
     [expr {$stack_top - 2 * $macro_height - $channel}] up \
     [expr {$stack_bottom + $macro_height + $channel}] down \
@@ -46,8 +46,8 @@ foreach entry $macros {
     lassign $entry name inst
     set side [expr {$index < 4 ? "west" : "east"}]
     set x [expr {$side eq "west" ? $west_x : $east_x}]
-    set y [lindex $rows [expr {2 * ($index % 4)}]]
-    set facing [lindex $rows [expr {2 * ($index % 4) + 1}]]
+    set y [lindex $levels [expr {2 * ($index % 4)}]]
+    set facing [lindex $levels [expr {2 * ($index % 4) + 1}]]
     place_macro -macro_name $name -location [list $x $y] -orientation [dict get $orientations $side,$facing] -exact
     $inst setPlacementStatus FIRM
     lappend faces $inst $facing
