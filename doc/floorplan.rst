@@ -229,6 +229,8 @@ Results
      - 35,107, 601,029 um2
    * - utilisation
      - 49.3%
+   * - density of the bottom strip, top strip, central channel, pin channels
+     - 29%, 24%, 51%, 34%
    * - congested gcells (global route estimate)
      - 1,901, up to 202%
 
@@ -285,7 +287,7 @@ supply pin or grid that is not connected.
 
 The floorplan check holds the placed DEF to the outline (3:2 within 1%),
 utilisation (56% or less before the tree), macro columns, facing pairs and
-orientations, the keep-outs, the pin edges and bus order, the region densities
-(70% or less) where regions exist, eight scan chains within one flop where
-chains exist, and the routing and supply layers of the configuration and the
-specification's limits.
+orientations, the keep-outs, the pin edges and bus order, the cell density of
+the strips, the central channel and the pin channels (70% or less), eight scan
+chains within one flop where chains exist, and the routing and supply layers of
+the configuration and the specification's limits.

@@ -242,6 +242,30 @@ def main():
         if along != sorted(along) and along != sorted(along, reverse=True):
             failures.append(f"{bus} pins are not in bus order")
 
+    # the plan's areas at 70% or less: strips, central channel, pin channels
+    if len(macros) == 8 and not missing_sizes:
+        west_right = max(boxes[n][2] for n in macros[:4])
+        east_left = min(boxes[n][0] for n in macros[4:])
+        levels = sorted({(boxes[n][1], boxes[n][3]) for n in macros})
+        areas = {"bottom strip": [(core[0], core[1], core[2], stack_bottom)],
+                 "top strip": [(core[0], stack_top, core[2], core[3])],
+                 "central channel": [(west_right, stack_bottom, east_left, stack_top)],
+                 "pin channels": [(x1, levels[i][1], x2, levels[i + 1][0]) for i in (0, 2)
+                                  for x1, x2 in ((core[0], west_right), (east_left, core[2]))]}
+        for label, parts in areas.items():
+            room = sum(um(b[2] - b[0]) * um(b[3] - b[1]) for b in parts)
+            room -= sum(um(max(0, min(b[2], k[2]) - max(b[0], k[0]))) * um(max(0, min(b[3], k[3]) - max(b[1], k[1])))
+                        for b in parts for k in keepouts)
+            used = 0.0
+            for name in cells:
+                box = cell_box(name)
+                x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+                if any(b[0] <= x < b[2] and b[1] <= y < b[3] for b in parts):
+                    used += um(box[2] - box[0]) * um(box[3] - box[1])
+            notes.append(f"{label}: density {100 * used / room:.0f}%")
+            if used / room > REGION_DENSITY:
+                failures.append(f"{label} at {100 * used / room:.0f}%, over {100 * REGION_DENSITY:.0f}%")
+
     # regions at 70% or less
     for group, (region, members) in design["groups"].items():
         region_boxes = design["regions"].get(region, [])
