@@ -258,6 +258,7 @@ Flow
      - slack, arbiter loop, area, cells and congestion of the placed design
 
 A stage is redone when the SHA-256 of its inputs changes, whatever their dates.
+From a clean build, ``ci-flow`` takes about half a minute on six threads.
 The flow checks of ``ci-flow`` fail on an unconstrained endpoint, an unclocked
 register or a loop (``check_setup``), a constraint that matches nothing, a macro
 that is unplaced, turned, outside the core, off the grid or overlapping, and a
