@@ -10,7 +10,6 @@ DSF_BUILD ?= $(DSF_HOME)/build/dsf
 # synthesis
 export SYNTH_NETLIST_FILES = $(DSF_BUILD)/synth/dsf_top.v
 export SDC_FILE = $(DSF_HOME)/constraints/dsf_func.sdc
-export DSF_SDC = $(SDC_FILE)
 export POST_SYNTH_TCL = $(DSF_HOME)/flow/clock_gates.tcl
 
 # libraries
@@ -30,8 +29,6 @@ export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = $(DSF_HOME)/flow/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export IO_PLACER_H = Metal3
-export IO_PLACER_V = Metal2
 
 # placement
 export PLACE_DENSITY = 0.60
