@@ -83,7 +83,8 @@ $(BUILD)/equivalence/verdict: $(BUILD)/equivalence/inputs.sha256
 	grep Verdict $(BUILD)/equivalence/equivalence.log | tee $@
 
 check-floorplan: $(BUILD)/place/dsf_top.def
-	python3 tests/floorplan/check_floorplan.py $< --config flow/config.mk --limits signoff/dsf.limits.toml
+	python3 tests/floorplan/check_floorplan.py $< --config flow/config.mk --limits signoff/dsf.limits.toml \
+		--chains $(RESULTS)/chains.txt
 
 -include model/murphi/model.mk
 

@@ -117,6 +117,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--limits", default="signoff/dsf.limits.toml")
+    parser.add_argument("--chains", help="chain order written by the stitching, one 'chain instance' a line")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms/ihp-sg13g2"))
     args = parser.parse_args()
@@ -124,6 +125,11 @@ def main():
     lefs = [os.path.join(args.platform, "lef", name) for name in ("sg13g2_stdcell.lef", f"{MACRO}.lef")]
     sizes = read_lef_sizes(lefs)
     design = read_def(args.def_file)
+    if args.chains and os.path.exists(args.chains):
+        for line in open(args.chains):
+            words = line.split()
+            if len(words) == 2:
+                design["scan_chains"].setdefault(words[0], []).append(words[1])
     settings = read_settings(args.config)
     limits = tomllib.load(open(args.limits, "rb"))
     unit = design["units"]
