@@ -286,6 +286,11 @@ supply pin or grid that is not connected.
    * - ``POST_GLOBAL_PLACE_TCL``
      - free, for the stitching of the scan chains
 
+With ``flow/scan_swap.tcl`` and ``flow/scan_stitch.tcl`` set in these two hooks
+on the command line, the placed design kept +0.569 ns of setup slack and
++1.412 ns on the arbiter loop, at 52.8% utilisation, with eight chains of 760
+and 761 flops (run 09).
+
 The floorplan check holds the placed DEF to the outline (3:2 within 1%),
 utilisation (56% or less before the tree), macro columns, facing pairs and
 orientations, the keep-outs, the pin edges and bus order, the cell density of

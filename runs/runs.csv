@@ -7,3 +7,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_gcells,area_um2,cells,arbiter_slack_ns,
 06,detailed placement,0.000,0.000,-0.202,1901,601029,35107,1.681,read registers fixed under their A_DOUT pins
 07,detailed placement,-0.848,-17.594,0.163,8183,654512,39768,1.141,unit regions for packer framer RS encoder and control; rejected
 08,detailed placement,-1.010,-2.225,-0.153,6635,612912,36379,1.809,unit regions for packer framer and control; rejected
+09,detailed placement,0.000,0.000,-0.405,1728,696860,36368,1.412,as run 06 with the scan swap and stitching hooks set on the command line; eight chains of 760 and 761
