@@ -4,7 +4,7 @@ set -u
 
 units=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$units/../.." && pwd)
-work=$root/build/D/units
+work=$root/build/units
 mkdir -p "$work"
 cd "$root"
 
@@ -13,8 +13,9 @@ failed=0
 
 simulate() {
   local log=$1
-  shift
-  timeout 600 poppy sim --timescale 1ns/1ps --threads 1 --build-threads 2 "$@" >"$log" 2>&1
+  local top=$2
+  shift 2
+  "$root/tools/sim_rtl.sh" "$log" "$top" "$@"
 }
 
 # A bench must pass as it stands and fail under each of its faults. A fault (+fault=NAME) corrupts
@@ -29,7 +30,7 @@ bench() {
   local tag=$top${1:+_${*//[^A-Za-z0-9]/}}
   local log=$work/$tag.log
 
-  if simulate "$log" $files "$units/$top.sv" --top "$top" "$@" && grep -q "^PASS $top" "$log"; then
+  if simulate "$log" "$top" $files "$units/$top.sv" "$@" && grep -q "^PASS $top" "$log"; then
     echo "pass  $name"
     passed=$((passed + 1))
   else
@@ -47,7 +48,7 @@ bench() {
       expect=${entry#*=}
     fi
     log=$work/$tag.fault_$fault.log
-    if ! simulate "$log" $files "$units/$top.sv" --top "$top" "$@" "+fault=$fault" \
+    if ! simulate "$log" "$top" $files "$units/$top.sv" "$@" "+fault=$fault" \
         && grep -qF "$expect" "$log"; then
       echo "pass  $name +fault=$fault (failed as it must)"
       passed=$((passed + 1))
@@ -62,16 +63,14 @@ bench tb_rs_column "rtl/dsf_rs_column.sv" "syndrome"
 
 # progress and coverage were seen to fail while the parity consumer never drained in some passes
 rs_enc="rtl/dsf_rs_column.sv rtl/dsf_rs_enc.sv"
-bench tb_rs_enc "$rs_enc" "syndrome pending overrun=rtl/dsf_rs_enc.sv:" -GCOLUMNS=6
-bench tb_rs_enc "$rs_enc" "syndrome pending overrun=rtl/dsf_rs_enc.sv:" -GCOLUMNS=12
-bench tb_rs_enc "$rs_enc" "syndrome pending overrun=rtl/dsf_rs_enc.sv:" -GCOLUMNS=18
+bench tb_rs_enc "$rs_enc" "syndrome pending overrun=rtl/dsf_rs_enc.sv:" COLUMNS=6
+bench tb_rs_enc "$rs_enc" "syndrome pending overrun=rtl/dsf_rs_enc.sv:" COLUMNS=12
+bench tb_rs_enc "$rs_enc" "syndrome pending overrun=rtl/dsf_rs_enc.sv:" COLUMNS=18
 
 bench tb_ldpc_enc "rtl/dsf_ldpc_enc.sv" "equations"
 
-# the kit's own model of the clock gate cell
-cells=${PDK_ROOT:-/PDK_ROOT-unset}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-kit="-nospecify -v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v"
-bench tb_clkctl "$kit rtl/dsf_sync.sv rtl/dsf_clock_gate.sv rtl/dsf_clkctl.sv" "powerup edges phase sync reset test"
+# the clock gate cell comes from the kit's model
+bench tb_clkctl "rtl/dsf_sync.sv rtl/dsf_clock_gate.sv rtl/dsf_clkctl.sv" "powerup edges phase sync reset test"
 
 bench tb_csr "rtl/dsf_csr.sv" "reset handshake data response command"
 
