@@ -7,8 +7,8 @@ MACRO_SLOW_LIB = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_
 # synthesis: netlist, stages folder, constraints, top, sources
 SYNTHESIS = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) gatesyn $(CURDIR)/tools/synth.tcl
 
-# reference for the equivalence check: output, sources
-REFERENCE = gatesyn ref --top dsf_top --lib $(SLOW_LIB) --lib $(MACRO_SLOW_LIB) --threads $(THREADS) -o
+# reference for the equivalence check without scan_out: output, sources
+REFERENCE = gatesyn ref --top dsf_top --lib $(SLOW_LIB) --lib $(MACRO_SLOW_LIB) --remove-port scan_out --threads $(THREADS) -o
 
 # place and route, through the stock flow
 LAYOUT_TOOL = /usr/local/bin/laypnr
