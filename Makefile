@@ -3,7 +3,7 @@ include tools/tools.mk
 BUILD ?= build/dsf
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/dsf/base
-FLOW_SCRIPTS = flow/config.mk flow/clock_gates.tcl flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl
+FLOW_SCRIPTS = flow/config.mk flow/clock_gates.tcl flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 
 .PHONY: all synth floorplan place ci-flow check-floorplan report FORCE
 
@@ -37,7 +37,7 @@ $(BUILD)/floorplan/done: $(BUILD)/floorplan/inputs.sha256
 	$(FLOW) do-yosys do-1_synth do-floorplan
 	cp $< $@
 
-$(BUILD)/gplace/inputs.sha256: $(BUILD)/floorplan/done FORCE
+$(BUILD)/gplace/inputs.sha256: $(BUILD)/floorplan/done flow/scan_stitch.tcl FORCE
 	$(hash_inputs)
 
 $(BUILD)/gplace/done: $(BUILD)/gplace/inputs.sha256
@@ -70,12 +70,25 @@ $(BUILD)/gplace/checks.log: $(BUILD)/gplace/check_inputs.sha256
 $(BUILD)/equivalence/inputs.sha256: $(BUILD)/gplace/checks.log $(RTL) $(EQUIVALENCE_JOB) FORCE
 	$(hash_inputs)
 
+# The RTL ties scan_out low and the stitched netlist drives it from the chains, so the port leaves both
+# sides. In the copy of the netlist it becomes a wire that nothing reads.
+define DROP_SCAN_OUT
+import re, sys
+text = open(sys.argv[1]).read()
+text, ports = re.subn(r'\n\s*scan_out,', '', text, count=1)
+text, outputs = re.subn(r'^ output (\[7:0\]) scan_out;', r' wire \1 scan_out;', text, count=1, flags=re.M)
+if ports != 1 or outputs != 1:
+    sys.exit('scan_out not found in the port list and declarations of ' + sys.argv[1])
+open(sys.argv[2], 'w').write(text)
+endef
+export DROP_SCAN_OUT
+
 $(BUILD)/equivalence/verdict: $(BUILD)/equivalence/inputs.sha256
 	rm -rf $(BUILD)/equivalence/in $@
 	mkdir -p $(BUILD)/equivalence/in
 	$(REFERENCE) $(BUILD)/equivalence/in/reference.v $(RTL) > $(BUILD)/equivalence/reference.log 2>&1 \
 		|| { tail -20 $(BUILD)/equivalence/reference.log; exit 1; }
-	cp $(BUILD)/gplace/dsf_top.v $(BUILD)/equivalence/in/placed.v
+	python3 -c "$$DROP_SCAN_OUT" $(BUILD)/gplace/dsf_top.v $(BUILD)/equivalence/in/placed.v
 	cp -r $(BUILD)/synth/stages $(BUILD)/equivalence/in/stages
 	cp $(SLOW_LIB) $(MACRO_SLOW_LIB) $(BUILD)/equivalence/in/
 	cd $(realpath $(BUILD)/equivalence) && $(EQUIVALENCE) > equivalence.log 2>&1 \

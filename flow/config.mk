@@ -25,6 +25,7 @@ export LOAD_ADDITIONAL_FILES = 0
 export PRE_FLOORPLAN_TCL = $(DSF_HOME)/flow/outline.tcl
 export FOOTPRINT_TCL = $(DSF_HOME)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DSF_HOME)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(DSF_HOME)/flow/scan_swap.tcl
 export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = $(DSF_HOME)/flow/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -34,6 +35,7 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(DSF_HOME)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DSF_HOME)/flow/place.tcl
 
 # repair
