@@ -1,0 +1,4 @@
+.PHONY: model
+
+model:
+	bash model/murphi/run.sh
