@@ -273,7 +273,7 @@ class StreamDriver:
             self.offer_from = cycle + 1 + self.beats[self.index].gap
 
     def core_reset(self, cycle):
-        mid_record = not self.record_start or cycle >= self.offer_from
+        mid_record = not self.record_start or cycle > self.offer_from
         if mid_record:
             while self.index < len(self.beats):
                 last = self.beats[self.index].last
@@ -351,8 +351,13 @@ class Bench:
         return core, cfg
 
     def start_ops(self, cycle, cfg_edge):
-        if self.core_reset_until == cycle:
-            self.stream.core_release(cycle)
+        if self.op_busy in ("core_reset", "cfg_reset", "stall"):
+            if cycle < self.op_end:
+                return
+            if self.op_busy == "core_reset":
+                self.stream.core_release(cycle)
+            self.op_busy = None
+            self.op_ready = cycle
         while self.op_busy is None and self.op_index < len(self.case.ops):
             op_cycle, kind, address, data = self.case.ops[self.op_index]
             if cycle < max(op_cycle, self.op_ready):
@@ -372,17 +377,20 @@ class Bench:
                     master.arvalid = 1
                     master.araddr = address & 0xFF
                     self.op_busy = "read"
-            elif kind == 3:
-                self.core_reset_until = cycle + data
+                self.op_index += 1
+                return
+            self.op_end = cycle + data
+            if kind == 3:
+                self.core_reset_until = self.op_end
                 self.stream.core_reset(cycle)
                 self.channel.forget()
-                self.op_ready = cycle
+                self.op_busy = "core_reset"
             elif kind == 4:
-                self.cfg_reset_until = cycle + data
-                self.op_ready = cycle
+                self.cfg_reset_until = self.op_end
+                self.op_busy = "cfg_reset"
             elif kind == 5:
-                self.channel.stalled_until = cycle + data
-                self.op_ready = cycle
+                self.channel.stalled_until = self.op_end
+                self.op_busy = "stall"
             else:
                 raise ValueError(f"unknown operation kind {kind}")
             self.op_index += 1
@@ -992,13 +1000,15 @@ class Core:
 # whole block with its testbench
 
 class Result:
-    def __init__(self, beats, grants, checks, reads, writes, cuts):
+    def __init__(self, beats, grants, checks, reads, writes, cuts, bench):
         self.beats = beats
         self.grants = grants
         self.checks = checks
         self.reads = reads
         self.writes = writes
         self.cuts = cuts
+        self.stream_index = bench.stream.index
+        self.ops_done = bench.op_index == len(bench.case.ops) and bench.op_busy is None
 
 
 def simulate(case, columns, trace=None):
@@ -1025,7 +1035,7 @@ def simulate(case, columns, trace=None):
             csr.reset()
         core_in_reset = levels["core_rst_warn"] or not levels["core_rst_sync_n"]
         beat = bench.stream.offering(cycle)
-        credit = bench.channel.credit(cycle)
+        credit = bench.channel.credit(cycle) if core_rst_n else 0
         inputs = {"tvalid": beat is not None, "beat": beat, "credit": credit}
         tready = core.tready
         wch_valid = core.wch_valid
@@ -1068,11 +1078,11 @@ def simulate(case, columns, trace=None):
         # testbench samples at the edge
         if beat is not None and tready:
             bench.stream.taken(cycle)
-        if wch_valid:
+        if wch_valid and core_rst_n:
             bench.channel.beat(cycle)
         clocks.clock(core_rst_n, cfg_rst_n)
         previous_tick = tick
-    return Result(beats, grants, checks, reads, bench.master.log, cuts)
+    return Result(beats, grants, checks, reads, bench.master.log, cuts, bench)
 
 
 # self-check of the produced beats

@@ -89,12 +89,27 @@ def last_beat_of_set(beats, count):
     return None
 
 
+def record_ends(beats):
+    return [index + 1 for index, beat in enumerate(beats) if (beat[1] >> 8) & 1]
+
+
 def finish(stimulus, folder, columns, sets, margin=16, horizon=20000):
-    beats = run(stimulus, folder, horizon, columns).beats
-    end = last_beat_of_set(beats, sets)
-    if end is None:
-        raise SystemExit(f"{folder}: fewer than {sets} sub data sets within {horizon} cycles")
-    return end + margin
+    # The run ends a few cycles after the last sub data set it needs, and records that the stream
+    # would not have finished by then are left out, so every beat of the case is taken.
+    for _ in range(8):
+        result = run(stimulus, folder, horizon, columns)
+        end = last_beat_of_set(result.beats, sets)
+        if end is None:
+            raise SystemExit(f"{folder}: fewer than {sets} sub data sets within {horizon} cycles")
+        last_cycle = end + margin
+        result = run(stimulus, folder, last_cycle, columns)
+        if result.stream_index == len(stimulus.beats) and result.ops_done:
+            return last_cycle
+        if not result.ops_done:
+            raise SystemExit(f"{folder}: operations still running in cycle {last_cycle}")
+        kept = max([0] + [end for end in record_ends(stimulus.beats) if end <= result.stream_index])
+        stimulus.beats = stimulus.beats[:kept]
+    raise SystemExit(f"{folder}: the stream does not settle")
 
 
 # cases
@@ -195,13 +210,13 @@ def csr_errors_case(s):
     s.record(300, gap=300)
     s.records(int(1.3 * SET_BYTES), 64, 300)
     s.core_reset(600, 40)
-    s.write(602, CONTROL, APPLY | FLUSH)
-    s.read(602, RECORDS)
-    s.read(602, CREDITS)
-    s.read(602, SET_START)
-    s.read(650, RECORDS)
-    s.write(650, CONTROL, FLUSH)
-    s.read(660, STATUS)
+    s.write(600, CONTROL, APPLY | FLUSH)
+    s.read(600, RECORDS)
+    s.read(600, CREDITS)
+    s.read(600, SET_START)
+    s.read(700, RECORDS)
+    s.write(700, CONTROL, FLUSH)
+    s.read(720, STATUS)
     return 1
 
 
