@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module grant_trace_tb;
+module grant_trace_tb #(
+  parameter int COLUMNS = 12
+);
 
   localparam int MAX_BEATS = 16384;
   localparam int MAX_OPS = 256;
@@ -39,7 +41,9 @@ module grant_trace_tb;
 
   always #3.75 core_clk = ~core_clk;
 
-  dsf_top dut (
+  dsf_top #(
+    .COLUMNS (COLUMNS)
+  ) dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .cfg_rst_n      (cfg_rst_n),
@@ -78,11 +82,15 @@ module grant_trace_tb;
 
   // macro pins, and the kind that won each bank
   logic [7:0] pin_enable;
+  logic [7:0] pin_write;
+  logic [7:0] pin_read;
   logic [7:0] pin_address [8];
   logic [3:0] pin_kind [8];
 
   for (genvar b = 0; b < 8; b++) begin : g_monitor
     assign pin_enable[b] = dut.u_buffer.g_bank[b].u_bank.u_macro.A_MEN;
+    assign pin_write[b] = dut.u_buffer.g_bank[b].u_bank.u_macro.A_WEN;
+    assign pin_read[b] = dut.u_buffer.g_bank[b].u_bank.u_macro.A_REN;
     assign pin_address[b] = dut.u_buffer.g_bank[b].u_bank.u_macro.A_ADDR;
     assign pin_kind[b] = dut.u_bank_arb.g_bank[b].grant;
   end
@@ -121,9 +129,12 @@ module grant_trace_tb;
   int  op_index = 0;
   int  op_ready = 0;
   int  op_busy = 0;
+  int  op_kind = 0;
+  int  op_end = 0;
   int  core_reset_until = -1;
   int  cfg_reset_until = -1;
   bit  cfg_edge = 0;
+  bit  core_level = 0;
 
   function automatic int gap_of(int index);
     return int'(beat_words[4*index]);
@@ -134,7 +145,7 @@ module grant_trace_tb;
   endfunction
 
   task automatic core_reset_stream(int now);
-    if (!record_start || now >= offer_from) begin
+    if (!record_start || now > offer_from) begin
       while (stream_index < beat_count) begin
         stream_index = stream_index + 1;
         if (last_of(stream_index - 1)) begin
@@ -146,16 +157,24 @@ module grant_trace_tb;
     stream_held = 1;
   endtask
 
+  // resets and stalls hold the operations after them until they end
   task automatic start_ops(int now);
     logic [63:0] at;
     logic [63:0] kind;
     logic [63:0] address;
     logic [63:0] data;
-    if (core_reset_until == now) begin
-      stream_held = 0;
-      if (stream_index < beat_count) begin
-        offer_from = now + 1 + gap_of(stream_index);
+    if (op_busy == 3) begin
+      if (now < op_end) begin
+        return;
       end
+      if (op_kind == 3) begin
+        stream_held = 0;
+        if (stream_index < beat_count) begin
+          offer_from = now + 1 + gap_of(stream_index);
+        end
+      end
+      op_busy = 0;
+      op_ready = now;
     end
     while (op_busy == 0 && op_index < op_count) begin
       at = op_words[4*op_index];
@@ -181,17 +200,19 @@ module grant_trace_tb;
           s_axil_araddr <= address[7:0];
           op_busy = 2;
         end
-      end else if (kind == 3) begin
-        core_reset_until = now + int'(data);
-        core_reset_stream(now);
-        places.delete();
-        op_ready = now;
-      end else if (kind == 4) begin
-        cfg_reset_until = now + int'(data);
-        op_ready = now;
       end else begin
-        stalled_until = now + int'(data);
-        op_ready = now;
+        op_end = now + int'(data);
+        op_kind = int'(kind);
+        op_busy = 3;
+        if (kind == 3) begin
+          core_reset_until = op_end;
+          core_reset_stream(now);
+          places.delete();
+        end else if (kind == 4) begin
+          cfg_reset_until = op_end;
+        end else begin
+          stalled_until = op_end;
+        end
       end
       op_index = op_index + 1;
     end
@@ -238,6 +259,10 @@ module grant_trace_tb;
               kind = k;
             end
           end
+          if (pin_write[b] !== (kind == 0 || kind == 2) || pin_read[b] !== (kind == 1 || kind == 3)) begin
+            $display("GRANT MISMATCH cycle %0d bank %0d kind %0d: A_WEN %b A_REN %b", cycle - 1, b, kind, pin_write[b], pin_read[b]);
+            errors = errors + 1;
+          end
           if (grants_seen >= grant_count) begin
             $display("GRANT MISMATCH cycle %0d bank %0d kind %0d address %0h: no grant expected", cycle - 1, b, kind, pin_address[b]);
             errors = errors + 1;
@@ -258,7 +283,9 @@ module grant_trace_tb;
           errors = errors + 1;
         end
         beats_seen = beats_seen + 1;
-        places.push_back(cycle - 1 + delay);
+        if (core_rst_n) begin
+          places.push_back(cycle - 1 + delay);
+        end
       end
       if (s_axis_tvalid && s_axis_tready) begin
         stream_index = stream_index + 1;
@@ -296,7 +323,8 @@ module grant_trace_tb;
 
     // inputs of the cycle that starts at this edge
     start_ops(cycle);
-    core_rst_n <= cycle >= release_cycle && !(cycle < core_reset_until);
+    core_level = cycle >= release_cycle && !(cycle < core_reset_until);
+    core_rst_n <= core_level;
     cfg_rst_n <= cycle >= release_cycle && !(cycle < cfg_reset_until);
     if (!stream_held && stream_index < beat_count && cycle >= offer_from) begin
       s_axis_tvalid <= 1'b1;
@@ -307,7 +335,7 @@ module grant_trace_tb;
     end else begin
       s_axis_tvalid <= 1'b0;
     end
-    if (cycle >= stalled_until && places.size() > 0 && places[0] <= cycle) begin
+    if (core_level && cycle >= stalled_until && places.size() > 0 && places[0] <= cycle) begin
       wch_credit <= 1'b1;
       void'(places.pop_front());
     end else begin

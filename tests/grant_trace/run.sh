@@ -3,24 +3,20 @@
 # and every output beat with expect.memh. Before the real cases it runs a copy of the first case
 # whose grants.memh has one address changed, which must fail.
 #   tests/grant_trace/run.sh [CASE ...]   (default: every case in tests/cases)
+# CASES=FOLDER takes the cases from elsewhere, and COLUMNS=6 or 18 matches cases generated with
+# model/gen_cases.py --columns.
 
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 cases_dir=${CASES:-$root/tests/cases}
-work=$root/build/M/grant_trace
+work=$root/build/M/grant_trace${COLUMNS:-}
 mkdir -p "$work"
 cd "$root"
 
-for tool in poppy python3; do
-  if ! command -v "$tool" >/dev/null; then
-    echo "FAIL  $tool not found"
-    exit 1
-  fi
-done
-if [ -z "${PDK_ROOT:-}" ]; then
-  echo "FAIL  PDK_ROOT not set"
+if ! command -v python3 >/dev/null; then
+  echo "FAIL  python3 not found"
   exit 1
 fi
 
@@ -34,12 +30,7 @@ if [ -z "$cases" ]; then
   exit 1
 fi
 
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-files="-nospecify +define+FUNCTIONAL -v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v
-  $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v
-  $rtl $here/grant_trace_tb.sv"
 
 entries() {
   grep -v '^//' "$1" | wc -l
@@ -48,8 +39,8 @@ entries() {
 trace() {
   local folder=$1
   local log=$2
-  timeout 900 poppy sim --timescale 1ns/1ps --threads 1 --build-threads 4 $files --top grant_trace_tb \
-    "+case=$folder" "+grants=$(entries "$folder/grants.memh")" >"$log" 2>&1 \
+  SIM_BUILD_THREADS=4 "$root/tools/sim_rtl.sh" "$log" grant_trace_tb $rtl "$here/grant_trace_tb.sv" \
+    "COLUMNS=${COLUMNS:-12}" "+case=$folder" "+grants=$(entries "$folder/grants.memh")" \
     && grep -q "^GRANT TRACE PASS" "$log"
 }
 
