@@ -27,7 +27,7 @@ module dsf_bank_arb #(
   input  logic                    credit_ready,
   input  logic                    limit_pending,
   output logic                    row_start,
-  output logic [6:0]              row,
+  output logic [2:0]              row_offset,
   output logic [3:0]              row_track,
   output logic                    row_first,
   output logic                    row_final,
@@ -100,6 +100,7 @@ module dsf_bank_arb #(
   logic [1:0]       parity_ready;
   logic             row_active;
   logic             read_slot;
+  logic [6:0]       row;
   logic [2:0]       hold;
   logic             readable;
   logic             set_end;
@@ -362,6 +363,7 @@ module dsf_bank_arb #(
   assign row_track = row[3:0] + rotation[read_slot];
   assign row_first = row == 7'd0;
   assign row_final = row == 7'd127;
+  assign row_offset = row[2:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

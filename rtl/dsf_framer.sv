@@ -4,7 +4,7 @@ module dsf_framer (
 
   input  logic [7:0]   row_grant,
   input  logic         row_done,
-  input  logic [6:0]   row,
+  input  logic [2:0]   row_offset,
   input  logic         row_start,
   input  logic [3:0]   row_track,
   input  logic         row_first,
@@ -70,7 +70,7 @@ module dsf_framer (
 
   always_ff @(posedge clk) begin
     if (|row_grant) begin
-      turn[0] <= row[2:0];
+      turn[0] <= row_offset;
     end
   end
 

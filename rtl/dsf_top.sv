@@ -90,7 +90,7 @@ module dsf_top #(
   logic                  row_start;
   logic [7:0]            row_grant;
   logic                  row_done;
-  logic [6:0]            row;
+  logic [2:0]            row_offset;
   logic [3:0]            row_track;
   logic                  row_first;
   logic                  row_final;
@@ -214,7 +214,7 @@ module dsf_top #(
     .credit_ready    (credit_ready),
     .limit_pending   (limit_pending),
     .row_start       (row_start),
-    .row             (row),
+    .row_offset      (row_offset),
     .row_track       (row_track),
     .row_first       (row_first),
     .row_final       (row_final),
@@ -270,7 +270,7 @@ module dsf_top #(
     .rst_n         (core_rst_sync_n),
     .row_grant     (row_grant),
     .row_done      (row_done),
-    .row           (row),
+    .row_offset    (row_offset),
     .row_start     (row_start),
     .row_track     (row_track),
     .row_first     (row_first),
