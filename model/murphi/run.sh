@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# usage: run.sh [slots|arbiter ...]    (default: both models and their seeded faults)
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -16,7 +15,7 @@ fi
 passed=0
 failed=0
 
-# build one variant of a model and run it, printing the verifier's status
+# build and run one variant of a model
 verify() {
   local name=$1 model=$2 fault=$3
   local source=$work/$name.m
