@@ -1,0 +1,251 @@
+Design review
+=============
+
+The plan was reviewed by working concrete cases through it: area and pins
+against the floorplan, timing budgets across boundaries and corners, the clock
+and power plans, and the design's own hazards. Only faults that could be shown
+by a failing case were reported. Each was fixed in the plan before design work
+started and is now part of the specification. A second review of the
+specification found four more cases (R2 rows).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - With two row buffers, a row granted while the row before it still
+       leaves reaches the pins 5 to 6 cycles after its grants. With credits
+       checked only at row start, a row granted with 3 credits waits about
+       200 cycles.
+     - serious
+     - Latency counts from the row's last word grant. Row requests are raised
+       only with five credits reserved and the output free 4 cycles after any
+       grant.
+     - every bench run (beats compared cycle for cycle), the grant-trace test,
+       the arbiter model
+   * - DR-02
+     - At 56% in a 3:2 outline the core is 1,968 x 1,312 um. Two macro
+       columns and a 370 um channel leave 14 um a side, less than one scan
+       flop, for 130 output registers.
+     - serious
+     - Macro columns stand against the west and east core edges, with pins and
+       their register rows in the strips above and below the stacks. The
+       central channel is the remainder, derived again at RTL freeze.
+     - floorplan check, placement runs 02 to 09
+   * - DR-03
+     - Arbiter, muxes, packer, two row buffers, rotation and LDPC need about
+       191,000 um2 of the central channel's 220,000 um2 (87%) before the clock
+       tree and repair.
+     - serious
+     - The central channel keeps only the arbiter, the column mux and the
+       steering. Packer, framer and LDPC go to the bottom strip and the RS
+       encoders to the top strip. Every region is planned at 70% or less.
+     - floorplan check (region density), placement runs 06 to 09
+   * - DR-04
+     - A core reset during beat 3 of a row loses 8 credit pulses, and the 3
+       beats still in the channel return credits after release (19 available
+       for a 16-beat buffer). A 500-beat record cut at beat 100 makes beat 101
+       parse as a header.
+     - serious
+     - The host and the write channel are reset with ``core_rst_n``. The first
+       beat after release starts a record, and the credits restart at the
+       limit.
+     - ``core_reset``
+   * - DR-05
+     - A cfg reset during set 37 with rotation start 5 gives set 38 rotation 6
+       in place of 11, and a default credit limit above the channel's buffer.
+       Two register writes that straddle a set boundary pair a new set number
+       with an old rotation.
+     - serious
+     - The core keeps working copies, loaded at core reset release and by
+       ``APPLY``. Set number and rotation take effect at the next slot opening
+       and the credit limit with nothing in flight. A cfg reset leaves them.
+     - ``cfg_reset``, ``apply_sets``
+   * - DR-06
+     - A credit limit of 4 lets no row start, so the slot never returns and
+       ``s_axis_tready`` stays low, through a core reset too. Lowering the
+       limit from 16 to 8 with 14 beats in flight wraps an unsigned count.
+     - serious
+     - Limits outside 5 to 255 are refused with SLVERR. A new limit loads only
+       with nothing reserved or in flight, and the counts are compared signed.
+     - ``csr_errors``, ``credit_stall``, the slot model
+   * - DR-07
+     - The plan's 940 cycles a set counted headers as cycles and ignored bank
+       conflicts. The packer loses 75 to 105 grants a set.
+     - moderate
+     - A fill is 896 writes plus the lost grants, about 1,000 cycles at 6, 12
+       and 18 columns, under the limit of 1,200.
+     - ``workload`` (FIGURE ``set_cycles``, goal ``bench_set_cycles``)
+   * - DR-08
+     - Records of 1 byte carry 28 bits a beat and fill a set in about 1,920
+       cycles.
+     - moderate
+     - Full input rate is 8 bytes of record data a cycle. The workload uses
+       records of 64 bytes or more, and short records are expected to be
+       limited by the input.
+     - ``workload``, ``short_records``
+   * - DR-09
+     - Pass 0, row 5 needs banks 5 and 6. The packer wins bank 6, and the word
+       granted alone in bank 5 is read again, wasting 39% of the column cycles.
+     - moderate
+     - Each lane has its own row counter and steps on its own grant. Of two
+       lanes in one bank, the lower group wins.
+     - grant-trace test, the arbiter model
+   * - DR-10
+     - Set ``k`` closes at cycle 971 and set ``k + 1`` opens a cycle later
+       while rows of set ``k`` still leave, so they could take the rotation of
+       set ``k + 1``.
+     - moderate
+     - Set number and rotation are latched when the packer opens the slot and
+       travel with each row.
+     - ``apply_sets`` (track of every beat), the slot model
+   * - DR-11
+     - A flush written while ``core_rst_n`` is low gets OKAY and is lost.
+     - moderate
+     - Writes to the control register during core reset get SLVERR and have no
+       effect. Counters read zero.
+     - ``core_reset``, ``csr_errors``
+   * - DR-12
+     - The plan's SRAM figures were wrong. A_DIN hold is 1.0 ns at the slow
+       corner (up to 1.2) and 0.35 ns at the fast one, and the enables need
+       0.3 to 0.5 ns setup. A register and mux into A_DIN misses slow-corner
+       hold by 0.08 ns even with the SRAM clock 0.5 ns early. A_BM was not
+       tied.
+     - moderate
+     - Figures corrected and one delay cell a data bit budgeted. A_BM is tied
+       high, A_DIN[63:60] and the BIST pins low.
+     - hold at both corners from the first routed run
+   * - DR-13
+     - The enable pins lie 700 to 760 um from the die centre and A_DIN up to
+       1,150 um, not 650 um.
+     - moderate
+     - The loop budget was restated from the enable pins, about 4.5 ns of
+       logic.
+     - worst arbiter-loop slack recorded for every run
+   * - DR-14 a
+     - The cfg_clk divider reset from the raw ports crosses a reset between
+       domains.
+     - moderate
+     - The divider is reset by a core_clk synchroniser of both resets
+       asserted.
+     - ``core_reset``, ``cfg_reset``, the clkctl unit test
+   * - DR-14 b
+     - A chain crossing from core_clk to cfg_clk flops needs a lockup latch as
+       much as the other direction.
+     - moderate
+     - Every crossing between the branches gets ``sg13g2_dllrq_1``.
+     - scan shift simulation, floorplan check (chains)
+   * - DR-14 c
+     - A flushed slot kept stale data behind the last record.
+     - moderate
+     - The packer writes zero words to the end of row 111.
+     - ``flush``
+   * - DR-14 d
+     - A record whose ``tlast`` disagrees with its declared length had no
+       defined result.
+     - moderate
+     - The declared length wins. Missing bytes are padded with zero and extra
+       bytes dropped, and both are counted.
+     - ``length_tlast``
+   * - DR-14 e
+     - A registered ``s_axis_tready`` without a buffer loses the beat taken in
+       the cycle it falls.
+     - moderate
+     - A two-entry skid buffer is placed at the pins.
+     - ``random_mix``, ``credit_stall``
+   * - DR-14 f
+     - The urgent-row change could take grants from packer writes.
+     - moderate
+     - Packer writes keep their round-robin turn, and only column reads and
+       parity writes are masked.
+     - grant-trace test on the change
+   * - DR-14 g
+     - The change's new flop on a long chain breaks the one-flop balance.
+     - moderate
+     - It joins a shortest chain.
+     - floorplan check (chains) on the changed database
+   * - DR-14 h
+     - The change's occupancy counted reserved beats that were not yet sent.
+     - moderate
+     - Occupancy is beats sent whose credits have not returned.
+     - ``credit_stall`` on the change
+   * - DR-14 i
+     - ``sg13g2_slgcp_1`` is marked do-not-use in the platform.
+     - moderate
+     - The flow lifts the mark for that cell.
+     - every placement run
+   * - R2-1
+     - Padding written by a flush could not be told from zero-length records.
+     - serious
+     - The first packed bit of every header is a record marker 1. A 0 there is
+       padding to the end of the sub data set.
+     - ``flush``, ``length_tlast``
+   * - R2-2
+     - ``APPLY`` could reload the credit counts while a row held reserved
+       credits.
+     - serious
+     - The limit loads only with none reserved or in flight, and no row
+       reserves while the load is pending.
+     - ``credit_stall``, the slot model
+   * - R2-3
+     - The asynchronous reset of one domain could corrupt captures in the
+       domain that keeps running.
+     - serious
+     - Both resets are synchronised to core_clk in assertion and release. The
+       other domain ignores the resetting one from the synchroniser's first
+       stage, one cycle before its flops clear.
+     - ``core_reset``, ``cfg_reset``, the clkctl unit test
+   * - R2-4
+     - The moment a slot opens was undefined, so an ``APPLY`` near it had no
+       defined effect.
+     - moderate
+     - A slot opens when the packer places the first bit of a header or of
+       record data in it, and set number and rotation are latched then.
+     - ``apply_sets``
+
+Open items
+----------
+
+These cases were suspected in review but not shown, or were found later by
+the protocol models. Each stays open until the named check has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 45 48
+
+   * - id
+     - case
+     - where it is checked
+   * - OP-1
+     - The inner mouths of the pin channels may overflow unless wires lift onto
+       Metal5 over the macros. Run 04 found the congestion there, widened the
+       channels to 79 um and thinned the macro straps, and about 1,700
+       congested gcells remain at placement.
+     - overflow and DRC count of the first global and detailed route
+   * - OP-2
+     - Hold at the SRAM inputs may keep only about 0.05 ns at the fast corner
+       once the early SRAM clock shrinks.
+     - fast-corner hold with extracted parasitics at the first routed run
+   * - OP-3
+     - At 18 columns the passes of 3, 3 and 2 groups take at least 336 cycles,
+       not 299, and a third lane waits longer for its banks.
+     - ``workload`` and the grant-trace test built at 18 columns, before 18 is
+       chosen
+   * - OP-4
+     - A ``FLUSH`` pending when its sub data set completes in the middle of a
+       record lapses, so the record's tail waits in the next set until more
+       data arrives.
+     - ``flush`` variant described in *Protocol models*, Counterexamples
+   * - OP-5
+     - A lane can reach row 111 of a pass while the parity of the pass before
+       is still in its hand-off register, which is then overwritten.
+     - unit test of the arbiter with the encoder described in *Protocol
+       models*, Counterexamples
