@@ -3,9 +3,10 @@ include tools/tools.mk
 BUILD ?= build/dsf
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/dsf/base
-FLOW_SCRIPTS = flow/config.mk flow/clock_gates.tcl flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+LOGS = $(BUILD)/orfs/logs/ihp-sg13g2/dsf/base
+FLOW_SCRIPTS = flow/config.mk flow/clock_gates.tcl flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/tracks.tcl
 
-.PHONY: all synth floorplan place ci-flow check-floorplan report FORCE
+.PHONY: all synth floorplan place cts grt route final signoff handoff ci-flow check-floorplan report report-final FORCE
 
 all: place
 
@@ -52,6 +53,52 @@ $(BUILD)/place/inputs.sha256: $(BUILD)/gplace/done flow/place.tcl FORCE
 $(BUILD)/place/dsf_top.def: $(BUILD)/place/inputs.sha256
 	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(RESULTS)/3_place.def $@
+
+cts: $(BUILD)/cts/done
+
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/inputs.sha256 $(BUILD)/place/dsf_top.def flow/cts_pre.tcl flow/cts.tcl constraints/dsf_func.sdc FORCE
+	$(hash_inputs)
+
+$(BUILD)/cts/done: $(BUILD)/cts/inputs.sha256
+	$(FLOW) do-cts
+	grep -h "^clock tree:" $(LOGS)/4_1_cts.log
+	cp $< $@
+
+grt: $(BUILD)/grt/done
+
+$(BUILD)/grt/inputs.sha256: $(BUILD)/cts/done flow/global_route.tcl FORCE
+	$(hash_inputs)
+
+$(BUILD)/grt/done: $(BUILD)/grt/inputs.sha256
+	$(FLOW) do-5_1_grt
+	grep -h "GRT-9038\|GRT-9011" $(LOGS)/5_1_grt.log | tail -2
+	grep -c "violation type" $(BUILD)/orfs/reports/ihp-sg13g2/dsf/base/congestion_post_recover_power.rpt || true
+	cp $< $@
+
+route: $(BUILD)/route/done
+
+$(BUILD)/route/inputs.sha256: $(BUILD)/grt/done flow/detail_route.tcl FORCE
+	$(hash_inputs)
+
+$(BUILD)/route/done: $(BUILD)/route/inputs.sha256
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+# OpenROAD can't read the router's database, so the sign-off's copy is built from the final DEF
+final: $(BUILD)/final/dsf_top.odb
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/done FORCE
+	$(hash_inputs)
+
+$(BUILD)/final/dsf_top.odb: $(BUILD)/final/inputs.sha256
+	$(FLOW) do-finish do-gds
+	cp $(RESULTS)/6_final.def $(BUILD)/final/dsf_top.def
+	cp $(RESULTS)/6_final.v $(BUILD)/final/dsf_top.v
+	cp $(RESULTS)/6_final.spef $(BUILD)/final/dsf_top.spef
+	cp $(RESULTS)/6_final.gds $(BUILD)/final/dsf_top.gds
+	FINAL_DEF=$(BUILD)/final/dsf_top.def FINAL_ODB=$@.new openroad -exit -no_init -threads $(THREADS) \
+		flow/final_db.tcl > $(BUILD)/final/final_db.log 2>&1 || { tail -20 $(BUILD)/final/final_db.log; exit 1; }
+	mv $@.new $@
 
 ci-flow: $(BUILD)/gplace/checks.log $(BUILD)/equivalence/verdict
 
@@ -106,3 +153,9 @@ report: $(BUILD)/place/dsf_top.def
 	REPORT_ODB=$(RESULTS)/3_place.odb REPORT_SDC=constraints/dsf_func.sdc REPORT_CONGESTION=$(BUILD)/place/congestion.rpt \
 		$(LAYOUT) flow/report.tcl > $(BUILD)/place/report.log 2>&1 || { tail -20 $(BUILD)/place/report.log; exit 1; }
 	grep FIGURES $(BUILD)/place/report.log
+
+# the same figures of the routed design, with the extracted parasitics and the tree
+report-final: $(BUILD)/final/dsf_top.odb
+	REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SDC=constraints/dsf_func.sdc REPORT_TREE=1 REPORT_SPEF=$(BUILD)/final/dsf_top.spef \
+		$(LAYOUT) flow/report.tcl > $(BUILD)/final/report.log 2>&1 || { tail -20 $(BUILD)/final/report.log; exit 1; }
+	grep FIGURES $(BUILD)/final/report.log

@@ -28,6 +28,7 @@ export MACRO_PLACEMENT_TCL = $(DSF_HOME)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(DSF_HOME)/flow/scan_swap.tcl
 export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = $(DSF_HOME)/flow/pdn.tcl
+export MAKE_TRACKS = $(DSF_HOME)/flow/tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -39,5 +40,28 @@ export POST_GLOBAL_PLACE_TCL = $(DSF_HOME)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DSF_HOME)/flow/place.tcl
 
 # repair
+# Sign-off's extraction at maximum RC read the long wires into the banks up to 0.6 ns slower than the
+# flow's estimate (run 19), so setup is repaired with margin, and slew and load with a fifth in hand.
+export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# Liberty's fanout limit of 8 binds the tree as well as the data nets.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export PRE_CTS_TCL = $(DSF_HOME)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(DSF_HOME)/flow/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export DSF_SDC = $(DSF_HOME)/constraints/dsf_func.sdc
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(DSF_HOME)/flow/global_route.tcl
+# The last gcells over capacity are one or two tracks short at the channel mouths, which the detailed
+# router absorbs, so the global route is kept rather than stopped there.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose -allow_congestion
+export PRE_DETAIL_ROUTE_TCL = $(DSF_HOME)/flow/detail_route.tcl
+# decap cells break the kit's Metal1 spacing rule, so only plain fill is used
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -72,6 +72,20 @@ foreach x [list $west_x $east_x] {
     create_blockage -region [list $x $gap_bottom [expr {$x + $macro_width}] [expr {$gap_bottom + $back_gap}]]
 }
 
+# thin placement at the inner mouths of the pin channels
+# Each mouth carries some 260 data, address and enable wires of two banks into the central channel, which
+# overflowed the global route wherever logic was packed into the inner 100 um of a channel (run 10).
+set mouth 160.0
+set channel_a [expr {$stack_top - $macro_height - $channel}]
+set channel_b [expr {$stack_bottom + $macro_height}]
+# The five rows along each pin edge, with the keep-out and the fixed read registers, are left out.
+foreach channel_bottom [list $channel_a $channel_b] {
+    set bottom [expr {$channel_bottom + 5 * $row_height}]
+    set top [expr {$channel_bottom + $channel - 5 * $row_height}]
+    create_blockage -region [list [expr {$west_x + $macro_width - $mouth}] $bottom [expr {$west_x + $macro_width}] $top] -max_density 20
+    create_blockage -region [list $east_x $bottom [expr {$east_x + $mouth}] $top] -max_density 20
+}
+
 # read registers in the pin channel under their A_DOUT pins, two rows beyond the keep-out row
 # The macro's A_DOUT load limit reads 6.4e-14 pF, which no wire meets, so repair would put a buffer on
 # every bit. The nets are left alone instead, and the register sits a few microns from its pin.

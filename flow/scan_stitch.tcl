@@ -386,6 +386,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $chains_out
 
+# input buffers on the scan_in ports, which the flow buffered before they had a net
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    insert_buffer -buffer_cell sg13g2_buf_1 -net [get_nets -of_objects [get_ports "scan_in\[$chain\]"]] \
+        -buffer_name scan_in_buf_$chain -net_name scan_in_$chain
+}
+
 # supplies of the new cells
 global_connect
 

@@ -1,0 +1,6 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_def $::env(FINAL_DEF)
+write_db $::env(FINAL_ODB)
