@@ -100,6 +100,34 @@ $(BUILD)/final/dsf_top.odb: $(BUILD)/final/inputs.sha256
 		flow/final_db.tcl > $(BUILD)/final/final_db.log 2>&1 || { tail -20 $(BUILD)/final/final_db.log; exit 1; }
 	mv $@.new $@
 
+# the whole sign-off and the project's own checks of the final netlist; every part runs, and any failure fails
+SIGNOFF_CONFIG ?= signoff/dsf.toml
+signoff: $(BUILD)/final/dsf_top.odb
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	tests/scan/scan_shift.sh $(BUILD)/final/dsf_top.v $(RESULTS)/chains.txt || status=1; \
+	tests/xprop/four_state.sh $(BUILD)/final/dsf_top.v || status=1; \
+	exit $$status
+
+# views for the chip, each Liberty corner written in a session of its own
+HANDOFF = $(BUILD)/handoff
+handoff: $(BUILD)/final/dsf_top.odb
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/final/dsf_top.gds $(BUILD)/final/dsf_top.v $(BUILD)/final/dsf_top.spef $(HANDOFF)/
+	cp constraints/dsf_func.sdc $(HANDOFF)/dsf_top.sdc
+	grep -v "^set_driving_cell" constraints/dsf_func.sdc > $(BUILD)/final/abstract.sdc
+	for corner in slow fast typ; do \
+		ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(RESULTS)/6_final.odb ABSTRACT_SDC=$(BUILD)/final/abstract.sdc \
+		ABSTRACT_SPEF=$(BUILD)/final/dsf_top.spef ABSTRACT_LIB=$(HANDOFF)/dsf_top_$$corner.lib \
+		$(LAYOUT) flow/abstract.tcl > $(HANDOFF)/abstract_$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/abstract_$$corner.log; exit 1; }; \
+	done
+	ABSTRACT_CORNER=typ ABSTRACT_ODB=$(RESULTS)/6_final.odb ABSTRACT_SDC=$(BUILD)/final/abstract.sdc \
+		ABSTRACT_SPEF=$(BUILD)/final/dsf_top.spef ABSTRACT_LIB=$(BUILD)/final/lef_session.lib ABSTRACT_LEF=$(HANDOFF)/dsf_top.lef \
+		$(LAYOUT) flow/abstract.tcl > $(HANDOFF)/abstract_lef.log 2>&1 || { tail -20 $(HANDOFF)/abstract_lef.log; exit 1; }
+	ls $(HANDOFF)
+
 ci-flow: $(BUILD)/gplace/checks.log $(BUILD)/equivalence/verdict
 
 $(BUILD)/gplace/check_inputs.sha256: $(BUILD)/gplace/done flow/checks.tcl constraints/dsf_func.sdc FORCE
