@@ -17,34 +17,34 @@ Outline
 -------
 
 The core is sized for 56% utilisation, counted as standard cells without fill
-and decap plus macros, over the core area. The cell area is taken from the
-synthesized netlist, the area that the scan swap will add is counted flop by
-flop, and the clock tree, hold buffers and repair are allowed a fifth on top.
-``flow/outline.tcl`` does this at every run, so the outline follows the RTL
-until it is frozen.
+and decap plus macros, over the core area. The outline is frozen on the
+standard-cell area of the first routed layout (run 19), which holds the scan
+flops, the clock tree, the hold buffers and every repair. ``flow/outline.tcl``
+derives the core and die from that figure.
 
-.. list-table:: Outline from the first synthesis of the full RTL
+.. list-table:: Outline
    :header-rows: 1
 
    * - item
      - value
-   * - standard cells after synthesis
-     - 564,101 um2 (29,850 cells)
-   * - scan swap
-     - 88,310 um2
-   * - expected after tree, hold and repair (x 1.20)
-     - 782,893 um2
+   * - standard cells of run 19, routed, without fill
+     - 731,601 um2
    * - macros (8 x 784.48 x 118.78 um)
      - 745,444 um2
    * - core area at 56%
-     - 2,729,173 um2
+     - 2,637,581 um2
    * - core (3:2, on the 0.48 x 3.78 um site grid)
-     - 2,023.20 x 1,349.46 um
-   * - die (core plus 32 sites and 4 rows a side)
-     - 2,053.92 x 1,379.70 um
+     - 1,989.12 x 1,326.78 um
+   * - die (core plus 64 sites a side across and 4 rows a side upright)
+     - 2,050.56 x 1,357.02 um, 2.783 mm2
 
-The plan's first estimate of 700,000 um2 of cells gave a core of about
-1,968 x 1,312 um. The measured netlist is larger, mostly by the scan swap.
+The die margin beside each column is twice as wide as the one above and below
+the core, because it is the only upright route past the banks on the west and
+east sides. At 15 um it overflowed the global route (run 11).
+
+The first outline (runs 02 to 19) was sized from the synthesized netlist, with
+the scan swap counted flop by flop and a fifth added for the tree, hold and
+repair. It gave a core of 2,023.20 x 1,349.46 um, on which run 19 reached 54.1%.
 
 Macros
 ------
@@ -86,22 +86,31 @@ the die centre.
      -
    * - stack
      - 641.44
-     - centred, strips of 355.3 um below and 352.7 um above
+     - centred, strips of 343.98 um below and 341.36 um above
 
 The west column stands flush with the west core edge and the east column within
 one site of the east edge. The central channel is the rest of the width,
-2,023.20 - 2 x 784.48 = 454.24 um, less a 4.8 um halo on each side.
+1,989.12 - 2 x 784.48 = 420.16 um, less a 4.8 um halo on each side.
 
 Every macro has a hard keep-out of one row along its pin edge, for pin access,
-and the 4.8 um halo along its edge that faces the central channel. The channels
-were widened from 16 to 21 rows because their mouths were the worst congestion
-of the first placement (run 04).
+and the 4.8 um halo along its edge that faces the central channel.
 
 The 480 read registers (60 a bank) are placed by the floorplan in the two rows
 beyond the keep-out row, each under its A_DOUT pin, and fixed. The Liberty view
 gives A_DOUT a load limit of 6.4e-14 pF, which no wire meets, so the DOUT nets
 are excluded from repair, and no cell stands between DOUT and its register
 (run 06).
+
+Pin channels
+------------
+
+Each channel mouth carries about 260 data, address and enable wires of two
+banks into the central channel. Placement is held to 20% density over the inner
+160 um of every channel, which keeps the mouth for these wires. The five rows
+along each pin edge, with the keep-out row and the fixed read registers, are
+left out of that zone. Without it the mouths held most of the global-route
+overflow (runs 10 to 18). The channels were widened from 16 to 21 rows for the
+same reason in run 04, and 24 rows did not help (run 13).
 
 Pins
 ----
@@ -119,30 +128,30 @@ edge on Metal2.
      - pins
    * - stream input, ``s_axis_*``
      - west
-     - 20.0 to 344.9 (lower quarter, bottom strip)
+     - 20.0 to 339.3 (lower quarter, bottom strip)
      - 91
    * - write channel, ``wch_*``
      - east
-     - 20.0 to 344.9 (lower quarter, bottom strip)
+     - 20.0 to 339.3 (lower quarter, bottom strip)
      - 130
    * - scan, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - north
-     - 802.0 to 856.0
+     - 800.3 to 854.3
      - 18
    * - clocks and resets, ``core_clk``, ``core_rst_n``, ``cfg_rst_n``, ``cfg_phase``
      - north
-     - 886.0 to 898.0
+     - 884.3 to 896.3
      - 4
    * - AXI4-Lite write, ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``
      - north
-     - 928.0 to 1,084.0
+     - 926.3 to 1,082.3
      - 52
    * - AXI4-Lite read, ``s_axil_ar*``, ``s_axil_r*``
      - north
-     - 1,114.0 to 1,252.0
+     - 1,112.3 to 1,250.3
      - 46
 
-The north pins are centred on the die, 3 um apart, with 30 um between the
+The north spans are centred on the die, 3 um a pin, with 30 um between the
 groups. The supply pins are the TopMetal1 straps of the power grid.
 
 Power grid
@@ -169,8 +178,14 @@ Power grid
 
 VDDARRAY! is joined to VDD. In the standard-cell area the rails go straight up
 to TopMetal1, and Metal5 is left to signals, since Metal5 is the only layer on
-which signals can cross a macro. The static IR drop has not been analysed yet.
-Its limit is the specification's 3% a rail.
+which signals can cross a macro.
+
+The chip is expected to run horizontal TopMetal2 straps across the block, VDD
+and VSS alternating, each net every 150 um. The block is fed only where such a
+strap crosses a TopMetal1 strap of the same net, 234 points for VDD and 243 for
+VSS. ``flow/power_sources.py`` writes these points from the final DEF into the
+sign-off settings, and must be run again whenever the outline or the grid
+changes. The static IR drop limit is the specification's 3% a rail.
 
 Clocks
 ------
@@ -189,10 +204,69 @@ ties the gates' test pins low. ``flow/clock_gates.tcl`` moves each such test
 pin to ``test_mode`` as soon as the flow reads the netlist, so every gate is
 open in scan shift.
 
-The clock tree is the next stage. The plan taps the SRAM clock pins about
-0.5 ns ahead of the registers' mean arrival, and the constraints are read again
-after the tree with ``clock_tree_built`` set, so that the port budgets count
-from the mean clock arrival.
+Clock tree
+----------
+
+One tree is built for core_clk, through the 1,184 clock gates and the divider
+gate, so the cfg_clk branch is balanced with the core registers. Leaves drive
+at most 8 sinks (``CTS_CLUSTER_SIZE``), since the Liberty fanout limit of 8
+binds the tree too, and tree cells stand at most 160 um apart
+(``CTS_BUF_DISTANCE``).
+
+The eight SRAM clock pins are taken off core_clk before the tree is built
+(``flow/cts_pre.tcl``) and tapped from the register tree afterwards
+(``flow/cts.tcl``). The SRAM's clock-to-DOUT of about 5.3 ns at the slow corner
+leaves the read register only about 1.4 ns otherwise. Each bank is connected to
+a node of its own within 200 um of its clock pin. The nodes are ranked by their
+arrival plus an allowance for the wire, and the closest of the first six,
+measured once connected, is kept. The target is 0.5 ns ahead of the mean
+arrival at the registers.
+
+Then the constraints are read again with ``clock_tree_built`` set, so that the
+port budgets count from the mean register arrival, and setup and hold are
+repaired before detailed placement. Setup is repaired with 0.3 ns of margin,
+because the sign-off's extraction at maximum RC read the long wires into the
+banks up to 0.6 ns slower than the flow's estimate (run 19). Hold is repaired
+with 0.1 ns of margin, which the SRAM inputs need (A_DIN hold is about 1.0 ns
+at the slow corner and 0.35 ns at the fast one). Slew and load are repaired
+with 20% in hand.
+
+``scan_en`` and ``test_mode`` reach their 6,084 scan flops and 1,184 gate test
+pins through buffer trees of fanout 8 that repair builds, and every
+``scan_in`` port drives a buffer that the stitching adds.
+
+.. list-table:: Tree of run 20, slow corner
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - latency at the registers
+     - 1.93 to 2.03 ns, mean 1.968 ns
+   * - skew of the tree builder
+     - 104 ps
+   * - depth
+     - 24 to 26 cells, 2,482 leaf buffers
+   * - SRAM clock pins ahead of the mean
+     - 0.32 to 0.43 ns
+
+The 200 um reach left every bank 0.07 to 0.18 ns short of its 0.5 ns target,
+which the sign-off's setup and hold still meet.
+
+Routing
+-------
+
+Signals use Metal1 to Metal5. Placement is judged with Metal2 to Metal5, and
+Metal1 is opened to signals from the global route on, where it adds horizontal
+tracks in the pin channels (run 14). The tracks follow the technology pitches,
+0.48 um upright and 0.42 um across, on every signal layer (``flow/tracks.tcl``).
+The platform's tracks lie off the cells' pin grid and give the horizontal layers
+0.48 um.
+
+The global route runs up to 100 rounds and is kept with the overflow that is
+left, because that overflow is one or two tracks at a few channel mouths and the
+detailed router absorbs it. Antennas are repaired after the global route and
+again by the detailed router. Fill cells (``sg13g2_fill_*``, no decap, which
+breaks the kit's Metal1 spacing rule) are placed before the detailed route.
 
 Placement
 ---------
@@ -212,27 +286,25 @@ the central channel.
 Results
 -------
 
-.. list-table:: Placed design (run 06), slow corner, func, ideal clocks
+.. list-table:: Final layout (run 20)
    :header-rows: 1
 
    * - figure
      - value
-   * - worst setup slack
-     - +1.026 ns
-   * - TNS
-     - 0
-   * - arbiter loop, worst slack at A_MEN, A_WEN, A_REN, A_ADDR
-     - +1.681 ns
-   * - worst DOUT path
-     - +1.653 ns
-   * - standard cells
-     - 35,107, 601,029 um2
+   * - worst setup slack, sign-off, slow corner
+     - +0.669 ns
+   * - worst hold slack, sign-off, fast corner
+     - +0.086 ns
+   * - arbiter loop, worst slack at A_MEN, A_WEN, A_REN, A_ADDR (flow)
+     - +1.098 ns
+   * - standard cells without fill
+     - 40,868, 733,575 um2
    * - utilisation
-     - 49.3%
-   * - density of the bottom strip, top strip, central channel, pin channels
-     - 29%, 24%, 51%, 34%
-   * - congested gcells (global route estimate)
-     - 1,901, up to 202%
+     - 56.04%
+   * - global route, overflowing tracks
+     - 57 (46 gcells after repair)
+   * - detailed route violations
+     - 0
 
 Every run is listed in ``runs/runs.csv``.
 
@@ -247,22 +319,35 @@ Flow
    * - ``synth``
      - ``build/dsf/synth/dsf_top.v`` and the stages for the equivalence check
    * - ``floorplan``
-     - outline, pins, macros, read registers, power grid
+     - outline, pins, macros, read registers, scan swap, power grid
    * - ``place``
-     - global and detailed placement, ``build/dsf/place/dsf_top.def``
+     - global placement, scan stitching, detailed placement, ``build/dsf/place/dsf_top.def``
+   * - ``cts``
+     - clock tree with the SRAM taps, constraints read again, repair
+   * - ``grt``
+     - global route, repair, antenna repair
+   * - ``route``
+     - fill, detailed route
+   * - ``final``
+     - ``build/dsf/final/dsf_top.{odb,def,gds,v,spef}``, the GDS merged with the SRAM's
+   * - ``signoff``
+     - ``signoff run signoff/dsf.toml``, and the scan shift and four-state checks of the final netlist
+   * - ``handoff``
+     - GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF and SDC in ``build/dsf/handoff``
    * - ``ci-flow``
      - synthesis to global placement, the flow checks, and the equivalence of that netlist with the RTL
    * - ``check-floorplan``
      - ``tests/floorplan/check_floorplan.py`` on the placed DEF
-   * - ``report``
-     - slack, arbiter loop, area, cells and congestion of the placed design
+   * - ``report``, ``report-final``
+     - slack, arbiter loop, area and cells of the placed or the routed design
 
-A stage is redone when the SHA-256 of its inputs changes, whatever their dates.
-From a clean build, ``ci-flow`` takes about half a minute on six threads.
-The flow checks of ``ci-flow`` fail on an unconstrained endpoint, an unclocked
-register or a loop (``check_setup``), a constraint that matches nothing, a macro
-that is unplaced, turned, outside the core, off the grid or overlapping, and a
-supply pin or grid that is not connected.
+A stage is redone when the SHA-256 of its inputs changes, whatever their dates,
+and each keeps the stock flow's database of its step. From a clean build,
+``ci-flow`` takes about half a minute on six threads and ``final`` about two and
+a half minutes. The flow checks of ``ci-flow`` fail on an unconstrained
+endpoint, an unclocked register or a loop (``check_setup``), a constraint that
+matches nothing, a macro that is unplaced, turned, outside the core, off the
+grid or overlapping, and a supply pin or grid that is not connected.
 
 .. list-table:: Flow hooks
    :header-rows: 1
@@ -277,19 +362,24 @@ supply pin or grid that is not connected.
      - ``flow/pins.tcl``
    * - ``MACRO_PLACEMENT_TCL``
      - ``flow/floorplan.tcl``
+   * - ``POST_FLOORPLAN_TCL``
+     - ``flow/scan_swap.tcl``
+   * - ``MAKE_TRACKS``
+     - ``flow/tracks.tcl``
    * - ``PDN_TCL``
      - ``flow/pdn.tcl``
+   * - ``POST_GLOBAL_PLACE_TCL``
+     - ``flow/scan_stitch.tcl``
    * - ``POST_DETAIL_PLACE_TCL``
      - ``flow/place.tcl``
-   * - ``POST_FLOORPLAN_TCL``
-     - free, for the flop swap of scan insertion
-   * - ``POST_GLOBAL_PLACE_TCL``
-     - free, for the stitching of the scan chains
-
-With ``flow/scan_swap.tcl`` and ``flow/scan_stitch.tcl`` set in these two hooks
-on the command line, the placed design kept +0.569 ns of setup slack and
-+1.412 ns on the arbiter loop, at 52.8% utilisation, with eight chains of 760
-and 761 flops (run 09).
+   * - ``PRE_CTS_TCL``
+     - ``flow/cts_pre.tcl``
+   * - ``POST_CTS_TCL``
+     - ``flow/cts.tcl``
+   * - ``PRE_GLOBAL_ROUTE_TCL``
+     - ``flow/global_route.tcl``
+   * - ``PRE_DETAIL_ROUTE_TCL``
+     - ``flow/detail_route.tcl``
 
 The floorplan check holds the placed DEF to the outline (3:2 within 1%),
 utilisation (56% or less before the tree), macro columns, facing pairs and

@@ -1,10 +1,21 @@
-run,stage,wns_ns,tns_ns,hold_ns,overflow_gcells,area_um2,cells,arbiter_slack_ns,change
-01,synthesis,-1.819,-401.429,,,563915,29850,,first synthesis of the full RTL at 12 columns; slack by ideal clocks and fan-out wires before repair
-02,global placement,-0.545,-16.852,-0.349,,610664,,,outline 2023.20 x 1349.46 um from run 01; 60 um pin channels
-03,detailed placement,0.000,0.000,-0.336,2098,603836,35634,1.526,as run 02
-04,detailed placement,-0.542,-1.576,-0.251,1724,605289,35801,2.282,79 um pin channels; Metal5 macro straps 2.5 um at 40 um
-05,detailed placement,0.000,0.000,-0.251,1686,601733,35388,2.103,setup repair after detailed placement
-06,detailed placement,0.000,0.000,-0.202,1901,601029,35107,1.681,read registers fixed under their A_DOUT pins
-07,detailed placement,-0.848,-17.594,0.163,8183,654512,39768,1.141,unit regions for packer framer RS encoder and control; rejected
-08,detailed placement,-1.010,-2.225,-0.153,6635,612912,36379,1.809,unit regions for packer framer and control; rejected
-09,detailed placement,0.000,0.000,-0.405,1728,696860,36368,1.412,as run 06 with the scan swap and stitching hooks set on the command line; eight chains of 760 and 761
+run,stage,wns_ns,tns_ns,hold_ns,overflow_gcells,drc_markers,area_um2,cells,arbiter_slack_ns,change
+01,synthesis,-1.819,-401.429,,,,563915,29850,,first synthesis of the full RTL at 12 columns; slack by ideal clocks and fan-out wires before repair
+02,global placement,-0.545,-16.852,-0.349,,,610664,,,outline 2023.20 x 1349.46 um from run 01; 60 um pin channels
+03,detailed placement,0.000,0.000,-0.336,2098,,603836,35634,1.526,as run 02
+04,detailed placement,-0.542,-1.576,-0.251,1724,,605289,35801,2.282,79 um pin channels; Metal5 macro straps 2.5 um at 40 um
+05,detailed placement,0.000,0.000,-0.251,1686,,601733,35388,2.103,setup repair after detailed placement
+06,detailed placement,0.000,0.000,-0.202,1901,,601029,35107,1.681,read registers fixed under their A_DOUT pins
+07,detailed placement,-0.848,-17.594,0.163,8183,,654512,39768,1.141,unit regions for packer framer RS encoder and control; rejected
+08,detailed placement,-1.010,-2.225,-0.153,6635,,612912,36379,1.809,unit regions for packer framer and control; rejected
+09,detailed placement,0.000,0.000,-0.405,1728,,696860,36368,1.412,as run 06 with the scan swap and stitching hooks set on the command line; eight chains of 760 and 761
+10,global route,0.000,0.000,0.101,724,,,,,scan hooks and the technology's track pitches in the flow; clock tree with the SRAM clocks tapped ahead; first global route: 1056 overflowing tracks at the channel mouths and the west die margin
+11,global route,0.000,0.000,0.103,456,,,,,placement at 30% in the inner 100 um of each pin channel
+12,global route,0.000,0.000,0.100,327,,,,,die margin beside the macro columns widened from 32 to 64 sites
+13,global route,0.000,0.000,0.101,344,,,,,pin channels of 24 rows; rejected
+14,global route,0.000,0.000,0.100,184,,,,,Metal1 opened to signals at global route
+15,global route,0.000,0.000,0.101,14,,,,,channel mouths thinned to 20% over 160 um; 23 overflowing tracks
+16,global route,0.000,0.000,0.101,46,,,,,channel mouths thinned over 200 um; rejected
+17,global route,0.000,0.000,0.103,71,,,,,thinned mouths extended 30 um into the central channel; rejected
+18,global route,0.000,0.000,0.100,13,,,,,global route without timing; no gain and not kept
+19,final,0.000,0.000,0.081,14,0,731601,40162,0.274,first route to GDS with run 15's settings; sign-off reads setup -0.329 at a bank address pin and three pins over slew
+20,final,0.000,0.000,0.089,46,0,733575,40868,1.098,core for 56% from run 19's cells (1989.12 x 1326.78 um); setup margin 0.3 ns; slew and load margins 20%; each bank on a tree node of its own within 200 um; scan_in buffered
