@@ -216,7 +216,8 @@ def csr_errors_case(s):
     s.read(600, SET_START)
     s.read(700, RECORDS)
     s.write(700, CONTROL, FLUSH)
-    s.read(720, STATUS)
+    for address in range(ID, CREDITS + 4, 4):
+        s.read(720, address)
     return 1
 
 

@@ -284,7 +284,7 @@ module dsf_bank_arb #(
     end
   end
 
-  // row reader
+  // row fetch
   assign row_done = row_active & ((fetched | row_grant) == 8'hff);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -355,7 +355,7 @@ module dsf_bank_arb #(
     end
   end
 
-  // row reader
+  // row order and start
   assign set_end = row_done & (row == 7'd127);
   assign readable = ((state[read_slot] == CLOSED) | (state[read_slot] == ENCODING))
                   & (~row[6] | ~row[5] | ~row[4] | parity_ready[read_slot]);
