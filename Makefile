@@ -6,7 +6,7 @@ RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/dsf/base
 LOGS = $(BUILD)/orfs/logs/ihp-sg13g2/dsf/base
 FLOW_SCRIPTS = flow/config.mk flow/clock_gates.tcl flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/tracks.tcl
 
-.PHONY: all synth floorplan place cts grt route final signoff handoff ci-flow check-floorplan report report-final FORCE
+.PHONY: all synth floorplan place cts grt route final signoff handoff picture ci-flow check-floorplan report report-final FORCE
 
 all: place
 
@@ -187,3 +187,9 @@ report-final: $(BUILD)/final/dsf_top.odb
 	REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SDC=constraints/dsf_func.sdc REPORT_TREE=1 REPORT_SPEF=$(BUILD)/final/dsf_top.spef \
 		$(LAYOUT) flow/report.tcl > $(BUILD)/final/report.log 2>&1 || { tail -20 $(BUILD)/final/report.log; exit 1; }
 	grep FIGURES $(BUILD)/final/report.log
+
+# picture of the final layout, drawn by OpenROAD from the DEF
+picture: $(BUILD)/final/dsf_top.odb
+	cd $(BUILD)/final && PICTURE_DEF=dsf_top.def PICTURE=layout.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit -threads 2 $(CURDIR)/flow/picture.tcl > picture.log 2>&1 || { tail -20 picture.log; exit 1; }
+	convert $(BUILD)/final/layout.png -resize 1000x -colors 64 png8:doc/layout.png

@@ -306,7 +306,8 @@ Results
    * - detailed route violations
      - 0
 
-Every run is listed in ``runs/runs.csv``.
+Every run is listed in ``runs/runs.csv``. ``doc/layout.png`` is drawn from the
+final DEF by ``make picture``.
 
 Flow
 ----
@@ -340,6 +341,8 @@ Flow
      - ``tests/floorplan/check_floorplan.py`` on the placed DEF
    * - ``report``, ``report-final``
      - slack, arbiter loop, area and cells of the placed or the routed design
+   * - ``picture``
+     - ``doc/layout.png`` from the final DEF
 
 A stage is redone when the SHA-256 of its inputs changes, whatever their dates,
 and each keeps the stock flow's database of its step. From a clean build,
