@@ -1,0 +1,1140 @@
+module dsf_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam logic [31:0] BLOCK_ID = 32'h4453_4631;
+  localparam int SHIFT_A [0:7] = '{0, 7, 15, 22, 30, 37, 45, 52};
+  localparam int SHIFT_B [0:7] = '{3, 11, 19, 28, 36, 44, 53, 59};
+  localparam longint WATCHDOG_MARGIN = 2000;
+  localparam int QUIET_CYCLES = 16;
+
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         cfg_rst_n;
+  logic         cfg_phase;
+  logic [63:0]  s_axis_tdata;
+  logic [7:0]   s_axis_tkeep;
+  logic         s_axis_tlast;
+  logic [15:0]  s_axis_tuser;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic [127:0] wch_data;
+  logic         wch_valid;
+  logic         wch_credit;
+  logic [7:0]   s_axil_awaddr;
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [7:0]   s_axil_araddr;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic         scan_en;
+  logic         test_mode;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  dsf_top dut (.*);
+
+  // case files
+  string test_name;
+  string inject;
+  real period_ns;
+  logic [63:0] config_entry [longint];
+  logic [63:0] beat_entry [longint];
+  logic [63:0] op_entry [longint];
+  logic [63:0] expect_entry [longint];
+  longint rise_cycle;
+  longint credit_delay;
+  longint last_cycle;
+  longint expect_count;
+  longint beat_count;
+  longint op_count;
+  longint cycle;
+
+  // records as sent
+  int record_first_beat [$];
+  int record_beats [$];
+  int record_length [$];
+  int record_sent [$];
+  int beat_record [longint];
+  int beat_opens [longint];
+  int beat_pad [longint];
+  int beat_drop [longint];
+  longint accept_cycle [longint];
+
+  // reset windows, release is the first cycle with the port high
+  longint core_reset_start [$];
+  longint core_reset_release [$];
+  longint cfg_reset_start [$];
+  longint cfg_reset_release [$];
+  longint both_low_last;
+  longint discard_cycle;
+
+  // stream driver
+  longint next_beat;
+  bit offering;
+  longint gap_base;
+  longint accepted_beat [$];
+  longint accepted_cycle [$];
+
+  // channel model and credit bound
+  longint credit_due [$];
+  longint stall_end;
+  longint in_flight;
+  int limit_now;
+  int limit_next [$];
+  bit limit_pending;
+  longint limit_apply_edge;
+  int quiet_count;
+
+  // operations
+  longint op_position;
+  bit op_active;
+  longint op_end;
+  int axi_kind;
+  bit axi_accepted;
+  int axi_read_check;
+  bit axi_drop;
+  longint axi_handshake_edge;
+  int axi_expect_response;
+  logic [31:0] axi_expect_data;
+  logic [7:0] axi_address;
+  logic [31:0] axi_data;
+  logic [3:0] axi_strobe;
+  int writes_seen;
+
+  // register model
+  logic [31:0] register_set_start;
+  logic [31:0] register_rotation;
+  logic [31:0] register_credit_limit;
+
+  // rotation loads and the sequences still possible
+  longint load_cycle [$];
+  int load_value [$];
+  int hypothesis_load [$];
+  int hypothesis_count [$];
+
+  // output beats
+  longint expect_position;
+  int out_row;
+  int out_beat;
+  longint out_previous_cycle;
+  longint set_first_cycle;
+  int set_rotation;
+  int sets_checked;
+  logic [59:0] set_word [0:127][0:7];
+  logic [9:0] syndrome [0:47][0:15];
+  longint set_end_cycle [$];
+  longint sets_sent_cycle [$];
+
+  // record parser
+  int parse_mode;
+  int header_bits;
+  logic [19:0] header_value;
+  int next_record;
+  int byte_index;
+  int byte_bits;
+  logic [7:0] byte_value;
+  int records_checked;
+
+  // sampled outputs
+  logic seen_ready;
+  logic seen_valid;
+  logic [127:0] seen_data;
+  logic seen_phase;
+  logic previous_phase;
+  logic previous_phase_known;
+
+  // GF(2^10)
+  logic [9:0] field_exp [0:1022];
+  int field_log [0:1023];
+
+  function automatic void fail(string message);
+    $display("dsf_tb %s, cycle %0d: %s", test_name, cycle, message);
+    $display("BENCH FAIL");
+    $error("%s", message);
+    $finish;
+  endfunction
+
+  function automatic void field_init();
+    logic [10:0] element;
+    element = 11'd1;
+    for (int i = 0; i < 1024; i++)
+      field_log[i] = 0;
+    for (int i = 0; i < 1023; i++) begin
+      field_exp[i] = element[9:0];
+      field_log[element[9:0]] = i;
+      element = element << 1;
+      if (element[10])
+        element = element ^ 11'h409;
+    end
+  endfunction
+
+  function automatic logic [9:0] field_scale(logic [9:0] value, int power);
+    if (value == 10'd0)
+      return 10'd0;
+    return field_exp[(field_log[value] + power) % 1023];
+  endfunction
+
+  function automatic logic [59:0] rotate(logic [59:0] word, int shift);
+    if (shift == 0)
+      return word;
+    return (word >> shift) | (word << (60 - shift));
+  endfunction
+
+  function automatic logic [31:0] merge(logic [31:0] old, logic [31:0] data, logic [3:0] strobe);
+    for (int i = 0; i < 4; i++)
+      if (strobe[i])
+        old[8*i +: 8] = data[8*i +: 8];
+    return old;
+  endfunction
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  // zone 2: the reset is surely seen at the ports, zone 1: it may be
+  function automatic int core_zone(longint at);
+    int zone;
+    zone = 0;
+    for (int i = 0; i < core_reset_start.size(); i++) begin
+      if (at >= core_reset_start[i] + 3 && at <= core_reset_release[i] + 1)
+        return 2;
+      if (at >= core_reset_start[i] && at <= core_reset_release[i] + 6)
+        zone = 1;
+    end
+    return zone;
+  endfunction
+
+  // cfg_clk flops may clear at the second cfg cfg_edge after the synchroniser
+  function automatic int cfg_zone(longint at);
+    int zone;
+    zone = 0;
+    for (int i = 0; i < cfg_reset_start.size(); i++) begin
+      if (at >= cfg_reset_start[i] + 4 && at <= cfg_reset_release[i] + 1)
+        return 2;
+      if (at >= cfg_reset_start[i] && at <= cfg_reset_release[i] + 6)
+        zone = 1;
+    end
+    return zone;
+  endfunction
+
+  function automatic logic [7:0] record_byte(int record, int index);
+    longint beat;
+    if (index >= record_sent[record])
+      return 8'd0;
+    beat = record_first_beat[record] + index / 8;
+    if (inject == "record" && record == 0 && index == 0)
+      return beat_entry[4*beat + 3][7:0] ^ 8'd1;
+    return beat_entry[4*beat + 3][8*(index % 8) +: 8];
+  endfunction
+
+  // case loading
+  function automatic void read_case();
+    string path;
+    path = {"tests/cases/", test_name, "/"};
+    if (!file_exists({path, "config.memh"}))
+      fail({"missing ", path, "config.memh"});
+    $readmemh({path, "config.memh"}, config_entry);
+    for (int i = 0; i < 6; i++)
+      if (!config_entry.exists(i))
+        fail($sformatf("config.memh has no entry %0d", i));
+    rise_cycle = config_entry[0];
+    credit_delay = config_entry[1];
+    last_cycle = config_entry[2];
+    expect_count = config_entry[3];
+    beat_count = config_entry[4];
+    op_count = config_entry[5];
+
+    if (beat_count > 0) begin
+      if (!file_exists({path, "beats.memh"}))
+        fail({"missing ", path, "beats.memh"});
+      $readmemh({path, "beats.memh"}, beat_entry);
+    end
+    if (op_count > 0) begin
+      if (!file_exists({path, "ops.memh"}))
+        fail({"missing ", path, "ops.memh"});
+      $readmemh({path, "ops.memh"}, op_entry);
+    end
+    if (expect_count > 0) begin
+      if (!file_exists({path, "expect.memh"}))
+        fail({"missing ", path, "expect.memh"});
+      $readmemh({path, "expect.memh"}, expect_entry);
+    end
+    if (beat_entry.num() != 4 * beat_count || op_entry.num() != 4 * op_count || expect_entry.num() != 3 * expect_count)
+      fail($sformatf("case files hold %0d, %0d and %0d entries against counts %0d, %0d and %0d",
+                     beat_entry.num(), op_entry.num(), expect_entry.num(), beat_count, op_count, expect_count));
+    for (longint i = 1; i < expect_count; i++)
+      if (expect_entry[3*i] <= expect_entry[3*(i-1)])
+        fail($sformatf("expect.memh beat %0d is not later than the one before", i));
+  endfunction
+
+  // records, and what each stream beat adds to the counters
+  function automatic void build_records();
+    int record;
+    bit open;
+    int count;
+    int first;
+    int length;
+    logic [8:0] flags;
+    record = -1;
+    open = 0;
+    for (longint beat = 0; beat < beat_count; beat++) begin
+      flags = beat_entry[4*beat + 1][8:0];
+      beat_opens[beat] = !open;
+      if (!open) begin
+        record++;
+        record_first_beat.push_back(int'(beat));
+        record_beats.push_back(0);
+        record_length.push_back(int'(beat_entry[4*beat + 2][15:0]));
+        record_sent.push_back(0);
+        open = 1;
+      end
+      if (!flags[8] && flags[7:0] != 8'hff)
+        fail($sformatf("beats.memh beat %0d is not a last beat but has tkeep %02h", beat, flags[7:0]));
+      if ((flags[7:0] & (flags[7:0] + 8'd1)) != 8'd0)
+        fail($sformatf("beats.memh beat %0d has tkeep %02h, not contiguous from bit 0", beat, flags[7:0]));
+      count = $countones(flags[7:0]);
+      first = record_sent[record];
+      length = record_length[record];
+      beat_record[beat] = record;
+      beat_drop[beat] = first + count > length ? first + count - (first > length ? first : length) : 0;
+      beat_pad[beat] = 0;
+      record_sent[record] = first + count;
+      record_beats[record] = record_beats[record] + 1;
+      if (flags[8]) begin
+        open = 0;
+        if (record_sent[record] < length)
+          beat_pad[beat] = length - record_sent[record];
+      end
+    end
+  endfunction
+
+  function automatic void apply_injections();
+    if (inject == "expect_data" && expect_count > 0)
+      expect_entry[2] = expect_entry[2] ^ 64'd1;
+    if (inject == "expect_cycle" && expect_count > 0)
+      expect_entry[0] = expect_entry[0] + 1;
+    if (inject == "expect_tail") begin
+      expect_entry[3*expect_count] = last_cycle + 1;
+      expect_entry[3*expect_count + 1] = 64'd0;
+      expect_entry[3*expect_count + 2] = 64'd0;
+      expect_count++;
+    end
+    if (inject == "beats_tail") begin
+      beat_entry[4*beat_count] = last_cycle;
+      beat_entry[4*beat_count + 1] = 64'h1ff;
+      beat_entry[4*beat_count + 2] = 64'd8;
+      beat_entry[4*beat_count + 3] = 64'd0;
+      beat_count++;
+    end
+    if (inject == "ops_tail") begin
+      op_entry[4*op_count] = last_cycle - 1;
+      op_entry[4*op_count + 1] = 64'd2;
+      op_entry[4*op_count + 2] = 64'd0;
+      op_entry[4*op_count + 3] = 64'd0;
+      op_count++;
+    end
+  endfunction
+
+  // rotation of every sub data set against the loads it may have latched
+  function automatic void check_rotation(int observed, longint first_bit_cycle, longint first_beat_cycle);
+    int forced;
+    int newest;
+    int next_load [$];
+    int next_count [$];
+    string allowed;
+    forced = 0;
+    newest = 0;
+    allowed = "";
+    for (int i = 0; i < load_cycle.size(); i++) begin
+      if (load_cycle[i] + 4 <= first_bit_cycle)
+        forced = i;
+      if (load_cycle[i] < first_beat_cycle)
+        newest = i;
+    end
+    for (int h = 0; h < hypothesis_load.size(); h++) begin
+      int base;
+      int value;
+      base = hypothesis_load[h];
+      if (base >= forced) begin
+        value = (load_value[base] + hypothesis_count[h]) % 16;
+        allowed = {allowed, $sformatf(" %0d", value)};
+        if (value == observed) begin
+          next_load.push_back(base);
+          next_count.push_back(hypothesis_count[h] + 1);
+        end
+      end
+      for (int i = (base + 1 > forced ? base + 1 : forced); i <= newest; i++) begin
+        allowed = {allowed, $sformatf(" %0d", load_value[i])};
+        if (load_value[i] == observed) begin
+          bit known;
+          known = 0;
+          foreach (next_load[k])
+            if (next_load[k] == i && next_count[k] == 1)
+              known = 1;
+          if (!known) begin
+            next_load.push_back(i);
+            next_count.push_back(1);
+          end
+        end
+      end
+    end
+    if (next_load.size() == 0)
+      fail($sformatf("sub data set starting in cycle %0d has rotation %0d, expected one of%s", first_beat_cycle, observed, allowed));
+    hypothesis_load = next_load;
+    hypothesis_count = next_count;
+  endfunction
+
+  function automatic void parse_bit(logic value, int row, int group, int position);
+    if (parse_mode == 2) begin
+      if (value !== 1'b0 || inject == "padding")
+        fail($sformatf("padding bit %0d of row %0d group %0d is not zero", position, row, group));
+      return;
+    end
+
+    if (parse_mode == 0) begin
+      if (header_bits == 0 && value === 1'b0) begin
+        parse_mode = 2;
+        return;
+      end
+      header_value[header_bits] = value;
+      header_bits++;
+      if (header_bits < 20)
+        return;
+      if (inject == "header" && records_checked == 0)
+        header_value[1] = 1'b1;
+      if (header_value[3:1] !== 3'd0)
+        fail($sformatf("record %0d header %05h has bits 3 to 1 set (row %0d)", next_record, header_value, row));
+      if (next_record >= record_first_beat.size())
+        fail($sformatf("header %05h in row %0d but only %0d records were sent", header_value, row, record_first_beat.size()));
+      if (header_value[19:4] !== record_length[next_record][15:0])
+        fail($sformatf("record %0d has length %0d, expected %0d (row %0d)", next_record, header_value[19:4], record_length[next_record], row));
+      header_bits = 0;
+      byte_index = 0;
+      byte_bits = 0;
+      if (record_length[next_record] == 0) begin
+        next_record++;
+        records_checked++;
+      end else begin
+        parse_mode = 1;
+      end
+      return;
+    end
+
+    byte_value[byte_bits] = value;
+    byte_bits++;
+    if (byte_bits < 8)
+      return;
+    byte_bits = 0;
+    if (byte_value !== record_byte(next_record, byte_index))
+      fail($sformatf("record %0d byte %0d is %02h, expected %02h (row %0d)", next_record, byte_index, byte_value, record_byte(next_record, byte_index), row));
+    byte_index++;
+    if (byte_index == record_length[next_record]) begin
+      next_record++;
+      records_checked++;
+      parse_mode = 0;
+    end
+  endfunction
+
+  function automatic longint first_bit_beat();
+    int record;
+    int offset;
+    record = next_record;
+    if (record >= record_first_beat.size())
+      fail($sformatf("sub data set %0d holds data but every record has been read", sets_checked));
+    offset = parse_mode == 1 ? byte_index / 8 : 0;
+    if (offset > record_beats[record] - 1)
+      offset = record_beats[record] - 1;
+    return record_first_beat[record] + offset;
+  endfunction
+
+  function automatic void finish_set();
+    longint beat;
+    for (int column = 0; column < 48; column++)
+      for (int i = 0; i < 16; i++)
+        if (syndrome[column][i] !== 10'd0)
+          fail($sformatf("sub data set ending in cycle %0d: column %0d has syndrome S%0d = %03h", cycle, column, i, syndrome[column][i]));
+
+    if (parse_mode == 2)
+      parse_mode = 0;
+    beat = first_bit_beat();
+    if (!accept_cycle.exists(beat))
+      fail($sformatf("sub data set ending in cycle %0d starts in stream beat %0d, which was never accepted", cycle, beat));
+    check_rotation(inject == "rotation" ? (set_rotation + 1) % 16 : set_rotation, accept_cycle[beat], set_first_cycle);
+
+    for (int row = 0; row < 112; row++)
+      for (int group = 0; group < 8; group++)
+        for (int position = 0; position < 60; position++)
+          parse_bit(set_word[row][group][position], row, group, position);
+
+    sets_checked++;
+    set_end_cycle.push_back(cycle);
+    sets_sent_cycle.push_back(cycle);
+  endfunction
+
+  function automatic void check_row_parity();
+    logic [59:0] parity0;
+    logic [59:0] parity1;
+    logic [59:0] got0;
+    logic [59:0] got1;
+    parity0 = 60'd0;
+    parity1 = 60'd0;
+    for (int group = 0; group < 8; group++) begin
+      parity0 = parity0 ^ rotate(set_word[out_row][group], SHIFT_A[group]);
+      parity1 = parity1 ^ rotate(set_word[out_row][group], SHIFT_B[group]);
+    end
+    parity1 = parity1 ^ parity0;
+    got0 = seen_data[59:0];
+    got1 = seen_data[119:60];
+    if (inject == "ldpc" && sets_checked == 0 && out_row == 0)
+      got0[0] = !got0[0];
+    if (got0 !== parity0 || got1 !== parity1)
+      fail($sformatf("row %0d parity beat p0 %015h p1 %015h, check equations give p0 %015h p1 %015h", out_row, got0, got1, parity0, parity1));
+  endfunction
+
+  function automatic void take_row_beat();
+    logic start;
+    logic [2:0] number;
+    logic [3:0] track;
+    longint previous;
+    start = seen_data[127];
+    number = seen_data[126:124];
+    track = seen_data[123:120];
+    previous = out_previous_cycle;
+    if (inject == "beat_number" && sets_checked == 0 && out_row == 1 && out_beat == 2)
+      number = 3'd3;
+    if (inject == "start_bit" && sets_checked == 0 && out_row == 1 && out_beat == 0)
+      start = 1'b1;
+    if (inject == "track" && sets_checked == 0 && out_row == 2)
+      track = track + 4'd1;
+    if (inject == "gap" && sets_checked == 0 && out_row == 1 && out_beat == 3)
+      previous = previous - 1;
+
+    if (out_beat != 0 && cycle != previous + 1)
+      fail($sformatf("gap inside row %0d: beat %0d in cycle %0d after cycle %0d", out_row, out_beat, cycle, out_previous_cycle));
+    if (number !== out_beat[2:0])
+      fail($sformatf("row %0d: beat number %0d, expected %0d", out_row, number, out_beat));
+    if (start !== (out_row == 0 && out_beat == 0))
+      fail($sformatf("row %0d beat %0d: start-of-set bit %b, expected %b", out_row, out_beat, start, out_row == 0 && out_beat == 0));
+    if (out_row == 0 && out_beat == 0) begin
+      set_rotation = track;
+      set_first_cycle = cycle;
+      for (int column = 0; column < 48; column++)
+        for (int i = 0; i < 16; i++)
+          syndrome[column][i] = 10'd0;
+    end
+    if (track !== 4'((out_row + set_rotation) % 16))
+      fail($sformatf("row %0d beat %0d: track %0d, expected %0d with rotation %0d", out_row, out_beat, track, (out_row + set_rotation) % 16, set_rotation));
+    out_previous_cycle = cycle;
+
+    if (out_beat < 4) begin
+      set_word[out_row][2*out_beat] = seen_data[59:0];
+      set_word[out_row][2*out_beat + 1] = seen_data[119:60];
+      for (int half = 0; half < 2; half++)
+        for (int symbol = 0; symbol < 6; symbol++) begin
+          logic [9:0] value;
+          int column;
+          value = seen_data[60*half + 10*symbol +: 10];
+          column = 6 * (2*out_beat + half) + symbol;
+          if (inject == "rs" && sets_checked == 0 && out_row == 5 && column == 0)
+            value[0] = !value[0];
+          for (int i = 0; i < 16; i++)
+            syndrome[column][i] = field_scale(syndrome[column][i], i) ^ value;
+        end
+      out_beat++;
+      return;
+    end
+
+    check_row_parity();
+    out_beat = 0;
+    out_row++;
+    if (out_row == 128) begin
+      out_row = 0;
+      finish_set();
+    end
+  endfunction
+
+  function automatic void discard_output();
+    out_row = 0;
+    out_beat = 0;
+    parse_mode = 0;
+    header_bits = 0;
+    in_flight = 0;
+  endfunction
+
+  function automatic void output_beat();
+    logic [127:0] expected;
+    bit valid;
+    if (core_zone(cycle) == 0 && $isunknown(wch_valid))
+      fail("wch_valid is unknown");
+    valid = seen_valid === 1'b1;
+
+    if (expect_position < expect_count && expect_entry[3*expect_position] == cycle) begin
+      expected = {expect_entry[3*expect_position + 1], expect_entry[3*expect_position + 2]};
+      if (!valid)
+        fail($sformatf("expected beat %0d in cycle %0d is missing: expected %032h", expect_position, cycle, expected));
+      if (seen_data !== expected)
+        fail($sformatf("beat %0d in cycle %0d: expected %032h, got %032h", expect_position, cycle, expected, seen_data));
+      expect_position++;
+    end else if (valid) begin
+      if (expect_position < expect_count)
+        fail($sformatf("unexpected beat in cycle %0d: got %032h, next expected beat is in cycle %0d", cycle, seen_data, expect_entry[3*expect_position]));
+      else
+        fail($sformatf("unexpected beat in cycle %0d after the last expected one: got %032h", cycle, seen_data));
+    end
+
+    if (!valid)
+      return;
+    take_row_beat();
+    if (core_rst_n === 1'b1) begin
+      credit_due.push_back(cycle + credit_delay);
+      in_flight++;
+    end
+  endfunction
+
+  function automatic void check_credit_bound();
+    int bound;
+    if (core_zone(cycle) != 0)
+      return;
+    if (limit_pending && cycle >= limit_apply_edge + 4 && in_flight == 0 && seen_valid !== 1'b1)
+      quiet_count++;
+    else
+      quiet_count = 0;
+    if (limit_pending && quiet_count >= QUIET_CYCLES) begin
+      limit_now = limit_next[limit_next.size() - 1];
+      limit_next.delete();
+      limit_pending = 0;
+    end
+    bound = limit_now;
+    foreach (limit_next[k])
+      if (limit_next[k] > bound)
+        bound = limit_next[k];
+    if (inject == "credit")
+      bound = 1;
+    if (in_flight > bound)
+      fail($sformatf("%0d beats in flight against a credit limit of %0d", in_flight, bound));
+  endfunction
+
+  function automatic void check_reset_outputs();
+    logic ready;
+    logic valid;
+    logic axi_awready;
+    ready = seen_ready;
+    valid = seen_valid;
+    axi_awready = s_axil_awready;
+    if (inject == "ready_in_reset")
+      ready = 1'b1;
+    if (inject == "axi_in_reset")
+      axi_awready = 1'b1;
+    if (core_zone(cycle) == 2 && (ready !== 1'b0 || valid !== 1'b0))
+      fail($sformatf("core reset is seen but s_axis_tready is %b and wch_valid is %b", ready, valid));
+    if (cfg_zone(cycle) == 2 && {axi_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid} !== 5'd0)
+      fail($sformatf("cfg reset is seen but awready %b wready %b bvalid %b arready %b rvalid %b",
+                     axi_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid));
+    if (core_zone(cycle) == 0 && $isunknown(seen_ready))
+      fail("s_axis_tready is unknown");
+    if (cfg_zone(cycle) == 0 && $isunknown({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid}))
+      fail("an AXI4-Lite ready or valid output is unknown");
+
+    if (!core_rst_n && !cfg_rst_n)
+      both_low_last = cycle;
+    if (cycle > both_low_last + 6) begin
+      logic phase;
+      phase = seen_phase;
+      if (inject == "cfg_phase" && cycle == both_low_last + 20)
+        phase = previous_phase;
+      if ($isunknown(phase) || phase === previous_phase)
+        fail($sformatf("cfg_phase is %b after %b, it must alternate", phase, previous_phase));
+    end
+  endfunction
+
+  // counters, reads sampled at the end of cycle cfg_edge - 1
+  function automatic longint count_accepted(int kind, longint cfg_edge, bit lower);
+    longint total;
+    total = 0;
+    for (int k = 0; k < accepted_beat.size(); k++) begin
+      longint beat;
+      beat = accepted_beat[k];
+      if (lower) begin
+        if (k + 4 >= accepted_beat.size() || accepted_cycle[k + 4] > cfg_edge - 5)
+          break;
+      end else if (accepted_cycle[k] > cfg_edge - 1) begin
+        break;
+      end
+      case (kind)
+        0: total += beat_opens[beat];
+        1: total += beat_pad[beat];
+        default: total += beat_drop[beat];
+      endcase
+    end
+    return total;
+  endfunction
+
+  function automatic longint count_sets(longint last);
+    longint total;
+    total = 0;
+    foreach (sets_sent_cycle[k])
+      if (sets_sent_cycle[k] <= last)
+        total++;
+    return total;
+  endfunction
+
+  function automatic void check_counter(string name, logic [31:0] read, longint lower, longint upper);
+    longint value;
+    value = longint'(read);
+    if (inject == "axi_counter")
+      upper = lower - 1;
+    if (value < lower || value > upper)
+      fail($sformatf("%s reads %0d, expected %0d to %0d", name, value, lower, upper));
+  endfunction
+
+  function automatic void check_core_read(logic [31:0] value);
+    longint cfg_edge;
+    cfg_edge = axi_handshake_edge;
+    case (axi_address)
+      8'h14: if (value[31:4] !== 28'd0 || value[0] !== 1'b0)
+        fail($sformatf("STATUS reads %08h outside core reset", value));
+      8'h1c: check_counter("SETS_SENT", value, count_sets(cfg_edge - 7), count_sets(cfg_edge + 1));
+      8'h20: check_counter("RECORDS", value, count_accepted(0, cfg_edge, 1), count_accepted(0, cfg_edge, 0));
+      8'h24: check_counter("PAD_BYTES", value, count_accepted(1, cfg_edge, 1), count_accepted(1, cfg_edge, 0));
+      8'h28: check_counter("DROP_BYTES", value, count_accepted(2, cfg_edge, 1), count_accepted(2, cfg_edge, 0));
+      8'h2c: begin
+        bit known;
+        if (value[7:0] + value[15:8] + value[23:16] != {2'd0, value[31:24]})
+          fail($sformatf("CREDITS reads %08h, its counts do not add up to the limit", value));
+        known = value[31:24] == limit_now[7:0];
+        foreach (limit_next[k])
+          if (value[31:24] == limit_next[k][7:0])
+            known = 1;
+        if (!known)
+          fail($sformatf("CREDITS reads %08h, working limit expected %0d", value, limit_now));
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // operations
+  function automatic void start_core_reset(longint length);
+    int record;
+    core_rst_n = 1'b0;
+    core_reset_start.push_back(cycle);
+    core_reset_release.push_back(cycle + length);
+    discard_cycle = cycle + 3;
+    credit_due.delete();
+    if (next_beat < beat_count) begin
+      record = beat_record[next_beat];
+      if (offering || beat_opens[next_beat] == 0)
+        record++;
+      next_beat = record < record_first_beat.size() ? record_first_beat[record] : beat_count;
+    end
+    offering = 0;
+  endfunction
+
+  function automatic void release_core_reset();
+    core_rst_n = 1'b1;
+    gap_base = cycle;
+    accepted_beat.delete();
+    accepted_cycle.delete();
+    sets_sent_cycle.delete();
+    load_cycle = '{cycle};
+    load_value = '{int'(register_rotation[3:0])};
+    hypothesis_load = '{0};
+    hypothesis_count = '{0};
+    limit_now = int'(register_credit_limit[7:0]);
+    limit_next.delete();
+    limit_pending = 0;
+    in_flight = 0;
+    next_record = next_beat < beat_count ? beat_record[next_beat] : record_first_beat.size();
+  endfunction
+
+  function automatic void run_operations();
+    while (op_position < op_count) begin
+      longint base;
+      longint kind;
+      base = 4 * op_position;
+      kind = op_entry[base + 1];
+      if (op_active) begin
+        if (kind < 3 || cycle < op_end)
+          return;
+        if (kind == 3)
+          release_core_reset();
+        if (kind == 4)
+          cfg_rst_n = 1'b1;
+        op_active = 0;
+        op_position++;
+        continue;
+      end
+      if (cycle < longint'(op_entry[base]))
+        return;
+      case (kind)
+        1, 2: begin
+          if (previous_phase !== 1'b1)
+            return;
+          axi_address = op_entry[base + 2][7:0];
+          axi_data = op_entry[base + 3][31:0];
+          axi_strobe = op_entry[base + 3][35:32];
+          if (kind == 1) begin
+            s_axil_awaddr = axi_address;
+            s_axil_wdata = axi_data;
+            s_axil_wstrb = axi_strobe;
+            s_axil_awvalid = 1'b1;
+            s_axil_wvalid = 1'b1;
+          end else begin
+            s_axil_araddr = axi_address;
+            s_axil_arvalid = 1'b1;
+          end
+          axi_kind = int'(kind);
+          axi_accepted = 0;
+          op_active = 1;
+          return;
+        end
+        3: start_core_reset(op_entry[base + 3]);
+        4: begin
+          cfg_rst_n = 1'b0;
+          cfg_reset_start.push_back(cycle);
+          cfg_reset_release.push_back(cycle + longint'(op_entry[base + 3]));
+          register_set_start = 32'd0;
+          register_rotation = 32'd0;
+          register_credit_limit = 32'd16;
+        end
+        5: stall_end = cycle + longint'(op_entry[base + 3]);
+        default: fail($sformatf("operation %0d has unknown kind %0d", op_position, kind));
+      endcase
+      op_active = 1;
+      op_end = cycle + longint'(op_entry[base + 3]);
+    end
+  endfunction
+
+  function automatic void expect_write(longint cfg_edge);
+    int zone;
+    logic [31:0] value;
+    zone = core_zone(cfg_edge - 1);
+    axi_expect_response = 2;
+    case (axi_address)
+      8'h04: axi_expect_response = zone == 2 ? 2 : zone == 1 ? -1 : 0;
+      8'h08: begin
+        register_set_start = merge(register_set_start, axi_data, axi_strobe);
+        axi_expect_response = 0;
+      end
+      8'h0c: begin
+        register_rotation = merge(register_rotation, axi_data, axi_strobe) & 32'hf;
+        axi_expect_response = 0;
+      end
+      8'h10: begin
+        value = merge(register_credit_limit, axi_data, axi_strobe);
+        if (value >= 5 && value <= 255) begin
+          register_credit_limit = value;
+          axi_expect_response = 0;
+        end
+      end
+      default: ;
+    endcase
+    if (inject == "axi_slverr" && writes_seen == 0)
+      axi_expect_response = axi_expect_response == 0 ? 2 : 0;
+    writes_seen++;
+  endfunction
+
+  function automatic void expect_read(longint cfg_edge);
+    int zone;
+    zone = core_zone(cfg_edge - 1);
+    axi_expect_response = 0;
+    axi_read_check = 0;
+    case (axi_address)
+      8'h00: axi_expect_data = inject == "axi_id" ? BLOCK_ID ^ 32'd1 : BLOCK_ID;
+      8'h04: axi_expect_data = 32'd0;
+      8'h08: axi_expect_data = inject == "axi_register" ? register_set_start ^ 32'd1 : register_set_start;
+      8'h0c: axi_expect_data = register_rotation;
+      8'h10: axi_expect_data = register_credit_limit;
+      8'h14, 8'h18, 8'h1c, 8'h20, 8'h24, 8'h28, 8'h2c: begin
+        axi_expect_data = 32'd0;
+        axi_read_check = zone;
+      end
+      default: begin
+        axi_expect_response = 2;
+        axi_read_check = 1;
+      end
+    endcase
+  endfunction
+
+  function automatic void command_done();
+    if (axi_address != 8'h04 || !axi_strobe[0])
+      return;
+    if (axi_data[0]) begin
+      load_cycle.push_back(axi_handshake_edge);
+      load_value.push_back(int'(register_rotation[3:0]));
+      limit_next.push_back(int'(register_credit_limit[7:0]));
+      limit_pending = 1;
+      limit_apply_edge = axi_handshake_edge;
+      quiet_count = 0;
+    end
+  endfunction
+
+  function automatic void axi_handshakes();
+    longint cfg_edge;
+    cfg_edge = cycle + 1;
+    if (s_axil_bvalid === 1'b1) begin
+      if (axi_kind != 1 || !axi_accepted || cfg_edge != axi_handshake_edge + 2 + (inject == "axi_timing"))
+        fail($sformatf("bvalid at cfg edge %0d does not answer a write accepted at edge %0d", cfg_edge, axi_handshake_edge));
+      if (axi_expect_response >= 0 && s_axil_bresp !== 2'(axi_expect_response))
+        fail($sformatf("write to %02h data %08h strobes %h: bresp %0d, expected %0d", axi_address, axi_data, axi_strobe, s_axil_bresp, axi_expect_response));
+      if (s_axil_bresp === 2'd0)
+        command_done();
+      axi_kind = 0;
+      op_active = 0;
+      op_position++;
+    end
+    if (s_axil_rvalid === 1'b1) begin
+      logic [31:0] value;
+      if (axi_kind != 2 || !axi_accepted || cfg_edge != axi_handshake_edge + 2 + (inject == "axi_timing"))
+        fail($sformatf("rvalid at cfg edge %0d does not answer a read accepted at edge %0d", cfg_edge, axi_handshake_edge));
+      value = s_axil_rdata;
+      if (inject == "axi_reset_zero" && axi_read_check == 2)
+        value = value ^ 32'd1;
+      if (s_axil_rresp !== 2'(axi_expect_response))
+        fail($sformatf("read of %02h: rresp %0d, expected %0d", axi_address, s_axil_rresp, axi_expect_response));
+      if (((axi_read_check == 0 && axi_address < 8'h14) || axi_read_check == 2) && value !== axi_expect_data)
+        fail($sformatf("read of %02h: %08h, expected %08h", axi_address, value, axi_expect_data));
+      if (axi_read_check == 0 && axi_address >= 8'h14 && axi_address <= 8'h2c)
+        check_core_read(value);
+      axi_kind = 0;
+      op_active = 0;
+      op_position++;
+    end
+
+    if (axi_kind == 1 && !axi_accepted && (s_axil_awready === 1'b1 || s_axil_wready === 1'b1)) begin
+      if (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1)
+        fail($sformatf("awready %b and wready %b are not raised together", s_axil_awready, s_axil_wready));
+      axi_handshake_edge = cfg_edge;
+      axi_accepted = 1;
+      axi_drop = 1;
+      expect_write(cfg_edge);
+    end
+    if (axi_kind == 2 && !axi_accepted && s_axil_arready === 1'b1) begin
+      axi_handshake_edge = cfg_edge;
+      axi_accepted = 1;
+      axi_drop = 1;
+      expect_read(cfg_edge);
+    end
+  endfunction
+
+  function automatic void drive_inputs();
+    if (axi_drop) begin
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_arvalid = 1'b0;
+      axi_drop = 0;
+    end
+
+    wch_credit = 1'b0;
+    if (core_rst_n && cycle >= stall_end && credit_due.size() > 0 && credit_due[0] <= cycle) begin
+      wch_credit = 1'b1;
+      void'(credit_due.pop_front());
+      in_flight--;
+    end
+
+    if (!core_rst_n) begin
+      s_axis_tvalid = 1'b0;
+      return;
+    end
+    if (!offering && next_beat < beat_count && cycle >= gap_base + 1 + longint'(beat_entry[4*next_beat])) begin
+      offering = 1;
+      s_axis_tlast = beat_entry[4*next_beat + 1][8];
+      s_axis_tkeep = beat_entry[4*next_beat + 1][7:0];
+      s_axis_tuser = beat_entry[4*next_beat + 2][15:0];
+      s_axis_tdata = beat_entry[4*next_beat + 3];
+    end
+    s_axis_tvalid = offering;
+  endfunction
+
+  function automatic void stream_handshake();
+    if (!offering)
+      return;
+    if (seen_ready === 1'b1) begin
+      accept_cycle[next_beat] = cycle;
+      accepted_beat.push_back(next_beat);
+      accepted_cycle.push_back(cycle);
+      gap_base = cycle;
+      next_beat++;
+      offering = 0;
+    end else if (seen_ready !== 1'b0) begin
+      fail("s_axis_tready is unknown while a beat is offered");
+    end
+  endfunction
+
+  function automatic void end_of_run();
+    longint interval;
+    if (expect_position < expect_count)
+      fail($sformatf("%0d expected beats are missing, the first in cycle %0d", expect_count - expect_position, expect_entry[3*expect_position]));
+    if (op_position < op_count)
+      fail($sformatf("operation %0d of %0d has not finished", op_position, op_count));
+    if (next_beat < beat_count)
+      fail($sformatf("stream beat %0d of %0d has not been accepted", next_beat, beat_count));
+    if (test_name == "workload" || test_name == "short_records") begin
+      if (set_end_cycle.size() < 2)
+        fail($sformatf("%0d complete sub data sets, two are needed for the interval", set_end_cycle.size()));
+      interval = set_end_cycle[set_end_cycle.size() - 1] - set_end_cycle[set_end_cycle.size() - 2];
+      $display("FIGURE %s %0d", test_name == "workload" ? "set_cycles" : "short_set_cycles", interval);
+    end
+    $display("dsf_tb %s: %0d beats, %0d sub data sets and %0d records checked", test_name, expect_count, sets_checked, records_checked);
+    $display("BENCH PASS");
+    $finish;
+  endfunction
+
+  function automatic void step();
+    run_operations();
+    if (cycle == discard_cycle)
+      discard_output();
+
+    seen_ready = s_axis_tready;
+    seen_valid = wch_valid;
+    seen_data = wch_data;
+    seen_phase = cfg_phase;
+
+    check_reset_outputs();
+    output_beat();
+    check_credit_bound();
+    drive_inputs();
+
+    stream_handshake();
+    if (seen_phase === 1'b1)
+      axi_handshakes();
+    previous_phase = seen_phase;
+    if (cycle >= last_cycle && inject != "watchdog")
+      end_of_run();
+  endfunction
+
+  function automatic void setup();
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    s_axis_tdata = 64'd0;
+    s_axis_tkeep = 8'd0;
+    s_axis_tlast = 1'b0;
+    s_axis_tuser = 16'd0;
+    s_axis_tvalid = 1'b0;
+    wch_credit = 1'b0;
+    s_axil_awaddr = 8'd0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wdata = 32'd0;
+    s_axil_wstrb = 4'd0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b1;
+    s_axil_araddr = 8'd0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'd0;
+
+    cycle = -1;
+    period_ns = 7.5;
+    inject = "";
+    test_name = "";
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("inject=%s", inject));
+    if (!$value$plusargs("test=%s", test_name))
+      fail("no +test=NAME given");
+    if (period_ns <= 0.0)
+      fail("+period_ns must be positive");
+
+    field_init();
+    read_case();
+    apply_injections();
+    build_records();
+
+    core_reset_start = '{0};
+    core_reset_release = '{rise_cycle};
+    cfg_reset_start = '{0};
+    cfg_reset_release = '{rise_cycle};
+    both_low_last = rise_cycle;
+    discard_cycle = -1;
+    next_beat = 0;
+    offering = 0;
+    gap_base = rise_cycle;
+    stall_end = 0;
+    in_flight = 0;
+    limit_now = 16;
+    limit_next.delete();
+    limit_pending = 0;
+    limit_apply_edge = 0;
+    quiet_count = 0;
+    op_position = 0;
+    op_active = 0;
+    op_end = 0;
+    axi_kind = 0;
+    axi_accepted = 0;
+    axi_read_check = 0;
+    axi_drop = 0;
+    axi_handshake_edge = 0;
+    axi_expect_response = 0;
+    axi_expect_data = 32'd0;
+    axi_address = 8'd0;
+    axi_data = 32'd0;
+    axi_strobe = 4'd0;
+    writes_seen = 0;
+    register_set_start = 32'd0;
+    register_rotation = 32'd0;
+    register_credit_limit = 32'd16;
+    expect_position = 0;
+    out_row = 0;
+    out_beat = 0;
+    out_previous_cycle = 0;
+    set_first_cycle = 0;
+    set_rotation = 0;
+    sets_checked = 0;
+    parse_mode = 0;
+    header_bits = 0;
+    header_value = 20'd0;
+    next_record = 0;
+    byte_index = 0;
+    byte_bits = 0;
+    byte_value = 8'd0;
+    records_checked = 0;
+    previous_phase = 1'b0;
+    load_cycle = '{rise_cycle};
+    load_value = '{0};
+    hypothesis_load = '{0};
+    hypothesis_count = '{0};
+  endfunction
+
+  initial begin
+    core_clk = 1'b0;
+    setup();
+    fork
+      forever #(period_ns / 2.0) core_clk = !core_clk;
+      begin
+        #((last_cycle + WATCHDOG_MARGIN) * period_ns);
+        fail($sformatf("watchdog: no verdict %0d cycles after the last cycle of the run", WATCHDOG_MARGIN));
+      end
+    join_none
+
+    forever begin
+      @(posedge core_clk);
+      cycle++;
+      #(period_ns / 4.0);
+      if (cycle == rise_cycle) begin
+        core_rst_n = 1'b1;
+        cfg_rst_n = 1'b1;
+        release_core_reset();
+      end
+      step();
+    end
+  end
+
+endmodule
