@@ -467,10 +467,10 @@ module dsf_tb;
 
   function automatic void finish_set();
     longint beat;
-    for (int column = 0; column < 48; column++)
-      for (int i = 0; i < 16; i++)
-        if (syndrome[column][i] !== 10'd0)
-          fail($sformatf("sub data set ending in cycle %0d: column %0d has syndrome S%0d = %03h", cycle, column, i, syndrome[column][i]));
+    // flat loops, so the simulator's compiler does not unroll them
+    for (int n = 0; n < 48 * 16; n++)
+      if (syndrome[n / 16][n % 16] !== 10'd0)
+        fail($sformatf("sub data set ending in cycle %0d: column %0d has syndrome S%0d = %03h", cycle, n / 16, n % 16, syndrome[n / 16][n % 16]));
 
     if (parse_mode == 2)
       parse_mode = 0;
@@ -479,10 +479,8 @@ module dsf_tb;
       fail($sformatf("sub data set ending in cycle %0d starts in stream beat %0d, which was never accepted", cycle, beat));
     check_rotation(inject == "rotation" ? (set_rotation + 1) % 16 : set_rotation, accept_cycle[beat], set_first_cycle);
 
-    for (int row = 0; row < 112; row++)
-      for (int group = 0; group < 8; group++)
-        for (int position = 0; position < 60; position++)
-          parse_bit(set_word[row][group][position], row, group, position);
+    for (int n = 0; n < 112 * 480; n++)
+      parse_bit(set_word[n / 480][(n / 60) % 8][n % 60], n / 480, (n / 60) % 8, n % 60);
 
     sets_checked++;
     set_end_cycle.push_back(cycle);
@@ -536,9 +534,8 @@ module dsf_tb;
     if (out_row == 0 && out_beat == 0) begin
       set_rotation = track;
       set_first_cycle = cycle;
-      for (int column = 0; column < 48; column++)
-        for (int i = 0; i < 16; i++)
-          syndrome[column][i] = 10'd0;
+      for (int n = 0; n < 48 * 16; n++)
+        syndrome[n / 16][n % 16] = 10'd0;
     end
     if (track !== 4'((out_row + set_rotation) % 16))
       fail($sformatf("row %0d beat %0d: track %0d, expected %0d with rotation %0d", out_row, out_beat, track, (out_row + set_rotation) % 16, set_rotation));
@@ -547,17 +544,17 @@ module dsf_tb;
     if (out_beat < 4) begin
       set_word[out_row][2*out_beat] = seen_data[59:0];
       set_word[out_row][2*out_beat + 1] = seen_data[119:60];
-      for (int half = 0; half < 2; half++)
-        for (int symbol = 0; symbol < 6; symbol++) begin
-          logic [9:0] value;
-          int column;
-          value = seen_data[60*half + 10*symbol +: 10];
-          column = 6 * (2*out_beat + half) + symbol;
-          if (inject == "rs" && sets_checked == 0 && out_row == 5 && column == 0)
-            value[0] = !value[0];
-          for (int i = 0; i < 16; i++)
-            syndrome[column][i] = field_scale(syndrome[column][i], i) ^ value;
-        end
+      for (int n = 0; n < 2 * 6 * 16; n++) begin
+        logic [9:0] value;
+        int column;
+        int i;
+        value = seen_data[10 * (n / 16) +: 10];
+        column = 6 * (2*out_beat + n / 96) + (n / 16) % 6;
+        i = n % 16;
+        if (inject == "rs" && sets_checked == 0 && out_row == 5 && column == 0)
+          value[0] = !value[0];
+        syndrome[column][i] = field_scale(syndrome[column][i], i) ^ value;
+      end
       out_beat++;
       return;
     end
@@ -600,13 +597,8 @@ module dsf_tb;
         fail($sformatf("unexpected beat in cycle %0d after the last expected one: got %032h", cycle, seen_data));
     end
 
-    if (!valid)
-      return;
-    take_row_beat();
-    if (core_rst_n === 1'b1) begin
-      credit_due.push_back(cycle + credit_delay);
-      in_flight++;
-    end
+    if (valid)
+      take_row_beat();
   endfunction
 
   function automatic void check_credit_bound();
@@ -628,8 +620,9 @@ module dsf_tb;
         bound = limit_next[k];
     if (inject == "credit")
       bound = 1;
-    if (in_flight > bound)
-      fail($sformatf("%0d beats in flight against a credit limit of %0d", in_flight, bound));
+    // the credit returned in this cycle cannot have been counted yet
+    if (in_flight + wch_credit > bound)
+      fail($sformatf("%0d beats in flight against a credit limit of %0d", in_flight + wch_credit, bound));
   endfunction
 
   function automatic void check_reset_outputs();
@@ -781,7 +774,7 @@ module dsf_tb;
         op_position++;
         continue;
       end
-      if (cycle < longint'(op_entry[base]))
+      if (cycle < longint'(op_entry[base]) || cycle < rise_cycle)
         return;
       case (kind)
         1, 2: begin
@@ -819,6 +812,7 @@ module dsf_tb;
       endcase
       op_active = 1;
       op_end = cycle + longint'(op_entry[base + 3]);
+      return;
     end
   endfunction
 
@@ -942,11 +936,16 @@ module dsf_tb;
       axi_drop = 0;
     end
 
+    // a place freed in this cycle is returned from the next one
     wch_credit = 1'b0;
     if (core_rst_n && cycle >= stall_end && credit_due.size() > 0 && credit_due[0] <= cycle) begin
       wch_credit = 1'b1;
       void'(credit_due.pop_front());
       in_flight--;
+    end
+    if (core_rst_n && seen_valid === 1'b1) begin
+      credit_due.push_back(cycle + credit_delay);
+      in_flight++;
     end
 
     if (!core_rst_n) begin
@@ -1009,8 +1008,8 @@ module dsf_tb;
 
     check_reset_outputs();
     output_beat();
-    check_credit_bound();
     drive_inputs();
+    check_credit_bound();
 
     stream_handshake();
     if (seen_phase === 1'b1)
