@@ -53,15 +53,19 @@ foreach entry $macros {
     lappend faces $inst $facing
 
     # keep-outs: a row along the pin edge for pin access, a halo on the channel side
+    # The halo reaches two rows past the macro's top and bottom. A cell at the corner, beside the
+    # end of the pin-edge keep-out, left too little p-well between its n-well and the bank's (NW.b1).
     if {$facing eq "down"} {
         create_blockage -region [list $x [expr {$y - $row_height}] [expr {$x + $macro_width}] $y]
     } else {
         create_blockage -region [list $x [expr {$y + $macro_height}] [expr {$x + $macro_width}] [expr {$y + $macro_height + $row_height}]]
     }
     if {$side eq "west"} {
-        create_blockage -region [list [expr {$x + $macro_width}] $y [expr {$x + $macro_width + $halo}] [expr {$y + $macro_height}]]
+        create_blockage -region [list [expr {$x + $macro_width}] [expr {$y - 2 * $row_height}] \
+            [expr {$x + $macro_width + $halo}] [expr {$y + $macro_height + 2 * $row_height}]]
     } else {
-        create_blockage -region [list [expr {$x - $halo}] $y $x [expr {$y + $macro_height}]]
+        create_blockage -region [list [expr {$x - $halo}] [expr {$y - 2 * $row_height}] \
+            $x [expr {$y + $macro_height + 2 * $row_height}]]
     }
     incr index
 }

@@ -19,3 +19,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_gcells,drc_markers,area_um2,cells,arbit
 18,global route,0.000,0.000,0.100,13,,,,,global route without timing; no gain and not kept
 19,final,0.000,0.000,0.081,14,0,731601,40162,0.274,first route to GDS with run 15's settings; sign-off reads setup -0.329 at a bank address pin and three pins over slew
 20,final,0.000,0.000,0.089,46,0,733575,40868,1.098,core for 56% from run 19's cells (1989.12 x 1326.78 um); setup margin 0.3 ns; slew and load margins 20%; each bank on a tree node of its own within 200 um; scan_in buffered
+21,global route,0.000,0.000,0.100,142,,,,,channel mouths at 15% on run 20's outline; 155 overflowing tracks; rejected
+22,clock tree,0.000,0.000,0.101,,,,,,a buffer at each SRAM clock pin fed from a node within 400 um; banks only 0.26 to 0.30 ns ahead; rejected
+23,final,0.000,0.000,0.051,5,0,731423,40851,0.744,macro halos two rows past each bank's top and bottom against NW.b1 at the bank corners; sign-off setup +0.294 and hold +0.063; one bank input at its slew limit and two drivers over 300 fF
+24,clock tree,0.000,0.000,0.100,,,,,,a buffer at each SRAM clock pin fed from a node up to 800 um away on run 23's tree; banks only 0.15 to 0.19 ns ahead; rejected
