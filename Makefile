@@ -4,9 +4,10 @@ BUILD ?= build/dsf
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/dsf/base
 LOGS = $(BUILD)/orfs/logs/ihp-sg13g2/dsf/base
+FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
 FLOW_SCRIPTS = flow/config.mk flow/clock_gates.tcl flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/tracks.tcl
 
-.PHONY: all synth floorplan place cts grt route final signoff handoff picture ci-flow check-floorplan report report-final FORCE
+.PHONY: all synth floorplan place cts grt route eco final signoff handoff picture ci-flow check-floorplan report report-final FORCE
 
 all: place
 
@@ -84,10 +85,23 @@ $(BUILD)/route/done: $(BUILD)/route/inputs.sha256
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
+# slew and load repaired on the extracted wires of the routed database, in place of its 5_route.odb
+eco: $(BUILD)/eco/done
+
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/done flow/eco_electrical.tcl constraints/dsf_func.sdc FORCE
+	$(hash_inputs)
+
+$(BUILD)/eco/done: $(BUILD)/eco/inputs.sha256
+	ECO_INPUT=$(RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(RESULTS)/5_route.odb ECO_SPEF=$(BUILD)/eco/eco.spef \
+		ECO_DRC=$(BUILD)/eco/drc.rpt DSF_SDC=constraints/dsf_func.sdc FILL_CELLS="$(FILL_CELLS)" \
+		$(LAYOUT) flow/eco_electrical.tcl > $(BUILD)/eco/eco.log 2>&1 || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
+	grep -h "^eco:\|Number of violations\|^worst slack" $(BUILD)/eco/eco.log | tail -5
+	cp $< $@
+
 # OpenROAD can't read the router's database, so the sign-off's copy is built from the final DEF
 final: $(BUILD)/final/dsf_top.odb
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/route/done FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/done FORCE
 	$(hash_inputs)
 
 $(BUILD)/final/dsf_top.odb: $(BUILD)/final/inputs.sha256

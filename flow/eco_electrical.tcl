@@ -1,0 +1,95 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(DSF_SDC)
+source $platform/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(ECO_SPEF)
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_check_types -max_slew -max_capacitance -violators
+
+# pins of every net before the edit, with their places
+proc net_pins {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            lappend pins "[$inst getName]/[[$term getMTerm] getName]@[$inst getLocation]"
+        }
+        dict set found [$net getName] [lsort $pins]
+    }
+    return $found
+}
+set before [net_pins]
+
+# slew and load repaired on the extracted wires
+# The sign-off reads 12% more capacitance at the slow corner than the nominal rules, so the repair
+# keeps a fifth in hand.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+
+# bank inputs near their slew limit
+# Repair leaves a pin whose slew it blames on the wire's neighbours, so a buffer is put at each bank
+# input that has used three quarters of its limit of 0.595 ns.
+set buffered 0
+foreach pin [get_pins {*/A_DIN* */A_ADDR* */A_MEN */A_WEN */A_REN}] {
+    if {[get_property $pin slew_max] < 0.45} {
+        continue
+    }
+    set box [[[ord::get_db_block] findITerm [get_full_name $pin]] getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location \
+        -buffer_name sram_input_buf -net_name sram_input
+    incr buffered
+}
+puts "eco: $buffered bank inputs buffered"
+detailed_placement
+
+# wires of the nets whose pins changed or moved are routed again
+set after [net_pins]
+set block [ord::get_db_block]
+set rerouted 0
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+        continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "eco: $rerouted nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(ECO_SPEF)
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+write_db $::env(ECO_OUTPUT)
