@@ -1,21 +1,14 @@
 #!/usr/bin/env python3
-"""Feed points of the block's supplies for the sign-off's IR check.
-
-The chip is expected to run TopMetal2 straps across the block, VDD and VSS
-alternating, each net every PITCH um. A feed point is placed wherever such a
-strap would cross one of the block's TopMetal1 stripes of the same net.
-
-usage: power_sources.py DEF TOML
-"""
+"""usage: power_sources.py DEF TOML"""
 import re
 import sys
 
+# the chip's TopMetal2 straps, VDD and VSS alternating, each net every 150 um
 PITCH = 150.0
 OFFSET = {"VDD": 37.5, "VSS": 112.5}
 
 
 def stripes(path):
-    """x of each full-height TopMetal1 stripe per supply net, and the die height, in um."""
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
