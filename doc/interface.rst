@@ -168,6 +168,12 @@ cfg_clk is internal. The AXI4-Lite master uses cfg_clk, which the chip
 aligns from ``cfg_phase``: its signals change only after a core_clk rising edge
 that ends a cycle with ``cfg_phase`` high, and it samples on those edges.
 
+While both resets are low, cfg_clk runs at the core_clk rate and ``cfg_phase``
+is high in every cycle. When both rise in cycle R, ``cfg_phase`` is high up to
+cycle R + 3, low in cycle R + 4, and alternates from then on. The registers
+leave reset at edge R + 3 and first capture at edge R + 4, one core cycle
+later, so the master must not change its signals in cycle R + 3.
+
 Stream input
 ------------
 

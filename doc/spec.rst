@@ -418,7 +418,12 @@ starts.
 
 The cfg_clk divider is reset by a core_clk synchroniser of the condition that
 both resets are asserted, so either domain can be reset alone while the other
-runs.
+runs. The divider resets to 1. While both resets are asserted, the clock gate
+is therefore open, cfg_clk runs at the core_clk rate and ``cfg_phase`` is high,
+and the cfg flops see their reset on clock edges as well as through their reset
+pins. When both resets rise in cycle R, the cfg domain leaves reset at edge
+R + 3, cfg_clk rises at edge R + 4, one core cycle later, and then at every
+other edge.
 
 Modes
 ~~~~~

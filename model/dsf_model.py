@@ -16,7 +16,7 @@ IDLE, DATA, PAD, DROP = range(4)
 PACKER, COLUMN, PARITY, ROW = range(4)
 
 # divider flop value while its reset is applied
-DIVIDER_RESET = 0
+DIVIDER_RESET = 1
 
 SHIFT_A = [0, 7, 15, 22, 30, 37, 45, 52]
 SHIFT_B = [3, 11, 19, 28, 36, 44, 53, 59]

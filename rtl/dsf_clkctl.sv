@@ -18,6 +18,7 @@ module dsf_clkctl (
   logic cfg_rst_late_n;
   logic both_rst_late_n;
   logic divider_rst_n;
+  logic divider_n;
   logic divider;
 
   // core reset
@@ -59,14 +60,18 @@ module dsf_clkctl (
   // The divider takes the port bypass as well, because the synchronisers carry scan data in shift.
   assign divider_rst_n = test_mode ? (core_rst_n | cfg_rst_n) : both_rst_late_n;
 
-  // divide by two
+  // The divider resets to 1, so cfg_clk keeps running while both resets are held and the cfg flops
+  // also see their reset on a clock edge. Its flop holds the complement and resets to 0, because
+  // the kit has no plain flop with an asynchronous set.
   always_ff @(posedge core_clk or negedge divider_rst_n) begin
     if (!divider_rst_n) begin
-      divider <= 1'b0;
+      divider_n <= 1'b0;
     end else begin
-      divider <= ~divider;
+      divider_n <= ~divider_n;
     end
   end
+
+  assign divider = ~divider_n;
 
   assign cfg_phase = divider;
   assign cfg_tick = divider;

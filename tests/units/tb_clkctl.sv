@@ -179,8 +179,8 @@ module tb_clkctl;
     expect_value("powerup", cfg_rst_sync_n, 1'b0, "cfg_rst_sync_n");
     expect_value("powerup", core_rst_warn, 1'b1, "core_rst_warn");
     expect_value("powerup", cfg_rst_warn, 1'b1, "cfg_rst_warn");
-    expect_value("powerup", cfg_phase, 1'b0, "cfg_phase");
-    expect_value("powerup", cfg_clk, 1'b0, "cfg_clk");
+    expect_value("powerup", cfg_phase, 1'b1, "cfg_phase");
+    expect_value("powerup", cfg_clk, 1'b1, "cfg_clk");
     divider_held = 1'b1;
     running = 1'b1;
 
@@ -199,16 +199,16 @@ module tb_clkctl;
     check_reset(1'b0, 1'b1, 1'b1);
     check_running(6);
 
-    // both at once stop cfg_clk until one is released
+    // both at once hold cfg_clk at the core_clk rate until one is released
     divider_held = 1'b1;
     check_reset(1'b1, 1'b1, 1'b0);
     first = cfg_edges;
     repeat (6) begin
       next_cycle();
-      expect_value("reset", cfg_phase, 1'b0, "cfg_phase with both resets held");
+      expect_value("reset", cfg_phase, 1'b1, "cfg_phase with both resets held");
     end
-    if (cfg_edges != first) begin
-      fail("reset", "cfg_clk runs with both resets held");
+    if (cfg_edges - first != 6) begin
+      fail("reset", $sformatf("%0d cfg_clk edges in 6 core cycles with both resets held", cfg_edges - first));
     end
     check_reset(1'b0, 1'b1, 1'b1);
     divider_held = 1'b0;
