@@ -59,14 +59,17 @@ module dsf_rs_enc #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         filled <= '0;
-      end else begin
-        // a load over waiting parity would lose it, except in the cycle of its last shift
+      end else if (load) begin
+        filled <= '1;
+      end else if (shift) begin
+        filled <= {1'b0, filled[15:1]};
+      end
+    end
+
+    // a load over waiting parity would lose it, except in the cycle of its last shift
+    always @(posedge clk) begin
+      if (rst_n) begin
         assert (!(load && filled[0] && !last_shift));
-        if (load) begin
-          filled <= '1;
-        end else if (shift) begin
-          filled <= {1'b0, filled[15:1]};
-        end
       end
     end
 
