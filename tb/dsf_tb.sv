@@ -857,7 +857,7 @@ module dsf_tb;
       8'h0c: axi_expect_data = register_rotation;
       8'h10: axi_expect_data = register_credit_limit;
       8'h14, 8'h18, 8'h1c, 8'h20, 8'h24, 8'h28, 8'h2c: begin
-        axi_expect_data = 32'd0;
+        axi_expect_data = {31'd0, axi_address == 8'h14};
         axi_read_check = zone;
       end
       default: begin
