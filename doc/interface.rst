@@ -257,7 +257,7 @@ Registers
    * - 0x14
      - ``STATUS``
      - R
-     - 0
+     - 1
      - bit 0 core in reset; bit 1 a slot is filling; bit 2 a slot is encoding;
        bit 3 credit-limit load pending
    * - 0x18
@@ -298,9 +298,12 @@ from ``STATUS`` on belong to the core. The counters wrap at 2^32 and clear with
 the core.
 
 A write to ``CREDIT_LIMIT`` whose value, after the strobes, lies outside 5 to
-255 returns SLVERR and leaves the register unchanged. A write to ``CONTROL``
-while the core is in reset returns SLVERR and has no effect; reads of the core
-registers then return zero with OKAY.
+255 returns SLVERR and leaves the register unchanged.
+
+While the core is in reset, a write to ``CONTROL`` returns SLVERR and has no
+effect. ``STATUS`` then reads 1, with bit 0 set and every other bit zero, and
+the registers from ``SET_NUMBER`` to ``CREDITS`` read zero. These reads return
+OKAY.
 
 Where requests meet
 -------------------

@@ -400,7 +400,7 @@ cycles with the clock running.
      - slots, packer, arbiter, encoders, framer, credits and counters cleared;
        ``s_axis_tready`` and ``wch_valid`` low; partial sub data sets lost
      - CSR values kept; writes to the control register get SLVERR and have no
-       effect; counters read zero
+       effect; ``STATUS`` reads 1 and the counters read zero
    * - ``cfg_rst_n``
      - CSR registers at their defaults; AXI4-Lite ready and valid outputs low
      - the core keeps running on its working copies

@@ -191,7 +191,9 @@ class Csr:
         if address in table:
             return table[address], 0
         if address in status:
-            return (0 if core_in_reset else status[address]), 0
+            if core_in_reset:
+                return (1 if address == REG_STATUS else 0), 0
+            return status[address], 0
         return 0, 2
 
     def write(self, address, data, strobes, core_in_reset):

@@ -48,6 +48,7 @@ module dsf_csr (
 
   localparam logic [31:0] BLOCK_ID = 32'h4453_4631;
   localparam logic [7:0] CREDIT_LIMIT_RESET = 8'd16;
+  localparam logic [31:0] STATUS_IN_RESET = 32'h0000_0001;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -202,7 +203,13 @@ module dsf_csr (
       ADDRESS_CREDIT_LIMIT: read_value = {24'h0, credit_limit};
       default: begin
         read_error = ~core_register;
-        read_value = core_in_reset ? '0 : core_value;
+        if (!core_in_reset) begin
+          read_value = core_value;
+        end else if (s_axil_araddr == ADDRESS_STATUS) begin
+          read_value = STATUS_IN_RESET;
+        end else begin
+          read_value = '0;
+        end
       end
     endcase
   end

@@ -360,7 +360,8 @@ module tb_csr;
     next_cycle();
     core_in_reset = 1'b1;
     write(8'h04, 32'h3, 4'hf, SLVERR);
-    for (int address = 'h14; address <= 'h2c; address += 4) begin
+    expect_read(8'h14, 32'h1);
+    for (int address = 'h18; address <= 'h2c; address += 4) begin
       expect_read(8'(address), 32'h0);
     end
     expect_read(8'h00, 32'h4453_4631);
