@@ -101,7 +101,6 @@ module dsf_tb;
   // operations
   longint op_position;
   bit op_active;
-  longint op_end;
   int axi_kind;
   bit axi_accepted;
   int axi_read_check;
@@ -757,23 +756,19 @@ module dsf_tb;
     next_record = next_beat < beat_count ? beat_record[next_beat] : record_first_beat.size();
   endfunction
 
+  // a reset or a stall is done in the cycle it starts, so later operations act while it lasts
   function automatic void run_operations();
+    if (!core_rst_n && cycle >= core_reset_release[$])
+      release_core_reset();
+    if (!cfg_rst_n && cycle >= cfg_reset_release[$])
+      cfg_rst_n = 1'b1;
     while (op_position < op_count) begin
       longint base;
       longint kind;
       base = 4 * op_position;
       kind = op_entry[base + 1];
-      if (op_active) begin
-        if (kind < 3 || cycle < op_end)
-          return;
-        if (kind == 3)
-          release_core_reset();
-        if (kind == 4)
-          cfg_rst_n = 1'b1;
-        op_active = 0;
-        op_position++;
-        continue;
-      end
+      if (op_active)
+        return;
       if (cycle < longint'(op_entry[base]) || cycle < rise_cycle)
         return;
       case (kind)
@@ -810,9 +805,7 @@ module dsf_tb;
         5: stall_end = cycle + longint'(op_entry[base + 3]);
         default: fail($sformatf("operation %0d has unknown kind %0d", op_position, kind));
       endcase
-      op_active = 1;
-      op_end = cycle + longint'(op_entry[base + 3]);
-      return;
+      op_position++;
     end
   endfunction
 
@@ -1075,7 +1068,6 @@ module dsf_tb;
     quiet_count = 0;
     op_position = 0;
     op_active = 0;
-    op_end = 0;
     axi_kind = 0;
     axi_accepted = 0;
     axi_read_check = 0;
