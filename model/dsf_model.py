@@ -341,7 +341,7 @@ class Bench:
         self.op_busy = None
         self.core_reset_until = None
         self.cfg_reset_until = None
-        self.read_log = []
+        self.access_starts = []
 
     def reset_levels(self, cycle):
         core = 1 if cycle >= self.case.release else 0
@@ -353,13 +353,10 @@ class Bench:
         return core, cfg
 
     def start_ops(self, cycle, cfg_edge):
-        if self.op_busy in ("core_reset", "cfg_reset", "stall"):
-            if cycle < self.op_end:
-                return
-            if self.op_busy == "core_reset":
-                self.stream.core_release(cycle)
-            self.op_busy = None
-            self.op_ready = cycle
+        if self.core_reset_until == cycle:
+            self.stream.core_release(cycle)
+
+        # a reset or a stall is done in the cycle it starts, an access when it is answered
         while self.op_busy is None and self.op_index < len(self.case.ops):
             op_cycle, kind, address, data = self.case.ops[self.op_index]
             if cycle < max(op_cycle, self.op_ready):
@@ -379,20 +376,22 @@ class Bench:
                     master.arvalid = 1
                     master.araddr = address & 0xFF
                     self.op_busy = "read"
+                self.access_starts.append(cycle)
                 self.op_index += 1
                 return
-            self.op_end = cycle + data
+            end = cycle + data
             if kind == 3:
-                self.core_reset_until = self.op_end
+                if self.core_reset_until is not None and cycle < self.core_reset_until:
+                    raise ValueError(f"cycle {cycle}: core reset while core_rst_n is low")
+                self.core_reset_until = end
                 self.stream.core_reset(cycle)
                 self.channel.forget()
-                self.op_busy = "core_reset"
             elif kind == 4:
-                self.cfg_reset_until = self.op_end
-                self.op_busy = "cfg_reset"
+                if self.cfg_reset_until is not None and cycle < self.cfg_reset_until:
+                    raise ValueError(f"cycle {cycle}: cfg reset while cfg_rst_n is low")
+                self.cfg_reset_until = end
             elif kind == 5:
-                self.channel.stalled_until = self.op_end
-                self.op_busy = "stall"
+                self.channel.stalled_until = max(self.channel.stalled_until, end)
             else:
                 raise ValueError(f"unknown operation kind {kind}")
             self.op_index += 1
@@ -1002,15 +1001,19 @@ class Core:
 # whole block with its testbench
 
 class Result:
-    def __init__(self, beats, grants, checks, reads, writes, cuts, bench):
+    def __init__(self, beats, grants, checks, reads, writes, cuts, offers, bench):
         self.beats = beats
         self.grants = grants
         self.checks = checks
         self.reads = reads
         self.writes = writes
         self.cuts = cuts
+        self.offers = offers
+        self.access_starts = bench.access_starts
         self.stream_index = bench.stream.index
-        self.ops_done = bench.op_index == len(bench.case.ops) and bench.op_busy is None
+        resets = [until for until in (bench.core_reset_until, bench.cfg_reset_until) if until is not None]
+        self.ops_done = (bench.op_index == len(bench.case.ops) and bench.op_busy is None
+                         and all(until <= bench.case.last_cycle for until in resets))
 
 
 def simulate(case, columns, trace=None):
@@ -1024,6 +1027,7 @@ def simulate(case, columns, trace=None):
     reads = []
     previous_tick = 0
     cuts = set()
+    offers = set()
     for cycle in range(case.last_cycle + 1):
         cfg_edge = bool(previous_tick)
         bench.start_ops(cycle, cfg_edge)
@@ -1037,6 +1041,8 @@ def simulate(case, columns, trace=None):
             csr.reset()
         core_in_reset = levels["core_rst_warn"] or not levels["core_rst_sync_n"]
         beat = bench.stream.offering(cycle)
+        if beat is not None:
+            offers.add(cycle)
         credit = bench.channel.credit(cycle) if core_rst_n else 0
         inputs = {"tvalid": beat is not None, "beat": beat, "credit": credit}
         tready = core.tready
@@ -1084,7 +1090,7 @@ def simulate(case, columns, trace=None):
             bench.channel.beat(cycle)
         clocks.clock(core_rst_n, cfg_rst_n)
         previous_tick = tick
-    return Result(beats, grants, checks, reads, bench.master.log, cuts, bench)
+    return Result(beats, grants, checks, reads, bench.master.log, cuts, offers, bench)
 
 
 # self-check of the produced beats

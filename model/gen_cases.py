@@ -24,6 +24,7 @@ class Stimulus:
         self.delay = delay
         self.beats = []
         self.ops = []
+        self.checks = []
 
     def record(self, length, sent=None, gap=0, beat_gap=0, junk=False):
         sent = length if sent is None else sent
@@ -93,6 +94,32 @@ def record_ends(beats):
     return [index + 1 for index, beat in enumerate(beats) if (beat[1] >> 8) & 1]
 
 
+def access_after_reset(release, beat_cycle):
+    # an access offered in the first cycle after the reset ends, and a beat in beat_cycle
+    # (seen to fail with the accesses of cfg_reset moved three cycles later)
+    def check(result):
+        errors = []
+        if not any(release <= start <= release + 1 for start in result.access_starts):
+            errors.append(f"no access offered in cycle {release} or {release + 1}")
+        if beat_cycle not in result.offers:
+            errors.append(f"no stream beat offered in cycle {beat_cycle}")
+        return errors
+    return check
+
+
+def control_refused(result):
+    # CONTROL writes refused and STATUS read as 1, both only possible during a core reset
+    # (seen to fail with the core reset of csr_errors cut to four cycles)
+    errors = []
+    for name, bit in (("APPLY", APPLY), ("FLUSH", FLUSH)):
+        if not any(address == CONTROL and data & bit and response == 2
+                   for _, address, data, _, response in result.writes):
+            errors.append(f"no {name} refused during the core reset")
+    if not any(address == STATUS and data == 1 for _, address, data, _ in result.reads):
+        errors.append("STATUS never read as 1 during the core reset")
+    return errors
+
+
 def finish(stimulus, folder, columns, sets, margin=16, horizon=20000):
     # The run ends a few cycles after the last sub data set it needs, and records that the stream
     # would not have finished by then are left out, so every beat of the case is taken.
@@ -131,12 +158,16 @@ def core_reset_case(s, columns, folder):
     # reset lands on beat 3 of the 40th row of the first set
     third = [cycle for cycle, data in beats if (data >> 124) & 7 == 3]
     reset_at = third[39] - 3
-    length = 8
+    length = 24
+    release = reset_at + length
     s.core_reset(reset_at, length)
+    s.read(reset_at + 1, STATUS)
     s.read(reset_at + 1, RECORDS)
-    s.read(reset_at + length, RECORDS)
-    s.read(reset_at + length + 40, SET_START)
-    s.read(reset_at + length + 40, CREDITS)
+    s.read(release, RECORDS)
+    s.read(release + 40, SET_START)
+    s.read(release + 40, CREDITS)
+    # records follow with no gap, so the next one is offered in the first cycle the driver may
+    s.checks.append(access_after_reset(release, release + 1))
     return 1
 
 
@@ -153,6 +184,7 @@ def cfg_reset_case(s):
     s.read(1570, CREDIT_LIMIT)
     s.read(1570, SET_NUMBER)
     s.write(1570, SET_START, 77)
+    s.checks.append(access_after_reset(1570, 1570))
     return 3
 
 
@@ -209,11 +241,14 @@ def csr_errors_case(s):
     s.read(cycle, SET_START)
     s.record(300, gap=300)
     s.records(int(1.3 * SET_BYTES), 64, 300)
-    s.core_reset(600, 40)
-    s.write(600, CONTROL, APPLY | FLUSH)
+    s.core_reset(600, 60)
+    s.write(600, CONTROL, APPLY)
+    s.write(600, CONTROL, FLUSH)
+    s.read(600, STATUS)
     s.read(600, RECORDS)
     s.read(600, CREDITS)
     s.read(600, SET_START)
+    s.checks.append(control_refused)
     s.read(700, RECORDS)
     s.write(700, CONTROL, FLUSH)
     for address in range(ID, CREDITS + 4, 4):
@@ -333,6 +368,8 @@ def generate(name, folder, columns):
                      [(cycle, data >> 64, data & ((1 << 64) - 1)) for cycle, data in beats], GENERATOR)
     model.write_memh(os.path.join(folder, "grants.memh"), grants, GENERATOR)
     complete, errors = model.syndrome_check(beats, cuts)
+    for check in s.checks:
+        errors += check(result)
     for message in checks + errors:
         print(f"{name}: error: {message}")
     print(f"{name}: {last_cycle + 1} cycles, {len(beats)} beats, {complete} complete sub data sets")

@@ -129,8 +129,6 @@ module grant_trace_tb #(
   int  op_index = 0;
   int  op_ready = 0;
   int  op_busy = 0;
-  int  op_kind = 0;
-  int  op_end = 0;
   int  core_reset_until = -1;
   int  cfg_reset_until = -1;
   bit  cfg_edge = 0;
@@ -157,24 +155,17 @@ module grant_trace_tb #(
     stream_held = 1;
   endtask
 
-  // resets and stalls hold the operations after them until they end
+  // a reset or a stall is done in the cycle it starts, an access when it is answered
   task automatic start_ops(int now);
     logic [63:0] at;
     logic [63:0] kind;
     logic [63:0] address;
     logic [63:0] data;
-    if (op_busy == 3) begin
-      if (now < op_end) begin
-        return;
+    if (stream_held && now >= core_reset_until) begin
+      stream_held = 0;
+      if (stream_index < beat_count) begin
+        offer_from = now + 1 + gap_of(stream_index);
       end
-      if (op_kind == 3) begin
-        stream_held = 0;
-        if (stream_index < beat_count) begin
-          offer_from = now + 1 + gap_of(stream_index);
-        end
-      end
-      op_busy = 0;
-      op_ready = now;
     end
     while (op_busy == 0 && op_index < op_count) begin
       at = op_words[4*op_index];
@@ -200,19 +191,14 @@ module grant_trace_tb #(
           s_axil_araddr <= address[7:0];
           op_busy = 2;
         end
-      end else begin
-        op_end = now + int'(data);
-        op_kind = int'(kind);
-        op_busy = 3;
-        if (kind == 3) begin
-          core_reset_until = op_end;
-          core_reset_stream(now);
-          places.delete();
-        end else if (kind == 4) begin
-          cfg_reset_until = op_end;
-        end else begin
-          stalled_until = op_end;
-        end
+      end else if (kind == 3) begin
+        core_reset_until = now + int'(data);
+        core_reset_stream(now);
+        places.delete();
+      end else if (kind == 4) begin
+        cfg_reset_until = now + int'(data);
+      end else if (now + int'(data) > stalled_until) begin
+        stalled_until = now + int'(data);
       end
       op_index = op_index + 1;
     end
