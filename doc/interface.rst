@@ -325,8 +325,9 @@ Where requests meet
      - the new limit waits until none is reserved or in flight; no row starts
        meanwhile
    * - ``FLUSH`` in the middle of a record
-     - the record is completed, then the slot is closed with zero words
-   * - ``FLUSH`` with no slot open
+     - the record is completed, then the slot that is filling is closed with
+       zero words, also when the record has run on into the next sub data set
+   * - ``FLUSH`` between records with no slot open
      - no effect
    * - read and write of one register in the same cycle
      - the read returns the value from before the write

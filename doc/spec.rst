@@ -303,8 +303,9 @@ Slots are used alternately, starting with slot 0.
 
 Data rows of a closed slot may be read before or during its column phase.
 A flush closes the filling slot at the next record boundary, and the packer
-writes zero words to the end of row 111. A flush with no slot open has no
-effect.
+writes zero words to the end of row 111. If the record in progress runs on into
+the next sub data set, that set is the one closed. A flush between records with
+no slot open has no effect.
 
 Pipeline and latency
 --------------------
@@ -484,10 +485,13 @@ number and rotation of the working copies, which then count up by one. An
 ``APPLY`` acting in the same cycle loads the working copies instead, and the
 slot that opens keeps the values from before it.
 
-A ``FLUSH`` acting while a slot is open is held pending. The flush pushes zero
-bits in the cycles in which the packer is between records, until the sub data
-set is complete, and a pending flush lapses when its sub data set completes.
-A ``FLUSH`` acting with no slot open is dropped.
+A ``FLUSH`` acting while a slot is open or a record is in progress is held
+pending, and one acting between records with no slot open is dropped. A pending
+flush stays pending across the end of a sub data set until the packer is
+between records. It then pushes zero bits in every cycle until the sub data set
+that is filling is complete, and lapses. If no slot is open at that record
+boundary, because the record ended exactly at the end of a sub data set, the
+flush lapses at once.
 
 Data word ``w`` is requested in bank ``(w mod 8 + w / 8) mod 8`` as soon as it
 is in the write-data register. Its slot closes at the grant of word 895 and is

@@ -693,7 +693,9 @@ class Core:
         else:
             next_set_next = self.next_set
             next_rotation_next = self.next_rotation
-        flush_next = open_next and (self.flush_pending or (flush_command and self.open))
+        flush_taken = flush_command and (self.open or self.packer_state != IDLE)
+        flush_lapses = packer_state_next == IDLE and not open_next
+        flush_next = (self.flush_pending or flush_taken) and not flush_lapses
 
         word_load = (not self.word_valid or packer_grant) and combined_bits >= 60
         word_next = self.word

@@ -278,7 +278,7 @@ def length_tlast_case(s):
     return 2
 
 
-def flush_case(s):
+def flush_case(s, columns, folder):
     # no slot open yet, so the first flush does nothing
     s.write(RELEASE + 1, CONTROL, FLUSH)
     s.record(100, gap=60)
@@ -290,7 +290,30 @@ def flush_case(s):
     s.records(int(0.5 * SET_BYTES), 64, 200)
     s.write(2000, CONTROL, FLUSH)
     s.read(2010, STATUS)
-    return 2
+
+    # In a fresh set, a header and 6,003 bytes end at bit 48,044, so the next record's first beat
+    # (84 bits) and 88 full beats end exactly at bit 53,760 and complete the set in mid-record. A
+    # flush during that record must close the following set behind its tail, with the host idle.
+    s.record(6003, gap=600)
+    s.record(800)
+    records = sum(1 for beat in s.beats if (beat[1] >> 8) & 1)
+    seen = {}
+
+    def watch(cycle, core, csr, levels):
+        if core.records == records:
+            seen.setdefault("header", cycle)
+        if core.flush_pending and not core.open and core.packer_state != model.IDLE:
+            seen.setdefault("across", cycle)
+
+    s.save(folder, 6000)
+    model.simulate(model.Case(folder), columns, trace=watch)
+    s.write(seen["header"] + 10, CONTROL, FLUSH)
+    seen.clear()
+    s.save(folder, 6000)
+    model.simulate(model.Case(folder), columns, trace=watch)
+    if "across" not in seen:
+        raise SystemExit(f"{folder}: no flush is pending across the end of a set in mid-record")
+    return 4
 
 
 def apply_sets_case(s):
@@ -352,7 +375,7 @@ def generate(name, folder, columns):
     elif name == "length_tlast":
         sets = length_tlast_case(s)
     elif name == "flush":
-        sets = flush_case(s)
+        sets = flush_case(s, columns, folder)
     elif name == "apply_sets":
         sets = apply_sets_case(s)
     else:

@@ -81,6 +81,10 @@ module dsf_packer (
   logic [3:0]  drop_count;
   logic [14:0] fill_total;
   logic        crossing;
+  logic        set_complete;
+  logic        open_next;
+  logic        idle_next;
+  logic        flush_take;
   logic        need_slot;
   logic        go;
   logic        pushing;
@@ -288,12 +292,18 @@ module dsf_packer (
     end
   end
 
-  // flush waits for the record boundary and lapses when the set ends
+  // A flush waits for the record boundary, across the end of a set if the record runs on. It
+  // lapses once the packer is between records with no slot open.
+  assign set_complete = pushing & is_open & ~crossing & (fill_total == {1'b0, SET_NIBBLES});
+  assign open_next = (is_open | pushing) & ~set_complete;
+  assign idle_next = go ? (state_after == IDLE) : (state == IDLE);
+  assign flush_take = flush & (is_open | (state != IDLE));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_pending <= 1'b0;
-    end else if (flush_pending || (flush && is_open)) begin
-      flush_pending <= ~(pushing & is_open & ~crossing & (fill_total == {1'b0, SET_NIBBLES}));
+    end else if (flush_pending || flush_take) begin
+      flush_pending <= ~idle_next | open_next;
     end
   end
 
