@@ -93,7 +93,10 @@ one site of the east edge. The central channel is the rest of the width,
 1,989.12 - 2 x 784.48 = 420.16 um, less a 4.8 um halo on each side.
 
 Every macro has a hard keep-out of one row along its pin edge, for pin access,
-and the 4.8 um halo along its edge that faces the central channel.
+and a 4.8 um halo along its edge that faces the central channel. The halo
+reaches two rows past the macro's top and bottom, so that no cell stands at the
+corner beside the end of the keep-out row. There a cell's n-well came closer to
+the bank's than the kit's NW.b1 rule allows (run 23).
 
 The 480 read registers (60 a bank) are placed by the floorplan in the two rows
 beyond the keep-out row, each under its A_DOUT pin, and fixed. The Liberty view
@@ -235,22 +238,25 @@ with 20% in hand.
 pins through buffer trees of fanout 8 that repair builds, and every
 ``scan_in`` port drives a buffer that the stitching adds.
 
-.. list-table:: Tree of run 20, slow corner
+.. list-table:: Tree of run 25, slow corner
    :header-rows: 1
 
    * - figure
      - value
-   * - latency at the registers
-     - 1.93 to 2.03 ns, mean 1.968 ns
-   * - skew of the tree builder
-     - 104 ps
+   * - latency at the registers (tree builder)
+     - 1.75 to 1.88 ns
+   * - mean arrival, core_clk and cfg_clk registers (sign-off)
+     - 1.818 ns and 1.800 ns
    * - depth
-     - 24 to 26 cells, 2,482 leaf buffers
+     - 23 to 25 cells, 2,610 leaf buffers
    * - SRAM clock pins ahead of the mean
-     - 0.32 to 0.43 ns
+     - 0.22 to 0.31 ns
 
-The 200 um reach left every bank 0.07 to 0.18 ns short of its 0.5 ns target,
-which the sign-off's setup and hold still meet.
+The nodes of the tree within 200 um of the banks come too late for the 0.5 ns
+lead, and a buffer at each clock pin fed from nodes up to 800 um away was later
+still (runs 22 and 24). The lead therefore falls 0.2 to 0.3 ns short of the
+plan, and the DOUT paths and the hold at the SRAM inputs rest on the sign-off's
+timing, which meets both.
 
 Routing
 -------
@@ -267,6 +273,20 @@ left, because that overflow is one or two tracks at a few channel mouths and the
 detailed router absorbs it. Antennas are repaired after the global route and
 again by the detailed router. Fill cells (``sg13g2_fill_*``, no decap, which
 breaks the kit's Metal1 spacing rule) are placed before the detailed route.
+
+ECO
+---
+
+``make eco`` repairs the routed database before the final views are written
+(``flow/eco_electrical.tcl``). It extracts the routed wires with the kit's
+nominal rules and repairs slew and load with a fifth in hand, because the
+sign-off reads 12% more capacitance at the slow corner. Repair leaves bank
+inputs whose slew it blames on neighbouring wires, so every SRAM data, address
+and enable pin that has used three quarters of its 0.595 ns limit gets a buffer
+beside it. Fill is removed for the edit, the nets whose pins changed or moved
+lose their wires, and the global and detailed routes are run again
+incrementally before fill is placed anew. In run 25 it buffered 21 bank inputs,
+routed 226 nets again and took 23 seconds.
 
 Placement
 ---------
@@ -286,25 +306,43 @@ the central channel.
 Results
 -------
 
-.. list-table:: Final layout (run 20)
+.. list-table:: Final layout (run 25)
    :header-rows: 1
 
    * - figure
      - value
-   * - worst setup slack, sign-off, slow corner
-     - +0.669 ns
-   * - worst hold slack, sign-off, fast corner
-     - +0.086 ns
+   * - worst setup slack, sign-off, slow corner with maximum RC
+     - +0.376 ns
+   * - worst hold slack, sign-off, fast corner with minimum RC
+     - +0.063 ns
    * - arbiter loop, worst slack at A_MEN, A_WEN, A_REN, A_ADDR (flow)
-     - +1.098 ns
+     - +0.814 ns
    * - standard cells without fill
-     - 40,868, 733,575 um2
-   * - utilisation
-     - 56.04%
+     - 40,874, 731,775 um2
+   * - utilisation, sign-off
+     - 55.97%
+   * - die
+     - 2,050.56 x 1,357.02 um
+   * - power on the workload, typical corner
+     - 46.7 mW
+   * - static IR drop, worst rail
+     - 0.08% (0.98 mV)
+   * - clock skew and latency, sign-off, slow corner
+     - 0.424 ns and 1.818 ns
    * - global route, overflowing tracks
-     - 57 (46 gcells after repair)
-   * - detailed route violations
-     - 0
+     - 14 (5 gcells after repair)
+   * - detailed route and DRC violations
+     - 0 and 0
+
+The sign-off of run 25 passed every check of the layout (placement, macros,
+grid, routing, antenna, power, IR drop, DRC and LVS), of the timing (corners,
+parasitics, slack, clocks, electrical, SDC, constraints and exceptions) and of
+the netlist (size, structure, equivalence with the synthesized netlist, the RTL
+and the crossings). It failed the testbench on the RTL and the checks that run
+the testbench (coverage, mutants, gate-level simulation and the throughput
+goal). The scan shift and four-state checks passed on the final netlist.
+``runs/signoff.csv`` holds the run's main figures, written by
+``signoff run --record``.
 
 Every run is listed in ``runs/runs.csv``. ``doc/layout.png`` is drawn from the
 final DEF by ``make picture``.
@@ -329,6 +367,8 @@ Flow
      - global route, repair, antenna repair
    * - ``route``
      - fill, detailed route
+   * - ``eco``
+     - slew and load repaired on the extracted wires, routed again
    * - ``final``
      - ``build/dsf/final/dsf_top.{odb,def,gds,v,spef}``, the GDS merged with the SRAM's
    * - ``signoff``

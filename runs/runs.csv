@@ -23,3 +23,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_gcells,drc_markers,area_um2,cells,arbit
 22,clock tree,0.000,0.000,0.101,,,,,,a buffer at each SRAM clock pin fed from a node within 400 um; banks only 0.26 to 0.30 ns ahead; rejected
 23,final,0.000,0.000,0.051,5,0,731423,40851,0.744,macro halos two rows past each bank's top and bottom against NW.b1 at the bank corners; sign-off setup +0.294 and hold +0.063; one bank input at its slew limit and two drivers over 300 fF
 24,clock tree,0.000,0.000,0.100,,,,,,a buffer at each SRAM clock pin fed from a node up to 800 um away on run 23's tree; banks only 0.15 to 0.19 ns ahead; rejected
+25,final,0.000,0.000,0.050,5,0,731775,40874,0.814,ECO on run 23's routed database: 21 bank inputs buffered and 226 nets routed again; sign-off setup +0.376 and hold +0.063; every layout and timing check passes
