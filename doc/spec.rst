@@ -531,6 +531,61 @@ next slot one cycle later at the earliest.
 A slot's parity rows become readable in the cycle after the grant of its last
 parity word.
 
+Parity hand-off
+~~~~~~~~~~~~~~~
+
+Each lane keeps one pass's parity in a hand-off register of 16 words. It is
+loaded at G + 3, where G is the grant of the lane's row 111, and shifts by one
+word at each parity-write grant. No stall keeps the next load off parity that
+is still waiting. At 6 and 12 columns the bound below shows that none is
+needed.
+
+The lane requests its parity from G + 4. The next pass requests from G + 2 at
+the earliest, so its row 111 is granted no earlier than G + 113, and the same
+lane loads again no earlier than G + 116. The 16 parity words therefore have at
+least 113 cycles, the last of them being the cycle of the next load, in which
+the last word may still be granted.
+
+A parity word waits in its bank for at most one grant of each of the three
+other kinds before the parity kind has its turn, that is 3 cycles. With two
+lanes, the upper lane can also lose that turn to the lower lane in the same
+bank, and then waits for a second round of the other kinds. The packer write
+cannot take part in both rounds, because its next word in the same bank is at
+least seven grants later, and the lower lane cannot come back within the wait,
+because it needs eight grants to reach the bank again.
+
+.. list-table:: Parity hand-off bound
+   :header-rows: 1
+
+   * - ``COLUMNS``
+     - lanes
+     - longest wait of a parity word
+     - cycles for 16 words
+     - cycles available
+   * - 6
+     - 1
+     - 3
+     - 64
+     - 113
+   * - 12
+     - 2
+     - 6
+     - 112
+     - 113
+   * - 18
+     - 3
+     - not bounded
+     - not bounded
+     - 113
+
+At 18 columns the bound does not hold. The third lane can lose the parity turn
+to both lower lanes, and the first lane can reach the same bank again while it
+waits, so its 16 words are not shown to fit in 113 cycles. The RTL has no stall
+for this case. The hand-off assertions in ``dsf_rs_enc`` and ``dsf_bank_arb``
+stop a simulation in which a load meets waiting parity. Before 18 columns are
+used, a lane must hold its row 111 request while parity of the previous pass
+is waiting, as the protocol models assume.
+
 Row reader
 ~~~~~~~~~~
 
