@@ -1028,7 +1028,8 @@ def simulate(case, columns, trace=None):
     checks = []
     reads = []
     previous_tick = 0
-    cuts = set()
+    # rows cut by a core reset or by the end of the run
+    cuts = {case.last_cycle + 1}
     offers = set()
     for cycle in range(case.last_cycle + 1):
         cfg_edge = bool(previous_tick)
