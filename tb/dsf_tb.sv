@@ -762,6 +762,14 @@ module dsf_tb;
       release_core_reset();
     if (!cfg_rst_n && cycle >= cfg_reset_release[$])
       cfg_rst_n = 1'b1;
+
+    // the registers clear when the synchronised reset arrives
+    if (cfg_reset_start[$] != 0 && cycle == cfg_reset_start[$] + 3) begin
+      register_set_start = 32'd0;
+      register_rotation = 32'd0;
+      register_credit_limit = 32'd16;
+    end
+
     while (op_position < op_count) begin
       longint base;
       longint kind;
@@ -773,7 +781,7 @@ module dsf_tb;
         return;
       case (kind)
         1, 2: begin
-          if (previous_phase !== 1'b1)
+          if (previous_phase !== 1'b1 || cycle <= both_low_last + 4)
             return;
           axi_address = op_entry[base + 2][7:0];
           axi_data = op_entry[base + 3][31:0];
@@ -798,11 +806,9 @@ module dsf_tb;
           cfg_rst_n = 1'b0;
           cfg_reset_start.push_back(cycle);
           cfg_reset_release.push_back(cycle + longint'(op_entry[base + 3]));
-          register_set_start = 32'd0;
-          register_rotation = 32'd0;
-          register_credit_limit = 32'd16;
         end
-        5: stall_end = cycle + longint'(op_entry[base + 3]);
+        5: if (cycle + longint'(op_entry[base + 3]) > stall_end)
+          stall_end = cycle + longint'(op_entry[base + 3]);
         default: fail($sformatf("operation %0d has unknown kind %0d", op_position, kind));
       endcase
       op_position++;
@@ -982,7 +988,10 @@ module dsf_tb;
       if (set_end_cycle.size() < 2)
         fail($sformatf("%0d complete sub data sets, two are needed for the interval", set_end_cycle.size()));
       interval = set_end_cycle[set_end_cycle.size() - 1] - set_end_cycle[set_end_cycle.size() - 2];
-      $display("FIGURE %s %0d", test_name == "workload" ? "set_cycles" : "short_set_cycles", interval);
+      if (test_name == "workload")
+        $display("FIGURE set_cycles %0d", interval);
+      else
+        $display("FIGURE short_set_cycles %0d", interval);
     end
     $display("dsf_tb %s: %0d beats, %0d sub data sets and %0d records checked", test_name, expect_count, sets_checked, records_checked);
     $display("BENCH PASS");
