@@ -63,5 +63,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(DSF_HOME)/flow/global_route.tcl
 # router absorbs, so the global route is kept rather than stopped there.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose -allow_congestion
 export PRE_DETAIL_ROUTE_TCL = $(DSF_HOME)/flow/detail_route.tcl
-# decap cells break the kit's Metal1 spacing rule, so only plain fill is used
+# Decap cells break the kit's Metal1 spacing rule (M1.b), so only plain fill is used.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -29,7 +29,7 @@ proc net_pins {} {
         set pins {}
         foreach term [$net getITerms] {
             set inst [$term getInst]
-            lappend pins "[$inst getName]/[[$term getMTerm] getName]@[$inst getLocation]"
+            lappend pins "[$inst getName]/[[$term getMTerm] getName]:[[$inst getMaster] getName]@[$inst getLocation]"
         }
         dict set found [$net getName] [lsort $pins]
     }
@@ -59,6 +59,11 @@ foreach pin [get_pins {*/A_DIN* */A_ADDR* */A_MEN */A_WEN */A_REN}] {
     incr buffered
 }
 puts "eco: $buffered bank inputs buffered"
+
+# setup on the extracted wires
+# The sign-off's maximum RC made the weak drivers on the long wires into the bank address pins up to
+# 0.5 ns slower than these nominal wires (run 26), so setup is repaired with more margin than that.
+repair_timing -setup -setup_margin 0.8
 detailed_placement
 
 # wires of the nets whose pins changed or moved are routed again
