@@ -221,7 +221,7 @@ module dsf_tb;
     return zone;
   endfunction
 
-  // cfg_clk flops may clear at the second cfg cfg_edge after the synchroniser
+  // cfg_clk flops may clear only at the next cfg_clk edge after the synchroniser
   function automatic int cfg_zone(longint at);
     int zone;
     zone = 0;
@@ -330,6 +330,8 @@ module dsf_tb;
       expect_entry[2] = expect_entry[2] ^ 64'd1;
     if (inject == "expect_cycle" && expect_count > 0)
       expect_entry[0] = expect_entry[0] + 1;
+    if (inject == "expect_short" && expect_count > 0)
+      expect_count--;
     if (inject == "expect_tail") begin
       expect_entry[3*expect_count] = last_cycle + 1;
       expect_entry[3*expect_count + 1] = 64'd0;
@@ -423,6 +425,8 @@ module dsf_tb;
         fail($sformatf("record %0d header %05h has bits 3 to 1 set (row %0d)", next_record, header_value, row));
       if (next_record >= record_first_beat.size())
         fail($sformatf("header %05h in row %0d but only %0d records were sent", header_value, row, record_first_beat.size()));
+      if (inject == "length" && records_checked == 0)
+        header_value[4] = !header_value[4];
       if (header_value[19:4] !== record_length[next_record][15:0])
         fail($sformatf("record %0d has length %0d, expected %0d (row %0d)", next_record, header_value[19:4], record_length[next_record], row));
       header_bits = 0;
@@ -608,6 +612,8 @@ module dsf_tb;
       quiet_count++;
     else
       quiet_count = 0;
+    // the load also waits for reserved credits, which the ports do not show, so the new
+    // limit is taken as loaded only after the channel has been empty for a while
     if (limit_pending && quiet_count >= QUIET_CYCLES) begin
       limit_now = limit_next[limit_next.size() - 1];
       limit_next.delete();
@@ -640,7 +646,9 @@ module dsf_tb;
     if (cfg_zone(cycle) == 2 && {axi_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid} !== 5'd0)
       fail($sformatf("cfg reset is seen but awready %b wready %b bvalid %b arready %b rvalid %b",
                      axi_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid));
-    if (core_zone(cycle) == 0 && $isunknown(seen_ready))
+    if (inject == "unknown" && cycle == rise_cycle + 20)
+      ready = 1'bx;
+    if (core_zone(cycle) == 0 && $isunknown(ready))
       fail("s_axis_tready is unknown");
     if (cfg_zone(cycle) == 0 && $isunknown({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid}))
       fail("an AXI4-Lite ready or valid output is unknown");
@@ -700,6 +708,10 @@ module dsf_tb;
   function automatic void check_core_read(logic [31:0] value);
     longint cfg_edge;
     cfg_edge = axi_handshake_edge;
+    if (inject == "axi_status" && axi_address == 8'h14)
+      value[0] = 1'b1;
+    if (inject == "axi_credits" && axi_address == 8'h2c)
+      value[24] = !value[24];
     case (axi_address)
       8'h14: if (value[31:4] !== 28'd0 || value[0] !== 1'b0)
         fail($sformatf("STATUS reads %08h outside core reset", value));
@@ -912,8 +924,10 @@ module dsf_tb;
     end
 
     if (axi_kind == 1 && !axi_accepted && (s_axil_awready === 1'b1 || s_axil_wready === 1'b1)) begin
-      if (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1)
-        fail($sformatf("awready %b and wready %b are not raised together", s_axil_awready, s_axil_wready));
+      logic write_ready;
+      write_ready = inject == "axi_ready" ? 1'b0 : s_axil_wready;
+      if (s_axil_awready !== 1'b1 || write_ready !== 1'b1)
+        fail($sformatf("awready %b and wready %b are not raised together", s_axil_awready, write_ready));
       axi_handshake_edge = cfg_edge;
       axi_accepted = 1;
       axi_drop = 1;
@@ -935,13 +949,13 @@ module dsf_tb;
       axi_drop = 0;
     end
 
-    // a place freed in this cycle is returned from the next one
     wch_credit = 1'b0;
     if (core_rst_n && cycle >= stall_end && credit_due.size() > 0 && credit_due[0] <= cycle) begin
       wch_credit = 1'b1;
       void'(credit_due.pop_front());
       in_flight--;
     end
+    // queued after this cycle's credit, so a delay of zero still returns it a cycle later
     if (core_rst_n && seen_valid === 1'b1) begin
       credit_due.push_back(cycle + credit_delay);
       in_flight++;
@@ -1008,13 +1022,16 @@ module dsf_tb;
     seen_data = wch_data;
     seen_phase = cfg_phase;
 
-    check_reset_outputs();
-    output_beat();
+    // flops start at random in a gate-level run, so nothing is judged before the reset has acted
+    if (cycle >= 3) begin
+      check_reset_outputs();
+      output_beat();
+    end
     drive_inputs();
     check_credit_bound();
 
     stream_handshake();
-    if (seen_phase === 1'b1)
+    if (seen_phase === 1'b1 && cycle >= 4)
       axi_handshakes();
     previous_phase = seen_phase;
     if (cycle >= last_cycle && inject != "watchdog")
@@ -1127,6 +1144,7 @@ module dsf_tb;
     forever begin
       @(posedge core_clk);
       cycle++;
+      // drive and sample clear of the edge, so no input races the design's flops
       #(period_ns / 4.0);
       if (cycle == rise_cycle) begin
         core_rst_n = 1'b1;
