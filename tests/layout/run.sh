@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+final=$(realpath -ms "${1:-build/dsf/final}")
+work=$(realpath -ms "${LAYOUT_CHECK_DIR:-build/layout}")
+tests=$root/tests/layout
+cd "$root"
+mkdir -p "$work"
+rm -f "$work"/*.log "$work"/*.status
+
+export LAYOUT_ODB=$final/dsf_top.odb
+export LAYOUT_SPEF=$final/dsf_top.spef
+export LAYOUT_SDC=$root/constraints/dsf_func.sdc
+
+# two lanes of one thread each
+check() {
+    local log=$work/$1.log
+    shift
+    timeout 240 "$@" > "$log" 2>&1
+    echo $? > "$log.status"
+}
+
+(
+    LAYOUT_CORNER=slow check clock_slow openroad -exit -no_init -threads 1 "$tests/clock_tree.tcl"
+    check utilisation python3 "$tests/utilisation.py" "$final/dsf_top.def"
+    check layers python3 "$tests/layers.py" "$final/dsf_top.def"
+) &
+(
+    LAYOUT_CORNER=fast check clock_fast openroad -exit -no_init -threads 1 "$tests/clock_tree.tcl"
+    check clock_fanout openroad -exit -no_init -threads 1 "$tests/clock_fanout.tcl"
+    check io_registers openroad -exit -no_init -threads 1 "$tests/io_registers.tcl"
+) &
+wait
+
+# A check passes only with its own pass line and a clean exit. A crash, a time-out or a missing file fails.
+status=0
+for entry in utilisation:utilisation clock_slow:clock_tree_slow clock_fast:clock_tree_fast \
+    clock_fanout:clock_fanout io_registers:io_registers layers:layers; do
+    log=$work/${entry%%:*}.log
+    name=${entry#*:}
+    line=$(grep -E "^(pass|FAIL) $name " "$log" 2>/dev/null | tail -1)
+    code=$(cat "$log.status" 2>/dev/null || echo none)
+    if [ -z "$line" ]; then
+        line="FAIL $name no result (exit $code, $log)"
+    elif [ "$code" != 0 ] && [ "${line%% *}" = pass ]; then
+        line="FAIL $name exit $code after its pass line ($log)"
+    fi
+    echo "$line"
+    [ "${line%% *}" = pass ] || status=1
+done
+exit $status
