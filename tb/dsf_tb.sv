@@ -121,8 +121,18 @@ module dsf_tb;
   // rotation loads and the sequences still possible
   longint load_cycle [$];
   int load_value [$];
+  logic [31:0] load_number [$];
   int hypothesis_load [$];
   int hypothesis_count [$];
+
+  // sub data sets since the last release, for the SET_NUMBER reads
+  longint epoch_bit_cycle [$];
+  longint epoch_beat_cycle [$];
+  int epoch_number_first [$];
+  logic [31:0] epoch_number [$];
+  longint number_read_cycle [$];
+  logic [31:0] number_read_value [$];
+  int number_reads_checked;
 
   // output beats
   longint expect_position;
@@ -481,6 +491,11 @@ module dsf_tb;
     if (!accept_cycle.exists(beat))
       fail($sformatf("sub data set ending in cycle %0d starts in stream beat %0d, which was never accepted", cycle, beat));
     check_rotation(inject == "rotation" ? (set_rotation + 1) % 16 : set_rotation, accept_cycle[beat], set_first_cycle);
+    epoch_bit_cycle.push_back(accept_cycle[beat]);
+    epoch_beat_cycle.push_back(set_first_cycle);
+    epoch_number_first.push_back(epoch_number.size());
+    foreach (hypothesis_load[h])
+      epoch_number.push_back(load_number[hypothesis_load[h]] + 32'(hypothesis_count[h] - 1));
 
     for (int n = 0; n < 112 * 480; n++)
       parse_bit(set_word[n / 480][(n / 60) % 8][n % 60], n / 480, (n / 60) % 8, n % 60);
@@ -571,7 +586,55 @@ module dsf_tb;
     end
   endfunction
 
+  // a read returns the number of the last set whose opening it may have seen, or 0 before the
+  // first, and is left unjudged when a set that never completed may already have opened
+  function automatic void check_set_numbers();
+    longint next_bit;
+    next_bit = -1;
+    if (next_record < record_first_beat.size() && accept_cycle.exists(first_bit_beat()))
+      next_bit = accept_cycle[first_bit_beat()];
+    foreach (number_read_cycle[r]) begin
+      longint sample;
+      logic [31:0] value;
+      bit found;
+      string allowed;
+      sample = number_read_cycle[r];
+      value = number_read_value[r];
+      if (inject == "set_number")
+        value = value + 32'd1;
+      found = 0;
+      allowed = "";
+      if (next_bit >= 0 && next_bit <= sample)
+        continue;
+      if (epoch_beat_cycle.size() == 0 || epoch_beat_cycle[0] > sample) begin
+        allowed = " 0";
+        found = value == 32'd0;
+      end
+      for (int j = 0; j < epoch_bit_cycle.size() && epoch_bit_cycle[j] <= sample; j++) begin
+        int last;
+        if (j + 1 < epoch_beat_cycle.size() && epoch_beat_cycle[j + 1] <= sample)
+          continue;
+        last = j + 1 < epoch_number_first.size() ? epoch_number_first[j + 1] : epoch_number.size();
+        for (int k = epoch_number_first[j]; k < last; k++) begin
+          allowed = {allowed, $sformatf(" %0d", epoch_number[k])};
+          if (value == epoch_number[k])
+            found = 1;
+        end
+      end
+      if (!found)
+        fail($sformatf("SET_NUMBER read at the end of cycle %0d is %0d, expected one of%s", sample, value, allowed));
+      number_reads_checked++;
+    end
+    epoch_bit_cycle.delete();
+    epoch_beat_cycle.delete();
+    epoch_number_first.delete();
+    epoch_number.delete();
+    number_read_cycle.delete();
+    number_read_value.delete();
+  endfunction
+
   function automatic void discard_output();
+    check_set_numbers();
     out_row = 0;
     out_beat = 0;
     parse_mode = 0;
@@ -715,6 +778,10 @@ module dsf_tb;
     case (axi_address)
       8'h14: if (value[31:4] !== 28'd0 || value[0] !== 1'b0)
         fail($sformatf("STATUS reads %08h outside core reset", value));
+      8'h18: begin
+        number_read_cycle.push_back(cfg_edge - 1);
+        number_read_value.push_back(value);
+      end
       8'h1c: check_counter("SETS_SENT", value, count_sets(cfg_edge - 7), count_sets(cfg_edge + 1));
       8'h20: check_counter("RECORDS", value, count_accepted(0, cfg_edge, 1), count_accepted(0, cfg_edge, 0));
       8'h24: check_counter("PAD_BYTES", value, count_accepted(1, cfg_edge, 1), count_accepted(1, cfg_edge, 0));
@@ -759,6 +826,7 @@ module dsf_tb;
     sets_sent_cycle.delete();
     load_cycle = '{cycle};
     load_value = '{int'(register_rotation[3:0])};
+    load_number = '{register_set_start};
     hypothesis_load = '{0};
     hypothesis_count = '{0};
     limit_now = int'(register_credit_limit[7:0]);
@@ -884,6 +952,7 @@ module dsf_tb;
     if (axi_data[0]) begin
       load_cycle.push_back(axi_handshake_edge);
       load_value.push_back(int'(register_rotation[3:0]));
+      load_number.push_back(register_set_start);
       limit_next.push_back(int'(register_credit_limit[7:0]));
       limit_pending = 1;
       limit_apply_edge = axi_handshake_edge;
@@ -998,6 +1067,7 @@ module dsf_tb;
       fail($sformatf("operation %0d of %0d has not finished", op_position, op_count));
     if (next_beat < beat_count)
       fail($sformatf("stream beat %0d of %0d has not been accepted", next_beat, beat_count));
+    check_set_numbers();
     if (test_name == "workload" || test_name == "short_records") begin
       if (set_end_cycle.size() < 2)
         fail($sformatf("%0d complete sub data sets, two are needed for the interval", set_end_cycle.size()));
@@ -1007,7 +1077,8 @@ module dsf_tb;
       else
         $display("FIGURE short_set_cycles %0d", interval);
     end
-    $display("dsf_tb %s: %0d beats, %0d sub data sets and %0d records checked", test_name, expect_count, sets_checked, records_checked);
+    $display("dsf_tb %s: %0d beats, %0d sub data sets, %0d records and %0d set numbers checked",
+             test_name, expect_count, sets_checked, records_checked, number_reads_checked);
     $display("BENCH PASS");
     $finish;
   endfunction
@@ -1126,6 +1197,8 @@ module dsf_tb;
     previous_phase = 1'b0;
     load_cycle = '{rise_cycle};
     load_value = '{0};
+    load_number = '{32'd0};
+    number_reads_checked = 0;
     hypothesis_load = '{0};
     hypothesis_count = '{0};
   endfunction
