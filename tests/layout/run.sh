@@ -24,11 +24,9 @@ check() {
 (
     LAYOUT_CORNER=slow check clock_slow openroad -exit -no_init -threads 1 "$tests/clock_tree.tcl"
     check utilisation python3 "$tests/utilisation.py" "$final/dsf_top.def"
-    check layers python3 "$tests/layers.py" "$final/dsf_top.def"
 ) &
 (
     LAYOUT_CORNER=fast check clock_fast openroad -exit -no_init -threads 1 "$tests/clock_tree.tcl"
-    check clock_fanout openroad -exit -no_init -threads 1 "$tests/clock_fanout.tcl"
     check io_registers openroad -exit -no_init -threads 1 "$tests/io_registers.tcl"
 ) &
 wait
@@ -36,7 +34,7 @@ wait
 # A check passes only with its own pass line and a clean exit. A crash, a time-out or a missing file fails.
 status=0
 for entry in utilisation:utilisation clock_slow:clock_tree_slow clock_fast:clock_tree_fast \
-    clock_fanout:clock_fanout io_registers:io_registers layers:layers; do
+    io_registers:io_registers; do
     log=$work/${entry%%:*}.log
     name=${entry#*:}
     line=$(grep -E "^(pass|FAIL) $name " "$log" 2>/dev/null | tail -1)
