@@ -210,6 +210,24 @@ Findings
      - A slot opens when the packer places the first bit of a header or of
        record data in it, and set number and rotation are latched then.
      - ``apply_sets``
+   * - PM-1
+     - A ``FLUSH`` pending when its sub data set completed in the middle of a
+       record lapsed, so the record's tail waited in the next set until more
+       data arrived (found by the slot model).
+     - moderate
+     - A pending flush stays pending until the record ends and then closes the
+       set that is filling.
+     - ``flush`` (a record that completes a set in mid-record, with the host
+       idle behind it), the slot model
+   * - PM-2
+     - A lane could reach row 111 of a pass while the parity of the pass before
+       still waited in its hand-off register (found by the arbiter model at its
+       reduced size).
+     - moderate
+     - None in the RTL. The specification's bound shows that at 12 columns the
+       16 parity words are always written within the next pass. The bound does
+       not hold at 18 columns, which is not built.
+     - hand-off assertions in the RTL, every bench run, the grant-trace test
 
 Open items
 ----------
@@ -239,13 +257,3 @@ the protocol models. Each stays open until the named check has run.
        not 299, and a third lane waits longer for its banks.
      - ``workload`` and the grant-trace test built at 18 columns, before 18 is
        chosen
-   * - OP-4
-     - A ``FLUSH`` pending when its sub data set completes in the middle of a
-       record lapses, so the record's tail waits in the next set until more
-       data arrives.
-     - ``flush`` variant described in *Protocol models*, Counterexamples
-   * - OP-5
-     - A lane can reach row 111 of a pass while the parity of the pass before
-       is still in its hand-off register, which is then overwritten.
-     - unit test of the arbiter with the encoder described in *Protocol
-       models*, Counterexamples
