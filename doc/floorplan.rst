@@ -238,25 +238,25 @@ with 20% in hand.
 pins through buffer trees of fanout 8 that repair builds, and every
 ``scan_in`` port drives a buffer that the stitching adds.
 
-.. list-table:: Tree of run 25, slow corner
+.. list-table:: Tree of run 27, slow corner
    :header-rows: 1
 
    * - figure
      - value
    * - latency at the registers (tree builder)
-     - 1.75 to 1.88 ns
+     - 2.07 to 2.17 ns
    * - mean arrival, core_clk and cfg_clk registers (sign-off)
-     - 1.818 ns and 1.800 ns
+     - 2.116 ns and 2.046 ns
    * - depth
-     - 23 to 25 cells, 2,610 leaf buffers
+     - 26 to 29 cells, 1,496 leaf buffers
    * - SRAM clock pins ahead of the mean
-     - 0.22 to 0.31 ns
+     - 0.28 to 0.42 ns
 
-The nodes of the tree within 200 um of the banks come too late for the 0.5 ns
-lead, and a buffer at each clock pin fed from nodes up to 800 um away was later
-still (runs 22 and 24). The lead therefore falls 0.2 to 0.3 ns short of the
-plan, and the DOUT paths and the hold at the SRAM inputs rest on the sign-off's
-timing, which meets both.
+The lead depends on where the tree happens to have nodes near the banks. It was
+0.32 to 0.43 ns in run 20 and 0.22 to 0.31 ns in run 23, and a buffer at each
+clock pin fed from nodes up to 800 um away came later still (runs 22 and 24).
+The lead therefore falls up to 0.2 ns short of the plan, and the DOUT paths and
+the hold at the SRAM inputs rest on the sign-off's timing, which meets both.
 
 Routing
 -------
@@ -283,10 +283,13 @@ nominal rules and repairs slew and load with a fifth in hand, because the
 sign-off reads 12% more capacitance at the slow corner. Repair leaves bank
 inputs whose slew it blames on neighbouring wires, so every SRAM data, address
 and enable pin that has used three quarters of its 0.595 ns limit gets a buffer
-beside it. Fill is removed for the edit, the nets whose pins changed or moved
-lose their wires, and the global and detailed routes are run again
-incrementally before fill is placed anew. In run 25 it buffered 21 bank inputs,
-routed 226 nets again and took 23 seconds.
+beside it. It then repairs setup on the same wires with 0.8 ns of margin, because small
+cells on long wires into the bank address pins read up to 0.5 ns slower at
+maximum RC than on these nominal wires (run 26). Fill is removed for the edit,
+the nets whose pins or cells changed or moved lose their wires, and the global
+and detailed routes are run again incrementally before fill is placed anew. In
+run 27 it buffered 17 bank inputs, resized 17 cells, routed 69 nets again and
+took about 20 seconds.
 
 Placement
 ---------
@@ -306,43 +309,44 @@ the central channel.
 Results
 -------
 
-.. list-table:: Final layout (run 25)
+.. list-table:: Final layout (run 27)
    :header-rows: 1
 
    * - figure
      - value
    * - worst setup slack, sign-off, slow corner with maximum RC
-     - +0.376 ns
+     - +0.595 ns
    * - worst hold slack, sign-off, fast corner with minimum RC
-     - +0.063 ns
+     - +0.071 ns
    * - arbiter loop, worst slack at A_MEN, A_WEN, A_REN, A_ADDR (flow)
-     - +0.814 ns
+     - +1.164 ns
    * - standard cells without fill
-     - 40,874, 731,775 um2
+     - 40,476, 733,985 um2
    * - utilisation, sign-off
-     - 55.97%
+     - 56.06%
    * - die
      - 2,050.56 x 1,357.02 um
    * - power on the workload, typical corner
-     - 46.7 mW
+     - 47.3 mW
    * - static IR drop, worst rail
-     - 0.08% (0.98 mV)
-   * - clock skew and latency, sign-off, slow corner
-     - 0.424 ns and 1.818 ns
+     - 0.08% (0.92 mV)
+   * - clock skew and mean latency, sign-off, slow corner
+     - 0.459 ns and 2.116 ns
    * - global route, overflowing tracks
-     - 14 (5 gcells after repair)
+     - 13 (9 gcells after repair)
    * - detailed route and DRC violations
      - 0 and 0
 
-The sign-off of run 25 passed every check of the layout (placement, macros,
-grid, routing, antenna, power, IR drop, DRC and LVS), of the timing (corners,
-parasitics, slack, clocks, electrical, SDC, constraints and exceptions) and of
-the netlist (size, structure, equivalence with the synthesized netlist, the RTL
-and the crossings). It failed the testbench on the RTL and the checks that run
-the testbench (coverage, mutants, gate-level simulation and the throughput
-goal). The scan shift and four-state checks passed on the final netlist.
-``runs/signoff.csv`` holds the run's main figures, written by
-``signoff run --record``.
+The sign-off of run 27 passed 28 checks: every check of the layout (placement,
+macros, grid, routing, antenna, power, IR drop, DRC and LVS), of the timing
+(corners, parasitics, slack, clocks, electrical, SDC, constraints and
+exceptions), of the netlist (size, structure, equivalence, RTL and crossings),
+the testbench, coverage, mutants and the throughput goal (941 cycles a set). It
+failed the gate-level simulation. From a random or an all-ones start, the
+synthesized and the final netlist both show a beat on the write channel in
+cycle 0, before the reset has taken effect. The scan shift and four-state checks
+passed on the final netlist. ``runs/signoff.csv`` holds the run's main figures,
+written by ``signoff run --record``.
 
 Every run is listed in ``runs/runs.csv``. ``doc/layout.png`` is drawn from the
 final DEF by ``make picture``.

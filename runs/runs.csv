@@ -24,3 +24,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_gcells,drc_markers,area_um2,cells,arbit
 23,final,0.000,0.000,0.051,5,0,731423,40851,0.744,macro halos two rows past each bank's top and bottom against NW.b1 at the bank corners; sign-off setup +0.294 and hold +0.063; one bank input at its slew limit and two drivers over 300 fF
 24,clock tree,0.000,0.000,0.100,,,,,,a buffer at each SRAM clock pin fed from a node up to 800 um away on run 23's tree; banks only 0.15 to 0.19 ns ahead; rejected
 25,final,0.000,0.000,0.050,5,0,731775,40874,0.814,ECO on run 23's routed database: 21 bank inputs buffered and 226 nets routed again; sign-off setup +0.376 and hold +0.063; every layout and timing check passes
+26,final,0.000,0.000,0.059,9,0,733952,40476,0.324,same flow on the RTL with the packer's flush change; testbench passes; sign-off setup -0.153 at a bank address pin
+27,final,0.000,0.000,0.058,9,0,733985,40476,1.164,ECO also repairs setup on the extracted wires with 0.8 ns of margin; sign-off setup +0.595 and hold +0.071; only the gate-level simulation fails
