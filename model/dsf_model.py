@@ -323,6 +323,8 @@ class AxiMaster:
         self.araddr = 0
         self.bready = 1
         self.rready = 1
+        self.hold = 0
+        self.held = 0
         self.state = None
         self.log = []
 
@@ -340,6 +342,7 @@ class Bench:
         self.op_ready = case.release
         self.op_busy = None
         self.core_reset_until = None
+        self.cfg_reset_from = None
         self.cfg_reset_until = None
         self.access_starts = []
 
@@ -348,7 +351,7 @@ class Bench:
         cfg = core
         if self.core_reset_until is not None and cycle < self.core_reset_until:
             core = 0
-        if self.cfg_reset_until is not None and cycle < self.cfg_reset_until:
+        if self.cfg_reset_until is not None and self.cfg_reset_from <= cycle < self.cfg_reset_until:
             cfg = 0
         return core, cfg
 
@@ -365,16 +368,20 @@ class Bench:
                 if not cfg_edge:
                     return
                 master = self.master
+                master.hold = (data >> 40) & 0xFF
+                master.held = 0
                 if kind == 1:
                     master.awvalid = 1
                     master.wvalid = 1
                     master.awaddr = address & 0xFF
                     master.wdata = data & 0xFFFFFFFF
                     master.wstrb = (data >> 32) & 0xF
+                    master.bready = int(master.hold == 0)
                     self.op_busy = "write"
                 else:
                     master.arvalid = 1
                     master.araddr = address & 0xFF
+                    master.rready = int(master.hold == 0)
                     self.op_busy = "read"
                 self.access_starts.append(cycle)
                 self.op_index += 1
@@ -387,9 +394,11 @@ class Bench:
                 self.stream.core_reset(cycle)
                 self.channel.forget()
             elif kind == 4:
+                # the address field delays the fall of the port
                 if self.cfg_reset_until is not None and cycle < self.cfg_reset_until:
                     raise ValueError(f"cycle {cycle}: cfg reset while cfg_rst_n is low")
-                self.cfg_reset_until = end
+                self.cfg_reset_from = cycle + address
+                self.cfg_reset_until = end + address
             elif kind == 5:
                 self.channel.stalled_until = max(self.channel.stalled_until, end)
             else:
@@ -1003,7 +1012,7 @@ class Core:
 # whole block with its testbench
 
 class Result:
-    def __init__(self, beats, grants, checks, reads, writes, cuts, offers, bench):
+    def __init__(self, beats, grants, checks, reads, writes, cuts, offers, ignored, bench):
         self.beats = beats
         self.grants = grants
         self.checks = checks
@@ -1011,6 +1020,7 @@ class Result:
         self.writes = writes
         self.cuts = cuts
         self.offers = offers
+        self.ignored = ignored
         self.access_starts = bench.access_starts
         self.stream_index = bench.stream.index
         resets = [until for until in (bench.core_reset_until, bench.cfg_reset_until) if until is not None]
@@ -1031,6 +1041,8 @@ def simulate(case, columns, trace=None):
     # rows cut by a core reset or by the end of the run
     cuts = {case.last_cycle + 1}
     offers = set()
+    # command cycles that a cfg reset warning cut off
+    ignored = []
     for cycle in range(case.last_cycle + 1):
         cfg_edge = bool(previous_tick)
         bench.start_ops(cycle, cfg_edge)
@@ -1056,6 +1068,8 @@ def simulate(case, columns, trace=None):
             trace(cycle, core, csr, levels)
         tick = levels["cfg_tick"]
         commands_live = tick and not levels["cfg_rst_warn"]
+        if tick and (csr.cmd_apply or csr.cmd_flush) and not commands_live:
+            ignored.append(cycle)
         apply_command = csr.cmd_apply and commands_live
         flush_command = csr.cmd_flush and commands_live
         status = core.status_registers()
@@ -1072,9 +1086,15 @@ def simulate(case, columns, trace=None):
                 read_done = csr.read_ready and master.arvalid
                 response_taken = csr.bvalid and master.bready
                 data_taken = csr.rvalid and master.rready
+                waiting = (csr.bvalid and not master.bready) or (csr.rvalid and not master.rready)
                 if data_taken:
                     reads.append((cycle + 1, master.araddr, csr.rdata, csr.rresp))
                 csr.clock(cycle + 1, master, core_in_reset, status)
+                if waiting:
+                    master.held += 1
+                    if master.held >= master.hold:
+                        master.bready = 1
+                        master.rready = 1
                 if write_done:
                     master.awvalid = 0
                     master.wvalid = 0
@@ -1093,7 +1113,7 @@ def simulate(case, columns, trace=None):
             bench.channel.beat(cycle)
         clocks.clock(core_rst_n, cfg_rst_n)
         previous_tick = tick
-    return Result(beats, grants, checks, reads, bench.master.log, cuts, offers, bench)
+    return Result(beats, grants, checks, reads, bench.master.log, cuts, offers, ignored, bench)
 
 
 # self-check of the produced beats

@@ -46,17 +46,17 @@ class Stimulus:
             self.record(length, gap=gap)
             sent += length + 3
 
-    def write(self, cycle, address, data, strobes=0xF):
-        self.ops.append((cycle, WRITE, address, (strobes << 32) | (data & 0xFFFFFFFF)))
+    def write(self, cycle, address, data, strobes=0xF, hold=0):
+        self.ops.append((cycle, WRITE, address, (hold << 40) | (strobes << 32) | (data & 0xFFFFFFFF)))
 
-    def read(self, cycle, address):
-        self.ops.append((cycle, READ, address, 0))
+    def read(self, cycle, address, hold=0):
+        self.ops.append((cycle, READ, address, hold << 40))
 
     def core_reset(self, cycle, length):
         self.ops.append((cycle, CORE_RESET, 0, length))
 
-    def cfg_reset(self, cycle, length):
-        self.ops.append((cycle, CFG_RESET, 0, length))
+    def cfg_reset(self, cycle, length, delay=0):
+        self.ops.append((cycle, CFG_RESET, delay, length))
 
     def stall(self, cycle, length):
         self.ops.append((cycle, STALL, 0, length))
@@ -107,6 +107,21 @@ def access_after_reset(release, beat_cycle):
     return check
 
 
+def handshake_edge(s, columns, folder, cycle, address):
+    # cfg_clk edge that accepts the first write to address from cycle on
+    s.save(folder, 20000)
+    writes = model.simulate(model.Case(folder), columns).writes
+    return min(edge for edge, to, _, _, _ in writes if to == address and edge > cycle)
+
+
+def apply_ignored(result):
+    # an APPLY answered OKAY whose command the cfg reset warning blocked
+    # (seen to fail with the reset of cfg_reset delayed by one cycle more)
+    if not result.ignored:
+        return ["no APPLY met the cfg reset warning"]
+    return []
+
+
 def control_refused(result):
     # CONTROL writes refused and STATUS read as 1, both only possible during a core reset
     # (seen to fail with the core reset of csr_errors cut to four cycles)
@@ -144,6 +159,8 @@ def finish(stimulus, folder, columns, sets, margin=16, horizon=20000):
 def workload(s):
     # records of 64 bytes or more back to back, credit limit 16 from reset
     s.records(int(4.4 * SET_BYTES), 64, 512)
+    for cycle in (12, 400, 1200, 2000, 2900, 3800):
+        s.read(cycle, STATUS)
     return 4
 
 
@@ -171,7 +188,7 @@ def core_reset_case(s, columns, folder):
     return 1
 
 
-def cfg_reset_case(s):
+def cfg_reset_case(s, columns, folder):
     s.write(RELEASE + 1, SET_START, 1000)
     s.write(RELEASE + 1, ROTATION_START, 5)
     s.write(RELEASE + 1, CREDIT_LIMIT, 12)
@@ -185,6 +202,19 @@ def cfg_reset_case(s):
     s.read(1570, SET_NUMBER)
     s.write(1570, SET_START, 77)
     s.checks.append(access_after_reset(1570, 1570))
+
+    # An APPLY whose command cycle meets the warning of a cfg reset must not load the new values.
+    # The reset is delayed so that cfg_rst_n falls in the cycle of the write handshake.
+    s.write(1700, ROTATION_START, 13)
+    s.write(1700, CREDIT_LIMIT, 40)
+    s.read(1700, STATUS)
+    apply_at = 1760
+    s.write(apply_at, CONTROL, APPLY)
+    edge = handshake_edge(s, columns, folder, apply_at, CONTROL)
+    s.ops.insert(len(s.ops) - 1, (apply_at, CFG_RESET, edge - 1 - apply_at, 10))
+    s.read(apply_at + 40, ROTATION_START)
+    s.read(apply_at + 40, STATUS)
+    s.checks.append(apply_ignored)
     return 3
 
 
@@ -221,11 +251,15 @@ def credit_stall_case(s, columns, folder):
 
 
 def csr_errors_case(s):
+    # every refused CREDIT_LIMIT write is read back, and 0x01000010 is out of range by bit 24 alone
     cycle = RELEASE + 1
-    for value in (0, 1, 2, 3, 4, 256):
+    for value in (0, 1, 2, 3, 4, 256, 0x01000010):
         s.write(cycle, CREDIT_LIMIT, value)
+        s.read(cycle, CREDIT_LIMIT)
     s.write(cycle, CREDIT_LIMIT, 0x105, strobes=0x3)
+    s.read(cycle, CREDIT_LIMIT)
     s.write(cycle, CREDIT_LIMIT, 0x100, strobes=0x2)
+    s.read(cycle, CREDIT_LIMIT)
     s.write(cycle, CREDIT_LIMIT, 0xFFFFFF05, strobes=0x1)
     s.read(cycle, CREDIT_LIMIT)
     s.write(cycle, CREDIT_LIMIT, 255)
@@ -235,8 +269,17 @@ def csr_errors_case(s):
         s.read(cycle, address)
     for address in (ID, STATUS, SETS_SENT, CREDITS):
         s.write(cycle, address, 0xFFFFFFFF)
+
+    # responses and read data left waiting for a few cfg_clk cycles
+    s.write(cycle, SET_START, 0x00120034, hold=3)
+    s.read(cycle, SET_START, hold=2)
+    s.write(cycle, 0x30, 0, hold=1)
+    s.read(cycle, 0x40, hold=4)
+    s.write(cycle, CREDIT_LIMIT, 3, hold=2)
+    s.read(cycle, CREDIT_LIMIT, hold=1)
     s.read(cycle, ID)
     s.read(cycle, CREDITS)
+    s.read(cycle, STATUS)
     s.write(cycle, SET_START, 0xA5A5A5A5, strobes=0x5)
     s.read(cycle, SET_START)
     s.record(300, gap=300)
@@ -352,7 +395,23 @@ def random_mix_case(s):
     s.stall(1700, 120)
     s.write(1800, CONTROL, FLUSH)
     s.write(2600, CONTROL, FLUSH)
+    for cycle in (700, 1750, 1805, 2650):
+        s.read(cycle, STATUS)
     return 2
+
+
+def expect_status(ops, reads):
+    # every STATUS read carries the model's value, so that bits 1 to 3 are checked too
+    answers = iter(reads)
+    marked = []
+    for cycle, kind, address, data in ops:
+        if kind == READ:
+            _, read_address, value, _ = next(answers)
+            assert read_address == address
+            if address == STATUS:
+                data = (data & ~0x1FFFFFFFF) | (1 << 32) | value
+        marked.append((cycle, kind, address, data))
+    return marked
 
 
 def generate(name, folder, columns):
@@ -367,7 +426,7 @@ def generate(name, folder, columns):
     elif name == "core_reset":
         sets = core_reset_case(s, columns, folder)
     elif name == "cfg_reset":
-        sets = cfg_reset_case(s)
+        sets = cfg_reset_case(s, columns, folder)
     elif name == "credit_stall":
         sets = credit_stall_case(s, columns, folder)
     elif name == "csr_errors":
@@ -382,6 +441,7 @@ def generate(name, folder, columns):
         sets = random_mix_case(s)
     last_cycle = finish(s, folder, columns, sets)
     result = run(s, folder, last_cycle, columns)
+    s.ops = expect_status(sorted(s.ops, key=lambda op: op[0]), result.reads)
     beats = result.beats
     grants = result.grants
     checks = result.checks

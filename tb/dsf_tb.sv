@@ -80,6 +80,8 @@ module dsf_tb;
   longint cfg_reset_release [$];
   longint both_low_last;
   longint discard_cycle;
+  longint cfg_fall_cycle;
+  longint cfg_fall_length;
 
   // stream driver
   longint next_beat;
@@ -111,6 +113,13 @@ module dsf_tb;
   logic [7:0] axi_address;
   logic [31:0] axi_data;
   logic [3:0] axi_strobe;
+  int axi_hold;
+  int axi_held;
+  bit axi_waiting;
+  bit axi_release;
+  logic [31:0] axi_first_value;
+  bit axi_model_check;
+  logic [31:0] axi_model_value;
   int writes_seen;
 
   // register model
@@ -242,6 +251,13 @@ module dsf_tb;
         zone = 1;
     end
     return zone;
+  endfunction
+
+  function automatic bit cfg_port_low(longint at);
+    for (int i = 0; i < cfg_reset_start.size(); i++)
+      if (at >= cfg_reset_start[i] && at < cfg_reset_release[i])
+        return 1;
+    return 0;
   endfunction
 
   function automatic logic [7:0] record_byte(int record, int index);
@@ -728,6 +744,16 @@ module dsf_tb;
     end
   endfunction
 
+  // the chains are not stitched in the RTL, so scan_out is tied low
+  function automatic void check_scan_out();
+    logic [7:0] value;
+    value = scan_out;
+    if (inject == "scan_out" && cycle == rise_cycle + 20)
+      value[3] = 1'b1;
+    if (value !== 8'h00)
+      fail($sformatf("scan_out is %02h, it must stay 00", value));
+  endfunction
+
   // counters, reads sampled at the end of cycle cfg_edge - 1
   function automatic longint count_accepted(int kind, longint cfg_edge, bit lower);
     longint total;
@@ -836,12 +862,21 @@ module dsf_tb;
     next_record = next_beat < beat_count ? beat_record[next_beat] : record_first_beat.size();
   endfunction
 
+  function automatic void start_cfg_reset(longint length);
+    cfg_rst_n = 1'b0;
+    cfg_reset_start.push_back(cycle);
+    cfg_reset_release.push_back(cycle + length);
+    cfg_fall_cycle = -1;
+  endfunction
+
   // a reset or a stall is done in the cycle it starts, so later operations act while it lasts
   function automatic void run_operations();
     if (!core_rst_n && cycle >= core_reset_release[$])
       release_core_reset();
     if (!cfg_rst_n && cycle >= cfg_reset_release[$])
       cfg_rst_n = 1'b1;
+    if (cycle == cfg_fall_cycle)
+      start_cfg_reset(cfg_fall_length);
 
     // the registers clear when the synchronised reset arrives
     if (cfg_reset_start[$] != 0 && cycle == cfg_reset_start[$] + 3) begin
@@ -866,15 +901,22 @@ module dsf_tb;
           axi_address = op_entry[base + 2][7:0];
           axi_data = op_entry[base + 3][31:0];
           axi_strobe = op_entry[base + 3][35:32];
+          axi_hold = int'(op_entry[base + 3][47:40]);
+          axi_held = 0;
+          axi_waiting = 0;
+          axi_model_check = kind == 2 && op_entry[base + 3][32];
+          axi_model_value = op_entry[base + 3][31:0];
           if (kind == 1) begin
             s_axil_awaddr = axi_address;
             s_axil_wdata = axi_data;
             s_axil_wstrb = axi_strobe;
             s_axil_awvalid = 1'b1;
             s_axil_wvalid = 1'b1;
+            s_axil_bready = axi_hold == 0;
           end else begin
             s_axil_araddr = axi_address;
             s_axil_arvalid = 1'b1;
+            s_axil_rready = axi_hold == 0;
           end
           axi_kind = int'(kind);
           axi_accepted = 0;
@@ -883,9 +925,10 @@ module dsf_tb;
         end
         3: start_core_reset(op_entry[base + 3]);
         4: begin
-          cfg_rst_n = 1'b0;
-          cfg_reset_start.push_back(cycle);
-          cfg_reset_release.push_back(cycle + longint'(op_entry[base + 3]));
+          cfg_fall_cycle = cycle + longint'(op_entry[base + 2]);
+          cfg_fall_length = longint'(op_entry[base + 3]);
+          if (cfg_fall_cycle == cycle)
+            start_cfg_reset(cfg_fall_length);
         end
         5: if (cycle + longint'(op_entry[base + 3]) > stall_end)
           stall_end = cycle + longint'(op_entry[base + 3]);
@@ -946,8 +989,12 @@ module dsf_tb;
     endcase
   endfunction
 
+  // A command whose handshake cycle already sees cfg_rst_n low meets the reset warning in its
+  // command cycle, so the core ignores it although the write was answered OKAY.
   function automatic void command_done();
     if (axi_address != 8'h04 || !axi_strobe[0])
+      return;
+    if (cfg_port_low(axi_handshake_edge - 1) && inject != "command_in_reset")
       return;
     if (axi_data[0]) begin
       load_cycle.push_back(axi_handshake_edge);
@@ -962,34 +1009,67 @@ module dsf_tb;
 
   function automatic void axi_handshakes();
     longint cfg_edge;
+    logic response_valid;
+    logic data_valid;
     cfg_edge = cycle + 1;
-    if (s_axil_bvalid === 1'b1) begin
-      if (axi_kind != 1 || !axi_accepted || cfg_edge != axi_handshake_edge + 2 + (inject == "axi_timing"))
+    response_valid = s_axil_bvalid;
+    data_valid = s_axil_rvalid;
+    if (inject == "response_held" && axi_waiting && axi_held == 1) begin
+      response_valid = 1'b0;
+      data_valid = 1'b0;
+    end
+
+    if (axi_waiting && ((axi_kind == 1 && response_valid !== 1'b1) || (axi_kind == 2 && data_valid !== 1'b1)))
+      fail($sformatf("%s fell at cfg edge %0d before it was taken", axi_kind == 1 ? "bvalid" : "rvalid", cfg_edge));
+
+    if (response_valid === 1'b1) begin
+      if (axi_kind != 1 || !axi_accepted || (!axi_waiting && cfg_edge != axi_handshake_edge + 2 + (inject == "axi_timing")))
         fail($sformatf("bvalid at cfg edge %0d does not answer a write accepted at edge %0d", cfg_edge, axi_handshake_edge));
       if (axi_expect_response >= 0 && s_axil_bresp !== 2'(axi_expect_response))
         fail($sformatf("write to %02h data %08h strobes %h: bresp %0d, expected %0d", axi_address, axi_data, axi_strobe, s_axil_bresp, axi_expect_response));
-      if (s_axil_bresp === 2'd0)
-        command_done();
-      axi_kind = 0;
-      op_active = 0;
-      op_position++;
+      axi_waiting = 1;
+      if (s_axil_bready === 1'b1) begin
+        if (s_axil_bresp === 2'd0)
+          command_done();
+        axi_kind = 0;
+        axi_waiting = 0;
+        op_active = 0;
+        op_position++;
+      end else begin
+        axi_held++;
+        axi_release = axi_held >= axi_hold;
+      end
     end
-    if (s_axil_rvalid === 1'b1) begin
+    if (data_valid === 1'b1) begin
       logic [31:0] value;
-      if (axi_kind != 2 || !axi_accepted || cfg_edge != axi_handshake_edge + 2 + (inject == "axi_timing"))
+      if (axi_kind != 2 || !axi_accepted || (!axi_waiting && cfg_edge != axi_handshake_edge + 2 + (inject == "axi_timing")))
         fail($sformatf("rvalid at cfg edge %0d does not answer a read accepted at edge %0d", cfg_edge, axi_handshake_edge));
       value = s_axil_rdata;
       if (inject == "axi_reset_zero" && axi_read_check == 2)
         value = value ^ 32'd1;
+      if (inject == "status_model" && axi_model_check)
+        value = value ^ 32'd2;
+      if (axi_waiting && value !== axi_first_value)
+        fail($sformatf("read of %02h: rdata changed from %08h to %08h while rvalid was held", axi_address, axi_first_value, value));
       if (s_axil_rresp !== 2'(axi_expect_response))
         fail($sformatf("read of %02h: rresp %0d, expected %0d", axi_address, s_axil_rresp, axi_expect_response));
-      if (((axi_read_check == 0 && axi_address < 8'h14) || axi_read_check == 2) && value !== axi_expect_data)
+      if (!axi_waiting && ((axi_read_check == 0 && axi_address < 8'h14) || axi_read_check == 2) && value !== axi_expect_data)
         fail($sformatf("read of %02h: %08h, expected %08h", axi_address, value, axi_expect_data));
-      if (axi_read_check == 0 && axi_address >= 8'h14 && axi_address <= 8'h2c)
+      if (axi_model_check && value !== axi_model_value)
+        fail($sformatf("read of %02h: %08h, the model read %08h", axi_address, value, axi_model_value));
+      if (!axi_waiting && axi_read_check == 0 && axi_address >= 8'h14 && axi_address <= 8'h2c)
         check_core_read(value);
-      axi_kind = 0;
-      op_active = 0;
-      op_position++;
+      axi_first_value = value;
+      axi_waiting = 1;
+      if (s_axil_rready === 1'b1) begin
+        axi_kind = 0;
+        axi_waiting = 0;
+        op_active = 0;
+        op_position++;
+      end else begin
+        axi_held++;
+        axi_release = axi_held >= axi_hold;
+      end
     end
 
     if (axi_kind == 1 && !axi_accepted && (s_axil_awready === 1'b1 || s_axil_wready === 1'b1)) begin
@@ -1016,6 +1096,11 @@ module dsf_tb;
       s_axil_wvalid = 1'b0;
       s_axil_arvalid = 1'b0;
       axi_drop = 0;
+    end
+    if (axi_release) begin
+      s_axil_bready = 1'b1;
+      s_axil_rready = 1'b1;
+      axi_release = 0;
     end
 
     wch_credit = 1'b0;
@@ -1097,6 +1182,7 @@ module dsf_tb;
     if (cycle >= 3) begin
       check_reset_outputs();
       output_beat();
+      check_scan_out();
     end
     drive_inputs();
     check_credit_bound();
@@ -1153,6 +1239,8 @@ module dsf_tb;
     cfg_reset_release = '{rise_cycle};
     both_low_last = rise_cycle;
     discard_cycle = -1;
+    cfg_fall_cycle = -1;
+    cfg_fall_length = 0;
     next_beat = 0;
     offering = 0;
     gap_base = rise_cycle;
@@ -1175,6 +1263,13 @@ module dsf_tb;
     axi_address = 8'd0;
     axi_data = 32'd0;
     axi_strobe = 4'd0;
+    axi_hold = 0;
+    axi_held = 0;
+    axi_waiting = 0;
+    axi_release = 0;
+    axi_first_value = 32'd0;
+    axi_model_check = 0;
+    axi_model_value = 32'd0;
     writes_seen = 0;
     register_set_start = 32'd0;
     register_rotation = 32'd0;

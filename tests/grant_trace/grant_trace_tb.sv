@@ -31,12 +31,14 @@ module grant_trace_tb #(
   logic         s_axil_wready;
   logic [1:0]   s_axil_bresp;
   logic         s_axil_bvalid;
+  logic         s_axil_bready = 1'b1;
   logic [7:0]   s_axil_araddr = '0;
   logic         s_axil_arvalid = 1'b0;
   logic         s_axil_arready;
   logic [31:0]  s_axil_rdata;
   logic [1:0]   s_axil_rresp;
   logic         s_axil_rvalid;
+  logic         s_axil_rready = 1'b1;
   logic [7:0]   scan_out;
 
   always #3.75 core_clk = ~core_clk;
@@ -66,14 +68,14 @@ module grant_trace_tb #(
     .s_axil_wready  (s_axil_wready),
     .s_axil_bresp   (s_axil_bresp),
     .s_axil_bvalid  (s_axil_bvalid),
-    .s_axil_bready  (1'b1),
+    .s_axil_bready  (s_axil_bready),
     .s_axil_araddr  (s_axil_araddr),
     .s_axil_arvalid (s_axil_arvalid),
     .s_axil_arready (s_axil_arready),
     .s_axil_rdata   (s_axil_rdata),
     .s_axil_rresp   (s_axil_rresp),
     .s_axil_rvalid  (s_axil_rvalid),
-    .s_axil_rready  (1'b1),
+    .s_axil_rready  (s_axil_rready),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
     .scan_in        (8'h00),
@@ -129,7 +131,10 @@ module grant_trace_tb #(
   int  op_index = 0;
   int  op_ready = 0;
   int  op_busy = 0;
+  int  hold = 0;
+  int  held = 0;
   int  core_reset_until = -1;
+  int  cfg_reset_from = -1;
   int  cfg_reset_until = -1;
   bit  cfg_edge = 0;
   bit  core_level = 0;
@@ -179,16 +184,20 @@ module grant_trace_tb #(
         if (!cfg_edge) begin
           break;
         end
+        hold = int'(data[47:40]);
+        held = 0;
         if (kind == 1) begin
           s_axil_awvalid <= 1'b1;
           s_axil_wvalid <= 1'b1;
           s_axil_awaddr <= address[7:0];
           s_axil_wdata <= data[31:0];
           s_axil_wstrb <= data[35:32];
+          s_axil_bready <= hold == 0;
           op_busy = 1;
         end else begin
           s_axil_arvalid <= 1'b1;
           s_axil_araddr <= address[7:0];
+          s_axil_rready <= hold == 0;
           op_busy = 2;
         end
       end else if (kind == 3) begin
@@ -196,7 +205,8 @@ module grant_trace_tb #(
         core_reset_stream(now);
         places.delete();
       end else if (kind == 4) begin
-        cfg_reset_until = now + int'(data);
+        cfg_reset_from = now + int'(address);
+        cfg_reset_until = now + int'(address) + int'(data);
       end else if (now + int'(data) > stalled_until) begin
         stalled_until = now + int'(data);
       end
@@ -289,9 +299,15 @@ module grant_trace_tb #(
         if (s_axil_arready && s_axil_arvalid) begin
           s_axil_arvalid <= 1'b0;
         end
-        if ((s_axil_bvalid && op_busy == 1) || (s_axil_rvalid && op_busy == 2)) begin
+        if ((s_axil_bvalid && s_axil_bready && op_busy == 1) || (s_axil_rvalid && s_axil_rready && op_busy == 2)) begin
           op_busy = 0;
           op_ready = cycle;
+        end else if ((s_axil_bvalid && op_busy == 1) || (s_axil_rvalid && op_busy == 2)) begin
+          held = held + 1;
+          if (held >= hold) begin
+            s_axil_bready <= 1'b1;
+            s_axil_rready <= 1'b1;
+          end
         end
       end
       if (errors > 0) begin
@@ -311,7 +327,7 @@ module grant_trace_tb #(
     start_ops(cycle);
     core_level = cycle >= release_cycle && !(cycle < core_reset_until);
     core_rst_n <= core_level;
-    cfg_rst_n <= cycle >= release_cycle && !(cycle < cfg_reset_until);
+    cfg_rst_n <= cycle >= release_cycle && !(cycle >= cfg_reset_from && cycle < cfg_reset_until);
     if (!stream_held && stream_index < beat_count && cycle >= offer_from) begin
       s_axis_tvalid <= 1'b1;
       s_axis_tdata <= beat_words[4*stream_index+3];
