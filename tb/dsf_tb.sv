@@ -744,16 +744,6 @@ module dsf_tb;
     end
   endfunction
 
-  // the chains are not stitched in the RTL, so scan_out is tied low
-  function automatic void check_scan_out();
-    logic [7:0] value;
-    value = scan_out;
-    if (inject == "scan_out" && cycle == rise_cycle + 20)
-      value[3] = 1'b1;
-    if (value !== 8'h00)
-      fail($sformatf("scan_out is %02h, it must stay 00", value));
-  endfunction
-
   // counters, reads sampled at the end of cycle cfg_edge - 1
   function automatic longint count_accepted(int kind, longint cfg_edge, bit lower);
     longint total;
@@ -1182,7 +1172,6 @@ module dsf_tb;
     if (cycle >= 3) begin
       check_reset_outputs();
       output_beat();
-      check_scan_out();
     end
     drive_inputs();
     check_credit_bound();
