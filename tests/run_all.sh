@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# The project's test command: sign-off's function checks on the sources, the flow through placement
+# with its checks and equivalence proof, the early sign-off run on the placed layout, and the
+# project's own tests. Each step counts once; the last line gives the totals.
+set -u
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failed_steps=()
+
+step() {
+    local name=$1
+    shift
+    local log=$log_dir/$name.log
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        echo "pass  $name ($((SECONDS - start)) s)"
+        passed=$((passed + 1))
+    else
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -25 "$log" | sed 's/^/      /'
+        failed=$((failed + 1))
+        failed_steps+=("$name")
+    fi
+}
+
+
+step function signoff run signoff/dsf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step units tests/units/run.sh
+step grant_trace tests/grant_trace/run.sh
+step flow make ci-flow
+step floorplan make check-floorplan
+step early signoff run signoff/dsf.toml --early build/dsf/place/dsf_top.def --out build/signoff/ci-early
+step scan_shift tests/scan/scan_shift.sh build/dsf/gplace/dsf_top.v
+step four_state tests/xprop/four_state.sh build/dsf/synth/dsf_top.v
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
