@@ -15,14 +15,14 @@ proc clock_arrival {pin} {
 # SRAM clock taps
 # The bank's clock-to-DOUT of about 5.3 ns leaves the read registers too little of the cycle, so each
 # bank is clocked about 0.5 ns ahead of the registers' mean arrival, from a node of the tree near it.
-# Nodes within 200 um are ranked by their own arrival plus a guess for the wire, and the closest of the
-# first few, measured once connected, is kept. Each bank gets a node of its own, which keeps the slew
-# at its clock pin within the limit.
+# Nodes within 200 um, at buffers and at inverters that restore the clock's sense, are ranked by their
+# own arrival plus a guess for the wire, and the closest of the first ten, measured once connected, is
+# kept. A node feeds two banks at most, which keeps the slew at their clock pins within the limit.
 set mean [mean_clock_arrival core_clk slow]
 set lead 0.5
 set target [expr {$mean - $lead}]
 set nodes {}
-foreach inst [get_cells -filter "ref_name =~ sg13g2_buf_*"] {
+foreach inst [get_cells -filter "ref_name =~ sg13g2_buf_* || ref_name =~ sg13g2_inv_*"] {
     set output [get_pins -of_objects $inst -filter "direction == output"]
     if {![sta::is_clock $output]} {
         continue
@@ -45,14 +45,14 @@ foreach pin $::sram_clock_pins {
     foreach node $nodes {
         lassign $node name x y arrival
         set length [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-        if {$length > 200 || $name in $taken} {
+        if {$length > 200 || [llength [lsearch -all -exact $taken $name]] >= 2} {
             continue
         }
         lappend ranked [list [expr {abs($arrival + 0.001 * $length - $target)}] $name]
     }
     set sta_pin [get_pins "[[$pin getInst] getName]/A_CLK"]
     set best ""
-    foreach entry [lrange [lsort -real -index 0 $ranked] 0 5] {
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 9] {
         set net [$block findNet [get_full_name [get_nets -of_objects [get_pins [lindex $entry 1]]]]]
         $pin connect $net
         estimate_parasitics -placement
