@@ -220,10 +220,13 @@ The eight SRAM clock pins are taken off core_clk before the tree is built
 (``flow/cts_pre.tcl``) and tapped from the register tree afterwards
 (``flow/cts.tcl``). The SRAM's clock-to-DOUT of about 5.3 ns at the slow corner
 leaves the read register only about 1.4 ns otherwise. Each bank is connected to
-a node of its own within 200 um of its clock pin. The nodes are ranked by their
-arrival plus an allowance for the wire, and the closest of the first six,
-measured once connected, is kept. The target is 0.5 ns ahead of the mean
-arrival at the registers.
+a node of the tree within 200 um of its clock pin, at a buffer or at an inverter
+whose output has the clock's own sense. The tree builder makes its upper levels
+of inverters, so the buffers alone offer no node early enough (run 28). The
+nodes are ranked by their arrival plus an allowance for the wire, and the
+closest of the first ten, measured once connected, is kept. A node feeds two
+banks at most, which keeps the slew at their clock pins within the limit. The
+target is 0.5 ns ahead of the mean arrival at the registers.
 
 Then the constraints are read again with ``clock_tree_built`` set, so that the
 port budgets count from the mean register arrival, and setup and hold are
@@ -238,25 +241,17 @@ with 20% in hand.
 pins through buffer trees of fanout 8 that repair builds, and every
 ``scan_in`` port drives a buffer that the stitching adds.
 
-.. list-table:: Tree of run 27, slow corner
+.. list-table:: Tree of run 28, slow corner
    :header-rows: 1
 
    * - figure
      - value
    * - latency at the registers (tree builder)
      - 2.07 to 2.17 ns
-   * - mean arrival, core_clk and cfg_clk registers (sign-off)
-     - 2.116 ns and 2.046 ns
    * - depth
      - 26 to 29 cells, 1,496 leaf buffers
    * - SRAM clock pins ahead of the mean
-     - 0.28 to 0.42 ns
-
-The lead depends on where the tree happens to have nodes near the banks. It was
-0.32 to 0.43 ns in run 20 and 0.22 to 0.31 ns in run 23, and a buffer at each
-clock pin fed from nodes up to 800 um away came later still (runs 22 and 24).
-The lead therefore falls up to 0.2 ns short of the plan, and the DOUT paths and
-the hold at the SRAM inputs rest on the sign-off's timing, which meets both.
+     - 0.47 to 0.54 ns
 
 Routing
 -------
@@ -288,7 +283,7 @@ cells on long wires into the bank address pins read up to 0.5 ns slower at
 maximum RC than on these nominal wires (run 26). Fill is removed for the edit,
 the nets whose pins or cells changed or moved lose their wires, and the global
 and detailed routes are run again incrementally before fill is placed anew. In
-run 27 it buffered 17 bank inputs, resized 17 cells, routed 69 nets again and
+run 28 it buffered 8 bank inputs, resized 11 cells, routed 44 nets again and
 took about 20 seconds.
 
 Placement
@@ -309,44 +304,40 @@ the central channel.
 Results
 -------
 
-.. list-table:: Final layout (run 27)
+.. list-table:: Final layout (run 28)
    :header-rows: 1
 
    * - figure
      - value
    * - worst setup slack, sign-off, slow corner with maximum RC
-     - +0.595 ns
+     - +0.438 ns
    * - worst hold slack, sign-off, fast corner with minimum RC
-     - +0.071 ns
+     - +0.041 ns
    * - arbiter loop, worst slack at A_MEN, A_WEN, A_REN, A_ADDR (flow)
-     - +1.164 ns
+     - +0.868 ns
    * - standard cells without fill
-     - 40,476, 733,985 um2
+     - 40,157, 730,766 um2
    * - utilisation, sign-off
-     - 56.06%
+     - 55.94%
    * - die
      - 2,050.56 x 1,357.02 um
    * - power on the workload, typical corner
-     - 47.3 mW
+     - 47.2 mW
    * - static IR drop, worst rail
-     - 0.08% (0.92 mV)
-   * - clock skew and mean latency, sign-off, slow corner
-     - 0.459 ns and 2.116 ns
+     - 0.08% (0.91 mV)
+   * - clock skew, sign-off, slow corner
+     - 0.466 ns
+   * - mean arrival at the core_clk and cfg_clk registers, sign-off, slow corner
+     - 2.118 ns and 2.043 ns
    * - global route, overflowing tracks
-     - 13 (9 gcells after repair)
+     - 16 (10 gcells after repair)
    * - detailed route and DRC violations
      - 0 and 0
 
-The sign-off of run 27 passed 28 checks: every check of the layout (placement,
-macros, grid, routing, antenna, power, IR drop, DRC and LVS), of the timing
-(corners, parasitics, slack, clocks, electrical, SDC, constraints and
-exceptions), of the netlist (size, structure, equivalence, RTL and crossings),
-the testbench, coverage, mutants and the throughput goal (941 cycles a set). It
-failed the gate-level simulation. From a random or an all-ones start, the
-synthesized and the final netlist both show a beat on the write channel in
-cycle 0, before the reset has taken effect. The scan shift and four-state checks
-passed on the final netlist. ``runs/signoff.csv`` holds the run's main figures,
-written by ``signoff run --record``.
+The whole sign-off of run 28 passed, with 29 checks passed and none open. The
+scan shift and four-state checks passed on the final netlist.
+``runs/signoff.csv`` holds the run's main figures, written by
+``signoff run --record``.
 
 Every run is listed in ``runs/runs.csv``. ``doc/layout.png`` is drawn from the
 final DEF by ``make picture``.

@@ -26,3 +26,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_gcells,drc_markers,area_um2,cells,arbit
 25,final,0.000,0.000,0.050,5,0,731775,40874,0.814,ECO on run 23's routed database: 21 bank inputs buffered and 226 nets routed again; sign-off setup +0.376 and hold +0.063; every layout and timing check passes
 26,final,0.000,0.000,0.059,9,0,733952,40476,0.324,same flow on the RTL with the packer's flush change; testbench passes; sign-off setup -0.153 at a bank address pin
 27,final,0.000,0.000,0.058,9,0,733985,40476,1.164,ECO also repairs setup on the extracted wires with 0.8 ns of margin; sign-off setup +0.595 and hold +0.071; only the gate-level simulation fails
+28,final,0.000,0.000,0.028,10,0,730766,40157,0.868,SRAM taps also at inverter nodes of the clock's own sense and two banks a node; banks 0.47 to 0.54 ns ahead; sign-off setup +0.438 and hold +0.041; SIGNOFF PASS
