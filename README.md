@@ -15,7 +15,9 @@ AXI4-Lite.
 
 The figures below come from layout run 28, built from commit `cc2a329` and
 recorded in `runs/` by commit `812920e`. The sign-off command gave
-`SIGNOFF PASS dsf: 29 passed` on that layout (`runs/28_signoff.rst`).
+`SIGNOFF PASS dsf: 29 passed` on that layout (`runs/28_signoff.rst`). The block is
+flat, so the sign-off's timing, in both modes at the slow, typical and fast
+corners with extracted parasitics, is its flat timing.
 
 | target | specification | measured |
 | --- | --- | --- |
