@@ -116,9 +116,10 @@ $(BUILD)/final/dsf_top.odb: $(BUILD)/final/inputs.sha256
 
 # the whole sign-off and the project's own checks of the final netlist; every part runs, and any failure fails
 SIGNOFF_CONFIG ?= signoff/dsf.toml
+SIGNOFF_OUT ?=
 signoff: $(BUILD)/final/dsf_top.odb
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) || status=1; \
 	tests/scan/scan_shift.sh $(BUILD)/final/dsf_top.v $(RESULTS)/chains.txt || status=1; \
 	tests/xprop/four_state.sh $(BUILD)/final/dsf_top.v || status=1; \
 	exit $$status

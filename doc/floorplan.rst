@@ -379,6 +379,10 @@ Flow
    * - ``picture``
      - ``doc/layout.png`` from the final DEF
 
+``make signoff`` takes ``SIGNOFF_CONFIG`` and ``SIGNOFF_OUT`` to run another
+configuration or into another folder, and fails if the sign-off or either of the
+two simulations fails.
+
 A stage is redone when the SHA-256 of its inputs changes, whatever their dates,
 and each keeps the stock flow's database of its step. From a clean build,
 ``ci-flow`` takes about half a minute on six threads and ``final`` about two and
