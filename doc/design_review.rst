@@ -229,31 +229,38 @@ Findings
        not hold at 18 columns, which is not built.
      - hand-off assertions in the RTL, every bench run, the grant-trace test
 
-Open items
-----------
+Suspected cases
+---------------
 
-These cases were suspected in review but not shown, or were found later by
-the protocol models. Each stays open until the named check has run.
+These cases were suspected in review but not shown at the time. Each was
+settled by the check named beside it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 45 48
+   :widths: 7 38 30 25
 
    * - id
      - case
-     - where it is checked
+     - outcome
+     - check
    * - OP-1
      - The inner mouths of the pin channels may overflow unless wires lift onto
-       Metal5 over the macros. Run 04 found the congestion there, widened the
-       channels to 79 um and thinned the macro straps, and about 1,700
-       congested gcells remain at placement.
-     - overflow and DRC count of the first global and detailed route
+       Metal5 over the macros.
+     - Shown at placement (about 1,700 congested gcells). Fixed by wider pin
+       channels, thinner macro straps and thinned placement at the channel
+       mouths; the global route then overflowed on 23 tracks or fewer and the
+       detailed route ended with no violation.
+     - runs 04, 10 to 15 and 28, the sign-off's routing and drc checks
    * - OP-2
      - Hold at the SRAM inputs may keep only about 0.05 ns at the fast corner
        once the early SRAM clock shrinks.
-     - fast-corner hold with extracted parasitics at the first routed run
+     - Held with the SRAM clocks 0.47 to 0.54 ns ahead: worst hold of the
+       design +0.041 ns at the fast corner after hold repair.
+     - run 28, the sign-off's slack check
    * - OP-3
      - At 18 columns the passes of 3, 3 and 2 groups take at least 336 cycles,
        not 299, and a third lane waits longer for its banks.
-     - ``workload`` and the grant-trace test built at 18 columns, before 18 is
-       chosen
+     - Not built: the design uses 12 columns. The cases pass at 18 columns in
+       simulation, but the parity hand-off bound does not hold there.
+     - the grant-trace test and the bench run on cases generated at 18
+       columns, the specification's hand-off bound
