@@ -130,3 +130,5 @@ foreach {inst facing} $faces {
     }
 }
 puts "floorplan: $placed read registers placed at their pins"
+
+source [file join [file dirname [info script]] port_registers.tcl]
