@@ -11,7 +11,8 @@ bank arbiter at the die centre.
 
 The floorplan is built by the stock flow with the hooks in ``flow/``, from the
 synthesized netlist, and every object is found by query: macros by their master,
-read registers by their A_DOUT nets, clock gates by their master.
+read registers by their A_DOUT nets, port registers by their ports, clock gates
+by their master.
 
 Outline
 -------
@@ -40,7 +41,7 @@ derives the core and die from that figure.
 
 The die margin beside each column is twice as wide as the one above and below
 the core, because it is the only upright route past the banks on the west and
-east sides. At 15 um it overflowed the global route (run 11).
+east sides. At 15 um it overflowed the global route (runs 10 and 11).
 
 The first outline (runs 02 to 19) was sized from the synthesized netlist, with
 the scan swap counted flop by flop and a fifth added for the tree, hold and
@@ -157,6 +158,13 @@ edge on Metal2.
 The north spans are centred on the die, 3 um a pin, with 30 um between the
 groups. The supply pins are the TopMetal1 straps of the power grid.
 
+Every register that a stream, write-channel or AXI4-Lite port reaches through
+buffers is placed by ``flow/port_registers.tcl`` at the end of the floorplan,
+on the nearest free sites to its pin, and fixed. The row on either side of a
+bank is left free, since a register there broke the kit's Metal1 spacing
+against the bank (run 29). The 260 registers lie within 137 um of their pins
+(run 30), so the port budgets are spent outside the block.
+
 Power grid
 ----------
 
@@ -241,17 +249,19 @@ with 20% in hand.
 pins through buffer trees of fanout 8 that repair builds, and every
 ``scan_in`` port drives a buffer that the stitching adds.
 
-.. list-table:: Tree of run 28, slow corner
+.. list-table:: Tree of run 30, slow corner
    :header-rows: 1
 
    * - figure
      - value
    * - latency at the registers (tree builder)
-     - 2.07 to 2.17 ns
+     - 2.04 to 2.20 ns
    * - depth
-     - 26 to 29 cells, 1,496 leaf buffers
-   * - SRAM clock pins ahead of the mean
-     - 0.47 to 0.54 ns
+     - 25 to 29 cells, 2,404 leaf buffers
+   * - SRAM clock pins ahead of the mean, placement estimate
+     - 0.43 to 0.55 ns
+   * - SRAM clock pins ahead of the mean, extracted after the ECO
+     - 0.34 to 0.55 ns
 
 Routing
 -------
@@ -283,7 +293,7 @@ cells on long wires into the bank address pins read up to 0.5 ns slower at
 maximum RC than on these nominal wires (run 26). Fill is removed for the edit,
 the nets whose pins or cells changed or moved lose their wires, and the global
 and detailed routes are run again incrementally before fill is placed anew. In
-run 28 it buffered 8 bank inputs, resized 11 cells, routed 44 nets again and
+run 30 it buffered 12 bank inputs, resized 99 cells, routed 235 nets again and
 took about 20 seconds.
 
 Placement
@@ -304,37 +314,39 @@ the central channel.
 Results
 -------
 
-.. list-table:: Final layout (run 28)
+.. list-table:: Final layout (run 30)
    :header-rows: 1
 
    * - figure
      - value
    * - worst setup slack, sign-off, slow corner with maximum RC
-     - +0.438 ns
+     - +0.281 ns
    * - worst hold slack, sign-off, fast corner with minimum RC
-     - +0.041 ns
+     - +0.092 ns
    * - arbiter loop, worst slack at A_MEN, A_WEN, A_REN, A_ADDR (flow)
-     - +0.868 ns
+     - +0.840 ns
    * - standard cells without fill
-     - 40,157, 730,766 um2
+     - 41,233, 734,460 um2
    * - utilisation, sign-off
-     - 55.94%
+     - 56.08%
    * - die
      - 2,050.56 x 1,357.02 um
    * - power on the workload, typical corner
-     - 47.2 mW
+     - 47.1 mW
    * - static IR drop, worst rail
-     - 0.08% (0.91 mV)
+     - 0.08% (1.0 mV)
    * - clock skew, sign-off, slow corner
-     - 0.466 ns
+     - 0.522 ns
    * - mean arrival at the core_clk and cfg_clk registers, sign-off, slow corner
-     - 2.118 ns and 2.043 ns
+     - 2.154 ns and 2.067 ns
+   * - port registers, worst distance to the pin (stream, write channel, AXI4-Lite)
+     - 122, 137 and 121 um
    * - global route, overflowing tracks
-     - 16 (10 gcells after repair)
+     - 5 (1 gcell after repair)
    * - detailed route and DRC violations
      - 0 and 0
 
-The whole sign-off of run 28 passed, with 29 checks passed and none open. The
+The whole sign-off of run 30 passed, with 29 checks passed and none open. The
 scan shift and four-state checks passed on the final netlist.
 ``runs/signoff.csv`` holds the run's main figures, written by
 ``signoff run --record``.
@@ -353,7 +365,7 @@ Flow
    * - ``synth``
      - ``build/dsf/synth/dsf_top.v`` and the stages for the equivalence check
    * - ``floorplan``
-     - outline, pins, macros, read registers, scan swap, power grid
+     - outline, pins, macros, read and port registers, scan swap, power grid
    * - ``place``
      - global placement, scan stitching, detailed placement, ``build/dsf/place/dsf_top.def``
    * - ``cts``
@@ -403,7 +415,7 @@ grid or overlapping, and a supply pin or grid that is not connected.
    * - ``FOOTPRINT_TCL``
      - ``flow/pins.tcl``
    * - ``MACRO_PLACEMENT_TCL``
-     - ``flow/floorplan.tcl``
+     - ``flow/floorplan.tcl``, which ends with ``flow/port_registers.tcl``
    * - ``POST_FLOORPLAN_TCL``
      - ``flow/scan_swap.tcl``
    * - ``MAKE_TRACKS``

@@ -27,3 +27,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_gcells,drc_markers,area_um2,cells,arbit
 26,final,0.000,0.000,0.059,9,0,733952,40476,0.324,same flow on the RTL with the packer's flush change; testbench passes; sign-off setup -0.153 at a bank address pin
 27,final,0.000,0.000,0.058,9,0,733985,40476,1.164,ECO also repairs setup on the extracted wires with 0.8 ns of margin; sign-off setup +0.595 and hold +0.071; only the gate-level simulation fails
 28,final,0.000,0.000,0.028,10,0,730766,40157,0.868,SRAM taps also at inverter nodes of the clock's own sense and two banks a node; banks 0.47 to 0.54 ns ahead; sign-off setup +0.438 and hold +0.041; SIGNOFF PASS
+29,final,0.000,0.000,0.039,1,1553,730105,40926,1.212,the port registers of the three interfaces placed and fixed next to their pins in the floorplan; all within 130 um; sign-off DRC fails on Metal1 spacing where registers abut bank 7
+30,final,0.000,0.000,0.067,1,0,734460,41233,0.840,port registers kept out of the row on either side of each bank; sign-off setup +0.281 and hold +0.092; SIGNOFF PASS
