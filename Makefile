@@ -122,6 +122,7 @@ signoff: $(BUILD)/final/dsf_top.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) || status=1; \
 	tests/scan/scan_shift.sh $(BUILD)/final/dsf_top.v $(RESULTS)/chains.txt || status=1; \
 	tests/xprop/four_state.sh $(BUILD)/final/dsf_top.v || status=1; \
+	tests/layout/run.sh $(BUILD)/final || status=1; \
 	exit $$status
 
 # views for the chip, each Liberty corner written in a session of its own

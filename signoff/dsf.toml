@@ -1,6 +1,6 @@
-include = "signoff/dsf.limits.toml"
+include = ["signoff/dsf.limits.toml", "signoff/dsf_layout.toml"]
 design = "design.json"
-patience = 3
+patience = 5
 
 [files]
 synth = "build/dsf/synth/dsf_top.v"
