@@ -1,0 +1,101 @@
+Integration
+===========
+
+The formatter is delivered as one hard block, ``dsf_top``, with its GDS, LEF,
+Liberty views at the slow, typical and fast corners, the final netlist, its
+SPEF and the functional SDC. ``make handoff`` writes them to
+``build/dsf/handoff/``. The block's ports, registers and protocol rules are in
+the interface specification, and its pin and supply plan in the floorplan
+document.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - notes
+   * - layout
+     - ``dsf_top.gds``
+     - merged with the SRAM layouts, fill included
+   * - abstract
+     - ``dsf_top.lef``
+     - pins on Metal2 (north) and Metal3 (west, east), supply pins on
+       TopMetal1, obstruction up to TopMetal1
+   * - timing
+     - ``dsf_top_slow.lib``, ``dsf_top_typ.lib``, ``dsf_top_fast.lib``
+     - each corner written in a session of its own, from the SDC without the
+       driving cells of the port budgets
+   * - netlist and parasitics
+     - ``dsf_top.v``, ``dsf_top.spef``
+     - for flat timing of the chip, with the scan chains stitched
+   * - constraints
+     - ``dsf_top.sdc``
+     - the functional mode; ``constraints/dsf_shift.sdc`` for scan shift
+
+Clocks and resets
+-----------------
+
+The chip drives ``core_clk`` at 133 MHz. cfg_clk is made inside the block by a
+clock gate that passes every other core_clk pulse, so its rising edges fall on
+core_clk rising edges. The AXI4-Lite master must run on a clock aligned to
+those edges; ``cfg_phase`` is high in the core cycle that ends on a cfg_clk
+rising edge and can be used to align it.
+
+Both resets are synchronised inside the block in assertion and release, so
+each must be held low for at least four core_clk cycles while the clock runs.
+When both resets rise in cycle R, the master must not change its AXI4-Lite
+signals in cycle R + 3 (see the interface specification, AXI4-Lite slave). The
+host and the write channel must be reset with ``core_rst_n``.
+
+Timing budgets
+--------------
+
+The port budgets are those of the specification, counted from the mean clock
+arrival at the block's registers, which is about 2.1 ns after ``core_clk`` at
+the slow corner and 0.9 ns at the fast corner (run 30). The port registers sit
+within 137 um of their pins, so the budgets are spent outside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output delay, functional mode
+   * - ``s_axis_*``
+     - core_clk
+     - 3.4 ns
+   * - ``wch_*``
+     - core_clk
+     - 3.8 ns, with a load of 20 fF
+   * - ``s_axil_*``
+     - cfg_clk
+     - 7.5 ns
+   * - ``cfg_phase`` and the other ports
+     - core_clk
+     - 3.75 ns
+   * - every port in scan shift
+     - core_clk at 40 ns
+     - 16 ns
+
+Power
+-----
+
+The supply pins are the block's vertical TopMetal1 stripes, VDD and VSS
+alternating. TopMetal2 is left to the chip. The block's grid was checked with
+feed points where horizontal TopMetal2 straps, each net every 150 um, would
+cross the TopMetal1 stripes of their own net. With those feeds the static drop
+on each rail was 0.08% at 47.1 mW of workload power (run 30). The
+specification's 3% is shared between the block and the chip, since their
+drops add, so the chip keeps almost all of it.
+
+Scan
+----
+
+The block has eight scan chains of 760 or 761 flops, from ``scan_in[i]`` to
+``scan_out[i]``, with ``scan_en`` and ``test_mode`` held at 1 while shifting at
+up to 25 MHz. ``test_mode`` opens every clock gate and bypasses the reset
+synchronisers. In functional use both must be held at 0. The scan document
+gives the chain rules and the shift simulation.

@@ -91,6 +91,7 @@ KLayout, and the synthesis, layout, simulation and equivalence tools named in
 | `doc/spec.rst` | data format, codes, units, pipeline, clocks, resets and the micro-architecture |
 | `doc/interface.rst` | ports, registers and the outcome where requests meet |
 | `doc/floorplan.rst` | outline, macros, pins, power grid, clock tree and routing |
+| `doc/integration.rst` | hand-off views, clocks, resets, port budgets, supply and scan for the chip |
 | `doc/scan.rst` | scan chains and the scan checks |
 | `doc/design_review.rst` | review findings with their fixes and the tests that cover them |
 | `runs/` | table of every layout run and a record of each run that decided something |
