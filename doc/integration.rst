@@ -5,8 +5,7 @@ The formatter is delivered as one hard block, ``dsf_top``, with its GDS, LEF,
 Liberty views at the slow, typical and fast corners, the final netlist, its
 SPEF and the functional SDC. ``make handoff`` writes them to
 ``build/dsf/handoff/``. The block's ports, registers and protocol rules are in
-the interface specification, and its pin and supply plan in the floorplan
-document.
+*Porirua-DSF interface*, and its pin and supply plan in *Floorplan*.
 
 Views
 -----
@@ -47,7 +46,7 @@ rising edge and can be used to align it.
 Both resets are synchronised inside the block in assertion and release, so
 each must be held low for at least four core_clk cycles while the clock runs.
 When both resets rise in cycle R, the master must not change its AXI4-Lite
-signals in cycle R + 3 (see the interface specification, AXI4-Lite slave). The
+signals in cycle R + 3 (*Porirua-DSF interface*, section AXI4-Lite slave). The
 host and the write channel must be reset with ``core_rst_n``.
 
 Timing budgets
@@ -97,5 +96,4 @@ Scan
 The block has eight scan chains of 760 or 761 flops, from ``scan_in[i]`` to
 ``scan_out[i]``, with ``scan_en`` and ``test_mode`` held at 1 while shifting at
 up to 25 MHz. ``test_mode`` opens every clock gate and bypasses the reset
-synchronisers. In functional use both must be held at 0. The scan document
-gives the chain rules and the shift simulation.
+synchronisers. In functional use both must be held at 0. *Scan* gives the chain rules and the shift simulation.

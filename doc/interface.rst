@@ -4,7 +4,7 @@ Porirua-DSF interface
 The formatter has a stream input from the host buffer manager, a credit-based
 output to the write channel, an AXI4-Lite slave for software, and the clock,
 reset and scan ports. All signals are active high except the resets. The data
-format is given in the specification (``doc/spec.rst``).
+format is given in *Porirua-DSF data set formatter*.
 
 Ports
 -----

@@ -10,9 +10,8 @@ AXI4-Lite. The block is one flat level, ``dsf_top``, in IHP SG13G2 at 133 MHz.
 Its sign-off level is called ``dsf``.
 
 The ports, the register map and the outcome of every pair of requests that can
-meet are given in the interface specification (``doc/interface.rst``). This
-document gives the data format, the units, the pipeline, the clocking and the
-floorplan.
+meet are given in *Porirua-DSF interface*, and the floorplan in *Floorplan*.
+This document gives the data format, the units, the pipeline and the clocking.
 
 Data organisation
 -----------------

@@ -3,7 +3,7 @@ Run 20: outline for 56%
 
 Run 19 ended at 731,601 um2 of standard cells without fill, 54.1% of its core.
 The core was sized again for 56% from that figure and the 745,444 um2 of the
-banks, as ``doc/floorplan.rst`` derives, which gave 1,989.12 x 1,326.78 um and a
+banks, as *Floorplan*, section Outline, derives, which gave 1,989.12 x 1,326.78 um and a
 die of 2,050.56 x 1,357.02 um (2.783 mm2). The run also took the fixes that run
 19 asked for: setup repair with 0.3 ns of margin, slew and load repair with 20%,
 a tree node of its own within 200 um for each bank's clock, and a buffer on every
