@@ -96,4 +96,5 @@ Scan
 The block has eight scan chains of 760 or 761 flops, from ``scan_in[i]`` to
 ``scan_out[i]``, with ``scan_en`` and ``test_mode`` held at 1 while shifting at
 up to 25 MHz. ``test_mode`` opens every clock gate and bypasses the reset
-synchronisers. In functional use both must be held at 0. *Scan* gives the chain rules and the shift simulation.
+synchronisers. In functional use both must be held at 0. *Scan* gives the
+chain rules and the shift simulation.
