@@ -59,9 +59,7 @@ export DSF_SDC = $(DSF_HOME)/constraints/dsf_func.sdc
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(DSF_HOME)/flow/global_route.tcl
-# The last gcells over capacity are one or two tracks short at the channel mouths, which the detailed
-# router absorbs, so the global route is kept rather than stopped there.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
 export PRE_DETAIL_ROUTE_TCL = $(DSF_HOME)/flow/detail_route.tcl
 # Decap cells break the kit's Metal1 spacing rule (M1.b), so only plain fill is used.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

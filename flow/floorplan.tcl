@@ -70,6 +70,15 @@ foreach entry $macros {
     incr index
 }
 
+# halo continued across the channel mouths
+# The 7.2 um gcell at each column's inner edge is half macro, and it carries the read wires that pass the
+# bank corners. Cells placed in it at the mouth took the last tracks there (run 31), so it is kept free.
+foreach channel_bottom [list [expr {$stack_top - $macro_height - $channel}] [expr {$stack_bottom + $macro_height}]] {
+    set top [expr {$channel_bottom + $channel}]
+    create_blockage -region [list [expr {$west_x + $macro_width}] $channel_bottom [expr {$west_x + $macro_width + $halo}] $top]
+    create_blockage -region [list [expr {$east_x - $halo}] $channel_bottom $east_x $top]
+}
+
 # nothing between the backs of the two pairs
 foreach x [list $west_x $east_x] {
     set gap_bottom [expr {$stack_bottom + 2 * $macro_height + $channel}]
