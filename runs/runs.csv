@@ -29,3 +29,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_gcells,drc_markers,area_um2,cells,arbit
 28,final,0.000,0.000,0.028,10,0,730766,40157,0.868,SRAM taps also at inverter nodes of the clock's own sense and two banks a node; banks 0.47 to 0.54 ns ahead; sign-off setup +0.438 and hold +0.041; SIGNOFF PASS
 29,final,0.000,0.000,0.039,1,1553,730105,40926,1.212,the port registers of the three interfaces placed and fixed next to their pins in the floorplan; all within 130 um; sign-off DRC fails on Metal1 spacing where registers abut bank 7
 30,final,0.000,0.000,0.067,1,0,734460,41233,0.840,port registers kept out of the row on either side of each bank; sign-off setup +0.281 and hold +0.092; SIGNOFF PASS
+31,final,0.000,0.000,0.085,0,0,730971,40022,1.173,rail stacks to TopMetal1 of two cuts and the inner column halo across the channel mouths; global route ends with no overflow and no longer allows it; sign-off setup +0.646 and hold +0.078; SIGNOFF PASS
