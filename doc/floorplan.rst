@@ -97,7 +97,10 @@ Every macro has a hard keep-out of one row along its pin edge, for pin access,
 and a 4.8 um halo along its edge that faces the central channel. The halo
 reaches two rows past the macro's top and bottom, so that no cell stands at the
 corner beside the end of the keep-out row. There a cell's n-well came closer to
-the bank's than the kit's NW.b1 rule allows (run 23).
+the bank's than the kit's NW.b1 rule allows (run 23). Along the inner edge of
+each column the halo also runs across both channel mouths. The bank edge halves
+the gcells of that strip, which carry the read wires past the bank corners, and
+cells of the read multiplexer placed in it took their last tracks (run 31).
 
 The 480 read registers (60 a bank) are placed by the floorplan in the two rows
 beyond the keep-out row, each under its A_DOUT pin, and fixed. The Liberty view
@@ -176,7 +179,7 @@ Power grid
      - joins
    * - Metal1
      - rails on every row, 0.44 um
-     - TopMetal1 by via stacks
+     - TopMetal1 by via stacks of two cuts
    * - Metal5
      - horizontal straps over each SRAM, 2.5 um every 40 um
      - the SRAM's Metal4 VDD!, VDDARRAY! and VSS! pins, and TopMetal1
@@ -189,7 +192,10 @@ Power grid
 
 VDDARRAY! is joined to VDD. In the standard-cell area the rails go straight up
 to TopMetal1, and Metal5 is left to signals, since Metal5 is the only layer on
-which signals can cross a macro.
+which signals can cross a macro. Each stack is two cuts wide (about 0.6 um),
+not as wide as the 3 um strap. Stacks of seven cuts on every row closed about
+seven Metal2 and seven Metal4 tracks under each strap, and the global route
+overflowed beside the channel mouths where straps stand (run 31).
 
 The chip is expected to run horizontal TopMetal2 straps across the block, VDD
 and VSS alternating, each net every 150 um. The block is fed only where such a
@@ -273,9 +279,9 @@ tracks in the pin channels (run 14). The tracks follow the technology pitches,
 The platform's tracks lie off the cells' pin grid and give the horizontal layers
 0.48 um.
 
-The global route runs up to 100 rounds and is kept with the overflow that is
-left, because that overflow is one or two tracks at a few channel mouths and the
-detailed router absorbs it. Antennas are repaired after the global route and
+The global route runs up to 100 rounds and must end without overflow, or the
+flow stops there. Since run 31 it does so after the first route and after each
+repair. Antennas are repaired after the global route and
 again by the detailed router. Fill cells (``sg13g2_fill_*``, no decap, which
 breaks the kit's Metal1 spacing rule) are placed before the detailed route.
 
@@ -314,39 +320,39 @@ the central channel.
 Results
 -------
 
-.. list-table:: Final layout (run 30)
+.. list-table:: Final layout (run 31)
    :header-rows: 1
 
    * - figure
      - value
    * - worst setup slack, sign-off, slow corner with maximum RC
-     - +0.281 ns
+     - +0.646 ns
    * - worst hold slack, sign-off, fast corner with minimum RC
-     - +0.092 ns
+     - +0.078 ns
    * - arbiter loop, worst slack at A_MEN, A_WEN, A_REN, A_ADDR (flow)
-     - +0.840 ns
+     - +1.173 ns
    * - standard cells without fill
-     - 41,233, 734,460 um2
+     - 40,022, 730,971 um2
    * - utilisation, sign-off
-     - 56.08%
+     - 55.94%
    * - die
      - 2,050.56 x 1,357.02 um
    * - power on the workload, typical corner
-     - 47.1 mW
+     - 47.2 mW
    * - static IR drop, worst rail
-     - 0.08% (1.0 mV)
+     - 0.18% (2.2 mV)
    * - clock skew, sign-off, slow corner
-     - 0.522 ns
+     - 0.468 ns
    * - mean arrival at the core_clk and cfg_clk registers, sign-off, slow corner
-     - 2.154 ns and 2.067 ns
+     - 2.210 ns and 2.154 ns
    * - port registers, worst distance to the pin (stream, write channel, AXI4-Lite)
      - 122, 137 and 121 um
    * - global route, overflowing tracks
-     - 5 (1 gcell after repair)
+     - 0
    * - detailed route and DRC violations
      - 0 and 0
 
-The whole sign-off of run 30 passed, with 29 checks passed and none open. The
+The whole sign-off of run 31 passed, with 30 checks passed and none open. The
 scan shift and four-state checks passed on the final netlist.
 ``runs/signoff.csv`` holds the run's main figures, written by
 ``signoff run --record``.

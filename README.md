@@ -9,29 +9,29 @@ a credit-based write channel. Eight 256x64 SRAMs, placed flat with about 40,000
 standard cells, hold two sub data sets. Software controls the block over
 AXI4-Lite.
 
-![Layout of run 30](doc/layout.png)
+![Layout of run 31](doc/layout.png)
 
 ## Targets and results
 
-The figures below come from layout run 30, rebuilt from a clean checkout of
-commit `f7e38bb` with `make final` and signed off with `make signoff`. The
-sign-off command gave `SIGNOFF PASS dsf: 30 passed`, and the project's own
-checks of the final layout and netlist passed (`runs/30_signoff.rst`). The
+The figures below come from layout run 31, built with `make final` from the
+synthesized netlist of run 30 and signed off with `make signoff`. The sign-off
+command gave `SIGNOFF PASS dsf: 30 passed`, and the project's own checks of the
+final layout and netlist passed (*Run 31: global route without overflow*). The
 block is flat, so the sign-off's timing, in both modes at the slow, typical and
 fast corners with extracted parasitics, is its flat timing.
 
 | target | specification | measured |
 | --- | --- | --- |
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty | 7.5 ns | setup slack +0.281 ns |
-| hold, slow and fast corners, 0.05 ns uncertainty | met | +0.220 ns slow, +0.092 ns fast |
-| scan shift at 25 MHz | met | setup +17.8 ns, hold +0.092 ns |
-| arbiter loop (grant to SRAM enable and address pins) | one cycle | one cycle, slack +0.840 ns (flow figure) |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty | 7.5 ns | setup slack +0.646 ns |
+| hold, slow and fast corners, 0.05 ns uncertainty | met | +0.246 ns slow, +0.078 ns fast |
+| scan shift at 25 MHz | met | setup +18.5 ns, hold +0.078 ns |
+| arbiter loop (grant to SRAM enable and address pins) | one cycle | one cycle, slack +1.173 ns (flow figure) |
 | sub data set interval at full input rate | at most 1,200 cycles | 941 cycles (`workload`) |
-| standard cells | about 31,000 | 27,808 logic cells, 30,039 synthesized, 41,233 placed |
-| utilisation, cells without fill plus macros over the core | 56% | 56.08% |
+| standard cells | about 31,000 | 27,808 logic cells, 30,039 synthesized, 40,022 placed |
+| utilisation, cells without fill plus macros over the core | 56% | 55.94% |
 | outline | 3:2 | core 1,989.12 x 1,326.78 um, die 2,050.56 x 1,357.02 um (2.78 mm2) |
-| static IR drop per rail | at most 3% | 0.08% (1.0 mV), feed points at assumed TopMetal2 strap crossings |
-| power, `workload` activity | | 47.1 mW |
+| static IR drop per rail | at most 3% | 0.18% (2.2 mV), feed points at assumed TopMetal2 strap crossings |
+| power, `workload` activity | | 47.2 mW |
 | DRC and LVS (kit decks, extra rules left to the release run) | clean | clean |
 | scan | eight chains within one flop | 760 and 761 flops, one lockup latch, shift simulation passes |
 | port registers | at the pins | within 137 um of their pins |
@@ -43,18 +43,17 @@ fast corners with extracted parasitics, is its flat timing.
 Closed in the base revision: the RTL, the reference model and its test cases,
 the testbench, the protocol models, constraints for the `func` and `shift`
 modes, synthesis, scan, floorplan, power grid, clock tree, routing, the merged
-GDS, the hand-off views and a whole sign-off run that passes.
+GDS, the hand-off views and a whole sign-off run that passes. Since run 31 the
+global route ends without overflow before detailed routing.
 
 Open:
 
 - The functional ECO (urgent row reads) and its second revision are not built.
   The base RTL keeps the in-flight beat count as a register and the arbiter's
   priority takes the urgent flag as one term per bank.
-- Global routing of run 30 left 5 overflowing tracks (1 gcell over capacity)
-  before detailed routing, which then ended with no violation.
-- The SRAM clocks lead the register mean by 0.34 to 0.55 ns at the slow corner
-  after extraction, against the plan's 0.5 ns, so some banks lead by less.
-  Setup and hold are met.
+- The SRAM clocks lead the register mean by 0.28 to 0.52 ns at the slow corner
+  in the layout check of run 31, against the plan's 0.5 ns, so some banks lead
+  by less. Setup and hold are met.
 - DRC ran without the kit's extra rules, which take over an hour at this size
   and are left to the release run.
 - Two mutants survive because no output can show them; `tb/README.rst` gives
