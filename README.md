@@ -13,10 +13,11 @@ AXI4-Lite.
 
 ## Targets and results
 
-The figures below come from layout run 31, built with `make final` from the
-synthesized netlist of run 30 and signed off with `make signoff`. The sign-off
-command gave `SIGNOFF PASS dsf: 30 passed`, and the project's own checks of the
-final layout and netlist passed (*Run 31: global route without overflow*). The
+The figures below come from layout run 31, rebuilt from synthesis on a clean
+checkout of commit `d9a9127` with `make final` and signed off with
+`make signoff`. The sign-off command gave `SIGNOFF PASS dsf: 30 passed`, and
+the project's own checks of the final layout and netlist passed
+(*Run 31: sign-off from a clean checkout*). The
 block is flat, so the sign-off's timing, in both modes at the slow, typical and
 fast corners with extracted parasitics, is its flat timing.
 
