@@ -79,3 +79,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_set_cycles"
 max = 1200
+
+# outline: the 3:2 core at 56% utilisation, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 2782700
