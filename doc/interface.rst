@@ -339,3 +339,34 @@ Where requests meet
    * - cfg reset while the core runs
      - the core ignores the cfg domain from the cycle the reset is first seen,
        and keeps its working copies
+
+ECO revision
+------------
+
+The ECO revision has the same ports, registers and transfer rules. It adds the
+urgent flag of the specification's section *ECO revision: urgent row reads*.
+The flag is 1 in a cycle when, one cycle earlier, 3 or fewer beats were in
+flight (``CREDITS`` bits 7 to 0). The flag is not visible at the ports or in
+the registers. Its effect shows in the order in which rows leave relative to
+the column phase, and never in the content or the order of the beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - row read with column reads or parity writes in one bank, flag 1
+     - the row read wins; the column reads and parity writes keep requesting
+   * - row read and packer write in one bank, flag 1
+     - round robin between the two from the kind the bank granted last; any
+       column read or parity write in the bank loses
+   * - requests in a bank without a row read, or flag 0
+     - as in the base revision
+   * - ``wch_credit`` pulse in cycle c
+     - the credit is available at edge c + 2, and the flag sees it in cycle
+       c + 3
+   * - ``APPLY`` while the flag is 1
+     - as in the base revision; while the load is pending no row starts, so no
+       request is masked
+   * - core reset
+     - the flag clears, and it is 1 from the second cycle after release

@@ -630,3 +630,93 @@ before that edge. A ``core_rst_n`` that rises in cycle R releases the core
 flops in cycle R + 3. The working copies load from the registers at edge R + 4,
 ``s_axis_tready`` rises in cycle R + 4, and the credits are available from
 cycle R + 5.
+
+ECO revision: urgent row reads
+------------------------------
+
+The formatter is delivered in two revisions. The base revision follows the
+sections above. The ECO revision adds one rule to the bank arbiter: while the
+write channel's buffer is nearly empty, row reads win every bank over column
+reads and parity writes. The write channel's buffer depth is not yet fixed, so
+both revisions are built, and the ECO revision is made from the routed base
+layout by an engineering change. Everything not named in this section is the
+same in both revisions, the register map included.
+
+Urgent flag
+~~~~~~~~~~~
+
+The framer's count of beats in flight is the occupancy of the write channel's
+buffer: beats that have been sent and whose credit has not yet returned.
+Credits that are reserved for a started row are not counted, because their
+beats have not been sent. The urgent flag ``row_urgent`` is a register of
+``dsf_framer``. At every core_clk edge it loads 1 when the count of beats in
+flight, as held in its register in that cycle, is 3 or less, and 0 otherwise.
+The core reset clears it.
+
+The decision therefore lags the count by one cycle. A beat that is at the pins
+in cycle c is in the count from cycle c and in the flag from cycle c + 1. A
+``wch_credit`` pulse at the pins in cycle c leaves the count at edge c + 2 and
+reaches the flag at edge c + 3, so it is seen by the arbiter in cycle c + 3.
+After core reset release the count is 0, and the flag is 1 from the second
+cycle on.
+
+Grant rule
+~~~~~~~~~~
+
+In a cycle in which ``row_urgent`` is 1 and the row reader requests a bank,
+that bank's column-read and parity-write requests are masked. They are not
+granted and do not take part in the round robin, and they stay raised, so they
+compete again in the next cycle. The bank grants the row read or the packer
+write by the round-robin rule of the base revision, and its pointer moves to
+the kind that it granted. Packer writes are never masked, so the row read still
+takes its turn against the packer write. In a bank that the row reader does
+not request, and in every bank while the flag is 0, the base rule applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests in one bank, flag 1
+     - grant
+   * - row read with column reads, parity writes or both
+     - row read
+   * - row read and packer write, with or without the others
+     - row read or packer write, by round robin from the pointer
+   * - no row read
+     - as in the base revision
+
+The bank's enable, its address and its write data follow the grant as in the
+base revision. A row's words are still requested in all eight banks until each
+is granted, its first beat still leaves exactly 4 cycles after the grant of its
+last word, and its five beats still leave back to back.
+
+Bounds under urgency
+~~~~~~~~~~~~~~~~~~~~
+
+The flag can only take grants from column reads and parity writes and give
+them to row reads, and the row reader requests a bank at most once for each
+row. Rows are started no faster than in the base revision, since the start
+conditions are unchanged.
+
+Parity hand-off. While it waits in its bank, a parity word can lose at most
+one grant to the row read, because the row reader does not come back to the
+bank within five cycles of its previous row's last grant. The other losses are
+those of the base revision. The longest wait is therefore unchanged, 3 cycles
+with one lane and 6 cycles with two, and the bound of the Parity hand-off
+section holds at 6 and 12 columns. The masked column reads also delay the next
+pass, which gives the parity words more time, never less.
+
+Sub data set interval. At full input rate the interval is set by the packer's
+896 writes. The flag does not mask packer writes, so the packer loses no more
+grants than in the base revision. Column passes lose at most one grant in each
+bank for each row read, and the data rows of a slot can be read during its
+column phase, so the interval stays within the limit of 1,200 cycles whether
+credits return at once or late. With credits returned late the row reader
+waits for credits, the flag is 0, and the revisions behave alike.
+
+Credit limit. With the working credit limit at its floor of 5, at most 5 beats
+are in flight, so the flag is 1 whenever 2 or more of them have returned. A
+credit-limit load completes only with no beat in flight, so the flag is 1
+while a load is pending, but no row starts then and no request is masked.
+
+Resets. A core reset clears the flag with the rest of the core. A cfg reset
+does not reach the flag or the count.
