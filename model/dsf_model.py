@@ -409,7 +409,9 @@ class Bench:
 # core domain
 
 class Core:
-    def __init__(self, columns):
+    def __init__(self, columns, eco=False):
+        self.eco = eco
+        self.masked = []
         self.lanes = columns // 6
         self.passes = (GROUPS + self.lanes - 1) // self.lanes
         self.sram = [[0] * 256 for _ in range(8)]
@@ -491,6 +493,7 @@ class Core:
         self.limit = 0
         self.limit_pending = 1
         self.limit_next = 0
+        self.urgent = 0
 
     def status_registers(self):
         status = 0
@@ -559,6 +562,13 @@ class Core:
             action["valid"] = 1
         return action
 
+    def round_robin(self, bank, present):
+        for offset in range(1, 5):
+            kind = (self.pointer[bank] + offset) % 4
+            if present[kind]:
+                return kind
+        return None
+
     def step(self, cycle, inputs, apply_command, flush_command, csr, checks):
         lanes = self.lanes
         grants = []
@@ -587,14 +597,16 @@ class Core:
         for bank in range(8):
             present = [packer_request[bank], bool(column_request[bank]),
                        bool(parity_request[bank]), row_request[bank]]
-            winner = None
-            for offset in range(1, 5):
-                kind = (self.pointer[bank] + offset) % 4
-                if present[kind]:
-                    winner = kind
-                    break
+            winner = self.round_robin(bank, present)
             if winner is None:
                 continue
+
+            # urgent row reads mask the column reads and parity writes of the bank
+            if self.eco and self.urgent and row_request[bank] and (present[COLUMN] or present[PARITY]):
+                present[COLUMN] = present[PARITY] = False
+                base_winner = winner
+                winner = self.round_robin(bank, present)
+                self.masked.append((cycle, bank, self.limit, int(base_winner != winner), self.limit_pending))
             pointer_next[bank] = winner
             if winner == PACKER:
                 packer_grant = 1
@@ -1002,6 +1014,7 @@ class Core:
         self.credit_in = inputs["credit"]
         self.available = available_next
         self.reserved = reserved_next
+        self.urgent = int(self.in_flight <= 3)
         self.in_flight = in_flight_next
         self.limit = limit_next
         self.limit_pending = limit_pending_next
@@ -1012,8 +1025,9 @@ class Core:
 # whole block with its testbench
 
 class Result:
-    def __init__(self, beats, grants, checks, reads, writes, cuts, offers, ignored, bench):
+    def __init__(self, beats, grants, checks, reads, writes, cuts, offers, ignored, bench, masked):
         self.beats = beats
+        self.masked = masked
         self.grants = grants
         self.checks = checks
         self.reads = reads
@@ -1028,11 +1042,11 @@ class Result:
                          and all(until <= bench.case.last_cycle for until in resets))
 
 
-def simulate(case, columns, trace=None):
+def simulate(case, columns, trace=None, eco=False):
     bench = Bench(case)
     clocks = ClockControl()
     csr = Csr()
-    core = Core(columns)
+    core = Core(columns, eco)
     beats = []
     grants = []
     checks = []
@@ -1113,7 +1127,7 @@ def simulate(case, columns, trace=None):
             bench.channel.beat(cycle)
         clocks.clock(core_rst_n, cfg_rst_n)
         previous_tick = tick
-    return Result(beats, grants, checks, reads, bench.master.log, cuts, offers, ignored, bench)
+    return Result(beats, grants, checks, reads, bench.master.log, cuts, offers, ignored, bench, core.masked)
 
 
 # self-check of the produced beats
@@ -1179,12 +1193,13 @@ def main():
     parser = argparse.ArgumentParser(description="cycle-accurate model of the formatter")
     parser.add_argument("case", help="case folder with config.memh, beats.memh and ops.memh")
     parser.add_argument("--columns", type=int, default=12, choices=(6, 12, 18))
-    parser.add_argument("--out", help="folder for expect.memh and grants.memh (default: the case folder)")
+    parser.add_argument("--out", help="folder for the expected traces (default: the case folder)")
+    parser.add_argument("--eco", action="store_true", help="urgent row reads of the ECO revision")
     parser.add_argument("--verbose", action="store_true")
     arguments = parser.parse_args()
 
     case = Case(arguments.case)
-    result = simulate(case, arguments.columns)
+    result = simulate(case, arguments.columns, eco=arguments.eco)
     beats = result.beats
     grants = result.grants
     checks = result.checks
@@ -1192,15 +1207,19 @@ def main():
     out = arguments.out or arguments.case
     os.makedirs(out, exist_ok=True)
     generator = "model/dsf_model.py"
-    write_memh(os.path.join(out, "expect.memh"),
+    suffix = "_eco" if arguments.eco else ""
+    write_memh(os.path.join(out, f"expect{suffix}.memh"),
                [(cycle, data >> 64, data & ((1 << 64) - 1)) for cycle, data in beats], generator)
-    write_memh(os.path.join(out, "grants.memh"), grants, generator)
+    write_memh(os.path.join(out, f"grants{suffix}.memh"), grants, generator)
     if arguments.verbose:
         for cycle, address, data, strobes, response in result.writes:
             print(f"write cycle {cycle} address {address:02x} data {data:08x} strobes {strobes:x} resp {response}")
         for cycle, address, data, response in result.reads:
             print(f"read  cycle {cycle} address {address:02x} data {data:08x} resp {response}")
     print(f"{len(beats)} beats, {complete} complete sub data sets, {len(grants)} grants")
+    if arguments.eco:
+        changed = sum(entry[3] for entry in result.masked)
+        print(f"{len(result.masked)} bank cycles with masked requests, {changed} grants changed")
     for message in checks + errors:
         print("error:", message)
     return 1 if checks or errors else 0
