@@ -69,9 +69,9 @@ class Stimulus:
         model.write_memh(os.path.join(folder, "ops.memh"), sorted(self.ops, key=lambda op: op[0]), GENERATOR)
 
 
-def run(stimulus, folder, last_cycle, columns):
+def run(stimulus, folder, last_cycle, columns, eco=False):
     stimulus.save(folder, last_cycle)
-    return model.simulate(model.Case(folder), columns)
+    return model.simulate(model.Case(folder), columns, eco=eco)
 
 
 def last_beat_of_set(beats, count):
@@ -135,16 +135,16 @@ def control_refused(result):
     return errors
 
 
-def finish(stimulus, folder, columns, sets, margin=16, horizon=20000):
+def finish(stimulus, folder, columns, sets, margin=16, horizon=20000, eco=False):
     # The run ends a few cycles after the last sub data set it needs, and records that the stream
     # would not have finished by then are left out, so every beat of the case is taken.
     for _ in range(8):
-        result = run(stimulus, folder, horizon, columns)
+        result = run(stimulus, folder, horizon, columns, eco)
         end = last_beat_of_set(result.beats, sets)
         if end is None:
             raise SystemExit(f"{folder}: fewer than {sets} sub data sets within {horizon} cycles")
         last_cycle = end + margin
-        result = run(stimulus, folder, last_cycle, columns)
+        result = run(stimulus, folder, last_cycle, columns, eco)
         if result.stream_index == len(stimulus.beats) and result.ops_done:
             return last_cycle
         if not result.ops_done:
@@ -400,6 +400,91 @@ def random_mix_case(s):
     return 2
 
 
+# cases of the ECO revision only
+
+def slot_closes(s, columns, folder, last_cycle):
+    closes = []
+    previous = [model.FREE, model.FREE]
+
+    def watch(cycle, core, csr, levels):
+        for slot in range(2):
+            if core.slot_state[slot] == model.CLOSED and previous[slot] != model.CLOSED:
+                closes.append(cycle)
+            previous[slot] = core.slot_state[slot]
+
+    s.save(folder, last_cycle)
+    model.simulate(model.Case(folder), columns, trace=watch, eco=True)
+    return closes
+
+
+def urgent_limits_case(s, columns, folder):
+    # Credits come back late, and in a burst after each stall, while the working limit moves from
+    # 5 to 16 and 255. The host pauses between records while the limit is 16, so that the channel
+    # drains before each slot closes and the first rows of the set are urgent.
+    s.write(RELEASE + 1, CREDIT_LIMIT, 5)
+    s.write(RELEASE + 1, CONTROL, APPLY)
+    for cycle in range(400, 7500, 500):
+        s.stall(cycle, 40)
+    s.records(SET_BYTES, 64, 512)
+    s.records(int(2.6 * SET_BYTES), 64, 512, gap=40)
+    s.records(int(2.5 * SET_BYTES), 64, 512)
+
+    # the move to 16 is placed where it acts during the fetch of a row whose flag changes a grant
+    base = slot_closes(s, columns, folder, 2000)[0] + 300
+    for offset in range(300):
+        trial = Stimulus(0, s.delay)
+        trial.beats = list(s.beats)
+        trial.ops = list(s.ops)
+        trial.write(base + offset, CREDIT_LIMIT, 16)
+        trial.write(base + offset, CONTROL, APPLY)
+        masked = run(trial, folder, base + offset + 100, columns, eco=True).masked
+        if any(pending and overruled and cycle > base + offset for cycle, _, _, overruled, pending in masked):
+            break
+    else:
+        raise SystemExit(f"{folder}: no APPLY acts while the flag changes a grant")
+    s.write(base + offset, CREDIT_LIMIT, 16)
+    s.write(base + offset, CONTROL, APPLY)
+    s.read(base + offset + 2, CREDITS)
+
+    # the move to 255 acts during the column phase of the fourth set
+    apply_at = slot_closes(s, columns, folder, 12000)[3] + 40
+    s.write(apply_at, CREDIT_LIMIT, 255)
+    s.write(apply_at, CONTROL, APPLY)
+    s.read(apply_at + 2, CREDITS)
+    s.read(apply_at + 400, CREDITS)
+    return 5
+
+
+def credit_pressure_case(s):
+    # records as in the workload, with the credits held back by a stall every 250 cycles
+    s.records(int(4.4 * SET_BYTES), 64, 512)
+    for cycle in range(300, 4500, 250):
+        s.stall(cycle, 30)
+    for cycle in (1200, 2100, 3000):
+        s.read(cycle, CREDITS)
+        s.read(cycle, STATUS)
+    return 4
+
+
+# grants that the urgent flag changed, at least, for each working limit
+MASKED_MINIMUM = {
+    "urgent_limits": {5: 4, 16: 4, 255: 4},
+    "credit_pressure": {16: 4},
+}
+
+
+def masked_shortfall(name, result):
+    errors = []
+    changed = {}
+    for _, _, limit, overruled, _ in result.masked:
+        changed[limit] = changed.get(limit, 0) + overruled
+    for limit, least in MASKED_MINIMUM.get(name, {}).items():
+        if changed.get(limit, 0) < least:
+            errors.append(f"the urgent flag changes {changed.get(limit, 0)} grants at limit {limit}, "
+                          f"fewer than {least}")
+    return errors
+
+
 def expect_status(ops, reads):
     # every STATUS read carries the model's value, so that bits 1 to 3 are checked too
     answers = iter(reads)
@@ -414,10 +499,25 @@ def expect_status(ops, reads):
     return marked
 
 
-def generate(name, folder, columns):
+def write_traces(folder, result, suffix):
+    model.write_memh(os.path.join(folder, f"expect{suffix}.memh"),
+                     [(cycle, data >> 64, data & ((1 << 64) - 1)) for cycle, data in result.beats], GENERATOR)
+    model.write_memh(os.path.join(folder, f"grants{suffix}.memh"), result.grants, GENERATOR)
+
+
+def judge(s, result):
+    complete, errors = model.syndrome_check(result.beats, result.cuts)
+    for check in s.checks:
+        errors += check(result)
+    return complete, result.checks + errors
+
+
+def generate(name, folder, columns, eco=False):
     seeds = {"workload": 1, "short_records": 2, "core_reset": 3, "cfg_reset": 4, "credit_stall": 5,
-             "csr_errors": 6, "length_tlast": 7, "flush": 8, "apply_sets": 9, "random_mix": 10}
-    delays = {"credit_stall": 6, "random_mix": 3}
+             "csr_errors": 6, "length_tlast": 7, "flush": 8, "apply_sets": 9, "random_mix": 10,
+             "urgent_limits": 11, "credit_pressure": 12}
+    delays = {"credit_stall": 6, "random_mix": 3, "urgent_limits": 20, "credit_pressure": 8}
+    eco_only = name in ECO_CASES
     s = Stimulus(seeds[name], delays.get(name, 4))
     if name == "workload":
         sets = workload(s)
@@ -437,41 +537,71 @@ def generate(name, folder, columns):
         sets = flush_case(s, columns, folder)
     elif name == "apply_sets":
         sets = apply_sets_case(s)
+    elif name == "urgent_limits":
+        sets = urgent_limits_case(s, columns, folder)
+    elif name == "credit_pressure":
+        sets = credit_pressure_case(s)
     else:
         sets = random_mix_case(s)
-    last_cycle = finish(s, folder, columns, sets)
-    result = run(s, folder, last_cycle, columns)
+    last_cycle = finish(s, folder, columns, sets, eco=eco_only)
+    result = run(s, folder, last_cycle, columns, eco_only)
     s.ops = expect_status(sorted(s.ops, key=lambda op: op[0]), result.reads)
-    beats = result.beats
-    grants = result.grants
-    checks = result.checks
-    cuts = result.cuts
-    s.save(folder, last_cycle, len(beats))
-    model.write_memh(os.path.join(folder, "expect.memh"),
-                     [(cycle, data >> 64, data & ((1 << 64) - 1)) for cycle, data in beats], GENERATOR)
-    model.write_memh(os.path.join(folder, "grants.memh"), grants, GENERATOR)
-    complete, errors = model.syndrome_check(beats, cuts)
-    for check in s.checks:
-        errors += check(result)
-    for message in checks + errors:
+    if eco_only:
+        shortfall = masked_shortfall(name, result)
+        if shortfall:
+            raise SystemExit(f"{name}: " + "; ".join(shortfall))
+    s.save(folder, last_cycle, len(result.beats))
+    write_traces(folder, result, "_eco" if eco_only else "")
+    complete, errors = judge(s, result)
+    for message in errors:
         print(f"{name}: error: {message}")
-    print(f"{name}: {last_cycle + 1} cycles, {len(beats)} beats, {complete} complete sub data sets")
-    return not (checks or errors)
+    print(f"{name}: {last_cycle + 1} cycles, {len(result.beats)} beats, {complete} complete sub data sets")
+    if eco_only:
+        changed = sum(entry[3] for entry in result.masked)
+        print(f"{name}: {len(result.masked)} bank cycles with masked requests, {changed} grants changed")
+    if not eco or eco_only:
+        return not errors
+
+    # the same stimulus in the ECO revision, whose STATUS reads must agree with those of ops.memh
+    urgent = model.simulate(model.Case(folder), columns, eco=True)
+    write_traces(folder, urgent, "_eco")
+    complete, urgent_errors = judge(s, urgent)
+    if urgent.stream_index != len(s.beats) or not urgent.ops_done:
+        urgent_errors.append("stream beats or operations left at the last cycle")
+    for base_read, urgent_read in zip(result.reads, urgent.reads):
+        if base_read[1] == STATUS and base_read != urgent_read:
+            urgent_errors.append(f"STATUS read in cycle {urgent_read[0]} is {urgent_read[2]:x}, "
+                                 f"{base_read[2]:x} in the base revision")
+    for message in urgent_errors:
+        print(f"{name}: eco error: {message}")
+    changed = sum(entry[3] for entry in urgent.masked)
+    print(f"{name}: eco {len(urgent.beats)} beats, {complete} complete sub data sets, "
+          f"{len(urgent.masked)} bank cycles with masked requests, {changed} grants changed")
+    return not (errors or urgent_errors)
 
 
 CASES = ["workload", "short_records", "core_reset", "cfg_reset", "credit_stall", "csr_errors",
          "length_tlast", "flush", "apply_sets", "random_mix"]
+ECO_CASES = ["urgent_limits", "credit_pressure"]
 
 
 def main():
     parser = argparse.ArgumentParser(description="writes the test cases and their expected traces")
-    parser.add_argument("names", nargs="*", default=CASES)
+    parser.add_argument("names", nargs="*")
     parser.add_argument("--root", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("--columns", type=int, default=12, choices=(6, 12, 18))
+    parser.add_argument("--eco", action="store_true",
+                        help="also the ECO revision's traces (*_eco.memh) and its own cases")
     arguments = parser.parse_args()
+    names = arguments.names or (CASES + ECO_CASES if arguments.eco else CASES)
+    for name in names:
+        if name not in CASES + ECO_CASES:
+            parser.error(f"unknown case {name}")
+        if name in ECO_CASES and not arguments.eco:
+            parser.error(f"{name} is a case of the ECO revision and needs --eco")
     good = True
-    for name in arguments.names:
-        good &= generate(name, os.path.join(arguments.root, name), arguments.columns)
+    for name in names:
+        good &= generate(name, os.path.join(arguments.root, name), arguments.columns, arguments.eco)
     return 0 if good else 1
 
 
