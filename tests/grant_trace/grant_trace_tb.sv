@@ -104,6 +104,7 @@ module grant_trace_tb #(
   logic [63:0] grant_words [4*MAX_GRANTS];
 
   string folder;
+  string suffix;
   int release_cycle;
   int delay;
   int last_cycle;
@@ -133,11 +134,16 @@ module grant_trace_tb #(
   int  op_busy = 0;
   int  hold = 0;
   int  held = 0;
+  int  core_reset_from = -1;
   int  core_reset_until = -1;
   int  cfg_reset_from = -1;
   int  cfg_reset_until = -1;
   bit  cfg_edge = 0;
   bit  core_level = 0;
+
+  // row reads, from the grant of the last word to the first beat
+  logic [7:0] row_fetched = '0;
+  int  row_due [$];
 
   function automatic int gap_of(int index);
     return int'(beat_words[4*index]);
@@ -201,6 +207,7 @@ module grant_trace_tb #(
           op_busy = 2;
         end
       end else if (kind == 3) begin
+        core_reset_from = now;
         core_reset_until = now + int'(data);
         core_reset_stream(now);
         places.delete();
@@ -218,6 +225,10 @@ module grant_trace_tb #(
     if (!$value$plusargs("case=%s", folder)) begin
       $fatal(1, "no +case=FOLDER");
     end
+    // +suffix=_eco takes the ECO revision's traces, whose beat count +beats gives
+    if (!$value$plusargs("suffix=%s", suffix)) begin
+      suffix = "";
+    end
     $readmemh({folder, "/config.memh"}, config_words);
     release_cycle = int'(config_words[0]);
     delay = int'(config_words[1]);
@@ -225,6 +236,7 @@ module grant_trace_tb #(
     expected_beats = int'(config_words[3]);
     beat_count = int'(config_words[4]);
     op_count = int'(config_words[5]);
+    void'($value$plusargs("beats=%d", expected_beats));
     if (beat_count > 0) begin
       $readmemh({folder, "/beats.memh"}, beat_words, 0, 4*beat_count-1);
     end
@@ -232,13 +244,13 @@ module grant_trace_tb #(
       $readmemh({folder, "/ops.memh"}, op_words, 0, 4*op_count-1);
     end
     if (expected_beats > 0) begin
-      $readmemh({folder, "/expect.memh"}, expect_words, 0, 3*expected_beats-1);
+      $readmemh({folder, "/expect", suffix, ".memh"}, expect_words, 0, 3*expected_beats-1);
     end
     if (!$value$plusargs("grants=%d", grant_count)) begin
       $fatal(1, "no +grants=N");
     end
     if (grant_count > 0) begin
-      $readmemh({folder, "/grants.memh"}, grant_words, 0, 4*grant_count-1);
+      $readmemh({folder, "/grants", suffix, ".memh"}, grant_words, 0, 4*grant_count-1);
     end
     offer_from = release_cycle + 1 + (beat_count > 0 ? gap_of(0) : 0);
   end
@@ -270,6 +282,35 @@ module grant_trace_tb #(
             errors = errors + 1;
           end
           grants_seen = grants_seen + 1;
+        end
+      end
+      // A core reset cuts the rows in flight, so rows are followed again only after it.
+      if (cycle - 1 >= core_reset_from && cycle - 1 < core_reset_until + 4) begin
+        row_fetched = '0;
+        row_due.delete();
+      end else begin
+        for (int b = 0; b < 8; b++) begin
+          if (pin_enable[b] === 1'b1 && pin_kind[b][3]) begin
+            row_fetched[b] = 1'b1;
+          end
+        end
+        if (row_fetched == 8'hff) begin
+          row_due.push_back(cycle - 1 + 4);
+          row_fetched = '0;
+        end
+        if (wch_valid === 1'b1 && wch_data[126:124] == 3'd0) begin
+          if (row_due.size() == 0 || row_due[0] != cycle - 1) begin
+            $display("ROW LATENCY MISMATCH cycle %0d: first beat of a row, expected in cycle %0d", cycle - 1,
+                     row_due.size() > 0 ? row_due[0] : -1);
+            errors = errors + 1;
+          end
+          if (row_due.size() > 0) begin
+            void'(row_due.pop_front());
+          end
+        end else if (row_due.size() > 0 && row_due[0] <= cycle - 1) begin
+          $display("ROW LATENCY MISMATCH cycle %0d: no first beat 4 cycles after the last grant of a row", cycle - 1);
+          errors = errors + 1;
+          void'(row_due.pop_front());
         end
       end
       if (wch_valid === 1'b1) begin

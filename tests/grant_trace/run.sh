@@ -1,17 +1,20 @@
 #!/usr/bin/env bash
 # Runs the RTL on each case and compares every SRAM access at the macro pins with grants.memh,
-# and every output beat with expect.memh. Before the real cases it runs a copy of the first case
-# whose grants.memh has one address changed, which must fail.
+# and every output beat with expect.memh. Each row's first beat must leave exactly 4 cycles after
+# the grant of its last word. Before the real cases it runs a copy of the first case whose
+# grants.memh has one address changed, which must fail.
 #   tests/grant_trace/run.sh [CASE ...]   (default: every case in tests/cases)
 # CASES=FOLDER takes the cases from elsewhere, and COLUMNS=6 or 18 matches cases generated with
-# model/gen_cases.py --columns.
+# model/gen_cases.py --columns. ECO_RTL=FOLDER runs the ECO revision's sources from FOLDER, named
+# as in design.json, against grants_eco.memh and expect_eco.memh. OUT=FOLDER moves the logs.
 
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 cases_dir=${CASES:-$root/tests/cases}
-work=$root/build/M/grant_trace${COLUMNS:-}
+suffix=${ECO_RTL:+_eco}
+work=${OUT:-$root/build/M/grant_trace$suffix${COLUMNS:-}}
 mkdir -p "$work"
 cd "$root"
 
@@ -23,14 +26,25 @@ fi
 if [ $# -gt 0 ]; then
   cases=$*
 else
-  cases=$(cd "$cases_dir" && for d in */; do [ -f "$d/grants.memh" ] && printf "%s " "${d%/}"; done)
+  cases=$(cd "$cases_dir" && for d in */; do [ -f "$d/grants$suffix.memh" ] && printf "%s " "${d%/}"; done)
 fi
 if [ -z "$cases" ]; then
   echo "FAIL  no cases in $cases_dir"
   exit 1
 fi
 
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+if [ -n "${ECO_RTL:-}" ]; then
+  rtl=$(python3 -c "import json, os, sys; print(' '.join(os.path.join(sys.argv[1], os.path.basename(f))
+                    for f in json.load(open('design.json'))['files']))" "$ECO_RTL")
+else
+  rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+fi
+for file in $rtl; do
+  if [ ! -f "$file" ]; then
+    echo "FAIL  missing source $file"
+    exit 1
+  fi
+done
 
 entries() {
   grep -v '^//' "$1" | wc -l
@@ -40,8 +54,8 @@ trace() {
   local folder=$1
   local log=$2
   SIM_BUILD_THREADS=4 "$root/tools/sim_rtl.sh" "$log" grant_trace_tb $rtl "$here/grant_trace_tb.sv" \
-    "COLUMNS=${COLUMNS:-12}" "+case=$folder" "+grants=$(entries "$folder/grants.memh")" \
-    && grep -q "^GRANT TRACE PASS" "$log"
+    "COLUMNS=${COLUMNS:-12}" "+case=$folder" "+suffix=$suffix" "+grants=$(entries "$folder/grants$suffix.memh")" \
+    "+beats=$(entries "$folder/expect$suffix.memh")" && grep -q "^GRANT TRACE PASS" "$log"
 }
 
 passed=0
@@ -52,7 +66,7 @@ first=${cases%% *}
 bad=$work/bad_$first
 rm -rf "$bad"
 cp -r "$cases_dir/$first" "$bad"
-python3 - "$bad/grants.memh" <<'PY'
+python3 - "$bad/grants$suffix.memh" <<'PY'
 import sys
 path = sys.argv[1]
 lines = open(path).read().splitlines()
