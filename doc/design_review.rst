@@ -229,6 +229,86 @@ Findings
        not hold at 18 columns, which is not built.
      - hand-off assertions in the RTL, every bench run, the grant-trace test
 
+ECO revision
+------------
+
+The section of the specification on the ECO revision was reviewed on its own,
+before its RTL, against the requirements. The review worked each case with an
+exhaustive search of one bank and a cycle model of the formatter at 12 columns.
+The section was then corrected as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO-1
+     - The interval of 1,200 cycles was claimed whatever the credit round
+       trip. At the floor limit of 5 with credits returned at once one row
+       starts every 11 cycles, and a slot's 128 rows take 1,408 cycles (1,472
+       in the base revision).
+     - serious
+     - The interval is stated for a working limit of at least 11 plus the
+       round trip, in both revisions. Below it the interval is given as about
+       1,400 cycles.
+     - the ECO bench's workload (``FIGURE set_cycles``) and its credit
+       pressure run (``FIGURE pressure_set_cycles``)
+   * - ECO-2
+     - The flag was said to be 1 while a credit-limit load is pending. With 4
+       beats in flight at the ``APPLY`` it stays 0 until a credit returns, and
+       a row started just before the ``APPLY`` masks while the load is
+       pending.
+     - moderate
+     - The flag follows the count during a pending load, and a row started
+       before the ``APPLY`` keeps masking.
+     - the ECO traffic case that loads a new limit while urgent
+   * - ECO-3
+     - Under late credits the revisions were said to behave alike. At limits
+       5 to 8 every row read is urgent whatever the round trip, and at any
+       limit the first rows after an idle output are urgent.
+     - moderate
+     - The claim was removed and both facts stated.
+     - the ECO traffic cases at limits 5, 16 and 255
+   * - ECO-4
+     - A parity word was said to lose at most one grant to row reads. It can
+       lose two, to row N and to row N + 1 five cycles later.
+     - minor
+     - The bound is argued by counting the grants of one bank in 7 cycles.
+       It stays at 6 cycles with two lanes.
+     - hand-off assertions in the RTL, every ECO bench run, the grant-trace
+       test in ECO mode
+   * - ECO-5
+     - The packer was said to lose no more grants than in the base revision.
+       Under lasting urgency it loses 106 a sub data set against 88, and the
+       fill takes 1,002 cycles against 984.
+     - minor
+     - The claim is made per bank visit, and the measured fill is given.
+     - the ECO bench's workload figure
+   * - ECO-6
+     - A core reset in the middle of a row leaves the write channel holding
+       part of a row, and the credits of the beats sent before it were not
+       defined.
+     - moderate
+     - None in the design. As in the base revision the write channel is reset
+       with the core, which the ECO section now restates.
+     - ``core_reset`` in both benches (the channel model forgets every place
+       at the reset)
+   * - ECO-7
+     - The count of beats in flight was called the buffer's occupancy. It is
+       an upper bound that lags a returned credit by 3 cycles.
+     - minor
+     - Reworded. The requirement ("the returned credits show") is met.
+     - the grant-trace test in ECO mode (flag timing)
+
+The review found no fault in the parity bound at 6 and 12 columns, the row
+reader held at row 112 until the parity is written, the interval with credits
+returned at once or late once the limit covers the round trip, starvation,
+the flag's lag, the grant outcomes, the output timing and the cfg reset.
+
 Suspected cases
 ---------------
 

@@ -365,8 +365,8 @@ the column phase, and never in the content or the order of the beats.
    * - ``wch_credit`` pulse in cycle c
      - the credit is available at edge c + 2, and the flag sees it in cycle
        c + 3
-   * - ``APPLY`` while the flag is 1
-     - as in the base revision; while the load is pending no row starts, so no
-       request is masked
+   * - ``APPLY`` during urgency
+     - as in the base revision; while the load is pending no row starts, but a
+       row that started before it keeps requesting and masks as above
    * - core reset
      - the flag clears, and it is 1 from the second cycle after release

@@ -342,7 +342,11 @@ A fill is exactly 896 packer writes, plus the grants that the packer loses to
 other requestors in its bank. At full input rate (8 bytes of record data every
 cycle, records of 64 bytes or more) the interval between sub data sets is set by
 the fill, about 1,000 cycles, against a limit of 1,200. Records of a few bytes
-are limited by the input instead.
+are limited by the input instead. The row reader keeps up with the fill only
+when the working credit limit is at least 11 plus the credit round trip (the
+cycles from a beat at the pins to its ``wch_credit`` pulse). At the floor of 5
+with credits returned at once it starts one row every 11 cycles, and a sub data
+set takes about 1,470 cycles.
 
 Credits
 ~~~~~~~
@@ -645,13 +649,14 @@ same in both revisions, the register map included.
 Urgent flag
 ~~~~~~~~~~~
 
-The framer's count of beats in flight is the occupancy of the write channel's
-buffer: beats that have been sent and whose credit has not yet returned.
-Credits that are reserved for a started row are not counted, because their
-beats have not been sent. The urgent flag ``row_urgent`` is a register of
-``dsf_framer``. At every core_clk edge it loads 1 when the count of beats in
-flight, as held in its register in that cycle, is 3 or less, and 0 otherwise.
-The core reset clears it.
+The framer's count of beats in flight stands for the occupancy of the write
+channel's buffer: beats that have been sent and whose credit has not yet
+returned. It is an upper bound on the occupancy, because a credit is counted
+back only after its 2-cycle input path. Credits that are reserved for a started
+row are not counted, because their beats have not been sent. The urgent flag
+``row_urgent`` is a register of ``dsf_framer``. At every core_clk edge it loads
+1 when the count of beats in flight, as held in its register in that cycle, is
+3 or less, and 0 otherwise. The core reset clears it.
 
 The decision therefore lags the count by one cycle. A beat that is at the pins
 in cycle c is in the count from cycle c and in the flag from cycle c + 1. A
@@ -692,31 +697,44 @@ last word, and its five beats still leave back to back.
 Bounds under urgency
 ~~~~~~~~~~~~~~~~~~~~
 
-The flag can only take grants from column reads and parity writes and give
-them to row reads, and the row reader requests a bank at most once for each
-row. Rows are started no faster than in the base revision, since the start
-conditions are unchanged.
+The flag changes only which request a bank grants in a cycle. Rows are started
+no faster than in the base revision, since the start conditions are unchanged,
+and the row reader requests a bank at most once for each row.
 
-Parity hand-off. While it waits in its bank, a parity word can lose at most
-one grant to the row read, because the row reader does not come back to the
-bank within five cycles of its previous row's last grant. The other losses are
-those of the base revision. The longest wait is therefore unchanged, 3 cycles
-with one lane and 6 cycles with two, and the bound of the Parity hand-off
-section holds at 6 and 12 columns. The masked column reads also delay the next
-pass, which gives the parity words more time, never less.
+Parity hand-off. In any 7 consecutive cycles one bank can grant at most one
+packer write, one read of each column group, one write of the lower parity lane
+and two row reads, because a row does not come back to the bank within five
+cycles of its previous row's last grant. A parity word therefore waits at most
+6 cycles with two lanes and 3 with one, as in the base revision, and the bound
+of the Parity hand-off section holds at 6 and 12 columns. Against the base
+revision a parity word can lose a second grant to the next row, but only in
+place of a grant that the base rule gives to another kind. The masked column
+reads also delay the next pass, which gives the parity words more time, never
+less.
 
-Sub data set interval. At full input rate the interval is set by the packer's
-896 writes. The flag does not mask packer writes, so the packer loses no more
-grants than in the base revision. Column passes lose at most one grant in each
-bank for each row read, and the data rows of a slot can be read during its
-column phase, so the interval stays within the limit of 1,200 cycles whether
-credits return at once or late. With credits returned late the row reader
-waits for credits, the flag is 0, and the revisions behave alike.
+Sub data set interval. The rule keeps, in each bank, at most one grant of each
+other kind ahead of a waiting packer write. Masking moves the bank pointers,
+so over a whole sub data set the packer can lose more grants than in the base
+revision. Under lasting urgency at full input rate the fill of the reference
+model takes about 1,000 cycles against 984 in the base. The limit of 1,200
+cycles is met when the working credit limit is at least 11 plus the credit
+round trip (the cycles from a beat at the pins to its ``wch_credit`` pulse), as
+in the base revision. Below that the row reader waits for credits, one row
+every 11 cycles at the floor of 5 with credits returned at once, and the 128
+rows of a slot take about 1,400 cycles in either revision.
 
-Credit limit. With the working credit limit at its floor of 5, at most 5 beats
-are in flight, so the flag is 1 whenever 2 or more of them have returned. A
-credit-limit load completes only with no beat in flight, so the flag is 1
-while a load is pending, but no row starts then and no request is masked.
+Late credits. With a working credit limit of 5 to 8, a row starts only with 5
+credits available, so at most 3 beats are in flight while it is requested and
+every row read is urgent, whatever the credit round trip. At any limit the
+count falls to 0 while the output is idle, so the first rows after an idle
+output are urgent too.
 
-Resets. A core reset clears the flag with the rest of the core. A cfg reset
-does not reach the flag or the count.
+Credit-limit load. While a load is pending the flag follows the count as
+usual. No new row starts, but a row that started before the ``APPLY`` keeps
+requesting and masks by the rule above. The load completes in a cycle with no
+beat in flight, so the flag is 1 from the next cycle.
+
+Resets. A core reset clears the flag with the rest of the core. As in the base
+revision the write channel is reset with the core, so a row cut off by the
+reset is not completed and credits of beats sent before it are not returned. A
+cfg reset does not reach the flag or the count.
