@@ -106,7 +106,9 @@ The 480 read registers (60 a bank) are placed by the floorplan in the two rows
 beyond the keep-out row, each under its A_DOUT pin, and fixed. The Liberty view
 gives A_DOUT a load limit of 6.4e-14 pF, which no wire meets, so the DOUT nets
 are excluded from repair, and no cell stands between DOUT and its register
-(run 06).
+(run 06). In run 31 the largest A_DOUT load at the slow corner, wire and register
+pin together, is 0.0069 pF (bank 2, A_DOUT[59]) and the median is 0.0052 pF,
+both far below the 0.064 pF at which the SRAM's delay table ends.
 
 Pin channels
 ------------
