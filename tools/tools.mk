@@ -19,3 +19,6 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 # equivalence of the placed netlist, run from the job's own folder
 EQUIVALENCE_JOB = tools/eqcheck.yaml
 EQUIVALENCE = eqcheck --config $(CURDIR)/$(EQUIVALENCE_JOB)
+
+# the router's netlist update, sourced by the ECO script
+ECO_NETLIST_HOOK = $(CURDIR)/tools/eco_netlist.tcl
