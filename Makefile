@@ -7,7 +7,8 @@ LOGS = $(BUILD)/orfs/logs/ihp-sg13g2/dsf/base
 FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
 FLOW_SCRIPTS = flow/config.mk flow/clock_gates.tcl flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/tracks.tcl flow/port_registers.tcl
 
-.PHONY: all synth floorplan place cts grt route eco final signoff handoff picture ci-flow check-floorplan report report-final FORCE
+.PHONY: all synth floorplan place cts grt route eco final signoff handoff picture ci-flow check-floorplan report report-final \
+	eco-source eco-synth eco-final FORCE
 
 all: place
 
@@ -112,6 +113,79 @@ $(BUILD)/final/dsf_top.odb: $(BUILD)/final/inputs.sha256
 	cp $(RESULTS)/6_final.gds $(BUILD)/final/dsf_top.gds
 	FINAL_DEF=$(BUILD)/final/dsf_top.def FINAL_ODB=$@.new openroad -exit -no_init -threads $(THREADS) \
 		flow/final_db.tcl > $(BUILD)/final/final_db.log 2>&1 || { tail -20 $(BUILD)/final/final_db.log; exit 1; }
+	mv $@.new $@
+
+# ECO revision: urgent row reads
+# The patch in eco/ is applied to a copy of the sources. The change is made on the routed base database:
+# the patched RTL is synthesised, the base's scan cells and chains are carried into that netlist, and the
+# router takes the routed base over to it, with only new gates placed and changed nets routed again.
+ECO = build/eco
+ECO_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/dsf/eco
+ECO_RTL = $(addprefix $(ECO)/src/,$(RTL))
+
+eco-source: $(ECO)/source.done
+
+$(ECO)/source.sha256: $(RTL) tb/dsf_tb.sv eco/urgent_rows.patch FORCE
+	$(hash_inputs)
+
+$(ECO)/source.done: $(ECO)/source.sha256
+	rm -rf $(ECO)/src $(ECO)/src.new
+	mkdir -p $(ECO)/src.new
+	cp -r rtl tb $(ECO)/src.new/
+	patch -p1 -s -d $(ECO)/src.new < eco/urgent_rows.patch
+	mv $(ECO)/src.new $(ECO)/src
+	cp $< $@
+
+eco-synth: $(ECO)/synth/dsf_top.v
+
+$(ECO)/synth/inputs.sha256: $(ECO)/source.done constraints/dsf_func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(hash_inputs)
+
+$(ECO)/synth/dsf_top.v: $(ECO)/synth/inputs.sha256
+	rm -rf $(ECO)/synth/stages
+	$(SYNTHESIS) $@ $(ECO)/synth/stages constraints/dsf_func.sdc dsf_top $(ECO_RTL) > $(ECO)/synth/synth.log 2>&1 \
+		|| { tail -20 $(ECO)/synth/synth.log; exit 1; }
+	grep -A8 '^cells' $(ECO)/synth/synth.log
+
+$(ECO)/golden/inputs.sha256: $(ECO)/synth/dsf_top.v $(BUILD)/final/dsf_top.odb flow/eco_chains.tcl flow/eco_golden.tcl \
+		flow/clock_gates.tcl FORCE
+	$(hash_inputs)
+
+$(ECO)/golden/dsf_top.v: $(ECO)/golden/inputs.sha256
+	ECO_BASE_ODB=$(RESULTS)/6_final.odb ECO_CHAINS=$(ECO)/golden/base_chains.txt \
+		$(LAYOUT) flow/eco_chains.tcl > $(ECO)/golden/chains.log 2>&1 || { tail -20 $(ECO)/golden/chains.log; exit 1; }
+	ECO_SYNTH=$(ECO)/synth/dsf_top.v ECO_CHAINS=$(ECO)/golden/base_chains.txt ECO_GOLDEN=$@.new \
+		ECO_GOLDEN_CHAINS=$(ECO)/golden/chains.txt $(LAYOUT) flow/eco_golden.tcl > $(ECO)/golden/golden.log 2>&1 \
+		|| { tail -20 $(ECO)/golden/golden.log; exit 1; }
+	grep "^eco golden:" $(ECO)/golden/golden.log
+	mv $@.new $@
+
+$(ECO)/route/inputs.sha256: $(ECO)/golden/dsf_top.v flow/eco.tcl constraints/dsf_func.sdc $(ECO_NETLIST_HOOK) FORCE
+	$(hash_inputs)
+
+$(ECO)/route/done: $(ECO)/route/inputs.sha256
+	mkdir -p $(ECO_RESULTS)
+	ECO_BASE_ODB=$(RESULTS)/6_final.odb DSF_SDC=constraints/dsf_func.sdc ECO_GOLDEN=$(ECO)/golden/dsf_top.v ECO_NETLIST_HOOK=$(ECO_NETLIST_HOOK) \
+		ECO_DRC=$(ECO)/route/drc.rpt ECO_OUTPUT=$(ECO_RESULTS)/5_route.odb ECO_OUTPUT_SDC=$(ECO_RESULTS)/5_route.sdc \
+		FILL_CELLS="$(FILL_CELLS)" $(LAYOUT) flow/eco.tcl > $(ECO)/route/eco.log 2>&1 \
+		|| { tail -20 $(ECO)/route/eco.log; exit 1; }
+	grep -h "^eco: [a-z0-9]* *[a-z]" $(ECO)/route/eco.log | grep -v "^eco: new"
+	cp $< $@
+
+eco-final: $(ECO)/final/dsf_top.odb
+
+$(ECO)/final/inputs.sha256: $(ECO)/route/done FORCE
+	$(hash_inputs)
+
+$(ECO)/final/dsf_top.odb: $(ECO)/final/inputs.sha256
+	$(FLOW) FLOW_VARIANT=eco do-finish do-gds
+	cp $(ECO_RESULTS)/6_final.def $(ECO)/final/dsf_top.def
+	cp $(ECO_RESULTS)/6_final.v $(ECO)/final/dsf_top.v
+	cp $(ECO_RESULTS)/6_final.spef $(ECO)/final/dsf_top.spef
+	cp $(ECO_RESULTS)/6_final.gds $(ECO)/final/dsf_top.gds
+	cp $(ECO)/golden/chains.txt $(ECO)/final/chains.txt
+	FINAL_DEF=$(ECO)/final/dsf_top.def FINAL_ODB=$@.new openroad -exit -no_init -threads $(THREADS) \
+		flow/final_db.tcl > $(ECO)/final/final_db.log 2>&1 || { tail -20 $(ECO)/final/final_db.log; exit 1; }
 	mv $@.new $@
 
 # the whole sign-off and the project's own checks of the final netlist; every part runs, and any failure fails

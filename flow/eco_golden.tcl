@@ -1,0 +1,247 @@
+# golden netlist of the ECO: the resynthesised netlist with the base's scan flops, chains and lockup
+# latch, and new flops appended to the shortest chain nearest their logic
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+read_verilog $::env(ECO_SYNTH)
+link_design dsf_top
+source [file dirname [info script]]/clock_gates.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "eco golden: no port $name"
+    }
+    return [$bterm getNet]
+}
+
+proc output_net {inst} {
+    foreach pin {Q X Y} {
+        set term [$inst findITerm $pin]
+        if {$term ne "NULL"} {
+            return [$term getNet]
+        }
+    }
+    error "eco golden: [$inst getName] has no output"
+}
+
+# a flop becomes its scan cell: the pins differ in number, so the instance is made again
+proc scan_cell {inst cell} {
+    set block [ord::get_db_block]
+    set name [$inst getName]
+    set nets {}
+    foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL" && ![$term isSpecial]} {
+            dict set nets [[$term getMTerm] getName] [$term getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    dict for {pin net} $nets {
+        [$inst findITerm $pin] connect $net
+    }
+    return $inst
+}
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco golden: $name of the base is not in the new netlist"
+    }
+    return $inst
+}
+
+# chain description of the base
+set chains [open $::env(ECO_CHAINS)]
+set flops {}
+set latches {}
+set outputs {}
+while {[gets $chains line] >= 0} {
+    switch [lindex $line 0] {
+        flop {lappend flops $line}
+        latch {lappend latches $line}
+        output {lappend outputs $line}
+    }
+}
+close $chains
+set scan_enable [port_net scan_en]
+
+# source of a chain element in the golden netlist
+proc source_net {kind name} {
+    if {$kind eq "port"} {
+        return [port_net $name]
+    }
+    return [output_net [find_inst $name]]
+}
+
+# lockup latches, clocked as the flop ahead of them
+foreach line $latches {
+    lassign $line - name cell kind source
+    set previous [find_inst $source]
+    set latch [odb::dbInst_create $block [$db findMaster $cell] $name]
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tie]
+    set high [odb::dbNet_create $block ${name}_reset]
+    [$tie findITerm L_HI] connect $high
+    [$latch findITerm RESET_B] connect $high
+    [$latch findITerm D] connect [output_net $previous]
+    [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+    [$latch findITerm Q] connect [odb::dbNet_create $block ${name}_q]
+}
+
+# base flops take their cell and chain
+set known {}
+foreach line $flops {
+    lassign $line - name cell kind source x y
+    set inst [scan_cell [find_inst $name] $cell]
+    [$inst findITerm SCE] connect $scan_enable
+    [$inst findITerm SCD] connect [source_net $kind $source]
+    dict set known $name [list $x $y]
+}
+
+# chain members, walked back from each scan output
+set chain_last {}
+set chain_members {}
+set follower {}
+foreach line [concat $flops $latches] {
+    dict set follower [lindex $line 4] [list flop [lindex $line 1]]
+}
+foreach line $outputs {
+    lassign $line - port driver cell kind source
+    dict set chain_last $port [list $driver $cell $source]
+    dict set follower $source [list output $port]
+    set members {}
+    set element $source
+    while {$kind eq "cell"} {
+        lappend members $element
+        set found ""
+        foreach entry [concat $flops $latches] {
+            if {[lindex $entry 1] eq $element} {
+                set found $entry
+                break
+            }
+        }
+        if {$found eq ""} {
+            error "eco golden: chain of $port breaks at $element"
+        }
+        set kind [lindex $found 3]
+        set element [lindex $found 4]
+    }
+    dict set chain_members $port $members
+}
+
+# registers that feed a new flop's data input
+proc feeding_registers {inst known} {
+    set found {}
+    set seen {}
+    set queue [list [[$inst findITerm D] getNet]]
+    while {[llength $queue] > 0 && [dict size $seen] < 2000} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal]} {
+                continue
+            }
+            set driver [$term getInst]
+            if {[dict exists $known [$driver getName]]} {
+                lappend found [dict get $known [$driver getName]]
+                continue
+            }
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend queue [$input getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# A new flop joins a shortest chain after the flop of it that lies nearest the registers feeding it,
+# so that its scan wires stay short.
+set added 0
+foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_dfrbp(q?)_[0-9]+$} $cell -> plain]} {
+        continue
+    }
+    set places [feeding_registers $inst $known]
+    if {[llength $places] == 0} {
+        error "eco golden: no base register feeds [$inst getName]"
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap p $places {lindex $p 0}]] / [llength $places]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap p $places {lindex $p 1}]] / [llength $places]}]
+    set shortest [tcl::mathfunc::min {*}[lmap m [dict values $chain_members] {llength $m}]]
+    set best ""
+    dict for {port members} $chain_members {
+        if {[llength $members] != $shortest} {
+            continue
+        }
+        foreach member $members {
+            if {![dict exists $known $member]} {
+                continue
+            }
+            lassign [dict get $known $member] member_x member_y
+            set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $port $member]
+            }
+        }
+    }
+    lassign $best distance port previous
+    set name [$inst getName]
+    set inst [scan_cell $inst [expr {$plain eq "q" ? "sg13g2_sdfrbpq_1" : "sg13g2_sdfrbp_1"}]]
+    [$inst findITerm SCE] connect $scan_enable
+    [$inst findITerm SCD] connect [output_net [find_inst $previous]]
+    lassign [dict get $follower $previous] kind next
+    if {$kind eq "flop"} {
+        [[find_inst $next] findITerm SCD] connect [output_net $inst]
+    } else {
+        dict set chain_last $next [lreplace [dict get $chain_last $next] 2 2 $name]
+    }
+    dict set follower $previous [list flop $name]
+    dict set follower $name [list $kind $next]
+    set members [dict get $chain_members $port]
+    set index [lsearch -exact $members $previous]
+    dict set chain_members $port [linsert $members $index $name]
+    dict set known $name [list $x $y]
+    puts [format "eco golden: %s joins the chain of %s after %s, %.0f um from it; %d elements" \
+        $name $port $previous $distance [llength [dict get $chain_members $port]]]
+    incr added
+}
+
+# scan outputs from the chain ends, through the base's buffers
+dict for {port end} $chain_last {
+    lassign $end driver cell last
+    set net [port_net $port]
+    foreach term [$net getITerms] {
+        $term disconnect
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $cell] $driver]
+    [$buffer findITerm A] connect [output_net [find_inst $last]]
+    [$buffer findITerm X] connect $net
+}
+
+# chain order for the scan shift test, scan input first, as the base flow writes it
+set latch_names [lmap line $latches {lindex $line 1}]
+set order [open $::env(ECO_GOLDEN_CHAINS) w]
+dict for {port members} $chain_members {
+    regexp {\[([0-9]+)\]} $port -> chain
+    foreach member [lreverse $members] {
+        if {[lsearch -exact $latch_names $member] < 0} {
+            puts $order "$chain [string map {\\ {}} $member]"
+        }
+    }
+}
+close $order
+
+puts "eco golden: [llength $flops] base flops, $added new, [llength $latches] lockup latches"
+write_verilog $::env(ECO_GOLDEN)
