@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import os
 import sys
 
@@ -408,10 +409,15 @@ class Bench:
 
 # core domain
 
+# A bank cycle with a row read and a column read or parity write: whether the flag was set, and
+# whether it decides the grant, with the count of beats in flight that set it and the count now.
+Contest = collections.namedtuple("Contest", "cycle bank limit pending urgent decides count count_now")
+
+
 class Core:
     def __init__(self, columns, eco=False):
         self.eco = eco
-        self.masked = []
+        self.contests = []
         self.lanes = columns // 6
         self.passes = (GROUPS + self.lanes - 1) // self.lanes
         self.sram = [[0] * 256 for _ in range(8)]
@@ -494,6 +500,7 @@ class Core:
         self.limit_pending = 1
         self.limit_next = 0
         self.urgent = 0
+        self.urgent_count = 0
 
     def status_registers(self):
         status = 0
@@ -602,11 +609,12 @@ class Core:
                 continue
 
             # urgent row reads mask the column reads and parity writes of the bank
-            if self.eco and self.urgent and row_request[bank] and (present[COLUMN] or present[PARITY]):
-                present[COLUMN] = present[PARITY] = False
-                base_winner = winner
-                winner = self.round_robin(bank, present)
-                self.masked.append((cycle, bank, self.limit, int(base_winner != winner), self.limit_pending))
+            if self.eco and row_request[bank] and (present[COLUMN] or present[PARITY]):
+                urgent_winner = self.round_robin(bank, [present[PACKER], False, False, True])
+                self.contests.append(Contest(cycle, bank, self.limit, self.limit_pending, self.urgent,
+                                             int(urgent_winner != winner), self.urgent_count, self.in_flight))
+                if self.urgent:
+                    winner = urgent_winner
             pointer_next[bank] = winner
             if winner == PACKER:
                 packer_grant = 1
@@ -1015,6 +1023,7 @@ class Core:
         self.available = available_next
         self.reserved = reserved_next
         self.urgent = int(self.in_flight <= 3)
+        self.urgent_count = self.in_flight
         self.in_flight = in_flight_next
         self.limit = limit_next
         self.limit_pending = limit_pending_next
@@ -1025,9 +1034,10 @@ class Core:
 # whole block with its testbench
 
 class Result:
-    def __init__(self, beats, grants, checks, reads, writes, cuts, offers, ignored, bench, masked):
+    def __init__(self, beats, grants, checks, reads, writes, cuts, offers, ignored, bench, contests):
         self.beats = beats
-        self.masked = masked
+        self.contests = contests
+        self.masked = [contest for contest in contests if contest.urgent]
         self.grants = grants
         self.checks = checks
         self.reads = reads
@@ -1127,7 +1137,7 @@ def simulate(case, columns, trace=None, eco=False):
             bench.channel.beat(cycle)
         clocks.clock(core_rst_n, cfg_rst_n)
         previous_tick = tick
-    return Result(beats, grants, checks, reads, bench.master.log, cuts, offers, ignored, bench, core.masked)
+    return Result(beats, grants, checks, reads, bench.master.log, cuts, offers, ignored, bench, core.contests)
 
 
 # self-check of the produced beats
@@ -1218,7 +1228,7 @@ def main():
             print(f"read  cycle {cycle} address {address:02x} data {data:08x} resp {response}")
     print(f"{len(beats)} beats, {complete} complete sub data sets, {len(grants)} grants")
     if arguments.eco:
-        changed = sum(entry[3] for entry in result.masked)
+        changed = sum(contest.decides for contest in result.masked)
         print(f"{len(result.masked)} bank cycles with masked requests, {changed} grants changed")
     for message in checks + errors:
         print("error:", message)
