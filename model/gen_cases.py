@@ -438,7 +438,7 @@ def urgent_limits_case(s, columns, folder):
         trial.write(base + offset, CREDIT_LIMIT, 16)
         trial.write(base + offset, CONTROL, APPLY)
         masked = run(trial, folder, base + offset + 100, columns, eco=True).masked
-        if any(pending and overruled and cycle > base + offset for cycle, _, _, overruled, pending in masked):
+        if any(entry.pending and entry.decides and entry.cycle > base + offset for entry in masked):
             break
     else:
         raise SystemExit(f"{folder}: no APPLY acts while the flag changes a grant")
@@ -456,10 +456,11 @@ def urgent_limits_case(s, columns, folder):
 
 
 def credit_pressure_case(s):
-    # records as in the workload, with the credits held back by a stall every 250 cycles
+    # Records as in the workload. The channel returns credits soon, but a short stall every 97
+    # cycles returns them in bursts, so the beats in flight move around the flag's threshold.
     s.records(int(4.4 * SET_BYTES), 64, 512)
-    for cycle in range(300, 4500, 250):
-        s.stall(cycle, 30)
+    for cycle in range(300, 4500, 97):
+        s.stall(cycle, 10)
     for cycle in (1200, 2100, 3000):
         s.read(cycle, CREDITS)
         s.read(cycle, STATUS)
@@ -472,16 +473,27 @@ MASKED_MINIMUM = {
     "credit_pressure": {16: 4},
 }
 
+# cases that must have grants decided at the edges of the rule
+EDGE_CASES = ["credit_pressure"]
+
 
 def masked_shortfall(name, result):
     errors = []
     changed = {}
-    for _, _, limit, overruled, _ in result.masked:
-        changed[limit] = changed.get(limit, 0) + overruled
+    for entry in result.masked:
+        changed[entry.limit] = changed.get(entry.limit, 0) + entry.decides
     for limit, least in MASKED_MINIMUM.get(name, {}).items():
         if changed.get(limit, 0) < least:
             errors.append(f"the urgent flag changes {changed.get(limit, 0)} grants at limit {limit}, "
                           f"fewer than {least}")
+    if name in EDGE_CASES:
+        decided = [entry for entry in result.contests if entry.decides]
+        edges = {
+            "a flag set by exactly 3 beats in flight": [c for c in decided if c.urgent and c.count == 3],
+            "a flag clear with exactly 4 beats in flight": [c for c in decided if not c.urgent and c.count == 4],
+            "the flag's lag of one cycle": [c for c in decided if c.urgent != (c.count_now <= 3)],
+        }
+        errors += [f"no grant decided by {edge}" for edge, found in edges.items() if not found]
     return errors
 
 
@@ -516,7 +528,7 @@ def generate(name, folder, columns, eco=False):
     seeds = {"workload": 1, "short_records": 2, "core_reset": 3, "cfg_reset": 4, "credit_stall": 5,
              "csr_errors": 6, "length_tlast": 7, "flush": 8, "apply_sets": 9, "random_mix": 10,
              "urgent_limits": 11, "credit_pressure": 12}
-    delays = {"credit_stall": 6, "random_mix": 3, "urgent_limits": 20, "credit_pressure": 8}
+    delays = {"credit_stall": 6, "random_mix": 3, "urgent_limits": 20, "credit_pressure": 3}
     eco_only = name in ECO_CASES
     s = Stimulus(seeds[name], delays.get(name, 4))
     if name == "workload":
@@ -557,7 +569,7 @@ def generate(name, folder, columns, eco=False):
         print(f"{name}: error: {message}")
     print(f"{name}: {last_cycle + 1} cycles, {len(result.beats)} beats, {complete} complete sub data sets")
     if eco_only:
-        changed = sum(entry[3] for entry in result.masked)
+        changed = sum(entry.decides for entry in result.masked)
         print(f"{name}: {len(result.masked)} bank cycles with masked requests, {changed} grants changed")
     if not eco or eco_only:
         return not errors
@@ -574,7 +586,7 @@ def generate(name, folder, columns, eco=False):
                                  f"{base_read[2]:x} in the base revision")
     for message in urgent_errors:
         print(f"{name}: eco error: {message}")
-    changed = sum(entry[3] for entry in urgent.masked)
+    changed = sum(entry.decides for entry in urgent.masked)
     print(f"{name}: eco {len(urgent.beats)} beats, {complete} complete sub data sets, "
           f"{len(urgent.masked)} bank cycles with masked requests, {changed} grants changed")
     return not (errors or urgent_errors)
