@@ -112,6 +112,7 @@ dict for {name entry} $after {
 dict for {name entry} $before {
     if {![dict exists $after $name]} {
         incr removed
+        puts "eco: removed $name [lindex $entry 0]"
     }
 }
 puts "eco: cells added $added, removed $removed, resized $resized, moved $moved"

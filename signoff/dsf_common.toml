@@ -1,0 +1,37 @@
+# settings that both revisions share
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dsf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsf_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes between the cfg_clk and core_clk branches"
+
+[[timing.macro_pin]]
+name = ["u_buffer.*.u_macro/A_DOUT*"]
+reason = "the SRAM's Liberty gives its data outputs a capacitance limit of 6.4e-14 pF, below any wire. Each output drives one read register placed under its pin, and the largest of these loads in run 31 is 0.0069 pF at the slow corner (wire and register pin, bank 2 A_DOUT[59]), well inside the SRAM's delay table, which reaches 0.064 pF"
+
+# reset ports into their synchronisers in dsf_clkctl
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "both resets are synchronised to core_clk in assertion and release"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronisers so that no flop is held in reset while shifting"
