@@ -57,7 +57,9 @@
       "+test=length_tlast",
       "+test=flush",
       "+test=apply_sets",
-      "+test=random_mix"
+      "+test=random_mix",
+      "+test=urgent_limits",
+      "+test=credit_pressure"
     ]
   },
   "spec": "doc/spec.rst",

@@ -77,3 +77,54 @@ diff -ru a/rtl/dsf_top.sv b/rtl/dsf_top.sv
      .sets_sent     (sets_sent),
      .credits       (credits)
    );
+--- a/tb/dsf_tb.sv
++++ b/tb/dsf_tb.sv
+@@ -8,6 +8,7 @@
+   localparam int SHIFT_B [0:7] = '{3, 11, 19, 28, 36, 44, 53, 59};
+   localparam longint WATCHDOG_MARGIN = 2000;
+   localparam int QUIET_CYCLES = 16;
++  localparam longint SET_CYCLES_LIMIT = 1200;
+ 
+   logic         core_clk;
+   logic         core_rst_n;
+@@ -297,11 +298,13 @@
+         fail({"missing ", path, "ops.memh"});
+       $readmemh({path, "ops.memh"}, op_entry);
+     end
+-    if (expect_count > 0) begin
+-      if (!file_exists({path, "expect.memh"}))
+-        fail({"missing ", path, "expect.memh"});
+-      $readmemh({path, "expect.memh"}, expect_entry);
+-    end
++    // config.memh counts the base trace, so the count of the ECO trace comes from its file
++    if (!file_exists({path, "expect_eco.memh"}))
++      fail({"missing ", path, "expect_eco.memh"});
++    $readmemh({path, "expect_eco.memh"}, expect_entry);
++    if (expect_entry.num() % 3 != 0)
++      fail($sformatf("expect_eco.memh holds %0d entries, not three a beat", expect_entry.num()));
++    expect_count = expect_entry.num() / 3;
+     if (beat_entry.num() != 4 * beat_count || op_entry.num() != 4 * op_count || expect_entry.num() != 3 * expect_count)
+       fail($sformatf("case files hold %0d, %0d and %0d entries against counts %0d, %0d and %0d",
+                      beat_entry.num(), op_entry.num(), expect_entry.num(), beat_count, op_count, expect_count));
+@@ -1143,14 +1146,20 @@
+     if (next_beat < beat_count)
+       fail($sformatf("stream beat %0d of %0d has not been accepted", next_beat, beat_count));
+     check_set_numbers();
+-    if (test_name == "workload" || test_name == "short_records") begin
++    if (test_name == "workload" || test_name == "short_records" || test_name == "credit_pressure") begin
+       if (set_end_cycle.size() < 2)
+         fail($sformatf("%0d complete sub data sets, two are needed for the interval", set_end_cycle.size()));
+       interval = set_end_cycle[set_end_cycle.size() - 1] - set_end_cycle[set_end_cycle.size() - 2];
++      if (inject == "interval")
++        interval = SET_CYCLES_LIMIT + 1;
+       if (test_name == "workload")
+         $display("FIGURE set_cycles %0d", interval);
++      else if (test_name == "credit_pressure")
++        $display("FIGURE pressure_set_cycles %0d", interval);
+       else
+         $display("FIGURE short_set_cycles %0d", interval);
++      if (test_name != "short_records" && interval > SET_CYCLES_LIMIT)
++        fail($sformatf("%0d cycles between the last two sub data sets, more than %0d", interval, SET_CYCLES_LIMIT));
+     end
+     $display("dsf_tb %s: %0d beats, %0d sub data sets, %0d records and %0d set numbers checked",
+              test_name, expect_count, sets_checked, records_checked, number_reads_checked);
