@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # The project's test command: sign-off's function checks on the sources, the flow through placement
-# with its checks and equivalence proof, the early sign-off run on the placed layout, and the
-# project's own tests. Each step counts once; the last line gives the totals.
+# with its checks and equivalence proof, the early sign-off run on the placed layout, the
+# project's own tests, and the ECO revision's function checks and grant trace on its patched copy.
+# Each step counts once; the last line gives the totals.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -36,6 +37,9 @@ step floorplan make check-floorplan
 step early signoff run signoff/dsf.toml --early build/dsf/place/dsf_top.def --out build/signoff/ci-early
 step scan_shift tests/scan/scan_shift.sh build/dsf/gplace/dsf_top.v
 step four_state tests/xprop/four_state.sh build/dsf/synth/dsf_top.v
+step eco_source make eco-source
+step eco_function signoff run signoff/dsf_eco.toml --only lock,design,bench --out build/signoff/ci-eco-function
+step eco_grant_trace env ECO_RTL=build/eco/src/rtl tests/grant_trace/run.sh
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
