@@ -13,14 +13,17 @@ proc clock_arrival {pin} {
 }
 
 # SRAM clock taps
-# The bank's clock-to-DOUT of about 5.3 ns leaves the read registers too little of the cycle, so each
-# bank is clocked about 0.5 ns ahead of the registers' mean arrival, from a node of the tree near it.
-# Nodes within 200 um, at buffers and at inverters that restore the clock's sense, are ranked by their
-# own arrival plus a guess for the wire, and the closest of the first ten, measured once connected, is
-# kept. A node feeds two banks at most, which keeps the slew at their clock pins within the limit.
+# The bank's clock-to-DOUT of about 5.3 ns and the hold of its data inputs want each bank clocked
+# about 0.5 ns ahead of the registers' mean arrival, so each bank is tapped from a node of the tree
+# near it through a buffer of its own. The buffer keeps the bank's pin and wire off the node, which
+# the tree builder has already balanced, so the registers below the node are not delayed. Nodes
+# within 200 um, at buffers and at inverters that restore the clock's sense, are ranked by their
+# own arrival plus a guess for the buffer and the wire, and the closest of the first ten, measured
+# once connected, is kept, with the buffer beside the node.
 set mean [mean_clock_arrival core_clk slow]
 set lead 0.5
 set target [expr {$mean - $lead}]
+set tap_delay 0.12
 set nodes {}
 foreach inst [get_cells -filter "ref_name =~ sg13g2_buf_* || ref_name =~ sg13g2_inv_*"] {
     set output [get_pins -of_objects $inst -filter "direction == output"]
@@ -32,15 +35,22 @@ foreach inst [get_cells -filter "ref_name =~ sg13g2_buf_* || ref_name =~ sg13g2_
         continue
     }
     set box [[[ord::get_db_block] findInst [get_full_name $inst]] getBBox]
-    lappend nodes [list [get_full_name $output] [expr {([$box xMin] + [$box xMax]) / 2}] \
-        [expr {([$box yMin] + [$box yMax]) / 2}] $arrival]
+    lappend nodes [list [get_full_name $output] [$box xMin] [$box yMin] $arrival]
 }
 set block [ord::get_db_block]
+set tap_master [[ord::get_db] findMaster sg13g2_buf_4]
 set taken {}
+set index 0
 foreach pin $::sram_clock_pins {
     set box [$pin getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set tap [odb::dbInst_create $block $tap_master sram_clock_tap_$index]
+    set tap_net [odb::dbNet_create $block sram_clock_$index]
+    $tap_net setSigType CLOCK
+    [$tap findITerm X] connect $tap_net
+    $pin connect $tap_net
+    set tap_input [$tap findITerm A]
     set ranked {}
     foreach node $nodes {
         lassign $node name x y arrival
@@ -48,32 +58,42 @@ foreach pin $::sram_clock_pins {
         if {$length > 200 || [llength [lsearch -all -exact $taken $name]] >= 2} {
             continue
         }
-        lappend ranked [list [expr {abs($arrival + 0.001 * $length - $target)}] $name]
+        lappend ranked [list [expr {abs($arrival + $tap_delay + 0.001 * $length - $target)}] $name $x $y]
     }
     set sta_pin [get_pins "[[$pin getInst] getName]/A_CLK"]
     set best ""
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 9] {
-        set net [$block findNet [get_full_name [get_nets -of_objects [get_pins [lindex $entry 1]]]]]
-        $pin connect $net
+        lassign $entry - name x y
+        set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+        $tap setLocation $x $y
+        $tap setPlacementStatus PLACED
+        $tap_input connect $net
         estimate_parasitics -placement
         set error [expr {abs([clock_arrival $sta_pin] - $target)}]
         if {$best eq "" || $error < [lindex $best 0]} {
-            set best [list $error $net [lindex $entry 1]]
+            set best [list $error $net $name $x $y]
         }
-        $pin disconnect
+        $tap_input disconnect
     }
     if {$best eq ""} {
         error "clock tree: no node of the tree within 200 um of [[$pin getInst] getName]"
     }
-    $pin connect [lindex $best 1]
-    lappend taken [lindex $best 2]
+    lassign $best - net name x y
+    $tap setLocation $x $y
+    $tap_input connect $net
+    lappend taken $name
+    incr index
 }
+detailed_placement
 estimate_parasitics -placement
+set index 0
 foreach pin $::sram_clock_pins {
     set name "[[$pin getInst] getName]/A_CLK"
     set arrival [clock_arrival [get_pins $name]]
-    puts [format "clock tree: %s on %s at %.3f ns, %.3f ns ahead of the mean %.3f ns" \
-        $name [[$pin getNet] getName] $arrival [expr {$mean - $arrival}] $mean]
+    set node [[[[$block findInst sram_clock_tap_$index] findITerm A] getNet] getName]
+    puts [format "clock tree: %s through sram_clock_tap_%d from %s at %.3f ns, %.3f ns ahead of the mean %.3f ns" \
+        $name $index $node $arrival [expr {$mean - $arrival}] $mean]
+    incr index
 }
 
 # repair against the tree
