@@ -166,7 +166,8 @@ $(ECO)/route/inputs.sha256: $(ECO)/golden/dsf_top.v flow/eco.tcl constraints/dsf
 $(ECO)/route/done: $(ECO)/route/inputs.sha256
 	mkdir -p $(ECO_RESULTS)
 	ECO_BASE_ODB=$(RESULTS)/6_final.odb DSF_SDC=constraints/dsf_func.sdc ECO_GOLDEN=$(ECO)/golden/dsf_top.v ECO_NETLIST_HOOK=$(ECO_NETLIST_HOOK) \
-		ECO_DRC=$(ECO)/route/drc.rpt ECO_OUTPUT=$(ECO_RESULTS)/5_route.odb ECO_OUTPUT_SDC=$(ECO_RESULTS)/5_route.sdc \
+		ECO_DRC=$(ECO)/route/drc.rpt ECO_SPEF=$(ECO)/route/eco.spef ECO_OUTPUT=$(ECO_RESULTS)/5_route.odb \
+		ECO_OUTPUT_SDC=$(ECO_RESULTS)/5_route.sdc \
 		FILL_CELLS="$(FILL_CELLS)" $(LAYOUT) flow/eco.tcl > $(ECO)/route/eco.log 2>&1 \
 		|| { tail -20 $(ECO)/route/eco.log; exit 1; }
 	grep -h "^eco: [a-z0-9]* *[a-z]" $(ECO)/route/eco.log | grep -v "^eco: new"
@@ -199,24 +200,31 @@ signoff: $(BUILD)/final/dsf_top.odb
 	tests/layout/run.sh $(BUILD)/final || status=1; \
 	exit $$status
 
-# views for the chip, each Liberty corner written in a session of its own
-HANDOFF = $(BUILD)/handoff
-handoff: $(BUILD)/final/dsf_top.odb
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/final/dsf_top.gds $(BUILD)/final/dsf_top.v $(BUILD)/final/dsf_top.spef $(HANDOFF)/
-	cp constraints/dsf_func.sdc $(HANDOFF)/dsf_top.sdc
-	grep -v "^set_driving_cell" constraints/dsf_func.sdc > $(BUILD)/final/abstract.sdc
+# views for the chip, for both revisions, each Liberty corner written in a session of its own
+# views: revision folder, final folder, layout database
+define handoff_views
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp $(2)/dsf_top.gds $(2)/dsf_top.v $(2)/dsf_top.spef $(1)/
+	cp constraints/dsf_func.sdc $(1)/dsf_top_func.sdc
+	cp constraints/dsf_shift.sdc $(1)/dsf_top_shift.sdc
+	grep -v "^set_driving_cell" constraints/dsf_func.sdc > $(1)/abstract.sdc
 	for corner in slow fast typ; do \
-		ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(RESULTS)/6_final.odb ABSTRACT_SDC=$(BUILD)/final/abstract.sdc \
-		ABSTRACT_SPEF=$(BUILD)/final/dsf_top.spef ABSTRACT_LIB=$(HANDOFF)/dsf_top_$$corner.lib \
-		$(LAYOUT) flow/abstract.tcl > $(HANDOFF)/abstract_$$corner.log 2>&1 \
-			|| { tail -20 $(HANDOFF)/abstract_$$corner.log; exit 1; }; \
+		ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(3) ABSTRACT_SDC=$(1)/abstract.sdc \
+		ABSTRACT_SPEF=$(2)/dsf_top.spef ABSTRACT_LIB=$(1)/dsf_top_$$corner.lib \
+		$(LAYOUT) flow/abstract.tcl > $(1)/abstract_$$corner.log 2>&1 \
+			|| { tail -20 $(1)/abstract_$$corner.log; exit 1; }; \
 	done
-	ABSTRACT_CORNER=typ ABSTRACT_ODB=$(RESULTS)/6_final.odb ABSTRACT_SDC=$(BUILD)/final/abstract.sdc \
-		ABSTRACT_SPEF=$(BUILD)/final/dsf_top.spef ABSTRACT_LIB=$(BUILD)/final/lef_session.lib ABSTRACT_LEF=$(HANDOFF)/dsf_top.lef \
-		$(LAYOUT) flow/abstract.tcl > $(HANDOFF)/abstract_lef.log 2>&1 || { tail -20 $(HANDOFF)/abstract_lef.log; exit 1; }
-	ls $(HANDOFF)
+	ABSTRACT_CORNER=typ ABSTRACT_ODB=$(3) ABSTRACT_SDC=$(1)/abstract.sdc ABSTRACT_SPEF=$(2)/dsf_top.spef \
+		ABSTRACT_LIB=$(1)/lef_session.lib ABSTRACT_LEF=$(1)/dsf_top.lef \
+		$(LAYOUT) flow/abstract.tcl > $(1)/abstract_lef.log 2>&1 || { tail -20 $(1)/abstract_lef.log; exit 1; }
+	rm $(1)/lef_session.lib $(1)/abstract.sdc
+	ls $(1)
+endef
+
+handoff: $(BUILD)/final/dsf_top.odb $(ECO)/final/dsf_top.odb
+	$(call handoff_views,$(BUILD)/handoff,$(BUILD)/final,$(RESULTS)/6_final.odb)
+	$(call handoff_views,$(ECO)/handoff,$(ECO)/final,$(ECO_RESULTS)/6_final.odb)
 
 ci-flow: $(BUILD)/gplace/checks.log $(BUILD)/equivalence/verdict
 

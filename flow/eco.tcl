@@ -72,23 +72,102 @@ foreach net $held {
     $net setDoNotTouch 1
 }
 
-# new cells legalised with every base cell locked
+# Each new cell goes to the mean place of the cells it connects to, a few rounds over, so that a new
+# flop sits among its loads rather than beside the logic that feeds it.
 set new_cells {}
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
         lappend new_cells $inst
-    } elseif {[$inst getPlacementStatus] ne "LOCKED"} {
-        $inst setPlacementStatus LOCKED
     }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-        $inst setPlacementStatus [lindex [dict get $before $name] 4]
+for {set round 0} {$round < 8} {incr round} {
+    foreach inst $new_cells {
+        set xs {}
+        set ys {}
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 24} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} {
+                    continue
+                }
+                set box [$neighbour getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+        if {[llength $xs] > 0} {
+            $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            $inst setPlacementStatus PLACED
+        }
     }
 }
-check_placement
+
+# cells legalised with every unchanged base cell locked
+proc legalise {before} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] ne "LOCKED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            $inst setPlacementStatus [lindex [dict get $before $name] 4]
+        }
+    }
+    check_placement
+}
+legalise $before
+
+# wires of the nets whose pins changed or moved are routed again
+proc reroute {pins_before} {
+    set block [ord::get_db_block]
+    set rerouted 0
+    dict for {name pins} [net_pins] {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+            continue
+        }
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+    return $rerouted
+}
+set rerouted [reroute $pins_before]
+puts "eco: $rerouted nets routed with the new cells"
+
+# repair on the extracted wires
+# The sign-off's maximum RC makes the weak drivers on the long wires into the bank pins up to 0.5 ns
+# slower than the nominal extraction here, so setup is repaired with 0.8 ns in hand, as in the base
+# flow. Only paths through the change fall short of that, and the figures below count what it moves.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(ECO_SPEF)
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+set repair_before [census]
+set pins_repair [net_pins]
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.8
+legalise $repair_before
+set rerouted [expr {$rerouted + [reroute $pins_repair]}]
+puts "eco: $rerouted nets routed again in all"
 
 # figures of the change
 set after [census]
@@ -116,38 +195,31 @@ dict for {name entry} $before {
     }
 }
 puts "eco: cells added $added, removed $removed, resized $resized, moved $moved"
-foreach inst $new_cells {
-    puts [format "eco: new %s %s at %s" [$inst getName] [[$inst getMaster] getName] [$inst getLocation]]
+dict for {name entry} $after {
+    if {![dict exists $before $name]} {
+        puts "eco: new $name [lindex $entry 0] at [lrange $entry 1 2]"
+    } elseif {[lindex [dict get $before $name] 0] ne [lindex $entry 0]} {
+        puts "eco: resized $name [lindex [dict get $before $name] 0] to [lindex $entry 0]"
+    } elseif {[lrange [dict get $before $name] 1 3] ne [lrange $entry 1 3]} {
+        puts "eco: moved $name [lindex $entry 0]"
+    }
 }
 
-# wires of the nets whose pins changed or moved are routed again
-set pins_after [net_pins]
-set rerouted 0
-dict for {name pins} $pins_after {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
-        continue
-    }
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
+# timing on the extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(ECO_SPEF)
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
 }
-puts "eco: $rerouted nets routed again"
-global_route -end_incremental
-
-# timing on estimated wires of the changed nets
-estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-report_checks -path_delay max -through [get_nets -of_objects [get_pins -of_objects [get_cells \
-    [lmap inst $new_cells {$inst getName}]] -filter "direction == output"]] -digits 3 -fields {fanout cap slew}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -through [get_pins u_framer.row_urgent*/Q] -digits 3 -fields {fanout cap slew}
 
-# fill goes in before the detailed route, as in the base flow
+# fill and supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-detailed_route -output_drc $::env(ECO_DRC) -verbose 1
 
 write_db $::env(ECO_OUTPUT)
 write_sdc $::env(ECO_OUTPUT_SDC)
