@@ -62,8 +62,9 @@ puts "eco: $buffered bank inputs buffered"
 
 # setup on the extracted wires
 # The sign-off's maximum RC made the weak drivers on the long wires into the bank address pins up to
-# 0.5 ns slower than these nominal wires (run 26), so setup is repaired with more margin than that.
-repair_timing -setup -setup_margin 0.8
+# 0.5 ns slower than these nominal wires (run 26), and a chain of small cells into bank 2 read 0.53 ns
+# slower in run 33, so setup is repaired with 1.2 ns in hand.
+repair_timing -setup -setup_margin 1.2
 detailed_placement
 
 # wires of the nets whose pins changed or moved are routed again
