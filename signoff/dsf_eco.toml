@@ -11,12 +11,12 @@ gds = "build/eco/final/dsf_top.gds"
 start = "build/dsf/final/dsf_top.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopMetal1", "TopVia1"]
-# names from the ECO stage's log of run 33: gates swept as dead, cells moved where repair resized
-# them, and the urgent flag, a new sink on a clock leaf
+# names from the sign-off's frozen report of run 35: gates that the ECO swept as dead, cells that
+# its repair resized and moved, and the urgent flag, a new sink on a clock leaf
 except = [
     "_24493_", "_25034_", "_25039_", "_25983_", "_26211_", "_26998_", "_26999_", "hold15793", "rebuffer11529",
-    "_24476_", "_24487_", "_24801_", "_25256_", "_25264_", "_25470_", "_25484_", "_25485_", "fanout15415",
-    "fanout15673", "u_bank_arb.row_active$_DFFE_PP0P_",
+    "_24487_", "_24801_", "_25264_", "_25485_", "fanout15408", "fanout15415", "fanout15673",
+    "u_bank_arb.row_active$_DFFE_PP0P_",
     "u_framer.row_urgent$_DFF_PP0_",
 ]
 reason = "the ECO revision keeps the base's macros, pins, clock tree and power grid. The cells listed are the change itself, which the goals count; the Metal5 straps share their layer with signal wires, so a script of the project compares the supply nets' shapes"
