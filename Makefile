@@ -189,15 +189,19 @@ $(ECO)/final/dsf_top.odb: $(ECO)/final/inputs.sha256
 		flow/final_db.tcl > $(ECO)/final/final_db.log 2>&1 || { tail -20 $(ECO)/final/final_db.log; exit 1; }
 	mv $@.new $@
 
-# the whole sign-off and the project's own checks of the final netlist; every part runs, and any failure fails
-SIGNOFF_CONFIG ?= signoff/dsf.toml
-SIGNOFF_OUT ?=
-signoff: $(BUILD)/final/dsf_top.odb
+# The whole sign-off of each revision at its release bars, one after the other, and the project's own
+# checks of each final netlist and layout; every part runs, and any failure fails.
+signoff: $(BUILD)/final/dsf_top.odb $(ECO)/final/dsf_top.odb
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) || status=1; \
-	tests/scan/scan_shift.sh $(BUILD)/final/dsf_top.v $(RESULTS)/chains.txt || status=1; \
-	tests/xprop/four_state.sh $(BUILD)/final/dsf_top.v || status=1; \
-	tests/layout/run.sh $(BUILD)/final || status=1; \
+	signoff run signoff/dsf.toml --release -j $(THREADS) --out build/signoff/dsf || status=1; \
+	WORK=build/tests/scan_shift tests/scan/scan_shift.sh $(BUILD)/final/dsf_top.v $(RESULTS)/chains.txt || status=1; \
+	WORK=build/tests/four_state tests/xprop/four_state.sh $(BUILD)/final/dsf_top.v || status=1; \
+	LAYOUT_CHECK_DIR=build/layout tests/layout/run.sh $(BUILD)/final || status=1; \
+	signoff run signoff/dsf_eco.toml --release -j $(THREADS) --out build/signoff/dsf_eco || status=1; \
+	WORK=build/tests/scan_shift_eco tests/scan/scan_shift.sh $(ECO)/final/dsf_top.v $(ECO)/final/chains.txt || status=1; \
+	WORK=build/tests/four_state_eco tests/xprop/four_state.sh $(ECO)/final/dsf_top.v || status=1; \
+	LAYOUT_CHECK_DIR=build/layout_eco tests/layout/run.sh $(ECO)/final || status=1; \
+	python3 tests/layout/grid_frozen.py $(BUILD)/final/dsf_top.def $(ECO)/final/dsf_top.def || status=1; \
 	exit $$status
 
 # views for the chip, for both revisions, each Liberty corner written in a session of its own

@@ -255,8 +255,8 @@ The section was then corrected as below.
      - The interval is stated for a working limit of at least 11 plus the
        round trip, in both revisions. Below it the interval is given as about
        1,400 cycles.
-     - the ECO bench's workload (``FIGURE set_cycles``) and its credit
-       pressure run (``FIGURE pressure_set_cycles``)
+     - the ECO bench's ``workload`` (``FIGURE set_cycles``) and
+       ``credit_pressure`` (``FIGURE pressure_set_cycles``) runs
    * - ECO-2
      - The flag was said to be 1 while a credit-limit load is pending. With 4
        beats in flight at the ``APPLY`` it stays 0 until a credit returns, and
@@ -265,14 +265,15 @@ The section was then corrected as below.
      - moderate
      - The flag follows the count during a pending load, and a row started
        before the ``APPLY`` keeps masking.
-     - the ECO traffic case that loads a new limit while urgent
+     - ``urgent_limits``, which loads limits of 5, 16 and 255 while rows are
+       urgent
    * - ECO-3
      - Under late credits the revisions were said to behave alike. At limits
        5 to 8 every row read is urgent whatever the round trip, and at any
        limit the first rows after an idle output are urgent.
      - moderate
      - The claim was removed and both facts stated.
-     - the ECO traffic cases at limits 5, 16 and 255
+     - ``urgent_limits`` (late credits at limits 5, 16 and 255)
    * - ECO-4
      - A parity word was said to lose at most one grant to row reads. It can
        lose two, to row N and to row N + 1 five cycles later.
@@ -287,7 +288,7 @@ The section was then corrected as below.
        fill takes 1,002 cycles against 984.
      - minor
      - The claim is made per bank visit, and the measured fill is given.
-     - the ECO bench's workload figure
+     - the ECO bench's ``workload`` figure
    * - ECO-6
      - A core reset in the middle of a row leaves the write channel holding
        part of a row, and the credits of the beats sent before it were not
