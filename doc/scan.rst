@@ -186,6 +186,19 @@ placement parasitics, timed ``scan_lockup_4_0`` as a latch open on the low
 clock phase, with 20.2 ns of hold slack to the core flop behind it. The worst
 hold slack of any shift path was 0.15 ns, before any hold repair.
 
+ECO revision
+------------
+
+The ECO revision adds one flop, the urgent flag ``u_framer.row_urgent``. It
+joins chain 1, one of the shortest, after the flop of that chain that lies
+nearest the registers feeding the flag
+(``u_rs_enc.g_lane[1].g_column[3].u_column.state[23]``), which is 248 um
+away. Chain 1 then holds 761 flops like chains 2, 3, 6 and 7, and the other
+chains are unchanged. The ECO stage writes the new order to
+``build/eco/final/chains.txt``, and ``make signoff`` runs the shift and
+four-state simulations on the ECO revision's final netlist too. On run 35 both
+passed, with every chain returning the pattern after exactly its length.
+
 Not covered
 -----------
 
@@ -194,4 +207,4 @@ between clock branches or the polarity of the lockup latches. Those rest on
 static timing in the shift mode, which sign-off runs. The capture cycle, ATPG and fault coverage
 are not tested. The four-state check looks only at the control outputs listed
 above, with idle inputs, and says nothing about the data outputs or about a
-start from random two-state values. The routed netlist has not yet been run.
+start from random two-state values.
