@@ -1,15 +1,31 @@
 name,figure,value
 dsf,bench_set_cycles,941
 dsf,bench_short_set_cycles,1029
-dsf,cell_area_um2,730971
+dsf,cell_area_um2,733478
 dsf,core_area_um2,2.63912e+06
 dsf,die_area_um2,2.78265e+06
 dsf,excepted_endpoints,0
 dsf,exceptions,4
-dsf,hold_slack_ns,0.078494
+dsf,hold_slack_ns,0.091186
 dsf,period_ns,7.5
-dsf,power_mw,47.2251
-dsf,setup_slack_ns,0.646226
+dsf,power_mw,47.1647
+dsf,setup_slack_ns,0.802307
 dsf,synth_cells,30039
 dsf,timed_endpoints,37386
-dsf,wire_length_um,3.14419e+06
+dsf,wire_length_um,3.14605e+06
+dsf_eco,bench_pressure_set_cycles,929
+dsf_eco,bench_set_cycles,935
+dsf_eco,bench_short_set_cycles,1039
+dsf_eco,cell_area_um2,734133
+dsf_eco,cells_disturbed,38
+dsf_eco,core_area_um2,2.63912e+06
+dsf_eco,die_area_um2,2.78265e+06
+dsf_eco,excepted_endpoints,0
+dsf_eco,exceptions,4
+dsf_eco,hold_slack_ns,0.091186
+dsf_eco,period_ns,7.5
+dsf_eco,power_mw,47.1851
+dsf_eco,setup_slack_ns,0.289334
+dsf_eco,synth_cells,29848
+dsf_eco,timed_endpoints,37392
+dsf_eco,wire_length_um,3.15413e+06
