@@ -106,8 +106,8 @@ The 480 read registers (60 a bank) are placed by the floorplan in the two rows
 beyond the keep-out row, each under its A_DOUT pin, and fixed. The Liberty view
 gives A_DOUT a load limit of 6.4e-14 pF, which no wire meets, so the DOUT nets
 are excluded from repair, and no cell stands between DOUT and its register
-(run 06). In run 31 the largest A_DOUT load at the slow corner, wire and register
-pin together, is 0.0069 pF (bank 2, A_DOUT[59]) and the median is 0.0052 pF,
+(run 06). In run 34 the largest A_DOUT load at the slow corner, wire and register
+pin together, is 0.0070 pF (bank 2, A_DOUT[59]) and the median is 0.0052 pF,
 both far below the 0.064 pF at which the SRAM's delay table ends.
 
 Pin channels
@@ -234,15 +234,23 @@ binds the tree too, and tree cells stand at most 160 um apart
 
 The eight SRAM clock pins are taken off core_clk before the tree is built
 (``flow/cts_pre.tcl``) and tapped from the register tree afterwards
-(``flow/cts.tcl``). The SRAM's clock-to-DOUT of about 5.3 ns at the slow corner
-leaves the read register only about 1.4 ns otherwise. Each bank is connected to
-a node of the tree within 200 um of its clock pin, at a buffer or at an inverter
-whose output has the clock's own sense. The tree builder makes its upper levels
-of inverters, so the buffers alone offer no node early enough (run 28). The
-nodes are ranked by their arrival plus an allowance for the wire, and the
-closest of the first ten, measured once connected, is kept. A node feeds two
-banks at most, which keeps the slew at their clock pins within the limit. The
-target is 0.5 ns ahead of the mean arrival at the registers.
+(``flow/cts.tcl``). Each bank is clocked through a buffer of its own
+(``sram_clock_tap_0`` to ``sram_clock_tap_7``, ``sg13g2_buf_4``), which is
+placed beside a node of the tree within 200 um of the bank's clock pin. The node
+then carries only the buffer's input, and the bank's pin and wire stay off a
+node that the tree builder has already balanced. In run 31 the banks were
+connected to the nodes directly, which delayed the registers below those nodes
+by up to 0.25 ns.
+
+Nodes are taken at buffers and at inverters whose output has the clock's own
+sense, because the tree builder makes its upper levels of inverters and the
+buffers alone offer no node early enough (run 28). They are ranked by their
+arrival plus 0.12 ns for the buffer and 1 ps a micron for the wire, and of the
+first ten the one that brings the bank closest to the target, measured once
+connected, is kept. A node takes at most two tap buffers. The target is 0.5 ns
+ahead of the mean arrival at the registers. The advance serves hold at the bank
+inputs, at A_DIN of banks 6 and 7 above all, and the read path needs none (see
+SRAM clock window below).
 
 Then the constraints are read again with ``clock_tree_built`` set, so that the
 port budgets count from the mean register arrival, and setup and hold are
@@ -250,26 +258,208 @@ repaired before detailed placement. Setup is repaired with 0.3 ns of margin,
 because the sign-off's extraction at maximum RC read the long wires into the
 banks up to 0.6 ns slower than the flow's estimate (run 19). Hold is repaired
 with 0.1 ns of margin, which the SRAM inputs need (A_DIN hold is about 1.0 ns
-at the slow corner and 0.35 ns at the fast one). Slew and load are repaired
+at the slow corner and 0.39 ns at the fast one). Slew and load are repaired
 with 20% in hand.
 
 ``scan_en`` and ``test_mode`` reach their 6,084 scan flops and 1,184 gate test
 pins through buffer trees of fanout 8 that repair builds, and every
 ``scan_in`` port drives a buffer that the stitching adds.
 
-.. list-table:: Tree of run 30, slow corner
+.. list-table:: Tree of run 34, slow corner
    :header-rows: 1
 
    * - figure
      - value
-   * - latency at the registers (tree builder)
-     - 2.04 to 2.20 ns
+   * - latency at the registers, tree builder's estimate
+     - 2.15 to 2.25 ns
    * - depth
-     - 25 to 29 cells, 2,404 leaf buffers
+     - 25 to 29 cells, 1,462 leaf buffers
+   * - register arrivals, flow's extraction
+     - 2.007 to 2.329 ns, mean 2.117 ns
+   * - register arrivals, sign-off extraction
+     - 2.085 to 2.443 ns, mean 2.201 ns
    * - SRAM clock pins ahead of the mean, placement estimate
-     - 0.43 to 0.55 ns
-   * - SRAM clock pins ahead of the mean, extracted after the ECO
-     - 0.34 to 0.55 ns
+     - 0.45 to 0.53 ns
+   * - SRAM clock pins ahead of the mean, flow's extraction
+     - 0.41 to 0.50 ns
+   * - SRAM clock pins ahead of the mean, sign-off extraction
+     - 0.41 to 0.48 ns (0.19 to 0.22 ns at the fast corner)
+   * - SRAM clock pins among themselves, flow's extraction
+     - within 0.091 ns
+
+Register arrival spread
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In run 34 the 5,998 core_clk registers receive the clock between 2.007 and
+2.329 ns at the slow corner on the flow's extraction, a spread of 0.322 ns. On
+the sign-off's extraction it is 0.358 ns, and at the fast corner 0.118 ns. The
+earliest registers are the RS encoder's in the top strip, 706 of the 767 that
+are clocked before 2.06 ns. The latest stand in the pin channels and the
+central channel. Of the 575 registers clocked after 2.20 ns, 315 are read
+registers, 115 belong to the framer and 50 to the bank arbiter, and the very
+latest are bank 2's read registers and the packer's registers in pin channel B
+of the west column, at 2.33 ns.
+
+The difference between the 15 branches at the tree's 13th level accounts for
+77% of the variance of the arrivals. The branches into the pin channels arrive
+0.10 to 0.24 ns after those in the strips. In run 31 these branches were found
+to carry more clock wire per register than those in the strips, with more
+capacitance per micron beside the bank wires, which the tree builder's estimate
+does not tell apart.
+
+In run 31 the spread was 0.438 ns. The six nodes that fed the banks then carried
+the banks' pins and up to 200 um of wire, and the 250 registers below them were
+the latest of the block. With each tap through its buffer the spread fell to
+0.330 ns in run 33, and it is 0.322 ns in run 34. The tap buffers' inputs still
+add 0.03 to 0.07 ns to the 303 registers below the five tap nodes on the
+placement estimate, but without those registers the block spans 0.321 ns, so
+the taps no longer set the spread.
+
+The arrivals are read in a session with the slow views, the final database and
+SPEF and the functional constraints with ``clock_tree_built`` set, as the layout
+check reads them, and each register's arrival is the midpoint of
+``arrival_max_rise`` and ``arrival_min_rise``. Registers are grouped by the 13th
+cell of their clock path from the root. The effect of the taps is the
+difference between two runs of ``estimate_parasitics -placement``, with the tap
+buffers' inputs connected and disconnected.
+
+SRAM clock window
+~~~~~~~~~~~~~~~~~
+
+A bank's clock may stand ahead of the registers within a window that the bank's
+paths set. Its advance is counted from the mean core_clk register arrival at
+the slow corner on the sign-off's extraction, which is 2.201 ns in run 34.
+Moving a bank's clock earlier changes the slack of each of its paths by that
+amount times the derate on the SRAM side of the path. Each bound on the advance
+is therefore the present advance plus the path's slack over 0.95 where the SRAM
+clock is taken early (setup at the bank inputs, hold at the read registers), or
+minus the slack over 1.05 where it is taken late (setup at the read registers,
+hold at the bank inputs). A bound found at the fast corner is scaled to the slow
+corner by the bank's ratio of slow to fast advance, which is 2.12 to 2.40.
+The common path credit is taken as it stands.
+
+The read path needs no advance. Its worst bank is bank 4, with these terms.
+
+.. list-table:: Read path, bank 4, run 34, slow corner
+   :header-rows: 1
+
+   * - term
+     - ns
+   * - SRAM clock at A_CLK, late
+     - 1.881
+   * - A_CLK to A_DOUT, slow view at 0.095 ns clock slew and 0.005 pF, late
+     - 5.461
+   * - wire to the read register
+     - 0.000
+   * - read register clock, early, with the common path credit of 0.124
+     - 2.240
+   * - read register setup (``sg13g2_sdfrbpq_1``)
+     - 0.323
+   * - setup uncertainty
+     - 0.220
+   * - slack
+     - +1.856
+
+The advance of bank 4 (0.410 ns) could fall by 1.856 / 1.05 ns, so the read
+path holds with the SRAM clock up to 1.36 ns after the register mean, and every
+bank allows 1.34 to 1.43 ns after it. Hold at the read registers is met by
+1.51 ns at the fast corner and 4.18 ns at the slow one, which allows advances
+above 3.8 ns.
+
+The upper bound comes from setup at the bank inputs on the arbiter loop. The
+worst is bank 6 A_DIN[0], from ``u_packer.word_valid``. The data arrives at
+8.928 ns (launch clock 2.306 ns and 6.622 ns of logic), against the SRAM
+clock's early arrival of 1.631 ns, an input setup of -0.772 ns from the slow
+view, 0.22 ns of uncertainty and 0.047 ns of common path credit, with +0.802 ns
+of slack. The bank's advance of 0.484 ns may therefore grow to
+0.484 + 0.802 / 0.95 = 1.33 ns.
+
+The lower bound comes from hold at the bank inputs, and it is what the advance
+is for. The worst is bank 6 A_DIN[51] at the fast corner, from
+``u_rs_enc.g_lane[0].words[0][51]`` through a hold buffer. The data arrives at
+1.224 ns (launch clock 0.889 ns and 0.335 ns of logic), against the SRAM
+clock's late arrival of 0.743 ns, a hold time of 0.386 ns from the fast view,
+0.05 ns of uncertainty and 0.056 ns of common path credit, with +0.101 ns of
+slack. The bank's fast-corner advance of 0.202 ns may fall to 0.106 ns, which is
+0.25 ns at the slow corner with this bank's ratio of 2.40. The same pin at the
+slow corner allows 0.17 ns. Bank 7 comes next, at A_DIN[50] from the
+neighbouring word bit.
+
+.. list-table:: Window of each bank, run 34 (ns ahead of the register mean, slow corner)
+   :header-rows: 1
+
+   * - bank
+     - measured, sign-off (fast)
+     - lower bound
+     - from
+     - upper bound
+     - from
+   * - 0
+     - 0.461 (0.217)
+     - 0.16
+     - A_DIN hold, fast
+     - 2.07
+     - A_DIN setup
+   * - 1
+     - 0.455 (0.215)
+     - 0.05
+     - A_DIN hold, fast
+     - 1.69
+     - A_DIN setup
+   * - 2
+     - 0.458 (0.208)
+     - 0.21
+     - A_DIN hold, fast
+     - 1.48
+     - A_WEN setup
+   * - 3
+     - 0.460 (0.209)
+     - 0.23
+     - A_DIN hold, fast
+     - 1.80
+     - A_DIN setup
+   * - 4
+     - 0.410 (0.188)
+     - 0.02
+     - A_DIN hold, fast
+     - 1.54
+     - A_DIN setup
+   * - 5
+     - 0.412 (0.188)
+     - 0.00
+     - A_DIN hold, fast
+     - 1.41
+     - A_DIN setup
+   * - 6
+     - 0.484 (0.202)
+     - 0.25
+     - A_DIN hold, fast
+     - 1.33
+     - A_DIN setup
+   * - 7
+     - 0.481 (0.201)
+     - 0.24
+     - A_DIN hold, fast
+     - 1.38
+     - A_ADDR setup
+
+With one advance for all banks the window is 0.25 to 1.33 ns, both ends set by
+bank 6, and the target of 0.5 ns lies inside it. In run 31 it was 0.33 to
+1.18 ns. The measured advances of 0.41 to 0.48 ns on the sign-off's extraction
+(0.41 to 0.50 ns in the layout check) lie inside the common window and inside
+each bank's window, at least 0.22 ns above the bank's lower bound (bank 3) and
+0.84 ns below its upper bound (bank 6). Both bounds can move. Hold repair can
+raise a lower bound by delaying the A_DIN paths, and setup repair can raise the
+upper bound by shortening the paths into the bank inputs.
+
+The window is refreshed from the sign-off of the run. For each bank and corner,
+the worst setup and hold slack is taken from ``sta.tsv`` under
+``timing/func/<corner>/`` at A_ADDR, A_MEN, A_WEN and A_REN, at A_DIN, and at
+the read registers' D pins whose startpoint is an A_DOUT pin. The advances are
+the midpoint arrivals at the A_CLK pins against the mean of the core_clk
+register clock pins, read with the sign-off's SPEF of each corner. The terms
+of the worst paths come from ``report_checks`` with ``-format
+full_clock_expanded``.
 
 Routing
 -------
@@ -281,14 +471,24 @@ tracks in the pin channels (run 14). The tracks follow the technology pitches,
 The platform's tracks lie off the cells' pin grid and give the horizontal layers
 0.48 um.
 
-The global route runs up to 100 rounds and must end without overflow, or the
-flow stops there. Since run 31 it does so after the first route and after each
-repair. Antennas are repaired after the global route and
-again by the detailed router. Fill cells (``sg13g2_fill_*``, no decap, which
-breaks the kit's Metal1 spacing rule) are placed before the detailed route.
+The global route runs up to 100 extra rounds to remove overflow. In run 34,
+1,035 tracks overflow before the extra rounds, one track on one gcell edge is
+left after the 14th, and the route ends after the 24th with one Metal4 gcell
+edge one track over its capacity as the router adjusts it (5% off Metal2 to
+Metal5). That edge still has free tracks. The incremental routes after the
+repairs of the same step end alike, with one or two such edges. The flow goes
+on to the detailed route, which ends with no violation. The flow has no
+overflow check (``flow/global_route.tcl`` only sets the layers) and stops only
+if the router itself fails, so the overflow is read from the step's
+log. Run 33 has the same global route, since run 34
+changed only the routed repair. Run 31 ended with no overflow.
 
-ECO
----
+Antennas are repaired after the global route and again by the detailed router.
+Fill cells (``sg13g2_fill_*``, no decap, which breaks the kit's Metal1 spacing
+rule) are placed before the detailed route.
+
+Routed repair
+-------------
 
 ``make eco`` repairs the routed database before the final views are written
 (``flow/eco_electrical.tcl``). It extracts the routed wires with the kit's
@@ -296,13 +496,98 @@ nominal rules and repairs slew and load with a fifth in hand, because the
 sign-off reads 12% more capacitance at the slow corner. Repair leaves bank
 inputs whose slew it blames on neighbouring wires, so every SRAM data, address
 and enable pin that has used three quarters of its 0.595 ns limit gets a buffer
-beside it. It then repairs setup on the same wires with 0.8 ns of margin, because small
-cells on long wires into the bank address pins read up to 0.5 ns slower at
-maximum RC than on these nominal wires (run 26). Fill is removed for the edit,
-the nets whose pins or cells changed or moved lose their wires, and the global
-and detailed routes are run again incrementally before fill is placed anew. In
-run 30 it buffered 12 bank inputs, resized 99 cells, routed 235 nets again and
-took about 20 seconds.
+beside it.
+
+It then repairs setup on the same wires with 1.2 ns of margin. Small cells on
+long wires into the bank address pins read up to 0.5 ns slower at maximum RC
+than on these nominal wires (run 26). With 0.8 ns of margin, a chain of them
+into bank 2 A_ADDR[0] read 0.53 ns slower at sign-off and left +0.270 ns of
+setup slack (run 33). Fill is removed for the edit, the nets whose pins or cells
+changed or moved lose their wires, and the global and detailed routes are run
+again incrementally before fill is placed anew.
+
+.. list-table:: Routed repair, run 34
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - bank inputs buffered
+     - 10
+   * - slew and load repair
+     - 4 cells resized, 1 buffer added
+   * - setup repair
+     - 98 cells resized, for 332 endpoints under the margin
+   * - nets routed again
+     - 254
+   * - detailed route violations, first pass and last
+     - 451 and 0
+   * - worst setup and hold slack, nominal extraction, after the repair
+     - +0.996 and +0.094 ns
+   * - worst setup slack, sign-off
+     - +0.802 ns (run 33, with 0.8 ns of margin, +0.270 ns)
+
+The setup repair stops at +0.996 ns, short of the 1.2 ns that it aims at,
+where further steps would cost more area than they gain.
+
+ECO revision
+------------
+
+The ECO revision (*Porirua-DSF data set formatter*, section ECO revision:
+urgent row reads) is made on the routed base layout by an engineering change.
+Run 35 is the change made on run 34. The patched RTL is synthesised
+(``make eco-synth``), and a golden netlist is built from it
+(``flow/eco_chains.tcl``, ``flow/eco_golden.tcl``). Every flop of the base keeps
+its scan cell, scan input and scan enable as in the routed base, the lockup
+latch is rebuilt behind the same flop, and the scan outputs are driven through
+the base's buffers. A new flop joins the shortest chain after the flop of that
+chain that lies nearest the registers feeding it.
+
+``flow/eco.tcl`` then takes the routed base over to the golden netlist with the
+router's netlist update, which pairs cells by name and brings in only the gates
+of the cones whose function changed. The A_DOUT nets, held against buffering,
+are released for the update and must come out of it unchanged. Each new cell is
+placed at the mean place of the cells it connects to, over eight rounds and
+without nets of more than 24 pins, so that a new flop sits among its loads. The
+new cells are legalised with every unchanged base cell locked, and the nets
+whose pins changed or moved are routed again, globally and in detail.
+
+The change is then repaired on the extracted wires, slew and load with a fifth
+in hand and setup with a margin, which was 0.8 ns in run 35. The repaired cells
+are legalised again with the base locked and routed a second time, and fill is
+placed anew.
+
+The ECO revision keeps the base's pins, pin order, outline, clock tree,
+placement and its TopMetal1 and TopVia1 layers. The sign-off's frozen check
+compares these with the routed base and excepts only the cells of the change
+itself, which are the swept gates, the cells that the repair resized and moved,
+and the urgent flag, a new sink on a clock leaf. The sign-off also bounds the
+cells added (150) and the cells moved or resized (300). Metal5 carries both the supply straps and
+signal wires, so ``tests/layout/grid_frozen.py`` compares the supply nets'
+shapes in the two final DEF files.
+
+.. list-table:: ECO of run 35 on the base of run 34
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells added
+     - 77 (74 by the netlist update, 3 buffers by repair)
+   * - cells removed
+     - 9, left without loads by the update (six inverters, an AND, an AOI and a hold buffer)
+   * - base cells resized
+     - 30
+   * - base cells moved
+     - 8, all of them also resized
+   * - nets routed again
+     - 193 (162 after the update, 31 after the repair)
+   * - detailed route violations
+     - 0
+   * - worst setup slack, nominal extraction, before and after the repair
+     - +0.127 and +0.771 ns
+   * - urgent flag ``u_framer.row_urgent``
+     - ``sg13g2_sdfrbpq_1`` at (875.52, 994.14) um, in the central channel beside bank 0
+   * - its scan chain
+     - chain 1, after ``u_rs_enc.g_lane[1].g_column[3].u_column.state[23]`` 248 um away, 761 flops
 
 Placement
 ---------
@@ -322,41 +607,54 @@ the central channel.
 Results
 -------
 
-.. list-table:: Final layout (run 31)
+.. list-table:: Final layouts, run 34 (base) and run 35 (ECO revision)
    :header-rows: 1
 
    * - figure
-     - value
+     - run 34
+     - run 35
    * - worst setup slack, sign-off, slow corner with maximum RC
-     - +0.646 ns
+     - +0.802 ns
+     - +0.289 ns
    * - worst hold slack, sign-off, fast corner with minimum RC
-     - +0.078 ns
-   * - arbiter loop, worst slack at A_MEN, A_WEN, A_REN, A_ADDR (flow)
-     - +1.173 ns
-   * - standard cells without fill
-     - 40,022, 730,971 um2
+     - +0.091 ns
+     - +0.091 ns
+   * - arbiter loop, worst setup slack at the bank pins and counters, sign-off
+     - +0.831 ns
+     - +0.289 ns
    * - utilisation, sign-off
-     - 55.94%
+     - 56.04%
+     - 56.06%
    * - die
-     - 2,050.56 x 1,357.02 um
+     - 2,050.56 x 1,357.02 um, 2.783 mm2
+     - 2,050.56 x 1,357.02 um, 2.783 mm2
+   * - standard cells without fill
+     - 40,484, 733,478 um2
+     - 40,552, 734,133 um2
+   * - wire length
+     - 3,146,055 um
+     - 3,154,131 um
    * - power on the workload, typical corner
-     - 47.2 mW
+     - 47.16 mW
+     - 47.19 mW
    * - static IR drop, worst rail
-     - 0.18% (2.2 mV)
+     - 0.18% (2.18 mV)
+     - 0.18% (2.18 mV)
    * - clock skew, sign-off, slow corner
-     - 0.468 ns
-   * - mean arrival at the core_clk and cfg_clk registers, sign-off, slow corner
-     - 2.210 ns and 2.154 ns
-   * - port registers, worst distance to the pin (stream, write channel, AXI4-Lite)
-     - 122, 137 and 121 um
-   * - global route, overflowing tracks
-     - 0
+     - 0.358 ns
+     - 0.358 ns
    * - detailed route and DRC violations
      - 0 and 0
+     - 0 and 0
 
-The whole sign-off of run 31 passed, with 30 checks passed and none open. The
-scan shift and four-state checks passed on the final netlist.
-``runs/signoff.csv`` holds the run's main figures, written by
+Both sign-offs passed, run 34 with 29 checks and run 35 with 30, its frozen
+check included. The worst setup path of run 34 runs from ``u_packer.word_valid``
+to bank 6 A_DIN[0]. In run 35 it runs from ``u_bank_arb.row_active`` through
+the gates that the ECO added to bank 6 A_ADDR[0], and ends in small cells on
+long wires into the bank (``sg13g2_inv_1`` and ``sg13g2_inv_2`` on 0.10 and
+0.20 pF), which the ECO's repair with 0.8 ns in hand left at +0.771 ns or more
+on the nominal wires. The scan shift and four-state checks passed on both final
+netlists. ``runs/signoff.csv`` holds a run's main figures, written by
 ``signoff run --record``.
 
 Every run is listed in ``runs/runs.csv``. ``doc/layout.png`` is drawn from the
@@ -383,13 +681,17 @@ Flow
    * - ``route``
      - fill, detailed route
    * - ``eco``
-     - slew and load repaired on the extracted wires, routed again
+     - slew, load and setup repaired on the extracted wires, routed again
    * - ``final``
      - ``build/dsf/final/dsf_top.{odb,def,gds,v,spef}``, the GDS merged with the SRAM's
+   * - ``eco-source``, ``eco-synth``
+     - the ECO revision's patched sources in ``build/eco/src`` and their netlist
+   * - ``eco-final``
+     - golden netlist, the change on the routed base, ``build/eco/final/dsf_top.{odb,def,gds,v,spef}``
    * - ``signoff``
-     - ``signoff run signoff/dsf.toml``, and the scan shift and four-state checks of the final netlist
+     - the sign-off of both revisions, and the scan shift, four-state and layout checks of each
    * - ``handoff``
-     - GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF and SDC in ``build/dsf/handoff``
+     - GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF and the SDC of each mode, for each revision in ``build/dsf/handoff`` and ``build/eco/handoff``
    * - ``ci-flow``
      - synthesis to global placement, the flow checks, and the equivalence of that netlist with the RTL
    * - ``check-floorplan``
@@ -399,9 +701,10 @@ Flow
    * - ``picture``
      - ``doc/layout.png`` from the final DEF
 
-``make signoff`` takes ``SIGNOFF_CONFIG`` and ``SIGNOFF_OUT`` to run another
-configuration or into another folder, and fails if the sign-off or either of the
-two simulations fails.
+``make signoff`` runs the whole sign-off of each revision at its release bars,
+into ``build/signoff/dsf`` and ``build/signoff/dsf_eco``, then the scan shift,
+four-state and layout checks of each final netlist and layout, and the
+comparison of the two supply grids. It runs every part and fails if any fails.
 
 A stage is redone when the SHA-256 of its inputs changes, whatever their dates,
 and each keeps the stock flow's database of its step. From a clean build,
