@@ -149,8 +149,8 @@ set rerouted [reroute $pins_before]
 puts "eco: $rerouted nets routed with the new cells"
 
 # repair on the extracted wires
-# The sign-off's maximum RC makes the weak drivers on the long wires into the bank pins up to 0.5 ns
-# slower than the nominal extraction here, so setup is repaired with 0.8 ns in hand, as in the base
+# The sign-off's maximum RC makes the weak drivers on the long wires into the bank pins up to 0.53 ns
+# slower than the nominal extraction here, so setup is repaired with 1.2 ns in hand, as in the base
 # flow. Only paths through the change fall short of that, and the figures below count what it moves.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -164,7 +164,7 @@ set repair_before [census]
 set pins_repair [net_pins]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.8
+repair_timing -setup -setup_margin 1.2
 legalise $repair_before
 set rerouted [expr {$rerouted + [reroute $pins_repair]}]
 puts "eco: $rerouted nets routed again in all"
