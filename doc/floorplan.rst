@@ -248,7 +248,7 @@ buffers alone offer no node early enough (run 28). They are ranked by their
 arrival plus 0.12 ns for the buffer and 1 ps a micron for the wire, and of the
 first ten the one that brings the bank closest to the target, measured once
 connected, is kept. A node takes at most two tap buffers. The target is 0.5 ns
-ahead of the mean arrival at the registers. The advance serves hold at the bank
+ahead of the mean arrival at the registers. The lead serves hold at the bank
 inputs, at A_DIN of banks 6 and 7 above all, and the read path needs none (see
 SRAM clock window below).
 
@@ -327,18 +327,18 @@ SRAM clock window
 ~~~~~~~~~~~~~~~~~
 
 A bank's clock may stand ahead of the registers within a window that the bank's
-paths set. Its advance is counted from the mean core_clk register arrival at
+paths set. Its lead is counted from the mean core_clk register arrival at
 the slow corner on the sign-off's extraction, which is 2.201 ns in run 34.
 Moving a bank's clock earlier changes the slack of each of its paths by that
-amount times the derate on the SRAM side of the path. Each bound on the advance
-is therefore the present advance plus the path's slack over 0.95 where the SRAM
+amount times the derate on the SRAM side of the path. Each bound on the lead
+is therefore the present lead plus the path's slack over 0.95 where the SRAM
 clock is taken early (setup at the bank inputs, hold at the read registers), or
 minus the slack over 1.05 where it is taken late (setup at the read registers,
 hold at the bank inputs). A bound found at the fast corner is scaled to the slow
-corner by the bank's ratio of slow to fast advance, which is 2.12 to 2.40.
+corner by the bank's ratio of slow to fast lead, which is 2.12 to 2.40.
 The common path credit is taken as it stands.
 
-The read path needs no advance. Its worst bank is bank 4, with these terms.
+The read path needs no lead. Its worst bank is bank 4, with these terms.
 
 .. list-table:: Read path, bank 4, run 34, slow corner
    :header-rows: 1
@@ -360,10 +360,10 @@ The read path needs no advance. Its worst bank is bank 4, with these terms.
    * - slack
      - +1.856
 
-The advance of bank 4 (0.410 ns) could fall by 1.856 / 1.05 ns, so the read
+The lead of bank 4 (0.410 ns) could fall by 1.856 / 1.05 ns, so the read
 path holds with the SRAM clock up to 1.36 ns after the register mean, and every
 bank allows 1.34 to 1.43 ns after it. Hold at the read registers is met by
-1.51 ns at the fast corner and 4.18 ns at the slow one, which allows advances
+1.51 ns at the fast corner and 4.18 ns at the slow one, which allows leads
 above 3.8 ns.
 
 The upper bound comes from setup at the bank inputs on the arbiter loop. The
@@ -371,16 +371,16 @@ worst is bank 6 A_DIN[0], from ``u_packer.word_valid``. The data arrives at
 8.928 ns (launch clock 2.306 ns and 6.622 ns of logic), against the SRAM
 clock's early arrival of 1.631 ns, an input setup of -0.772 ns from the slow
 view, 0.22 ns of uncertainty and 0.047 ns of common path credit, with +0.802 ns
-of slack. The bank's advance of 0.484 ns may therefore grow to
+of slack. The bank's lead of 0.484 ns may therefore grow to
 0.484 + 0.802 / 0.95 = 1.33 ns.
 
-The lower bound comes from hold at the bank inputs, and it is what the advance
+The lower bound comes from hold at the bank inputs, and it is what the lead
 is for. The worst is bank 6 A_DIN[51] at the fast corner, from
 ``u_rs_enc.g_lane[0].words[0][51]`` through a hold buffer. The data arrives at
 1.224 ns (launch clock 0.889 ns and 0.335 ns of logic), against the SRAM
 clock's late arrival of 0.743 ns, a hold time of 0.386 ns from the fast view,
 0.05 ns of uncertainty and 0.056 ns of common path credit, with +0.101 ns of
-slack. The bank's fast-corner advance of 0.202 ns may fall to 0.106 ns, which is
+slack. The bank's fast-corner lead of 0.202 ns may fall to 0.106 ns, which is
 0.25 ns at the slow corner with this bank's ratio of 2.40. The same pin at the
 slow corner allows 0.17 ns. Bank 7 comes next, at A_DIN[50] from the
 neighbouring word bit.
@@ -443,9 +443,9 @@ neighbouring word bit.
      - 1.38
      - A_ADDR setup
 
-With one advance for all banks the window is 0.25 to 1.33 ns, both ends set by
+With one lead for all banks the window is 0.25 to 1.33 ns, both ends set by
 bank 6, and the target of 0.5 ns lies inside it. In run 31 it was 0.33 to
-1.18 ns. The measured advances of 0.41 to 0.48 ns on the sign-off's extraction
+1.18 ns. The measured leads of 0.41 to 0.48 ns on the sign-off's extraction
 (0.41 to 0.50 ns in the layout check) lie inside the common window and inside
 each bank's window, at least 0.22 ns above the bank's lower bound (bank 3) and
 0.84 ns below its upper bound (bank 6). Both bounds can move. Hold repair can
@@ -455,7 +455,7 @@ upper bound by shortening the paths into the bank inputs.
 The window is refreshed from the sign-off of the run. For each bank and corner,
 the worst setup and hold slack is taken from ``sta.tsv`` under
 ``timing/func/<corner>/`` at A_ADDR, A_MEN, A_WEN and A_REN, at A_DIN, and at
-the read registers' D pins whose startpoint is an A_DOUT pin. The advances are
+the read registers' D pins whose startpoint is an A_DOUT pin. The leads are
 the midpoint arrivals at the A_CLK pins against the mean of the core_clk
 register clock pins, read with the sign-off's SPEF of each corner. The terms
 of the worst paths come from ``report_checks`` with ``-format
