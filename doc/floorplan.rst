@@ -534,7 +534,7 @@ ECO revision
 
 The ECO revision (*Porirua-DSF data set formatter*, section ECO revision:
 urgent row reads) is made on the routed base layout by an engineering change.
-Run 35 is the change made on run 34. The patched RTL is synthesised
+Run 36 is the change made on run 34. The patched RTL is synthesised
 (``make eco-synth``), and a golden netlist is built from it
 (``flow/eco_chains.tcl``, ``flow/eco_golden.tcl``). Every flop of the base keeps
 its scan cell, scan input and scan enable as in the routed base, the lockup
@@ -552,7 +552,9 @@ new cells are legalised with every unchanged base cell locked, and the nets
 whose pins changed or moved are routed again, globally and in detail.
 
 The change is then repaired on the extracted wires, slew and load with a fifth
-in hand and setup with a margin, which was 0.8 ns in run 35. The repaired cells
+in hand and setup with 1.2 ns in hand, as in the routed repair of the base.
+With 0.8 ns (run 35) the sign-off read +0.289 ns at bank 6 ``A_ADDR[0]``, where
+small cells on long wires into the bank were 0.48 ns slower at maximum RC. The repaired cells
 are legalised again with the base locked and routed a second time, and fill is
 placed anew.
 
@@ -565,7 +567,7 @@ cells added (150) and the cells moved or resized (300). Metal5 carries both the 
 signal wires, so ``tests/layout/grid_frozen.py`` compares the supply nets'
 shapes in the two final DEF files.
 
-.. list-table:: ECO of run 35 on the base of run 34
+.. list-table:: ECO of run 36 on the base of run 34
    :header-rows: 1
 
    * - figure
@@ -575,15 +577,15 @@ shapes in the two final DEF files.
    * - cells removed
      - 9, left without loads by the update (six inverters, an AND, an AOI and a hold buffer)
    * - base cells resized
-     - 30
+     - 83
    * - base cells moved
-     - 8, all of them also resized
+     - 27, all of them also resized
    * - nets routed again
-     - 193 (162 after the update, 31 after the repair)
+     - 251 (162 after the update, 89 after the repair)
    * - detailed route violations
      - 0
    * - worst setup slack, nominal extraction, before and after the repair
-     - +0.127 and +0.771 ns
+     - +0.127 and +0.997 ns
    * - urgent flag ``u_framer.row_urgent``
      - ``sg13g2_sdfrbpq_1`` at (875.52, 994.14) um, in the central channel beside bank 0
    * - its scan chain
@@ -607,33 +609,33 @@ the central channel.
 Results
 -------
 
-.. list-table:: Final layouts, run 34 (base) and run 35 (ECO revision)
+.. list-table:: Final layouts, run 34 (base) and run 36 (ECO revision)
    :header-rows: 1
 
    * - figure
      - run 34
-     - run 35
+     - run 36
    * - worst setup slack, sign-off, slow corner with maximum RC
      - +0.802 ns
-     - +0.289 ns
+     - +0.605 ns
    * - worst hold slack, sign-off, fast corner with minimum RC
      - +0.091 ns
      - +0.091 ns
    * - arbiter loop, worst setup slack at the bank pins and counters, sign-off
      - +0.831 ns
-     - +0.289 ns
+     - +0.605 ns
    * - utilisation, sign-off
      - 56.04%
-     - 56.06%
+     - 56.07%
    * - die
      - 2,050.56 x 1,357.02 um, 2.783 mm2
      - 2,050.56 x 1,357.02 um, 2.783 mm2
    * - standard cells without fill
      - 40,484, 733,478 um2
-     - 40,552, 734,133 um2
+     - 40,552, 734,302 um2
    * - wire length
      - 3,146,055 um
-     - 3,154,131 um
+     - 3,154,360 um
    * - power on the workload, typical corner
      - 47.16 mW
      - 47.19 mW
@@ -647,15 +649,12 @@ Results
      - 0 and 0
      - 0 and 0
 
-Both sign-offs passed, run 34 with 29 checks and run 35 with 30, its frozen
+Both sign-offs passed, run 34 with 29 checks and run 36 with 30, its frozen
 check included. The worst setup path of run 34 runs from ``u_packer.word_valid``
-to bank 6 A_DIN[0]. In run 35 it runs from ``u_bank_arb.row_active`` through
-the gates that the ECO added to bank 6 A_ADDR[0], and ends in small cells on
-long wires into the bank (``sg13g2_inv_1`` and ``sg13g2_inv_2`` on 0.10 and
-0.20 pF), which the ECO's repair with 0.8 ns in hand left at +0.771 ns or more
-on the nominal wires. The scan shift and four-state checks passed on both final
-netlists. ``runs/signoff.csv`` holds a run's main figures, written by
-``signoff run --record``.
+to bank 6 A_DIN[0], and that of run 36 from ``u_rs_enc.g_lane[0].filled[0]``
+through the arbiter to bank 2 ``A_ADDR[2]``. The scan shift and four-state
+checks passed on both final netlists. ``runs/signoff.csv`` holds each run's
+main figures, written by ``signoff run --record``.
 
 Every run is listed in ``runs/runs.csv``. ``doc/layout.png`` is drawn from the
 final DEF by ``make picture``.
