@@ -168,7 +168,7 @@ buffers is placed by ``flow/port_registers.tcl`` at the end of the floorplan,
 on the nearest free sites to its pin, and fixed. The row on either side of a
 bank is left free, since a register there broke the kit's Metal1 spacing
 against the bank (run 29). The 260 registers lie within 137 um of their pins
-(run 30), so the port budgets are spent outside the block.
+(runs 30 to 36), so the port budgets are spent outside the block.
 
 Power grid
 ----------

@@ -1,10 +1,13 @@
 Integration
 ===========
 
-The formatter is delivered as one hard block, ``dsf_top``, with its GDS, LEF,
-Liberty views at the slow, typical and fast corners, the final netlist, its
-SPEF and the functional SDC. ``make handoff`` writes them to
-``build/dsf/handoff/``. The block's ports, registers and protocol rules are in
+The formatter is delivered as one hard block, ``dsf_top``, in two revisions:
+the base revision and the ECO revision with urgent row reads (*Porirua-DSF data
+set formatter*, section ECO revision: urgent row reads). Each comes with its
+GDS, LEF, Liberty views at the slow, typical and fast corners, the final
+netlist, its SPEF and the SDC of each mode. ``make handoff`` writes the base
+revision's views to ``build/dsf/handoff/`` and the ECO revision's to
+``build/eco/handoff/``, under the same file names. The block's ports, registers and protocol rules are in
 *Porirua-DSF interface*, and its pin and supply plan in *Floorplan*.
 
 Views
@@ -31,8 +34,13 @@ Views
      - ``dsf_top.v``, ``dsf_top.spef``
      - for flat timing of the chip, with the scan chains stitched
    * - constraints
-     - ``dsf_top.sdc``
-     - the functional mode; ``constraints/dsf_shift.sdc`` for scan shift
+     - ``dsf_top_func.sdc``, ``dsf_top_shift.sdc``
+     - the functional mode and scan shift
+
+The two revisions have the same outline, pins, macro places, clock tree and
+power grid, so either can stand in the same place of the chip. Their netlists,
+SPEF and timing views differ, and the ECO revision has one more flop, in scan
+chain 1.
 
 Clocks and resets
 -----------------
@@ -53,8 +61,9 @@ Timing budgets
 --------------
 
 The port budgets are those of the specification, counted from the mean clock
-arrival at the block's registers, which is about 2.1 ns after ``core_clk`` at
-the slow corner and 0.9 ns at the fast corner (run 30). The port registers sit
+arrival at the block's registers, which is 2.20 ns after ``core_clk`` at the
+slow corner and 0.91 ns at the fast corner on the sign-off's extraction, in both
+revisions (runs 34 and 36). The port registers sit
 within 137 um of their pins, so the budgets are spent outside the block.
 
 .. list-table::
@@ -86,7 +95,8 @@ The supply pins are the block's vertical TopMetal1 stripes, VDD and VSS
 alternating. TopMetal2 is left to the chip. The block's grid was checked with
 feed points where horizontal TopMetal2 straps, each net every 150 um, would
 cross the TopMetal1 stripes of their own net. With those feeds the static drop
-on each rail was 0.08% at 47.1 mW of workload power (run 30). The
+on each rail was at most 0.18% (2.2 mV) at 47.2 mW of workload power, in both
+revisions (runs 34 and 36). The
 specification's 3% is shared between the block and the chip, since their
 drops add, so the chip keeps almost all of it.
 
