@@ -9,56 +9,75 @@ a credit-based write channel. Eight 256x64 SRAMs, placed flat with about 40,000
 standard cells, hold two sub data sets. Software controls the block over
 AXI4-Lite.
 
-![Layout of run 31](doc/layout.png)
+The block is delivered in two revisions. The base revision arbitrates the
+SRAM banks round robin. The ECO revision adds urgent row reads: while the write
+channel holds three or fewer beats, row reads win every bank over column reads
+and parity writes. It is made from the routed base by a scripted engineering
+change, with the base's macros, pins, clock tree and power grid frozen.
+
+![Layout of run 34, the base revision](doc/layout.png)
 
 ## Targets and results
 
-The figures below come from layout run 31, rebuilt from synthesis on a clean
-checkout of commit `d9a9127` with `make final` and signed off with
-`make signoff`. The sign-off command gave `SIGNOFF PASS dsf: 30 passed`, and
-the project's own checks of the final layout and netlist passed
-(*Run 31: sign-off from a clean checkout*). The
-block is flat, so the sign-off's timing, in both modes at the slow, typical and
-fast corners with extracted parasitics, is its flat timing.
+The base figures come from run 34 and the ECO figures from run 36, the ECO made
+on run 34. Both were built from commit `5ae320d`'s scripts and signed off with
+`signoff run ... --record`: `SIGNOFF PASS dsf: 29 passed` and
+`SIGNOFF PASS dsf_eco: 30 passed`. The project's own checks passed on both
+final layouts and netlists (*Run 34: routed repair with 1.2 ns in hand*,
+*Runs 33e1 to 36: the urgent-row ECO*). The block is flat, so the sign-off's
+timing, in both modes at the slow, typical and fast corners with extracted
+parasitics, is its flat timing.
 
-| target | specification | measured |
-| --- | --- | --- |
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty | 7.5 ns | setup slack +0.646 ns |
-| hold, slow and fast corners, 0.05 ns uncertainty | met | +0.246 ns slow, +0.078 ns fast |
-| scan shift at 25 MHz | met | setup +18.5 ns, hold +0.078 ns |
-| arbiter loop (grant to SRAM enable and address pins) | one cycle | one cycle, slack +1.173 ns (flow figure) |
-| sub data set interval at full input rate | at most 1,200 cycles | 941 cycles (`workload`) |
-| standard cells | about 31,000 | 27,808 logic cells, 30,039 synthesized, 40,022 placed |
-| utilisation, cells without fill plus macros over the core | 56% | 55.94% |
-| outline | 3:2 | core 1,989.12 x 1,326.78 um, die 2,050.56 x 1,357.02 um (2.78 mm2) |
-| static IR drop per rail | at most 3% | 0.18% (2.2 mV), feed points at assumed TopMetal2 strap crossings |
-| power, `workload` activity | | 47.2 mW |
-| DRC and LVS (kit decks, extra rules left to the release run) | clean | clean |
-| scan | eight chains within one flop | 760 and 761 flops, one lockup latch, shift simulation passes |
-| port registers | at the pins | within 137 um of their pins |
-| coverage | 90% lines and branches | 100% lines, 99.0% branches |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 |
+| target | specification | base, run 34 | ECO revision, run 36 |
+| --- | --- | --- | --- |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty | 7.5 ns | setup slack +0.802 ns | +0.605 ns |
+| hold, slow and fast corners, 0.05 ns uncertainty | met | +0.291 ns slow, +0.091 ns fast | +0.292 ns, +0.091 ns |
+| scan shift at 25 MHz | met | setup +19.0 ns, hold +0.091 ns | +19.0 ns, +0.091 ns |
+| arbiter loop, sign-off slack at the bank pins and counters (`runs/loop_slack.py`) | one cycle | one cycle, +0.831 ns | one cycle, +0.605 ns |
+| sub data set interval at full input rate | at most 1,200 cycles | 941 cycles (`workload`) | 935 cycles, 929 under credit pressure |
+| standard cells | about 31,000 | 27,808 logic, 30,039 synthesized, 40,484 placed | 27,696 logic, 40,552 placed |
+| utilisation, cells without fill plus macros over the core | 56% | 56.04% | 56.07% |
+| outline, die area | 3:2, at most 2,782,700 um2 | die 2,050.56 x 1,357.02 um, 2,782,651 um2 | the same |
+| static IR drop per rail | at most 3% | 0.18% (2.2 mV) | 0.18% (2.2 mV) |
+| power, `workload` activity | | 47.2 mW | 47.2 mW |
+| DRC and LVS, kit decks without the extra rules (release bar) | clean | clean | clean |
+| DRC with the kit's extra rules (`signoff/dsf_extra_drc.toml`) | clean | see *What is closed and what is open* | see there |
+| ECO disturbance | at most 150 cells added, 300 moved or resized | | 77 added, 9 removed, 83 resized, 27 moved |
+| frozen macros, pins, clock tree and grid | unchanged | | sign-off frozen check passes; 43,689 supply shapes unchanged |
+| scan | eight chains within one flop | 760 and 761 flops, one lockup latch | the new flop in chain 1, 760 and 761 flops |
+| port registers | at the pins | within 137 um of their pins | the same |
+| coverage | 90% lines and branches | 100% lines, 99.0% branches | 100%, 99.0% |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
 
 ## What is closed and what is open
 
-Closed in the base revision: the RTL, the reference model and its test cases,
-the testbench, the protocol models, constraints for the `func` and `shift`
+The RTL of the base revision is frozen at commit `e1064e5`. A later change to
+`rtl/` must name in its commit the report, review finding or failing test that
+calls for it. The ECO revision's RTL and testbench changes are the patch
+`eco/urgent_rows.patch`, which `make` applies to a copy in `build/eco/src/`.
+
+Closed in both revisions: the specification and its review, the reference
+model with the ECO rule behind a switch and the test cases of both revisions,
+the testbenches, the protocol models, constraints for the `func` and `shift`
 modes, synthesis, scan, floorplan, power grid, clock tree, routing, the merged
-GDS, the hand-off views and a whole sign-off run that passes. Since run 31 the
-global route ends without overflow before detailed routing.
+GDS, the hand-off views of each revision, and a whole sign-off run of each that
+passes. The ECO is a script on the routed base database and is proven
+equivalent to the patched RTL by the sign-off's equivalence checks.
 
 Open:
 
-- The functional ECO (urgent row reads) and its second revision are not built.
-  The base RTL keeps the in-flight beat count as a register and the arbiter's
-  priority takes the urgent flag as one term per bank.
-- The SRAM clocks lead the register mean by 0.28 to 0.52 ns at the slow corner
-  in the layout check of run 31, against the plan's 0.5 ns, so some banks lead
-  by less. Setup and hold are met.
-- DRC ran without the kit's extra rules, which take over an hour at this size
-  and are left to the release run.
-- Two mutants survive because no output can show them; `tb/README.rst` gives
-  the reason for each.
+- Release 1.0 is named here once a `make signoff` from a clean checkout has
+  passed both revisions.
+- DRC with the kit's extra rules runs in a configuration of its own, since the
+  release bar leaves these rules out above 10,000 cells. Its runs on the GDS of
+  runs 34 and 36 had not finished when these figures were written.
+- The global route of runs 33 to 36 ends with one Metal4 gcell edge one track
+  over the adjusted capacity, with free tracks left. The detailed route has no
+  violation.
+- Two mutants survive in each revision because no output can show them;
+  `tb/README.rst` gives the reason for each.
+- At 18 columns the parity hand-off bound does not hold (*Porirua-DSF data set
+  formatter*, section Parity hand-off). The block is built at 12.
 
 ## Building and testing
 
@@ -66,17 +85,18 @@ The test command is `bash tests/run_all.sh`. It runs the sign-off command's
 function checks (lock, design, bench, coverage, mutants), the unit tests, the
 grant-trace test, the flow through placement with its checks and the
 equivalence proof of the placed netlist, the early sign-off run on the placed
-layout, the floorplan check, and the scan shift and four-state simulations. It
-takes about 5 minutes. `make signoff` also runs the layout checks of
-`tests/layout/`.
+layout, the floorplan check, the scan shift and four-state simulations, and for
+the ECO revision the patched copy, its function checks (lock, design, bench)
+and its grant trace. It takes about 5 minutes.
 
 | command | result |
 | --- | --- |
 | `make synth` | synthesized netlist in `build/dsf/synth/` |
 | `make place` | floorplan, scan, placement |
-| `make final` | clock tree, routing, ECO stage, fill, merged GDS, final netlist and SPEF in `build/dsf/final/` |
-| `make signoff` | the whole sign-off run and the project's own checks of the final netlist |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in `build/dsf/handoff/` |
+| `make final` | clock tree, routing, routed repair, fill, merged GDS, final netlist and SPEF in `build/dsf/final/` |
+| `make eco-final` | the ECO revision on the routed base, final views in `build/eco/final/` |
+| `make signoff` | both revisions rebuilt as needed, the sign-off of each at its release bars, and the project's own checks of each |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC by mode, in `build/dsf/handoff/` and `build/eco/handoff/` |
 | `make model` | the protocol models (not in CI) |
 
 The project needs the installed `signoff` command, which is the sign-off of
@@ -88,10 +108,10 @@ KLayout, and the synthesis, layout, simulation and equivalence tools named in
 
 | document | contents |
 | --- | --- |
-| `doc/spec.rst` | data format, codes, units, pipeline, clocks, resets and the micro-architecture |
-| `doc/interface.rst` | ports, registers and the outcome where requests meet |
-| `doc/floorplan.rst` | outline, macros, pins, power grid, clock tree and routing |
-| `doc/integration.rst` | hand-off views, clocks, resets, port budgets, supply and scan for the chip |
+| `doc/spec.rst` | data format, codes, units, pipeline, clocks, resets, the micro-architecture and the ECO revision |
+| `doc/interface.rst` | ports, registers and the outcome where requests meet, in both revisions |
+| `doc/floorplan.rst` | outline, macros, pins, power grid, clock tree, routing, the ECO's layout and the results |
+| `doc/integration.rst` | hand-off views of both revisions, clocks, resets, port budgets, supply and scan for the chip |
 | `doc/scan.rst` | scan chains and the scan checks |
 | `doc/design_review.rst` | review findings with their fixes and the tests that cover them |
 | `runs/` | table of every layout run and a record of each run that decided something |
