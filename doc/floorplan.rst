@@ -590,6 +590,8 @@ shapes in the two final DEF files.
      - ``sg13g2_sdfrbpq_1`` at (875.52, 994.14) um, in the central channel beside bank 0
    * - its scan chain
      - chain 1, after ``u_rs_enc.g_lane[1].g_column[3].u_column.state[23]`` 248 um away, 761 flops
+   * - its clock
+     - the existing leaf ``clknet_leaf_176_core_clk``, which then drives 6 registers
 
 Placement
 ---------
