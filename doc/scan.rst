@@ -196,7 +196,7 @@ nearest the registers feeding the flag
 away. Chain 1 then holds 761 flops like chains 2, 3, 6 and 7, and the other
 chains are unchanged. The ECO stage writes the new order to
 ``build/eco/final/chains.txt``, and ``make signoff`` runs the shift and
-four-state simulations on the ECO revision's final netlist too. On run 35 both
+four-state simulations on the ECO revision's final netlist too. On runs 35 and 36 both
 passed, with every chain returning the pattern after exactly its length.
 
 Not covered
