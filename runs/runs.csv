@@ -30,10 +30,10 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_gcells,drc_markers,area_um2,cells,arbit
 29,final,0.000,0.000,0.039,1,1553,730105,40926,1.212,not measured,the port registers of the three interfaces placed and fixed next to their pins in the floorplan; all within 130 um; sign-off DRC fails on Metal1 spacing where registers abut bank 7
 30,final,0.000,0.000,0.067,1,0,734460,41233,0.840,0.281,port registers kept out of the row on either side of each bank; sign-off setup +0.281 and hold +0.092; SIGNOFF PASS
 31,final,0.000,0.000,0.085,0,0,730971,40022,1.173,0.646,rail stacks to TopMetal1 of two cuts and the inner column halo across the channel mouths; global route ends with no overflow and no longer allows it; sign-off setup +0.646 and hold +0.078; SIGNOFF PASS
-32,final,0.000,0.000,0.085,0,0,730971,40022,1.173,0.646,"run 31 rebuilt from the current scripts on six threads; same cells; sign-off (slack only) setup +0.646 and hold +0.078, as run 31", clock nodes and layout check figures as run 31
+32,final,0.000,0.000,0.085,0,0,730971,40022,1.173,0.646,run 31 rebuilt from the current scripts on six threads; the same cells and clock nodes and the same layout check figures; sign-off (slack only) setup +0.646 and hold +0.078 as in run 31
 33,final,0.000,0.000,0.094,1,0,733123,40484,not measured,0.270,each bank clocked through a tap buffer of its own beside its node; register spread 0.438 to 0.330 ns slow and 0.160 to 0.121 ns fast; SRAM leads 0.409 to 0.501 ns; sign-off setup +0.270 at bank 2 A_ADDR[0] and hold +0.091; SIGNOFF FAIL on record only
 33e1,eco,0.000,0.000,0.101,not measured,0,not measured,40549,not measured,-0.318,first ECO on run 33: golden netlist with the base's scan and the router's netlist update; 74 cells added and 9 removed with none moved; the flag placed beside the framer and driving 17 pins; sign-off (slack and electrical only) setup -0.318 from the flag to bank 2 A_ADDR[0] and fanout 17 over 8
-33e2,eco,0.000,0.000,0.094,not measured,0,not measured,40552,not measured,0.494,ECO on run 33 with new cells at the mean place of their connections and repair on the extracted wires with 0.8 ns in hand; 77 added, 9 removed, 37 resized, 11 moved; sign-off (slack and electrical only) setup +0.494 and hold +0.091
+33e2,eco,0.000,0.000,0.094,not measured,0,not measured,40552,not measured,0.494,ECO on run 33 with new cells at the mean place of their connections and repair on the extracted wires with 0.8 ns in hand; 77 added and 9 removed; 37 resized and 11 moved; sign-off (slack and electrical only) setup +0.494 and hold +0.091
 34,final,0.000,0.000,0.094,1,0,733478,40484,1.192,0.831,routed repair with 1.2 ns of setup in hand; 98 cells resized; sign-off setup +0.802 and hold +0.091; SIGNOFF PASS
-35,eco,0.000,0.000,0.094,not measured,0,734133,40552,not measured,0.289,ECO on run 34 with repair at 0.8 ns; 77 added, 9 removed, 30 resized, 8 moved, 193 nets routed again; sign-off setup +0.289 at bank 6 A_ADDR[0] and hold +0.091; SIGNOFF PASS dsf_eco
-36,eco,0.000,0.000,0.094,not measured,0,734302,40552,not measured,0.605,ECO on run 34 with repair at 1.2 ns as in the base flow; 77 added, 9 removed, 83 resized, 27 moved, 251 nets routed again; sign-off setup +0.605 and hold +0.091; SIGNOFF PASS dsf_eco
+35,eco,0.000,0.000,0.094,not measured,0,734133,40552,not measured,0.289,ECO on run 34 with repair at 0.8 ns; 77 added and 9 removed; 30 resized and 8 moved; 193 nets routed again; sign-off setup +0.289 at bank 6 A_ADDR[0] and hold +0.091; SIGNOFF PASS dsf_eco
+36,eco,0.000,0.000,0.094,not measured,0,734302,40552,not measured,0.605,ECO on run 34 with repair at 1.2 ns as in the base flow; 77 added and 9 removed; 83 resized and 27 moved; 251 nets routed again; sign-off setup +0.605 and hold +0.091; SIGNOFF PASS dsf_eco
