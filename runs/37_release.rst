@@ -31,7 +31,11 @@ of each run found every figure within its bound. Excerpt::
    pass grid_frozen 43689 shapes of the supply nets unchanged
 
 The release bars leave the kit's extra DRC rules out at this size. They ran on
-the same two GDS files in runs of their own with ``signoff/dsf_extra_drc.toml``
-(``--only drc``), whose results the README gives.
+the same two GDS files, those of runs 34 and 36, in runs of their own with
+``signoff/dsf_extra_drc.toml`` (``--only drc``)::
+
+   Number of DRC errors for maximum rule set: 0
+   PASS  drc          3 of 3 items passed, 5148 s     (base, run 34)
+   PASS  drc          3 of 3 items passed, 5002 s     (ECO revision, run 36)
 
 Commit ``3f80c37`` is release 1.0.

@@ -19,16 +19,17 @@ change, with the base's macros, pins, clock tree and power grid frozen.
 
 ## Targets and results
 
-The base figures come from run 34 and the ECO figures from run 36, the ECO made
-on run 34. Both were built from commit `5ae320d`'s scripts and signed off with
-`signoff run ... --record`: `SIGNOFF PASS dsf: 29 passed` and
-`SIGNOFF PASS dsf_eco: 30 passed`. The project's own checks passed on both
-final layouts and netlists (*Run 34: routed repair with 1.2 ns in hand*,
-*Runs 33e1 to 36: the urgent-row ECO*). The block is flat, so the sign-off's
-timing, in both modes at the slow, typical and fast corners with extracted
-parasitics, is its flat timing.
+Release 1.0 is commit `3f80c37`. A `make signoff` from a clean checkout of it
+(run 37) rebuilt the base revision from synthesis to GDS, made the ECO revision
+on its routed database and passed the release sign-off of each:
+`SIGNOFF PASS dsf: 30 passed` and `SIGNOFF PASS dsf_eco: 31 passed`, with the
+project's own checks of both final layouts and netlists (*Run 37: release
+sign-off of both revisions from a clean checkout*). The figures below come from
+that run, whose layouts are those of runs 34 (base) and 36 (ECO revision). The
+block is flat, so the sign-off's timing, in both modes at the slow, typical and
+fast corners with extracted parasitics, is its flat timing.
 
-| target | specification | base, run 34 | ECO revision, run 36 |
+| target | specification | base revision | ECO revision |
 | --- | --- | --- | --- |
 | core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty | 7.5 ns | setup slack +0.802 ns | +0.605 ns |
 | hold, slow and fast corners, 0.05 ns uncertainty | met | +0.291 ns slow, +0.091 ns fast | +0.292 ns, +0.091 ns |
@@ -41,7 +42,7 @@ parasitics, is its flat timing.
 | static IR drop per rail | at most 3% | 0.18% (2.2 mV) | 0.18% (2.2 mV) |
 | power, `workload` activity | | 47.2 mW | 47.2 mW |
 | DRC and LVS, kit decks without the extra rules (release bar) | clean | clean | clean |
-| DRC with the kit's extra rules (`signoff/dsf_extra_drc.toml`) | clean | see *What is closed and what is open* | see there |
+| DRC with the kit's extra rules (`signoff/dsf_extra_drc.toml`, on the GDS of runs 34 and 36) | clean | clean, 0 markers | clean, 0 markers |
 | ECO disturbance | at most 150 cells added, 300 moved or resized | | 77 added, 9 removed, 83 resized, 27 moved |
 | frozen macros, pins, clock tree and grid | unchanged | | sign-off frozen check passes; 43,689 supply shapes unchanged |
 | scan | eight chains within one flop | 760 and 761 flops, one lockup latch | the new flop in chain 1, 760 and 761 flops |
@@ -61,16 +62,15 @@ model with the ECO rule behind a switch and the test cases of both revisions,
 the testbenches, the protocol models, constraints for the `func` and `shift`
 modes, synthesis, scan, floorplan, power grid, clock tree, routing, the merged
 GDS, the hand-off views of each revision, and a whole sign-off run of each that
-passes. The ECO is a script on the routed base database and is proven
+passes. The release run checks DRC with the kit's main rules, since the release
+bar leaves the extra rules out above 10,000 cells. The extra rules ran on the
+same GDS files in runs of their own (`signoff run signoff/dsf_extra_drc.toml
+--only drc`, with `-D layout=build/eco/final` for the ECO revision) and found
+no marker, in 86 and 83 minutes on one core. The ECO is a script on the routed base database and is proven
 equivalent to the patched RTL by the sign-off's equivalence checks.
 
 Open:
 
-- Release 1.0 is named here once a `make signoff` from a clean checkout has
-  passed both revisions.
-- DRC with the kit's extra rules runs in a configuration of its own, since the
-  release bar leaves these rules out above 10,000 cells. Its runs on the GDS of
-  runs 34 and 36 had not finished when these figures were written.
 - The global route of runs 33 to 36 ends with one Metal4 gcell edge one track
   over the adjusted capacity, with free tracks left. The detailed route has no
   violation.
