@@ -1,11 +1,16 @@
 Run 37: release sign-off of both revisions from a clean checkout
 ================================================================
 
-A fresh clone of commit ``3f80c37`` ran ``make signoff``, which built the base
-revision from synthesis to GDS, made the ECO revision on its routed database,
-and signed off each at the release bars (``signoff run ... --release``), one
-after the other, with the project's own checks of each final netlist and
-layout. It took 31 minutes on six threads and ended with exit 0. The two
+A fresh clone of commit ``0dcca66`` ran ``make signoff`` with an empty home
+folder and no environment but ``PATH``. It built the base revision from
+synthesis to GDS, made the ECO revision on its routed database, and signed off
+each at the release bars (``signoff run ... --release``), one after the other,
+with the project's own checks of each final netlist and layout. It took 30
+minutes on six threads and ended with exit 0. An earlier clean run of
+``3f80c37`` had passed in the same way. The commits between them add the
+configuration of the extra DRC rules and export ``FLOW_HOME`` to every step,
+which the layout scripts read and which a test of the CI command without the
+environment found unset. The two
 layouts are those of runs 34 and 36, figure for figure, and the record check
 of each run found every figure within its bound. Excerpt::
 
@@ -38,4 +43,4 @@ the same two GDS files, those of runs 34 and 36, in runs of their own with
    PASS  drc          3 of 3 items passed, 5148 s     (base, run 34)
    PASS  drc          3 of 3 items passed, 5002 s     (ECO revision, run 36)
 
-Commit ``3f80c37`` is release 1.0.
+Commit ``0dcca66`` is release 1.0.

@@ -19,8 +19,8 @@ change, with the base's macros, pins, clock tree and power grid frozen.
 
 ## Targets and results
 
-Release 1.0 is commit `3f80c37`. A `make signoff` from a clean checkout of it
-(run 37) rebuilt the base revision from synthesis to GDS, made the ECO revision
+Release 1.0 is commit `0dcca66`. A `make signoff` from a clean checkout of it,
+run with an empty home folder and no environment but `PATH` (run 37), rebuilt the base revision from synthesis to GDS, made the ECO revision
 on its routed database and passed the release sign-off of each:
 `SIGNOFF PASS dsf: 30 passed` and `SIGNOFF PASS dsf_eco: 31 passed`, with the
 project's own checks of both final layouts and netlists (*Run 37: release
