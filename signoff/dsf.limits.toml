@@ -84,3 +84,9 @@ max = 1200
 [[goal]]
 figure = "die_area_um2"
 max = 2782700
+
+# power recovery for release 1.1: workload power at the typical corner, both revisions
+# (release 1.0 measured 47.2 mW)
+[[goal]]
+figure = "power_mw"
+max = 42.0
