@@ -287,6 +287,75 @@ pins through buffer trees of fanout 8 that repair builds, and every
    * - SRAM clock pins among themselves, flow's extraction
      - within 0.091 ns
 
+Clock tree plan for release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Written before run 39, from the power table of release 1.0 (run 34, 47.2 mW
+at the typical corner on the workload) and from run 38.
+
+What the tree of run 34 cost. The clock network drew 13.1 mW: 633 root and
+trunk cells 6.2 mW, 1,190 root cells of the gated subtrees 1.0 mW, 1,274 leaf
+cells 2.1 mW and the 1,184 gates 3.7 mW. Synthesis puts at most eight
+registers behind a gate, for the gate's fanout limit, and gave five to nearly
+all of them, so 5,840 gated registers came as 1,184 gates of only 67 enables.
+The tree builder hung a root inverter and a leaf cell below every gate and
+balanced these against the free registers, and with buffers at most 160 um
+apart it stacked 25 to 29 cells on every path, 2.2 ns of insertion at the slow
+corner. Each nanosecond of insertion is also 0.1 ns of derate that every path
+pays (5% early and late).
+
+Run 38 took three steps at once: no distance between tree cells, gates of
+five registers as leaves that drive their registers themselves (those whose
+load stays within 26 fF), each such gate placed at the middle of its
+registers, and no buffers kept from timing-driven placement. The tree fell to
+704 cells, 8 to 10 deep, 1.53 ns of insertion at sign-off, and the clock
+network to 12.2 mW. The gain was small because the trunk still had to reach
+1,480 sinks (gates and free registers) spread over the whole core: its 320
+cells drew 5.7 mW, and the gates, now driving their registers, 4.5 mW. Most
+of the clock's power is in what switches every cycle: the trunk and the gates'
+clock pins.
+
+Plan. The number of always-switching sinks is cut at its cause, the split of
+one enable into many gates:
+
+* Gates of one enable are one gate (``flow/clock_gates.tcl``, on the
+  synthesized netlist): 67 enables and the divider's gate, about 70 gates in
+  place of 1,185. The four largest enables (the column step enables of the RS
+  encoder and two of the RS lanes) hold 916 to 960 registers each, spread over
+  about 1,300 x 400 um; 19 hold eight or fewer.
+* Each gate is placed at the middle of its registers before the tree is built.
+  Gates of at most eight registers whose load is within 26 fF drive them as
+  leaves (0.18 ns edge at the slow corner, 0.12 ns at the typical one, under
+  the sign-off's 150 ps with room for the routed wire); every other gate is the
+  root of a subtree, which switches only while its enable is on (on average
+  a quarter of the cycles on the workload, 39% for the RS column steps).
+* Sinks of the top tree: about 70 gates, the 244 free core_clk registers and
+  the eight SRAM tap buffers, some 320 in place of 1,480. With leaves of eight
+  sinks (fanout limit) that is some 40 leaf cells, then 5 and 1, plus the
+  cells that the builder adds along the 2 mm core; the trunk runs where the
+  sinks are, in the strips and the central channel.
+* Subtrees: at 2,300 registers a square millimetre, a leaf of eight registers
+  spans about 60 um. The four large gates each need some 120 leaves and two or
+  three levels above them; the tree builder balances their depth against the
+  top tree.
+* Expected: 6 to 9 cells from the port to a register, 1.0 to 1.4 ns of
+  insertion at the slow corner, register spread within 0.35 ns at sign-off as
+  before, clock network about 5 mW (trunk under 2 mW, gates under 0.5 mW,
+  subtrees about 1.5 mW at their enables' rates), and the gates' 1,100 clock
+  pins less on the trunk.
+* SRAM clock leads: the taps keep their target of 0.5 ns ahead of the
+  register mean; in run 38 the shallower tree left nodes of the right arrival
+  only far from banks 5 to 7 (leads 0.10 to 0.72 ns), so the taps may reach
+  nodes within 400 um. The window stays 0.25 to 1.33 ns.
+* Hold at the fast corner: the larger subtrees may add skew between gated and
+  free registers; hold is repaired with 0.1 ns in hand as before, and the
+  count of hold cells is watched.
+* The enables now reach their gate earlier in the clock's path (the gate
+  stands at the top of its subtree), which costs their setup paths the
+  subtree's delay; repair sees it from the tree on.
+
+Measured against the plan in run 39 and after (see Results).
+
 Register arrival spread
 ~~~~~~~~~~~~~~~~~~~~~~~
 

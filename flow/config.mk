@@ -35,6 +35,10 @@ export MAX_ROUTING_LAYER = Metal5
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement weights nets by slack but keeps none of its trial buffers: kept, they were
+# 5,700 of the 6,570 rebuffer cells of run 34 (4.1 mW), inserted at +0.09 ns of slack with the
+# setup margin still to come. Repair after placement and behind the tree buffers what timing needs.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DSF_HOME)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DSF_HOME)/flow/place.tcl
@@ -49,9 +53,10 @@ export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-# Liberty's fanout limit of 8 binds the tree as well as the data nets.
+# Liberty's fanout limit of 8 binds the tree as well as the data nets. No distance between buffers is
+# set: at 160 um the tree was 25 to 29 cells deep, with 3,097 cells and 2.2 ns of insertion (run 34);
+# the tree builder spaces its own cells.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 160
 export PRE_CTS_TCL = $(DSF_HOME)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(DSF_HOME)/flow/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
