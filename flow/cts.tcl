@@ -17,7 +17,7 @@ proc clock_arrival {pin} {
 # about 0.5 ns ahead of the registers' mean arrival, so each bank is tapped from a node of the tree
 # near it through a buffer of its own. The buffer keeps the bank's pin and wire off the node, which
 # the tree builder has already balanced, so the registers below the node are not delayed. Nodes
-# within 200 um, at buffers and at inverters that restore the clock's sense, are ranked by their
+# within 400 um, at buffers and at inverters that restore the clock's sense, are ranked by their
 # own arrival plus a guess for the buffer and the wire, and the closest of the first ten, measured
 # once connected, is kept, with the buffer beside the node.
 set mean [mean_clock_arrival core_clk slow]
@@ -55,7 +55,7 @@ foreach pin $::sram_clock_pins {
     foreach node $nodes {
         lassign $node name x y arrival
         set length [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-        if {$length > 200 || [llength [lsearch -all -exact $taken $name]] >= 2} {
+        if {$length > 400 || [llength [lsearch -all -exact $taken $name]] >= 2} {
             continue
         }
         lappend ranked [list [expr {abs($arrival + $tap_delay + 0.001 * $length - $target)}] $name $x $y]
@@ -76,7 +76,7 @@ foreach pin $::sram_clock_pins {
         $tap_input disconnect
     }
     if {$best eq ""} {
-        error "clock tree: no node of the tree within 200 um of [[$pin getInst] getName]"
+        error "clock tree: no node of the tree within 400 um of [[$pin getInst] getName]"
     }
     lassign $best - net name x y
     $tap setLocation $x $y

@@ -17,18 +17,18 @@ if {[llength $::sram_clock_pins] != 8} {
 }
 puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins held back"
 
-# Clock gates as leaves of the tree
-# Synthesis puts at most five registers behind a gate (the gate's drive), so a gate can drive its
-# registers itself, in place of the subtree that the tree builder would hang below it (an inverter at
-# the root and a leaf cell, both balanced against the free registers). Each gate is first put in the
-# middle of its registers, then taken as a leaf where the load it drives (register clock pins and the
-# estimated wire) is at most gate_leaf_load. At that load the gate's edge is 0.18 ns at the slow corner
-# and 0.12 ns at the typical one, by its Liberty tables, which leaves room for the routed wire under the
-# sign-off's 150 ps at the typical corner. Gates above it, and the divider's gate with its 86 registers,
-# get a tree below them as before.
+# Clock gates among their registers, and the small ones as leaves of the tree
+# Each gate is put in the middle of its registers, where the tree below it (or its own output) starts.
+# A gate with at most eight registers is taken as a leaf where the load it drives (register clock pins
+# and the estimated wire) is at most gate_leaf_load: the gate then drives its registers itself, in
+# place of the subtree that the tree builder would hang below it (a root cell and a leaf cell, both
+# balanced against the rest of the tree). At that load the gate's edge is 0.18 ns at the slow corner
+# and 0.12 ns at the typical one, by its Liberty tables, which leaves room for the routed wire under
+# the sign-off's 150 ps at the typical corner. Larger gates get a tree below them.
 set gate_leaf_load 0.026
 set block [ord::get_db_block]
 set gates {}
+set small {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
         continue
@@ -46,20 +46,23 @@ foreach inst [$block getInsts] {
         set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
         incr count
     }
-    if {$count == 0 || $count > 8} {
+    if {$count == 0} {
         continue
     }
     set box [$inst getBBox]
     $inst setLocation [expr {$x / $count - ([$box xMax] - [$box xMin]) / 2}] \
         [expr {$y / $count - ([$box yMax] - [$box yMin]) / 2}]
     lappend gates $inst
+    if {$count <= 8} {
+        lappend small $inst
+    }
 }
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set leaves {}
 set heavy 0
-foreach inst $gates {
+foreach inst $small {
     set net [[$inst findITerm GCLK] getNet]
     with_output_to_variable text {report_net -digits 4 [$net getName]}
     if {![regexp {Total capacitance: *([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
@@ -73,6 +76,9 @@ foreach inst $gates {
     }
 }
 unset_propagated_clock [all_clocks]
-set_cts_config -leaf_gates $leaves
-puts "clock tree: [llength $gates] clock gates put among their registers, [llength $leaves] drive them as\
-    leaves of the tree, $heavy over [expr {$gate_leaf_load * 1000}] fF get a tree below them"
+if {[llength $leaves] > 0} {
+    set_cts_config -leaf_gates $leaves
+}
+puts "clock tree: [llength $gates] clock gates put among their registers, [llength $leaves] of them drive\
+    their registers as leaves of the tree, $heavy of up to eight registers over [expr {$gate_leaf_load * 1000}] fF\
+    and [expr {[llength $gates] - [llength $small]}] larger ones get a tree below them"
