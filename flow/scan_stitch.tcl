@@ -392,6 +392,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         -buffer_name scan_in_buf_$chain -net_name scan_in_$chain
 }
 
+# The port buffers stay: repair would otherwise take a scan port's buffer out where it times the
+# port's path as short (run 38 lost scan_in[7]'s, and the port then met logic unbuffered).
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set_dont_touch [get_cells "scan_in_buf_$chain scan_out_buf_$chain"]
+}
+
 # supplies of the new cells
 global_connect
 
