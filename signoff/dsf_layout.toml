@@ -479,13 +479,4 @@ sources.VSS = [
     ["TopMetal1", 1934.32, 1012.50],
     ["TopMetal1", 1934.32, 1162.50],
     ["TopMetal1", 1934.32, 1312.50],
-    ["TopMetal1", 2009.92, 112.50],
-    ["TopMetal1", 2009.92, 262.50],
-    ["TopMetal1", 2009.92, 412.50],
-    ["TopMetal1", 2009.92, 562.50],
-    ["TopMetal1", 2009.92, 712.50],
-    ["TopMetal1", 2009.92, 862.50],
-    ["TopMetal1", 2009.92, 1012.50],
-    ["TopMetal1", 2009.92, 1162.50],
-    ["TopMetal1", 2009.92, 1312.50],
 ]
