@@ -1,39 +1,43 @@
-run,stage,wns_ns,tns_ns,hold_ns,overflow_gcells,drc_markers,area_um2,cells,arbiter_slack_ns,loop_slack_signoff_ns,change
-01,synthesis,-1.819,-401.429,,,,563915,29850,,not measured,first synthesis of the full RTL at 12 columns; slack by ideal clocks and fan-out wires before repair
-02,global placement,-0.545,-16.852,-0.349,,,610664,,,not measured,outline 2023.20 x 1349.46 um from run 01; 60 um pin channels
-03,detailed placement,0.000,0.000,-0.336,2098,,603836,35634,1.526,not measured,as run 02
-04,detailed placement,-0.542,-1.576,-0.251,1724,,605289,35801,2.282,not measured,79 um pin channels; Metal5 macro straps 2.5 um at 40 um
-05,detailed placement,0.000,0.000,-0.251,1686,,601733,35388,2.103,not measured,setup repair after detailed placement
-06,detailed placement,0.000,0.000,-0.202,1901,,601029,35107,1.681,not measured,read registers fixed under their A_DOUT pins
-07,detailed placement,-0.848,-17.594,0.163,8183,,654512,39768,1.141,not measured,unit regions for packer framer RS encoder and control; rejected
-08,detailed placement,-1.010,-2.225,-0.153,6635,,612912,36379,1.809,not measured,unit regions for packer framer and control; rejected
-09,detailed placement,0.000,0.000,-0.405,1728,,696860,36368,1.412,not measured,as run 06 with the scan swap and stitching hooks set on the command line; eight chains of 760 and 761
-10,global route,0.000,0.000,0.101,724,,,,not measured,not measured,scan hooks and the technology's track pitches in the flow; clock tree with the SRAM clocks tapped ahead; first global route: 1056 overflowing tracks at the channel mouths and the west die margin
-11,global route,0.000,0.000,0.103,456,,,,not measured,not measured,placement at 30% in the inner 100 um of each pin channel
-12,global route,0.000,0.000,0.100,327,,,,not measured,not measured,die margin beside the macro columns widened from 32 to 64 sites
-13,global route,0.000,0.000,0.101,344,,,,not measured,not measured,pin channels of 24 rows; rejected
-14,global route,0.000,0.000,0.100,184,,,,not measured,not measured,Metal1 opened to signals at global route
-15,global route,0.000,0.000,0.101,14,,,,not measured,not measured,channel mouths thinned to 20% over 160 um; 23 overflowing tracks
-16,global route,0.000,0.000,0.101,46,,,,not measured,not measured,channel mouths thinned over 200 um; rejected
-17,global route,0.000,0.000,0.103,71,,,,not measured,not measured,thinned mouths extended 30 um into the central channel; rejected
-18,global route,0.000,0.000,0.100,13,,,,not measured,not measured,global route without timing; no gain and not kept
-19,final,0.000,0.000,0.081,14,0,731601,40162,0.274,-0.329,first route to GDS with run 15's settings; sign-off reads setup -0.329 at a bank address pin and three pins over slew
-20,final,0.000,0.000,0.089,46,0,733575,40868,1.098,not measured,core for 56% from run 19's cells (1989.12 x 1326.78 um); setup margin 0.3 ns; slew and load margins 20%; each bank on a tree node of its own within 200 um; scan_in buffered
-21,global route,0.000,0.000,0.100,142,,,,,not measured,channel mouths at 15% on run 20's outline; 155 overflowing tracks; rejected
-22,clock tree,0.000,0.000,0.101,,,,,not measured,not measured,a buffer at each SRAM clock pin fed from a node within 400 um; banks only 0.26 to 0.30 ns ahead; rejected
-23,final,0.000,0.000,0.051,5,0,731423,40851,0.744,not measured,macro halos two rows past each bank's top and bottom against NW.b1 at the bank corners; sign-off setup +0.294 and hold +0.063; one bank input at its slew limit and two drivers over 300 fF
-24,clock tree,0.000,0.000,0.100,,,,,not measured,not measured,a buffer at each SRAM clock pin fed from a node up to 800 um away on run 23's tree; banks only 0.15 to 0.19 ns ahead; rejected
-25,final,0.000,0.000,0.050,5,0,731775,40874,0.814,not measured,ECO on run 23's routed database: 21 bank inputs buffered and 226 nets routed again; sign-off setup +0.376 and hold +0.063; every layout and timing check passes
-26,final,0.000,0.000,0.059,9,0,733952,40476,0.324,-0.153,same flow on the RTL with the packer's flush change; testbench passes; sign-off setup -0.153 at a bank address pin
-27,final,0.000,0.000,0.058,9,0,733985,40476,1.164,not measured,ECO also repairs setup on the extracted wires with 0.8 ns of margin; sign-off setup +0.595 and hold +0.071; only the gate-level simulation fails
-28,final,0.000,0.000,0.028,10,0,730766,40157,0.868,not measured,SRAM taps also at inverter nodes of the clock's own sense and two banks a node; banks 0.47 to 0.54 ns ahead; sign-off setup +0.438 and hold +0.041; SIGNOFF PASS
-29,final,0.000,0.000,0.039,1,1553,730105,40926,1.212,not measured,the port registers of the three interfaces placed and fixed next to their pins in the floorplan; all within 130 um; sign-off DRC fails on Metal1 spacing where registers abut bank 7
-30,final,0.000,0.000,0.067,1,0,734460,41233,0.840,0.281,port registers kept out of the row on either side of each bank; sign-off setup +0.281 and hold +0.092; SIGNOFF PASS
-31,final,0.000,0.000,0.085,0,0,730971,40022,1.173,0.646,rail stacks to TopMetal1 of two cuts and the inner column halo across the channel mouths; global route ends with no overflow and no longer allows it; sign-off setup +0.646 and hold +0.078; SIGNOFF PASS
-32,final,0.000,0.000,0.085,0,0,730971,40022,1.173,0.646,run 31 rebuilt from the current scripts on six threads; the same cells and clock nodes and the same layout check figures; sign-off (slack only) setup +0.646 and hold +0.078 as in run 31
-33,final,0.000,0.000,0.094,1,0,733123,40484,not measured,0.270,each bank clocked through a tap buffer of its own beside its node; register spread 0.438 to 0.330 ns slow and 0.160 to 0.121 ns fast; SRAM leads 0.409 to 0.501 ns; sign-off setup +0.270 at bank 2 A_ADDR[0] and hold +0.091; SIGNOFF FAIL on record only
-33e1,eco,0.000,0.000,0.101,not measured,0,not measured,40549,not measured,-0.318,first ECO on run 33: golden netlist with the base's scan and the router's netlist update; 74 cells added and 9 removed with none moved; the flag placed beside the framer and driving 17 pins; sign-off (slack and electrical only) setup -0.318 from the flag to bank 2 A_ADDR[0] and fanout 17 over 8
-33e2,eco,0.000,0.000,0.094,not measured,0,not measured,40552,not measured,0.494,ECO on run 33 with new cells at the mean place of their connections and repair on the extracted wires with 0.8 ns in hand; 77 added and 9 removed; 37 resized and 11 moved; sign-off (slack and electrical only) setup +0.494 and hold +0.091
-34,final,0.000,0.000,0.094,1,0,733478,40484,1.192,0.831,routed repair with 1.2 ns of setup in hand; 98 cells resized; sign-off setup +0.802 and hold +0.091; SIGNOFF PASS
-35,eco,0.000,0.000,0.094,not measured,0,734133,40552,not measured,0.289,ECO on run 34 with repair at 0.8 ns; 77 added and 9 removed; 30 resized and 8 moved; 193 nets routed again; sign-off setup +0.289 at bank 6 A_ADDR[0] and hold +0.091; SIGNOFF PASS dsf_eco
-36,eco,0.000,0.000,0.094,not measured,0,734302,40552,not measured,0.605,ECO on run 34 with repair at 1.2 ns as in the base flow; 77 added and 9 removed; 83 resized and 27 moved; 251 nets routed again; sign-off setup +0.605 and hold +0.091; SIGNOFF PASS dsf_eco
+run,stage,wns_ns,tns_ns,hold_ns,overflow_gcells,drc_markers,area_um2,cells,arbiter_slack_ns,loop_slack_signoff_ns,power_signoff_mw,change
+01,synthesis,-1.819,-401.429,,,,563915,29850,,not measured,not measured,first synthesis of the full RTL at 12 columns; slack by ideal clocks and fan-out wires before repair
+02,global placement,-0.545,-16.852,-0.349,,,610664,,,not measured,not measured,outline 2023.20 x 1349.46 um from run 01; 60 um pin channels
+03,detailed placement,0.000,0.000,-0.336,2098,,603836,35634,1.526,not measured,not measured,as run 02
+04,detailed placement,-0.542,-1.576,-0.251,1724,,605289,35801,2.282,not measured,not measured,79 um pin channels; Metal5 macro straps 2.5 um at 40 um
+05,detailed placement,0.000,0.000,-0.251,1686,,601733,35388,2.103,not measured,not measured,setup repair after detailed placement
+06,detailed placement,0.000,0.000,-0.202,1901,,601029,35107,1.681,not measured,not measured,read registers fixed under their A_DOUT pins
+07,detailed placement,-0.848,-17.594,0.163,8183,,654512,39768,1.141,not measured,not measured,unit regions for packer framer RS encoder and control; rejected
+08,detailed placement,-1.010,-2.225,-0.153,6635,,612912,36379,1.809,not measured,not measured,unit regions for packer framer and control; rejected
+09,detailed placement,0.000,0.000,-0.405,1728,,696860,36368,1.412,not measured,not measured,as run 06 with the scan swap and stitching hooks set on the command line; eight chains of 760 and 761
+10,global route,0.000,0.000,0.101,724,,,,not measured,not measured,not measured,scan hooks and the technology's track pitches in the flow; clock tree with the SRAM clocks tapped ahead; first global route: 1056 overflowing tracks at the channel mouths and the west die margin
+11,global route,0.000,0.000,0.103,456,,,,not measured,not measured,not measured,placement at 30% in the inner 100 um of each pin channel
+12,global route,0.000,0.000,0.100,327,,,,not measured,not measured,not measured,die margin beside the macro columns widened from 32 to 64 sites
+13,global route,0.000,0.000,0.101,344,,,,not measured,not measured,not measured,pin channels of 24 rows; rejected
+14,global route,0.000,0.000,0.100,184,,,,not measured,not measured,not measured,Metal1 opened to signals at global route
+15,global route,0.000,0.000,0.101,14,,,,not measured,not measured,not measured,channel mouths thinned to 20% over 160 um; 23 overflowing tracks
+16,global route,0.000,0.000,0.101,46,,,,not measured,not measured,not measured,channel mouths thinned over 200 um; rejected
+17,global route,0.000,0.000,0.103,71,,,,not measured,not measured,not measured,thinned mouths extended 30 um into the central channel; rejected
+18,global route,0.000,0.000,0.100,13,,,,not measured,not measured,not measured,global route without timing; no gain and not kept
+19,final,0.000,0.000,0.081,14,0,731601,40162,0.274,-0.329,not measured,first route to GDS with run 15's settings; sign-off reads setup -0.329 at a bank address pin and three pins over slew
+20,final,0.000,0.000,0.089,46,0,733575,40868,1.098,not measured,not measured,core for 56% from run 19's cells (1989.12 x 1326.78 um); setup margin 0.3 ns; slew and load margins 20%; each bank on a tree node of its own within 200 um; scan_in buffered
+21,global route,0.000,0.000,0.100,142,,,,,not measured,not measured,channel mouths at 15% on run 20's outline; 155 overflowing tracks; rejected
+22,clock tree,0.000,0.000,0.101,,,,,not measured,not measured,not measured,a buffer at each SRAM clock pin fed from a node within 400 um; banks only 0.26 to 0.30 ns ahead; rejected
+23,final,0.000,0.000,0.051,5,0,731423,40851,0.744,not measured,not measured,macro halos two rows past each bank's top and bottom against NW.b1 at the bank corners; sign-off setup +0.294 and hold +0.063; one bank input at its slew limit and two drivers over 300 fF
+24,clock tree,0.000,0.000,0.100,,,,,not measured,not measured,not measured,a buffer at each SRAM clock pin fed from a node up to 800 um away on run 23's tree; banks only 0.15 to 0.19 ns ahead; rejected
+25,final,0.000,0.000,0.050,5,0,731775,40874,0.814,not measured,not measured,ECO on run 23's routed database: 21 bank inputs buffered and 226 nets routed again; sign-off setup +0.376 and hold +0.063; every layout and timing check passes
+26,final,0.000,0.000,0.059,9,0,733952,40476,0.324,-0.153,not measured,same flow on the RTL with the packer's flush change; testbench passes; sign-off setup -0.153 at a bank address pin
+27,final,0.000,0.000,0.058,9,0,733985,40476,1.164,not measured,not measured,ECO also repairs setup on the extracted wires with 0.8 ns of margin; sign-off setup +0.595 and hold +0.071; only the gate-level simulation fails
+28,final,0.000,0.000,0.028,10,0,730766,40157,0.868,not measured,not measured,SRAM taps also at inverter nodes of the clock's own sense and two banks a node; banks 0.47 to 0.54 ns ahead; sign-off setup +0.438 and hold +0.041; SIGNOFF PASS
+29,final,0.000,0.000,0.039,1,1553,730105,40926,1.212,not measured,not measured,the port registers of the three interfaces placed and fixed next to their pins in the floorplan; all within 130 um; sign-off DRC fails on Metal1 spacing where registers abut bank 7
+30,final,0.000,0.000,0.067,1,0,734460,41233,0.840,0.281,not measured,port registers kept out of the row on either side of each bank; sign-off setup +0.281 and hold +0.092; SIGNOFF PASS
+31,final,0.000,0.000,0.085,0,0,730971,40022,1.173,0.646,47.067,rail stacks to TopMetal1 of two cuts and the inner column halo across the channel mouths; global route ends with no overflow and no longer allows it; sign-off setup +0.646 and hold +0.078; SIGNOFF PASS
+32,final,0.000,0.000,0.085,0,0,730971,40022,1.173,0.646,not measured,run 31 rebuilt from the current scripts on six threads; the same cells and clock nodes and the same layout check figures; sign-off (slack only) setup +0.646 and hold +0.078 as in run 31
+33,final,0.000,0.000,0.094,1,0,733123,40484,not measured,0.270,47.162,each bank clocked through a tap buffer of its own beside its node; register spread 0.438 to 0.330 ns slow and 0.160 to 0.121 ns fast; SRAM leads 0.409 to 0.501 ns; sign-off setup +0.270 at bank 2 A_ADDR[0] and hold +0.091; SIGNOFF FAIL on record only
+33e1,eco,0.000,0.000,0.101,not measured,0,not measured,40549,not measured,-0.318,not measured,first ECO on run 33: golden netlist with the base's scan and the router's netlist update; 74 cells added and 9 removed with none moved; the flag placed beside the framer and driving 17 pins; sign-off (slack and electrical only) setup -0.318 from the flag to bank 2 A_ADDR[0] and fanout 17 over 8
+33e2,eco,0.000,0.000,0.094,not measured,0,not measured,40552,not measured,0.494,not measured,ECO on run 33 with new cells at the mean place of their connections and repair on the extracted wires with 0.8 ns in hand; 77 added and 9 removed; 37 resized and 11 moved; sign-off (slack and electrical only) setup +0.494 and hold +0.091
+34,final,0.000,0.000,0.094,1,0,733478,40484,1.192,0.831,47.165,routed repair with 1.2 ns of setup in hand; 98 cells resized; sign-off setup +0.802 and hold +0.091; SIGNOFF PASS
+35,eco,0.000,0.000,0.094,not measured,0,734133,40552,not measured,0.289,47.185,ECO on run 34 with repair at 0.8 ns; 77 added and 9 removed; 30 resized and 8 moved; 193 nets routed again; sign-off setup +0.289 at bank 6 A_ADDR[0] and hold +0.091; SIGNOFF PASS dsf_eco
+36,eco,0.000,0.000,0.094,not measured,0,734302,40552,not measured,0.605,47.189,ECO on run 34 with repair at 1.2 ns as in the base flow; 77 added and 9 removed; 83 resized and 27 moved; 251 nets routed again; sign-off setup +0.605 and hold +0.091; SIGNOFF PASS dsf_eco
+38,final,0.000,0.000,not measured,7,0,not measured,not measured,not measured,not measured,46.089,tree without buffer distance; gates of five registers among them and as leaves where within 26 fF; no kept placement buffers; bank ties shared and given back by repair; sign-off (slack; clocks; electrical; power) setup +0.621 and hold +0.046; scan_in[7] unbuffered
+39,final,0.000,0.000,not measured,2,0,685014,36582,not measured,not measured,39.322,one clock gate for each enable (1184 gates of 67 enables to 67); SRAM taps within 400 um; scan port buffers kept; sign-off (slack; clocks; electrical; power) setup +0.508 and hold +0.096; utilisation 54.20% outside the check
+40,final,0.000,0.000,-0.023,31,0,691885,37318,not measured,0.532,39.738,outline re-derived at 56% from run 39 (core 1957.44 x 1304.10 um); 31 gcell edges over adjusted capacity with free tracks; sign-off setup +0.532 and hold +0.052; utilisation 56.31%
+40b,final,0.000,0.000,not measured,11,0,688822,37164,not measured,not measured,39.540,run 40 with the buffers of timing-driven placement kept; sign-off (slack; power) setup +0.098 and hold +0.094
