@@ -19,25 +19,40 @@ Outline
 
 The core is sized for 56% utilisation, counted as standard cells without fill
 and decap plus macros, over the core area. The outline is frozen on the
-standard-cell area of the first routed layout (run 19), which holds the scan
-flops, the clock tree, the hold buffers and every repair. ``flow/outline.tcl``
-derives the core and die from that figure.
+standard-cell area of a routed layout, which holds the scan flops, the clock
+tree, the hold buffers and every repair. ``flow/outline.tcl`` derives the core
+and die from that figure. Since release 1.1 the figure is run 39's: one clock
+gate for each enable and a tree of 1,146 cells in place of 3,105 brought the
+routed cells from 733,478 um2 (run 34) to 685,014 um2, 54.20% of the old core,
+outside the project's check of 56% +- 1. Run 40 on the new outline lands at
+56.31%.
 
 .. list-table:: Outline
    :header-rows: 1
 
    * - item
-     - value
-   * - standard cells of run 19, routed, without fill
-     - 731,601 um2
+     - release 1.0 (runs 20 to 37)
+     - release 1.1 (run 40 on)
+   * - standard cells, routed, without fill
+     - 731,601 um2 (run 19)
+     - 685,014 um2 (run 39)
    * - macros (8 x 784.48 x 118.78 um)
+     - 745,444 um2
      - 745,444 um2
    * - core area at 56%
      - 2,637,581 um2
+     - 2,554,389 um2
    * - core (3:2, on the 0.48 x 3.78 um site grid)
      - 1,989.12 x 1,326.78 um
+     - 1,957.44 x 1,304.10 um
    * - die (core plus 64 sites a side across and 4 rows a side upright)
      - 2,050.56 x 1,357.02 um, 2.783 mm2
+     - 2,018.88 x 1,334.34 um, 2.694 mm2
+
+The banks keep their size, so the 32 um of width that the new core loses come
+out of the central channel, which is about 390 um wide between the columns'
+halos. Its global route ended with 31 gcell edges over the adjusted capacity
+(with free tracks, see Routing), against one in run 34.
 
 The die margin beside each column is twice as wide as the one above and below
 the core, because it is the only upright route past the banks on the west and
@@ -221,22 +236,41 @@ on the same pin was tried and not kept, because it captured the cfg registers at
 Synthesis gates every register bank with an enable by ``sg13g2_slgcp_1`` and
 ties the gates' test pins low. ``flow/clock_gates.tcl`` moves each such test
 pin to ``test_mode`` as soon as the flow reads the netlist, so every gate is
-open in scan shift.
+open in scan shift. Synthesis puts at most eight registers behind a gate, for
+the gate's fanout limit, and so splits one enable into up to 192 gates (1,184
+gates of 67 enables). Gates of the same enable, test pin and clock compute the
+same gated clock, so ``flow/clock_gates.tcl`` keeps one of each such group (the
+least name, so that the ECO revision's netlist keeps the same gates) and hangs
+all the group's registers on it: 67 gates, the divider's among them (run 39
+on). The equivalence check of the placed netlist takes a library clock gate as
+the enable of its flops and proves the merged netlist equal to the RTL.
 
 Clock tree
 ----------
 
-One tree is built for core_clk, through the 1,184 clock gates and the divider
+One tree is built for core_clk, through the 67 clock gates and the divider
 gate, so the cfg_clk branch is balanced with the core registers. Leaves drive
 at most 8 sinks (``CTS_CLUSTER_SIZE``), since the Liberty fanout limit of 8
-binds the tree too, and tree cells stand at most 160 um apart
-(``CTS_BUF_DISTANCE``).
+binds the tree too. No distance between tree cells is set: at 160 um
+(``CTS_BUF_DISTANCE``, until release 1.0) the builder stacked the tree 25 to 29
+cells deep.
+
+Before the tree is built, ``flow/cts_pre.tcl`` puts each gate at the middle of
+its registers and legalises it. A gate of at most eight registers whose load
+(register clock pins and estimated wire) stays within 26 fF drives them as a
+leaf of the tree (``set_cts_config -leaf_gates``): at that load its edge is
+0.18 ns at the slow corner and 0.12 ns at the typical one by its Liberty
+tables, under the sign-off's 150 ps at the typical corner with room for the
+routed wire. The other gates root a subtree, which switches only while their
+enable is on. In run 40, 17 gates are leaves and 50 root subtrees.
 
 The eight SRAM clock pins are taken off core_clk before the tree is built
 (``flow/cts_pre.tcl``) and tapped from the register tree afterwards
 (``flow/cts.tcl``). Each bank is clocked through a buffer of its own
 (``sram_clock_tap_0`` to ``sram_clock_tap_7``, ``sg13g2_buf_4``), which is
-placed beside a node of the tree within 200 um of the bank's clock pin. The node
+placed beside a node of the tree within 400 um of the bank's clock pin (200 um
+until run 38, where the shallower tree left no node of the right arrival near
+banks 5 to 7). The node
 then carries only the buffer's input, and the bank's pin and wire stay off a
 node that the tree builder has already balanced. In run 31 the banks were
 connected to the nodes directly, which delayed the registers below those nodes
@@ -265,27 +299,48 @@ with 20% in hand.
 pins through buffer trees of fanout 8 that repair builds, and every
 ``scan_in`` port drives a buffer that the stitching adds.
 
-.. list-table:: Tree of run 34, slow corner
+.. list-table:: Trees of run 34 (release 1.0) and run 40 (release 1.1), slow corner
    :header-rows: 1
 
    * - figure
-     - value
+     - run 34
+     - run 40
+   * - clock gates
+     - 1,184 and the divider's
+     - 66 and the divider's (17 as leaves)
+   * - tree cells (with the eight SRAM taps)
+     - 3,105
+     - 1,152
    * - latency at the registers, tree builder's estimate
      - 2.15 to 2.25 ns
-   * - depth
-     - 25 to 29 cells, 1,462 leaf buffers
+     - 1.67 to 1.80 ns
+   * - cells from the port to a register or bank, gates counted
+     - 19 to 29
+     - 5 to 11
    * - register arrivals, flow's extraction
      - 2.007 to 2.329 ns, mean 2.117 ns
-   * - register arrivals, sign-off extraction
-     - 2.085 to 2.443 ns, mean 2.201 ns
+     - 1.522 to 1.887 ns, mean 1.624 ns
+   * - register arrivals, fast corner, flow's extraction
+     - 0.861 to 0.980 ns
+     - 0.671 to 0.869 ns
+   * - mean register arrival, sign-off extraction
+     - 2.201 ns
+     - 1.710 ns
+   * - clock skew, sign-off (report_clock_skew)
+     - 0.358 ns
+     - 0.424 ns
+   * - clock slew at the registers, sign-off, typical corner
+     - 55.3 ps
+     - 98.7 ps
    * - SRAM clock pins ahead of the mean, placement estimate
      - 0.45 to 0.53 ns
+     - 0.47 to 0.54 ns
    * - SRAM clock pins ahead of the mean, flow's extraction
-     - 0.41 to 0.50 ns
-   * - SRAM clock pins ahead of the mean, sign-off extraction
-     - 0.41 to 0.48 ns (0.19 to 0.22 ns at the fast corner)
-   * - SRAM clock pins among themselves, flow's extraction
-     - within 0.091 ns
+     - 0.41 to 0.50 ns (0.18 to 0.21 ns fast)
+     - 0.33 to 0.61 ns (0.11 to 0.26 ns fast)
+   * - clock network power on the workload, typical corner
+     - 13.107 mW
+     - 5.801 mW
 
 Clock tree plan for release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -356,8 +411,38 @@ one enable into many gates:
 
 Measured against the plan in run 39 and after (see Results).
 
+Measured against the plan (run 40, on the outline of release 1.1):
+
+* Gates: 67 (66 and the divider's), 17 of them leaves, as planned.
+* Depth: 5 to 11 cells from the port to a register, against 6 to 9 planned.
+  The subtrees below the four large gates (916 to 960 registers over about
+  1,300 x 400 um each) take four to five levels, one more than planned, and
+  the builder balances the other branches to them.
+* Tree cells: 1,152 (96 root and trunk, 818 leaves and 195 inner cells below
+  gates, 35 free leaves, 8 taps), against about 950 planned; the 818 leaves
+  below gates drive 7.1 registers on average.
+* Insertion: 1.71 ns at sign-off (mean register arrival, slow corner), above
+  the 1.0 to 1.4 ns planned. The gap is the extra subtree level and the
+  builder's buffer family (CTS-0934: it keeps to the sizes of one buffer family,
+  which adds 15% to its latency, CTS-0946). It is still 0.49 ns less than
+  release 1.0, which takes 0.05 ns of derate off each path.
+* Spread: 0.365 ns at the slow corner on the flow's extraction (run 34: 0.322),
+  0.198 ns at the fast corner (0.118). The latest registers are those of the
+  large subtrees' far leaves; the sign-off's report_clock_skew reads 0.424 ns.
+  Setup (+0.532 ns) and hold (+0.052 ns) are met.
+* SRAM leads: 0.33 to 0.61 ns at the slow corner, inside the window of 0.25 to
+  1.33 ns, which was derived on run 34 and not derived again on run 40.
+* Clock power: 5.80 mW against about 5 planned: trunk 1.56 mW (under 2),
+  gates 0.27 mW (under 0.5), subtrees 3.52 mW against 1.5. The subtrees cost
+  more than planned because their leaves switch with the RS column enables
+  (39% of the cycles) and carry 7 registers and their wire each.
+
+
 Register arrival spread
 ~~~~~~~~~~~~~~~~~~~~~~~
+
+This subsection reads release 1.0's tree (run 34); release 1.1's figures are
+in the table above and in the plan's measurements.
 
 In run 34 the 5,998 core_clk registers receive the clock between 2.007 and
 2.329 ns at the slow corner on the flow's extraction, a spread of 0.322 ns. On
@@ -394,6 +479,11 @@ buffers' inputs connected and disconnected.
 
 SRAM clock window
 ~~~~~~~~~~~~~~~~~
+
+The window below was derived on run 34 (release 1.0) and has not been
+derived again on release 1.1; run 40's leads (0.33 to 0.61 ns at the slow
+corner on the flow's extraction) lie inside it, and its sign-off meets setup
+and hold at every bank pin.
 
 A bank's clock may stand ahead of the registers within a window that the bank's
 paths set. Its lead is counted from the mean core_clk register arrival at
@@ -551,6 +641,15 @@ overflow check (``flow/global_route.tcl`` only sets the layers) and stops only
 if the router itself fails, so the overflow is read from the step's
 log. Run 33 has the same global route, since run 34
 changed only the routed repair. Run 31 ended with no overflow.
+
+On release 1.1's outline (run 40) the route ends with 31 gcell edges over the
+adjusted capacity by one track each (Metal2 2, Metal3 12, Metal4 2, Metal5 15),
+all with free tracks (GRT-9010). They lie at the inner mouth of the west
+column's lower pin channel (792 to 821 um by 490 to 518 um, 126% of what the
+detailed router can fill), where the central channel, 32 um narrower than in
+release 1.0, takes the channel's wires. The detailed route ends with no
+violation and the sign-off's routing check passes. Runs 38 and 39, on the old
+outline, ended with 7 and 2 such edges.
 
 Antennas are repaired after the global route and again by the detailed router.
 Fill cells (``sg13g2_fill_*``, no decap, which breaks the kit's Metal1 spacing

@@ -78,7 +78,9 @@ listed.
 Chains
 ------
 
-These figures are from the placed design of the current RTL, with 6,084 flops.
+These figures are from the global placement of run 40 (release 1.1), with 6,084 flops. The
+distances are about a tenth longer than release 1.0's; placement changed with the merged clock
+gates and the smaller outline, and the cause was not traced further.
 Chain lengths must not differ by more than one flop.
 
 .. list-table::
@@ -91,35 +93,35 @@ Chain lengths must not differ by more than one flop.
    * - 0
      - 760
      - 0
-     - 11,800
+     - 12,444
    * - 1
      - 760
      - 0
-     - 11,769
+     - 14,281
    * - 2
      - 761
      - 0
-     - 11,091
+     - 12,645
    * - 3
      - 761
      - 0
-     - 11,210
+     - 13,608
    * - 4
      - 760
      - 1
-     - 11,935
+     - 12,804
    * - 5
      - 760
      - 0
-     - 11,529
+     - 13,820
    * - 6
      - 761
      - 0
-     - 11,339
+     - 13,003
    * - 7
      - 761
      - 0
-     - 10,819
+     - 11,817
 
 The 86 cfg_clk flops (the control registers) come first in chain 4, because
 they lie nearest to its ``scan_in`` pin, so the chain has one crossing. Its latch
