@@ -1,18 +1,18 @@
 name,figure,value
 dsf,bench_set_cycles,941
 dsf,bench_short_set_cycles,1029
-dsf,cell_area_um2,733478
-dsf,core_area_um2,2.63912e+06
-dsf,die_area_um2,2.78265e+06
+dsf,cell_area_um2,691885
+dsf,core_area_um2,2.5527e+06
+dsf,die_area_um2,2.69387e+06
 dsf,excepted_endpoints,0
 dsf,exceptions,4
-dsf,hold_slack_ns,0.091186
+dsf,hold_slack_ns,0.051727
 dsf,period_ns,7.5
-dsf,power_mw,47.1647
-dsf,setup_slack_ns,0.802307
+dsf,power_mw,39.7378
+dsf,setup_slack_ns,0.531639
 dsf,synth_cells,30039
-dsf,timed_endpoints,37386
-dsf,wire_length_um,3.14605e+06
+dsf,timed_endpoints,35152
+dsf,wire_length_um,3.00058e+06
 dsf_eco,bench_pressure_set_cycles,929
 dsf_eco,bench_set_cycles,935
 dsf_eco,bench_short_set_cycles,1039
