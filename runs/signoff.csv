@@ -16,16 +16,16 @@ dsf,wire_length_um,3.00058e+06
 dsf_eco,bench_pressure_set_cycles,929
 dsf_eco,bench_set_cycles,935
 dsf_eco,bench_short_set_cycles,1039
-dsf_eco,cell_area_um2,734302
-dsf_eco,cells_disturbed,110
-dsf_eco,core_area_um2,2.63912e+06
-dsf_eco,die_area_um2,2.78265e+06
+dsf_eco,cell_area_um2,692616
+dsf_eco,cells_disturbed,66
+dsf_eco,core_area_um2,2.5527e+06
+dsf_eco,die_area_um2,2.69387e+06
 dsf_eco,excepted_endpoints,0
 dsf_eco,exceptions,4
-dsf_eco,hold_slack_ns,0.091186
+dsf_eco,hold_slack_ns,0.051778
 dsf_eco,period_ns,7.5
-dsf_eco,power_mw,47.1886
-dsf_eco,setup_slack_ns,0.604717
+dsf_eco,power_mw,39.756
+dsf_eco,setup_slack_ns,0.557872
 dsf_eco,synth_cells,29848
-dsf_eco,timed_endpoints,37392
-dsf_eco,wire_length_um,3.15436e+06
+dsf_eco,timed_endpoints,35158
+dsf_eco,wire_length_um,3.00905e+06
