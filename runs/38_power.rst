@@ -260,3 +260,16 @@ ECO revision on run 40
 netlist goes through the same gate merge. The frozen exceptions were renewed
 from the frozen check's snapshots with ``runs/frozen_changes.py`` (21 moved or
 removed cells and the new flag); the frozen check then passes.
+
+Its sign-off (run 40e, written to the record): ``SIGNOFF PASS dsf_eco: 30
+passed``, power 39.756 mW (clock network 5.805 mW), setup +0.558 ns at the
+arbiter loop, hold +0.052 ns, 66 cells disturbed (50 resized, 16 moved), 77
+added, utilisation 56.33%, IR drop 0.22%. The scan shift, four-state, layout
+and supply-grid checks of the project pass on it. The base's record run (run
+40 again, ``--record``) gave ``SIGNOFF PASS dsf: 29 passed`` with the figures
+above. Excerpt::
+
+   PASS  power        3 of 3 items passed, 351 s
+   PASS  frozen       8 of 8 items passed, 232 s
+   SIGNOFF PASS dsf_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   figures: ... power_mw=39.756 period_ns=7.5 setup_slack_ns=0.55787 hold_slack_ns=0.051778 ... cells_disturbed=66

@@ -41,3 +41,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_gcells,drc_markers,area_um2,cells,arbit
 39,final,0.000,0.000,not measured,2,0,685014,36582,not measured,not measured,39.322,one clock gate for each enable (1184 gates of 67 enables to 67); SRAM taps within 400 um; scan port buffers kept; sign-off (slack; clocks; electrical; power) setup +0.508 and hold +0.096; utilisation 54.20% outside the check
 40,final,0.000,0.000,-0.023,31,0,691885,37318,not measured,0.532,39.738,outline re-derived at 56% from run 39 (core 1957.44 x 1304.10 um); 31 gcell edges over adjusted capacity with free tracks; sign-off setup +0.532 and hold +0.052; utilisation 56.31%
 40b,final,0.000,0.000,not measured,11,0,688822,37164,not measured,not measured,39.540,run 40 with the buffers of timing-driven placement kept; sign-off (slack; power) setup +0.098 and hold +0.094
+40e,eco,0.000,0.000,-0.023,not measured,0,692616,37390,not measured,0.558,39.756,ECO on run 40; 77 added and 5 removed; 50 resized and 16 moved; frozen exceptions renewed; sign-off setup +0.558 and hold +0.052; SIGNOFF PASS dsf_eco
