@@ -761,6 +761,16 @@ shapes in the two final DEF files.
    * - its clock
      - the existing leaf ``clknet_leaf_176_core_clk``, which then drives 6 registers
 
+Release 1.1 makes the ECO again on the base of run 40 by the same script (run
+40e): 77 cells added, 5 removed (gates left without loads), 50 resized, 16
+moved, 211 nets routed again, no detailed route violation. The merged clock
+gates pass through unchanged, since the golden netlist goes through the same
+merge. The urgent flag stands at (901.92, 986.58) um in the central channel,
+joins chain 1 after ``u_rs_enc.g_lane[0].g_column[4].u_column.state[133]``
+(233 um away, 761 flops) and takes its clock from the existing leaf
+``clknet_leaf_64_core_clk``. The frozen exceptions were written anew from the
+frozen check's snapshots (``runs/frozen_changes.py``).
+
 Placement
 ---------
 
@@ -779,52 +789,82 @@ the central channel.
 Results
 -------
 
-.. list-table:: Final layouts, run 34 (base) and run 36 (ECO revision)
+.. list-table:: Final layouts of release 1.0 (runs 34 and 36) and release 1.1 (runs 40 and 40e)
    :header-rows: 1
 
    * - figure
-     - run 34
-     - run 36
+     - run 34, base
+     - run 36, ECO
+     - run 40, base
+     - run 40e, ECO
    * - worst setup slack, sign-off, slow corner with maximum RC
      - +0.802 ns
      - +0.605 ns
+     - +0.532 ns
+     - +0.558 ns
    * - worst hold slack, sign-off, fast corner with minimum RC
      - +0.091 ns
      - +0.091 ns
+     - +0.052 ns
+     - +0.052 ns
    * - arbiter loop, worst setup slack at the bank pins and counters, sign-off
      - +0.831 ns
      - +0.605 ns
+     - +0.532 ns
+     - +0.558 ns
    * - utilisation, sign-off
      - 56.04%
      - 56.07%
+     - 56.31%
+     - 56.33%
    * - die
      - 2,050.56 x 1,357.02 um, 2.783 mm2
-     - 2,050.56 x 1,357.02 um, 2.783 mm2
+     - the same
+     - 2,018.88 x 1,334.34 um, 2.694 mm2
+     - the same
    * - standard cells without fill
      - 40,484, 733,478 um2
      - 40,552, 734,302 um2
+     - 37,318, 691,885 um2
+     - 37,390, 692,616 um2
    * - wire length
      - 3,146,055 um
      - 3,154,360 um
+     - 3,000,584 um
+     - 3,009,055 um
    * - power on the workload, typical corner
      - 47.16 mW
      - 47.19 mW
+     - 39.74 mW
+     - 39.76 mW
+   * - clock network power (tree and gates)
+     - 13.11 mW
+     - 13.11 mW
+     - 5.80 mW
+     - 5.80 mW
    * - static IR drop, worst rail
      - 0.18% (2.18 mV)
      - 0.18% (2.18 mV)
+     - 0.22% (2.63 mV)
+     - 0.22% (2.63 mV)
    * - clock skew, sign-off, slow corner
      - 0.358 ns
      - 0.358 ns
+     - 0.424 ns
+     - 0.425 ns
    * - detailed route and DRC violations
      - 0 and 0
      - 0 and 0
+     - 0 and 0
+     - 0 and 0
 
-Both sign-offs passed, run 34 with 29 checks and run 36 with 30, its frozen
-check included. The worst setup path of run 34 runs from ``u_packer.word_valid``
-to bank 6 A_DIN[0], and that of run 36 from ``u_rs_enc.g_lane[0].filled[0]``
-through the arbiter to bank 2 ``A_ADDR[2]``. The scan shift and four-state
-checks passed on both final netlists. ``runs/signoff.csv`` holds each run's
-main figures, written by ``signoff run --record``.
+All four sign-offs passed. The worst setup path of run 40 runs from
+``u_packer.word_valid`` through the arbiter to bank 5 ``A_ADDR[2]``, the
+arbiter loop; in run 34 it ran from ``u_packer.word_valid`` to bank 6
+A_DIN[0], and in run 36 from ``u_rs_enc.g_lane[0].filled[0]`` to bank 2
+``A_ADDR[2]``. The scan shift and four-state checks passed on all four final
+netlists. ``runs/signoff.csv`` holds each revision's main figures, written by
+``signoff run --record`` (runs 40 and 40e).
 
 Every run is listed in ``runs/runs.csv``. ``doc/layout.png`` is drawn from the
 final DEF by ``make picture``.
