@@ -171,7 +171,7 @@ Clock network 5.801 mW. Setup +0.532 ns (the arbiter loop at bank 5
 ``A_ADDR[2]`` from ``u_packer.word_valid``), hold +0.052 ns, insertion 1.710 ns,
 typical clock slew 98.7 ps, IR drop 0.22%.
 
-.. list-table:: Power by class, mW
+.. list-table:: Power by class, mW (ties and physical cells draw none)
    :header-rows: 1
 
    * - class
@@ -179,41 +179,57 @@ typical clock slew 98.7 ps, IR drop 0.22%.
      - 38
      - 39
      - 40
+     - 40b
+     - 40e (ECO)
    * - clock tree
      - 9.389
      - 7.718
      - 5.460
      - 5.535
+     - 5.638
+     - 5.539
    * - clock gates
      - 3.718
      - 4.467
      - 0.267
      - 0.265
+     - 0.267
+     - 0.266
    * - registers
      - 16.382
      - 16.354
      - 16.357
+     - 16.427
+     - 16.282
      - 16.427
    * - SRAMs
      - 7.457
      - 7.458
      - 7.457
      - 7.458
+     - 7.458
+     - 7.456
    * - repair
      - 4.576
      - 4.405
      - 4.350
      - 4.518
+     - 4.425
+     - 4.522
    * - logic
      - 5.642
      - 5.686
      - 5.431
      - 5.534
+     - 5.470
+     - 5.545
    * - total
      - 47.165
      - 46.089
      - 39.322
      - 39.738
+     - 39.540
+     - 39.756
 
 .. list-table:: What each change gained
    :header-rows: 1
