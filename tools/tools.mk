@@ -23,3 +23,7 @@ EQUIVALENCE = eqcheck --config $(CURDIR)/$(EQUIVALENCE_JOB)
 
 # the router's netlist update, sourced by the ECO script
 ECO_NETLIST_HOOK = $(CURDIR)/tools/eco_netlist.tcl
+
+# the tree builder's setting of leaf gates, sourced before the clock tree is built
+CTS_LEAF_GATES_HOOK := $(CURDIR)/tools/cts_leaf_gates.tcl
+export CTS_LEAF_GATES_HOOK
