@@ -58,7 +58,8 @@ $(BUILD)/place/dsf_top.def: $(BUILD)/place/inputs.sha256
 
 cts: $(BUILD)/cts/done
 
-$(BUILD)/cts/inputs.sha256: $(BUILD)/place/inputs.sha256 $(BUILD)/place/dsf_top.def flow/cts_pre.tcl flow/cts.tcl constraints/dsf_func.sdc FORCE
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/inputs.sha256 $(BUILD)/place/dsf_top.def flow/cts_pre.tcl flow/cts.tcl \
+		constraints/dsf_func.sdc $(CTS_LEAF_GATES_HOOK) FORCE
 	$(hash_inputs)
 
 $(BUILD)/cts/done: $(BUILD)/cts/inputs.sha256

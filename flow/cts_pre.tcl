@@ -77,7 +77,8 @@ foreach inst $small {
 }
 unset_propagated_clock [all_clocks]
 if {[llength $leaves] > 0} {
-    set_cts_config -leaf_gates $leaves
+    set ::cts_leaf_gates $leaves
+    source $::env(CTS_LEAF_GATES_HOOK)
 }
 puts "clock tree: [llength $gates] clock gates put among their registers, [llength $leaves] of them drive\
     their registers as leaves of the tree, $heavy of up to eight registers over [expr {$gate_leaf_load * 1000}] fF\
