@@ -51,8 +51,8 @@ outside the project's check of 56% +- 1. Run 40 on the new outline lands at
 
 The banks keep their size, so the 32 um of width that the new core loses come
 out of the central channel, which is about 390 um wide between the columns'
-halos. Its global route ended with 31 gcell edges over the adjusted capacity
-(with free tracks, see Routing), against one in run 34.
+halos. Its global route ended with 31 to 43 gcell edges over the adjusted
+capacity (with free tracks, see Routing), against one or two in run 34.
 
 The die margin beside each column is twice as wide as the one above and below
 the core, because it is the only upright route past the banks on the west and
@@ -258,7 +258,8 @@ cells deep.
 Before the tree is built, ``flow/cts_pre.tcl`` puts each gate at the middle of
 its registers and legalises it. A gate of at most eight registers whose load
 (register clock pins and estimated wire) stays within 26 fF drives them as a
-leaf of the tree (``set_cts_config -leaf_gates``): at that load its edge is
+leaf of the tree (the tree builder's setting for such gates, sourced from
+``tools/cts_leaf_gates.tcl``): at that load its edge is
 0.18 ns at the slow corner and 0.12 ns at the typical one by its Liberty
 tables, under the sign-off's 150 ps at the typical corner with room for the
 routed wire. The other gates root a subtree, which switches only while their
@@ -423,8 +424,8 @@ Measured against the plan (run 40, on the outline of release 1.1):
   below gates drive 7.1 registers on average.
 * Insertion: 1.71 ns at sign-off (mean register arrival, slow corner), above
   the 1.0 to 1.4 ns planned. The gap is the extra subtree level and the
-  builder's buffer family (CTS-0934: it keeps to the sizes of one buffer family,
-  which adds 15% to its latency, CTS-0946). It is still 0.49 ns less than
+  tree builder's choice of one buffer family, which by its own report adds 22%
+  to the latency. It is still 0.49 ns less than
   release 1.0, which takes 0.05 ns of derate off each path.
 * Spread: 0.365 ns at the slow corner on the flow's extraction (run 34: 0.322),
   0.198 ns at the fast corner (0.118). The latest registers are those of the
@@ -642,14 +643,15 @@ if the router itself fails, so the overflow is read from the step's
 log. Run 33 has the same global route, since run 34
 changed only the routed repair. Run 31 ended with no overflow.
 
-On release 1.1's outline (run 40) the route ends with 31 gcell edges over the
-adjusted capacity by one track each (Metal2 2, Metal3 12, Metal4 2, Metal5 15),
-all with free tracks (GRT-9010). They lie at the inner mouth of the west
+On release 1.1's outline (run 40) the first route ends with 31 gcell edges
+over the adjusted capacity by one track each (Metal2 2, Metal3 12, Metal4 2,
+Metal5 15), and the incremental routes after the step's repairs with 37, 43
+and 42, all with free tracks left. They lie at the inner mouth of the west
 column's lower pin channel (792 to 821 um by 490 to 518 um, 126% of what the
 detailed router can fill), where the central channel, 32 um narrower than in
 release 1.0, takes the channel's wires. The detailed route ends with no
-violation and the sign-off's routing check passes. Runs 38 and 39, on the old
-outline, ended with 7 and 2 such edges.
+violation and the sign-off's routing check passes. The first routes of runs 38
+and 39, on the old outline, ended with 7 and 2 such edges.
 
 Antennas are repaired after the global route and again by the detailed router.
 Fill cells (``sg13g2_fill_*``, no decap, which breaks the kit's Metal1 spacing

@@ -61,10 +61,12 @@ in, and repair behind the tree 673 in and 460 out, ending at 6,570. The routed
 repair (1.2 ns of setup in hand) resized 98 cells and added one buffer.
 
 Without the kept buffers (``GPL_KEEP_OVERFLOW = 0``, runs 38 to 40) the same
-work moves to placement's repair, which found 798 nets over the fanout limit
-of 8, 1,028 over the slew limit and 400 over the load limit and inserted 5,920
-buffers (``load_slew``, ``fanout``, ``max_cap``), and to setup repair after
+work moves to placement's repair, which in run 38 found 798 nets over the
+fanout limit of 8, 1,028 over the slew limit and 400 over the load limit and
+inserted 5,920 buffers (``load_slew``, ``fanout``, ``max_cap``; run 40: 708,
+1,007 and 338 nets, 5,494 buffers), and to setup repair after
 detailed placement and behind the tree (2,040 ``rebuffer`` cells in run 40).
+The log lines behind these figures are in ``tools/logs/power_recovery.txt``.
 The count and power of repair cells hardly move; the gain is in slack. Run 40b
 is run 40 with the kept buffers (``GPL_KEEP_OVERFLOW = 1``):
 
@@ -101,10 +103,10 @@ Tie cells
 Of the 1,895 tie cells of run 34, 1,680 drive the banks' constant pins (BIST
 inputs, bit mask, A_DLY and spare data bits), one pin each, and the rest hold
 the registers without reset; placement repair had already shared these,
-removing 1,270 of the 3,180 that synthesis left (RSZ-9910). Run 38 shared the
+removing 1,270 of the 3,180 that synthesis left. Run 38 shared the
 bank pins' ties in runs of up to eight pins along each bank's edge (1,456
 fewer cells); setup repair after detailed placement gave every pin its own tie
-back ("Tie cells held too many pins or too much wire", RSZ-9912). Runs of four
+back, reporting that the ties held too many pins or too much wire. Runs of four
 and of two, tried on run 40's placement, were split back the same way. The
 repair keeps a tie into a block input short, so that no long constant wire
 runs beside the banks' data wires. The sharing was taken out again; the ties
@@ -258,15 +260,17 @@ typical clock slew 98.7 ps, IR drop 0.22%.
 Global route
 ------------
 
-The Metal4 gcell edge over the adjusted capacity, open since run 33, is gone
-in the sense of being alone: run 38 ended with 7 edges over the adjusted
-capacity, run 39 with 2, run 40 with 31 (Metal2 2, Metal3 12, Metal4 2, Metal5
-15), all with free tracks ("all have free tracks", GRT-9010). They lie at the
-inner mouth of the west column's lower pin channel, where the 32 um narrower
-central channel meets the channel's wires (tightest area 792 to 821 um by 490
-to 518 um, 126% of what detailed routing can fill). Detailed routing ended
-with no violation in each run, and sign-off's routing check passed on run 40.
-Run 40b, with the kept placement buffers, had 11 such edges.
+The Metal4 gcell edge over the adjusted capacity, open since run 33, is no
+longer alone. The first global route of run 38 ended with 7 edges over the
+adjusted capacity and that of run 39 with 2. Run 40's first route ended with 31
+(Metal2 2, Metal3 12, Metal4 2, Metal5 15), and the incremental routes after
+the step's slew, setup and hold repairs with 37, 43 and 42, each one track over
+and all with free tracks left, as the router reports. They lie at the inner
+mouth of the west column's lower pin channel, where the 32 um narrower central
+channel meets the channel's wires (tightest area 792 to 821 um by 490 to 518
+um, 126% of what detailed routing can fill). Detailed routing ended with no
+violation in each run, and sign-off's routing check passed on run 40. Run 40b,
+with the kept placement buffers, had 11 such edges after its first route.
 
 ECO revision on run 40
 ----------------------

@@ -111,7 +111,8 @@ equivalence checks.
 Open:
 
 - The global route of release 1.1 (run 40) ends with 31 gcell edges one track
-  over the adjusted capacity, all with free tracks, at the inner mouth of the
+  over the adjusted capacity after its first route and 42 after the step's
+  repairs, all with free tracks, at the inner mouth of the
   west column's lower pin channel, where the smaller outline narrowed the
   central channel by 32 um (release 1.0 had one such edge on Metal4). The
   detailed route has no violation and the sign-off's routing check passes.
