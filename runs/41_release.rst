@@ -1,5 +1,11 @@
-Run 41: release 1.1 from a clean checkout
-=========================================
+Runs 41 and 42: release 1.1 from a clean checkout
+=================================================
+
+Run 42 is the release run of release 1.1, commit ``393f594``. Run 41, of
+commit ``16c06e9``, passed in the same way; the commits between them move the
+tree builder's setting of leaf gates, an option of the layout tool's own, from
+``flow/cts_pre.tcl`` into ``tools/cts_leaf_gates.tcl``, and change documents.
+Both runs built the same layouts, line for line in their final DEF files.
 
 A fresh clone of commit ``16c06e9`` ran ``make signoff`` with an empty home
 folder and no environment but ``PATH``. It built the base revision from
@@ -32,7 +38,14 @@ Excerpt::
    figures: ... power_mw=39.756 period_ns=7.5 setup_slack_ns=0.55787 hold_slack_ns=0.051778 ... cells_disturbed=66
    pass grid_frozen 41684 shapes of the supply nets unchanged
 
-``make handoff`` in the same checkout then wrote the GDS, LEF, Liberty views at
+Run 42, a fresh clone of ``393f594`` run in the same way, passed alike in 28
+minutes, with the same figures and the same lines of the project's checks::
+
+   SIGNOFF PASS dsf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dsf_eco: 31 passed; not applicable: rebuilt, levels, faults
+   pass grid_frozen 41684 shapes of the supply nets unchanged
+
+``make handoff`` in each checkout then wrote the GDS, LEF, Liberty views at
 the slow, fast and typical corners (each in a session of its own), netlist,
 SPEF and the SDC of each mode for both revisions, in 20 seconds.
 
@@ -42,5 +55,6 @@ DRC with the kit's extra rules
 ``signoff run signoff/dsf_extra_drc.toml --only drc`` (and with ``-D
 layout=build/eco/final`` for the ECO revision) ran on the GDS files of runs 40
 and 40e: PASS, no marker, in 1,453 and 1,469 seconds on one core each.
-The same two runs on the GDS files that the release checkout built: PASS, 862
-KLayout rules, no marker, in 1,470 seconds each.
+The same two runs on the GDS files that the checkout of run 41 built: PASS, 862
+KLayout rules, no marker, in 1,470 seconds each. On the GDS files of the
+release run 42: PASS, 862 rules, no marker, in 1,640 and 1,633 seconds.

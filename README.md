@@ -5,7 +5,7 @@ single flat block (`dsf_top`) in IHP SG13G2 at 133 MHz. It packs host records
 from a 64-bit AXI4-Stream into sub data sets of 128 rows by 48 columns of
 10-bit symbols, encodes every column with RS(128,112) over GF(2^10) and every
 row with a quasi-cyclic LDPC code, and sends each row as five 128-bit beats on
-a credit-based write channel. Eight 256x64 SRAMs, placed flat with about 40,000
+a credit-based write channel. Eight 256x64 SRAMs, placed flat with about 37,000
 standard cells, hold two sub data sets. Software controls the block over
 AXI4-Lite.
 
@@ -19,13 +19,13 @@ change, with the base's macros, pins, clock tree and power grid frozen.
 
 ## Targets and results
 
-Release 1.1 is commit `16c06e9`. A `make signoff` from a clean checkout of it,
-run with an empty home folder and no environment but `PATH` (run 41), rebuilt
+Release 1.1 is commit `393f594`. A `make signoff` from a clean checkout of it,
+run with an empty home folder and no environment but `PATH` (run 42), rebuilt
 the base revision from synthesis to GDS, made the ECO revision on its routed
 database and passed the release sign-off of each: `SIGNOFF PASS dsf: 30 passed`
 and `SIGNOFF PASS dsf_eco: 31 passed`, with the project's own checks of both
-final layouts and netlists (*Run 41: release 1.1 from a clean checkout*). The
-figures below come from that run, whose layouts are those of runs 40 (base)
+final layouts and netlists (*Runs 41 and 42: release 1.1 from a clean
+checkout*). The figures below come from that run, whose layouts are those of runs 40 (base)
 and 40e (ECO revision). Release 1.0 is commit `0dcca66` (run 37, layouts of
 runs 34 and 36). The block is flat, so the sign-off's timing, in both modes at
 the slow, typical and fast corners with extracted parasitics, is its flat
@@ -44,7 +44,7 @@ timing.
 | outline, die area | 3:2, at most 2,782,700 um2 | die 2,018.88 x 1,334.34 um, 2,693,872 um2 | the same |
 | static IR drop per rail | at most 3% | 0.22% (2.6 mV) | 0.22% (2.6 mV) |
 | DRC and LVS, kit decks without the extra rules (release bar) | clean | clean | clean |
-| DRC with the kit's extra rules (`signoff/dsf_extra_drc.toml`, 862 rules, on the GDS of run 41) | clean | clean, 0 markers | clean, 0 markers |
+| DRC with the kit's extra rules (`signoff/dsf_extra_drc.toml`, 862 rules, on the GDS of run 42) | clean | clean, 0 markers | clean, 0 markers |
 | ECO disturbance | at most 150 cells added, 300 moved or resized | | 77 added, 5 removed, 50 resized, 16 moved |
 | frozen macros, pins, clock tree and grid | unchanged | | sign-off frozen check passes; 41,684 supply shapes unchanged |
 | scan | eight chains within one flop | 760 and 761 flops, one lockup latch | the new flop in chain 1, 760 and 761 flops |
@@ -103,8 +103,8 @@ run of each that passes. The release run checks DRC with the kit's main rules,
 since the release bar leaves the extra rules out above 10,000 cells. The extra
 rules ran on the same GDS files in runs of their own (`signoff run
 signoff/dsf_extra_drc.toml --only drc`, with `-D layout=build/eco/final` for
-the ECO revision) and found no marker, on the GDS files of runs 40 and 40e and
-again on those of the release run 41, in about 25 minutes on one core each. The ECO is a script on the routed base
+the ECO revision) and found no marker, on the GDS files of runs 40 and 40e, of run 41 and of the release
+run 42, in about 25 minutes on one core each. The ECO is a script on the routed base
 database and is proven equivalent to the patched RTL by the sign-off's
 equivalence checks.
 
