@@ -310,6 +310,37 @@ reader held at row 112 until the parity is written, the interval with credits
 returned at once or late once the limit covers the round trip, starvation,
 the flag's lag, the grant outcomes, the output timing and the cfg reset.
 
+Metal revision
+--------------
+
+The section of the specification on the metal revision was corrected as below
+before its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MR-1
+     - The interval of 1,200 cycles was claimed at every credit limit. At the
+       floor limit of 5 a row starts at most every 11 cycles, so a slot takes
+       about 1,400 cycles in every revision. The generator's edge cases of the
+       flag, set by exactly 3 beats in flight and clear with exactly 4, can no
+       longer occur at a threshold of 5.
+     - serious
+     - The interval is claimed only where the Throughput section claims it, a
+       working limit of at least 11 plus the round trip, and below it the
+       section says that every revision waits for credits. The metal set's
+       edge cases are a flag set by exactly 5 beats in flight and clear with
+       exactly 6, in its grants and in its ``STATUS`` reads.
+     - the metal bench's ``workload`` and ``credit_pressure`` runs (interval
+       figures and ``STATUS`` reads), the generator's edge checks on the metal
+       ``credit_pressure`` case, the grant-trace test in metal mode
+
 Suspected cases
 ---------------
 

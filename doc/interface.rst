@@ -370,3 +370,45 @@ the column phase, and never in the content or the order of the beats.
        row that started before it keeps requesting and masks as above
    * - core reset
      - the flag clears, and it is 1 from the second cycle after release
+
+Metal revision
+--------------
+
+The metal revision has the ports and transfer rules of the ECO revision. Its
+urgent flag sets when 5 or fewer beats are in flight, and ``STATUS`` bit 4 reads
+it (the specification's section *Metal revision: urgent flag in STATUS*). The
+rest of the register map is that of the other revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x14
+     - ``STATUS``
+     - R
+     - 1
+     - bit 0 core in reset; bit 1 a slot is filling; bit 2 a slot is encoding;
+       bit 3 credit-limit load pending; bit 4 urgent flag, 1 in a cycle when,
+       one cycle earlier, 5 or fewer beats were in flight
+
+While the core is in reset ``STATUS`` reads 1, so bit 4 reads 0. Bit 4 is the
+flag of the core cycle that ends on the cfg_clk edge at which the read address
+is taken, so it can differ from the count that a ``CREDITS`` read returns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - row read with column reads or parity writes in one bank, flag 1
+     - as in the ECO revision, with the flag set at 5 or fewer beats in flight
+   * - ``wch_credit`` pulse in cycle c
+     - the credit is available at edge c + 2, the flag sees it in cycle c + 3,
+       and a ``STATUS`` read whose address is taken at edge c + 4 or later
+       shows it
+   * - core reset
+     - the flag clears, and ``STATUS`` reads 1 until the core leaves reset

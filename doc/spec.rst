@@ -644,7 +644,8 @@ write channel's buffer is nearly empty, row reads win every bank over column
 reads and parity writes. The write channel's buffer depth is not yet fixed, so
 both revisions are built, and the ECO revision is made from the routed base
 layout by an engineering change. Everything not named in this section is the
-same in both revisions, the register map included.
+same in both revisions, the register map included. A third revision, made from
+this one, is given in section Metal revision: urgent flag in STATUS.
 
 Urgent flag
 ~~~~~~~~~~~
@@ -738,3 +739,94 @@ Resets. A core reset clears the flag with the rest of the core. As in the base
 revision the write channel is reset with the core, so a row cut off by the
 reset is not completed and credits of beats sent before it are not returned. A
 cfg reset does not reach the flag or the count.
+
+Metal revision: urgent flag in STATUS
+-------------------------------------
+
+The metal revision, ``dsf_metal``, is made from the ECO revision once the write
+channel's buffer depth was fixed, and is laid out by changes to the metal
+layers of the ECO layout. It keeps the ECO revision's grant rule and changes
+the flag in two ways: the flag sets at one row of beats in flight in place of
+3, and software can read it in ``STATUS``. Everything not named in this section
+is as in the ECO revision.
+
+Rule
+~~~~
+
+At every core_clk edge ``row_urgent`` loads 1 when the count of beats in
+flight, as held in its register in that cycle, is 5 or less, and 0 otherwise.
+The core reset clears it. The grant rule of the ECO revision applies to the
+flag unchanged.
+
+``STATUS`` bit 4 reads the flag. While the core is in reset ``STATUS`` reads
+1, as in the other revisions, so bit 4 reads 0. The other bits and the rest of
+the register map are unchanged.
+
+Timing
+~~~~~~
+
+The flag lags the count by one cycle, as in the ECO revision. The slave samples
+``STATUS`` at the cfg_clk edge that takes the read address, so a read returns
+the flag of the core cycle that ends on that edge. cfg_clk rises at every other
+core_clk edge (section Clocks, resets and modes), so of two edges given below
+the one that is a cfg_clk edge applies. The read data is then held with
+``rvalid`` until the master takes it, one cfg_clk cycle later at the earliest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event at the pins in core cycle c
+     - count
+     - flag
+     - first ``STATUS`` read that shows it
+   * - beat sent
+     - from cycle c
+     - from cycle c + 1
+     - address taken at edge c + 2 or c + 3, 1 or 1.5 cfg_clk cycles after
+       the beat
+   * - ``wch_credit`` pulse
+     - from cycle c + 2
+     - from cycle c + 3
+     - address taken at edge c + 4 or c + 5, 2 or 2.5 cfg_clk cycles after
+       the pulse
+
+After core reset release the count is 0 and the flag is 1 from the second
+cycle on.
+
+Bounds under urgency
+~~~~~~~~~~~~~~~~~~~~
+
+The bounds of the ECO revision's section are worked again below for the
+threshold of 5.
+
+Parity hand-off. The argument counts the grants of one bank in 7 cycles and
+does not depend on the threshold. A parity word waits at most 6 cycles with two
+lanes and 3 with one, and the bound of the Parity hand-off section holds at 6
+and 12 columns.
+
+Sub data set interval. At a limit of 16 with credits returned 4 cycles after
+their beats, the count stays near 5 while rows leave, so the flag is often set
+and the packer loses more grants to row reads than in the ECO revision. Under
+lasting urgency at full input rate the fill of the reference model takes about
+1,000 cycles, as in the ECO revision. The limit of 1,200 cycles is met when the
+working credit limit is at least 11 plus the credit round trip, which is where
+the Throughput section claims it. Below that the row reader waits for credits
+in every revision, and the threshold does not change when a row may start. At
+the floor of 5 with credits returned at once one row starts every 11 cycles,
+so the 128 rows of a slot take about 1,400 cycles, and no interval is claimed
+there.
+
+Late credits. With a working credit limit of 5 to 10, a row starts only with
+5 credits available, so at most 5 beats are in flight while it is requested and
+every row read is urgent, whatever the credit round trip. At any limit the
+count falls to 0 while the output is idle, so the first rows after an idle
+output are urgent too.
+
+Credit-limit load. While a load is pending the flag follows the count as usual,
+and a row that started before the ``APPLY`` keeps requesting and masks by the
+rule. The load completes in a cycle with no beat in flight, so the flag is 1
+from the next cycle, and a ``STATUS`` read can show bits 3 and 4 set together.
+
+Resets. A core reset clears the flag with the rest of the core, and the write
+channel is reset with the core as in the other revisions. A cfg reset does not
+reach the flag or the count.
