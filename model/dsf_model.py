@@ -30,6 +30,10 @@ REG_CREDIT_LIMIT = 0x10
 REG_STATUS = 0x14
 ID_VALUE = 0x44534631
 
+# beats in flight at or below which the urgent flag sets
+ECO_THRESHOLD = 3
+METAL_THRESHOLD = 5
+
 
 # field arithmetic
 
@@ -415,8 +419,11 @@ Contest = collections.namedtuple("Contest", "cycle bank limit pending urgent dec
 
 
 class Core:
-    def __init__(self, columns, eco=False):
-        self.eco = eco
+    def __init__(self, columns, eco=False, metal=False):
+        # the metal revision is the ECO revision with its own threshold and the flag in STATUS
+        self.eco = eco or metal
+        self.metal = metal
+        self.threshold = METAL_THRESHOLD if metal else ECO_THRESHOLD
         self.contests = []
         self.lanes = columns // 6
         self.passes = (GROUPS + self.lanes - 1) // self.lanes
@@ -510,6 +517,8 @@ class Core:
             status |= 4
         if self.limit_pending:
             status |= 8
+        if self.metal and self.urgent:
+            status |= 16
         credits = (self.limit << 24) | (self.available << 16) | (self.reserved << 8) | self.in_flight
         return {
             0x14: status,
@@ -1022,7 +1031,7 @@ class Core:
         self.credit_in = inputs["credit"]
         self.available = available_next
         self.reserved = reserved_next
-        self.urgent = int(self.in_flight <= 3)
+        self.urgent = int(self.in_flight <= self.threshold)
         self.urgent_count = self.in_flight
         self.in_flight = in_flight_next
         self.limit = limit_next
@@ -1052,11 +1061,11 @@ class Result:
                          and all(until <= bench.case.last_cycle for until in resets))
 
 
-def simulate(case, columns, trace=None, eco=False):
+def simulate(case, columns, trace=None, eco=False, metal=False):
     bench = Bench(case)
     clocks = ClockControl()
     csr = Csr()
-    core = Core(columns, eco)
+    core = Core(columns, eco, metal)
     beats = []
     grants = []
     checks = []
@@ -1205,11 +1214,13 @@ def main():
     parser.add_argument("--columns", type=int, default=12, choices=(6, 12, 18))
     parser.add_argument("--out", help="folder for the expected traces (default: the case folder)")
     parser.add_argument("--eco", action="store_true", help="urgent row reads of the ECO revision")
+    parser.add_argument("--metal", action="store_true",
+                        help="the metal revision: threshold of 5 beats and the flag in STATUS bit 4")
     parser.add_argument("--verbose", action="store_true")
     arguments = parser.parse_args()
 
     case = Case(arguments.case)
-    result = simulate(case, arguments.columns, eco=arguments.eco)
+    result = simulate(case, arguments.columns, eco=arguments.eco, metal=arguments.metal)
     beats = result.beats
     grants = result.grants
     checks = result.checks
@@ -1217,7 +1228,8 @@ def main():
     out = arguments.out or arguments.case
     os.makedirs(out, exist_ok=True)
     generator = "model/dsf_model.py"
-    suffix = "_eco" if arguments.eco else ""
+    # the metal traces keep the plain names, as in the metal revision's case folders
+    suffix = "_eco" if arguments.eco and not arguments.metal else ""
     write_memh(os.path.join(out, f"expect{suffix}.memh"),
                [(cycle, data >> 64, data & ((1 << 64) - 1)) for cycle, data in beats], generator)
     write_memh(os.path.join(out, f"grants{suffix}.memh"), grants, generator)
@@ -1227,7 +1239,7 @@ def main():
         for cycle, address, data, response in result.reads:
             print(f"read  cycle {cycle} address {address:02x} data {data:08x} resp {response}")
     print(f"{len(beats)} beats, {complete} complete sub data sets, {len(grants)} grants")
-    if arguments.eco:
+    if arguments.eco or arguments.metal:
         changed = sum(contest.decides for contest in result.masked)
         print(f"{len(result.masked)} bank cycles with masked requests, {changed} grants changed")
     for message in checks + errors:

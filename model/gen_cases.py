@@ -69,9 +69,9 @@ class Stimulus:
         model.write_memh(os.path.join(folder, "ops.memh"), sorted(self.ops, key=lambda op: op[0]), GENERATOR)
 
 
-def run(stimulus, folder, last_cycle, columns, eco=False):
+def run(stimulus, folder, last_cycle, columns, eco=False, metal=False, trace=None):
     stimulus.save(folder, last_cycle)
-    return model.simulate(model.Case(folder), columns, eco=eco)
+    return model.simulate(model.Case(folder), columns, trace=trace, eco=eco, metal=metal)
 
 
 def last_beat_of_set(beats, count):
@@ -135,16 +135,16 @@ def control_refused(result):
     return errors
 
 
-def finish(stimulus, folder, columns, sets, margin=16, horizon=20000, eco=False):
+def finish(stimulus, folder, columns, sets, margin=16, horizon=20000, eco=False, metal=False):
     # The run ends a few cycles after the last sub data set it needs, and records that the stream
     # would not have finished by then are left out, so every beat of the case is taken.
     for _ in range(8):
-        result = run(stimulus, folder, horizon, columns, eco)
+        result = run(stimulus, folder, horizon, columns, eco, metal)
         end = last_beat_of_set(result.beats, sets)
         if end is None:
             raise SystemExit(f"{folder}: fewer than {sets} sub data sets within {horizon} cycles")
         last_cycle = end + margin
-        result = run(stimulus, folder, last_cycle, columns, eco)
+        result = run(stimulus, folder, last_cycle, columns, eco, metal)
         if result.stream_index == len(stimulus.beats) and result.ops_done:
             return last_cycle
         if not result.ops_done:
@@ -152,6 +152,15 @@ def finish(stimulus, folder, columns, sets, margin=16, horizon=20000, eco=False)
         kept = max([0] + [end for end in record_ends(stimulus.beats) if end <= result.stream_index])
         stimulus.beats = stimulus.beats[:kept]
     raise SystemExit(f"{folder}: the stream does not settle")
+
+
+def run_on(stimulus, folder, columns, last_cycle, margin=16):
+    for _ in range(32):
+        result = run(stimulus, folder, last_cycle, columns, metal=True)
+        if result.stream_index == len(stimulus.beats) and result.ops_done:
+            return last_cycle
+        last_cycle += margin
+    raise SystemExit(f"{folder}: the stream is not taken in the metal revision")
 
 
 # cases
@@ -402,7 +411,7 @@ def random_mix_case(s):
 
 # cases of the ECO revision only
 
-def slot_closes(s, columns, folder, last_cycle):
+def slot_closes(s, columns, folder, last_cycle, metal=False):
     closes = []
     previous = [model.FREE, model.FREE]
 
@@ -413,11 +422,11 @@ def slot_closes(s, columns, folder, last_cycle):
             previous[slot] = core.slot_state[slot]
 
     s.save(folder, last_cycle)
-    model.simulate(model.Case(folder), columns, trace=watch, eco=True)
+    model.simulate(model.Case(folder), columns, trace=watch, eco=True, metal=metal)
     return closes
 
 
-def urgent_limits_case(s, columns, folder):
+def urgent_limits_case(s, columns, folder, metal=False):
     # Credits come back late, and in a burst after each stall, while the working limit moves from
     # 5 to 16 and 255. The host pauses between records while the limit is 16, so that the channel
     # drains before each slot closes and the first rows of the set are urgent.
@@ -430,14 +439,14 @@ def urgent_limits_case(s, columns, folder):
     s.records(int(2.5 * SET_BYTES), 64, 512)
 
     # the move to 16 is placed where it acts during the fetch of a row whose flag changes a grant
-    base = slot_closes(s, columns, folder, 2000)[0] + 300
+    base = slot_closes(s, columns, folder, 2000, metal)[0] + 300
     for offset in range(300):
         trial = Stimulus(0, s.delay)
         trial.beats = list(s.beats)
         trial.ops = list(s.ops)
         trial.write(base + offset, CREDIT_LIMIT, 16)
         trial.write(base + offset, CONTROL, APPLY)
-        masked = run(trial, folder, base + offset + 100, columns, eco=True).masked
+        masked = run(trial, folder, base + offset + 100, columns, eco=True, metal=metal).masked
         if any(entry.pending and entry.decides and entry.cycle > base + offset for entry in masked):
             break
     else:
@@ -447,7 +456,7 @@ def urgent_limits_case(s, columns, folder):
     s.read(base + offset + 2, CREDITS)
 
     # the move to 255 acts during the column phase of the fourth set
-    apply_at = slot_closes(s, columns, folder, 12000)[3] + 40
+    apply_at = slot_closes(s, columns, folder, 12000, metal)[3] + 40
     s.write(apply_at, CREDIT_LIMIT, 255)
     s.write(apply_at, CONTROL, APPLY)
     s.read(apply_at + 2, CREDITS)
@@ -455,7 +464,7 @@ def urgent_limits_case(s, columns, folder):
     return 5
 
 
-def credit_pressure_case(s):
+def credit_pressure_case(s, metal=False):
     # Records as in the workload. The channel returns credits soon, but a short stall every 97
     # cycles returns them in bursts, so the beats in flight move around the flag's threshold.
     s.records(int(4.4 * SET_BYTES), 64, 512)
@@ -464,6 +473,11 @@ def credit_pressure_case(s):
     for cycle in (1200, 2100, 3000):
         s.read(cycle, CREDITS)
         s.read(cycle, STATUS)
+
+    # STATUS every 7 cycles, so that its flag bit is read on both sides of the threshold
+    if metal:
+        for cycle in range(STATUS_READS_FROM, 4500, 7):
+            s.read(cycle, STATUS)
     return 4
 
 
@@ -476,8 +490,12 @@ MASKED_MINIMUM = {
 # cases that must have grants decided at the edges of the rule
 EDGE_CASES = ["credit_pressure"]
 
+# metal cases whose STATUS reads must show the flag at the edges of the rule
+STATUS_EDGE_CASES = ["credit_pressure"]
+STATUS_READS_FROM = 300
 
-def masked_shortfall(name, result):
+
+def masked_shortfall(name, result, threshold):
     errors = []
     changed = {}
     for entry in result.masked:
@@ -489,12 +507,37 @@ def masked_shortfall(name, result):
     if name in EDGE_CASES:
         decided = [entry for entry in result.contests if entry.decides]
         edges = {
-            "a flag set by exactly 3 beats in flight": [c for c in decided if c.urgent and c.count == 3],
-            "a flag clear with exactly 4 beats in flight": [c for c in decided if not c.urgent and c.count == 4],
-            "the flag's lag of one cycle": [c for c in decided if c.urgent != (c.count_now <= 3)],
+            f"a flag set by exactly {threshold} beats in flight":
+                [c for c in decided if c.urgent and c.count == threshold],
+            f"a flag clear with exactly {threshold + 1} beats in flight":
+                [c for c in decided if not c.urgent and c.count == threshold + 1],
+            "the flag's lag of one cycle": [c for c in decided if c.urgent != (c.count_now <= threshold)],
         }
         errors += [f"no grant decided by {edge}" for edge, found in edges.items() if not found]
     return errors
+
+
+def flag_samples(samples):
+    # the flag, the count that set it and the count of its own cycle at each read that the slave takes
+    def watch(cycle, core, csr, levels):
+        if levels["cfg_tick"] and levels["cfg_rst_sync_n"] and csr.read_ready:
+            samples.append((core.urgent, core.urgent_count, core.in_flight))
+    return watch
+
+
+def status_shortfall(result, samples, threshold):
+    if len(samples) != len(result.reads):
+        return [f"{len(samples)} reads taken by the slave, {len(result.reads)} answered"]
+    flags = [sample for read, sample in zip(result.reads, samples) if read[1] == STATUS and not read[2] & 1]
+    edges = {
+        f"STATUS bit 4 set by exactly {threshold} beats in flight":
+            [urgent for urgent, count, now in flags if urgent and count == threshold],
+        f"STATUS bit 4 clear with exactly {threshold + 1} beats in flight":
+            [urgent for urgent, count, now in flags if not urgent and count == threshold + 1],
+        "STATUS bit 4 behind the count of its own cycle":
+            [urgent for urgent, count, now in flags if urgent != (now <= threshold)],
+    }
+    return [f"no read of {edge}" for edge, found in edges.items() if not found]
 
 
 def expect_status(ops, reads):
@@ -524,7 +567,7 @@ def judge(s, result):
     return complete, result.checks + errors
 
 
-def generate(name, folder, columns, eco=False):
+def generate(name, folder, columns, eco=False, metal=False):
     seeds = {"workload": 1, "short_records": 2, "core_reset": 3, "cfg_reset": 4, "credit_stall": 5,
              "csr_errors": 6, "length_tlast": 7, "flush": 8, "apply_sets": 9, "random_mix": 10,
              "urgent_limits": 11, "credit_pressure": 12}
@@ -550,27 +593,41 @@ def generate(name, folder, columns, eco=False):
     elif name == "apply_sets":
         sets = apply_sets_case(s)
     elif name == "urgent_limits":
-        sets = urgent_limits_case(s, columns, folder)
+        sets = urgent_limits_case(s, columns, folder, metal)
     elif name == "credit_pressure":
-        sets = credit_pressure_case(s)
+        sets = credit_pressure_case(s, metal)
     else:
         sets = random_mix_case(s)
-    last_cycle = finish(s, folder, columns, sets, eco=eco_only)
-    result = run(s, folder, last_cycle, columns, eco_only)
+
+    # The metal set keeps the stimulus of the other cases and runs each on until its own revision
+    # has taken every beat. Only its ECO-only cases are shaped and ended in that revision.
+    last_cycle = finish(s, folder, columns, sets, eco=eco_only, metal=eco_only and metal)
+    if metal and not eco_only:
+        last_cycle = run_on(s, folder, columns, last_cycle)
+    samples = []
+    result = run(s, folder, last_cycle, columns, eco_only, metal, flag_samples(samples))
     s.ops = expect_status(sorted(s.ops, key=lambda op: op[0]), result.reads)
     if eco_only:
-        shortfall = masked_shortfall(name, result)
+        threshold = model.METAL_THRESHOLD if metal else model.ECO_THRESHOLD
+        shortfall = masked_shortfall(name, result, threshold)
+        if metal and name in STATUS_EDGE_CASES:
+            shortfall += status_shortfall(result, samples, threshold)
         if shortfall:
             raise SystemExit(f"{name}: " + "; ".join(shortfall))
     s.save(folder, last_cycle, len(result.beats))
-    write_traces(folder, result, "_eco" if eco_only else "")
+    write_traces(folder, result, "_eco" if eco_only and not metal else "")
     complete, errors = judge(s, result)
+    if metal and (result.stream_index != len(s.beats) or not result.ops_done):
+        errors.append("stream beats or operations left at the last cycle")
     for message in errors:
         print(f"{name}: error: {message}")
     print(f"{name}: {last_cycle + 1} cycles, {len(result.beats)} beats, {complete} complete sub data sets")
-    if eco_only:
+    if eco_only or metal:
         changed = sum(entry.decides for entry in result.masked)
         print(f"{name}: {len(result.masked)} bank cycles with masked requests, {changed} grants changed")
+    flags = [read[2] >> 4 & 1 for read in result.reads if read[1] == STATUS and not read[2] & 1]
+    if metal and flags:
+        print(f"{name}: {len(flags)} STATUS reads outside reset, {sum(flags)} with the urgent flag")
     if not eco or eco_only:
         return not errors
 
@@ -600,20 +657,27 @@ ECO_CASES = ["urgent_limits", "credit_pressure"]
 def main():
     parser = argparse.ArgumentParser(description="writes the test cases and their expected traces")
     parser.add_argument("names", nargs="*")
-    parser.add_argument("--root", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--root", help="folder of the cases (default: tests/cases, tests/cases_metal with --metal)")
     parser.add_argument("--columns", type=int, default=12, choices=(6, 12, 18))
     parser.add_argument("--eco", action="store_true",
                         help="also the ECO revision's traces (*_eco.memh) and its own cases")
+    parser.add_argument("--metal", action="store_true",
+                        help="the metal revision's own set: stimulus, STATUS values and traces")
     arguments = parser.parse_args()
-    names = arguments.names or (CASES + ECO_CASES if arguments.eco else CASES)
+    if arguments.eco and arguments.metal:
+        parser.error("--eco and --metal write different sets")
+    tests = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests")
+    root = arguments.root or os.path.join(tests, "cases_metal" if arguments.metal else "cases")
+    urgent = arguments.eco or arguments.metal
+    names = arguments.names or (CASES + ECO_CASES if urgent else CASES)
     for name in names:
         if name not in CASES + ECO_CASES:
             parser.error(f"unknown case {name}")
-        if name in ECO_CASES and not arguments.eco:
-            parser.error(f"{name} is a case of the ECO revision and needs --eco")
+        if name in ECO_CASES and not urgent:
+            parser.error(f"{name} is a case of the ECO revision and needs --eco or --metal")
     good = True
     for name in names:
-        good &= generate(name, os.path.join(arguments.root, name), arguments.columns, arguments.eco)
+        good &= generate(name, os.path.join(root, name), arguments.columns, arguments.eco, arguments.metal)
     return 0 if good else 1
 
 
