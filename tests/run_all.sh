@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # The project's test command: sign-off's function checks on the sources, the flow through placement
 # with its checks and equivalence proof, the early sign-off run on the placed layout, the
-# project's own tests, and the ECO revision's function checks and grant trace on its patched copy.
+# project's own tests, and the function checks and grant traces of the ECO and metal revisions on
+# their patched copies.
 # Each step counts once; the last line gives the totals.
 set -u
 cd "$(dirname "$0")/.."
@@ -41,6 +42,9 @@ step four_state tests/xprop/four_state.sh build/dsf/synth/dsf_top.v
 step eco_source make eco-source
 step eco_function signoff run signoff/dsf_eco.toml --only lock,design,bench --out build/signoff/ci-eco-function
 step eco_grant_trace env ECO_RTL=build/eco/src/rtl tests/grant_trace/run.sh
+step metal_source make metal-source
+step metal_function signoff run signoff/dsf_metal.toml --only lock,design,bench --out build/signoff/ci-metal-function
+step metal_grant_trace env METAL_RTL=build/metal/src/rtl tests/grant_trace/run.sh
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -5,7 +5,7 @@ module grant_trace_tb #(
 );
 
   localparam int MAX_BEATS = 16384;
-  localparam int MAX_OPS = 256;
+  localparam int MAX_OPS = 1024;
   localparam int MAX_EXPECT = 16384;
   localparam int MAX_GRANTS = 65536;
 
@@ -237,6 +237,10 @@ module grant_trace_tb #(
     beat_count = int'(config_words[4]);
     op_count = int'(config_words[5]);
     void'($value$plusargs("beats=%d", expected_beats));
+    if (beat_count > MAX_BEATS || op_count > MAX_OPS || expected_beats > MAX_EXPECT) begin
+      $fatal(1, "case holds %0d stream beats, %0d operations and %0d expected beats, more than %0d, %0d and %0d",
+             beat_count, op_count, expected_beats, MAX_BEATS, MAX_OPS, MAX_EXPECT);
+    end
     if (beat_count > 0) begin
       $readmemh({folder, "/beats.memh"}, beat_words, 0, 4*beat_count-1);
     end
@@ -248,6 +252,9 @@ module grant_trace_tb #(
     end
     if (!$value$plusargs("grants=%d", grant_count)) begin
       $fatal(1, "no +grants=N");
+    end
+    if (grant_count > MAX_GRANTS) begin
+      $fatal(1, "case holds %0d grants, more than %0d", grant_count, MAX_GRANTS);
     end
     if (grant_count > 0) begin
       $readmemh({folder, "/grants", suffix, ".memh"}, grant_words, 0, 4*grant_count-1);

@@ -6,15 +6,21 @@
 #   tests/grant_trace/run.sh [CASE ...]   (default: every case in tests/cases)
 # CASES=FOLDER takes the cases from elsewhere, and COLUMNS=6 or 18 matches cases generated with
 # model/gen_cases.py --columns. ECO_RTL=FOLDER runs the ECO revision's sources from FOLDER, named
-# as in design.json, against grants_eco.memh and expect_eco.memh. OUT=FOLDER moves the logs.
+# as in design.json, against grants_eco.memh and expect_eco.memh. METAL_RTL=FOLDER runs the metal
+# revision's sources from FOLDER against the traces of tests/cases_metal. OUT=FOLDER moves the logs.
 
 set -u
 
+if [ -n "${ECO_RTL:-}" ] && [ -n "${METAL_RTL:-}" ]; then
+  echo "FAIL  ECO_RTL and METAL_RTL are both set"
+  exit 1
+fi
+
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-cases_dir=${CASES:-$root/tests/cases}
+cases_dir=${CASES:-$root/tests/cases${METAL_RTL:+_metal}}
 suffix=${ECO_RTL:+_eco}
-work=${OUT:-$root/build/M/grant_trace$suffix${COLUMNS:-}}
+work=${OUT:-$root/build/M/grant_trace$suffix${METAL_RTL:+_metal}${COLUMNS:-}}
 mkdir -p "$work"
 cd "$root"
 
@@ -33,9 +39,10 @@ if [ -z "$cases" ]; then
   exit 1
 fi
 
-if [ -n "${ECO_RTL:-}" ]; then
+sources=${ECO_RTL:-${METAL_RTL:-}}
+if [ -n "$sources" ]; then
   rtl=$(python3 -c "import json, os, sys; print(' '.join(os.path.join(sys.argv[1], os.path.basename(f))
-                    for f in json.load(open('design.json'))['files']))" "$ECO_RTL")
+                    for f in json.load(open('design.json'))['files']))" "$sources")
 else
   rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 fi
