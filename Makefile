@@ -8,7 +8,7 @@ FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
 FLOW_SCRIPTS = flow/config.mk flow/clock_gates.tcl flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/tracks.tcl flow/port_registers.tcl
 
 .PHONY: all synth floorplan place cts grt route eco final signoff handoff picture ci-flow check-floorplan report report-final \
-	eco-source eco-synth eco-final FORCE
+	eco-source eco-synth eco-final metal-source metal-synth FORCE
 
 all: place
 
@@ -40,7 +40,7 @@ $(BUILD)/floorplan/done: $(BUILD)/floorplan/inputs.sha256
 	$(FLOW) do-yosys do-1_synth do-floorplan
 	cp $< $@
 
-$(BUILD)/gplace/inputs.sha256: $(BUILD)/floorplan/done flow/scan_stitch.tcl FORCE
+$(BUILD)/gplace/inputs.sha256: $(BUILD)/floorplan/done flow/spares.tcl flow/scan_stitch.tcl FORCE
 	$(hash_inputs)
 
 $(BUILD)/gplace/done: $(BUILD)/gplace/inputs.sha256
@@ -189,6 +189,36 @@ $(ECO)/final/dsf_top.odb: $(ECO)/final/inputs.sha256
 	FINAL_DEF=$(ECO)/final/dsf_top.def FINAL_ODB=$@.new openroad -exit -no_init -threads $(THREADS) \
 		flow/final_db.tcl > $(ECO)/final/final_db.log 2>&1 || { tail -20 $(ECO)/final/final_db.log; exit 1; }
 	mv $@.new $@
+
+# Metal-only revision: urgent threshold of one row, urgent flag in STATUS
+# Its patch applies on top of the ECO patch, to a copy of its own.
+METAL = build/metal
+METAL_RTL = $(addprefix $(METAL)/src/,$(RTL))
+
+metal-source: $(METAL)/source.done
+
+$(METAL)/source.sha256: $(RTL) tb/dsf_tb.sv eco/urgent_rows.patch eco/metal_status.patch FORCE
+	$(hash_inputs)
+
+$(METAL)/source.done: $(METAL)/source.sha256
+	rm -rf $(METAL)/src $(METAL)/src.new
+	mkdir -p $(METAL)/src.new
+	cp -r rtl tb $(METAL)/src.new/
+	patch -p1 -s -d $(METAL)/src.new < eco/urgent_rows.patch
+	patch -p1 -s -d $(METAL)/src.new < eco/metal_status.patch
+	mv $(METAL)/src.new $(METAL)/src
+	cp $< $@
+
+metal-synth: $(METAL)/synth/dsf_top.v
+
+$(METAL)/synth/inputs.sha256: $(METAL)/source.done constraints/dsf_func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(hash_inputs)
+
+$(METAL)/synth/dsf_top.v: $(METAL)/synth/inputs.sha256
+	rm -rf $(METAL)/synth/stages
+	$(SYNTHESIS) $@ $(METAL)/synth/stages constraints/dsf_func.sdc dsf_top $(METAL_RTL) > $(METAL)/synth/synth.log 2>&1 \
+		|| { tail -20 $(METAL)/synth/synth.log; exit 1; }
+	grep -A8 '^cells' $(METAL)/synth/synth.log
 
 # The whole sign-off of each revision at its release bars, one after the other, and the project's own
 # checks of each final netlist and layout; every part runs, and any failure fails.

@@ -40,6 +40,7 @@ export GPL_TIMING_DRIVEN = 1
 # setup margin still to come. Repair after placement and behind the tree buffers what timing needs.
 export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DSF_HOME)/flow/spares.tcl
 export POST_GLOBAL_PLACE_TCL = $(DSF_HOME)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DSF_HOME)/flow/place.tcl
 

@@ -61,8 +61,51 @@ set before [census]
 set pins_before [net_pins]
 global_route -start_incremental
 
+# spares and their ties, with the pins of each
+set spares {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        set pins {}
+        foreach term [$inst getITerms] {
+            if {[$term getNet] ne "NULL" && ![$term isSpecial]} {
+                lappend pins [[$term getMTerm] getName] [[$term getNet] getName]
+            }
+        }
+        dict set spares [$inst getName] [list [dict get $before [$inst getName]] $pins [$inst isDoNotTouch]]
+    }
+}
+
 # netlist update to the golden netlist
 source $::env(ECO_NETLIST_HOOK)
+
+# The update keeps only cells that drive something, so it drops the spares, whose outputs are open.
+# They are put back as they were, in the same places and on tie nets of the same names.
+set restored 0
+dict for {name entry} $spares {
+    lassign $entry place pins spare_held
+    lassign $place cell x y orient status
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus $status
+        incr restored
+    }
+    foreach {pin net_name} $pins {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block $net_name]
+            $net setDoNotTouch 1
+        }
+        set term [$inst findITerm $pin]
+        if {[$term getNet] ne $net} {
+            $term connect $net
+        }
+    }
+    $inst setDoNotTouch $spare_held
+}
+puts "eco: [dict size $spares] spare cells, $restored put back after the netlist update"
 
 foreach net $held {
     set pins [lsort [lmap term [$net getITerms] {list [[$term getInst] getName] [[$term getMTerm] getName]}]]
@@ -215,6 +258,26 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -through [get_pins u_framer.row_urgent*/Q] -digits 3 -fields {fanout cap slew}
+
+# the spares must stand as in the base
+set spare_changes 0
+dict for {name entry} $spares {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [dict get $after $name] ne [lindex $entry 0]} {
+        puts "eco: spare $name changed"
+        incr spare_changes
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![dict exists $spares [$inst getName]]} {
+        puts "eco: new cell [$inst getName] takes a spare's name"
+        incr spare_changes
+    }
+}
+if {$spare_changes > 0} {
+    error "eco: $spare_changes spare cells differ from the base"
+}
+puts "eco: [dict size $spares] spare cells in their base places"
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)

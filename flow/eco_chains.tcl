@@ -43,7 +43,9 @@ proc chain_source {iterm} {
 set out [open $::env(ECO_CHAINS) w]
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_sdfrbpq?_[0-9]+$} $cell]} {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    } elseif {[regexp {^sg13g2_sdfrbpq?_[0-9]+$} $cell]} {
         set source [chain_source [$inst findITerm SCD]]
         set enable [chain_source [$inst findITerm SCE]]
         if {$enable ne {port scan_en}} {

@@ -51,8 +51,9 @@ set ::scan_divider_gate [lindex $divider_gate 0]
 
 # scan flops with their place and clock branch
 set count 0
+# spare flops, with their clock tied, stay out of the chains
 foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_sdfrbpq?_[0-9]+$} [[$inst getMaster] getName]]} {
+    if {![regexp {^sg13g2_sdfrbpq?_[0-9]+$} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     if {[$inst getPlacementStatus] eq "NONE"} {
