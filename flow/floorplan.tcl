@@ -22,7 +22,7 @@ set macro_width [ord::dbu_to_microns [[[lindex $macros 0 1] getMaster] getWidth]
 set macro_height [ord::dbu_to_microns [[[lindex $macros 0 1] getMaster] getHeight]]
 
 # stack of two facing pairs, centred between the strips
-set channel [expr {21 * $row_height}]
+set channel [expr {22 * $row_height}]
 set back_gap [expr {2 * $row_height}]
 set stack_height [expr {4 * $macro_height + 2 * $channel + $back_gap}]
 set stack_bottom [expr {$core_bottom + $row_height * round(($core_top - $core_bottom - $stack_height) / 2 / $row_height)}]
@@ -70,13 +70,16 @@ foreach entry $macros {
     incr index
 }
 
-# halo continued across the channel mouths
+# wider halo across the channel mouths
 # The 7.2 um gcell at each column's inner edge is half macro, and it carries the read wires that pass the
-# bank corners. Cells placed in it at the mouth took the last tracks there (run 31), so it is kept free.
+# bank corners. Cells placed in it at the mouth took the last tracks there (run 31). Across the mouths the
+# halo is three gcells wide, since on release 1.1's narrower central channel the gcells just beyond a
+# 4.8 um halo were the ones over capacity (run 40).
+set mouth_halo 14.4
 foreach channel_bottom [list [expr {$stack_top - $macro_height - $channel}] [expr {$stack_bottom + $macro_height}]] {
     set top [expr {$channel_bottom + $channel}]
-    create_blockage -region [list [expr {$west_x + $macro_width}] $channel_bottom [expr {$west_x + $macro_width + $halo}] $top]
-    create_blockage -region [list [expr {$east_x - $halo}] $channel_bottom $east_x $top]
+    create_blockage -region [list [expr {$west_x + $macro_width}] $channel_bottom [expr {$west_x + $macro_width + $mouth_halo}] $top]
+    create_blockage -region [list [expr {$east_x - $mouth_halo}] $channel_bottom $east_x $top]
 }
 
 # nothing between the backs of the two pairs
@@ -87,7 +90,8 @@ foreach x [list $west_x $east_x] {
 
 # thin placement at the inner mouths of the pin channels
 # Each mouth carries some 260 data, address and enable wires of two banks into the central channel, which
-# overflowed the global route wherever logic was packed into the inner 100 um of a channel (run 10).
+# overflowed the global route wherever logic was packed into the inner 100 um of a channel (run 10). The
+# zone is held to 10%, half of release 1.1's figure.
 set mouth 160.0
 set channel_a [expr {$stack_top - $macro_height - $channel}]
 set channel_b [expr {$stack_bottom + $macro_height}]
@@ -95,8 +99,8 @@ set channel_b [expr {$stack_bottom + $macro_height}]
 foreach channel_bottom [list $channel_a $channel_b] {
     set bottom [expr {$channel_bottom + 5 * $row_height}]
     set top [expr {$channel_bottom + $channel - 5 * $row_height}]
-    create_blockage -region [list [expr {$west_x + $macro_width - $mouth}] $bottom [expr {$west_x + $macro_width}] $top] -max_density 20
-    create_blockage -region [list $east_x $bottom [expr {$east_x + $mouth}] $top] -max_density 20
+    create_blockage -region [list [expr {$west_x + $macro_width - $mouth}] $bottom [expr {$west_x + $macro_width}] $top] -max_density 10
+    create_blockage -region [list $east_x $bottom [expr {$east_x + $mouth}] $top] -max_density 10
 }
 
 # read registers in the pin channel under their A_DOUT pins, two rows beyond the keep-out row

@@ -1,11 +1,11 @@
 set block [ord::get_db_block]
 set utilisation 0.56
 
-# standard cells of the routed layout of run 39, without fill
+# standard cells of the routed layout of run 40, without fill, and the spare groups
 # The outline is frozen on this measured figure, so that the final layout lands near 56%. It was run 19's
-# 731,601 um2 until release 1.0; one clock gate for each enable and a tree of 1,146 cells in place of
-# 3,105 took the routed cells to 685,014 um2 (run 39), 54.2% of the old core.
-set cell_area 685014.0
+# 731,601 um2 until release 1.0 and run 39's 685,014 um2 in release 1.1 (one clock gate for each enable
+# and a tree of 1,146 cells in place of 3,105). Run 40 routed 691,980 um2, and the spares add 15,600.
+set cell_area [expr {691980.0 + 15600.0}]
 
 # macros
 set macro_area 0.0
