@@ -13,7 +13,7 @@ module top (core_clk, d, q);
  input core_clk;
  input d;
  output q;
- wire ck1, gck, ck2, en, n1, t1;
+ wire ck1, gck, ck2, en, n1, t1, s0;
  sg13g2_buf_8 clkbuf_0_clk (.A(core_clk), .X(ck1));
  sg13g2_slgcp_1 \clockgate$_1  (.GATE(en), .SCE(t1), .CLK(ck1), .GCLK(gck));
  sg13g2_buf_1 clkbuf_leaf_0_clk (.A(ck1), .X(ck2));
@@ -21,6 +21,8 @@ module top (core_clk, d, q);
  sg13g2_sdfrbpq_1 \r[1]$_DFF_  (.Q(q), .CLK(ck2), .RESET_B(t1), .SCD(n1), .D(n1), .SCE(t1));
  sg13g2_buf_2 rebuffer12 (.A(d), .X(en));
  sg13g2_tiehi tie_0 (.L_HI(t1));
+ sg13g2_tielo spare_0_tie_0 (.L_LO(s0));
+ sg13g2_nand2_1 spare_0_nand2_0 (.A(s0), .B(s0));
  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (.A_CLK(ck1), .A_DIN({t1, t1}), .A_DOUT({n1, q}));
 endmodule
 NETLIST
@@ -35,6 +37,8 @@ header=$'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w'
     printf 'r[1]$_DFF_\tsg13g2_sdfrbpq_1\t2e-3\t0\t0\t2e-3\n'
     printf 'rebuffer12\tsg13g2_buf_2\t1e-3\t0\t0\t1e-3\n'
     printf 'tie_0\tsg13g2_tiehi\t0\t0\t0\t0\n'
+    printf 'spare_0_tie_0\tsg13g2_tielo\t0\t0\t1e-6\t1e-6\n'
+    printf 'spare_0_nand2_0\tsg13g2_nand2_1\t0\t0\t2e-6\t2e-6\n'
     printf 'u_macro\tRM_IHPSG13_1P_256x64_c2_bm_bist\t4e-3\t0\t0\t4e-3\n'
     printf 'FILLER_0_0\tsg13g2_fill_8\t0\t0\t0\t0\n'
 } > "$work/good/power/instances.tsv"
@@ -54,7 +58,7 @@ expect() {
 
 expect 0 good python3 $script "$work/good" "$work/top.v" --levels
 for line in "clock tree .* 2 .* 3.000" "clock gates .* 1 .* 1.000" "registers .* 2 .* 4.000" \
-        "SRAMs .* 1 .* 4.000" "rebuffer .* 1 .* 1.000" "total .* 9 .* 13.000" "cells from the port to a register or bank: 1 to 2"; do
+        "SRAMs .* 1 .* 4.000" "rebuffer .* 1 .* 1.000" "spares .* 2 .* 0.003" "total .* 11 .* 13.003" "cells from the port to a register or bank: 1 to 2"; do
     if ! grep -Eq "$line" "$work/out.txt"; then
         echo "FAIL good: no line matching '$line'"; cat "$work/out.txt"; failures=$((failures + 1))
     fi
