@@ -27,3 +27,8 @@ ECO_NETLIST_HOOK = $(CURDIR)/tools/eco_netlist.tcl
 # the tree builder's setting of leaf gates, sourced before the clock tree is built
 CTS_LEAF_GATES_HOOK := $(CURDIR)/tools/cts_leaf_gates.tcl
 export CTS_LEAF_GATES_HOOK
+
+# the router's detailed route and wiring check, sourced by the metal-only route stage
+METAL_ROUTE_HOOK := $(CURDIR)/tools/metal_detail_route.tcl
+METAL_WIRING_HOOK := $(CURDIR)/tools/metal_wiring.tcl
+export METAL_ROUTE_HOOK METAL_WIRING_HOOK
