@@ -8,7 +8,7 @@ FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
 FLOW_SCRIPTS = flow/config.mk flow/clock_gates.tcl flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/tracks.tcl flow/port_registers.tcl
 
 .PHONY: all synth floorplan place cts grt route eco final signoff handoff picture ci-flow check-floorplan report report-final \
-	eco-source eco-synth eco-final metal-source metal-synth FORCE
+	eco-source eco-synth eco-final metal-source metal-synth metal-final FORCE
 
 all: place
 
@@ -161,7 +161,9 @@ $(ECO)/golden/dsf_top.v: $(ECO)/golden/inputs.sha256
 	grep "^eco golden:" $(ECO)/golden/golden.log
 	mv $@.new $@
 
+# the ECO's results lie under the base's flow folder, which a new base run empties
 $(ECO)/route/inputs.sha256: $(ECO)/golden/dsf_top.v flow/eco.tcl constraints/dsf_func.sdc $(ECO_NETLIST_HOOK) FORCE
+	@test -f $(ECO_RESULTS)/5_route.odb || rm -f $@
 	$(hash_inputs)
 
 $(ECO)/route/done: $(ECO)/route/inputs.sha256
@@ -177,6 +179,7 @@ $(ECO)/route/done: $(ECO)/route/inputs.sha256
 eco-final: $(ECO)/final/dsf_top.odb
 
 $(ECO)/final/inputs.sha256: $(ECO)/route/done FORCE
+	@test -f $(ECO_RESULTS)/6_final.odb -a -f $(ECO)/final/dsf_top.sdc || rm -f $@
 	$(hash_inputs)
 
 $(ECO)/final/dsf_top.odb: $(ECO)/final/inputs.sha256
@@ -185,6 +188,7 @@ $(ECO)/final/dsf_top.odb: $(ECO)/final/inputs.sha256
 	cp $(ECO_RESULTS)/6_final.v $(ECO)/final/dsf_top.v
 	cp $(ECO_RESULTS)/6_final.spef $(ECO)/final/dsf_top.spef
 	cp $(ECO_RESULTS)/6_final.gds $(ECO)/final/dsf_top.gds
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO)/final/dsf_top.sdc
 	cp $(ECO)/golden/chains.txt $(ECO)/final/chains.txt
 	FINAL_DEF=$(ECO)/final/dsf_top.def FINAL_ODB=$@.new openroad -exit -no_init -threads $(THREADS) \
 		flow/final_db.tcl > $(ECO)/final/final_db.log 2>&1 || { tail -20 $(ECO)/final/final_db.log; exit 1; }
@@ -220,9 +224,71 @@ $(METAL)/synth/dsf_top.v: $(METAL)/synth/inputs.sha256
 		|| { tail -20 $(METAL)/synth/synth.log; exit 1; }
 	grep -A8 '^cells' $(METAL)/synth/synth.log
 
+# The metal change is made on the ECO revision's final layout by rewiring alone: spare cells and existing
+# cells are connected anew, only the nets whose pins change are routed again while every other net is held,
+# and the wiring of those nets is spliced into the final DEF. A rule fault beside a held net is cleared by
+# a second route in which the nets listed beside it may move.
+METAL_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/dsf/metal
+METAL_CHECK = FLOW_HOME=$(FLOW_HOME) DSF_SDC=constraints/dsf_func.sdc $(LAYOUT) flow/metal_check.tcl
+
+$(METAL)/route/inputs.sha256: $(ECO)/final/dsf_top.odb flow/metal_map.py flow/metal_route.tcl flow/metal_splice.py \
+		flow/metal_check.tcl $(METAL_ROUTE_HOOK) $(METAL_WIRING_HOOK) FORCE
+	$(hash_inputs)
+
+$(METAL)/route/done: $(METAL)/route/inputs.sha256
+	rm -f $(METAL)/route/*.def $(METAL)/route/free.txt
+	python3 flow/metal_map.py $(ECO)/final/dsf_top.def $(SLOW_LIB) $(METAL)/route/edits.txt $(METAL)/route/map.txt
+	METAL_INPUT_DEF=$(ECO)/final/dsf_top.def METAL_EDITS=$(METAL)/route/edits.txt METAL_DRC=$(METAL)/route/drc_first.rpt \
+		METAL_ROUTED_DEF=$(METAL)/route/routed.def METAL_NETS=$(METAL)/route/nets.txt FLOW_HOME=$(FLOW_HOME) \
+		$(LAYOUT) flow/metal_route.tcl > $(METAL)/route/route_first.log 2>&1 \
+		|| { grep "^beside " $(METAL)/route/nets.txt | cut -d" " -f2 > $(METAL)/route/free.txt && test -s $(METAL)/route/free.txt \
+		&& METAL_FREE=$(METAL)/route/free.txt METAL_INPUT_DEF=$(ECO)/final/dsf_top.def METAL_EDITS=$(METAL)/route/edits.txt \
+		METAL_DRC=$(METAL)/route/drc.rpt METAL_ROUTED_DEF=$(METAL)/route/routed.def METAL_NETS=$(METAL)/route/nets.txt \
+		FLOW_HOME=$(FLOW_HOME) $(LAYOUT) flow/metal_route.tcl > $(METAL)/route/route.log 2>&1; } \
+		|| { tail -20 $(METAL)/route/route*.log; exit 1; }
+	python3 flow/metal_splice.py splice --input $(ECO)/final/dsf_top.def --routed $(METAL)/route/routed.def \
+		--nets $(METAL)/route/nets.txt --output $(METAL)/route/dsf_top.def
+	METAL_CHECK_DEF=$(ECO)/final/dsf_top.def METAL_NETS=$(METAL)/route/nets.txt METAL_CHECK_DRC=$(METAL)/route/check_input.drc \
+		METAL_SHAPES=$(METAL)/route/shapes_input.txt METAL_ARRIVALS=$(METAL)/route/arrivals_input.txt \
+		METAL_SPEF=$(METAL)/route/input.spef $(METAL_CHECK) > $(METAL)/route/check_input.log 2>&1 \
+		|| { tail -20 $(METAL)/route/check_input.log; exit 1; }
+	METAL_CHECK_DEF=$(METAL)/route/dsf_top.def METAL_NETS=$(METAL)/route/nets.txt METAL_CHECK_DRC=$(METAL)/route/check.drc \
+		METAL_SHAPES=$(METAL)/route/shapes.txt METAL_ARRIVALS=$(METAL)/route/arrivals.txt \
+		METAL_SPEF=$(METAL)/route/output.spef $(METAL_CHECK) > $(METAL)/route/check.log 2>&1 \
+		|| { tail -20 $(METAL)/route/check.log; exit 1; }
+	python3 flow/metal_splice.py compare --input $(ECO)/final/dsf_top.def --output $(METAL)/route/dsf_top.def \
+		--nets $(METAL)/route/nets.txt --shapes $(METAL)/route/shapes_input.txt $(METAL)/route/shapes.txt \
+		--arrivals $(METAL)/route/arrivals_input.txt $(METAL)/route/arrivals.txt > $(METAL)/route/compare.log \
+		|| { tail -20 $(METAL)/route/compare.log; exit 1; }
+	head -16 $(METAL)/route/compare.log
+	cp $< $@
+
+metal-final: $(METAL)/final/dsf_top.odb
+
+$(METAL)/final/inputs.sha256: $(METAL)/route/done FORCE
+	@test -f $(METAL_RESULTS)/6_final.odb || rm -f $@
+	$(hash_inputs)
+
+$(METAL)/final/dsf_top.odb: $(METAL)/final/inputs.sha256
+	rm -rf $(METAL_RESULTS) $(BUILD)/orfs/logs/ihp-sg13g2/dsf/metal $(BUILD)/orfs/reports/ihp-sg13g2/dsf/metal
+	mkdir -p $(METAL_RESULTS) $(METAL)/final
+	FINAL_DEF=$(METAL)/route/dsf_top.def FINAL_ODB=$(METAL_RESULTS)/6_1_fill.odb $(LAYOUT) flow/final_db.tcl \
+		> $(METAL)/final/fill_db.log 2>&1 || { tail -20 $(METAL)/final/fill_db.log; exit 1; }
+	cp $(ECO)/final/dsf_top.sdc $(METAL_RESULTS)/5_route.sdc
+	cp $(ECO)/final/dsf_top.sdc $(METAL_RESULTS)/6_1_fill.sdc
+	$(FLOW) FLOW_VARIANT=metal do-6_final.sdc do-6_report do-gds
+	cp $(METAL_RESULTS)/6_final.def $(METAL)/final/dsf_top.def
+	cp $(METAL_RESULTS)/6_final.v $(METAL)/final/dsf_top.v
+	cp $(METAL_RESULTS)/6_final.spef $(METAL)/final/dsf_top.spef
+	cp $(METAL_RESULTS)/6_final.gds $(METAL)/final/dsf_top.gds
+	cp $(ECO)/final/chains.txt $(METAL)/final/chains.txt
+	FINAL_DEF=$(METAL)/final/dsf_top.def FINAL_ODB=$@.new openroad -exit -no_init -threads $(THREADS) \
+		flow/final_db.tcl > $(METAL)/final/final_db.log 2>&1 || { tail -20 $(METAL)/final/final_db.log; exit 1; }
+	mv $@.new $@
+
 # The whole sign-off of each revision at its release bars, one after the other, and the project's own
 # checks of each final netlist and layout; every part runs, and any failure fails.
-signoff: $(BUILD)/final/dsf_top.odb $(ECO)/final/dsf_top.odb
+signoff: $(BUILD)/final/dsf_top.odb $(ECO)/final/dsf_top.odb $(METAL)/final/dsf_top.odb $(METAL)/synth/dsf_top.v
 	status=0; \
 	signoff run signoff/dsf.toml --release -j $(THREADS) --out build/signoff/dsf || status=1; \
 	WORK=build/tests/scan_shift tests/scan/scan_shift.sh $(BUILD)/final/dsf_top.v $(RESULTS)/chains.txt || status=1; \
@@ -233,6 +299,11 @@ signoff: $(BUILD)/final/dsf_top.odb $(ECO)/final/dsf_top.odb
 	WORK=build/tests/four_state_eco tests/xprop/four_state.sh $(ECO)/final/dsf_top.v || status=1; \
 	LAYOUT_CHECK_DIR=build/layout_eco tests/layout/run.sh $(ECO)/final || status=1; \
 	python3 tests/layout/grid_frozen.py $(BUILD)/final/dsf_top.def $(ECO)/final/dsf_top.def || status=1; \
+	signoff run signoff/dsf_metal.toml --release -j $(THREADS) --out build/signoff/dsf_metal || status=1; \
+	WORK=build/tests/scan_shift_metal tests/scan/scan_shift.sh $(METAL)/final/dsf_top.v $(METAL)/final/chains.txt || status=1; \
+	WORK=build/tests/four_state_metal tests/xprop/four_state.sh $(METAL)/final/dsf_top.v || status=1; \
+	LAYOUT_CHECK_DIR=build/layout_metal tests/layout/run.sh $(METAL)/final || status=1; \
+	python3 tests/layout/grid_frozen.py $(ECO)/final/dsf_top.def $(METAL)/final/dsf_top.def || status=1; \
 	exit $$status
 
 # views for the chip, for both revisions, each Liberty corner written in a session of its own
@@ -257,9 +328,10 @@ define handoff_views
 	ls $(1)
 endef
 
-handoff: $(BUILD)/final/dsf_top.odb $(ECO)/final/dsf_top.odb
+handoff: $(BUILD)/final/dsf_top.odb $(ECO)/final/dsf_top.odb $(METAL)/final/dsf_top.odb
 	$(call handoff_views,$(BUILD)/handoff,$(BUILD)/final,$(RESULTS)/6_final.odb)
 	$(call handoff_views,$(ECO)/handoff,$(ECO)/final,$(ECO_RESULTS)/6_final.odb)
+	$(call handoff_views,$(METAL)/handoff,$(METAL)/final,$(METAL_RESULTS)/6_final.odb)
 
 ci-flow: $(BUILD)/gplace/checks.log $(BUILD)/equivalence/verdict
 

@@ -114,7 +114,9 @@ def splice(args):
         del nets[name]
         order.remove(name)
     for name in routed + free:
-        if name not in new_nets or '+ ROUTED' not in new_nets[name]:
+        # a net left with its driver alone has no wires to route
+        alone = name in new_nets and len(POINT.findall(new_nets[name].split('+')[0])) < 2
+        if name not in new_nets or '+ ROUTED' not in new_nets[name] and not alone:
             sys.exit(f'metal_splice: {args.routed} has no wires for {name}')
         if name in free and wires(new_nets[name]) == wires(nets[name]):
             continue

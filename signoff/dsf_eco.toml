@@ -11,31 +11,39 @@ gds = "build/eco/final/dsf_top.gds"
 start = "build/dsf/final/dsf_top.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopMetal1", "TopVia1"]
-# names from the frozen check's snapshots of run 40 (runs/frozen_changes.py on its sign-off folder): gates
+# names from the frozen check's snapshots of run 43 (runs/frozen_changes.py on its sign-off folder): gates
 # that the ECO swept as dead, cells that its legalisation moved, and the urgent flag, a new sink on a
-# clock leaf. They hold while the base and ECO flows stay deterministic at six threads.
+# clock leaf. No spare cell is among them. They hold while the base and ECO flows stay deterministic at
+# six threads.
 except = [
-    "_24493_",
     "_25039_",
+    "_25983_",
     "_26211_",
     "_26998_",
     "_26999_",
+    "rebuffer54349",
+    "rebuffer54371",
     "_24476_",
+    "_24487_",
+    "_25259_",
+    "_25261_",
+    "_25479_",
     "_25485_",
-    "_26518_",
-    "_27757_",
+    "_25729_",
+    "_26203_",
+    "_26889_",
+    "_27877_",
+    "_27880_",
+    "_27997_",
+    "_27999_",
+    "_28001_",
     "_28005_",
-    "_28078_",
-    "fanout47290",
-    "load_slew49191",
-    "load_slew49346",
-    "rebuffer52443",
-    "rebuffer54649",
-    "rebuffer55034",
-    "remap54797",
-    "u_buffer.g_bank\\[3\\].u_bank.u_macro_464",
-    "u_packer.acc\\[25\\]$_DFFE_PP0P_",
-    "u_packer.acc\\[51\\]$_DFFE_PP0P_",
+    "_28027_",
+    "load_slew49959",
+    "load_slew50346",
+    "rebuffer54381",
+    "u_bank_arb.row_active$_DFFE_PP0P_",
+    "u_packer.entry\\[0\\]\\[21\\]$_DFFE_PP_",
     "u_framer.row_urgent$_DFF_PP0_",
 ]
 reason = "the ECO revision keeps the base's macros, pins, clock tree and power grid. The cells listed are the change itself, which the goals count; the Metal5 straps share their layer with signal wires, so a script of the project compares the supply nets' shapes"
