@@ -34,6 +34,7 @@ step function signoff run signoff/dsf.toml --only lock,design,bench,coverage,mut
 step units tests/units/run.sh
 step grant_trace tests/grant_trace/run.sh
 step power_classes tests/power/run.sh
+step sram_window tests/sram_window/run.sh
 step flow make ci-flow
 step floorplan make check-floorplan
 step early signoff run signoff/dsf.toml --early build/dsf/place/dsf_top.def --out build/signoff/ci-early
