@@ -168,6 +168,81 @@ proc legalise {before} {
     }
     check_placement
 }
+# A new flop takes its clock from the nearest leaf of the free-running tree that has room. The netlist
+# update hung the urgent flag on a branch net 0.77 ns ahead of the leaves (0.95 ns of skew at sign-off).
+proc clock_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return NULL
+}
+proc free_running {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver [clock_driver $net]
+        if {$driver eq "NULL"} {
+            return [expr {[llength [$net getBTerms]] > 0}]
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net NULL
+        foreach term [$driver getITerms] {
+            if {[$term isInputSignal]} {
+                set net [$term getNet]
+            }
+        }
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+        continue
+    }
+    set sinks [lmap term [$net getITerms] {expr {[$term isInputSignal] ? [$term getInst] : [continue]}}]
+    if {[llength $sinks] == 0 || [llength $sinks] >= 8} {
+        continue
+    }
+    set registers 1
+    foreach sink $sinks {
+        if {![regexp {^sg13g2_s?df} [[$sink getMaster] getName]]} {
+            set registers 0
+        }
+    }
+    if {$registers && [free_running $net]} {
+        lappend leaves $net
+    }
+}
+foreach inst $new_cells {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set best NULL
+    set best_distance 1e12
+    foreach net $leaves {
+        set driver [[clock_driver $net] getBBox]
+        set distance [expr {abs([$driver xMin] - [$box xMin]) + abs([$driver yMin] - [$box yMin])}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        error "eco: no clock leaf with room for [$inst getName]"
+    }
+    set old [[$clock getNet] getName]
+    $clock connect $best
+    puts [format "eco: clock of %s from %s to %s, %.1f um from its leaf buffer" [$inst getName] $old \
+        [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
 legalise $before
 
 # wires of the nets whose pins changed or moved are routed again

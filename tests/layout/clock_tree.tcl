@@ -40,7 +40,14 @@ foreach line [split $annotation \n] {
 # The value midway between early and late arrival takes off the symmetric 5% derates of the constraints.
 set arrivals {core_clk {} cfg_clk {} A_CLK {}}
 set unclocked 0
+set spares 0
+set named {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
+    # spare flops have their clock tied until a metal change connects it
+    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+        incr spares
+        continue
+    }
     set clocks [get_property $pin clocks]
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
@@ -55,6 +62,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     }
     set arrival [expr {($early + $late) / 2}]
     dict lappend arrivals $group $arrival
+    lappend named [list $arrival $group [get_full_name $pin]]
     if {$group eq "A_CLK"} {
         puts [format "%s at %.3f ns" [get_full_name $pin] $arrival]
     }
@@ -82,6 +90,11 @@ dict for {group values} $arrivals {
     puts [format "%s %d pins, insertion delay %.3f %.3f %.3f ns, skew %.3f ns" \
         $group [llength $values] $least $mean $most [expr {$most - $least}]]
 }
+
+foreach entry [lrange [lsort -real -index 0 [lsearch -all -inline -index 1 $named core_clk]] 0 4] {
+    puts [format "early core_clk register %s at %.3f ns" [lindex $entry 2] [lindex $entry 0]]
+}
+puts "$spares spare flop clock pins left out"
 
 # SRAM taps ahead of the registers
 set register_mean [lindex [dict get $figures core_clk] 1]

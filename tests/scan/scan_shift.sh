@@ -30,8 +30,8 @@ longest=$(printf '%s\n' "${length[@]}" | sort -n | tail -1)
 [ "$shortest" -gt 0 ] || fail "a chain is empty in $chains"
 [ $((longest - shortest)) -le 1 ] || fail "chain lengths $shortest to $longest differ by more than one flop"
 
-# every scan flop of the netlist is in a chain
-flops=$(grep -cE '^\s*sg13g2_sdfrbpq?_[0-9]+ ' "$netlist")
+# every scan flop of the netlist is in a chain, but for the spares, whose clock is tied
+flops=$(grep -E '^\s*sg13g2_sdfrbpq?_[0-9]+ ' "$netlist" | grep -cvE '^\s*\S+ spare_')
 listed=$(wc -l <"$chains")
 [ "$flops" -eq "$listed" ] || fail "$flops scan flops in the netlist, $listed in $chains"
 
