@@ -284,7 +284,7 @@ arrival plus 0.12 ns for the buffer and 1 ps a micron for the wire, and of the
 first ten the one that brings the bank closest to the target, measured once
 connected, is kept. A node takes at most two tap buffers. The target is 0.5 ns
 ahead of the mean arrival at the registers. The lead serves hold at the bank
-inputs, at A_DIN of banks 6 and 7 above all, and the read path needs none (see
+inputs, at A_DIN of banks 2 and 3 above all, and the read path needs none (see
 SRAM clock window below).
 
 Then the constraints are read again with ``clock_tree_built`` set, so that the
@@ -481,71 +481,70 @@ buffers' inputs connected and disconnected.
 SRAM clock window
 ~~~~~~~~~~~~~~~~~
 
-The window below was derived on run 34 (release 1.0) and has not been
-derived again on release 1.1; run 40's leads (0.33 to 0.61 ns at the slow
-corner on the flow's extraction) lie inside it, and its sign-off meets setup
-and hold at every bank pin.
+The window below was derived on run 43 (release 1.2) with
+``runs/sram_window.py``. Release 1.0's window (run 34) was 0.25 to 1.33 ns.
 
 A bank's clock may stand ahead of the registers within a window that the bank's
 paths set. Its lead is counted from the mean core_clk register arrival at
-the slow corner on the sign-off's extraction, which is 2.201 ns in run 34.
+the slow corner on the sign-off's extraction, which is 1.527 ns in run 43.
 Moving a bank's clock earlier changes the slack of each of its paths by that
 amount times the derate on the SRAM side of the path. Each bound on the lead
 is therefore the present lead plus the path's slack over 0.95 where the SRAM
 clock is taken early (setup at the bank inputs, hold at the read registers), or
 minus the slack over 1.05 where it is taken late (setup at the read registers,
 hold at the bank inputs). A bound found at the fast corner is scaled to the slow
-corner by the bank's ratio of slow to fast lead, which is 2.12 to 2.40.
+corner by the bank's ratio of slow to fast lead, which is 2.12 to 2.35.
 The common path credit is taken as it stands.
 
-The read path needs no lead. Its worst bank is bank 4, with these terms.
+The read path needs no lead. Its worst bank is bank 6, with these terms.
 
-.. list-table:: Read path, bank 4, run 34, slow corner
+.. list-table:: Read path, bank 6, run 43, slow corner
    :header-rows: 1
 
    * - term
      - ns
    * - SRAM clock at A_CLK, late
-     - 1.881
-   * - A_CLK to A_DOUT, slow view at 0.095 ns clock slew and 0.005 pF, late
-     - 5.461
+     - 1.082
+   * - A_CLK to A_DOUT, slow view at 0.401 ns clock slew and 0.006 pF, late
+     - 5.552
    * - wire to the read register
      - 0.000
-   * - read register clock, early, with the common path credit of 0.124
-     - 2.240
+   * - read register clock, early, with the common path credit of 0.048
+     - 1.559
    * - read register setup (``sg13g2_sdfrbpq_1``)
-     - 0.323
+     - 0.320
    * - setup uncertainty
      - 0.220
    * - slack
-     - +1.856
+     - +1.885
 
-The lead of bank 4 (0.410 ns) could fall by 1.856 / 1.05 ns, so the read
-path holds with the SRAM clock up to 1.36 ns after the register mean, and every
-bank allows 1.34 to 1.43 ns after it. Hold at the read registers is met by
-1.51 ns at the fast corner and 4.18 ns at the slow one, which allows leads
-above 3.8 ns.
+The lead of bank 6 (0.496 ns) could fall by 1.885 / 1.05 ns, so the read
+path holds with the SRAM clock up to 1.30 ns after the register mean, and every
+bank allows 1.30 to 1.46 ns after it. Hold at the read registers is met by
+1.48 ns at the fast corner and 4.27 ns at the slow one, which allows leads
+above 3.9 ns.
 
 The upper bound comes from setup at the bank inputs on the arbiter loop. The
-worst is bank 6 A_DIN[0], from ``u_packer.word_valid``. The data arrives at
-8.928 ns (launch clock 2.306 ns and 6.622 ns of logic), against the SRAM
-clock's early arrival of 1.631 ns, an input setup of -0.772 ns from the slow
-view, 0.22 ns of uncertainty and 0.047 ns of common path credit, with +0.802 ns
-of slack. The bank's lead of 0.484 ns may therefore grow to
-0.484 + 0.802 / 0.95 = 1.33 ns.
+worst is bank 3 A_ADDR[2], from ``u_bank_arb.column_active[0]``. The address
+arrives at 8.129 ns (launch clock 1.646 ns and 6.483 ns of logic), against the
+SRAM clock's early arrival of 1.043 ns, an input setup of -0.431 ns from the
+slow view, 0.22 ns of uncertainty and 0.048 ns of common path credit, with
++0.674 ns of slack. The bank's lead of 0.429 ns may therefore grow to
+0.429 + 0.674 / 0.95 = 1.14 ns. Bank 2 comes next, at A_ADDR[1] from
+``u_bank_arb.column_active[1]`` (1.30 ns).
 
 The lower bound comes from hold at the bank inputs, and it is what the lead
-is for. The worst is bank 6 A_DIN[51] at the fast corner, from
-``u_rs_enc.g_lane[0].words[0][51]`` through a hold buffer. The data arrives at
-1.224 ns (launch clock 0.889 ns and 0.335 ns of logic), against the SRAM
-clock's late arrival of 0.743 ns, a hold time of 0.386 ns from the fast view,
-0.05 ns of uncertainty and 0.056 ns of common path credit, with +0.101 ns of
-slack. The bank's fast-corner lead of 0.202 ns may fall to 0.106 ns, which is
-0.25 ns at the slow corner with this bank's ratio of 2.40. The same pin at the
-slow corner allows 0.17 ns. Bank 7 comes next, at A_DIN[50] from the
-neighbouring word bit.
+is for. The worst is bank 2 A_DIN[44] at the fast corner, from
+``u_packer.word[44]`` through two gates and no hold buffer. The data arrives at
+1.042 ns (launch clock 0.725 ns and 0.317 ns of logic), against the SRAM
+clock's late arrival of 0.521 ns, a hold time of 0.384 ns from the fast view,
+0.05 ns of uncertainty and 0.023 ns of common path credit, with +0.110 ns of
+slack. The bank's fast-corner lead of 0.207 ns may fall to 0.102 ns, which is
+0.22 ns at the slow corner with this bank's ratio of 2.14. The same pin at the
+slow corner allows 0.16 ns. Bank 3 comes next, at the same bit from the same
+register (0.21 ns).
 
-.. list-table:: Window of each bank, run 34 (ns ahead of the register mean, slow corner)
+.. list-table:: Window of each bank, run 43 (ns ahead of the register mean, slow corner)
    :header-rows: 1
 
    * - bank
@@ -555,71 +554,111 @@ neighbouring word bit.
      - upper bound
      - from
    * - 0
-     - 0.461 (0.217)
-     - 0.16
-     - A_DIN hold, fast
-     - 2.07
-     - A_DIN setup
-   * - 1
-     - 0.455 (0.215)
+     - 0.388 (0.167)
      - 0.05
      - A_DIN hold, fast
-     - 1.69
-     - A_DIN setup
+     - 2.02
+     - A_ADDR setup
+   * - 1
+     - 0.498 (0.233)
+     - 0.07
+     - A_DIN hold, fast
+     - 2.25
+     - A_ADDR setup
    * - 2
-     - 0.458 (0.208)
+     - 0.444 (0.207)
+     - 0.22
+     - A_DIN hold, fast
+     - 1.30
+     - A_ADDR setup
+   * - 3
+     - 0.429 (0.202)
      - 0.21
      - A_DIN hold, fast
-     - 1.48
-     - A_WEN setup
-   * - 3
-     - 0.460 (0.209)
-     - 0.23
-     - A_DIN hold, fast
-     - 1.80
-     - A_DIN setup
+     - 1.14
+     - A_ADDR setup
    * - 4
-     - 0.410 (0.188)
-     - 0.02
+     - 0.506 (0.216)
+     - 0.01
      - A_DIN hold, fast
-     - 1.54
+     - 1.88
      - A_DIN setup
    * - 5
-     - 0.412 (0.188)
-     - 0.00
+     - 0.567 (0.263)
+     - 0.17
+     - A_DIN hold, slow
+     - 1.78
+     - A_ADDR setup
+   * - 6
+     - 0.496 (0.221)
+     - 0.02
      - A_DIN hold, fast
      - 1.41
-     - A_DIN setup
-   * - 6
-     - 0.484 (0.202)
-     - 0.25
-     - A_DIN hold, fast
-     - 1.33
-     - A_DIN setup
-   * - 7
-     - 0.481 (0.201)
-     - 0.24
-     - A_DIN hold, fast
-     - 1.38
      - A_ADDR setup
+   * - 7
+     - 0.458 (0.201)
+     - 0.06
+     - A_DIN hold, fast
+     - 1.86
+     - A_DIN setup
 
-With one lead for all banks the window is 0.25 to 1.33 ns, both ends set by
-bank 6, and the target of 0.5 ns lies inside it. In run 31 it was 0.33 to
-1.18 ns. The measured leads of 0.41 to 0.48 ns on the sign-off's extraction
-(0.41 to 0.50 ns in the layout check) lie inside the common window and inside
-each bank's window, at least 0.22 ns above the bank's lower bound (bank 3) and
-0.84 ns below its upper bound (bank 6). Both bounds can move. Hold repair can
-raise a lower bound by delaying the A_DIN paths, and setup repair can raise the
+With one lead for all banks the window is 0.22 to 1.14 ns, the lower end set by
+bank 2 and the upper by bank 3, and the target of 0.5 ns lies inside it. The
+measured leads of 0.388 to 0.567 ns lie inside the common window and inside
+each bank's window, at least 0.215 ns above the bank's lower bound and 0.709 ns
+below its upper bound (both bank 3). Both bounds can move. Hold repair can
+lower a lower bound by delaying the A_DIN paths, and setup repair can raise an
 upper bound by shortening the paths into the bank inputs.
+
+The ECO and metal revisions keep the base's clock tree, and each is checked
+against this window and against the window of its own sign-off. In the ECO
+revision (run 43e) every lead is within 0.002 ns of run 43's but bank 0's,
+whose clock pin arrives 0.009 ns later, for a lead of 0.381 ns. In the metal
+revision the register mean and every bank clock arrive 0.001 ns later than in
+the ECO revision, so its leads equal the ECO revision's and no clock wiring
+moved. The metal revision's figures come from the sign-off's slack check alone,
+run on its final layout, and are to be confirmed by its whole sign-off. Against
+run 43's window both revisions keep at least 0.217 ns above the lower bound and
+0.707 ns below the upper bound (bank 3). The ECO's arbitration lengthens the
+paths into the bank inputs, so the upper bounds of its own sign-off lie lower,
+0.94 ns at bank 3 with +0.483 ns of slack at A_ADDR[2]. Its lower bounds stay
+within 0.01 ns of run 43's but bank 7's, which is 0.12 ns from
+``u_framer.row_urgent`` (0.08 ns in the metal revision).
+
+.. list-table:: Leads of the three revisions against their own windows (ns, slow corner)
+   :header-rows: 1
+
+   * - revision
+     - leads (fast)
+     - window
+     - above the bank's lower bound
+     - below the bank's upper bound
+   * - base, run 43
+     - 0.388 to 0.567 (0.167 to 0.263)
+     - 0.22 to 1.14
+     - 0.215, bank 3
+     - 0.709, bank 3
+   * - ECO, run 43e
+     - 0.381 to 0.569 (0.164 to 0.263)
+     - 0.22 to 0.94
+     - 0.215, bank 3
+     - 0.508, bank 3
+   * - metal, slack check only
+     - 0.381 to 0.569 (0.164 to 0.263)
+     - 0.22 to 0.94
+     - 0.215, bank 3
+     - 0.506, bank 3
 
 The window is refreshed from the sign-off of the run. For each bank and corner,
 the worst setup and hold slack is taken from ``sta.tsv`` under
 ``timing/func/<corner>/`` at A_ADDR, A_MEN, A_WEN and A_REN, at A_DIN, and at
 the read registers' D pins whose startpoint is an A_DOUT pin. The leads are
 the midpoint arrivals at the A_CLK pins against the mean of the core_clk
-register clock pins, read with the sign-off's SPEF of each corner. The terms
-of the worst paths come from ``report_checks`` with ``-format
-full_clock_expanded``.
+register clock pins, read with the sign-off's SPEF of each corner. The script
+does both, and it stops on a missing file, section or line that it cannot
+read, and on a layout other than the one the sign-off judged. The terms of the
+worst paths come from ``report_checks`` with ``-format full_clock_expanded``,
+which the script keeps for every bank and corner.
 
 Routing
 -------
