@@ -58,7 +58,7 @@ def check_layout(signoff, layout):
     if len(names) != 1:
         raise Failure(f"{layout} is not the layout that {record} signed off")
     name, = names
-    return name
+    return name, digest
 
 
 # worst slack of each bank at its inputs and read registers
@@ -160,8 +160,9 @@ def describe(bound, corner, slack, pin, startpoint):
 
 
 def window(signoff, layout, work, reuse):
-    name = check_layout(signoff, layout)
+    name, digest = check_layout(signoff, layout)
     os.makedirs(work, exist_ok=True)
+    stamp = os.path.join(work, "layout.sha256")
 
     # timer sessions, one thread each
     folders = {corner: corner_folder(signoff, corner) for corner in CORNERS}
@@ -174,6 +175,10 @@ def window(signoff, layout, work, reuse):
         sessions = [run_timer(corner, os.path.abspath(layout), *files[corner]) for corner in CORNERS]
         for session in sessions:
             session.wait()
+        with open(stamp, "w") as stream:
+            stream.write(digest + "\n")
+    elif open(need_file(stamp, "layout stamp")).read().strip() != digest:
+        raise Failure(f"the timer logs in {work} belong to another layout")
 
     leads = {}
     means = {}

@@ -15,6 +15,7 @@ layout = os.path.join(folder, "dsf_top.odb")
 os.makedirs(os.path.join(folder, "parasitics"))
 open(layout, "w").write("layout\n")
 digest = hashlib.sha256(open(layout, "rb").read()).hexdigest()
+open(os.path.join(folder, "layout.sha256"), "w").write(digest + "\n")
 json.dump({"inputs": {"build/dsf/final/dsf_top.odb": digest}}, open(os.path.join(folder, "report.json"), "w"))
 
 slacks = {
@@ -93,6 +94,10 @@ expect unfinished 1 "did not finish"
 make_case "$work/other_layout"
 echo changed >> "$work/other_layout/dsf_top.odb"
 expect other_layout 1 "is not the layout"
+
+make_case "$work/stale_logs"
+echo 0 > "$work/stale_logs/layout.sha256"
+expect stale_logs 1 "belong to another layout"
 
 make_case "$work/hold_short"
 sed -i 's/^\(slack\tmin\thold\t0\t\)0\.210000\(\tu_buffer.g_bank\[2\].u_bank.u_macro\/A_DIN\)/\1-0.105000\2/' \
