@@ -173,8 +173,14 @@ def window(signoff, layout, work, reuse):
         files[corner] = (spef, os.path.join(work, f"timer_{corner}.log"), os.path.join(work, f"paths_{corner}.rpt"))
     if not reuse:
         sessions = [run_timer(corner, os.path.abspath(layout), *files[corner]) for corner in CORNERS]
-        for session in sessions:
-            session.wait()
+        for corner, session in zip(CORNERS, sessions):
+            try:
+                code = session.wait(timeout=900)
+            except subprocess.TimeoutExpired:
+                session.kill()
+                raise Failure(f"the timer session of the {corner} corner ran past 15 minutes")
+            if code != 0:
+                raise Failure(f"the timer session of the {corner} corner ended with exit {code} ({files[corner][1]})")
         with open(stamp, "w") as stream:
             stream.write(digest + "\n")
     elif open(need_file(stamp, "layout stamp")).read().strip() != digest:
