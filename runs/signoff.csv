@@ -1,31 +1,31 @@
 name,figure,value
 dsf,bench_set_cycles,941
 dsf,bench_short_set_cycles,1029
-dsf,cell_area_um2,691885
-dsf,core_area_um2,2.5527e+06
-dsf,die_area_um2,2.69387e+06
+dsf,cell_area_um2,702969
+dsf,core_area_um2,2.5951e+06
+dsf,die_area_um2,2.73744e+06
 dsf,excepted_endpoints,0
 dsf,exceptions,4
-dsf,hold_slack_ns,0.051727
+dsf,hold_slack_ns,0.087356
 dsf,period_ns,7.5
-dsf,power_mw,39.7378
-dsf,setup_slack_ns,0.531639
+dsf,power_mw,39.3129
+dsf,setup_slack_ns,0.673516
 dsf,synth_cells,30039
 dsf,timed_endpoints,35152
-dsf,wire_length_um,3.00058e+06
+dsf,wire_length_um,2.98339e+06
 dsf_eco,bench_pressure_set_cycles,929
 dsf_eco,bench_set_cycles,935
 dsf_eco,bench_short_set_cycles,1039
-dsf_eco,cell_area_um2,692616
-dsf_eco,cells_disturbed,66
-dsf_eco,core_area_um2,2.5527e+06
-dsf_eco,die_area_um2,2.69387e+06
+dsf_eco,cell_area_um2,703857
+dsf_eco,cells_disturbed,92
+dsf_eco,core_area_um2,2.5951e+06
+dsf_eco,die_area_um2,2.73744e+06
 dsf_eco,excepted_endpoints,0
 dsf_eco,exceptions,4
-dsf_eco,hold_slack_ns,0.051778
+dsf_eco,hold_slack_ns,0.087359
 dsf_eco,period_ns,7.5
-dsf_eco,power_mw,39.756
-dsf_eco,setup_slack_ns,0.557872
+dsf_eco,power_mw,39.3398
+dsf_eco,setup_slack_ns,0.606029
 dsf_eco,synth_cells,29848
 dsf_eco,timed_endpoints,35158
-dsf_eco,wire_length_um,3.00905e+06
+dsf_eco,wire_length_um,2.9914e+06

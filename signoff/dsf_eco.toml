@@ -11,7 +11,7 @@ gds = "build/eco/final/dsf_top.gds"
 start = "build/dsf/final/dsf_top.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopMetal1", "TopVia1"]
-# names from the frozen check's snapshots of run 43 (runs/frozen_changes.py on its sign-off folder): gates
+# names from the frozen check's snapshots of run 44 (runs/frozen_changes.py on its sign-off folder): gates
 # that the ECO swept as dead, cells that its legalisation moved, and the urgent flag, a new sink on a
 # clock leaf. No spare cell is among them. They hold while the base and ECO flows stay deterministic at
 # six threads.
@@ -24,25 +24,34 @@ except = [
     "rebuffer54349",
     "rebuffer54371",
     "_24476_",
+    "_24484_",
     "_24487_",
+    "_24789_",
+    "_24801_",
     "_25259_",
-    "_25261_",
     "_25479_",
     "_25485_",
-    "_25729_",
-    "_26203_",
-    "_26889_",
-    "_27877_",
-    "_27880_",
+    "_25730_",
+    "_27828_",
     "_27997_",
     "_27999_",
-    "_28001_",
-    "_28005_",
     "_28027_",
+    "_34490_",
+    "_39057_",
+    "_39802_",
+    "fanout50455",
+    "load_slew47425",
     "load_slew49959",
     "load_slew50346",
+    "rebuffer53311",
+    "rebuffer54082",
     "rebuffer54381",
+    "rebuffer54485",
+    "rebuffer54988",
+    "remap53715",
     "u_bank_arb.row_active$_DFFE_PP0P_",
+    "u_packer.acc\\[17\\]$_DFFE_PP0P_",
+    "u_packer.acc\\[76\\]$_DFFE_PP0P_",
     "u_packer.entry\\[0\\]\\[21\\]$_DFFE_PP_",
     "u_framer.row_urgent$_DFF_PP0_",
 ]
