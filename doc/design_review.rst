@@ -340,6 +340,59 @@ before its RTL was written.
      - the metal bench's ``workload`` and ``credit_pressure`` runs (interval
        figures and ``STATUS`` reads), the generator's edge checks on the metal
        ``credit_pressure`` case, the grant-trace test in metal mode
+   * - MR-2
+     - Spares lost when the ECO is made again. The ECO's chain step stops on a
+       spare scan flop with a tied scan enable, the router's netlist update
+       removes cells without loads, so every spare goes, and exceptions renewed
+       from the frozen check would hide it.
+     - serious
+     - The chain step passes spare flops by name. The ECO script records the
+       spares and their tie nets before the update and puts back any that it
+       drops, and stops if a spare's cell or place differs from the base. No
+       spare may stand among the frozen exceptions.
+     - ``make eco-final`` (run 44e: 1,230 spares, none dropped, all in their
+       base places), the ECO's frozen check and its exception list (no
+       ``spare_*`` name), ``runs/frozen_changes.py``
+   * - MR-3
+     - Spare flops against the tree builder and the scan stitch. A held
+       (dont_touch) spare flop stops the tree builder, and the stitch collects
+       every scan flop and stops on a tie-driven clock.
+     - serious
+     - Spare flops are fixed in place without dont_touch and left out of the
+       stitch by name. The scan shift and clock tree checks leave them out too.
+     - run 43 (tree built with 68 spare flops in place), the scan shift
+       simulation of all three revisions (every other flop in a chain), the
+       layout check's clock trees (68 spare clock pins left out)
+   * - MR-4
+     - The new wire loads the arbiter loop through the flag. The flag stands in
+       the central channel among its arbiter mask loads, a wire of about
+       0.5 mm on its net would slow the one-cycle loop, and metal cannot upsize
+       the flop.
+     - serious
+     - Bit 4 leaves the flag's net through a reserve buffer beside the flag,
+       and a spare buffer near the control registers drives the rest of the
+       wire. The loop slack through the flag is recorded before and after.
+     - ``runs/flag_paths.tcl`` on the sign-off extraction of runs 44e and 44m
+       (Metal revision section of the floorplan document)
+   * - MR-5
+     - An antenna or hold fault with no legal repair. An incremental route
+       moves neighbours and clock trunks and can break antenna rules, and
+       diodes and hold buffers would be new cells, which the frozen base layers
+       forbid. Fast-corner hold was +0.052 ns in release 1.1.
+     - serious
+     - Each spare group holds an antenna diode and a delay cell. Every other
+       net is held while the changed nets route, antennas are cured by metal
+       bridges, and the clock arrivals are compared before and after.
+     - ``make metal-final`` (rule and antenna faults 0, clock arrivals within
+       2.6 ps, 30 changed nets and 1 freed neighbour moved), the sign-off's
+       frozen, antenna and hold checks of ``dsf_metal``
+   * - MR-6
+     - Repair gives shared spare ties back one a pin, which adds area.
+     - minor
+     - The spare gates, their ties and tie nets are held against repair, and
+       the ties are counted in the spare groups' area and the utilisation.
+     - the utilisation check of run 43 (55.81%), the power table's ``spares``
+       class (1,230 cells)
 
 Suspected cases
 ---------------

@@ -21,38 +21,43 @@ The core is sized for 56% utilisation, counted as standard cells without fill
 and decap plus macros, over the core area. The outline is frozen on the
 standard-cell area of a routed layout, which holds the scan flops, the clock
 tree, the hold buffers and every repair. ``flow/outline.tcl`` derives the core
-and die from that figure. Since release 1.1 the figure is run 39's: one clock
-gate for each enable and a tree of 1,146 cells in place of 3,105 brought the
-routed cells from 733,478 um2 (run 34) to 685,014 um2, 54.20% of the old core,
-outside the project's check of 56% +- 1. Run 40 on the new outline lands at
-56.31%.
+and die from that figure. Release 1.1 took run 39's figure, after one clock gate
+for each enable and a much smaller tree brought the routed cells from
+733,478 um2 (run 34) to 685,014 um2. Release 1.2 takes run 40's 691,980 um2 and
+adds the spare groups' 15,600 um2, which count in the utilisation. Run 43 lands
+at 55.81%.
 
 .. list-table:: Outline
    :header-rows: 1
 
    * - item
      - release 1.0 (runs 20 to 37)
-     - release 1.1 (run 40 on)
+     - release 1.1 (runs 40 to 42)
+     - release 1.2 (run 43 on)
    * - standard cells, routed, without fill
      - 731,601 um2 (run 19)
      - 685,014 um2 (run 39)
+     - 691,980 um2 (run 40) and 15,600 um2 of spares
    * - macros (8 x 784.48 x 118.78 um)
+     - 745,444 um2
      - 745,444 um2
      - 745,444 um2
    * - core area at 56%
      - 2,637,581 um2
      - 2,554,389 um2
+     - 2,594,786 um2
    * - core (3:2, on the 0.48 x 3.78 um site grid)
      - 1,989.12 x 1,326.78 um
      - 1,957.44 x 1,304.10 um
+     - 1,972.80 x 1,315.44 um
    * - die (core plus 64 sites a side across and 4 rows a side upright)
      - 2,050.56 x 1,357.02 um, 2.783 mm2
      - 2,018.88 x 1,334.34 um, 2.694 mm2
+     - 2,034.24 x 1,345.68 um, 2.737 mm2
 
-The banks keep their size, so the 32 um of width that the new core loses come
-out of the central channel, which is about 390 um wide between the columns'
-halos. Its global route ended with 31 to 43 gcell edges over the adjusted
-capacity (with free tracks, see Routing), against one or two in run 34.
+The banks keep their size, so the width of the central channel follows the
+core: about 420 um between the columns in release 1.0, 388 um in release 1.1
+and 404 um in release 1.2.
 
 The die margin beside each column is twice as wide as the one above and below
 the core, because it is the only upright route past the banks on the west and
@@ -129,12 +134,68 @@ Pin channels
 ------------
 
 Each channel mouth carries about 260 data, address and enable wires of two
-banks into the central channel. Placement is held to 20% density over the inner
+banks into the central channel. Placement is held to 10% density over the inner
 160 um of every channel, which keeps the mouth for these wires. The five rows
 along each pin edge, with the keep-out row and the fixed read registers, are
 left out of that zone. Without it the mouths held most of the global-route
-overflow (runs 10 to 18). The channels were widened from 16 to 21 rows for the
-same reason in run 04, and 24 rows did not help (run 13).
+overflow (runs 10 to 18). Across each mouth the halo is 14.4 um wide, two
+gcells beyond the half-macro gcell at the column's edge. The channels are 22
+rows tall. They were widened from 16 to 21 rows in run 04, and to 22 rows in
+release 1.2.
+
+Release 1.1's narrower central channel left 31 gcell edges over the adjusted
+capacity at the west column's lower mouth (run 40). The trials of release 1.2,
+each a full flow run with the spares in place, gave these figures. The figures
+after the repairs count the markers of the congestion reports of the three
+incremental routes.
+
+.. list-table:: Global route at the channel mouths, edges over the adjusted capacity
+   :header-rows: 1
+
+   * - trial
+     - first route
+     - after the step's repairs
+   * - release 1.1 outline (run 40)
+     - 31
+     - 37 to 43
+   * - release 1.2 outline, 21 rows, halo 4.8 um, mouth 20%
+     - 18
+     - 8 to 12
+   * - the same, rest of each channel held to 30%
+     - 32
+     - not read
+   * - the same, rest of each channel held to 45%
+     - 89
+     - not read
+   * - 22 rows, halo 4.8 um, mouth 20%
+     - 6
+     - 5 to 8
+   * - 23 rows, halo 4.8 um, mouth 20%
+     - 141, still falling slowly when stopped
+     - not run
+   * - 22 rows, halo 9.6 um
+     - 4
+     - 3 to 4
+   * - 22 rows, halo 9.6 um, mouth 10%
+     - 2
+     - 3 to 4
+   * - 22 rows, halo 14.4 um, mouth 10% (kept)
+     - 1
+     - 2
+   * - 22 rows, halo 19.2 um, mouth 10%
+     - 1
+     - 2 to 7
+   * - run 43, the kept settings with the reserves at the flag
+     - 4
+     - 2
+
+Holding the rest of each channel to a lower density made the mouths worse,
+because the banks' own steering and tie cells then left the channel and their
+wires crossed the mouth. A 23-row channel moved the bank edges against the
+gcell grid and overflowed everywhere along them. The edges left in run 43 lie
+at the corners where a channel's top meets the bank above it (x 828 to 835 um
+and 1,210 to 1,224 um, y 468 to 554 um), each one track over, all with free
+tracks.
 
 Pins
 ----
@@ -682,15 +743,13 @@ if the router itself fails, so the overflow is read from the step's
 log. Run 33 has the same global route, since run 34
 changed only the routed repair. Run 31 ended with no overflow.
 
-On release 1.1's outline (run 40) the first route ends with 31 gcell edges
-over the adjusted capacity by one track each (Metal2 2, Metal3 12, Metal4 2,
-Metal5 15), and the incremental routes after the step's repairs with 37, 43
-and 42, all with free tracks left. They lie at the inner mouth of the west
-column's lower pin channel (792 to 821 um by 490 to 518 um, 126% of what the
-detailed router can fill), where the central channel, 32 um narrower than in
-release 1.0, takes the channel's wires. The detailed route ends with no
-violation and the sign-off's routing check passes. The first routes of runs 38
-and 39, on the old outline, ended with 7 and 2 such edges.
+On release 1.1's outline (run 40) the first route ended with 31 gcell edges
+over the adjusted capacity by one track each, and the incremental routes after
+the step's repairs with 37, 43 and 42, all at the inner mouth of the west
+column's lower pin channel. Release 1.2 (run 43) ends its first route with 4
+such edges and the incremental routes with 2 each, at the corners of the lower
+mouths (see Pin channels). Each is one track over, with free tracks left. The
+detailed route ends with no violation and the sign-off's routing check passes.
 
 Antennas are repaired after the global route and again by the detailed router.
 Fill cells (``sg13g2_fill_*``, no decap, which breaks the kit's Metal1 spacing
@@ -812,6 +871,20 @@ joins chain 1 after ``u_rs_enc.g_lane[0].g_column[4].u_column.state[133]``
 ``clknet_leaf_64_core_clk``. The frozen exceptions were written anew from the
 frozen check's snapshots (``runs/frozen_changes.py``).
 
+Release 1.2 makes the ECO on the base with spares (run 44e on run 43): 76 cells
+added, 7 removed, 62 resized, 30 moved, 263 nets routed again, no detailed route
+violation. The netlist update keeps only cells that drive something, so the ECO
+script records the spares and their tie nets before it and puts back any that
+it drops (none were dropped in run 44e), and it stops if a spare's cell or place
+differs from the base after the repair. The spare flops are not in the chain
+list. The update hung the urgent flag on a branch net of the tree 0.77 ns ahead
+of the leaves, which gave 0.95 ns of clock skew at sign-off (run 43e). A new
+flop now takes its clock from the nearest free-running leaf with fewer than
+eight sinks: the flag stands at (959.52, 967.68) um, on
+``clknet_leaf_57_core_clk`` 110.9 um from its buffer, and in chain 1 after
+``u_rs_enc.g_lane[0].g_column[4].u_column.state[129]`` (226 um away, 761
+flops). No spare is among the frozen exceptions.
+
 Placement
 ---------
 
@@ -826,6 +899,166 @@ times the congestion (runs 07 and 08). The units are placed by their wires and
 pins. The packer and the framer settle in the bottom strip, the control
 registers under the north pins, and the RS encoder spreads over both strips and
 the central channel.
+
+Spare cells
+-----------
+
+From release 1.2 the base carries spare cells, so that a late fix can be made
+in metal alone on base layers that are already committed. The plan below is
+measured on run 43.
+
+Each spare group holds the cells that small fixes of this design are made of,
+with the cells that a metal-only change needs because it can add none: an
+antenna diode for a rerouted net that breaks an antenna rule, and a delay cell
+for a path that falls short of hold.
+
+.. list-table:: One spare group (228.5 um2)
+   :header-rows: 1
+
+   * - cells
+     - use
+   * - ``sg13g2_inv_1`` x 2, ``sg13g2_nand2_1`` x 2, ``sg13g2_nor2_1`` x 2
+     - inversion and two-input logic
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - AND-OR and OR-AND terms
+   * - ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+     - parity and selection
+   * - ``sg13g2_buf_8``
+     - a long wire or a large load
+   * - ``sg13g2_sdfrbpq_1``
+     - one register
+   * - ``sg13g2_dlygate4sd3_1``
+     - hold on a rerouted path
+   * - ``sg13g2_antennanp``
+     - antenna diode
+   * - ``sg13g2_tielo`` x 4
+     - the group's tied inputs, seven pins each
+
+Every input of a group is tied low through its four tie cells, so that each tie
+net stays below the fanout limit of 8, and the outputs are left open. The gates,
+the tie cells and the tie nets are held against repair (dont_touch). Repair
+would otherwise give each tied pin a tie cell of its own, as it did with the
+banks' ties, so the tie cells are counted in the group's area and in the
+utilisation. The spare flop is tied too, clock and reset included, so it holds
+0 from power-up and the four-state simulation sees no unknown. It is fixed in
+place but not held, because the tree builder stops on a held register, and the
+scan stitch and the ECO's chain list pass it by name (``spare_*``). A metal
+change that uses it connects its clock to the nearest free-running leaf with
+room, its reset to the core reset net, its scan enable to the scan_en net, and
+splices its scan input and output between two neighbouring flops of a chain.
+
+Groups stand on a grid no coarser than 200 um over the standard-cell area:
+columns every 190 um across the core, two rows in each strip, four rows in the
+central channel and one on the centre line of each pin channel, where the inner
+160 um of the channel are kept for the mouth's wires. Eight groups more stand
+around the arbiter, at the urgent flag and at the credit counters and control
+registers. Two reserves of two ``sg13g2_buf_4`` each stand beside the urgent
+flag, where the ECO places it, and under the read data registers of the control
+registers. ``flow/spares.tcl`` places them after the floorplan and before
+global placement, fixed, each at the first free spot of two rows (one row in
+the pin channels) found outward from its grid point, so that placement and
+repair work around them.
+
+.. list-table:: Spares, planned and in run 43
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - run 43
+   * - groups and reserves
+     - about 70 groups, 2 reserves
+     - 68 groups, 2 reserves
+   * - cells
+     - about 1,250
+     - 1,230
+   * - area
+     - about 1% of the standard-cell area of the core
+     - 15,618 um2: 0.84% of the core outside the macros, 2.2% of the standard
+       cells' area
+   * - leakage, typical corner
+     - a few microwatts
+     - 0.21 uW, 2% of the block's leakage (the power table's class ``spares``)
+
+The plan was measured against a real change. Of the 77 cells that the
+urgent-row ECO added in run 40e, 43 find an unused spare of their function
+within 150 um in run 43 (``runs/spare_reach.py``). Every NOR2, flop and buffer
+and 11 of 12 NAND2 find one; 15 of 32 inverters do, since the change put 32
+inverters into the arbiter. None of the 8 AND-OR-INVERT gates with two pairs
+(``a22oi``) and none of the 7 cells of other kinds (``a21o``, ``nor2b``,
+``nor4``, ``or2``) finds one, since the group holds no such cell. The group
+mix covers functions by composition as the metal revision shows (a mux2 serves
+for an AND with an inverted input), but a change of the ECO's size would need
+more inverters near the arbiter.
+
+Metal revision
+--------------
+
+The metal revision (*Porirua-DSF data set formatter*, section on the metal
+revision) is made on the ECO revision's final layout by rewiring alone. No cell
+is added, removed, moved or resized, fill included, and the power grid's
+TopMetal1 and TopVia1 are untouched. ``flow/metal_map.py`` maps the change onto
+spare and existing cells and writes it as connection edits:
+
+* The urgent flag loads when in_flight[7:3] are all 0 and in_flight[2] and
+  in_flight[1] are not both 1. Two NOR2 gates, an AOI21, a NAND2 and a mux2 of
+  the group beside the flag build this from the counter's register outputs, and
+  the flag's D pin moves to the mux output. The ECO's old cone stays in place
+  and drives nothing.
+* ``STATUS`` bit 4 leaves the flag's net through a reserve buffer beside the
+  flag, so that the flag drives one more small pin, and a group's
+  ``sg13g2_buf_8`` near the control registers drives the rest of the wire. The
+  read data of bit 4 becomes ``old | (read & flag)``, where ``read`` is a
+  ``STATUS`` read accepted outside core reset, in an AOI21, an inverter and a
+  mux2 of that group. ``read`` is found in the netlist as the Boolean difference
+  of bit 3's read data with respect to limit_pending, which ``STATUS`` bit 3
+  reads. No single net carries it, and it is taken as the AND of two nets of
+  that cone.
+
+Before writing the edits the script simulates the edited netlist on every
+in_flight count and on 65,536 values with every read address, and compares the
+flag and bit 4 with the rule. The sign-off's equivalence check then proves the
+layout against the resynthesised RTL of the revision.
+
+``flow/metal_route.tcl`` applies the edits to the ECO revision's final DEF,
+turns every other signal net into special wiring with its shapes, and routes
+only the nets whose pins changed, on Metal1 to Metal5, with antennas cured by
+metal alone. A rule fault beside a held net is cleared by a second route in
+which only the nets listed beside the fault may move. ``flow/metal_splice.py``
+puts the new wiring into the ECO's DEF text, so that every other line stays as
+it was, and compares the two layouts read back by ``flow/metal_check.tcl``:
+the rules over the whole layout, opens and antennas of the changed nets, the
+shapes of every net and the clock arrival at every register. A plain
+incremental route of the same kind of change also moved neighbouring nets.
+
+.. list-table:: Metal change on the ECO layout of run 44e
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - spares used
+     - 10: two AOI21, two mux2, two NOR2, a NAND2, an inverter, an
+       ``sg13g2_buf_8`` and a reserve ``sg13g2_buf_4``
+   * - buffer beside the flag
+     - 14.4 um from the flag's origin
+   * - nets changed
+     - 30: 12 new, 17 with other pins (the counter bits, the flag, the two nets
+       of the ``STATUS`` read, bit 4's old read data and seven tie nets of the
+       spares), 1 left with its driver alone
+   * - nets routed again beside them
+     - 6 held nets next to a Metal2 short at the mux2 of the control-register
+       group were freed for the second route; 1 of them moved
+   * - wire added
+     - 1,975 um: Metal1 +2, Metal2 +326, Metal3 +619, Metal4 +1,056, Metal5 -27
+   * - rule faults, antenna faults
+     - 0, 0
+   * - clock arrivals
+     - 6,162 register clock pins, largest shift 2.6 ps, no clock net routed
+       again
+
+The buffer on the flag's net keeps the arbiter loop, which the flag closes in
+one cycle, at the ECO revision's figure (see Results). The wire to the read
+data crosses from core_clk to cfg_clk under the north pins, and it has a whole
+core_clk period.
 
 Results
 -------

@@ -1,14 +1,17 @@
 Integration
 ===========
 
-The formatter is delivered as one hard block, ``dsf_top``, in two revisions:
-the base revision and the ECO revision with urgent row reads (*Porirua-DSF data
-set formatter*, section ECO revision: urgent row reads). Each comes with its
+The formatter is delivered as one hard block, ``dsf_top``, in three revisions:
+the base revision, the ECO revision with urgent row reads (*Porirua-DSF data
+set formatter*, section ECO revision: urgent row reads) and the metal revision,
+which moves the urgent threshold to one row and shows the flag in ``STATUS``
+bit 4 (the same document, section on the metal revision). Each comes with its
 GDS, LEF, Liberty views at the slow, typical and fast corners, the final
 netlist, its SPEF and the SDC of each mode. ``make handoff`` writes the base
-revision's views to ``build/dsf/handoff/`` and the ECO revision's to
-``build/eco/handoff/``, under the same file names. The block's ports, registers and protocol rules are in
-*Porirua-DSF interface*, and its pin and supply plan in *Floorplan*.
+revision's views to ``build/dsf/handoff/``, the ECO revision's to
+``build/eco/handoff/`` and the metal revision's to ``build/metal/handoff/``,
+under the same file names. The block's ports, registers and protocol rules are
+in *Porirua-DSF interface*, and its pin and supply plan in *Floorplan*.
 
 Views
 -----
@@ -37,10 +40,14 @@ Views
      - ``dsf_top_func.sdc``, ``dsf_top_shift.sdc``
      - the functional mode and scan shift
 
-The two revisions have the same outline, pins, macro places, clock tree and
-power grid, so either can stand in the same place of the chip. Their netlists,
-SPEF and timing views differ, and the ECO revision has one more flop, in scan
-chain 1.
+The three revisions have the same outline, pins, macro places, clock tree and
+power grid, so any of them can stand in the same place of the chip. Their
+netlists, SPEF and timing views differ, and the ECO and metal revisions have
+one more flop than the base, in scan chain 1. The metal revision has the ECO
+revision's cells and fill in the same places and differs from it only in
+wiring on Metal1 to Metal5, so a chip built with the ECO revision's base layers
+takes it with new metal masks. From release 1.2 the base carries 1,230 spare
+cells for such changes (*Floorplan*, section Spare cells).
 
 Clocks and resets
 -----------------
