@@ -9,7 +9,31 @@ set block [ord::get_db_block]
 set failures {}
 
 # constraints
-if {![check_setup -verbose]} {
+# The spare flops' clocks are tied until a metal change connects them, so their clock pins are the only
+# unclocked pins allowed. Every other item that the timer lists fails the check.
+sta::redirect_string_begin
+set constrained [check_setup -verbose]
+set listed [sta::redirect_string_end]
+puts -nonewline $listed
+set heading ""
+set spare_clocks 0
+foreach line [split $listed \n] {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {![string match "  *" $line]} {
+        set heading $line
+        if {![string match "*unclocked register/latch pins*" $heading]} {
+            lappend failures "check_setup: $line"
+        }
+    } elseif {[string match "*unclocked register/latch pins*" $heading] && [regexp {^  spare_\d+_flop/CLK$} $line]} {
+        incr spare_clocks
+    } else {
+        lappend failures "check_setup: $line"
+    }
+}
+puts "check_setup: $spare_clocks spare flop clock pins unclocked, as placed"
+if {!$constrained && $spare_clocks == 0} {
     lappend failures "check_setup: unconstrained endpoints, unclocked registers or loops"
 }
 
