@@ -672,19 +672,15 @@ lower a lower bound by delaying the A_DIN paths, and setup repair can raise an
 upper bound by shortening the paths into the bank inputs.
 
 The ECO and metal revisions keep the base's clock tree, and each is checked
-against this window and against the window of its own sign-off. In the ECO
-revision (run 43e) every lead is within 0.002 ns of run 43's but bank 0's,
-whose clock pin arrives 0.009 ns later, for a lead of 0.381 ns. In the metal
+against this window and against the window of its own sign-off (runs 44e and
+44m). Their leads are within 0.001 ns of run 43's at every bank. In the metal
 revision the register mean and every bank clock arrive 0.001 ns later than in
-the ECO revision, so its leads equal the ECO revision's and no clock wiring
-moved. The metal revision's figures come from the sign-off's slack check alone,
-run on its final layout, and are to be confirmed by its whole sign-off. Against
-run 43's window both revisions keep at least 0.217 ns above the lower bound and
-0.707 ns below the upper bound (bank 3). The ECO's arbitration lengthens the
-paths into the bank inputs, so the upper bounds of its own sign-off lie lower,
-0.94 ns at bank 3 with +0.483 ns of slack at A_ADDR[2]. Its lower bounds stay
-within 0.01 ns of run 43's but bank 7's, which is 0.12 ns from
-``u_framer.row_urgent`` (0.08 ns in the metal revision).
+the ECO revision, so no clock wiring moved. Against run 43's window both
+revisions keep at least 0.215 ns above the lower bound and 0.708 ns below the
+upper bound (bank 3). The ECO's arbitration lengthens the paths into the bank
+inputs, so the upper bounds of its own sign-off lie lower, 1.07 ns at bank 3
+with +0.606 ns of setup slack at A_ADDR[2], and 1.26 to 1.86 ns at the other
+banks. Its lower bounds stay within 0.01 ns of run 43's.
 
 .. list-table:: Leads of the three revisions against their own windows (ns, slow corner)
    :header-rows: 1
@@ -699,16 +695,16 @@ within 0.01 ns of run 43's but bank 7's, which is 0.12 ns from
      - 0.22 to 1.14
      - 0.215, bank 3
      - 0.709, bank 3
-   * - ECO, run 43e
-     - 0.381 to 0.569 (0.164 to 0.263)
-     - 0.22 to 0.94
-     - 0.215, bank 3
-     - 0.508, bank 3
-   * - metal, slack check only
-     - 0.381 to 0.569 (0.164 to 0.263)
-     - 0.22 to 0.94
-     - 0.215, bank 3
-     - 0.506, bank 3
+   * - ECO, run 44e
+     - 0.389 to 0.567 (0.167 to 0.263)
+     - 0.22 to 1.07
+     - 0.216, bank 3
+     - 0.638, bank 3
+   * - metal, run 44m
+     - 0.388 to 0.567 (0.167 to 0.263)
+     - 0.22 to 1.07
+     - 0.216, bank 3
+     - 0.636, bank 3
 
 The window is refreshed from the sign-off of the run. For each bank and corner,
 the worst setup and hold slack is taken from ``sta.tsv`` under
