@@ -270,6 +270,44 @@ def main():
     old_flag_d = netlist.pin_net[(flag, 'D')]
     rewire(flag, 'D', 'metal_row_urgent_next')
 
+    # The ECO's cone of the flag now drives nothing. Its inputs from live nets move to the tie nets of the
+    # group that builds the new cone, which takes its load off the counter bits (fanout limit 8).
+    outputs_of = {}
+    for (inst, pin), net in netlist.pin_net.items():
+        if inst != 'PIN' and netlist.direction(inst, pin) == 'output':
+            outputs_of.setdefault(inst, []).append(net)
+    dead = set()
+    if old_flag_d in netlist.driver and not netlist.loads.get(old_flag_d):
+        dead.add(netlist.driver[old_flag_d][0])
+    grown = True
+    while grown:
+        grown = False
+        for inst in list(dead):
+            for pin, net in inputs_of.get(inst, []):
+                source = netlist.driver.get(netlist.pin_net.get((inst, pin)))
+                if not source or source[0] == 'PIN' or source[0] in dead:
+                    continue
+                cell = library[netlist.insts[source[0]][0]]
+                if cell['sequential'] or unescape(source[0]).startswith('spare_'):
+                    continue
+                if all(load[0] in dead for out in outputs_of.get(source[0], []) for load in netlist.loads.get(out, ())):
+                    dead.add(source[0])
+                    grown = True
+    group_key = re.fullmatch(r'spare_(\d+|reserve_\d+)_\w+', unescape(select)).group(1)
+    ties = [net for net in netlist.loads if re.fullmatch(rf'spare_{group_key}_low_\d+', unescape(net))]
+    tied = []
+    for inst in sorted(dead):
+        for pin, _ in sorted(inputs_of.get(inst, [])):
+            net = netlist.pin_net.get((inst, pin))
+            source = netlist.driver.get(net)
+            if source and source[0] in dead:
+                continue
+            tie = min(ties, key=lambda name: len(netlist.loads.get(name, ())))
+            if len(netlist.loads.get(tie, ())) >= 7:
+                sys.exit('metal map: no room on the tie nets for the old cone of the flag')
+            rewire(inst, pin, tie)
+            tied.append(f'{unescape(inst)}/{pin}')
+
     # STATUS bit 4: the flag leaves its net through a buffer beside it
     tap = take_buffer(place(flag))
     rewire(tap, 'A', flag_q)
@@ -327,6 +365,7 @@ def main():
         out.write(f'STATUS read: {" & ".join(unescape(net) for net in status_terms)} '
                   f'({len(singles)} single nets, {len(pairs)} pairs found)\n')
         out.write(f'old flag input net: {unescape(old_flag_d)}\n')
+        out.write(f'old cone of the flag: {len(dead)} gates, inputs tied low: {" ".join(tied)}\n')
         out.write(f'old bit 4 input net: {unescape(old_read4)}\n')
         for inst in spare_cells:
             out.write(f'spare used: {unescape(inst)} {netlist.insts[inst][0]} at {place(inst)[0]:.2f} {place(inst)[1]:.2f}\n')
