@@ -42,3 +42,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow_gcells,drc_markers,area_um2,cells,arbit
 40,final,0.000,0.000,-0.023,31,0,691885,37318,not measured,0.532,39.738,outline re-derived at 56% from run 39 (core 1957.44 x 1304.10 um); 31 gcell edges over adjusted capacity with free tracks; sign-off setup +0.532 and hold +0.052; utilisation 56.31%
 40b,final,0.000,0.000,not measured,11,0,688822,37164,not measured,not measured,39.540,run 40 with the buffers of timing-driven placement kept; sign-off (slack; power) setup +0.098 and hold +0.094
 40e,eco,0.000,0.000,-0.023,not measured,0,692616,37390,not measured,0.558,39.756,ECO on run 40; 77 added and 5 removed; 50 resized and 16 moved; frozen exceptions renewed; sign-off setup +0.558 and hold +0.052; SIGNOFF PASS dsf_eco
+S1-S12,grt,not measured,not measured,not measured,1 to 141,not measured,not measured,not measured,not measured,not measured,not measured,trials of the channel mouths with the spares in place (runs 43 record): pin channel rows; mouth halo; mouth and channel density; first-route edges over the adjusted capacity
+43,final,0.000,0.000,0.090,4,0,702969,38415,not measured,0.674,39.313,spares in the base (68 groups and 2 reserves; 1230 cells; 15618 um2); outline with the spares (core 1972.80 x 1315.44 um); 22-row pin channels; mouth halo 14.4 um and mouth density 10%; sign-off setup +0.674 and hold +0.087; skew 0.240; SIGNOFF PASS dsf
+43e,eco,0.000,0.000,0.090,not measured,0,703690,38484,not measured,0.483,39.331,ECO on run 43 with the spares kept; flag hung by the netlist update on a branch net of the tree; skew 0.955; record check failed (cells disturbed 60 against 66)
+44e,eco,0.000,0.000,0.090,not measured,0,703857,38484,not measured,0.606,39.340,ECO with the new flop on the nearest free-running leaf; 76 added; 7 removed; 62 resized; 30 moved; frozen exceptions renewed; sign-off setup +0.606 and hold +0.087; skew 0.240; SIGNOFF PASS dsf_eco
+44m,metal,not measured,not measured,not measured,not measured,0,703857,38484,not measured,not measured,39.600,metal revision on run 44e: 10 spares; 30 nets changed; frozen base layers pass; electrical check failed on fanout 9 at in_flight[3] to [5] (the ECO's dead cone still loaded them)
+45m,metal,not measured,not measured,not measured,not measured,0,703857,38484,not measured,0.604,39.601,metal revision on run 44e with the ECO's dead cone of the flag tied low; 10 spares; 30 nets changed; 2733 um of wire; no cell added or moved; sign-off setup +0.604 and hold +0.087; SIGNOFF PASS dsf_metal

@@ -29,3 +29,19 @@ dsf_eco,setup_slack_ns,0.606029
 dsf_eco,synth_cells,29848
 dsf_eco,timed_endpoints,35158
 dsf_eco,wire_length_um,2.9914e+06
+dsf_metal,bench_pressure_set_cycles,958
+dsf_metal,bench_set_cycles,955
+dsf_metal,bench_short_set_cycles,1036
+dsf_metal,cell_area_um2,703857
+dsf_metal,cells_disturbed,0
+dsf_metal,core_area_um2,2.5951e+06
+dsf_metal,die_area_um2,2.73744e+06
+dsf_metal,excepted_endpoints,0
+dsf_metal,exceptions,4
+dsf_metal,hold_slack_ns,0.087359
+dsf_metal,period_ns,7.5
+dsf_metal,power_mw,39.6008
+dsf_metal,setup_slack_ns,0.604382
+dsf_metal,synth_cells,29892
+dsf_metal,timed_endpoints,35158
+dsf_metal,wire_length_um,2.99413e+06

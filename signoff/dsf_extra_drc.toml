@@ -1,5 +1,5 @@
 # DRC with the kit's extra rules, which the release run leaves out at this size;
-# run with --only drc, and with -D layout=build/eco/final for the ECO revision
+# run with --only drc, and with -D layout=build/eco/final or build/metal/final for the other revisions
 include = ["signoff/dsf.limits.toml"]
 design = "design.json"
 patience = 5
