@@ -5,7 +5,8 @@ Maps the metal-only revision's change onto spare cells of the routed ECO revisio
 connection edits for the route stage:
   - the urgent flag loads (in_flight <= 5) from a NOR-NOR-AND-OR-NAND-MUX cone of one spare group;
   - STATUS bit 4: the flag through a spare buffer beside it to the read data register of bit 4,
-    where D becomes old_D | (status_read & flag).
+    where D becomes old_D | (status_read & flag); the flag's gate loads move behind a second buffer
+    beside it, so that the flag's net, which closes the arbiter loop, carries less than before.
 status_read, a STATUS read accepted outside core reset, is the Boolean difference of bit 3's read
 data with respect to limit_pending, which STATUS bit 3 reads; it is taken from one net of that cone,
 or the AND of two. Values are simulated with every read address and random values elsewhere, and
@@ -312,6 +313,18 @@ def main():
     tap = take_buffer(place(flag))
     rewire(tap, 'A', flag_q)
     rewire(tap, 'X', 'metal_status_urgent')
+
+    # The flag's own gate loads move behind a second buffer beside it, so that its net carries less than
+    # in the ECO revision. The repair buffers on the net drive the arbiter loop's worst paths and stay.
+    moved = sorted(load for load in netlist.loads.get(flag_q, ()) if load[0] != tap
+                   and not re.match(r'sg13g2_(buf|inv|dlygate)', netlist.insts[load[0]][0])
+                   and not library[netlist.insts[load[0]][0]]['sequential'])
+    if moved:
+        splitter = take_buffer(place(flag))
+        rewire(splitter, 'A', flag_q)
+        rewire(splitter, 'X', 'metal_row_urgent_gates')
+        for inst, pin in moved:
+            rewire(inst, pin, 'metal_row_urgent_gates')
     # old_D | (terms & flag): a21oi and inv for one term; for two, a mux2 selects that on the second
     combine, invert, select_read = take_group(['a21oi', 'inv_0', 'mux2'], place(read4))
     urgent = 'metal_status_urgent'
