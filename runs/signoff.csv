@@ -40,8 +40,8 @@ dsf_metal,excepted_endpoints,0
 dsf_metal,exceptions,4
 dsf_metal,hold_slack_ns,0.087359
 dsf_metal,period_ns,7.5
-dsf_metal,power_mw,39.6008
-dsf_metal,setup_slack_ns,0.604382
+dsf_metal,power_mw,39.6012
+dsf_metal,setup_slack_ns,0.609123
 dsf_metal,synth_cells,29892
 dsf_metal,timed_endpoints,35158
-dsf_metal,wire_length_um,2.99413e+06
+dsf_metal,wire_length_um,2.99424e+06
