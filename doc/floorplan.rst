@@ -673,7 +673,7 @@ upper bound by shortening the paths into the bank inputs.
 
 The ECO and metal revisions keep the base's clock tree, and each is checked
 against this window and against the window of its own sign-off (runs 44e and
-44m). Their leads are within 0.001 ns of run 43's at every bank. In the metal
+46m). Their leads are within 0.001 ns of run 43's at every bank. In the metal
 revision the register mean and every bank clock arrive 0.001 ns later than in
 the ECO revision, so no clock wiring moved. Against run 43's window both
 revisions keep at least 0.215 ns above the lower bound and 0.708 ns below the
@@ -700,11 +700,11 @@ banks. Its lower bounds stay within 0.01 ns of run 43's.
      - 0.22 to 1.07
      - 0.216, bank 3
      - 0.638, bank 3
-   * - metal, run 44m
+   * - metal, run 46m
      - 0.388 to 0.567 (0.167 to 0.263)
      - 0.22 to 1.07
      - 0.216, bank 3
-     - 0.636, bank 3
+     - 0.641, bank 3
 
 The window is refreshed from the sign-off of the run. For each bank and corner,
 the worst setup and hold slack is taken from ``sta.tsv`` under
@@ -998,11 +998,15 @@ spare and existing cells and writes it as connection edits:
 * The urgent flag loads when in_flight[7:3] are all 0 and in_flight[2] and
   in_flight[1] are not both 1. Two NOR2 gates, an AOI21, a NAND2 and a mux2 of
   the group beside the flag build this from the counter's register outputs, and
-  the flag's D pin moves to the mux output. The ECO's old cone stays in place
-  and drives nothing.
+  the flag's D pin moves to the mux output. The ECO's old cone stays in place,
+  drives nothing and has its inputs moved to the group's tie nets, which keeps
+  the counter bits within the fanout limit of 8 (run 44m had 9).
 * ``STATUS`` bit 4 leaves the flag's net through a reserve buffer beside the
-  flag, so that the flag drives one more small pin, and a group's
-  ``sg13g2_buf_8`` near the control registers drives the rest of the wire. The
+  flag, and a group's ``sg13g2_buf_8`` near the control registers drives the
+  rest of the wire. The flag's five gate loads move behind the second reserve
+  buffer beside it, so that the flag's net, which closes the arbiter loop,
+  drives only the two repair buffers of the loop's worst paths and the two
+  reserve buffers, less than in the ECO revision. The
   read data of bit 4 becomes ``old | (read & flag)``, where ``read`` is a
   ``STATUS`` read accepted outside core reset, in an AOI21, an inverter and a
   mux2 of that group. ``read`` is found in the netlist as the Boolean difference
@@ -1026,35 +1030,39 @@ the rules over the whole layout, opens and antennas of the changed nets, the
 shapes of every net and the clock arrival at every register. A plain
 incremental route of the same kind of change also moved neighbouring nets.
 
-.. list-table:: Metal change on the ECO layout of run 44e
+.. list-table:: Metal change on the ECO layout of run 44e (run 46m)
    :header-rows: 1
 
    * - figure
      - value
    * - spares used
-     - 10: two AOI21, two mux2, two NOR2, a NAND2, an inverter, an
-       ``sg13g2_buf_8`` and a reserve ``sg13g2_buf_4``
-   * - buffer beside the flag
+     - 11: two AOI21, two mux2, two NOR2, a NAND2, an inverter, an
+       ``sg13g2_buf_8`` and both reserve ``sg13g2_buf_4`` beside the flag
+   * - buffer of bit 4 beside the flag
      - 14.4 um from the flag's origin
    * - nets changed
-     - 30: 12 new, 17 with other pins (the counter bits, the flag, the two nets
+     - 31: 13 new, 17 with other pins (the counter bits, the flag, the two nets
        of the ``STATUS`` read, bit 4's old read data and seven tie nets of the
        spares), 1 left with its driver alone
    * - nets routed again beside them
      - 6 held nets next to a Metal2 short at the mux2 of the control-register
        group were freed for the second route; 1 of them moved
    * - wire added
-     - 1,975 um: Metal1 +2, Metal2 +326, Metal3 +619, Metal4 +1,056, Metal5 -27
+     - 2,837 um: Metal1 -6, Metal2 +377, Metal3 +712, Metal4 +1,683, Metal5 +72
    * - rule faults, antenna faults
      - 0, 0
    * - clock arrivals
-     - 6,162 register clock pins, largest shift 2.6 ps, no clock net routed
+     - 6,162 register clock pins, largest shift 3.5 ps, no clock net routed
        again
+   * - loop through the flag, flow extraction (``runs/flag_paths.tcl``)
+     - +1.385 ns, against +1.314 ns in the ECO revision and +1.237 ns with the
+       bit 4 buffer alone on the flag's net
+   * - flag to the read data of ``STATUS`` bit 4, flow extraction
+     - setup +5.281 ns, hold +1.445 ns
 
-The buffer on the flag's net keeps the arbiter loop, which the flag closes in
-one cycle, at the ECO revision's figure (see Results). The wire to the read
-data crosses from core_clk to cfg_clk under the north pins, and it has a whole
-core_clk period.
+The wire to the read data crosses from core_clk to cfg_clk under the north
+pins, and it has a whole core_clk period. The sign-off figures of the loop and
+of this path are in Results.
 
 Results
 -------
@@ -1128,7 +1136,75 @@ Results
      - 0 and 0
      - 0 and 0
 
-All four sign-offs passed. The worst setup path of run 40 runs from
+.. list-table:: Final layouts of release 1.2 (runs 43, 44e and 46m)
+   :header-rows: 1
+
+   * - figure
+     - run 43, base
+     - run 44e, ECO
+     - run 46m, metal
+   * - worst setup slack, sign-off, slow corner with maximum RC
+     - +0.674 ns
+     - +0.606 ns
+     - +0.609 ns
+   * - worst hold slack, sign-off, fast corner with minimum RC
+     - +0.087 ns
+     - +0.087 ns
+     - +0.087 ns
+   * - arbiter loop, worst setup slack at the bank pins and counters, sign-off
+     - +0.674 ns
+     - +0.606 ns
+     - +0.609 ns
+   * - loop through the urgent flag, sign-off (``runs/flag_paths.tcl``)
+     -
+     - +1.059 ns
+     - +1.082 ns
+   * - utilisation, sign-off
+     - 55.81%
+     - 55.85%
+     - 55.85%
+   * - die
+     - 2,034.24 x 1,345.68 um, 2.737 mm2
+     - the same
+     - the same
+   * - standard cells without fill
+     - 38,415, 702,969 um2 (1,230 spares, 15,618 um2)
+     - 38,484, 703,857 um2
+     - the same cells
+   * - wire length
+     - 2,983,393 um
+     - 2,991,402 um
+     - 2,994,239 um
+   * - power on the workload, typical corner
+     - 39.31 mW
+     - 39.34 mW
+     - 39.60 mW
+   * - clock network power (tree and gates)
+     - 5.61 mW
+     - 5.61 mW
+     - 5.62 mW
+   * - static IR drop, worst rail
+     - 0.18% (2.15 mV)
+     - 0.18% (2.15 mV)
+     - 0.18% (2.17 mV)
+   * - clock skew, sign-off, slow corner
+     - 0.240 ns
+     - 0.240 ns
+     - 0.240 ns
+   * - detailed route and DRC violations
+     - 0 and 0
+     - 0 and 0
+     - 0 and 0
+
+The metal revision draws 0.26 mW more than the ECO revision on the workload, in
+its registers (+0.12 mW) and logic (+0.14 mW). Its workload is its own bench
+run, in which the flag sets at five beats in flight and changes more grants;
+the eleven spares it uses draw 2 uW. The loop through the urgent flag keeps
+the ECO revision's figure, and the path from the flag to the read data of
+``STATUS`` bit 4 has +5.206 ns of setup slack at the slow corner and +0.516 ns
+of hold slack at the fast corner.
+
+All four sign-offs of release 1.1 passed. The worst setup path of run 40 runs from
 ``u_packer.word_valid`` through the arbiter to bank 5 ``A_ADDR[2]``, the
 arbiter loop; in run 34 it ran from ``u_packer.word_valid`` to bank 6
 A_DIN[0], and in run 36 from ``u_rs_enc.g_lane[0].filled[0]`` to bank 2
@@ -1167,10 +1243,14 @@ Flow
      - the ECO revision's patched sources in ``build/eco/src`` and their netlist
    * - ``eco-final``
      - golden netlist, the change on the routed base, ``build/eco/final/dsf_top.{odb,def,gds,v,spef}``
+   * - ``metal-source``, ``metal-synth``
+     - the metal patch on top of the ECO patch in a copy of the sources, and its synthesis, the reference of the metal revision's equivalence check
+   * - ``metal-final``
+     - the metal change on the ECO revision's final layout (``build/metal/route``), ``build/metal/final/dsf_top.{odb,def,gds,v,spef}``
    * - ``signoff``
-     - the sign-off of both revisions, and the scan shift, four-state and layout checks of each
+     - the sign-off of the three revisions, and the scan shift, four-state and layout checks of each
    * - ``handoff``
-     - GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF and the SDC of each mode, for each revision in ``build/dsf/handoff`` and ``build/eco/handoff``
+     - GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF and the SDC of each mode, for each revision in ``build/dsf/handoff``, ``build/eco/handoff`` and ``build/metal/handoff``
    * - ``ci-flow``
      - synthesis to global placement, the flow checks, and the equivalence of that netlist with the RTL
    * - ``check-floorplan``

@@ -201,6 +201,19 @@ chains are unchanged. The ECO stage writes the new order to
 four-state simulations on the ECO revision's final netlist too. On runs 35 and 36 both
 passed, with every chain returning the pattern after exactly its length.
 
+Spare flops and the metal revision
+----------------------------------
+
+From release 1.2 the base holds 68 spare flops (``spare_<n>_flop``,
+``sg13g2_sdfrbpq_1``) with every input tied low, the clock and reset included.
+They are outside the chains: the stitch and the ECO's chain list pass them by
+name, and the shift simulation and the layout check's clock trees leave them
+out. A metal change that puts one to use also splices it into a chain between
+two neighbouring flops and writes the new order. The metal revision uses none,
+so its chains are the ECO revision's (``build/metal/final/chains.txt``), and
+``make signoff`` runs the shift and four-state simulations on its netlist too.
+In runs 43, 44e and 46m both passed.
+
 Not covered
 -----------
 

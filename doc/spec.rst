@@ -812,9 +812,10 @@ lasting urgency at full input rate the fill of the reference model takes about
 working credit limit is at least 11 plus the credit round trip, which is where
 the Throughput section claims it. Below that the row reader waits for credits
 in every revision, and the threshold does not change when a row may start. At
-the floor of 5 with credits returned at once one row starts every 11 cycles,
-so the 128 rows of a slot take about 1,400 cycles, and no interval is claimed
-there.
+the floor of 5 one row starts every 11 cycles at best, and every 12 when each
+credit returns in the cycle after its beat, the earliest that the reference
+model's channel allows. The 128 rows of a slot then take about 1,400 to 1,550
+cycles, and no interval is claimed there.
 
 Late credits. With a working credit limit of 5 to 10, a row starts only with
 5 credits available, so at most 5 beats are in flight while it is requested and

@@ -1,0 +1,159 @@
+Runs 43 and 44: spare cells in the base and the metal revision
+==============================================================
+
+Release 1.2 puts 68 spare groups and two reserves of buffers into the base
+(1,230 cells, 15,618 um2, ``flow/spares.tcl``), widens the outline by the
+spares' area, and makes the ECO revision again on the new base (run 44e) and
+the metal revision on the ECO's final layout (run 44m). The plan of the spares
+and the layout change are in the floorplan document, sections Spare cells and
+Metal revision.
+
+Global route
+------------
+
+Release 1.1's first global route ended with 31 gcell edges over the adjusted
+capacity at the west column's lower mouth (run 40), where the narrower central
+channel meets the channel's wires. Twelve trials (S1 to S12, full flow runs of
+about four minutes each, with the spares in place) looked for the cause. The
+outline with the spares alone moved the edges to the east mouth (18). Holding
+the rest of each pin channel to 30% or 45% made it worse (32, 89), because the
+banks' steering and tie cells left the channel and their wires then crossed
+the mouth. A 23-row channel overflowed along every bank edge (141, stopped); a
+22-row channel left 6. With 22 rows, a mouth halo of 14.4 um in place of 4.8 um
+and the mouth zone at 10% in place of 20%, the first route ended with one edge.
+Run 43, the same settings with the reserves moved to the flag, ends its first
+route with 4 edges and the incremental routes after the repairs with 2 each, all
+one track over with free tracks. The floorplan document's section Pin channels
+has the table.
+
+.. list-table:: Edges over the adjusted capacity, first route
+   :header-rows: 1
+
+   * - run
+     - edges
+     - where
+   * - 40 (release 1.1)
+     - 31
+     - west lower mouth, 792 to 821 um by 490 to 518 um
+   * - 43
+     - 4
+     - lower mouths' corners: 828 um by 468 and 497 um (west); 1,210 and
+       1,217 um by 540 to 554 um (east)
+
+The edges left lie where a channel's top meets the bank above it. The half-macro
+gcell at the column's inner edge carries the read wires that pass the bank
+corners. They are left open.
+
+Base, run 43
+------------
+
+``make final`` on commit ``02a20b7``; the later commits change only the ECO,
+metal and checking scripts, and the base was rebuilt by the Makefile once on
+them with the same final DEF. Sign-off::
+
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... die_area_um2=2.7374e+06 ... power_mw=39.313 period_ns=7.5 setup_slack_ns=0.67352 hold_slack_ns=0.087356 ...
+   SIGNOFF PASS dsf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Clock skew at sign-off is 0.240 ns, against 0.424 ns in release 1.1, and hold at
+the fast corner +0.087 ns against +0.052 ns. The tree is the same kind (67
+gates, 1,321 tree cells, 7 to 15 cells from the port to a register); the wider
+core spreads the large gated subtrees.
+
+ECO revision, runs 43e and 44e
+------------------------------
+
+Run 43e made the ECO on run 43 with the spares kept (1,230, none dropped by the
+netlist update) and failed only the record check (66 cells disturbed recorded
+from run 40e, 60 now). Its clock skew was 0.955 ns and its port skew 0.803 ns:
+the router's netlist update had hung the urgent flag on
+``clknet_leaf_0_core_clk``, which also drives a trunk buffer and a clock gate,
+0.77 ns ahead of the leaves. ``flow/eco.tcl`` now connects a new flop to the
+nearest free-running leaf with fewer than eight sinks (run 44e:
+``clknet_leaf_57_core_clk``, 110.9 um from its buffer). The frozen exceptions
+were renewed from the frozen check's snapshots (38 names, no spare).
+
+.. list-table:: ECO revision
+   :header-rows: 1
+
+   * - figure
+     - run 43e
+     - run 44e
+   * - cells added, removed, resized, moved
+     - 76, 7, 39, 21
+     - 76, 7, 62, 30
+   * - setup, hold at sign-off
+     - +0.483, +0.072 ns
+     - +0.606, +0.087 ns
+   * - clock skew, port skew at sign-off
+     - 0.955, 0.803 ns
+     - 0.240, 0.139 ns
+   * - loop through the flag (``runs/flag_paths.tcl``, slow corner)
+     - +1.687 ns
+     - +1.059 ns
+   * - verdict
+     - FAIL, record only
+     - SIGNOFF PASS dsf_eco: 30 passed
+
+The later flag clock takes 0.63 ns from the loop through the flag, which stays
+above the block's worst setup slack (+0.606 ns, bank 3 ``A_ADDR[2]``).
+
+Metal revision, runs 44m to 46m
+-------------------------------
+
+``make metal-final`` maps the change onto spares of run 44e
+(``flow/metal_map.py``), routes the changed nets with every other net held
+(``flow/metal_route.tcl``), splices their wiring into the ECO's DEF and compares
+the two layouts read back. The first route left one Metal2 short between a
+held net and the output of the spare mux2 near the control registers, and the
+second route with the six held nets beside it freed cleared it (one of them
+moved).
+
+Run 44m passed every check but ``electrical``: the counter bits in_flight[3]
+to [5] drove 9 pins against the fanout limit of 8, because the ECO's old cone
+of the flag, now driving nothing, still loaded them beside the new cone. Its
+inputs now move to the spare group's tie nets (run 45m). Run 45m passed
+(``SIGNOFF PASS dsf_metal: 30 passed``), but the loop through the flag read
++0.976 ns at sign-off against the ECO revision's +1.059 ns: the bit 4 buffer
+and the new wiring added 13 fF to the flag's net (0.051 to 0.064 pF) and
+0.06 ns to the flag's clock-to-output. Run 46m moves the flag's five gate
+loads, whose paths have 1.6 to 2.0 ns of slack, behind the second reserve
+buffer beside the flag, so the flag's net drives the two repair buffers of the
+loop's worst paths and the two reserve buffers.
+
+.. list-table:: Loop through the flag, slow corner (``runs/flag_paths.tcl``)
+   :header-rows: 1
+
+   * - layout
+     - flow extraction
+     - sign-off extraction
+   * - ECO revision, run 44e
+     - +1.314 ns
+     - +1.059 ns
+   * - metal, bit 4 buffer alone (run 45m)
+     - +1.237 ns
+     - +0.976 ns
+   * - metal, gate loads behind a second buffer (run 46m)
+     - +1.385 ns
+     - +1.082 ns
+
+Run 46m signed off with the record written::
+
+   PASS  equiv        6 of 6 items passed, 122 s
+   PASS  electrical   19 of 19 items passed, 166 s
+   PASS  frozen       7 of 7 items passed, 217 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: ... power_mw=39.601 period_ns=7.5 setup_slack_ns=0.60912 hold_slack_ns=0.087359 ... cells_disturbed=0
+   SIGNOFF PASS dsf_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check compares the metal layout with the ECO revision's final
+database and keeps its base layers (the same cells in the same places, fill
+too), pins, pin order, outline and clock tree, and the TopMetal1 and TopVia1
+layers, with no exception: 0 cells added, removed, resized or moved, 32 nets
+routed again (the 31 changed nets and the one freed net that moved). The
+flag's path to the read data of ``STATUS`` bit 4 has +5.206 ns of setup slack
+(slow) and +0.516 ns of hold slack (fast). The project's own checks pass on it:
+scan shift through the ECO revision's chains, four-state, utilisation 55.85%,
+clock trees (68 spare clock pins left out, SRAM leads 0.374 to 0.554 ns) and
+port registers, and ``tests/layout/grid_frozen.py`` finds the 42,533 supply
+shapes unchanged against the ECO revision.
