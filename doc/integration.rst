@@ -68,11 +68,11 @@ Timing budgets
 --------------
 
 The port budgets are those of the specification, counted from the mean clock
-arrival at the block's registers, which is 1.71 ns after ``core_clk`` at the
-slow corner and 0.74 ns at the fast corner on the sign-off's extraction, in both
-revisions of release 1.1 (runs 40 and 40e; 2.20 and 0.91 ns in release 1.0). The
-port registers sit within 145 um of their pins, so the budgets are spent outside
-the block.
+arrival at the block's registers, which is 1.53 ns after ``core_clk`` at the
+slow corner and 0.70 ns at the fast corner on the sign-off's extraction, in all
+three revisions of release 1.2 (runs 43, 44e and 46m; 1.71 and 0.74 ns in
+release 1.1, 2.20 and 0.91 ns in release 1.0). The port registers sit within
+147 um of their pins, so the budgets are spent outside the block.
 
 .. list-table::
    :header-rows: 1
@@ -103,8 +103,9 @@ The supply pins are the block's vertical TopMetal1 stripes, VDD and VSS
 alternating. TopMetal2 is left to the chip. The block's grid was checked with
 feed points where horizontal TopMetal2 straps, each net every 150 um, would
 cross the TopMetal1 stripes of their own net. With those feeds the static drop
-on each rail was at most 0.22% (2.6 mV) at 39.7 mW of workload power, in both
-revisions of release 1.1 (runs 40 and 40e; 0.18% at 47.2 mW in release 1.0). The
+on each rail was at most 0.18% (2.2 mV) at 39.3 to 39.6 mW of workload power,
+in the three revisions of release 1.2 (runs 43, 44e and 46m; 0.22% at 39.7 mW
+in release 1.1, 0.18% at 47.2 mW in release 1.0). The
 specification's 3% is shared between the block and the chip, since their
 drops add, so the chip keeps almost all of it.
 

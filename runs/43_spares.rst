@@ -55,10 +55,14 @@ them with the same final DEF. Sign-off::
    figures: ... die_area_um2=2.7374e+06 ... power_mw=39.313 period_ns=7.5 setup_slack_ns=0.67352 hold_slack_ns=0.087356 ...
    SIGNOFF PASS dsf: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Clock skew at sign-off is 0.240 ns, against 0.424 ns in release 1.1, and hold at
-the fast corner +0.087 ns against +0.052 ns. The tree is the same kind (67
-gates, 1,321 tree cells, 7 to 15 cells from the port to a register); the wider
-core spreads the large gated subtrees.
+Clock skew at sign-off is 0.240 ns, against 0.424 ns in release 1.1, hold at
+the fast corner +0.087 ns against +0.052 ns, and the mean register arrival
+1.53 ns against 1.71 ns at the slow corner. The tree is built by the same
+script (67 gates, 1,321 tree cells, 7 to 15 cells from the port to a
+register). The spares add no clock sink, since their flops' clocks are tied,
+so the change comes with the new outline and placement (a core 15 um wider and
+11 um taller, 22-row channels, wider mouth halos). Which of these moved the
+tree was not isolated by a run of its own.
 
 ECO revision, runs 43e and 44e
 ------------------------------
@@ -157,3 +161,38 @@ scan shift through the ECO revision's chains, four-state, utilisation 55.85%,
 clock trees (68 spare clock pins left out, SRAM leads 0.374 to 0.554 ns) and
 port registers, and ``tests/layout/grid_frozen.py`` finds the 42,533 supply
 shapes unchanged against the ECO revision.
+
+Release 1.2, runs 47 and 48
+---------------------------
+
+Run 47, a ``make signoff`` from a clean checkout of ``b6779a2``, signed off the
+base (``SIGNOFF PASS dsf: 30 passed``) and then stopped at the ECO revision with
+``SIGNOFF ERROR: build/signoff/dsf_eco holds files that signoff did not write``:
+an earlier attempt in the same folder, stopped by hand, had left processes that
+wrote tracebacks there after the folder was cloned again. The run was stopped,
+and so were the extra-rule DRC runs on its GDS files, which held 12 GB beside
+the release run.
+
+Run 48 is the release run of release 1.2, commit ``47c54b1`` (the same code as
+``b6779a2``, with documents added). A fresh clone ran ``make signoff`` with an
+empty home folder and no environment but ``PATH``. It built the base from
+synthesis to GDS, made the ECO revision on its routed database and the metal
+revision on the ECO's final layout, and signed off each at the release bars
+with the project's own checks, in 3,000 seconds, exit 0. Its final DEF files
+are those of runs 43, 44e and 46m, line for line, and the record check of each
+revision found every figure within its bound. Excerpt::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dsf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  frozen       8 of 8 items passed, 246 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dsf_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 299 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dsf_metal: 31 passed; not applicable: rebuilt, levels, faults
+   figures: ... power_mw=39.601 period_ns=7.5 setup_slack_ns=0.60912 hold_slack_ns=0.087359 ... cells_disturbed=0
+   PASS scan_shift: every chain returns the pattern after exactly its length
+   PASS four_state: every control output known for 48 cycles after reset
+   pass clock_tree_slow core_clk 1.335/1.418/1.574 ns skew 0.239, ... SRAM lead 0.374 to 0.554 ns
+   pass grid_frozen 42533 shapes of the supply nets unchanged
