@@ -372,8 +372,11 @@ before its RTL was written.
      - Bit 4 leaves the flag's net through a reserve buffer beside the flag,
        and a spare buffer near the control registers drives the rest of the
        wire. The loop slack through the flag is recorded before and after.
-     - ``runs/flag_paths.tcl`` on the sign-off extraction of runs 44e and 44m
-       (Metal revision section of the floorplan document)
+     - ``runs/flag_paths.tcl`` on the sign-off extraction of runs 44e, 45m
+       and 46m: +1.059 ns in the ECO revision, +0.976 ns with the bit 4
+       buffer alone on the flag's net (run 45m), +1.082 ns with the flag's
+       gate loads behind the second reserve buffer (run 46m); results in the
+       floorplan document, sections Metal revision and Results
    * - MR-5
      - An antenna or hold fault with no legal repair. An incremental route
        moves neighbours and clock trunks and can break antenna rules, and
@@ -383,9 +386,9 @@ before its RTL was written.
      - Each spare group holds an antenna diode and a delay cell. Every other
        net is held while the changed nets route, antennas are cured by metal
        bridges, and the clock arrivals are compared before and after.
-     - ``make metal-final`` (rule and antenna faults 0, clock arrivals within
-       2.6 ps, 30 changed nets and 1 freed neighbour moved), the sign-off's
-       frozen, antenna and hold checks of ``dsf_metal``
+     - ``make metal-final`` (run 46m: rule and antenna faults 0, clock
+       arrivals within 3.5 ps, 31 changed nets and 1 freed neighbour moved),
+       the sign-off's frozen, antenna and hold checks of ``dsf_metal``
    * - MR-6
      - Repair gives shared spare ties back one a pin, which adds area.
      - minor

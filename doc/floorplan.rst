@@ -1209,8 +1209,11 @@ All four sign-offs of release 1.1 passed. The worst setup path of run 40 runs fr
 arbiter loop; in run 34 it ran from ``u_packer.word_valid`` to bank 6
 A_DIN[0], and in run 36 from ``u_rs_enc.g_lane[0].filled[0]`` to bank 2
 ``A_ADDR[2]``. The scan shift and four-state checks passed on all four final
-netlists. ``runs/signoff.csv`` holds each revision's main figures, written by
-``signoff run --record`` (runs 40 and 40e).
+netlists. The three sign-offs of release 1.2 passed in runs 43, 44e and 46m
+and again in the release runs 48 and 49 with the same figures; the worst setup
+path of each runs from ``u_bank_arb.column_active[0]`` to bank 3
+``A_ADDR[2]``, the arbiter loop. ``runs/signoff.csv`` holds each revision's main
+figures, written by ``signoff run --record`` (runs 43, 44e and 46m).
 
 Every run is listed in ``runs/runs.csv``. ``doc/layout.png`` is drawn from the
 final DEF by ``make picture``.

@@ -196,3 +196,96 @@ revision found every figure within its bound. Excerpt::
    PASS four_state: every control output known for 48 cycles after reset
    pass clock_tree_slow core_clk 1.335/1.418/1.574 ns skew 0.239, ... SRAM lead 0.374 to 0.554 ns
    pass grid_frozen 42533 shapes of the supply nets unchanged
+
+The extra rules of the kit's DRC deck (``signoff/dsf_extra_drc.toml``, ``--only
+drc``) ran once on each of run 48's three final GDS files, one at a time beside
+each other: PASS, 862 rules, 0 violations on each, in 4,510 s (base), 4,512 s
+(ECO) and 4,501 s (metal). ``make handoff`` on the same checkout wrote the views
+of all three revisions in 48 seconds.
+
+Run 49: release 1.2 on a replaced machine
+-----------------------------------------
+
+The build machine was replaced after run 48. The sign-off command on the new
+one reports version 1.6d, and its notes on closing now ask for each corner's
+timing view of a block to be written in a session of its own, as ``make
+handoff`` already does. Run 49 repeated run 48: a fresh
+clone of ``47c54b1``, ``make signoff`` with an empty home folder and no
+environment but ``PATH``, exit 0 in 43 minutes. The three sign-offs passed with
+figures equal to those of runs 43, 44e and 46m in every digit that the record
+keeps, and the record check of each passed::
+
+   figures: ... power_mw=39.313 period_ns=7.5 setup_slack_ns=0.67352 hold_slack_ns=0.087356 timed_endpoints=35152 ...
+   SIGNOFF PASS dsf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: ... power_mw=39.34 period_ns=7.5 setup_slack_ns=0.60603 hold_slack_ns=0.087359 ... cells_disturbed=92
+   SIGNOFF PASS dsf_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 246 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dsf_metal: 31 passed; not applicable: rebuilt, levels, faults
+   pass clock_tree_slow core_clk 1.334/1.417/1.574 ns skew 0.239, ... SRAM lead 0.374 to 0.554 ns
+   pass io_registers worst stream 130.1 um, write channel 146.9 um, AXI4-Lite 53.8 um
+   pass grid_frozen 42533 shapes of the supply nets unchanged
+
+The old DEF files went with the old machine, so the layouts were compared by
+these figures, not line for line. On run 49's databases and sign-off
+extraction, ``runs/flag_paths.tcl`` gives the same loop slack through the flag
+(+1.059 ns ECO, +1.082 ns metal) and the same ``STATUS`` bit 4 path (setup
++5.206 ns slow, hold +0.516 ns fast), and ``runs/sram_window.py`` the same
+window and leads (0.219 to 1.138 ns on the base, leads 0.388 to 0.567 ns in
+all three). ``make handoff`` wrote the views of the three revisions in 29
+seconds; each Liberty corner comes from a session of its own (the fast view's
+``wch_data[0]`` clock-to-output starts at 0.81 ns, the slow one's at 1.84 ns).
+
+Workload power by class (``runs/power_classes.py`` on each sign-off's power
+table and final netlist), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - base
+     - ECO
+     - metal
+   * - clock tree (1,321 cells)
+     - 5.349
+     - 5.352
+     - 5.356
+   * - clock gates (67)
+     - 0.260
+     - 0.261
+     - 0.262
+   * - registers
+     - 16.471
+     - 16.473
+     - 16.588
+   * - SRAMs
+     - 7.457
+     - 7.456
+     - 7.451
+   * - repair (7,296 cells)
+     - 4.231
+     - 4.237
+     - 4.242
+   * - ties (1,908)
+     - 0.000
+     - 0.000
+     - 0.000
+   * - spares (1,230)
+     - 0.000
+     - 0.000
+     - 0.002
+   * - logic
+     - 5.544
+     - 5.561
+     - 5.700
+   * - total
+     - 39.313
+     - 39.340
+     - 39.601
+
+The extra rules ran again on each of run 49's three final GDS files, three
+runs side by side: PASS, 862 rules, 0 markers in every rule database, in 1,429 s
+(base), 1,421 s (ECO) and 1,407 s (metal). As in the release runs, the check
+notes that layer density was not checked and that the SRAMs are the kit's
+black boxes.

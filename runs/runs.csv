@@ -48,3 +48,4 @@ S1-S12,grt,not measured,not measured,not measured,1 to 141,not measured,not meas
 44e,eco,0.000,0.000,0.090,not measured,0,703857,38484,not measured,0.606,39.340,ECO with the new flop on the nearest free-running leaf; 76 added; 7 removed; 62 resized; 30 moved; frozen exceptions renewed; sign-off setup +0.606 and hold +0.087; skew 0.240; SIGNOFF PASS dsf_eco
 44m,metal,not measured,not measured,not measured,not measured,0,703857,38484,not measured,not measured,39.600,metal revision on run 44e: 10 spares; 30 nets changed; frozen base layers pass; electrical check failed on fanout 9 at in_flight[3] to [5] (the ECO's dead cone still loaded them)
 45m,metal,not measured,not measured,not measured,not measured,0,703857,38484,not measured,0.604,39.601,metal revision on run 44e with the ECO's dead cone of the flag tied low; 10 spares; 30 nets changed; 2733 um of wire; no cell added or moved; sign-off setup +0.604 and hold +0.087; SIGNOFF PASS dsf_metal
+46m,metal,not measured,not measured,not measured,not measured,0,703857,38484,not measured,0.609,39.601,metal revision on run 44e with the flag's five gate loads behind the second reserve buffer; 11 spares; 31 nets changed and 1 freed neighbour moved; 2837 um of wire; no cell added or moved; loop through the flag +1.082; sign-off setup +0.609 and hold +0.087; SIGNOFF PASS dsf_metal
