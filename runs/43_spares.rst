@@ -289,3 +289,10 @@ runs side by side: PASS, 862 rules, 0 markers in every rule database, in 1,429 s
 (base), 1,421 s (ECO) and 1,407 s (metal). As in the release runs, the check
 notes that layer density was not checked and that the SRAMs are the kit's
 black boxes.
+
+The sign-off's antenna check and the kit's antenna deck count a diode that only
+a higher metal joins to a gate. A stricter copy of the kit's antenna deck, made
+at run time outside the repository, which counts no diode at all, ran on run
+49's three final GDS files: 0 markers on each (Ant.a to Ant.i, 12 minutes
+each). On a test layout of one gate under a 200 x 200 um Metal1 plate the same
+copy reported the plate on every metal rule, so it does report a fault.
