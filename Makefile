@@ -1,5 +1,10 @@
 include tools/tools.mk
 
+# The layout is built at the 160 MHz grade's period and signed off at both grades (doc/spec.rst, section
+# Speed grades); the constraints read the period from this variable and take 7.5 ns when it is unset.
+DSF_CORE_PERIOD ?= 6.25
+export DSF_CORE_PERIOD
+
 BUILD ?= build/dsf
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/dsf/base
@@ -286,35 +291,50 @@ $(METAL)/final/dsf_top.odb: $(METAL)/final/inputs.sha256
 		flow/final_db.tcl > $(METAL)/final/final_db.log 2>&1 || { tail -20 $(METAL)/final/final_db.log; exit 1; }
 	mv $@.new $@
 
-# The whole sign-off of each revision at its release bars, one after the other, and the project's own
-# checks of each final netlist and layout; every part runs, and any failure fails.
+# The whole sign-off of each revision at both speed grades, at the release bars, and the project's own
+# checks of each final netlist and layout; every part runs, and any failure fails. The two grades of a
+# revision are signed off side by side, the revisions one after the other.
+SIGNOFF_THREADS = 7
+
+define signoff_grades
+	signoff run signoff/$(1).toml --release -j $(SIGNOFF_THREADS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1 & \
+	grade_133=$$!; \
+	signoff run signoff/$(1)_160.toml --release -j $(SIGNOFF_THREADS) --out build/signoff/$(1)_160 > build/signoff/$(1)_160.log 2>&1 & \
+	grade_160=$$!; \
+	wait $$grade_133 || status=1; wait $$grade_160 || status=1; \
+	tail -n 3 build/signoff/$(1).log build/signoff/$(1)_160.log;
+endef
+
 signoff: $(BUILD)/final/dsf_top.odb $(ECO)/final/dsf_top.odb $(METAL)/final/dsf_top.odb $(METAL)/synth/dsf_top.v
+	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/dsf.toml --release -j $(THREADS) --out build/signoff/dsf || status=1; \
+	$(call signoff_grades,dsf) \
 	WORK=build/tests/scan_shift tests/scan/scan_shift.sh $(BUILD)/final/dsf_top.v $(RESULTS)/chains.txt || status=1; \
 	WORK=build/tests/four_state tests/xprop/four_state.sh $(BUILD)/final/dsf_top.v || status=1; \
 	LAYOUT_CHECK_DIR=build/layout tests/layout/run.sh $(BUILD)/final || status=1; \
-	signoff run signoff/dsf_eco.toml --release -j $(THREADS) --out build/signoff/dsf_eco || status=1; \
+	$(call signoff_grades,dsf_eco) \
 	WORK=build/tests/scan_shift_eco tests/scan/scan_shift.sh $(ECO)/final/dsf_top.v $(ECO)/final/chains.txt || status=1; \
 	WORK=build/tests/four_state_eco tests/xprop/four_state.sh $(ECO)/final/dsf_top.v || status=1; \
 	LAYOUT_CHECK_DIR=build/layout_eco tests/layout/run.sh $(ECO)/final || status=1; \
 	python3 tests/layout/grid_frozen.py $(BUILD)/final/dsf_top.def $(ECO)/final/dsf_top.def || status=1; \
-	signoff run signoff/dsf_metal.toml --release -j $(THREADS) --out build/signoff/dsf_metal || status=1; \
+	$(call signoff_grades,dsf_metal) \
 	WORK=build/tests/scan_shift_metal tests/scan/scan_shift.sh $(METAL)/final/dsf_top.v $(METAL)/final/chains.txt || status=1; \
 	WORK=build/tests/four_state_metal tests/xprop/four_state.sh $(METAL)/final/dsf_top.v || status=1; \
 	LAYOUT_CHECK_DIR=build/layout_metal tests/layout/run.sh $(METAL)/final || status=1; \
 	python3 tests/layout/grid_frozen.py $(ECO)/final/dsf_top.def $(METAL)/final/dsf_top.def || status=1; \
 	exit $$status
 
-# views for the chip, for both revisions, each Liberty corner written in a session of its own
+# views for the chip, for the three revisions, each Liberty corner written in a session of its own; the
+# functional constraints come once for each speed grade, and the other views serve both grades
 # views: revision folder, final folder, layout database
 define handoff_views
 	rm -rf $(1)
 	mkdir -p $(1)
 	cp $(2)/dsf_top.gds $(2)/dsf_top.v $(2)/dsf_top.spef $(1)/
-	cp constraints/dsf_func.sdc $(1)/dsf_top_func.sdc
+	{ echo "set DSF_CORE_PERIOD 7.5"; cat constraints/dsf_func.sdc; } > $(1)/dsf_top_func_133.sdc
+	{ echo "set DSF_CORE_PERIOD 6.25"; cat constraints/dsf_func.sdc; } > $(1)/dsf_top_func_160.sdc
 	cp constraints/dsf_shift.sdc $(1)/dsf_top_shift.sdc
-	grep -v "^set_driving_cell" constraints/dsf_func.sdc > $(1)/abstract.sdc
+	grep -v "^set_driving_cell" $(1)/dsf_top_func_160.sdc > $(1)/abstract.sdc
 	for corner in slow fast typ; do \
 		ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(3) ABSTRACT_SDC=$(1)/abstract.sdc \
 		ABSTRACT_SPEF=$(2)/dsf_top.spef ABSTRACT_LIB=$(1)/dsf_top_$$corner.lib \

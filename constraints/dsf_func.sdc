@@ -2,8 +2,19 @@ if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
 }
 
-# core_clk
-create_clock -name core_clk -period 7.5 [get_ports core_clk]
+# core_clk: the speed grade's period, from DSF_CORE_PERIOD (a Tcl variable set by the sign-off mode, or the
+# environment of the flow); 7.5 ns, the 133 MHz grade, when neither sets it
+if {[info exists ::DSF_CORE_PERIOD]} {
+    set core_period $::DSF_CORE_PERIOD
+} elseif {[info exists ::env(DSF_CORE_PERIOD)]} {
+    set core_period $::env(DSF_CORE_PERIOD)
+} else {
+    set core_period 7.5
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+    error "DSF_CORE_PERIOD is not a period in ns: '$core_period'"
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # cfg_clk
 set divider_gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *u_clkctl.u_cfg_gate.*]
@@ -12,7 +23,7 @@ if {[llength $divider_gate] != 1} {
 }
 # Generated on the output of the divider's clock gate in dsf_clkctl. The gate is an integrated cell whose
 # output has a timing arc from CLK alone, so the latency follows the clock pin and no combinational master
-# is needed. A second clock on the same pin would time the cfg registers at 7.5 ns and stop the tree builder.
+# is needed. A second clock on the same pin would time the cfg registers at the core period and stop the tree builder.
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -edges {1 2 5} \
     [get_pins -of_objects $divider_gate -filter "direction == output"]
 

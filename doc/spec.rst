@@ -6,7 +6,8 @@ records from a 64-bit AXI4-Stream, packs them into sub data sets of 128 rows by
 48 columns of 10-bit symbols, encodes every column with a Reed-Solomon
 RS(128,112) code and every row with a quasi-cyclic LDPC code, and sends each row
 as five 128-bit beats on a credit-based write channel. Software controls it over
-AXI4-Lite. The block is one flat level, ``dsf_top``, in IHP SG13G2 at 133 MHz.
+AXI4-Lite. The block is one flat level, ``dsf_top``, in IHP SG13G2, sold in two
+speed grades, 133 MHz and 160 MHz (section Speed grades).
 Its sign-off level is called ``dsf``.
 
 The ports, the register map and the outcome of every pair of requests that can
@@ -370,16 +371,16 @@ Clocks, resets and modes
      - ``shift``
    * - ``core_clk``
      - port ``core_clk``
-     - 7.5 ns
+     - 7.5 ns (133 MHz grade), 6.25 ns (160 MHz grade)
      - 40 ns
    * - ``cfg_clk``
      - clock gate in ``dsf_clkctl``, edges 1, 2 and 5 of core_clk
-     - 15 ns
+     - two core_clk periods: 15 ns, 12.5 ns
      - as core_clk, the gate held open by ``test_mode``
 
 The rising edges of cfg_clk coincide with every other rising edge of core_clk,
-so paths between the clocks are single-cycle paths of 7.5 ns and need no
-synchroniser. ``cfg_phase`` is high in the core cycle that ends on a cfg_clk
+so paths between the clocks are single-cycle paths of one core_clk period and
+need no synchroniser. ``cfg_phase`` is high in the core cycle that ends on a cfg_clk
 rising edge. The core acts on a command from the cfg domain only in that cycle,
 so a command that the cfg domain holds for one cfg cycle acts once.
 
@@ -439,6 +440,52 @@ are eight scan chains of equal length, within one flop, stitched by placement.
 A chain that crosses between the cfg_clk and core_clk branches gets a lockup
 latch (``sg13g2_dllrq_1``), and no chain ends on a synchroniser's first stage.
 Every register bank with an enable is clock-gated with ``sg13g2_slgcp_1``.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block is one design with one layout, one GDS and one netlist for each
+revision, sold in two speed grades that differ only in the clock that the chip
+drives on ``core_clk``. Each revision is signed off at both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 133 MHz grade
+     - 160 MHz grade
+   * - ``core_clk`` period in ``func``
+     - 7.5 ns
+     - 6.25 ns
+   * - ``cfg_clk`` period in ``func`` (core_clk divided by 2)
+     - 15 ns
+     - 12.5 ns
+   * - ``core_clk`` period in ``shift``
+     - 40 ns
+     - 40 ns
+   * - workload power at the typical corner
+     - at most 42.0 mW
+     - at most 50.4 mW, the 133 MHz grade's energy per cycle
+   * - sub data set interval at full input rate
+     - at most 1,200 core cycles (9.0 us)
+     - at most 1,200 core cycles (7.5 us)
+
+What does not change between the grades: every behaviour counted in cycles
+(packing, column passes, row order, the round robin, the urgent flag's lag, the
+credit round trip and the latencies of section Pipeline and latency), the
+interval in cycles, the register map, the reset sequence and the modes. The
+port budgets are given in nanoseconds and are the same in both grades: stream
+3.4 ns, write channel 3.8 ns, AXI4-Lite 7.5 ns and the other ports 3.75 ns in
+``func``, and 16 ns in ``shift``, each counted from the mean clock arrival at
+the registers, inside and outside. A port therefore has 1.25 ns less of the
+period at 160 MHz on its inside (2.5 ns less on AXI4-Lite, whose budget counts
+in cfg_clk periods of 12.5 ns). Throughput in bytes per second and power scale
+with the clock; energy per cycle does not. A chip may run a 160 MHz part at
+133 MHz: it then meets the 133 MHz grade's figures.
+
+The constraints of each mode take the period from the variable
+``DSF_CORE_PERIOD`` (7.5 ns when it is unset), which each grade's sign-off sets;
+the layout is built at 6.25 ns.
 
 Micro-architecture
 ------------------

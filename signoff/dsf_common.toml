@@ -1,12 +1,4 @@
-# settings that both revisions share
-
-[[mode]]
-name = "func"
-sdc = ["constraints/dsf_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dsf_shift.sdc"]
+# settings that every revision and both speed grades share
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

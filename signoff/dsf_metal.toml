@@ -1,4 +1,5 @@
-include = ["signoff/dsf.limits.toml", "signoff/dsf_layout.toml", "signoff/dsf_common.toml"]
+include = ["signoff/dsf.limits.toml", "signoff/dsf_layout.toml", "signoff/dsf_common.toml",
+    "signoff/dsf_grade133.toml", "signoff/dsf_metal_frozen.toml"]
 design = "eco/metal_design.json"
 patience = 5
 
@@ -6,18 +7,3 @@ patience = 5
 synth = "build/metal/synth/dsf_top.v"
 odb = "build/metal/final/dsf_top.odb"
 gds = "build/metal/final/dsf_top.gds"
-
-[frozen]
-start = "build/eco/final/dsf_top.odb"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["TopMetal1", "TopVia1"]
-reason = "the metal revision changes wiring on Metal1 to Metal5 only: every cell, fill included, stays as in the ECO revision's final layout, with its pins, outline, clock tree and power grid"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_disturbed"
-value = "cells_moved + cells_resized + cells_removed"
-max = 0

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The project's test command: sign-off's function checks on the sources, the flow through placement
-# with its checks and equivalence proof, the early sign-off run on the placed layout, the
+# with its checks and equivalence proof, the early sign-off run on the placed layout (both at the
+# 160 MHz grade's constraints, which the layout is built to), the
 # project's own tests, and the function checks and grant traces of the ECO and metal revisions on
 # their patched copies.
 # Each step counts once; the last line gives the totals.
@@ -37,7 +38,7 @@ step power_classes tests/power/run.sh
 step sram_window tests/sram_window/run.sh
 step flow make ci-flow
 step floorplan make check-floorplan
-step early signoff run signoff/dsf.toml --early build/dsf/place/dsf_top.def --out build/signoff/ci-early
+step early signoff run signoff/dsf_160.toml --early build/dsf/place/dsf_top.def --out build/signoff/ci-early
 step scan_shift tests/scan/scan_shift.sh build/dsf/gplace/dsf_top.v
 step four_state tests/xprop/four_state.sh build/dsf/synth/dsf_top.v
 step eco_source make eco-source

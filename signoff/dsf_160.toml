@@ -1,0 +1,10 @@
+# the base revision at the 160 MHz grade: the same netlist, layout and GDS as signoff/dsf.toml
+include = ["signoff/dsf_160.limits.toml", "signoff/dsf_layout.toml", "signoff/dsf_common.toml",
+    "signoff/dsf_grade160.toml"]
+design = "design.json"
+patience = 5
+
+[files]
+synth = "build/dsf/synth/dsf_top.v"
+odb = "build/dsf/final/dsf_top.odb"
+gds = "build/dsf/final/dsf_top.gds"
