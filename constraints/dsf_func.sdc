@@ -50,6 +50,12 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports wch_*]
 
+# The block's own transition limit, in both grades and both modes: 0.75 ns, against the Liberty's 2.5 ns
+# table end. Above it a gate's delay grows by about a third of the extra slew, and the worst paths of
+# release 1.2 ran at 0.94 to 1.05 ns (floorplan document, section Maximum transition). Clock nets stay
+# far below it.
+set_max_transition 0.75 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set cfg_outside [at_mean_arrival cfg_clk]

@@ -793,6 +793,54 @@ again incrementally before fill is placed anew.
 The setup repair stops at +0.996 ns, short of the 1.2 ns that it aims at,
 where further steps would cost more area than they gain.
 
+Maximum transition
+------------------
+
+From release 1.3 the constraints of both modes set a transition limit of the
+block's own, 0.75 ns on every net, in both speed grades, and the placement
+repair and the routed repair hold it with a fifth in hand. The Liberty's own
+limit is its table end, 2.5 ns, and release 1.2, built at 7.5 ns with no limit
+of its own, ran its worst paths at 0.94 to 1.05 ns of slew.
+
+The figure comes from the slow corner's tables at a load of 39 fF, a typical
+net of the block. A gate's delay grows with its input slew by about a third of
+the slew added:
+
+.. list-table:: Delay against input slew, slow corner, 39 fF
+   :header-rows: 1
+
+   * - cell, edge
+     - 0.33 ns in
+     - 0.64 ns in
+     - 1.26 ns in
+   * - ``sg13g2_nand2_1``, output falling
+     - 0.471 ns
+     - 0.607 ns
+     - 0.810 ns
+   * - ``sg13g2_inv_1``, output rising
+     - 0.369 ns
+     - 0.497 ns
+     - 0.683 ns
+   * - ``sg13g2_a22oi_1``, output rising
+     - 0.565 ns
+     - 0.680 ns
+     - 0.865 ns
+   * - ``sg13g2_a221oi_1``, output falling
+     - 0.518 ns
+     - 0.662 ns
+     - 0.882 ns
+
+At 0.75 ns a gate loses about 0.17 ns against a sharp edge of 0.33 ns, and at
+1.05 ns about 0.27 ns, so a path of ten stages that runs near release 1.2's
+worst slews gives up about 1 ns of the 6.25 ns period, and one held under
+0.75 ns at most about 0.3 ns more than at the 0.6 ns that the repair aims at.
+The limit is 12% of the 160 MHz period. Clock nets run at 0.1 to 0.3 ns and are not touched by
+the limit. ``test_mode`` and ``scan_en`` are constants in the functional
+constraints, so the stock repair leaves them alone; ``flow/place.tcl`` and the
+routed repair lift their case analysis for the slew and load repair (run 51 read
+1.07 ns at the clock gates' test inputs before that). Sign-off's electrical
+check holds every pin to the limit (``max_slew_ns`` in the sign-off settings).
+
 ECO revision
 ------------
 

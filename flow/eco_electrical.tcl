@@ -42,7 +42,10 @@ set before [net_pins]
 # keeps a fifth in hand.
 remove_fillers
 global_route -start_incremental
+# with the test ports' case analysis lifted, so that their nets are held to the transition limit too
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # bank inputs near their slew limit
 # Repair leaves a pin whose slew it blames on the wire's neighbours, so a buffer is put at each bank

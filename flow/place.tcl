@@ -3,6 +3,14 @@
 # the packer and the banks. They are buffered here so that the placed design is judged with them.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
+
+# test_mode and scan_en are constants by case analysis in the functional constraints, so the stock repair
+# leaves their nets as synthesis made them; the block's transition limit binds them as well (the first
+# run with the limit read up to 1.07 ns at the clock gates' SCE pins). They are repaired with the case
+# analysis lifted, for slew and load alone.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,5 +1,9 @@
 # settings that every revision and both speed grades share
 
+[timing]
+# the block's own transition limit, which both modes' constraints set (floorplan document, section Maximum transition)
+max_slew_ns = 0.75
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
