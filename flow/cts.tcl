@@ -58,6 +58,18 @@ foreach pin $::sram_clock_pins {
         if {$length > 400 || [llength [lsearch -all -exact $taken $name]] >= 2} {
             continue
         }
+        # Liberty's fanout limit of 8 binds the node too: a leaf that already drives eight pins takes no
+        # tap (the first placed run at 6.25 ns hung two taps on a leaf of seven)
+        set node_net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+        set node_loads 0
+        foreach iterm [$node_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr node_loads
+            }
+        }
+        if {$node_loads >= 8} {
+            continue
+        }
         lappend ranked [list [expr {abs($arrival + $tap_delay + 0.001 * $length - $target)}] $name $x $y]
     }
     set sta_pin [get_pins "[[$pin getInst] getName]/A_CLK"]

@@ -379,7 +379,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
         odb::dbInst_destroy $driver
     }
-    set buffer [scan_new_cell sg13g2_buf_1 scan_out_buf_$chain $x($previous) $y($previous)]
+    # The buffer stands at the port, inside the core, so that the wire from the chain's last flop is a net
+    # of the flow's own, which repair buffers and sizes; at the flop, the buffer drove the whole wire to
+    # the port (311.9 fF from a size-1 buffer in the first placed run at 6.25 ns, over its 300 fF).
+    set pin_box [$port_term(scan_out,$chain) getBBox]
+    set core [$block getCoreArea]
+    set buffer_x [expr {max([$core xMin], min([$core xMax] - 10000, ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+    set buffer_y [expr {max([$core yMin], min([$core yMax] - 10000, ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+    set buffer [scan_new_cell sg13g2_buf_1 scan_out_buf_$chain $buffer_x $buffer_y]
     [$buffer findITerm A] connect [scan_output_net $flop($previous) Q]
     [$buffer findITerm X] connect $out_net
     puts [format "scan stitch: chain %d, %d flops, %d lockup latches, %.0f um between flops" \
