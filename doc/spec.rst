@@ -498,7 +498,9 @@ Packer
 
 The stream pins load a two-entry buffer. ``s_axis_tready`` is a flop that is
 high when the buffer will hold at most one beat, so a beat taken at edge n can
-be used by the packer in cycle n.
+be used by the packer in cycle n. Each entry holds the beat's byte count (the
+``tkeep`` bits set from bit 0 on) and whether that count is below ``tuser``, both
+formed at the pins as the beat is taken, in place of ``tkeep``.
 
 In each cycle the packer takes at most one action.
 

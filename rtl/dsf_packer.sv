@@ -39,15 +39,36 @@ module dsf_packer (
   localparam logic [1:0] PAD = 2'd2;
   localparam logic [1:0] DROP = 2'd3;
 
+  // A beat is held with its byte count (bytes present, contiguous from bit 0 of tkeep) and whether
+  // that count is below the beat's tuser, both formed as the beat enters the skid buffer, so that
+  // the cycle which uses the head beat starts from registers.
   typedef struct packed {
     logic [63:0] data;
-    logic [7:0]  keep;
+    logic [3:0]  present;
+    logic        short_of_user;
     logic        last;
     logic [15:0] user;
   } beat_t;
 
+  function automatic beat_t beat_in(input logic [63:0] data, input logic [7:0] keep, input logic last,
+                                    input logic [15:0] user);
+    beat_t beat;
+    beat.data = data;
+    beat.present = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      if (keep[i] && beat.present == 4'(i)) begin
+        beat.present = 4'(i + 1);
+      end
+    end
+    beat.short_of_user = 32'(beat.present) < 32'(user);
+    beat.last = last;
+    beat.user = user;
+    return beat;
+  endfunction
+
   beat_t       entry [2];
   beat_t       head;
+  beat_t       arriving;
   logic [1:0]  count;
   logic [1:0]  count_next;
   logic        take_in;
@@ -94,6 +115,7 @@ module dsf_packer (
 
   // two-entry skid buffer at the pins
   assign head = entry[0];
+  assign arriving = beat_in(s_axis_tdata, s_axis_tkeep, s_axis_tlast, s_axis_tuser);
   assign take_in = s_axis_tvalid & s_axis_tready;
   assign count_next = count + 2'(take_in) - 2'(consume);
 
@@ -109,7 +131,7 @@ module dsf_packer (
 
   always_ff @(posedge clk) begin
     if (take_in && count == 2'(consume)) begin
-      entry[0] <= {s_axis_tdata, s_axis_tkeep, s_axis_tlast, s_axis_tuser};
+      entry[0] <= arriving;
     end else if (consume && count == 2'd2) begin
       entry[0] <= entry[1];
     end
@@ -117,19 +139,12 @@ module dsf_packer (
 
   always_ff @(posedge clk) begin
     if (take_in && count != 2'(consume)) begin
-      entry[1] <= {s_axis_tdata, s_axis_tkeep, s_axis_tlast, s_axis_tuser};
+      entry[1] <= arriving;
     end
   end
 
-  // bytes present, contiguous from bit 0
-  always_comb begin
-    present = 4'd0;
-    for (int i = 0; i < 8; i++) begin
-      if (head.keep[i] && present == 4'(i)) begin
-        present = 4'(i + 1);
-      end
-    end
-  end
+  // bytes present, contiguous from bit 0, as counted when the beat entered
+  assign present = head.present;
 
   // what the packer does this cycle
   always_comb begin
@@ -152,7 +167,7 @@ module dsf_packer (
           action = 1'b1;
           header = 1'b1;
           wants_beat = 1'b1;
-          take = (32'(present) < 32'(head.user)) ? present : head.user[3:0];
+          take = head.short_of_user ? present : head.user[3:0];
           left = head.user - 16'(take);
         end
       end
