@@ -552,8 +552,11 @@ closed from the next cycle.
 Arbiter
 ~~~~~~~
 
-All requests come from registers. After reset every bank's pointer is at the
-row read, so the packer write comes first. The urgent-row change of the
+All requests come from registers. Each bank's column-read and row-read
+requests are registers of the bank's own, loaded at every edge from the next
+state of the column lanes and of the row fetch, so they equal what the lanes and
+the fetch request in the bank in every cycle. After reset every bank's pointer
+is at the row read, so the packer write comes first. The urgent-row change of the
 requirements enters as one term per bank, which masks that bank's column-read
 and parity-write requests while a row read is requested in it and the urgent
 flag is set. The count of beats in flight is a register of the framer.

@@ -9,7 +9,7 @@ diff -ru a/rtl/dsf_bank_arb.sv b/rtl/dsf_bank_arb.sv
    output logic                    row_start,
    output logic [2:0]              row_offset,
    output logic [3:0]              row_track,
-@@ -163,10 +164,10 @@
+@@ -182,10 +183,10 @@
        end
      end
  
@@ -20,7 +20,7 @@ diff -ru a/rtl/dsf_bank_arb.sv b/rtl/dsf_bank_arb.sv
 -    assign request[PARITY] = |parity_request;
 +    assign request[COLUMN] = |column_request & ~(row_urgent & request[ROW]);
 +    assign request[PARITY] = |parity_request & ~(row_urgent & request[ROW]);
-     assign request[ROW] = row_active & ~fetched[bank];
+     assign request[ROW] = row_request;
  
      assign grant = round_robin(request, pointer);
 diff -ru a/rtl/dsf_framer.sv b/rtl/dsf_framer.sv

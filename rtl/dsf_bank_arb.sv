@@ -112,9 +112,13 @@ module dsf_bank_arb #(
   logic [7:0]       packer_hit;
 
   logic [LANES-1:0] column_active;
+  logic [LANES-1:0] column_active_next;
   logic [6:0]       column_row [LANES];
   logic [7:0]       column_position [LANES];
+  logic [7:0]       column_position_next [LANES];
   logic [7:0]       column_hit [LANES];
+  logic             row_active_next;
+  logic [7:0]       fetched_next;
 
   logic [3:0]       parity_row [LANES];
   logic [7:0]       parity_position [LANES];
@@ -144,8 +148,23 @@ module dsf_bank_arb #(
     logic [7:0]       address;
     logic [59:0]      data;
 
+    logic             row_request;
+
+    // The bank's column and row requests are registered beside it, from the next state of the lanes
+    // and the row fetch, so that the arbiter loop starts at flops of the bank's own.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        column_request <= '0;
+        row_request <= 1'b0;
+      end else begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          column_request[lane] <= column_active_next[lane] & column_position_next[lane][bank];
+        end
+        row_request <= row_active_next & ~fetched_next[bank];
+      end
+    end
+
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      assign column_request[lane] = column_active[lane] & column_position[lane][bank];
       assign parity_request[lane] = parity_pending[lane] & parity_position[lane][bank];
       assign column_hit[lane][bank] = column_win[lane];
       assign parity_hit[lane][bank] = parity_win[lane];
@@ -167,7 +186,7 @@ module dsf_bank_arb #(
     assign request[PACKER] = packer_valid & write_bank[bank];
     assign request[COLUMN] = |column_request;
     assign request[PARITY] = |parity_request;
-    assign request[ROW] = row_active & ~fetched[bank];
+    assign request[ROW] = row_request;
 
     assign grant = round_robin(request, pointer);
     assign column_win = column_request & ~column_lower & {LANES{grant[COLUMN]}};
@@ -236,6 +255,21 @@ module dsf_bank_arb #(
     assign column_last[lane] = column_grant[lane] & (column_row[lane] == 7'd111);
     assign column_bank[8*lane +: 8] = column_position[lane];
 
+    // next state of the lane, for the banks' column requests
+    always_comb begin
+      column_active_next[lane] = column_active[lane];
+      column_position_next[lane] = column_position[lane];
+      if (pass_start) begin
+        column_active_next[lane] = (32'(pass_index) * LANES + lane) < 8;
+        column_position_next[lane] = first_bank(pass_index, lane);
+      end else if (column_grant[lane]) begin
+        column_position_next[lane] = step_bank(column_position[lane]);
+        if (column_row[lane] == 7'd111) begin
+          column_active_next[lane] = 1'b0;
+        end
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         column_active[lane] <= 1'b0;
@@ -286,6 +320,10 @@ module dsf_bank_arb #(
 
   // row fetch
   assign row_done = row_active & ((fetched | row_grant) == 8'hff);
+
+  // next state of the fetch, for the banks' row requests
+  assign row_active_next = row_start | (row_active & ~row_done);
+  assign fetched_next = row_start ? 8'h00 : (fetched | row_grant);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
