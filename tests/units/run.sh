@@ -74,5 +74,27 @@ bench tb_clkctl "rtl/dsf_sync.sv rtl/dsf_clock_gate.sv rtl/dsf_clkctl.sv" "power
 
 bench tb_csr "rtl/dsf_csr.sv" "reset handshake data response command"
 
+bench tb_framer "rtl/dsf_ldpc_enc.sv rtl/dsf_framer.sv" "data parity header timing credits sets coverage"
+
+# A framer that turns the arrival flags by bit 0 of the row offset where bit 1 belongs loads some
+# words while their bank's read register holds another read, so the bench must fail on its data.
+mutant=$work/framer_valid_b
+mkdir -p "$mutant"
+sed '/valid_b\[g\] = /s/turn\[1\]\[1\]/turn[1][0]/' rtl/dsf_framer.sv >"$mutant/dsf_framer.sv"
+log=$work/tb_framer.valid_b.log
+name="tb_framer on the framer with valid_b turned by turn[1][0]"
+if [ "$(diff rtl/dsf_framer.sv "$mutant/dsf_framer.sv" | grep -c '^[<>]')" -ne 2 ] \
+    || ! grep -q 'valid_b\[g\] = turn\[1\]\[0\]' "$mutant/dsf_framer.sv"; then
+  echo "FAIL  $name: the change did not apply to exactly one line"
+  failed=$((failed + 1))
+elif ! simulate "$log" tb_framer rtl/dsf_ldpc_enc.sv "$mutant/dsf_framer.sv" "$units/tb_framer.sv" \
+    && grep -q "check data:" "$log"; then
+  echo "pass  $name (failed as it must)"
+  passed=$((passed + 1))
+else
+  echo "FAIL  $name did not fail on its data (see $log)"
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
