@@ -17,17 +17,52 @@ proc clock_arrival {pin} {
 # about 0.5 ns ahead of the registers' mean arrival, so each bank is tapped from a node of the tree
 # near it through a buffer of its own. The buffer keeps the bank's pin and wire off the node, which
 # the tree builder has already balanced, so the registers below the node are not delayed. Nodes
-# within 400 um, at buffers and at inverters that restore the clock's sense, are ranked by their
-# own arrival plus a guess for the buffer and the wire, and the closest of the first ten, measured
-# once connected, is kept, with the buffer beside the node.
+# within 600 um, at buffers and at inverters that restore the clock's sense, are ranked by their
+# own arrival plus a guess for the buffer and the wire, and the closest of the first twenty, measured
+# once connected, is kept, with the buffer beside the node. (With 400 um and ten, run 55 found no
+# free node near bank 4 and clocked it 0.21 ns after the registers' mean.)
 set mean [mean_clock_arrival core_clk slow]
 set lead 0.5
 set target [expr {$mean - $lead}]
 set tap_delay 0.12
+# Only nodes of the free-running tree serve: a node below a clock gate would stop the bank's clock
+# with the gate's enable (run 50 tapped banks 4 and 5 from such a node, and its final netlist lost
+# their data in gate-level simulation).
+proc free_running_node {inst} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set input NULL
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal]} {
+                set input [$term getNet]
+            }
+        }
+        if {$input eq "NULL"} {
+            return 0
+        }
+        foreach bterm [$input getBTerms] {
+            if {[$bterm getName] eq "core_clk"} {
+                return 1
+            }
+        }
+        set inst NULL
+        foreach term [$input getITerms] {
+            if {[$term isOutputSignal]} {
+                set inst [$term getInst]
+            }
+        }
+        if {$inst eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 0
+}
 set nodes {}
 foreach inst [get_cells -filter "ref_name =~ sg13g2_buf_* || ref_name =~ sg13g2_inv_*"] {
     set output [get_pins -of_objects $inst -filter "direction == output"]
     if {![sta::is_clock $output]} {
+        continue
+    }
+    if {![free_running_node [[ord::get_db_block] findInst [get_full_name $inst]]]} {
         continue
     }
     set arrival [clock_arrival $output]
@@ -55,7 +90,7 @@ foreach pin $::sram_clock_pins {
     foreach node $nodes {
         lassign $node name x y arrival
         set length [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-        if {$length > 400 || [llength [lsearch -all -exact $taken $name]] >= 2} {
+        if {$length > 600 || [llength [lsearch -all -exact $taken $name]] >= 2} {
             continue
         }
         # Liberty's fanout limit of 8 binds the node too: a leaf that already drives eight pins takes no
@@ -74,7 +109,7 @@ foreach pin $::sram_clock_pins {
     }
     set sta_pin [get_pins "[[$pin getInst] getName]/A_CLK"]
     set best ""
-    foreach entry [lrange [lsort -real -index 0 $ranked] 0 9] {
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 19] {
         lassign $entry - name x y
         set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
         $tap setLocation $x $y
