@@ -1,8 +1,9 @@
 # setup repair before the tree
 # The stock placement repairs only slew and load, which leaves long unbuffered wires on paths between
 # the packer and the banks. They are buffered here so that the placed design is judged with them.
+source [file dirname [info script]]/buffer_trees.tcl
+detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05
 
 # test_mode and scan_en are constants by case analysis in the functional constraints, so the stock repair
 # leaves their nets as synthesis made them; the block's transition limit binds them as well (the first
@@ -11,6 +12,7 @@ repair_timing -setup -setup_margin 0.05
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0.05
 detailed_placement
 estimate_parasitics -placement
 
