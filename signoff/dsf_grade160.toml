@@ -9,3 +9,7 @@ vars = { DSF_CORE_PERIOD = "6.25" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/dsf_shift.sdc"]
+
+# the workload's activity at the grade's own clock
+[power]
+workload = "test=workload +period_ns=6.25"
