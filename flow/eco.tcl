@@ -75,6 +75,33 @@ foreach inst [$block getInsts] {
     }
 }
 
+# clock pins on the clock port's own net, which the tree's root alone should load
+set root_loads_before [lmap term [[[$block findBTerm core_clk] getNet] getITerms] {[$term getInst] getName}]
+
+# the clock net into each base clock gate, by the registers below the gate
+set register_gate_clock [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set clock_net [[[$inst findITerm CLK] getNet] getName]
+    set queue [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set sink [$term getInst]
+            if {[regexp {^sg13g2_s?df} [[$sink getMaster] getName]]} {
+                dict set register_gate_clock [$sink getName] $clock_net
+            } elseif {[regexp {^sg13g2_(buf|inv)_} [[$sink getMaster] getName]]} {
+                lappend queue [[$sink findITerm [expr {[$sink findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+            }
+        }
+    }
+}
+
 # netlist update to the golden netlist
 source $::env(ECO_NETLIST_HOOK)
 
@@ -170,6 +197,9 @@ proc legalise {before} {
 }
 # A new flop takes its clock from the nearest leaf of the free-running tree that has room. The netlist
 # update hung the urgent flag on a branch net 0.77 ns ahead of the leaves (0.95 ns of skew at sign-off).
+# The same holds for a flop or clock gate that the update put on the clock port's own net: a register
+# bank that the ECO's synthesis gates apart from the base's gate, or leaves ungated, lands at the root
+# (1.6 ns ahead of the registers' mean on the first ECO on the 160 MHz base).
 proc clock_driver {net} {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
@@ -218,15 +248,87 @@ foreach net [$block getNets] {
         lappend leaves $net
     }
 }
+set room [dict create]
+foreach net $leaves {
+    dict set room [$net getName] [expr {8 - [llength [lmap term [$net getITerms] {
+        expr {[$term isInputSignal] ? 1 : [continue]}}]]}]
+}
+set clock_sinks {}
+set gates_placed {}
 foreach inst $new_cells {
     set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+    if {$clock ne "NULL" && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        lappend clock_sinks $inst
+    }
+}
+
+# a new clock gate stands among its registers and takes its clock from a leaf too, wherever the update
+# hung it (run 53e: a gate split off a base gate's registers was clocked from inside that gate's tree)
+foreach inst $new_cells {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
         continue
     }
+    set x 0
+    set y 0
+    set count 0
+    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$term isInputSignal]} {
+            lassign [[$term getInst] getLocation] term_x term_y
+            incr x $term_x
+            incr y $term_y
+            incr count
+        }
+    }
+    if {$count > 0} {
+        $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    }
+    lappend clock_sinks $inst
+}
+foreach term [[[$block findBTerm core_clk] getNet] getITerms] {
+    set inst [$term getInst]
+    if {[$term isInputSignal] && [lsearch -exact $root_loads_before [$inst getName]] < 0
+            && [lsearch -exact $clock_sinks $inst] < 0 && [$inst findITerm CLK] ne "NULL"} {
+        lappend clock_sinks $inst
+    }
+}
+# A new gate that takes over registers of a base gate is clocked from the net that clocked that gate,
+# where the tree builder balanced a gate and its subtree against the registers' mean; from a leaf, the
+# gate and its buffer came 0.35 ns late at the slow corner (run 53e, hold at its registers).
+foreach inst $clock_sinks {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set votes [dict create]
+    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+        set name [[$term getInst] getName]
+        if {[$term isInputSignal] && [dict exists $register_gate_clock $name]} {
+            dict incr votes [dict get $register_gate_clock $name]
+        }
+    }
+    set source ""
+    dict for {name count} $votes {
+        if {$source eq "" || $count > [dict get $votes $source]} {
+            set source $name
+        }
+    }
+    set net [expr {$source eq "" ? "NULL" : [$block findNet $source]}]
+    if {$net ne "NULL" && [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? 1 : [continue]}}]] < 8} {
+        set old [[[$inst findITerm CLK] getNet] getName]
+        [$inst findITerm CLK] connect $net
+        puts "eco: clock of [$inst getName] from $old to $source, the clock of the base gate of its registers"
+        set clock_sinks [lsearch -all -inline -not -exact $clock_sinks $inst]
+        lappend gates_placed $inst
+    }
+}
+foreach inst $clock_sinks {
+    set clock [$inst findITerm CLK]
     set box [$inst getBBox]
     set best NULL
     set best_distance 1e12
     foreach net $leaves {
+        if {[dict get $room [$net getName]] <= 0} {
+            continue
+        }
         set driver [[clock_driver $net] getBBox]
         set distance [expr {abs([$driver xMin] - [$box xMin]) + abs([$driver yMin] - [$box yMin])}]
         if {$distance < $best_distance} {
@@ -239,9 +341,99 @@ foreach inst $new_cells {
     }
     set old [[$clock getNet] getName]
     $clock connect $best
+    dict incr room [$best getName] -1
     puts [format "eco: clock of %s from %s to %s, %.1f um from its leaf buffer" [$inst getName] $old \
         [$best getName] [ord::dbu_to_microns $best_distance]]
 }
+
+# A new clock gate drives its registers through buffers, one for each eight of them in order across
+# the block, each placed among its own: the gate's own output is weak (run 53e: 360 ps of clock slew at
+# the typical corner on four registers), and Liberty's fanout limit of 8 binds it.
+set split 0
+foreach inst [concat $clock_sinks $gates_placed] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set sinks [lmap term [$gated getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    set sinks [lsort -integer -index 0 [lmap term $sinks {list [lindex [[$term getInst] getLocation] 0] $term}]]
+    set sinks [lmap entry $sinks {lindex $entry 1}]
+    for {set first 0} {$first < [llength $sinks]} {incr first 8} {
+        set group [lrange $sinks $first [expr {$first + 7}]]
+        set x 0
+        set y 0
+        foreach term $group {
+            lassign [[$term getInst] getLocation] term_x term_y
+            incr x $term_x
+            incr y $term_y
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] \
+            "eco_gate_buffer_${split}_[expr {$first / 8}]"]
+        set net [odb::dbNet_create $block "eco_gated_clock_${split}_[expr {$first / 8}]"]
+        $net setSigType CLOCK
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm X] connect $net
+        foreach term $group {
+            $term disconnect
+            $term connect $net
+        }
+        lappend new_cells $buffer
+    }
+    puts "eco: [llength $sinks] registers of [$inst getName] behind [expr {([llength $sinks] + 7) / 8}] buffers"
+    incr split
+}
+
+# A register on a new clock driver meets its scan neighbours at another arrival, and their scan paths
+# have no logic to hold them (run 54e: -0.021 ns of hold at the fast corner from parity_row[1][1] to
+# the next flop's SCD). Each scan input that such a register drives, or that drives such a register,
+# goes through a delay cell beside its pin.
+set reclocked {}
+foreach inst [concat $clock_sinks $gates_placed] {
+    if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        lappend reclocked $inst
+    } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        set queue [list [[$inst findITerm GCLK] getNet]]
+        while {[llength $queue] > 0} {
+            set queue [lassign $queue net]
+            foreach term [$net getITerms] {
+                set sink [$term getInst]
+                if {![$term isInputSignal]} {
+                    continue
+                }
+                if {[regexp {^sg13g2_s?df} [[$sink getMaster] getName]]} {
+                    lappend reclocked $sink
+                } elseif {[regexp {^sg13g2_buf_} [[$sink getMaster] getName]]} {
+                    lappend queue [[$sink findITerm X] getNet]
+                }
+            }
+        }
+    }
+}
+set scan_pins {}
+foreach inst $reclocked {
+    set scan_in [$inst findITerm SCD]
+    if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL"} {
+        lappend scan_pins $scan_in
+    }
+    set output [[$inst findITerm Q] getNet]
+    foreach term [$output getITerms] {
+        if {[[$term getMTerm] getName] eq "SCD"} {
+            lappend scan_pins $term
+        }
+    }
+}
+set delayed 0
+foreach term [lsort -unique $scan_pins] {
+    set pin [get_pins "[[$term getInst] getName]/SCD"]
+    set box [$term getBBox]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name eco_scan_delay -net_name eco_scan_delay
+    incr delayed
+}
+puts "eco: $delayed scan inputs of [llength [lsort -unique $reclocked]] registers on new clock drivers delayed"
 
 legalise $before
 

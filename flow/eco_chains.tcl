@@ -40,6 +40,32 @@ proc chain_source {iterm} {
     }
 }
 
+# registers below a clock gate's output, through the tree's buffers and inverters
+proc gated_registers {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            set cell [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(s?df|dl)} $cell]} {
+                lappend found [$inst getName]
+            } elseif {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $cell]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [lsort $found]
+}
+
 set out [open $::env(ECO_CHAINS) w]
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
@@ -56,6 +82,9 @@ foreach inst [$block getInsts] {
             [ord::dbu_to_microns [$box yMin]]]
     } elseif {$cell eq "sg13g2_dllrq_1"} {
         puts $out [list latch [$inst getName] $cell {*}[chain_source [$inst findITerm D]]]
+    } elseif {$cell eq "sg13g2_slgcp_1"} {
+        # each clock gate with the registers it clocks, so that the ECO's netlist can keep its name
+        puts $out [list gate [$inst getName] {*}[gated_registers [[$inst findITerm GCLK] getNet]]]
     }
 }
 foreach bterm [$block getBTerms] {

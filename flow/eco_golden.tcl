@@ -61,14 +61,83 @@ set chains [open $::env(ECO_CHAINS)]
 set flops {}
 set latches {}
 set outputs {}
+set base_gates {}
 while {[gets $chains line] >= 0} {
     switch [lindex $line 0] {
         flop {lappend flops $line}
         latch {lappend latches $line}
         output {lappend outputs $line}
+        gate {lappend base_gates $line}
     }
 }
 close $chains
+
+# Clock gates keep the base's names
+# Synthesis numbers its clock gates in order, so a register bank that the ECO's synthesis gates
+# differently shifts the names of every later gate (three fewer in the first ECO on the 160 MHz
+# base), and the netlist update would take the shifted gates as new cells. Gates are matched to base
+# gates by the registers they share, the largest shares first, and take the base gate's name; where
+# the ECO's synthesis splits a base gate's registers, the smaller share keeps a new name.
+set register_gate [dict create]
+foreach line $base_gates {
+    foreach register [lrange $line 2 end] {
+        dict set register_gate $register [lindex $line 1]
+    }
+}
+set pairs {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set votes [dict create]
+    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+        set register [[$term getInst] getName]
+        if {[$term isInputSignal] && [dict exists $register_gate $register]} {
+            dict incr votes [dict get $register_gate $register]
+        }
+    }
+    dict for {name count} $votes {
+        lappend pairs [list $count [$inst getName] $name]
+    }
+}
+
+# the largest shares of registers are matched first, each gate and each base name once
+set renames {}
+set matched [dict create]
+set claimed [dict create]
+foreach pair [lsort -integer -decreasing -index 0 [lsort -index 1 $pairs]] {
+    lassign $pair count gate name
+    if {[dict exists $matched $gate] || [dict exists $claimed $name]} {
+        continue
+    }
+    dict set matched $gate 1
+    dict set claimed $name 1
+    if {$gate ne $name} {
+        lappend renames [list [$block findInst $gate] $name]
+    }
+}
+
+# every cell that holds a name to be taken steps aside first; one that takes none keeps a new name
+set index 0
+foreach rename $renames {
+    set holder [$block findInst [lindex $rename 1]]
+    if {$holder ne "NULL" && [lsearch -exact [lmap r $renames {lindex $r 0}] $holder] < 0} {
+        $holder rename "eco_clockgate_$index"
+        incr index
+    }
+}
+foreach rename $renames {
+    [lindex $rename 0] rename "eco_clockgate_$index"
+    incr index
+}
+foreach rename $renames {
+    lassign $rename inst name
+    if {[$block findInst $name] ne "NULL"} {
+        error "eco golden: clock gate name $name is still held by another cell"
+    }
+    $inst rename $name
+}
+puts "eco golden: [llength $renames] clock gates take the name of the base gate of their registers, [llength $base_gates] base gates"
 set scan_enable [port_net scan_en]
 
 # source of a chain element in the golden netlist
