@@ -417,10 +417,16 @@ foreach inst $reclocked {
     if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL"} {
         lappend scan_pins $scan_in
     }
-    set output [[$inst findITerm Q] getNet]
-    foreach term [$output getITerms] {
-        if {[[$term getMTerm] getName] eq "SCD"} {
-            lappend scan_pins $term
+    set queue [list [[$inst findITerm Q] getNet]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach term [$net getITerms] {
+            set sink [$term getInst]
+            if {[[$term getMTerm] getName] eq "SCD"} {
+                lappend scan_pins $term
+            } elseif {[$term isInputSignal] && [regexp {^sg13g2_(buf_[0-9]+|dlygate4sd[0-9]_1)$} [[$sink getMaster] getName]]} {
+                lappend queue [[$sink findITerm X] getNet]
+            }
         }
     }
 }
