@@ -9,7 +9,8 @@ netlist that the run signed off, and writes a table of count and power for each 
   clock gates     the integrated clock gates
   registers       flops and the scan lockup latch
   SRAMs           the eight banks
-  repair          buffers and inverters that placement, timing and hold repair put in, by kind
+  repair          buffers and inverters that placement, timing and hold repair put in, and the
+                  buffer trees of high-fanout nets, by kind
   ties            tie cells
   spares          the spare groups' cells and their ties (names spare_*), whose inputs are tied
   physical        fill, taps and antenna diodes (fill and diodes are in the layout, not the netlist)
@@ -40,6 +41,7 @@ REPAIR_KINDS = [
     ("wire", re.compile(r"(^|[./\\])wire\d+")),
     ("max_length", re.compile(r"(^|[./\\])max_length\d+")),
     ("port buffer", re.compile(r"^(input|output)\d+$")),
+    ("buffer tree", re.compile(r"^tree_\d+_\d+_\d+$")),
 ]
 DELAY_CELL = re.compile(r"^sg13g2_dlygate")
 
