@@ -397,6 +397,76 @@ before its RTL was written.
      - the utilisation check of run 43 (55.81%), the power table's ``spares``
        class (1,230 cells)
 
+160 MHz speed grade
+-------------------
+
+The plan of the 160 MHz grade (core_clk at 6.25 ns, cfg_clk at 12.5 ns, the
+port budgets in nanoseconds as before, 50.4 mW) was reviewed against release
+1.2's sign-off reports at 7.5 ns before any change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SG-01
+     - On release 1.2's bounds the SRAM clock window of banks 2 and 3 is empty
+       at 6.25 ns: each upper bound falls by 1.25 ns over the derate, and the
+       lower bounds (A_DIN hold at the fast corner) stay. Lowering bank 3's
+       lead to its hold bound gains 0.21 of the 0.58 ns needed.
+     - serious
+     - The lead is no lever at banks 2 and 3. Their address and enable paths
+       close by structure (the banks' own request registers) and the window is
+       derived at 6.25 ns on trial base and ECO layouts, each lead inside the
+       overlap and at least 0.1 ns above its hold bound.
+     - ``runs/sram_window.py`` on runs 51, 51e and 53 and on the release
+       layouts (floorplan document, section SRAM clock window)
+   * - SG-02
+     - 258 of the 290 setup endpoints of release 1.2 under 1.25 ns of slack
+       start at the packer's head beat (``tkeep``), down to about -0.4 ns at
+       6.25 ns. No cycle can be added, since a beat taken at edge n is used in
+       cycle n.
+     - serious
+     - Byte count and length comparison are formed as the beat enters the
+       skid buffer and stored with it.
+     - run 51's sign-off at 6.25 ns (worst path from ``u_packer.entry[0][17]``,
+       +0.166 ns) and run 52's (that class gone, the stream input +0.41 ns);
+       the locked testbench and the model's grant traces
+   * - SG-03
+     - The largest 3:2 core under the locked ceiling allows about 29,500 um2 of
+       cells more than release 1.2, and replicated address counters alone
+       would take about 18,000 um2.
+     - moderate
+     - Each lever's area is counted against the headroom; no counter is
+       replicated. The outline derived again from run 56's routed area (run
+       57, 56.04%) congested the west lower mouth, so release 1.2's outline is
+       kept at 56.82%.
+     - the utilisation check and the sign-off's die area goal of the release
+       run; runs 56 and 57
+   * - SG-04
+     - The arbiter already has one-hot pointers and registered one-hot bank
+       masks, so the last lever named in the plan buys nothing on the path
+       through ``column_active``, the round robin and the address selection.
+     - moderate
+     - Each bank's column and row requests are registered beside the bank,
+       loaded from the next state of the lanes and the row fetch; the urgent
+       flag keeps its one term per bank.
+     - run 52's sign-off (``column_active[0]`` to bank 2 ``A_ADDR[3]``,
+       +0.183 ns) against run 53's (no arbiter path among the worst); the
+       grant traces of all three revisions
+   * - SG-05
+     - The ECO's frozen exceptions are cell names of run 44e, which a new base
+       renames.
+     - minor
+     - The exceptions are renewed from the new ECO run by
+       ``runs/frozen_changes.py``, which now also lists clock pins on another
+       driver and new clock-tree cells.
+     - the frozen check of the ECO revision in the release run
+
 Suspected cases
 ---------------
 

@@ -706,6 +706,81 @@ banks. Its lower bounds stay within 0.01 ns of run 43's.
      - 0.216, bank 3
      - 0.641, bank 3
 
+At 6.25 ns the upper bounds fall by the period's 1.25 ns over the derate, so
+on release 1.2's bounds the windows of banks 2 and 3 were empty (design review,
+finding SG-01). Release 1.3 closes those banks' paths by structure: each bank's
+requests are registers of its own beside it, and the arbiter no longer sets an
+upper bound (the worst bank paths now start at the packer's ``word_valid``).
+The windows were derived again at 6.25 ns on the trial layouts of runs 51, 51e
+and 53, before the tree's settings were fixed, and on the release layouts of
+run 56 and 56e below. The tree's taps aim at 0.5 ns for every bank, and every
+lead lies inside the overlap of the base and ECO windows, at least 0.1 ns above
+its hold bound.
+
+.. list-table:: SRAM clock window by bank at 6.25 ns, runs 56 and 56e (ns ahead of the register mean, slow corner)
+   :header-rows: 1
+
+   * - bank
+     - base window
+     - ECO window
+     - overlap
+     - leads, base; ECO
+     - least lead above the hold bound
+   * - 0
+     - 0.26 to 1.06
+     - 0.26 to 0.90
+     - 0.26 to 0.90
+     - 0.488; 0.498
+     - 0.233
+   * - 1
+     - 0.33 to 1.13
+     - 0.34 to 0.95
+     - 0.34 to 0.95
+     - 0.555; 0.560
+     - 0.225
+   * - 2
+     - 0.19 to 1.32
+     - 0.16 to 0.80
+     - 0.19 to 0.80
+     - 0.431; 0.441
+     - 0.243
+   * - 3
+     - 0.20 to 1.08
+     - 0.18 to 0.88
+     - 0.20 to 0.88
+     - 0.423; 0.433
+     - 0.218
+   * - 4
+     - 0.11 to 1.84
+     - 0.12 to 1.50
+     - 0.12 to 1.50
+     - 0.376; 0.386
+     - 0.264
+   * - 5
+     - -0.23 to 0.70
+     - -0.23 to 0.42
+     - -0.23 to 0.42
+     - 0.320; 0.331
+     - 0.546
+   * - 6
+     - 0.21 to 1.05
+     - 0.18 to 0.99
+     - 0.21 to 0.99
+     - 0.630; 0.641
+     - 0.424
+   * - 7
+     - 0.13 to 0.76
+     - 0.12 to 0.62
+     - 0.13 to 0.62
+     - 0.479; 0.490
+     - 0.351
+
+The metal revision keeps the ECO revision's tree (its clock arrivals moved by
+at most 6.8 ps), so its leads and windows are the ECO revision's. Bank 5's
+upper bound in the ECO revision, 0.42 ns against its lead of 0.33 ns, is set by
+the packer's write data (``u_packer.word_valid`` to ``A_DIN[3]``), the ECO
+revision's worst setup path at 6.25 ns.
+
 The window is refreshed from the sign-off of the run. For each bank and corner,
 the worst setup and hold slack is taken from ``sta.tsv`` under
 ``timing/func/<corner>/`` at A_ADDR, A_MEN, A_WEN and A_REN, at A_DIN, and at
@@ -840,6 +915,50 @@ constraints, so the stock repair leaves them alone; ``flow/place.tcl`` and the
 routed repair lift their case analysis for the slew and load repair (run 51 read
 1.07 ns at the clock gates' test inputs before that). Sign-off's electrical
 check holds every pin to the limit (``max_slew_ns`` in the sign-off settings).
+
+Buffer trees
+------------
+
+The stock slew and fanout repair at placement buffers a net with many loads as
+a chain, one buffer after another along its loads. In run 53 ``scan_en`` ran
+through 32 buffers in series, the core reset through 29 to its 4,531 pins, and
+the select of a bank's write-data multiplexer through 16 for 60 loads, which
+cost the loop through the urgent flag 3.25 ns of its 8.49 ns arrival in the
+metal revision. ``flow/buffer_trees.tcl`` runs first in ``flow/place.tcl``: it
+takes out every buffer chain that is deeper than a tree of eight would be by
+more than two levels, on nets of more than 16 loads, and gives the net a tree.
+The loads are split at the median of the longer side of their box until each
+group holds at most eight, an ``sg13g2_buf_4`` stands at each group's centre,
+and the buffers are grouped the same way up to the driver. A port keeps its own
+buffer as the driver of the tree, and a net with a held load keeps its chain.
+Repair then sizes the tree's cells and adds what slew still needs.
+
+.. list-table:: Buffer trees at placement, run 56
+   :header-rows: 1
+
+   * - net
+     - loads
+     - chain, levels and buffers
+     - tree, levels and buffers
+   * - ``scan_en``, behind its port buffer
+     - 6,102
+     - 26 and 1,275
+     - 4 and 1,170
+   * - core reset
+     - 4,531
+     - 16 and 834
+     - 4 and 1,093
+   * - 32 nets in all
+     -
+     - 3,496 buffers
+     - 3,339 buffers
+
+The later repairs, after the tree and on the routed wires, put repeaters on the
+trees' longest branches again, so in run 56's final netlist a ``scan_en`` pin
+lies behind up to 37 buffers and a reset pin behind up to 17 (29 in run 53).
+The reset's recovery and removal checks pass at both grades, with 1.144 ns of
+recovery slack at 6.25 ns. A tree builder that also plans the
+repeaters of its branches is left for a later release.
 
 ECO revision
 ------------

@@ -7,7 +7,9 @@ set formatter*, section ECO revision: urgent row reads) and the metal revision,
 which moves the urgent threshold to one row and shows the flag in ``STATUS``
 bit 4 (the same document, section on the metal revision). Each comes with its
 GDS, LEF, Liberty views at the slow, typical and fast corners, the final
-netlist, its SPEF and the SDC of each mode. ``make handoff`` writes the base
+netlist, its SPEF and the SDC of each mode. Each revision is one layout sold
+in two speed grades, 133 MHz and 160 MHz, and is signed off at both (*Porirua-DSF
+data set formatter*, section Speed grades). ``make handoff`` writes the base
 revision's views to ``build/dsf/handoff/``, the ECO revision's to
 ``build/eco/handoff/`` and the metal revision's to ``build/metal/handoff/``,
 under the same file names. The block's ports, registers and protocol rules are
@@ -37,8 +39,15 @@ Views
      - ``dsf_top.v``, ``dsf_top.spef``
      - for flat timing of the chip, with the scan chains stitched
    * - constraints
-     - ``dsf_top_func.sdc``, ``dsf_top_shift.sdc``
-     - the functional mode and scan shift
+     - ``dsf_top_func_133.sdc``, ``dsf_top_func_160.sdc``, ``dsf_top_shift.sdc``
+     - the functional mode at each grade (the same constraints with
+       ``DSF_CORE_PERIOD`` set to 7.5 or 6.25 ns ahead of them) and scan
+       shift, which is the same in both grades
+
+Every view but the functional constraints serves both grades: the layout,
+netlist and parasitics are those of the one layout, and the Liberty views hold
+the block's delays, which do not depend on the clock that the chip drives. The
+timing views were written with the 160 MHz constraints.
 
 The three revisions have the same outline, pins, macro places, clock tree and
 power grid, so any of them can stand in the same place of the chip. Their
@@ -52,7 +61,8 @@ cells for such changes (*Floorplan*, section Spare cells).
 Clocks and resets
 -----------------
 
-The chip drives ``core_clk`` at 133 MHz. cfg_clk is made inside the block by a
+The chip drives ``core_clk`` at 133 MHz (7.5 ns) or, for the faster grade,
+160 MHz (6.25 ns). cfg_clk is made inside the block by a
 clock gate that passes every other core_clk pulse, so its rising edges fall on
 core_clk rising edges. The AXI4-Lite master must run on a clock aligned to
 those edges; ``cfg_phase`` is high in the core cycle that ends on a cfg_clk
@@ -67,12 +77,14 @@ host and the write channel must be reset with ``core_rst_n``.
 Timing budgets
 --------------
 
-The port budgets are those of the specification, counted from the mean clock
-arrival at the block's registers, which is 1.53 ns after ``core_clk`` at the
-slow corner and 0.70 ns at the fast corner on the sign-off's extraction, in all
-three revisions of release 1.2 (runs 43, 44e and 46m; 1.71 and 0.74 ns in
-release 1.1, 2.20 and 0.91 ns in release 1.0). The port registers sit within
-147 um of their pins, so the budgets are spent outside the block.
+The port budgets are those of the specification, the same in nanoseconds in
+both grades, counted from the mean clock arrival at the block's registers,
+which is 1.92 ns after ``core_clk`` at the slow corner and 0.80 ns at the fast
+corner on the sign-off's extraction, in all three revisions of release 1.3
+(runs 56, 56e and 56m; 1.53 and 0.70 ns in release 1.2, 1.71 and 0.74 ns in
+release 1.1, 2.20 and 0.91 ns in release 1.0). The arrival does not depend on
+the grade. The port registers sit within 147 um of their pins, so the budgets
+are spent outside the block.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +99,7 @@ release 1.1, 2.20 and 0.91 ns in release 1.0). The port registers sit within
      - core_clk
      - 3.8 ns, with a load of 20 fF
    * - ``s_axil_*``
-     - cfg_clk
+     - cfg_clk (15 ns or 12.5 ns)
      - 7.5 ns
    * - ``cfg_phase`` and the other ports
      - core_clk
@@ -103,16 +115,18 @@ The supply pins are the block's vertical TopMetal1 stripes, VDD and VSS
 alternating. TopMetal2 is left to the chip. The block's grid was checked with
 feed points where horizontal TopMetal2 straps, each net every 150 um, would
 cross the TopMetal1 stripes of their own net. With those feeds the static drop
-on each rail was at most 0.18% (2.2 mV) at 39.3 to 39.6 mW of workload power,
-in the three revisions of release 1.2 (runs 43, 44e and 46m; 0.22% at 39.7 mW
-in release 1.1, 0.18% at 47.2 mW in release 1.0). The
+on each rail was at most 0.16% (1.9 mV) at about 40.3 mW of workload power in
+the 133 MHz grade, and 0.19% (2.3 mV) at about 48.4 mW in the 160 MHz grade,
+in the three revisions of release 1.3 (runs 56, 56e and 56m; 0.18% at 39.3 to
+39.6 mW in release 1.2, 0.22% at 39.7 mW in release 1.1, 0.18% at 47.2 mW in
+release 1.0). The
 specification's 3% is shared between the block and the chip, since their
 drops add, so the chip keeps almost all of it.
 
 Scan
 ----
 
-The block has eight scan chains of 760 or 761 flops, from ``scan_in[i]`` to
+The block has eight scan chains of 762 or 763 flops, from ``scan_in[i]`` to
 ``scan_out[i]``, with ``scan_en`` and ``test_mode`` held at 1 while shifting at
 up to 25 MHz. ``test_mode`` opens every clock gate and bypasses the reset
 synchronisers. In functional use both must be held at 0. *Scan* gives the

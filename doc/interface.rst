@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 133 MHz
+     - core clock, 133 MHz or 160 MHz by speed grade
    * - ``core_rst_n``
      - in
      - 1

@@ -78,10 +78,9 @@ listed.
 Chains
 ------
 
-These figures are from the global placement of run 40 (release 1.1), with 6,084 flops. The
-distances are about a tenth longer than release 1.0's; placement changed with the merged clock
-gates and the smaller outline, and the cause was not traced further.
-Chain lengths must not differ by more than one flop.
+These figures are from the global placement of run 56 (release 1.3), with 6,102 flops; the
+skid buffer's entries and the banks' request registers added 18 since release 1.2 (6,084 in run
+40). Chain lengths must not differ by more than one flop.
 
 .. list-table::
    :header-rows: 1
@@ -91,37 +90,37 @@ Chain lengths must not differ by more than one flop.
      - lockup latches
      - distance between flops (um)
    * - 0
-     - 760
+     - 762
      - 0
-     - 12,444
+     - 12,807
    * - 1
-     - 760
+     - 763
      - 0
-     - 14,281
+     - 14,285
    * - 2
-     - 761
+     - 763
      - 0
-     - 12,645
+     - 12,521
    * - 3
-     - 761
+     - 763
      - 0
-     - 13,608
+     - 13,431
    * - 4
-     - 760
+     - 763
      - 1
-     - 12,804
+     - 13,033
    * - 5
-     - 760
+     - 762
      - 0
-     - 13,820
+     - 13,061
    * - 6
-     - 761
+     - 763
      - 0
-     - 13,003
+     - 13,223
    * - 7
-     - 761
+     - 763
      - 0
-     - 11,817
+     - 12,542
 
 The 86 cfg_clk flops (the control registers) come first in chain 4, because
 they lie nearest to its ``scan_in`` pin, so the chain has one crossing. Its latch

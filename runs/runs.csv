@@ -49,3 +49,18 @@ S1-S12,grt,not measured,not measured,not measured,1 to 141,not measured,not meas
 44m,metal,not measured,not measured,not measured,not measured,0,703857,38484,not measured,not measured,39.600,metal revision on run 44e: 10 spares; 30 nets changed; frozen base layers pass; electrical check failed on fanout 9 at in_flight[3] to [5] (the ECO's dead cone still loaded them)
 45m,metal,not measured,not measured,not measured,not measured,0,703857,38484,not measured,0.604,39.601,metal revision on run 44e with the ECO's dead cone of the flag tied low; 10 spares; 30 nets changed; 2733 um of wire; no cell added or moved; sign-off setup +0.604 and hold +0.087; SIGNOFF PASS dsf_metal
 46m,metal,not measured,not measured,not measured,not measured,0,703857,38484,not measured,0.609,39.601,metal revision on run 44e with the flag's five gate loads behind the second reserve buffer; 11 spares; 31 nets changed and 1 freed neighbour moved; 2837 um of wire; no cell added or moved; loop through the flag +1.082; sign-off setup +0.609 and hold +0.087; SIGNOFF PASS dsf_metal
+50,final,0.000,0.000,0.089,1,0,709080,not measured,not measured,not measured,not measured,release 1.2 RTL and flow built at 6.25 ns; sign-off timing at 6.25 ns setup +0.192 (column_active[1] to bank 5 A_ADDR[2]); scan_out_buf_7 at 311.9 fF; SRAM tap fanout 9; banks 4 and 5 tapped below clock gates (final netlist unequal at A_CLK)
+51,final,0.000,0.000,0.054,not measured,0,not measured,not measured,not measured,not measured,not measured,transition limit 0.75 ns; scan-out buffers at the ports; taps on nodes with room; setup +0.166 at 6.25 ns (u_packer.entry[0][17] to clockgate$_50); 25 clock-gate test inputs over 0.75 ns
+51e,eco,0.000,0.000,0.054,not measured,0,not measured,not measured,not measured,not measured,not measured,ECO on run 51: 85 added; 9 removed; 50 resized; 22 moved; setup +0.057 at 6.25 ns
+52,final,0.000,0.000,0.095,not measured,0,not measured,not measured,not measured,not measured,not measured,head beat's byte count and length comparison formed at the skid buffer's input; test ports' nets repaired; setup +0.183 at 6.25 ns (column_active[0] to bank 2 A_ADDR[3]); electrical checks pass
+52e,eco,not measured,not measured,-1.108,not measured,0,not measured,not measured,not measured,not measured,not measured,ECO's synthesis left write_bank ungated and shifted clock-gate names by three: 846 added; with gate names matched by registers 145 added; ungated registers on the clock port's net (hold -1.108)
+53,final,0.000,0.000,0.081,6,0,not measured,not measured,not measured,not measured,not measured,banks' column and row requests registered beside each bank; setup +0.121 at 6.25 ns (u_packer.remaining[1] to u_packer.acc[41]) and +1.371 at 7.5 ns; SRAM window 0.272 to 0.669
+53e,eco,0.011,not measured,-0.018,not measured,0,not measured,not measured,not measured,not measured,not measured,split-off clock gate of parity_row[1]; as updated: 753 added and 5.98 ns of clock; largest shares first: 79 added; the gate on the base gate's clock net: setup +0.011 and hold -0.018 at 6.25 ns
+53m,metal,-0.098,not measured,-0.018,not measured,0,not measured,not measured,not measured,-0.100,not measured,metal revision on run 53e: loop through the flag -0.100 at 6.25 ns through a chain of twelve buffers on bank 3's write-data select; STATUS tap a size-8 spare 94 um from the flag
+54,final,0.000,0.000,0.087,15,0,not measured,not measured,not measured,not measured,not measured,buffer trees at placement: 38 nets; 3462 chain buffers out; 3307 tree buffers in; setup +0.193 at 6.25 ns
+54e,eco,0.000,0.000,-0.021,not measured,0,not measured,not measured,not measured,0.162,not measured,ECO on run 54: 83 added; 7 removed; 3 resized; loop through the flag +0.162; hold -0.021 on a scan path from the split-off gate's registers; metal route left a loop on a spare tie net
+55,final,-0.189,not measured,0.022,14,0,not measured,not measured,not measured,not measured,not measured,reserves moved beside the flag (1030 815 um); bank 4 tapped 0.21 ns after the register mean (no free node within 400 um); read path of bank 4 -0.189 at 6.25 ns
+56,final,0.000,0.000,0.077,8,0,729057,40692,not measured,not measured,48.361,taps searched within 600 um among twenty nodes; setup +0.156 at 6.25 ns and +1.406 at 7.5 ns; 56.82% of the core; SIGNOFF PASS dsf and dsf_160 (power 40.302 and 48.361 mW)
+56e,eco,0.000,0.000,0.078,not measured,0,729877,40772,not measured,0.175,48.395,ECO: 88 added; 8 removed; 16 resized; 7 moved; 10 scan inputs delayed; setup +0.085 at 6.25 ns and +1.335 at 7.5 ns; SIGNOFF PASS dsf_eco and dsf_eco_160
+57,final,0.000,0.000,not measured,44,0,732520,40703,not measured,not measured,not measured,outline derived again from run 56's routed area (core 1987.68 x 1326.78 um; die 2780690 um2; 56.04%); global route 44 edges over at the west lower mouth; metal revision hold -0.030 at 6.25 ns; outline of release 1.2 kept
+56m,metal,0.000,0.000,0.078,not measured,0,729877,40772,not measured,0.165,48.714,metal revision on run 56e: 11 spares (three size-8 buffers; the STATUS tap 28 um from the flag; reserves unused); 32 nets changed and 1 freed neighbour moved; 3195 um of wire; no cell added or moved; setup +0.084 at 6.25 ns and +1.334 at 7.5 ns; flag to STATUS bit 4 +4.121; SIGNOFF PASS dsf_metal and dsf_metal_160 (40.597 and 48.714 mW)
