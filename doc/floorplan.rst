@@ -1382,6 +1382,61 @@ path of each runs from ``u_bank_arb.column_active[0]`` to bank 3
 ``A_ADDR[2]``, the arbiter loop. ``runs/signoff.csv`` holds each revision's main
 figures, written by ``signoff run --record`` (runs 43, 44e and 46m).
 
+.. list-table:: Final layouts of release 1.3 (runs 56, 56e and 56m), each signed off at both grades
+   :header-rows: 1
+
+   * - figure
+     - run 56, base
+     - run 56e, ECO
+     - run 56m, metal
+   * - worst setup slack, slow corner, at 6.25 ns and 7.5 ns
+     - +0.156 and +1.406 ns
+     - +0.085 and +1.335 ns
+     - +0.084 and +1.334 ns
+   * - worst hold slack, fast corner, both grades
+     - +0.077 ns
+     - +0.078 ns
+     - +0.078 ns
+   * - loop through the urgent flag at 6.25 ns and 7.5 ns
+     -
+     - +0.175 and +1.425 ns
+     - +0.165 and +1.415 ns
+   * - workload power, typical corner, at 160 and 133 MHz
+     - 48.36 and 40.30 mW
+     - 48.39 and 40.33 mW
+     - 48.71 and 40.60 mW
+   * - clock tree, slow corner: mean register arrival on the sign-off's
+       extraction, skew by ``tests/layout``
+     - 1.92 ns, 0.246 ns
+     - 1.93 ns, 0.576 ns (the four registers behind the ECO's own clock gate
+       at 1.39 ns)
+     - the ECO revision's
+   * - SRAM leads, slow corner
+     - 0.320 to 0.630 ns
+     - 0.331 to 0.641 ns
+     - the ECO revision's
+   * - cells without fill, area, utilisation
+     - 40,692, 729,057 um2, 56.82%
+     - 40,772, 729,877 um2, 56.85%
+     - the same
+   * - global route, gcell edges over the adjusted capacity
+     - 8 first, 6 after the repairs
+     -
+     -
+   * - detailed route and DRC violations
+     - 0 and 0
+     - 0 and 0
+     - 0 and 0
+
+All six sign-offs of release 1.3 passed on runs 56, 56e and 56m (``signoff run
+--record``). The worst setup path at 6.25 ns of the base runs from
+``u_packer.word_valid`` through the arbiter's grant to
+``u_bank_arb.parity_ready[0]``, and that of the ECO and metal revisions from
+``u_packer.word_valid`` to bank 5 ``A_DIN[3]``; no arbiter register starts a
+path within 0.8 ns of the period. The hold check's worst path is a scan path,
+from ``u_bank_arb.column_position[1][3]`` to the scan input of
+``u_colmux.g_lane[1].last[0]``.
+
 Every run is listed in ``runs/runs.csv``. ``doc/layout.png`` is drawn from the
 final DEF by ``make picture``.
 

@@ -184,3 +184,31 @@ metal revision also missed hold by 0.030 ns on a scan path that ran through a
 buffer, which the ECO script now follows. Release 1.3 keeps release 1.2's
 outline at 56.82%, which the die area goal and the utilisation check accept,
 rather than a die 0.07% under the ceiling with a congested mouth.
+
+Release 1.3, run 58
+-------------------
+
+``make signoff`` from a clean checkout of commit ``572972f``, with an empty
+home folder and no environment but ``PATH``, in 2,256 s. It rebuilt the three
+revisions with final DEFs identical to those of runs 56, 56e and 56m, and
+signed each off at ``--release`` at both grades, two at a time, with the
+project's own checks::
+
+   SIGNOFF PASS dsf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dsf_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dsf_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_eco_160: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_metal: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_metal_160: 31 passed; not applicable: rebuilt, levels, faults
+   PASS scan_shift: every chain returns the pattern after exactly its length
+   PASS four_state: every control output known for 48 cycles after reset
+   pass clock_tree_slow core_clk 1.719/1.810/1.965 ns skew 0.246, ... SRAM lead 0.326 to 0.611 ns
+   pass clock_tree_slow core_clk 1.389/1.822/1.965 ns skew 0.576, ... (ECO revision)
+   pass grid_frozen 42533 shapes of the supply nets unchanged
+
+Every figure of the six sign-offs equals run 56's record (the record check
+passed 16 of 16 items in each). The ECO and metal revisions' skew of 0.576 ns
+comes from the four registers of ``u_bank_arb.parity_row[1]`` behind the
+ECO's own clock gate, at 1.42 to 1.57 ns against 1.77 to 1.95 ns for their
+neighbours of ``parity_row[0]``. ``make handoff`` then wrote the views of the
+three revisions in 31 s.

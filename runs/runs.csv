@@ -64,3 +64,4 @@ S1-S12,grt,not measured,not measured,not measured,1 to 141,not measured,not meas
 56e,eco,0.000,0.000,0.078,not measured,0,729877,40772,not measured,0.175,48.395,ECO: 88 added; 8 removed; 16 resized; 7 moved; 10 scan inputs delayed; setup +0.085 at 6.25 ns and +1.335 at 7.5 ns; SIGNOFF PASS dsf_eco and dsf_eco_160
 57,final,0.000,0.000,not measured,44,0,732520,40703,not measured,not measured,not measured,outline derived again from run 56's routed area (core 1987.68 x 1326.78 um; die 2780690 um2; 56.04%); global route 44 edges over at the west lower mouth; metal revision hold -0.030 at 6.25 ns; outline of release 1.2 kept
 56m,metal,0.000,0.000,0.078,not measured,0,729877,40772,not measured,0.165,48.714,metal revision on run 56e: 11 spares (three size-8 buffers; the STATUS tap 28 um from the flag; reserves unused); 32 nets changed and 1 freed neighbour moved; 3195 um of wire; no cell added or moved; setup +0.084 at 6.25 ns and +1.334 at 7.5 ns; flag to STATUS bit 4 +4.121; SIGNOFF PASS dsf_metal and dsf_metal_160 (40.597 and 48.714 mW)
+58,release,0.000,0.000,0.077,8,0,729057,40692,not measured,0.165,48.361,make signoff from a clean checkout of 572972f with an empty environment: SIGNOFF PASS dsf and dsf_160 (30 passed); dsf_eco; dsf_eco_160; dsf_metal and dsf_metal_160 (31 passed); own checks pass; layouts identical to runs 56; 56e and 56m; 2256 s
