@@ -1048,6 +1048,24 @@ eight sinks: the flag stands at (959.52, 967.68) um, on
 ``u_rs_enc.g_lane[0].g_column[4].u_column.state[129]`` (226 um away, 761
 flops). No spare is among the frozen exceptions.
 
+Release 1.3 makes the ECO on the base built at 6.25 ns (run 56e on run 56): 88
+cells added, 8 removed, 16 resized, 7 moved. The ECO's synthesis numbers and
+groups its clock gates in its own way, which the netlist update, matching cells
+by name, took as new gates on the first bases of the 160 MHz grade (runs 52e
+and 53e). The golden netlist now gives each gate the name of the base gate
+whose registers it shares most, largest shares first, so the update keeps the
+base's gates and trees. Where the ECO's synthesis gates registers apart from
+the base's gate (the four of ``u_bank_arb.parity_row[1]`` in run 56e), the new
+gate stands among its registers, takes its clock from the net that clocked
+the base gate, and drives them through one buffer for each eight. A flop or
+gate that the update puts on the clock port's own net goes to the nearest free
+leaf with room, as the new flop does. Each register on a new clock driver, and
+its neighbour in the chain, gets a delay cell on the scan input (ten in run
+56e), because their scan paths have no logic to hold them. The flag stands at
+(1,002.24, 763.56) um, on ``clknet_leaf_36_core_clk``, and joins chain 5.
+``runs/frozen_changes.py`` also lists the clock pins on another driver and the
+new tree cells; the 22 frozen exceptions hold no spare.
+
 Placement
 ---------
 
