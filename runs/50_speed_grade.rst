@@ -1,4 +1,4 @@
-Runs 50 to 57: the 160 MHz speed grade
+Runs 50 to 58: the 160 MHz speed grade
 ======================================
 
 Release 1.3 builds each revision's layout at the 160 MHz grade's 6.25 ns and
@@ -211,4 +211,17 @@ passed 16 of 16 items in each). The ECO and metal revisions' skew of 0.576 ns
 comes from the four registers of ``u_bank_arb.parity_row[1]`` behind the
 ECO's own clock gate, at 1.42 to 1.57 ns against 1.77 to 1.95 ns for their
 neighbours of ``parity_row[0]``. ``make handoff`` then wrote the views of the
-three revisions in 31 s.
+three revisions in 31 s, each Liberty corner in a session of its own; the
+first entry of ``wch_valid``'s clock-to-output table reads 0.99 ns in the fast
+view, 1.47 ns in the typical and 2.30 ns in the slow one.
+
+DRC with the kit's extra rules ran on run 58's three final GDS files, in the
+release checkout (``signoff run signoff/dsf_extra_drc.toml --only drc -D
+layout=build/<revision>/final``), the three side by side::
+
+   PASS  drc          3 of 3 items passed, 1511 s     (base; ECO 1538 s, metal 1520 s)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Each ran the deck's 862 rules with no marker. Layer density is not checked by
+it, and the block has no metal fill.
