@@ -168,8 +168,11 @@ count as repair.
 | utilisation | 55.81%; 55.85%; 55.85% | 56.82%; 56.85%; 56.85% | the same |
 | global route, gcell edges over the adjusted capacity, first route and after repairs | 4 and 2 (run 43) | 8 and 6 (run 56) | the same |
 
-The figures at 7.5 ns are of layouts built at 6.25 ns, so their setup slack is
-about twice release 1.2's. Power at the same clock rose by 1.0 mW: the repair
+Release 1.2 was neither built nor signed off at 6.25 ns, so it has no column
+at that grade: its reports at 7.5 ns put its worst setup path about 0.4 ns
+short of the faster period (design review, finding SG-02), and its power at 160
+MHz was not measured. The figures at 7.5 ns are of layouts built at 6.25 ns,
+so their setup slack is about twice release 1.2's. Power at the same clock rose by 1.0 mW: the repair
 at 6.25 ns kept about as many buffers (7,514 against 7,296, with 2,268 tree
 buffers besides) but larger ones, which drew 2.2 mW more, while the registers
 drew 0.5 mW and the other logic 0.8 mW less. Hold at the fast corner fell by 0.010 ns to a
