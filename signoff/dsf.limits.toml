@@ -80,10 +80,10 @@ load_ff = 10
 figure = "bench_set_cycles"
 max = 1200
 
-# outline: the 3:2 core at 56% utilisation, fixed at RTL freeze
+# outline: the 3:2 core at 56% utilisation; from release 1.4 a core of at most 347 rows after area recovery
 [[goal]]
 figure = "die_area_um2"
-max = 2782700
+max = 2730000
 
 # power recovery for release 1.1: workload power at the typical corner, both revisions
 # (release 1.0 measured 47.2 mW)
