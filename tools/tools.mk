@@ -28,6 +28,10 @@ ECO_NETLIST_HOOK = $(CURDIR)/tools/eco_netlist.tcl
 CTS_LEAF_GATES_HOOK := $(CURDIR)/tools/cts_leaf_gates.tcl
 export CTS_LEAF_GATES_HOOK
 
+# the router's setting of area recovery, sourced before placement
+REPAIR_AREA_HOOK := $(CURDIR)/tools/repair_area.tcl
+export REPAIR_AREA_HOOK
+
 # the router's detailed route and wiring check, sourced by the metal-only route stage
 METAL_ROUTE_HOOK := $(CURDIR)/tools/metal_detail_route.tcl
 METAL_WIRING_HOOK := $(CURDIR)/tools/metal_wiring.tcl
