@@ -2,9 +2,8 @@
 # The stock slew and fanout repair buffers a net with many loads as a chain: after it, scan_en ran
 # through 32 buffers in series, the core reset through 29 to its 4,600 pins, and the select of a bank's
 # write-data multiplexer through 16 for 60 loads (run 53). Each such chain is taken out and the net is
-# given a tree: its loads are split at the median of the longer side until each group has at most
-# eight, a buffer stands at each group's centre, and the buffers are grouped the same way level by
-# level up to the driver.
+# given a tree: its loads are split across the longer side into groups of eight, a buffer stands at
+# each group's centre, and the buffers are grouped the same way level by level up to the driver.
 
 proc tree_buffer_chain {net} {
     set found {}
@@ -53,7 +52,7 @@ proc tree_place {term} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# groups of at most eight terminals, split at the median of the longer side
+# groups of eight terminals, split across the longer side so that only one group of a level is short
 proc tree_groups {terms} {
     if {[llength $terms] <= 8} {
         return [list $terms]
@@ -65,13 +64,13 @@ proc tree_groups {terms} {
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
-    set half [expr {[llength $sorted] / 2}]
+    set half [expr {8 * (([llength $sorted] + 7) / 8 / 2)}]
     return [concat [tree_groups [lrange $sorted 0 [expr {$half - 1}]]] [tree_groups [lrange $sorted $half end]]]
 }
 
 proc tree_build {net index} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    set master [[ord::get_db] findMaster sg13g2_buf_1]
     set terms [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
     set level 0
     set added 0
@@ -97,6 +96,8 @@ proc tree_build {net index} {
             }
             [$buffer findITerm X] connect $output
             [$buffer findITerm A] connect $net
+            lappend ::tree_nets $output
+            lappend ::tree_buffers $buffer
             lappend inputs [$buffer findITerm A]
             incr group_index
             incr added
@@ -180,6 +181,8 @@ foreach net [$block getNets] {
     lappend chains [list $net $chain $depth $loads]
 }
 
+set ::tree_nets {}
+set ::tree_buffers {}
 set treated 0
 set removed_total 0
 set added_total 0
@@ -187,6 +190,7 @@ foreach entry $chains {
     lassign $entry net chain depth loads
     tree_unbuffer $net $chain
     lassign [tree_build $net $treated] levels added
+    lappend ::tree_nets $net
     puts [format "buffer trees: %s, %d loads, chain of %d levels and %d buffers, tree of %d levels and %d buffers" \
         [$net getName] $loads $depth [llength $chain] $levels $added]
     incr removed_total [llength $chain]
@@ -194,3 +198,48 @@ foreach entry $chains {
     incr treated
 }
 puts "buffer trees: $treated nets, $removed_total chain buffers out, $added_total tree buffers in"
+
+# tree buffers sized for the transition limit less the repair's fifth in hand
+# The trees are held from the start, so that the slew repair cannot chain them again (a reset tree
+# came out 24 buffers deep when the repair was left to size it). Each buffer whose loads see too
+# slow an edge takes the next size up until none does.
+proc tree_size {limit} {
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set db [ord::get_db]
+    for {set round 0} {$round < [llength $sizes]} {incr round} {
+        estimate_parasitics -placement
+        set slow {}
+        foreach buffer $::tree_buffers {
+            set worst 0
+            foreach term [[[$buffer findITerm X] getNet] getITerms] {
+                if {[$term isInputSignal]} {
+                    set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                }
+            }
+            if {$worst > $limit} {
+                lappend slow $buffer
+            }
+        }
+        if {[llength $slow] == 0} {
+            break
+        }
+        set upsized 0
+        foreach buffer $slow {
+            set index [lsearch -exact $sizes [[$buffer getMaster] getName]]
+            if {$index >= 0 && $index < [llength $sizes] - 1} {
+                $buffer swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
+                incr upsized
+            }
+        }
+        puts "buffer trees: round $round, [llength $slow] buffers over $limit ns, $upsized of them upsized"
+        if {$upsized == 0} {
+            break
+        }
+    }
+    set counts [dict create]
+    foreach buffer $::tree_buffers {
+        dict incr counts [[$buffer getMaster] getName]
+    }
+    puts "buffer trees: sizes [join [lmap {name count} $counts {format "%s %d" $name $count}] {, }]"
+}

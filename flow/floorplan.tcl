@@ -92,7 +92,7 @@ foreach x [list $west_x $east_x] {
 # Each mouth carries some 260 data, address and enable wires of two banks into the central channel, which
 # overflowed the global route wherever logic was packed into the inner 100 um of a channel (run 10). The
 # zone is held to 10%, half of release 1.1's figure.
-set mouth 160.0
+set mouth 240.0
 set channel_a [expr {$stack_top - $macro_height - $channel}]
 set channel_b [expr {$stack_bottom + $macro_height}]
 # The five rows along each pin edge, with the keep-out and the fixed read registers, are left out.
@@ -145,3 +145,7 @@ foreach {inst facing} $faces {
 puts "floorplan: $placed read registers placed at their pins"
 
 source [file join [file dirname [info script]] port_registers.tcl]
+
+# Repair gives slack beyond its margins back as smaller cells and fewer buffers, so that the outline at
+# 56% holds the cells (floorplan document, section Area recovery).
+source $::env(REPAIR_AREA_HOOK)

@@ -1,7 +1,17 @@
-# setup repair before the tree
-# The stock placement repairs only slew and load, which leaves long unbuffered wires on paths between
-# the packer and the banks. They are buffered here so that the placed design is judged with them.
+# shared ties and buffer trees
+# The repair gives each bank pin a tie of its own again unless the shared tie nets are held.
+source [file dirname [info script]]/ties.tcl
+foreach net $::tie_nets {
+    $net setDoNotTouch 1
+}
 source [file dirname [info script]]/buffer_trees.tcl
+foreach net $::tree_nets {
+    $net setDoNotTouch 1
+}
+detailed_placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+tree_size 0.6
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
 
@@ -12,8 +22,24 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# setup repair before the tree
+# The stock placement repairs only slew and load, which leaves long unbuffered wires on paths between
+# the packer and the banks. They are buffered here so that the placed design is judged with them.
 repair_timing -setup -setup_margin 0.05
 detailed_placement
 estimate_parasitics -placement
+
+# tie nets within their bound after legalisation
+set longest 0
+foreach net $::tie_nets {
+    set box [$net getTermBBox]
+    set length [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]
+    set longest [expr {max($longest, $length)}]
+}
+puts [format "ties: %d nets, longest %.1f um" [llength $::tie_nets] $longest]
+if {$longest > 100} {
+    error "ties: a tie net of $longest um, over the bound of 100 um"
+}
 
 write_def $::env(RESULTS_DIR)/3_place.def
