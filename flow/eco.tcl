@@ -75,32 +75,39 @@ foreach inst [$block getInsts] {
     }
 }
 
-# clock pins on the clock port's own net, which the tree's root alone should load
-set root_loads_before [lmap term [[[$block findBTerm core_clk] getNet] getITerms] {[$term getInst] getName}]
-
-# the clock net into each base clock gate, by the registers below the gate
-set register_gate_clock [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-        continue
-    }
-    set clock_net [[[$inst findITerm CLK] getNet] getName]
-    set queue [list [[$inst findITerm GCLK] getNet]]
+# clock driver of every pin on the clock networks, which the ECO leaves as they are
+proc clock_drivers {} {
+    set block [ord::get_db_block]
+    set found {}
+    set queue [list [[$block findBTerm core_clk] getNet]]
     while {[llength $queue] > 0} {
         set queue [lassign $queue net]
+        set driver port
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [[$term getInst] getName]
+            }
+        }
         foreach term [$net getITerms] {
             if {![$term isInputSignal]} {
                 continue
             }
-            set sink [$term getInst]
-            if {[regexp {^sg13g2_s?df} [[$sink getMaster] getName]]} {
-                dict set register_gate_clock [$sink getName] $clock_net
-            } elseif {[regexp {^sg13g2_(buf|inv)_} [[$sink getMaster] getName]]} {
-                lappend queue [[$sink findITerm [expr {[$sink findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+            set inst [$term getInst]
+            set pin [[$term getMTerm] getName]
+            dict set found "[$inst getName]/$pin" $driver
+            set cell [[$inst getMaster] getName]
+            if {([regexp {^sg13g2_(buf|inv)_} $cell] && $pin eq "A") || ($cell eq "sg13g2_slgcp_1" && $pin eq "CLK")} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
             }
         }
     }
+    return $found
 }
+set clock_before [clock_drivers]
 
 # netlist update to the golden netlist
 source $::env(ECO_NETLIST_HOOK)
@@ -134,13 +141,24 @@ dict for {name entry} $spares {
 }
 puts "eco: [dict size $spares] spare cells, $restored put back after the netlist update"
 
-foreach net $held {
+# The read data nets must come through the update as they were. Tree and tie nets may lose or gain a
+# load of the change, and are held again.
+set held_changed 0
+dict for {name base_pins} $held_pins {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: the update removed the held net $name"
+    }
     set pins [lsort [lmap term [$net getITerms] {list [[$term getInst] getName] [[$term getMTerm] getName]}]]
-    if {$pins ne [dict get $held_pins [$net getName]]} {
-        error "eco: the update changed the held net [$net getName]"
+    if {$pins ne $base_pins} {
+        if {[lsearch -glob $base_pins {*A_DOUT*}] >= 0} {
+            error "eco: the update changed the held net $name"
+        }
+        incr held_changed
     }
     $net setDoNotTouch 1
 }
+puts "eco: [dict size $held_pins] held nets, $held_changed tree or tie nets of them with pins of the change"
 
 # Each new cell goes to the mean place of the cells it connects to, a few rounds over, so that a new
 # flop sits among its loads rather than beside the logic that feeds it.
@@ -254,70 +272,10 @@ foreach net $leaves {
         expr {[$term isInputSignal] ? 1 : [continue]}}]]}]
 }
 set clock_sinks {}
-set gates_placed {}
 foreach inst $new_cells {
     set clock [$inst findITerm CLK]
     if {$clock ne "NULL" && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
         lappend clock_sinks $inst
-    }
-}
-
-# a new clock gate stands among its registers and takes its clock from a leaf too, wherever the update
-# hung it (run 53e: a gate split off a base gate's registers was clocked from inside that gate's tree)
-foreach inst $new_cells {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-        continue
-    }
-    set x 0
-    set y 0
-    set count 0
-    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$term isInputSignal]} {
-            lassign [[$term getInst] getLocation] term_x term_y
-            incr x $term_x
-            incr y $term_y
-            incr count
-        }
-    }
-    if {$count > 0} {
-        $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
-    }
-    lappend clock_sinks $inst
-}
-foreach term [[[$block findBTerm core_clk] getNet] getITerms] {
-    set inst [$term getInst]
-    if {[$term isInputSignal] && [lsearch -exact $root_loads_before [$inst getName]] < 0
-            && [lsearch -exact $clock_sinks $inst] < 0 && [$inst findITerm CLK] ne "NULL"} {
-        lappend clock_sinks $inst
-    }
-}
-# A new gate that takes over registers of a base gate is clocked from the net that clocked that gate,
-# where the tree builder balanced a gate and its subtree against the registers' mean; from a leaf, the
-# gate and its buffer came 0.35 ns late at the slow corner (run 53e, hold at its registers).
-foreach inst $clock_sinks {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-        continue
-    }
-    set votes [dict create]
-    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
-        set name [[$term getInst] getName]
-        if {[$term isInputSignal] && [dict exists $register_gate_clock $name]} {
-            dict incr votes [dict get $register_gate_clock $name]
-        }
-    }
-    set source ""
-    dict for {name count} $votes {
-        if {$source eq "" || $count > [dict get $votes $source]} {
-            set source $name
-        }
-    }
-    set net [expr {$source eq "" ? "NULL" : [$block findNet $source]}]
-    if {$net ne "NULL" && [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? 1 : [continue]}}]] < 8} {
-        set old [[[$inst findITerm CLK] getNet] getName]
-        [$inst findITerm CLK] connect $net
-        puts "eco: clock of [$inst getName] from $old to $source, the clock of the base gate of its registers"
-        set clock_sinks [lsearch -all -inline -not -exact $clock_sinks $inst]
-        lappend gates_placed $inst
     }
 }
 foreach inst $clock_sinks {
@@ -345,101 +303,6 @@ foreach inst $clock_sinks {
     puts [format "eco: clock of %s from %s to %s, %.1f um from its leaf buffer" [$inst getName] $old \
         [$best getName] [ord::dbu_to_microns $best_distance]]
 }
-
-# A new clock gate drives its registers through buffers, one for each eight of them in order across
-# the block, each placed among its own: the gate's own output is weak (run 53e: 360 ps of clock slew at
-# the typical corner on four registers), and Liberty's fanout limit of 8 binds it.
-set split 0
-foreach inst [concat $clock_sinks $gates_placed] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-        continue
-    }
-    set gated [[$inst findITerm GCLK] getNet]
-    set sinks [lmap term [$gated getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-    set sinks [lsort -integer -index 0 [lmap term $sinks {list [lindex [[$term getInst] getLocation] 0] $term}]]
-    set sinks [lmap entry $sinks {lindex $entry 1}]
-    for {set first 0} {$first < [llength $sinks]} {incr first 8} {
-        set group [lrange $sinks $first [expr {$first + 7}]]
-        set x 0
-        set y 0
-        foreach term $group {
-            lassign [[$term getInst] getLocation] term_x term_y
-            incr x $term_x
-            incr y $term_y
-        }
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] \
-            "eco_gate_buffer_${split}_[expr {$first / 8}]"]
-        set net [odb::dbNet_create $block "eco_gated_clock_${split}_[expr {$first / 8}]"]
-        $net setSigType CLOCK
-        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $gated
-        [$buffer findITerm X] connect $net
-        foreach term $group {
-            $term disconnect
-            $term connect $net
-        }
-        lappend new_cells $buffer
-    }
-    puts "eco: [llength $sinks] registers of [$inst getName] behind [expr {([llength $sinks] + 7) / 8}] buffers"
-    incr split
-}
-
-# A register on a new clock driver meets its scan neighbours at another arrival, and their scan paths
-# have no logic to hold them (run 54e: -0.021 ns of hold at the fast corner from parity_row[1][1] to
-# the next flop's SCD). Each scan input that such a register drives, or that drives such a register,
-# goes through a delay cell beside its pin.
-set reclocked {}
-foreach inst [concat $clock_sinks $gates_placed] {
-    if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
-        lappend reclocked $inst
-    } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-        set queue [list [[$inst findITerm GCLK] getNet]]
-        while {[llength $queue] > 0} {
-            set queue [lassign $queue net]
-            foreach term [$net getITerms] {
-                set sink [$term getInst]
-                if {![$term isInputSignal]} {
-                    continue
-                }
-                if {[regexp {^sg13g2_s?df} [[$sink getMaster] getName]]} {
-                    lappend reclocked $sink
-                } elseif {[regexp {^sg13g2_buf_} [[$sink getMaster] getName]]} {
-                    lappend queue [[$sink findITerm X] getNet]
-                }
-            }
-        }
-    }
-}
-set scan_pins {}
-foreach inst $reclocked {
-    set scan_in [$inst findITerm SCD]
-    if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL"} {
-        lappend scan_pins $scan_in
-    }
-    set queue [list [[$inst findITerm Q] getNet]]
-    while {[llength $queue] > 0} {
-        set queue [lassign $queue net]
-        foreach term [$net getITerms] {
-            set sink [$term getInst]
-            if {[[$term getMTerm] getName] eq "SCD"} {
-                lappend scan_pins $term
-            } elseif {[$term isInputSignal] && [regexp {^sg13g2_(buf_[0-9]+|dlygate4sd[0-9]_1)$} [[$sink getMaster] getName]]} {
-                lappend queue [[$sink findITerm X] getNet]
-            }
-        }
-    }
-}
-set delayed 0
-foreach term [lsort -unique $scan_pins] {
-    set pin [get_pins "[[$term getInst] getName]/SCD"]
-    set box [$term getBBox]
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
-        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-        -buffer_name eco_scan_delay -net_name eco_scan_delay
-    incr delayed
-}
-puts "eco: $delayed scan inputs of [llength [lsort -unique $reclocked]] registers on new clock drivers delayed"
 
 legalise $before
 
@@ -531,6 +394,37 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -through [get_pins u_framer.row_urgent*/Q] -digits 3 -fields {fanout cap slew}
+
+# the clock network must stand as in the base
+set clock_after [clock_drivers]
+set clock_changes 0
+dict for {pin driver} $clock_before {
+    if {![dict exists $clock_after $pin]} {
+        puts "eco: clock pin $pin left the clock network"
+        incr clock_changes
+    } elseif {[dict get $clock_after $pin] ne $driver} {
+        puts "eco: clock pin $pin moved from $driver to [dict get $clock_after $pin]"
+        incr clock_changes
+    }
+}
+dict for {pin driver} $clock_after {
+    if {[dict exists $clock_before $pin]} {
+        continue
+    }
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {[dict exists $before [$inst getName]]} {
+        puts "eco: base cell pin $pin joined the clock network"
+        incr clock_changes
+    } elseif {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || ![dict exists $before $driver]} {
+        puts "eco: new clock network cell [$inst getName] ([[$inst getMaster] getName]) on $driver"
+        incr clock_changes
+    } else {
+        puts "eco: new register [$inst getName] on the base leaf $driver"
+    }
+}
+if {$clock_changes > 0} {
+    error "eco: $clock_changes changes to the frozen clock network"
+}
 
 # the spares must stand as in the base
 set spare_changes 0

@@ -138,6 +138,73 @@ foreach rename $renames {
     $inst rename $name
 }
 puts "eco golden: [llength $renames] clock gates take the name of the base gate of their registers, [llength $base_gates] base gates"
+
+# registers on their base gates
+# The clock tree is frozen, so a register that the ECO's synthesis clocks from another gate than the
+# base's goes back to its base gate, and a multiplexer before D holds it while its own enable is low.
+# The base gate's enable must cover that enable, which the equivalence check of the ECO proves.
+proc gate_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [[[$term getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+            return [$term getInst]
+        }
+    }
+    return NULL
+}
+set held_registers 0
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || [$clock getNet] eq "NULL"} {
+        continue
+    }
+    set gate [gate_driver [$clock getNet]]
+    set name [$inst getName]
+    set base_gate [expr {[dict exists $register_gate $name] ? [dict get $register_gate $name] : ""}]
+    set gate_name [expr {$gate eq "NULL" ? "" : [$gate getName]}]
+    if {$gate_name eq $base_gate} {
+        continue
+    }
+    if {$gate eq "NULL"} {
+        error "eco golden: $name runs free in the ECO but is gated by $base_gate in the base"
+    }
+    if {$base_gate eq ""} {
+        set target [[$gate findITerm CLK] getNet]
+        if {[gate_driver $target] ne "NULL" || [llength [$target getBTerms]] == 0} {
+            error "eco golden: no free-running clock for $name"
+        }
+    } else {
+        set owner [$block findInst $base_gate]
+        if {$owner eq "NULL"} {
+            error "eco golden: the base gate $base_gate of $name is not in the ECO's netlist"
+        }
+        set target [[$owner findITerm GCLK] getNet]
+    }
+    set data [[$inst findITerm D] getNet]
+    set hold [odb::dbNet_create $block "eco_hold_$held_registers"]
+    set mux [odb::dbInst_create $block [$db findMaster sg13g2_mux2_1] "eco_hold_mux_$held_registers"]
+    [$mux findITerm A0] connect [output_net $inst]
+    [$mux findITerm A1] connect $data
+    [$mux findITerm S] connect [[$gate findITerm GATE] getNet]
+    [$mux findITerm X] connect $hold
+    [$inst findITerm D] connect $hold
+    $clock connect $target
+    puts "eco golden: $name from $gate_name back to [expr {$base_gate eq "" ? [$target getName] : $base_gate}], held by eco_hold_mux_$held_registers"
+    incr held_registers
+}
+set gates_removed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set loads [lmap term [[[$inst findITerm GCLK] getNet] getITerms] {expr {[$term isInputSignal] ? 1 : [continue]}}]
+    if {[llength $loads] == 0} {
+        set output [[$inst findITerm GCLK] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr gates_removed
+    }
+}
+puts "eco golden: $held_registers registers kept on their base clock, $gates_removed clock gates of the ECO's synthesis left out"
 set scan_enable [port_net scan_en]
 
 # source of a chain element in the golden netlist
