@@ -4,8 +4,9 @@ import re
 import sys
 
 TARGET = 56.0
-# Seen to fail on a copy of the final DEF without its top 20 rows (core 1,251.18 um tall), at 59.4%.
-TOLERANCE = 1.0
+# Seen to fail on a copy of the final DEF without its top 20 rows (core 1,251.18 um tall), at 59.4%,
+# and at 0.3 points on release 1.3's final DEF, at 56.82%.
+TOLERANCE = 0.3
 LEFS = ("sg13g2_stdcell.lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef")
 
 
@@ -78,7 +79,7 @@ def main():
     figure = (f"{utilisation:.2f}% ({cells} cells of {cell_area:,.0f} um2 and {macros} macros of "
               f"{macro_area:,.0f} um2 in a core of {core_width:.2f} x {core_height:.2f} um)")
     if abs(utilisation - TARGET) > TOLERANCE:
-        print(f"FAIL utilisation {figure}, outside {TARGET:.0f}% +- {TOLERANCE:.0f}")
+        print(f"FAIL utilisation {figure}, outside {TARGET:.1f}% +- {TOLERANCE:.1f}")
         return 1
     print(f"pass utilisation {figure}")
     return 0
