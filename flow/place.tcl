@@ -5,12 +5,13 @@ foreach net $::tie_nets {
     $net setDoNotTouch 1
 }
 source [file dirname [info script]]/buffer_trees.tcl
+source [file dirname [info script]]/tree_size.tcl
 foreach net $::tree_nets {
     $net setDoNotTouch 1
 }
 detailed_placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-tree_size 0.6
+tree_size 0.6 1
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
