@@ -195,6 +195,59 @@ for {set round 0} {$round < 8} {incr round} {
     }
 }
 
+# A load of the change that the update hung on a full tree leaf shares a new buffer with the leaf's
+# nearest load, since the library's fanout limit of 8 binds the trees and their groups are full.
+proc input_loads {net} {
+    return [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+}
+set tree_buffers 0
+foreach net [$block getNets] {
+    if {![string match tree_*_net [$net getName]] || [llength [input_loads $net]] <= 8} {
+        continue
+    }
+    foreach term [input_loads $net] {
+        if {[dict exists $before [[$term getInst] getName]]} {
+            continue
+        }
+        lassign [[$term getInst] getLocation] x y
+        set nearest NULL
+        set nearest_distance 1e12
+        foreach other [input_loads $net] {
+            if {![dict exists $before [[$other getInst] getName]]} {
+                continue
+            }
+            lassign [[$other getInst] getLocation] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$distance < $nearest_distance} {
+                set nearest $other
+                set nearest_distance $distance
+                set middle [list [expr {($other_x + $x) / 2}] [expr {($other_y + $y) / 2}]]
+            }
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "eco_tree_buffer_$tree_buffers"]
+        set branch [odb::dbNet_create $block "eco_tree_$tree_buffers"]
+        $buffer setLocation {*}$middle
+        $buffer setPlacementStatus PLACED
+        $net setDoNotTouch 0
+        foreach load [list $term $nearest] {
+            $load disconnect
+            $load connect $branch
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        $net setDoNotTouch 1
+        $branch setDoNotTouch 1
+        lappend new_cells $buffer
+        puts [format "eco: %s/%s on the full tree leaf %s shares eco_tree_buffer_%d with %s/%s, %.1f um away" \
+            [[$term getInst] getName] [[$term getMTerm] getName] [$net getName] $tree_buffers \
+            [[$nearest getInst] getName] [[$nearest getMTerm] getName] [ord::dbu_to_microns $nearest_distance]]
+        incr tree_buffers
+        if {[llength [input_loads $net]] <= 8} {
+            break
+        }
+    }
+}
+
 # cells legalised with every unchanged base cell locked
 proc legalise {before} {
     foreach inst [[ord::get_db_block] getInsts] {
