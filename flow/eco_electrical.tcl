@@ -9,6 +9,8 @@ set ::clock_tree_built 1
 read_sdc $::env(DSF_SDC)
 source $platform/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+source [file dirname [info script]]/tree_size.tcl
+source [file dirname [info script]]/size_down.tcl
 
 # parasitics of the routed wires
 define_process_corner -ext_model_index 0 X
@@ -45,6 +47,7 @@ global_route -start_incremental
 # with the test ports' case analysis lifted, so that their nets are held to the transition limit too
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
+tree_size 0.6 0
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # bank inputs near their slew limit
@@ -68,6 +71,11 @@ puts "eco: $buffered bank inputs buffered"
 # 0.5 ns slower than these nominal wires (run 26), and a chain of small cells into bank 2 read 0.53 ns
 # slower in run 33, so setup is repaired with 1.2 ns in hand.
 repair_timing -setup -setup_margin 1.2
+unset_case_analysis [get_ports {scan_en test_mode}]
+size_down [file join [file dirname [info script]] size_down.txt] 0.6 1.2
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max -digits 3
 detailed_placement
 
 # wires of the nets whose pins changed or moved are routed again

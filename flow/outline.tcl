@@ -4,7 +4,7 @@ set utilisation 0.56
 # standard cells of the routed layout, without fill, and the spare groups
 # The die may not exceed the specification's goal, which leaves at most 347 rows at 3:2. The figure
 # below is the standard-cell area that fills that core to 56.0%. The 6.25 ns trial with every area
-# lever (run 61) routed 703,700 um2 and the spares 15,600 um2, which would need a die over the goal, so
+# lever (run 64) routed 703,700 um2 and the spares 15,600 um2, which would need a die over the goal, so
 # the outline is the goal's and the utilisation lands above 56% (floorplan document, section Outline).
 set cell_area [expr {686000.0 + 15600.0}]
 
