@@ -12,7 +12,7 @@ LOGS = $(BUILD)/orfs/logs/ihp-sg13g2/dsf/base
 FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
 FLOW_SCRIPTS = flow/config.mk tools/repair_area.tcl flow/clock_gates.tcl flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/tracks.tcl flow/port_registers.tcl
 
-.PHONY: all synth floorplan place cts grt route eco final signoff handoff picture ci-flow check-floorplan report report-final \
+.PHONY: all synth floorplan place cts grt route eco final signoff handoff picture size-down-list ci-flow check-floorplan report report-final \
 	eco-source eco-synth eco-final metal-source metal-synth metal-final FORCE
 
 all: place
@@ -352,6 +352,24 @@ handoff: $(BUILD)/final/dsf_top.odb $(ECO)/final/dsf_top.odb $(METAL)/final/dsf_
 	$(call handoff_views,$(BUILD)/handoff,$(BUILD)/final,$(RESULTS)/6_final.odb)
 	$(call handoff_views,$(ECO)/handoff,$(ECO)/final,$(ECO_RESULTS)/6_final.odb)
 	$(call handoff_views,$(METAL)/handoff,$(METAL)/final,$(METAL_RESULTS)/6_final.odb)
+
+# The list of cells that the routed repair sizes down is made from trial layouts of the three revisions
+# and committed; it goes stale, and the base flow stops, once any stage before the routed repair
+# changes. The trial is a build with an empty list.
+SIZE_DOWN_MARGIN = 1.5
+size-down-list: $(BUILD)/final/dsf_top.def $(ECO)/final/dsf_top.def $(METAL)/final/dsf_top.def
+	mkdir -p build/size_down
+	for revision in base:$(BUILD) eco:$(ECO); do \
+		name=$${revision%%:*}; folder=$${revision#*:}; \
+		SLACK_DEF=$$folder/final/dsf_top.def SLACK_SPEF=$$folder/final/dsf_top.spef DSF_SDC=constraints/dsf_func.sdc \
+		SLACK_OUT=build/size_down/$$name.tsv $(LAYOUT) flow/size_down_slack.tcl > build/size_down/$$name.log 2>&1 \
+		|| { tail -20 build/size_down/$$name.log; exit 1; }; \
+	done
+	SLACK_DEF=$(METAL)/final/dsf_top.def SLACK_SPEF=$(METAL)/final/dsf_top.spef DSF_SDC=constraints/dsf_func.sdc \
+		SLACK_OUT=build/size_down/metal.tsv SLACK_LOOP='u_framer.row_urgent$$_DFF_PP0_' SLACK_LOOP_OUT=build/size_down/loop.txt \
+		$(LAYOUT) flow/size_down_slack.tcl > build/size_down/metal.log 2>&1 || { tail -20 build/size_down/metal.log; exit 1; }
+	python3 runs/size_down.py build/size_down/base.tsv build/size_down/eco.tsv build/size_down/metal.tsv \
+		build/size_down/loop.txt --margin $(SIZE_DOWN_MARGIN) --runs "$(SIZE_DOWN_RUNS)" -o flow/size_down.txt
 
 ci-flow: $(BUILD)/gplace/checks.log $(BUILD)/equivalence/verdict
 

@@ -71,8 +71,12 @@ puts "eco: $buffered bank inputs buffered"
 # 0.5 ns slower than these nominal wires (run 26), and a chain of small cells into bank 2 read 0.53 ns
 # slower in run 33, so setup is repaired with 1.2 ns in hand.
 repair_timing -setup -setup_margin 1.2
+
+# cells sized down where all three revisions have slack to spare
+# The slew limit for sizing down is 0.5 ns: a buffer sized down to 0.6 ns on these wires read 0.632 ns
+# after the detailed route and 0.777 ns at the sign-off's maximum RC (run 69).
 unset_case_analysis [get_ports {scan_en test_mode}]
-size_down [file join [file dirname [info script]] size_down.txt] 0.6 1.2
+size_down [file join [file dirname [info script]] size_down.txt] 0.5 1.2
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max -digits 3
