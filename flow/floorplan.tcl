@@ -91,7 +91,8 @@ foreach x [list $west_x $east_x] {
 # thin placement at the inner mouths of the pin channels
 # Each mouth carries some 260 data, address and enable wires of two banks into the central channel, which
 # overflowed the global route wherever logic was packed into the inner 100 um of a channel (run 10). The
-# zone is held to 10%, half of release 1.1's figure.
+# zone is held to 10%, half of release 1.1's figure. It reaches 240 um into the channel, where 160 um
+# left 53 gcell edges over at the west lower mouth on the 347-row core (run 65, 23 at 240 um in run 64).
 set mouth 240.0
 set channel_a [expr {$stack_top - $macro_height - $channel}]
 set channel_b [expr {$stack_bottom + $macro_height}]
