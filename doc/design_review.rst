@@ -467,6 +467,77 @@ port budgets in nanoseconds as before, 50.4 mW) was reviewed against release
        driver and new clock-tree cells.
      - the frozen check of the ECO revision in the release run
 
+Area recovery at 56% utilisation
+--------------------------------
+
+The plan of release 1.4 (a die of at most 2,730,000 um2 at 56% utilisation,
+and an ECO that leaves the clock tree as it is) was reviewed against release
+1.3's layouts before any change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - AR-01
+     - The outline step rounds the width to the site and the height to rows.
+       A cell area that gives 348 rows (1,970.40 x 1,315.44 um) makes a die of
+       2,734,206 um2, over the goal.
+     - serious
+     - The core has at most 347 rows (1,969.92 x 1,311.66 um, die 2,725,882
+       um2). ``flow/outline.tcl`` reads the goal from the limits file and stops
+       before placement if the die is over it.
+     - the outline step on release 1.3's cell figure (stops at 2,737,436 um2);
+       the sign-off's die area goal
+   * - AR-02
+     - A hold multiplexer on every register whose enable the ECO changes would
+       cost about 1,900 cells against the ECO's 150.
+     - serious
+     - A changed enable goes into its base gate's enable logic. A multiplexer
+       holds only the registers that the ECO's synthesis gates apart from
+       their base gate (four), which go back to that gate.
+     - ``flow/eco_golden.tcl`` (four multiplexers in the release ECO); the
+       equivalence check of the ECO revision
+   * - AR-03
+     - Downsizing judged on the base alone spends the ECO's and the metal
+       revision's slack, and the metal revision cannot resize.
+     - serious
+     - Cells are sized down only where their worst slack in trial base, ECO
+       and metal layouts is above 1.5 ns at 6.25 ns and stays above the ECO's
+       repair margin of 1.2 ns, never on the cells around the urgent flag.
+     - ``runs/size_down.py`` and ``flow/size_down.tcl``; the sign-off of the
+       ECO and metal revisions at 6.25 ns
+   * - AR-04
+     - At eight pins a tie, 1,680 constant pins still need 210 ties, and full
+       tree groups save about 740 buffers, so ties and trees alone fall short
+       of the area.
+     - moderate
+     - Each lever is measured by class on the final layout
+       (``runs/area_classes.py``); the remainder is sought in the repair.
+     - the run record of release 1.4 (area by class)
+   * - AR-05
+     - No edge over capacity is stricter than any release has met, on a
+       central channel 3.84 um narrower.
+     - moderate
+     - The aim is release 1.3's count (8 and 6), each edge with free tracks,
+       with a clean detailed route; the mouths are tuned on the new outline.
+     - the global route reports of the release run
+   * - AR-06
+     - Release 1.3's ECO added a clock gate and a buffer to the frozen tree
+       for the four registers of ``u_bank_arb.parity_row[1]``, clocked 0.35
+       to 0.4 ns ahead of their neighbours (ECO skew 0.576 ns against 0.246
+       ns) with ten scan delay cells.
+     - serious
+     - Those registers stay on their base gate behind hold multiplexers; the
+       ECO step stops on any changed clock driver or new cell on the clock
+       network.
+     - ``flow/eco.tcl`` (stops with 5 changes on release 1.3's ECO);
+       ``tests/layout`` skew of the ECO and metal revisions
+
 Suspected cases
 ---------------
 

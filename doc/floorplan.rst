@@ -55,9 +55,37 @@ at 55.81%.
      - 2,018.88 x 1,334.34 um, 2.694 mm2
      - 2,034.24 x 1,345.68 um, 2.737 mm2
 
+Release 1.4 takes the outline from the specification's die area goal of at
+most 2,730,000 um2. At 3:2 on the site grid and rows, with release 1.3's
+margins of 30.72 um across and 15.12 um up, a core of 348 rows (1,970.40 x
+1,315.44 um) gives a die of 2,734,206 um2, so the core has at most 347 rows.
+``flow/outline.tcl`` keeps the 56% sizing, with the figure of 701,600 um2 of
+standard cells that fills the 347-row core at 56.0%, and then reads the goal
+from ``signoff/dsf.limits.toml`` and stops before placement if the die is
+over it. With release 1.3's figure of 707,580 um2 it stops at a die of
+2,737,436 um2. The 6.25 ns trial with every area lever routed 712,143 um2 with
+the spares (run 71), more than that core holds at 56.0%, so the outline is the
+goal's and the layout lands at 56.44% (section Area recovery).
+
+.. list-table:: Outline of release 1.4 (run 71)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core (3:2, 347 rows)
+     - 1,968.96 x 1,311.66 um, 2,582,606 um2
+   * - die
+     - 2,030.40 x 1,341.90 um, 2,724,594 um2 (goal at most 2,730,000 um2)
+   * - standard cells without fill, macros
+     - 712,143 um2, 745,444 um2
+   * - utilisation
+     - 56.44% (56.0% within 0.3 points is the aim)
+
 The banks keep their size, so the width of the central channel follows the
-core: about 420 um between the columns in release 1.0, 388 um in release 1.1
-and 404 um in release 1.2.
+core: about 420 um between the columns in release 1.0, 388 um in release 1.1,
+404 um in releases 1.2 and 1.3 and 400 um in release 1.4. The 347-row core
+keeps release 1.3's stack of banks and channels row for row, since the stack
+is centred on the row grid.
 
 The die margin beside each column is twice as wide as the one above and below
 the core, because it is the only upright route past the banks on the west and
@@ -135,7 +163,8 @@ Pin channels
 
 Each channel mouth carries about 260 data, address and enable wires of two
 banks into the central channel. Placement is held to 10% density over the inner
-160 um of every channel, which keeps the mouth for these wires. The five rows
+240 um of every channel (160 um up to release 1.3), which keeps the mouth for
+these wires. The five rows
 along each pin edge, with the keep-out row and the fixed read registers, are
 left out of that zone. Without it the mouths held most of the global-route
 overflow (runs 10 to 18). Across each mouth the halo is 14.4 um wide, two
@@ -197,6 +226,38 @@ at the corners where a channel's top meets the bank above it (x 828 to 835 um
 and 1,210 to 1,224 um, y 468 to 554 um), each one track over, all with free
 tracks.
 
+Release 1.4's 347-row core keeps the stack of banks and channels row for row
+and narrows only the central channel, by 3.84 um. Its first trials left 19 to
+25 gcell edges over the adjusted capacity after the first route, horizontal,
+at the west column's lower mouth (x 792 to 835 um, y 460 to 547 um), where the
+wires of banks 2 and 3 and of the logic in their channel leave for the central
+channel. The trials below are full flow runs with the area levers in place.
+
+.. list-table:: Global route of release 1.4, edges over the adjusted capacity
+   :header-rows: 1
+
+   * - trial
+     - first route
+     - after the step's repairs
+   * - mouth zone 160 um (release 1.3's), run 65
+     - 53
+     - 14
+   * - mouth zone 160 um, halo 21.6 um, run 65h
+     - 67
+     - 35
+   * - mouth zone 240 um, run 64
+     - 23
+     - 18
+   * - mouth zone 240 um with the final area setting, runs 70 and 71 (kept)
+     - 12
+     - 2
+
+The thin zone now reaches 240 um into each channel. The first route ends with
+12 edges over, against release 1.3's 8, one to two tracks each, all at the
+west lower mouth; after the repairs 2 remain, each one track over with free
+tracks, and the detailed route has no violation. The first-route count misses
+release 1.3's by four edges.
+
 Pins
 ----
 
@@ -204,7 +265,7 @@ Pins are placed in bus order by ``flow/pins.tcl``, each interface in a span of
 its own. Pins on the west and east edges are on Metal3 and those on the north
 edge on Metal2.
 
-.. list-table::
+.. list-table:: Pin spans on release 1.4's die
    :header-rows: 1
 
    * - interface
@@ -213,27 +274,27 @@ edge on Metal2.
      - pins
    * - stream input, ``s_axis_*``
      - west
-     - 20.0 to 339.3 (lower quarter, bottom strip)
+     - 20.0 to 335.5 (lower quarter, bottom strip)
      - 91
    * - write channel, ``wch_*``
      - east
-     - 20.0 to 339.3 (lower quarter, bottom strip)
+     - 20.0 to 335.5 (lower quarter, bottom strip)
      - 130
    * - scan, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - north
-     - 800.3 to 854.3
+     - 790.2 to 844.2
      - 18
    * - clocks and resets, ``core_clk``, ``core_rst_n``, ``cfg_rst_n``, ``cfg_phase``
      - north
-     - 884.3 to 896.3
+     - 874.2 to 886.2
      - 4
    * - AXI4-Lite write, ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``
      - north
-     - 926.3 to 1,082.3
+     - 916.2 to 1,072.2
      - 52
    * - AXI4-Lite read, ``s_axil_ar*``, ``s_axil_r*``
      - north
-     - 1,112.3 to 1,250.3
+     - 1,102.2 to 1,240.2
      - 46
 
 The north spans are centred on the die, 3 um a pin, with 30 um between the
@@ -775,6 +836,11 @@ its hold bound.
      - 0.479; 0.490
      - 0.351
 
+On release 1.4's layouts (runs 71 and 71e) ``runs/sram_window.py`` passes in
+both revisions: the leads are 0.478 to 0.619 ns, each at least 0.158 ns above
+its lower bound (bank 0) and 0.199 ns under its upper bound (bank 6 in the
+ECO revision), and the windows' overlap is 0.348 to 0.755 ns.
+
 The metal revision keeps the ECO revision's tree (its clock arrivals moved by
 at most 6.8 ps), so its leads and windows are the ECO revision's. Bank 5's
 upper bound in the ECO revision, 0.42 ns against its lead of 0.33 ns, is set by
@@ -924,41 +990,159 @@ a chain, one buffer after another along its loads. In run 53 ``scan_en`` ran
 through 32 buffers in series, the core reset through 29 to its 4,531 pins, and
 the select of a bank's write-data multiplexer through 16 for 60 loads, which
 cost the loop through the urgent flag 3.25 ns of its 8.49 ns arrival in the
-metal revision. ``flow/buffer_trees.tcl`` runs first in ``flow/place.tcl``: it
-takes out every buffer chain that is deeper than a tree of eight would be by
-more than two levels, on nets of more than 16 loads, and gives the net a tree.
-The loads are split at the median of the longer side of their box until each
-group holds at most eight, an ``sg13g2_buf_4`` stands at each group's centre,
-and the buffers are grouped the same way up to the driver. A port keeps its own
-buffer as the driver of the tree, and a net with a held load keeps its chain.
-Repair then sizes the tree's cells and adds what slew still needs.
+metal revision. ``flow/buffer_trees.tcl`` runs in ``flow/place.tcl``: it takes
+out every buffer chain that is deeper than a tree of eight would be by more
+than two levels, on nets of more than 16 loads, and gives the net a tree. The
+loads are split across the longer side of their box into groups of eight, so
+that only one group of a level is short, an ``sg13g2_buf_1`` stands at each
+group's centre, and the buffers are grouped the same way up to the driver. A
+port keeps its own buffer as the driver of the tree, and a net with a held
+load keeps its chain.
 
-.. list-table:: Buffer trees at placement, run 56
+Release 1.3 split the loads at the median and left the tree to the later
+repairs, which sized it and put repeaters on its longest branches again: in
+run 56's final netlist a ``scan_en`` pin lies behind up to 37 buffers and a
+reset pin behind up to 17. From release 1.4 the tree nets are held as soon as
+they are built, and ``flow/tree_size.tcl`` sizes the tree's buffers itself:
+each buffer whose loads see an edge slower than 0.6 ns (the transition limit
+less the repair's fifth) takes the next size up, round by round, on the
+placement's estimates and again on the routed wires before the routed repair.
+Run 66, sized at placement only, read 0.759 ns at two ``scan_en`` tree pins at
+sign-off. Timing repair may still size the tree's buffers, and a load that the
+ECO adds to a full leaf shares a new buffer with that leaf's nearest load.
+
+.. list-table:: Buffer trees, final netlists of run 56 (release 1.3) and run 69
    :header-rows: 1
 
    * - net
      - loads
-     - chain, levels and buffers
-     - tree, levels and buffers
-   * - ``scan_en``, behind its port buffer
+     - run 56, buffers and deepest path
+     - run 69, buffers and deepest path
+   * - ``scan_en``
      - 6,102
-     - 26 and 1,275
-     - 4 and 1,170
+     - 1,205 (704 tree, 497 timing repair), 37
+     - 874 (873 tree), 5
    * - core reset
      - 4,531
-     - 16 and 834
-     - 4 and 1,093
-   * - 32 nets in all
+     - 801 (568 tree), 17
+     - 649, all tree, 4
+   * - trees in all
      -
-     - 3,496 buffers
-     - 3,339 buffers
+     - 2,268 tree buffers, 16,858 um2
+     - 2,514 tree buffers on 35 nets, 19,637 um2
 
-The later repairs, after the tree and on the routed wires, put repeaters on the
-trees' longest branches again, so in run 56's final netlist a ``scan_en`` pin
-lies behind up to 37 buffers and a reset pin behind up to 17 (29 in run 53).
-The reset's recovery and removal checks pass at both grades, with 1.144 ns of
-recovery slack at 6.25 ns. A tree builder that also plans the
-repeaters of its branches is left for a later release.
+The reset's recovery and removal checks pass at both grades.
+
+Tie cells
+---------
+
+Each bank has 210 constant pins: the bit mask and ``A_DLY`` tied high (65),
+and the upper four data bits, the BIST port and its controls tied low (145).
+The floorplan's tie repair gives every such pin a tie of its own, 1,680 ties of
+7.26 um2 in release 1.3. ``flow/ties.tcl``, at the start of
+``flow/place.tcl``, lets neighbouring pins of one value on a bank's edge share
+a tie: pins are taken in order along the edge, at most eight a tie (the
+library's fanout limit binds ties too) and within 70 um along the edge. The
+kept tie stands at the middle pin, on the first free row beyond the pin edge's
+keep-out. The tie nets are held from then on, because the repair at placement
+gives each bank pin a tie of its own again otherwise (1,456 ties put back in
+run 60). The step stops if a tie net is longer than 100 um after legalisation.
+
+A tie net never switches, so the bound is set by coupling. At 100 um a net
+holds about 17 fF of wire (Metal2 in the flow's wire model), of which at most
+half faces a neighbour, against eight bit-mask pins of 2.86 fF each. A
+neighbour that switches along the whole length could move the net, were the tie
+not driving it, by about 8.5 / (17 + 23) of the supply, 0.26 V, well inside
+the input's noise margin, and the tie pulls it back at once. Eight bit-mask pins
+at the 11.24 um bit pitch span 78.7 um, so such groups hold seven pins within
+70 um. The 1,680 bank pins share 232 ties in run 69, with the longest bank
+tie net 84.2 um after legalisation. The other 226 ties, on flop pins, are
+left to the router's repair, which shares them itself.
+
+Area recovery
+-------------
+
+Release 1.4 sizes the outline to the die goal (section Outline), so its
+standard cells must fit a 347-row core: 701,600 um2 at 56.0% and 709,300 um2 at
+56.3%, against release 1.3's 729,057 um2. ``runs/area_classes.py`` gives the
+area by class, by unit and by buffer tree from a final DEF and netlist, and each
+lever is read from it.
+
+.. list-table:: Standard cells without fill by class, runs 56 (release 1.3) and 71 (release 1.4)
+   :header-rows: 1
+
+   * - class
+     - run 56, cells and um2
+     - run 71, cells and um2
+   * - scan flops of the function and the lockup latch
+     - 6,103, 387,911
+     - 6,103, 387,904
+   * - other logic
+     - 20,505, 212,073
+     - 20,544, 211,904
+   * - repair buffers (timing, slew and load, fanout, hold, ports)
+     - 7,513, 60,969
+     - 6,669, 52,385
+   * - buffer trees
+     - 2,268, 16,858
+     - 2,352, 18,552
+   * - clock tree, clock gates and SRAM taps
+     - 1,163, 21,767
+     - 1,275, 22,411
+   * - ties outside the spares
+     - 1,909, 13,855
+     - 461, 3,346
+   * - spares with their ties and diodes
+     - 1,230, 15,618
+     - 1,230, 15,618
+   * - total
+     - 40,691, 729,051
+     - 38,634, 712,121
+
+The levers, in the order they were tried:
+
+* Shared ties on the banks' constant pins (section Tie cells): 1,680 ties to
+  232, 10,500 um2.
+* Buffer trees in full groups of eight, held from placement on and sized for
+  the transition limit (section Buffer trees). ``scan_en`` takes 874 buffers
+  at a depth of 5 (1,205 and 37 in run 56) and the core reset 649 at a depth
+  of 4 (801 and 17). The class grows by 1,700 um2 because the trees now keep
+  the buffers that the later repairs used to take over, and the repair
+  buffers on those nets go.
+* The router's own area setting (``tools/repair_area.tcl``): slack beyond each
+  repair's target goes back as smaller cells and fewer buffers, and a percent
+  of period is priced at 0.6% of area far from the target, half the router's
+  default. Runs 67 and 70 show 721,937 um2 and 716,537 um2 with the ties and
+  trees, at the default price and at half of it.
+* Cells sized down after the routed repair. ``make size-down-list`` times the
+  final layouts of a trial base, its ECO and its metal revision at 6.25 ns
+  (``flow/size_down_slack.tcl``), and ``runs/size_down.py`` lists each cell
+  whose worst setup slack is above 1.5 ns in all three, with the same master,
+  outside the clock network, the trees, ties and spares and outside the logic
+  between the urgent flag and its neighbouring registers in the metal
+  revision. The margin is the ECO's own repair margin of 1.2 ns and the base
+  flow's setup margin of 0.3 ns, which one sizing step may use. In the
+  routed repair (``flow/size_down.tcl``) each listed cell steps down one drive
+  at a time while its loads see at most 0.5 ns and its slack stays above 1.2
+  ns. The limit of 0.5 ns is 0.75 ns at the sign-off's maximum RC: in run 69,
+  at 0.6 ns, a buffer's net read 0.632 ns after the detailed route and 0.777 ns
+  at sign-off. From trial runs 70, 70e and 70m, 2,323 cells are listed, 1,001
+  are sized down in run 71 and 4,394 um2 are gained.
+* Timing-repair buffers taken out where the driver and loads kept their slack
+  (run 72): 145 of 880 listed chains came out, and with fewer cells left to
+  size down the area stayed the same. The step is not in the flow.
+
+No limit or margin was given away: the transition limit, the repairs' setup
+margins (0.05 ns at placement, 0.3 ns after the tree, 1.2 ns on the routed
+wires) and the hold margin of 0.1 ns are those of release 1.3. Run 71 holds
+712,143 um2, 56.44% of the core, and the ECO and metal revisions 712,834 um2,
+56.47%. That misses 56.0% within 0.3 points by 0.14 and 0.17 points, and the
+miss stands in ``signoff/pending``. The rest of the area is timing repair and
+hold buffers (52,400 um2 in run 71), of which the repair on the routed wires
+with 1.2 ns in hand adds about 1,000 buffers, and the clock tree (22,400 um2).
+The RTL is unchanged. The area by unit puts 245,924 um2 in the RS encoder,
+most of it the lanes' words; it was not examined against the specification's
+cycle behaviour in this release.
 
 ECO revision
 ------------
@@ -1065,6 +1249,32 @@ its neighbour in the chain, gets a delay cell on the scan input (ten in run
 (1,002.24, 763.56) um, on ``clknet_leaf_36_core_clk``, and joins chain 5.
 ``runs/frozen_changes.py`` also lists the clock pins on another driver and the
 new tree cells; the 22 frozen exceptions hold no spare.
+
+Release 1.4 leaves the clock network as it is. The golden netlist keeps every
+base register on its base gate: a register that the ECO's synthesis clocks from
+another gate (the four of ``u_bank_arb.parity_row[1]``, which it gates apart
+from ``clockgate$_725``) goes back to its base gate, and a multiplexer before D,
+selected by the enable of the gate that synthesis gave it, holds it while that
+enable is low. The gate that synthesis made for them is left out. The base
+gate's enable covers theirs, which the equivalence check of the ECO revision
+proves. The urgent flag is a new sink on an existing leaf, as before, and the
+ECO script no longer splits gates, adds clock buffers or puts delay cells on
+scan inputs. It records the driver of every pin on the clock network before
+the update and stops if any pin changes driver or a new cell other than a new
+register on a base leaf joins the network. On release 1.3's base and golden
+netlist it stops with five changes (the four registers moved to
+``eco_clockgate_0`` and the gate itself). The buffer trees' groups are full, so
+a load of the change that the update hangs on a full leaf (the flag's reset and
+scan enable) shares a new buffer with the leaf's nearest load.
+
+Run 71e, the ECO of release 1.4 on run 71, adds 82 cells (the change's logic,
+the four hold multiplexers and the two buffers at full tree leaves) and
+removes 11, and the sign-off counts 24 resized and 2 moved. The flag stands at
+(1,036.32, 816.48) um, on the existing leaf ``clknet_leaf_35_core_clk``, and
+joins chain 5 after ``u_framer.words[2][23]``. No clock pin changes driver, no
+scan input gets a delay cell, and the ECO and metal revisions' skew equals the
+base's (0.206 ns in ``tests/layout``). The 14 frozen exceptions are the swept
+gates, the two moved cells and the flag.
 
 Placement
 ---------
@@ -1248,6 +1458,15 @@ incremental route of the same kind of change also moved neighbouring nets.
 The wire to the read data crosses from core_clk to cfg_clk under the north
 pins, and it has a whole core_clk period. The sign-off figures of the loop and
 of this path are in Results.
+
+Release 1.4 makes the metal revision again by the same stage on run 71e (run
+71m): 11 spares, among them the two reserve buffers beside the flag, and 32
+nets changed. The first route left two rule faults at pins hemmed in by supply
+wires, so the stage freed the 16 held neighbours listed beside the changed nets
+for its second route, and moved 2 of them. The changed nets added 1,895 um of
+wire (Metal2 +581, Metal3 +360, Metal4 +1,007), no rule or antenna fault is
+left, and the largest clock arrival moved by 4.9 ps. No cell was added,
+removed, moved or resized, and no repair ran.
 
 Results
 -------
@@ -1454,6 +1673,60 @@ All six sign-offs of release 1.3 passed on runs 56, 56e and 56m (``signoff run
 path within 0.8 ns of the period. The hold check's worst path is a scan path,
 from ``u_bank_arb.column_position[1][3]`` to the scan input of
 ``u_colmux.g_lane[1].last[0]``.
+
+.. list-table:: Final layouts of release 1.4 (runs 71, 71e and 71m), each signed off at both grades
+   :header-rows: 1
+
+   * - figure
+     - run 71, base
+     - run 71e, ECO
+     - run 71m, metal
+   * - worst setup slack, slow corner, at 6.25 ns and 7.5 ns
+     - +0.129 and +1.379 ns
+     - +0.165 and +1.415 ns
+     - +0.165 and +1.415 ns
+   * - worst hold slack, fast corner, both grades
+     - +0.077 ns
+     - +0.077 ns
+     - +0.077 ns
+   * - loop through the urgent flag at 6.25 ns and 7.5 ns
+     -
+     - +0.228 and +1.478 ns
+     - +0.245 and +1.495 ns
+   * - workload power, typical corner, at 160 and 133 MHz
+     - 48.07 and 40.06 mW
+     - 48.07 and 40.06 mW
+     - 48.39 and 40.33 mW
+   * - clock tree, slow corner: mean register arrival on the sign-off's
+       extraction, skew by ``tests/layout`` and in the sign-off report
+     - 1.99 ns, 0.206 ns, 0.272 ns
+     - 1.99 ns, 0.206 ns, 0.272 ns
+     - 1.99 ns, 0.205 ns, 0.272 ns
+   * - SRAM leads, slow corner (``tests/layout``)
+     - 0.459 to 0.619 ns
+     - 0.459 to 0.619 ns
+     - 0.459 to 0.620 ns
+   * - cells without fill, area, utilisation
+     - 38,638, 712,143 um2, 56.44%
+     - 38,709, 712,834 um2, 56.47%
+     - the same
+   * - die
+     - 2,030.40 x 1,341.90 um, 2,724,594 um2
+     - the same
+     - the same
+   * - global route, gcell edges over the adjusted capacity
+     - 12 first, 2 after the repairs
+     -
+     -
+   * - detailed route and DRC violations
+     - 0 and 0
+     - 0 and 0
+     - 0 and 0
+
+All six sign-offs of release 1.4 passed on runs 71, 71e and 71m (``signoff
+run --record``). The hold check's worst path runs from
+``u_rs_enc.g_lane[0].words[0][32]`` to bank 0 ``A_DIN``, at +0.066 ns on the
+first release candidate (run 66) and +0.077 ns in run 71.
 
 Every run is listed in ``runs/runs.csv``. ``doc/layout.png`` is drawn from the
 final DEF by ``make picture``.

@@ -65,3 +65,17 @@ S1-S12,grt,not measured,not measured,not measured,1 to 141,not measured,not meas
 57,final,0.000,0.000,not measured,44,0,732520,40703,not measured,not measured,not measured,outline derived again from run 56's routed area (core 1987.68 x 1326.78 um; die 2780690 um2; 56.04%); global route 44 edges over at the west lower mouth; metal revision hold -0.030 at 6.25 ns; outline of release 1.2 kept
 56m,metal,0.000,0.000,0.078,not measured,0,729877,40772,not measured,0.165,48.714,metal revision on run 56e: 11 spares (three size-8 buffers; the STATUS tap 28 um from the flag; reserves unused); 32 nets changed and 1 freed neighbour moved; 3195 um of wire; no cell added or moved; setup +0.084 at 6.25 ns and +1.334 at 7.5 ns; flag to STATUS bit 4 +4.121; SIGNOFF PASS dsf_metal and dsf_metal_160 (40.597 and 48.714 mW)
 58,release,0.000,0.000,0.077,8,0,729057,40692,not measured,0.165,48.361,make signoff from a clean checkout of 572972f with an empty environment: SIGNOFF PASS dsf and dsf_160 (30 passed); dsf_eco; dsf_eco_160; dsf_metal and dsf_metal_160 (31 passed); own checks pass; layouts identical to runs 56; 56e and 56m; 2256 s
+60,final,not measured,not measured,not measured,not measured,0,741086,not measured,not measured,not measured,not measured,347-row core (die 2724594 um2); bank ties shared but given back by the placement repair (1456); trees in full groups of buf_4 held after the repair; 57.56%
+61,final,not measured,not measured,not measured,19,0,732406,40281,not measured,not measured,not measured,tie nets held before the repair (1680 bank ties to 224); trees from buf_1 held after the repair; 150 slew and 145 fanout buffers in the reset tree (24 deep); 918 hold buffers; 57.22%
+62,final,not measured,not measured,not measured,not measured,0,720045,39060,not measured,not measured,not measured,run 61 with the repair's area setting (slack beyond the target given back); 56.74%
+62r,eco,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,power recovery of the routed repair on run 61 with 1.2 ns in hand: design area 1477850 um2 before and after
+63,final,not measured,not measured,not measured,not measured,0,730127,39546,not measured,not measured,not measured,pin channels of 24 rows: spare grid moved (1266 spares); dropped
+64,final,not measured,not measured,not measured,23,0,719299,38823,not measured,not measured,not measured,trees held from the build and sized by their own loop; tie groups within 70 um; mouth zone 240 um; seven threads; 56.72%
+65,grt,not measured,not measured,not measured,53,not measured,not measured,not measured,not measured,not measured,not measured,run 64 with the mouth zone of 160 um: 53 edges over after the first route and 14 after the repairs; 65h with a halo of 21.6 um: 67 and 35
+66,final,0.000,0.000,0.066,25,0,721937,39470,not measured,not measured,not measured,six threads; setup +0.274 at 6.25 ns; slew 0.759 ns at two scan_en tree pins (held at placement only); ECO 66e put the flag's reset on a full reset leaf (fanout 9)
+67,final,not measured,not measured,not measured,25,0,721937,39470,not measured,not measured,not measured,trees sized again on the routed wires; a new load on a full tree leaf shares a new buffer; empty size-down list (trial)
+69,final,0.000,0.000,0.064,25,0,715064,39379,not measured,not measured,not measured,2381 cells listed from runs 67/67e/67m; 1641 sized down (6144 um2); slew 0.777 ns at _26066_/B1 behind a buffer sized at 0.6 ns; 56.55%
+70,final,not measured,not measured,not measured,12,0,716537,38638,not measured,not measured,not measured,a percent of period priced at 0.6% of area (half the default); empty size-down list (trial); 56.61%
+71,final,0.000,0.000,0.077,12,0,712143,38638,not measured,not measured,not measured,2323 cells listed from runs 70/70e/70m; 1001 sized down within 0.5 ns of slew (4394 um2); setup +0.129 at 6.25 ns; 56.44%; global route 12 edges first and 2 after the repairs
+71e,eco,0.000,0.000,0.077,not measured,0,712834,38709,not measured,not measured,not measured,ECO with the clock network frozen: 82 added (4 hold multiplexers; 2 buffers at full tree leaves); 11 removed; 20 resized; 4 moved; setup +0.165 at 6.25 ns; skew 0.206 ns as the base's
+72,final,not measured,not measured,not measured,12,0,712388,38493,not measured,not measured,not measured,timing-repair buffer chains taken out where slack allowed (145 of 880) and a second routed repair; no gain; dropped

@@ -1,0 +1,187 @@
+Runs 60 to 73: area recovery at 56% utilisation
+================================================
+
+Release 1.4 sizes the outline to the specification's die area goal of at most
+2,730,000 um2, which leaves a 3:2 core of at most 347 rows, and makes the ECO
+again with the clock tree left as it is. Every run below is a full flow at
+6.25 ns from the synthesized netlist to the metal revision, two to five minutes
+on six or seven threads, judged by the area script and by the sign-off's timing
+and electrical groups (``signoff run ... --only slack,electrical``) unless a
+whole sign-off is named.
+
+Release 1.3 by class
+--------------------
+
+``runs/area_classes.py`` on run 56's final DEF and netlist, the base of release
+1.3 as rebuilt by the clean-checkout run 58:
+
+.. list-table:: Standard cells without fill, run 56
+   :header-rows: 1
+
+   * - class
+     - cells
+     - area, um2
+   * - scan flops of the function (5,892 ``sdfrbpq_1``, 210 ``sdfrbpq_2``) and the lockup latch
+     - 6,103
+     - 387,911
+   * - other logic
+     - 20,505
+     - 212,073
+   * - repair buffers: timing 4,004, slew and load 1,890, fanout 807, hold 490, ports 322
+     - 7,513
+     - 60,969
+   * - buffer trees of high-fanout nets
+     - 2,268
+     - 16,858
+   * - clock tree, clock gates and SRAM taps
+     - 1,163
+     - 21,767
+   * - ties outside the spares (1,680 on the banks' pins, one a pin)
+     - 1,909
+     - 13,855
+   * - spares with their ties and diodes
+     - 1,230
+     - 15,618
+   * - total
+     - 40,691
+     - 729,051
+
+The script counts the lockup latch with the flops and the one antenna diode
+outside the spares with the physical cells, so its total is one cell and 5
+um2 under the utilisation check's. In run 56 ``scan_en`` reaches its 6,102
+pins through 1,205 buffers (704 of the tree, 497 of timing repair), at most 37
+deep, and the core reset its 4,531 pins through 801, at most 17 deep.
+
+Shared ties and full trees, runs 60 and 61
+------------------------------------------
+
+Run 60 shares each bank's constant pins, up to eight neighbours on a tie
+within 80 um, and builds the trees in full groups of eight held after the
+placement repair. The placement repair gave 1,456 bank pins their own ties
+again (``RSZ-9912``, tie cells holding too many pins or too much wire), and the
+trees kept their ``sg13g2_buf_4`` cells: 741,086 um2. Run 61 holds the tie
+nets before that repair and starts the trees at ``sg13g2_buf_1``: 1,680 bank
+ties became 224, but the repair sized the trees and put 150 slew buffers and
+145 fanout buffers into the reset tree, 24 deep, and the run came to 732,406
+um2 (57.22%). From run 64 the trees are held from the moment they are built
+and sized by ``flow/tree_size.tcl``; the span of a tie group became 70 um when
+a tie net of run 64's trials legalised to 104 um, over the bound of 100 um.
+
+Area setting of the repair, runs 62 to 65
+-----------------------------------------
+
+The router's repair gives slack beyond its target back as area when asked
+(``tools/repair_area.tcl``). Run 62 adds that to run 61: 720,045 um2, 56.74%.
+Run 62r gave the routed layout of run 61 to the repair's power recovery with
+the routed repair's 1.2 ns in hand, and its design area did not move
+(1,477,850 um2 before and after), since nearly every path of interest lies
+within 1.2 ns of its end. Run 63 widened the pin channels to 24 rows, which
+moved the spare grid (1,266 spare cells) and was dropped. Run 64 (trees sized,
+mouth zone 240 um) came to 719,299 um2 on seven threads; the global-route
+trials of the mouths are in the floorplan document, section Pin channels.
+
+Release candidate, runs 66 and 67
+---------------------------------
+
+Run 66 is the flow at six threads: 721,937 um2 (56.82%), sign-off at 6.25 ns
+setup +0.274 ns and hold +0.066 ns (bank 0 ``A_DIN`` from
+``u_rs_enc.g_lane[0].words[0][32]``), but slew failed at two ``scan_en`` tree
+pins (``tree_34_0_237/A`` 0.759 ns), held at placement and out of the routed
+repair's reach. The trees are now sized again on the routed wires. Its ECO
+(66e) hung the urgent flag's reset on a full reset leaf (fanout 9); the flag
+then moved to the only leaf with room, 1 mm away, so a new load on a full leaf
+now shares a new buffer with the leaf's nearest load. Run 67 is the flow with
+both fixes and an empty size-down list, the first trial for sizing down.
+
+Sizing down after the routed repair, runs 69 to 72
+--------------------------------------------------
+
+``make size-down-list`` on runs 67, 67e and 67m listed 2,381 cells with more
+than 1.5 ns in all three revisions; run 69 sized 1,641 of them down (6,144 um2,
+715,064 um2 in all), but the sign-off read 0.777 ns at ``_26066_/B1`` behind
+``load_slew65541``, sized from ``buf_4`` to ``buf_1`` at 0.6 ns on the flow's
+wires and 0.632 ns after the detailed route. The step's slew limit is now 0.5
+ns. Run 70 is a new trial with the repair's price of period halved (716,537
+um2 against run 67's 721,937 um2, worst flow slack 0.351 ns), and run 71 sizes
+down 1,001 of the 2,323 cells listed from runs 70, 70e and 70m: 4,394 um2 and
+712,143 um2 in all. Run 72 also took out chains of timing-repair buffers whose
+driver and loads kept their slack, and repaired once more on the new wires:
+145 of 880 chains came out (1,281 um2), fewer cells were left to size down,
+and the run came to 712,388 um2; it is not in the flow.
+
+.. list-table:: Area by run
+   :header-rows: 1
+
+   * - run
+     - change
+     - cells without fill, um2
+     - utilisation
+   * - 56
+     - release 1.3
+     - 729,057
+     - 56.82% of release 1.2's core
+   * - 60
+     - ties shared (split again by repair), trees in full groups
+     - 741,086
+     - 57.56%
+   * - 61
+     - tie nets held, trees at the smallest size
+     - 732,406
+     - 57.22%
+   * - 62
+     - the repair's area setting
+     - 720,045
+     - 56.74%
+   * - 67
+     - trees held and sized, mouth zone 240 um, six threads
+     - 721,937
+     - 56.82%
+   * - 69
+     - sized down after the routed repair, slew limit 0.6 ns
+     - 715,064
+     - 56.55%
+   * - 70
+     - period priced at half the area
+     - 716,537
+     - 56.61%
+   * - 71
+     - sized down from trial 70, slew limit 0.5 ns
+     - 712,143
+     - 56.44%
+   * - 72
+     - repair buffers taken out as well
+     - 712,388
+     - 56.45%
+
+Run 71 misses 56.0% within 0.3 points by 0.14 points, and its ECO and metal
+revisions (712,834 um2, 56.47%) by 0.17. The miss stands in ``signoff/pending``
+with its three attempts: the ties, trees and area setting (run 67), sizing
+down after the routed repair (run 69), and the halved price of period with
+sizing down within the slew limit (run 71).
+
+ECO with the clock tree frozen
+------------------------------
+
+The ECO of run 71e keeps the four registers of ``u_bank_arb.parity_row[1]`` on
+their base gate ``clockgate$_725`` behind four ``sg13g2_mux2_1`` hold
+multiplexers, leaves out the gate that its synthesis made for them, and adds no
+clock buffer and no scan delay cell. Its step stops on any pin of the clock
+network that changes driver. Run on release 1.3's base and golden netlist, the
+new step stopped as it should::
+
+   eco: clock pin u_bank_arb.parity_row\[1\]\[0\]$_DFFE_PP0P_/CLK moved from clkbuf_leaf_38__01250_ to eco_clockgate_0
+   eco: clock pin u_bank_arb.parity_row\[1\]\[1\]$_DFFE_PP0P_/CLK moved from clkbuf_leaf_38__01250_ to eco_clockgate_0
+   eco: clock pin u_bank_arb.parity_row\[1\]\[3\]$_DFFE_PP0P_/CLK moved from clkbuf_leaf_38__01250_ to eco_clockgate_0
+   eco: clock pin u_bank_arb.parity_row\[1\]\[2\]$_DFFE_PP0P_/CLK moved from clkbuf_leaf_39__01250_ to eco_clockgate_0
+   eco: new register u_framer.row_urgent$_DFF_PP0_ on the base leaf clkbuf_leaf_36_core_clk
+   eco: new clock network cell eco_clockgate_0 (sg13g2_slgcp_1) on clkbuf_leaf_56_core_clk
+   Error: eco.tcl, 427 eco: 5 changes to the frozen clock network
+
+The outline step, given release 1.3's cell figure on run 71's floorplan,
+stopped before placement::
+
+   outline: cells 707580 um2, macros 745444 um2, core 1972.80 x 1315.44 um, die 2034.24 x 1345.68 um
+   Error: run.tcl, 1 outline: die 2737436 um2 is over the goal of 2730000 um2
+
+and the utilisation check at 0.3 points fails on release 1.3's final DEF at
+56.82%.
