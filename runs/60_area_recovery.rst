@@ -1,5 +1,5 @@
 Runs 60 to 73: area recovery at 56% utilisation
-================================================
+===============================================
 
 Release 1.4 sizes the outline to the specification's die area goal of at most
 2,730,000 um2, which leaves a 3:2 core of at most 347 rows, and makes the ECO
@@ -185,3 +185,32 @@ stopped before placement::
 
 and the utilisation check at 0.3 points fails on release 1.3's final DEF at
 56.82%.
+
+Release 1.4, run 73
+-------------------
+
+``make signoff`` from a clean checkout of commit ``2607f08``, with an empty
+home folder and no environment but ``PATH``, in 1,875 s. It rebuilt the three
+revisions with final DEFs identical to those of runs 71, 71e and 71m, and
+signed each off at ``--release`` at both grades, two at a time, with the
+project's own checks::
+
+   SIGNOFF PASS dsf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dsf_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dsf_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_eco_160: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_metal: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_metal_160: 31 passed; not applicable: rebuilt, levels, faults
+   FAIL utilisation 56.44% (38638 cells of 712,143 um2 and 8 macros of 745,444 um2 in a core of 1968.96 x 1311.66 um), outside 56.0% +- 0.3
+   pass clock_tree_slow core_clk 1.771/1.871/1.977 ns skew 0.206, cfg_clk 1.863/1.890/1.905 ns skew 0.042, A_CLK 1.252/1.330/1.412 ns skew 0.160, SRAM lead 0.459 to 0.619 ns, cfg_clk mean +0.019 ns
+   FAIL utilisation 56.47% (38709 cells of 712,834 um2 and 8 macros of 745,444 um2 in a core of 1968.96 x 1311.66 um), outside 56.0% +- 0.3
+   pass clock_tree_slow core_clk 1.772/1.871/1.978 ns skew 0.206, cfg_clk 1.863/1.891/1.905 ns skew 0.042, A_CLK 1.252/1.330/1.413 ns skew 0.160, SRAM lead 0.459 to 0.619 ns, cfg_clk mean +0.019 ns
+   pass grid_frozen 41998 shapes of the supply nets unchanged
+
+The scan shift and four-state simulations, the fast-corner clock checks and
+the port register checks pass in all three revisions; the utilisation check
+fails in all three, as listed, so ``make signoff`` ends with an error. The
+record check compares every figure with ``runs/signoff.csv``, written by
+``signoff run --record`` on runs 71, 71e and 71m, and passes. ``make handoff``
+on the same checkout wrote the views of the three revisions in 19 s; the
+abstract is 2,030.4 x 1,341.9 um.

@@ -79,3 +79,4 @@ S1-S12,grt,not measured,not measured,not measured,1 to 141,not measured,not meas
 71,final,0.000,0.000,0.077,12,0,712143,38638,not measured,not measured,not measured,2323 cells listed from runs 70/70e/70m; 1001 sized down within 0.5 ns of slew (4394 um2); setup +0.129 at 6.25 ns; 56.44%; global route 12 edges first and 2 after the repairs
 71e,eco,0.000,0.000,0.077,not measured,0,712834,38709,not measured,not measured,not measured,ECO with the clock network frozen: 82 added (4 hold multiplexers; 2 buffers at full tree leaves); 11 removed; 20 resized; 4 moved; setup +0.165 at 6.25 ns; skew 0.206 ns as the base's
 72,final,not measured,not measured,not measured,12,0,712388,38493,not measured,not measured,not measured,timing-repair buffer chains taken out where slack allowed (145 of 880) and a second routed repair; no gain; dropped
+73,release,0.000,0.000,0.077,12,0,712143,38638,not measured,0.245,48.066,make signoff from a clean checkout of 2607f08 with an empty environment: SIGNOFF PASS dsf and dsf_160 (30 passed); dsf_eco; dsf_eco_160; dsf_metal and dsf_metal_160 (31 passed); utilisation check fails at 56.44% and 56.47% (listed); other own checks pass; layouts identical to runs 71; 71e and 71m; 1875 s

@@ -6,7 +6,7 @@ and 160 MHz. It packs host records from a 64-bit AXI4-Stream into sub data sets
 of 128 rows by 48 columns of 10-bit symbols, encodes every column with
 RS(128,112) over GF(2^10) and every row with a quasi-cyclic LDPC code, and
 sends each row as five 128-bit beats on a credit-based write channel. Eight
-256x64 SRAMs, placed flat with about 40,700 standard cells, hold two sub data
+256x64 SRAMs, placed flat with about 38,600 standard cells, hold two sub data
 sets. Software controls the block over AXI4-Lite.
 
 ## Revisions
@@ -18,7 +18,7 @@ sets. Software controls the block over AXI4-Lite.
 | metal | `signoff/dsf_metal.toml` | the urgent flag sets at five beats in flight (one row) in place of three, and `STATUS` bit 4 reads it | the patch `eco/metal_status.patch` on top of the ECO patch, made on the ECO revision's final layout by rewiring spare and existing cells on Metal1 to Metal5 alone (`make metal-final`), with every cell, fill included, and the TopMetal1 grid frozen |
 
 From release 1.2 the base carries 1,230 spare cells in 68 groups and two
-reserves (15,618 um2, 0.84% of the core outside the macros), so that a late change can be
+reserves (15,618 um2, 0.85% of the core outside the macros), so that a late change can be
 made in metal on base layers already committed, as the metal revision is.
 
 ## Speed grades
@@ -37,52 +37,60 @@ the same in both grades. One SDC a mode serves both: the functional
 constraints take the period from `DSF_CORE_PERIOD`, which each grade's
 sign-off mode sets, and 7.5 ns when it is unset. The flow builds at 6.25 ns.
 
-![Layout of run 56, the base revision of release 1.3](doc/layout.png)
+![Layout of run 71, the base revision of release 1.4](doc/layout.png)
 
 ## Targets and results
 
-Release 1.3 is commit `572972f`. A `make signoff` from a clean checkout of it,
-run with an empty home folder and no environment but `PATH` (run 58, 38
+Release 1.4 is commit `2607f08`. It recovers standard-cell area so that the
+outline fits the specification's die area goal of at most 2,730,000 um2, and
+makes the ECO again with the clock network left as it is (*Runs 60 to 73: area
+recovery at 56% utilisation*). A `make signoff` from a clean checkout of it,
+run with an empty home folder and no environment but `PATH` (run 73, 31
 minutes), rebuilt the three revisions with layouts line for line those of runs
-56, 56e and 56m and passed the release sign-off of each at both grades, with
-the project's own checks of each final layout and netlist: `SIGNOFF PASS dsf:
-30 passed`, `SIGNOFF PASS dsf_160: 30 passed`, `SIGNOFF PASS dsf_eco: 31
-passed`, `SIGNOFF PASS dsf_eco_160: 31 passed`, `SIGNOFF PASS dsf_metal: 31
-passed` and `SIGNOFF PASS dsf_metal_160: 31 passed`. The figures below come
-from the sign-off runs of runs 56 (base), 56e (ECO) and 56m (metal) at each
-grade, which run 58 repeated figure for figure (*Runs 50 to 58: the 160 MHz speed grade*). Release 1.2 is commit
-`47c54b1` (runs 48 and 49, layouts of runs 43, 44e and 46m), release 1.1 is
-commit `393f594` (run 42, layouts of runs 40 and 40e) and release 1.0 is commit
+71, 71e and 71m and passed the release sign-off of each at both grades: `SIGNOFF PASS dsf: 30
+passed`, `SIGNOFF PASS dsf_160: 30 passed`, `SIGNOFF PASS dsf_eco: 31 passed`,
+`SIGNOFF PASS dsf_eco_160: 31 passed`, `SIGNOFF PASS dsf_metal: 31 passed` and
+`SIGNOFF PASS dsf_metal_160: 31 passed`. Of the project's own checks, the
+utilisation check fails at 56.44% and 56.47% (56.0% within 0.3 points), a miss
+listed in `signoff/pending`, so `make signoff` ends with an error; the scan
+shift, four-state, clock tree, port register and supply grid checks pass. `make
+handoff` then wrote each revision's views in 19 s. The figures below come from the recorded
+sign-off runs of runs 71 (base), 71e (ECO) and 71m (metal) at each grade
+(`runs/signoff.csv`), which run 73 repeated. Release 1.3 is commit `572972f`
+(run 58, layouts of runs 56, 56e and 56m), release 1.2 is commit `47c54b1`
+(runs 48 and 49, layouts of runs 43, 44e and 46m), release 1.1 is commit
+`393f594` (run 42, layouts of runs 40 and 40e) and release 1.0 is commit
 `0dcca66` (run 37, layouts of runs 34 and 36). The block is flat, so the
 sign-off's timing, in both modes at the slow, typical and fast corners with
 extracted parasitics, is its flat timing.
 
 | target | specification | base revision | ECO revision | metal revision |
 | --- | --- | --- | --- | --- |
-| sign-off at `--release`, 133 MHz grade (run 58) | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed | PASS, 31 passed |
-| sign-off at `--release`, 160 MHz grade (run 58) | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed | PASS, 31 passed |
-| core clock at 7.5 ns, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty | met | setup slack +1.406 ns | +1.335 ns | +1.334 ns |
-| core clock at 6.25 ns, slow corner | met | setup slack +0.156 ns | +0.085 ns | +0.084 ns |
-| hold, fast corner, 0.05 ns uncertainty, both grades | met | +0.077 ns | +0.078 ns | +0.078 ns |
-| reset recovery at 6.25 ns, slow corner | met | +1.144 ns | +1.135 ns | +1.135 ns |
-| scan shift at 25 MHz, both grades | met | setup +18.974 ns, hold +0.077 ns | +18.974 ns, +0.078 ns | +18.974 ns, +0.078 ns |
-| loop through the urgent flag at 6.25 ns (`runs/flag_paths.tcl`) | one cycle | | +0.175 ns | +0.165 ns |
-| urgent flag to the read data of `STATUS` bit 4 at 6.25 ns | met | | | setup +4.121 ns slow, hold +0.502 ns fast |
-| workload power at 133 MHz, typical corner | at most 42.0 mW | 40.30 mW | 40.33 mW | 40.60 mW |
-| workload power at 160 MHz, typical corner | at most 50.4 mW | 48.36 mW | 48.39 mW | 48.71 mW |
+| sign-off at `--release`, 133 MHz grade (run 73) | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed | PASS, 31 passed |
+| sign-off at `--release`, 160 MHz grade (run 73) | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed | PASS, 31 passed |
+| core clock at 7.5 ns, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty | met | setup slack +1.379 ns | +1.415 ns | +1.415 ns |
+| core clock at 6.25 ns, slow corner | met | setup slack +0.129 ns | +0.165 ns | +0.165 ns |
+| hold, fast corner, 0.05 ns uncertainty, both grades | met | +0.077 ns | +0.077 ns | +0.077 ns |
+| reset recovery at 6.25 ns, slow corner | met | +2.987 ns | +2.884 ns | +2.883 ns |
+| scan shift at 25 MHz, both grades | met | setup +19.062 ns, hold +0.077 ns | +19.062 ns, +0.077 ns | +19.062 ns, +0.077 ns |
+| loop through the urgent flag at 6.25 ns and 7.5 ns (`runs/flag_paths.tcl`) | one cycle | | +0.228 ns, +1.478 ns | +0.245 ns, +1.495 ns |
+| urgent flag to the read data of `STATUS` bit 4 at 6.25 ns and 7.5 ns | met | | | setup +4.163 ns and +5.413 ns slow, hold +0.484 ns fast |
+| workload power at 133 MHz, typical corner | at most 42.0 mW | 40.06 mW | 40.06 mW | 40.33 mW |
+| workload power at 160 MHz, typical corner | at most 50.4 mW | 48.07 mW | 48.07 mW | 48.39 mW |
 | sub data set interval at full input rate, working credit limit of at least 11 plus the credit round trip | at most 1,200 cycles | 941 cycles (`workload`) | 935 cycles, 929 under credit pressure | 955 cycles, 958 under credit pressure |
-| standard cells | about 31,000 | 29,858 synthesized, 40,692 placed (1,230 spares) | 30,023 synthesized, 40,772 placed | 29,885 synthesized, the ECO revision's 40,772 placed |
-| utilisation, cells without fill plus macros over the core | 56% | 56.82% | 56.85% | 56.85% |
-| outline, die area | 3:2, at most 2,782,700 um2 | die 2,034.24 x 1,345.68 um, 2,737,436 um2 | the same | the same |
-| static IR drop per rail, 133 and 160 MHz | at most 3% | 0.16% and 0.19% (2.32 mV) | 0.16% and 0.19% | 0.16% and 0.19% |
+| standard cells | about 31,000 | 29,858 synthesized, 38,638 placed (1,230 spares) | 30,023 synthesized, 38,709 placed | 29,885 synthesized, the ECO revision's 38,709 placed |
+| utilisation, cells without fill plus macros over the core (`tests/layout`) | 56.0% within 0.3 points | 56.44% (712,143 um2), missed | 56.47% (712,834 um2), missed | 56.47%, missed |
+| outline, die area | 3:2, at most 2,730,000 um2 | core of 347 rows, die 2,030.40 x 1,341.90 um, 2,724,594 um2 | the same | the same |
+| clock skew of the `core_clk` registers, slow corner (`tests/layout`) | the ECO's equal to the base's within 10 ps | 0.206 ns | 0.206 ns | 0.205 ns |
+| clock skew in the sign-off report (`clock_skew_ns`), slow corner | | 0.272 ns | 0.272 ns | 0.272 ns |
+| static IR drop per rail, 133 and 160 MHz | at most 3% | 0.19% and 0.23% (2.74 mV) | 0.19% and 0.23% | 0.19% and 0.23% |
 | DRC and LVS, kit decks without the extra rules (release bar) | clean | clean | clean | clean |
-| DRC with the kit's extra rules (`signoff/dsf_extra_drc.toml`, 862 rules) | clean | clean, 0 markers on run 58's GDS | clean, 0 markers | clean, 0 markers |
-| change against the revision below | ECO: at most 150 cells added, 300 moved or resized; metal: none | | 88 added, 8 removed, 16 resized, 7 moved | 0 added, removed, resized or moved |
-| frozen macros, pins, clock tree and grid | unchanged | | sign-off frozen check passes; supply shapes unchanged | sign-off frozen check passes with the ECO revision's base layers, no exception |
+| change against the revision below | ECO: at most 150 cells added, 300 moved or resized; metal: none | | 82 added, 11 removed, 24 resized, 2 moved; no clock-network cell | 0 added, removed, resized or moved |
+| frozen macros, pins, clock tree and grid | unchanged | | sign-off frozen check passes with 14 exceptions (the change's cells and the flag); supply shapes unchanged | sign-off frozen check passes with the ECO revision's base layers, no exception |
 | scan | eight chains within one flop | 762 and 763 flops, one lockup latch; 68 spare flops outside the chains | the new flop in chain 5 (763) | the ECO revision's chains |
 | port registers | at the pins | within 147 um of their pins | the same | the same |
 | coverage | 90% lines and branches | 100% lines, 99.1% branches | 100%, 99.1% | 100%, 99.1% |
-| mutants | 26 of 30, 14 of 20 in control | 29 or 30 of 30, 19 of 20 (run 58: 30 at 133 MHz, 29 at 160 MHz) | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 
 The interval of 1,200 cycles is claimed where the specification's throughput
 section claims it: at a working credit limit of at least 11 plus the credit
@@ -91,7 +99,7 @@ revision: urgent flag in STATUS). Below that, every revision waits for
 credits: at the floor limit of 5 one row starts every 11 to 12 cycles, a sub
 data set takes about 1,400 to 1,550 cycles, and no interval is claimed there.
 
-### Path classes at 6.25 ns
+### Path classes at 6.25 ns (release 1.3)
 
 Release 1.2's sign-off at 7.5 ns had about 290 setup endpoints with less than
 the 1.25 ns that the faster period takes away. Each class was read again on
@@ -122,18 +130,70 @@ bound.
 layout against the ECO revision's final database: base layers (every cell in
 its place, fill included), pins, pin order, outline and clock tree, and the
 TopMetal1 and TopVia1 layers of the power grid, with no exception. Figures of
-run 56m (floorplan document, sections Metal revision and Results):
+run 71m (floorplan document, sections Metal revision and Results):
 
 | figure | value |
 | --- | --- |
 | frozen check | 7 of 7 items passed at both grades; 0 cells added, removed, resized or moved |
-| spares used | 11: two AOI21, two mux2, two NOR2, a NAND2, an inverter and three `sg13g2_buf_8`; the STATUS tap is the size-8 spare of group 61, 28 um from the flag, so the two reserve buffers beside the flag stay unused |
-| nets changed | 32, and 1 held neighbour freed and moved |
-| wire added | 3,195 um: Metal1 -4, Metal2 +274, Metal3 +948, Metal4 +1,853, Metal5 +123 |
+| spares used | 11: two AOI21, two mux2, two NOR2, a NAND2, an inverter, one `sg13g2_buf_8` and the two reserve `sg13g2_buf_4` beside the flag |
+| nets changed | 32, and 2 of 16 held neighbours freed and moved, since the first route left two rule faults at hemmed-in pins |
+| wire added | 1,895 um: Metal1 -46, Metal2 +581, Metal3 +360, Metal4 +1,007, Metal5 -8 |
 | rule and antenna faults of the changed nets | 0 and 0 |
-| clock arrivals | 6,180 register clock pins, largest shift 6.8 ps, no clock net routed again |
-| loop through the urgent flag, sign-off | +0.165 ns at 6.25 ns and +1.415 ns at 7.5 ns (ECO revision +0.175 and +1.425 ns) |
-| flag to `STATUS` bit 4 read data, sign-off | setup +4.121 ns at 6.25 ns and +5.371 ns at 7.5 ns at the slow corner, hold +0.502 ns at the fast corner |
+| clock arrivals | 6,180 register clock pins, largest shift 4.9 ps, no clock net routed again |
+| loop through the urgent flag, sign-off | +0.245 ns at 6.25 ns and +1.495 ns at 7.5 ns (ECO revision +0.228 and +1.478 ns) |
+| flag to `STATUS` bit 4 read data, sign-off | setup +4.163 ns at 6.25 ns and +5.413 ns at 7.5 ns at the slow corner, hold +0.484 ns at the fast corner |
+
+### Release 1.3 and release 1.4
+
+Release 1.4 keeps the RTL, the constraints, the margins and the transition
+limit of release 1.3. It shares the banks' tie cells, holds the buffer trees
+from placement on in full groups of eight, gives the repair's spare slack back
+as area, sizes cells down after the routed repair where all three revisions
+keep 1.5 ns, puts the outline on the 347-row core of the die goal, and keeps
+every register of the ECO on its base clock gate (*Runs 60 to 73: area
+recovery at 56% utilisation*). Area comes from `runs/area_classes.py` on the
+final layouts and power by class from `runs/power_classes.py` on the sign-off
+power tables of the base at both grades (runs 56 and 71; ECO and metal in
+brackets where they differ).
+
+| figure | release 1.3 (runs 56, 56e, 56m) | release 1.4 (runs 71, 71e, 71m) |
+| --- | --- | --- |
+| scan flops of the function and the lockup latch | 6,103 cells, 387,911 um2 | 6,103 cells, 387,904 um2 |
+| other logic | 20,505 cells, 212,073 um2 | 20,544 cells, 211,904 um2 |
+| repair buffers: timing, slew and load, fanout, hold, ports | 7,513 cells, 60,969 um2 | 6,669 cells, 52,385 um2 |
+| buffer trees, with the deepest path of `scan_en` and of the core reset | 2,268 cells, 16,858 um2; 37 and 17 buffers | 2,352 cells, 18,552 um2; 5 and 4 buffers |
+| clock tree, gates and SRAM taps | 1,163 cells, 21,767 um2 | 1,275 cells, 22,411 um2 |
+| ties outside the spares | 1,909, one for each of the banks' 1,680 constant pins | 461, of them 232 on the banks' pins |
+| spares | 1,230 cells, 15,618 um2 | the same |
+| cells without fill | 40,692, 729,057 um2 (ECO and metal 40,772, 729,877 um2) | 38,638, 712,143 um2 (38,709, 712,834 um2) |
+| core, die | 1,972.80 x 1,315.44 um (348 rows), 2,737,436 um2 | 1,968.96 x 1,311.66 um (347 rows), 2,724,594 um2 |
+| utilisation | 56.82% (56.85%) | 56.44% (56.47%) |
+| setup slack at 6.25 ns and 7.5 ns, sign-off | base +0.156 and +1.406 ns; ECO +0.085 and +1.335 ns; metal +0.084 and +1.334 ns | base +0.129 and +1.379 ns; ECO +0.165 and +1.415 ns; metal +0.165 and +1.415 ns |
+| hold slack, fast corner | +0.077 ns (+0.078 ns) | +0.077 ns in all three |
+| clock skew of the `core_clk` registers (`tests/layout`), slow corner | 0.246 ns; ECO and metal 0.576 ns | 0.206 ns; 0.206 ns; 0.205 ns |
+| clock skew in the sign-off report (`clock_skew_ns`) | 0.277 ns; ECO and metal 0.617 ns | 0.272 ns in all three |
+| workload power at 133 and 160 MHz | 40.30 and 48.36 mW (ECO 40.33 and 48.39, metal 40.60 and 48.71) | 40.06 and 48.07 mW (ECO the same, metal 40.33 and 48.39) |
+| power at 133 and 160 MHz: clock tree and gates | 5.77 and 6.92 mW | 5.78 and 6.94 mW |
+| power at 133 and 160 MHz: registers | 15.94 and 19.13 mW | 15.95 and 19.14 mW |
+| power at 133 and 160 MHz: SRAMs | 7.46 and 8.95 mW | 7.46 and 8.95 mW |
+| power at 133 and 160 MHz: repair buffers and trees | 6.42 and 7.70 mW | 6.23 and 7.48 mW |
+| power at 133 and 160 MHz: other logic | 4.72 and 5.66 mW | 4.64 and 5.57 mW |
+| wire length | 3,075,950 um | 3,148,465 um |
+| global route, gcell edges over the adjusted capacity, first route and after the repairs | 8 and 6 | 12 and 2 |
+
+Area fell by 16,914 um2 (2.3%): the ties gave 10,500 um2, the repair 8,600
+um2, and the trees grew by 1,700 um2 because they keep the buffers that later
+repairs used to take over. Power fell by 0.25 mW at 133 MHz and 0.29 mW at
+160 MHz, in the repair buffers and the other logic; the metal revision draws
+0.27 mW more than the ECO revision, in its registers and logic, as in release
+1.3. The base's setup slack at 6.25 ns fell by 0.027
+ns, as the repair gave slack beyond its margins back as area; the ECO and
+metal revisions rose by 0.08 ns, since the ECO no longer clocks four
+registers early. Hold stays at +0.077 ns, now at bank 0 ``A_DIN`` from
+``u_rs_enc.g_lane[0].words[0][32]``. The ECO and metal revisions' skew now
+equals the base's, and the tree's skew fell from 0.246 to 0.206 ns. The wire
+grew by 2.4% on the smaller die, as the mouth zone of 240 um moves logic out
+of the pin channels.
 
 ### Release 1.2 and release 1.3
 
@@ -253,8 +313,8 @@ The RTL of the base revision was frozen at commit `e1064e5` through releases
 1.1 and 1.2. Release 1.3 changes it twice, each change named in its commit
 with the sign-off path report at 6.25 ns that called for it: the packer's skid
 buffer holds each beat's byte count and its comparison with `tuser` (run 51),
-and each bank registers its column and row requests (run 52). Neither changes
-a cycle: the locked testbench, the reference model's grant traces of all three
+and each bank registers its column and row requests (run 52); release 1.4
+leaves it as it is. Neither change alters a cycle: the locked testbench, the reference model's grant traces of all three
 revisions and the equivalence proofs pass. A later change to `rtl/` must name
 in its commit the report, review finding or failing test that calls for it.
 The ECO and metal revisions' RTL and testbench changes are the patches
@@ -269,53 +329,54 @@ and the test cases of each revision, the testbenches, the protocol models,
 constraints for the `func` and `shift` modes with the period of each grade,
 synthesis, scan, floorplan, spare cells, power grid, clock tree, routing, the
 merged GDS, the hand-off views of each revision with the functional
-constraints of each grade (`make handoff`), the power goals of both grades, and
-a whole release sign-off run of each revision at each grade that passes. The
-release run checks DRC with the kit's main rules, since the release bar leaves
-the extra rules out above 10,000 cells; the extra rules ran on each revision's
-final GDS in runs of their own (`signoff run signoff/dsf_extra_drc.toml --only
-drc -D layout=...`) on run 58's three GDS files and found no marker (about 25
-minutes each, side by side). The ECO and the metal change are scripts on the routed
-databases below them, and the sign-off's equivalence checks prove each against
-its patched RTL. The SRAM clock windows were derived at 6.25 ns on the release
-layouts (`runs/sram_window.py`), and every lead lies inside its bank's window
-in both the base and the ECO revision.
+constraints of each grade (`make handoff`), the power goals of both grades, the
+die area goal, and a whole release sign-off run of each revision at each grade
+that passes. The release run checks DRC with the kit's main rules, since the
+release bar leaves the extra rules out above 10,000 cells; the extra rules ran
+on each revision's final GDS in runs of their own (`signoff run
+signoff/dsf_extra_drc.toml --only drc -D layout=...`). The ECO and the metal
+change are scripts on the routed databases below them, and the sign-off's
+equivalence checks prove each against its patched RTL. The ECO adds no cell to
+the clock network and moves no clock pin, and its step stops if it would.
 
 Open:
 
-- Global route of release 1.3 (run 56) ends its first route with 8 gcell edges
-  one track over the adjusted capacity and the incremental routes after the
-  repairs with 6, all with free tracks (release 1.2: 4 and 2). An outline
-  derived again at 56% from run 56's routed area (run 57) gave 44 at the west
-  lower mouth, so release 1.2's outline is kept, at 56.82%. Detailed route has
-  no violation and the sign-off's routing check passes.
-- Hold at the fast corner is +0.077 ns, 0.010 ns under release 1.2's, on a scan
-  path; the base's clock skew is 0.246 ns against 0.240 ns, and the tree is
-  three levels deeper than release 1.2's. Which change of run 51 deepened it was
-  not isolated.
-- The ECO and metal revisions' skew is 0.576 ns (`tests/layout`, slow corner):
-  the four registers behind the ECO's own clock gate are clocked from the base
-  gate's clock net through the gate and one buffer, where the base gate had a
-  subtree of two levels, so they arrive at about 1.39 ns against the mean of
-  1.82 ns. Setup and hold pass at both grades with the scan delay cells; a
-  gate with a subtree balanced to the mean is left for a later ECO.
-- The buffer trees built at placement are partly chained again by the later
-  repairs: in run 56's final netlist a `scan_en` pin lies behind up to 37
-  buffers and a reset pin behind up to 17 (floorplan document, section Buffer
-  trees).
-- The ECO's synthesis gates four registers of `u_bank_arb.parity_row[1]` apart
-  from the base's gate, so the ECO revision carries a clock gate of its own
-  with a buffer, and delay cells on ten scan inputs; all are in its frozen
-  exceptions, which are cell names of run 56e and hold while the flows stay
-  deterministic at their pinned thread counts.
-- The banks' constant pins keep one tie cell each (1,680): setup repair gives
-  every pin of a block its own tie back when they are shared (runs 38 and 40).
-  They cost area, not power.
-- Two mutants of the release 1.3 draw survive because no output that the
-  specification allows can show them; `tb/README.rst` gives the reason for
-  each. The banks' request register never reset survives in all six
-  sign-offs; the framer mutant's bounded proof finished in five of the six
-  sign-offs of run 58 and not in the base's 160 MHz one.
+- Utilisation is 56.44% in the base and 56.47% in the ECO and metal revisions,
+  against 56.0% within 0.3 points; `tests/layout` fails on it and
+  `signoff/pending` lists it. The die goal leaves a 347-row core, which holds
+  701,600 um2 of cells at 56.0%; three attempts (shared ties and held trees
+  with the router's area setting, run 67; sizing down after the routed repair,
+  run 69; the period priced at half the area with sizing down within the slew
+  limit, run 71) reached 712,143 um2, and taking timing-repair buffers out as
+  well gained nothing more (run 72). The remainder sits in the timing repair
+  on the routed wires with 1.2 ns in hand and in the hold buffers
+  (floorplan document, section Area recovery).
+- Global route ends its first route with 12 gcell edges over the adjusted
+  capacity, against release 1.3's 8, and with 2 after the repairs (release
+  1.3: 6), one or two tracks each, all with free tracks, at the west column's
+  lower mouth. Detailed route has no violation and the sign-off's routing
+  check passes.
+- The base's setup slack at 6.25 ns is +0.129 ns, 0.027 ns under release 1.3's,
+  as the repair gives slack beyond its margins back as area. Hold at the fast
+  corner stays at +0.077 ns, now at bank 0 `A_DIN`.
+- The list of cells sized down (`flow/size_down.txt`, from trial runs 70, 70e
+  and 70m) and the ECO's frozen exceptions (run 71e) are cell names, which hold
+  while the flows stay deterministic at their pinned thread counts. A change
+  ahead of the routed repair makes the list stale and stops the base flow;
+  `make size-down-list` makes it again from a trial built with an empty list.
+- The buffer trees' groups are full, so a load that an ECO adds to a tree leaf
+  needs a buffer of its own (two in run 71e, for the urgent flag's reset and
+  scan enable).
+- Ties on flop pins outside the banks are shared by the router's own repair,
+  with nets of up to 142.6 um, over the 100 um that binds the banks' ties.
+- The RS encoder holds 245,924 um2 (34.5% of the standard cells), most of it
+  the lanes' words; its storage was not examined against the specification's
+  cycle behaviour in this release.
+- Two mutants of the base's draw survive in run 71's recorded sign-offs, the
+  framer's inverted `turn[1]` constant and bank 3's row request never reset,
+  because no output that the specification allows can show them; in the ECO
+  and metal draws the first is proved equivalent and the second survives.
+  `tb/README.rst` gives the reason for each.
 - The sign-off's DRC notes that layer density is not checked, and the SRAMs
   are checked as the kit's black boxes. The block has no metal fill; density
   is left to the chip's fill step.
@@ -363,4 +424,4 @@ KLayout, and the synthesis, layout, simulation and equivalence tools named in
 | `doc/scan.rst` | scan chains, spare flops and the scan checks |
 | `doc/design_review.rst` | review findings with their fixes and the tests that cover them |
 | `tb/README.rst` | testbenches, cases, coverage and mutants of each revision |
-| `runs/` | table of every layout run, a record of each run that decided something (the 160 MHz grade in `runs/50_speed_grade.rst`), the sign-off records (`signoff.csv`), the power table by class (`power_classes.py`), the SRAM clock window (`sram_window.py`), the loop and flag paths (`flag_paths.tcl`), the spares' reach (`spare_reach.py`) and the ECO's frozen changes (`frozen_changes.py`) |
+| `runs/` | table of every layout run, a record of each run that decided something (the 160 MHz grade in `runs/50_speed_grade.rst`, area recovery in `runs/60_area_recovery.rst`), the sign-off records (`signoff.csv`), the area by class (`area_classes.py`), the cells to size down (`size_down.py`), the power table by class (`power_classes.py`), the SRAM clock window (`sram_window.py`), the loop and flag paths (`flag_paths.tcl`), the spares' reach (`spare_reach.py`) and the ECO's frozen changes (`frozen_changes.py`) |
