@@ -184,7 +184,13 @@ stopped before placement::
    Error: run.tcl, 1 outline: die 2737436 um2 is over the goal of 2730000 um2
 
 and the utilisation check at 0.3 points fails on release 1.3's final DEF at
-56.82%.
+56.82%. The size-down step, given a list that names ``_24362_`` as an
+``sg13g2_nor2_4`` on run 71's routed database, stopped with ``size down:
+_24362_ is not a sg13g2_nor2_4 in this layout; the list is stale``, and
+``runs/size_down.py`` stops with exit 1 on a missing slack table and on a
+line of one field. ``runs/area_classes.py`` stops with exit 1 on a copy of
+run 56's DEF with one master renamed and on one with a component line cut in
+half.
 
 Release 1.4, run 73
 -------------------
