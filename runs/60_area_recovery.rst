@@ -46,7 +46,10 @@ Release 1.3 by class
      - 40,691
      - 729,051
 
-The script counts the lockup latch with the flops and the one antenna diode
+The script's full tables, with the area by unit and the deepest path of every
+tree, are ``runs/area_56.rst`` (run 56's final folder, kept as
+``build/r56/final`` when it was read) and ``runs/area_71.rst`` (run 71's,
+``build/dsf/final``). The script counts the lockup latch with the flops and the one antenna diode
 outside the spares with the physical cells, so its total is one cell and 5
 um2 under the utilisation check's. In run 56 ``scan_en`` reaches its 6,102
 pins through 1,205 buffers (704 of the tree, 497 of timing repair), at most 37
