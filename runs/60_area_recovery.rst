@@ -223,3 +223,9 @@ record check compares every figure with ``runs/signoff.csv``, written by
 ``signoff run --record`` on runs 71, 71e and 71m, and passes. ``make handoff``
 on the same checkout wrote the views of the three revisions in 19 s; the
 abstract is 2,030.4 x 1,341.9 um.
+
+DRC with the kit's extra rules ran on each of run 73's three GDS files in a run
+of its own (``signoff run signoff/dsf_extra_drc.toml --only drc -D
+layout=build/REVISION/final``), side by side: PASS with 0 markers in each of
+the three decks (853 rule categories) in 3,265 to 3,307 s. Density was not
+checked, and the SRAMs are the kit's black boxes.

@@ -85,6 +85,7 @@ extracted parasitics, is its flat timing.
 | clock skew in the sign-off report (`clock_skew_ns`), slow corner | | 0.272 ns | 0.272 ns | 0.272 ns |
 | static IR drop per rail, 133 and 160 MHz | at most 3% | 0.19% and 0.23% (2.74 mV) | 0.19% and 0.23% | 0.19% and 0.23% |
 | DRC and LVS, kit decks without the extra rules (release bar) | clean | clean | clean | clean |
+| DRC with the kit's extra rules (`signoff/dsf_extra_drc.toml`, 853 rule categories in its three decks) | clean | clean, 0 markers on run 73's GDS | clean, 0 markers | clean, 0 markers |
 | change against the revision below | ECO: at most 150 cells added, 300 moved or resized; metal: none | | 82 added, 11 removed, 24 resized, 2 moved; no clock-network cell | 0 added, removed, resized or moved |
 | frozen macros, pins, clock tree and grid | unchanged | | sign-off frozen check passes with 14 exceptions (the change's cells and the flag); supply shapes unchanged | sign-off frozen check passes with the ECO revision's base layers, no exception |
 | scan | eight chains within one flop | 762 and 763 flops, one lockup latch; 68 spare flops outside the chains | the new flop in chain 5 (763) | the ECO revision's chains |
@@ -334,7 +335,8 @@ die area goal, and a whole release sign-off run of each revision at each grade
 that passes. The release run checks DRC with the kit's main rules, since the
 release bar leaves the extra rules out above 10,000 cells; the extra rules ran
 on each revision's final GDS in runs of their own (`signoff run
-signoff/dsf_extra_drc.toml --only drc -D layout=...`). The ECO and the metal
+signoff/dsf_extra_drc.toml --only drc -D layout=...`), on run 73's three GDS
+files, and found no marker (about 55 minutes each, three side by side). The ECO and the metal
 change are scripts on the routed databases below them, and the sign-off's
 equivalence checks prove each against its patched RTL. The ECO adds no cell to
 the clock network and moves no clock pin, and its step stops if it would.
