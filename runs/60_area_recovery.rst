@@ -61,7 +61,7 @@ Shared ties and full trees, runs 60 and 61
 Run 60 shares each bank's constant pins, up to eight neighbours on a tie
 within 80 um, and builds the trees in full groups of eight held after the
 placement repair. The placement repair gave 1,456 bank pins their own ties
-again (``RSZ-9912``, tie cells holding too many pins or too much wire), and the
+again, as holding too many pins or too much wire, and the
 trees kept their ``sg13g2_buf_4`` cells: 741,086 um2. Run 61 holds the tie
 nets before that repair and starts the trees at ``sg13g2_buf_1``: 1,680 bank
 ties became 224, but the repair sized the trees and put 150 slew buffers and
