@@ -80,10 +80,11 @@ load_ff = 10
 figure = "bench_set_cycles"
 max = 1200
 
-# outline: the 3:2 core at 56% utilisation; from release 1.4 a core of at most 347 rows after area recovery
+# outline: the 3:2 core at 56% utilisation; from release 1.5 the 348-row core of 4,110 or 4,111 sites
+# that 56% gives at the recovered cell area
 [[goal]]
 figure = "die_area_um2"
-max = 2730000
+max = 2738100
 
 # power recovery for release 1.1: workload power at the typical corner, both revisions
 # (release 1.0 measured 47.2 mW)
