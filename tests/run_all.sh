@@ -38,6 +38,7 @@ step power_classes tests/power/run.sh
 step sram_window tests/sram_window/run.sh
 step flow make ci-flow
 step floorplan make check-floorplan
+step outline_stops tests/floorplan/stops.sh
 step early signoff run signoff/dsf_160.toml --early build/dsf/place/dsf_top.def --out build/signoff/ci-early
 step scan_shift tests/scan/scan_shift.sh build/dsf/gplace/dsf_top.v
 step four_state tests/xprop/four_state.sh build/dsf/synth/dsf_top.v

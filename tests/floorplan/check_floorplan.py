@@ -153,8 +153,10 @@ def main():
             max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + round(3.78 * unit))
     core_width, core_height = um(core[2] - core[0]), um(core[3] - core[1])
     notes.append(f"die {die_width:.2f} x {die_height:.2f} um, core {core_width:.2f} x {core_height:.2f} um")
-    if abs(core_width / core_height - 1.5) > 0.01:
-        failures.append(f"core aspect {core_width / core_height:.3f}, not 3:2")
+    # within one site of 3:2: width less 1.5 times height at most one site
+    if abs(core_width - 1.5 * core_height) > 0.48 + 0.5 / unit:
+        failures.append(f"core {core_width:.2f} x {core_height:.2f} um is {core_width - 1.5 * core_height:.2f} um "
+                        f"off 3:2, more than one site")
 
     # utilisation
     missing = {c[0] for c in design["components"].values() if c[0] not in sizes}

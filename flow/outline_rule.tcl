@@ -1,0 +1,67 @@
+# The outline rule of the floorplan document (section Outline): a 3:2 core on the site grid at 56%
+# utilisation, inside the specification's die area goal. The core is given by its row and site counts;
+# the utilisation is predicted from a standard-cell area that names the run it comes from.
+
+namespace eval outline {
+    variable site_width 0.48
+    variable row_height 3.78
+    # The columns stand at the core's west and east edges, so the die margin beside them is the only
+    # upright route past the banks on those sides. It is twice the height margin because it overflowed
+    # at 15 um (run 11).
+    variable margin_x [expr {64 * 0.48}]
+    variable margin_y [expr {4 * 3.78}]
+    variable utilisation 56.0
+    variable utilisation_tolerance 0.3
+}
+
+# the die area goal of a limits file
+proc outline::die_goal {limits} {
+    set figure ""
+    set channel [open $limits]
+    set text [read $channel]
+    close $channel
+    foreach line [split $text "\n"] {
+        regexp {^figure = "([^"]+)"} $line - figure
+        if {$figure eq "die_area_um2" && [regexp {^max = ([0-9.]+)} $line - goal]} {
+            return $goal
+        }
+    }
+    error "outline: no die_area_um2 goal in $limits"
+}
+
+# Builds the outline from rows and sites and checks it against the rule. Returns a dict of the core,
+# die and predicted utilisation; stops with every failed check named.
+proc outline::build {rows sites cell_area cell_run macro_area die_goal} {
+    variable site_width
+    variable row_height
+    variable margin_x
+    variable margin_y
+    variable utilisation
+    variable utilisation_tolerance
+    set core_width [expr {$sites * $site_width}]
+    set core_height [expr {$rows * $row_height}]
+    set die_width [expr {$core_width + 2 * $margin_x}]
+    set die_height [expr {$core_height + 2 * $margin_y}]
+    set die_area [expr {$die_width * $die_height}]
+    set predicted [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+    set aspect [expr {$core_width - 1.5 * $core_height}]
+    set failures {}
+    # within one site of 3:2
+    if {abs($aspect) > $site_width + 1e-6} {
+        lappend failures [format "core %d rows by %d sites, %.2f x %.2f um, is %.2f um off 3:2, more than one site" \
+            $rows $sites $core_width $core_height $aspect]
+    }
+    if {$die_area > $die_goal} {
+        lappend failures [format "die %.2f x %.2f um = %.0f um2 is over the goal of %.0f um2" \
+            $die_width $die_height $die_area $die_goal]
+    }
+    if {abs($predicted - $utilisation) > $utilisation_tolerance} {
+        lappend failures [format "utilisation %.2f%% predicted from %.0f um2 of cells (%s), outside %.1f%% within %.1f points" \
+            $predicted $cell_area $cell_run $utilisation $utilisation_tolerance]
+    }
+    if {[llength $failures]} {
+        error "outline: [join $failures {; }]"
+    }
+    return [dict create core_width $core_width core_height $core_height die_width $die_width \
+        die_height $die_height die_area $die_area utilisation $predicted aspect $aspect]
+}
