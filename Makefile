@@ -54,7 +54,7 @@ $(BUILD)/gplace/done: $(BUILD)/gplace/inputs.sha256
 
 place: $(BUILD)/place/dsf_top.def
 
-$(BUILD)/place/inputs.sha256: $(BUILD)/gplace/done flow/place.tcl flow/ties.tcl flow/buffer_trees.tcl flow/tree_size.tcl FORCE
+$(BUILD)/place/inputs.sha256: $(BUILD)/gplace/done flow/place.tcl flow/ties.tcl flow/tie_bound.tcl flow/buffer_trees.tcl flow/tree_size.tcl FORCE
 	$(hash_inputs)
 
 $(BUILD)/place/dsf_top.def: $(BUILD)/place/inputs.sha256

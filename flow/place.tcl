@@ -31,16 +31,13 @@ repair_timing -setup -setup_margin 0.05
 detailed_placement
 estimate_parasitics -placement
 
-# tie nets within their bound after legalisation
-set longest 0
-foreach net $::tie_nets {
-    set box [$net getTermBBox]
-    set length [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]
-    set longest [expr {max($longest, $length)}]
-}
-puts [format "ties: %d nets, longest %.1f um" [llength $::tie_nets] $longest]
-if {$longest > 100} {
-    error "ties: a tie net of $longest um, over the bound of 100 um"
-}
+# every tie net within its bound after legalisation (flow/tie_bound.tcl); ties then held and made firm
+source [file dirname [info script]]/tie_bound.tcl
+lassign [tie_bound::repair] changed added
+puts "ties: $changed tie nets over the bound served anew, $added ties added"
+detailed_placement
+check_placement
+tie_bound::check "after legalisation"
+tie_bound::hold
 
 write_def $::env(RESULTS_DIR)/3_place.def

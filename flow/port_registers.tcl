@@ -52,7 +52,7 @@ foreach port [$block getBTerms] {
         if {[$inst getPlacementStatus] ni {NONE PLACED}} {
             continue
         }
-        dict set targets [$inst getName] [list $inst $x $y]
+        dict set targets [$inst getName] [list $inst $x $y [lindex [split $name _] 0]]
     }
 }
 
@@ -100,10 +100,9 @@ set row_orients {}
 foreach row [$block getRows] {
     dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
 }
-set placed 0
-foreach entry [lsort -index 2 -integer [lmap {name value} $targets {set value}]] {
-    lassign $entry inst x y
-    set width [[$inst getMaster] getWidth]
+# nearest free run of sites for a width, rows searched outward from a target: {distance x y}
+proc nearest_spot {x y width} {
+    upvar taken taken core core site site row_step row_step
     set base_row [expr {[$core yMin] + $row_step * (($y - [$core yMin]) / $row_step)}]
     set best ""
     for {set ring 0} {$ring < 40} {incr ring} {
@@ -134,14 +133,100 @@ foreach entry [lsort -index 2 -integer [lmap {name value} $targets {set value}]]
             }
         }
     }
-    if {$best eq ""} {
-        error "port registers: no room for [$inst getName]"
-    }
-    lassign $best distance px py
+    return $best
+}
+
+proc set_firm {inst px py} {
+    upvar taken taken row_orients row_orients
     $inst setOrient [dict get $row_orients $py]
     $inst setLocation $px $py
     $inst setPlacementStatus FIRM
-    dict lappend taken $py [list $px [expr {$px + $width}]]
+    dict lappend taken $py [list $px [expr {$px + [[$inst getMaster] getWidth]}]]
+}
+
+# the input pins of a register that a tie cell holds: {pin tie}
+proc tied_pins {inst} {
+    set found {}
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {![$term isInputSignal] || $net eq "NULL"} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [regexp {^sg13g2_tie(hi|lo)$} [[[$driver getInst] getMaster] getName]]} {
+                lappend found [list $term [$driver getInst]]
+            }
+        }
+    }
+    return $found
+}
+
+# The registers of an interface fill rows of up to seven beside their pins, and no free site is left
+# within 100 um of the outer ones for the tie that holds their reset pin (release 1.4's placement put
+# such ties 106 to 114 um from their loads). So the registers' ties are placed with them: a register
+# shares the last tie of its interface if the tie and that tie's registers, with this one, span at
+# most 60 um (half-perimeter of the cells' centres) and the tie holds fewer than eight; otherwise the
+# register takes its site and its own tie the free site nearest it. Each tie net is held.
+set groups {}
+set placed 0
+set shared 0
+set reach [ord::microns_to_dbu 60]
+set ::port_tie_nets {}
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc grown {box point} {
+    lassign $box x0 y0 x1 y1
+    lassign $point x y
+    return [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+}
+foreach entry [lsort -index 2 -integer [lmap {name value} $targets {set value}]] {
+    lassign $entry inst x y interface
+    set width [[$inst getMaster] getWidth]
+    set best [nearest_spot $x $y $width]
+    if {$best eq ""} {
+        error "port registers: no room for [$inst getName]"
+    }
+    set here [list [expr {[lindex $best 1] + $width / 2}] [expr {[lindex $best 2] + $row_step / 2}]]
+    foreach tied [tied_pins $inst] {
+        lassign $tied term tie
+        set key "$interface [[$tie getMaster] getName]"
+        if {[dict exists $groups $key]} {
+            lassign [dict get $groups $key] keeper count box
+            lassign [grown $box $here] x0 y0 x1 y1
+            if {$count < 8 && ($x1 - $x0) + ($y1 - $y0) <= $reach} {
+                set old_net [$term getNet]
+                $term disconnect
+                $term connect [[$keeper findITerm [expr {[[$keeper getMaster] getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
+                if {[llength [$old_net getITerms]] == 1} {
+                    odb::dbInst_destroy $tie
+                    odb::dbNet_destroy $old_net
+                }
+                dict set groups $key [list $keeper [expr {$count + 1}] [list $x0 $y0 $x1 $y1]]
+                incr shared
+                continue
+            }
+        }
+        # the register takes its site first, and the tie the free site nearest the register
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            set_firm $inst [lindex $best 1] [lindex $best 2]
+        }
+        set spot [nearest_spot {*}$here [[$tie getMaster] getWidth]]
+        if {$spot eq ""} {
+            error "port registers: no room for the tie of [$inst getName]"
+        }
+        set_firm $tie [lindex $spot 1] [lindex $spot 2]
+        lappend ::port_tie_nets [$term getNet]
+        dict set groups $key [list $tie 1 [grown [concat [centre $tie] [centre $tie]] $here]]
+    }
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        set_firm $inst [lindex $best 1] [lindex $best 2]
+    }
     incr placed
 }
+foreach net $::port_tie_nets {
+    $net setDoNotTouch 1
+}
+puts "port registers: [llength $::port_tie_nets] ties placed among them, $shared tie pins shared"
 puts "port registers: $placed placed at their edges"

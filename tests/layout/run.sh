@@ -28,13 +28,14 @@ check() {
 (
     LAYOUT_CORNER=fast check clock_fast openroad -exit -no_init -threads 1 "$tests/clock_tree.tcl"
     check io_registers openroad -exit -no_init -threads 1 "$tests/io_registers.tcl"
+    check ties openroad -exit -no_init -threads 1 "$tests/ties.tcl"
 ) &
 wait
 
 # A check passes only with its own pass line and a clean exit. A crash, a time-out or a missing file fails.
 status=0
 for entry in utilisation:utilisation clock_slow:clock_tree_slow clock_fast:clock_tree_fast \
-    io_registers:io_registers; do
+    io_registers:io_registers ties:ties; do
     log=$work/${entry%%:*}.log
     name=${entry#*:}
     line=$(grep -E "^(pass|FAIL) $name " "$log" 2>/dev/null | tail -1)
