@@ -95,7 +95,7 @@ $(BUILD)/route/done: $(BUILD)/route/inputs.sha256
 # slew and load repaired on the extracted wires of the routed database, in place of its 5_route.odb
 eco: $(BUILD)/eco/done
 
-$(BUILD)/eco/inputs.sha256: $(BUILD)/route/done flow/eco_electrical.tcl flow/tree_size.tcl flow/size_down.tcl flow/size_down.txt constraints/dsf_func.sdc FORCE
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/done flow/eco_electrical.tcl flow/cut_resistance.tcl flow/tree_size.tcl flow/size_down.tcl flow/size_down.txt constraints/dsf_func.sdc FORCE
 	$(hash_inputs)
 
 $(BUILD)/eco/done: $(BUILD)/eco/inputs.sha256
@@ -167,7 +167,7 @@ $(ECO)/golden/dsf_top.v: $(ECO)/golden/inputs.sha256
 	mv $@.new $@
 
 # the ECO's results lie under the base's flow folder, which a new base run empties
-$(ECO)/route/inputs.sha256: $(ECO)/golden/dsf_top.v $(BUILD)/final/dsf_top.def flow/eco.tcl constraints/dsf_func.sdc $(ECO_NETLIST_HOOK) FORCE
+$(ECO)/route/inputs.sha256: $(ECO)/golden/dsf_top.v $(BUILD)/final/dsf_top.def flow/eco.tcl flow/cut_resistance.tcl constraints/dsf_func.sdc $(ECO_NETLIST_HOOK) FORCE
 	@test -f $(ECO_RESULTS)/5_route.odb || rm -f $@
 	$(hash_inputs)
 

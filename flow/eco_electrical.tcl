@@ -8,6 +8,9 @@ read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(DSF_SDC)
 source $platform/setRC.tcl
+# the extraction takes the technology LEF's cut resistance, as the sign-off does
+source [file dirname [info script]]/cut_resistance.tcl
+set_cut_resistance
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 source [file dirname [info script]]/tree_size.tcl
 source [file dirname [info script]]/size_down.tcl
