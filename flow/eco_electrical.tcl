@@ -50,6 +50,7 @@ global_route -start_incremental
 # with the test ports' case analysis lifted, so that their nets are held to the transition limit too
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
+tree_roots 0.6
 tree_size 0.6 0
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

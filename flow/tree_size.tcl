@@ -47,3 +47,71 @@ proc tree_size {limit placed} {
     }
     puts "buffer trees: sizes [join [lmap {name count} $counts {format "%s %d" $name $count}] {, }]"
 }
+
+# Root buffers of the trees. A tree's top buffers hang on the net of the logic cell or register that
+# drives the tree, and that net is held, so no repair buffers it: in run 81 a NAND2 drove eight top
+# buffers spread over 1,094 um, and their inputs read 0.921 ns at the sign-off. On the routed wires,
+# where the top buffers see an edge slower than the limit, a root buffer (sg13g2_buf_8) is put beside
+# the driver and drives the routed net, whose extracted wire it thus inherits, and the driver drives
+# the root buffer alone on a new net. It is named as the tree's next level, so that the tree sizing
+# above sizes it with the rest.
+proc tree_roots {limit} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set roots {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^tree_(\d+)_(\d+)_\d+$} [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm A] getNet]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal] && ![regexp {^tree_\d+_\d+_\d+$} [[$term getInst] getName]]} {
+                dict set roots [$net getName] [list $net $term]
+            }
+        }
+    }
+    set added 0
+    dict for {name root} $roots {
+        lassign $root net driver
+        set worst 0
+        set index ""
+        set level -1
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+            if {[regexp {^tree_(\d+)_(\d+)_\d+$} [[$term getInst] getName] - tree tree_level]} {
+                set index $tree
+                set level [expr {max($level, $tree_level)}]
+            }
+        }
+        if {$worst <= $limit} {
+            continue
+        }
+        set group 0
+        while {[$block findInst "tree_${index}_[expr {$level + 1}]_$group"] ne "NULL"} {
+            incr group
+        }
+        set buffer_name "tree_${index}_[expr {$level + 1}]_$group"
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $buffer_name]
+        set input [odb::dbNet_create $block "${buffer_name}_in"]
+        $net setDoNotTouch 0
+        $driver disconnect
+        $driver connect $input
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm X] connect $net
+        set box [[$driver getInst] getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        $net setDoNotTouch 1
+        $input setDoNotTouch 1
+        lappend ::tree_nets $input
+        puts [format "buffer trees: root buffer %s on %s, driven by %s (%s), top buffers at %.3f ns" \
+            $buffer_name $name [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] $worst]
+        incr added
+    }
+    puts "buffer trees: $added root buffers added"
+    return $added
+}
