@@ -104,15 +104,48 @@ puts "eco: $rerouted nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_DRC) -verbose 1
 
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(ECO_SPEF)
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+# sized-down cells whose routed nets came out too slow take their size back, and the nets they touch
+# are routed again (flow/size_down.tcl)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set before [net_pins]
+set restored [size_down_recheck 0.6]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {[llength $restored] > 0} {
+    global_route -start_incremental
+    detailed_placement
+    set after [net_pins]
+    set rerouted 0
+    dict for {name pins} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+            continue
+        }
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+    puts "eco: [llength $restored] cells sized back, $rerouted nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+}
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if {[llength $restored] > 0} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(ECO_SPEF)
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
 }
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max -digits 3

@@ -90,4 +90,43 @@ proc size_down {path limit margin} {
     }
     puts [format "size down: %d cells listed, %d sized down, %d of them restored, %.0f um2 gained" \
         $listed [llength $changed] $restored $gained]
+    set ::size_down_changed {}
+    foreach entry $changed {
+        lassign $entry inst from
+        if {[[$inst getMaster] getName] ne $from} {
+            lappend ::size_down_changed $entry
+        }
+    }
+}
+
+# Cells sized down whose nets the detailed route made slower take their size back. A net whose driver
+# changes size is routed again, and its new route can be longer: in run 83 an inverter sized to inv_1
+# drove a 514 um net of 0.06 pF before the route (0.45 ns) and 0.107 pF after it (0.70 ns here, 0.795
+# ns at the sign-off). Returns the cells put back.
+proc size_down_recheck {limit} {
+    set db [ord::get_db]
+    set restored {}
+    foreach entry $::size_down_changed {
+        lassign $entry inst from
+        foreach term [$inst getITerms] {
+            if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+                continue
+            }
+            set worst 0
+            foreach load [[$term getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                }
+            }
+            if {$worst > $limit} {
+                puts [format "size down: %s back to %s, its loads at %.3f ns after the route" \
+                    [$inst getName] $from $worst]
+                $inst swapMaster [$db findMaster $from]
+                lappend restored $inst
+                break
+            }
+        }
+    }
+    return $restored
 }

@@ -4,7 +4,7 @@
 start = "build/dsf/final/dsf_top.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopMetal1", "TopVia1"]
-# names from the frozen check's snapshots of run 83e (runs/frozen_changes.py on its sign-off folder): gates
+# names from the frozen check's snapshots of runs 83e and 84e (runs/frozen_changes.py on their sign-off folders; the same list): gates
 # that the ECO swept as dead, cells that its legalisation moved, and the urgent flag, a new sink on a
 # clock leaf. No clock pin changes driver and no cell joins the clock network, and no spare cell is among
 # them. They hold while the base and ECO flows stay deterministic at six threads.
