@@ -52,7 +52,8 @@ foreach port [$block getBTerms] {
         if {[$inst getPlacementStatus] ni {NONE PLACED}} {
             continue
         }
-        dict set targets [$inst getName] [list $inst $x $y [lindex [split $name _] 0]]
+        regexp {^(s_axis|wch|s_axil)_} $name - interface
+        dict set targets [$inst getName] [list $inst $x $y $interface]
     }
 }
 
@@ -163,14 +164,17 @@ proc tied_pins {inst} {
 
 # The registers of an interface fill rows of up to seven beside their pins, and no free site is left
 # within 100 um of the outer ones for the tie that holds their reset pin (release 1.4's placement put
-# such ties 106 to 114 um from their loads). So the registers' ties are placed with them: a register
-# shares the last tie of its interface if the tie and that tie's registers, with this one, span at
-# most 60 um (half-perimeter of the cells' centres) and the tie holds fewer than eight; otherwise the
-# register takes its site and its own tie the free site nearest it. Each tie net is held.
-set groups {}
+# such ties 106 to 114 um from their loads). So the registers' ties are placed with them. The first
+# tie-held register of a row that stands against the pin edge puts its tie on the edge site first:
+# one tie a row, which moves that row's registers inward by the tie's width alone (1.92 um; a tie
+# wherever a register found none moved the outer registers 4.9 um, past the 150 um reach of the port
+# check). Once all registers stand, each register takes the row tie of its interface that it spans
+# least with, if the tie and its registers then span at most 90 um (half-perimeter of the cells'
+# centres) and the tie holds fewer than eight; a register beyond every row tie puts its own tie on the
+# free site nearest it, beyond the registers, which others may then share. Each tie net is held.
 set placed 0
 set shared 0
-set reach [ord::microns_to_dbu 60]
+set reach [ord::microns_to_dbu 90]
 set ::port_tie_nets {}
 proc centre {inst} {
     set box [$inst getBBox]
@@ -181,6 +185,27 @@ proc grown {box point} {
     lassign $point x y
     return [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
 }
+proc tie_output {tie} {
+    return [$tie findITerm [expr {[[$tie getMaster] getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]]
+}
+
+# whether a site of a width lies against the core edge that holds the pin at (x, y)
+proc at_edge {spot width x y} {
+    upvar core core row_step row_step site site
+    lassign $spot - px py
+    if {$x <= [$core xMin]} {
+        return [expr {$px <= [$core xMin]}]
+    } elseif {$x >= [$core xMax]} {
+        return [expr {$px + $width >= [$core xMax] - $site}]
+    } elseif {$y >= [$core yMax]} {
+        return [expr {$py + $row_step >= [$core yMax]}]
+    }
+    return [expr {$py <= [$core yMin]}]
+}
+
+# registers, with a row tie on the edge site ahead of the first tie-held register of each row
+set row_ties {}
+set held {}
 foreach entry [lsort -index 2 -integer [lmap {name value} $targets {set value}]] {
     lassign $entry inst x y interface
     set width [[$inst getMaster] getWidth]
@@ -188,42 +213,96 @@ foreach entry [lsort -index 2 -integer [lmap {name value} $targets {set value}]]
     if {$best eq ""} {
         error "port registers: no room for [$inst getName]"
     }
-    set here [list [expr {[lindex $best 1] + $width / 2}] [expr {[lindex $best 2] + $row_step / 2}]]
     foreach tied [tied_pins $inst] {
         lassign $tied term tie
         set key "$interface [[$tie getMaster] getName]"
-        if {[dict exists $groups $key]} {
-            lassign [dict get $groups $key] keeper count box
+        lappend held [list $inst $term $tie $key]
+        set row "$key [lindex $best 2]"
+        if {[dict exists $row_ties $row] || ![at_edge $best $width $x $y]} {
+            continue
+        }
+        set spot [nearest_spot $x $y [[$tie getMaster] getWidth]]
+        if {$spot eq "" || [lindex $spot 2] != [lindex $best 2]} {
+            continue
+        }
+        set_firm $tie [lindex $spot 1] [lindex $spot 2]
+        dict set row_ties $row $tie
+        set best [nearest_spot $x $y $width]
+        if {$best eq ""} {
+            error "port registers: no room for [$inst getName]"
+        }
+    }
+    set_firm $inst [lindex $best 1] [lindex $best 2]
+    incr placed
+}
+
+# each register on the row tie that it spans least with, or on a tie of its own beyond the registers
+set groups {}
+dict for {row tie} $row_ties {
+    lassign $row interface master
+    dict lappend groups "$interface $master" [list $tie 0 [concat [centre $tie] [centre $tie]]]
+}
+foreach entry $held {
+    lassign $entry inst term tie key
+    set here [centre $inst]
+    set chosen -1
+    set chosen_span 0
+    if {[dict exists $groups $key]} {
+        set index 0
+        foreach group [dict get $groups $key] {
+            lassign $group keeper count box
             lassign [grown $box $here] x0 y0 x1 y1
-            if {$count < 8 && ($x1 - $x0) + ($y1 - $y0) <= $reach} {
-                set old_net [$term getNet]
-                $term disconnect
-                $term connect [[$keeper findITerm [expr {[[$keeper getMaster] getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
-                if {[llength [$old_net getITerms]] == 1} {
-                    odb::dbInst_destroy $tie
-                    odb::dbNet_destroy $old_net
-                }
-                dict set groups $key [list $keeper [expr {$count + 1}] [list $x0 $y0 $x1 $y1]]
-                incr shared
-                continue
+            set span [expr {($x1 - $x0) + ($y1 - $y0)}]
+            # a register whose own tie is a row tie stays on it
+            if {$keeper eq $tie} {
+                set chosen $index
+                break
             }
+            if {$count < 8 && $span <= $reach && ($chosen < 0 || $span < $chosen_span)} {
+                set chosen $index
+                set chosen_span $span
+            }
+            incr index
         }
-        # the register takes its site first, and the tie the free site nearest the register
-        if {[$inst getPlacementStatus] ne "FIRM"} {
-            set_firm $inst [lindex $best 1] [lindex $best 2]
-        }
+    }
+    if {$chosen < 0} {
         set spot [nearest_spot {*}$here [[$tie getMaster] getWidth]]
         if {$spot eq ""} {
             error "port registers: no room for the tie of [$inst getName]"
         }
         set_firm $tie [lindex $spot 1] [lindex $spot 2]
-        lappend ::port_tie_nets [$term getNet]
-        dict set groups $key [list $tie 1 [grown [concat [centre $tie] [centre $tie]] $here]]
+        set box [concat [centre $tie] [centre $tie]]
+        lassign [grown $box $here] x0 y0 x1 y1
+        if {($x1 - $x0) + ($y1 - $y0) > $reach} {
+            error "port registers: the tie of [$inst getName] stands [ord::dbu_to_microns [expr {($x1 - $x0) + ($y1 - $y0)}]] um away"
+        }
+        dict lappend groups $key [list $tie 1 [list $x0 $y0 $x1 $y1]]
+        continue
     }
-    if {[$inst getPlacementStatus] ne "FIRM"} {
-        set_firm $inst [lindex $best 1] [lindex $best 2]
+    set list [dict get $groups $key]
+    lassign [lindex $list $chosen] keeper count box
+    if {$keeper ne $tie} {
+        set old_net [$term getNet]
+        $term disconnect
+        $term connect [[tie_output $keeper] getNet]
+        if {[llength [$old_net getITerms]] == 1} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $old_net
+        }
+        incr shared
     }
-    incr placed
+    dict set groups $key [lreplace $list $chosen $chosen [list $keeper [expr {$count + 1}] [grown $box $here]]]
+}
+# every placed tie keeps its net held
+dict for {key list} $groups {
+    foreach group $list {
+        lassign $group keeper count
+        set net [[tie_output $keeper] getNet]
+        if {$count == 0} {
+            error "port registers: row tie [$keeper getName] serves no register"
+        }
+        lappend ::port_tie_nets $net
+    }
 }
 foreach net $::port_tie_nets {
     $net setDoNotTouch 1

@@ -10,6 +10,8 @@
 
 namespace eval tie_bound {
     variable bound 100.0
+    # the repair places by pin centres, the check measures the pins' boxes, a few microns more
+    variable target 95.0
     variable reach 100.0
 }
 
@@ -129,6 +131,7 @@ proc tie_bound::halves {loads} {
 # serves each tie net over the bound; returns the count of nets changed and of ties added
 proc tie_bound::repair {} {
     variable bound
+    variable target
     set block [ord::get_db_block]
     set changed 0
     set added 0
@@ -150,6 +153,8 @@ proc tie_bound::repair {} {
             }
         }
         incr changed
+        # a held net (the port registers' ties are held from the floorplan on) is freed for the change
+        $net setDoNotTouch 0
         # the old tie leaves its site before the search
         $inst setPlacementStatus NONE
         set pending [list $loads]
@@ -165,12 +170,12 @@ proc tie_bound::repair {} {
                 if {$site ne ""} {
                     lassign $site - site_x site_y orient
                     set length [span $group $site_x $site_y $width $height]
-                    if {$length <= $bound} {
+                    if {$length <= $target} {
                         break
                     }
                 }
             }
-            if {$length eq "" || $length > $bound} {
+            if {$length eq "" || $length > $target} {
                 if {[llength $group] == 1} {
                     error "tie bound: no free site within the bound of the load [[[lindex $group 0 0] getInst] getName]"
                 }
