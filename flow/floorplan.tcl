@@ -82,6 +82,19 @@ foreach channel_bottom [list [expr {$stack_top - $macro_height - $channel}] [exp
     create_blockage -region [list [expr {$east_x - $mouth_halo}] $channel_bottom $east_x $top]
 }
 
+# thinner placement beyond the halo, where the mouth's wires fan into the central channel
+# The read-data multiplexers of the two banks gather at the halo's edge, and after the global route's
+# repairs the gcells just beyond it were the ones over capacity at the west lower mouth (run 86: 6
+# edges, one track each, at x 828 to 842 um). The next 28.8 um, four gcells, are held to 30%.
+set fan 28.8
+foreach channel_bottom [list [expr {$stack_top - $macro_height - $channel}] [expr {$stack_bottom + $macro_height}]] {
+    set top [expr {$channel_bottom + $channel}]
+    set inner [expr {$west_x + $macro_width + $mouth_halo}]
+    create_blockage -region [list $inner $channel_bottom [expr {$inner + $fan}] $top] -max_density 30
+    set inner [expr {$east_x - $mouth_halo}]
+    create_blockage -region [list [expr {$inner - $fan}] $channel_bottom $inner $top] -max_density 30
+}
+
 # nothing between the backs of the two pairs
 foreach x [list $west_x $east_x] {
     set gap_bottom [expr {$stack_bottom + 2 * $macro_height + $channel}]
