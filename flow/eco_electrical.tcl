@@ -75,6 +75,7 @@ puts "eco: $buffered bank inputs buffered"
 # 0.5 ns slower than these nominal wires (run 26), and a chain of small cells into bank 2 read 0.53 ns
 # slower in run 33, so setup is repaired with 1.2 ns in hand.
 repair_timing -setup -setup_margin 1.2
+tree_timing 1.2 3
 
 # cells sized down where all three revisions have slack to spare
 # The slew limit for sizing down is 0.5 ns: a buffer sized down to 0.6 ns on these wires read 0.632 ns

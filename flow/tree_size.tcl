@@ -115,3 +115,36 @@ proc tree_roots {limit} {
     puts "buffer trees: $added root buffers added"
     return $added
 }
+
+# Tree buffers on paths short of the repair's margin. The trees are held, so the timing repair leaves
+# their buffers at the size that the transition limit chose: in trial run 87 a sg13g2_buf_1 of a
+# 65-sink tree took 0.68 ns on the loop through the urgent flag, and the metal revision missed 6.25 ns
+# by 0.111 ns there (release 1.4 had a sg13g2_buf_2). Each tree buffer whose worst setup slack is
+# under the margin takes the next size up, a round at a time, while any is left.
+proc tree_timing {margin rounds} {
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set db [ord::get_db]
+    set buffers [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[regexp {^tree_\d+_\d+_\d+$} [$inst getName]] ? $inst : [continue]}}]
+    set total 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set upsized 0
+        foreach buffer $buffers {
+            set slack [get_property [get_pins "[$buffer getName]/X"] slack_max]
+            if {![string is double -strict $slack] || $slack >= $margin} {
+                continue
+            }
+            set index [lsearch -exact $sizes [[$buffer getMaster] getName]]
+            if {$index >= 0 && $index < [llength $sizes] - 1} {
+                $buffer swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
+                incr upsized
+            }
+        }
+        puts "buffer trees: timing round $round, $upsized buffers under $margin ns of slack upsized"
+        incr total $upsized
+        if {$upsized == 0} {
+            break
+        }
+    }
+    return $total
+}
