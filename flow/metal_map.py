@@ -271,8 +271,8 @@ def main():
     old_flag_d = netlist.pin_net[(flag, 'D')]
     rewire(flag, 'D', 'metal_row_urgent_next')
 
-    # The ECO's cone of the flag now drives nothing. Its inputs from live nets move to the tie nets of the
-    # group that builds the new cone, which takes its load off the counter bits (fanout limit 8).
+    # The ECO's cone of the flag now drives nothing. Its inputs from live nets over the fanout limit of 8
+    # with the new cone's loads move to tie nets, which takes their load off the counter bits.
     outputs_of = {}
     for (inst, pin), net in netlist.pin_net.items():
         if inst != 'PIN' and netlist.direction(inst, pin) == 'output':
@@ -294,18 +294,39 @@ def main():
                 if all(load[0] in dead for out in outputs_of.get(source[0], []) for load in netlist.loads.get(out, ())):
                     dead.add(source[0])
                     grown = True
-    group_key = re.fullmatch(r'spare_(\d+|reserve_\d+)_\w+', unescape(select)).group(1)
-    ties = [net for net in netlist.loads if re.fullmatch(rf'spare_{group_key}_low_\d+', unescape(net))]
+    # A dead gate's value does not matter, so each such input goes to the tie net, high or low, that stays
+    # shortest with it, up to eight pins a tie, within the tie bound of 100 um (floorplan document,
+    # section Tie cells), measured here on the cells' origins with 10 um in hand. The new cone's own
+    # group, which run 88m's first map used, put them 201 to 252 um from their ties, and no spare group's
+    # tie is within 90 um of all of them.
+    ties = [net for net, (inst, _) in netlist.driver.items()
+            if inst != 'PIN' and netlist.insts[inst][0] in ('sg13g2_tielo', 'sg13g2_tiehi')]
+
+    def span_with(net, inst):
+        points = [place(load[0]) for load in netlist.loads.get(net, ()) if load[0] != 'PIN']
+        points += [place(netlist.driver[net][0]), place(inst)]
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        return max(xs) - min(xs) + max(ys) - min(ys)
+
+    # An input whose live net keeps to the fanout limit with it stays where it is.
     tied = []
+    kept = []
     for inst in sorted(dead):
         for pin, _ in sorted(inputs_of.get(inst, [])):
             net = netlist.pin_net.get((inst, pin))
             source = netlist.driver.get(net)
             if source and source[0] in dead:
                 continue
-            tie = min(ties, key=lambda name: len(netlist.loads.get(name, ())))
-            if len(netlist.loads.get(tie, ())) >= 7:
+            if len(netlist.loads.get(net, ())) <= 8:
+                kept.append(f'{unescape(inst)}/{pin}')
+                continue
+            free = [name for name in ties if len(netlist.loads.get(name, ())) < 8]
+            if not free:
                 sys.exit('metal map: no room on the tie nets for the old cone of the flag')
+            tie = min(free, key=lambda name: (span_with(name, inst), name))
+            if span_with(tie, inst) > 90:
+                sys.exit(f'metal map: no tie within 90 um of {unescape(inst)}/{pin}')
             rewire(inst, pin, tie)
             tied.append(f'{unescape(inst)}/{pin}')
 
@@ -378,7 +399,8 @@ def main():
         out.write(f'STATUS read: {" & ".join(unescape(net) for net in status_terms)} '
                   f'({len(singles)} single nets, {len(pairs)} pairs found)\n')
         out.write(f'old flag input net: {unescape(old_flag_d)}\n')
-        out.write(f'old cone of the flag: {len(dead)} gates, inputs tied low: {" ".join(tied)}\n')
+        out.write(f'old cone of the flag: {len(dead)} gates, inputs tied: {" ".join(tied) or "none"}; '
+                  f'inputs kept on their nets: {" ".join(kept) or "none"}\n')
         out.write(f'old bit 4 input net: {unescape(old_read4)}\n')
         for inst in spare_cells:
             out.write(f'spare used: {unescape(inst)} {netlist.insts[inst][0]} at {place(inst)[0]:.2f} {place(inst)[1]:.2f}\n')
