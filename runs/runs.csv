@@ -80,3 +80,14 @@ S1-S12,grt,not measured,not measured,not measured,1 to 141,not measured,not meas
 71e,eco,0.000,0.000,0.077,not measured,0,712834,38709,not measured,not measured,not measured,ECO with the clock network frozen: 82 added (4 hold multiplexers; 2 buffers at full tree leaves); 11 removed; 20 resized; 4 moved; setup +0.165 at 6.25 ns; skew 0.206 ns as the base's
 72,final,not measured,not measured,not measured,12,0,712388,38493,not measured,not measured,not measured,timing-repair buffer chains taken out where slack allowed (145 of 880) and a second routed repair; no gain; dropped
 73,release,0.000,0.000,0.077,12,0,712143,38638,not measured,0.245,48.066,make signoff from a clean checkout of 2607f08 with an empty environment: SIGNOFF PASS dsf and dsf_160 (30 passed); dsf_eco; dsf_eco_160; dsf_metal and dsf_metal_160 (31 passed); utilisation check fails at 56.44% and 56.47% (listed); other own checks pass; layouts identical to runs 71; 71e and 71m; 1875 s
+80,final,not measured,not measured,not measured,3,0,712384,38332,not measured,not measured,not measured,outline of 348 rows by 4111 sites (die 2738082 um2); port registers' ties among them; every tie net within 100 um (longest 95.9); empty size-down list (trial); 56.16%
+81,final,not measured,not measured,not measured,3,0,707841,38332,not measured,not measured,not measured,2320 cells listed from runs 80/80e/80m; 55.99%; sign-off electrical FAIL: 18 pins over 0.75 ns (a tree root on a NAND2 at 0.921; test_mode at clock-gate test pins 0.909; the flow read 0.548 with tiny via resistance)
+82,final,not measured,not measured,not measured,3,0,712671,38345,not measured,not measured,not measured,technology LEF cut resistance in the routed repair and ECO; 14 root buffers on the routed wires (82a: 37 at placement before its repair; 56.30%; 82b: 7 after it; global route 6 and 3); empty list (trial)
+83,final,not measured,not measured,not measured,3,0,708322,38345,not measured,not measured,not measured,2320 cells listed from runs 82/82e/82m; 56.01%; sign-off electrical FAIL at one net of an inverter sized to inv_1 (0.795 ns after its route grew from 0.06 to 0.107 pF)
+84,final,0.000,0.000,0.082,3,0,708331,38345,not measured,not measured,47.790,cells sized down checked after the detailed route (2 put back); SIGNOFF PASS dsf and dsf_160; port check FAIL (write channel 156.7 um); skew 0.284 ns; metal at 6.25 ns -0.060
+85,floorplan,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,port registers' tie placements on the floorplan alone: shared within 90 um 151.8 um worst; one row tie a row at the edge 148.8 um (146.9 without ties); kept
+86,final,not measured,not measured,not measured,3,0,720217,38981,not measured,not measured,not measured,row ties among the port registers; tie repair aimed at 95 um; global route 3 first and 6 after the repairs beyond the west lower mouth's halo; empty list (trial)
+87,final,not measured,not measured,not measured,0,0,716378,38432,not measured,not measured,not measured,28.8 um beyond each mouth halo at 30%: global route 0 and 0; tree buffers under 1.2 ns of slack upsized (metal loop -0.111 without); empty list (trial); 56.32%
+88,final,0.000,0.000,0.081,0,0,711502,38432,not measured,not measured,47.759,2643 cells listed from runs 87/87e/87m; 1277 sized down (4890 um2); 56.13%; setup +0.184 at 6.25 ns; skew 0.185 ns; SIGNOFF PASS dsf and dsf_160
+88e,eco,0.000,0.000,0.081,not measured,0,712083,38499,not measured,0.254,47.771,ECO on run 88: 79 added; 12 removed; 1 resized; 1 moved; no clock-network cell; 56.15%; skew 0.184 ns; SIGNOFF PASS but the record figures of release 1.4
+88m,metal,0.000,0.000,0.081,not measured,0,712083,38499,not measured,0.056,48.087,metal revision on run 88e: 11 spares; 33 nets; 2021 um; the old flag cone's inputs kept on their nets or on the nearest tie (first map: ties 252 um); SIGNOFF PASS dsf_metal and dsf_metal_160
