@@ -538,6 +538,66 @@ and an ECO that leaves the clock tree as it is) was reviewed against release
      - ``flow/eco.tcl`` (stops with 5 changes on release 1.3's ECO);
        ``tests/layout`` skew of the ECO and metal revisions
 
+Outline on the 56% rule
+-----------------------
+
+The plan of release 1.5 (the outline that 56% gives at release 1.4's recovered
+cell area, a 348-row core within a die goal of at most 2,738,100 um2) was
+reviewed against release 1.4's layouts before any change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - OL-01
+     - An outline step that sizes the core to 56.0% from a cell area, rounds
+       the width to sites and sets the rows from the width does not build the
+       planned core: 712,143 um2 gives 1,975.68 x 1,315.44 um (die 2,741,312
+       um2, over the goal), 712,146 um2 gives 349 rows, and the ECO's area
+       stops it.
+     - serious
+     - The core is set as 348 rows by 4,111 sites (1,973.28 x 1,315.44 um) in
+       ``flow/outline.tcl``; the step checks the aspect, the die and the
+       utilisation predicted from a cell area that names its run (run 71's
+       712,143 um2) before placement.
+     - ``tests/floorplan/stops.sh`` (the planned core passes at 56.15%);
+       the outline of runs 88 and 89
+   * - OL-02
+     - A die goal raised further than the rule needs admits 348-row dies up
+       to 4,121 sites.
+     - serious
+     - The limits files set at most 2,738,100 um2: 348 rows at 4,110 or 4,111
+       sites and nothing wider.
+     - the sign-off's die area goal; ``tests/floorplan/stops.sh`` (349 rows by
+       4,123 sites stop on the die, 2,753,546 um2)
+   * - OL-03
+     - A maximum cannot reject a smaller wrong outline: under the goal and the
+       floorplan check's aspect tolerance of 0.01, 349 rows of 4,096 to 4,109
+       sites, 347 rows of up to 4,126 sites and release 1.4's own die pass.
+     - serious
+     - The core is held within one site of 3:2 (width less 1.5 times height
+       at most 0.48 um) by the outline step and by the floorplan check; the
+       predicted utilisation rejects 347 rows.
+     - ``tests/floorplan/stops.sh`` in CI: 4,109 sites stop on the aspect,
+       729,057 um2 and 347 rows at 3:2 on the utilisation, and the floorplan
+       check fails on a copy of the placed layout with 349 rows of 4,100
+       sites
+   * - OL-04
+     - The routing bar allowed release 1.4's 12 edges after the first route,
+       a miss of release 1.3's 8 on the same row count.
+     - moderate
+     - At most 8 edges over the adjusted capacity after the first route and 2
+       after the repairs, each with free tracks, with a clean detailed route;
+       the mouths are checked on the core as built.
+     - the global route of run 88 (0 and 0; 3 and 2 in runs 80 and 81, 3 and
+       6 in trial run 86 before the zones beyond the mouth halos) and the
+       sign-off's routing check
+
 Suspected cases
 ---------------
 

@@ -81,11 +81,54 @@ goal's and the layout lands at 56.44% (section Area recovery).
    * - utilisation
      - 56.44% (56.0% within 0.3 points is the aim)
 
+Release 1.5 puts the outline back on the 56% rule at the cell area that
+release 1.4 recovered. The specification fixes a 3:2 rectangle at 56%
+utilisation and no die area; release 1.4's goal of 2,730,000 um2 came from a
+recovery that three attempts did not reach. At run 71's 712,143 um2 with the
+spares, 56% gives a core of 348 rows, and the die goal of the limits files is
+now at most 2,738,100 um2, which admits 348 rows of 4,110 or 4,111 sites and
+nothing wider.
+
+A step that sizes the core from a cell area tips between outlines on a few
+square microns (712,146 um2 gives 349 rows), and a maximum cannot reject a
+smaller wrong outline. So ``flow/outline.tcl`` builds the core from its row
+and site counts, 348 rows by 4,111 sites, the nearest to 3:2 on the grid, and
+``flow/outline_rule.tcl`` stops the step before placement unless
+
+* the core is within one site of 3:2: width less 1.5 times height at most
+  0.48 um (4,111 sites: 0.12 um);
+* the die is within the goal read from ``signoff/dsf.limits.toml``;
+* the utilisation predicted from a cell area that names its run (run 71's
+  712,143 um2) lies within 56.0% and 0.3 points (56.15%).
+
+``tests/floorplan/stops.sh``, a CI step, shows each stop failing on its own
+bad case: 4,109 sites (0.84 um off 3:2), release 1.3's cell figure of 729,057
+um2 (56.80%), 349 rows of 4,123 sites (die 2,753,546 um2) and 347 rows at 3:2
+(56.48%). The floorplan check holds the placed core to the same one-site
+aspect (a ratio tolerance of 0.01 let 349 rows of 4,096 to 4,109 sites
+through), and the script shows it failing on a copy of the placed layout
+whose rows are made 349 of 4,100 sites.
+
+.. list-table:: Outline of release 1.5 (run 88)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core (3:2 within one site, 348 rows by 4,111 sites)
+     - 1,973.28 x 1,315.44 um, 2,595,731 um2
+   * - die
+     - 2,034.72 x 1,345.68 um, 2,738,082 um2 (goal at most 2,738,100 um2)
+   * - standard cells without fill, macros
+     - 711,502 um2 (ECO and metal 712,083 um2), 745,444 um2
+   * - utilisation
+     - 56.13% (ECO and metal 56.15%); the band of 56.0% within 0.3 points
+       holds 700,400 to 715,900 um2 of cells on this core
+
 The banks keep their size, so the width of the central channel follows the
 core: about 420 um between the columns in release 1.0, 388 um in release 1.1,
-404 um in releases 1.2 and 1.3 and 400 um in release 1.4. The 347-row core
-keeps release 1.3's stack of banks and channels row for row, since the stack
-is centred on the row grid.
+404 um in releases 1.2, 1.3 and 1.5 and 400 um in release 1.4. The 347-row
+and 348-row cores keep release 1.3's stack of banks and channels row for row,
+since the stack is centred on the row grid.
 
 The die margin beside each column is twice as wide as the one above and below
 the core, because it is the only upright route past the banks on the west and
@@ -257,6 +300,43 @@ The thin zone now reaches 240 um into each channel. The first route ends with
 west lower mouth; after the repairs 2 remain, each one track over with free
 tracks, and the detailed route has no violation. The first-route count misses
 release 1.3's by four edges.
+
+Release 1.5's 348-row core is release 1.3's row count and 4.32 um wider than
+release 1.4's; the central channel is 404 um again. The mouths were read
+from the west lower mouth on, where release 1.4's edges lay, with the global
+route's congestion reports and the cells of each congested gcell.
+
+.. list-table:: Global route of release 1.5, edges over the adjusted capacity
+   :header-rows: 1
+
+   * - trial
+     - first route
+     - after the step's repairs
+     - where
+   * - release 1.4's zones, runs 80 and 81
+     - 3
+     - 2
+     - west lower mouth, x 792 to 799 um, and two in the channel's top row
+       under bank 2
+   * - the same with the port registers' row ties, run 86
+     - 3
+     - 6
+     - the gcells just beyond the west lower mouth's halo (x 828 to 842 um, y
+       482 to 554 um) and one beyond the east halo
+   * - 28.8 um beyond each mouth halo held to 30%, trial run 87 and run 88
+       (kept)
+     - 0
+     - 0
+     -
+
+In run 86 the 158 cells in the box just beyond the west lower mouth's halo
+were almost all the read-data multiplexers (``a22oi``) of banks 2 and 3,
+packed at the halo's edge, where the mouth's wires fan into the central
+channel; the repairs added buffers among them. ``flow/floorplan.tcl`` now
+holds the four gcells beyond each mouth halo to 30%, which moves those cells a
+little into the channel. The first route and each repair route of run 88 end
+with no gcell edge over the adjusted capacity, and the detailed route has no
+violation.
 
 Pins
 ----
@@ -934,6 +1014,37 @@ again incrementally before fill is placed anew.
 The setup repair stops at +0.996 ns, short of the 1.2 ns that it aims at,
 where further steps would cost more area than they gain.
 
+Release 1.5 changes the step in four places, each after a sign-off miss on
+the new outline:
+
+* Cut resistance. The platform's RC setting, which serves the placement
+  estimate, leaves each via with a tiny resistance in the database, and the
+  extraction read long nets through many vias far faster than the sign-off,
+  which takes the technology LEF's 20 ohm for Via1 to Via4. In run 81 a
+  test_mode net of 1,300 um to five clock-gate test pins read 0.548 ns here
+  and 0.909 ns at the sign-off (960 against 2,394 ohm of wire).
+  ``flow/cut_resistance.tcl`` gives every cut layer the LEF's value before the
+  step's extractions and the ECO's.
+* Root buffers. A tree's top buffers hang on the held net of the cell that
+  drives the tree, which no repair buffers: in run 81 a NAND2 drove eight top
+  buffers over 1,094 um, 0.921 ns at the sign-off. Where the top buffers see
+  more than 0.6 ns on the routed wires, ``tree_roots`` in
+  ``flow/tree_size.tcl`` puts a ``sg13g2_buf_8`` beside the driver, which
+  takes over the routed net and its extracted wire, and the driver drives the
+  buffer alone (3 in run 88).
+* Tree buffers for timing. The trees are held, so the setup repair leaves
+  their buffers at the size that the transition limit chose; in trial run 87 a
+  ``sg13g2_buf_1`` of a 65-sink tree took 0.68 ns on the loop through the
+  urgent flag and the metal revision missed 6.25 ns by 0.111 ns. After the
+  setup repair, each tree buffer under the repair's 1.2 ns of slack takes the
+  next size, in up to three rounds (4 in run 88).
+* Sizing down checked after the route. A net whose driver changes size is
+  routed again, and its new route can be longer: in run 83 an inverter sized
+  down to ``inv_1`` drove a 514 um net of 0.06 pF before the route and 0.107
+  pF after it, 0.795 ns at the sign-off. After the detailed route each cell
+  sized down whose loads read more than 0.6 ns takes its size back, and the
+  nets it touches are routed again (2 in run 84, none in run 88).
+
 Maximum transition
 ------------------
 
@@ -1058,6 +1169,42 @@ at the 11.24 um bit pitch span 78.7 um, so such groups hold seven pins within
 70 um. The 1,680 bank pins share 232 ties in run 69, with the longest bank
 tie net 84.2 um after legalisation. The other 226 ties, on flop pins, are
 left to the router's repair, which shares them itself.
+
+From release 1.5 the bound binds every tie. Release 1.4's final layout had 11
+of its 735 tie nets over 100 um, the longest 142.6 um, all on flop reset pins
+that the router's repair shared or whose tie the legaliser had moved, and one
+bank tie that a later legalisation had moved to 107.2 um; the new check of
+``tests/layout`` fails on it. Two measures hold the bound:
+
+* The port registers fill rows of up to seven cells beside their pins, on the
+  east edge over 130 um of rows, and no free site is left within 100 um of the
+  outer ones. ``flow/port_registers.tcl`` therefore places their ties with
+  them. The first tie-held register of each row that stands against the pin
+  edge puts a row tie on the edge site first, one tie a row, which moves that
+  row's registers inward by the tie's 1.92 um; once all registers stand, each
+  takes the row tie that it spans least with, within 90 um of the cells'
+  centres and up to eight a tie, and a register beyond every row tie puts its
+  own tie on the free site nearest it, beyond the registers. A tie wherever a
+  register found none to share (run 84) moved the outer write-channel
+  registers 4.9 um, to 156.7 um from their pins, past the port check's 150 um;
+  with row ties the worst is 148.8 um (release 1.4: 146.9 um). Run 88: 60 ties
+  for 209 registers; the nets are held.
+* ``flow/tie_bound.tcl``, after the last legalisation of placement, takes each
+  tie net over the bound to the free site nearest its loads' centre, or to the
+  nearest site that only movable cells hold (the legaliser then moves those
+  aside), and if the net is still over the bound halves its loads along the
+  longer side of their box and serves each half so. Every tie net is then
+  held and every tie made firm, so that no later repair joins or moves it
+  (release 1.4's bank tie moved in the clock tree stage). The step stops if a
+  tie net is over the bound after legalisation. The repair aims at 95 um on
+  the pins' centres, since the check measures the pins' boxes, a few microns
+  more (trial run 86 first stopped on a net of 100.5 um). Run 88: 2 nets
+  served anew, 1 tie added, 786 tie nets, the longest 100.0 um in the base,
+  ECO and metal revisions (``tests/layout``).
+* The metal revision ties the dead inputs of the ECO's old flag cone only where
+  their live nets would pass the fanout limit, on the nearest tie with room;
+  its first map put six of them on the new cone's spare group, 201 to 252 um
+  away (run 88m).
 
 Area recovery
 -------------
@@ -1727,6 +1874,66 @@ All six sign-offs of release 1.4 passed on runs 71, 71e and 71m (``signoff
 run --record``). The hold check's worst path runs from
 ``u_rs_enc.g_lane[0].words[0][32]`` to bank 0 ``A_DIN``, at +0.066 ns on the
 first release candidate (run 66) and +0.077 ns in run 71.
+
+.. list-table:: Final layouts of release 1.5 (runs 88, 88e and 88m), each signed off at both grades
+   :header-rows: 1
+
+   * - figure
+     - run 88, base
+     - run 88e, ECO
+     - run 88m, metal
+   * - worst setup slack, slow corner, at 6.25 ns and 7.5 ns
+     - +0.184 and +1.434 ns
+     - +0.192 and +1.442 ns
+     - +0.056 and +1.306 ns
+   * - worst hold slack, fast corner, both grades
+     - +0.081 ns
+     - +0.081 ns
+     - +0.081 ns
+   * - loop through the urgent flag at 6.25 ns and 7.5 ns
+     -
+     - +0.254 and +1.504 ns
+     - +0.056 and +1.306 ns
+   * - workload power, typical corner, at 160 and 133 MHz
+     - 47.76 and 39.80 mW
+     - 47.77 and 39.81 mW
+     - 48.09 and 40.08 mW
+   * - clock tree, slow corner: mean register arrival on the sign-off's
+       extraction, skew by ``tests/layout`` and in the sign-off report
+     - 1.67 ns, 0.185 ns, 0.216 ns
+     - 1.67 ns, 0.184 ns, 0.217 ns
+     - 1.67 ns, 0.183 ns, 0.217 ns
+   * - SRAM leads, slow corner (``tests/layout``)
+     - 0.465 to 0.565 ns
+     - 0.465 to 0.565 ns
+     - 0.465 to 0.566 ns
+   * - cells without fill, area, utilisation
+     - 38,432, 711,502 um2, 56.13%
+     - 38,499, 712,083 um2, 56.15%
+     - the same
+   * - die
+     - 2,034.72 x 1,345.68 um, 2,738,082 um2
+     - the same
+     - the same
+   * - global route, gcell edges over the adjusted capacity
+     - 0 first, 0 after the repairs
+     -
+     -
+   * - detailed route and DRC violations
+     - 0 and 0
+     - 0 and 0
+     - 0 and 0
+
+All six sign-offs of release 1.5 passed on runs 88, 88e and 88m. The worst
+setup path at 6.25 ns of the base and ECO revisions runs from
+``s_axis_tkeep[1]`` into the packer's skid buffer, that of the metal revision
+through the urgent flag to ``u_bank_arb.parity_ready[0]``; the hold check's
+worst path runs from ``u_rs_enc.g_lane[0].words[0][33]`` to bank 5
+``A_DIN``. The skew is 0.185 ns (release 1.4: 0.206 ns). On the way, run 84's
+placement, without the port registers' row ties and the thinner zones beyond
+the mouths, read 0.284 ns, its earliest registers the packer's ``next_set``
+and the column multiplexer's ``col_last`` at 1.543 ns; its cause was not
+traced, since run 88 ended below release 1.4's figure.
 
 Every run is listed in ``runs/runs.csv``. ``doc/layout.png`` is drawn from the
 final DEF by ``make picture``.

@@ -52,10 +52,11 @@ timing views were written with the 160 MHz constraints.
 The three revisions have the same outline, pins, macro places, clock tree and
 power grid, so any of them can stand in the same place of the chip. Their
 netlists, SPEF and timing views differ, and the ECO and metal revisions have
-one more flop than the base, in scan chain 5. From release 1.4 the block
-measures 2,030.40 x 1,341.90 um (2,724,594 um2), 3.84 um narrower and 3.78 um
-lower than releases 1.2 and 1.3, with the same pin order and sides; a chip
-floorplan made for release 1.3 must place the block and its pins again. The metal revision has the ECO
+one more flop than the base, in scan chain 5. Release 1.5's block
+measures 2,034.72 x 1,345.68 um (2,738,082 um2), 4.32 um wider and 3.78 um
+taller than release 1.4's (2,030.40 x 1,341.90 um) and 0.48 um wider than
+releases 1.2 and 1.3's, with the same pin order and sides; a chip floorplan
+made for an earlier release must place the block and its pins again. The metal revision has the ECO
 revision's cells and fill in the same places and differs from it only in
 wiring on Metal1 to Metal5, so a chip built with the ECO revision's base layers
 takes it with new metal masks. From release 1.2 the base carries 1,230 spare

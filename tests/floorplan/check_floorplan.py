@@ -3,7 +3,8 @@
 
 Seen to fail on a bad input: with one SRAM turned to E (R90) in a copy of the DEF,
 and with wch_valid moved to the north edge, each check named the fault and the
-script exited 1.
+script exited 1. The one-site aspect check fails on a copy of the placed DEF
+whose rows are made 349 of 4,100 sites (tests/floorplan/stops.sh, in CI).
 """
 import argparse
 import os
