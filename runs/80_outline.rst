@@ -192,3 +192,37 @@ the built layouts, 26 minutes; the metal pair again after the map) passed at
 both grades except the ECO's record check, whose figures were release 1.4's
 (``cells_disturbed`` 2 against 26); ``--record`` on runs 88, 88e and 88m
 renewed ``runs/signoff.csv``.
+
+Release run, run 89
+-------------------
+
+``make signoff`` from a clean checkout of the release commit ``f46ad6a``, with an
+empty home folder and no environment but ``PATH``, took 28 minutes and ended
+with exit status 0. Its final DEF files are line for line those of runs 88, 88e
+and 88m (the GDS files differ in their header's date). Excerpt of its log::
+
+   SIGNOFF PASS dsf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dsf_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   pass utilisation 56.13% (38432 cells of 711,502 um2 and 8 macros of 745,444 um2 in a core of 1973.28 x 1315.44 um)
+   pass clock_tree_slow core_clk 1.487/1.577/1.671 ns skew 0.185, ...
+   pass io_registers worst stream 130.3 um, write channel 148.8 um, AXI4-Lite 66.7 um
+   pass ties 786 tie nets, longest 100.0 um (u_buffer.g_bank\[5\].u_bank.read_data\[48\]$_DFFE_PP__1836), bound 100 um
+   SIGNOFF PASS dsf_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_eco_160: 31 passed; not applicable: rebuilt, levels, faults
+   pass utilisation 56.15% (38499 cells of 712,083 um2 and 8 macros of 745,444 um2 in a core of 1973.28 x 1315.44 um)
+   pass clock_tree_slow core_clk 1.489/1.577/1.672 ns skew 0.184, ...
+   pass grid_frozen 42533 shapes of the supply nets unchanged
+   SIGNOFF PASS dsf_metal: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_metal_160: 31 passed; not applicable: rebuilt, levels, faults
+   pass clock_tree_slow core_clk 1.489/1.578/1.672 ns skew 0.183, ...
+   PASS scan_shift: every chain returns the pattern after exactly its length
+   PASS four_state: every control output known for 48 cycles after reset
+
+``make handoff`` on the same checkout wrote the views of the three revisions in
+19 s; the abstract measures 2,034.72 x 1,345.68 um.
+
+DRC with the kit's extra rules, run 90
+--------------------------------------
+
+``signoff run signoff/dsf_extra_drc.toml --only drc -D layout=...`` on run 89's
+three GDS files, side by side: running at the time of this record.

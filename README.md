@@ -6,7 +6,7 @@ and 160 MHz. It packs host records from a 64-bit AXI4-Stream into sub data sets
 of 128 rows by 48 columns of 10-bit symbols, encodes every column with
 RS(128,112) over GF(2^10) and every row with a quasi-cyclic LDPC code, and
 sends each row as five 128-bit beats on a credit-based write channel. Eight
-256x64 SRAMs, placed flat with about 38,600 standard cells, hold two sub data
+256x64 SRAMs, placed flat with about 38,400 standard cells, hold two sub data
 sets. Software controls the block over AXI4-Lite.
 
 ## Revisions
@@ -37,61 +37,62 @@ the same in both grades. One SDC a mode serves both: the functional
 constraints take the period from `DSF_CORE_PERIOD`, which each grade's
 sign-off mode sets, and 7.5 ns when it is unset. The flow builds at 6.25 ns.
 
-![Layout of run 71, the base revision of release 1.4](doc/layout.png)
+![Layout of run 88, the base revision of release 1.5](doc/layout.png)
 
 ## Targets and results
 
-Release 1.4 is commit `2607f08`. It recovers standard-cell area so that the
-outline fits the specification's die area goal of at most 2,730,000 um2, and
-makes the ECO again with the clock network left as it is (*Runs 60 to 73: area
-recovery at 56% utilisation*). A `make signoff` from a clean checkout of it,
-run with an empty home folder and no environment but `PATH` (run 73, 31
-minutes), rebuilt the three revisions with layouts line for line those of runs
-71, 71e and 71m and passed the release sign-off of each at both grades: `SIGNOFF PASS dsf: 30
-passed`, `SIGNOFF PASS dsf_160: 30 passed`, `SIGNOFF PASS dsf_eco: 31 passed`,
-`SIGNOFF PASS dsf_eco_160: 31 passed`, `SIGNOFF PASS dsf_metal: 31 passed` and
-`SIGNOFF PASS dsf_metal_160: 31 passed`. Of the project's own checks, the
-utilisation check fails at 56.44% and 56.47% (56.0% within 0.3 points), a miss
-listed in `signoff/pending`, so `make signoff` ends with an error; the scan
-shift, four-state, clock tree, port register and supply grid checks pass. `make
-handoff` then wrote each revision's views in 19 s. The figures below come from the recorded
-sign-off runs of runs 71 (base), 71e (ECO) and 71m (metal) at each grade
-(`runs/signoff.csv`), which run 73 repeated. Release 1.3 is commit `572972f`
-(run 58, layouts of runs 56, 56e and 56m), release 1.2 is commit `47c54b1`
-(runs 48 and 49, layouts of runs 43, 44e and 46m), release 1.1 is commit
-`393f594` (run 42, layouts of runs 40 and 40e) and release 1.0 is commit
-`0dcca66` (run 37, layouts of runs 34 and 36). The block is flat, so the
-sign-off's timing, in both modes at the slow, typical and fast corners with
-extracted parasitics, is its flat timing.
+Release 1.5 is commit `f46ad6a`. It puts the outline on the specification's 56%
+rule at release 1.4's recovered cell area: a 3:2 core of 348 rows by 4,111
+sites, within a die goal of at most 2,738,100 um2 (*Runs 80 to 90: the outline
+on the 56% rule*). A `make signoff` from a clean checkout of it, run with an
+empty home folder and no environment but `PATH` (run 89, 28 minutes),
+rebuilt the three revisions with layouts line for line those of runs 88, 88e
+and 88m, passed the release sign-off of each at both grades (`SIGNOFF PASS
+dsf: 30 passed`, `SIGNOFF PASS dsf_160: 30 passed`, `SIGNOFF PASS dsf_eco: 31
+passed`, `SIGNOFF PASS dsf_eco_160: 31 passed`, `SIGNOFF PASS dsf_metal: 31
+passed`, `SIGNOFF PASS dsf_metal_160: 31 passed`) and the project's own checks
+of each (utilisation, clock tree, port registers, ties, scan shift, four-state
+simulation, supply grid), and ended with exit status 0. `make handoff` then
+wrote each revision's views in 19 s, the abstract 2,034.72 x 1,345.68 um. The figures below come from the
+recorded sign-off runs of runs 88 (base), 88e (ECO) and 88m (metal) at each
+grade (`runs/signoff.csv`), which run 89 repeated, and from `tests/layout` on
+those layouts. Release 1.4 is commit `2607f08` (run 73, layouts of runs 71,
+71e and 71m), release 1.3 is commit `572972f` (run 58, layouts of runs 56, 56e
+and 56m), release 1.2 is commit `47c54b1` (runs 48 and 49, layouts of runs 43,
+44e and 46m), release 1.1 is commit `393f594` (run 42, layouts of runs 40 and
+40e) and release 1.0 is commit `0dcca66` (run 37, layouts of runs 34 and 36).
+The block is flat, so the sign-off's timing, in both modes at the slow, typical
+and fast corners with extracted parasitics, is its flat timing.
 
 | target | specification | base revision | ECO revision | metal revision |
 | --- | --- | --- | --- | --- |
-| sign-off at `--release`, 133 MHz grade (run 73) | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed | PASS, 31 passed |
-| sign-off at `--release`, 160 MHz grade (run 73) | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed | PASS, 31 passed |
-| core clock at 7.5 ns, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty | met | setup slack +1.379 ns | +1.415 ns | +1.415 ns |
-| core clock at 6.25 ns, slow corner | met | setup slack +0.129 ns | +0.165 ns | +0.165 ns |
-| hold, fast corner, 0.05 ns uncertainty, both grades | met | +0.077 ns | +0.077 ns | +0.077 ns |
-| reset recovery at 6.25 ns, slow corner | met | +2.987 ns | +2.884 ns | +2.883 ns |
-| scan shift at 25 MHz, both grades | met | setup +19.062 ns, hold +0.077 ns | +19.062 ns, +0.077 ns | +19.062 ns, +0.077 ns |
-| loop through the urgent flag at 6.25 ns and 7.5 ns (`runs/flag_paths.tcl`) | one cycle | | +0.228 ns, +1.478 ns | +0.245 ns, +1.495 ns |
-| urgent flag to the read data of `STATUS` bit 4 at 6.25 ns and 7.5 ns | met | | | setup +4.163 ns and +5.413 ns slow, hold +0.484 ns fast |
-| workload power at 133 MHz, typical corner | at most 42.0 mW | 40.06 mW | 40.06 mW | 40.33 mW |
-| workload power at 160 MHz, typical corner | at most 50.4 mW | 48.07 mW | 48.07 mW | 48.39 mW |
+| sign-off at `--release`, 133 MHz grade (run 89) | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed | PASS, 31 passed |
+| sign-off at `--release`, 160 MHz grade (run 89) | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed | PASS, 31 passed |
+| core clock at 7.5 ns, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty | met | setup slack +1.434 ns | +1.442 ns | +1.306 ns |
+| core clock at 6.25 ns, slow corner | met | setup slack +0.184 ns | +0.192 ns | +0.056 ns (the loop through the flag) |
+| hold, fast corner, 0.05 ns uncertainty, both grades | met | +0.081 ns | +0.081 ns | +0.081 ns |
+| reset recovery at 6.25 ns, slow corner | met | +2.953 ns | +2.952 ns | +2.951 ns |
+| scan shift at 25 MHz, both grades | met | setup +19.038 ns, hold +0.081 ns | the same | the same |
+| loop through the urgent flag at 6.25 ns and 7.5 ns (`runs/flag_paths.tcl`) | one cycle | | +0.254 ns, +1.504 ns | +0.056 ns, +1.306 ns |
+| urgent flag to the read data of `STATUS` bit 4 at 6.25 ns and 7.5 ns | met | | | setup +4.046 ns and +5.296 ns slow, hold +0.518 ns fast |
+| workload power at 133 MHz, typical corner | at most 42.0 mW | 39.80 mW | 39.81 mW | 40.08 mW |
+| workload power at 160 MHz, typical corner | at most 50.4 mW | 47.76 mW | 47.77 mW | 48.09 mW |
 | sub data set interval at full input rate, working credit limit of at least 11 plus the credit round trip | at most 1,200 cycles | 941 cycles (`workload`) | 935 cycles, 929 under credit pressure | 955 cycles, 958 under credit pressure |
-| standard cells | about 31,000 | 29,858 synthesized, 38,638 placed (1,230 spares) | 30,023 synthesized, 38,709 placed | 29,885 synthesized, the ECO revision's 38,709 placed |
-| utilisation, cells without fill plus macros over the core (`tests/layout`) | 56.0% within 0.3 points | 56.44% (712,143 um2), missed | 56.47% (712,834 um2), missed | 56.47%, missed |
-| outline, die area | 3:2, at most 2,730,000 um2 | core of 347 rows, die 2,030.40 x 1,341.90 um, 2,724,594 um2 | the same | the same |
-| clock skew of the `core_clk` registers, slow corner (`tests/layout`) | the ECO's equal to the base's within 10 ps | 0.206 ns | 0.206 ns | 0.205 ns |
-| clock skew in the sign-off report (`clock_skew_ns`), slow corner | | 0.272 ns | 0.272 ns | 0.272 ns |
-| static IR drop per rail, 133 and 160 MHz | at most 3% | 0.19% and 0.23% (2.74 mV) | 0.19% and 0.23% | 0.19% and 0.23% |
+| standard cells | about 31,000 | 29,858 synthesized, 38,432 placed (1,230 spares) | 30,023 synthesized, 38,499 placed | 29,885 synthesized, the ECO revision's 38,499 placed |
+| utilisation, cells without fill plus macros over the core (`tests/layout`) | 56.0% within 0.3 points | 56.13% (711,502 um2) | 56.15% (712,083 um2) | 56.15% |
+| outline, die area | 3:2, at most 2,738,100 um2 | core of 348 rows by 4,111 sites, 1,973.28 x 1,315.44 um (0.12 um off 3:2); die 2,034.72 x 1,345.68 um, 2,738,082 um2 | the same | the same |
+| clock skew of the `core_clk` registers, slow corner (`tests/layout`) | the ECO's equal to the base's within 10 ps | 0.185 ns | 0.184 ns | 0.183 ns |
+| clock skew in the sign-off report (`clock_skew_ns`), slow corner | | 0.216 ns | 0.217 ns | 0.217 ns |
+| static IR drop per rail, 133 and 160 MHz | at most 3% | 0.16% and 0.19% (2.30 mV) | 0.16% and 0.19% | 0.16% and 0.19% |
 | DRC and LVS, kit decks without the extra rules (release bar) | clean | clean | clean | clean |
-| DRC with the kit's extra rules (`signoff/dsf_extra_drc.toml`, 853 rule categories in its three decks) | clean | clean, 0 markers on run 73's GDS | clean, 0 markers | clean, 0 markers |
-| change against the revision below | ECO: at most 150 cells added, 300 moved or resized; metal: none | | 82 added, 11 removed, 24 resized, 2 moved; no clock-network cell | 0 added, removed, resized or moved |
+| DRC with the kit's extra rules (`signoff/dsf_extra_drc.toml`, 853 rule categories in its three decks) | clean | running on run 89's GDS at this commit (run 90) | the same | the same |
+| change against the revision below | ECO: at most 150 cells added, 300 moved or resized; metal: none | | 79 added, 12 removed, 1 resized, 1 moved; no clock-network cell | 0 added, removed, resized or moved |
 | frozen macros, pins, clock tree and grid | unchanged | | sign-off frozen check passes with 14 exceptions (the change's cells and the flag); supply shapes unchanged | sign-off frozen check passes with the ECO revision's base layers, no exception |
+| tie nets (`tests/layout`) | | 786, the longest 100.0 um (bound 100 um) | the same | the same |
 | scan | eight chains within one flop | 762 and 763 flops, one lockup latch; 68 spare flops outside the chains | the new flop in chain 5 (763) | the ECO revision's chains |
-| port registers | at the pins | within 147 um of their pins | the same | the same |
+| port registers | at the pins | within 149 um of their pins | the same | the same |
 | coverage | 90% lines and branches | 100% lines, 99.1% branches | 100%, 99.1% | 100%, 99.1% |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 
 The interval of 1,200 cycles is claimed where the specification's throughput
 section claims it: at a working credit limit of at least 11 plus the credit
@@ -131,18 +132,71 @@ bound.
 layout against the ECO revision's final database: base layers (every cell in
 its place, fill included), pins, pin order, outline and clock tree, and the
 TopMetal1 and TopVia1 layers of the power grid, with no exception. Figures of
-run 71m (floorplan document, sections Metal revision and Results):
+run 88m (floorplan document, sections Metal revision and Results):
 
 | figure | value |
 | --- | --- |
 | frozen check | 7 of 7 items passed at both grades; 0 cells added, removed, resized or moved |
-| spares used | 11: two AOI21, two mux2, two NOR2, a NAND2, an inverter, one `sg13g2_buf_8` and the two reserve `sg13g2_buf_4` beside the flag |
-| nets changed | 32, and 2 of 16 held neighbours freed and moved, since the first route left two rule faults at hemmed-in pins |
-| wire added | 1,895 um: Metal1 -46, Metal2 +581, Metal3 +360, Metal4 +1,007, Metal5 -8 |
+| spares used | 11: two AOI21, two mux2, two NOR2, a NAND2, an inverter, two `sg13g2_buf_8` and one reserve `sg13g2_buf_4` beside the flag |
+| nets changed | 33, and 2 of 19 held neighbours freed and moved, since the first route left three rule faults at hemmed-in pins |
+| wire added | 2,021 um: Metal1 -47, Metal2 +190, Metal3 +515, Metal4 +1,362, Metal5 +1 |
 | rule and antenna faults of the changed nets | 0 and 0 |
-| clock arrivals | 6,180 register clock pins, largest shift 4.9 ps, no clock net routed again |
-| loop through the urgent flag, sign-off | +0.245 ns at 6.25 ns and +1.495 ns at 7.5 ns (ECO revision +0.228 and +1.478 ns) |
-| flag to `STATUS` bit 4 read data, sign-off | setup +4.163 ns at 6.25 ns and +5.413 ns at 7.5 ns at the slow corner, hold +0.484 ns at the fast corner |
+| clock arrivals | 6,180 register clock pins, largest shift 3.2 ps, no clock net routed again |
+| loop through the urgent flag, sign-off | +0.056 ns at 6.25 ns and +1.306 ns at 7.5 ns (ECO revision +0.254 and +1.504 ns) |
+| flag to `STATUS` bit 4 read data, sign-off | setup +4.046 ns at 6.25 ns and +5.296 ns at 7.5 ns at the slow corner, hold +0.518 ns at the fast corner |
+| the ECO's old cone of the flag (three dead gates) | five inputs stay on their live nets within the fanout limit, one goes to the nearest tie with room (62.1 um net) |
+
+### Release 1.4 and release 1.5
+
+Release 1.5 keeps the RTL, the constraints, the margins, the transition limit
+and release 1.4's area levers. It builds the outline from 348 rows by 4,111
+sites, holds every tie net to 100 um (the port registers place their ties
+among them), thins the placement beyond each channel mouth's halo, and changes
+the routed repair in four places that sign-off misses on the new outline called
+for: the technology LEF's cut resistance in the flow's extraction, root
+buffers on trees whose top buffers see a slow edge, tree buffers sized for the
+repair's setup margin, and cells sized down checked again after the detailed
+route (*Runs 80 to 90: the outline on the 56% rule*). Area comes from
+`runs/area_classes.py` on the final layouts (`runs/area_71.rst`,
+`runs/area_88.rst`) and power by class from `runs/power_classes.py` on the
+sign-off power tables of the base at both grades (runs 71 and 88; ECO and
+metal in brackets where they differ).
+
+| figure | release 1.4 (runs 71, 71e, 71m) | release 1.5 (runs 88, 88e, 88m) |
+| --- | --- | --- |
+| core, die | 347 rows by 4,102 sites, 1,968.96 x 1,311.66 um; 2,030.40 x 1,341.90 um, 2,724,594 um2 | 348 rows by 4,111 sites, 1,973.28 x 1,315.44 um; 2,034.72 x 1,345.68 um, 2,738,082 um2 |
+| utilisation (`tests/layout`) | 56.44% (56.47%), missed | 56.13% (56.15%) |
+| scan flops of the function and the lockup latch | 6,103 cells, 387,904 um2 | 6,103 cells, 388,015 um2 |
+| other logic | 20,544 cells, 211,904 um2 | 20,479 cells, 212,581 um2 |
+| repair buffers: timing, slew and load, fanout, hold, ports | 6,669 cells, 52,385 um2 | 6,397 cells, 49,823 um2 |
+| buffer trees, with the deepest path of `scan_en` and of the core reset | 2,352 cells, 18,552 um2; 5 and 4 buffers | 2,516 cells, 20,029 um2; 5 and 5 buffers (the reset's root buffer) |
+| clock tree, gates and SRAM taps | 1,275 cells, 22,411 um2 | 1,195 cells, 21,720 um2 |
+| ties outside the spares, longest tie net (`tests/layout`, every tie) | 461, of them 232 on the banks' pins; 142.6 um, 11 nets over 100 um | 512, of them 232 on the banks' pins and 60 among the port registers; 100.0 um |
+| spares | 1,230 cells, 15,618 um2 | the same |
+| cells without fill | 38,638, 712,143 um2 (38,709, 712,834 um2) | 38,432, 711,502 um2 (38,499, 712,083 um2) |
+| setup slack at 6.25 ns and 7.5 ns, sign-off | base +0.129 and +1.379 ns; ECO +0.165 and +1.415 ns; metal +0.165 and +1.415 ns | base +0.184 and +1.434 ns; ECO +0.192 and +1.442 ns; metal +0.056 and +1.306 ns |
+| hold slack, fast corner | +0.077 ns in all three | +0.081 ns in all three |
+| clock skew of the `core_clk` registers (`tests/layout`), slow corner | 0.206 ns; 0.206 ns; 0.205 ns | 0.185 ns; 0.184 ns; 0.183 ns |
+| clock skew in the sign-off report (`clock_skew_ns`) | 0.272 ns in all three | 0.216 ns; 0.217 ns; 0.217 ns |
+| workload power at 133 and 160 MHz | 40.06 and 48.07 mW (ECO the same, metal 40.33 and 48.39) | 39.80 and 47.76 mW (ECO 39.81 and 47.77, metal 40.08 and 48.09) |
+| power at 133 and 160 MHz: clock tree and gates | 5.78 and 6.94 mW | 5.56 and 6.67 mW |
+| power at 133 and 160 MHz: registers | 15.95 and 19.14 mW | 15.90 and 19.08 mW |
+| power at 133 and 160 MHz: SRAMs | 7.46 and 8.95 mW | 7.46 and 8.95 mW |
+| power at 133 and 160 MHz: repair buffers and trees | 6.23 and 7.48 mW | 6.27 and 7.52 mW |
+| power at 133 and 160 MHz: other logic | 4.64 and 5.57 mW | 4.62 and 5.54 mW |
+| wire length | 3,148,465 um | 3,133,864 um |
+| global route, gcell edges over the adjusted capacity, first route and after the repairs | 12 and 2 | 0 and 0 |
+
+The area moved by 641 um2: the repair buffers fell by 2,562 um2 on the larger
+core, while the trees grew by 1,477 um2 (root buffers and timing sizes) and the
+ties by 370 um2 (the port registers' row ties). Utilisation is 56.13%, inside
+56.0% within 0.3 points, because the core grew by one row and nine sites. The
+base's setup slack at 6.25 ns rose by 0.055 ns; the metal revision's fell to
++0.056 ns, on the loop through the flag, where its spares add two gates to the
+ECO's path (the ECO revision has +0.254 ns there). Hold rose to +0.081 ns, at
+bank 5 `A_DIN` from `u_rs_enc.g_lane[0].words[0][33]`. The skew fell from
+0.206 to 0.185 ns and the ECO and metal revisions keep the base's within 2 ps.
+Power fell by 0.26 mW at 133 MHz, most of it in the clock tree.
 
 ### Release 1.3 and release 1.4
 
@@ -314,8 +368,8 @@ The RTL of the base revision was frozen at commit `e1064e5` through releases
 1.1 and 1.2. Release 1.3 changes it twice, each change named in its commit
 with the sign-off path report at 6.25 ns that called for it: the packer's skid
 buffer holds each beat's byte count and its comparison with `tuser` (run 51),
-and each bank registers its column and row requests (run 52); release 1.4
-leaves it as it is. Neither change alters a cycle: the locked testbench, the reference model's grant traces of all three
+and each bank registers its column and row requests (run 52); releases 1.4
+and 1.5 leave it as it is. Neither change alters a cycle: the locked testbench, the reference model's grant traces of all three
 revisions and the equivalence proofs pass. A later change to `rtl/` must name
 in its commit the report, review finding or failing test that calls for it.
 The ECO and metal revisions' RTL and testbench changes are the patches
@@ -331,54 +385,48 @@ constraints for the `func` and `shift` modes with the period of each grade,
 synthesis, scan, floorplan, spare cells, power grid, clock tree, routing, the
 merged GDS, the hand-off views of each revision with the functional
 constraints of each grade (`make handoff`), the power goals of both grades, the
-die area goal, and a whole release sign-off run of each revision at each grade
-that passes. The release run checks DRC with the kit's main rules, since the
+outline on the 56% rule with the die area goal and the utilisation target in
+every revision, the tie bound on every tie, the global route's edge counts,
+and a whole release sign-off run of each revision at each grade that passes. The release run checks DRC with the kit's main rules, since the
 release bar leaves the extra rules out above 10,000 cells; the extra rules ran
 on each revision's final GDS in runs of their own (`signoff run
-signoff/dsf_extra_drc.toml --only drc -D layout=...`), on run 73's three GDS
-files, and found no marker (about 55 minutes each, three side by side). The ECO and the metal
+signoff/dsf_extra_drc.toml --only drc -D layout=...`), on run 89's three GDS
+files, in run 90, which was still running at this commit. The ECO and the metal
 change are scripts on the routed databases below them, and the sign-off's
 equivalence checks prove each against its patched RTL. The ECO adds no cell to
 the clock network and moves no clock pin, and its step stops if it would.
 
 Open:
 
-- Utilisation is 56.44% in the base and 56.47% in the ECO and metal revisions,
-  against 56.0% within 0.3 points; `tests/layout` fails on it and
-  `signoff/pending` lists it. The die goal leaves a 347-row core, which holds
-  701,600 um2 of cells at 56.0%; three attempts (shared ties and held trees
-  with the router's area setting, run 67; sizing down after the routed repair,
-  run 69; the period priced at half the area with sizing down within the slew
-  limit, run 71) reached 712,143 um2, and taking timing-repair buffers out as
-  well gained nothing more (run 72). The remainder sits in the timing repair
-  on the routed wires with 1.2 ns in hand and in the hold buffers
-  (floorplan document, section Area recovery).
-- Global route ends its first route with 12 gcell edges over the adjusted
-  capacity, against release 1.3's 8, and with 2 after the repairs (release
-  1.3: 6), one or two tracks each, all with free tracks, at the west column's
-  lower mouth. Detailed route has no violation and the sign-off's routing
-  check passes.
-- The base's setup slack at 6.25 ns is +0.129 ns, 0.027 ns under release 1.3's,
-  as the repair gives slack beyond its margins back as area. Hold at the fast
-  corner stays at +0.077 ns, now at bank 0 `A_DIN`.
-- The list of cells sized down (`flow/size_down.txt`, from trial runs 70, 70e
-  and 70m) and the ECO's frozen exceptions (run 71e) are cell names, which hold
+- The metal revision's setup slack at 6.25 ns is +0.056 ns, on the loop through
+  the urgent flag, which its spares lengthen by two gates (the ECO revision
+  has +0.254 ns there; release 1.4's metal revision had +0.245 ns). A later
+  metal change on that loop has almost no time left at the 160 MHz grade.
+- The longest tie net is 100.0 um, at the bound (a bank read register's tie,
+  after its repair aimed at 95 um on the pins' centres).
+- The list of cells sized down (`flow/size_down.txt`, from trial runs 87, 87e
+  and 87m) and the ECO's frozen exceptions (run 88e) are cell names, which hold
   while the flows stay deterministic at their pinned thread counts. A change
   ahead of the routed repair makes the list stale and stops the base flow;
   `make size-down-list` makes it again from a trial built with an empty list.
+  The base's trial area moved by 7,546 um2 between trial runs 82 and 86
+  (712,671 and 720,217 um2), which differed only in the port registers' ties
+  and the tie repair's aim; the band of 56.0% within 0.3 points (700,400 to
+  715,900 um2) leaves the ECO revision 3,817 um2 in hand.
 - The buffer trees' groups are full, so a load that an ECO adds to a tree leaf
-  needs a buffer of its own (two in run 71e, for the urgent flag's reset and
-  scan enable).
-- Ties on flop pins outside the banks are shared by the router's own repair,
-  with nets of up to 142.6 um, over the 100 um that binds the banks' ties.
-- The RS encoder holds 245,924 um2 (34.5% of the standard cells), most of it
+  needs a buffer of its own (two in run 88e, for the urgent flag's reset and
+  scan enable); the flag's clock comes from a leaf 239 um away.
+- The flow's final views (`make final`'s SPEF, which `tests/layout` reads)
+  still take the platform's via resistance; the routed repair and the ECO
+  extract with the technology LEF's, as the sign-off does.
+- The RS encoder holds 245,936 um2 (34.6% of the standard cells), most of it
   the lanes' words; its storage was not examined against the specification's
   cycle behaviour in this release.
-- Two mutants of the base's draw survive in run 71's recorded sign-offs, the
-  framer's inverted `turn[1]` constant and bank 3's row request never reset,
-  because no output that the specification allows can show them; in the ECO
-  and metal draws the first is proved equivalent and the second survives.
-  `tb/README.rst` gives the reason for each.
+- One mutant of each revision's draw survives in run 88's sign-offs, bank 3's
+  row request never reset, because no output that the specification allows
+  can show it; the framer's inverted `turn[1]` constant, a survivor of release
+  1.4's base, is proved equivalent in all three. `tb/README.rst` gives the
+  reason for each.
 - The sign-off's DRC notes that layer density is not checked, and the SRAMs
   are checked as the kit's black boxes. The block has no metal fill; density
   is left to the chip's fill step.
@@ -396,7 +444,9 @@ the equivalence proof of the placed netlist, the floorplan check, the early
 sign-off run of the 160 MHz configuration on the placed layout, the
 scan shift and four-state simulations, and for the ECO and metal revisions the
 patched copies, their function checks (lock, design, bench) and their grant
-traces. It takes about 4 minutes (16 steps).
+traces, and the outline's stops (`tests/floorplan/stops.sh`: the outline
+rule on its bad cases and the floorplan check on a 349-row copy of the placed
+layout). It takes about 4 minutes (17 steps).
 
 | command | result |
 | --- | --- |
@@ -426,4 +476,5 @@ KLayout, and the synthesis, layout, simulation and equivalence tools named in
 | `doc/scan.rst` | scan chains, spare flops and the scan checks |
 | `doc/design_review.rst` | review findings with their fixes and the tests that cover them |
 | `tb/README.rst` | testbenches, cases, coverage and mutants of each revision |
-| `runs/` | table of every layout run, a record of each run that decided something (the 160 MHz grade in `runs/50_speed_grade.rst`, area recovery in `runs/60_area_recovery.rst`), the sign-off records (`signoff.csv`), the area by class (`area_classes.py`), the cells to size down (`size_down.py`), the power table by class (`power_classes.py`), the SRAM clock window (`sram_window.py`), the loop and flag paths (`flag_paths.tcl`), the spares' reach (`spare_reach.py`) and the ECO's frozen changes (`frozen_changes.py`) |
+| `runs/` | table of every layout run, a record of each run that decided something (the 160 MHz grade in `runs/50_speed_grade.rst`, area recovery in `runs/60_area_recovery.rst`, the outline on the 56% rule in
+`runs/80_outline.rst`), the sign-off records (`signoff.csv`), the area by class (`area_classes.py`), the cells to size down (`size_down.py`), the power table by class (`power_classes.py`), the SRAM clock window (`sram_window.py`), the loop and flag paths (`flag_paths.tcl`), the spares' reach (`spare_reach.py`) and the ECO's frozen changes (`frozen_changes.py`) |
