@@ -225,4 +225,12 @@ DRC with the kit's extra rules, run 90
 --------------------------------------
 
 ``signoff run signoff/dsf_extra_drc.toml --only drc -D layout=...`` on run 89's
-three GDS files, side by side: running at the time of this record.
+three GDS files, side by side, from the release checkout: PASS in each, 961 to
+967 s, 0 markers over the 862 rule categories of the nine reports that the
+decks write (``drc_violations`` 0). The sign-off notes that the SRAMs are
+checked as the kit's black boxes and that density was not checked. Excerpt::
+
+   signoff 1.6d: dsf_extra_drc (block, ihp-sg13g2); logs in /var/cache/porirua-dsf/xdrc15_dsf
+   PASS  drc          3 of 3 items passed, 961 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked

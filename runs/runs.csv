@@ -92,3 +92,4 @@ S1-S12,grt,not measured,not measured,not measured,1 to 141,not measured,not meas
 88e,eco,0.000,0.000,0.081,not measured,0,712083,38499,not measured,0.254,47.771,ECO on run 88: 79 added; 12 removed; 1 resized; 1 moved; no clock-network cell; 56.15%; skew 0.184 ns; SIGNOFF PASS but the record figures of release 1.4
 88m,metal,0.000,0.000,0.081,not measured,0,712083,38499,not measured,0.056,48.087,metal revision on run 88e: 11 spares; 33 nets; 2021 um; the old flag cone's inputs kept on their nets or on the nearest tie (first map: ties 252 um); SIGNOFF PASS dsf_metal and dsf_metal_160
 89,release,0.000,0.000,0.081,0,0,711502,38432,not measured,0.056,47.759,make signoff from a clean checkout of f46ad6a with an empty environment: SIGNOFF PASS dsf and dsf_160 (30 passed); dsf_eco; dsf_eco_160; dsf_metal and dsf_metal_160 (31 passed); every own check passes; exit 0; final DEFs identical to runs 88; 88e and 88m; 1694 s; make handoff 19 s
+90,drc,not measured,not measured,not measured,not measured,0,not measured,not measured,not measured,not measured,not measured,DRC with the kit's extra rules on run 89's three GDS files (signoff/dsf_extra_drc.toml): PASS; 0 markers in each; 961 to 967 s side by side

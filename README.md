@@ -18,7 +18,7 @@ sets. Software controls the block over AXI4-Lite.
 | metal | `signoff/dsf_metal.toml` | the urgent flag sets at five beats in flight (one row) in place of three, and `STATUS` bit 4 reads it | the patch `eco/metal_status.patch` on top of the ECO patch, made on the ECO revision's final layout by rewiring spare and existing cells on Metal1 to Metal5 alone (`make metal-final`), with every cell, fill included, and the TopMetal1 grid frozen |
 
 From release 1.2 the base carries 1,230 spare cells in 68 groups and two
-reserves (15,618 um2, 0.85% of the core outside the macros), so that a late change can be
+reserves (15,618 um2, 0.84% of release 1.5's core outside the macros), so that a late change can be
 made in metal on base layers already committed, as the metal revision is.
 
 ## Speed grades
@@ -85,7 +85,7 @@ and fast corners with extracted parasitics, is its flat timing.
 | clock skew in the sign-off report (`clock_skew_ns`), slow corner | | 0.216 ns | 0.217 ns | 0.217 ns |
 | static IR drop per rail, 133 and 160 MHz | at most 3% | 0.16% and 0.19% (2.30 mV) | 0.16% and 0.19% | 0.16% and 0.19% |
 | DRC and LVS, kit decks without the extra rules (release bar) | clean | clean | clean | clean |
-| DRC with the kit's extra rules (`signoff/dsf_extra_drc.toml`, 853 rule categories in its three decks) | clean | running on run 89's GDS at this commit (run 90) | the same | the same |
+| DRC with the kit's extra rules (`signoff/dsf_extra_drc.toml`; 862 rule categories in the nine reports of its decks) | clean | clean, 0 markers on run 89's GDS (run 90) | clean, 0 markers | clean, 0 markers |
 | change against the revision below | ECO: at most 150 cells added, 300 moved or resized; metal: none | | 79 added, 12 removed, 1 resized, 1 moved; no clock-network cell | 0 added, removed, resized or moved |
 | frozen macros, pins, clock tree and grid | unchanged | | sign-off frozen check passes with 14 exceptions (the change's cells and the flag); supply shapes unchanged | sign-off frozen check passes with the ECO revision's base layers, no exception |
 | tie nets (`tests/layout`) | | 786, the longest 100.0 um (bound 100 um) | the same | the same |
@@ -391,7 +391,8 @@ and a whole release sign-off run of each revision at each grade that passes. The
 release bar leaves the extra rules out above 10,000 cells; the extra rules ran
 on each revision's final GDS in runs of their own (`signoff run
 signoff/dsf_extra_drc.toml --only drc -D layout=...`), on run 89's three GDS
-files, in run 90, which was still running at this commit. The ECO and the metal
+files, in run 90, and found no marker (about 16 minutes each, three side by
+side). The ECO and the metal
 change are scripts on the routed databases below them, and the sign-off's
 equivalence checks prove each against its patched RTL. The ECO adds no cell to
 the clock network and moves no clock pin, and its step stops if it would.
