@@ -1,13 +1,14 @@
 module dsf_bank_arb #(
-  parameter int COLUMNS = 12
+  parameter int COLUMNS = 12,
+  parameter int SLOTS = 2
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
 
   input  logic                    open_event,
-  input  logic                    open_slot,
+  input  logic [$clog2(SLOTS)-1:0] open_slot,
   input  logic [3:0]              open_rotation,
-  output logic [1:0]              slot_free,
+  output logic [SLOTS-1:0]        slot_free,
   output logic                    filling,
   output logic                    encoding,
 
@@ -37,12 +38,14 @@ module dsf_bank_arb #(
   output logic [7:0]              sram_enable,
   output logic [7:0]              sram_write,
   output logic [7:0]              sram_read,
-  output logic [63:0]             sram_address,
+  output logic [8*(7+$clog2(SLOTS))-1:0] sram_address,
   output logic [479:0]            sram_write_data
 );
 
   localparam int LANES = COLUMNS / 6;
   localparam int PASSES = (8 + LANES - 1) / LANES;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int ADDRESS_BITS = 7 + SLOT_BITS;
 
   localparam logic [1:0] FREE = 2'd0;
   localparam logic [1:0] FILLING = 2'd1;
@@ -82,30 +85,30 @@ module dsf_bank_arb #(
     return grant;
   endfunction
 
-  logic [1:0]       state [2];
-  logic [3:0]       rotation [2];
+  logic [1:0]       state [SLOTS];
+  logic [3:0]       rotation [SLOTS];
   logic             slot_close;
   logic             encoder_busy;
-  logic             encode_slot;
+  logic [SLOT_BITS-1:0] encode_slot;
   logic [2:0]       pass;
   logic             pass_start;
   logic [2:0]       pass_index;
   logic             pass_idle;
   logic             take_slot;
   logic             encoder_done;
-  logic             parity_slot;
+  logic [SLOT_BITS-1:0] parity_slot;
   logic [LANES-1:0] parity_done;
   logic [3:0]       groups;
   logic [3:0]       groups_next;
-  logic [1:0]       parity_ready;
+  logic [SLOTS-1:0] parity_ready;
   logic             row_active;
-  logic             read_slot;
+  logic [SLOT_BITS-1:0] read_slot;
   logic [6:0]       row;
   logic [2:0]       hold;
   logic             readable;
   logic             set_end;
 
-  logic             write_slot;
+  logic [SLOT_BITS-1:0] write_slot;
   logic [6:0]       write_row;
   logic [2:0]       write_group;
   logic [7:0]       write_bank;
@@ -126,8 +129,8 @@ module dsf_bank_arb #(
 
   logic [7:0]       fetched;
 
-  logic [7:0]       packer_address;
-  logic [7:0]       row_address;
+  logic [ADDRESS_BITS-1:0] packer_address;
+  logic [ADDRESS_BITS-1:0] row_address;
 
   assign packer_address = {write_slot, write_row};
   assign row_address = {read_slot, row};
@@ -145,7 +148,7 @@ module dsf_bank_arb #(
     logic             parity_seen;
     logic [LANES-1:0] column_win;
     logic [LANES-1:0] parity_win;
-    logic [7:0]       address;
+    logic [ADDRESS_BITS-1:0] address;
     logic [59:0]      data;
 
     logic             row_request;
@@ -204,11 +207,11 @@ module dsf_bank_arb #(
 
     // macro pins
     always_comb begin
-      address = ({8{grant[PACKER]}} & packer_address) | ({8{grant[ROW]}} & row_address);
+      address = ({ADDRESS_BITS{grant[PACKER]}} & packer_address) | ({ADDRESS_BITS{grant[ROW]}} & row_address);
       data = {60{grant[PACKER]}} & packer_word;
       for (int lane = 0; lane < LANES; lane++) begin
-        address = address | ({8{column_win[lane]}} & {encode_slot, column_row[lane]});
-        address = address | ({8{parity_win[lane]}} & {parity_slot, 3'b111, parity_row[lane]});
+        address = address | ({ADDRESS_BITS{column_win[lane]}} & {encode_slot, column_row[lane]});
+        address = address | ({ADDRESS_BITS{parity_win[lane]}} & {parity_slot, 3'b111, parity_row[lane]});
         data = data | ({60{parity_win[lane]}} & parity_word[60*lane +: 60]);
       end
     end
@@ -216,7 +219,7 @@ module dsf_bank_arb #(
     assign sram_enable[bank] = |request;
     assign sram_write[bank] = grant[PACKER] | grant[PARITY];
     assign sram_read[bank] = grant[COLUMN] | grant[ROW];
-    assign sram_address[8*bank +: 8] = address;
+    assign sram_address[ADDRESS_BITS*bank +: ADDRESS_BITS] = address;
     assign sram_write_data[60*bank +: 60] = data;
   end
 
@@ -226,7 +229,7 @@ module dsf_bank_arb #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_slot <= 1'b0;
+      write_slot <= '0;
       write_row <= '0;
       write_group <= '0;
       write_bank <= 8'h01;
@@ -237,7 +240,7 @@ module dsf_bank_arb #(
         write_bank <= {write_bank[5:0], write_bank[7:6]};
         if (write_row == 7'd111) begin
           write_row <= '0;
-          write_slot <= ~write_slot;
+          write_slot <= write_slot + 1'b1;
         end else begin
           write_row <= write_row + 7'd1;
         end
@@ -354,7 +357,7 @@ module dsf_bank_arb #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       encoder_busy <= 1'b0;
-      encode_slot <= 1'b0;
+      encode_slot <= '0;
       pass <= '0;
     end else begin
       if (pass_start) begin
@@ -364,7 +367,7 @@ module dsf_bank_arb #(
         encoder_busy <= 1'b1;
       end else if (encoder_done) begin
         encoder_busy <= 1'b0;
-        encode_slot <= ~encode_slot;
+        encode_slot <= encode_slot + 1'b1;
       end
     end
   end
@@ -379,7 +382,7 @@ module dsf_bank_arb #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      parity_slot <= 1'b0;
+      parity_slot <= '0;
     end else if (|column_last) begin
       parity_slot <= encode_slot;
     end
@@ -406,11 +409,11 @@ module dsf_bank_arb #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row <= '0;
-      read_slot <= 1'b0;
+      read_slot <= '0;
     end else if (row_done) begin
       row <= row + 7'd1;
       if (set_end) begin
-        read_slot <= ~read_slot;
+        read_slot <= read_slot + 1'b1;
       end
     end
   end
@@ -428,7 +431,7 @@ module dsf_bank_arb #(
   end
 
   // slot states
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     assign slot_free[slot] = state[slot] == FREE;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -464,7 +467,13 @@ module dsf_bank_arb #(
     end
   end
 
-  assign filling = (state[0] == FILLING) | (state[1] == FILLING);
-  assign encoding = (state[0] == ENCODING) | (state[1] == ENCODING);
+  always_comb begin
+    filling = 1'b0;
+    encoding = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      filling = filling | (state[slot] == FILLING);
+      encoding = encoding | (state[slot] == ENCODING);
+    end
+  end
 
 endmodule

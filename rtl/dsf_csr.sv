@@ -24,6 +24,7 @@ module dsf_csr (
   output logic [31:0] set_start,
   output logic [3:0]  rotation_start,
   output logic [7:0]  credit_limit,
+  input  logic [31:0] block_id,
   input  logic [31:0] status,
   input  logic [31:0] set_number,
   input  logic [31:0] sets_sent,
@@ -46,7 +47,6 @@ module dsf_csr (
   localparam logic [7:0] ADDRESS_DROP_BYTES = 8'h28;
   localparam logic [7:0] ADDRESS_CREDITS = 8'h2c;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4453_4631;
   localparam logic [7:0] CREDIT_LIMIT_RESET = 8'd16;
   localparam logic [31:0] STATUS_IN_RESET = 32'h0000_0001;
   localparam logic [1:0] OKAY = 2'b00;
@@ -196,7 +196,7 @@ module dsf_csr (
   always_comb begin
     read_error = 1'b0;
     case (s_axil_araddr)
-      ADDRESS_ID: read_value = BLOCK_ID;
+      ADDRESS_ID: read_value = block_id;
       ADDRESS_CONTROL: read_value = '0;
       ADDRESS_SET_START: read_value = set_start;
       ADDRESS_ROTATION_START: read_value = {28'h0, rotation_start};

@@ -1,4 +1,6 @@
-module dsf_packer (
+module dsf_packer #(
+  parameter int SLOTS = 2
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -15,9 +17,9 @@ module dsf_packer (
   input  logic [3:0]  rotation_start,
   output logic        load_copies,
 
-  input  logic [1:0]  slot_free,
+  input  logic [SLOTS-1:0] slot_free,
   output logic        open_event,
-  output logic        open_slot,
+  output logic [$clog2(SLOTS)-1:0] open_slot,
   output logic [3:0]  open_rotation,
 
   output logic        word_valid,
@@ -82,7 +84,7 @@ module dsf_packer (
   logic [5:0]  acc_nibbles;
   logic [13:0] fill;
   logic        is_open;
-  logic        push_slot;
+  logic [$clog2(SLOTS)-1:0] push_slot;
   logic        flush_pending;
   logic [31:0] next_set;
   logic [3:0]  next_rotation;
@@ -236,10 +238,10 @@ module dsf_packer (
   assign need_slot = (push != 5'd0) & (~is_open | crossing);
   assign go = action
             & ((32'(acc_nibbles) + 32'(push)) <= ACC_NIBBLES)
-            & (~need_slot | slot_free[push_slot ^ is_open]);
+            & (~need_slot | slot_free[open_slot]);
   assign pushing = go & (push != 5'd0);
   assign open_event = pushing & (~is_open | crossing);
-  assign open_slot = push_slot ^ is_open;
+  assign open_slot = push_slot + is_open;
   assign open_rotation = next_rotation;
 
   // gearbox
@@ -292,7 +294,7 @@ module dsf_packer (
     if (!rst_n) begin
       fill <= '0;
       is_open <= 1'b0;
-      push_slot <= 1'b0;
+      push_slot <= '0;
     end else if (pushing) begin
       if (!is_open) begin
         fill <= 14'(push);
@@ -302,7 +304,7 @@ module dsf_packer (
       end else begin
         fill <= 14'(fill_total - {1'b0, SET_NIBBLES});
         is_open <= crossing;
-        push_slot <= ~push_slot;
+        push_slot <= push_slot + 1'b1;
       end
     end
   end

@@ -1,10 +1,12 @@
-module dsf_sram_bank (
+module dsf_sram_bank #(
+  parameter int ADDRESS_BITS = 8
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        enable,
   input  logic        write,
   input  logic        read,
-  input  logic [7:0]  address,
+  input  logic [ADDRESS_BITS-1:0] address,
   input  logic [59:0] write_data,
   output logic [59:0] read_data
 );
@@ -12,7 +14,13 @@ module dsf_sram_bank (
   logic [63:0] dout;
   logic        read_issued;
 
+  // The derivative's 512-word macro is picked by a define rather than a generate block, so that
+  // the base keeps its instance names.
+`ifdef DSF_DEEP
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+`else
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+`endif
     .A_CLK       (clk),
     .A_MEN       (enable),
     .A_WEN       (write),
@@ -27,7 +35,7 @@ module dsf_sram_bank (
     .A_BIST_MEN  (1'b0),
     .A_BIST_WEN  (1'b0),
     .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (8'h00),
+    .A_BIST_ADDR ('0),
     .A_BIST_DIN  (64'h0),
     .A_BIST_BM   (64'h0)
   );

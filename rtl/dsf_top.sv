@@ -1,5 +1,7 @@
 module dsf_top #(
-  parameter int COLUMNS = 12
+  parameter int COLUMNS = 12,
+  parameter int SLOTS = 2,
+  parameter logic [31:0] BLOCK_ID = 32'h4453_4631
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -42,6 +44,8 @@ module dsf_top #(
 );
 
   localparam int LANES = COLUMNS / 6;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int ADDRESS_BITS = 7 + SLOT_BITS;
 
   logic                  cfg_clk;
   logic                  cfg_tick;
@@ -67,9 +71,9 @@ module dsf_top #(
   logic [31:0]           credits;
   logic [31:0]           status;
 
-  logic [1:0]            slot_free;
+  logic [SLOTS-1:0]      slot_free;
   logic                  open_event;
-  logic                  open_slot;
+  logic [SLOT_BITS-1:0]  open_slot;
   logic [3:0]            open_rotation;
   logic                  word_valid;
   logic [59:0]           word;
@@ -100,7 +104,7 @@ module dsf_top #(
   logic [7:0]            sram_enable;
   logic [7:0]            sram_write;
   logic [7:0]            sram_read;
-  logic [63:0]           sram_address;
+  logic [8*ADDRESS_BITS-1:0] sram_address;
   logic [479:0]          sram_write_data;
   logic [479:0]          read_data;
 
@@ -150,6 +154,7 @@ module dsf_top #(
     .set_start      (set_start),
     .rotation_start (rotation_start),
     .credit_limit   (credit_limit),
+    .block_id       (BLOCK_ID),
     .status         (status),
     .set_number     (set_number),
     .sets_sent      (sets_sent),
@@ -163,7 +168,9 @@ module dsf_top #(
   assign apply = cmd_apply & cfg_tick & ~cfg_rst_warn;
   assign flush = cmd_flush & cfg_tick & ~cfg_rst_warn;
 
-  dsf_packer u_packer (
+  dsf_packer #(
+    .SLOTS (SLOTS)
+  ) u_packer (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
     .s_axis_tdata   (s_axis_tdata),
@@ -191,7 +198,8 @@ module dsf_top #(
   );
 
   dsf_bank_arb #(
-    .COLUMNS (COLUMNS)
+    .COLUMNS (COLUMNS),
+    .SLOTS   (SLOTS)
   ) u_bank_arb (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
@@ -227,7 +235,9 @@ module dsf_top #(
     .sram_write_data (sram_write_data)
   );
 
-  dsf_buffer u_buffer (
+  dsf_buffer #(
+    .ADDRESS_BITS (ADDRESS_BITS)
+  ) u_buffer (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
     .enable     (sram_enable),

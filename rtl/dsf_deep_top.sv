@@ -1,0 +1,82 @@
+module dsf_deep_top (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         cfg_rst_n,
+  output logic         cfg_phase,
+
+  input  logic [63:0]  s_axis_tdata,
+  input  logic [7:0]   s_axis_tkeep,
+  input  logic         s_axis_tlast,
+  input  logic [15:0]  s_axis_tuser,
+  input  logic         s_axis_tvalid,
+  output logic         s_axis_tready,
+
+  output logic [127:0] wch_data,
+  output logic         wch_valid,
+  input  logic         wch_credit,
+
+  input  logic [7:0]   s_axil_awaddr,
+  input  logic         s_axil_awvalid,
+  output logic         s_axil_awready,
+  input  logic [31:0]  s_axil_wdata,
+  input  logic [3:0]   s_axil_wstrb,
+  input  logic         s_axil_wvalid,
+  output logic         s_axil_wready,
+  output logic [1:0]   s_axil_bresp,
+  output logic         s_axil_bvalid,
+  input  logic         s_axil_bready,
+  input  logic [7:0]   s_axil_araddr,
+  input  logic         s_axil_arvalid,
+  output logic         s_axil_arready,
+  output logic [31:0]  s_axil_rdata,
+  output logic [1:0]   s_axil_rresp,
+  output logic         s_axil_rvalid,
+  input  logic         s_axil_rready,
+
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic [7:0]   scan_in,
+  output logic [7:0]   scan_out
+);
+
+  dsf_top #(
+    .SLOTS    (4),
+    .BLOCK_ID (32'h4453_4634)
+  ) u_dsf (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .cfg_phase      (cfg_phase),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .wch_data       (wch_data),
+    .wch_valid      (wch_valid),
+    .wch_credit     (wch_credit),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+endmodule
