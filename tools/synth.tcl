@@ -2,6 +2,9 @@ lassign $argv netlist stages sdc top
 set sources [lrange $argv 4 end]
 set platform $::env(PLATFORM_DIR)
 set macro RM_IHPSG13_1P_256x64_c2_bm_bist
+if {[info exists ::env(SYNTH_MACRO)]} {
+    set macro $::env(SYNTH_MACRO)
+}
 
 set_thread_count $::env(SYNTH_THREADS)
 
@@ -20,7 +23,13 @@ set_keep_registers
 set_design_rules -same_polarity
 set_clock_gating -cells sg13g2_slgcp_1
 
-read_rtl -top $top {*}$sources
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach name $::env(SYNTH_DEFINES) {
+        lappend defines -define $name
+    }
+}
+read_rtl -top $top {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $stages
