@@ -1,6 +1,9 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner $::env(LAYOUT_CORNER)
 set macro RM_IHPSG13_1P_256x64_c2_bm_bist
+if {[info exists ::env(LAYOUT_MACRO)]} {
+    set macro $::env(LAYOUT_MACRO)
+}
 set name clock_tree_$corner
 # Seen to fail on a copy of the SPEF with the R and C of the eight SRAM tap nets and of the cfg_clk
 # subtree ten times larger. At the slow corner a bank clock came 0.79 ns after the register mean and
@@ -8,10 +11,9 @@ set name clock_tree_$corner
 
 # One corner a session. With both corners in one session the timer took the early source latency
 # of cfg_clk at the slow corner from the fast one, and cfg_clk's early arrivals came out 1 ns short.
-set views {
-    slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C}
-    fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C}
-}
+set views [list \
+    slow [list sg13g2_stdcell_slow_1p08V_125C ${macro}_slow_1p08V_125C] \
+    fast [list sg13g2_stdcell_fast_1p32V_m40C ${macro}_fast_1p32V_m55C]]
 foreach view [dict get $views $corner] {
     read_liberty $platform/lib/$view.lib
 }

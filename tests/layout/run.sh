@@ -9,8 +9,11 @@ cd "$root"
 mkdir -p "$work"
 rm -f "$work"/*.log "$work"/*.status
 
-export LAYOUT_ODB=$final/dsf_top.odb
-export LAYOUT_SPEF=$final/dsf_top.spef
+# the derivative's final folder names its files after dsf_deep_top and holds the 512-word banks
+design=${LAYOUT_DESIGN:-dsf_top}
+export LAYOUT_MACRO=${LAYOUT_MACRO:-RM_IHPSG13_1P_256x64_c2_bm_bist}
+export LAYOUT_ODB=$final/$design.odb
+export LAYOUT_SPEF=$final/$design.spef
 export LAYOUT_SDC=$root/constraints/dsf_func.sdc
 
 # two lanes of one thread each
@@ -23,7 +26,7 @@ check() {
 
 (
     LAYOUT_CORNER=slow check clock_slow openroad -exit -no_init -threads 1 "$tests/clock_tree.tcl"
-    check utilisation python3 "$tests/utilisation.py" "$final/dsf_top.def"
+    check utilisation python3 "$tests/utilisation.py" "$final/$design.def"
 ) &
 (
     LAYOUT_CORNER=fast check clock_fast openroad -exit -no_init -threads 1 "$tests/clock_tree.tcl"

@@ -7,7 +7,7 @@ TARGET = 56.0
 # Seen to fail on a copy of the final DEF without its top 20 rows (core 1,251.18 um tall), at 59.4%,
 # and at 0.3 points on release 1.3's final DEF, at 56.82%.
 TOLERANCE = 0.3
-LEFS = ("sg13g2_stdcell.lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef")
+LEFS = ("sg13g2_stdcell.lef", os.environ.get("LAYOUT_MACRO", "RM_IHPSG13_1P_256x64_c2_bm_bist") + ".lef")
 
 
 def read_lef(paths):

@@ -43,7 +43,8 @@ for chain in 0 1 2 3 4 5 6 7; do
 done
 
 log=$work/scan_shift.log
-"$root/tools/sim_netlist.sh" "$log" scan_shift_tb "$here/scan_shift_tb.sv" "$netlist" "${plusargs[@]}"
+# DEEP=1 runs the derivative's netlist, whose top is dsf_deep_top
+"$root/tools/sim_netlist.sh" "$log" scan_shift_tb ${DEEP:+-DDSF_DEEP} "$here/scan_shift_tb.sv" "$netlist" "${plusargs[@]}"
 status=$?
 grep -E '^chain [0-9]+:|out as' "$log"
 if [ $status -ne 0 ] || ! grep -q '^PASS scan_shift' "$log"; then

@@ -15,7 +15,11 @@ module scan_shift_tb;
   int errors = 0;
   int checked [CHAINS];
 
+`ifdef DSF_DEEP
+  dsf_deep_top dut (
+`else
   dsf_top dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (1'b1),
     .cfg_rst_n      (1'b1),

@@ -19,7 +19,8 @@ if [ ! -s "$netlist" ]; then
 fi
 
 log=$work/four_state.log
-"$root/tools/sim_netlist.sh" "$log" four_state_tb "$here/four_state_tb.sv" "$netlist"
+# DEEP=1 runs the derivative's netlist, whose top is dsf_deep_top
+"$root/tools/sim_netlist.sh" "$log" four_state_tb ${DEEP:+-DDSF_DEEP} "$here/four_state_tb.sv" "$netlist"
 status=$?
 grep -E 'after release:' "$log"
 if [ $status -ne 0 ] || ! grep -q '^PASS four_state' "$log"; then

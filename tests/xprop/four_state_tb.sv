@@ -21,7 +21,11 @@ module four_state_tb;
   wire s_axil_rvalid;
   int errors = 0;
 
+`ifdef DSF_DEEP
+  dsf_deep_top dut (
+`else
   dsf_top dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .cfg_rst_n      (cfg_rst_n),
