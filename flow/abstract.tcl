@@ -1,10 +1,13 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner $::env(ABSTRACT_CORNER)
-set views {
-    slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C}
-    fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C}
-    typ {sg13g2_stdcell_typ_1p20V_25C RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C}
+set macro RM_IHPSG13_1P_256x64_c2_bm_bist
+if {[info exists ::env(ABSTRACT_MACRO)]} {
+    set macro $::env(ABSTRACT_MACRO)
 }
+set views [list \
+    slow [list sg13g2_stdcell_slow_1p08V_125C ${macro}_slow_1p08V_125C] \
+    fast [list sg13g2_stdcell_fast_1p32V_m40C ${macro}_fast_1p32V_m55C] \
+    typ [list sg13g2_stdcell_typ_1p20V_25C ${macro}_typ_1p20V_25C]]
 foreach view [dict get $views $corner] {
     read_liberty $platform/lib/$view.lib
 }
@@ -18,7 +21,11 @@ read_spef $::env(ABSTRACT_SPEF)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name dsf_top_$corner $::env(ABSTRACT_LIB)
+set block_name dsf_top
+if {[info exists ::env(ABSTRACT_BLOCK)]} {
+    set block_name $::env(ABSTRACT_BLOCK)
+}
+write_timing_model -library_name ${block_name}_$corner $::env(ABSTRACT_LIB)
 if {[info exists ::env(ABSTRACT_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
 }
