@@ -1,19 +1,26 @@
 Integration
 ===========
 
-The formatter is delivered as one hard block, ``dsf_top``, in three revisions:
-the base revision, the ECO revision with urgent row reads (*Porirua-DSF data
-set formatter*, section ECO revision: urgent row reads) and the metal revision,
-which moves the urgent threshold to one row and shows the flag in ``STATUS``
-bit 4 (the same document, section on the metal revision). Each comes with its
-GDS, LEF, Liberty views at the slow, typical and fast corners, the final
-netlist, its SPEF and the SDC of each mode. Each revision is one layout sold
-in two speed grades, 133 MHz and 160 MHz, and is signed off at both (*Porirua-DSF
-data set formatter*, section Speed grades). ``make handoff`` writes the base
-revision's views to ``build/dsf/handoff/``, the ECO revision's to
-``build/eco/handoff/`` and the metal revision's to ``build/metal/handoff/``,
+The base formatter is delivered as one hard block, ``dsf_top``, in three
+revisions: the base revision, the ECO revision with urgent row reads
+(*Porirua-DSF data set formatter*, section ECO revision: urgent row reads) and
+the metal revision, which moves the urgent threshold to one row and shows the
+flag in ``STATUS`` bit 4 (the same document, section on the metal revision).
+Each comes with its GDS, LEF, Liberty views at the slow, typical and fast
+corners, the final netlist, its SPEF and the SDC of each mode. Each revision is
+one layout sold in two speed grades, 133 MHz and 160 MHz, and is signed off at
+both (*Porirua-DSF data set formatter*, section Speed grades). ``make handoff``
+writes the base revision's views to ``build/dsf/handoff/``, the ECO revision's
+to ``build/eco/handoff/`` and the metal revision's to ``build/metal/handoff/``,
 under the same file names. The block's ports, registers and protocol rules are
 in *Porirua-DSF interface*, and its pin and supply plan in *Floorplan*.
+
+A second product, the derivative with 512-word banks, is delivered as the hard
+block ``dsf_deep_top`` (*Porirua-DSF data set formatter*, section Derivative
+with 512-word banks). It carries the base revision's function with four sub data
+set slots and eight 512-word banks, and comes in one revision and one speed
+grade, 133 MHz. No ECO or metal revision of it is made in this release.
+``make handoff`` writes its views to ``build/deep/handoff/``.
 
 Views
 -----
@@ -49,34 +56,66 @@ netlist and parasitics are those of the one layout, and the Liberty views hold
 the block's delays, which do not depend on the clock that the chip drives. The
 timing views were written with the 160 MHz constraints.
 
-The three revisions have the same outline, pins, macro places, clock tree and
-power grid, so any of them can stand in the same place of the chip. Their
-netlists, SPEF and timing views differ, and the ECO and metal revisions have
-one more flop than the base, in scan chain 5. Release 1.5's block
-measures 2,034.72 x 1,345.68 um (2,738,082 um2), 4.32 um wider and 3.78 um
-taller than release 1.4's (2,030.40 x 1,341.90 um) and 0.48 um wider than
+The derivative's views are made in the same way, under its block name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - notes
+   * - layout
+     - ``dsf_deep_top.gds``
+     - merged with the SRAM layouts, fill included
+   * - abstract
+     - ``dsf_deep_top.lef``
+     - pins on Metal2 (north) and Metal3 (west, east), supply pins on
+       TopMetal1, obstruction up to TopMetal1, as the base's
+   * - timing
+     - ``dsf_deep_top_slow.lib``, ``dsf_deep_top_typ.lib``,
+       ``dsf_deep_top_fast.lib``
+     - each corner written in a session of its own, from the 133 MHz
+       constraints without the driving cells of the port budgets
+   * - netlist and parasitics
+     - ``dsf_deep_top.v``, ``dsf_deep_top.spef``
+     - for flat timing of the chip, with the scan chains stitched
+   * - constraints
+     - ``dsf_deep_top_func_133.sdc``, ``dsf_deep_top_shift.sdc``
+     - the functional mode at 7.5 ns and scan shift
+
+The three revisions of the base have the same outline, pins, macro places,
+clock tree and power grid, so any of them can stand in the same place of the
+chip. Their netlists, SPEF and timing views differ, and the ECO and metal
+revisions have one more flop than the base, in scan chain 5. Release 1.5's
+block measures 2,034.72 x 1,345.68 um (2,738,082 um2), 4.32 um wider and 3.78
+um taller than release 1.4's (2,030.40 x 1,341.90 um) and 0.48 um wider than
 releases 1.2 and 1.3's, with the same pin order and sides; a chip floorplan
-made for an earlier release must place the block and its pins again. The metal revision has the ECO
-revision's cells and fill in the same places and differs from it only in
-wiring on Metal1 to Metal5, so a chip built with the ECO revision's base layers
-takes it with new metal masks. From release 1.2 the base carries 1,230 spare
-cells for such changes (*Floorplan*, section Spare cells).
+made for an earlier release must place the block and its pins again. The metal
+revision has the ECO revision's cells and fill in the same places and differs
+from it only in wiring on Metal1 to Metal5, so a chip built with the ECO
+revision's base layers takes it with new metal masks. From release 1.2 the base
+carries 1,230 spare cells for such changes (*Floorplan*, section Spare cells).
+
+The derivative has a larger outline of its own, with the base's pin sides, so
+it cannot stand in the base's place. Its die size and pin positions are given
+in *Floorplan*, section Derivative with 512-word banks.
 
 Clocks and resets
 -----------------
 
-The chip drives ``core_clk`` at 133 MHz (7.5 ns) or, for the faster grade,
-160 MHz (6.25 ns). cfg_clk is made inside the block by a
-clock gate that passes every other core_clk pulse, so its rising edges fall on
-core_clk rising edges. The AXI4-Lite master must run on a clock aligned to
-those edges; ``cfg_phase`` is high in the core cycle that ends on a cfg_clk
-rising edge and can be used to align it.
+The chip drives ``core_clk`` at 133 MHz (7.5 ns) or, for the faster grade, 160
+MHz (6.25 ns). The derivative takes 133 MHz alone. cfg_clk is made inside the
+block by a clock gate that passes every other core_clk pulse, so its rising
+edges fall on core_clk rising edges. The AXI4-Lite master must run on a clock
+aligned to those edges; ``cfg_phase`` is high in the core cycle that ends on a
+cfg_clk rising edge and can be used to align it.
 
 Both resets are synchronised inside the block in assertion and release, so
 each must be held low for at least four core_clk cycles while the clock runs.
 When both resets rise in cycle R, the master must not change its AXI4-Lite
 signals in cycle R + 3 (*Porirua-DSF interface*, section AXI4-Lite slave). The
-host and the write channel must be reset with ``core_rst_n``.
+host and the write channel must be reset with ``core_rst_n``. The derivative
+has the same clocks and resets.
 
 Timing budgets
 --------------
@@ -88,7 +127,8 @@ corner on the sign-off's extraction, in all three revisions of release 1.3
 (runs 56, 56e and 56m; 1.53 and 0.70 ns in release 1.2, 1.71 and 0.74 ns in
 release 1.1, 2.20 and 0.91 ns in release 1.0). The arrival does not depend on
 the grade. The port registers sit within 147 um of their pins, so the budgets
-are spent outside the block.
+are spent outside the block. The derivative has the same budgets, counted from
+its own clock arrival.
 
 .. list-table::
    :header-rows: 1
@@ -127,11 +167,18 @@ release 1.0). The
 specification's 3% is shared between the block and the chip, since their
 drops add, so the chip keeps almost all of it.
 
+The derivative's supply pins and grid follow the same pattern. Its workload
+power at the typical corner is at most 44.5 mW, the 133 MHz grade's 42.0 mW
+plus 2.5 mW for its larger banks (*Porirua-DSF data set formatter*, section
+Derivative with 512-word banks).
+
 Scan
 ----
 
-The block has eight scan chains of 762 or 763 flops, from ``scan_in[i]`` to
+The base block has eight scan chains of 762 or 763 flops, from ``scan_in[i]`` to
 ``scan_out[i]``, with ``scan_en`` and ``test_mode`` held at 1 while shifting at
 up to 25 MHz. ``test_mode`` opens every clock gate and bypasses the reset
 synchronisers. In functional use both must be held at 0. *Scan* gives the
-chain rules and the shift simulation.
+chain rules and the shift simulation. The derivative has the same scan ports,
+modes and shift rate, with eight chains whose lengths are given in *Floorplan*,
+section Derivative with 512-word banks.

@@ -4,7 +4,9 @@ Porirua-DSF interface
 The formatter has a stream input from the host buffer manager, a credit-based
 output to the write channel, an AXI4-Lite slave for software, and the clock,
 reset and scan ports. All signals are active high except the resets. The data
-format is given in *Porirua-DSF data set formatter*.
+format is given in *Porirua-DSF data set formatter*. The derivative with
+512-word banks, ``dsf_deep_top``, has the same ports (section Derivative with
+512-word banks).
 
 Ports
 -----
@@ -21,7 +23,8 @@ Ports
      - in
      - 1
      -
-     - core clock, 133 MHz or 160 MHz by speed grade
+     - core clock, 133 MHz or 160 MHz by speed grade (133 MHz alone on the
+       derivative)
    * - ``core_rst_n``
      - in
      - 1
@@ -232,7 +235,7 @@ Registers
      - ``ID``
      - R
      - 0x44534631
-     - block identifier
+     - block identifier (0x44534634 on the derivative)
    * - 0x04
      - ``CONTROL``
      - W
@@ -412,3 +415,55 @@ is taken, so it can differ from the count that a ``CREDITS`` read returns.
        shows it
    * - core reset
      - the flag clears, and ``STATUS`` reads 1 until the core leaves reset
+
+Derivative with 512-word banks
+------------------------------
+
+The derivative is handed off as the block ``dsf_deep_top``. Its ports are those
+of ``dsf_top`` in the table above, with the same widths, clocks and transfer
+rules, and it has the base revision's register map and request outcomes, with
+no urgent flag. Inside, it has four slots and eight 512-word banks in place of
+two slots and eight 256-word banks (the specification's section *Derivative
+with 512-word banks*). The bank address at the macros is 9 bits wide
+(``128s + r`` with ``s`` from 0 to 3) and is not seen at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x44534634
+     - block identifier of the derivative
+   * - 0x14
+     - ``STATUS``
+     - R
+     - 1
+     - bit 0 core in reset; bit 1 one of the four slots is filling; bit 2 one
+       of the four slots is encoding; bit 3 credit-limit load pending
+
+``STATUS`` has no bit 4, which reads 0. While the core is in reset ``STATUS``
+reads 1, as on the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - write channel without credits while the host sends at full rate
+     - ``s_axis_tready`` falls once four sub data sets are held and the packer
+       waits for a slot (two on the base)
+   * - stream stopped, and the grant of the last word of the oldest slot's row
+       127 in cycle G
+     - the slot is free from cycle G + 1 and opens then, and ``s_axis_tready``
+       is high from cycle G + 2 when the waiting action takes a beat
+   * - core reset with sub data sets held
+     - all four slots are cleared and their sets are lost; the cfg-domain
+       registers keep their values
+   * - cfg reset with sub data sets held
+     - the core keeps running with its four slots on its working copies

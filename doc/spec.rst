@@ -6,9 +6,11 @@ records from a 64-bit AXI4-Stream, packs them into sub data sets of 128 rows by
 48 columns of 10-bit symbols, encodes every column with a Reed-Solomon
 RS(128,112) code and every row with a quasi-cyclic LDPC code, and sends each row
 as five 128-bit beats on a credit-based write channel. Software controls it over
-AXI4-Lite. The block is one flat level, ``dsf_top``, in IHP SG13G2, sold in two
-speed grades, 133 MHz and 160 MHz (section Speed grades).
-Its sign-off level is called ``dsf``.
+AXI4-Lite. The base block is one flat level, ``dsf_top``, in IHP SG13G2, sold in
+two speed grades, 133 MHz and 160 MHz (section Speed grades).
+Its sign-off level is called ``dsf``. A derivative with 512-word banks and four
+sub data set slots, ``dsf_deep``, is made from the same RTL and sold at 133 MHz
+alone (section Derivative with 512-word banks).
 
 The ports, the register map and the outcome of every pair of requests that can
 meet are given in *Porirua-DSF interface*, and the floorplan in *Floorplan*.
@@ -37,15 +39,17 @@ column.
    * - data bits per sub data set
      - 53,760
    * - buffer
-     - eight banks of 256 x 64 bits, two slots of 128 addresses
+     - eight banks of 256 x 64 bits, two slots of 128 addresses (512 x 64 bits
+       and four slots in the derivative)
 
 Buffer mapping
 ~~~~~~~~~~~~~~
 
-The buffer has two slots, 0 and 1. Word (slot ``s``, row ``r``, group ``g``)
-is stored in bank ``(g + r) mod 8`` at address ``128s + r``. The eight words of
-one row are therefore in eight different banks at one address, and eight
-consecutive rows of one group are also in eight different banks.
+The base's buffer has two slots, 0 and 1, and the derivative's four, 0 to 3.
+Word (slot ``s``, row ``r``, group ``g``) is stored in bank ``(g + r) mod 8``
+at address ``128s + r``. The eight words of one row are therefore in eight
+different banks at one address, and eight consecutive rows of one group are
+also in eight different banks.
 
 Record packing
 ~~~~~~~~~~~~~~
@@ -194,6 +198,9 @@ used only through their wrappers.
      - function
    * - ``dsf_top``
      - ports, unit instances, scan port declarations
+   * - ``dsf_deep_top``
+     - the derivative's top, ``dsf_top`` with ``SLOTS`` = 4 and its own
+       ``BLOCK_ID``
    * - ``dsf_clkctl``
      - cfg_clk as core_clk through a clock gate enabled every other cycle,
        reset synchronisers, ``cfg_phase``, test-mode overrides
@@ -202,7 +209,8 @@ used only through their wrappers.
        against ``tlast``, gearbox to 60-bit words, slot open, fill and close,
        flush with zero words
    * - ``dsf_buffer``, ``dsf_sram_bank``
-     - eight bank wrappers around ``RM_IHPSG13_1P_256x64_c2_bm_bist``, each
+     - eight bank wrappers around ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+       (``RM_IHPSG13_1P_512x64_c2_bm_bist`` with ``DSF_DEEP`` defined), each
        with its 60-bit read-data register at the macro pins
    * - ``dsf_bank_arb``
      - requestor counters, skewed bank indices, per-bank round-robin grant,
@@ -279,7 +287,8 @@ their eight banks, and each is requested until it is granted.
 Slots
 ~~~~~
 
-Slots are used alternately, starting with slot 0.
+Slots are used alternately, starting with slot 0 (in turn over four slots in
+the derivative).
 
 .. list-table::
    :header-rows: 1
@@ -444,9 +453,10 @@ Every register bank with an enable is clock-gated with ``sg13g2_slgcp_1``.
 Speed grades
 ~~~~~~~~~~~~
 
-The block is one design with one layout, one GDS and one netlist for each
+The base block is one design with one layout, one GDS and one netlist for each
 revision, sold in two speed grades that differ only in the clock that the chip
-drives on ``core_clk``. Each revision is signed off at both.
+drives on ``core_clk``. Each revision is signed off at both. The derivative is
+sold in the 133 MHz grade alone (section Derivative with 512-word banks).
 
 .. list-table::
    :header-rows: 1
@@ -484,8 +494,8 @@ with the clock; energy per cycle does not. A chip may run a 160 MHz part at
 133 MHz: it then meets the 133 MHz grade's figures.
 
 The constraints of each mode take the period from the variable
-``DSF_CORE_PERIOD`` (7.5 ns when it is unset), which each grade's sign-off sets;
-the layout is built at 6.25 ns.
+``DSF_CORE_PERIOD`` (7.5 ns when it is unset), which each grade's sign-off sets.
+The base's layout is built at 6.25 ns and the derivative's at 7.5 ns.
 
 Micro-architecture
 ------------------
@@ -883,3 +893,157 @@ from the next cycle, and a ``STATUS`` read can show bits 3 and 4 set together.
 Resets. A core reset clears the flag with the rest of the core, and the write
 channel is reset with the core as in the other revisions. A cfg reset does not
 reach the flag or the count.
+
+Derivative with 512-word banks
+------------------------------
+
+The derivative, ``dsf_deep``, is the base revision with eight
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks and four sub data set slots in place
+of two. It holds twice as many sub data sets while the write channel stalls, so
+the host stream stops less often when the tape repositions. It is a parameter
+set of the one design, not a second design. The wrapper ``dsf_deep_top``, which
+is the block handed off, sets ``SLOTS`` = 4 and the derivative's ``BLOCK_ID``
+on ``dsf_top``, and the define ``DSF_DEEP`` in the derivative's file list
+selects the 512-word macro in ``dsf_sram_bank``. The two settings go together.
+The derivative is always built with ``DSF_DEEP``, and the base never is.
+``SLOTS`` is 2 (the default) or 4.
+
+The derivative carries the base revision's function. The urgent-row ECO and the
+metal change are made on the base alone, and no ECO or metal revision of the
+derivative is made in this release. Its sign-off level is called ``dsf_deep``.
+Everything not named in this section is as in the base revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base revision
+     - derivative
+   * - block
+     - ``dsf_top``
+     - ``dsf_deep_top``
+   * - SRAM banks
+     - eight ``RM_IHPSG13_1P_256x64_c2_bm_bist``, 256 x 64 bits, 784.48 x
+       118.78 um (93,181 um2) each
+     - eight ``RM_IHPSG13_1P_512x64_c2_bm_bist``, 512 x 64 bits, 784.48 x
+       191.34 um (150,102 um2) each
+   * - slots
+     - two, 0 and 1
+     - four, 0 to 3
+   * - bank address ``128s + r``
+     - 8 bits
+     - 9 bits
+   * - ``ID``
+     - 0x44534631
+     - 0x44534634
+   * - sub data sets held when the stream input stops in a write-channel stall
+     - 2
+     - 4
+   * - speed grades
+     - 133 MHz and 160 MHz
+     - 133 MHz
+   * - revisions
+     - base, ECO and metal
+     - base function only
+
+Slots and buffer
+~~~~~~~~~~~~~~~~
+
+The four slots are opened, encoded and read in turn, starting with slot 0, and
+slot 3 is followed by slot 0. Word (slot ``s``, row ``r``, group ``g``) is
+stored in bank ``(g + r) mod 8`` at address ``128s + r`` as in the base, with
+``s`` from 0 to 3, so the address is 9 bits wide. Each slot keeps its own
+state, track rotation and flag that its parity words are written, in arrays of
+``SLOTS`` entries.
+
+Every slot rule of the base stands as it is (sections Slots, Packer, Column
+passes and Row reader). The packer opens the next slot in turn when it is free,
+and closes it at the grant of its word 895. The encoder takes the next closed
+slot in turn when it is idle. The row reader takes the rows of each slot in
+order, and a slot is freed by the grant of the last word of its row 127. The
+encoder can therefore run ahead of the row reader by up to ``SLOTS`` - 1 slots,
+that is three. No cycle of section Pipeline and latency or of section
+Micro-architecture changes, only the width of the slot indices and of the bank
+address.
+
+Write-channel stall
+~~~~~~~~~~~~~~~~~~~
+
+While the write channel returns no credits, the row reader cannot start a row,
+and the slot that it reads is not freed. The packer keeps filling the slots
+behind it and the encoder keeps encoding them. The stream input stops when the
+packer needs a slot to open and none is free. The action that pushes the first
+bit of the next sub data set then waits (section Packer), the packer takes no
+further beat, and ``s_axis_tready`` falls once the two-entry buffer at the pins
+holds two beats. The block then holds four sub data sets, the one whose rows
+wait for credits and the three behind it, where the base holds two. If a record
+runs on across the end of the fourth set, the action that pushes that set's
+last bits also pushes the next set's first bits, so it waits too, and the
+fourth set closes only after the slot has opened.
+
+The stream resumes when the row reader frees a slot and the packer opens it.
+The grant of the last word of that slot's row 127 in cycle G frees the slot,
+which is free from cycle G + 1. After a stall the accumulator holds less than
+one word, so the waiting action is taken in cycle G + 1 and opens the slot in
+that cycle. When that action takes a beat from the buffer (the first beat of a
+record or a following beat), the buffer will hold at most one beat, and
+``s_axis_tready`` is high from cycle G + 2. These are the base's rules, with
+the slots counted modulo 4 in place of 2.
+
+Registers and resets
+~~~~~~~~~~~~~~~~~~~~
+
+``ID`` reads 0x44534634 on the derivative (0x44534631 on the base). ``STATUS``
+keeps the base's bits. Bit 1 is set while any of the four slots is filling and
+bit 2 while any of them is encoding, and bits 0 and 3 are those of the base
+(core in reset, credit-limit load pending). A closed slot that waits for the
+encoder counts in neither bit 1 nor bit 2. Bit 4 reads 0 as on the base
+revision, since the derivative has no metal revision. The rest of the register
+map is that of the base.
+
+The resets act as in the base's table (section Resets). A core reset alone
+clears all four slots with the packer, arbiter, encoders, framer, credits and
+counters, so every sub data set that the slots hold is lost, as on the base.
+The cfg-domain registers keep their values, ``STATUS`` reads 1 and the counters
+read zero until the core leaves reset. A cfg reset alone sets the CSR registers
+to their defaults and leaves the core, with its four slots, running on its
+working copies.
+
+Speed grade, power and outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is sold in the 133 MHz grade alone, and its layout is built and
+signed off at 7.5 ns. The 512-word bank reads in 6.42 to 6.73 ns at the slow
+corner, against 5.15 to 5.46 ns for the 256-word bank. At 7.5 ns the read path
+keeps about 0.55 ns. At 6.25 ns there is no SRAM clock window, because the bank
+clocks would need about 0.65 ns more lead than the arbiter loop's address and
+enable paths can give.
+
+The larger banks take about a quarter more energy a write and two fifths more a
+read at the typical corner. At the workload's 1,920 reads and 1,024 writes a
+sub data set, the SRAMs' share of workload power rises from 7.46 mW to about
+10.0 mW, and the power goal rises by those 2.5 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base revision, 133 MHz grade
+     - derivative
+   * - ``core_clk`` period in ``func``, ``cfg_clk`` period, ``shift`` period
+     - 7.5 ns, 15 ns, 40 ns
+     - 7.5 ns, 15 ns, 40 ns
+   * - port budgets
+     - section Speed grades
+     - as the base
+   * - workload power at the typical corner
+     - at most 42.0 mW
+     - at most 44.5 mW
+   * - sub data set interval at full input rate
+     - at most 1,200 core cycles (9.0 us)
+     - at most 1,200 core cycles (9.0 us)
+
+The interval at full input rate is set by the fill, as on the base, because a
+fill is 896 packer writes whatever the slot count. The die is at most 3,592,600
+um2, on a 3:2 core at 56% utilisation like the base's. The outline is derived
+in *Floorplan*, section Derivative with 512-word banks.
