@@ -13,6 +13,7 @@ models=(
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
 )
 for model in "${models[@]}"; do
     if [ ! -f "$model" ]; then
