@@ -3,7 +3,15 @@ module dsf_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+`ifdef DSF_DEEP
+  localparam logic [31:0] BLOCK_ID = 32'h4453_4634;
+  localparam longint SLOTS = 4;
+`else
   localparam logic [31:0] BLOCK_ID = 32'h4453_4631;
+  localparam longint SLOTS = 2;
+`endif
+  localparam longint SET_BITS = 112 * 480;
+  localparam int STOP_CYCLES = 100;
   localparam int SHIFT_A [0:7] = '{0, 7, 15, 22, 30, 37, 45, 52};
   localparam int SHIFT_B [0:7] = '{3, 11, 19, 28, 36, 44, 53, 59};
   localparam longint WATCHDOG_MARGIN = 2000;
@@ -44,10 +52,16 @@ module dsf_tb;
   logic [7:0]   scan_in;
   logic [7:0]   scan_out;
 
+`ifdef DSF_DEEP
+  dsf_deep_top dut (.*);
+`else
   dsf_top dut (.*);
+`endif
 
   // case files
   string test_name;
+  string case_folder;
+  string run_name;
   string inject;
   real period_ns;
   logic [63:0] config_entry [longint];
@@ -173,6 +187,27 @@ module dsf_tb;
   logic seen_phase;
   logic previous_phase;
   logic previous_phase_known;
+  logic [127:0] previous_data;
+
+  // stream stops and sets held
+  int stop_length;
+  longint stop_start;
+  longint held_sets;
+  longint held_cycle;
+  longint resume_cycle;
+  bit flushed_record [int];
+
+  // slot_limits
+  longint slot_check_cycle [$];
+  int slot_check_kind [$];
+  longint sets_started;
+  longint reset_wraps;
+  longint beats_out;
+  longint cfg_beats_from;
+  int offered_position;
+  longint reset_access;
+  bit reset_beat;
+  bit [3:0] slot_checked;
 
   // GF(2^10)
   logic [9:0] field_exp [0:1022];
@@ -310,6 +345,16 @@ module dsf_tb;
         fail($sformatf("expect.memh beat %0d is not later than the one before", i));
   endfunction
 
+  // read_case takes its folder from the run's name under tests/cases, so a case folder given by
+  // +cases= is reached through a relative path put in the name while the case is read
+  function automatic string case_name(string folder, string name);
+    if (folder == "" || folder == "tests/cases" || folder == "tests/cases/")
+      return name;
+    if (folder.substr(0, 0) == "/")
+      fail({"+cases=", folder, " is not relative to the run folder"});
+    return {"../../", folder, "/", name};
+  endfunction
+
   // records, and what each stream beat adds to the counters
   function automatic void build_records();
     int record;
@@ -439,6 +484,7 @@ module dsf_tb;
     if (parse_mode == 0) begin
       if (header_bits == 0 && value === 1'b0) begin
         parse_mode = 2;
+        flushed_record[next_record] = 1;
         return;
       end
       header_value[header_bits] = value;
@@ -995,6 +1041,10 @@ module dsf_tb;
       limit_apply_edge = axi_handshake_edge;
       quiet_count = 0;
     end
+    if (test_name == "slot_limits" && axi_data[1:0] != 2'd0) begin
+      slot_check_cycle.push_back(axi_handshake_edge);
+      slot_check_kind.push_back(axi_data[0] ? 0 : 1);
+    end
   endfunction
 
   function automatic void axi_handshakes();
@@ -1134,6 +1184,200 @@ module dsf_tb;
     end
   endfunction
 
+  // wch_data is loaded only with a beat, so it keeps the last beat between beats, except where a
+  // core reset clears wch_valid at the edge that loads a beat
+  function automatic void check_data_hold();
+    logic [127:0] data;
+    data = seen_data;
+    if (inject == "data_hold" && cycle == last_cycle - 1)
+      data[29] = !data[29];
+    if (core_zone(cycle) != 0 || core_zone(cycle - 1) != 0)
+      return;
+    if (seen_valid !== 1'b1 && cycle >= 4 && data !== previous_data)
+      fail($sformatf("wch_data changed from %032h to %032h with wch_valid low", previous_data, data));
+  endfunction
+
+  // bits that a taken beat adds to the sub data sets, header and padding included
+  function automatic longint beat_bits(longint beat);
+    int bytes;
+    bytes = $countones(beat_entry[4*beat + 1][7:0]) - beat_drop[beat] + beat_pad[beat];
+    return longint'(20 * beat_opens[beat] + 8 * bytes);
+  endfunction
+
+  // Sets taken from the stream since the core reset, complete and begun. A set closed by a flush
+  // ends with the record before the first one of the next set, which the parser has marked.
+  function automatic longint sets_taken(longint at, bit begun);
+    longint bits;
+    bits = 0;
+    foreach (accepted_beat[k]) begin
+      longint beat;
+      beat = accepted_beat[k];
+      if (accepted_cycle[k] >= at)
+        break;
+      if (beat_opens[beat] != 0 && flushed_record.exists(beat_record[beat]))
+        bits = (bits + SET_BITS - 1) / SET_BITS * SET_BITS;
+      bits += beat_bits(beat);
+    end
+    return begun ? (bits + SET_BITS - 1) / SET_BITS : bits / SET_BITS;
+  endfunction
+
+  // complete sets in the buffer at cycle at, less those whose last beat has left
+  function automatic longint sets_held(longint at);
+    return sets_taken(at, 0) - count_sets(at);
+  endfunction
+
+  // Slots in use at cycle at, the filling one included. A slot is free from the cycle after the
+  // last grant of its row 127, which is 7 cycles before that row's parity beat, so this is known
+  // only 7 cycles later.
+  function automatic longint slots_used(longint at);
+    return sets_taken(at, 1) - count_sets(at + 7);
+  endfunction
+
+  function automatic longint slots_complete(longint at);
+    return sets_taken(at, 0) - count_sets(at + 7);
+  endfunction
+
+  // a beat refused for STOP_CYCLES cycles in a row means the buffer is full
+  function automatic void watch_stream();
+    if (core_zone(cycle) != 0 || !offering || seen_ready !== 1'b0) begin
+      if (held_cycle == stop_start && stop_length >= STOP_CYCLES && resume_cycle < 0)
+        resume_cycle = cycle;
+      stop_length = 0;
+      return;
+    end
+    if (stop_length == 0)
+      stop_start = cycle;
+    stop_length++;
+    if (stop_length == STOP_CYCLES && held_sets < 0) begin
+      held_sets = sets_held(stop_start);
+      held_cycle = stop_start;
+    end
+  endfunction
+
+  function automatic void check_held_sets(bit figure);
+    longint held;
+    if (held_sets < 0)
+      fail($sformatf("the stream never stopped for %0d cycles", STOP_CYCLES));
+    held = inject == "held_sets" ? held_sets - 1 : held_sets;
+    if (figure)
+      $display("FIGURE held_sets %0d", held);
+    if (held != SLOTS)
+      fail($sformatf("the stream stopped in cycle %0d with %0d sub data sets held, expected %0d", held_cycle, held, SLOTS));
+    check_resume();
+  endfunction
+
+  // The first slot freed after the stop is the one of the first set to leave, freed by the grant
+  // of its row 127's last word in cycle G, and s_axis_tready rises in G + 2. That grant is 8
+  // cycles before the row's parity beat.
+  function automatic void check_resume();
+    longint freed;
+    freed = -1;
+    foreach (set_end_cycle[k])
+      if (freed < 0 && set_end_cycle[k] > held_cycle)
+        freed = set_end_cycle[k] - 8;
+    if (inject == "resume")
+      resume_cycle++;
+    if (resume_cycle < 0 || freed < 0)
+      fail($sformatf("the stream stopped in cycle %0d and did not resume, or no set left after it", held_cycle));
+    if (resume_cycle != freed + 2)
+      fail($sformatf("the stream resumed in cycle %0d, expected %0d after the last grant of row 127 in cycle %0d",
+                     resume_cycle, freed + 2, freed));
+  endfunction
+
+  // slot_limits: an APPLY and the core reset with every slot in use, a FLUSH with three in use and
+  // one of them filling
+  function automatic void check_slots(int kind, longint at);
+    string event_name [4] = '{"APPLY", "FLUSH", "cfg reset", "core reset"};
+    longint used;
+    longint complete;
+    used = slots_used(at);
+    complete = slots_complete(at);
+    if (inject == "slot_count")
+      used++;
+    case (kind)
+      0: if (used != SLOTS)
+        fail($sformatf("APPLY in cycle %0d with %0d slots in use, expected %0d", at, used, SLOTS));
+      1: if (used != 3 || complete != 2)
+        fail($sformatf("FLUSH in cycle %0d with %0d slots in use and %0d of them complete, expected 3 and 2",
+                       at, used, complete));
+      default: begin
+        if (used != SLOTS)
+          fail($sformatf("core reset in cycle %0d with %0d slots in use, expected %0d", at, used, SLOTS));
+        if (reset_wraps < 2)
+          fail($sformatf("core reset in cycle %0d after %0d sub data sets, the slot ring wrapped %0d times",
+                         at, sets_started, reset_wraps));
+      end
+    endcase
+    $display("dsf_tb slot_limits: %s in cycle %0d with %0d slots in use, %0d of them complete",
+             event_name[kind], at, used, complete);
+    slot_checked[kind] = 1;
+  endfunction
+
+  // slot_limits: traffic through the cfg reset, the ring's wraps before the core reset, and the
+  // host back in the first cycles after it
+  function automatic void watch_slots();
+    if (seen_valid === 1'b1) begin
+      beats_out++;
+      if (seen_data[127] === 1'b1)
+        sets_started++;
+    end
+
+    if (slot_check_cycle.size() > 0 && cycle >= slot_check_cycle[0] + 7) begin
+      check_slots(slot_check_kind[0], slot_check_cycle[0]);
+      void'(slot_check_cycle.pop_front());
+      void'(slot_check_kind.pop_front());
+    end
+
+    if (cfg_reset_start.size() > 1 && cycle == cfg_reset_start[$])
+      cfg_beats_from = beats_out;
+    if (cfg_reset_start.size() > 1 && cycle == cfg_reset_release[$]) begin
+      int taken;
+      taken = 0;
+      foreach (accepted_cycle[k])
+        if (accepted_cycle[k] >= cfg_reset_start[$])
+          taken++;
+      if (inject == "cfg_traffic")
+        taken = 0;
+      if (taken == 0 || beats_out == cfg_beats_from)
+        fail($sformatf("cfg reset in cycles %0d to %0d with %0d stream beats taken and %0d beats sent",
+                       cfg_reset_start[$], cycle - 1, taken, beats_out - cfg_beats_from));
+      slot_checked[2] = 1;
+    end
+
+    // the rows in flight still leave in the first two cycles of the reset
+    if (core_reset_start.size() > 1 && cycle == core_reset_start[$]) begin
+      reset_wraps = inject == "slot_wraps" ? 1 : (sets_started - 1) / SLOTS;
+      reset_access = -1;
+      reset_beat = 0;
+    end
+    if (core_reset_start.size() > 1 && cycle == core_reset_start[$] + 2) begin
+      check_slots(3, core_reset_start[$]);
+      sets_started = 0;
+    end
+
+    if (op_active && op_position != longint'(offered_position)) begin
+      offered_position = int'(op_position);
+      if (core_reset_start.size() > 1 && reset_access < 0 && cycle >= core_reset_release[$])
+        reset_access = cycle;
+    end
+    if (core_reset_start.size() > 1 && cycle == core_reset_release[$] + 1)
+      reset_beat = offering || (accepted_cycle.size() > 0 && accepted_cycle[$] == cycle);
+  endfunction
+
+  function automatic void check_slot_limits();
+    check_held_sets(0);
+    if (slot_checked != 4'b1111)
+      fail($sformatf("slot_limits lacks an event (core reset, cfg reset, FLUSH, APPLY checked: %b)", slot_checked));
+    $display("dsf_tb slot_limits: %0d sets held when the stream stopped in cycle %0d, %0d wraps of the slot ring",
+             held_sets, held_cycle, reset_wraps);
+    if (inject == "reset_access")
+      reset_access = core_reset_release[$] + 2;
+    if (reset_access < 0 || reset_access > core_reset_release[$] + 1)
+      fail($sformatf("no access offered in cycle %0d or %0d after the core reset", core_reset_release[$], core_reset_release[$] + 1));
+    if (!reset_beat || inject == "reset_beat")
+      fail($sformatf("no stream beat offered in cycle %0d after the core reset", core_reset_release[$] + 1));
+  endfunction
+
   function automatic void end_of_run();
     longint interval;
     if (expect_position < expect_count)
@@ -1154,6 +1398,10 @@ module dsf_tb;
     end
     $display("dsf_tb %s: %0d beats, %0d sub data sets, %0d records and %0d set numbers checked",
              test_name, expect_count, sets_checked, records_checked, number_reads_checked);
+    if (test_name == "held_sets")
+      check_held_sets(1);
+    if (test_name == "slot_limits")
+      check_slot_limits();
     $display("BENCH PASS");
     $finish;
   endfunction
@@ -1172,14 +1420,19 @@ module dsf_tb;
     if (cycle >= 3) begin
       check_reset_outputs();
       output_beat();
+      check_data_hold();
     end
     drive_inputs();
     check_credit_bound();
 
     stream_handshake();
+    watch_stream();
+    if (test_name == "slot_limits")
+      watch_slots();
     if (seen_phase === 1'b1 && cycle >= 4)
       axi_handshakes();
     previous_phase = seen_phase;
+    previous_data = seen_data;
     if (cycle >= last_cycle && inject != "watchdog")
       end_of_run();
   endfunction
@@ -1212,13 +1465,18 @@ module dsf_tb;
     test_name = "";
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("inject=%s", inject));
+    case_folder = "";
+    void'($value$plusargs("cases=%s", case_folder));
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME given");
     if (period_ns <= 0.0)
       fail("+period_ns must be positive");
 
     field_init();
+    run_name = test_name;
+    test_name = case_name(case_folder, run_name);
     read_case();
+    test_name = run_name;
     apply_injections();
     build_records();
 
@@ -1279,12 +1537,28 @@ module dsf_tb;
     byte_value = 8'd0;
     records_checked = 0;
     previous_phase = 1'b0;
+    previous_data = '0;
     load_cycle = '{rise_cycle};
     load_value = '{0};
     load_number = '{32'd0};
     number_reads_checked = 0;
     hypothesis_load = '{0};
     hypothesis_count = '{0};
+    stop_length = 0;
+    stop_start = 0;
+    held_sets = -1;
+    held_cycle = 0;
+    resume_cycle = -1;
+    slot_check_cycle.delete();
+    slot_check_kind.delete();
+    sets_started = 0;
+    reset_wraps = 0;
+    beats_out = 0;
+    cfg_beats_from = 0;
+    offered_position = -1;
+    reset_access = -1;
+    reset_beat = 0;
+    slot_checked = 4'd0;
   endfunction
 
   initial begin

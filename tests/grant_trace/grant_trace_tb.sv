@@ -8,6 +8,11 @@ module grant_trace_tb #(
   localparam int MAX_OPS = 1024;
   localparam int MAX_EXPECT = 16384;
   localparam int MAX_GRANTS = 65536;
+`ifdef DSF_DEEP
+  localparam int ADDRESS_BITS = 9;
+`else
+  localparam int ADDRESS_BITS = 8;
+`endif
 
   logic         core_clk = 1'b0;
   logic         core_rst_n = 1'b0;
@@ -43,6 +48,14 @@ module grant_trace_tb #(
 
   always #3.75 core_clk = ~core_clk;
 
+`ifdef DSF_DEEP
+  dsf_deep_top dut (
+    .scan_en   (1'b0),
+    .test_mode (1'b0),
+    .scan_in   (8'h00),
+    .*
+  );
+`else
   dsf_top #(
     .COLUMNS (COLUMNS)
   ) dut (
@@ -81,14 +94,24 @@ module grant_trace_tb #(
     .scan_in        (8'h00),
     .scan_out       (scan_out)
   );
+`endif
 
   // macro pins, and the kind that won each bank
   logic [7:0] pin_enable;
   logic [7:0] pin_write;
   logic [7:0] pin_read;
-  logic [7:0] pin_address [8];
+  logic [ADDRESS_BITS-1:0] pin_address [8];
   logic [3:0] pin_kind [8];
 
+`ifdef DSF_DEEP
+  for (genvar b = 0; b < 8; b++) begin : g_monitor
+    assign pin_enable[b] = dut.u_dsf.u_buffer.g_bank[b].u_bank.u_macro.A_MEN;
+    assign pin_write[b] = dut.u_dsf.u_buffer.g_bank[b].u_bank.u_macro.A_WEN;
+    assign pin_read[b] = dut.u_dsf.u_buffer.g_bank[b].u_bank.u_macro.A_REN;
+    assign pin_address[b] = dut.u_dsf.u_buffer.g_bank[b].u_bank.u_macro.A_ADDR;
+    assign pin_kind[b] = dut.u_dsf.u_bank_arb.g_bank[b].grant;
+  end
+`else
   for (genvar b = 0; b < 8; b++) begin : g_monitor
     assign pin_enable[b] = dut.u_buffer.g_bank[b].u_bank.u_macro.A_MEN;
     assign pin_write[b] = dut.u_buffer.g_bank[b].u_bank.u_macro.A_WEN;
@@ -96,6 +119,7 @@ module grant_trace_tb #(
     assign pin_address[b] = dut.u_buffer.g_bank[b].u_bank.u_macro.A_ADDR;
     assign pin_kind[b] = dut.u_bank_arb.g_bank[b].grant;
   end
+`endif
 
   logic [63:0] config_words [6];
   logic [63:0] beat_words [4*MAX_BEATS];

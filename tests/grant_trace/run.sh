@@ -7,12 +7,27 @@
 # CASES=FOLDER takes the cases from elsewhere, and COLUMNS=6 or 18 matches cases generated with
 # model/gen_cases.py --columns. ECO_RTL=FOLDER runs the ECO revision's sources from FOLDER, named
 # as in design.json, against grants_eco.memh and expect_eco.memh. METAL_RTL=FOLDER runs the metal
-# revision's sources from FOLDER against the traces of tests/cases_metal. OUT=FOLDER moves the logs.
+# revision's sources from FOLDER against the traces of tests/cases_metal. DEEP=1 runs the derivative
+# (deep/design.json's sources, define DSF_DEEP, top dsf_deep_top, 9-bit bank address) on the cases
+# of tests/cases/deep. OUT=FOLDER moves the logs.
 
 set -u
 
 if [ -n "${ECO_RTL:-}" ] && [ -n "${METAL_RTL:-}" ]; then
   echo "FAIL  ECO_RTL and METAL_RTL are both set"
+  exit 1
+fi
+deep=${DEEP:-0}
+if [ "$deep" != 0 ] && [ "$deep" != 1 ]; then
+  echo "FAIL  DEEP=$deep, expected 0 or 1"
+  exit 1
+fi
+if [ "$deep" = 1 ] && [ -n "${ECO_RTL:-}${METAL_RTL:-}" ]; then
+  echo "FAIL  the derivative has no ECO or metal revision"
+  exit 1
+fi
+if [ "$deep" = 1 ] && [ "${COLUMNS:-12}" != 12 ]; then
+  echo "FAIL  the derivative is built with 12 columns only"
   exit 1
 fi
 
@@ -21,6 +36,14 @@ root=$(cd "$here/../.." && pwd)
 cases_dir=${CASES:-$root/tests/cases${METAL_RTL:+_metal}}
 suffix=${ECO_RTL:+_eco}
 work=${OUT:-$root/build/M/grant_trace$suffix${METAL_RTL:+_metal}${COLUMNS:-}}
+design=design.json
+extra=()
+if [ "$deep" = 1 ]; then
+  cases_dir=${CASES:-$root/tests/cases/deep}
+  work=${OUT:-$root/build/M/grant_trace_deep}
+  design=deep/design.json
+  extra=(+define+DSF_DEEP)
+fi
 mkdir -p "$work"
 cd "$root"
 
@@ -44,9 +67,13 @@ if [ -n "$sources" ]; then
   rtl=$(python3 -c "import json, os, sys; print(' '.join(os.path.join(sys.argv[1], os.path.basename(f))
                     for f in json.load(open('design.json'))['files']))" "$sources")
 else
-  rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+  if [ ! -f "$design" ]; then
+    echo "FAIL  missing $design"
+    exit 1
+  fi
+  rtl=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
 fi
-for file in $rtl; do
+for file in $rtl ${macro:-}; do
   if [ ! -f "$file" ]; then
     echo "FAIL  missing source $file"
     exit 1
@@ -60,7 +87,7 @@ entries() {
 trace() {
   local folder=$1
   local log=$2
-  SIM_BUILD_THREADS=4 "$root/tools/sim_rtl.sh" "$log" grant_trace_tb $rtl "$here/grant_trace_tb.sv" \
+  SIM_BUILD_THREADS=4 "$root/tools/sim_rtl.sh" "$log" grant_trace_tb "${extra[@]}" $rtl "$here/grant_trace_tb.sv" \
     "COLUMNS=${COLUMNS:-12}" "+case=$folder" "+suffix=$suffix" "+grants=$(entries "$folder/grants$suffix.memh")" \
     "+beats=$(entries "$folder/expect$suffix.memh")" && grep -q "^GRANT TRACE PASS" "$log"
 }
