@@ -36,3 +36,18 @@ export REPAIR_AREA_HOOK
 METAL_ROUTE_HOOK := $(CURDIR)/tools/metal_detail_route.tcl
 METAL_WIRING_HOOK := $(CURDIR)/tools/metal_wiring.tcl
 export METAL_ROUTE_HOOK METAL_WIRING_HOOK
+
+# the derivative dsf_deep: 512-word banks, four slots, built at 7.5 ns alone, at a fixed thread count
+DEEP_THREADS = 8
+DEEP_PERIOD = 7.5
+DEEP_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
+DEEP_SYNTHESIS = DSF_CORE_PERIOD=$(DEEP_PERIOD) SYNTH_MACRO=$(DEEP_MACRO) SYNTH_DEFINES=DSF_DEEP PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_THREADS=$(DEEP_THREADS) gatesyn $(CURDIR)/tools/synth.tcl
+DEEP_REFERENCE = gatesyn ref --top dsf_deep_top -D DSF_DEEP --lib $(SLOW_LIB) --lib $(PLATFORM_DIR)/lib/$(DEEP_MACRO)_slow_1p08V_125C.lib \
+	--remove-port scan_out --threads $(DEEP_THREADS) -o
+DEEP_LAYOUT = DSF_CORE_PERIOD=$(DEEP_PERIOD) DSF_MACRO=$(DEEP_MACRO) $(LAYOUT_TOOL) -exit -no_init -threads $(DEEP_THREADS)
+DEEP_FLOW = DSF_CORE_PERIOD=$(DEEP_PERIOD) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/deep/config.mk OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(DEEP_THREADS) \
+	WORK_HOME=$(CURDIR)/$(DEEP_BUILD)/orfs DSF_BUILD=$(CURDIR)/$(DEEP_BUILD)
+DEEP_EQUIVALENCE_JOB = tools/eqcheck_deep.yaml
+DEEP_EQUIVALENCE = eqcheck --config $(CURDIR)/$(DEEP_EQUIVALENCE_JOB)
