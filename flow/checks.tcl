@@ -1,6 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_master [expr {[info exists ::env(DSF_MACRO)] ? $::env(DSF_MACRO) : "RM_IHPSG13_1P_256x64_c2_bm_bist"}]
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $platform/lib/${sram_master}_slow_1p08V_125C.lib
 read_db $::env(CHECK_ODB)
 read_sdc $::env(CHECK_SDC)
 source $platform/setRC.tcl

@@ -1,8 +1,9 @@
 # The tree builder would put the banks on a macro tree of their own, clocked apart from the registers.
 # Their clock pins are taken off core_clk here and tapped from the register tree once it is built.
 set ::sram_clock_pins {}
+set sram_master [expr {[info exists ::env(DSF_MACRO)] ? $::env(DSF_MACRO) : "RM_IHPSG13_1P_256x64_c2_bm_bist"}]
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+    if {[[$inst getMaster] getName] ne $sram_master} {
         continue
     }
     set pin [$inst findITerm A_CLK]

@@ -1,9 +1,10 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_master [expr {[info exists ::env(DSF_MACRO)] ? $::env(DSF_MACRO) : "RM_IHPSG13_1P_256x64_c2_bm_bist"}]
 define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/${sram_master}_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+read_liberty -corner fast $platform/lib/${sram_master}_fast_1p32V_m55C.lib
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(DSF_SDC)
@@ -81,7 +82,8 @@ tree_timing 1.2 3
 # The slew limit for sizing down is 0.5 ns: a buffer sized down to 0.6 ns on these wires read 0.632 ns
 # after the detailed route and 0.777 ns at the sign-off's maximum RC (run 69).
 unset_case_analysis [get_ports {scan_en test_mode}]
-size_down [file join [file dirname [info script]] size_down.txt] 0.5 1.2
+set size_down_list [expr {[info exists ::env(ECO_SIZE_DOWN)] ? $::env(ECO_SIZE_DOWN) : [file join [file dirname [info script]] size_down.txt]}]
+size_down $size_down_list 0.5 1.2
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max -digits 3

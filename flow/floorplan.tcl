@@ -6,11 +6,12 @@ set core_right [ord::dbu_to_microns [$core xMax]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 set row_height 3.78
 set site_width 0.48
+set sram_master [expr {[info exists ::env(DSF_MACRO)] ? $::env(DSF_MACRO) : "RM_IHPSG13_1P_256x64_c2_bm_bist"}]
 
 # banks in name order
 set macros {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+    if {[[$inst getMaster] getName] eq $sram_master} {
         lappend macros [list [$inst getName] $inst]
     }
 }
@@ -22,8 +23,10 @@ set macro_width [ord::dbu_to_microns [[[lindex $macros 0 1] getMaster] getWidth]
 set macro_height [ord::dbu_to_microns [[[lindex $macros 0 1] getMaster] getHeight]]
 
 # stack of two facing pairs, centred between the strips
-set channel [expr {22 * $row_height}]
-set back_gap [expr {2 * $row_height}]
+set channel_rows [expr {[info exists ::env(DSF_CHANNEL_ROWS)] ? $::env(DSF_CHANNEL_ROWS) : 22}]
+set channel [expr {$channel_rows * $row_height}]
+set back_gap_rows [expr {[info exists ::env(DSF_BACK_GAP_ROWS)] ? $::env(DSF_BACK_GAP_ROWS) : 2}]
+set back_gap [expr {$back_gap_rows * $row_height}]
 set stack_height [expr {4 * $macro_height + 2 * $channel + $back_gap}]
 set stack_bottom [expr {$core_bottom + $row_height * round(($core_top - $core_bottom - $stack_height) / 2 / $row_height)}]
 set stack_top [expr {$stack_bottom + $stack_height}]
@@ -75,7 +78,7 @@ foreach entry $macros {
 # bank corners. Cells placed in it at the mouth took the last tracks there (run 31). Across the mouths the
 # halo is three gcells wide, since on release 1.1's narrower central channel the gcells just beyond a
 # 4.8 um halo were the ones over capacity (run 40).
-set mouth_halo 14.4
+set mouth_halo [expr {[info exists ::env(DSF_MOUTH_HALO)] ? $::env(DSF_MOUTH_HALO) : 14.4}]
 foreach channel_bottom [list [expr {$stack_top - $macro_height - $channel}] [expr {$stack_bottom + $macro_height}]] {
     set top [expr {$channel_bottom + $channel}]
     create_blockage -region [list [expr {$west_x + $macro_width}] $channel_bottom [expr {$west_x + $macro_width + $mouth_halo}] $top]
@@ -86,7 +89,7 @@ foreach channel_bottom [list [expr {$stack_top - $macro_height - $channel}] [exp
 # The read-data multiplexers of the two banks gather at the halo's edge, and after the global route's
 # repairs the gcells just beyond it were the ones over capacity at the west lower mouth (run 86: 6
 # edges, one track each, at x 828 to 842 um). The next 28.8 um, four gcells, are held to 30%.
-set fan 28.8
+set fan [expr {[info exists ::env(DSF_MOUTH_FAN)] ? $::env(DSF_MOUTH_FAN) : 28.8}]
 foreach channel_bottom [list [expr {$stack_top - $macro_height - $channel}] [expr {$stack_bottom + $macro_height}]] {
     set top [expr {$channel_bottom + $channel}]
     set inner [expr {$west_x + $macro_width + $mouth_halo}]
@@ -106,7 +109,7 @@ foreach x [list $west_x $east_x] {
 # overflowed the global route wherever logic was packed into the inner 100 um of a channel (run 10). The
 # zone is held to 10%, half of release 1.1's figure. It reaches 240 um into the channel, where 160 um
 # left 53 gcell edges over at the west lower mouth on the 347-row core (run 65, 23 at 240 um in run 64).
-set mouth 240.0
+set mouth [expr {[info exists ::env(DSF_MOUTH_ZONE)] ? $::env(DSF_MOUTH_ZONE) : 240.0}]
 set channel_a [expr {$stack_top - $macro_height - $channel}]
 set channel_b [expr {$stack_bottom + $macro_height}]
 # The five rows along each pin edge, with the keep-out and the fixed read registers, are left out.

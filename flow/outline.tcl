@@ -9,6 +9,15 @@ set sites 4111
 # standard cells of release 1.4's routed base without fill, spares included
 set cell_area 712143.0
 set cell_run "run 71"
+set limits [file join [file dirname [info script]] .. signoff dsf.limits.toml]
+# a derivative's own outline, from its own trial and limits
+if {[info exists ::env(OUTLINE_ROWS)]} {
+    set rows $::env(OUTLINE_ROWS)
+    set sites $::env(OUTLINE_SITES)
+    set cell_area $::env(OUTLINE_CELL_AREA)
+    set cell_run $::env(OUTLINE_CELL_RUN)
+    set limits $::env(OUTLINE_LIMITS)
+}
 
 set block [ord::get_db_block]
 set macro_area 0.0
@@ -18,7 +27,6 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     }
 }
-set limits [file join [file dirname [info script]] .. signoff dsf.limits.toml]
 set outline [outline::build $rows $sites $cell_area $cell_run $macro_area [outline::die_goal $limits]]
 
 dict with outline {

@@ -16,7 +16,8 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 75.6 -offset 13.6 -
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # sram: Metal5 straps across the Metal4 supply pins
-define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_256x64_c2_bm_bist -voltage_domains CORE
+set sram_master [expr {[info exists ::env(DSF_MACRO)] ? $::env(DSF_MACRO) : "RM_IHPSG13_1P_256x64_c2_bm_bist"}]
+define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE
 add_pdn_stripe -grid sram -layer Metal5 -width 2.5 -pitch 40.0 -offset 10.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

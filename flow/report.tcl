@@ -1,9 +1,10 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_master [expr {[info exists ::env(DSF_MACRO)] ? $::env(DSF_MACRO) : "RM_IHPSG13_1P_256x64_c2_bm_bist"}]
 define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/${sram_master}_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+read_liberty -corner fast $platform/lib/${sram_master}_fast_1p32V_m55C.lib
 read_db $::env(REPORT_ODB)
 if {[info exists ::env(REPORT_TREE)]} {
     set ::clock_tree_built 1

@@ -111,11 +111,15 @@ foreach x $columns {
 }
 
 # denser around the arbiter, the framer's credit counters and the control registers (places of run 40e)
-lappend targets {880 760} {990 760} {880 870} {990 870} {960 990} {1060 1120} {960 1180} {1120 1180}
+if {[info exists ::env(DSF_SPARE_PLACES)]} {
+    lappend targets {*}$::env(DSF_SPARE_PLACES)
+} else {
+    lappend targets {880 760} {990 760} {880 870} {990 870} {960 990} {1060 1120} {960 1180} {1120 1180}
+}
 
 # reserves: beside the urgent flag, where the ECO places it (run 54e on the 160 MHz base; 945 968 in
 # release 1.2), and under the read data registers
-set reserves {{1030 815} {1085 1290}}
+set reserves [expr {[info exists ::env(DSF_SPARE_RESERVES)] ? $::env(DSF_SPARE_RESERVES) : {{1030 815} {1085 1290}}}]
 
 # first free spot for a box of width by two rows, searched outward from the target
 proc spare_free {x0 y0 x1 y1} {

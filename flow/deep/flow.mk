@@ -1,0 +1,162 @@
+# The derivative dsf_deep: the base's stages and scripts on its own netlist, outline and build folder,
+# at 7.5 ns. Trials go to folders of their own (make DEEP_BUILD=build/deep_92 deep-final).
+DEEP_BUILD ?= build/deep
+DEEP_TOP = dsf_deep_top
+DEEP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("deep/design.json"))["files"]))')
+DEEP_RESULTS = $(DEEP_BUILD)/orfs/results/ihp-sg13g2/dsf_deep/base
+DEEP_LOGS = $(DEEP_BUILD)/orfs/logs/ihp-sg13g2/dsf_deep/base
+DEEP_REPORTS = $(DEEP_BUILD)/orfs/reports/ihp-sg13g2/dsf_deep/base
+DEEP_SCRIPTS = $(FLOW_SCRIPTS) flow/deep/config.mk flow/deep/outline.tcl flow/deep/pins.tcl flow/deep/floorplan.tcl
+
+.PHONY: deep-synth deep-floorplan deep-place deep-cts deep-grt deep-route deep-eco deep-final deep-ci-flow \
+	deep-check-floorplan deep-report deep-report-final deep-picture
+
+deep-synth: $(DEEP_BUILD)/synth/$(DEEP_TOP).v
+
+$(DEEP_BUILD)/synth/inputs.sha256: $(DEEP_RTL) deep/design.json constraints/dsf_func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(hash_inputs)
+
+$(DEEP_BUILD)/synth/$(DEEP_TOP).v: $(DEEP_BUILD)/synth/inputs.sha256
+	rm -rf $(DEEP_BUILD)/synth/stages
+	$(DEEP_SYNTHESIS) $@ $(DEEP_BUILD)/synth/stages constraints/dsf_func.sdc $(DEEP_TOP) $(DEEP_RTL) > $(DEEP_BUILD)/synth/synth.log 2>&1 \
+		|| { tail -20 $(DEEP_BUILD)/synth/synth.log; exit 1; }
+	grep -A8 '^cells' $(DEEP_BUILD)/synth/synth.log
+
+deep-floorplan: $(DEEP_BUILD)/floorplan/done
+
+$(DEEP_BUILD)/floorplan/inputs.sha256: $(DEEP_BUILD)/synth/$(DEEP_TOP).v $(DEEP_SCRIPTS) constraints/dsf_func.sdc tools/tools.mk FORCE
+	$(hash_inputs)
+
+$(DEEP_BUILD)/floorplan/done: $(DEEP_BUILD)/floorplan/inputs.sha256
+	rm -rf $(DEEP_BUILD)/orfs
+	$(DEEP_FLOW) do-yosys do-1_synth do-floorplan
+	cp $< $@
+
+$(DEEP_BUILD)/gplace/inputs.sha256: $(DEEP_BUILD)/floorplan/done flow/spares.tcl flow/scan_stitch.tcl FORCE
+	$(hash_inputs)
+
+$(DEEP_BUILD)/gplace/done: $(DEEP_BUILD)/gplace/inputs.sha256
+	$(DEEP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $< $@
+
+deep-place: $(DEEP_BUILD)/place/$(DEEP_TOP).def
+
+$(DEEP_BUILD)/place/inputs.sha256: $(DEEP_BUILD)/gplace/done flow/place.tcl flow/ties.tcl flow/tie_bound.tcl flow/buffer_trees.tcl \
+		flow/tree_size.tcl FORCE
+	$(hash_inputs)
+
+$(DEEP_BUILD)/place/$(DEEP_TOP).def: $(DEEP_BUILD)/place/inputs.sha256
+	$(DEEP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(DEEP_RESULTS)/3_place.def $@
+
+deep-cts: $(DEEP_BUILD)/cts/done
+
+$(DEEP_BUILD)/cts/inputs.sha256: $(DEEP_BUILD)/place/inputs.sha256 $(DEEP_BUILD)/place/$(DEEP_TOP).def flow/cts_pre.tcl flow/cts.tcl \
+		constraints/dsf_func.sdc $(CTS_LEAF_GATES_HOOK) FORCE
+	$(hash_inputs)
+
+$(DEEP_BUILD)/cts/done: $(DEEP_BUILD)/cts/inputs.sha256
+	$(DEEP_FLOW) do-cts
+	grep -h "^clock tree:" $(DEEP_LOGS)/4_1_cts.log
+	cp $< $@
+
+deep-grt: $(DEEP_BUILD)/grt/done
+
+$(DEEP_BUILD)/grt/inputs.sha256: $(DEEP_BUILD)/cts/done flow/global_route.tcl FORCE
+	$(hash_inputs)
+
+$(DEEP_BUILD)/grt/done: $(DEEP_BUILD)/grt/inputs.sha256
+	$(DEEP_FLOW) do-5_1_grt
+	grep -h "GRT-9038\|GRT-9011" $(DEEP_LOGS)/5_1_grt.log | tail -2
+	grep -c "violation type" $(DEEP_REPORTS)/congestion_post_recover_power.rpt || true
+	cp $< $@
+
+deep-route: $(DEEP_BUILD)/route/done
+
+$(DEEP_BUILD)/route/inputs.sha256: $(DEEP_BUILD)/grt/done flow/detail_route.tcl FORCE
+	$(hash_inputs)
+
+$(DEEP_BUILD)/route/done: $(DEEP_BUILD)/route/inputs.sha256
+	$(DEEP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+# routed repair, as the base's, with the derivative's own (empty) list of cells to size down
+deep-eco: $(DEEP_BUILD)/eco/done
+
+$(DEEP_BUILD)/eco/inputs.sha256: $(DEEP_BUILD)/route/done flow/eco_electrical.tcl flow/cut_resistance.tcl flow/tree_size.tcl \
+		flow/size_down.tcl flow/deep/size_down.txt constraints/dsf_func.sdc FORCE
+	$(hash_inputs)
+
+$(DEEP_BUILD)/eco/done: $(DEEP_BUILD)/eco/inputs.sha256
+	ECO_INPUT=$(DEEP_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(DEEP_RESULTS)/5_route.odb ECO_SPEF=$(DEEP_BUILD)/eco/eco.spef \
+		ECO_DRC=$(DEEP_BUILD)/eco/drc.rpt ECO_SIZE_DOWN=flow/deep/size_down.txt DSF_SDC=constraints/dsf_func.sdc \
+		FILL_CELLS="$(FILL_CELLS)" $(DEEP_LAYOUT) flow/eco_electrical.tcl > $(DEEP_BUILD)/eco/eco.log 2>&1 \
+		|| { tail -20 $(DEEP_BUILD)/eco/eco.log; exit 1; }
+	grep -h "^eco:\|Number of violations\|^worst slack" $(DEEP_BUILD)/eco/eco.log | tail -5
+	cp $< $@
+
+deep-final: $(DEEP_BUILD)/final/$(DEEP_TOP).odb
+
+$(DEEP_BUILD)/final/inputs.sha256: $(DEEP_BUILD)/eco/done FORCE
+	$(hash_inputs)
+
+$(DEEP_BUILD)/final/$(DEEP_TOP).odb: $(DEEP_BUILD)/final/inputs.sha256
+	$(DEEP_FLOW) do-finish do-gds
+	cp $(DEEP_RESULTS)/6_final.def $(DEEP_BUILD)/final/$(DEEP_TOP).def
+	cp $(DEEP_RESULTS)/6_final.v $(DEEP_BUILD)/final/$(DEEP_TOP).v
+	cp $(DEEP_RESULTS)/6_final.spef $(DEEP_BUILD)/final/$(DEEP_TOP).spef
+	cp $(DEEP_RESULTS)/6_final.gds $(DEEP_BUILD)/final/$(DEEP_TOP).gds
+	cp $(DEEP_RESULTS)/chains.txt $(DEEP_BUILD)/final/chains.txt
+	FINAL_DEF=$(DEEP_BUILD)/final/$(DEEP_TOP).def FINAL_ODB=$@.new DSF_MACRO=$(DEEP_MACRO) openroad -exit -no_init \
+		-threads $(DEEP_THREADS) flow/final_db.tcl > $(DEEP_BUILD)/final/final_db.log 2>&1 \
+		|| { tail -20 $(DEEP_BUILD)/final/final_db.log; exit 1; }
+	mv $@.new $@
+
+deep-ci-flow: $(DEEP_BUILD)/gplace/checks.log $(DEEP_BUILD)/equivalence/verdict
+
+$(DEEP_BUILD)/gplace/check_inputs.sha256: $(DEEP_BUILD)/gplace/done flow/checks.tcl constraints/dsf_func.sdc FORCE
+	$(hash_inputs)
+
+$(DEEP_BUILD)/gplace/checks.log: $(DEEP_BUILD)/gplace/check_inputs.sha256
+	CHECK_ODB=$(DEEP_RESULTS)/3_3_place_gp.odb CHECK_SDC=constraints/dsf_func.sdc CHECK_DEF=$(DEEP_BUILD)/gplace/$(DEEP_TOP).def \
+		CHECK_NETLIST=$(DEEP_BUILD)/gplace/$(DEEP_TOP).v $(DEEP_LAYOUT) flow/checks.tcl > $@.new 2>&1 \
+		|| { tail -30 $@.new; exit 1; }
+	! grep -E 'not found|does nothing|matches nothing' $@.new
+	mv $@.new $@
+	grep -A3 '^worst slack max' $@
+
+$(DEEP_BUILD)/equivalence/inputs.sha256: $(DEEP_BUILD)/gplace/checks.log $(DEEP_RTL) $(DEEP_EQUIVALENCE_JOB) FORCE
+	$(hash_inputs)
+
+# the scan_out port leaves both sides, as in the base's check
+$(DEEP_BUILD)/equivalence/verdict: $(DEEP_BUILD)/equivalence/inputs.sha256
+	rm -rf $(DEEP_BUILD)/equivalence/in $@
+	mkdir -p $(DEEP_BUILD)/equivalence/in
+	$(DEEP_REFERENCE) $(DEEP_BUILD)/equivalence/in/reference.v $(DEEP_RTL) > $(DEEP_BUILD)/equivalence/reference.log 2>&1 \
+		|| { tail -20 $(DEEP_BUILD)/equivalence/reference.log; exit 1; }
+	python3 -c "$$DROP_SCAN_OUT" $(DEEP_BUILD)/gplace/$(DEEP_TOP).v $(DEEP_BUILD)/equivalence/in/placed.v
+	cp -r $(DEEP_BUILD)/synth/stages $(DEEP_BUILD)/equivalence/in/stages
+	cp $(SLOW_LIB) $(PLATFORM_DIR)/lib/$(DEEP_MACRO)_slow_1p08V_125C.lib $(DEEP_BUILD)/equivalence/in/
+	cd $(realpath $(DEEP_BUILD)/equivalence) && $(DEEP_EQUIVALENCE) > equivalence.log 2>&1 \
+		|| { tail -5 equivalence.log; exit 1; }
+	grep Verdict $(DEEP_BUILD)/equivalence/equivalence.log | tee $@
+
+deep-check-floorplan: $(DEEP_BUILD)/place/$(DEEP_TOP).def
+	python3 tests/floorplan/check_floorplan.py $< --config flow/deep/config.mk --limits signoff/dsf_deep.limits.toml \
+		--macro $(DEEP_MACRO) --chains $(DEEP_RESULTS)/chains.txt
+
+deep-report: $(DEEP_BUILD)/place/$(DEEP_TOP).def
+	REPORT_ODB=$(DEEP_RESULTS)/3_place.odb REPORT_SDC=constraints/dsf_func.sdc REPORT_CONGESTION=$(DEEP_BUILD)/place/congestion.rpt \
+		$(DEEP_LAYOUT) flow/report.tcl > $(DEEP_BUILD)/place/report.log 2>&1 || { tail -20 $(DEEP_BUILD)/place/report.log; exit 1; }
+	grep FIGURES $(DEEP_BUILD)/place/report.log
+
+deep-report-final: $(DEEP_BUILD)/final/$(DEEP_TOP).odb
+	REPORT_ODB=$(DEEP_RESULTS)/6_final.odb REPORT_SDC=constraints/dsf_func.sdc REPORT_TREE=1 \
+		REPORT_SPEF=$(DEEP_BUILD)/final/$(DEEP_TOP).spef $(DEEP_LAYOUT) flow/report.tcl > $(DEEP_BUILD)/final/report.log 2>&1 \
+		|| { tail -20 $(DEEP_BUILD)/final/report.log; exit 1; }
+	grep FIGURES $(DEEP_BUILD)/final/report.log
+
+deep-picture: $(DEEP_BUILD)/final/$(DEEP_TOP).odb
+	cd $(DEEP_BUILD)/final && PICTURE_DEF=$(DEEP_TOP).def PICTURE=layout.png DSF_MACRO=$(DEEP_MACRO) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit -threads 2 $(CURDIR)/flow/picture.tcl > picture.log 2>&1 || { tail -20 picture.log; exit 1; }
+	convert $(DEEP_BUILD)/final/layout.png -resize 1000x -colors 64 png8:doc/layout_deep.png

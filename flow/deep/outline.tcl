@@ -1,0 +1,10 @@
+# The derivative's outline by the base's rule (flow/outline_rule.tcl): 400 rows by 4,725 sites, 3:2
+# within one site. Trial run 91, on 398 rows, routed 724,777 um2 of standard cells without fill, spares
+# included, which fill 398 rows to 56.72% and 399 rows to 56.44%; 400 rows hold them at 56.15%, and the
+# die of 3,592,556 um2 is the largest that the limits admit.
+set ::env(OUTLINE_ROWS) 400
+set ::env(OUTLINE_SITES) 4725
+set ::env(OUTLINE_CELL_AREA) 724777.0
+set ::env(OUTLINE_CELL_RUN) "run 91"
+set ::env(OUTLINE_LIMITS) [file join [file dirname [info script]] .. .. signoff dsf_deep.limits.toml]
+source [file join [file dirname [info script]] .. outline.tcl]
