@@ -143,7 +143,9 @@ def area_class(name, cell, kinds, gates):
     return group, kind
 
 
-def unit_of(name):
+def unit_of(name, prefix=""):
+    if prefix and name.startswith(prefix):
+        name = name[len(prefix):]
     if "." in name or "/" in name:
         return re.split(r"[./]", name, 1)[0]
     return None
@@ -255,13 +257,15 @@ def main():
     parser.add_argument("layout", metavar="DEF")
     parser.add_argument("netlist")
     parser.add_argument("-o", "--output")
+    parser.add_argument("--macro", default=LEF_FILES[1][:-4], help="the banks' SRAM master")
+    parser.add_argument("--prefix", default="", help="instance path above the units, such as u_dsf.")
     arguments = parser.parse_args()
     try:
         flow_home = os.environ.get("FLOW_HOME")
         if not flow_home:
             raise Failure("FLOW_HOME is not set, so the kit's LEF files cannot be found")
         lef_folder = os.path.join(flow_home, "platforms", "ihp-sg13g2", "lef")
-        sizes, spots = read_lef([os.path.join(lef_folder, name) for name in LEF_FILES])
+        sizes, spots = read_lef([os.path.join(lef_folder, name) for name in (LEF_FILES[0], arguments.macro + ".lef")])
         components = read_def(arguments.layout)
         cells, pins, drivers, loads = read_netlist(arguments.netlist)
 
@@ -310,7 +314,7 @@ def main():
         classes[group][1] += area
         subclasses[(group, kind)][0] += 1
         subclasses[(group, kind)][1] += area
-        unit = unit_of(name)
+        unit = unit_of(name, arguments.prefix)
         tally = units[unit] if unit else top_level[group]
         tally[0] += 1
         tally[1] += area

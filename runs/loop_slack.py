@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import glob
 import os
 import re
@@ -92,10 +93,17 @@ def worst(entries):
 
 
 def main():
-    if len(sys.argv) != 2:
-        print("usage: loop_slack.py SIGNOFF_DIR", file=sys.stderr)
-        return 2
-    folder = sys.argv[1]
+    global SRAM_PINS, SRAM, COUNTER
+    parser = argparse.ArgumentParser()
+    parser.add_argument("signoff", help="sign-off folder")
+    parser.add_argument("--prefix", default="", help="instance path above the design's units, such as u_dsf.")
+    parser.add_argument("--address-bits", type=int, default=8, help="bank address width")
+    arguments = parser.parse_args()
+    folder = arguments.signoff
+    prefix = re.escape(arguments.prefix)
+    SRAM_PINS = ["A_ADDR[%d]" % bit for bit in range(arguments.address_bits)] + ["A_MEN", "A_WEN", "A_REN"]
+    SRAM = re.compile(prefix + SRAM.pattern)
+    COUNTER = re.compile(prefix + COUNTER.pattern)
     try:
         corners = sorted(glob.glob(os.path.join(folder, "timing", "func", "slow_*")))
         if len(corners) != 1:
@@ -120,7 +128,7 @@ def main():
 
         # counter registers and their gates
         for label, pattern in COUNTERS:
-            rule = re.compile(r"u_bank_arb\.%s(?:\$\S*)?/D$" % pattern)
+            rule = re.compile(prefix + r"u_bank_arb\.%s(?:\$\S*)?/D$" % pattern)
             groups.append((label, [entry for entry in slacks if rule.match(entry[1])]))
         groups.append(("counter gates", [entry for entry in slacks if entry[1].rsplit("/", 1)[0] in gates
                                          and entry[1].endswith("/GATE")]))

@@ -14,8 +14,10 @@ HELPER = os.path.join(ROOT, "runs", "sram_window.tcl")
 SDC = os.path.join(ROOT, "constraints", "dsf_func.sdc")
 CORNERS = ("slow", "fast")
 
-BANK_INPUT = re.compile(r"u_buffer\.g_bank\[(\d+)\]\.u_bank\.u_macro/(A_ADDR\[\d+\]|A_MEN|A_WEN|A_REN|A_DIN\[\d+\])$")
-BANK_OUTPUT = re.compile(r"u_buffer\.g_bank\[(\d+)\]\.u_bank\.u_macro/A_DOUT\[\d+\]$")
+MACRO = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+BANK = r"u_buffer\.g_bank\[(\d+)\]\.u_bank\.u_macro/"
+BANK_INPUT = re.compile(BANK + r"(A_ADDR\[\d+\]|A_MEN|A_WEN|A_REN|A_DIN\[\d+\])$")
+BANK_OUTPUT = re.compile(BANK + r"A_DOUT\[\d+\]$")
 DERATE = re.compile(r"sdc\tset_timing_derate\t-(early|late)\t([0-9.]+)(\t.*)?$")
 TIMER_LINE = re.compile(r"window (sram (\d+) (\S+) (-?[0-9.]+) (-?[0-9.]+)|registers (\d+) (-?[0-9.]+) (\d+)|done (\w+)|error (.*))$")
 
@@ -113,7 +115,7 @@ def read_slacks(path):
 
 def run_timer(corner, layout, spef, log, paths):
     environment = dict(os.environ, WINDOW_CORNER=corner, WINDOW_ODB=layout, WINDOW_SPEF=spef,
-                       WINDOW_SDC=SDC, WINDOW_PATHS=paths)
+                       WINDOW_SDC=SDC, WINDOW_PATHS=paths, WINDOW_MACRO=MACRO)
     command = ["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1", HELPER]
     with open(log, "w") as stream:
         return subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT, env=environment)
@@ -155,7 +157,7 @@ def read_timer(log, paths, corner):
 
 
 def describe(bound, corner, slack, pin, startpoint):
-    pin = pin.split("/")[-1] if pin.startswith("u_buffer") and "u_macro/" in pin else pin
+    pin = pin.split("/")[-1] if BANK_INPUT.match(pin) else pin
     return f"{bound:+.3f} ns, {pin} {corner} slack {slack:+.3f} from {startpoint}"
 
 
@@ -252,12 +254,19 @@ def window(signoff, layout, work, reuse):
 
 
 def main():
+    global MACRO, BANK_INPUT, BANK_OUTPUT
     parser = argparse.ArgumentParser()
     parser.add_argument("signoff", help="sign-off folder")
     parser.add_argument("layout", help="final layout database of that sign-off")
     parser.add_argument("--work", help="folder for the timer logs and path reports")
     parser.add_argument("--reuse", action="store_true", help="read the timer logs already in --work")
+    parser.add_argument("--prefix", default="", help="instance path above the banks' u_buffer, such as u_dsf.")
+    parser.add_argument("--macro", default=MACRO, help="the banks' SRAM master")
     arguments = parser.parse_args()
+    MACRO = arguments.macro
+    bank = re.escape(arguments.prefix) + BANK
+    BANK_INPUT = re.compile(bank + r"(A_ADDR\[\d+\]|A_MEN|A_WEN|A_REN|A_DIN\[\d+\])$")
+    BANK_OUTPUT = re.compile(bank + r"A_DOUT\[\d+\]$")
     work = arguments.work or os.path.join("build", "sram_window", os.path.basename(os.path.normpath(arguments.signoff)))
     try:
         return window(arguments.signoff, arguments.layout, work, arguments.reuse)

@@ -1,12 +1,11 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner $::env(WINDOW_CORNER)
-set macro RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro [expr {[info exists ::env(WINDOW_MACRO)] ? $::env(WINDOW_MACRO) : "RM_IHPSG13_1P_256x64_c2_bm_bist"}]
 
 # views of the corner
-set views {
-    slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C}
-    fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C}
-}
+set views [list \
+    slow [list sg13g2_stdcell_slow_1p08V_125C ${macro}_slow_1p08V_125C] \
+    fast [list sg13g2_stdcell_fast_1p32V_m40C ${macro}_fast_1p32V_m55C]]
 foreach view [dict get $views $corner] {
     read_liberty $platform/lib/$view.lib
 }

@@ -114,14 +114,17 @@ def overlap(a, b):
 
 
 def main():
+    global MACRO
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--limits", default="signoff/dsf.limits.toml")
     parser.add_argument("--chains", help="chain order written by the stitching, one 'chain instance' a line")
+    parser.add_argument("--macro", default=MACRO, help="the banks' SRAM master")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms/ihp-sg13g2"))
     args = parser.parse_args()
+    MACRO = args.macro
 
     lefs = [os.path.join(args.platform, "lef", name) for name in ("sg13g2_stdcell.lef", f"{MACRO}.lef")]
     sizes = read_lef_sizes(lefs)

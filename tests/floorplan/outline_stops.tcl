@@ -5,7 +5,8 @@
 source flow/outline_rule.tcl
 
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set lef [file join $flow_home platforms ihp-sg13g2 lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef]
+set macro [expr {[info exists ::env(STOPS_MACRO)] ? $::env(STOPS_MACRO) : "RM_IHPSG13_1P_256x64_c2_bm_bist"}]
+set lef [file join $flow_home platforms ihp-sg13g2 lef $macro.lef]
 set channel [open $lef]
 set text [read $channel]
 close $channel
@@ -14,7 +15,7 @@ if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+)} $text - width height]} {
     exit 1
 }
 set macro_area [expr {8 * $width * $height}]
-set goal [outline::die_goal signoff/dsf.limits.toml]
+set goal [outline::die_goal [expr {[info exists ::env(STOPS_LIMITS)] ? $::env(STOPS_LIMITS) : "signoff/dsf.limits.toml"}]]
 
 # name, rows, sites, cell area, its run, the check that must stop it (empty: must pass)
 set cases {
@@ -23,6 +24,9 @@ set cases {
     {"release 1.3's cell figure" 348 4111 729057.0 "run 56" "utilisation"}
     {"die over the goal" 349 4123 712143.0 "run 71" "over the goal"}
     {"347 rows at 3:2" 347 4099 712143.0 "run 71" "utilisation"}
+}
+if {[info exists ::env(STOPS_CASES)]} {
+    set cases $::env(STOPS_CASES)
 }
 set status 0
 foreach case $cases {
