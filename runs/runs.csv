@@ -93,3 +93,11 @@ S1-S12,grt,not measured,not measured,not measured,1 to 141,not measured,not meas
 88m,metal,0.000,0.000,0.081,not measured,0,712083,38499,not measured,0.056,48.087,metal revision on run 88e: 11 spares; 33 nets; 2021 um; the old flag cone's inputs kept on their nets or on the nearest tie (first map: ties 252 um); SIGNOFF PASS dsf_metal and dsf_metal_160
 89,release,0.000,0.000,0.081,0,0,711502,38432,not measured,0.056,47.759,make signoff from a clean checkout of f46ad6a with an empty environment: SIGNOFF PASS dsf and dsf_160 (30 passed); dsf_eco; dsf_eco_160; dsf_metal and dsf_metal_160 (31 passed); every own check passes; exit 0; final DEFs identical to runs 88; 88e and 88m; 1694 s; make handoff 19 s
 90,drc,not measured,not measured,not measured,not measured,0,not measured,not measured,not measured,not measured,not measured,DRC with the kit's extra rules on run 89's three GDS files (signoff/dsf_extra_drc.toml): PASS; 0 markers in each; 961 to 967 s side by side
+91,final,0.000,0.000,0.078,3,0,724777,39448,2.081,1.728,not measured,derivative dsf_deep at 7.5 ns: first trial on 398 x 4701 sites with the base's floorplan rules; GRT 5 first and 3 after repairs (west lower mouth); 56.72% so the outline goes to 400 rows; port registers 154.3 um (fail; read at run 96); setup +0.395 ns
+92,final,0.000,0.000,0.093,1,0,730416,40076,1.600,1.273,not measured,derivative: 400 x 4725 sites from run 91's area; spares at run 91's places; GRT 0 first and 2/1/1 after repairs (east inner corner of the lower channel; west lower mouth); 56.32%; SRAM window 0.248 to 1.679 ns; port registers 154.7 um (fail)
+93,final,0.000,0.000,0.092,1,0,728360,39703,1.681,1.374,not measured,derivative: SRAM taps aimed at 0.95 ns; reached 0.515 to 0.811 ns; setup +0.539 ns; 56.26%; GRT 1 first and 1 after repairs; lead back to 0.5 ns
+94,global route,not measured,not measured,not measured,2,not measured,not measured,not measured,not measured,not measured,not measured,derivative: gap of three rows between the pairs; GRT 3 first and 2/2/2 after repairs at the west lower mouth
+95,global route,not measured,not measured,not measured,22,not measured,not measured,not measured,not measured,not measured,not measured,derivative: 24-row channels and a three-row gap; bottom banks' top edge on a gcell boundary; GRT 47 first and 33/37/22 after repairs
+96,final,0.000,0.000,0.102,0,0,724005,39360,2.475,1.827,not measured,derivative: 23-row channels and a three-row gap; GRT 0 first and 0 after every repair; 56.13%; setup +0.217 ns (packer); port registers 154.7 um (fail: pins grouped at the span's top)
+97,final,0.000,0.000,0.080,0,0,724076,39459,2.436,1.061,not measured,derivative: stream and write-channel pins spread over the span; port registers 78.7 um; ties 93.5 um; skew 0.217 ns; 56.13%; setup +0.478 ns; GRT 0 first and 0 after repairs
+98,final,0.000,0.000,0.080,0,0,724076,39459,2.436,1.061,not measured,derivative: run 97's source with comments changed; final DEF line for line run 97's; SRAM window 0.284 to 1.775 ns with leads 0.468 to 0.610 ns; largest A_DOUT load 0.00695 pF (bank 2 A_DOUT[57]); base rebuilt line for line
