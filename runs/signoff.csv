@@ -27,6 +27,21 @@ dsf_160,setup_slack_ns,0.184218
 dsf_160,synth_cells,29858
 dsf_160,timed_endpoints,35270
 dsf_160,wire_length_um,3.13386e+06
+dsf_deep,bench_held_sets,4
+dsf_deep,bench_set_cycles,941
+dsf_deep,bench_short_set_cycles,1029
+dsf_deep,cell_area_um2,724076
+dsf_deep,core_area_um2,3.42922e+06
+dsf_deep,die_area_um2,3.59256e+06
+dsf_deep,excepted_endpoints,0
+dsf_deep,exceptions,4
+dsf_deep,hold_slack_ns,0.079801
+dsf_deep,period_ns,7.5
+dsf_deep,power_mw,42.5753
+dsf_deep,setup_slack_ns,0.478161
+dsf_deep,synth_cells,30054
+dsf_deep,timed_endpoints,35404
+dsf_deep,wire_length_um,3.41951e+06
 dsf_eco,bench_pressure_set_cycles,929
 dsf_eco,bench_set_cycles,935
 dsf_eco,bench_short_set_cycles,1039
