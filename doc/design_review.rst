@@ -598,6 +598,91 @@ reviewed against release 1.4's layouts before any change was made.
        6 in trial run 86 before the zones beyond the mouth halos) and the
        sign-off's routing check
 
+Derivative with 512-word banks
+------------------------------
+
+The plan of release 1.6 (the derivative ``dsf_deep``: eight 512-word banks,
+four slots, 133 MHz alone, with the released revisions unchanged) was reviewed
+against the requirements, release 1.5 and the views of both SRAMs before any
+change was made. No fault was found in four-slot operation itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DV-01
+     - The derivative lies outside the requirements as written, which fix
+       eight 256x64 banks holding two sub data sets, one design, and the
+       urgent-row ECO.
+     - serious
+     - No change to the base, which meets the requirements as written and
+       stays as released. The derivative is a parameter set of the one design
+       with its own sign-off level, specified beside the base, carrying the
+       base function; no ECO or metal revision of it is made in this release.
+     - the specification's section Derivative with 512-word banks; the
+       README's revisions table; ``signoff/dsf_deep.toml``
+   * - DV-02
+     - A generate block choosing the macro by depth, a wider slot index at two
+       slots, or the base's outline, floorplan and pin scripts holding the
+       derivative's figures would change the base netlist and make its
+       size-down list and the ECO's frozen exceptions stale.
+     - serious
+     - The macro is chosen by the define ``DSF_DEEP`` inside the bank wrapper
+       and the address width by the slot count, with no new scope; the slot
+       index stays one bit at two slots; the derivative's flow settings stand
+       in ``flow/deep`` and the shared scripts read them with the base's
+       values as defaults.
+     - runs 91 to 98 and the release run in the run record: the synthesized
+       netlists of the base, ECO and metal revisions text-identical to release
+       1.5's, both patches applying with no fuzz, and the final layouts line
+       for line those of runs 88, 88e and 88m
+   * - DV-03
+     - Stream and write-channel pins spread over the lower quarter of a
+       400-row die reach above the bottom banks, and their registers move
+       beyond the port check's 150 um.
+     - serious
+     - The spans run from 20 um to two rows below the bottom banks' placed
+       lower edge, one equal share a pin; the floorplan step stops on a pin
+       above that edge.
+     - ``tests/layout`` port registers on run 98 (78.7 um; 154.7 um in run 96
+       with the pins in one group); ``tests/floorplan/stops_deep.sh``
+       (``wch_valid`` beside bank 7 fails)
+   * - DV-04
+     - Under the wrapper every name gains ``u_dsf.``: the bank output
+       exception matches nothing and the window and loop scripts find no bank
+       pins.
+     - minor
+     - The derivative has its own bank-output exception,
+       ``u_dsf.u_buffer.*.u_macro/A_DOUT*``, whose reason cites the load
+       measured on its layout, and the scripts take the prefix.
+     - ``signoff/dsf_deep_bank_pins.toml`` (0.00695 pF on run 98); the
+       sign-off's electrical check of ``dsf_deep``; ``runs/sram_window.py``
+       and ``runs/loop_slack.py`` on run 98
+   * - DV-05
+     - A new case folder or figure in the testbench's patched lines makes the
+       ECO and metal patches fail or apply with fuzz, and the base's bench
+       result changes.
+     - minor
+     - The case folder comes by ``+cases=`` and the new code is only added
+       lines clear of the patches' lines and context; the base's function
+       sign-off is run again.
+     - both patches apply with no fuzz and the patched testbench differs from
+       release 1.5's patched one by added lines alone; the base's function
+       checks recorded again in the run record
+   * - DV-06
+     - The larger banks raise the workload's SRAM power from 7.46 mW to about
+       10.0 mW, so the derivative would miss the 133 MHz grade's 42.0 mW goal.
+     - serious
+     - The derivative's goal is at most 44.5 mW on the same workload and
+       corner, stated in the specification and set in its locked limits.
+     - the sign-off's power check of ``dsf_deep``, by class beside the base's
+       in the README
+
 Suspected cases
 ---------------
 

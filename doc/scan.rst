@@ -213,6 +213,80 @@ so its chains are the ECO revision's (``build/metal/final/chains.txt``), and
 ``make signoff`` runs the shift and four-state simulations on its netlist too.
 In runs 43, 44e and 46m both passed.
 
+Derivative with 512-word banks
+------------------------------
+
+The derivative ``dsf_deep_top`` (*Porirua-DSF data set formatter*, section
+Derivative with 512-word banks) has the base's scan ports, shift mode and
+rules. Shift runs with ``scan_en`` and ``test_mode`` at 1 and core_clk at 40
+ns, and the swap and stitch scripts run unchanged on its netlist, whose names
+carry the wrapper's prefix ``u_dsf.``. The four slots add flops, and the eight
+chains of run 98 hold 6,121 of them (``build/deep/final/chains.txt``). The 92
+spare flops stay outside the chains, as in the base.
+
+.. list-table:: Chains of the derivative, run 98
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - lockup latches
+   * - 0
+     - 765
+     - 0
+   * - 1
+     - 765
+     - 0
+   * - 2
+     - 765
+     - 0
+   * - 3
+     - 765
+     - 0
+   * - 4
+     - 765
+     - 1
+   * - 5
+     - 765
+     - 0
+   * - 6
+     - 766
+     - 0
+   * - 7
+     - 765
+     - 0
+
+The 86 cfg_clk flops again come first in chain 4, and its one lockup latch,
+``scan_lockup_4_0``, stands between ``u_dsf.u_csr.s_axil_rdata[9]`` and
+``u_dsf.u_packer.records[17]``. The final netlist holds no other cell named
+``scan_lockup_*``. Both reset synchronisers lie in chain 3.
+
+The shift and four-state simulations take the derivative's netlist when
+``DEEP=1`` is set, which defines ``DSF_DEEP`` so that the testbench instantiates
+``dsf_deep_top``:
+
+.. code-block:: text
+
+   DEEP=1 tests/scan/scan_shift.sh build/deep/final/dsf_deep_top.v build/deep/final/chains.txt
+   DEEP=1 tests/xprop/four_state.sh build/deep/final/dsf_deep_top.v
+
+The CI runs the shift simulation on the placed netlist
+``build/deep/gplace/dsf_deep_top.v`` and the four-state check on the
+synthesized one, and ``make signoff`` runs both on the final netlist. The checks
+and their pass criteria are the base's (section Checks). On run 98's final
+netlist the shift simulation passed, with every chain returning its pattern
+after exactly its length, and the four-state check passed, with every control
+output known for 48 cycles after reset.
+
+The sign-off's slack group times the shift mode at the three corners. On run 98
+its worst shift hold slack is +0.080 ns at the fast corner, at the scan input of
+``u_dsf.u_buffer.g_bank[6].u_bank.read_issued``, and the path from
+``scan_lockup_4_0`` to the flop behind it keeps more than 19 ns of setup slack.
+
+The derivative has no ECO or metal revision, and no change is made to its
+chains after the layout. What the section Not covered leaves out applies to the
+derivative too, and its 512-word banks, like the base's banks, are outside the
+chains with their BIST ports tied off.
+
 Not covered
 -----------
 
