@@ -37,7 +37,8 @@
       "+test=length_tlast",
       "+test=flush",
       "+test=apply_sets",
-      "+test=random_mix"
+      "+test=random_mix",
+      "+test=held_sets"
     ]
   },
   "spec": "doc/spec.rst",

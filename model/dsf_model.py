@@ -28,7 +28,9 @@ REG_SET_START = 0x08
 REG_ROTATION_START = 0x0C
 REG_CREDIT_LIMIT = 0x10
 REG_STATUS = 0x14
-ID_VALUE = 0x44534631
+# ID of the base revision and of the four-slot derivative
+ID_VALUES = {2: 0x44534631, 4: 0x44534634}
+SLOT_COUNTS = tuple(ID_VALUES)
 
 # beats in flight at or below which the urgent flag sets
 ECO_THRESHOLD = 3
@@ -168,7 +170,8 @@ class ClockControl:
 # control registers on cfg_clk
 
 class Csr:
-    def __init__(self):
+    def __init__(self, slots=2):
+        self.block_id = ID_VALUES[slots]
         self.reset()
 
     def reset(self):
@@ -187,7 +190,7 @@ class Csr:
 
     def read_value(self, address, core_in_reset, status):
         table = {
-            REG_ID: ID_VALUE,
+            REG_ID: self.block_id,
             REG_CONTROL: 0,
             REG_SET_START: self.set_start,
             REG_ROTATION_START: self.rotation_start,
@@ -419,7 +422,7 @@ Contest = collections.namedtuple("Contest", "cycle bank limit pending urgent dec
 
 
 class Core:
-    def __init__(self, columns, eco=False, metal=False):
+    def __init__(self, columns, eco=False, metal=False, slots=2):
         # the metal revision is the ECO revision with its own threshold and the flag in STATUS
         self.eco = eco or metal
         self.metal = metal
@@ -427,7 +430,8 @@ class Core:
         self.contests = []
         self.lanes = columns // 6
         self.passes = (GROUPS + self.lanes - 1) // self.lanes
-        self.sram = [[0] * 256 for _ in range(8)]
+        self.slots = slots
+        self.sram = [[0] * (ROWS * slots) for _ in range(8)]
         self.dout = [0] * 8
         self.read_data = [0] * 8
         self.row_buffer = [0] * 8
@@ -459,8 +463,8 @@ class Core:
         self.set_number = 0
         self.next_set = 0
         self.next_rotation = 0
-        self.slot_rotation = [0, 0]
-        self.slot_state = [FREE, FREE]
+        self.slot_rotation = [0] * self.slots
+        self.slot_state = [FREE] * self.slots
         self.pointer = [ROW] * 8
         self.read_issued = [0] * 8
         self.encoding = 0
@@ -478,7 +482,7 @@ class Core:
         self.parity_bank = [0] * lanes
         self.parity_slot = 0
         self.parity_groups = 0
-        self.parity_ready = [0, 0]
+        self.parity_ready = [0] * self.slots
         self.rs_state = [[[0] * 16 for _ in range(6)] for _ in range(lanes)]
         self.handoff = [[] for _ in range(lanes)]
         self.row_active = 0
@@ -671,11 +675,12 @@ class Core:
         go = 0
         if action["valid"]:
             go = self.acc_bits + push <= ACC_BITS
+            # this set's slot or, across the set's end, the next one
             if go and push:
                 if not self.open:
                     go = self.slot_state[self.push_slot] == FREE
                 elif self.fill + push > SET_BITS:
-                    go = self.slot_state[1 - self.push_slot] == FREE
+                    go = self.slot_state[(self.push_slot + 1) % self.slots] == FREE
         slot_state_next = list(self.slot_state)
         slot_rotation_next = list(self.slot_rotation)
         open_next = self.open
@@ -713,10 +718,10 @@ class Core:
                     elif total == SET_BITS:
                         fill_next = 0
                         open_next = 0
-                        push_slot_next = 1 - self.push_slot
+                        push_slot_next = (self.push_slot + 1) % self.slots
                     else:
                         fill_next = total - SET_BITS
-                        push_slot_next = 1 - self.push_slot
+                        push_slot_next = (self.push_slot + 1) % self.slots
                         opened = push_slot_next
         if opened is not None:
             slot_state_next[opened] = FILLING
@@ -753,7 +758,7 @@ class Core:
                 write_bank_next = (self.write_bank + 1) % 8
             if self.write_index == SET_WORDS - 1:
                 slot_state_next[self.write_slot] = CLOSED
-                write_slot_next = 1 - self.write_slot
+                write_slot_next = (self.write_slot + 1) % self.slots
                 write_index_next = 0
             else:
                 write_index_next = self.write_index + 1
@@ -781,7 +786,7 @@ class Core:
         elif all_idle:
             if self.pass_index == self.passes - 1:
                 encoding_next = 0
-                encode_slot_next = 1 - self.encode_slot
+                encode_slot_next = (self.encode_slot + 1) % self.slots
             else:
                 pass_next = self.pass_index + 1
                 start_pass = pass_next
@@ -871,7 +876,7 @@ class Core:
             hold_next = 3
             if self.row == ROWS - 1:
                 row_next = 0
-                read_slot_next = 1 - self.read_slot
+                read_slot_next = (self.read_slot + 1) % self.slots
                 slot_state_next[self.read_slot] = FREE
                 parity_ready_next[self.read_slot] = 0
             else:
@@ -1061,11 +1066,11 @@ class Result:
                          and all(until <= bench.case.last_cycle for until in resets))
 
 
-def simulate(case, columns, trace=None, eco=False, metal=False):
+def simulate(case, columns, trace=None, eco=False, metal=False, slots=2):
     bench = Bench(case)
     clocks = ClockControl()
-    csr = Csr()
-    core = Core(columns, eco, metal)
+    csr = Csr(slots)
+    core = Core(columns, eco, metal, slots)
     beats = []
     grants = []
     checks = []
@@ -1212,6 +1217,8 @@ def main():
     parser = argparse.ArgumentParser(description="cycle-accurate model of the formatter")
     parser.add_argument("case", help="case folder with config.memh, beats.memh and ops.memh")
     parser.add_argument("--columns", type=int, default=12, choices=(6, 12, 18))
+    parser.add_argument("--slots", type=int, default=2, choices=SLOT_COUNTS,
+                        help="sub data set slots (4 for the derivative)")
     parser.add_argument("--out", help="folder for the expected traces (default: the case folder)")
     parser.add_argument("--eco", action="store_true", help="urgent row reads of the ECO revision")
     parser.add_argument("--metal", action="store_true",
@@ -1220,7 +1227,9 @@ def main():
     arguments = parser.parse_args()
 
     case = Case(arguments.case)
-    result = simulate(case, arguments.columns, eco=arguments.eco, metal=arguments.metal)
+    if arguments.slots != 2 and (arguments.eco or arguments.metal):
+        parser.error("the ECO and metal revisions have two slots")
+    result = simulate(case, arguments.columns, eco=arguments.eco, metal=arguments.metal, slots=arguments.slots)
     beats = result.beats
     grants = result.grants
     checks = result.checks

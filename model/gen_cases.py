@@ -19,9 +19,10 @@ APPLY, FLUSH = 1, 2
 
 
 class Stimulus:
-    def __init__(self, seed, delay=4):
+    def __init__(self, seed, delay=4, slots=2):
         self.random = random.Random(seed)
         self.delay = delay
+        self.slots = slots
         self.beats = []
         self.ops = []
         self.checks = []
@@ -68,10 +69,13 @@ class Stimulus:
         model.write_memh(os.path.join(folder, "beats.memh"), self.beats, GENERATOR)
         model.write_memh(os.path.join(folder, "ops.memh"), sorted(self.ops, key=lambda op: op[0]), GENERATOR)
 
+    def simulate(self, folder, columns, **options):
+        return model.simulate(model.Case(folder), columns, slots=self.slots, **options)
+
 
 def run(stimulus, folder, last_cycle, columns, eco=False, metal=False, trace=None):
     stimulus.save(folder, last_cycle)
-    return model.simulate(model.Case(folder), columns, trace=trace, eco=eco, metal=metal)
+    return stimulus.simulate(folder, columns, trace=trace, eco=eco, metal=metal)
 
 
 def last_beat_of_set(beats, count):
@@ -110,7 +114,7 @@ def access_after_reset(release, beat_cycle):
 def handshake_edge(s, columns, folder, cycle, address):
     # cfg_clk edge that accepts the first write to address from cycle on
     s.save(folder, 20000)
-    writes = model.simulate(model.Case(folder), columns).writes
+    writes = s.simulate(folder, columns).writes
     return min(edge for edge, to, _, _, _ in writes if to == address and edge > cycle)
 
 
@@ -234,7 +238,7 @@ def credit_stall_case(s, columns, folder):
     # the apply is moved until a row holds reserved credits when it acts
     base = 1500
     for offset in range(0, 40):
-        trial = Stimulus(0, s.delay)
+        trial = Stimulus(0, s.delay, s.slots)
         trial.beats = list(s.beats)
         trial.ops = list(s.ops)
         trial.write(base + offset, CREDIT_LIMIT, 8)
@@ -246,7 +250,7 @@ def credit_stall_case(s, columns, folder):
                 seen.setdefault("reserved", core.reserved)
 
         trial.save(folder, 1700)
-        model.simulate(model.Case(folder), columns, trace=watch)
+        trial.simulate(folder, columns, trace=watch)
         if seen.get("reserved", 0) > 0:
             break
     s.write(base + offset, CREDIT_LIMIT, 8)
@@ -358,11 +362,11 @@ def flush_case(s, columns, folder):
             seen.setdefault("across", cycle)
 
     s.save(folder, 6000)
-    model.simulate(model.Case(folder), columns, trace=watch)
+    s.simulate(folder, columns, trace=watch)
     s.write(seen["header"] + 10, CONTROL, FLUSH)
     seen.clear()
     s.save(folder, 6000)
-    model.simulate(model.Case(folder), columns, trace=watch)
+    s.simulate(folder, columns, trace=watch)
     if "across" not in seen:
         raise SystemExit(f"{folder}: no flush is pending across the end of a set in mid-record")
     return 4
@@ -409,20 +413,315 @@ def random_mix_case(s):
     return 2
 
 
+# slots held, stream stops and slot wraps, from the model's state
+
+# a stream stop is s_axis_tready low for this many cycles or more; at full rate it falls for a
+# cycle or two at a time
+STOP_CYCLES = 100
+
+
+class SlotWatch:
+    def __init__(self, slots):
+        self.slots = slots
+        self.held = {}
+        self.ready = set()
+        self.sending = set()
+        self.stops = []
+        self.flushes = []
+        self.applies = []
+        self.loads = []
+        self.core_resets = []
+        self.cfg_resets = []
+        self.wraps = {"packer": [], "encoder": [], "reader": []}
+        self.spread = 0
+        self.bank_spread = []
+        self.low_from = None
+        self.previous = None
+
+    def __call__(self, cycle, core, csr, levels):
+        running = levels["core_rst_sync_n"]
+        held = sum(state != model.FREE for state in core.slot_state)
+        self.held[cycle] = held
+        if core.tready:
+            self.ready.add(cycle)
+        if core.wch_valid:
+            self.sending.add(cycle)
+
+        # stops, with the slots held in their first cycle
+        if not core.tready and self.low_from is None:
+            self.low_from = (cycle, held)
+        elif core.tready and self.low_from is not None:
+            if cycle - self.low_from[0] >= STOP_CYCLES:
+                self.stops.append((self.low_from[0], cycle, self.low_from[1]))
+            self.low_from = None
+
+        # parity writes, packer writes and row reads on three slots, then in one bank
+        if running and core.word_valid and core.row_active:
+            if any(core.parity_active) and len({core.parity_slot, core.write_slot, core.read_slot}) == 3:
+                self.spread += 1
+            for bank in range(8):
+                if core.write_bank != bank or (core.fetched >> bank) & 1:
+                    continue
+                encoder = set()
+                for lane in range(core.lanes):
+                    if core.column_active[lane] and core.column_bank[lane] == bank:
+                        encoder.add(core.encode_slot)
+                    if core.parity_active[lane] and core.parity_bank[lane] == bank:
+                        encoder.add(core.parity_slot)
+                if encoder - {core.write_slot, core.read_slot} and core.write_slot != core.read_slot:
+                    self.bank_spread.append(cycle)
+
+        # commands that reach the core
+        live = running and levels["cfg_tick"] and not levels["cfg_rst_warn"]
+        if live and csr.cmd_flush:
+            self.flushes.append((cycle, held, core.open))
+        if live and csr.cmd_apply:
+            self.applies.append((cycle, held))
+
+        previous = self.previous
+        if previous is not None:
+            if previous["running"] and not running:
+                self.core_resets.append((cycle, previous["held"]))
+            if previous["cfg"] and not levels["cfg_rst_sync_n"]:
+                self.cfg_resets.append(cycle)
+            if previous["running"] and running:
+                if core.limit != previous["limit"]:
+                    self.loads.append((cycle, core.limit))
+                pointers = {"packer": core.write_slot, "encoder": core.encode_slot, "reader": core.read_slot}
+                for unit, slot in pointers.items():
+                    if previous[unit] == self.slots - 1 and slot == 0:
+                        self.wraps[unit].append(cycle)
+        self.previous = {"running": running, "cfg": levels["cfg_rst_sync_n"], "held": held, "limit": core.limit,
+                         "packer": core.write_slot, "encoder": core.encode_slot, "reader": core.read_slot}
+
+    def open_stop(self, last_cycle):
+        # a stop that lasts to the end of the run
+        if self.low_from is not None and last_cycle + 1 - self.low_from[0] >= STOP_CYCLES:
+            return self.low_from[0], None, self.low_from[1]
+        return None
+
+    def traffic(self, first, last, offers):
+        # stream beats taken and output beats sent in cycles first to last
+        cycles = range(first, last + 1)
+        taken = sum(1 for cycle in cycles if cycle in offers and cycle in self.ready)
+        sent = sum(1 for cycle in cycles if cycle in self.sending)
+        return taken, sent
+
+
+def watched(s, folder, columns, last_cycle):
+    watch = SlotWatch(s.slots)
+    s.save(folder, last_cycle)
+    result = s.simulate(folder, columns, trace=watch)
+    return watch, result
+
+
+def chain(*watches):
+    def watch(cycle, core, csr, levels):
+        for each in watches:
+            each(cycle, core, csr, levels)
+    return watch
+
+
+def stall_until_held(s, folder, columns, start, dwell):
+    # a credit stall from start that ends dwell cycles after the stream stops with every slot held
+    s.stall(start, 30000)
+    watch, _ = watched(s, folder, columns, start + 1100 * (s.slots + 1))
+    s.ops.pop()
+    stop = watch.open_stop(start + 1100 * (s.slots + 1))
+    if stop is None or stop[2] != s.slots:
+        raise SystemExit(f"{folder}: the stream does not stop with {s.slots} slots held during the stall")
+    s.stall(start, stop[0] + dwell - start)
+    return stop[0] + dwell
+
+
+def held_stop(slots, stall_end, prefix):
+    # the stream stops once during the stall, with every slot holding a set and none of them sent,
+    # and resumes after the stall
+    # (seen to fail with the stall of held_sets cut to 300 cycles)
+    def check(result):
+        watch = result.watch
+        stops = watch.stops
+        if len(stops) != 1:
+            return [f"{len(stops)} stream stops of {STOP_CYCLES} cycles or more, one is needed"]
+        first, resume, held = stops[0]
+        errors = []
+        if held != slots:
+            errors.append(f"the stream stops in cycle {first} with {held} slots held, not {slots}")
+        if resume <= stall_end:
+            errors.append(f"the stream resumes in cycle {resume}, before the stall ends in cycle {stall_end}")
+        sent = last_beat_of_set(result.beats, 1)
+        if sent is not None and sent < first:
+            errors.append(f"a sub data set is sent completely in cycle {sent}, before the stream stops")
+        print(f"{prefix}: stream stops in cycle {first} with {held} slots held, stall ends in cycle "
+              f"{stall_end}, stream resumes in cycle {resume}")
+        return errors
+    return check
+
+
+def held_sets_case(s, columns, folder):
+    # Records at full rate and a credit stall from the middle of the first set's data rows. The stall
+    # ends 300 cycles after the stream stops, so the held sets are counted on a long stop.
+    s.records(int((s.slots + 2) * SET_BYTES), 64, 512)
+    stall_end = stall_until_held(s, folder, columns, 1200, 300)
+    s.read(stall_end - 100, STATUS)
+    s.read(stall_end - 100, CREDITS)
+    s.checks.append(held_stop(s.slots, stall_end, "held_sets"))
+    return s.slots
+
+
+def slot_limits_case(s, columns, folder):
+    s.records(int(13 * SET_BYTES), 64, 512)
+
+    # all slots held behind a credit stall, with a credit-limit load while they wait
+    stall_end = stall_until_held(s, folder, columns, 1200, 200)
+    apply_at = stall_end - 500
+    s.write(apply_at, CREDIT_LIMIT, 20)
+    s.write(apply_at, CONTROL, APPLY)
+    s.read(apply_at + 4, STATUS)
+    s.read(stall_end + 100, CREDITS)
+
+    # a flush with three slots held, one of them filling
+    watch, result = watched(s, folder, columns, stall_end + 3000)
+    s.read(last_beat_of_set(result.beats, 1) + 20, SETS_SENT)
+    candidates = [cycle for cycle in range(stall_end, stall_end + 3000)
+                  if watch.held[cycle] == 3 and cycle >= stall_end + 200]
+    for flush_at in candidates[:200]:
+        s.write(flush_at, CONTROL, FLUSH)
+        watch, _ = watched(s, folder, columns, flush_at + 40)
+        if watch.flushes and watch.flushes[-1][1:] == (3, 1):
+            break
+        s.ops.pop()
+    else:
+        raise SystemExit(f"{folder}: no FLUSH acts with three slots held")
+    s.read(flush_at + 20, STATUS)
+
+    # a cfg reset while beats go in and out
+    cfg_at = flush_at + 700
+    s.cfg_reset(cfg_at, 10)
+    s.read(cfg_at + 2, STATUS)
+    s.read(cfg_at + 10, CREDIT_LIMIT)
+    s.read(cfg_at + 10, ROTATION_START)
+    s.read(cfg_at + 10, SET_NUMBER)
+
+    # After the second wrap of the row reader a second stall holds every slot again. It ends
+    # shortly before a core reset, so beats leave and the host streams when the reset falls.
+    watch, _ = watched(s, folder, columns, 16000)
+    if len(watch.wraps["reader"]) < 2:
+        raise SystemExit(f"{folder}: the row reader wraps {len(watch.wraps['reader'])} times")
+    second_start = watch.wraps["reader"][1] + 20
+    s.stall(second_start, 30000)
+    watch, _ = watched(s, folder, columns, second_start + 3000)
+    s.ops.pop()
+    full = min(cycle for cycle in range(second_start, second_start + 3000) if watch.held[cycle] == s.slots)
+    second_end = full + 40
+    s.stall(second_start, second_end - second_start)
+    watch, result = watched(s, folder, columns, second_end + 300)
+    reset_at = min(cycle for cycle in range(second_end + 20, second_end + 300)
+                   if watch.held[cycle] == s.slots and cycle in watch.sending and cycle in result.offers)
+    length = 24
+    release = reset_at + length
+    s.core_reset(reset_at, length)
+    s.read(reset_at + 1, STATUS)
+    s.read(release, RECORDS)
+    s.read(release + 40, CREDITS)
+    s.checks.append(access_after_reset(release, release + 1))
+    s.checks.append(slot_scenarios(s.slots, stall_end, apply_at, reset_at, cfg_at))
+
+    # one whole set after the reset
+    sets = sum(1 for count in range(1, 20) if (last_beat_of_set(result.beats, count) or reset_at) < reset_at)
+    return sets + 1
+
+
+def slot_scenarios(slots, stall_end, apply_at, reset_at, cfg_at):
+    # (seen to fail with the FLUSH of slot_limits moved 1,000 cycles earlier)
+    def check(result):
+        watch = result.watch
+        errors = []
+        facts = []
+
+        # stall with every slot held
+        stops = [stop for stop in watch.stops if stop[0] < stall_end]
+        if not stops or stops[0][2] != slots or stops[0][1] <= stall_end:
+            errors.append(f"no stream stop with {slots} slots held that outlasts the stall ending in cycle {stall_end}")
+        else:
+            facts.append(f"stream stops in cycle {stops[0][0]} with {stops[0][2]} slots held, resumes in cycle "
+                         f"{stops[0][1]} after the stall ends in cycle {stall_end}")
+
+        # credit-limit load while sets are held
+        applies = [entry for entry in watch.applies if entry[0] >= apply_at and entry[0] < stall_end]
+        loads = [entry for entry in watch.loads if entry[1] == 20]
+        if not applies or applies[0][1] < 2 or not loads or loads[0][0] < stall_end:
+            errors.append("no credit-limit load of 20 that waits for the stall with sets held")
+        else:
+            facts.append(f"APPLY acts in cycle {applies[0][0]} with {applies[0][1]} slots held, the limit of 20 "
+                         f"loads in cycle {loads[0][0]}")
+
+        # flush with three slots held
+        flushes = [entry for entry in watch.flushes if entry[1] == 3 and entry[2]]
+        if not flushes:
+            errors.append("no FLUSH acts with three slots held and one of them open")
+        else:
+            facts.append(f"FLUSH acts in cycle {flushes[0][0]} with 3 slots held")
+
+        # cfg reset in mid-traffic
+        if not watch.cfg_resets:
+            errors.append("no cfg reset")
+        else:
+            taken, sent = watch.traffic(cfg_at, cfg_at + 12, result.offers)
+            if not taken or not sent:
+                errors.append(f"cfg reset in cycle {cfg_at} with {taken} stream beats taken and {sent} beats sent")
+            else:
+                facts.append(f"cfg reset in cycles {cfg_at} to {cfg_at + 9}, {taken} stream beats taken and "
+                             f"{sent} beats sent meanwhile")
+
+        # core reset with every slot held
+        resets = [entry for entry in watch.core_resets if entry[0] > reset_at]
+        if not resets or resets[0][1] != slots:
+            errors.append(f"core reset in cycle {reset_at} without {slots} slots held")
+        else:
+            taken, sent = watch.traffic(reset_at - 8, reset_at, result.offers)
+            if not taken or not sent:
+                errors.append(f"core reset in cycle {reset_at} with {taken} stream beats taken and {sent} beats sent "
+                              f"in the eight cycles before it")
+            facts.append(f"core reset in cycle {reset_at} with {resets[0][1]} slots held, {taken} stream beats taken "
+                         f"and {sent} beats sent in the eight cycles before it")
+
+        # Contention that two slots cannot give: the protocol model at four slots found a parity
+        # word waiting longer when the packer, the encoder and the row reader are on different slots.
+        if not watch.spread or not watch.bank_spread:
+            errors.append(f"{watch.spread} cycles with parity writes, packer writes and row reads on three slots, "
+                          f"{len(watch.bank_spread)} of them meeting in one bank")
+        else:
+            facts.append(f"parity writes, packer writes and row reads on three slots in {watch.spread} cycles, "
+                         f"and an encoder request meets a packer write and a row read of two other slots in one "
+                         f"bank in cycles {', '.join(map(str, watch.bank_spread))}")
+
+        # slot ring wraps before the core reset
+        for unit, cycles in watch.wraps.items():
+            early = [cycle for cycle in cycles if cycle < reset_at]
+            if len(early) < 2:
+                errors.append(f"the {unit} wraps from slot {slots - 1} to 0 {len(early)} times")
+            facts.append(f"{unit} wraps from slot {slots - 1} to 0 in cycles {', '.join(map(str, early))}")
+        for fact in facts:
+            print(f"slot_limits: {fact}")
+        return errors
+    return check
+
+
 # cases of the ECO revision only
 
 def slot_closes(s, columns, folder, last_cycle, metal=False):
     closes = []
-    previous = [model.FREE, model.FREE]
+    previous = [model.FREE] * s.slots
 
     def watch(cycle, core, csr, levels):
-        for slot in range(2):
+        for slot in range(s.slots):
             if core.slot_state[slot] == model.CLOSED and previous[slot] != model.CLOSED:
                 closes.append(cycle)
             previous[slot] = core.slot_state[slot]
 
     s.save(folder, last_cycle)
-    model.simulate(model.Case(folder), columns, trace=watch, eco=True, metal=metal)
+    s.simulate(folder, columns, trace=watch, eco=True, metal=metal)
     return closes
 
 
@@ -441,7 +740,7 @@ def urgent_limits_case(s, columns, folder, metal=False):
     # the move to 16 is placed where it acts during the fetch of a row whose flag changes a grant
     base = slot_closes(s, columns, folder, 2000, metal)[0] + 300
     for offset in range(300):
-        trial = Stimulus(0, s.delay)
+        trial = Stimulus(0, s.delay, s.slots)
         trial.beats = list(s.beats)
         trial.ops = list(s.ops)
         trial.write(base + offset, CREDIT_LIMIT, 16)
@@ -567,13 +866,13 @@ def judge(s, result):
     return complete, result.checks + errors
 
 
-def generate(name, folder, columns, eco=False, metal=False):
+def generate(name, folder, columns, eco=False, metal=False, slots=2):
     seeds = {"workload": 1, "short_records": 2, "core_reset": 3, "cfg_reset": 4, "credit_stall": 5,
              "csr_errors": 6, "length_tlast": 7, "flush": 8, "apply_sets": 9, "random_mix": 10,
-             "urgent_limits": 11, "credit_pressure": 12}
+             "urgent_limits": 11, "credit_pressure": 12, "held_sets": 13, "slot_limits": 14}
     delays = {"credit_stall": 6, "random_mix": 3, "urgent_limits": 20, "credit_pressure": 3}
     eco_only = name in ECO_CASES
-    s = Stimulus(seeds[name], delays.get(name, 4))
+    s = Stimulus(seeds[name], delays.get(name, 4), slots)
     if name == "workload":
         sets = workload(s)
     elif name == "short_records":
@@ -596,6 +895,10 @@ def generate(name, folder, columns, eco=False, metal=False):
         sets = urgent_limits_case(s, columns, folder, metal)
     elif name == "credit_pressure":
         sets = credit_pressure_case(s, metal)
+    elif name == "held_sets":
+        sets = held_sets_case(s, columns, folder)
+    elif name == "slot_limits":
+        sets = slot_limits_case(s, columns, folder)
     else:
         sets = random_mix_case(s)
 
@@ -605,7 +908,9 @@ def generate(name, folder, columns, eco=False, metal=False):
     if metal and not eco_only:
         last_cycle = run_on(s, folder, columns, last_cycle)
     samples = []
-    result = run(s, folder, last_cycle, columns, eco_only, metal, flag_samples(samples))
+    watch = SlotWatch(slots)
+    result = run(s, folder, last_cycle, columns, eco_only, metal, chain(flag_samples(samples), watch))
+    result.watch = watch
     s.ops = expect_status(sorted(s.ops, key=lambda op: op[0]), result.reads)
     if eco_only:
         threshold = model.METAL_THRESHOLD if metal else model.ECO_THRESHOLD
@@ -632,7 +937,9 @@ def generate(name, folder, columns, eco=False, metal=False):
         return not errors
 
     # the same stimulus in the ECO revision, whose STATUS reads must agree with those of ops.memh
-    urgent = model.simulate(model.Case(folder), columns, eco=True)
+    watch = SlotWatch(slots)
+    urgent = s.simulate(folder, columns, eco=True, trace=watch)
+    urgent.watch = watch
     write_traces(folder, urgent, "_eco")
     complete, urgent_errors = judge(s, urgent)
     if urgent.stream_index != len(s.beats) or not urgent.ops_done:
@@ -650,34 +957,50 @@ def generate(name, folder, columns, eco=False, metal=False):
 
 
 CASES = ["workload", "short_records", "core_reset", "cfg_reset", "credit_stall", "csr_errors",
-         "length_tlast", "flush", "apply_sets", "random_mix"]
+         "length_tlast", "flush", "apply_sets", "random_mix", "held_sets"]
 ECO_CASES = ["urgent_limits", "credit_pressure"]
+DEEP_CASES = CASES + ["slot_limits"]
 
 
 def main():
     parser = argparse.ArgumentParser(description="writes the test cases and their expected traces")
     parser.add_argument("names", nargs="*")
-    parser.add_argument("--root", help="folder of the cases (default: tests/cases, tests/cases_metal with --metal)")
+    parser.add_argument("--root", help="folder of the cases (default: tests/cases, tests/cases_metal with --metal, "
+                                       "tests/cases/deep with --slots 4)")
     parser.add_argument("--columns", type=int, default=12, choices=(6, 12, 18))
     parser.add_argument("--eco", action="store_true",
                         help="also the ECO revision's traces (*_eco.memh) and its own cases")
     parser.add_argument("--metal", action="store_true",
                         help="the metal revision's own set: stimulus, STATUS values and traces")
+    parser.add_argument("--slots", type=int, default=2, choices=model.SLOT_COUNTS,
+                        help="sub data set slots; 4 writes the cases of the derivative")
     arguments = parser.parse_args()
     if arguments.eco and arguments.metal:
         parser.error("--eco and --metal write different sets")
-    tests = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests")
-    root = arguments.root or os.path.join(tests, "cases_metal" if arguments.metal else "cases")
+    deep = arguments.slots != 2
     urgent = arguments.eco or arguments.metal
-    names = arguments.names or (CASES + ECO_CASES if urgent else CASES)
+    if deep and urgent:
+        parser.error("the derivative has no ECO or metal revision")
+    tests = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests")
+    if deep:
+        root = arguments.root or os.path.join(tests, "cases", "deep")
+    else:
+        root = arguments.root or os.path.join(tests, "cases_metal" if arguments.metal else "cases")
+    if deep:
+        names = arguments.names or DEEP_CASES
+    else:
+        names = arguments.names or (CASES + ECO_CASES if urgent else CASES)
     for name in names:
-        if name not in CASES + ECO_CASES:
+        if name not in DEEP_CASES + ECO_CASES:
             parser.error(f"unknown case {name}")
         if name in ECO_CASES and not urgent:
             parser.error(f"{name} is a case of the ECO revision and needs --eco or --metal")
+        if name not in CASES + ECO_CASES and not deep:
+            parser.error(f"{name} is a case of the derivative and needs --slots 4")
     good = True
     for name in names:
-        good &= generate(name, os.path.join(root, name), arguments.columns, arguments.eco, arguments.metal)
+        good &= generate(name, os.path.join(root, name), arguments.columns, arguments.eco, arguments.metal,
+                         arguments.slots)
     return 0 if good else 1
 
 

@@ -1,4 +1,6 @@
 const
+  -- run.sh also sets SLOTS to 4, the derivative's count
+  SLOTS: 2;
   BANKS: 4;
   LANES: 2;
   PASSES: 2;
@@ -16,7 +18,8 @@ const
 
   PACKER_WAIT: 3;
   COLUMN_WAIT: 4;
-  PARITY_WAIT: 4;
+  -- a fourth slot lets the packer write while the reader is on an older slot's parity rows
+  PARITY_WAIT: (SLOTS = 2) ? 4 : 5;
   ROW_WAIT: 3;
   MAX_WAIT: 15;
 
@@ -49,7 +52,7 @@ type
 
   parity_lane_t: record
     pending: boolean;
-    ahead: 0..1;
+    ahead: 0..SLOTS - 1;
     pass: pass_t;
     delay: 0..HANDOFF_DELAY;
     row: 0..PARITY_ROWS - 1;
@@ -59,13 +62,13 @@ var
   pointer: array [bank_t] of kind_t;
 
   packer: record
-    ahead: 0..2;
+    ahead: 0..SLOTS;
     word: 0..WORDS - 1;
     ready: boolean;
   end;
 
   encoder: record
-    ahead: 0..2;
+    ahead: 0..SLOTS;
     encoding: boolean;
     pass: pass_t;
     active: array [lane_t] of boolean;
@@ -101,7 +104,7 @@ var
 
 function PackerRequests(bank: bank_t): boolean;
 begin
-  return packer.ready & packer.ahead <= 1
+  return packer.ready & packer.ahead < SLOTS
          & (packer.word % BANKS + packer.word / BANKS) % BANKS = bank;
 end;
 
@@ -547,5 +550,5 @@ cover "last row held for earlier parity"
 cover "two rows leaving"
   !isundefined(leaving[1].phase);
 
-cover "both slots full"
-  packer.ahead = 2;
+cover "every slot full"
+  packer.ahead = SLOTS;

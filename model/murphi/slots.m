@@ -1,19 +1,22 @@
 const
-  DATA_ROWS: 2;
+  -- run.sh also sets SLOTS to 4, the derivative's count. Four slots run at a smaller
+  -- size, because the full size gives well over 50 million states.
+  SLOTS: 2;
+  DATA_ROWS: (SLOTS = 2) ? 2 : 1;
   PARITY_ROWS: 1;
-  ROWS: 3;
-  GROUPS: 2;
-  WORDS: 4;
-  BEATS: 5;
-  LOW_LIMIT: 5;
-  HIGH_LIMIT: 6;
-  INBOX: 4;
+  ROWS: DATA_ROWS + PARITY_ROWS;
+  GROUPS: (SLOTS = 2) ? 2 : 1;
+  WORDS: (SLOTS = 2) ? 4 : 2;
+  BEATS: (SLOTS = 2) ? 5 : 2;
+  LOW_LIMIT: BEATS;
+  HIGH_LIMIT: BEATS + 1;
+  INBOX: 2 * SLOTS;
 
   -- run.sh sets FAULT to 1..4 to show that each check catches its fault
   FAULT: 0;
 
 type
-  slot_t: 0..1;
+  slot_t: 0..SLOTS - 1;
   row_t: 0..ROWS - 1;
   group_t: 0..GROUPS - 1;
   credit_t: 0..HIGH_LIMIT;
@@ -261,7 +264,7 @@ begin
     packer.open := false;
     undefine packer.slot;
     undefine packer.words;
-    packer.next := 1 - slot;
+    packer.next := (slot + 1) % SLOTS;
     packer.padding := false;
 
     -- a flush taken in a record that runs on into the next slot stays pending
@@ -304,7 +307,7 @@ begin
     encoder.slot := message.slot;
     encoder.pass := 0;
     encoder.row := 0;
-    encoder.next := 1 - message.slot;
+    encoder.next := (message.slot + 1) % SLOTS;
   end;
   Pop(encoder_inbox);
 end;
@@ -368,7 +371,7 @@ begin
         error "unexpected slot close at the row reader";
       endif;
       reader.closed[message.slot] := true;
-      reader.next_close := 1 - message.slot;
+      reader.next_close := (message.slot + 1) % SLOTS;
     case PARITY_WRITTEN:
       if !reader.closed[message.slot] | reader.parity[message.slot] then
         error "unexpected parity message at the row reader";
@@ -432,7 +435,7 @@ ruleset g: group_t do
         Send(packer_inbox, SLOT_FREED, slot);
         reader.closed[slot] := false;
         reader.parity[slot] := false;
-        reader.slot := 1 - slot;
+        reader.slot := (slot + 1) % SLOTS;
         reader.row := 0;
       endif;
     endif;
@@ -455,7 +458,7 @@ begin
         expect_row := expect_row + 1;
       else
         expect_row := 0;
-        expect_slot := 1 - expect_slot;
+        expect_slot := (expect_slot + 1) % SLOTS;
       endif;
     endif;
 
@@ -547,7 +550,7 @@ invariant "packer and readers never share a slot"
       & (!handoff.full | handoff.slot != packer.slot));
 
 liveness "every set drains"
-  !packer.open & !packer.full & !packer.in_record & !packer.busy[0] & !packer.busy[1]
+  !packer.open & !packer.full & !packer.in_record & (forall s: slot_t do !packer.busy[s] end)
   & !encoder.active & !handoff.full & !reader.gathering & framer.count = 0
   & channel = 0 & !credits.load_pending
   & encoder_inbox.count = 0 & reader_inbox.count = 0 & packer_inbox.count = 0;
