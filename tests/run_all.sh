@@ -3,7 +3,7 @@
 # with its checks and equivalence proof, the early sign-off run on the placed layout (both at the
 # 160 MHz grade's constraints, which the layout is built to), the
 # project's own tests, and the function checks and grant traces of the ECO and metal revisions on
-# their patched copies.
+# their patched copies, and the same checks of the derivative dsf_deep at its one grade.
 # Each step counts once; the last line gives the totals.
 set -u
 cd "$(dirname "$0")/.."
@@ -48,6 +48,15 @@ step eco_grant_trace env ECO_RTL=build/eco/src/rtl tests/grant_trace/run.sh
 step metal_source make metal-source
 step metal_function signoff run signoff/dsf_metal.toml --only lock,design,bench --out build/signoff/ci-metal-function
 step metal_grant_trace env METAL_RTL=build/metal/src/rtl tests/grant_trace/run.sh
+step deep_function signoff run signoff/dsf_deep.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-deep-function
+step deep_grant_trace env DEEP=1 tests/grant_trace/run.sh
+step deep_flow make deep-ci-flow
+step deep_floorplan make deep-check-floorplan
+step deep_outline_stops tests/floorplan/stops_deep.sh
+step deep_early signoff run signoff/dsf_deep.toml --early build/deep/place/dsf_deep_top.def --out build/signoff/ci-deep-early
+step deep_scan_shift env DEEP=1 WORK=build/tests/scan_shift_deep tests/scan/scan_shift.sh build/deep/gplace/dsf_deep_top.v \
+    build/deep/orfs/results/ihp-sg13g2/dsf_deep/base/chains.txt
+step deep_four_state env DEEP=1 WORK=build/tests/four_state_deep tests/xprop/four_state.sh build/deep/synth/dsf_deep_top.v
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
