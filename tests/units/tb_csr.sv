@@ -30,6 +30,7 @@ module tb_csr;
   logic [31:0] set_start;
   logic [3:0]  rotation_start;
   logic [7:0]  credit_limit;
+  logic [31:0] block_id = 32'h4453_4631;
   logic [31:0] status = 32'h0000_000e;
   logic [31:0] set_number = 32'h1234_5678;
   logic [31:0] sets_sent = 32'h8765_4321;
