@@ -1,4 +1,5 @@
 name,figure,value
+dsf,bench_held_sets,2
 dsf,bench_set_cycles,941
 dsf,bench_short_set_cycles,1029
 dsf,cell_area_um2,711502
@@ -13,6 +14,7 @@ dsf,setup_slack_ns,1.43422
 dsf,synth_cells,29858
 dsf,timed_endpoints,35270
 dsf,wire_length_um,3.13386e+06
+dsf_160,bench_held_sets,2
 dsf_160,bench_set_cycles,941
 dsf_160,bench_short_set_cycles,1029
 dsf_160,cell_area_um2,711502
