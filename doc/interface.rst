@@ -201,7 +201,9 @@ A beat is sent in every cycle with ``wch_valid`` high. The channel must accept
 it. The formatter never has more beats in flight than the working credit limit.
 The channel returns one ``wch_credit`` pulse (high for one cycle) for each beat
 that it has freed, at most one a cycle. A pulse that arrives with no beat in
-flight is ignored.
+flight is ignored. ``wch_data`` changes only in a cycle with ``wch_valid``
+high and holds the last beat sent while ``wch_valid`` is low. It has no reset,
+so it is undefined until the first beat after power-up.
 
 AXI4-Lite slave
 ---------------
