@@ -1,5 +1,5 @@
-Runs 91 to 98: the derivative's layout
-=====================================
+Runs 91 to 101: the derivative
+==============================
 
 The derivative ``dsf_deep`` is the base's flow on its own netlist, outline and
 build folder: ``dsf_deep_top`` with the 512-word banks (784.48 x 191.34 um),
@@ -12,6 +12,36 @@ the sign-off's slack and electrical groups (``signoff run signoff/dsf_deep.toml
 --only slack,electrical``), read with ``runs/loop_slack.py --prefix u_dsf.
 --address-bits 9``. The routed repair runs with an empty list of cells to size
 down (``flow/deep/size_down.txt``).
+
+The base as released
+--------------------
+
+The derivative's RTL change gives the packer and the arbiter the slot count
+``SLOTS`` (default 2), passes the ``ID`` value to the control registers as a
+strap of the top, and takes the bank address width from the slot count; the
+512-word macro stands behind the define ``DSF_DEEP`` in the bank wrapper, so
+the base gains no scope. Synthesis of the base, the ECO revision and the metal
+revision from the changed sources gives netlists text-identical to release
+1.5's (``cmp`` against the netlists of runs 88, 88e and 88m, before any layout
+run of the derivative and again in runs 99 and 101). Both patches apply with no fuzz,
+with offsets of 1 to 10 lines, and the patched sources differ from release
+1.5's patched sources only by the derivative's lines. The testbench gained 274
+lines and lost none, clear of both patches' lines and context:
+
+- ``DSF_DEEP`` instantiates ``dsf_deep_top`` and expects ``ID`` 0x44534634
+  and four slots;
+- ``+cases=FOLDER`` names the folder of the case folders;
+- a new run ``held_sets`` prints ``FIGURE held_sets`` and checks the stream's
+  resume cycle, and the derivative's ``slot_limits`` run has checks of its own;
+- ``wch_data`` must hold between beats.
+
+The base's function checks were run again on the changed testbench, with
+``held_sets`` added to its runs, in the CI run on commit ``2b61b9b``: bench 14
+of 14, coverage 100% of lines and 99.1% of branches, mutants 29 of 30 and 19
+of 20 in control (the framer's ``turn[1]`` constant, proved equivalent in
+release 1.5, timed out this time; bank 3's row request never reset, as
+before), ``FIGURE held_sets 2``. The ECO and metal revisions' function checks
+(lock, design, bench) pass on their patched copies.
 
 First trial, run 91
 -------------------
@@ -270,3 +300,98 @@ the final DEF and the timer's default activity (156 mW, over three times the
 workload's), reads a worst drop of 0.67% on VDD and 0.72% on VSS. The port
 register check failed on runs 91 to 96 and was read only on run 96; no run
 before 97 is a candidate.
+
+Sign-off of run 98
+------------------
+
+``signoff run signoff/dsf_deep.toml --release`` on run 98 passed every check
+but the record, for which ``runs/signoff.csv`` had no row; ``--record`` in a
+run of its own wrote it:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 62 s
+   PASS  power        3 of 3 items passed, 217 s
+   PASS  lvs          10 of 10 items passed, 419 s
+   figures: bench_set_cycles=941 bench_short_set_cycles=1029 bench_held_sets=4 synth_cells=30054
+   die_area_um2=3.5926e+06 cell_area_um2=7.2408e+05 power_mw=42.575 setup_slack_ns=0.47816 hold_slack_ns=0.079801
+   SIGNOFF PASS dsf_deep: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its workload power is 42.575 mW against the goal of 44.5 mW, with the SRAMs at
+9.43 mW (the base's 7.46 mW) and the repair buffers at 6.89 mW (6.27 mW). The
+static IR drop is 0.14%. The mutants of the derivative's draw leave two
+survivors: ``|parity_done`` with bit 0 stuck at 1, which reloads the value
+``groups`` already holds (its proof ran out of time), and bank 2's read flag
+stuck at 1, which changes no output. Two others, ``row_final`` stuck at 1 and
+``s_axil_arready`` never reset, survived until ``slot_limits`` gained a
+``SETS_SENT`` read after the first set leaves and a ``STATUS`` read during
+the cfg reset.
+
+Release runs 99 and 101
+-----------------------
+
+Run 99 was ``make signoff`` from a clean checkout of ``2b61b9b`` with an empty
+home folder and no environment but ``PATH``. It rebuilt the three revisions and
+the derivative with final DEFs line for line those of runs 88, 88e, 88m and 98,
+and synthesized netlists of the three revisions text-identical to release
+1.5's. The base's sign-off at both grades then failed its record check alone,
+since the new ``held_sets`` run gives a figure that ``runs/signoff.csv`` did
+not hold:
+
+.. code-block:: text
+
+   FAIL  record       15 of 16 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_held_sets
+
+``--record`` with ``--only bench`` on the base at both grades added the figure
+(2) and left every other row as it was, and run 99 was stopped during the ECO
+revision's sign-off. Run 101 repeated it from a clean checkout of
+``c5901ca``.
+
+Run 101 is ``make signoff`` from a clean checkout of ``c5901ca``, with an empty
+home folder and no environment but ``PATH`` (36 minutes on the machine's 15
+cores). It rebuilt the four layouts, the final DEFs line for line those of
+runs 88, 88e, 88m and 98 and the three revisions' synthesized netlists
+text-identical to release 1.5's, and every configuration passed at its release
+bars with every own check:
+
+.. code-block:: text
+
+   SIGNOFF PASS dsf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dsf_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dsf_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_eco_160: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_metal: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_metal_160: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_deep: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS scan_shift: every chain returns the pattern after exactly its length
+   pass utilisation 56.13% (39459 cells of 724,076 um2 and 8 macros of 1,200,819 um2 in a core of 2268.00 x 1512.00 um)
+   pass io_registers worst stream 63.6 um, write channel 78.7 um, AXI4-Lite 52.8 um
+   pass ties 938 tie nets, longest 93.5 um (u_dsf.u_framer.words\[2\]\[39\]$_DFFE_PP__2622), bound 100 um
+   pass grid_pattern TopMetal1 VDD 3.0 um every 75.60 um, VSS 3.0 um every 75.60 um, 401 follow-pins for 400 rows, 10 Metal5 straps at 20.00 um over the first of 8 banks
+   exit 0
+
+The base's mutants come to 29 of 30 and 19 of 20 (the framer's ``turn[1]``
+constant survives, its proof having run out of time), the ECO and metal
+revisions' to 30 of 30 and 19 of 20, and the derivative's to 29 of 30 and 19 of
+20. ``make handoff`` on the same checkout wrote the views of all four in 28 s;
+the derivative's are ``dsf_deep_top.gds``, ``.lef`` (2,329.44 x 1,542.24 um),
+``_slow.lib``, ``_fast.lib``, ``_typ.lib`` (each corner in a session of its
+own), ``.v``, ``.spef``, ``dsf_deep_top_func_133.sdc`` and
+``dsf_deep_top_shift.sdc``.
+
+DRC with the extra rules, run 100
+---------------------------------
+
+``signoff run signoff/dsf_deep_extra_drc.toml --only drc`` on run 98's GDS,
+whose layout runs 99 and 101 rebuilt line for line, ran the kit's 862 rule categories in
+1,018 s and found no marker (the GDS carries its own write date, so its bytes
+differ from those runs'). Density was not checked, and the SRAMs are the kit's
+black boxes.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1018 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+

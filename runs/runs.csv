@@ -101,3 +101,6 @@ S1-S12,grt,not measured,not measured,not measured,1 to 141,not measured,not meas
 96,final,0.000,0.000,0.102,0,0,724005,39360,2.475,1.827,not measured,derivative: 23-row channels and a three-row gap; GRT 0 first and 0 after every repair; 56.13%; setup +0.217 ns (packer); port registers 154.7 um (fail: pins grouped at the span's top)
 97,final,0.000,0.000,0.080,0,0,724076,39459,2.436,1.061,not measured,derivative: stream and write-channel pins spread over the span; port registers 78.7 um; ties 93.5 um; skew 0.217 ns; 56.13%; setup +0.478 ns; GRT 0 first and 0 after repairs
 98,final,0.000,0.000,0.080,0,0,724076,39459,2.436,1.061,not measured,derivative: run 97's source with comments changed; final DEF line for line run 97's; SRAM window 0.284 to 1.775 ns with leads 0.468 to 0.610 ns; largest A_DOUT load 0.00695 pF (bank 2 A_DOUT[57]); base rebuilt line for line
+99,release,0.000,0.000,0.081,0,0,711502,38432,not measured,not measured,39.801,make signoff from a clean checkout of 2b61b9b with an empty environment: final DEFs identical to runs 88; 88e; 88m and 98; base netlists identical to release 1.5's; dsf and dsf_160 failed only the record check (bench_held_sets not recorded); stopped during the ECO's sign-off
+100,drc,not measured,not measured,not measured,not measured,0,not measured,not measured,not measured,not measured,not measured,derivative: DRC with the kit's extra rules on run 98's GDS (signoff/dsf_deep_extra_drc.toml): PASS; 862 rules; 0 markers; 1018 s
+101,release,0.000,0.000,0.080,0,0,724076,39459,not measured,1.061,42.575,make signoff from a clean checkout of c5901ca with an empty environment: SIGNOFF PASS dsf and dsf_160 (30 passed); dsf_eco; dsf_eco_160; dsf_metal and dsf_metal_160 (31 passed); dsf_deep (30 passed); every own check passes; exit 0; final DEFs identical to runs 88; 88e; 88m and 98; 2172 s; make handoff 28 s

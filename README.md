@@ -9,6 +9,15 @@ sends each row as five 128-bit beats on a credit-based write channel. Eight
 256x64 SRAMs, placed flat with about 38,400 standard cells, hold two sub data
 sets. Software controls the block over AXI4-Lite.
 
+From release 1.6 the same RTL also makes a derivative product, `dsf_deep`
+(block `dsf_deep_top`), with eight 512x64 SRAMs and four sub data set slots,
+so that four sub data sets are held before a write-channel stall stops the
+host stream. It carries the base revision's function, is sold at 133 MHz
+alone, and has its own sign-off level, layout and hand-off views. No ECO or
+metal revision of it is made in this release: the urgent row reads and the
+urgent flag stay with the base (*Porirua-DSF data set formatter*, section
+Derivative with 512-word banks).
+
 ## Revisions
 
 | revision | sign-off configuration | what it changes | how it is made |
@@ -16,6 +25,7 @@ sets. Software controls the block over AXI4-Lite.
 | base | `signoff/dsf.toml` | the SRAM banks are arbitrated round robin | RTL in `rtl/`, synthesis to GDS (`make final`) |
 | ECO | `signoff/dsf_eco.toml` | urgent row reads: while the write channel holds three or fewer beats in flight, row reads win every bank over column reads and parity writes | the patch `eco/urgent_rows.patch`, made on the routed base by a scripted ECO (`make eco-final`) with the base's macros, pins, clock tree and power grid frozen |
 | metal | `signoff/dsf_metal.toml` | the urgent flag sets at five beats in flight (one row) in place of three, and `STATUS` bit 4 reads it | the patch `eco/metal_status.patch` on top of the ECO patch, made on the ECO revision's final layout by rewiring spare and existing cells on Metal1 to Metal5 alone (`make metal-final`), with every cell, fill included, and the TopMetal1 grid frozen |
+| derivative `dsf_deep` | `signoff/dsf_deep.toml` | the base function with eight RM_IHPSG13_1P_512x64_c2_bm_bist banks and four slots (bank address 128s + r, 9 bits), `ID` 0x44534634; no ECO or metal change | the same RTL with `SLOTS = 4` through the wrapper `rtl/dsf_deep_top.sv` and the define `DSF_DEEP` in `deep/design.json`, synthesis to GDS at 7.5 ns in its own build folder (`make deep-final`, settings in `flow/deep/`) |
 
 From release 1.2 the base carries 1,230 spare cells in 68 groups and two
 reserves (15,618 um2, 0.84% of release 1.5's core outside the macros), so that a late change can be
@@ -31,6 +41,11 @@ formatter*, section Speed grades).
 | --- | --- | --- | --- | --- |
 | 133 MHz | 7.5 ns, 15 ns | 40 ns | at most 42.0 mW | `signoff/dsf.toml`, `dsf_eco.toml`, `dsf_metal.toml` (`signoff/dsf.limits.toml`) |
 | 160 MHz | 6.25 ns, 12.5 ns | 40 ns | at most 50.4 mW | `signoff/dsf_160.toml`, `dsf_eco_160.toml`, `dsf_metal_160.toml` (`signoff/dsf_160.limits.toml`) |
+| 133 MHz, derivative | 7.5 ns, 15 ns | 40 ns | at most 44.5 mW | `signoff/dsf_deep.toml` (`signoff/dsf_deep.limits.toml`) |
+
+The derivative is built and signed off at 7.5 ns alone: its 512-word banks
+read in 6.42 to 6.73 ns at the slow corner, which leaves no SRAM clock window
+at 6.25 ns.
 
 Cycles, latencies, the register map and the port budgets in nanoseconds are
 the same in both grades. One SDC a mode serves both: the functional
@@ -40,6 +55,26 @@ sign-off mode sets, and 7.5 ns when it is unset. The flow builds at 6.25 ns.
 ![Layout of run 88, the base revision of release 1.5](doc/layout.png)
 
 ## Targets and results
+
+Release 1.6 is commit `c5901ca`. It adds the derivative `dsf_deep` and leaves
+the base, ECO and metal revisions as released in 1.5: their synthesized
+netlists are text-identical to release 1.5's, both patches apply with no fuzz,
+and the release run rebuilt their final layouts line for line those of runs
+88, 88e and 88m (*Runs 91 to 101: the derivative*). A `make signoff` from a clean checkout of it (run 101: an empty home
+folder, no environment but `PATH`, 36 minutes) rebuilt the four layouts,
+passed the release sign-off of the three revisions at both grades and of the
+derivative (`SIGNOFF PASS dsf: 30 passed`, `dsf_160: 30 passed`, `dsf_eco: 31
+passed`, `dsf_eco_160: 31 passed`, `dsf_metal: 31 passed`, `dsf_metal_160: 31
+passed`, `dsf_deep: 30 passed`) and the project's own checks of each, and
+ended with exit status 0. `make handoff` then wrote the views of all four in
+28 s, the derivative's abstract 2,329.44 x 1,542.24 um. Run 99, the same from
+commit `2b61b9b`, failed only the base's record check, which lacked the
+figure of the new `held_sets` run. The base's function checks ran again in
+run 101, since its testbench gained lines (the `held_sets` run and the
+derivative's define), and pass with the same figures but one: the framer's
+`turn[1]` mutant survives where release 1.5's proof had finished. The base
+revision's other figures below are those of release 1.5 and its runs, which
+run 101 repeated.
 
 Release 1.5 is commit `f46ad6a`. It puts the outline on the specification's 56%
 rule at release 1.4's recovered cell area: a 3:2 core of 348 rows by 4,111
@@ -66,8 +101,8 @@ and fast corners with extracted parasitics, is its flat timing.
 
 | target | specification | base revision | ECO revision | metal revision |
 | --- | --- | --- | --- | --- |
-| sign-off at `--release`, 133 MHz grade (run 89) | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed | PASS, 31 passed |
-| sign-off at `--release`, 160 MHz grade (run 89) | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed | PASS, 31 passed |
+| sign-off at `--release`, 133 MHz grade (runs 89 and 101) | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed | PASS, 31 passed |
+| sign-off at `--release`, 160 MHz grade (runs 89 and 101) | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed | PASS, 31 passed |
 | core clock at 7.5 ns, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty | met | setup slack +1.434 ns | +1.442 ns | +1.306 ns |
 | core clock at 6.25 ns, slow corner | met | setup slack +0.184 ns | +0.192 ns | +0.056 ns (the loop through the flag) |
 | hold, fast corner, 0.05 ns uncertainty, both grades | met | +0.081 ns | +0.081 ns | +0.081 ns |
@@ -92,7 +127,7 @@ and fast corners with extracted parasitics, is its flat timing.
 | scan | eight chains within one flop | 762 and 763 flops, one lockup latch; 68 spare flops outside the chains | the new flop in chain 5 (763) | the ECO revision's chains |
 | port registers | at the pins | within 149 um of their pins | the same | the same |
 | coverage | 90% lines and branches | 100% lines, 99.1% branches | 100%, 99.1% | 100%, 99.1% |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 in run 101 (30 of 30 in run 89), 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 
 The interval of 1,200 cycles is claimed where the specification's throughput
 section claims it: at a working credit limit of at least 11 plus the credit
@@ -100,6 +135,56 @@ round trip (*Porirua-DSF data set formatter*, sections Throughput and Metal
 revision: urgent flag in STATUS). Below that, every revision waits for
 credits: at the floor limit of 5 one row starts every 11 to 12 cycles, a sub
 data set takes about 1,400 to 1,550 cycles, and no interval is claimed there.
+
+### The derivative `dsf_deep` (release 1.6)
+
+![Layout of run 98, the derivative](doc/layout_deep.png)
+
+Targets of `signoff/dsf_deep.limits.toml` against the recorded sign-off of
+run 98 (`runs/signoff.csv`), which the release run repeated, and
+`tests/layout` on that layout. Power by class is from `runs/power_classes.py`
+on the sign-off power tables of run 98 and of the base's run 88 at 133 MHz.
+
+| target | specification | `dsf_deep` (run 98) |
+| --- | --- | --- |
+| sign-off at `--release`, 133 MHz | SIGNOFF PASS | PASS, 30 passed (run 101) |
+| core clock at 7.5 ns, slow corner, 5% OCV, 0.22 ns uncertainty | met | setup slack +0.478 ns (`u_packer.remaining` to `pad_bytes`); fast +2.591 ns |
+| SRAM read path at 7.5 ns, slow corner | met | +0.496 ns (bank 2), bank clocks 0.468 to 0.610 ns ahead of the register mean, inside the window of 0.172 to 0.982 ns derived on the first layout (run 91) |
+| arbiter loop (`runs/loop_slack.py`) | one cycle | +1.061 ns |
+| hold, fast corner, 0.05 ns uncertainty | met | +0.080 ns |
+| reset recovery, slow corner | met | +3.420 ns |
+| scan shift at 25 MHz | met | setup +18.712 ns, hold +0.080 ns |
+| workload power at 133 MHz, typical corner | at most 44.5 mW | 42.58 mW (base 39.80 mW) |
+| power by class: clock tree and gates | | 5.61 mW (base 5.56 mW) |
+| power by class: registers | | 15.98 mW (15.90 mW) |
+| power by class: SRAMs | | 9.43 mW (7.46 mW) |
+| power by class: repair buffers and trees | | 6.89 mW (6.27 mW) |
+| power by class: other logic | | 4.67 mW (4.62 mW) |
+| sub data sets held when a write-channel stall stops the stream (`FIGURE held_sets`) | at least 4 | 4 (base 2) |
+| sub data set interval at full input rate | at most 1,200 cycles | 941 cycles (`workload`) |
+| standard cells | at most 62,000 | 30,054 synthesized, 39,459 placed (1,662 spares) |
+| standard-cell area without fill | | 724,076 um2 (base 711,502 um2) |
+| utilisation (`tests/layout`) | 56.0% within 0.3 points | 56.13% (and 8 macros of 1,200,819 um2) |
+| outline, die area | 3:2, at most 3,592,600 um2 | core of 400 rows by 4,725 sites, 2,268.00 x 1,512.00 um (on 3:2); die 2,329.44 x 1,542.24 um, 3,592,556 um2 |
+| static IR drop | at most 3% | 0.14% (1.72 mV) |
+| clock skew of the `core_clk` registers, slow corner (`tests/layout`) | | 0.217 ns (base 0.185 ns) |
+| clock skew in the sign-off report (`clock_skew_ns`), slow corner | | 0.237 ns (base 0.216 ns) |
+| global route, gcell edges over the adjusted capacity, first route and after the repairs | none | 0 and 0; detailed route clean |
+| DRC and LVS, kit decks without the extra rules (release bar) | clean | clean |
+| DRC with the kit's extra rules (`signoff/dsf_deep_extra_drc.toml`) | clean | clean, 0 markers on run 98's GDS (run 100) |
+| tie nets (`tests/layout`) | within 100 um | 938, the longest 93.5 um |
+| port registers (`tests/layout`) | within 150 um of their pins | stream 63.6 um, write channel 78.7 um, AXI4-Lite 52.8 um |
+| supply grid (`tests/layout/grid_pattern.py`) | the base's pattern | TopMetal1 3.0 um every 75.6 um a net, 401 follow-pins for 400 rows, Metal5 straps at 20 um over every bank |
+| scan | eight chains within one flop | 765 flops (chain 6: 766), one lockup latch; 92 spare flops outside the chains |
+| coverage | 90% lines and branches | 100% lines, 99.1% branches |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 |
+
+The derivative's standard cells are 12,574 um2 above the base's: its 92 spare
+groups on the larger core (21,105 um2 against 15,618 um2), repair buffers on
+the longer wires (60,028 um2 against 49,823 um2) and no list of cells to size
+down (*Floorplan*, section Derivative with 512-word banks). Its SRAMs draw
+1.98 mW more than the base's at the workload, and the repair buffers 0.62 mW
+of the remaining 0.80 mW of the rise.
 
 ### Path classes at 6.25 ns (release 1.3)
 
@@ -369,7 +454,12 @@ The RTL of the base revision was frozen at commit `e1064e5` through releases
 with the sign-off path report at 6.25 ns that called for it: the packer's skid
 buffer holds each beat's byte count and its comparison with `tuser` (run 51),
 and each bank registers its column and row requests (run 52); releases 1.4
-and 1.5 leave it as it is. Neither change alters a cycle: the locked testbench, the reference model's grant traces of all three
+and 1.5 leave it as it is. Release 1.6 gives it the slot count `SLOTS`
+(default 2) through the packer and the arbiter, the `ID` value as a strap of
+the top, the bank address width from the slot count and the 512-word macro
+behind the define `DSF_DEEP`, for the derivative; at the default the
+synthesized netlists of all three revisions are text-identical to release
+1.5's. Neither change alters a cycle: the locked testbench, the reference model's grant traces of all three
 revisions and the equivalence proofs pass. A later change to `rtl/` must name
 in its commit the report, review finding or failing test that calls for it.
 The ECO and metal revisions' RTL and testbench changes are the patches
@@ -397,8 +487,33 @@ change are scripts on the routed databases below them, and the sign-off's
 equivalence checks prove each against its patched RTL. The ECO adds no cell to
 the clock network and moves no clock pin, and its step stops if it would.
 
+Closed for the derivative `dsf_deep`: its specification beside the base, the
+model and its cases at four slots (`tests/cases/deep`), the protocol model of
+the slot hand-over at two and four slots, the testbench under `DSF_DEEP` with
+the `held_sets` and `slot_limits` runs, the grant traces at four slots, its
+layout at 7.5 ns with the outline on the 56% rule, its hand-off views (`make
+handoff` into `build/deep/handoff`), and its release sign-off with the
+project's own checks. The extra rules of the kit's DRC ran on its final GDS in
+a run of its own (`signoff run signoff/dsf_deep_extra_drc.toml --only drc`).
+
 Open:
 
+- The derivative has no ECO or metal revision in this release, and no
+  160 MHz grade (no SRAM clock window at 6.25 ns). Its slot count and its
+  macro are set apart, by `SLOTS` in `rtl/dsf_deep_top.sv` and by the define
+  `DSF_DEEP` in `deep/design.json`; nothing in the RTL checks that they go
+  together, so a build with one and not the other would drive a 9-bit address
+  into the 256-word macro. The counters of the slot indices wrap by overflow,
+  so `SLOTS` must be a power of two (2 or 4).
+- The derivative's cells (724,076 um2) lie 5,750 um2 under the top of its
+  utilisation band, and its trial runs moved by up to 6,400 um2 (runs 91 to
+  97). The routed repair's setup margin of 1.2 ns lies above the 512-word read
+  paths (+0.50 to +0.77 ns), so the repair works on about 720 endpoints it
+  cannot mend (no buffer kept in run 98; 458 in run 92 for 0.017 ns).
+- The held-sets figure is measured at the first stop of the stream only. The
+  testbench's check that write-channel data holds between beats, added for a
+  surviving mutant, states what the framer already did; the interface document
+  now states it as a rule of all revisions.
 - The metal revision's setup slack at 6.25 ns is +0.056 ns, on the loop through
   the urgent flag, which its spares lengthen by two gates (the ECO revision
   has +0.254 ns there; release 1.4's metal revision had +0.245 ns). A later
@@ -428,6 +543,12 @@ Open:
   can show it; the framer's inverted `turn[1]` constant, a survivor of release
   1.4's base, is proved equivalent in all three. `tb/README.rst` gives the
   reason for each.
+- Two mutants of the derivative's draw survive: `|parity_done` with bit 0
+  stuck at 1, which reloads the value that `groups` already holds (its proof
+  ran out of time), and bank 2's read flag stuck at 1, which changes no
+  output. In the base's draw of release 1.6 the framer's `turn[1]` constant
+  survives again, its proof having run out of time where release 1.5's
+  finished.
 - The sign-off's DRC notes that layer density is not checked, and the SRAMs
   are checked as the kit's black boxes. The block has no metal fill; density
   is left to the chip's fill step.
@@ -447,7 +568,12 @@ scan shift and four-state simulations, and for the ECO and metal revisions the
 patched copies, their function checks (lock, design, bench) and their grant
 traces, and the outline's stops (`tests/floorplan/stops.sh`: the outline
 rule on its bad cases and the floorplan check on a 349-row copy of the placed
-layout). It takes about 4 minutes (17 steps).
+layout). For the derivative it runs the function checks (lock, design, bench,
+coverage, mutants), the grant traces at four slots, the flow through placement
+with its checks and the equivalence proof of the placed netlist, the floorplan
+check, the outline's stops (`tests/floorplan/stops_deep.sh`), the early
+sign-off run on the placed layout, and the scan shift and four-state
+simulations. It takes about 6 minutes (25 steps).
 
 | command | result |
 | --- | --- |
@@ -456,10 +582,11 @@ layout). It takes about 4 minutes (17 steps).
 | `make final` | clock tree, routing, routed repair, fill, merged GDS, final netlist and SPEF in `build/dsf/final/` |
 | `make eco-final` | the ECO revision on the routed base, final views in `build/eco/final/` |
 | `make metal-final` | the metal revision on the ECO revision's final layout, final views in `build/metal/final/` |
-| `make signoff` | the three revisions rebuilt as needed, the sign-off of each at both grades at its release bars (the two grades of a revision side by side), and the project's own checks of each |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, the functional SDC of each grade and the shift SDC, in `build/dsf/handoff/`, `build/eco/handoff/` and `build/metal/handoff/` |
-| `make picture` | `doc/layout.png` from the final layout |
-| `make model` | the protocol models (not in CI) |
+| `make deep-final` | the derivative from its synthesis to its final views in `build/deep/final/`, at 7.5 ns (stages `deep-synth` to `deep-final`) |
+| `make signoff` | the three revisions and the derivative rebuilt as needed, the sign-off of each revision at both grades and of the derivative at 133 MHz, at the release bars (the two grades of a revision side by side), and the project's own checks of each |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, the functional SDC of each grade and the shift SDC, in `build/dsf/handoff/`, `build/eco/handoff/` and `build/metal/handoff/`, and the derivative's (block `dsf_deep_top`, functional SDC at 7.5 ns) in `build/deep/handoff/` |
+| `make picture`, `make deep-picture` | `doc/layout.png` and `doc/layout_deep.png` from the final layouts |
+| `make model` | the protocol models at two and four slots (not in CI) |
 
 The project needs the installed `signoff` command, which is the sign-off of
 record, OpenROAD-flow-scripts with the IHP SG13G2 platform, OpenROAD and
@@ -470,12 +597,12 @@ KLayout, and the synthesis, layout, simulation and equivalence tools named in
 
 | document | contents |
 | --- | --- |
-| `doc/spec.rst` | data format, codes, units, pipeline, clocks, resets, the micro-architecture, the ECO revision and the metal revision |
-| `doc/interface.rst` | ports, registers and the outcome where requests meet, in each revision |
-| `doc/floorplan.rst` | outline, macros, pins, power grid, clock tree, routing, spare cells, the ECO's and the metal change's layout, and the results |
-| `doc/integration.rst` | hand-off views of the three revisions, clocks, resets, port budgets, supply and scan for the chip |
-| `doc/scan.rst` | scan chains, spare flops and the scan checks |
+| `doc/spec.rst` | data format, codes, units, pipeline, clocks, resets, the micro-architecture, the ECO revision, the metal revision and the derivative |
+| `doc/interface.rst` | ports, registers and the outcome where requests meet, in each revision and the derivative |
+| `doc/floorplan.rst` | outline, macros, pins, power grid, clock tree, routing, spare cells, the ECO's and the metal change's layout, the derivative's layout, and the results |
+| `doc/integration.rst` | hand-off views of the three revisions and the derivative, clocks, resets, port budgets, supply and scan for the chip |
+| `doc/scan.rst` | scan chains, spare flops and the scan checks, of the base and the derivative |
 | `doc/design_review.rst` | review findings with their fixes and the tests that cover them |
-| `tb/README.rst` | testbenches, cases, coverage and mutants of each revision |
+| `tb/README.rst` | testbenches, cases, coverage and mutants of each revision and of the derivative |
 | `runs/` | table of every layout run, a record of each run that decided something (the 160 MHz grade in `runs/50_speed_grade.rst`, area recovery in `runs/60_area_recovery.rst`, the outline on the 56% rule in
-`runs/80_outline.rst`), the sign-off records (`signoff.csv`), the area by class (`area_classes.py`), the cells to size down (`size_down.py`), the power table by class (`power_classes.py`), the SRAM clock window (`sram_window.py`), the loop and flag paths (`flag_paths.tcl`), the spares' reach (`spare_reach.py`) and the ECO's frozen changes (`frozen_changes.py`) |
+`runs/80_outline.rst`, the derivative in `runs/91_derivative.rst`), the sign-off records (`signoff.csv`), the area by class (`area_classes.py`), the cells to size down (`size_down.py`), the power table by class (`power_classes.py`), the SRAM clock window (`sram_window.py`), the loop and flag paths (`flag_paths.tcl`), the spares' reach (`spare_reach.py`) and the ECO's frozen changes (`frozen_changes.py`) |
