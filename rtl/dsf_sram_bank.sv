@@ -55,4 +55,16 @@ module dsf_sram_bank #(
     end
   end
 
+  // The bank depth comes from the define and the slot count from a parameter of the top, so a build
+  // that pairs them wrongly stops here rather than wrapping or halving the bank address.
+`ifdef DSF_DEEP
+  localparam int MACRO_ADDRESS_BITS = 9;
+`else
+  localparam int MACRO_ADDRESS_BITS = 8;
+`endif
+  if (ADDRESS_BITS != MACRO_ADDRESS_BITS) begin : g_depth_check
+    $error("dsf_sram_bank: %0d address bits from the slot count, the macro takes %0d",
+           ADDRESS_BITS, MACRO_ADDRESS_BITS);
+  end
+
 endmodule
