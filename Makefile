@@ -308,12 +308,13 @@ define signoff_grades
 	tail -n 3 build/signoff/$(1).log build/signoff/$(1)_160.log;
 endef
 
-# the derivative is signed off at its one grade after the three revisions
+# the derivative and its ECO revision are signed off at their one grade after the three revisions
 DEEP_FINAL = build/deep/final
+DEEP_ECO_FINAL = build/deep_eco/final
 DEEP_SIGNOFF_THREADS = 14
 
 signoff: $(BUILD)/final/dsf_top.odb $(ECO)/final/dsf_top.odb $(METAL)/final/dsf_top.odb $(METAL)/synth/dsf_top.v \
-		$(DEEP_FINAL)/dsf_deep_top.odb build/deep/synth/dsf_deep_top.v
+		$(DEEP_FINAL)/dsf_deep_top.odb build/deep/synth/dsf_deep_top.v $(DEEP_ECO_FINAL)/dsf_deep_top.odb
 	mkdir -p build/signoff
 	status=0; \
 	$(call signoff_grades,dsf) \
@@ -338,6 +339,15 @@ signoff: $(BUILD)/final/dsf_top.odb $(ECO)/final/dsf_top.odb $(METAL)/final/dsf_
 	LAYOUT_DESIGN=dsf_deep_top LAYOUT_MACRO=$(DEEP_MACRO) LAYOUT_CHECK_DIR=build/layout_deep tests/layout/run.sh $(DEEP_FINAL) \
 		|| status=1; \
 	python3 tests/layout/grid_pattern.py $(BUILD)/final/dsf_top.def $(DEEP_FINAL)/dsf_deep_top.def || status=1; \
+	signoff run signoff/dsf_deep_eco.toml --release -j $(DEEP_SIGNOFF_THREADS) --out build/signoff/dsf_deep_eco \
+		> build/signoff/dsf_deep_eco.log 2>&1 || status=1; \
+	tail -n 3 build/signoff/dsf_deep_eco.log; \
+	DEEP=1 WORK=build/tests/scan_shift_deep_eco tests/scan/scan_shift.sh $(DEEP_ECO_FINAL)/dsf_deep_top.v \
+		$(DEEP_ECO_FINAL)/chains.txt || status=1; \
+	DEEP=1 WORK=build/tests/four_state_deep_eco tests/xprop/four_state.sh $(DEEP_ECO_FINAL)/dsf_deep_top.v || status=1; \
+	LAYOUT_DESIGN=dsf_deep_top LAYOUT_MACRO=$(DEEP_MACRO) LAYOUT_CHECK_DIR=build/layout_deep_eco tests/layout/run.sh \
+		$(DEEP_ECO_FINAL) || status=1; \
+	python3 tests/layout/grid_frozen.py $(DEEP_FINAL)/dsf_deep_top.def $(DEEP_ECO_FINAL)/dsf_deep_top.def || status=1; \
 	exit $$status
 
 # views for the chip, for the three revisions, each Liberty corner written in a session of its own; the
@@ -364,28 +374,31 @@ define handoff_views
 	ls $(1)
 endef
 
-handoff: $(BUILD)/final/dsf_top.odb $(ECO)/final/dsf_top.odb $(METAL)/final/dsf_top.odb $(DEEP_FINAL)/dsf_deep_top.odb
+handoff: $(BUILD)/final/dsf_top.odb $(ECO)/final/dsf_top.odb $(METAL)/final/dsf_top.odb $(DEEP_FINAL)/dsf_deep_top.odb \
+		$(DEEP_ECO_FINAL)/dsf_deep_top.odb
 	$(call handoff_views,$(BUILD)/handoff,$(BUILD)/final,$(RESULTS)/6_final.odb)
 	$(call handoff_views,$(ECO)/handoff,$(ECO)/final,$(ECO_RESULTS)/6_final.odb)
 	$(call handoff_views,$(METAL)/handoff,$(METAL)/final,$(METAL_RESULTS)/6_final.odb)
-	$(call handoff_deep,build/deep/handoff)
+	$(call handoff_deep,build/deep/handoff,$(DEEP_FINAL),$(DEEP_RESULTS)/6_final.odb)
+	$(call handoff_deep,build/deep_eco/handoff,$(DEEP_ECO_FINAL),$(DEEP_ECO_RESULTS)/6_final.odb)
 
 # the derivative's views: block dsf_deep_top, functional constraints at 7.5 ns alone
+# views: revision folder, final folder, layout database
 define handoff_deep
 	rm -rf $(1)
 	mkdir -p $(1)
-	cp $(DEEP_FINAL)/dsf_deep_top.gds $(DEEP_FINAL)/dsf_deep_top.v $(DEEP_FINAL)/dsf_deep_top.spef $(1)/
+	cp $(2)/dsf_deep_top.gds $(2)/dsf_deep_top.v $(2)/dsf_deep_top.spef $(1)/
 	{ echo "set DSF_CORE_PERIOD 7.5"; cat constraints/dsf_func.sdc; } > $(1)/dsf_deep_top_func_133.sdc
 	cp constraints/dsf_shift.sdc $(1)/dsf_deep_top_shift.sdc
 	grep -v "^set_driving_cell" $(1)/dsf_deep_top_func_133.sdc > $(1)/abstract.sdc
 	for corner in slow fast typ; do \
-		ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(DEEP_RESULTS)/6_final.odb ABSTRACT_SDC=$(1)/abstract.sdc \
-		ABSTRACT_SPEF=$(DEEP_FINAL)/dsf_deep_top.spef ABSTRACT_LIB=$(1)/dsf_deep_top_$$corner.lib \
+		ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(3) ABSTRACT_SDC=$(1)/abstract.sdc \
+		ABSTRACT_SPEF=$(2)/dsf_deep_top.spef ABSTRACT_LIB=$(1)/dsf_deep_top_$$corner.lib \
 		ABSTRACT_MACRO=$(DEEP_MACRO) ABSTRACT_BLOCK=dsf_deep_top $(LAYOUT) flow/abstract.tcl > $(1)/abstract_$$corner.log 2>&1 \
 			|| { tail -20 $(1)/abstract_$$corner.log; exit 1; }; \
 	done
-	ABSTRACT_CORNER=typ ABSTRACT_ODB=$(DEEP_RESULTS)/6_final.odb ABSTRACT_SDC=$(1)/abstract.sdc \
-		ABSTRACT_SPEF=$(DEEP_FINAL)/dsf_deep_top.spef ABSTRACT_LIB=$(1)/lef_session.lib ABSTRACT_LEF=$(1)/dsf_deep_top.lef \
+	ABSTRACT_CORNER=typ ABSTRACT_ODB=$(3) ABSTRACT_SDC=$(1)/abstract.sdc \
+		ABSTRACT_SPEF=$(2)/dsf_deep_top.spef ABSTRACT_LIB=$(1)/lef_session.lib ABSTRACT_LEF=$(1)/dsf_deep_top.lef \
 		ABSTRACT_MACRO=$(DEEP_MACRO) ABSTRACT_BLOCK=dsf_deep_top $(LAYOUT) flow/abstract.tcl > $(1)/abstract_lef.log 2>&1 \
 		|| { tail -20 $(1)/abstract_lef.log; exit 1; }
 	rm $(1)/lef_session.lib $(1)/abstract.sdc

@@ -1,11 +1,12 @@
 # urgent-row ECO on the routed base: the golden netlist is taken in, new cells are legalised around
 # the locked base cells, and only the changed nets are routed again
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set macro [expr {[info exists ::env(DSF_MACRO)] ? $::env(DSF_MACRO) : "RM_IHPSG13_1P_256x64_c2_bm_bist"}]
 define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/${macro}_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+read_liberty -corner fast $platform/lib/${macro}_fast_1p32V_m55C.lib
 read_db $::env(ECO_BASE_ODB)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -395,12 +396,36 @@ foreach corner {slow fast} {
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+# what each repair pass adds, resizes and moves, cell by cell
+proc pass_changes {pass before} {
+    set added 0
+    set resized 0
+    set moved 0
+    dict for {name entry} [census] {
+        if {![dict exists $before $name]} {
+            puts "eco: $pass adds $name [lindex $entry 0] at [lrange $entry 1 2]"
+            incr added
+        } elseif {[lindex [dict get $before $name] 0] ne [lindex $entry 0]} {
+            puts "eco: $pass resizes $name [lindex [dict get $before $name] 0] to [lindex $entry 0]"
+            incr resized
+        } elseif {[lrange [dict get $before $name] 1 3] ne [lrange $entry 1 3]} {
+            puts "eco: $pass moves $name [lindex $entry 0]"
+            incr moved
+        }
+    }
+    puts "eco: $pass added $added, resized $resized, moved $moved"
+}
 set repair_before [census]
 set pins_repair [net_pins]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
+pass_changes repair_design $repair_before
+set design_after [census]
 repair_timing -setup -setup_margin 1.2
+pass_changes repair_timing $design_after
+set timing_after [census]
 legalise $repair_before
+pass_changes legalisation $timing_after
 set rerouted [expr {$rerouted + [reroute $pins_repair]}]
 puts "eco: $rerouted nets routed again in all"
 
@@ -449,7 +474,8 @@ foreach corner {slow fast} {
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -through [get_pins u_framer.row_urgent*/Q] -digits 3 -fields {fanout cap slew}
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : ""}]
+report_checks -path_delay max -through [get_pins ${prefix}u_framer.row_urgent*/Q] -digits 3 -fields {fanout cap slew}
 
 # the clock network must stand as in the base
 set clock_after [clock_drivers]

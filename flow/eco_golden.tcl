@@ -1,13 +1,14 @@
 # golden netlist of the ECO: the resynthesised netlist with the base's scan flops, chains and lockup
 # latch, and new flops appended to the shortest chain nearest their logic
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set macro [expr {[info exists ::env(DSF_MACRO)] ? $::env(DSF_MACRO) : "RM_IHPSG13_1P_256x64_c2_bm_bist"}]
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_lef $platform/lef/$macro.lef
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $platform/lib/${macro}_slow_1p08V_125C.lib
 read_verilog $::env(ECO_SYNTH)
-link_design dsf_top
+link_design [expr {[info exists ::env(ECO_TOP)] ? $::env(ECO_TOP) : "dsf_top"}]
 source [file dirname [info script]]/clock_gates.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -301,17 +302,63 @@ proc feeding_registers {inst known} {
     return $found
 }
 
+# registers that a new flop's output reaches through at most six gates
+proc fed_registers {inst known} {
+    set found {}
+    set seen {}
+    set level [list [output_net $inst]]
+    for {set depth 0} {$depth <= 6 && [llength $level] > 0} {incr depth} {
+        set next {}
+        foreach net $level {
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} {
+                    continue
+                }
+                set load [$term getInst]
+                if {[dict exists $known [$load getName]]} {
+                    lappend found [dict get $known [$load getName]]
+                    continue
+                }
+                if {[[$load getMaster] isBlock] || [regexp {^sg13g2_(s?df|dl)} [[$load getMaster] getName]]} {
+                    continue
+                }
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set level $next
+    }
+    return [lsort -unique $found]
+}
+
 # A new flop joins a shortest chain after the flop of it that lies nearest the registers feeding it,
-# so that its scan wires stay short.
+# so that its scan wires stay short. Where the flop is to be placed among its loads
+# (ECO_CHAIN_NEIGHBOUR=loads), the registers that it reaches choose instead, so that its output,
+# which launches the loop into the banks, carries no scan wire back to the logic that feeds it.
+set neighbour [expr {[info exists ::env(ECO_CHAIN_NEIGHBOUR)] ? $::env(ECO_CHAIN_NEIGHBOUR) : "drivers"}]
+if {$neighbour ni {drivers loads}} {
+    error "eco golden: ECO_CHAIN_NEIGHBOUR is $neighbour, not drivers or loads"
+}
 set added 0
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
     if {![regexp {^sg13g2_dfrbp(q?)_[0-9]+$} $cell -> plain]} {
         continue
     }
-    set places [feeding_registers $inst $known]
+    if {$neighbour eq "loads"} {
+        set places [fed_registers $inst $known]
+    } else {
+        set places [feeding_registers $inst $known]
+    }
     if {[llength $places] == 0} {
-        error "eco golden: no base register feeds [$inst getName]"
+        error "eco golden: no base register on the $neighbour side of [$inst getName]"
     }
     set x [expr {[tcl::mathop::+ {*}[lmap p $places {lindex $p 0}]] / [llength $places]}]
     set y [expr {[tcl::mathop::+ {*}[lmap p $places {lindex $p 1}]] / [llength $places]}]
@@ -351,6 +398,8 @@ foreach inst [$block getInsts] {
     dict set known $name [list $x $y]
     puts [format "eco golden: %s joins the chain of %s after %s, %.0f um from it; %d elements" \
         $name $port $previous $distance [llength [dict get $chain_members $port]]]
+    puts [format "eco golden: %d base registers on the %s side of %s, mean place %.0f %.0f um" \
+        [llength $places] $neighbour $name $x $y]
     incr added
 }
 

@@ -160,3 +160,93 @@ deep-picture: $(DEEP_BUILD)/final/$(DEEP_TOP).odb
 	cd $(DEEP_BUILD)/final && PICTURE_DEF=$(DEEP_TOP).def PICTURE=layout.png DSF_MACRO=$(DEEP_MACRO) QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit -threads 2 $(CURDIR)/flow/picture.tcl > picture.log 2>&1 || { tail -20 picture.log; exit 1; }
 	convert $(DEEP_BUILD)/final/layout.png -resize 1000x -colors 64 png8:doc/layout_deep.png
+
+# ECO revision of the derivative: the base ECO's patch on a copy of the derivative's sources, made on
+# the derivative's routed database (build/deep) with its own build folder
+DEEP_ECO = build/deep_eco
+DEEP_ECO_RTL = $(addprefix $(DEEP_ECO)/src/,$(DEEP_RTL))
+
+.PHONY: deep-eco-source deep-eco-synth
+
+deep-eco-source: $(DEEP_ECO)/source.done
+
+$(DEEP_ECO)/source.sha256: $(DEEP_RTL) tb/dsf_tb.sv eco/urgent_rows.patch FORCE
+	$(hash_inputs)
+
+$(DEEP_ECO)/source.done: $(DEEP_ECO)/source.sha256
+	rm -rf $(DEEP_ECO)/src $(DEEP_ECO)/src.new
+	mkdir -p $(DEEP_ECO)/src.new
+	cp -r rtl tb $(DEEP_ECO)/src.new/
+	patch -p1 -s -d $(DEEP_ECO)/src.new < eco/urgent_rows.patch
+	mv $(DEEP_ECO)/src.new $(DEEP_ECO)/src
+	cp $< $@
+
+deep-eco-synth: $(DEEP_ECO)/synth/$(DEEP_TOP).v
+
+$(DEEP_ECO)/synth/inputs.sha256: $(DEEP_ECO)/source.done deep/design.json constraints/dsf_func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(hash_inputs)
+
+$(DEEP_ECO)/synth/$(DEEP_TOP).v: $(DEEP_ECO)/synth/inputs.sha256
+	rm -rf $(DEEP_ECO)/synth/stages
+	$(DEEP_SYNTHESIS) $@ $(DEEP_ECO)/synth/stages constraints/dsf_func.sdc $(DEEP_TOP) $(DEEP_ECO_RTL) \
+		> $(DEEP_ECO)/synth/synth.log 2>&1 || { tail -20 $(DEEP_ECO)/synth/synth.log; exit 1; }
+	grep -A8 '^cells' $(DEEP_ECO)/synth/synth.log
+
+# golden netlist: the derivative's scan flops and chains carried into the ECO's netlist; the flag joins
+# a chain beside the registers it reaches, since it is placed among its arbiter loads
+DEEP_ECO_RESULTS = $(DEEP_BUILD)/orfs/results/ihp-sg13g2/dsf_deep/eco
+DEEP_ECO_LAYOUT = ECO_TOP=$(DEEP_TOP) ECO_PREFIX=u_dsf. $(DEEP_LAYOUT)
+
+.PHONY: deep-eco-golden deep-eco-route deep-eco-final
+
+deep-eco-golden: $(DEEP_ECO)/golden/$(DEEP_TOP).v
+
+$(DEEP_ECO)/golden/inputs.sha256: $(DEEP_ECO)/synth/$(DEEP_TOP).v $(DEEP_BUILD)/final/$(DEEP_TOP).odb flow/eco_chains.tcl \
+		flow/eco_golden.tcl flow/clock_gates.tcl FORCE
+	$(hash_inputs)
+
+$(DEEP_ECO)/golden/$(DEEP_TOP).v: $(DEEP_ECO)/golden/inputs.sha256
+	ECO_BASE_ODB=$(DEEP_RESULTS)/6_final.odb ECO_CHAINS=$(DEEP_ECO)/golden/base_chains.txt \
+		$(DEEP_ECO_LAYOUT) flow/eco_chains.tcl > $(DEEP_ECO)/golden/chains.log 2>&1 \
+		|| { tail -20 $(DEEP_ECO)/golden/chains.log; exit 1; }
+	ECO_SYNTH=$(DEEP_ECO)/synth/$(DEEP_TOP).v ECO_CHAINS=$(DEEP_ECO)/golden/base_chains.txt ECO_GOLDEN=$@.new \
+		ECO_GOLDEN_CHAINS=$(DEEP_ECO)/golden/chains.txt ECO_CHAIN_NEIGHBOUR=loads $(DEEP_ECO_LAYOUT) flow/eco_golden.tcl \
+		> $(DEEP_ECO)/golden/golden.log 2>&1 || { tail -20 $(DEEP_ECO)/golden/golden.log; exit 1; }
+	grep "^eco golden:" $(DEEP_ECO)/golden/golden.log
+	mv $@.new $@
+
+# the ECO's results lie under the derivative's flow folder, which a new derivative run empties
+deep-eco-route: $(DEEP_ECO)/route/done
+
+$(DEEP_ECO)/route/inputs.sha256: $(DEEP_ECO)/golden/$(DEEP_TOP).v $(DEEP_BUILD)/final/$(DEEP_TOP).def flow/eco.tcl \
+		flow/cut_resistance.tcl constraints/dsf_func.sdc $(ECO_NETLIST_HOOK) FORCE
+	@test -f $(DEEP_ECO_RESULTS)/5_route.odb || rm -f $@
+	$(hash_inputs)
+
+$(DEEP_ECO)/route/done: $(DEEP_ECO)/route/inputs.sha256
+	mkdir -p $(DEEP_ECO_RESULTS)
+	ECO_BASE_ODB=$(DEEP_RESULTS)/6_final.odb DSF_SDC=constraints/dsf_func.sdc ECO_GOLDEN=$(DEEP_ECO)/golden/$(DEEP_TOP).v \
+		ECO_NETLIST_HOOK=$(ECO_NETLIST_HOOK) ECO_DRC=$(DEEP_ECO)/route/drc.rpt ECO_SPEF=$(DEEP_ECO)/route/eco.spef \
+		ECO_OUTPUT=$(DEEP_ECO_RESULTS)/5_route.odb ECO_OUTPUT_SDC=$(DEEP_ECO_RESULTS)/5_route.sdc FILL_CELLS="$(FILL_CELLS)" \
+		$(DEEP_ECO_LAYOUT) flow/eco.tcl > $(DEEP_ECO)/route/eco.log 2>&1 || { tail -20 $(DEEP_ECO)/route/eco.log; exit 1; }
+	grep -h "^eco: [a-z0-9_]* *[a-z]" $(DEEP_ECO)/route/eco.log | grep -v "^eco: new\|^eco: [a-z_]* \(adds\|resizes\|moves\) "
+	cp $< $@
+
+deep-eco-final: $(DEEP_ECO)/final/$(DEEP_TOP).odb
+
+$(DEEP_ECO)/final/inputs.sha256: $(DEEP_ECO)/route/done FORCE
+	@test -f $(DEEP_ECO_RESULTS)/6_final.odb -a -f $(DEEP_ECO)/final/$(DEEP_TOP).sdc || rm -f $@
+	$(hash_inputs)
+
+$(DEEP_ECO)/final/$(DEEP_TOP).odb: $(DEEP_ECO)/final/inputs.sha256
+	$(DEEP_FLOW) FLOW_VARIANT=eco do-finish do-gds
+	cp $(DEEP_ECO_RESULTS)/6_final.def $(DEEP_ECO)/final/$(DEEP_TOP).def
+	cp $(DEEP_ECO_RESULTS)/6_final.v $(DEEP_ECO)/final/$(DEEP_TOP).v
+	cp $(DEEP_ECO_RESULTS)/6_final.spef $(DEEP_ECO)/final/$(DEEP_TOP).spef
+	cp $(DEEP_ECO_RESULTS)/6_final.gds $(DEEP_ECO)/final/$(DEEP_TOP).gds
+	cp $(DEEP_ECO_RESULTS)/6_final.sdc $(DEEP_ECO)/final/$(DEEP_TOP).sdc
+	cp $(DEEP_ECO)/golden/chains.txt $(DEEP_ECO)/final/chains.txt
+	FINAL_DEF=$(DEEP_ECO)/final/$(DEEP_TOP).def FINAL_ODB=$@.new DSF_MACRO=$(DEEP_MACRO) openroad -exit -no_init \
+		-threads $(DEEP_THREADS) flow/final_db.tcl > $(DEEP_ECO)/final/final_db.log 2>&1 \
+		|| { tail -20 $(DEEP_ECO)/final/final_db.log; exit 1; }
+	mv $@.new $@
