@@ -683,6 +683,75 @@ change was made. No fault was found in four-slot operation itself.
      - the sign-off's power check of ``dsf_deep``, by class beside the base's
        in the README
 
+ECO revision of the derivative
+------------------------------
+
+The plan of release 1.7 (the ECO revision of the derivative, ``dsf_deep_eco``:
+the urgent-row patch on a copy of the derivative's sources, made on run 98's
+routed database with its macros, pins, clock tree and power grid frozen) was
+reviewed against the derivative's bench, the ECO's scripts and run 98's
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DE-01
+     - The derivative's bench with the ECO's cases added needs fourteen runs,
+       the derivative's twelve and the base ECO's ``urgent_limits`` and
+       ``credit_pressure``, where the sign-off allows twelve.
+     - serious
+     - Twelve runs: the ten base cases and two ECO cases at four slots.
+       ``credit_pressure`` covers the credit floor, the threshold's edges, row
+       reads winning every bank in each slot and the interval under credit
+       pressure. ``urgent_slots`` covers the slot limits with the flag set at a
+       core reset, and reports ``FIGURE held_sets`` 4. The case generator takes
+       the ECO at four slots and checks its minimum counts of changed grants.
+     - the bench of ``signoff/dsf_deep_eco.toml``; the grant traces of the
+       derivative's ECO (``tests/grant_trace/run.sh``); the arbiter's protocol
+       model with the flag at four slots (``model/murphi``)
+   * - DE-02
+     - The ECO's scripts held the base's macro, top and period, so they would
+       read the 256-word bank's views, link ``dsf_top`` and time at 6.25 ns on
+       the derivative. Their rule for the wrapper's prefix named the wrong
+       cells.
+     - serious
+     - The macro and its Liberty come from the derivative's settings
+       (``DSF_MACRO``), the top from its design (``ECO_TOP``), with 7.5 ns and
+       eight threads. ``u_dsf.`` goes only on names from the RTL
+       (``ECO_PREFIX``, ``PATHS_PREFIX``).
+     - run 102: the golden netlist, the netlist update and the sign-off's slack
+       on all 512-word bank pins; the base's ECO and metal revisions rebuilt
+       line for line
+   * - DE-03
+     - The plan confined the ECO step's repair to the new cells' cones, on the
+       reasoning that an unchanged repair would add, resize and move many base
+       cells on the derivative. That reasoning did not hold for this change.
+     - moderate
+     - A trial of the ECO step unchanged at 7.5 ns. The repair is confined
+       only if the trial passes 150 added or 300 moved or resized cells, the
+       sign-off's change goals. It did not, so the step runs unchanged.
+     - run 102's counts by pass: ``repair_design`` added 3 buffers,
+       ``repair_timing`` none, legalisation moved none
+   * - DE-04
+     - The plan put the framer, and with it the flag's input, beside the
+       arbiter. In the derivative the framer's credit counters stand about
+       460 to 570 um above the arbiter, and a scan neighbour chosen among the
+       registers that feed the flag would hang a scan wire of that length on
+       the flag's output, which launches the arbiter loop.
+     - minor
+     - The flag is placed among its arbiter loads, and its scan neighbour is
+       chosen there, among the base registers that its output reaches through
+       at most six gates (``ECO_CHAIN_NEIGHBOUR=loads``).
+     - run 102: the flag at (1,116.48, 1,009.26) um, after
+       ``u_dsf.u_bank_arb.row[4]`` in chain 3, 60 um from its loads' mean
+       place, its output net 243.2 um, the loop through it +0.834 ns
+
 Suspected cases
 ---------------
 

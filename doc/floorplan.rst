@@ -2010,6 +2010,233 @@ The derivative's make targets are the base's stage names after ``deep-``
 ``DEEP_BUILD`` sends a trial to a folder of its own. From a clean build
 ``deep-final`` takes about a minute and a quarter on eight threads.
 
+ECO revision of the derivative
+------------------------------
+
+The ECO revision of the derivative, ``dsf_deep_eco``, carries the urgent-row
+change of the base's ECO revision (*Porirua-DSF data set formatter*, section
+ECO revision: urgent row reads) on the derivative's layout. The base's patch is
+applied to a copy of the derivative's sources in ``build/deep_eco/src`` and
+synthesised as the derivative is, which gives 30,375 cells against the
+derivative's 30,062. The change is then made on run 98's routed database by the
+scripts of the base's ECO (section ECO revision), with the macros, pins, clock
+tree and power grid of run 98 frozen. For the derivative the scripts read the
+512-word bank's LEF and Liberty (``DSF_MACRO``), link ``dsf_deep_top``
+(``ECO_TOP``) and time at 7.5 ns. The wrapper's prefix ``u_dsf.`` goes only on
+names taken from the RTL (``ECO_PREFIX``), since the cells and nets that the
+flow names itself carry none. Run 102 is the change made on run 98 on eight
+threads (``make deep-eco-final``).
+
+.. list-table:: Make targets of the derivative's ECO revision
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``deep-eco-source``, ``deep-eco-synth``
+     - the patched sources in ``build/deep_eco/src`` and their netlist
+   * - ``deep-eco-golden``
+     - the golden netlist and its chain order in ``build/deep_eco/golden``
+   * - ``deep-eco-route``
+     - the netlist update, placement, repair and route on run 98's database
+   * - ``deep-eco-final``
+     - ``build/deep_eco/final/dsf_deep_top.{odb,def,gds,v,spef}`` and ``chains.txt``
+
+The ECO's flow results are kept under the derivative's flow folder
+(``build/deep/orfs/results/ihp-sg13g2/dsf_deep/eco``). A new run of the
+derivative empties that folder, and the ECO's stages must then be run again.
+
+Golden netlist
+~~~~~~~~~~~~~~
+
+The golden netlist is built as in the base's ECO of release 1.4. Of the 68
+clock gates of the ECO's synthesis, one takes the name of the base gate whose
+registers it shares. The four registers ``u_dsf.u_bank_arb.parity_row[1][0..3]``,
+which that synthesis gates apart, stay on their base gate ``clockgate$_727``
+with a hold multiplexer each, so no clock gate is added.
+
+In the derivative the framer's credit counters, ``u_dsf.u_framer.in_flight``,
+stand at about (1,112, 1,414) um, 460 to 570 um above the arbiter's registers at
+about (1,115, 890) um. The flag's output launches the arbiter loop into the
+banks, so the flag is placed among its arbiter loads (section Placement of the
+flag below). Its scan neighbour is chosen there too, among the base registers
+that its output reaches through at most six gates (``ECO_CHAIN_NEIGHBOUR=loads``
+in ``flow/eco_golden.tcl``). A neighbour chosen among the registers that feed
+the flag would stand by the counters, and the flag's output would carry a scan
+wire back up to them. On run 98 these are 43 registers with their mean place
+at (1,189, 869) um. The flag ``u_dsf.u_framer.row_urgent$_DFF_PP0_`` joins
+chain 3, one of the shortest, after ``u_dsf.u_bank_arb.row[4]$_DFFE_PP0P_``,
+the flop of those chains nearest that place (60 um). The chains are given in
+*Scan*, section Derivative with 512-word banks.
+
+Placement of the flag
+~~~~~~~~~~~~~~~~~~~~~
+
+The netlist update gives 13 register, block or port inputs another signal,
+brings in 51 gates and changes the pins of 160 nets. The new cells are placed
+at the mean place of the cells that they connect to, as in the base. The flag
+stands at (1,116.48, 1,009.26) um, among its arbiter loads, and the wire from
+the beats-in-flight comparison near the counters comes to its D input.
+
+.. list-table:: Nets of the urgent flag, run 102
+   :header-rows: 1
+
+   * - net
+     - routed length (um)
+     - notes
+   * - flag output
+     - 243.2
+     - 6 loads, one of them a fanout buffer to the 17 mask gates
+   * - D input
+     - 417.2
+     - from the beats-in-flight comparison near the counters
+   * - scan input
+     - 261.6
+     - the output net of ``u_dsf.u_bank_arb.row[4]``, which also drives its
+       logic loads
+
+The update hung the flag's reset and scan-enable pins on buffer-tree leaves
+that were full, and each shares a new buffer with the leaf's nearest load, as
+in the base's ECO: ``eco_tree_buffer_0`` on ``tree_13_1_25_net`` (54.6 um) and
+``eco_tree_buffer_1`` on ``tree_32_0_20_net`` (60.6 um). The update put the
+flag's clock pin on ``clknet_leaf_27_core_clk``, and the script moved it to the
+nearest free-running leaf with room, ``clknet_leaf_49_core_clk``, a leaf of
+arbiter registers whose buffer is 38.9 um from the flag. No cell joins the
+clock network. The 1,662 spare cells stay in their places, and none is used.
+
+Repair of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO step's repair (section ECO revision) was first tried unchanged at 7.5
+ns. The repair would have been confined to the cones of the new cells only if
+the trial had added more than 150 cells or moved or resized more than 300,
+which are the sign-off's goals for the change. It stayed far below both, so the
+step runs unchanged. ``flow/eco.tcl`` lists what each pass adds, resizes and
+moves, cell by cell.
+
+.. list-table:: Repair passes of run 102
+   :header-rows: 1
+
+   * - pass
+     - added
+     - resized
+     - moved
+   * - ``repair_design``
+     - 3 buffers
+     - 0
+     - 0
+   * - ``repair_timing``
+     - 0
+     - 0
+     - 0
+   * - legalisation
+     - 0
+     - 0
+     - 0
+
+The setup pass aims at 1.2 ns of slack, which the derivative's read paths never
+reach (section Routed repair of the derivative), and it changed no cell here.
+
+.. list-table:: ECO of run 102 on the derivative of run 98
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells added
+     - 85, among them the two tree buffers and the repair's 3 buffers (goal: at
+       most 150)
+   * - cells removed
+     - 10, gates left without loads by the update
+   * - base cells resized or moved
+     - 0 and 0 (goal: at most 300 together)
+   * - frozen exceptions
+     - 11, the 10 swept gates and the flag
+   * - nets routed again
+     - 168
+   * - detailed route violations
+     - 0
+
+The frozen check compares the pins, pin order, outline, clock tree, placement
+and the TopMetal1 and TopVia1 layers with run 98, as for the base's ECO, and
+``tests/layout/grid_frozen.py`` finds the supply nets' 52,411 shapes unchanged.
+The ECO's route is incremental and gives no overflow figure of its own, so
+``runs/grt_overflow.tcl`` routes the final placement globally again, with the
+flow's layers and iterations and the detailed wires taken off in its session.
+
+Results of the derivative's ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 102 is judged by the sign-off's logic, layout and timing groups at 7.5 ns
+(``signoff run signoff/dsf_deep_eco.toml --only logic,layout,timing``), the
+layout checks with the derivative's names, and the scan shift and four-state
+simulations, which pass. The arbiter loop is read with ``runs/loop_slack.py
+--prefix u_dsf. --address-bits 9`` and the loop through the flag with
+``runs/flag_paths.tcl`` (``PATHS_PREFIX=u_dsf.``) at the slow corner.
+
+.. list-table:: Final layouts of the derivative (run 98) and of its ECO revision (run 102) at 7.5 ns
+   :header-rows: 1
+
+   * - figure
+     - run 98, derivative
+     - run 102, ECO
+   * - cells after synthesis
+     - 30,062
+     - 30,375
+   * - cells without fill, area, utilisation
+     - 39,459, 724,076 um2, 56.13%
+     - 39,534, 724,724 um2, 56.15%
+   * - worst setup slack, sign-off, slow corner
+     - +0.478 ns
+     - +0.470 ns
+   * - worst hold slack, sign-off, fast corner
+     - +0.080 ns
+     - +0.080 ns
+   * - arbiter loop
+     - +1.061 ns
+     - +1.059 ns
+   * - loop through the urgent flag
+     -
+     - +0.834 ns, to bank 3 ``A_DIN[1]``
+   * - worst read path
+     - +0.496 ns, bank 2
+     - +0.496 ns, bank 2
+   * - SRAM clock window, slow corner
+     - 0.284 to 1.775 ns
+     - 0.284 to 1.387 ns
+   * - SRAM leads, slow corner
+     - 0.468 to 0.610 ns
+     - 0.469 to 0.610 ns
+   * - clock skew, slow corner, by ``tests/layout`` and in the sign-off report
+     - 0.217 and 0.237 ns
+     - 0.217 and 0.237 ns
+   * - global route of the final placement, gcell edges over the adjusted
+       capacity (``runs/grt_overflow.tcl``)
+     - 0
+     - 0, the tightest gcell at 117%
+   * - part of the die above 100% of the gcell capacity
+     - 0.3%
+     - 0.3%
+   * - detailed route violations
+     - 0
+     - 0
+   * - longest tie net (``tests/layout``)
+     - 93.5 um, of 938 tie nets
+     - 93.5 um, of 938 tie nets
+   * - farthest port register, stream, write channel and AXI4-Lite
+     - 63.6, 78.7 and 52.8 um
+     - 63.6, 78.7 and 52.8 um
+   * - scan flops
+     - 6,121
+     - 6,122
+
+The loop through the flag keeps +0.834 ns, against +1.504 ns in the base's ECO
+at 7.5 ns (run 88e). The flag's path into bank 3 (``A_DIN[1]``) now sets the
+upper end of the SRAM clock window, which falls from 1.775 to 1.387 ns, and the
+lower end stays at 0.284 ns. The leads of run 102 lie inside that window and inside run
+91's window of 0.172 to 0.982 ns. The worst read path is unchanged.
+
+The workload power of run 102 has not yet been measured, and its figure will be
+given in the run record of run 102.
+
 Results
 -------
 

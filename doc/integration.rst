@@ -18,9 +18,12 @@ in *Porirua-DSF interface*, and its pin and supply plan in *Floorplan*.
 A second product, the derivative with 512-word banks, is delivered as the hard
 block ``dsf_deep_top`` (*Porirua-DSF data set formatter*, section Derivative
 with 512-word banks). It carries the base revision's function with four sub data
-set slots and eight 512-word banks, and comes in one revision and one speed
-grade, 133 MHz. No ECO or metal revision of it is made in this release.
-``make handoff`` writes its views to ``build/deep/handoff/``.
+set slots and eight 512-word banks, and comes in one speed grade, 133 MHz, and
+two revisions: the derivative itself and, from release 1.7, its ECO revision
+``dsf_deep_eco`` with the urgent row reads of the base's ECO revision. No metal
+revision of it is made. ``make handoff`` writes the derivative's views to
+``build/deep/handoff/`` and those of its ECO revision to
+``build/deep_eco/handoff/``, under the same file names.
 
 Views
 -----
@@ -83,6 +86,9 @@ The derivative's views are made in the same way, under its block name.
      - ``dsf_deep_top_func_133.sdc``, ``dsf_deep_top_shift.sdc``
      - the functional mode at 7.5 ns and scan shift
 
+The derivative's ECO revision has the same views under the same file names and
+block name, made from its own final layout.
+
 The three revisions of the base have the same outline, pins, macro places,
 clock tree and power grid, so any of them can stand in the same place of the
 chip. Their netlists, SPEF and timing views differ, and the ECO and metal
@@ -98,17 +104,23 @@ carries 1,230 spare cells for such changes (*Floorplan*, section Spare cells).
 
 The derivative has a larger outline of its own, with the base's pin sides, so
 it cannot stand in the base's place. Its die size and pin positions are given
-in *Floorplan*, section Derivative with 512-word banks.
+in *Floorplan*, section Derivative with 512-word banks. Its ECO revision is
+made on the derivative's layout with the macros, pins, clock tree and power grid
+left as they are, and it has the same pins, outline and abstract. It is a
+drop-in for ``dsf_deep`` in the chip's floorplan, and its netlist, SPEF and
+timing views take the place of the derivative's. It has one more flop than the
+derivative, in scan chain 3, and uses none of the derivative's spare cells
+(*Floorplan*, section ECO revision of the derivative).
 
 Clocks and resets
 -----------------
 
 The chip drives ``core_clk`` at 133 MHz (7.5 ns) or, for the faster grade, 160
-MHz (6.25 ns). The derivative takes 133 MHz alone. cfg_clk is made inside the
-block by a clock gate that passes every other core_clk pulse, so its rising
-edges fall on core_clk rising edges. The AXI4-Lite master must run on a clock
-aligned to those edges; ``cfg_phase`` is high in the core cycle that ends on a
-cfg_clk rising edge and can be used to align it.
+MHz (6.25 ns). The derivative and its ECO revision take 133 MHz alone. cfg_clk
+is made inside the block by a clock gate that passes every other core_clk pulse,
+so its rising edges fall on core_clk rising edges. The AXI4-Lite master must run
+on a clock aligned to those edges; ``cfg_phase`` is high in the core cycle that
+ends on a cfg_clk rising edge and can be used to align it.
 
 Both resets are synchronised inside the block in assertion and release, so
 each must be held low for at least four core_clk cycles while the clock runs.
@@ -170,7 +182,8 @@ drops add, so the chip keeps almost all of it.
 The derivative's supply pins and grid follow the same pattern. Its workload
 power at the typical corner is at most 44.5 mW, the 133 MHz grade's 42.0 mW
 plus 2.5 mW for its larger banks (*Porirua-DSF data set formatter*, section
-Derivative with 512-word banks).
+Derivative with 512-word banks). Its ECO revision has the same supply pins,
+grid and goal.
 
 Scan
 ----
@@ -179,6 +192,6 @@ The base block has eight scan chains of 762 or 763 flops, from ``scan_in[i]`` to
 ``scan_out[i]``, with ``scan_en`` and ``test_mode`` held at 1 while shifting at
 up to 25 MHz. ``test_mode`` opens every clock gate and bypasses the reset
 synchronisers. In functional use both must be held at 0. *Scan* gives the
-chain rules and the shift simulation. The derivative has the same scan ports,
-modes and shift rate, with eight chains whose lengths are given in *Floorplan*,
-section Derivative with 512-word banks.
+chain rules and the shift simulation. The derivative and its ECO revision have
+the same scan ports, modes and shift rate, with eight chains whose lengths are
+given in *Scan*, section Derivative with 512-word banks.

@@ -5,8 +5,8 @@ The formatter has a stream input from the host buffer manager, a credit-based
 output to the write channel, an AXI4-Lite slave for software, and the clock,
 reset and scan ports. All signals are active high except the resets. The data
 format is given in *Porirua-DSF data set formatter*. The derivative with
-512-word banks, ``dsf_deep_top``, has the same ports (section Derivative with
-512-word banks).
+512-word banks, ``dsf_deep_top``, and its ECO revision have the same ports
+(sections Derivative with 512-word banks and ECO revision of the derivative).
 
 Ports
 -----
@@ -469,3 +469,34 @@ reads 1, as on the base.
        registers keep their values
    * - cfg reset with sub data sets held
      - the core keeps running with its four slots on its working copies
+
+ECO revision of the derivative
+------------------------------
+
+The ECO revision of the derivative, ``dsf_deep_eco``, is handed off as the
+block ``dsf_deep_top`` with the ports, register map and four slots of the
+derivative, and it adds the urgent flag and grant rule of the ECO revision
+(section ECO revision). The flag sets at the same threshold: it is 1 in a cycle
+when, one cycle earlier, 3 or fewer beats were in flight (``CREDITS`` bits 7 to
+0). It is not visible at the ports or in the registers. ``STATUS`` is the
+derivative's and bit 4 reads 0, since only the base's metal revision shows the
+flag there. ``ID`` reads 0x44534634, as on the derivative, and the block is
+sold in the 133 MHz grade alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - requests in one bank, flag 1 or 0
+     - as in the ECO revision, in each of the eight banks and for the rows of
+       any of the four slots
+   * - ``wch_credit`` pulse in cycle c
+     - the credit is available at edge c + 2, and the flag sees it in cycle
+       c + 3
+   * - write channel without credits while the host sends at full rate
+     - as on the derivative, where ``s_axis_tready`` falls once four sub data
+       sets are held
+   * - core reset with sub data sets held
+     - all four slots are cleared and their sets are lost, the flag clears, and
+       it is 1 from the second cycle after release

@@ -224,34 +224,43 @@ carry the wrapper's prefix ``u_dsf.``. The four slots add flops, and the eight
 chains of run 98 hold 6,121 of them (``build/deep/final/chains.txt``). The 92
 spare flops stay outside the chains, as in the base.
 
-.. list-table:: Chains of the derivative, run 98
+.. list-table:: Chains of the derivative (run 98) and of its ECO revision (run 102)
    :header-rows: 1
 
    * - chain
-     - flops
+     - flops, run 98
+     - flops, run 102
      - lockup latches
    * - 0
+     - 765
      - 765
      - 0
    * - 1
      - 765
+     - 765
      - 0
    * - 2
+     - 765
      - 765
      - 0
    * - 3
      - 765
+     - 766
      - 0
    * - 4
+     - 765
      - 765
      - 1
    * - 5
      - 765
+     - 765
      - 0
    * - 6
      - 766
+     - 766
      - 0
    * - 7
+     - 765
      - 765
      - 0
 
@@ -282,10 +291,22 @@ its worst shift hold slack is +0.080 ns at the fast corner, at the scan input of
 ``u_dsf.u_buffer.g_bank[6].u_bank.read_issued``, and the path from
 ``scan_lockup_4_0`` to the flop behind it keeps more than 19 ns of setup slack.
 
-The derivative has no ECO or metal revision, and no change is made to its
-chains after the layout. What the section Not covered leaves out applies to the
-derivative too, and its 512-word banks, like the base's banks, are outside the
-chains with their BIST ports tied off.
+The derivative's ECO revision adds one flop, the urgent flag
+``u_dsf.u_framer.row_urgent$_DFF_PP0_``. It joins chain 3, one of the shortest,
+after ``u_dsf.u_bank_arb.row[4]$_DFFE_PP0P_``. The neighbour is chosen among
+the base registers that the flag's output reaches through at most six gates,
+not among those that feed it, because the flag stands among its arbiter loads
+and the framer's credit counters stand 460 to 570 um above them (*Floorplan*,
+section ECO revision of the derivative). Chain 3 then holds 766 flops like
+chain 6, and the other chains, the lockup latch and the synchronisers are as
+in run 98. The ECO stage writes the new order to
+``build/deep_eco/final/chains.txt``, and ``make signoff`` runs the shift and
+four-state simulations with ``DEEP=1`` on the ECO revision's final netlist too.
+On run 102 both passed. The derivative has no metal revision.
+
+What the section Not covered leaves out applies to the derivative too, and its
+512-word banks, like the base's banks, are outside the chains with their BIST
+ports tied off.
 
 Not covered
 -----------
