@@ -417,8 +417,9 @@ class Bench:
 # core domain
 
 # A bank cycle with a row read and a column read or parity write: whether the flag was set, and
-# whether it decides the grant, with the count of beats in flight that set it and the count now.
-Contest = collections.namedtuple("Contest", "cycle bank limit pending urgent decides count count_now")
+# whether it decides the grant, with the count of beats in flight that set it and the count now,
+# the slot of the row read and the kind that the masked bank grants.
+Contest = collections.namedtuple("Contest", "cycle bank limit pending urgent decides count count_now slot kind")
 
 
 class Core:
@@ -625,7 +626,8 @@ class Core:
             if self.eco and row_request[bank] and (present[COLUMN] or present[PARITY]):
                 urgent_winner = self.round_robin(bank, [present[PACKER], False, False, True])
                 self.contests.append(Contest(cycle, bank, self.limit, self.limit_pending, self.urgent,
-                                             int(urgent_winner != winner), self.urgent_count, self.in_flight))
+                                             int(urgent_winner != winner), self.urgent_count, self.in_flight,
+                                             self.read_slot, urgent_winner))
                 if self.urgent:
                     winner = urgent_winner
             pointer_next[bank] = winner
@@ -1227,8 +1229,8 @@ def main():
     arguments = parser.parse_args()
 
     case = Case(arguments.case)
-    if arguments.slots != 2 and (arguments.eco or arguments.metal):
-        parser.error("the ECO and metal revisions have two slots")
+    if arguments.slots != 2 and arguments.metal:
+        parser.error("the metal revision has two slots")
     result = simulate(case, arguments.columns, eco=arguments.eco, metal=arguments.metal, slots=arguments.slots)
     beats = result.beats
     grants = result.grants

@@ -433,6 +433,7 @@ class SlotWatch:
         self.core_resets = []
         self.cfg_resets = []
         self.wraps = {"packer": [], "encoder": [], "reader": []}
+        self.urgent = {}
         self.spread = 0
         self.bank_spread = []
         self.low_from = None
@@ -442,6 +443,7 @@ class SlotWatch:
         running = levels["core_rst_sync_n"]
         held = sum(state != model.FREE for state in core.slot_state)
         self.held[cycle] = held
+        self.urgent[cycle] = core.urgent
         if core.tready:
             self.ready.add(cycle)
         if core.wch_valid:
@@ -481,7 +483,7 @@ class SlotWatch:
         previous = self.previous
         if previous is not None:
             if previous["running"] and not running:
-                self.core_resets.append((cycle, previous["held"]))
+                self.core_resets.append((cycle, previous["held"], previous["urgent"]))
             if previous["cfg"] and not levels["cfg_rst_sync_n"]:
                 self.cfg_resets.append(cycle)
             if previous["running"] and running:
@@ -492,6 +494,7 @@ class SlotWatch:
                     if previous[unit] == self.slots - 1 and slot == 0:
                         self.wraps[unit].append(cycle)
         self.previous = {"running": running, "cfg": levels["cfg_rst_sync_n"], "held": held, "limit": core.limit,
+                         "urgent": core.urgent,
                          "packer": core.write_slot, "encoder": core.encode_slot, "reader": core.read_slot}
 
     def open_stop(self, last_cycle):
@@ -508,10 +511,10 @@ class SlotWatch:
         return taken, sent
 
 
-def watched(s, folder, columns, last_cycle):
+def watched(s, folder, columns, last_cycle, eco=False):
     watch = SlotWatch(s.slots)
     s.save(folder, last_cycle)
-    result = s.simulate(folder, columns, trace=watch)
+    result = s.simulate(folder, columns, trace=watch, eco=eco)
     return watch, result
 
 
@@ -522,10 +525,10 @@ def chain(*watches):
     return watch
 
 
-def stall_until_held(s, folder, columns, start, dwell):
+def stall_until_held(s, folder, columns, start, dwell, eco=False):
     # a credit stall from start that ends dwell cycles after the stream stops with every slot held
     s.stall(start, 30000)
-    watch, _ = watched(s, folder, columns, start + 1100 * (s.slots + 1))
+    watch, _ = watched(s, folder, columns, start + 1100 * (s.slots + 1), eco)
     s.ops.pop()
     stop = watch.open_stop(start + 1100 * (s.slots + 1))
     if stop is None or stop[2] != s.slots:
@@ -569,11 +572,11 @@ def held_sets_case(s, columns, folder):
     return s.slots
 
 
-def slot_limits_case(s, columns, folder):
+def slot_limits_case(s, columns, folder, eco=False):
     s.records(int(13 * SET_BYTES), 64, 512)
 
     # all slots held behind a credit stall, with a credit-limit load while they wait
-    stall_end = stall_until_held(s, folder, columns, 1200, 200)
+    stall_end = stall_until_held(s, folder, columns, 1200, 200, eco)
     apply_at = stall_end - 500
     s.write(apply_at, CREDIT_LIMIT, 20)
     s.write(apply_at, CONTROL, APPLY)
@@ -581,13 +584,13 @@ def slot_limits_case(s, columns, folder):
     s.read(stall_end + 100, CREDITS)
 
     # a flush with three slots held, one of them filling
-    watch, result = watched(s, folder, columns, stall_end + 3000)
+    watch, result = watched(s, folder, columns, stall_end + 3000, eco)
     s.read(last_beat_of_set(result.beats, 1) + 20, SETS_SENT)
     candidates = [cycle for cycle in range(stall_end, stall_end + 3000)
                   if watch.held[cycle] == 3 and cycle >= stall_end + 200]
     for flush_at in candidates[:200]:
         s.write(flush_at, CONTROL, FLUSH)
-        watch, _ = watched(s, folder, columns, flush_at + 40)
+        watch, _ = watched(s, folder, columns, flush_at + 40, eco)
         if watch.flushes and watch.flushes[-1][1:] == (3, 1):
             break
         s.ops.pop()
@@ -605,19 +608,23 @@ def slot_limits_case(s, columns, folder):
 
     # After the second wrap of the row reader a second stall holds every slot again. It ends
     # shortly before a core reset, so beats leave and the host streams when the reset falls.
-    watch, _ = watched(s, folder, columns, 16000)
+    watch, _ = watched(s, folder, columns, 16000, eco)
     if len(watch.wraps["reader"]) < 2:
         raise SystemExit(f"{folder}: the row reader wraps {len(watch.wraps['reader'])} times")
     second_start = watch.wraps["reader"][1] + 20
     s.stall(second_start, 30000)
-    watch, _ = watched(s, folder, columns, second_start + 3000)
+    watch, _ = watched(s, folder, columns, second_start + 3000, eco)
     s.ops.pop()
     full = min(cycle for cycle in range(second_start, second_start + 3000) if watch.held[cycle] == s.slots)
     second_end = full + 40
     s.stall(second_start, second_end - second_start)
-    watch, result = watched(s, folder, columns, second_end + 300)
+    watch, result = watched(s, folder, columns, second_end + 300, eco)
+
+    # In the ECO revision the reset also meets the urgent flag set. The port falls in cycle c and
+    # the core runs its last cycle in c + 2.
     reset_at = min(cycle for cycle in range(second_end + 20, second_end + 300)
-                   if watch.held[cycle] == s.slots and cycle in watch.sending and cycle in result.offers)
+                   if watch.held[cycle] == s.slots and cycle in watch.sending and cycle in result.offers
+                   and (watch.urgent.get(cycle + 2) or not eco))
     length = 24
     release = reset_at + length
     s.core_reset(reset_at, length)
@@ -625,15 +632,17 @@ def slot_limits_case(s, columns, folder):
     s.read(release, RECORDS)
     s.read(release + 40, CREDITS)
     s.checks.append(access_after_reset(release, release + 1))
-    s.checks.append(slot_scenarios(s.slots, stall_end, apply_at, reset_at, cfg_at))
+    s.checks.append(slot_scenarios(s.slots, stall_end, apply_at, reset_at, cfg_at, eco))
 
     # one whole set after the reset
     sets = sum(1 for count in range(1, 20) if (last_beat_of_set(result.beats, count) or reset_at) < reset_at)
     return sets + 1
 
 
-def slot_scenarios(slots, stall_end, apply_at, reset_at, cfg_at):
+def slot_scenarios(slots, stall_end, apply_at, reset_at, cfg_at, eco=False):
     # (seen to fail with the FLUSH of slot_limits moved 1,000 cycles earlier)
+    name = "urgent_slots" if eco else "slot_limits"
+
     def check(result):
         watch = result.watch
         errors = []
@@ -686,6 +695,18 @@ def slot_scenarios(slots, stall_end, apply_at, reset_at, cfg_at):
             facts.append(f"core reset in cycle {reset_at} with {resets[0][1]} slots held, {taken} stream beats taken "
                          f"and {sent} beats sent in the eight cycles before it")
 
+        # the urgent flag, set at the core reset and clear while the stall holds the stream
+        # (seen to fail on the ECO run of slot_limits, and with the flag that the watch records inverted)
+        if eco:
+            if not resets or not resets[0][2]:
+                errors.append(f"core reset in cycle {reset_at} with the urgent flag clear")
+            else:
+                facts.append(f"the urgent flag is set in cycle {resets[0][0] - 1}, the core's last before the reset")
+            if stops and watch.urgent[stops[0][0]]:
+                errors.append(f"the urgent flag is set when the stream stops in cycle {stops[0][0]}")
+            elif stops:
+                facts.append(f"the urgent flag is clear when the stream stops in cycle {stops[0][0]}")
+
         # Contention that two slots cannot give: the protocol model at four slots found a parity
         # word waiting longer when the packer, the encoder and the row reader are on different slots.
         if not watch.spread or not watch.bank_spread:
@@ -703,7 +724,7 @@ def slot_scenarios(slots, stall_end, apply_at, reset_at, cfg_at):
                 errors.append(f"the {unit} wraps from slot {slots - 1} to 0 {len(early)} times")
             facts.append(f"{unit} wraps from slot {slots - 1} to 0 in cycles {', '.join(map(str, early))}")
         for fact in facts:
-            print(f"slot_limits: {fact}")
+            print(f"{name}: {fact}")
         return errors
     return check
 
@@ -780,10 +801,75 @@ def credit_pressure_case(s, metal=False):
     return 4
 
 
+def ring_pressure_case(s, columns, folder):
+    # Four slots. The limit of 16 and the stalls of the two-slot case give grants at the edges of
+    # the rule in the first set. The floor of 5 then makes every row read urgent until the row
+    # reader has won every bank of every slot from an encoder request, and a last stretch at 16
+    # gives the interval.
+    s.records(int(9 * SET_BYTES), 64, 512)
+    for cycle in range(300, 16000, 97):
+        s.stall(cycle, 10)
+    s.save(folder, 3000)
+    edges = rule_edges(s.simulate(folder, columns, eco=True), model.ECO_THRESHOLD)
+    missing = [edge for edge, found in edges.items() if not found]
+    if missing:
+        raise SystemExit(f"{folder}: no grant decided by {', '.join(missing)} at the limit of 16")
+    floor_at = max(found[0].cycle for found in edges.values()) + 20
+    s.write(floor_at, CREDIT_LIMIT, 5)
+    s.write(floor_at, CONTROL, APPLY)
+    s.read(floor_at + 2, STATUS)
+    s.read(floor_at + 2, CREDITS)
+    s.read(floor_at + 600, CREDITS)
+
+    s.save(folder, 16000)
+    wins = ring_wins(s.simulate(folder, columns, eco=True))
+    if len(wins) < 8 * s.slots:
+        raise SystemExit(f"{folder}: row reads win {len(wins)} of the {8 * s.slots} banks and slots at the floor")
+    move_at = max(wins.values()) + 20
+    s.write(move_at, CREDIT_LIMIT, 16)
+    s.write(move_at, CONTROL, APPLY)
+    s.read(move_at + 2, STATUS)
+    s.read(move_at + 2, CREDITS)
+
+    # two whole sets read at 16, and no stall left after the last of them
+    s.save(folder, 16000)
+    beats = s.simulate(folder, columns, eco=True).beats
+    sets = 3 + sum(1 for count in range(1, 20) if (last_beat_of_set(beats, count) or move_at) < move_at)
+    end = last_beat_of_set(beats, sets)
+    s.read(end - 500, STATUS)
+    s.read(end - 500, CREDITS)
+    s.ops = [op for op in s.ops if op[1] != STALL or op[0] < end]
+    return sets
+
+
+def ring_wins(result):
+    # first cycle in which the flag gives each bank and slot a row read that the base rule would not
+    wins = {}
+    for entry in result.contests:
+        if entry.urgent and entry.decides and entry.kind == model.ROW:
+            wins.setdefault((entry.bank, entry.slot), entry.cycle)
+    return wins
+
+
+def rule_edges(result, threshold):
+    decided = [entry for entry in result.contests if entry.decides]
+    return {
+        f"a flag set by exactly {threshold} beats in flight":
+            [c for c in decided if c.urgent and c.count == threshold],
+        f"a flag clear with exactly {threshold + 1} beats in flight":
+            [c for c in decided if not c.urgent and c.count == threshold + 1],
+        "the flag's lag of one cycle": [c for c in decided if c.urgent != (c.count_now <= threshold)],
+    }
+
+
 # grants that the urgent flag changed, at least, for each working limit
 MASKED_MINIMUM = {
     "urgent_limits": {5: 4, 16: 4, 255: 4},
     "credit_pressure": {16: 4},
+}
+DEEP_MASKED_MINIMUM = {
+    "credit_pressure": {5: 4, 16: 4},
+    "urgent_slots": {16: 4, 20: 4},
 }
 
 # cases that must have grants decided at the edges of the rule
@@ -794,25 +880,26 @@ STATUS_EDGE_CASES = ["credit_pressure"]
 STATUS_READS_FROM = 300
 
 
-def masked_shortfall(name, result, threshold):
+def masked_shortfall(name, result, threshold, slots=2):
     errors = []
     changed = {}
     for entry in result.masked:
         changed[entry.limit] = changed.get(entry.limit, 0) + entry.decides
-    for limit, least in MASKED_MINIMUM.get(name, {}).items():
+    minimum = DEEP_MASKED_MINIMUM if slots == 4 else MASKED_MINIMUM
+    for limit, least in minimum.get(name, {}).items():
         if changed.get(limit, 0) < least:
             errors.append(f"the urgent flag changes {changed.get(limit, 0)} grants at limit {limit}, "
                           f"fewer than {least}")
     if name in EDGE_CASES:
-        decided = [entry for entry in result.contests if entry.decides]
-        edges = {
-            f"a flag set by exactly {threshold} beats in flight":
-                [c for c in decided if c.urgent and c.count == threshold],
-            f"a flag clear with exactly {threshold + 1} beats in flight":
-                [c for c in decided if not c.urgent and c.count == threshold + 1],
-            "the flag's lag of one cycle": [c for c in decided if c.urgent != (c.count_now <= threshold)],
-        }
+        edges = rule_edges(result, threshold)
         errors += [f"no grant decided by {edge}" for edge, found in edges.items() if not found]
+    # every bank of every slot (seen to fail on the ECO run of workload at four slots)
+    if slots == 4 and name == "credit_pressure":
+        wins = ring_wins(result)
+        missing = [pair for pair in ((bank, slot) for slot in range(slots) for bank in range(8)) if pair not in wins]
+        if missing:
+            errors.append("no row read won by the flag in " +
+                          ", ".join(f"bank {bank} slot {slot}" for bank, slot in missing))
     return errors
 
 
@@ -869,9 +956,9 @@ def judge(s, result):
 def generate(name, folder, columns, eco=False, metal=False, slots=2):
     seeds = {"workload": 1, "short_records": 2, "core_reset": 3, "cfg_reset": 4, "credit_stall": 5,
              "csr_errors": 6, "length_tlast": 7, "flush": 8, "apply_sets": 9, "random_mix": 10,
-             "urgent_limits": 11, "credit_pressure": 12, "held_sets": 13, "slot_limits": 14}
-    delays = {"credit_stall": 6, "random_mix": 3, "urgent_limits": 20, "credit_pressure": 3}
-    eco_only = name in ECO_CASES
+             "urgent_limits": 11, "credit_pressure": 12, "held_sets": 13, "slot_limits": 14, "urgent_slots": 15}
+    delays = {"credit_stall": 6, "random_mix": 3, "urgent_limits": 20, "credit_pressure": 3, "urgent_slots": 2}
+    eco_only = name in (DEEP_ECO_CASES if slots == 4 else ECO_CASES)
     s = Stimulus(seeds[name], delays.get(name, 4), slots)
     if name == "workload":
         sets = workload(s)
@@ -893,12 +980,16 @@ def generate(name, folder, columns, eco=False, metal=False, slots=2):
         sets = apply_sets_case(s)
     elif name == "urgent_limits":
         sets = urgent_limits_case(s, columns, folder, metal)
+    elif name == "credit_pressure" and slots == 4:
+        sets = ring_pressure_case(s, columns, folder)
     elif name == "credit_pressure":
         sets = credit_pressure_case(s, metal)
     elif name == "held_sets":
         sets = held_sets_case(s, columns, folder)
     elif name == "slot_limits":
         sets = slot_limits_case(s, columns, folder)
+    elif name == "urgent_slots":
+        sets = slot_limits_case(s, columns, folder, eco=True)
     else:
         sets = random_mix_case(s)
 
@@ -914,7 +1005,7 @@ def generate(name, folder, columns, eco=False, metal=False, slots=2):
     s.ops = expect_status(sorted(s.ops, key=lambda op: op[0]), result.reads)
     if eco_only:
         threshold = model.METAL_THRESHOLD if metal else model.ECO_THRESHOLD
-        shortfall = masked_shortfall(name, result, threshold)
+        shortfall = masked_shortfall(name, result, threshold, slots)
         if metal and name in STATUS_EDGE_CASES:
             shortfall += status_shortfall(result, samples, threshold)
         if shortfall:
@@ -930,6 +1021,8 @@ def generate(name, folder, columns, eco=False, metal=False, slots=2):
     if eco_only or metal:
         changed = sum(entry.decides for entry in result.masked)
         print(f"{name}: {len(result.masked)} bank cycles with masked requests, {changed} grants changed")
+    if eco_only and slots == 4:
+        print_urgent_facts(name, result)
     flags = [read[2] >> 4 & 1 for read in result.reads if read[1] == STATUS and not read[2] & 1]
     if metal and flags:
         print(f"{name}: {len(flags)} STATUS reads outside reset, {sum(flags)} with the urgent flag")
@@ -956,10 +1049,33 @@ def generate(name, folder, columns, eco=False, metal=False, slots=2):
     return not (errors or urgent_errors)
 
 
+def print_urgent_facts(name, result):
+    changed = {}
+    for entry in result.masked:
+        changed[entry.limit] = changed.get(entry.limit, 0) + entry.decides
+    print(f"{name}: grants changed by the flag at each working limit: " +
+          ", ".join(f"{count} at {limit}" for limit, count in sorted(changed.items())))
+    print(f"{name}: working limit loads in cycles " +
+          ", ".join(f"{cycle} ({limit})" for cycle, limit in result.watch.loads))
+    if name != "credit_pressure":
+        return
+    for edge, found in rule_edges(result, model.ECO_THRESHOLD).items():
+        print(f"{name}: {len(found)} grants decided by {edge}, the first in cycle {found[0].cycle}")
+    wins = ring_wins(result)
+    for slot in range(4):
+        cycles = [wins[(bank, slot)] for bank in range(8)]
+        print(f"{name}: slot {slot}: the flag wins banks 0 to 7 for the row reader first in cycles "
+              f"{', '.join(map(str, cycles))}")
+    ends = [end for end in (last_beat_of_set(result.beats, count) for count in range(1, 20)) if end]
+    print(f"{name}: sub data sets end in cycles {', '.join(map(str, ends))}, the last two {ends[-1] - ends[-2]} "
+          f"cycles apart")
+
+
 CASES = ["workload", "short_records", "core_reset", "cfg_reset", "credit_stall", "csr_errors",
          "length_tlast", "flush", "apply_sets", "random_mix", "held_sets"]
 ECO_CASES = ["urgent_limits", "credit_pressure"]
 DEEP_CASES = CASES + ["slot_limits"]
+DEEP_ECO_CASES = ["credit_pressure", "urgent_slots"]
 
 
 def main():
@@ -979,23 +1095,26 @@ def main():
         parser.error("--eco and --metal write different sets")
     deep = arguments.slots != 2
     urgent = arguments.eco or arguments.metal
-    if deep and urgent:
-        parser.error("the derivative has no ECO or metal revision")
+    if deep and arguments.metal:
+        parser.error("the derivative has no metal revision")
     tests = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests")
     if deep:
         root = arguments.root or os.path.join(tests, "cases", "deep")
     else:
         root = arguments.root or os.path.join(tests, "cases_metal" if arguments.metal else "cases")
+    eco_cases = DEEP_ECO_CASES if deep else ECO_CASES
     if deep:
-        names = arguments.names or DEEP_CASES
+        names = arguments.names or (DEEP_CASES + eco_cases if urgent else DEEP_CASES)
     else:
-        names = arguments.names or (CASES + ECO_CASES if urgent else CASES)
+        names = arguments.names or (CASES + eco_cases if urgent else CASES)
     for name in names:
-        if name not in DEEP_CASES + ECO_CASES:
+        if name not in DEEP_CASES + ECO_CASES + DEEP_ECO_CASES:
             parser.error(f"unknown case {name}")
-        if name in ECO_CASES and not urgent:
-            parser.error(f"{name} is a case of the ECO revision and needs --eco or --metal")
-        if name not in CASES + ECO_CASES and not deep:
+        if name in eco_cases and not urgent:
+            parser.error(f"{name} is a case of the ECO revision and needs --eco" + ("" if deep else " or --metal"))
+        if deep and name not in DEEP_CASES + DEEP_ECO_CASES:
+            parser.error(f"{name} is a case of the base's ECO revision and has two slots")
+        if not deep and name not in CASES + ECO_CASES:
             parser.error(f"{name} is a case of the derivative and needs --slots 4")
     good = True
     for name in names:

@@ -1045,6 +1045,10 @@ module dsf_tb;
       slot_check_cycle.push_back(axi_handshake_edge);
       slot_check_kind.push_back(axi_data[0] ? 0 : 1);
     end
+    if (test_name == "urgent_slots" && axi_data[1:0] != 2'd0) begin
+      slot_check_cycle.push_back(axi_handshake_edge);
+      slot_check_kind.push_back(axi_data[0] ? 0 : 1);
+    end
   endfunction
 
   function automatic void axi_handshakes();
@@ -1402,6 +1406,11 @@ module dsf_tb;
       check_held_sets(1);
     if (test_name == "slot_limits")
       check_slot_limits();
+    // the ECO revision's slot_limits, which also gives the held sets' figure
+    if (test_name == "urgent_slots") begin
+      check_held_sets(1);
+      check_slot_limits();
+    end
     $display("BENCH PASS");
     $finish;
   endfunction
@@ -1428,6 +1437,8 @@ module dsf_tb;
     stream_handshake();
     watch_stream();
     if (test_name == "slot_limits")
+      watch_slots();
+    if (test_name == "urgent_slots")
       watch_slots();
     if (seen_phase === 1'b1 && cycle >= 4)
       axi_handshakes();

@@ -9,7 +9,8 @@
 # as in design.json, against grants_eco.memh and expect_eco.memh. METAL_RTL=FOLDER runs the metal
 # revision's sources from FOLDER against the traces of tests/cases_metal. DEEP=1 runs the derivative
 # (deep/design.json's sources, define DSF_DEEP, top dsf_deep_top, 9-bit bank address) on the cases
-# of tests/cases/deep. OUT=FOLDER moves the logs.
+# of tests/cases/deep, and with ECO_RTL=FOLDER its ECO revision (build/deep_eco/src/rtl, the patched
+# copy that make deep-eco-source writes) against their *_eco.memh. OUT=FOLDER moves the logs.
 
 set -u
 
@@ -22,8 +23,8 @@ if [ "$deep" != 0 ] && [ "$deep" != 1 ]; then
   echo "FAIL  DEEP=$deep, expected 0 or 1"
   exit 1
 fi
-if [ "$deep" = 1 ] && [ -n "${ECO_RTL:-}${METAL_RTL:-}" ]; then
-  echo "FAIL  the derivative has no ECO or metal revision"
+if [ "$deep" = 1 ] && [ -n "${METAL_RTL:-}" ]; then
+  echo "FAIL  the derivative has no metal revision"
   exit 1
 fi
 if [ "$deep" = 1 ] && [ "${COLUMNS:-12}" != 12 ]; then
@@ -40,7 +41,7 @@ design=design.json
 extra=()
 if [ "$deep" = 1 ]; then
   cases_dir=${CASES:-$root/tests/cases/deep}
-  work=${OUT:-$root/build/M/grant_trace_deep}
+  work=${OUT:-$root/build/M/grant_trace_deep$suffix}
   design=deep/design.json
   extra=(+define+DSF_DEEP)
 fi
@@ -65,7 +66,7 @@ fi
 sources=${ECO_RTL:-${METAL_RTL:-}}
 if [ -n "$sources" ]; then
   rtl=$(python3 -c "import json, os, sys; print(' '.join(os.path.join(sys.argv[1], os.path.basename(f))
-                    for f in json.load(open('design.json'))['files']))" "$sources")
+                    for f in json.load(open(sys.argv[2]))['files']))" "$sources" "$design")
 else
   if [ ! -f "$design" ]; then
     echo "FAIL  missing $design"
