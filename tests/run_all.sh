@@ -3,7 +3,8 @@
 # with its checks and equivalence proof, the early sign-off run on the placed layout (both at the
 # 160 MHz grade's constraints, which the layout is built to), the
 # project's own tests, and the function checks and grant traces of the ECO and metal revisions on
-# their patched copies, and the same checks of the derivative dsf_deep at its one grade.
+# their patched copies, and the same checks of the derivative dsf_deep at its one grade, with the
+# function checks and grant traces of its ECO revision.
 # Each step counts once; the last line gives the totals.
 set -u
 cd "$(dirname "$0")/.."
@@ -58,6 +59,9 @@ step deep_early signoff run signoff/dsf_deep.toml --early build/deep/place/dsf_d
 step deep_scan_shift env DEEP=1 WORK=build/tests/scan_shift_deep tests/scan/scan_shift.sh build/deep/gplace/dsf_deep_top.v \
     build/deep/orfs/results/ihp-sg13g2/dsf_deep/base/chains.txt
 step deep_four_state env DEEP=1 WORK=build/tests/four_state_deep tests/xprop/four_state.sh build/deep/synth/dsf_deep_top.v
+step deep_eco_source make deep-eco-source
+step deep_eco_function signoff run signoff/dsf_deep_eco.toml --only lock,design,bench --out build/signoff/ci-deep-eco-function
+step deep_eco_grant_trace env DEEP=1 ECO_RTL=build/deep_eco/src/rtl tests/grant_trace/run.sh
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
