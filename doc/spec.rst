@@ -906,12 +906,15 @@ is the block handed off, sets ``SLOTS`` = 4 and the derivative's ``BLOCK_ID``
 on ``dsf_top``, and the define ``DSF_DEEP`` in the derivative's file list
 selects the 512-word macro in ``dsf_sram_bank``. The two settings go together.
 The derivative is always built with ``DSF_DEEP``, and the base never is.
-``SLOTS`` is 2 (the default) or 4.
+``SLOTS`` is 2 (the default) or 4. The bank wrapper stops the elaboration of a
+build whose bank address width, set by ``SLOTS``, does not fit the macro that
+``DSF_DEEP`` selects.
 
-The derivative carries the base revision's function. The urgent-row ECO and the
-metal change are made on the base alone, and no ECO or metal revision of the
-derivative is made in this release. Its sign-off level is called ``dsf_deep``.
-Everything not named in this section is as in the base revision.
+The derivative carries the base revision's function. From release 1.7 it also
+has an ECO revision with the urgent row reads (section ECO revision of the
+derivative). The metal change is made on the base alone. The sign-off levels
+are called ``dsf_deep`` and ``dsf_deep_eco``. Everything not named in this
+section is as in the base revision.
 
 .. list-table::
    :header-rows: 1
@@ -944,7 +947,7 @@ Everything not named in this section is as in the base revision.
      - 133 MHz
    * - revisions
      - base, ECO and metal
-     - base function only
+     - base and ECO
 
 Slots and buffer
 ~~~~~~~~~~~~~~~~
@@ -1047,3 +1050,21 @@ The interval at full input rate is set by the fill, as on the base, because a
 fill is 896 packer writes whatever the slot count. The die is at most 3,592,600
 um2, on a 3:2 core at 56% utilisation like the base's. The outline is derived
 in *Floorplan*, section Derivative with 512-word banks.
+
+ECO revision of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision of the derivative, ``dsf_deep_eco``, adds the urgent row reads
+of section ECO revision to the derivative, with the same change to the RTL. The
+flag is set in a cycle when 3 or fewer beats were in flight one cycle earlier,
+and while it is set a row read wins its bank over column reads and parity
+writes. The rule does not depend on the slot count, so it acts on the rows of
+any of the four slots. ``STATUS`` and ``ID`` are the derivative's, bit 4 reads
+0, and the block is sold in the 133 MHz grade alone.
+
+The flag changes no figure of the derivative's write-channel stall. A stalled
+channel returns no credits, so at the default limit of 16 the 15 beats of the
+last three rows stay in flight and the flag is clear, and the block holds four sub data
+sets when the stream input stops, as the derivative does. The interval at full
+input rate stays the fill's, at most 1,200 core cycles, also under credit
+pressure.
