@@ -44,6 +44,23 @@ dsf_deep,setup_slack_ns,0.478161
 dsf_deep,synth_cells,30054
 dsf_deep,timed_endpoints,35404
 dsf_deep,wire_length_um,3.41951e+06
+dsf_deep_eco,bench_held_sets,4
+dsf_deep_eco,bench_pressure_set_cycles,800
+dsf_deep_eco,bench_set_cycles,935
+dsf_deep_eco,bench_short_set_cycles,1039
+dsf_deep_eco,cell_area_um2,724724
+dsf_deep_eco,cells_disturbed,0
+dsf_deep_eco,core_area_um2,3.42922e+06
+dsf_deep_eco,die_area_um2,3.59256e+06
+dsf_deep_eco,excepted_endpoints,0
+dsf_deep_eco,exceptions,4
+dsf_deep_eco,hold_slack_ns,0.079801
+dsf_deep_eco,period_ns,7.5
+dsf_deep_eco,power_mw,42.5779
+dsf_deep_eco,setup_slack_ns,0.470022
+dsf_deep_eco,synth_cells,30367
+dsf_deep_eco,timed_endpoints,35410
+dsf_deep_eco,wire_length_um,3.42318e+06
 dsf_eco,bench_pressure_set_cycles,929
 dsf_eco,bench_set_cycles,935
 dsf_eco,bench_short_set_cycles,1039
