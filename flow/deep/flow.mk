@@ -197,7 +197,7 @@ $(DEEP_ECO)/synth/$(DEEP_TOP).v: $(DEEP_ECO)/synth/inputs.sha256
 DEEP_ECO_RESULTS = $(DEEP_BUILD)/orfs/results/ihp-sg13g2/dsf_deep/eco
 DEEP_ECO_LAYOUT = ECO_TOP=$(DEEP_TOP) ECO_PREFIX=u_dsf. $(DEEP_LAYOUT)
 
-.PHONY: deep-eco-golden deep-eco-route deep-eco-final
+.PHONY: deep-eco-golden deep-eco-route deep-eco-final deep-eco-picture
 
 deep-eco-golden: $(DEEP_ECO)/golden/$(DEEP_TOP).v
 
@@ -250,3 +250,8 @@ $(DEEP_ECO)/final/$(DEEP_TOP).odb: $(DEEP_ECO)/final/inputs.sha256
 		-threads $(DEEP_THREADS) flow/final_db.tcl > $(DEEP_ECO)/final/final_db.log 2>&1 \
 		|| { tail -20 $(DEEP_ECO)/final/final_db.log; exit 1; }
 	mv $@.new $@
+
+deep-eco-picture: $(DEEP_ECO)/final/$(DEEP_TOP).odb
+	cd $(DEEP_ECO)/final && PICTURE_DEF=$(DEEP_TOP).def PICTURE=layout.png DSF_MACRO=$(DEEP_MACRO) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit -threads 2 $(CURDIR)/flow/picture.tcl > picture.log 2>&1 || { tail -20 picture.log; exit 1; }
+	convert $(DEEP_ECO)/final/layout.png -resize 1000x -colors 64 png8:doc/layout_deep_eco.png
