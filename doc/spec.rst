@@ -773,7 +773,11 @@ of the Parity hand-off section holds at 6 and 12 columns. Against the base
 revision a parity word can lose a second grant to the next row, but only in
 place of a grant that the base rule gives to another kind. The masked column
 reads also delay the next pass, which gives the parity words more time, never
-less.
+less. The arbiter's protocol model, run with the flag at two and four slots,
+finds no parity word waiting longer than 6 cycles. At its reduced size the
+longest wait rises from 4 and 5 cycles without the flag to 6 with it, an
+urgent row read being granted at both ends of the wait (*Protocol models*,
+section Arbiter model).
 
 Sub data set interval. The rule keeps, in each bank, at most one grant of each
 other kind ahead of a waiting packer write. Masking moves the bank pointers,

@@ -1,6 +1,9 @@
 const
   -- run.sh also sets SLOTS to 4, the derivative's count
   SLOTS: 2;
+  -- run.sh sets URGENT to 1 for the ECO revision's urgent row reads
+  URGENT: 0;
+  URGENT_LEVEL: 3;
   BANKS: 4;
   LANES: 2;
   PASSES: 2;
@@ -18,12 +21,13 @@ const
 
   PACKER_WAIT: 3;
   COLUMN_WAIT: 4;
-  -- a fourth slot lets the packer write while the reader is on an older slot's parity rows
-  PARITY_WAIT: (SLOTS = 2) ? 4 : 5;
+  -- a fourth slot lets the packer write while the reader is on an older slot's parity rows,
+  -- and an urgent row takes the bank from a parity word at both ends of its wait
+  PARITY_WAIT: (URGENT = 1) ? 6 : ((SLOTS = 2) ? 4 : 5);
   ROW_WAIT: 3;
   MAX_WAIT: 15;
 
-  -- run.sh sets FAULT to 5..8 to show that each check catches its fault
+  -- run.sh sets FAULT to 5..11 to show that each check catches its fault
   FAULT: 0;
 
 type
@@ -91,6 +95,7 @@ var
 
   reserved: 0..LIMIT;
   in_flight: 0..LIMIT;
+  row_urgent: boolean;
 
   packer_wait: wait_t;
   column_wait: array [lane_t] of wait_t;
@@ -144,6 +149,24 @@ begin
   case 2: return index < LANES & ParityRequests(index, bank);
   else return RowRequests(index, bank);
   endswitch;
+end;
+
+-- urgent row reads take the bank from column reads and parity writes
+function RowRequested(bank: bank_t): boolean;
+begin
+  return exists g: bank_t do RowRequests(g, bank) end;
+end;
+
+function Masked(kind: kind_t; bank: bank_t): boolean;
+begin
+  return row_urgent & (FAULT = 9 | RowRequested(bank))
+         & (kind = 1 | (kind = 2 & FAULT != 10));
+end;
+
+-- masked requests stay raised and count as waiting
+function Competes(kind: kind_t; index: bank_t; bank: bank_t): boolean;
+begin
+  return Requests(kind, index, bank) & !Masked(kind, bank);
 end;
 
 function ParityComplete(): boolean;
@@ -211,6 +234,7 @@ begin
   undefine leaving;
   reserved := 0;
   in_flight := 0;
+  row_urgent := false;
 
   packer_wait := 0;
   for lane: lane_t do
@@ -239,6 +263,7 @@ ruleset word_in: boolean; credit_in: boolean do
     take: boolean;
     completed: boolean;
     together: boolean;
+    urgent: boolean;
   begin
     -- output and row buffer
     if !isundefined(leaving[0].phase) & !isundefined(leaving[1].phase)
@@ -266,6 +291,9 @@ ruleset word_in: boolean; credit_in: boolean do
       endif;
     end;
 
+    -- flag from this cycle's count, seen by the banks in the next cycle
+    urgent := URGENT = 1 & FAULT != 11 & in_flight <= URGENT_LEVEL;
+
     -- decisions on this cycle's registers
     start := RowMayStart();
     pass_over := encoder.encoding & forall lane: lane_t do !encoder.active[lane] end;
@@ -278,7 +306,7 @@ ruleset word_in: boolean; credit_in: boolean do
         kind := (FAULT = 7) ? offset - 1 : (pointer[b] + offset) % 4;
         if isundefined(winner[b].kind) then
           for index: bank_t do
-            if isundefined(winner[b].kind) & Requests(kind, index, b) then
+            if isundefined(winner[b].kind) & Competes(kind, index, b) then
               winner[b].kind := kind;
               winner[b].index := index;
             endif;
@@ -287,6 +315,9 @@ ruleset word_in: boolean; credit_in: boolean do
       end;
       if !isundefined(winner[b].kind) then
         pointer[b] := winner[b].kind;
+        if row_urgent & RowRequested(b) & (winner[b].kind = 1 | winner[b].kind = 2) then
+          error "column or parity word granted over an urgent row read";
+        endif;
       endif;
     end;
 
@@ -505,6 +536,7 @@ ruleset word_in: boolean; credit_in: boolean do
     if credit_in then
       in_flight := in_flight - 1;
     endif;
+    row_urgent := urgent;
 
     if !packer.ready then
       packer.ready := word_in;
@@ -552,3 +584,14 @@ cover "two rows leaving"
 
 cover "every slot full"
   packer.ahead = SLOTS;
+
+-- the base revision never masks, so these hold there trivially
+cover "column read masked by an urgent row read"
+  URGENT = 0 | exists b: bank_t do
+    row_urgent & RowRequested(b) & exists lane: lane_t do ColumnRequests(lane, b) end
+  end;
+
+cover "parity write masked by an urgent row read"
+  URGENT = 0 | exists b: bank_t do
+    row_urgent & RowRequested(b) & exists lane: lane_t do ParityRequests(lane, b) end
+  end;

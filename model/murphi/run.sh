@@ -5,7 +5,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 work=${MODEL_BUILD:-$root/build/murphi}
 threads=${MODEL_THREADS:-1}
-limit=${MODEL_SECONDS:-1200}
+limit=${MODEL_SECONDS:-2400}
 mkdir -p "$work" || exit 1
 
 if ! command -v rumur >/dev/null; then
@@ -17,22 +17,35 @@ failed=0
 
 # build and run one variant of a model
 verify() {
-  local name=$1 model=$2 fault=$3 slots=$4
+  local name=$1 model=$2 fault=$3 slots=$4 urgent=$5
   local source=$work/$name.m
-  sed -e "s/^  FAULT: 0;/  FAULT: $fault;/" -e "s/^  SLOTS: 2;/  SLOTS: $slots;/" "$model" > "$source"
+  sed -e "s/^  FAULT: 0;/  FAULT: $fault;/" -e "s/^  SLOTS: 2;/  SLOTS: $slots;/" \
+    -e "s/^  URGENT: 0;/  URGENT: $urgent;/" "$model" > "$source"
   grep -q "^  FAULT: $fault;" "$source" || { echo "no FAULT constant in $model"; return 2; }
   grep -q "^  SLOTS: $slots;" "$source" || { echo "no SLOTS constant in $model"; return 2; }
+  if [ "$urgent" = 1 ]; then
+    grep -q "^  URGENT: 1;" "$source" || { echo "no URGENT constant in $model"; return 2; }
+  fi
   rumur --quiet --threads "$threads" --deadlock-detection stuck \
     --output "$work/$name.c" "$source" || return 2
   cc -std=gnu11 -O2 -mcx16 -o "$work/$name" "$work/$name.c" -lpthread || return 2
   timeout "$limit" "$work/$name" > "$work/$name.log" 2>&1
 }
 
+# the urgent variant is arbiter.m with URGENT set
+source_of() {
+  case $1 in urgent) echo arbiter ;; *) echo "$1" ;; esac
+}
+
+urgent_of() {
+  case $1 in urgent) echo 1 ;; *) echo 0 ;; esac
+}
+
 check_model() {
   local name=$1 slots=$2
   local run=${name}_$slots
   local start=$SECONDS
-  verify "$run" "$here/$name.m" 0 "$slots"
+  verify "$run" "$here/$(source_of "$name").m" 0 "$slots" "$(urgent_of "$name")"
   local status=$?
   local states
   states=$(grep -o '[0-9]* states, [0-9]* rules fired' "$work/$run.log" 2>/dev/null | tail -1)
@@ -51,7 +64,7 @@ check_model() {
 check_fault() {
   local name=$1 fault=$2 message=$3 slots=$4
   local run=${name}_${slots}_fault$fault
-  verify "$run" "$here/$name.m" "$fault" "$slots"
+  verify "$run" "$here/$(source_of "$name").m" "$fault" "$slots" "$(urgent_of "$name")"
   local status=$?
   local log=$work/$run.log
   if [ $status = 1 ] && grep -qF "$message" "$log"; then
@@ -63,7 +76,7 @@ check_fault() {
   fi
 }
 
-models=${*:-slots arbiter}
+models=${*:-slots arbiter urgent}
 counts=${MODEL_SLOTS:-2 4}
 for name in $models; do
   for slots in $counts; do
@@ -81,6 +94,12 @@ for name in $models; do
       check_fault arbiter 6 'row buffer word overwritten before the row left' "$slots"
       check_fault arbiter 7 'row words wait no longer than their bound' "$slots"
       check_fault arbiter 8 'parity hand-off of a lane loaded while full' "$slots"
+      ;;
+    urgent)
+      check_model urgent "$slots"
+      check_fault urgent 9 'column lanes wait no longer than their bound' "$slots"
+      check_fault urgent 10 'column or parity word granted over an urgent row read' "$slots"
+      check_fault urgent 11 '"parity write masked by an urgent row read" not hit' "$slots"
       ;;
     *)
       echo "FAIL unknown model $name"
