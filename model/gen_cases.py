@@ -418,6 +418,9 @@ def random_mix_case(s):
 # a stream stop is s_axis_tready low for this many cycles or more; at full rate it falls for a
 # cycle or two at a time
 STOP_CYCLES = 100
+# the specification's bound on a parity word's wait with two lanes, with or without the urgent flag
+# (Micro-architecture, Parity hand-off; ECO revision, Bounds under urgency)
+PARITY_WAIT_BOUND = 6
 
 
 class SlotWatch:
@@ -438,6 +441,10 @@ class SlotWatch:
         self.bank_spread = []
         self.low_from = None
         self.previous = None
+        # parity words: each lane's request, row and cycles waited, and the longest wait of a
+        # granted word as (cycles, lane, cycle of the grant, cycles of the wait with the flag set)
+        self.parity_wait = None
+        self.parity_longest = (0, None, None, 0)
 
     def __call__(self, cycle, core, csr, levels):
         running = levels["core_rst_sync_n"]
@@ -473,6 +480,8 @@ class SlotWatch:
                 if encoder - {core.write_slot, core.read_slot} and core.write_slot != core.read_slot:
                     self.bank_spread.append(cycle)
 
+        self.parity_waits(cycle, core, running)
+
         # commands that reach the core
         live = running and levels["cfg_tick"] and not levels["cfg_rst_warn"]
         if live and csr.cmd_flush:
@@ -496,6 +505,27 @@ class SlotWatch:
         self.previous = {"running": running, "cfg": levels["cfg_rst_sync_n"], "held": held, "limit": core.limit,
                          "urgent": core.urgent,
                          "packer": core.write_slot, "encoder": core.encode_slot, "reader": core.read_slot}
+
+    def parity_waits(self, cycle, core, running):
+        # The watch sees the registers at the start of each cycle: a lane whose request was up in
+        # the cycle before was granted there if its row has moved on since. A word granted in the
+        # first cycle of its request waited 0 cycles.
+        if not running:
+            self.parity_wait = None
+            return
+        now = []
+        for lane in range(core.lanes):
+            active, row = core.parity_active[lane], core.parity_row[lane]
+            waited, flagged = 0, 0
+            if self.parity_wait is not None:
+                was_active, was_row, was_waited, was_flagged, was_urgent = self.parity_wait[lane]
+                if was_active and (row != was_row or not active):
+                    if was_waited > self.parity_longest[0]:
+                        self.parity_longest = (was_waited, lane, cycle - 1, was_flagged)
+                elif was_active:
+                    waited, flagged = was_waited + 1, was_flagged + was_urgent
+            now.append((active, row, waited, flagged, core.urgent))
+        self.parity_wait = now
 
     def open_stop(self, last_cycle):
         # a stop that lasts to the end of the run
@@ -1057,6 +1087,12 @@ def print_urgent_facts(name, result):
           ", ".join(f"{count} at {limit}" for limit, count in sorted(changed.items())))
     print(f"{name}: working limit loads in cycles " +
           ", ".join(f"{cycle} ({limit})" for cycle, limit in result.watch.loads))
+    waited, lane, granted, flagged = result.watch.parity_longest
+    if waited > PARITY_WAIT_BOUND:
+        raise SystemExit(f"{name}: a parity word of lane {lane} waited {waited} cycles, granted in cycle {granted}, "
+                         f"the bound is {PARITY_WAIT_BOUND}")
+    print(f"{name}: longest parity word wait {waited} cycles (bound {PARITY_WAIT_BOUND}), lane {lane}, granted in "
+          f"cycle {granted}, the flag set in {flagged} of those cycles")
     if name != "credit_pressure":
         return
     for edge, found in rule_edges(result, model.ECO_THRESHOLD).items():
