@@ -265,3 +265,117 @@ written with ``--record`` in a run of its own.
 
 The scan shift through all eight chains and the four-state simulation pass on
 the final netlist.
+
+Protocol model with the flag
+----------------------------
+
+The arbiter's protocol model runs with the urgent flag as the variant
+``urgent`` of ``model/murphi/arbiter.m`` at two and four slots (``make model``,
+one thread, 28 of 28 runs passed, 54 minutes while run 103 shared the
+machine). At four slots it explores 2,814,745 states in 1,258 s. No bank
+grants a column read or parity write while the flag is set and the row reader
+requests it, and each seeded fault of the flag fails the run with its
+message. The longest parity word wait at the model's size rises to 6 cycles
+with the flag (4 and 5 cycles without it at two and four slots), with an
+urgent row read granted at both ends of the wait, which is the
+specification's bound (*Porirua-DSF data set formatter*, section Bounds under
+urgency). The sequence that reaches 6 needs the packer back in the same bank
+after three words, which the model's four banks allow and the design's eight
+do not, so no case can drive it. The case generator measures the longest
+parity wait of the two four-slot ECO cases instead and stops above 6 cycles:
+``credit_pressure`` reaches 1 cycle and ``urgent_slots`` 3, granted in cycle
+8352 with the flag set throughout, and with the bound set to 2 the generator
+stops on ``urgent_slots``. The case files kept their bytes.
+
+Mutant verdicts that rest on a proof
+------------------------------------
+
+The sign-off's proofs of equivalent mutants are bounded in time, so a mutant
+that no output can show is caught as equivalent in one run and counted as a
+survivor, or set aside, in another. Run 103 gave (over all modules, in
+control logic):
+
+.. list-table:: Mutants in run 103
+   :header-rows: 1
+
+   * - configuration
+     - all
+     - control
+     - ``dsf_framer.sv`` line 72 (``row_grant[5]`` inverted in ``|row_grant``)
+     - ``dsf_framer.sv`` line 91 (``turn[0][1]`` for ``turn[1][1]``)
+   * - ``dsf``, ``dsf_160``
+     - 29 of 30
+     - 19 of 20
+     - proved equivalent
+     - survived (proof undecided)
+   * - ``dsf_eco``
+     - 30 of 30
+     - 19 of 20
+     - proved equivalent
+     - set aside
+   * - ``dsf_eco_160``, ``dsf_metal``, ``dsf_metal_160``
+     - 30 of 30
+     - 19 of 20
+     - proved equivalent
+     - proved equivalent
+   * - ``dsf_deep``, ``dsf_deep_eco``
+     - 29 of 30
+     - 19 of 20
+     - not drawn
+     - not drawn
+
+In the release check of ``e2acd44`` on a loaded machine both survived in the
+base and metal revisions and the first in the ECO revision. No output can show
+either, for the reasons given in the testbench notes (section Mutants): the
+first leaves ``turn[0]`` loaded with the same row offset in every cycle that
+``turn[1]`` copies it, since a bank grants a row word once a row and the next
+row's first grant comes at least five cycles after the last grant of the row
+before; the second reads ``turn[0]`` where ``turn[1]`` holds the same row's
+offset whenever ``arrived[1]`` has a bit set, and every flag is 0 otherwise.
+So no better test can catch them, and their verdicts are taken as resting on
+the proof's time. The control survivor of the base revisions is bank 3's
+row request never reset, which is 0 before any allowed reset ends. The
+derivative's two draws leave a survivor each that changes no output:
+``parity_done`` bit 0 stuck at 1 in the enable of ``groups`` (both
+derivatives' ``all`` draw) and bank 2's ``read_issued`` stuck at 1 (control),
+as given above and in the testbench notes.
+
+Run 103: release run
+--------------------
+
+``make signoff`` from a clean checkout of ``4fc8b87``, with an empty home
+folder and no environment but ``PATH``, while the release 1.6 layouts were
+rebuilt from ``c5901ca`` beside it for the comparison and the protocol model
+ran: 59 minutes, exit status 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS dsf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dsf_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dsf_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_eco_160: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_metal: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_metal_160: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_deep: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dsf_deep_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Every revision's own checks passed (utilisation, clock tree, port registers,
+ties, scan shift, four-state, supply grid). The final DEFs of the base, ECO,
+metal and derivative are ``cmp``-identical to those that ``make final
+eco-final metal-final deep-final`` built from release 1.6's commit
+``c5901ca`` (runs 88, 88e, 88m and 98), and the synthesized netlists of the
+base, ECO, metal and derivative are ``cmp``-identical to that commit's. Every
+record check passed, so no recorded figure moved, those of ``dsf_deep_eco``
+included (setup +0.470 ns, hold +0.080 ns, 42.578 mW, 30,367 synthesized
+cells, none disturbed). ``make handoff`` then wrote the views of all five
+layouts in 49 s, the derivative ECO's in ``build/deep_eco/handoff`` (GDS, LEF
+of 2,329.44 x 1,542.24 um, Liberty for the slow, typical and fast corners,
+netlist, SPEF, functional SDC at 7.5 ns, shift SDC).
+
+Run 104: DRC with the kit's extra rules
+---------------------------------------
+
+``signoff run signoff/dsf_deep_eco_extra_drc.toml --only drc -j 8`` on the
+final GDS of ``dsf_deep_eco`` from run 103: ``PASS drc 3 of 3 items passed,
+1392 s``, no marker (``SIGNOFF PARTIAL``, as every ``--only`` run, since the
+other checks are not run there).

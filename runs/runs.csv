@@ -104,3 +104,6 @@ S1-S12,grt,not measured,not measured,not measured,1 to 141,not measured,not meas
 99,release,0.000,0.000,0.081,0,0,711502,38432,not measured,not measured,39.801,make signoff from a clean checkout of 2b61b9b with an empty environment: final DEFs identical to runs 88; 88e; 88m and 98; base netlists identical to release 1.5's; dsf and dsf_160 failed only the record check (bench_held_sets not recorded); stopped during the ECO's sign-off
 100,drc,not measured,not measured,not measured,not measured,0,not measured,not measured,not measured,not measured,not measured,derivative: DRC with the kit's extra rules on run 98's GDS (signoff/dsf_deep_extra_drc.toml): PASS; 862 rules; 0 markers; 1018 s
 101,release,0.000,0.000,0.080,0,0,724076,39459,not measured,1.061,42.575,make signoff from a clean checkout of c5901ca with an empty environment: SIGNOFF PASS dsf and dsf_160 (30 passed); dsf_eco; dsf_eco_160; dsf_metal and dsf_metal_160 (31 passed); dsf_deep (30 passed); every own check passes; exit 0; final DEFs identical to runs 88; 88e; 88m and 98; 2172 s; make handoff 28 s
+102,eco,0.000,0.000,0.080,0,0,724724,39534,0.834,1.059,42.578,derivative ECO on run 98: 85 added; 10 removed; 0 resized; 0 moved; no clock-network cell; no spare used; flag in chain 3 on clknet_leaf_49; flag output 243.2 um; 56.15%; skew 0.217 ns; arbiter_slack_ns is the loop through the flag (runs/flag_paths.tcl); SIGNOFF PASS with --record
+103,release,0.000,0.000,0.080,0,0,724724,39534,not measured,1.059,42.578,make signoff from a clean checkout of 4fc8b87 with an empty environment: SIGNOFF PASS dsf and dsf_160 (30 passed); dsf_eco; dsf_eco_160; dsf_metal and dsf_metal_160 (31 passed); dsf_deep (30 passed); dsf_deep_eco (31 passed); every own check passes; exit 0; final DEFs and netlists identical to release 1.6's (c5901ca); 3514 s; make handoff 49 s
+104,drc,not measured,not measured,not measured,not measured,0,not measured,not measured,not measured,not measured,not measured,derivative ECO: DRC with the kit's extra rules on run 103's GDS (signoff/dsf_deep_eco_extra_drc.toml): PASS; 0 markers; 1392 s
