@@ -13,10 +13,13 @@ From release 1.6 the same RTL also makes a derivative product, `dsf_deep`
 (block `dsf_deep_top`), with eight 512x64 SRAMs and four sub data set slots,
 so that four sub data sets are held before a write-channel stall stops the
 host stream. It carries the base revision's function, is sold at 133 MHz
-alone, and has its own sign-off level, layout and hand-off views. No ECO or
-metal revision of it is made in this release: the urgent row reads and the
-urgent flag stay with the base (*Porirua-DSF data set formatter*, section
-Derivative with 512-word banks).
+alone, and has its own sign-off level, layout and hand-off views. From
+release 1.7 the derivative is delivered, like the base, in two revisions: as
+released in 1.6, and `dsf_deep_eco` with the urgent row reads, made on the
+derivative's routed database with its macros, pins, clock tree and power grid
+frozen. No metal revision of the derivative is made, and the urgent flag in
+`STATUS` stays with the base (*Porirua-DSF data set formatter*, sections
+Derivative with 512-word banks and ECO revision of the derivative).
 
 ## Revisions
 
@@ -25,7 +28,8 @@ Derivative with 512-word banks).
 | base | `signoff/dsf.toml` | the SRAM banks are arbitrated round robin | RTL in `rtl/`, synthesis to GDS (`make final`) |
 | ECO | `signoff/dsf_eco.toml` | urgent row reads: while the write channel holds three or fewer beats in flight, row reads win every bank over column reads and parity writes | the patch `eco/urgent_rows.patch`, made on the routed base by a scripted ECO (`make eco-final`) with the base's macros, pins, clock tree and power grid frozen |
 | metal | `signoff/dsf_metal.toml` | the urgent flag sets at five beats in flight (one row) in place of three, and `STATUS` bit 4 reads it | the patch `eco/metal_status.patch` on top of the ECO patch, made on the ECO revision's final layout by rewiring spare and existing cells on Metal1 to Metal5 alone (`make metal-final`), with every cell, fill included, and the TopMetal1 grid frozen |
-| derivative `dsf_deep` | `signoff/dsf_deep.toml` | the base function with eight RM_IHPSG13_1P_512x64_c2_bm_bist banks and four slots (bank address 128s + r, 9 bits), `ID` 0x44534634; no ECO or metal change | the same RTL with `SLOTS = 4` through the wrapper `rtl/dsf_deep_top.sv` and the define `DSF_DEEP` in `deep/design.json`, synthesis to GDS at 7.5 ns in its own build folder (`make deep-final`, settings in `flow/deep/`) |
+| derivative `dsf_deep` | `signoff/dsf_deep.toml` | the base function with eight RM_IHPSG13_1P_512x64_c2_bm_bist banks and four slots (bank address 128s + r, 9 bits), `ID` 0x44534634 | the same RTL with `SLOTS = 4` through the wrapper `rtl/dsf_deep_top.sv` and the define `DSF_DEEP` in `deep/design.json`, synthesis to GDS at 7.5 ns in its own build folder (`make deep-final`, settings in `flow/deep/`) |
+| derivative ECO `dsf_deep_eco` | `signoff/dsf_deep_eco.toml` | the ECO revision's urgent row reads on the derivative, with the same threshold of three beats in flight | the patch `eco/urgent_rows.patch` on a copy of the derivative's sources (`eco/deep_design.json`), made on the derivative's routed layout by the ECO's scripts with its settings (`make deep-eco-final`) with the derivative's macros, pins, clock tree and power grid frozen |
 
 From release 1.2 the base carries 1,230 spare cells in 68 groups and two
 reserves (15,618 um2, 0.84% of release 1.5's core outside the macros), so that a late change can be
@@ -41,9 +45,9 @@ formatter*, section Speed grades).
 | --- | --- | --- | --- | --- |
 | 133 MHz | 7.5 ns, 15 ns | 40 ns | at most 42.0 mW | `signoff/dsf.toml`, `dsf_eco.toml`, `dsf_metal.toml` (`signoff/dsf.limits.toml`) |
 | 160 MHz | 6.25 ns, 12.5 ns | 40 ns | at most 50.4 mW | `signoff/dsf_160.toml`, `dsf_eco_160.toml`, `dsf_metal_160.toml` (`signoff/dsf_160.limits.toml`) |
-| 133 MHz, derivative | 7.5 ns, 15 ns | 40 ns | at most 44.5 mW | `signoff/dsf_deep.toml` (`signoff/dsf_deep.limits.toml`) |
+| 133 MHz, derivative | 7.5 ns, 15 ns | 40 ns | at most 44.5 mW | `signoff/dsf_deep.toml`, `dsf_deep_eco.toml` (`signoff/dsf_deep.limits.toml`) |
 
-The derivative is built and signed off at 7.5 ns alone: its 512-word banks
+The derivative and its ECO revision are built and signed off at 7.5 ns alone: the 512-word banks
 read in 6.42 to 6.73 ns at the slow corner, which leaves no SRAM clock window
 at 6.25 ns.
 
@@ -55,6 +59,28 @@ sign-off mode sets, and 7.5 ns when it is unset. The flow builds at 6.25 ns.
 ![Layout of run 88, the base revision of release 1.5](doc/layout.png)
 
 ## Targets and results
+
+Release 1.7 is commit `4fc8b87` with the later commits of documents, the
+protocol model and the case generator's parity-wait check, which change no
+file that the build or the sign-off reads but the generator. It adds the
+derivative's ECO revision `dsf_deep_eco` (*Runs 102 to 104: the derivative's
+ECO revision*). A `make signoff` from a clean checkout of it (run 103: an
+empty home folder, no environment but `PATH`, 59 minutes on a shared machine)
+rebuilt the five layouts, passed the release sign-off of the three revisions
+at both grades and of the derivative and its ECO revision (`SIGNOFF PASS dsf:
+30 passed`, `dsf_160: 30 passed`, `dsf_eco: 31 passed`, `dsf_eco_160: 31
+passed`, `dsf_metal: 31 passed`, `dsf_metal_160: 31 passed`, `dsf_deep: 30
+passed`, `dsf_deep_eco: 31 passed`) and the project's own checks of each, and
+ended with exit status 0. The final DEFs and synthesized netlists of the
+base, ECO, metal and derivative are `cmp`-identical to those built from
+release 1.6's commit, and every record check passed, so no recorded figure
+moved. `make handoff` then wrote the views of all five in 49 s. The extra
+rules of the kit's DRC found no marker on the derivative ECO's GDS (run 104).
+The mutant verdicts of the framer's two `turn` mutants rest on proofs bounded
+in time and move between runs (run 103: the `|row_grant` mutant proved
+equivalent in all six base configurations, the `turn[1]` mutant surviving in
+the base, set aside in the ECO revision at 133 MHz and proved elsewhere);
+no output can show either (`tb/README.rst`, section Mutants).
 
 Release 1.6 is commit `c5901ca`. It adds the derivative `dsf_deep` and leaves
 the base, ECO and metal revisions as released in 1.5: their synthesized
@@ -127,7 +153,7 @@ and fast corners with extracted parasitics, is its flat timing.
 | scan | eight chains within one flop | 762 and 763 flops, one lockup latch; 68 spare flops outside the chains | the new flop in chain 5 (763) | the ECO revision's chains |
 | port registers | at the pins | within 149 um of their pins | the same | the same |
 | coverage | 90% lines and branches | 100% lines, 99.1% branches | 100%, 99.1% | 100%, 99.1% |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 in run 101 (30 of 30 in run 89), 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| mutants (run 103; verdicts that rest on a proof bounded in time may move between runs) | 26 of 30, 14 of 20 in control | 29 of 30 in runs 101 and 103 (30 of 30 in run 89), 19 of 20 | 30 of 30 (the `turn[1]` mutant set aside at 133 MHz, proved at 160 MHz), 19 of 20 | 30 of 30, 19 of 20 |
 
 The interval of 1,200 cycles is claimed where the specification's throughput
 section claims it: at a working credit limit of at least 11 plus the credit
@@ -136,48 +162,53 @@ revision: urgent flag in STATUS). Below that, every revision waits for
 credits: at the floor limit of 5 one row starts every 11 to 12 cycles, a sub
 data set takes about 1,400 to 1,550 cycles, and no interval is claimed there.
 
-### The derivative `dsf_deep` (release 1.6)
+### The derivative `dsf_deep` (release 1.6) and its ECO revision `dsf_deep_eco` (release 1.7)
 
 ![Layout of run 98, the derivative](doc/layout_deep.png)
+
+![Layout of run 102, the derivative's ECO revision](doc/layout_deep_eco.png)
 
 Targets of `signoff/dsf_deep.limits.toml` against the recorded sign-off of
 run 98 (`runs/signoff.csv`), which the release run repeated, and
 `tests/layout` on that layout. Power by class is from `runs/power_classes.py`
 on the sign-off power tables of run 98 and of the base's run 88 at 133 MHz.
 
-| target | specification | `dsf_deep` (run 98) |
-| --- | --- | --- |
-| sign-off at `--release`, 133 MHz | SIGNOFF PASS | PASS, 30 passed (run 101) |
-| core clock at 7.5 ns, slow corner, 5% OCV, 0.22 ns uncertainty | met | setup slack +0.478 ns (`u_packer.remaining` to `pad_bytes`); fast +2.591 ns |
-| SRAM read path at 7.5 ns, slow corner | met | +0.496 ns (bank 2), bank clocks 0.468 to 0.610 ns ahead of the register mean, inside the window of 0.172 to 0.982 ns derived on the first layout (run 91) |
-| arbiter loop (`runs/loop_slack.py`) | one cycle | +1.061 ns |
-| hold, fast corner, 0.05 ns uncertainty | met | +0.080 ns |
-| reset recovery, slow corner | met | +3.420 ns |
-| scan shift at 25 MHz | met | setup +18.712 ns, hold +0.080 ns |
-| workload power at 133 MHz, typical corner | at most 44.5 mW | 42.58 mW (base 39.80 mW) |
-| power by class: clock tree and gates | | 5.61 mW (base 5.56 mW) |
-| power by class: registers | | 15.98 mW (15.90 mW) |
-| power by class: SRAMs | | 9.43 mW (7.46 mW) |
-| power by class: repair buffers and trees | | 6.89 mW (6.27 mW) |
-| power by class: other logic | | 4.67 mW (4.62 mW) |
-| sub data sets held when a write-channel stall stops the stream (`FIGURE held_sets`) | at least 4 | 4 (base 2) |
-| sub data set interval at full input rate | at most 1,200 cycles | 941 cycles (`workload`) |
-| standard cells | at most 62,000 | 30,054 synthesized, 39,459 placed (1,662 spares) |
-| standard-cell area without fill | | 724,076 um2 (base 711,502 um2) |
-| utilisation (`tests/layout`) | 56.0% within 0.3 points | 56.13% (and 8 macros of 1,200,819 um2) |
-| outline, die area | 3:2, at most 3,592,600 um2 | core of 400 rows by 4,725 sites, 2,268.00 x 1,512.00 um (on 3:2); die 2,329.44 x 1,542.24 um, 3,592,556 um2 |
-| static IR drop | at most 3% | 0.14% (1.72 mV) |
-| clock skew of the `core_clk` registers, slow corner (`tests/layout`) | | 0.217 ns (base 0.185 ns) |
-| clock skew in the sign-off report (`clock_skew_ns`), slow corner | | 0.237 ns (base 0.216 ns) |
-| global route, gcell edges over the adjusted capacity, first route and after the repairs | none | 0 and 0; detailed route clean |
-| DRC and LVS, kit decks without the extra rules (release bar) | clean | clean |
-| DRC with the kit's extra rules (`signoff/dsf_deep_extra_drc.toml`) | clean | clean, 0 markers on run 98's GDS (run 100) |
-| tie nets (`tests/layout`) | within 100 um | 938, the longest 93.5 um |
-| port registers (`tests/layout`) | within 150 um of their pins | stream 63.6 um, write channel 78.7 um, AXI4-Lite 52.8 um |
-| supply grid (`tests/layout/grid_pattern.py`) | the base's pattern | TopMetal1 3.0 um every 75.6 um a net, 401 follow-pins for 400 rows, Metal5 straps at 20 um over every bank |
-| scan | eight chains within one flop | 765 flops (chain 6: 766), one lockup latch; 92 spare flops outside the chains |
-| coverage | 90% lines and branches | 100% lines, 99.1% branches |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 |
+| target | specification | `dsf_deep` (run 98) | `dsf_deep_eco` (run 102) |
+| --- | --- | --- | --- |
+| sign-off at `--release`, 133 MHz | SIGNOFF PASS | PASS, 30 passed (runs 101 and 103) | PASS, 31 passed (run 103) |
+| core clock at 7.5 ns, slow corner, 5% OCV, 0.22 ns uncertainty | met | setup slack +0.478 ns (`u_packer.remaining` to `pad_bytes`); fast +2.591 ns | +0.470 ns |
+| SRAM read path at 7.5 ns, slow corner | met | +0.496 ns (bank 2), bank clocks 0.468 to 0.610 ns ahead of the register mean, inside the window of 0.172 to 0.982 ns derived on the first layout (run 91) | +0.496 ns (bank 2), bank clocks 0.469 to 0.610 ns ahead, inside run 91's window and its own of 0.284 to 1.387 ns |
+| arbiter loop (`runs/loop_slack.py`) | one cycle | +1.061 ns | +1.059 ns |
+| hold, fast corner, 0.05 ns uncertainty | met | +0.080 ns | +0.080 ns |
+| reset recovery, slow corner | met | +3.420 ns | +3.420 ns |
+| scan shift at 25 MHz | met | setup +18.712 ns, hold +0.080 ns | setup +19.100 ns, hold +0.080 ns |
+| workload power at 133 MHz, typical corner | at most 44.5 mW | 42.58 mW (base 39.80 mW) | 42.58 mW |
+| power by class: clock tree and gates | | 5.61 mW (base 5.56 mW) | 5.61 mW |
+| power by class: registers | | 15.98 mW (15.90 mW) | 15.98 mW |
+| power by class: SRAMs | | 9.43 mW (7.46 mW) | 9.43 mW |
+| power by class: repair buffers and trees | | 6.89 mW (6.27 mW) | 6.88 mW |
+| power by class: other logic | | 4.67 mW (4.62 mW) | 4.68 mW |
+| sub data sets held when a write-channel stall stops the stream (`FIGURE held_sets`) | at least 4 | 4 (base 2) | 4 (`urgent_slots`) |
+| sub data set interval at full input rate | at most 1,200 cycles | 941 cycles (`workload`) | 935 cycles (`workload`), 800 under credit pressure |
+| standard cells | at most 62,000 | 30,054 synthesized, 39,459 placed (1,662 spares) | 30,367 synthesized, 39,534 placed (1,662 spares, none used) |
+| standard-cell area without fill | | 724,076 um2 (base 711,502 um2) | 724,724 um2 |
+| utilisation (`tests/layout`) | 56.0% within 0.3 points | 56.13% (and 8 macros of 1,200,819 um2) | 56.15% |
+| outline, die area | 3:2, at most 3,592,600 um2 | core of 400 rows by 4,725 sites, 2,268.00 x 1,512.00 um (on 3:2); die 2,329.44 x 1,542.24 um, 3,592,556 um2 | the derivative's |
+| static IR drop | at most 3% | 0.14% (1.72 mV) | 0.14% (1.72 mV) |
+| clock skew of the `core_clk` registers, slow corner (`tests/layout`) | | 0.217 ns (base 0.185 ns) | 0.217 ns, within 10 ps of the derivative's |
+| clock skew in the sign-off report (`clock_skew_ns`), slow corner | | 0.237 ns (base 0.216 ns) | 0.237 ns |
+| global route, gcell edges over the adjusted capacity, first route and after the repairs | none | 0 and 0; detailed route clean | 0 (`runs/grt_overflow.tcl` on the final placement; the ECO's own route is incremental); detailed route clean |
+| DRC and LVS, kit decks without the extra rules (release bar) | clean | clean | clean |
+| DRC with the kit's extra rules (`signoff/dsf_deep_extra_drc.toml`, `dsf_deep_eco_extra_drc.toml`) | clean | clean, 0 markers on run 98's GDS (run 100) | clean, 0 markers on run 103's GDS (run 104) |
+| tie nets (`tests/layout`) | within 100 um | 938, the longest 93.5 um | 938, the longest 93.5 um |
+| port registers (`tests/layout`) | within 150 um of their pins | stream 63.6 um, write channel 78.7 um, AXI4-Lite 52.8 um | the same |
+| supply grid (`tests/layout/grid_pattern.py`) | the base's pattern | TopMetal1 3.0 um every 75.6 um a net, 401 follow-pins for 400 rows, Metal5 straps at 20 um over every bank | run 98's supply shapes unchanged (`tests/layout/grid_frozen.py`, 52,411 shapes) |
+| scan | eight chains within one flop | 765 flops (chain 6: 766), one lockup latch; 92 spare flops outside the chains | the flag in chain 3 (766 flops), the others as run 98's |
+| change against the derivative (sign-off's frozen figures) | at most 150 cells added, 300 moved or resized | | 85 added, 10 removed, 0 resized, 0 moved; no clock-network cell, no spare used |
+| frozen macros, pins, clock tree and grid | unchanged | | frozen check passes with 11 exceptions (the 10 swept gates and the flag) |
+| loop through the urgent flag at 7.5 ns (`runs/flag_paths.tcl`) | one cycle | | +0.834 ns, into bank 3 `A_DIN[1]`; the flag's output net 243.2 um |
+| coverage | 90% lines and branches | 100% lines, 99.1% branches | 100% lines, 99.1% branches |
+| mutants (run 103; verdicts that rest on a proof bounded in time may move between runs) | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30 (1 proved equivalent), 19 of 20 |
 
 The derivative's standard cells are 12,574 um2 above the base's: its 92 spare
 groups on the larger core (21,105 um2 against 15,618 um2), repair buffers on
@@ -459,7 +490,9 @@ and 1.5 leave it as it is. Release 1.6 gives it the slot count `SLOTS`
 the top, the bank address width from the slot count and the 512-word macro
 behind the define `DSF_DEEP`, for the derivative; at the default the
 synthesized netlists of all three revisions are text-identical to release
-1.5's. Neither change alters a cycle: the locked testbench, the reference model's grant traces of all three
+1.5's. Release 1.7 adds an elaboration check to the bank wrapper, which stops a
+build whose slot count does not fit the selected macro and adds no cell (every
+released netlist text-identical to release 1.6's). Neither change alters a cycle: the locked testbench, the reference model's grant traces of all three
 revisions and the equivalence proofs pass. A later change to `rtl/` must name
 in its commit the report, review finding or failing test that calls for it.
 The ECO and metal revisions' RTL and testbench changes are the patches
@@ -496,15 +529,40 @@ handoff` into `build/deep/handoff`), and its release sign-off with the
 project's own checks. The extra rules of the kit's DRC ran on its final GDS in
 a run of its own (`signoff run signoff/dsf_deep_extra_drc.toml --only drc`).
 
+Closed for the derivative's ECO revision `dsf_deep_eco`: the patch on a copy
+of the derivative's sources, the model and the case generator at four slots in
+the ECO revision with the two four-slot ECO cases, its twelve-run bench with
+coverage and mutants, its grant traces, the ECO on the derivative's routed
+layout with the frozen check and its goals, its hand-off views (`make handoff`
+into `build/deep_eco/handoff`), and its release sign-off with the project's
+own checks. The extra rules of the kit's DRC ran on its final GDS in a run of
+its own (`signoff run signoff/dsf_deep_eco_extra_drc.toml --only drc`).
+
 Open:
 
-- The derivative has no ECO or metal revision in this release, and no
-  160 MHz grade (no SRAM clock window at 6.25 ns). Its slot count and its
-  macro are set apart, by `SLOTS` in `rtl/dsf_deep_top.sv` and by the define
-  `DSF_DEEP` in `deep/design.json`; nothing in the RTL checks that they go
-  together, so a build with one and not the other would drive a 9-bit address
-  into the 256-word macro. The counters of the slot indices wrap by overflow,
-  so `SLOTS` must be a power of two (2 or 4).
+- The derivative has no metal revision and no 160 MHz grade (no SRAM clock
+  window at 6.25 ns). Its slot count and its macro are set apart, by `SLOTS`
+  in `rtl/dsf_deep_top.sv` and by the define `DSF_DEEP` in `deep/design.json`;
+  the bank wrapper stops a build whose address width does not fit the macro,
+  but the counters of the slot indices wrap by overflow, and a count that is
+  not a power of two (3, say) passes that check with the 512-word banks, so
+  `SLOTS` must be 2 or 4.
+- In the derivative's ECO revision the loop through the urgent flag keeps
+  +0.834 ns at 7.5 ns (the base ECO +1.504 ns), and its path into bank 3 now
+  sets the upper end of the SRAM clock window (1.387 ns, 1.775 ns before the
+  ECO). The flag's data input carries the 417 um from the credit counters. A
+  later change on that loop, or a larger SRAM clock lead, has less room than
+  in the base.
+- The protocol model reaches the parity bound of 6 cycles with the urgent
+  flag only at its size of four banks; the cases check the bound on the
+  derivative ECO's two four-slot cases (longest wait 3 cycles) but no case
+  drives a 6-cycle wait in the design.
+- The derivative ECO's frozen exceptions (run 102) are cell names, which hold
+  while the derivative and its ECO stay deterministic at eight threads.
+- `urgent_slots` runs with a credit return delay of 2, since at the 4 of
+  `slot_limits` the flag is never set while four slots are held; the interval
+  of the four-slot `credit_pressure` (800 cycles) is paced by the row reader
+  working off the sets held at the credit floor, not by the fill.
 - The derivative's cells (724,076 um2) lie 5,750 um2 under the top of its
   utilisation band, and its trial runs moved by up to 6,400 um2 (runs 91 to
   97). The routed repair's setup margin of 1.2 ns lies above the 512-word read
@@ -573,7 +631,10 @@ coverage, mutants), the grant traces at four slots, the flow through placement
 with its checks and the equivalence proof of the placed netlist, the floorplan
 check, the outline's stops (`tests/floorplan/stops_deep.sh`), the early
 sign-off run on the placed layout, and the scan shift and four-state
-simulations. It takes about 6 minutes (25 steps).
+simulations, and for the derivative's ECO revision the patched copy, its
+function checks (lock, design, bench) and its grant traces. The elaboration
+check of the bank wrapper (`tests/pairing/run.sh`) runs with the unit tests. It
+takes about 7 minutes (29 steps).
 
 | command | result |
 | --- | --- |
@@ -583,9 +644,10 @@ simulations. It takes about 6 minutes (25 steps).
 | `make eco-final` | the ECO revision on the routed base, final views in `build/eco/final/` |
 | `make metal-final` | the metal revision on the ECO revision's final layout, final views in `build/metal/final/` |
 | `make deep-final` | the derivative from its synthesis to its final views in `build/deep/final/`, at 7.5 ns (stages `deep-synth` to `deep-final`) |
-| `make signoff` | the three revisions and the derivative rebuilt as needed, the sign-off of each revision at both grades and of the derivative at 133 MHz, at the release bars (the two grades of a revision side by side), and the project's own checks of each |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, the functional SDC of each grade and the shift SDC, in `build/dsf/handoff/`, `build/eco/handoff/` and `build/metal/handoff/`, and the derivative's (block `dsf_deep_top`, functional SDC at 7.5 ns) in `build/deep/handoff/` |
-| `make picture`, `make deep-picture` | `doc/layout.png` and `doc/layout_deep.png` from the final layouts |
+| `make deep-eco-final` | the derivative's ECO revision on the derivative's routed layout, final views in `build/deep_eco/final/` (stages `deep-eco-source` to `deep-eco-final`) |
+| `make signoff` | the three revisions, the derivative and its ECO revision rebuilt as needed, the sign-off of each base revision at both grades and of the derivative and its ECO at 133 MHz, at the release bars (the two grades of a revision side by side), and the project's own checks of each |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, the functional SDC of each grade and the shift SDC, in `build/dsf/handoff/`, `build/eco/handoff/` and `build/metal/handoff/`, and the derivative's and its ECO revision's (block `dsf_deep_top`, functional SDC at 7.5 ns) in `build/deep/handoff/` and `build/deep_eco/handoff/` |
+| `make picture`, `make deep-picture`, `make deep-eco-picture` | `doc/layout.png`, `doc/layout_deep.png` and `doc/layout_deep_eco.png` from the final layouts |
 | `make model` | the protocol models at two and four slots (not in CI) |
 
 The project needs the installed `signoff` command, which is the sign-off of
@@ -597,12 +659,12 @@ KLayout, and the synthesis, layout, simulation and equivalence tools named in
 
 | document | contents |
 | --- | --- |
-| `doc/spec.rst` | data format, codes, units, pipeline, clocks, resets, the micro-architecture, the ECO revision, the metal revision and the derivative |
-| `doc/interface.rst` | ports, registers and the outcome where requests meet, in each revision and the derivative |
-| `doc/floorplan.rst` | outline, macros, pins, power grid, clock tree, routing, spare cells, the ECO's and the metal change's layout, the derivative's layout, and the results |
-| `doc/integration.rst` | hand-off views of the three revisions and the derivative, clocks, resets, port budgets, supply and scan for the chip |
+| `doc/spec.rst` | data format, codes, units, pipeline, clocks, resets, the micro-architecture, the ECO revision, the metal revision, the derivative and its ECO revision |
+| `doc/interface.rst` | ports, registers and the outcome where requests meet, in each revision and the derivative's two |
+| `doc/floorplan.rst` | outline, macros, pins, power grid, clock tree, routing, spare cells, the ECO's and the metal change's layout, the derivative's layout and its ECO's, and the results |
+| `doc/integration.rst` | hand-off views of the three revisions and the derivative's two, clocks, resets, port budgets, supply and scan for the chip |
 | `doc/scan.rst` | scan chains, spare flops and the scan checks, of the base and the derivative |
 | `doc/design_review.rst` | review findings with their fixes and the tests that cover them |
 | `tb/README.rst` | testbenches, cases, coverage and mutants of each revision and of the derivative |
 | `runs/` | table of every layout run, a record of each run that decided something (the 160 MHz grade in `runs/50_speed_grade.rst`, area recovery in `runs/60_area_recovery.rst`, the outline on the 56% rule in
-`runs/80_outline.rst`, the derivative in `runs/91_derivative.rst`), the sign-off records (`signoff.csv`), the area by class (`area_classes.py`), the cells to size down (`size_down.py`), the power table by class (`power_classes.py`), the SRAM clock window (`sram_window.py`), the loop and flag paths (`flag_paths.tcl`), the spares' reach (`spare_reach.py`) and the ECO's frozen changes (`frozen_changes.py`) |
+`runs/80_outline.rst`, the derivative in `runs/91_derivative.rst`, its ECO revision in `runs/102_deep_eco.rst`), the sign-off records (`signoff.csv`), the area by class (`area_classes.py`), the cells to size down (`size_down.py`), the power table by class (`power_classes.py`), the SRAM clock window (`sram_window.py`), the loop and flag paths (`flag_paths.tcl`), the spares' reach (`spare_reach.py`), the ECO's frozen changes (`frozen_changes.py`) and the overflow of a final placement (`grt_overflow.tcl`) |
