@@ -349,7 +349,8 @@ ECO revision
 ------------
 
 The ECO revision has the same ports, registers and transfer rules. It adds the
-urgent flag of the specification's section *ECO revision: urgent row reads*.
+urgent flag of the specification (*Porirua-DSF data set formatter*, section
+ECO revision: urgent row reads).
 The flag is 1 in a cycle when, one cycle earlier, 3 or fewer beats were in
 flight (``CREDITS`` bits 7 to 0). The flag is not visible at the ports or in
 the registers. Its effect shows in the order in which rows leave relative to
@@ -381,7 +382,8 @@ Metal revision
 
 The metal revision has the ports and transfer rules of the ECO revision. Its
 urgent flag sets when 5 or fewer beats are in flight, and ``STATUS`` bit 4 reads
-it (the specification's section *Metal revision: urgent flag in STATUS*). The
+it (*Porirua-DSF data set formatter*, section Metal revision: urgent flag in
+STATUS). The
 rest of the register map is that of the other revisions.
 
 .. list-table::
@@ -425,8 +427,8 @@ The derivative is handed off as the block ``dsf_deep_top``. Its ports are those
 of ``dsf_top`` in the table above, with the same widths, clocks and transfer
 rules, and it has the base revision's register map and request outcomes, with
 no urgent flag. Inside, it has four slots and eight 512-word banks in place of
-two slots and eight 256-word banks (the specification's section *Derivative
-with 512-word banks*). The bank address at the macros is 9 bits wide
+two slots and eight 256-word banks (*Porirua-DSF data set formatter*, section
+Derivative with 512-word banks). The bank address at the macros is 9 bits wide
 (``128s + r`` with ``s`` from 0 to 3) and is not seen at the ports.
 
 .. list-table::

@@ -78,11 +78,14 @@ listed.
 Chains
 ------
 
-These figures are from the global placement of run 56 (release 1.3), with 6,102 flops; the
-skid buffer's entries and the banks' request registers added 18 since release 1.2 (6,084 in run
-40). Chain lengths must not differ by more than one flop.
+Chain lengths must not differ by more than one flop. The released base layout
+(run 88) has 6,102 flops in chains of 762 and 763 flops, with one lockup latch,
+and its 68 spare flops stand outside the chains. The table gives the chains of
+run 56 (release 1.3) at global placement, with the same 6,102 flops. The skid
+buffer's entries and the banks' request registers added 18 flops in release 1.3
+(6,084 in run 40).
 
-.. list-table::
+.. list-table:: Chains of run 56 at global placement
    :header-rows: 1
 
    * - chain
@@ -123,8 +126,8 @@ skid buffer's entries and the banks' request registers added 18 since release 1.
      - 12,542
 
 The 86 cfg_clk flops (the control registers) come first in chain 4, because
-they lie nearest to its ``scan_in`` pin, so the chain has one crossing. Its latch
-``scan_lockup_4_0`` is placed between ``u_csr.s_axil_rdata[25]`` and
+they lie nearest to its ``scan_in`` pin, so the chain has one crossing. In run
+56 its latch ``scan_lockup_4_0`` is placed between ``u_csr.s_axil_rdata[25]`` and
 ``u_packer.set_number[16]``. The synchronisers of the core reset and the cfg
 reset lie inside chains 4 and 3.
 
@@ -185,20 +188,24 @@ ties ``scan_out`` low, so that port must always be left out of the comparison.
 A static timing run in shift mode after the clock tree, at the fast corner with
 placement parasitics, timed ``scan_lockup_4_0`` as a latch open on the low
 clock phase, with 20.2 ns of hold slack to the core flop behind it. The worst
-hold slack of any shift path was 0.15 ns, before any hold repair.
+hold slack of any shift path was 0.15 ns, before any hold repair. On the
+released layouts the sign-off's shift mode keeps +19.038 ns of setup slack and
++0.081 ns of hold slack in all three revisions (runs 88, 88e and 88m).
 
 ECO revision
 ------------
 
-The ECO revision adds one flop, the urgent flag ``u_framer.row_urgent``. It
-joins chain 1, one of the shortest, after the flop of that chain that lies
-nearest the registers feeding the flag
-(``u_rs_enc.g_lane[1].g_column[3].u_column.state[23]``), which is 248 um
-away. Chain 1 then holds 761 flops like chains 2, 3, 6 and 7, and the other
-chains are unchanged. The ECO stage writes the new order to
-``build/eco/final/chains.txt``, and ``make signoff`` runs the shift and
-four-state simulations on the ECO revision's final netlist too. On runs 35 and 36 both
-passed, with every chain returning the pattern after exactly its length.
+The ECO revision adds one flop, the urgent flag ``u_framer.row_urgent``, which
+joins one of the shortest chains and leaves the others unchanged. In the
+released ECO revision (run 88e) it is in chain 5, which then holds 763 flops
+(*Floorplan of the ECO and metal revisions*, section ECO revision). In release
+1.0 (run 36) it joined chain 1 after
+``u_rs_enc.g_lane[1].g_column[3].u_column.state[23]``, 248 um away. The ECO
+stage writes the new order to ``build/eco/final/chains.txt``, and ``make
+signoff`` runs the shift and four-state simulations on the ECO revision's final
+netlist too. Both passed on runs 35 and 36, with every chain returning the
+pattern after exactly its length, and they pass in the release run of release
+1.7 (run 103).
 
 Spare flops and the metal revision
 ----------------------------------
@@ -211,7 +218,7 @@ out. A metal change that puts one to use also splices it into a chain between
 two neighbouring flops and writes the new order. The metal revision uses none,
 so its chains are the ECO revision's (``build/metal/final/chains.txt``), and
 ``make signoff`` runs the shift and four-state simulations on its netlist too.
-In runs 43, 44e and 46m both passed.
+Both passed in runs 43, 44e and 46m and in run 103.
 
 Derivative with 512-word banks
 ------------------------------
@@ -296,17 +303,17 @@ The derivative's ECO revision adds one flop, the urgent flag
 after ``u_dsf.u_bank_arb.row[4]$_DFFE_PP0P_``. The neighbour is chosen among
 the base registers that the flag's output reaches through at most six gates,
 not among those that feed it, because the flag stands among its arbiter loads
-and the framer's credit counters stand 460 to 570 um above them (*Floorplan*,
-section ECO revision of the derivative). Chain 3 then holds 766 flops like
+and the framer's credit counters stand 460 to 570 um above them (*Floorplan of
+the derivative*, section Golden netlist). Chain 3 then holds 766 flops like
 chain 6, and the other chains, the lockup latch and the synchronisers are as
 in run 98. The ECO stage writes the new order to
 ``build/deep_eco/final/chains.txt``, and ``make signoff`` runs the shift and
 four-state simulations with ``DEEP=1`` on the ECO revision's final netlist too.
 On run 102 both passed. The derivative has no metal revision.
 
-What the section Not covered leaves out applies to the derivative too, and its
-512-word banks, like the base's banks, are outside the chains with their BIST
-ports tied off.
+What is left out of the checks (section Not covered) applies to the
+derivative too, and its 512-word banks, like the base's banks, are outside the
+chains with their BIST ports tied off.
 
 Not covered
 -----------

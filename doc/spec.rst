@@ -13,7 +13,9 @@ sub data set slots, ``dsf_deep``, is made from the same RTL and sold at 133 MHz
 alone (section Derivative with 512-word banks).
 
 The ports, the register map and the outcome of every pair of requests that can
-meet are given in *Porirua-DSF interface*, and the floorplan in *Floorplan*.
+meet are given in *Porirua-DSF interface*. The layouts are described in
+*Floorplan*, *Floorplan of the ECO and metal revisions* and *Floorplan of the
+derivative*.
 This document gives the data format, the units, the pipeline and the clocking.
 
 Data organisation
@@ -769,7 +771,7 @@ packer write, one read of each column group, one write of the lower parity lane
 and two row reads, because a row does not come back to the bank within five
 cycles of its previous row's last grant. A parity word therefore waits at most
 6 cycles with two lanes and 3 with one, as in the base revision, and the bound
-of the Parity hand-off section holds at 6 and 12 columns. Against the base
+of the parity hand-off (section Parity hand-off) holds at 6 and 12 columns. Against the base
 revision a parity word can lose a second grant to the next row, but only in
 place of a grant that the base rule gives to another kind. The masked column
 reads also delay the next pass, which gives the parity words more time, never
@@ -862,13 +864,13 @@ cycle on.
 Bounds under urgency
 ~~~~~~~~~~~~~~~~~~~~
 
-The bounds of the ECO revision's section are worked again below for the
-threshold of 5.
+The bounds of the ECO revision (section ECO revision: urgent row reads) are
+worked again below for the threshold of 5.
 
 Parity hand-off. The argument counts the grants of one bank in 7 cycles and
 does not depend on the threshold. A parity word waits at most 6 cycles with two
-lanes and 3 with one, and the bound of the Parity hand-off section holds at 6
-and 12 columns.
+lanes and 3 with one, and the bound of the parity hand-off (section Parity
+hand-off) holds at 6 and 12 columns.
 
 Sub data set interval. At a limit of 16 with credits returned 4 cycles after
 their beats, the count stays near 5 while rows leave, so the flag is often set
@@ -876,7 +878,7 @@ and the packer loses more grants to row reads than in the ECO revision. Under
 lasting urgency at full input rate the fill of the reference model takes about
 1,000 cycles, as in the ECO revision. The limit of 1,200 cycles is met when the
 working credit limit is at least 11 plus the credit round trip, which is where
-the Throughput section claims it. Below that the row reader waits for credits
+the interval is claimed (section Throughput). Below that the row reader waits for credits
 in every revision, and the threshold does not change when a row may start. At
 the floor of 5 one row starts every 11 cycles at best, and every 12 when each
 credit returns in the cycle after its beat, the earliest that the reference
@@ -969,9 +971,9 @@ and closes it at the grant of its word 895. The encoder takes the next closed
 slot in turn when it is idle. The row reader takes the rows of each slot in
 order, and a slot is freed by the grant of the last word of its row 127. The
 encoder can therefore run ahead of the row reader by up to ``SLOTS`` - 1 slots,
-that is three. No cycle of section Pipeline and latency or of section
-Micro-architecture changes, only the width of the slot indices and of the bank
-address.
+that is three. No cycle given in the sections Pipeline and latency and
+Micro-architecture changes. Only the width of the slot indices and of the bank
+address changes.
 
 Write-channel stall
 ~~~~~~~~~~~~~~~~~~~
@@ -1022,14 +1024,16 @@ Speed grade, power and outline
 The derivative is sold in the 133 MHz grade alone, and its layout is built and
 signed off at 7.5 ns. The 512-word bank reads in 6.42 to 6.73 ns at the slow
 corner, against 5.15 to 5.46 ns for the 256-word bank. At 7.5 ns the read path
-keeps about 0.55 ns. At 6.25 ns there is no SRAM clock window, because the bank
+keeps about 0.55 ns by estimate, and +0.496 ns on the released layout (bank 2,
+run 98). At 6.25 ns there is no SRAM clock window, because the bank
 clocks would need about 0.65 ns more lead than the arbiter loop's address and
 enable paths can give.
 
 The larger banks take about a quarter more energy a write and two fifths more a
 read at the typical corner. At the workload's 1,920 reads and 1,024 writes a
-sub data set, the SRAMs' share of workload power rises from 7.46 mW to about
-10.0 mW, and the power goal rises by those 2.5 mW.
+sub data set, the SRAMs' share of workload power rises from the base's 7.46 mW
+(run 88) to about 10.0 mW, and the power goal rises by those 2.5 mW. On the
+released layout the derivative's SRAMs draw 9.43 mW (run 98).
 
 .. list-table::
    :header-rows: 1
@@ -1053,13 +1057,14 @@ sub data set, the SRAMs' share of workload power rises from 7.46 mW to about
 The interval at full input rate is set by the fill, as on the base, because a
 fill is 896 packer writes whatever the slot count. The die is at most 3,592,600
 um2, on a 3:2 core at 56% utilisation like the base's. The outline is derived
-in *Floorplan*, section Derivative with 512-word banks.
+in *Floorplan of the derivative*, section Outline of the derivative.
 
 ECO revision of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO revision of the derivative, ``dsf_deep_eco``, adds the urgent row reads
-of section ECO revision to the derivative, with the same change to the RTL. The
+The ECO revision of the derivative, ``dsf_deep_eco``, adds to the derivative
+the urgent row reads of the base (section ECO revision: urgent row reads), with
+the same change to the RTL. The
 flag is set in a cycle when 3 or fewer beats were in flight one cycle earlier,
 and while it is set a row read wins its bank over column reads and parity
 writes. The rule does not depend on the slot count, so it acts on the rows of

@@ -326,7 +326,7 @@ control logic):
 
 In the release check of ``e2acd44`` on a loaded machine both survived in the
 base and metal revisions and the first in the ECO revision. No output can show
-either, for the reasons given in the testbench notes (section Mutants): the
+either, for the reasons given in *Top-level testbench*, section Mutants. The
 first leaves ``turn[0]`` loaded with the same row offset in every cycle that
 ``turn[1]`` copies it, since a bank grants a row word once a row and the next
 row's first grant comes at least five cycles after the last grant of the row
@@ -338,7 +338,8 @@ row request never reset, which is 0 before any allowed reset ends. The
 derivative's two draws leave a survivor each that changes no output:
 ``parity_done`` bit 0 stuck at 1 in the enable of ``groups`` (both
 derivatives' ``all`` draw) and bank 2's ``read_issued`` stuck at 1 (control),
-as given above and in the testbench notes.
+as given above and in *Top-level testbench*, section ECO revision of the
+derivative.
 
 Run 103: release run
 --------------------

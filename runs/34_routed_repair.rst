@@ -45,4 +45,4 @@ Run 34 was signed off with ``signoff run signoff/dsf.toml --record``:
 record``, and its figures went to ``runs/signoff.csv``. The scan shift,
 four-state and layout checks passed on its final netlist and layout. DRC ran
 without the kit's extra rules there. They ran on the same GDS in a run of their
-own (``signoff/dsf_extra_drc.toml``), whose result is in the README.
+own (``signoff/dsf_extra_drc.toml``), whose result is in *Porirua-DSF*.

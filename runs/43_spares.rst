@@ -5,8 +5,8 @@ Release 1.2 puts 68 spare groups and two reserves of buffers into the base
 (1,230 cells, 15,618 um2, ``flow/spares.tcl``), widens the outline by the
 spares' area, and makes the ECO revision again on the new base (run 44e) and
 the metal revision on the ECO's final layout (run 44m). The plan of the spares
-and the layout change are in the floorplan document, sections Spare cells and
-Metal revision.
+and the layout change are in *Floorplan*, section Spare cells, and in
+*Floorplan of the ECO and metal revisions*, section Metal revision.
 
 Global route
 ------------
@@ -23,8 +23,8 @@ the mouth. A 23-row channel overflowed along every bank edge (141, stopped); a
 and the mouth zone at 10% in place of 20%, the first route ended with one edge.
 Run 43, the same settings with the reserves moved to the flag, ends its first
 route with 4 edges and the incremental routes after the repairs with 2 each, all
-one track over with free tracks. The floorplan document's section Pin channels
-has the table.
+one track over with free tracks, as summed up in *Release notes*, section
+Layout of release 1.2.
 
 .. list-table:: Edges over the adjusted capacity, first route
    :header-rows: 1

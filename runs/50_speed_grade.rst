@@ -51,8 +51,8 @@ the free-running tree that drives fewer than eight pins.
 Transition limit, run 51
 ------------------------
 
-Run 51 adds the transition limit of 0.75 ns (floorplan document, section
-Maximum transition). Setup at 6.25 ns fell to +0.166 ns, from
+Run 51 adds the transition limit of 0.75 ns (*Floorplan*, section Maximum
+transition). Setup at 6.25 ns fell to +0.166 ns, from
 ``u_packer.entry[0][17]`` (bit 0 of the head beat's ``tkeep``) to
 ``clockgate$_50``, and 25 clock-gate test inputs read up to 1.07 ns, since the
 repair leaves ``test_mode``'s net alone under case analysis. Hold at the fast
@@ -179,8 +179,8 @@ Run 57 derived the outline again from run 56's routed area and the ECO's
 um2 under the locked ceiling, at 56.04%. Its global route ended with 44 gcell
 edges over the adjusted capacity, at the west column's lower mouth (777 to 806
 um by 475 to 504 um), against 8 in run 56: the pin channels and mouths were
-tuned on release 1.2's outline (floorplan document, section Pin channels). Its
-metal revision also missed hold by 0.030 ns on a scan path that ran through a
+tuned on release 1.2's outline (*Release notes*, section Layout of release
+1.2). Its metal revision also missed hold by 0.030 ns on a scan path that ran through a
 buffer, which the ECO script now follows. Release 1.3 keeps release 1.2's
 outline at 56.82%, which the die area goal and the utilisation check accept,
 rather than a die 0.07% under the ceiling with a congested mouth.

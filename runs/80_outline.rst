@@ -9,7 +9,7 @@ synthesized netlist to the metal revision, two to four minutes on six threads,
 judged by the project's layout checks and by the sign-off (``signoff run ...
 --only slack,electrical`` or the whole run where named). A trial is a build with
 an empty size-down list, from which ``make size-down-list`` makes the list that
-the next run uses (floorplan document, section Area recovery).
+the next run uses (*Floorplan*, section Area recovery).
 
 Outline and ties, runs 80 and 81
 --------------------------------
