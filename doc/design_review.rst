@@ -232,10 +232,11 @@ Findings
 ECO revision
 ------------
 
-The section of the specification on the ECO revision was reviewed on its own,
-before its RTL, against the requirements. The review worked each case with an
+The specification of the ECO revision (*Porirua-DSF data set formatter*,
+section ECO revision: urgent row reads) was reviewed on its own, before its
+RTL, against the requirements. The review worked each case with an
 exhaustive search of one bank and a cycle model of the formatter at 12 columns.
-The section was then corrected as below.
+The specification was then corrected as below.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +296,8 @@ The section was then corrected as below.
        defined.
      - moderate
      - None in the design. As in the base revision the write channel is reset
-       with the core, which the ECO section now restates.
+       with the core, which the specification of the ECO revision now
+       restates.
      - ``core_reset`` in both benches (the channel model forgets every place
        at the reset)
    * - ECO-7
@@ -313,8 +315,9 @@ the flag's lag, the grant outcomes, the output timing and the cfg reset.
 Metal revision
 --------------
 
-The section of the specification on the metal revision was corrected as below
-before its RTL was written.
+The specification of the metal revision (*Porirua-DSF data set formatter*,
+section Metal revision: urgent flag in STATUS) was corrected as below before
+its RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -332,9 +335,10 @@ before its RTL was written.
        flag, set by exactly 3 beats in flight and clear with exactly 4, can no
        longer occur at a threshold of 5.
      - serious
-     - The interval is claimed only where the Throughput section claims it, a
-       working limit of at least 11 plus the round trip, and below it the
-       section says that every revision waits for credits. The metal set's
+     - The interval is claimed only where it is claimed for the base
+       (*Porirua-DSF data set formatter*, section Throughput), at a working
+       limit of at least 11 plus the round trip, and below it the
+       specification says that every revision waits for credits. The metal set's
        edge cases are a flag set by exactly 5 beats in flight and clear with
        exactly 6, in its grants and in its ``STATUS`` reads.
      - the metal bench's ``workload`` and ``credit_pressure`` runs (interval
@@ -375,8 +379,9 @@ before its RTL was written.
      - ``runs/flag_paths.tcl`` on the sign-off extraction of runs 44e, 45m
        and 46m: +1.059 ns in the ECO revision, +0.976 ns with the bit 4
        buffer alone on the flag's net (run 45m), +1.082 ns with the flag's
-       gate loads behind the second reserve buffer (run 46m); results in the
-       floorplan document, sections Metal revision and Results
+       gate loads behind the second reserve buffer (run 46m); results in
+       *Floorplan of the ECO and metal revisions*, section Metal revision, and
+       *Release notes*, section Layout of release 1.2
    * - MR-5
      - An antenna or hold fault with no legal repair. An incremental route
        moves neighbours and clock trunks and can break antenna rules, and
@@ -424,7 +429,7 @@ port budgets in nanoseconds as before, 50.4 mW) was reviewed against release
        derived at 6.25 ns on trial base and ECO layouts, each lead inside the
        overlap and at least 0.1 ns above its hold bound.
      - ``runs/sram_window.py`` on runs 51, 51e and 53 and on the release
-       layouts (floorplan document, section SRAM clock window)
+       layouts (*Floorplan*, section SRAM clock window)
    * - SG-02
      - 258 of the 290 setup endpoints of release 1.2 under 1.25 ns of slack
        start at the packer's head beat (``tkeep``), down to about -0.4 ns at
@@ -624,8 +629,8 @@ change was made. No fault was found in four-slot operation itself.
        stays as released. The derivative is a parameter set of the one design
        with its own sign-off level, specified beside the base, carrying the
        base function; no ECO or metal revision of it is made in this release.
-     - the specification's section Derivative with 512-word banks; the
-       README's revisions table; ``signoff/dsf_deep.toml``
+     - *Porirua-DSF data set formatter*, section Derivative with 512-word
+       banks; *Porirua-DSF*, section Revisions; ``signoff/dsf_deep.toml``
    * - DV-02
      - A generate block choosing the macro by depth, a wider slot index at two
        slots, or the base's outline, floorplan and pin scripts holding the
@@ -681,7 +686,7 @@ change was made. No fault was found in four-slot operation itself.
      - The derivative's goal is at most 44.5 mW on the same workload and
        corner, stated in the specification and set in its locked limits.
      - the sign-off's power check of ``dsf_deep``, by class beside the base's
-       in the README
+       (*Porirua-DSF*, section Derivative and its ECO revision)
 
 ECO revision of the derivative
 ------------------------------
@@ -751,6 +756,84 @@ layout.
      - run 102: the flag at (1,116.48, 1,009.26) um, after
        ``u_dsf.u_bank_arb.row[4]`` in chain 3, 60 um from its loads' mean
        place, its output net 243.2 um, the loop through it +0.834 ns
+
+Hand-off documents
+------------------
+
+The plan of release 1.8 (the documents rewritten as a reference manual of the
+released design, the floorplan document split in three, and no change to a
+file that the build, the sign-off or the patches read) was reviewed by working
+failing cases through it against release 1.7's files and the release run's
+checks before any document was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - HD-01
+     - Thirteen flow, constraint, sign-off and test files cite *Floorplan*,
+       sections Outline, Maximum transition, Area recovery and Tie cells, and
+       the comments of both SDC files quote release 1.2's slews from
+       *Floorplan*, section Maximum transition. A split that renames the document or moves what
+       they cite breaks their citations, and the flow files cannot be edited
+       to follow, since they are hashed build inputs and an edit rebuilds the
+       layouts.
+     - serious
+     - The title Floorplan and every section cited from a build, constraint,
+       sign-off or test file keep their names and the figures that the
+       comments quote. The citation check reads the comments of those files
+       as well as the documents.
+     - the test list's step ``citations`` (``tests/docs/check_citations.py``,
+       seen to fail on a broken citation); the ``git diff --stat`` of run 106
+       from release 1.7, which lists the documents, the check and that one
+       step alone
+   * - HD-02
+     - A passing record check does not show that no figure moved. It holds
+       about 14 figures a configuration within 2%, while IR drop, skew, the
+       mutants, the loop and flag slacks, the ties, the extra-rule DRC, the
+       abstracts and the power classes come from elsewhere, and mutant
+       verdicts move between runs with no change at all.
+     - serious
+     - The five final DEFs and synthesized netlists of the release run are
+       compared with ``cmp`` against those of a build of release 1.7's
+       commit. Figures of runs outside ``make signoff`` carry over on that
+       identity with their runs named, and the mutant verdicts are given with
+       the release run's number.
+     - run 106 against run 105
+   * - HD-03
+     - The citation check cannot run in CI unless a file that CI reads
+       changes. CI runs the test list, which the plan kept unchanged, and the
+       README counted 29 steps.
+     - minor
+     - The test list gains the one step, and the README counts 30.
+     - the test list and *Porirua-DSF*, section Building and testing, in CI
+       of the release commit
+   * - HD-04
+     - A README of 20,000 characters cannot hold what must stay. The opening,
+       the revisions and grades, the two targets tables, the open items,
+       building and testing and the documents table come to about 23,600
+       characters before the table of releases, and the DV-06 row of this
+       review names the README's rows of power by class.
+     - serious
+     - The README may hold about 30,000 characters at most, and keeps every
+       target row and every open item.
+     - run 106's record of the documents' sizes
+   * - HD-05
+     - The patch check as planned fails on the metal patch. ``patch -p1 -F0``
+       of the metal patch on unpatched sources fails in the framer and the
+       testbench, because the metal patch applies only on the ECO copy, as
+       the Makefile applies it.
+     - minor
+     - Both patches are tried as the Makefile applies them, the ECO patch on
+       a copy of the sources and the metal patch on the ECO copy, each with
+       no fuzz.
+     - run 106's patch trial (``-F0``); the test list's steps
+       ``eco_source`` and ``metal_source``
 
 Suspected cases
 ---------------
