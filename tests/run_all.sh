@@ -35,6 +35,7 @@ step() {
 step function signoff run signoff/dsf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step units tests/units/run.sh
 step pairing tests/pairing/run.sh
+step citations tests/docs/run.sh
 step grant_trace tests/grant_trace/run.sh
 step power_classes tests/power/run.sh
 step sram_window tests/sram_window/run.sh
