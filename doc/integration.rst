@@ -140,11 +140,10 @@ Timing budgets
 
 The port budgets are those of the specification, the same in nanoseconds in
 both grades, counted from the mean clock arrival at the block's registers,
-which is 1.67 ns after ``core_clk`` at the slow corner on the sign-off's
-extraction in all three revisions (runs 88, 88e and 88m). The mean arrival at
-the fast corner was not recorded on these layouts. It was 0.80 ns in release
-1.3 (runs 56, 56e and 56m, with 1.92 ns at the slow corner). The arrival does
-not depend on the grade. The port registers sit within 149 um of their pins
+which is 1.67 ns after ``core_clk`` at the slow corner and 0.71 ns at the
+fast corner on the sign-off's extraction in all three revisions (runs 88, 88e
+and 88m, the fast figure read from run 105's sign-off of the same layouts).
+The arrival does not depend on the grade. The port registers sit within 149 um of their pins
 (run 88), so the budgets are spent outside the block. The derivative has the
 same budgets, counted from its own clock arrival, which is 1.870 ns at the
 slow corner (run 98). Its port registers stand at most 63.6 um (stream), 78.7
