@@ -1028,7 +1028,7 @@ hand-off views and its release sign-off with the project's own checks
 Release 1.8
 -----------
 
-Release 1.8 changes documents alone and makes
+Release 1.8 is commit ``3e3f172``. It changes documents alone and makes
 them a reference manual of the released design for the integration of the
 block into a chip. The README is the front page of the released design, with
 the targets of every product and revision, what is open, and a line for each
@@ -1048,3 +1048,21 @@ release commit with an empty home folder and no environment but ``PATH``. Its
 five final DEFs and synthesized netlists are compared with ``cmp`` against
 those of run 105.
 
+.. list-table:: Release 1.7 and release 1.8
+   :header-rows: 1
+
+   * - figure
+     - release 1.7 (run 103)
+     - release 1.8 (run 106)
+   * - configurations at ``--release``, own checks
+     - 8 SIGNOFF PASS, every check passes, exit 0
+     - the same
+   * - five final DEFs and synthesized netlists
+     - base, ECO, metal, derivative as release 1.6's
+     - all five ``cmp``-identical to run 105's
+   * - release run, ``make handoff``
+     - 59 minutes, 49 s
+     - 43 minutes, 26 s
+   * - steps of the test list
+     - 29
+     - 30 (``citations``)

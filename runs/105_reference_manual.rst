@@ -13,8 +13,9 @@ reference, and run 106 is the release run, compared with it file for file.
 Files changed
 -------------
 
-``git diff --stat 1463e5e`` of the release commit lists documents, the
-citation check and the one added step of the test list:
+``git diff --stat 1463e5e 3e3f172`` (the release commit) lists documents, the
+run record, the citation check and the one added step of the test list. The
+commits after it change documents alone.
 
 .. code-block:: text
 
@@ -34,7 +35,9 @@ citation check and the one added step of the test list:
    tests/docs/check_citations.py, tests/docs/run.sh | new, the citation check
    tests/run_all.sh             | 1 insertion, step citations
 
-The largest document is *Release notes* at 48,399 characters. The layout
+The largest document is *Release notes*, at 48,399 characters in the release
+commit and 48,977 with run 106's figures, and the README holds 29,823 with
+them. No document is over 50,000 characters. The layout
 trials of releases 1.0 to 1.5 that no run record held in full (trial tables of
 the pin channels, the SRAM window bank by bank for runs 43 and 56, the clock
 tree plan of release 1.1 and its measurements) were shortened to their results
@@ -127,12 +130,11 @@ came from.
    * - *Integration*
      - opening, Timing budgets, Power, Scan
      - release 1.5's block to run 88's (the same through release 1.7); mean
-       clock arrival of release 1.3 to 1.67 ns slow (the fast-corner mean of
-       the released layouts is not recorded, release 1.3's 0.80 ns kept with
-       its runs); port registers 147 to 149 um; IR drop of release 1.3 to
+       clock arrival of release 1.3 to 1.67 ns slow and 0.71 ns fast (the fast
+       figure read from run 105's sign-off report); port registers 147 to 149 um; IR drop of release 1.3 to
        0.16% and 0.19%; the derivative's die, arrival, port registers, power
        and IR drop added
-     - 88, 88e, 88m, 98, 102
+     - 88, 88e, 88m, 98, 102, 105
    * - *Scan*
      - Chains, Checks, ECO revision, Spare flops and the metal revision
      - run 56's chains labelled as such and run 88's given; the ECO flag in
@@ -237,3 +239,67 @@ time:
 
 In run 103 ``turn[1]`` was set aside in ``dsf_eco`` at 133 MHz. Here it was
 proved at both grades, with no change to the design.
+
+Run 106: release run
+--------------------
+
+``make signoff`` from a clean checkout of ``3e3f172``, with an empty home
+folder and no environment but ``PATH``: 43 minutes 26 s, exit status 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS dsf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dsf_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dsf_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_eco_160: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_metal: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_metal_160: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_deep: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dsf_deep_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check passed. The five final DEFs and the five synthesized netlists
+were compared with ``cmp`` against run 105's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - final DEF
+     - synthesized netlist
+   * - base ``dsf_top``
+     - identical
+     - identical
+   * - ECO revision
+     - identical
+     - identical
+   * - metal revision
+     - identical
+     - identical
+   * - derivative ``dsf_deep_top``
+     - identical
+     - identical
+   * - derivative's ECO revision
+     - identical
+     - identical
+
+On that identity the figures of runs outside ``make signoff`` carry over with
+their runs: the extra-rule DRC (runs 90, 100 and 104), the hand-off views'
+abstracts, and the flag, loop, window, power-class and overflow scripts of the
+runs named in the README. The mutant verdicts were exactly run 105's in every
+configuration (base 29 of 30, ECO and metal 30 of 30, derivative and its ECO
+29 of 30, control 19 of 20 everywhere). ``make handoff`` on the same checkout
+wrote the views of all five layouts in 26 s, exit 0.
+
+The test list of the release commit passed in CI on a clean clone (30 passed,
+0 failed, 5 minutes 4 s).
+
+Not checked
+-----------
+
+The supply feed points of the base's sign-off settings were written from run
+40's layout. The sign-off's IR-drop check passes on run 88's grid with them,
+but their places were not compared with run 88's straps. Some figures of the
+floorplan documents have no released value and keep the run that measured
+them (the largest A_DOUT load of run 34, the read-path example of run 43, the
+spares' reach of runs 40e and 43). The window bank by bank and the flag's
+place of run 88e were never recorded.

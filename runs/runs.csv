@@ -108,3 +108,4 @@ S1-S12,grt,not measured,not measured,not measured,1 to 141,not measured,not meas
 103,release,0.000,0.000,0.080,0,0,724724,39534,not measured,1.059,42.578,make signoff from a clean checkout of 4fc8b87 with an empty environment: SIGNOFF PASS dsf and dsf_160 (30 passed); dsf_eco; dsf_eco_160; dsf_metal and dsf_metal_160 (31 passed); dsf_deep (30 passed); dsf_deep_eco (31 passed); every own check passes; exit 0; final DEFs and netlists identical to release 1.6's (c5901ca); 3514 s; make handoff 49 s
 104,drc,not measured,not measured,not measured,not measured,0,not measured,not measured,not measured,not measured,not measured,derivative ECO: DRC with the kit's extra rules on run 103's GDS (signoff/dsf_deep_eco_extra_drc.toml): PASS; 0 markers; 1392 s
 105,release,0.000,0.000,0.080,0,0,724724,39534,not measured,not measured,42.578,make signoff from a clean checkout of 1463e5e (release 1.7) with an empty environment as the reference build of release 1.8: SIGNOFF PASS for all eight configurations; every own check passes; exit 0; figures of dsf_deep_eco as run 103; 2662 s
+106,release,0.000,0.000,0.080,0,0,724724,39534,not measured,not measured,42.578,make signoff from a clean checkout of 3e3f172 (release 1.8) with an empty environment: SIGNOFF PASS for all eight configurations; every own check passes; exit 0; five final DEFs and synthesized netlists identical to run 105; mutant verdicts as run 105; 2606 s; make handoff 26 s

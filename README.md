@@ -20,7 +20,8 @@ power grid frozen. No metal revision of the derivative is made, and the urgent
 flag in `STATUS` stays with the base (*Porirua-DSF data set formatter*,
 sections Derivative with 512-word banks and ECO revision of the derivative).
 
-This page describes release 1.8. Release 1.8 changes
+This page describes release 1.8, commit `3e3f172` with later commits that
+change documents alone. Release 1.8 changes
 no file that the build or the sign-off reads, and every figure below comes
 from the run named beside it. How each release differs from the one before is
 given in *Release notes*.
@@ -67,9 +68,10 @@ The figures come from the recorded sign-off runs of each layout
 runs rebuilt these layouts from clean checkouts and repeated the figures. Run
 101 (release 1.6) and run 103 (release 1.7) rebuilt the final DEFs of the base,
 ECO, metal and derivative line for line, and run 103 also built the
-derivative's ECO revision of run 102. Run 106, the release run of release 1.8,
-compares its final DEFs and synthesized netlists with `cmp` against those of
-run 105, a `make signoff` of release 1.7's commit `1463e5e`.
+derivative's ECO revision of run 102. The five final DEFs and synthesized
+netlists of run 106, the release run of release 1.8, are `cmp`-identical to
+those of run 105, a `make signoff` of release 1.7's commit `1463e5e`, so every
+figure of a run outside `make signoff` carries over with its run.
 The layout runs from run 01 on are listed in `runs/runs.csv`.
 
 The block is flat, so the sign-off's timing, in both modes at the slow,
@@ -84,8 +86,8 @@ the final GDS of every layout in runs of their own (runs 90, 100 and 104).
 
 | target | specification | base revision (run 88) | ECO revision (run 88e) | metal revision (run 88m) |
 | --- | --- | --- | --- | --- |
-| sign-off at `--release`, 133 MHz grade | SIGNOFF PASS | PASS, 30 passed (runs 89, 101 and 103) | PASS, 31 passed (the same runs) | PASS, 31 passed (the same runs) |
-| sign-off at `--release`, 160 MHz grade | SIGNOFF PASS | PASS, 30 passed (runs 89, 101 and 103) | PASS, 31 passed (the same runs) | PASS, 31 passed (the same runs) |
+| sign-off at `--release`, 133 MHz grade | SIGNOFF PASS | PASS, 30 passed (runs 89, 101, 103, 105 and 106) | PASS, 31 passed (the same runs) | PASS, 31 passed (the same runs) |
+| sign-off at `--release`, 160 MHz grade | SIGNOFF PASS | PASS, 30 passed (runs 89, 101, 103, 105 and 106) | PASS, 31 passed (the same runs) | PASS, 31 passed (the same runs) |
 | core clock at 7.5 ns, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty | met | setup slack +1.434 ns | +1.442 ns | +1.306 ns |
 | core clock at 6.25 ns, slow corner | met | setup slack +0.184 ns | +0.192 ns | +0.056 ns (the loop through the flag) |
 | hold, fast corner, 0.05 ns uncertainty, both grades | met | +0.081 ns | +0.081 ns | +0.081 ns |
@@ -110,7 +112,7 @@ the final GDS of every layout in runs of their own (runs 90, 100 and 104).
 | scan | eight chains within one flop | 762 and 763 flops, one lockup latch; 68 spare flops outside the chains | the new flop in chain 5 (763) | the ECO revision's chains |
 | port registers | at the pins | within 149 um of their pins | the same | the same |
 | coverage | 90% lines and branches | 100% lines, 99.1% branches | 100%, 99.1% | 100%, 99.1% |
-| mutants (run 103; verdicts that rest on a proof bounded in time can move between runs) | 26 of 30, 14 of 20 in control | 29 of 30 in runs 101 and 103 (30 of 30 in run 89), 19 of 20 | 30 of 30 (the `turn[1]` mutant set aside at 133 MHz, proved at 160 MHz), 19 of 20 | 30 of 30, 19 of 20 |
+| mutants (run 106; verdicts that rest on a proof bounded in time can move between runs) | 26 of 30, 14 of 20 in control | 29 of 30 in runs 101 to 106 (30 of 30 in run 89), 19 of 20 | 30 of 30 (`turn[1]` proved equivalent at both grades; set aside at 133 MHz in run 103), 19 of 20 | 30 of 30, 19 of 20 |
 
 The interval of 1,200 cycles is claimed where the specification claims it,
 at a working credit limit of at least 11 plus the credit
@@ -133,7 +135,7 @@ base's run 88 at 133 MHz.
 
 | target | specification | `dsf_deep` (run 98) | `dsf_deep_eco` (run 102) |
 | --- | --- | --- | --- |
-| sign-off at `--release`, 133 MHz | SIGNOFF PASS | PASS, 30 passed (runs 101 and 103) | PASS, 31 passed (run 103) |
+| sign-off at `--release`, 133 MHz | SIGNOFF PASS | PASS, 30 passed (runs 101, 103, 105 and 106) | PASS, 31 passed (runs 103, 105 and 106) |
 | core clock at 7.5 ns, slow corner, 5% OCV, 0.22 ns uncertainty | met | setup slack +0.478 ns (`u_packer.remaining` to `pad_bytes`); fast +2.591 ns | +0.470 ns |
 | SRAM read path at 7.5 ns, slow corner | met | +0.496 ns (bank 2), bank clocks 0.468 to 0.610 ns ahead of the register mean, inside the window of 0.172 to 0.982 ns derived on the first layout (run 91) | +0.496 ns (bank 2), bank clocks 0.469 to 0.610 ns ahead, inside run 91's window and its own of 0.284 to 1.387 ns |
 | arbiter loop (`runs/loop_slack.py`) | one cycle | +1.061 ns | +1.059 ns |
@@ -166,7 +168,7 @@ base's run 88 at 133 MHz.
 | frozen macros, pins, clock tree and grid | unchanged | | frozen check passes with 11 exceptions (the 10 swept gates and the flag) |
 | loop through the urgent flag at 7.5 ns (`runs/flag_paths.tcl`) | one cycle | | +0.834 ns, into bank 3 `A_DIN[1]`; the flag's output net 243.2 um |
 | coverage | 90% lines and branches | 100% lines, 99.1% branches | 100% lines, 99.1% branches |
-| mutants (run 103; verdicts that rest on a proof bounded in time can move between runs) | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30 (1 proved equivalent), 19 of 20 |
+| mutants (run 106; verdicts that rest on a proof bounded in time can move between runs) | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30 (1 proved equivalent), 19 of 20 |
 
 The derivative's standard cells are 12,574 um2 above the base's. The
 difference lies in its 92 spare groups on the larger core (21,105 um2 against
@@ -260,7 +262,7 @@ Open:
   0 stuck at 1, which reloads the value that `groups` already holds (its proof
   ran out of time), and the other is bank 2's read flag stuck at 1, which
   changes no output. In the base's draw the framer's `turn[1]` constant
-  survives again in runs 101 and 103, its proof having run out of time where
+  survives again in runs 101, 103, 105 and 106, its proof having run out of time where
   release 1.5's finished.
 - The sign-off's DRC does not check layer density, and the SRAMs are checked
   as the kit's black boxes. The block has no metal fill, and density is left
@@ -352,4 +354,4 @@ the overflow of a final placement (`grt_overflow.tcl`).
 | 1.5 | `f46ad6a` | run 89 (layouts of runs 88, 88e and 88m), extra-rule DRC run 90 | the outline on the 56% rule and every tie within 100 um |
 | 1.6 | `c5901ca` | run 101 (layouts of runs 88, 88e, 88m and 98), extra-rule DRC run 100 | the derivative `dsf_deep` |
 | 1.7 | `4fc8b87`, documents up to `1463e5e` | run 103 (the layouts of release 1.6 and run 102), extra-rule DRC run 104 | the derivative's ECO revision `dsf_deep_eco` |
-| 1.8 | the commit of this page | run 106, against run 105 | the documents as a reference manual, with release notes and a citation check |
+| 1.8 | `3e3f172`, documents up to this page's commit | run 106, identical to run 105 | the documents as a reference manual, with release notes and a citation check |
