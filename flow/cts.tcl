@@ -123,7 +123,7 @@ foreach pin $::sram_clock_pins {
         $tap_input disconnect
     }
     if {$best eq ""} {
-        error "clock tree: no node of the tree within 400 um of [[$pin getInst] getName]"
+        error "clock tree: no node of the tree within 600 um of [[$pin getInst] getName]"
     }
     lassign $best - net name x y
     $tap setLocation $x $y
