@@ -294,6 +294,20 @@ $(METAL)/final/dsf_top.odb: $(METAL)/final/inputs.sha256
 		flow/final_db.tcl > $(METAL)/final/final_db.log 2>&1 || { tail -20 $(METAL)/final/final_db.log; exit 1; }
 	mv $@.new $@
 
+# Parasitics of each final layout at the slow, typical and fast corners, extracted as the sign-off extracts
+# them; the three files come from one run.
+TIMER = openroad -exit -no_init -threads 1
+DEEP_FINAL = build/deep/final
+DEEP_ECO_FINAL = build/deep_eco/final
+
+.PRECIOUS: %_spef.sha256
+
+%_spef.sha256: %.odb flow/corner_spef.tcl flow/cut_resistance.tcl FORCE
+	$(hash_inputs)
+
+%_slow.spef %_typ.spef %_fast.spef: %_spef.sha256
+	SPEF_ODB=$*.odb SPEF_PREFIX=$* $(TIMER) flow/corner_spef.tcl > $*_spef.log 2>&1 || { tail -20 $*_spef.log; exit 1; }
+
 # The whole sign-off of each revision at both speed grades, at the release bars, and the project's own
 # checks of each final netlist and layout; every part runs, and any failure fails. The two grades of a
 # revision are signed off side by side, the revisions one after the other.
@@ -309,12 +323,12 @@ define signoff_grades
 endef
 
 # the derivative and its ECO revision are signed off at their one grade after the three revisions
-DEEP_FINAL = build/deep/final
-DEEP_ECO_FINAL = build/deep_eco/final
 DEEP_SIGNOFF_THREADS = 14
 
 signoff: $(BUILD)/final/dsf_top.odb $(ECO)/final/dsf_top.odb $(METAL)/final/dsf_top.odb $(METAL)/synth/dsf_top.v \
-		$(DEEP_FINAL)/dsf_deep_top.odb build/deep/synth/dsf_deep_top.v $(DEEP_ECO_FINAL)/dsf_deep_top.odb
+		$(DEEP_FINAL)/dsf_deep_top.odb build/deep/synth/dsf_deep_top.v $(DEEP_ECO_FINAL)/dsf_deep_top.odb \
+		$(BUILD)/final/dsf_top_slow.spef $(ECO)/final/dsf_top_slow.spef $(METAL)/final/dsf_top_slow.spef \
+		$(DEEP_FINAL)/dsf_deep_top_slow.spef $(DEEP_ECO_FINAL)/dsf_deep_top_slow.spef
 	mkdir -p build/signoff
 	status=0; \
 	$(call signoff_grades,dsf) \
@@ -409,15 +423,15 @@ endef
 # and committed; it goes stale, and the base flow stops, once any stage before the routed repair
 # changes. The trial is a build with an empty list.
 SIZE_DOWN_MARGIN = 1.5
-size-down-list: $(BUILD)/final/dsf_top.def $(ECO)/final/dsf_top.def $(METAL)/final/dsf_top.def
+size-down-list: $(BUILD)/final/dsf_top_slow.spef $(ECO)/final/dsf_top_slow.spef $(METAL)/final/dsf_top_slow.spef
 	mkdir -p build/size_down
 	for revision in base:$(BUILD) eco:$(ECO); do \
 		name=$${revision%%:*}; folder=$${revision#*:}; \
-		SLACK_DEF=$$folder/final/dsf_top.def SLACK_SPEF=$$folder/final/dsf_top.spef DSF_SDC=constraints/dsf_func.sdc \
+		SLACK_DEF=$$folder/final/dsf_top.def SLACK_SPEF=$$folder/final/dsf_top_slow.spef DSF_SDC=constraints/dsf_func.sdc \
 		SLACK_OUT=build/size_down/$$name.tsv $(LAYOUT) flow/size_down_slack.tcl > build/size_down/$$name.log 2>&1 \
 		|| { tail -20 build/size_down/$$name.log; exit 1; }; \
 	done
-	SLACK_DEF=$(METAL)/final/dsf_top.def SLACK_SPEF=$(METAL)/final/dsf_top.spef DSF_SDC=constraints/dsf_func.sdc \
+	SLACK_DEF=$(METAL)/final/dsf_top.def SLACK_SPEF=$(METAL)/final/dsf_top_slow.spef DSF_SDC=constraints/dsf_func.sdc \
 		SLACK_OUT=build/size_down/metal.tsv SLACK_LOOP='u_framer.row_urgent$$_DFF_PP0_' SLACK_LOOP_OUT=build/size_down/loop.txt \
 		$(LAYOUT) flow/size_down_slack.tcl > build/size_down/metal.log 2>&1 || { tail -20 build/size_down/metal.log; exit 1; }
 	python3 runs/size_down.py build/size_down/base.tsv build/size_down/eco.tsv build/size_down/metal.tsv \
@@ -478,8 +492,8 @@ report: $(BUILD)/place/dsf_top.def
 	grep FIGURES $(BUILD)/place/report.log
 
 # the same figures of the routed design, with the extracted parasitics and the tree
-report-final: $(BUILD)/final/dsf_top.odb
-	REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SDC=constraints/dsf_func.sdc REPORT_TREE=1 REPORT_SPEF=$(BUILD)/final/dsf_top.spef \
+report-final: $(BUILD)/final/dsf_top_slow.spef
+	REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SDC=constraints/dsf_func.sdc REPORT_TREE=1 REPORT_SPEF=$(BUILD)/final/dsf_top_CORNER.spef \
 		$(LAYOUT) flow/report.tcl > $(BUILD)/final/report.log 2>&1 || { tail -20 $(BUILD)/final/report.log; exit 1; }
 	grep FIGURES $(BUILD)/final/report.log
 

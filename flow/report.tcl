@@ -12,10 +12,11 @@ if {[info exists ::env(REPORT_TREE)]} {
 read_sdc $::env(REPORT_SDC)
 source $platform/setRC.tcl
 
-# parasitics of the stage: extracted after routing, estimated before
+# parasitics of the stage: extracted after routing, estimated before; CORNER in the file name stands for
+# the corner
 if {[info exists ::env(REPORT_SPEF)]} {
     foreach corner {slow fast} {
-        read_spef -corner $corner $::env(REPORT_SPEF)
+        read_spef -corner $corner [string map [list CORNER $corner] $::env(REPORT_SPEF)]
     }
 } else {
     estimate_parasitics -placement

@@ -150,9 +150,9 @@ deep-report: $(DEEP_BUILD)/place/$(DEEP_TOP).def
 		$(DEEP_LAYOUT) flow/report.tcl > $(DEEP_BUILD)/place/report.log 2>&1 || { tail -20 $(DEEP_BUILD)/place/report.log; exit 1; }
 	grep FIGURES $(DEEP_BUILD)/place/report.log
 
-deep-report-final: $(DEEP_BUILD)/final/$(DEEP_TOP).odb
+deep-report-final: $(DEEP_BUILD)/final/$(DEEP_TOP)_slow.spef
 	REPORT_ODB=$(DEEP_RESULTS)/6_final.odb REPORT_SDC=constraints/dsf_func.sdc REPORT_TREE=1 \
-		REPORT_SPEF=$(DEEP_BUILD)/final/$(DEEP_TOP).spef $(DEEP_LAYOUT) flow/report.tcl > $(DEEP_BUILD)/final/report.log 2>&1 \
+		REPORT_SPEF=$(DEEP_BUILD)/final/$(DEEP_TOP)_CORNER.spef $(DEEP_LAYOUT) flow/report.tcl > $(DEEP_BUILD)/final/report.log 2>&1 \
 		|| { tail -20 $(DEEP_BUILD)/final/report.log; exit 1; }
 	grep FIGURES $(DEEP_BUILD)/final/report.log
 

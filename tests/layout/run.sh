@@ -13,7 +13,6 @@ rm -f "$work"/*.log "$work"/*.status
 design=${LAYOUT_DESIGN:-dsf_top}
 export LAYOUT_MACRO=${LAYOUT_MACRO:-RM_IHPSG13_1P_256x64_c2_bm_bist}
 export LAYOUT_ODB=$final/$design.odb
-export LAYOUT_SPEF=$final/$design.spef
 export LAYOUT_SDC=$root/constraints/dsf_func.sdc
 
 # two lanes of one thread each
@@ -25,11 +24,11 @@ check() {
 }
 
 (
-    LAYOUT_CORNER=slow check clock_slow openroad -exit -no_init -threads 1 "$tests/clock_tree.tcl"
+    LAYOUT_CORNER=slow LAYOUT_SPEF=$final/${design}_slow.spef check clock_slow openroad -exit -no_init -threads 1 "$tests/clock_tree.tcl"
     check utilisation python3 "$tests/utilisation.py" "$final/$design.def"
 ) &
 (
-    LAYOUT_CORNER=fast check clock_fast openroad -exit -no_init -threads 1 "$tests/clock_tree.tcl"
+    LAYOUT_CORNER=fast LAYOUT_SPEF=$final/${design}_fast.spef check clock_fast openroad -exit -no_init -threads 1 "$tests/clock_tree.tcl"
     check io_registers openroad -exit -no_init -threads 1 "$tests/io_registers.tcl"
     check ties openroad -exit -no_init -threads 1 "$tests/ties.tcl"
 ) &
