@@ -308,6 +308,59 @@ DEEP_ECO_FINAL = build/deep_eco/final
 %_slow.spef %_typ.spef %_fast.spef: %_spef.sha256
 	SPEF_ODB=$*.odb SPEF_PREFIX=$* $(TIMER) flow/corner_spef.tcl > $*_spef.log 2>&1 || { tail -20 $*_spef.log; exit 1; }
 
+# Views for the chip: netlist, GDS, the corner parasitics, constraints for each grade and mode at each
+# corner, timing models and the abstract with its pins' antenna figures. The models are written with the
+# constraints of the grade the layout was built to.
+SRAM_MACRO = RM_IHPSG13_1P_256x64_c2_bm_bist
+HANDOFF_SCRIPTS = flow/handoff.sh flow/handoff_sdc.tcl flow/abstract.tcl flow/pin_antenna.py constraints/dsf_func.sdc \
+	constraints/dsf_shift.sdc tools/tools.mk
+HANDOFF = HANDOFF_LAYOUT_TOOL="$(LAYOUT)" flow/handoff.sh
+
+$(BUILD)/final/handoff.sha256: $(BUILD)/final/dsf_top_slow.spef $(BUILD)/final/dsf_top.gds $(HANDOFF_SCRIPTS) FORCE
+	$(hash_inputs)
+
+$(BUILD)/final/handoff.done: $(BUILD)/final/handoff.sha256
+	$(HANDOFF) $(BUILD)/final $(RESULTS)/6_final.odb $(BUILD)/handoff dsf_top $(SRAM_MACRO) "the base revision" 160 \
+		133:7.5 160:6.25
+	cp $< $@
+
+$(ECO)/final/handoff.sha256: $(ECO)/final/dsf_top_slow.spef $(ECO)/final/dsf_top.gds $(HANDOFF_SCRIPTS) FORCE
+	$(hash_inputs)
+
+$(ECO)/final/handoff.done: $(ECO)/final/handoff.sha256
+	$(HANDOFF) $(ECO)/final $(ECO_RESULTS)/6_final.odb $(ECO)/handoff dsf_top $(SRAM_MACRO) "the ECO revision" 160 \
+		133:7.5 160:6.25
+	cp $< $@
+
+$(METAL)/final/handoff.sha256: $(METAL)/final/dsf_top_slow.spef $(METAL)/final/dsf_top.gds $(HANDOFF_SCRIPTS) FORCE
+	$(hash_inputs)
+
+$(METAL)/final/handoff.done: $(METAL)/final/handoff.sha256
+	$(HANDOFF) $(METAL)/final $(METAL_RESULTS)/6_final.odb $(METAL)/handoff dsf_top $(SRAM_MACRO) "the metal revision" 160 \
+		133:7.5 160:6.25
+	cp $< $@
+
+$(DEEP_FINAL)/handoff.sha256: $(DEEP_FINAL)/dsf_deep_top_slow.spef $(DEEP_FINAL)/dsf_deep_top.gds $(HANDOFF_SCRIPTS) FORCE
+	$(hash_inputs)
+
+$(DEEP_FINAL)/handoff.done: $(DEEP_FINAL)/handoff.sha256
+	$(HANDOFF) $(DEEP_FINAL) $(DEEP_RESULTS)/6_final.odb build/deep/handoff dsf_deep_top $(DEEP_MACRO) "the derivative" 133 \
+		133:7.5
+	cp $< $@
+
+$(DEEP_ECO_FINAL)/handoff.sha256: $(DEEP_ECO_FINAL)/dsf_deep_top_slow.spef $(DEEP_ECO_FINAL)/dsf_deep_top.gds $(HANDOFF_SCRIPTS) FORCE
+	$(hash_inputs)
+
+$(DEEP_ECO_FINAL)/handoff.done: $(DEEP_ECO_FINAL)/handoff.sha256
+	$(HANDOFF) $(DEEP_ECO_FINAL) $(DEEP_ECO_RESULTS)/6_final.odb build/deep_eco/handoff dsf_deep_top $(DEEP_MACRO) \
+		"the derivative's ECO revision" 133 133:7.5
+	cp $< $@
+
+HANDOFF_DONE = $(BUILD)/final/handoff.done $(ECO)/final/handoff.done $(METAL)/final/handoff.done $(DEEP_FINAL)/handoff.done \
+	$(DEEP_ECO_FINAL)/handoff.done
+
+handoff: $(HANDOFF_DONE)
+
 # The whole sign-off of each revision at both speed grades, at the release bars, and the project's own
 # checks of each final netlist and layout; every part runs, and any failure fails. The two grades of a
 # revision are signed off side by side, the revisions one after the other.
@@ -363,61 +416,6 @@ signoff: $(BUILD)/final/dsf_top.odb $(ECO)/final/dsf_top.odb $(METAL)/final/dsf_
 		$(DEEP_ECO_FINAL) || status=1; \
 	python3 tests/layout/grid_frozen.py $(DEEP_FINAL)/dsf_deep_top.def $(DEEP_ECO_FINAL)/dsf_deep_top.def || status=1; \
 	exit $$status
-
-# views for the chip, for the three revisions, each Liberty corner written in a session of its own; the
-# functional constraints come once for each speed grade, and the other views serve both grades
-# views: revision folder, final folder, layout database
-define handoff_views
-	rm -rf $(1)
-	mkdir -p $(1)
-	cp $(2)/dsf_top.gds $(2)/dsf_top.v $(2)/dsf_top.spef $(1)/
-	{ echo "set DSF_CORE_PERIOD 7.5"; cat constraints/dsf_func.sdc; } > $(1)/dsf_top_func_133.sdc
-	{ echo "set DSF_CORE_PERIOD 6.25"; cat constraints/dsf_func.sdc; } > $(1)/dsf_top_func_160.sdc
-	cp constraints/dsf_shift.sdc $(1)/dsf_top_shift.sdc
-	grep -v "^set_driving_cell" $(1)/dsf_top_func_160.sdc > $(1)/abstract.sdc
-	for corner in slow fast typ; do \
-		ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(3) ABSTRACT_SDC=$(1)/abstract.sdc \
-		ABSTRACT_SPEF=$(2)/dsf_top.spef ABSTRACT_LIB=$(1)/dsf_top_$$corner.lib \
-		$(LAYOUT) flow/abstract.tcl > $(1)/abstract_$$corner.log 2>&1 \
-			|| { tail -20 $(1)/abstract_$$corner.log; exit 1; }; \
-	done
-	ABSTRACT_CORNER=typ ABSTRACT_ODB=$(3) ABSTRACT_SDC=$(1)/abstract.sdc ABSTRACT_SPEF=$(2)/dsf_top.spef \
-		ABSTRACT_LIB=$(1)/lef_session.lib ABSTRACT_LEF=$(1)/dsf_top.lef \
-		$(LAYOUT) flow/abstract.tcl > $(1)/abstract_lef.log 2>&1 || { tail -20 $(1)/abstract_lef.log; exit 1; }
-	rm $(1)/lef_session.lib $(1)/abstract.sdc
-	ls $(1)
-endef
-
-handoff: $(BUILD)/final/dsf_top.odb $(ECO)/final/dsf_top.odb $(METAL)/final/dsf_top.odb $(DEEP_FINAL)/dsf_deep_top.odb \
-		$(DEEP_ECO_FINAL)/dsf_deep_top.odb
-	$(call handoff_views,$(BUILD)/handoff,$(BUILD)/final,$(RESULTS)/6_final.odb)
-	$(call handoff_views,$(ECO)/handoff,$(ECO)/final,$(ECO_RESULTS)/6_final.odb)
-	$(call handoff_views,$(METAL)/handoff,$(METAL)/final,$(METAL_RESULTS)/6_final.odb)
-	$(call handoff_deep,build/deep/handoff,$(DEEP_FINAL),$(DEEP_RESULTS)/6_final.odb)
-	$(call handoff_deep,build/deep_eco/handoff,$(DEEP_ECO_FINAL),$(DEEP_ECO_RESULTS)/6_final.odb)
-
-# the derivative's views: block dsf_deep_top, functional constraints at 7.5 ns alone
-# views: revision folder, final folder, layout database
-define handoff_deep
-	rm -rf $(1)
-	mkdir -p $(1)
-	cp $(2)/dsf_deep_top.gds $(2)/dsf_deep_top.v $(2)/dsf_deep_top.spef $(1)/
-	{ echo "set DSF_CORE_PERIOD 7.5"; cat constraints/dsf_func.sdc; } > $(1)/dsf_deep_top_func_133.sdc
-	cp constraints/dsf_shift.sdc $(1)/dsf_deep_top_shift.sdc
-	grep -v "^set_driving_cell" $(1)/dsf_deep_top_func_133.sdc > $(1)/abstract.sdc
-	for corner in slow fast typ; do \
-		ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(3) ABSTRACT_SDC=$(1)/abstract.sdc \
-		ABSTRACT_SPEF=$(2)/dsf_deep_top.spef ABSTRACT_LIB=$(1)/dsf_deep_top_$$corner.lib \
-		ABSTRACT_MACRO=$(DEEP_MACRO) ABSTRACT_BLOCK=dsf_deep_top $(LAYOUT) flow/abstract.tcl > $(1)/abstract_$$corner.log 2>&1 \
-			|| { tail -20 $(1)/abstract_$$corner.log; exit 1; }; \
-	done
-	ABSTRACT_CORNER=typ ABSTRACT_ODB=$(3) ABSTRACT_SDC=$(1)/abstract.sdc \
-		ABSTRACT_SPEF=$(2)/dsf_deep_top.spef ABSTRACT_LIB=$(1)/lef_session.lib ABSTRACT_LEF=$(1)/dsf_deep_top.lef \
-		ABSTRACT_MACRO=$(DEEP_MACRO) ABSTRACT_BLOCK=dsf_deep_top $(LAYOUT) flow/abstract.tcl > $(1)/abstract_lef.log 2>&1 \
-		|| { tail -20 $(1)/abstract_lef.log; exit 1; }
-	rm $(1)/lef_session.lib $(1)/abstract.sdc
-	ls $(1)
-endef
 
 # The list of cells that the routed repair sizes down is made from trial layouts of the three revisions
 # and committed; it goes stale, and the base flow stops, once any stage before the routed repair
