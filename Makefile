@@ -381,7 +381,7 @@ DEEP_SIGNOFF_THREADS = 14
 signoff: $(BUILD)/final/dsf_top.odb $(ECO)/final/dsf_top.odb $(METAL)/final/dsf_top.odb $(METAL)/synth/dsf_top.v \
 		$(DEEP_FINAL)/dsf_deep_top.odb build/deep/synth/dsf_deep_top.v $(DEEP_ECO_FINAL)/dsf_deep_top.odb \
 		$(BUILD)/final/dsf_top_slow.spef $(ECO)/final/dsf_top_slow.spef $(METAL)/final/dsf_top_slow.spef \
-		$(DEEP_FINAL)/dsf_deep_top_slow.spef $(DEEP_ECO_FINAL)/dsf_deep_top_slow.spef
+		$(DEEP_FINAL)/dsf_deep_top_slow.spef $(DEEP_ECO_FINAL)/dsf_deep_top_slow.spef $(HANDOFF_DONE)
 	mkdir -p build/signoff
 	status=0; \
 	$(call signoff_grades,dsf) \
@@ -415,6 +415,19 @@ signoff: $(BUILD)/final/dsf_top.odb $(ECO)/final/dsf_top.odb $(METAL)/final/dsf_
 	LAYOUT_DESIGN=dsf_deep_top LAYOUT_MACRO=$(DEEP_MACRO) LAYOUT_CHECK_DIR=build/layout_deep_eco tests/layout/run.sh \
 		$(DEEP_ECO_FINAL) || status=1; \
 	python3 tests/layout/grid_frozen.py $(DEEP_FINAL)/dsf_deep_top.def $(DEEP_ECO_FINAL)/dsf_deep_top.def || status=1; \
+	for layout in $(BUILD)/final/dsf_top $(ECO)/final/dsf_top $(METAL)/final/dsf_top; do \
+		python3 tests/layout/power_sources_check.py $$layout.def signoff/dsf_layout.toml || status=1; \
+	done; \
+	for layout in $(DEEP_FINAL)/dsf_deep_top $(DEEP_ECO_FINAL)/dsf_deep_top; do \
+		python3 tests/layout/power_sources_check.py $$layout.def signoff/dsf_deep_layout.toml || status=1; \
+	done; \
+	WORK=build/tests/power_sources tests/layout/power_sources_test.sh $(BUILD)/final/dsf_top.def signoff/dsf_layout.toml \
+		|| status=1; \
+	for lef in $(BUILD)/handoff/dsf_top.lef $(ECO)/handoff/dsf_top.lef $(METAL)/handoff/dsf_top.lef \
+			build/deep/handoff/dsf_deep_top.lef build/deep_eco/handoff/dsf_deep_top.lef; do \
+		python3 tests/handoff/lef_antenna.py $$lef || status=1; \
+	done; \
+	WORK=build/tests/lef_antenna tests/handoff/lef_antenna_test.sh $(BUILD)/handoff/dsf_top.lef || status=1; \
 	exit $$status
 
 # The list of cells that the routed repair sizes down is made from trial layouts of the three revisions

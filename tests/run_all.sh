@@ -36,6 +36,7 @@ step function signoff run signoff/dsf.toml --only lock,design,bench,coverage,mut
 step units tests/units/run.sh
 step pairing tests/pairing/run.sh
 step citations tests/docs/run.sh
+step lef_antenna tests/handoff/lef_antenna_test.sh
 step grant_trace tests/grant_trace/run.sh
 step power_classes tests/power/run.sh
 step sram_window tests/sram_window/run.sh
