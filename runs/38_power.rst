@@ -257,6 +257,82 @@ typical clock slew 98.7 ps, IR drop 0.22%.
      - placed cells 36,582 -> 37,318
      - +0.508 -> +0.532 ns
 
+Tree of run 40 against the plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees of runs 34 and 40 and run 40's measurements against the clock-tree
+plan for release 1.1 are copied as they stood in release 1.7's *Floorplan*,
+section Clock tree.
+
+.. list-table:: Trees of run 34 (release 1.0) and run 40 (release 1.1), slow corner
+   :header-rows: 1
+
+   * - figure
+     - run 34
+     - run 40
+   * - clock gates
+     - 1,184 and the divider's
+     - 66 and the divider's (17 as leaves)
+   * - tree cells (with the eight SRAM taps)
+     - 3,105
+     - 1,152
+   * - latency at the registers, tree builder's estimate
+     - 2.15 to 2.25 ns
+     - 1.67 to 1.80 ns
+   * - cells from the port to a register or bank, gates counted
+     - 19 to 29
+     - 5 to 11
+   * - register arrivals, flow's extraction
+     - 2.007 to 2.329 ns, mean 2.117 ns
+     - 1.522 to 1.887 ns, mean 1.624 ns
+   * - register arrivals, fast corner, flow's extraction
+     - 0.861 to 0.980 ns
+     - 0.671 to 0.869 ns
+   * - mean register arrival, sign-off extraction
+     - 2.201 ns
+     - 1.710 ns
+   * - clock skew, sign-off (report_clock_skew)
+     - 0.358 ns
+     - 0.424 ns
+   * - clock slew at the registers, sign-off, typical corner
+     - 55.3 ps
+     - 98.7 ps
+   * - SRAM clock pins ahead of the mean, placement estimate
+     - 0.45 to 0.53 ns
+     - 0.47 to 0.54 ns
+   * - SRAM clock pins ahead of the mean, flow's extraction
+     - 0.41 to 0.50 ns (0.18 to 0.21 ns fast)
+     - 0.33 to 0.61 ns (0.11 to 0.26 ns fast)
+   * - clock network power on the workload, typical corner
+     - 13.107 mW
+     - 5.801 mW
+
+Measured against the plan (run 40, on the outline of release 1.1):
+
+* Gates: 67 (66 and the divider's), 17 of them leaves, as planned.
+* Depth: 5 to 11 cells from the port to a register, against 6 to 9 planned.
+  The subtrees below the four large gates (916 to 960 registers over about
+  1,300 x 400 um each) take four to five levels, one more than planned, and
+  the builder balances the other branches to them.
+* Tree cells: 1,152 (96 root and trunk, 818 leaves and 195 inner cells below
+  gates, 35 free leaves, 8 taps), against about 950 planned; the 818 leaves
+  below gates drive 7.1 registers on average.
+* Insertion: 1.71 ns at sign-off (mean register arrival, slow corner), above
+  the 1.0 to 1.4 ns planned. The gap is the extra subtree level and the
+  tree builder's choice of one buffer family, which by its own report adds 22%
+  to the latency. It is still 0.49 ns less than
+  release 1.0, which takes 0.05 ns of derate off each path.
+* Spread: 0.365 ns at the slow corner on the flow's extraction (run 34: 0.322),
+  0.198 ns at the fast corner (0.118). The latest registers are those of the
+  large subtrees' far leaves; the sign-off's report_clock_skew reads 0.424 ns.
+  Setup (+0.532 ns) and hold (+0.052 ns) are met.
+* SRAM leads: 0.33 to 0.61 ns at the slow corner, inside the window of 0.25 to
+  1.33 ns, which was derived on run 34 and not derived again on run 40.
+* Clock power: 5.80 mW against about 5 planned: trunk 1.56 mW (under 2),
+  gates 0.27 mW (under 0.5), subtrees 3.52 mW against 1.5. The subtrees cost
+  more than planned because their leaves switch with the RS column enables
+  (39% of the cycles) and carry 7 registers and their wire each.
+
 Global route
 ------------
 

@@ -44,6 +44,52 @@ The edges left lie where a channel's top meets the bank above it. The half-macro
 gcell at the column's inner edge carries the read wires that pass the bank
 corners. They are left open.
 
+Trials at the channel mouths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trials of release 1.2 are copied as they stood in release 1.7's
+*Floorplan*, section Pin channels.
+
+.. list-table:: Global route at the channel mouths, edges over the adjusted capacity
+   :header-rows: 1
+
+   * - trial
+     - first route
+     - after the step's repairs
+   * - release 1.1 outline (run 40)
+     - 31
+     - 37 to 43
+   * - release 1.2 outline, 21 rows, halo 4.8 um, mouth 20%
+     - 18
+     - 8 to 12
+   * - the same, rest of each channel held to 30%
+     - 32
+     - not read
+   * - the same, rest of each channel held to 45%
+     - 89
+     - not read
+   * - 22 rows, halo 4.8 um, mouth 20%
+     - 6
+     - 5 to 8
+   * - 23 rows, halo 4.8 um, mouth 20%
+     - 141, still falling slowly when stopped
+     - not run
+   * - 22 rows, halo 9.6 um
+     - 4
+     - 3 to 4
+   * - 22 rows, halo 9.6 um, mouth 10%
+     - 2
+     - 3 to 4
+   * - 22 rows, halo 14.4 um, mouth 10% (kept)
+     - 1
+     - 2
+   * - 22 rows, halo 19.2 um, mouth 10%
+     - 1
+     - 2 to 7
+   * - run 43, the kept settings with the reserves at the flag
+     - 4
+     - 2
+
 Base, run 43
 ------------
 
@@ -63,6 +109,70 @@ register). The spares add no clock sink, since their flops' clocks are tied,
 so the change comes with the new outline and placement (a core 15 um wider and
 11 um taller, 22-row channels, wider mouth halos). Which of these moved the
 tree was not isolated by a run of its own.
+
+SRAM clock window by bank
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 43's window of each bank, derived with ``runs/sram_window.py``, is copied
+as it stood in release 1.7's *Floorplan*, section SRAM clock window.
+
+.. list-table:: Window of each bank, run 43 (ns ahead of the register mean, slow corner)
+   :header-rows: 1
+
+   * - bank
+     - measured, sign-off (fast)
+     - lower bound
+     - from
+     - upper bound
+     - from
+   * - 0
+     - 0.388 (0.167)
+     - 0.05
+     - A_DIN hold, fast
+     - 2.02
+     - A_ADDR setup
+   * - 1
+     - 0.498 (0.233)
+     - 0.07
+     - A_DIN hold, fast
+     - 2.25
+     - A_ADDR setup
+   * - 2
+     - 0.444 (0.207)
+     - 0.22
+     - A_DIN hold, fast
+     - 1.30
+     - A_ADDR setup
+   * - 3
+     - 0.429 (0.202)
+     - 0.21
+     - A_DIN hold, fast
+     - 1.14
+     - A_ADDR setup
+   * - 4
+     - 0.506 (0.216)
+     - 0.01
+     - A_DIN hold, fast
+     - 1.88
+     - A_DIN setup
+   * - 5
+     - 0.567 (0.263)
+     - 0.17
+     - A_DIN hold, slow
+     - 1.78
+     - A_ADDR setup
+   * - 6
+     - 0.496 (0.221)
+     - 0.02
+     - A_DIN hold, fast
+     - 1.41
+     - A_ADDR setup
+   * - 7
+     - 0.458 (0.201)
+     - 0.06
+     - A_DIN hold, fast
+     - 1.86
+     - A_DIN setup
 
 ECO revision, runs 43e and 44e
 ------------------------------

@@ -171,6 +171,70 @@ Run 56 is the flow with all of the above:
 Its routed cells took 729,057 um2 without fill, 56.82% of release 1.2's core,
 within the utilisation check's point of the 56% target.
 
+SRAM clock window by bank, runs 56 and 56e
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The windows of run 56 and its ECO revision are copied as they stood in release
+1.7's *Floorplan*, section SRAM clock window.
+
+.. list-table:: SRAM clock window by bank at 6.25 ns, runs 56 and 56e (ns ahead of the register mean, slow corner)
+   :header-rows: 1
+
+   * - bank
+     - base window
+     - ECO window
+     - overlap
+     - leads, base; ECO
+     - least lead above the hold bound
+   * - 0
+     - 0.26 to 1.06
+     - 0.26 to 0.90
+     - 0.26 to 0.90
+     - 0.488; 0.498
+     - 0.233
+   * - 1
+     - 0.33 to 1.13
+     - 0.34 to 0.95
+     - 0.34 to 0.95
+     - 0.555; 0.560
+     - 0.225
+   * - 2
+     - 0.19 to 1.32
+     - 0.16 to 0.80
+     - 0.19 to 0.80
+     - 0.431; 0.441
+     - 0.243
+   * - 3
+     - 0.20 to 1.08
+     - 0.18 to 0.88
+     - 0.20 to 0.88
+     - 0.423; 0.433
+     - 0.218
+   * - 4
+     - 0.11 to 1.84
+     - 0.12 to 1.50
+     - 0.12 to 1.50
+     - 0.376; 0.386
+     - 0.264
+   * - 5
+     - -0.23 to 0.70
+     - -0.23 to 0.42
+     - -0.23 to 0.42
+     - 0.320; 0.331
+     - 0.546
+   * - 6
+     - 0.21 to 1.05
+     - 0.18 to 0.99
+     - 0.21 to 0.99
+     - 0.630; 0.641
+     - 0.424
+   * - 7
+     - 0.13 to 0.76
+     - 0.12 to 0.62
+     - 0.13 to 0.62
+     - 0.479; 0.490
+     - 0.351
+
 Outline, run 57
 ---------------
 

@@ -84,6 +84,31 @@ mouth zone 240 um) came to 719,299 um2 on seven threads; the global-route
 trials of the mouths are summed up in *Release notes*, section Layout of
 release 1.4.
 
+Trials at the channel mouths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global-route trials of release 1.4 are copied as they stood in release
+1.7's *Floorplan*, section Pin channels.
+
+.. list-table:: Global route of release 1.4, edges over the adjusted capacity
+   :header-rows: 1
+
+   * - trial
+     - first route
+     - after the step's repairs
+   * - mouth zone 160 um (release 1.3's), run 65
+     - 53
+     - 14
+   * - mouth zone 160 um, halo 21.6 um, run 65h
+     - 67
+     - 35
+   * - mouth zone 240 um, run 64
+     - 23
+     - 18
+   * - mouth zone 240 um with the final area setting, runs 70 and 71 (kept)
+     - 12
+     - 2
+
 Release candidate, runs 66 and 67
 ---------------------------------
 

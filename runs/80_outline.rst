@@ -126,6 +126,35 @@ repair now gives each tree buffer under its 1.2 ns of slack the next size, in
 up to three rounds (4 buffers), and the trial's metal revision then passes at
 6.25 ns.
 
+Trials at the channel mouths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global-route trials of release 1.5 are copied as they stood in release
+1.7's *Floorplan*, section Pin channels.
+
+.. list-table:: Global route of release 1.5, edges over the adjusted capacity
+   :header-rows: 1
+
+   * - trial
+     - first route
+     - after the step's repairs
+     - where
+   * - release 1.4's zones, runs 80 and 81
+     - 3
+     - 2
+     - west lower mouth, x 792 to 799 um, and two in the channel's top row
+       under bank 2
+   * - the same with the port registers' row ties, run 86
+     - 3
+     - 6
+     - the gcells just beyond the west lower mouth's halo (x 828 to 842 um, y
+       482 to 554 um) and one beyond the east halo
+   * - 28.8 um beyond each mouth halo held to 30%, trial run 87 and run 88
+       (kept)
+     - 0
+     - 0
+     -
+
 Run 88
 ------
 
