@@ -362,8 +362,9 @@ HANDOFF_DONE = $(BUILD)/final/handoff.done $(ECO)/final/handoff.done $(METAL)/fi
 handoff: $(HANDOFF_DONE)
 
 # The whole sign-off of each revision at both speed grades, at the release bars, and the project's own
-# checks of each final netlist and layout; every part runs, and any failure fails. The two grades of a
-# revision are signed off side by side, the revisions one after the other.
+# checks of each final netlist and layout and of the hand-off views against the sign-off's reports; every
+# part runs, and any failure fails. The two grades of a revision are signed off side by side, the
+# revisions one after the other.
 SIGNOFF_THREADS = 7
 
 define signoff_grades
@@ -428,6 +429,11 @@ signoff: $(BUILD)/final/dsf_top.odb $(ECO)/final/dsf_top.odb $(METAL)/final/dsf_
 		python3 tests/handoff/lef_antenna.py $$lef || status=1; \
 	done; \
 	WORK=build/tests/lef_antenna tests/handoff/lef_antenna_test.sh $(BUILD)/handoff/dsf_top.lef || status=1; \
+	mkdir -p build/handoff_check; \
+	FLAT_JOBS=8 tests/handoff/flat_run.sh > build/handoff_check/flat.log 2>&1 || status=1; \
+	grep -h "^FAIL\|negative\|^sessions" build/handoff_check/flat.log; \
+	tests/handoff/model_run.sh > build/handoff_check/model.log 2>&1 || status=1; \
+	grep -h "^FAIL\|^pass\|negative\|^model_run" build/handoff_check/model.log; \
 	exit $$status
 
 # The list of cells that the routed repair sizes down is made from trial layouts of the three revisions

@@ -61,9 +61,11 @@ done
 finish || exit 1
 
 # Timing models, one session a corner, from that corner's parasitics and constraints. The model would count
-# the input ports' driving cell into every arc, so the constraints are read without it.
+# the input ports' driving cell into every arc, so the constraints are read without it. The writer keeps the
+# derates in the setup and hold arcs but not in the delays, so they are left out too, and the chip adds the
+# block's OCV margin itself.
 for corner in slow typ fast; do
-    grep -v "^set_driving_cell" "$out/${name}_func_${model_grade}_$corner.sdc" > "$out/logs/model_$corner.sdc"
+    grep -v "^set_driving_cell\|^set_timing_derate" "$out/${name}_func_${model_grade}_$corner.sdc" > "$out/logs/model_$corner.sdc"
     ABSTRACT_CORNER=$corner ABSTRACT_ODB=$database ABSTRACT_SDC=$out/logs/model_$corner.sdc \
         ABSTRACT_SPEF=$out/${name}_$corner.spef ABSTRACT_LIB=$out/${name}_$corner.lib ABSTRACT_MACRO=$macro \
         ABSTRACT_BLOCK=$name start "$out/logs/model_$corner.log" $HANDOFF_LAYOUT_TOOL flow/abstract.tcl
