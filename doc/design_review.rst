@@ -381,7 +381,7 @@ its RTL was written.
        buffer alone on the flag's net (run 45m), +1.082 ns with the flag's
        gate loads behind the second reserve buffer (run 46m); results in
        *Floorplan of the ECO and metal revisions*, section Metal revision, and
-       *Release notes*, section Layout of release 1.2
+       *Release notes of releases 1.0 to 1.4*, section Layout of release 1.2
    * - MR-5
      - An antenna or hold fault with no legal repair. An incremental route
        moves neighbours and clock trunks and can break antenna rules, and

@@ -23,7 +23,7 @@ the mouth. A 23-row channel overflowed along every bank edge (141, stopped); a
 and the mouth zone at 10% in place of 20%, the first route ended with one edge.
 Run 43, the same settings with the reserves moved to the flag, ends its first
 route with 4 edges and the incremental routes after the repairs with 2 each, all
-one track over with free tracks, as summed up in *Release notes*, section
+one track over with free tracks, as summed up in *Release notes of releases 1.0 to 1.4*, section
 Layout of release 1.2.
 
 .. list-table:: Edges over the adjusted capacity, first route

@@ -243,7 +243,7 @@ Run 57 derived the outline again from run 56's routed area and the ECO's
 um2 under the locked ceiling, at 56.04%. Its global route ended with 44 gcell
 edges over the adjusted capacity, at the west column's lower mouth (777 to 806
 um by 475 to 504 um), against 8 in run 56: the pin channels and mouths were
-tuned on release 1.2's outline (*Release notes*, section Layout of release
+tuned on release 1.2's outline (*Release notes of releases 1.0 to 1.4*, section Layout of release
 1.2). Its metal revision also missed hold by 0.030 ns on a scan path that ran through a
 buffer, which the ECO script now follows. Release 1.3 keeps release 1.2's
 outline at 56.82%, which the die area goal and the utilisation check accept,

@@ -81,7 +81,7 @@ the routed repair's 1.2 ns in hand, and its design area did not move
 within 1.2 ns of its end. Run 63 widened the pin channels to 24 rows, which
 moved the spare grid (1,266 spare cells) and was dropped. Run 64 (trees sized,
 mouth zone 240 um) came to 719,299 um2 on seven threads; the global-route
-trials of the mouths are summed up in *Release notes*, section Layout of
+trials of the mouths are summed up in *Release notes of releases 1.0 to 1.4*, section Layout of
 release 1.4.
 
 Trials at the channel mouths
