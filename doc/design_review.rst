@@ -835,6 +835,91 @@ checks before any document was changed.
      - run 106's patch trial (``-F0``); the test list's steps
        ``eco_source`` and ``metal_source``
 
+Hand-off views
+--------------
+
+The plan of release 1.9 (views at the sign-off's parasitics and constraints,
+correlated with the sign-off, and no change to a layout) was reviewed by
+working failing cases through it against release 1.8's views and a full build
+of it with its sign-off reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - HV-01
+     - A ``cmp`` of the GDS can never pass. Every GDS stores its build time in
+       its library and structure records, so two builds of the same layout
+       differ.
+     - serious
+     - DEFs and synthesized netlists are compared with ``cmp``, the GDS record
+       by record with the time stamps masked.
+     - ``runs/gds_compare.py`` (seen to fail on one flipped coordinate byte)
+       in runs 107 and 109, against a build of release 1.8
+   * - HV-02
+     - The worst slack alone cannot show that a hand-off SDC says what the
+       constraints say. The worst setup at slow is the stream input in the
+       base revisions and internal in the derivatives, and the worst hold at
+       fast is an SRAM data pin in every configuration, so a wrong AXI4-Lite,
+       write-channel, reset or scan budget, or any ``-min`` budget, passes.
+     - serious
+     - Every port's worst setup and hold slack, at slow and fast, in both
+       modes, is compared within 5 ps with the sign-off's per-path report.
+     - ``tests/handoff/flat_run.sh`` in ``make signoff`` (32 comparisons,
+       seen to fail on the derivative with one AXI4-Lite ``-max`` budget
+       cut), runs 108 and 109
+   * - HV-03
+     - A latency number cannot reproduce the sign-off's reference. The timer
+       starts an input from the reference pin's late, derated arrival
+       (1.7565 ns at slow in the base) with no reconvergence credit, against a
+       mean of 1.6729 ns, so writing the mean moves the stream input's slack by
+       about 84 ps.
+     - serious
+     - Each budget uses ``-reference_pin`` on the pin that the sign-off's
+       library picks at that corner, one SDC for each corner.
+     - ``flow/handoff_sdc.tcl``; the flat comparison, which reads the
+       sign-off's picks back through the slacks, runs 108 and 109
+   * - HV-04
+     - A 20 ps model correlation cannot be met with OCV in the flat timing.
+       The gap is about 5% of path and insertion, some 0.18 ns at slow on the
+       stream input.
+     - serious
+     - Model and flat timing are compared with derates at 1. *Integration*,
+       section Timing models, gives each port group's OCV margin that the
+       model leaves out.
+     - ``tests/handoff/model_run.sh`` in ``make signoff`` (16 comparisons,
+       seen to fail with the typical model timed as the slow one), runs 108
+       and 109
+   * - HV-05
+     - The model's clock insertion is not the mean arrival.
+       ``min_clock_tree_path`` and ``max_clock_tree_path`` are the least and
+       greatest underated arrival over every register and SRAM clock pin, and
+       the SRAM taps lead the registers by 0.39 to 0.57 ns, so the minimum is
+       about 0.5 ns under the mean.
+     - serious
+     - The model's minimum and maximum are compared with the flat earliest and
+       latest clock-pin arrivals, underated. The mean arrival at each corner
+       is given from the sign-off's reference line.
+     - ``tests/handoff/model_run.sh``, runs 108 and 109; *Integration*,
+       section Timing budgets
+
+Two premises of the plan did not hold on the tools as installed. The model
+writer keeps the session's derates in a model's setup and hold arcs, though not
+in its delays, so the models are written from constraints without derates
+(with the derates, the inputs missed flat timing at unit derate by up to
+0.22 ns). The writer also gives the AXI4-Lite ports arcs, on ``core_clk``
+through the divider's clock gate, which time them one core period short until
+the chip adds the two-cycle paths that *Integration*, section Timing models,
+gives. With them the AXI4-Lite ports correlate as the other groups do, and the
+harness check fails without them. The abstract writer gives every signal pin
+its antenna figures, which ``flow/pin_antenna.py`` holds to the kit's cell
+figures on each pin's net.
+
 Suspected cases
 ---------------
 

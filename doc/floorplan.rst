@@ -265,7 +265,9 @@ and VSS alternating, each net every 150 um. The block is fed only where such a
 strap crosses a TopMetal1 strap of the same net. ``flow/power_sources.py``
 writes these points from the final DEF into the sign-off settings, and must be
 run again whenever the outline or the grid changes. The base's sign-off
-settings hold 234 points for each net, written from run 40's final DEF. The
+settings hold 234 points for each net, written from run 40's final DEF, and
+they equal the points written from the final DEFs of runs 88, 88e and 88m
+(``tests/layout/power_sources_check.py``, run 107). The
 static IR drop limit is the specification's 3% a rail, and run 88 reads 0.16%
 at 133 MHz and 0.19% at 160 MHz.
 
@@ -379,19 +381,54 @@ that the stitching adds.
 Register arrival spread
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The core_clk registers of run 88 receive the clock between 1.487 and
-1.671 ns at the slow corner, 1.577 ns on average, a skew of 0.185 ns, as the
-layout check reads them (run 89, which rebuilt run 88 line for line). The
-sign-off's report gives a skew of 0.216 ns, and its extraction puts the mean
-register arrival at 1.67 ns.
+The core_clk registers of run 88 receive the clock between 1.576 and
+1.793 ns at the slow corner, 1.673 ns on average, a skew of 0.216 ns, as the
+layout check reads them (run 108). The layout check and the sign-off read the
+same extraction of each corner, so this skew equals the 0.216 ns of the
+sign-off's report, and the mean equals the sign-off's 1.67 ns.
 
-The arrivals are read with the slow views, the final database and
-SPEF and the functional constraints with ``clock_tree_built`` set, as the layout
-check reads them, and each register's arrival is the midpoint of
-``arrival_max_rise`` and ``arrival_min_rise``. The effect of the SRAM taps on
-the registers below their nodes is the difference between two runs of
-``estimate_parasitics -placement``, with the tap buffers' inputs connected and
-disconnected.
+.. list-table:: Clock arrivals of run 88 (``tests/layout``, run 108)
+   :header-rows: 1
+
+   * - pins
+     - slow, least / mean / most (ns)
+     - slow skew (ns)
+     - fast, least / mean / most (ns)
+     - fast skew (ns)
+   * - core_clk registers (6,016)
+     - 1.576 / 1.673 / 1.793
+     - 0.216
+     - 0.672 / 0.712 / 0.762
+     - 0.090
+   * - cfg_clk registers (86)
+     - 1.663 / 1.683 / 1.699
+     - 0.036
+     - 0.719 / 0.726 / 0.733
+     - 0.014
+   * - SRAM clock pins (8)
+     - 1.089 / 1.153 / 1.218
+     - 0.129
+     - 0.462 / 0.507 / 0.544
+     - 0.083
+
+At the fast corner the SRAM clock pins stand 0.168 to 0.250 ns ahead of the
+core_clk register mean (the slow corner's figures are in section SRAM clock
+window).
+The cfg_clk mean lies 0.011 ns after the core_clk mean at the slow corner and
+0.014 ns after it at the fast one.
+
+The arrivals are read with the views of one corner, the final database, the
+SPEF of that corner and the functional constraints with ``clock_tree_built``
+set, as the layout check reads them, and each register's arrival is the
+midpoint of ``arrival_max_rise`` and ``arrival_min_rise``. The SPEF of each
+corner (``dsf_top_slow.spef``, ``dsf_top_fast.spef`` of the final folder) is
+extracted as the sign-off extracts it, with the kit's rules and cut resistance
+and the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one.
+The flow's own ``dsf_top.spef`` takes the platform's via resistance, and on it
+the skew of the same layout reads 0.185 ns (run 105), which is why the check
+does not read it. The effect of the SRAM taps on the registers below their nodes
+is the difference between two runs of ``estimate_parasitics -placement``, with
+the tap buffers' inputs connected and disconnected.
 
 SRAM clock window
 ~~~~~~~~~~~~~~~~~
@@ -405,17 +442,21 @@ plus the path's slack over 0.95 where the SRAM clock is taken early (setup at
 the bank inputs, hold at the read registers), or minus the slack over 1.05
 where it is taken late (setup at the read registers, hold at the bank inputs).
 A bound found at the fast corner is scaled to the slow corner by the bank's
-ratio of slow to fast lead (2.12 to 2.35 in run 43). The common path credit
-is taken as it stands.
+ratio of slow to fast lead (2.32 to 2.71 in run 88, measured in run 107). The
+common path credit is taken as it stands.
 
-The read path bounds the lead from below. In run 43, built at 7.5 ns, the
-256-word bank read in 5.55 ns at the slow corner and its read path allowed the
-SRAM clock up to 1.30 ns after the register mean; at 6.25 ns such a bound
-rises by 1.25 / 1.05 = 1.19 ns. Hold at the bank inputs (A_DIN) bounds the lead
-from below as well, and the higher of the two is the lower bound.
+The read path bounds the lead from below. The 256-word bank reads in 5.55 ns
+at the slow corner (run 43). In run 88 the tightest read path, that of bank 6,
+allows the SRAM clock up to 1.305 ns after the register mean at 7.5 ns and
+0.115 ns after it at 6.25 ns, since the shorter period raises such a bound by
+1.25 / 1.05 = 1.19 ns. The read registers keep +0.716 to +0.777 ns of setup
+slack at 6.25 ns (run 88, measured in run 107). Hold at the bank inputs (A_DIN)
+bounds the lead from below as well, and the higher of the two is the lower
+bound. In run 88 hold sets it in every bank.
 The upper bound comes from setup at the bank inputs. Each bank's column and
 row requests are registers of its own beside it, so the arbiter sets no upper
-bound, and the worst bank paths start at the packer's ``word_valid``. At
+bound. In run 88 the worst bank paths of seven banks start at the packer's
+``word_valid``, and those of bank 4 at ``u_packer.word[29]``. At
 6.25 ns the upper bounds fall by the period's 1.25 ns over the derate. Hold
 repair can lower a lower bound by delaying the A_DIN paths, and setup repair can
 raise an upper bound by shortening the paths into the bank inputs.
@@ -429,8 +470,70 @@ raise an upper bound by shortening the paths into the bank inputs.
      - 0.299 to 1.609 ns
    * - leads (``runs/sram_window.py``)
      - 0.455 to 0.584 ns
-   * - leads (``tests/layout``)
-     - 0.465 to 0.565 ns
+   * - leads (``tests/layout``, run 108)
+     - 0.455 to 0.584 ns
+
+.. list-table:: Window of each bank, run 88 at 6.25 ns, measured in run 107 (ns ahead of the register mean, slow corner)
+   :header-rows: 1
+
+   * - bank
+     - ahead of the mean, slow (fast)
+     - lower bound
+     - set by
+     - upper bound
+     - set by
+   * - 0
+     - 0.544 (0.213)
+     - 0.097
+     - A_DIN[25] hold, fast, from ``u_rs_enc.g_lane[0].words[0][25]``
+     - 2.192
+     - A_ADDR[0] setup, slow, from ``u_packer.word_valid``
+   * - 1
+     - 0.542 (0.213)
+     - 0.086
+     - A_DIN[29] hold, fast, from ``u_rs_enc.g_lane[0].words[0][29]``
+     - 2.384
+     - A_DIN[20] setup, slow, from ``u_packer.word_valid``
+   * - 2
+     - 0.455 (0.168)
+     - 0.066
+     - A_DIN[54] hold, fast, from ``u_rs_enc.g_lane[1].words[0][54]``
+     - 1.820
+     - A_DIN[0] setup, slow, from ``u_packer.word_valid``
+   * - 3
+     - 0.461 (0.170)
+     - 0.141
+     - A_DIN[9] hold, fast, from ``u_rs_enc.g_lane[1].words[0][9]``
+     - 1.609
+     - A_ADDR[2] setup, slow, from ``u_packer.word_valid``
+   * - 4
+     - 0.500 (0.188)
+     - 0.278
+     - A_DIN[35] hold, fast, from ``u_rs_enc.g_lane[0].words[0][35]``
+     - 2.073
+     - A_DIN[29] setup, slow, from ``u_packer.word[29]``
+   * - 5
+     - 0.503 (0.190)
+     - 0.299
+     - A_DIN[33] hold, fast, from ``u_rs_enc.g_lane[0].words[0][33]``
+     - 1.677
+     - A_ADDR[2] setup, slow, from ``u_packer.word_valid``
+   * - 6
+     - 0.571 (0.246)
+     - 0.192
+     - A_DIN[14] hold, fast, from ``u_rs_enc.g_lane[1].words[0][14]``
+     - 1.976
+     - A_ADDR[1] setup, slow, from ``u_packer.word_valid``
+   * - 7
+     - 0.584 (0.250)
+     - 0.239
+     - A_DIN[15] hold, fast, from ``u_rs_enc.g_lane[1].words[0][15]``
+     - 1.826
+     - A_DIN[19] setup, slow, from ``u_packer.word_valid``
+
+Bank 5 sets the lower end of the common window and bank 3 its upper end. Every
+bank's clock stands at least 0.204 ns above its lower bound (bank 5). At 7.5 ns
+the common window of run 88 is 0.299 to 2.925 ns (run 107).
 
 The window is refreshed from the sign-off of the run. For each bank and corner,
 the worst setup and hold slack is taken from ``sta.tsv`` under
@@ -814,9 +917,11 @@ columns every 190 um across the core, two rows in each strip, four rows in the
 central channel and one on the centre line of each pin channel, outside the
 inner 160 um of the channel, which is left to the mouth's wires. Eight groups
 more stand around the arbiter, at the urgent flag and at the credit counters
-and control registers. Two reserves of two ``sg13g2_buf_4`` each stand beside
-the urgent flag, where the ECO places it, at (1,030, 815) um, and under the read
-data registers of the control registers, at (1,085, 1,290) um.
+and control registers. Two reserves of two ``sg13g2_buf_4`` each are aimed
+beside the urgent flag, where the ECO places it, at (1,030, 815) um, and under
+the read data registers of the control registers, at (1,085, 1,290) um. In
+run 88 the first reserve stands at (1,026.24, 816.48) um, 76.6 um from the flag
+of run 88e (``runs/flag_place.py``, run 107).
 ``flow/spares.tcl`` places them after the floorplan and before global
 placement, fixed, each at the first free spot of two rows (one row in the pin
 channels) found outward from its grid point, so that placement and repair work
@@ -835,13 +940,53 @@ around them.
      - 15,618 um2: 0.84% of the core outside the macros, 2.2% of the standard
        cells' area
 
-The mix was measured against a real change. Of the 77 cells that the
-urgent-row ECO added in run 40e, 43 found an unused spare of their function
-within 150 um on run 43's spares (``runs/spare_reach.py``). Every NOR2, flop
-and buffer and 11 of 12 NAND2 found one; 15 of 32 inverters did, since the
-change put 32 inverters into the arbiter. None of the 8 AND-OR-INVERT gates
-with two pairs (``a22oi``) and none of the 7 cells of other kinds (``a21o``,
-``nor2b``, ``nor4``, ``or2``) found one, since the group holds no such cell.
+The mix was measured against a real change. Of the 79 cells that the
+urgent-row ECO of run 88e added, 53 find an unused spare of their function
+within 150 um on run 88's spares (``runs/spare_reach.py``, run 107). Every
+buffer, both AOI21 and the flop find one, as do 11 of 12 NOR2, 11 of 14 NAND2
+and 15 of 24 inverters. None of the 9 cells of kinds that the group does not
+hold (``nor2b``, ``nand2b``, ``and2``, ``nor4``, ``or2``) finds one.
+
+.. list-table:: Spares within 150 um of the cells that run 88e added, on run 88's spares (run 107)
+   :header-rows: 1
+
+   * - function
+     - added
+     - served
+   * - inv
+     - 24
+     - 15
+   * - nand2
+     - 14
+     - 11
+   * - nor2
+     - 12
+     - 11
+   * - o21ai
+     - 9
+     - 7
+   * - buf
+     - 4
+     - 4
+   * - mux2
+     - 4
+     - 2
+   * - nor2b
+     - 4
+     - 0
+   * - a21oi
+     - 2
+     - 2
+   * - nand2b
+     - 2
+     - 0
+   * - and2, flop, nor4, or2
+     - 1 each
+     - 0, 1, 0, 0
+   * - total
+     - 79
+     - 53
+
 The group mix covers functions by composition, as the metal revision shows (a
 mux2 serves for an AND with an inverted input), but a change of the ECO's size
 would need more inverters near the arbiter.
@@ -871,10 +1016,11 @@ pass on it.
    * - static IR drop, worst rail, at 133 and 160 MHz
      - 0.16% and 0.19%
    * - clock tree, slow corner: mean register arrival on the sign-off's
-       extraction, skew by ``tests/layout`` and in the sign-off report
-     - 1.67 ns, 0.185 ns, 0.216 ns
-   * - SRAM leads, slow corner (``tests/layout``)
-     - 0.465 to 0.565 ns
+       extraction, skew by ``tests/layout`` (run 108) and in the sign-off
+       report
+     - 1.67 ns, 0.216 ns, 0.216 ns
+   * - SRAM leads, slow corner (``tests/layout``, run 108)
+     - 0.455 to 0.584 ns
    * - cells without fill, area, utilisation
      - 38,432, 711,502 um2, 56.13%
    * - die
@@ -921,7 +1067,8 @@ Flow
    * - ``eco``
      - slew, load and setup repaired on the extracted wires, routed again
    * - ``final``
-     - ``build/dsf/final/dsf_top.{odb,def,gds,v,spef}``, the GDS merged with the SRAM's
+     - ``build/dsf/final/dsf_top.{odb,def,gds,v,spef}``, the GDS merged with the SRAM's, and
+       ``dsf_top_{slow,typ,fast}.spef`` extracted as the sign-off extracts
    * - ``eco-source``, ``eco-synth``
      - the ECO revision's patched sources in ``build/eco/src`` and their netlist
    * - ``eco-final``
@@ -933,9 +1080,9 @@ Flow
    * - ``size-down-list``
      - the list of cells to size down, from trial layouts of the three revisions
    * - ``signoff``
-     - the sign-off of the three revisions at both grades and of the derivative and its ECO revision, and the scan shift, four-state and layout checks of each
+     - the sign-off of the three revisions at both grades and of the derivative and its ECO revision, the scan shift, four-state and layout checks of each, and the hand-off checks
    * - ``handoff``
-     - GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF and the SDC of each mode, for each revision in ``build/dsf/handoff``, ``build/eco/handoff`` and ``build/metal/handoff``
+     - GDS, LEF and netlist, and at the slow, typical and fast corners the SPEF, Liberty and the SDC of each grade and mode, for each revision in ``build/dsf/handoff``, ``build/eco/handoff`` and ``build/metal/handoff`` (*Integration*, section Views)
    * - ``ci-flow``
      - synthesis to global placement, the flow checks, and the equivalence of that netlist with the RTL
    * - ``check-floorplan``

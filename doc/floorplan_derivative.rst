@@ -345,7 +345,9 @@ rails, the Metal5 straps over each bank and the TopMetal1 straps follow the
 base's rules. ``flow/power_sources.py`` writes the feed points from run 98's
 final DEF into the derivative's sign-off settings. The 30 TopMetal1 straps of
 each net cross 11 VDD and 10 VSS straps of the chip's TopMetal2, which gives
-330 points for VDD and 300 for VSS.
+330 points for VDD and 300 for VSS. The sign-off settings equal the points
+written from the final DEFs of runs 98 and 102
+(``tests/layout/power_sources_check.py``, run 107).
 
 As an estimate, OpenROAD's static analysis of run 98 at the typical corner,
 with these points and the timer's default activity (156 mW, over three times
@@ -359,7 +361,9 @@ Run 98 is signed off at 7.5 ns by ``signoff/dsf_deep.toml``, with SIGNOFF PASS
 and 30 checks passed in the release runs 101 and 103. The layout checks
 (``tests/layout/run.sh`` with the derivative's names), the floorplan check
 (``make deep-check-floorplan``) and the scan shift and four-state simulations
-pass on it. ``make deep-ci-flow`` passes the flow checks after global
+pass on it. The layout check reads the parasitics of each corner as the
+sign-off extracts them, so its skew at the slow corner equals the sign-off
+report's 0.237 ns. ``make deep-ci-flow`` passes the flow checks after global
 placement and proves the placed netlist equivalent to the RTL.
 
 .. list-table:: Final layout of the derivative (run 98) at 7.5 ns
@@ -390,10 +394,17 @@ placement and proves the placed netlist equivalent to the RTL.
      - 93.5 um, of 938 tie nets
    * - farthest port register, stream, write channel and AXI4-Lite
      - 63.6, 78.7 and 52.8 um
-   * - clock skew, slow and fast corners (``tests/layout``)
-     - 0.217 and 0.098 ns
+   * - clock skew, slow and fast corners (``tests/layout``, run 108)
+     - 0.237 and 0.127 ns
    * - SRAM leads, slow corner (``runs/sram_window.py``)
      - 0.468 to 0.610 ns
+
+The derivative's standard cells are 12,574 um2 above the base's. The difference
+lies in its 92 spare groups on the larger core (21,105 um2 against 15,618 um2),
+in repair buffers on the longer wires (60,028 um2 against 49,823 um2) and in
+the absence of a list of cells to size down (section Routed repair of the
+derivative). Its SRAMs draw 1.98 mW more than the base's at the workload, and
+the repair buffers 0.62 mW of the remaining 0.80 mW of the rise.
 
 The worst setup path runs inside the packer, from
 ``u_dsf.u_packer.remaining[15]`` to ``pad_bytes[31]`` through 22 gates, and the
@@ -607,9 +618,10 @@ it. The arbiter loop is read with ``runs/loop_slack.py
    * - SRAM leads, slow corner
      - 0.468 to 0.610 ns
      - 0.469 to 0.610 ns
-   * - clock skew, slow corner, by ``tests/layout`` and in the sign-off report
-     - 0.217 and 0.237 ns
-     - 0.217 and 0.237 ns
+   * - clock skew, slow corner, by ``tests/layout`` (run 108) and in the
+       sign-off report
+     - 0.237 and 0.237 ns
+     - 0.237 and 0.237 ns
    * - global route of the final placement, gcell edges over the adjusted
        capacity (``runs/grt_overflow.tcl``)
      - 0

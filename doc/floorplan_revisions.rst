@@ -87,18 +87,82 @@ shapes in the two final DEF files.
      - 14: 12 swept cells, 1 moved cell and the flag
    * - supply shapes (``tests/layout/grid_frozen.py``, run 89)
      - 42,533, unchanged
-   * - the urgent flag's scan chain
-     - chain 5, which then holds 763 flops
-   * - clock skew of the core_clk registers, slow corner (``tests/layout``)
-     - 0.184 ns, against the base's 0.185 ns
+   * - the urgent flag, ``u_framer.row_urgent$_DFF_PP0_`` (``runs/flag_place.py``,
+       measured in run 107)
+     - origin at (960.96, 827.82) um in the central channel, 145.8 um from the
+       west column and level with the upper pin channels, with its 7 loads
+       within 69.2 um
+   * - the urgent flag's clock leaf (measured in run 107)
+     - ``clknet_leaf_61_core_clk``, 7 sinks with the flag, its buffer 224.3 um
+       from the flag
+   * - the urgent flag's scan chain (measured in run 107)
+     - chain 5, which then holds 763 flops, after ``u_framer.words[4][49]``
+   * - clock skew of the core_clk registers, slow corner (``tests/layout``,
+       run 108)
+     - 0.217 ns, against the base's 0.216 ns
    * - SRAM clock window at 6.25 ns (``runs/sram_window.py``)
      - 0.299 to 0.898 ns, leads 0.455 to 0.584 ns
 
 The ECO's paths into the bank inputs are longer than the base's, so its SRAM
 clock window is narrower than the base's 0.299 to 1.609 ns, and the leads lie
-inside both (*Floorplan*, section SRAM clock window). The metal revision keeps
-the ECO revision's tree, and its leads are the ECO revision's within 1 ps
-(``tests/layout``).
+inside both (*Floorplan*, section SRAM clock window). The upper bound of banks
+1 to 7 is set by setup at the bank inputs on paths from the urgent flag, and
+that of bank 0 by ``u_bank_arb.g_bank[0].column_request[0]`` to A_ADDR[0].
+Bank 5 sets both ends of the common window, and its clock stands 0.204 ns
+above the lower bound and 0.395 ns under the upper one. At 7.5 ns the common window
+is 0.299 to 2.214 ns.
+
+.. list-table:: SRAM clock window by bank at 6.25 ns, runs 88e and 88, measured in run 107 (ns ahead of the register mean, slow corner)
+   :header-rows: 1
+
+   * - bank
+     - ECO window
+     - base window
+     - ahead of the mean, ECO (base)
+     - least margin above the lower bound, either revision
+   * - 0
+     - 0.097 to 1.829
+     - 0.097 to 2.192
+     - 0.544 (0.544)
+     - 0.447
+   * - 1
+     - 0.086 to 1.907
+     - 0.086 to 2.384
+     - 0.542 (0.542)
+     - 0.455
+   * - 2
+     - 0.065 to 1.479
+     - 0.066 to 1.820
+     - 0.455 (0.455)
+     - 0.389
+   * - 3
+     - 0.141 to 1.092
+     - 0.141 to 1.609
+     - 0.462 (0.461)
+     - 0.320
+   * - 4
+     - 0.278 to 1.903
+     - 0.278 to 2.073
+     - 0.500 (0.500)
+     - 0.223
+   * - 5
+     - 0.299 to 0.898
+     - 0.299 to 1.677
+     - 0.503 (0.503)
+     - 0.204
+   * - 6
+     - 0.192 to 1.115
+     - 0.192 to 1.976
+     - 0.571 (0.571)
+     - 0.379
+   * - 7
+     - 0.240 to 1.151
+     - 0.239 to 1.826
+     - 0.584 (0.584)
+     - 0.345
+
+The metal revision keeps the ECO revision's tree, and its SRAM clock arrivals
+equal the ECO revision's to 1 ps (``tests/layout``, run 108).
 
 Metal revision
 --------------
@@ -109,22 +173,23 @@ change onto spare and existing cells and writes it as connection edits:
 
 * The urgent flag loads when in_flight[7:3] are all 0 and in_flight[2] and
   in_flight[1] are not both 1. Two NOR2 gates, an AOI21, a NAND2 and a mux2 of
-  the group beside the flag build this from the counter's register outputs,
-  and the flag's D pin moves to the mux output.
+  group ``spare_64`` build this from the counter's register outputs, and the
+  flag's D pin moves to the mux output.
 * The ECO's old cone of the flag stays in place and drives nothing. Each of its
   inputs stays on its live net where that net keeps to the fanout limit of 8,
   and otherwise goes to the nearest tie net with room, within the tie bound of
   100 um (*Floorplan*, section Tie cells). The new cone's own group put such
   inputs 201 to 252 um from their ties in run 88m's first map.
-* ``STATUS`` bit 4 leaves the flag's net through a spare buffer beside the
-  flag, and a buffer near the control registers drives the rest of a long wire.
-  The flag's gate loads move behind a second buffer beside it, so that the
+* ``STATUS`` bit 4 leaves the flag's net through the spare buffer
+  ``spare_63_buf`` beside the flag, and the buffer of group ``spare_33`` near
+  the control registers drives the rest of a long wire. The flag's gate loads
+  move behind the reserve buffer ``spare_reserve_0_buf_0``, so that the
   flag's net, which closes the arbiter loop, drives only the repair buffers of
   the loop's worst paths and the two buffers, less than in the ECO revision.
 * The read data of bit 4 becomes ``old | (read & flag)``, where ``read`` is a
   ``STATUS`` read accepted outside core reset, in an AOI21, an inverter and a
-  mux2 of the group under the control registers. ``read`` is found in the
-  netlist as the Boolean difference of bit 3's read data with respect to
+  mux2 of group ``spare_33`` under the control registers. ``read`` is found in
+  the netlist as the Boolean difference of bit 3's read data with respect to
   limit_pending, which ``STATUS`` bit 3 reads. No single net carries it, and it
   is taken as the AND of two nets of that cone.
 
@@ -187,7 +252,9 @@ SIGNOFF PASS and 31 checks passed in the release runs 101 and 103, whose final
 DEFs are those of runs 88e and 88m line for line. The layout checks, the scan
 shift and four-state simulations through each revision's chains and the
 comparison of the supply grids pass on them. The loop through the flag is read
-with ``runs/flag_paths.tcl`` on the sign-off's extraction.
+with ``runs/flag_paths.tcl`` on the sign-off's extraction. The layout check
+reads the parasitics of each corner as the sign-off extracts them, so its skew
+equals the sign-off report's.
 
 .. list-table:: Final layouts of the base (run 88), the ECO revision (run 88e) and the metal revision (run 88m)
    :header-rows: 1
@@ -218,14 +285,15 @@ with ``runs/flag_paths.tcl`` on the sign-off's extraction.
      - 47.77 and 39.81 mW
      - 48.09 and 40.08 mW
    * - clock tree, slow corner: mean register arrival on the sign-off's
-       extraction, skew by ``tests/layout`` and in the sign-off report
-     - 1.67 ns, 0.185 ns, 0.216 ns
-     - 1.67 ns, 0.184 ns, 0.217 ns
-     - 1.67 ns, 0.183 ns, 0.217 ns
-   * - SRAM leads, slow corner (``tests/layout``)
-     - 0.465 to 0.565 ns
-     - 0.465 to 0.565 ns
-     - 0.465 to 0.566 ns
+       extraction, skew by ``tests/layout`` (run 108) and in the sign-off
+       report
+     - 1.67 ns, 0.216 ns, 0.216 ns
+     - 1.67 ns, 0.217 ns, 0.217 ns
+     - 1.67 ns, 0.217 ns, 0.217 ns
+   * - SRAM leads, slow corner (``tests/layout``, run 108)
+     - 0.455 to 0.584 ns
+     - 0.455 to 0.584 ns
+     - 0.455 to 0.584 ns
    * - cells without fill, area, utilisation
      - 38,432, 711,502 um2, 56.13%
      - 38,499, 712,083 um2, 56.15%

@@ -7,16 +7,14 @@ revisions: the base revision, the ECO revision with urgent row reads
 the metal revision, which moves the urgent threshold to one row and shows the
 flag in ``STATUS`` bit 4 (*Porirua-DSF data set formatter*, section Metal
 revision: urgent flag in STATUS).
-Each comes with its GDS, LEF, Liberty views at the slow, typical and fast
-corners, the final netlist, its SPEF and the SDC of each mode. Each revision is
-one layout sold in two speed grades, 133 MHz and 160 MHz, and is signed off at
-both (*Porirua-DSF data set formatter*, section Speed grades). ``make handoff``
-writes the base revision's views to ``build/dsf/handoff/``, the ECO revision's
-to ``build/eco/handoff/`` and the metal revision's to ``build/metal/handoff/``,
-under the same file names. The block's ports, registers and protocol rules are
-in *Porirua-DSF interface*, and its pin and supply plan in *Floorplan*. The
-ECO and metal revisions' layouts are described in *Floorplan of the ECO and
-metal revisions*.
+Each revision is one layout sold in two speed grades, 133 MHz and 160 MHz,
+and is signed off at both (*Porirua-DSF data set formatter*, section Speed
+grades). ``make handoff`` writes the base revision's views to
+``build/dsf/handoff/``, the ECO revision's to ``build/eco/handoff/`` and the
+metal revision's to ``build/metal/handoff/``, under the same file names. The
+block's ports, registers and protocol rules are in *Porirua-DSF interface*,
+and its pin and supply plan in *Floorplan*. The ECO and metal revisions'
+layouts are described in *Floorplan of the ECO and metal revisions*.
 
 A second product, the derivative with 512-word banks, is delivered as the hard
 block ``dsf_deep_top`` (*Porirua-DSF data set formatter*, section Derivative
@@ -31,6 +29,10 @@ revision of it is made. ``make handoff`` writes the derivative's views to
 Views
 -----
 
+Every view is written from the final layout by ``make handoff``, and the
+parasitics, constraints and models come once for each corner. The derivative's
+files carry its block name, ``dsf_deep_top``, in place of ``dsf_top``.
+
 .. list-table::
    :header-rows: 1
 
@@ -43,58 +45,37 @@ Views
    * - abstract
      - ``dsf_top.lef``
      - pins on Metal2 (north) and Metal3 (west, east), supply pins on
-       TopMetal1, obstruction up to TopMetal1
-   * - timing
+       TopMetal1, obstruction up to TopMetal1, antenna figures on every signal
+       pin (section Antenna figures)
+   * - netlist
+     - ``dsf_top.v``
+     - for flat timing of the chip, with the scan chains stitched
+   * - parasitics
+     - ``dsf_top_slow.spef``, ``dsf_top_typ.spef``, ``dsf_top_fast.spef``
+     - the sign-off's extraction at each corner (section Parasitics)
+   * - constraints
+     - ``dsf_top_func_133_CORNER.sdc``, ``dsf_top_func_160_CORNER.sdc``,
+       ``dsf_top_shift_CORNER.sdc``, with ``CORNER`` ``slow``, ``typ`` or
+       ``fast``
+     - the functional mode at each grade and scan shift, which is the same in
+       both grades (section Constraints); the derivative has
+       ``func_133`` and ``shift`` alone
+   * - timing models
      - ``dsf_top_slow.lib``, ``dsf_top_typ.lib``, ``dsf_top_fast.lib``
-     - each corner written in a session of its own, from the SDC without the
-       driving cells of the port budgets
-   * - netlist and parasitics
-     - ``dsf_top.v``, ``dsf_top.spef``
-     - for flat timing of the chip, with the scan chains stitched
-   * - constraints
-     - ``dsf_top_func_133.sdc``, ``dsf_top_func_160.sdc``, ``dsf_top_shift.sdc``
-     - the functional mode at each grade (the same constraints with
-       ``DSF_CORE_PERIOD`` set to 7.5 or 6.25 ns ahead of them) and scan
-       shift, which is the same in both grades
+     - each written in a session of its own from that corner's parasitics and
+       constraints (section Timing models)
 
-Every view but the functional constraints serves both grades: the layout,
-netlist and parasitics are those of the one layout, and the Liberty views hold
-the block's delays, which do not depend on the clock that the chip drives. The
-timing views were written with the 160 MHz constraints.
-
-The derivative's views are made in the same way, under its block name.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - file
-     - notes
-   * - layout
-     - ``dsf_deep_top.gds``
-     - merged with the SRAM layouts, fill included
-   * - abstract
-     - ``dsf_deep_top.lef``
-     - pins on Metal2 (north) and Metal3 (west, east), supply pins on
-       TopMetal1, obstruction up to TopMetal1, as the base's
-   * - timing
-     - ``dsf_deep_top_slow.lib``, ``dsf_deep_top_typ.lib``,
-       ``dsf_deep_top_fast.lib``
-     - each corner written in a session of its own, from the 133 MHz
-       constraints without the driving cells of the port budgets
-   * - netlist and parasitics
-     - ``dsf_deep_top.v``, ``dsf_deep_top.spef``
-     - for flat timing of the chip, with the scan chains stitched
-   * - constraints
-     - ``dsf_deep_top_func_133.sdc``, ``dsf_deep_top_shift.sdc``
-     - the functional mode at 7.5 ns and scan shift
-
-The derivative's ECO revision has the same views under the same file names and
-block name, made from its own final layout.
+Every view but the functional constraints serves both grades. The layout,
+netlist and parasitics are those of the one layout, and the models hold the
+block's delays, which do not depend on the clock that the chip drives. The
+base revisions' models were written with the 160 MHz constraints and the
+derivative's with its 133 MHz constraints. The derivative's ECO revision has
+the same views under the same file names and block name, made from its own
+final layout.
 
 The three revisions of the base have the same outline, pins, macro places,
 clock tree and power grid, so any of them can stand in the same place of the
-chip. Their netlists, SPEF and timing views differ, and the ECO and metal
+chip. Their netlists, parasitics and timing views differ, and the ECO and metal
 revisions have one more flop than the base, in scan chain 5. The block
 measures 2,034.72 x 1,345.68 um (2,738,082 um2, run 88), the same in releases
 1.5 to 1.7. It is 4.32 um wider and 3.78 um taller than release 1.4's block
@@ -118,6 +99,226 @@ timing views take the place of the derivative's. It has one more flop than the
 derivative, in scan chain 3, and uses none of the derivative's spare cells
 (*Floorplan of the derivative*, section Placement of the flag).
 
+Parasitics
+~~~~~~~~~~
+
+Each final layout is extracted once, with the sign-off's settings, and the
+three files differ only in their capacitance unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+   * - rules
+     - the kit's ``IHP_rcx_patterns.rules``, model 0
+   * - wire resistance
+     - the technology LEF's, per square
+   * - cut resistance
+     - the technology LEF's: Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1
+       4 ohm, TopVia2 2.2 ohm
+   * - coupling
+     - kept above 0.1 fF, grounded below
+   * - slow (max RC)
+     - capacitance x1.12 (``*C_UNIT 1.12 PF``), resistance as extracted
+   * - typical
+     - as extracted
+   * - fast (min RC)
+     - capacitance x0.88 (``*C_UNIT 0.88 PF``)
+
+The fifteen files of the five layouts equal the sign-off's own parasitics but
+for the date line (run 107). The flow's final SPEF of earlier releases took the
+platform's cut resistance (2 ohm on Via1 to Via4, 0.4 ohm on TopVia1) and no
+corner scaling, and is no longer shipped.
+
+Constraints
+~~~~~~~~~~~
+
+The hand-off SDC are the project's functional and shift constraints as the
+sign-off reads them, resolved on the final layout and written out by
+``flow/handoff_sdc.tcl``. They read no other file and call no procedure, so
+any SDC reader can take them. The grade's period is a number, the divider's
+clock gate is named by its instance (``u_clkctl.u_cfg_gate.u_cell``, and
+``u_dsf.u_clkctl.u_cfg_gate.u_cell`` in the derivative), and every budget
+counts from the clock pin of one register, given with ``-reference_pin``.
+
+That register is the one whose clock arrival lies nearest the mean of the
+core_clk (or cfg_clk) registers at that corner. The timer starts an input
+from that pin's late, derated arrival with no reconvergence credit, which a
+latency number cannot reproduce (it would move the stream input's slack by
+about 84 ps at slow). The pin differs from corner to corner, so there is one
+file for each corner. In each revision the picks are the same in both grades
+and both modes, and each file gives the mean arrival in a comment beside the
+pin.
+
+.. list-table:: Mean clock arrival of the core_clk registers (ns), from the sign-off's reference line (run 108)
+   :header-rows: 1
+
+   * - block
+     - slow
+     - typical
+     - fast
+   * - base, ECO and metal revisions
+     - 1.673
+     - 1.062
+     - 0.712
+   * - derivative and its ECO revision
+     - 1.870
+     - 1.198
+     - 0.810
+
+Flat timing
+~~~~~~~~~~~
+
+For flat timing, the chip reads the corner's Liberty of the kit's cells and
+SRAM, the hand-off netlist, the SDC of the grade, mode and corner, and the
+SPEF of the corner. No project file or sign-off library is needed. Timed so,
+with the kit's Liberty and the hand-off folder alone,
+every port's worst setup and hold slack (the worst path from each input and
+to each output) equals the sign-off's per-path report of the same layout, in
+both modes, at slow and fast, in all eight configurations. ``make signoff``
+holds them within 5 ps (``tests/handoff/flat_run.sh``).
+
+.. list-table:: Flat timing of the hand-off views against the sign-off (run 108)
+   :header-rows: 1
+
+   * - configurations
+     - comparisons
+     - worst difference of a port's slack
+   * - base, ECO and metal revisions at 133 and 160 MHz
+     - 24 (two modes, slow and fast, setup and hold each)
+     - 0.000 ns
+   * - derivative and its ECO revision at 133 MHz
+     - 8
+     - 0.000 ns
+
+The comparison fails on a copy of the derivative's slow SDC with the
+``-max`` budget of the AXI4-Lite write address cut from 7.5 to 7.0 ns, which
+``make signoff`` requires. It compares the worst path of each endpoint, as the
+sign-off reports them. An input whose worst path ends at an endpoint where
+another start is worse does not show in that report, so a budget error on such
+an input would go unseen.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner's model is written from that corner's parasitics and constraints
+without the ports' driving cells, which the writer would count into every arc,
+and without derates, which it would keep in the setup and hold arcs alone. The
+models therefore hold the block at unit derate, and the chip adds the block's
+on-chip variation margin of the table below to the slack that the model gives.
+
+A chip that times the block by its model sees the clock insertion as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk``, the
+earliest and latest clock-pin arrival over the registers and SRAMs. These are
+not the mean arrival, since the SRAM clock pins lead the register mean by
+0.455 to 0.584 ns at slow (run 108). The mean is given in section Constraints.
+
+The models were checked in a harness, a top whose one cell is the model, with
+the hand-off SDC's budgets moved to the clock port by the reference pin's
+arrival, its drivers, loads and functional case analysis, and derates at 1.
+Timed at slow (setup) and fast (hold) at each grade that the revision is sold
+in, each port group's worst slack agrees with flat timing at unit derate
+within 20 ps, as do the clock-tree figures with the flat earliest and latest
+clock-pin arrivals (``tests/handoff/model_run.sh``, in ``make signoff``).
+
+.. list-table:: Model against flat timing at unit derate (run 108)
+   :header-rows: 1
+
+   * - configurations
+     - comparisons
+     - worst difference, port groups
+     - worst difference, clock tree
+   * - base, ECO and metal revisions at 133 and 160 MHz
+     - 12
+     - 4.4 ps
+     - 2.8 ps
+   * - derivative and its ECO revision at 133 MHz
+     - 4
+     - 5.7 ps
+     - 4.2 ps
+
+The check fails with the typical model timed as the slow one, which ``make
+signoff`` requires.
+
+.. list-table:: On-chip variation margin that the model leaves out (ns), base revision, flat slack with derates against without (run 108)
+   :header-rows: 1
+
+   * - port group
+     - setup, slow
+     - hold, fast
+   * - stream inputs (``s_axis_*``)
+     - 0.261
+     - 0.078
+   * - ``s_axis_tready``
+     - 0.049
+     - 0.019
+   * - ``wch_credit``
+     - 0.185
+     - 0.077
+   * - ``wch_data``, ``wch_valid``
+     - 0.046
+     - 0.011
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - 0.190
+     - 0.079
+   * - ``cfg_phase``
+     - 0.041
+     - 0.015
+   * - scan inputs
+     - 0.209
+     - 0.081
+   * - scan outputs
+     - 0.075
+     - 0.013
+   * - AXI4-Lite inputs
+     - 0.198
+     - 0.027
+   * - AXI4-Lite outputs
+     - 0.036
+     - 0.010
+
+The ECO and metal revisions' margins lie within 1 ps of the base's. The
+derivative's are larger on its inputs, up to 0.312 ns on the stream at slow
+and 0.237 ns on the AXI4-Lite inputs, and its outputs' at most 0.076 ns
+(run 108).
+
+The AXI4-Lite ports are timed inside the block on cfg_clk, which the block
+makes from core_clk. The model gives them arcs on ``core_clk``, through the
+divider's clock gate. A chip that times them by the model must therefore give
+the paths between its AXI4-Lite clock, which rises on every other core_clk
+rising edge (``cfg_phase``), and core_clk two cycles for setup and the
+launching edge for hold:
+
+.. code-block:: tcl
+
+   set_multicycle_path 2 -setup -end -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+   set_multicycle_path 1 -hold -end -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+   set_multicycle_path 2 -setup -start -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+   set_multicycle_path 1 -hold -start -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+
+Here cfg_clk stands for the chip's AXI4-Lite clock. With these paths the
+AXI4-Lite ports correlate within the same 20 ps as the other groups. Without
+them the model times them one core period short (7.5 ns at 133 MHz), which the
+harness check requires to fail. Flat timing needs no such paths, since the
+hand-off SDC makes cfg_clk on the clock gate.
+
+Antenna figures
+~~~~~~~~~~~~~~~
+
+Every signal pin of the abstract carries the figures that a chip's router and
+antenna check read: ``ANTENNAGATEAREA`` on the 161 inputs, the sum of the
+cell gate areas on the pin's net, and ``ANTENNADIFFAREA`` on the 180 outputs,
+the diffusion of the cell that drives the pin. The figures stand on the
+highest layer that the pin's net uses inside the block, since the cells join
+the pin only once that layer is built. No pin's net holds an antenna diode, so
+no input has a diffusion area. The largest gate area is 0.967 um2
+(``test_mode``) in the base revisions and 1.451 um2 (``core_clk``) in the
+derivative, and the largest diffusion area 0.709 um2 (``cfg_phase``).
+``flow/pin_antenna.py`` holds each figure to the sum of the kit's cell figures
+on the pin's net, and ``make signoff`` reads the abstracts back and fails on a
+signal pin without them.
+
 Clocks and resets
 -----------------
 
@@ -139,15 +340,12 @@ Timing budgets
 --------------
 
 The port budgets are those of the specification, the same in nanoseconds in
-both grades, counted from the mean clock arrival at the block's registers,
-which is 1.67 ns after ``core_clk`` at the slow corner and 0.71 ns at the
-fast corner on the sign-off's extraction in all three revisions (runs 88, 88e
-and 88m, the fast figure read from run 105's sign-off of the same layouts).
-The arrival does not depend on the grade. The port registers sit within 149 um of their pins
-(run 88), so the budgets are spent outside the block. The derivative has the
-same budgets, counted from its own clock arrival, which is 1.870 ns at the
-slow corner (run 98). Its port registers stand at most 63.6 um (stream), 78.7
-um (write channel) and 52.8 um (AXI4-Lite) from their pins (runs 98 and 102).
+both grades, counted from the mean clock arrival at the block's registers
+(section Constraints). The arrival does not depend on the grade. The port
+registers sit within 149 um of their pins (run 88), so the budgets are spent
+outside the block. The derivative has the same budgets, counted from its own
+clock arrival. Its port registers stand at most 63.6 um (stream), 78.7 um
+(write channel) and 52.8 um (AXI4-Lite) from their pins (runs 98 and 102).
 
 .. list-table::
    :header-rows: 1

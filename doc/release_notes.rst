@@ -355,3 +355,59 @@ those of run 105.
    * - steps of the test list
      - 29
      - 30 (``citations``)
+
+Release 1.9
+-----------
+
+Release 1.9 makes the views that a chip team
+receives those that were signed off, for all five layouts, and shows it by
+correlation. No layout changes. The clock-tree script's error message now names
+the 600 um that it searches, a build input whose change the release comparison
+shows to leave every layout as it was.
+
+Each final layout is extracted with the sign-off's settings at the slow,
+typical and fast corners, and the hand-off ships these three SPEF files in
+place of the flow's own, which took the platform's cut resistance of 2 ohm on
+Via1 to Via4 against the kit's 20 ohm and no corner scaling. The hand-off SDC
+of each grade, mode and corner reads no outside file, names the divider's clock
+gate by its instance, and gives each budget against the register clock pin
+that the sign-off's library picks at that corner. The models of each corner
+are written from that corner's parasitics and constraints, without derates.
+The project's layout checks read the parasitics of their corner, so their
+clock-tree figures move to the sign-off's (the base's skew from 0.185 to
+0.216 ns).
+
+``make signoff`` gains the hand-off views and four checks: flat timing of the
+hand-off views against the sign-off's per-path report, the models against flat
+timing, the abstracts' pin antenna figures, and the sign-off settings' supply
+feed points against each final DEF. Each is seen to fail on a bad copy.
+
+.. list-table:: Release 1.8 and release 1.9
+   :header-rows: 1
+
+   * - figure
+     - release 1.8 (run 106)
+     - release 1.9
+   * - parasitics shipped
+     - one SPEF, the flow's, platform cut resistance
+     - three per layout, equal to the sign-off's but for the date line
+       (run 107)
+   * - hand-off SDC
+     - sources the sign-off's library at a path of the build machine
+     - one for each grade, mode and corner, self-contained
+   * - port slacks, flat with the hand-off views, against the sign-off
+     - not compared
+     - 32 comparisons, 0.000 ns apart (run 108)
+   * - models against flat timing at unit derate
+     - not compared; derates kept in the check arcs
+     - within 5.7 ps per port group, 4.2 ps on the clock tree (run 108)
+   * - ``core_clk`` skew of the base, slow corner, ``tests/layout``
+     - 0.185 ns (flow SPEF)
+     - 0.216 ns, as the sign-off's (run 108)
+   * - steps of the test list
+     - 30
+     - 31 (``lef_antenna``)
+   * - five final DEFs and synthesized netlists
+     - as release 1.7's
+     - ``cmp``-identical to release 1.8's, GDS equal with time stamps masked
+       (runs 107 and 109)

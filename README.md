@@ -20,11 +20,9 @@ power grid frozen. No metal revision of the derivative is made, and the urgent
 flag in `STATUS` stays with the base (*Porirua-DSF data set formatter*,
 sections Derivative with 512-word banks and ECO revision of the derivative).
 
-This page describes release 1.8, commit `3e3f172` with later commits that
-change documents alone. Release 1.8 changes
-no file that the build or the sign-off reads, and every figure below comes
-from the run named beside it. How each release differs from the one before is
-given in *Release notes*.
+This page describes release 1.9. Release 1.9 changes
+no layout. It makes the hand-off views those that were signed off. Every figure below comes from the run named beside it, and how
+each release differs from the one before is given in *Release notes*.
 
 ## Revisions
 
@@ -57,21 +55,18 @@ The 512-word banks read in 6.42 to 6.73 ns at the slow corner, which leaves no
 SRAM clock window at 6.25 ns.
 
 Cycles, latencies, the register map and the port budgets in nanoseconds are
-the same in both grades. One SDC per mode serves both grades. The functional
-constraints take the period from `DSF_CORE_PERIOD`, which each grade's
-sign-off mode sets, and use 7.5 ns when it is unset. The flow builds at 6.25 ns.
+the same in both grades. The functional constraints take the period from
+`DSF_CORE_PERIOD`, which each grade's sign-off mode sets (7.5 ns when unset),
+and the flow builds at 6.25 ns.
 
 ## Targets and results
 
 The figures come from the recorded sign-off runs of each layout
-(`runs/signoff.csv`) and from `tests/layout` on the same layouts. The release
-runs rebuilt these layouts from clean checkouts and repeated the figures. Run
-101 (release 1.6) and run 103 (release 1.7) rebuilt the final DEFs of the base,
-ECO, metal and derivative line for line, and run 103 also built the
-derivative's ECO revision of run 102. The five final DEFs and synthesized
-netlists of run 106, the release run of release 1.8, are `cmp`-identical to
-those of run 105, a `make signoff` of release 1.7's commit `1463e5e`, so every
-figure of a run outside `make signoff` carries over with its run.
+(`runs/signoff.csv`) and from `tests/layout` on the same layouts. Every
+release run since run 101 rebuilt these layouts line for line from a clean
+checkout, and the five final DEFs and synthesized netlists of runs 105 to 109
+are `cmp`-identical, so every figure of a run outside `make signoff` carries
+over with its run.
 The layout runs from run 01 on are listed in `runs/runs.csv`.
 
 The block is flat, so the sign-off's timing, in both modes at the slow,
@@ -86,8 +81,8 @@ the final GDS of every layout in runs of their own (runs 90, 100 and 104).
 
 | target | specification | base revision (run 88) | ECO revision (run 88e) | metal revision (run 88m) |
 | --- | --- | --- | --- | --- |
-| sign-off at `--release`, 133 MHz grade | SIGNOFF PASS | PASS, 30 passed (runs 89, 101, 103, 105 and 106) | PASS, 31 passed (the same runs) | PASS, 31 passed (the same runs) |
-| sign-off at `--release`, 160 MHz grade | SIGNOFF PASS | PASS, 30 passed (runs 89, 101, 103, 105 and 106) | PASS, 31 passed (the same runs) | PASS, 31 passed (the same runs) |
+| sign-off at `--release`, 133 MHz grade | SIGNOFF PASS | PASS, 30 passed (runs 89, 101, 103, 105, 106, 108 and 109) | PASS, 31 passed (the same runs) | PASS, 31 passed (the same runs) |
+| sign-off at `--release`, 160 MHz grade | SIGNOFF PASS | PASS, 30 passed (runs 89, 101, 103, 105, 106, 108 and 109) | PASS, 31 passed (the same runs) | PASS, 31 passed (the same runs) |
 | core clock at 7.5 ns, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty | met | setup slack +1.434 ns | +1.442 ns | +1.306 ns |
 | core clock at 6.25 ns, slow corner | met | setup slack +0.184 ns | +0.192 ns | +0.056 ns (the loop through the flag) |
 | hold, fast corner, 0.05 ns uncertainty, both grades | met | +0.081 ns | +0.081 ns | +0.081 ns |
@@ -101,7 +96,7 @@ the final GDS of every layout in runs of their own (runs 90, 100 and 104).
 | standard cells | about 31,000 | 29,858 synthesized, 38,432 placed (1,230 spares) | 30,023 synthesized, 38,499 placed | 29,885 synthesized, the ECO revision's 38,499 placed |
 | utilisation, cells without fill plus macros over the core (`tests/layout`) | 56.0% within 0.3 points | 56.13% (711,502 um2) | 56.15% (712,083 um2) | 56.15% |
 | outline, die area | 3:2, at most 2,738,100 um2 | core of 348 rows by 4,111 sites, 1,973.28 x 1,315.44 um (0.12 um off 3:2); die 2,034.72 x 1,345.68 um, 2,738,082 um2 | the same | the same |
-| clock skew of the `core_clk` registers, slow corner (`tests/layout`) | the ECO's equal to the base's within 10 ps | 0.185 ns | 0.184 ns | 0.183 ns |
+| clock skew of the `core_clk` registers, slow corner (`tests/layout`, run 108) | the ECO's equal to the base's within 10 ps | 0.216 ns | 0.217 ns | 0.217 ns |
 | clock skew in the sign-off report (`clock_skew_ns`), slow corner | | 0.216 ns | 0.217 ns | 0.217 ns |
 | static IR drop per rail, 133 and 160 MHz | at most 3% | 0.16% and 0.19% (2.30 mV) | 0.16% and 0.19% | 0.16% and 0.19% |
 | DRC and LVS, kit decks without the extra rules (release bar) | clean | clean | clean | clean |
@@ -114,12 +109,9 @@ the final GDS of every layout in runs of their own (runs 90, 100 and 104).
 | coverage | 90% lines and branches | 100% lines, 99.1% branches | 100%, 99.1% | 100%, 99.1% |
 | mutants (run 106; verdicts that rest on a proof bounded in time can move between runs) | 26 of 30, 14 of 20 in control | 29 of 30 in runs 101 to 106 (30 of 30 in run 89), 19 of 20 | 30 of 30 (`turn[1]` proved equivalent at both grades; set aside at 133 MHz in run 103), 19 of 20 | 30 of 30, 19 of 20 |
 
-The interval of 1,200 cycles is claimed where the specification claims it,
-at a working credit limit of at least 11 plus the credit
-round trip (*Porirua-DSF data set formatter*, sections Throughput and Metal
-revision: urgent flag in STATUS). Below that limit every revision waits for
-credits. At the floor limit of 5 one row starts every 11 to 12 cycles, a sub
-data set takes about 1,400 to 1,550 cycles, and no interval is claimed there.
+The interval of 1,200 cycles is claimed at a working credit limit of at least
+11 plus the credit round trip (*Porirua-DSF data set formatter*, sections Throughput and Metal revision: urgent flag in STATUS). At the floor limit of 5 one row starts every 11 to 12
+cycles and a sub data set takes about 1,400 to 1,550 cycles.
 The metal change of run 88m is described in *Floorplan of the ECO and metal
 revisions*, section Metal revision.
 
@@ -135,7 +127,7 @@ base's run 88 at 133 MHz.
 
 | target | specification | `dsf_deep` (run 98) | `dsf_deep_eco` (run 102) |
 | --- | --- | --- | --- |
-| sign-off at `--release`, 133 MHz | SIGNOFF PASS | PASS, 30 passed (runs 101, 103, 105 and 106) | PASS, 31 passed (runs 103, 105 and 106) |
+| sign-off at `--release`, 133 MHz | SIGNOFF PASS | PASS, 30 passed (runs 101, 103, 105, 106, 108 and 109) | PASS, 31 passed (runs 103, 105, 106, 108 and 109) |
 | core clock at 7.5 ns, slow corner, 5% OCV, 0.22 ns uncertainty | met | setup slack +0.478 ns (`u_packer.remaining` to `pad_bytes`); fast +2.591 ns | +0.470 ns |
 | SRAM read path at 7.5 ns, slow corner | met | +0.496 ns (bank 2), bank clocks 0.468 to 0.610 ns ahead of the register mean, inside the window of 0.172 to 0.982 ns derived on the first layout (run 91) | +0.496 ns (bank 2), bank clocks 0.469 to 0.610 ns ahead, inside run 91's window and its own of 0.284 to 1.387 ns |
 | arbiter loop (`runs/loop_slack.py`) | one cycle | +1.061 ns | +1.059 ns |
@@ -155,7 +147,7 @@ base's run 88 at 133 MHz.
 | utilisation (`tests/layout`) | 56.0% within 0.3 points | 56.13% (and 8 macros of 1,200,819 um2) | 56.15% |
 | outline, die area | 3:2, at most 3,592,600 um2 | core of 400 rows by 4,725 sites, 2,268.00 x 1,512.00 um (on 3:2); die 2,329.44 x 1,542.24 um, 3,592,556 um2 | the derivative's |
 | static IR drop | at most 3% | 0.14% (1.72 mV) | 0.14% (1.72 mV) |
-| clock skew of the `core_clk` registers, slow corner (`tests/layout`) | | 0.217 ns (base 0.185 ns) | 0.217 ns, within 10 ps of the derivative's |
+| clock skew of the `core_clk` registers, slow corner (`tests/layout`, run 108) | | 0.237 ns (base 0.216 ns) | 0.237 ns, within 10 ps of the derivative's |
 | clock skew in the sign-off report (`clock_skew_ns`), slow corner | | 0.237 ns (base 0.216 ns) | 0.237 ns |
 | global route, gcell edges over the adjusted capacity, first route and after the repairs | none | 0 and 0; detailed route clean | 0 (`runs/grt_overflow.tcl` on the final placement, since the ECO's own route is incremental); detailed route clean |
 | DRC and LVS, kit decks without the extra rules (release bar) | clean | clean | clean |
@@ -170,19 +162,30 @@ base's run 88 at 133 MHz.
 | coverage | 90% lines and branches | 100% lines, 99.1% branches | 100% lines, 99.1% branches |
 | mutants (run 106; verdicts that rest on a proof bounded in time can move between runs) | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30 (1 proved equivalent), 19 of 20 |
 
-The derivative's standard cells are 12,574 um2 above the base's. The
-difference lies in its 92 spare groups on the larger core (21,105 um2 against
-15,618 um2), in repair buffers on the longer wires (60,028 um2 against 49,823
-um2) and in the absence of a list of cells to size down (*Floorplan of the
-derivative*). Its SRAMs draw 1.98 mW more than the base's at the workload, and
-the repair buffers 0.62 mW of the remaining 0.80 mW of the rise.
+The derivative's area and power against the base's are explained in
+*Floorplan of the derivative*, section Results of the derivative.
+
+### Hand-off views
+
+`make signoff` compares the views of *Integration*, section Views, with the
+sign-off.
+
+| target | limit | result, all five layouts (run 108) |
+| --- | --- | --- |
+| parasitics | the sign-off's extraction at slow, typical and fast | equal to the sign-off's files but for the date line (run 107) |
+| constraints | no outside file, budgets on the sign-off's reference pins | one SDC for each grade, mode and corner, 36 picks equal to the sign-off's |
+| port slacks, flat with the hand-off views, slow and fast, both modes, eight configurations | within 5 ps of the sign-off | 0.000 ns in 32 comparisons |
+| models against flat timing at unit derate, per port group and clock tree | within 20 ps | within 5.7 ps in 16 comparisons |
+| antenna figures on the abstract's signal pins | every pin | 341 of 341, equal to the kit's cell figures |
 
 ## What is closed and what is open
 
 Closed are the three base revisions at both grades, the derivative and its ECO
 revision at 133 MHz, each from the specification, model, cases and testbench
-through the layout, the hand-off views (`make handoff`) and a release sign-off
-that passes with the project's own checks. The extra-rule DRC of every final
+through the layout, the hand-off views (`make handoff`), which take the
+sign-off's parasitics and constraints and correlate with its timing, and a
+release sign-off that passes with the project's own checks. The flow's SPEF
+with the platform's via resistance is no longer read or shipped (run 108). The extra-rule DRC of every final
 GDS is clean (runs 90, 100 and 104). What each release closed is given in
 *Release notes* and in the run records.
 
@@ -247,9 +250,13 @@ Open:
 - The buffer trees' groups are full, so a load that an ECO adds to a tree leaf
   needs a buffer of its own (two in run 88e, for the urgent flag's reset and
   scan enable). The flag's clock comes from a leaf 239 um away.
-- The flow's final views (`make final`'s SPEF, which `tests/layout` reads)
-  still take the platform's via resistance. The routed repair and the ECO
-  extract with the technology LEF's, as the sign-off does.
+- The flat comparison judges an input only where it starts an endpoint's
+  worst path, and not at the typical corner.
+- The models hold no on-chip variation, and a chip that times the AXI4-Lite
+  ports by the model needs two-cycle paths between its AXI4-Lite clock and
+  `core_clk` (*Integration*, section Timing models).
+- No project script measures the largest `A_DOUT` load, which keeps run 34's
+  figure in *Floorplan*.
 - The RS encoder holds 245,936 um2 (34.6% of the standard cells, run 88), most
   of it the lanes' words. Its storage has not been examined against the
   specification's cycle behaviour.
@@ -273,27 +280,19 @@ Open:
 ## Building and testing
 
 The test command is `bash tests/run_all.sh` (`.ci/run` installs `make` and
-`patch` if they are missing and calls it). It runs the sign-off command's
-function checks (lock, design, bench, coverage, mutants), the unit tests, the
-grant-trace test, the tests of the power table and SRAM window scripts, the
-flow through placement at the 160 MHz grade's constraints with its checks and
-the equivalence proof of the placed netlist, the floorplan check, the early
-sign-off run of the 160 MHz configuration on the placed layout, the scan shift
-and four-state simulations, and for the ECO and metal revisions the patched
-copies, their function checks (lock, design, bench) and their grant traces,
-and the outline's stops (`tests/floorplan/stops.sh`, which runs the outline
-rule on its bad cases and the floorplan check on a 349-row copy of the placed
-layout). For the derivative it runs the function checks (lock, design, bench,
-coverage, mutants), the grant traces at four slots, the flow through placement
-with its checks and the equivalence proof of the placed netlist, the floorplan
-check, the outline's stops (`tests/floorplan/stops_deep.sh`), the early
-sign-off run on the placed layout, and the scan shift and four-state
-simulations, and for the derivative's ECO revision the patched copy, its
-function checks (lock, design, bench) and its grant traces. The elaboration
-check of the bank wrapper (`tests/pairing/run.sh`) runs with the unit tests,
-and the `citations` step runs the citation check of the documents
-(`tests/docs/check_citations.py`), which fails on any citation of a document
-that does not resolve. The whole takes about 7 minutes (30 steps).
+`patch` if they are missing and calls it). For the base it runs the sign-off
+command's function checks (lock, design, bench, coverage, mutants), the unit,
+pairing, grant-trace, power-table and SRAM-window tests, the flow through
+placement at the 160 MHz grade's constraints with its checks and the
+equivalence proof of the placed netlist, the floorplan check and the outline's
+stops, the early sign-off run on the placed layout, and the scan shift and
+four-state simulations. The ECO and metal revisions get their patched copies,
+function checks (lock, design, bench) and grant traces. The derivative gets
+the base's steps at four slots, and its ECO revision a patched copy, function
+checks and grant traces. The `citations` step fails on any citation of a
+document that does not resolve, and `lef_antenna` runs the read-back check of
+the abstracts' antenna figures on a sample. The whole takes about 7 minutes
+(31 steps).
 
 | command | result |
 | --- | --- |
@@ -304,8 +303,8 @@ that does not resolve. The whole takes about 7 minutes (30 steps).
 | `make metal-final` | the metal revision on the ECO revision's final layout, final views in `build/metal/final/` |
 | `make deep-final` | the derivative from its synthesis to its final views in `build/deep/final/`, at 7.5 ns (stages `deep-synth` to `deep-final`) |
 | `make deep-eco-final` | the derivative's ECO revision on the derivative's routed layout, final views in `build/deep_eco/final/` (stages `deep-eco-source` to `deep-eco-final`) |
-| `make signoff` | the three revisions, the derivative and its ECO revision rebuilt as needed, the sign-off of each base revision at both grades and of the derivative and its ECO at 133 MHz, at the release bars (the two grades of a revision side by side), and the project's own checks of each |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, the functional SDC of each grade and the shift SDC, in `build/dsf/handoff/`, `build/eco/handoff/` and `build/metal/handoff/`, and the derivative's and its ECO revision's (block `dsf_deep_top`, functional SDC at 7.5 ns) in `build/deep/handoff/` and `build/deep_eco/handoff/` |
+| `make signoff` | the five layouts rebuilt as needed, their hand-off views, the sign-off of each base revision at both grades and of the derivative and its ECO at 133 MHz at the release bars, the project's own checks of each, and the hand-off checks (`tests/handoff/README.rst`) |
+| `make handoff` | GDS, LEF, netlist, and for each corner the SPEF, the Liberty model and the SDC of each grade and mode, in `build/NAME/handoff/` for `dsf`, `eco`, `metal`, `deep` and `deep_eco` |
 | `make picture`, `make deep-picture`, `make deep-eco-picture` | `doc/layout.png`, `doc/layout_deep.png` and `doc/layout_deep_eco.png` from the final layouts |
 | `make model` | the protocol models at two and four slots (not in CI) |
 
@@ -326,20 +325,22 @@ KLayout, and the synthesis, layout, simulation and equivalence tools named in
 | *Integration* | `doc/integration.rst` | hand-off views of every revision, clocks, resets, port budgets, supply and scan for the chip |
 | *Scan* | `doc/scan.rst` | scan chains, spare flops and the scan checks of the base and the derivative |
 | *Design review* | `doc/design_review.rst` | review findings with their fixes and the tests that cover them |
-| *Release notes* | `doc/release_notes.rst` | each release against the one before, with its runs |
+| *Release notes*, *Release notes of releases 1.0 to 1.4* | `doc/release_notes.rst`, `doc/release_notes_early.rst` | each release against the one before, with its runs |
 | *Top-level testbench* | `tb/README.rst` | testbenches, cases, coverage and mutants of every revision |
 | *Reference model* | `model/README.rst` | the reference model and the case generator |
-| *Test cases*, *Test cases of the metal revision*, *Test cases of the derivative*, *Layout checks* | `tests/cases/README.rst`, `tests/cases_metal/README.rst`, `tests/cases/deep/README.rst`, `tests/layout/README.rst` | the cases and the project's own layout checks |
+| *Test cases*, *Test cases of the metal revision*, *Test cases of the derivative*, *Layout checks*, *Hand-off checks* | `tests/cases/README.rst`, `tests/cases_metal/README.rst`, `tests/cases/deep/README.rst`, `tests/layout/README.rst`, `tests/handoff/README.rst` | the cases and the project's own layout and hand-off checks |
 | run records | `runs/*.rst` | a record of each run that decided something, the table of every layout run (`runs/runs.csv`) and the sign-off records (`runs/signoff.csv`) |
 
 The run records of the later releases are *Runs 50 to 58: the 160 MHz speed
 grade*, *Runs 60 to 73: area recovery at 56% utilisation*, *Runs 80 to 90: the
-outline on the 56% rule*, *Runs 91 to 101: the derivative* and *Runs 102 to
-104: the derivative's ECO revision*. The scripts beside them measure the area
+outline on the 56% rule*, *Runs 91 to 101: the derivative*, *Runs 102 to
+104: the derivative's ECO revision* and *Runs 107 to 109: hand-off views at
+the sign-off's parasitics and constraints*. The scripts beside them measure the area
 by class (`area_classes.py`), the cells to size down (`size_down.py`), the
 power by class (`power_classes.py`), the SRAM clock window
-(`sram_window.py`), the loop and flag paths (`flag_paths.tcl`), the spares'
-reach (`spare_reach.py`), the ECO's frozen changes (`frozen_changes.py`) and
+(`sram_window.py`), the loop and flag paths (`flag_paths.tcl`), the flag's place
+(`flag_place.py`), the spares' reach (`spare_reach.py`), two GDS with their
+time stamps masked (`gds_compare.py`), the ECO's frozen changes (`frozen_changes.py`) and
 the overflow of a final placement (`grt_overflow.tcl`).
 
 ## Releases
@@ -354,4 +355,5 @@ the overflow of a final placement (`grt_overflow.tcl`).
 | 1.5 | `f46ad6a` | run 89 (layouts of runs 88, 88e and 88m), extra-rule DRC run 90 | the outline on the 56% rule and every tie within 100 um |
 | 1.6 | `c5901ca` | run 101 (layouts of runs 88, 88e, 88m and 98), extra-rule DRC run 100 | the derivative `dsf_deep` |
 | 1.7 | `4fc8b87`, documents up to `1463e5e` | run 103 (the layouts of release 1.6 and run 102), extra-rule DRC run 104 | the derivative's ECO revision `dsf_deep_eco` |
-| 1.8 | `3e3f172`, documents up to this page's commit | run 106, identical to run 105 | the documents as a reference manual, with release notes and a citation check |
+| 1.8 | `3e3f172`, documents up to `fe81cdb` | run 106, identical to run 105 | the documents as a reference manual, with release notes and a citation check |
+| 1.9 | this page's commit | run 109, layouts identical to release 1.8's | hand-off views at the sign-off's parasitics and constraints, correlated with it |
