@@ -78,7 +78,7 @@ clock tree and power grid, so any of them can stand in the same place of the
 chip. Their netlists, parasitics and timing views differ, and the ECO and metal
 revisions have one more flop than the base, in scan chain 5. The block
 measures 2,034.72 x 1,345.68 um (2,738,082 um2, run 88), the same in releases
-1.5 to 1.7. It is 4.32 um wider and 3.78 um taller than release 1.4's block
+1.5 to 1.9. It is 4.32 um wider and 3.78 um taller than release 1.4's block
 (2,030.40 x 1,341.90 um) and 0.48 um wider than that of releases 1.2 and 1.3,
 with the same pin order and sides. A chip floorplan made for release 1.4 or
 earlier must therefore place the block and its pins again. The metal
@@ -94,7 +94,7 @@ it cannot stand in the base's place. Its die measures 2,329.44 x 1,542.24 um
 the derivative. Its ECO revision is made on the derivative's layout with the
 macros, pins, clock tree and power grid left as they are, and it has the same
 pins, outline and abstract. It is a
-drop-in for ``dsf_deep`` in the chip's floorplan, and its netlist, SPEF and
+drop-in for ``dsf_deep`` in the chip's floorplan, and its netlist, parasitics and
 timing views take the place of the derivative's. It has one more flop than the
 derivative, in scan chain 3, and uses none of the derivative's spare cells
 (*Floorplan of the derivative*, section Placement of the flag).
@@ -136,11 +136,13 @@ Constraints
 
 The hand-off SDC are the project's functional and shift constraints as the
 sign-off reads them, resolved on the final layout and written out by
-``flow/handoff_sdc.tcl``. They read no other file and call no procedure, so
-any SDC reader can take them. The grade's period is a number, the divider's
-clock gate is named by its instance (``u_clkctl.u_cfg_gate.u_cell``, and
-``u_dsf.u_clkctl.u_cfg_gate.u_cell`` in the derivative), and every budget
-counts from the clock pin of one register, given with ``-reference_pin``.
+``flow/handoff_sdc.tcl``. They read no other file and call no procedure of the
+project or the sign-off. They were read with OpenSTA alone, and their port and
+pin filters use its direction names (``input``, ``output``). The grade's
+period is a number, the divider's clock gate is named by its instance
+(``u_clkctl.u_cfg_gate.u_cell``, and ``u_dsf.u_clkctl.u_cfg_gate.u_cell`` in
+the derivative), and every budget counts from the clock pin of one register,
+given with ``-reference_pin``.
 
 That register is the one whose clock arrival lies nearest the mean of the
 core_clk (or cfg_clk) registers at that corner. The timer starts an input

@@ -359,7 +359,7 @@ those of run 105.
 Release 1.9
 -----------
 
-Release 1.9 makes the views that a chip team
+Release 1.9 is commit ``a2953cd``. It makes the views that a chip team
 receives those that were signed off, for all five layouts, and shows it by
 correlation. No layout changes. The clock-tree script's error message now names
 the 600 um that it searches, a build input whose change the release comparison
@@ -387,7 +387,7 @@ feed points against each final DEF. Each is seen to fail on a bad copy.
 
    * - figure
      - release 1.8 (run 106)
-     - release 1.9
+     - release 1.9 (run 109)
    * - parasitics shipped
      - one SPEF, the flow's, platform cut resistance
      - three per layout, equal to the sign-off's but for the date line
@@ -404,6 +404,9 @@ feed points against each final DEF. Each is seen to fail on a bad copy.
    * - ``core_clk`` skew of the base, slow corner, ``tests/layout``
      - 0.185 ns (flow SPEF)
      - 0.216 ns, as the sign-off's (run 108)
+   * - release run, ``make handoff`` after it
+     - 43 minutes, 26 s
+     - 55 minutes 43 s with the hand-off views and checks (run 109), 3 s
    * - steps of the test list
      - 30
      - 31 (``lef_antenna``)

@@ -245,3 +245,36 @@ in the derivatives. The longest flat session took 35 s and 510 MB. The
 at slow, typical and fast in the base (1.870, 1.198 and 0.810 ns in the
 derivative), equal to the means that the hand-off SDC give in their comments
 to 1 ps.
+
+Run 109, the release run
+------------------------
+
+Run 109 is ``make signoff`` from a clean checkout of the release commit
+``a2953cd``, with an empty home folder and no environment but ``PATH``. It
+built the five layouts and their hand-off views, signed off the eight
+configurations and ran every own check, and ended with exit 0 after 55 minutes
+43 seconds. ``make handoff`` after it took 3 s, with nothing left to redo.
+
+.. code-block:: text
+
+   SIGNOFF PASS dsf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dsf_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dsf_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_eco_160: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_metal: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_metal_160: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsf_deep: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dsf_deep_eco: 31 passed; not applicable: rebuilt, levels, faults
+   pass model_correlation ... (16 lines)    model_run: pass
+   pass flat_correlation ... (32 lines)     pass negative control
+
+Its five final DEFs and synthesized netlists are ``cmp``-identical to those of
+run 105, the build of release 1.8's layouts, and ``runs/gds_compare.py`` finds
+each final GDS equal to run 105's with 211 (base revisions) or 218
+(derivatives) time stamps masked. In the mutant draw the framer's ``turn[1]``
+mutant survives in the base at both grades, is set aside in the ECO revision at
+both grades, its proof having run out of time (run 108 set it aside at 133 MHz
+and proved it equivalent at 160 MHz, run 106 proved it at both), and is proved
+equivalent in the metal revision. The derivatives keep one survivor each
+(``parity_done[0]``), and the banks' request register survives in control
+everywhere (19 of 20).

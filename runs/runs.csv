@@ -111,3 +111,4 @@ S1-S12,grt,not measured,not measured,not measured,1 to 141,not measured,not meas
 106,release,0.000,0.000,0.080,0,0,724724,39534,not measured,not measured,42.578,make signoff from a clean checkout of 3e3f172 (release 1.8) with an empty environment: SIGNOFF PASS for all eight configurations; every own check passes; exit 0; five final DEFs and synthesized netlists identical to run 105; mutant verdicts as run 105; 2606 s; make handoff 26 s
 107,rebuild,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,make of the five final layouts from a clean clone of ad5761f (clock-tree message corrected): final DEFs and synthesized netlists identical to run 105; GDS equal with time stamps masked (runs/gds_compare.py); corner SPEFs equal to the sign-off's but for the date line; floorplan measurements on release 1.8's layouts
 108,signoff,0.000,0.000,0.080,0,0,724724,39534,not measured,not measured,42.578,make signoff with the hand-off views on release 1.8's layouts: SIGNOFF PASS for all eight configurations; every own check passes; flat correlation 32 comparisons at 0.000 ns; model correlation 16 comparisons within 5.7 ps; exit 0; figures of dsf_deep_eco as run 103; 2823 s
+109,release,0.000,0.000,0.080,0,0,724724,39534,not measured,not measured,42.578,make signoff from a clean checkout of a2953cd (release 1.9) with an empty environment: SIGNOFF PASS for all eight configurations; every own check passes including the hand-off checks (32 flat comparisons at 0.000 ns; 16 model comparisons within 5.7 ps; negative controls fail); exit 0; five final DEFs and synthesized netlists identical to run 105; GDS equal with time stamps masked; 3343 s; make handoff 3 s

@@ -20,9 +20,10 @@ power grid frozen. No metal revision of the derivative is made, and the urgent
 flag in `STATUS` stays with the base (*Porirua-DSF data set formatter*,
 sections Derivative with 512-word banks and ECO revision of the derivative).
 
-This page describes release 1.9. Release 1.9 changes
-no layout. It makes the hand-off views those that were signed off. Every figure below comes from the run named beside it, and how
-each release differs from the one before is given in *Release notes*.
+This page describes release 1.9, commit `a2953cd` with later commits of
+documents alone. It changes no layout and makes the hand-off views those that
+were signed off. Every figure below comes from the run named beside it, and
+*Release notes* compares each release with the one before.
 
 ## Revisions
 
@@ -107,7 +108,7 @@ the final GDS of every layout in runs of their own (runs 90, 100 and 104).
 | scan | eight chains within one flop | 762 and 763 flops, one lockup latch; 68 spare flops outside the chains | the new flop in chain 5 (763) | the ECO revision's chains |
 | port registers | at the pins | within 149 um of their pins | the same | the same |
 | coverage | 90% lines and branches | 100% lines, 99.1% branches | 100%, 99.1% | 100%, 99.1% |
-| mutants (run 106; verdicts that rest on a proof bounded in time can move between runs) | 26 of 30, 14 of 20 in control | 29 of 30 in runs 101 to 106 (30 of 30 in run 89), 19 of 20 | 30 of 30 (`turn[1]` proved equivalent at both grades; set aside at 133 MHz in run 103), 19 of 20 | 30 of 30, 19 of 20 |
+| mutants (run 109; verdicts that rest on a proof bounded in time can move between runs) | 26 of 30, 14 of 20 in control | 29 of 30 in runs 101 to 109 (30 of 30 in run 89), 19 of 20 | 30 of 30 (`turn[1]` set aside at both grades, proof out of time; equivalent in run 106), 19 of 20 | 30 of 30, 19 of 20 |
 
 The interval of 1,200 cycles is claimed at a working credit limit of at least
 11 plus the credit round trip (*Porirua-DSF data set formatter*, sections Throughput and Metal revision: urgent flag in STATUS). At the floor limit of 5 one row starts every 11 to 12
@@ -160,10 +161,10 @@ base's run 88 at 133 MHz.
 | frozen macros, pins, clock tree and grid | unchanged | | frozen check passes with 11 exceptions (the 10 swept gates and the flag) |
 | loop through the urgent flag at 7.5 ns (`runs/flag_paths.tcl`) | one cycle | | +0.834 ns, into bank 3 `A_DIN[1]`; the flag's output net 243.2 um |
 | coverage | 90% lines and branches | 100% lines, 99.1% branches | 100% lines, 99.1% branches |
-| mutants (run 106; verdicts that rest on a proof bounded in time can move between runs) | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30 (1 proved equivalent), 19 of 20 |
+| mutants (run 109; verdicts that rest on a proof bounded in time can move between runs) | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30 (1 proved equivalent), 19 of 20 |
 
-The derivative's area and power against the base's are explained in
-*Floorplan of the derivative*, section Results of the derivative.
+*Floorplan of the derivative*, section Results of the derivative, explains
+its area and power against the base's.
 
 ### Hand-off views
 
@@ -174,9 +175,9 @@ sign-off.
 | --- | --- | --- |
 | parasitics | the sign-off's extraction at slow, typical and fast | equal to the sign-off's files but for the date line (run 107) |
 | constraints | no outside file, budgets on the sign-off's reference pins | one SDC for each grade, mode and corner, 36 picks equal to the sign-off's |
-| port slacks, flat with the hand-off views, slow and fast, both modes, eight configurations | within 5 ps of the sign-off | 0.000 ns in 32 comparisons |
-| models against flat timing at unit derate, per port group and clock tree | within 20 ps | within 5.7 ps in 16 comparisons |
-| antenna figures on the abstract's signal pins | every pin | 341 of 341, equal to the kit's cell figures |
+| port slacks, flat with the hand-off views, slow and fast, both modes, 8 configurations | within 5 ps of the sign-off | 0.000 ns in 32 comparisons |
+| models against flat timing at unit derate, port groups and clock tree | within 20 ps | within 5.7 ps in 16 comparisons |
+| antenna figures on the abstract's signal pins | every pin | 341 of 341, equal to the kit's |
 
 ## What is closed and what is open
 
@@ -269,7 +270,7 @@ Open:
   0 stuck at 1, which reloads the value that `groups` already holds (its proof
   ran out of time), and the other is bank 2's read flag stuck at 1, which
   changes no output. In the base's draw the framer's `turn[1]` constant
-  survives again in runs 101, 103, 105 and 106, its proof having run out of time where
+  survives again in runs 101, 103, 105, 106, 108 and 109, its proof having run out of time where
   release 1.5's finished.
 - The sign-off's DRC does not check layer density, and the SRAMs are checked
   as the kit's black boxes. The block has no metal fill, and density is left
@@ -356,4 +357,4 @@ the overflow of a final placement (`grt_overflow.tcl`).
 | 1.6 | `c5901ca` | run 101 (layouts of runs 88, 88e, 88m and 98), extra-rule DRC run 100 | the derivative `dsf_deep` |
 | 1.7 | `4fc8b87`, documents up to `1463e5e` | run 103 (the layouts of release 1.6 and run 102), extra-rule DRC run 104 | the derivative's ECO revision `dsf_deep_eco` |
 | 1.8 | `3e3f172`, documents up to `fe81cdb` | run 106, identical to run 105 | the documents as a reference manual, with release notes and a citation check |
-| 1.9 | this page's commit | run 109, layouts identical to release 1.8's | hand-off views at the sign-off's parasitics and constraints, correlated with it |
+| 1.9 | `a2953cd`, documents up to this page's commit | run 109, layouts as release 1.8's | hand-off views at the sign-off's parasitics and constraints, correlated with it |
