@@ -473,66 +473,10 @@ raise an upper bound by shortening the paths into the bank inputs.
    * - leads (``tests/layout``, run 108)
      - 0.455 to 0.584 ns
 
-.. list-table:: Window of each bank, run 88 at 6.25 ns, measured in run 107 (ns ahead of the register mean, slow corner)
-   :header-rows: 1
-
-   * - bank
-     - ahead of the mean, slow (fast)
-     - lower bound
-     - set by
-     - upper bound
-     - set by
-   * - 0
-     - 0.544 (0.213)
-     - 0.097
-     - A_DIN[25] hold, fast, from ``u_rs_enc.g_lane[0].words[0][25]``
-     - 2.192
-     - A_ADDR[0] setup, slow, from ``u_packer.word_valid``
-   * - 1
-     - 0.542 (0.213)
-     - 0.086
-     - A_DIN[29] hold, fast, from ``u_rs_enc.g_lane[0].words[0][29]``
-     - 2.384
-     - A_DIN[20] setup, slow, from ``u_packer.word_valid``
-   * - 2
-     - 0.455 (0.168)
-     - 0.066
-     - A_DIN[54] hold, fast, from ``u_rs_enc.g_lane[1].words[0][54]``
-     - 1.820
-     - A_DIN[0] setup, slow, from ``u_packer.word_valid``
-   * - 3
-     - 0.461 (0.170)
-     - 0.141
-     - A_DIN[9] hold, fast, from ``u_rs_enc.g_lane[1].words[0][9]``
-     - 1.609
-     - A_ADDR[2] setup, slow, from ``u_packer.word_valid``
-   * - 4
-     - 0.500 (0.188)
-     - 0.278
-     - A_DIN[35] hold, fast, from ``u_rs_enc.g_lane[0].words[0][35]``
-     - 2.073
-     - A_DIN[29] setup, slow, from ``u_packer.word[29]``
-   * - 5
-     - 0.503 (0.190)
-     - 0.299
-     - A_DIN[33] hold, fast, from ``u_rs_enc.g_lane[0].words[0][33]``
-     - 1.677
-     - A_ADDR[2] setup, slow, from ``u_packer.word_valid``
-   * - 6
-     - 0.571 (0.246)
-     - 0.192
-     - A_DIN[14] hold, fast, from ``u_rs_enc.g_lane[1].words[0][14]``
-     - 1.976
-     - A_ADDR[1] setup, slow, from ``u_packer.word_valid``
-   * - 7
-     - 0.584 (0.250)
-     - 0.239
-     - A_DIN[15] hold, fast, from ``u_rs_enc.g_lane[1].words[0][15]``
-     - 1.826
-     - A_DIN[19] setup, slow, from ``u_packer.word_valid``
-
 Bank 5 sets the lower end of the common window and bank 3 its upper end. Every
-bank's clock stands at least 0.204 ns above its lower bound (bank 5). At 7.5 ns
+bank's clock stands at least 0.204 ns above its lower bound (bank 5). The
+window of each bank, with the pin and path that set each bound, is recorded
+in the run record of runs 107 to 109 (run 107). At 7.5 ns
 the common window of run 88 is 0.299 to 2.925 ns (run 107).
 
 The window is refreshed from the sign-off of the run. For each bank and corner,

@@ -195,6 +195,64 @@ On release 1.8's layouts, with the project's scripts:
 - ``runs/spare_reach.py`` finds spares within 150 um for 53 of run 88e's 79
   added cells on run 88's layout.
 
+.. list-table:: Window of each bank, run 88 at 6.25 ns (ns ahead of the register mean, slow corner)
+   :header-rows: 1
+
+   * - bank
+     - ahead of the mean, slow (fast)
+     - lower bound
+     - set by
+     - upper bound
+     - set by
+   * - 0
+     - 0.544 (0.213)
+     - 0.097
+     - A_DIN[25] hold, fast, from ``u_rs_enc.g_lane[0].words[0][25]``
+     - 2.192
+     - A_ADDR[0] setup, slow, from ``u_packer.word_valid``
+   * - 1
+     - 0.542 (0.213)
+     - 0.086
+     - A_DIN[29] hold, fast, from ``u_rs_enc.g_lane[0].words[0][29]``
+     - 2.384
+     - A_DIN[20] setup, slow, from ``u_packer.word_valid``
+   * - 2
+     - 0.455 (0.168)
+     - 0.066
+     - A_DIN[54] hold, fast, from ``u_rs_enc.g_lane[1].words[0][54]``
+     - 1.820
+     - A_DIN[0] setup, slow, from ``u_packer.word_valid``
+   * - 3
+     - 0.461 (0.170)
+     - 0.141
+     - A_DIN[9] hold, fast, from ``u_rs_enc.g_lane[1].words[0][9]``
+     - 1.609
+     - A_ADDR[2] setup, slow, from ``u_packer.word_valid``
+   * - 4
+     - 0.500 (0.188)
+     - 0.278
+     - A_DIN[35] hold, fast, from ``u_rs_enc.g_lane[0].words[0][35]``
+     - 2.073
+     - A_DIN[29] setup, slow, from ``u_packer.word[29]``
+   * - 5
+     - 0.503 (0.190)
+     - 0.299
+     - A_DIN[33] hold, fast, from ``u_rs_enc.g_lane[0].words[0][33]``
+     - 1.677
+     - A_ADDR[2] setup, slow, from ``u_packer.word_valid``
+   * - 6
+     - 0.571 (0.246)
+     - 0.192
+     - A_DIN[14] hold, fast, from ``u_rs_enc.g_lane[1].words[0][14]``
+     - 1.976
+     - A_ADDR[1] setup, slow, from ``u_packer.word_valid``
+   * - 7
+     - 0.584 (0.250)
+     - 0.239
+     - A_DIN[15] hold, fast, from ``u_rs_enc.g_lane[1].words[0][15]``
+     - 1.826
+     - A_DIN[19] setup, slow, from ``u_packer.word_valid``
+
 No project script gives the largest ``A_DOUT`` load, so *Floorplan* keeps run
 34's figure.
 
