@@ -1,6 +1,7 @@
 module dsf_framer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_warn,
 
   input  logic [7:0]   row_grant,
   input  logic         row_done,
@@ -158,8 +159,10 @@ module dsf_framer (
     end
   end
 
+  // wch_data has no reset, so a beat is not loaded at the edge at which the synchronised reset
+  // clears wch_valid, and the last beat sent stays on the port
   always_ff @(posedge clk) begin
-    if (beat_load) begin
+    if (beat_load && !rst_warn) begin
       wch_data <= {complete[2] & row_head, beat_number, track, payload};
     end
   end

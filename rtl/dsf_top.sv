@@ -278,6 +278,7 @@ module dsf_top #(
   dsf_framer u_framer (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .rst_warn      (core_rst_warn),
     .row_grant     (row_grant),
     .row_done      (row_done),
     .row_offset    (row_offset),

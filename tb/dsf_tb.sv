@@ -1188,15 +1188,12 @@ module dsf_tb;
     end
   endfunction
 
-  // wch_data is loaded only with a beat, so it keeps the last beat between beats, except where a
-  // core reset clears wch_valid at the edge that loads a beat
+  // wch_data keeps the last beat between beats, through a core reset too
   function automatic void check_data_hold();
     logic [127:0] data;
     data = seen_data;
     if (inject == "data_hold" && cycle == last_cycle - 1)
       data[29] = !data[29];
-    if (core_zone(cycle) != 0 || core_zone(cycle - 1) != 0)
-      return;
     if (seen_valid !== 1'b1 && cycle >= 4 && data !== previous_data)
       fail($sformatf("wch_data changed from %032h to %032h with wch_valid low", previous_data, data));
   endfunction
