@@ -28,9 +28,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# shift mode: scan enable on
-set_case_analysis 1 [get_ports scan_en]
-# shift mode: clock gates open through their test pins, reset synchronisers bypassed
+# Clock gates open through their test pins, reset synchronisers bypassed. scan_en is left free and
+# timed as an input, since it turns between the last shift edge and the capture edge at every scan flop.
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
