@@ -338,6 +338,10 @@ signals in cycle R + 3 (*Porirua-DSF interface*, section AXI4-Lite slave). The
 host and the write channel must be reset with ``core_rst_n``. The derivative
 has the same clocks and resets.
 
+The write channel must return the credit of every beat it takes within a
+bounded time, without waiting for later beats, because a credit-limit load
+waits for an empty channel (*Porirua-DSF interface*, section Write channel).
+
 Timing budgets
 --------------
 

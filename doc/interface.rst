@@ -205,22 +205,30 @@ flight is ignored. ``wch_data`` changes only in a cycle with ``wch_valid``
 high and holds the last beat sent while ``wch_valid`` is low. It has no reset,
 so it is undefined until the first beat after power-up.
 
+The channel must return the credit of every beat it takes within a bounded
+time, without waiting for later beats. A credit-limit load waits until no beat
+is in flight, and no row starts meanwhile, so a channel that frees beats only in
+blocks would stop the block at an ``APPLY``.
+
 AXI4-Lite slave
 ---------------
 
 The slave handles one write and one read at a time, and the two are
 independent.
 
-- Write: ``awready`` and ``wready`` are raised together for one cycle once both
-  ``awvalid`` and ``wvalid`` are high and no response is waiting. The register
+- Write: ``awready`` and ``wready`` rise together, for one cycle, in the
+  cfg_clk cycle after the one in which both ``awvalid`` and ``wvalid`` are high
+  and no response is waiting. The register
   is written at the end of that cycle, and ``bvalid`` rises in the next cycle
   and stays high until ``bready``.
-- Read: ``arready`` is raised for one cycle once ``arvalid`` is high and no read
-  data is waiting. The register is sampled at the end of that cycle, and
-  ``rvalid`` rises in the next cycle and stays high until ``rready``.
+- Read: ``arready`` rises, for one cycle, in the cfg_clk cycle after the one in
+  which ``arvalid`` is high and no read data is waiting. The register is
+  sampled at the end of that cycle, and ``rvalid`` rises in the next cycle and
+  stays high until ``rready``.
 - Byte strobes select the bytes written. A write to a read-only or unmapped
   address, and a read of an unmapped address, returns SLVERR and changes
-  nothing.
+  nothing. The address is decoded in all 8 bits, so an address that is not in
+  the register table, one that is not a multiple of 4 included, is unmapped.
 
 Registers
 ---------
@@ -253,12 +261,14 @@ Registers
      - ``ROTATION_START``
      - RW
      - 0
-     - bits 3 to 0: track rotation of that sub data set
+     - bits 3 to 0: track rotation of that sub data set; bits 31 to 4 read as
+       zero
    * - 0x10
      - ``CREDIT_LIMIT``
      - RW
      - 16
-     - bits 7 to 0: credits of the write channel, 5 to 255
+     - bits 7 to 0: credits of the write channel, 5 to 255; bits 31 to 8 read
+       as zero
    * - 0x14
      - ``STATUS``
      - R
@@ -300,10 +310,12 @@ Registers
 ``SET_START``, ``ROTATION_START`` and ``CREDIT_LIMIT`` belong to the cfg
 domain and keep their values through a core reset. ``CONTROL`` and everything
 from ``STATUS`` on belong to the core. The counters wrap at 2^32 and clear with
-the core.
+the core. ``SET_START`` and ``SET_NUMBER`` are 32 bits, and set numbers wrap at
+2^32.
 
-A write to ``CREDIT_LIMIT`` whose value, after the strobes, lies outside 5 to
-255 returns SLVERR and leaves the register unchanged.
+A write to ``CREDIT_LIMIT`` whose 32-bit value after the strobes lies outside 5
+to 255, any of bits 31 to 8 set included, returns SLVERR and leaves the
+register unchanged.
 
 While the core is in reset, a write to ``CONTROL`` returns SLVERR and has no
 effect. ``STATUS`` then reads 1, with bit 0 set and every other bit zero, and

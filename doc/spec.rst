@@ -692,12 +692,18 @@ credit reserved and no beat in flight.
 Commands and resets
 ~~~~~~~~~~~~~~~~~~~
 
-``APPLY`` and ``FLUSH`` act at the cfg_clk edge that ends the control
-register's command cycle, and only when ``cfg_rst_warn`` is low in the cycle
-before that edge. A ``core_rst_n`` that rises in cycle R releases the core
-flops in cycle R + 3. The working copies load from the registers at edge R + 4,
-``s_axis_tready`` rises in cycle R + 4, and the credits are available from
-cycle R + 5.
+``APPLY`` and ``FLUSH`` act at the cfg_clk edge after the one at which
+``CONTROL`` is written, that is core edge E + 2 for a write handshake at edge E,
+and only when ``cfg_rst_warn`` is low in the cycle before that edge. A
+``core_rst_n`` that rises in cycle R releases the core flops in cycle R + 3.
+The working copies load from the registers at edge R + 4, ``s_axis_tready``
+rises in cycle R + 4, and the credits are available from cycle R + 5.
+
+A ``STATUS`` read or ``CONTROL`` write whose handshake cycle (the core cycle
+that ends on the edge at which the address is taken) is R + 3 or later finds
+the core out of reset. A ``STATUS`` read sampled in cycle R + 3 or R + 4 shows
+bit 3 set (0x08, and 0x18 on the metal revision in cycle R + 4), and one
+sampled from R + 5 the idle value.
 
 ECO revision: urgent row reads
 ------------------------------
