@@ -38,7 +38,8 @@
       "+test=flush",
       "+test=apply_sets",
       "+test=random_mix",
-      "+test=held_sets"
+      "+test=held_sets",
+      "+test=flush_slot_wait"
     ]
   },
   "spec": "doc/spec.rst",

@@ -251,7 +251,9 @@ Registers
      - W
      - 0
      - bit 0 ``APPLY``: load the working copies; bit 1 ``FLUSH``: close the
-       filling slot at the next record boundary. Reads as zero
+       sub data set that holds the end of the last record taken at the stream
+       input. Both act at the cfg_clk edge after the write, core edge E + 2 for
+       a write handshake at edge E. Reads as zero
    * - 0x08
      - ``SET_START``
      - RW
@@ -341,18 +343,27 @@ Where requests meet
    * - ``APPLY`` with credits reserved or beats in flight
      - the new limit waits until none is reserved or in flight; no row starts
        meanwhile
-   * - ``FLUSH`` in the middle of a record
-     - the record is completed, then the slot that is filling is closed with
-       zero words, also when the record has run on into the next sub data set
-   * - ``FLUSH`` between records with no slot open
+   * - ``FLUSH``
+     - covers every record whose first beat was taken before the edge at which
+       it acts, beats still in the stream buffer included, and the packer
+       pushes zero bits after the last covered record, in every cycle, until
+       the sub data set that holds its end is complete
+   * - record whose first beat is taken at the edge at which a ``FLUSH`` acts,
+       or later
+     - not covered by that ``FLUSH``
+   * - ``FLUSH`` whose covered records all lie in sub data sets that are
+       complete or that an earlier ``FLUSH`` is completing
      - no effect
+   * - ``FLUSH`` whose last covered record ends exactly at the end of a sub
+       data set
+     - no effect, the flush lapses
    * - read and write of one register in the same cycle
      - the read returns the value from before the write
    * - credit pulse in the cycle a beat is sent
      - both are counted
    * - core reset while a row is leaving
-     - ``wch_valid`` falls with the synchronised reset; the channel is reset
-       with the core
+     - ``wch_valid`` falls with the synchronised reset and ``wch_data`` keeps
+       the last beat sent; the channel is reset with the core
    * - cfg reset while the core runs
      - the core ignores the cfg domain from the cycle the reset is first seen,
        and keeps its working copies

@@ -313,10 +313,9 @@ the derivative).
      - the last row read of row 127 is granted (freed)
 
 Data rows of a closed slot may be read before or during its column phase.
-A flush closes the filling slot at the next record boundary, and the packer
-writes zero words to the end of row 111. If the record in progress runs on into
-the next sub data set, that set is the one closed. A flush between records with
-no slot open has no effect.
+A flush closes the sub data set that holds the end of the last record taken
+at the stream input before it acts, and the packer writes zero words to the end
+of row 111 (section Packer).
 
 Pipeline and latency
 --------------------
@@ -549,13 +548,24 @@ number and rotation of the working copies, which then count up by one. An
 ``APPLY`` acting in the same cycle loads the working copies instead, and the
 slot that opens keeps the values from before it.
 
-A ``FLUSH`` acting while a slot is open or a record is in progress is held
-pending, and one acting between records with no slot open is dropped. A pending
-flush stays pending across the end of a sub data set until the packer is
-between records. It then pushes zero bits in every cycle until the sub data set
-that is filling is complete, and lapses. If no slot is open at that record
-boundary, because the record ended exactly at the end of a sub data set, the
-flush lapses at once.
+A ``FLUSH`` acting at edge a covers every record whose first beat was taken
+before edge a, including records whose beats are still in the buffer. A record
+whose first beat is taken at edge a or later is not covered. The packer closes
+the sub data set that holds the end of the last covered record. From the cycle
+after that record's last action, or from edge a if the record has already
+ended, it pushes zero bits in every cycle until the sub data set is complete,
+ahead of any record waiting in the buffer. A ``FLUSH`` has no effect when its
+covered records all lie in sub data sets that are complete or that an earlier
+``FLUSH`` is completing. It lapses when its last covered record ends exactly at
+the end of a sub data set.
+
+The packer counts, modulo 4, the first beats taken at the pins and the records
+it has begun. The pin count less one names the last covered record, which has
+ended when the packer is between records and the two counts are equal. A
+``FLUSH`` whose last covered record has not ended marks that record, and the
+mark acts in the cycle of the record's last action. The record in progress and
+two first beats in the buffer are the most that can be open at once, so four
+marks are enough.
 
 Data word ``w`` is requested in bank ``(w mod 8 + w / 8) mod 8`` as soon as it
 is in the write-data register. Its slot closes at the grant of word 895 and is

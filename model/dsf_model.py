@@ -458,6 +458,10 @@ class Core:
         self.write_index = 0
         self.write_bank = 0
         self.flush_pending = 0
+        self.flush_marks = [0] * 4
+        self.stream_first = 1
+        self.stream_records = 0
+        self.begun_records = 0
         self.records = 0
         self.pad_bytes = 0
         self.drop_bytes = 0
@@ -738,9 +742,21 @@ class Core:
         else:
             next_set_next = self.next_set
             next_rotation_next = self.next_rotation
-        flush_taken = flush_command and (self.open or self.packer_state != IDLE)
-        flush_lapses = packer_state_next == IDLE and not open_next
-        flush_next = (self.flush_pending or flush_taken) and not flush_lapses
+        # a flush covers the records whose first beat was taken before it, and fires as the newest ends
+        header = action["header"]
+        current = self.begun_records if header else (self.begun_records - 1) % 4
+        record_end = go and (header or self.packer_state != IDLE) and action["state"] == IDLE
+        last_covered = (self.stream_records - 1) % 4
+        covered_done = self.packer_state == IDLE and self.stream_records == self.begun_records
+        flush_fire = ((flush_command and covered_done)
+                      or (record_end and (self.flush_marks[current] or (flush_command and last_covered == current))))
+        marks_next = list(self.flush_marks)
+        if flush_command and not covered_done:
+            marks_next[last_covered] = 1
+        if record_end:
+            marks_next[current] = 0
+        flush_next = int((self.flush_pending or flush_fire) and open_next)
+        begun_next = (self.begun_records + 1) % 4 if go and header else self.begun_records
 
         word_load = (not self.word_valid or packer_grant) and combined_bits >= 60
         word_next = self.word
@@ -766,8 +782,12 @@ class Core:
                 write_index_next = self.write_index + 1
 
         # stream pins
+        stream_first_next = self.stream_first
+        stream_records_next = self.stream_records
         if inputs["tvalid"] and self.tready:
             skid_next.append(inputs["beat"])
+            stream_first_next = inputs["beat"].last
+            stream_records_next = (self.stream_records + self.stream_first) % 4
         tready_next = 1 if len(skid_next) <= 1 else 0
 
         # column encoder control
@@ -987,6 +1007,10 @@ class Core:
         self.write_index = write_index_next
         self.write_bank = write_bank_next
         self.flush_pending = flush_next
+        self.flush_marks = marks_next
+        self.stream_first = stream_first_next
+        self.stream_records = stream_records_next
+        self.begun_records = begun_next
         self.records = records_next & 0xFFFFFFFF
         self.pad_bytes = pad_next & 0xFFFFFFFF
         self.drop_bytes = drop_next & 0xFFFFFFFF

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import os
 import random
 import sys
@@ -358,7 +359,7 @@ def flush_case(s, columns, folder):
     def watch(cycle, core, csr, levels):
         if core.records == records:
             seen.setdefault("header", cycle)
-        if core.flush_pending and not core.open and core.packer_state != model.IDLE:
+        if any(core.flush_marks) and not core.open and core.packer_state != model.IDLE:
             seen.setdefault("across", cycle)
 
     s.save(folder, 6000)
@@ -422,6 +423,11 @@ STOP_CYCLES = 100
 # (Micro-architecture, Parity hand-off; ECO revision, Bounds under urgency)
 PARITY_WAIT_BOUND = 6
 
+# the packer as a FLUSH reaches it: records taken at the pins and not yet begun, slots held, and
+# the fill of the open set in bits
+FlushPoint = collections.namedtuple("FlushPoint", "cycle state pending open waiting held fill")
+PACKER_STATES = ["idle", "in a record", "padding a record", "dropping bytes"]
+
 
 class SlotWatch:
     def __init__(self, slots):
@@ -431,6 +437,10 @@ class SlotWatch:
         self.sending = set()
         self.stops = []
         self.flushes = []
+        self.flush_points = []
+        self.filling = False
+        self.set_opens = []
+        self.was_open = 0
         self.applies = []
         self.loads = []
         self.core_resets = []
@@ -486,6 +496,12 @@ class SlotWatch:
         live = running and levels["cfg_tick"] and not levels["cfg_rst_warn"]
         if live and csr.cmd_flush:
             self.flushes.append((cycle, held, core.open))
+            self.flush_points.append(FlushPoint(cycle, core.packer_state, core.flush_pending, core.open,
+                                                (core.stream_records - core.begun_records) % 4, held, core.fill))
+        self.filling = model.FILLING in core.slot_state
+        if core.open and not self.was_open:
+            self.set_opens.append(cycle)
+        self.was_open = core.open
         if live and csr.cmd_apply:
             self.applies.append((cycle, held))
 
@@ -759,6 +775,119 @@ def slot_scenarios(slots, stall_end, apply_at, reset_at, cfg_at, eco=False):
     return check
 
 
+# flushes that meet records already taken at the pins
+
+def flush_check(name, scenarios):
+    # Each FLUSH named by its index must meet the packer as its scenario requires, and no sub data
+    # set may be left filling at the last cycle.
+    def check(result):
+        watch = result.watch
+        errors = []
+        for index, scenario in scenarios.items():
+            if index >= len(watch.flush_points):
+                errors.append(f"FLUSH {index + 1} never reaches the core")
+                continue
+            point = watch.flush_points[index]
+            errors += [f"FLUSH {index + 1} in cycle {point.cycle}: {text}" for text in scenario(point, watch)]
+            print(f"{name}: FLUSH {index + 1} reaches the core in cycle {point.cycle}, packer "
+                  f"{PACKER_STATES[point.state]}, flush pending {point.pending}, set open {point.open} with "
+                  f"{point.fill} bits, {point.waiting} records waiting in the buffer, {point.held} slots held")
+        if watch.filling:
+            errors.append("a sub data set is still filling at the last cycle")
+        return errors
+    return check
+
+
+def unmet(point, **wanted):
+    def shown(field, value):
+        return PACKER_STATES[value] if field == "state" else value
+    return [f"{field} is {shown(field, getattr(point, field))}, {shown(field, value)} needed"
+            for field, value in wanted.items() if getattr(point, field) != value]
+
+
+def flush_padding_case(s):
+    # Record A and a FLUSH with the stream idle, so the packer pads A's set. Record B is taken into
+    # the buffer about 20 cycles later, and a second FLUSH acts while the padding goes on.
+    s.record(50, gap=20)
+    s.write(100, CONTROL, FLUSH)
+    s.record(10, gap=90)
+    s.write(150, CONTROL, FLUSH)
+    s.checks.append(flush_check("flush_padding", {
+        0: lambda point, watch: unmet(point, state=model.IDLE, pending=0, open=1, waiting=0),
+        1: lambda point, watch: unmet(point, state=model.IDLE, pending=1, open=1, waiting=1),
+    }))
+    return 2
+
+
+def flush_slot_wait_case(s, columns, folder):
+    # Two records fill each slot to its last bit (headers and 3,357 and 3,358 bytes make 53,760
+    # bits) while the write channel returns no credits, so the header of record C waits in the
+    # buffer for a slot. A FLUSH acts while it waits, and the stall ends 200 cycles later.
+    for _ in range(s.slots):
+        s.record(3357)
+        s.record(3358)
+    s.record(10)
+    s.stall(100, 30000)
+    waits = []
+
+    def watch(cycle, core, csr, levels):
+        if (core.packer_state == model.IDLE and not core.open and core.stream_records != core.begun_records
+                and model.FREE not in core.slot_state):
+            waits.append(cycle)
+
+    s.save(folder, 1000 * (s.slots + 1))
+    s.simulate(folder, columns, trace=watch)
+    if not waits:
+        raise SystemExit(f"{folder}: record C never waits for a slot")
+    s.write(waits[0] + 50, CONTROL, FLUSH)
+    watch, _ = watched(s, folder, columns, waits[0] + 100)
+    if not watch.flush_points:
+        raise SystemExit(f"{folder}: the FLUSH never reaches the core")
+    stall_end = watch.flush_points[0].cycle + 200
+    s.ops = [op for op in s.ops if op[1] != STALL]
+    s.stall(100, stall_end - 100)
+    s.checks.append(flush_check("flush_slot_wait", {
+        0: lambda point, watch: unmet(point, state=model.IDLE, open=0, fill=0, waiting=1, held=s.slots),
+    }))
+    return s.slots + 1
+
+
+def flush_slot_opens_case(s, columns, folder):
+    # A first set closed by a FLUSH, then the packer idle with a slot free. A one-beat record is
+    # taken at the edge before a second FLUSH acts, so its slot opens in the cycle of the FLUSH.
+    s.records(2000, 64, 300)
+    s.write(400, CONTROL, FLUSH)
+    s.write(1400, CONTROL, FLUSH)
+    watch, result = watched(s, folder, columns, 1500)
+    if len(watch.flush_points) < 2:
+        raise SystemExit(f"{folder}: the second FLUSH never reaches the core")
+    taken = max(cycle for cycle in result.offers if cycle in watch.ready)
+    s.record(5, gap=watch.flush_points[1].cycle - 2 - taken)
+
+    def opens(point, watch):
+        missing = unmet(point, state=model.IDLE, pending=0, open=0, waiting=1)
+        if point.held == s.slots:
+            missing.append(f"{point.held} slots held, one must be free")
+        if point.cycle + 1 not in watch.set_opens:
+            missing.append("no set opens in its cycle")
+        return missing
+
+    s.checks.append(flush_check("flush_slot_opens", {1: opens}))
+    return 2
+
+
+def flush_early_tlast_case(s):
+    # Record A declares 3,461 bytes and ends on its first beat of 8, so the packer pads it for 432
+    # cycles. Record B follows into the buffer, and a FLUSH acts during the padding.
+    s.record(3461, sent=8)
+    s.record(16)
+    s.write(RELEASE + 20, CONTROL, FLUSH)
+    s.checks.append(flush_check("flush_early_tlast", {
+        0: lambda point, watch: unmet(point, state=model.PAD, pending=0, waiting=1),
+    }))
+    return 1
+
+
 # cases of the ECO revision only
 
 def slot_closes(s, columns, folder, last_cycle, metal=False):
@@ -986,7 +1115,8 @@ def judge(s, result):
 def generate(name, folder, columns, eco=False, metal=False, slots=2):
     seeds = {"workload": 1, "short_records": 2, "core_reset": 3, "cfg_reset": 4, "credit_stall": 5,
              "csr_errors": 6, "length_tlast": 7, "flush": 8, "apply_sets": 9, "random_mix": 10,
-             "urgent_limits": 11, "credit_pressure": 12, "held_sets": 13, "slot_limits": 14, "urgent_slots": 15}
+             "urgent_limits": 11, "credit_pressure": 12, "held_sets": 13, "slot_limits": 14, "urgent_slots": 15,
+             "flush_padding": 16, "flush_slot_wait": 17, "flush_slot_opens": 18, "flush_early_tlast": 19}
     delays = {"credit_stall": 6, "random_mix": 3, "urgent_limits": 20, "credit_pressure": 3, "urgent_slots": 2}
     eco_only = name in (DEEP_ECO_CASES if slots == 4 else ECO_CASES)
     s = Stimulus(seeds[name], delays.get(name, 4), slots)
@@ -1020,12 +1150,22 @@ def generate(name, folder, columns, eco=False, metal=False, slots=2):
         sets = slot_limits_case(s, columns, folder)
     elif name == "urgent_slots":
         sets = slot_limits_case(s, columns, folder, eco=True)
+    elif name == "flush_padding":
+        sets = flush_padding_case(s)
+    elif name == "flush_slot_wait":
+        sets = flush_slot_wait_case(s, columns, folder)
+    elif name == "flush_slot_opens":
+        sets = flush_slot_opens_case(s, columns, folder)
+    elif name == "flush_early_tlast":
+        sets = flush_early_tlast_case(s)
     else:
         sets = random_mix_case(s)
 
     # The metal set keeps the stimulus of the other cases and runs each on until its own revision
     # has taken every beat. Only its ECO-only cases are shaped and ended in that revision.
-    last_cycle = finish(s, folder, columns, sets, eco=eco_only, metal=eco_only and metal)
+    # length_tlast keeps its released last cycle, two cycles more than its zero fill now needs
+    margin = 18 if name == "length_tlast" else 16
+    last_cycle = finish(s, folder, columns, sets, margin=margin, eco=eco_only, metal=eco_only and metal)
     if metal and not eco_only:
         last_cycle = run_on(s, folder, columns, last_cycle)
     samples = []
@@ -1108,7 +1248,8 @@ def print_urgent_facts(name, result):
 
 
 CASES = ["workload", "short_records", "core_reset", "cfg_reset", "credit_stall", "csr_errors",
-         "length_tlast", "flush", "apply_sets", "random_mix", "held_sets"]
+         "length_tlast", "flush", "apply_sets", "random_mix", "held_sets", "flush_padding", "flush_slot_wait",
+         "flush_slot_opens", "flush_early_tlast"]
 ECO_CASES = ["urgent_limits", "credit_pressure"]
 DEEP_CASES = CASES + ["slot_limits"]
 DEEP_ECO_CASES = ["credit_pressure", "urgent_slots"]

@@ -86,6 +86,10 @@ module dsf_packer #(
   logic        is_open;
   logic [$clog2(SLOTS)-1:0] push_slot;
   logic        flush_pending;
+  logic [3:0]  flush_marks;
+  logic        stream_first;
+  logic [1:0]  stream_records;
+  logic [1:0]  begun_records;
   logic [31:0] next_set;
   logic [3:0]  next_rotation;
 
@@ -106,8 +110,11 @@ module dsf_packer #(
   logic        crossing;
   logic        set_complete;
   logic        open_next;
-  logic        idle_next;
-  logic        flush_take;
+  logic [1:0]  current_record;
+  logic [1:0]  last_covered;
+  logic        record_end;
+  logic        covered_done;
+  logic        flush_fire;
   logic        need_slot;
   logic        go;
   logic        pushing;
@@ -309,18 +316,58 @@ module dsf_packer #(
     end
   end
 
-  // A flush waits for the record boundary, across the end of a set if the record runs on. It
-  // lapses once the packer is between records with no slot open.
+  // records counted at the pins and in the packer, mod 4
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_first <= 1'b1;
+      stream_records <= '0;
+    end else if (take_in) begin
+      stream_first <= s_axis_tlast;
+      stream_records <= stream_records + 2'(stream_first);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      begun_records <= '0;
+    end else if (go && header) begin
+      begun_records <= begun_records + 2'd1;
+    end
+  end
+
+  // A flush covers every record whose first beat was taken before it acts, buffered beats
+  // included. It is marked on the newest of them and fires as that record ends. Three records
+  // at most are live, so four marks are enough.
+  assign current_record = header ? begun_records : begun_records - 2'd1;
+  assign record_end = go & (header | (state != IDLE)) & (state_after == IDLE);
+  assign last_covered = stream_records - 2'd1;
+  assign covered_done = (state == IDLE) & (stream_records == begun_records);
+  assign flush_fire = (flush & covered_done)
+                    | (record_end & (flush_marks[current_record] | (flush & (last_covered == current_record))));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_marks <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (record_end && current_record == 2'(i)) begin
+          flush_marks[i] <= 1'b0;
+        end else if (flush && !covered_done && last_covered == 2'(i)) begin
+          flush_marks[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // zero fill to the end of the set
   assign set_complete = pushing & is_open & ~crossing & (fill_total == {1'b0, SET_NIBBLES});
   assign open_next = (is_open | pushing) & ~set_complete;
-  assign idle_next = go ? (state_after == IDLE) : (state == IDLE);
-  assign flush_take = flush & (is_open | (state != IDLE));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_pending <= 1'b0;
-    end else if (flush_pending || flush_take) begin
-      flush_pending <= ~idle_next | open_next;
+    end else begin
+      flush_pending <= (flush_pending | flush_fire) & open_next;
     end
   end
 
