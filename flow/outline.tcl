@@ -1,6 +1,6 @@
 # The outline: 348 rows by 4,111 sites, the core nearest to 3:2 on the site grid that holds release
 # 1.4's routed cells at 56% (floorplan document, section Outline). The step stops before placement
-# unless the core is within one site of 3:2, the die is within the specification's goal, and the
+# unless the die is within one site of 3:2, the die is within the specification's goal, and the
 # utilisation predicted from the named cell area is 56.0% within 0.3 points.
 source [file join [file dirname [info script]] outline_rule.tcl]
 
@@ -33,8 +33,8 @@ dict with outline {
     set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
     set ::env(CORE_AREA) [list $outline::margin_x $outline::margin_y \
         [expr {$outline::margin_x + $core_width}] [expr {$outline::margin_y + $core_height}]]
-    puts [format "outline: %d rows by %d sites, core %.2f x %.2f um (%.2f um off 3:2), die %.2f x %.2f um = %.0f um2" \
-        $rows $sites $core_width $core_height $aspect $die_width $die_height $die_area]
+    puts [format "outline: %d rows by %d sites, core %.2f x %.2f um, die %.2f x %.2f um = %.0f um2 (%.2f um off 3:2)" \
+        $rows $sites $core_width $core_height $die_width $die_height $die_area $aspect]
     puts [format "outline: macros %.0f um2, cells %.0f um2 (%s), predicted utilisation %.2f%%" \
         $macro_area $cell_area $cell_run $utilisation]
 }

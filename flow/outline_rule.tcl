@@ -1,15 +1,17 @@
-# The outline rule of the floorplan document (section Outline): a 3:2 core on the site grid at 56%
+# The outline rule of the floorplan document (section Outline): a 3:2 die around a core on the site grid at 56%
 # utilisation, inside the specification's die area goal. The core is given by its row and site counts;
 # the utilisation is predicted from a standard-cell area that names the run it comes from.
 
 namespace eval outline {
     variable site_width 0.48
     variable row_height 3.78
-    # The columns stand at the core's west and east edges, so the die margin beside them is the only
-    # upright route past the banks on those sides. It is twice the height margin because it overflowed
-    # at 15 um (run 11).
-    variable margin_x [expr {64 * 0.48}]
-    variable margin_y [expr {4 * 3.78}]
+    # The margins hold the die within one site of 3:2 and keep the core on the 0.48 um and 0.42 um track
+    # grids. The height margin keeps the banks where they stood against the 7.2 um gcells, since the pin
+    # channels overflowed at their mouths with the stack 2.52 um higher (run 110). The columns stand at
+    # the core's west and east edges, so the width margin is the only upright route past the banks on
+    # those sides; it overflowed at 15 um (run 11).
+    variable margin_x [expr {47 * 0.48}]
+    variable margin_y [expr {36 * 0.42}]
     variable utilisation 56.0
     variable utilisation_tolerance 0.3
 }
@@ -44,12 +46,12 @@ proc outline::build {rows sites cell_area cell_run macro_area die_goal} {
     set die_height [expr {$core_height + 2 * $margin_y}]
     set die_area [expr {$die_width * $die_height}]
     set predicted [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-    set aspect [expr {$core_width - 1.5 * $core_height}]
+    set aspect [expr {$die_width - 1.5 * $die_height}]
     set failures {}
     # within one site of 3:2
     if {abs($aspect) > $site_width + 1e-6} {
-        lappend failures [format "core %d rows by %d sites, %.2f x %.2f um, is %.2f um off 3:2, more than one site" \
-            $rows $sites $core_width $core_height $aspect]
+        lappend failures [format "die %.2f x %.2f um (core %d rows by %d sites) is %.2f um off 3:2, more than one site" \
+            $die_width $die_height $rows $sites $aspect]
     }
     if {$die_area > $die_goal} {
         lappend failures [format "die %.2f x %.2f um = %.0f um2 is over the goal of %.0f um2" \

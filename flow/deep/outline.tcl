@@ -1,7 +1,7 @@
-# The derivative's outline by the base's rule (flow/outline_rule.tcl): 400 rows by 4,725 sites, 3:2
-# within one site. Trial run 91, on 398 rows, routed 724,777 um2 of standard cells without fill, spares
-# included, which fill 398 rows to 56.72% and 399 rows to 56.44%; 400 rows hold them at 56.15%, and the
-# die of 3,592,556 um2 is the largest that the limits admit.
+# The derivative's outline by the base's rule (flow/outline_rule.tcl): 400 rows by 4,725 sites in a die
+# of 2,313.12 x 1,542.24 um, 0.24 um off 3:2. Trial run 91, on 398 rows, routed 724,777 um2 of standard
+# cells without fill, spares included, which fill 398 rows to 56.72% and 399 rows to 56.44%; 400 rows
+# hold them at 56.15%, and the die of 3,567,386 um2 is within the limits.
 set ::env(OUTLINE_ROWS) 400
 set ::env(OUTLINE_SITES) 4725
 set ::env(OUTLINE_CELL_AREA) 724777.0

@@ -4,7 +4,7 @@
 Seen to fail on a bad input: with one SRAM turned to E (R90) in a copy of the DEF,
 and with wch_valid moved to the north edge, each check named the fault and the
 script exited 1. The one-site aspect check fails on a copy of the placed DEF
-whose rows are made 349 of 4,100 sites (tests/floorplan/stops.sh, in CI).
+whose die is made release 1.9's 2,034.72 x 1,345.68 um (tests/floorplan/stops.sh, in CI).
 """
 import argparse
 import os
@@ -157,9 +157,9 @@ def main():
             max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + round(3.78 * unit))
     core_width, core_height = um(core[2] - core[0]), um(core[3] - core[1])
     notes.append(f"die {die_width:.2f} x {die_height:.2f} um, core {core_width:.2f} x {core_height:.2f} um")
-    # within one site of 3:2: width less 1.5 times height at most one site
-    if abs(core_width - 1.5 * core_height) > 0.48 + 0.5 / unit:
-        failures.append(f"core {core_width:.2f} x {core_height:.2f} um is {core_width - 1.5 * core_height:.2f} um "
+    # the die within one site of 3:2: width less 1.5 times height at most one site
+    if abs(die_width - 1.5 * die_height) > 0.48 + 0.5 / unit:
+        failures.append(f"die {die_width:.2f} x {die_height:.2f} um is {die_width - 1.5 * die_height:.2f} um "
                         f"off 3:2, more than one site")
 
     # utilisation

@@ -22,7 +22,7 @@ set cases {
     {"planned core" 348 4111 712143.0 "run 71" ""}
     {"aspect off by two sites" 348 4109 712143.0 "run 71" "off 3:2"}
     {"release 1.3's cell figure" 348 4111 729057.0 "run 56" "utilisation"}
-    {"die over the goal" 349 4123 712143.0 "run 71" "over the goal"}
+    {"die over the goal" 350 4135 729057.0 "run 56" "over the goal"}
     {"347 rows at 3:2" 347 4099 712143.0 "run 71" "utilisation"}
 }
 if {[info exists ::env(STOPS_CASES)]} {

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The derivative's outline stops seen to fail: the outline step's rule on the derivative's bad cases,
 # and the floorplan check, with the derivative's configuration and limits, passing on its placed DEF and
-# failing on two copies of it, one whose rows are made a 401-row core of 4,700 sites and one whose
+# failing on two copies of it, one whose die is made release 1.9's 1.510:1 outline and one whose
 # wch_valid pin stands beside bank 7, above the write-channel span.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -20,25 +20,20 @@ STOPS_MACRO=$macro STOPS_LIMITS=signoff/dsf_deep.limits.toml STOPS_CASES='
     {"398 rows at 3:2" 398 4701 724777.0 "run 91" "utilisation"}
     {"399 rows at 3:2" 399 4713 724777.0 "run 91" "utilisation"}
     {"the estimate ahead of the trial" 400 4725 705000.0 "estimate" "utilisation"}
-    {"die over the goal" 401 4737 724777.0 "run 91" "over the goal"}
+    {"die over the goal" 402 4749 735000.0 "a larger trial" "over the goal"}
 ' tclsh tests/floorplan/outline_stops.tcl || status=1
 
 if [ ! -f "$placed" ]; then
     echo "FAIL floorplan_deep no placed DEF $placed"
     exit 1
 fi
-python3 - "$placed" "$work/rows_401x4700.def" "$work/wch_valid_high.def" <<'PY' || { echo "FAIL floorplan_deep copies not made"; exit 1; }
+python3 - "$placed" "$work/die_1_510.def" "$work/wch_valid_high.def" <<'PY' || { echo "FAIL floorplan_deep copies not made"; exit 1; }
 import re, sys
 text = open(sys.argv[1]).read()
-rows = re.findall(r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0 ;$", text, re.M)
-if not rows:
-    sys.exit("no rows")
-name, site, x, y, _, _, step = rows[0]
-first = re.search(r"^ROW .*$", text, re.M).start()
-last = list(re.finditer(r"^ROW .*\n", text, re.M))[-1].end()
-made = "".join(f"ROW ROW_{i} {site} {x} {int(y) + i * 3780} {'N' if i % 2 == 0 else 'FS'} DO 4700 BY 1 STEP {step} 0 ;\n"
-               for i in range(401))
-open(sys.argv[2], "w").write(text[:first] + made + text[last:])
+die = re.search(r"^DIEAREA .*$", text, re.M)
+if not die:
+    sys.exit("no DIEAREA")
+open(sys.argv[2], "w").write(text[:die.start()] + "DIEAREA ( 0 0 ) ( 2329440 1542240 ) ;" + text[die.end():])
 # wch_valid 30 um above the lower edge of bank 7
 bank = re.search(r"^\s*- u_dsf\.u_buffer\.g_bank\\\[7\\\]\.u_bank\.u_macro \S+ \+ \w+ \( -?\d+ (-?\d+) \)", text, re.M)
 pin = re.search(r"(- wch_valid \+ NET wch_valid.*?\+ PLACED \( (-?\d+) )(-?\d+)( \))", text, re.S)
@@ -51,7 +46,7 @@ check() {
     python3 tests/floorplan/check_floorplan.py "$1" --config flow/deep/config.mk --limits signoff/dsf_deep.limits.toml \
         --macro $macro --chains "$chains"
 }
-for case in "rows_401x4700:the 401-row core of 4,700 sites:off 3:2" "wch_valid_high:wch_valid beside bank 7:pin wch_valid"; do
+for case in "die_1_510:the die of 2,329.44 x 1,542.24 um:off 3:2" "wch_valid_high:wch_valid beside bank 7:pin wch_valid"; do
     file=${case%%:*}
     rest=${case#*:}
     label=${rest%%:*}
