@@ -10,7 +10,7 @@ RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/dsf/base
 LOGS = $(BUILD)/orfs/logs/ihp-sg13g2/dsf/base
 FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
-FLOW_SCRIPTS = flow/config.mk tools/repair_area.tcl flow/clock_gates.tcl flow/outline.tcl flow/outline_rule.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/tracks.tcl flow/port_registers.tcl
+FLOW_SCRIPTS = flow/config.mk tools/repair_area.tcl flow/clock_gates.tcl flow/outline.tcl flow/outline_rule.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pdn_channels.tcl flow/tracks.tcl flow/port_registers.tcl
 
 .PHONY: all synth floorplan place cts grt route eco final signoff handoff picture size-down-list ci-flow check-floorplan report report-final \
 	eco-source eco-synth eco-final metal-source metal-synth metal-final FORCE

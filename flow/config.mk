@@ -28,6 +28,7 @@ export MACRO_PLACEMENT_TCL = $(DSF_HOME)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(DSF_HOME)/flow/scan_swap.tcl
 export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = $(DSF_HOME)/flow/pdn.tcl
+export POST_PDN_TCL = $(DSF_HOME)/flow/pdn_channels.tcl
 export MAKE_TRACKS = $(DSF_HOME)/flow/tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
