@@ -1,15 +1,18 @@
-# no rail vias near the mouths of the pin channels
+# no rail vias in the mouths of the pin channels
 # A rail via stack takes a horizontal track a row on every layer it passes, so each stripe that crosses a
-# pin channel narrows it by about one track a row. Near the mouth all of the channel's wires have joined,
-# and the global route overflowed at the stripe nearest each west mouth wherever that stripe stood
-# (runs 110 to 115). The channel's rails run on into the central channel and are fed there and by the
-# stripes further in.
-set mouth_reach [expr {[info exists ::env(DSF_MOUTH_VIA_FREE)] ? $::env(DSF_MOUTH_VIA_FREE) : 120.0}]
+# pin channel narrows it by about one track a row. In the mouth zone all of the channel's wires have
+# joined, and the global route overflowed at the stripes there wherever they stood (runs 110 to 117).
+# The stacks and their pads go from the zone and from the halo and fan beyond the mouth. The channel's
+# rails are fed by the stripes further in and in the central channel.
+set mouth_reach [expr {[info exists ::env(DSF_MOUTH_ZONE)] ? $::env(DSF_MOUTH_ZONE) + 10.0 : 250.0}]
+set mouth_out [expr {([info exists ::env(DSF_MOUTH_HALO)] ? $::env(DSF_MOUTH_HALO) : 14.4) \
+    + ([info exists ::env(DSF_MOUTH_FAN)] ? $::env(DSF_MOUTH_FAN) : 28.8)}]
 set sram_master [expr {[info exists ::env(DSF_MACRO)] ? $::env(DSF_MACRO) : "RM_IHPSG13_1P_256x64_c2_bm_bist"}]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set reach [ord::microns_to_dbu $mouth_reach]
+set out [ord::microns_to_dbu $mouth_out]
 
 # banks of each column, bottom to top
 set columns [dict create west {} east {}]
@@ -22,7 +25,7 @@ foreach inst [$block getInsts] {
     dict lappend columns $side [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
 }
 
-# the gaps between the banks of a column, within the reach of the inner edge
+# the gaps between the banks of a column, from the reach inside the inner edge to the fan outside it
 set regions {}
 dict for {side banks} $columns {
     set banks [lsort -integer -index 0 $banks]
@@ -30,9 +33,9 @@ dict for {side banks} $columns {
         lassign [lindex $banks $i] - bottom left right
         set top [lindex $banks [expr {$i + 1}] 0]
         if {$side eq "west"} {
-            lappend regions [list [expr {$right - $reach}] $bottom $right $top]
+            lappend regions [list [expr {$right - $reach}] $bottom [expr {$right + $out}] $top]
         } else {
-            lappend regions [list $left $bottom [expr {$left + $reach}] $top]
+            lappend regions [list [expr {$left - $out}] $bottom [expr {$left + $reach}] $top]
         }
     }
 }
@@ -44,7 +47,7 @@ set removed 0
 foreach name {VDD VSS} {
     foreach wire [[$block findNet $name] getSWires] {
         foreach box [$wire getWires] {
-            if {![$box isVia]} {
+            if {![$box isVia] && [[$box getTechLayer] getName] in {Metal1 TopMetal1}} {
                 continue
             }
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -60,4 +63,5 @@ foreach name {VDD VSS} {
         }
     }
 }
-puts [format "pdn_channels: %d rail vias taken out within %.1f um of the channel mouths" $removed $mouth_reach]
+puts [format "pdn_channels: %d via and pad shapes taken out from %.1f um inside to %.1f um outside the channel mouths" \
+    $removed $mouth_reach $mouth_out]
