@@ -28,11 +28,14 @@ Outline of the derivative
 
 The outline follows the base's rule (*Floorplan*, section Outline).
 ``flow/deep/outline.tcl`` gives the row and site counts and the cell area with the run that made it, and
-``flow/outline_rule.tcl`` stops the step unless the core is within one site of
+``flow/outline_rule.tcl`` stops the step unless the die is within one site of
 3:2, the die is within the goal of ``signoff/dsf_deep.limits.toml`` (at most
 3,592,600 um2) and the predicted utilisation lies within 56.0% and 0.3 points.
-The die margins are the base's, 64 sites across and 4 rows up, and the eight
-macros take 1,200,819 um2.
+The die margins are 55 sites across (26.40 um) and 42 horizontal tracks up
+(17.64 um), and the eight macros take 1,200,819 um2. With the base's margins
+of 47 sites and 36 tracks the upright route past the west column, in the
+margin beside the lower pin channel, ended the global route's repairs 18 gcell
+edges over (run 118); the wider margin left one (run 119).
 
 The cell area that the outline is sized for is that of run 91, the first
 routed layout of the derivative, on the smallest of the three cores near 3:2:
@@ -54,32 +57,32 @@ gained 4,890 um2 that way).
      - utilisation at run 91's 724,777 um2
    * - 398 x 4,701
      - 2,256.48 x 1,504.44
-     - 3,557,265
+     - 3,555,645
      - 690,050; 700,234; 710,419
      - 56.72%
    * - 399 x 4,713
      - 2,262.24 x 1,508.22
-     - 3,574,889
+     - 3,573,264
      - 699,640; 709,876; 720,112
      - 56.44%
    * - 400 x 4,725
      - 2,268.00 x 1,512.00
-     - 3,592,556
+     - 3,590,927
      - 709,254; 719,542; 729,829
      - 56.15%
 
 Only the 400-row core holds run 91's cells within the band, and 401 rows (4,737
 sites) would exceed the die goal. The core is therefore 400 rows by 4,725 sites,
-2,268.00 x 1,512.00 um and exactly 3:2, and the die is 2,329.44 x 1,542.24 um,
-3,592,556 um2, the largest that the goal admits. Run 98 lands at 724,076 um2,
+2,268.00 x 1,512.00 um, and the die is 2,320.80 x 1,547.28 um, 3,590,927 um2,
+0.12 um off 3:2. Run 98 lands at 724,076 um2,
 56.13%, inside the band of 709,254 to 729,829 um2 on this core.
 
 ``tests/floorplan/stops_deep.sh`` shows the rule stopping on each bad case of
 the derivative: 400 rows of 4,723 sites (two sites off 3:2), 398 and 399 rows
 at run 91's area, 400 rows at the estimate of 705,000 um2 and 401 rows over
 the die goal. It also shows the floorplan check failing on a copy of the placed
-layout with 401 rows of 4,700 sites and on one with ``wch_valid`` beside bank
-7, and passing on the placed DEF itself.
+layout with release 1.9's die of 2,329.44 x 1,542.24 um (1.510:1) and on one
+with ``wch_valid`` beside bank 7, and passing on the placed DEF itself.
 
 Stack of banks
 --------------

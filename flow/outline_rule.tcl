@@ -12,6 +12,11 @@ namespace eval outline {
     # those sides; it overflowed at 15 um (run 11).
     variable margin_x [expr {47 * 0.48}]
     variable margin_y [expr {36 * 0.42}]
+    # a derivative's own margins, in sites and horizontal tracks
+    if {[info exists ::env(OUTLINE_MARGIN_SITES)]} {
+        set margin_x [expr {$::env(OUTLINE_MARGIN_SITES) * 0.48}]
+        set margin_y [expr {$::env(OUTLINE_MARGIN_TRACKS) * 0.42}]
+    }
     variable utilisation 56.0
     variable utilisation_tolerance 0.3
 }

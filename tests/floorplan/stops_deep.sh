@@ -14,13 +14,13 @@ mkdir -p "$work"
 status=0
 
 # name, rows, sites, cell area, its run, the check that must stop it (empty: must pass)
-STOPS_MACRO=$macro STOPS_LIMITS=signoff/dsf_deep.limits.toml STOPS_CASES='
+OUTLINE_MARGIN_SITES=55 OUTLINE_MARGIN_TRACKS=42 STOPS_MACRO=$macro STOPS_LIMITS=signoff/dsf_deep.limits.toml STOPS_CASES='
     {"planned core" 400 4725 724777.0 "run 91" ""}
     {"aspect off by two sites" 400 4723 724777.0 "run 91" "off 3:2"}
     {"398 rows at 3:2" 398 4701 724777.0 "run 91" "utilisation"}
     {"399 rows at 3:2" 399 4713 724777.0 "run 91" "utilisation"}
     {"the estimate ahead of the trial" 400 4725 705000.0 "estimate" "utilisation"}
-    {"die over the goal" 402 4749 735000.0 "a larger trial" "over the goal"}
+    {"die over the goal" 401 4737 724777.0 "run 91" "over the goal"}
 ' tclsh tests/floorplan/outline_stops.tcl || status=1
 
 if [ ! -f "$placed" ]; then
