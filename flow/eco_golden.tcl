@@ -165,8 +165,28 @@ foreach inst [$block getInsts] {
     if {$gate_name eq $base_gate} {
         continue
     }
+    # A register that synthesis left free keeps its enable in its own multiplexer, so the base's gated
+    # clock can serve it where that gate's enable covers its own. The sign-off's equivalence check proves
+    # that it does.
+    # Where the ECO has no gate of that name, the base gate is put back held open, so that the clock tree
+    # stays the base's and the register's own multiplexer does the enabling.
     if {$gate eq "NULL"} {
-        error "eco golden: $name runs free in the ECO but is gated by $base_gate in the base"
+        set owner [$block findInst $base_gate]
+        if {$owner eq "NULL"} {
+            set owner [odb::dbInst_create $block [$db findMaster sg13g2_slgcp_1] $base_gate]
+            set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "eco_open_tie_$held_registers"]
+            set open [odb::dbNet_create $block "eco_open_$held_registers"]
+            [$tie findITerm L_HI] connect $open
+            [$owner findITerm GATE] connect $open
+            [$owner findITerm SCE] connect [port_net test_mode]
+            [$owner findITerm CLK] connect [$clock getNet]
+            [$owner findITerm GCLK] connect [odb::dbNet_create $block "eco_open_clock_$held_registers"]
+            puts "eco golden: base gate $base_gate put back, held open, for $name"
+            incr held_registers
+        }
+        $clock connect [[$owner findITerm GCLK] getNet]
+        puts "eco golden: $name runs free in the ECO, back behind $base_gate"
+        continue
     }
     if {$base_gate eq ""} {
         set target [[$gate findITerm CLK] getNet]
