@@ -9,636 +9,636 @@ extra_rules = false
 # feed points below are written by flow/power_sources.py from the final DEF
 [power]
 sources.VDD = [
-    ["TopMetal1", 82.12, 37.50],
-    ["TopMetal1", 82.12, 187.50],
-    ["TopMetal1", 82.12, 337.50],
-    ["TopMetal1", 82.12, 487.50],
-    ["TopMetal1", 82.12, 637.50],
-    ["TopMetal1", 82.12, 787.50],
-    ["TopMetal1", 82.12, 937.50],
-    ["TopMetal1", 82.12, 1087.50],
-    ["TopMetal1", 82.12, 1237.50],
-    ["TopMetal1", 82.12, 1387.50],
-    ["TopMetal1", 82.12, 1537.50],
-    ["TopMetal1", 157.72, 37.50],
-    ["TopMetal1", 157.72, 187.50],
-    ["TopMetal1", 157.72, 337.50],
-    ["TopMetal1", 157.72, 487.50],
-    ["TopMetal1", 157.72, 637.50],
-    ["TopMetal1", 157.72, 787.50],
-    ["TopMetal1", 157.72, 937.50],
-    ["TopMetal1", 157.72, 1087.50],
-    ["TopMetal1", 157.72, 1237.50],
-    ["TopMetal1", 157.72, 1387.50],
-    ["TopMetal1", 157.72, 1537.50],
-    ["TopMetal1", 233.32, 37.50],
-    ["TopMetal1", 233.32, 187.50],
-    ["TopMetal1", 233.32, 337.50],
-    ["TopMetal1", 233.32, 487.50],
-    ["TopMetal1", 233.32, 637.50],
-    ["TopMetal1", 233.32, 787.50],
-    ["TopMetal1", 233.32, 937.50],
-    ["TopMetal1", 233.32, 1087.50],
-    ["TopMetal1", 233.32, 1237.50],
-    ["TopMetal1", 233.32, 1387.50],
-    ["TopMetal1", 233.32, 1537.50],
-    ["TopMetal1", 308.92, 37.50],
-    ["TopMetal1", 308.92, 187.50],
-    ["TopMetal1", 308.92, 337.50],
-    ["TopMetal1", 308.92, 487.50],
-    ["TopMetal1", 308.92, 637.50],
-    ["TopMetal1", 308.92, 787.50],
-    ["TopMetal1", 308.92, 937.50],
-    ["TopMetal1", 308.92, 1087.50],
-    ["TopMetal1", 308.92, 1237.50],
-    ["TopMetal1", 308.92, 1387.50],
-    ["TopMetal1", 308.92, 1537.50],
-    ["TopMetal1", 384.52, 37.50],
-    ["TopMetal1", 384.52, 187.50],
-    ["TopMetal1", 384.52, 337.50],
-    ["TopMetal1", 384.52, 487.50],
-    ["TopMetal1", 384.52, 637.50],
-    ["TopMetal1", 384.52, 787.50],
-    ["TopMetal1", 384.52, 937.50],
-    ["TopMetal1", 384.52, 1087.50],
-    ["TopMetal1", 384.52, 1237.50],
-    ["TopMetal1", 384.52, 1387.50],
-    ["TopMetal1", 384.52, 1537.50],
-    ["TopMetal1", 460.12, 37.50],
-    ["TopMetal1", 460.12, 187.50],
-    ["TopMetal1", 460.12, 337.50],
-    ["TopMetal1", 460.12, 487.50],
-    ["TopMetal1", 460.12, 637.50],
-    ["TopMetal1", 460.12, 787.50],
-    ["TopMetal1", 460.12, 937.50],
-    ["TopMetal1", 460.12, 1087.50],
-    ["TopMetal1", 460.12, 1237.50],
-    ["TopMetal1", 460.12, 1387.50],
-    ["TopMetal1", 460.12, 1537.50],
-    ["TopMetal1", 535.72, 37.50],
-    ["TopMetal1", 535.72, 187.50],
-    ["TopMetal1", 535.72, 337.50],
-    ["TopMetal1", 535.72, 487.50],
-    ["TopMetal1", 535.72, 637.50],
-    ["TopMetal1", 535.72, 787.50],
-    ["TopMetal1", 535.72, 937.50],
-    ["TopMetal1", 535.72, 1087.50],
-    ["TopMetal1", 535.72, 1237.50],
-    ["TopMetal1", 535.72, 1387.50],
-    ["TopMetal1", 535.72, 1537.50],
-    ["TopMetal1", 611.32, 37.50],
-    ["TopMetal1", 611.32, 187.50],
-    ["TopMetal1", 611.32, 337.50],
-    ["TopMetal1", 611.32, 487.50],
-    ["TopMetal1", 611.32, 637.50],
-    ["TopMetal1", 611.32, 787.50],
-    ["TopMetal1", 611.32, 937.50],
-    ["TopMetal1", 611.32, 1087.50],
-    ["TopMetal1", 611.32, 1237.50],
-    ["TopMetal1", 611.32, 1387.50],
-    ["TopMetal1", 611.32, 1537.50],
-    ["TopMetal1", 686.92, 37.50],
-    ["TopMetal1", 686.92, 187.50],
-    ["TopMetal1", 686.92, 337.50],
-    ["TopMetal1", 686.92, 487.50],
-    ["TopMetal1", 686.92, 637.50],
-    ["TopMetal1", 686.92, 787.50],
-    ["TopMetal1", 686.92, 937.50],
-    ["TopMetal1", 686.92, 1087.50],
-    ["TopMetal1", 686.92, 1237.50],
-    ["TopMetal1", 686.92, 1387.50],
-    ["TopMetal1", 686.92, 1537.50],
-    ["TopMetal1", 762.52, 37.50],
-    ["TopMetal1", 762.52, 187.50],
-    ["TopMetal1", 762.52, 337.50],
-    ["TopMetal1", 762.52, 487.50],
-    ["TopMetal1", 762.52, 637.50],
-    ["TopMetal1", 762.52, 787.50],
-    ["TopMetal1", 762.52, 937.50],
-    ["TopMetal1", 762.52, 1087.50],
-    ["TopMetal1", 762.52, 1237.50],
-    ["TopMetal1", 762.52, 1387.50],
-    ["TopMetal1", 762.52, 1537.50],
-    ["TopMetal1", 838.12, 37.50],
-    ["TopMetal1", 838.12, 187.50],
-    ["TopMetal1", 838.12, 337.50],
-    ["TopMetal1", 838.12, 487.50],
-    ["TopMetal1", 838.12, 637.50],
-    ["TopMetal1", 838.12, 787.50],
-    ["TopMetal1", 838.12, 937.50],
-    ["TopMetal1", 838.12, 1087.50],
-    ["TopMetal1", 838.12, 1237.50],
-    ["TopMetal1", 838.12, 1387.50],
-    ["TopMetal1", 838.12, 1537.50],
-    ["TopMetal1", 913.72, 37.50],
-    ["TopMetal1", 913.72, 187.50],
-    ["TopMetal1", 913.72, 337.50],
-    ["TopMetal1", 913.72, 487.50],
-    ["TopMetal1", 913.72, 637.50],
-    ["TopMetal1", 913.72, 787.50],
-    ["TopMetal1", 913.72, 937.50],
-    ["TopMetal1", 913.72, 1087.50],
-    ["TopMetal1", 913.72, 1237.50],
-    ["TopMetal1", 913.72, 1387.50],
-    ["TopMetal1", 913.72, 1537.50],
-    ["TopMetal1", 989.32, 37.50],
-    ["TopMetal1", 989.32, 187.50],
-    ["TopMetal1", 989.32, 337.50],
-    ["TopMetal1", 989.32, 487.50],
-    ["TopMetal1", 989.32, 637.50],
-    ["TopMetal1", 989.32, 787.50],
-    ["TopMetal1", 989.32, 937.50],
-    ["TopMetal1", 989.32, 1087.50],
-    ["TopMetal1", 989.32, 1237.50],
-    ["TopMetal1", 989.32, 1387.50],
-    ["TopMetal1", 989.32, 1537.50],
-    ["TopMetal1", 1064.92, 37.50],
-    ["TopMetal1", 1064.92, 187.50],
-    ["TopMetal1", 1064.92, 337.50],
-    ["TopMetal1", 1064.92, 487.50],
-    ["TopMetal1", 1064.92, 637.50],
-    ["TopMetal1", 1064.92, 787.50],
-    ["TopMetal1", 1064.92, 937.50],
-    ["TopMetal1", 1064.92, 1087.50],
-    ["TopMetal1", 1064.92, 1237.50],
-    ["TopMetal1", 1064.92, 1387.50],
-    ["TopMetal1", 1064.92, 1537.50],
-    ["TopMetal1", 1140.52, 37.50],
-    ["TopMetal1", 1140.52, 187.50],
-    ["TopMetal1", 1140.52, 337.50],
-    ["TopMetal1", 1140.52, 487.50],
-    ["TopMetal1", 1140.52, 637.50],
-    ["TopMetal1", 1140.52, 787.50],
-    ["TopMetal1", 1140.52, 937.50],
-    ["TopMetal1", 1140.52, 1087.50],
-    ["TopMetal1", 1140.52, 1237.50],
-    ["TopMetal1", 1140.52, 1387.50],
-    ["TopMetal1", 1140.52, 1537.50],
-    ["TopMetal1", 1216.12, 37.50],
-    ["TopMetal1", 1216.12, 187.50],
-    ["TopMetal1", 1216.12, 337.50],
-    ["TopMetal1", 1216.12, 487.50],
-    ["TopMetal1", 1216.12, 637.50],
-    ["TopMetal1", 1216.12, 787.50],
-    ["TopMetal1", 1216.12, 937.50],
-    ["TopMetal1", 1216.12, 1087.50],
-    ["TopMetal1", 1216.12, 1237.50],
-    ["TopMetal1", 1216.12, 1387.50],
-    ["TopMetal1", 1216.12, 1537.50],
-    ["TopMetal1", 1291.72, 37.50],
-    ["TopMetal1", 1291.72, 187.50],
-    ["TopMetal1", 1291.72, 337.50],
-    ["TopMetal1", 1291.72, 487.50],
-    ["TopMetal1", 1291.72, 637.50],
-    ["TopMetal1", 1291.72, 787.50],
-    ["TopMetal1", 1291.72, 937.50],
-    ["TopMetal1", 1291.72, 1087.50],
-    ["TopMetal1", 1291.72, 1237.50],
-    ["TopMetal1", 1291.72, 1387.50],
-    ["TopMetal1", 1291.72, 1537.50],
-    ["TopMetal1", 1367.32, 37.50],
-    ["TopMetal1", 1367.32, 187.50],
-    ["TopMetal1", 1367.32, 337.50],
-    ["TopMetal1", 1367.32, 487.50],
-    ["TopMetal1", 1367.32, 637.50],
-    ["TopMetal1", 1367.32, 787.50],
-    ["TopMetal1", 1367.32, 937.50],
-    ["TopMetal1", 1367.32, 1087.50],
-    ["TopMetal1", 1367.32, 1237.50],
-    ["TopMetal1", 1367.32, 1387.50],
-    ["TopMetal1", 1367.32, 1537.50],
-    ["TopMetal1", 1442.92, 37.50],
-    ["TopMetal1", 1442.92, 187.50],
-    ["TopMetal1", 1442.92, 337.50],
-    ["TopMetal1", 1442.92, 487.50],
-    ["TopMetal1", 1442.92, 637.50],
-    ["TopMetal1", 1442.92, 787.50],
-    ["TopMetal1", 1442.92, 937.50],
-    ["TopMetal1", 1442.92, 1087.50],
-    ["TopMetal1", 1442.92, 1237.50],
-    ["TopMetal1", 1442.92, 1387.50],
-    ["TopMetal1", 1442.92, 1537.50],
-    ["TopMetal1", 1518.52, 37.50],
-    ["TopMetal1", 1518.52, 187.50],
-    ["TopMetal1", 1518.52, 337.50],
-    ["TopMetal1", 1518.52, 487.50],
-    ["TopMetal1", 1518.52, 637.50],
-    ["TopMetal1", 1518.52, 787.50],
-    ["TopMetal1", 1518.52, 937.50],
-    ["TopMetal1", 1518.52, 1087.50],
-    ["TopMetal1", 1518.52, 1237.50],
-    ["TopMetal1", 1518.52, 1387.50],
-    ["TopMetal1", 1518.52, 1537.50],
-    ["TopMetal1", 1594.12, 37.50],
-    ["TopMetal1", 1594.12, 187.50],
-    ["TopMetal1", 1594.12, 337.50],
-    ["TopMetal1", 1594.12, 487.50],
-    ["TopMetal1", 1594.12, 637.50],
-    ["TopMetal1", 1594.12, 787.50],
-    ["TopMetal1", 1594.12, 937.50],
-    ["TopMetal1", 1594.12, 1087.50],
-    ["TopMetal1", 1594.12, 1237.50],
-    ["TopMetal1", 1594.12, 1387.50],
-    ["TopMetal1", 1594.12, 1537.50],
-    ["TopMetal1", 1669.72, 37.50],
-    ["TopMetal1", 1669.72, 187.50],
-    ["TopMetal1", 1669.72, 337.50],
-    ["TopMetal1", 1669.72, 487.50],
-    ["TopMetal1", 1669.72, 637.50],
-    ["TopMetal1", 1669.72, 787.50],
-    ["TopMetal1", 1669.72, 937.50],
-    ["TopMetal1", 1669.72, 1087.50],
-    ["TopMetal1", 1669.72, 1237.50],
-    ["TopMetal1", 1669.72, 1387.50],
-    ["TopMetal1", 1669.72, 1537.50],
-    ["TopMetal1", 1745.32, 37.50],
-    ["TopMetal1", 1745.32, 187.50],
-    ["TopMetal1", 1745.32, 337.50],
-    ["TopMetal1", 1745.32, 487.50],
-    ["TopMetal1", 1745.32, 637.50],
-    ["TopMetal1", 1745.32, 787.50],
-    ["TopMetal1", 1745.32, 937.50],
-    ["TopMetal1", 1745.32, 1087.50],
-    ["TopMetal1", 1745.32, 1237.50],
-    ["TopMetal1", 1745.32, 1387.50],
-    ["TopMetal1", 1745.32, 1537.50],
-    ["TopMetal1", 1820.92, 37.50],
-    ["TopMetal1", 1820.92, 187.50],
-    ["TopMetal1", 1820.92, 337.50],
-    ["TopMetal1", 1820.92, 487.50],
-    ["TopMetal1", 1820.92, 637.50],
-    ["TopMetal1", 1820.92, 787.50],
-    ["TopMetal1", 1820.92, 937.50],
-    ["TopMetal1", 1820.92, 1087.50],
-    ["TopMetal1", 1820.92, 1237.50],
-    ["TopMetal1", 1820.92, 1387.50],
-    ["TopMetal1", 1820.92, 1537.50],
-    ["TopMetal1", 1896.52, 37.50],
-    ["TopMetal1", 1896.52, 187.50],
-    ["TopMetal1", 1896.52, 337.50],
-    ["TopMetal1", 1896.52, 487.50],
-    ["TopMetal1", 1896.52, 637.50],
-    ["TopMetal1", 1896.52, 787.50],
-    ["TopMetal1", 1896.52, 937.50],
-    ["TopMetal1", 1896.52, 1087.50],
-    ["TopMetal1", 1896.52, 1237.50],
-    ["TopMetal1", 1896.52, 1387.50],
-    ["TopMetal1", 1896.52, 1537.50],
-    ["TopMetal1", 1972.12, 37.50],
-    ["TopMetal1", 1972.12, 187.50],
-    ["TopMetal1", 1972.12, 337.50],
-    ["TopMetal1", 1972.12, 487.50],
-    ["TopMetal1", 1972.12, 637.50],
-    ["TopMetal1", 1972.12, 787.50],
-    ["TopMetal1", 1972.12, 937.50],
-    ["TopMetal1", 1972.12, 1087.50],
-    ["TopMetal1", 1972.12, 1237.50],
-    ["TopMetal1", 1972.12, 1387.50],
-    ["TopMetal1", 1972.12, 1537.50],
-    ["TopMetal1", 2047.72, 37.50],
-    ["TopMetal1", 2047.72, 187.50],
-    ["TopMetal1", 2047.72, 337.50],
-    ["TopMetal1", 2047.72, 487.50],
-    ["TopMetal1", 2047.72, 637.50],
-    ["TopMetal1", 2047.72, 787.50],
-    ["TopMetal1", 2047.72, 937.50],
-    ["TopMetal1", 2047.72, 1087.50],
-    ["TopMetal1", 2047.72, 1237.50],
-    ["TopMetal1", 2047.72, 1387.50],
-    ["TopMetal1", 2047.72, 1537.50],
-    ["TopMetal1", 2123.32, 37.50],
-    ["TopMetal1", 2123.32, 187.50],
-    ["TopMetal1", 2123.32, 337.50],
-    ["TopMetal1", 2123.32, 487.50],
-    ["TopMetal1", 2123.32, 637.50],
-    ["TopMetal1", 2123.32, 787.50],
-    ["TopMetal1", 2123.32, 937.50],
-    ["TopMetal1", 2123.32, 1087.50],
-    ["TopMetal1", 2123.32, 1237.50],
-    ["TopMetal1", 2123.32, 1387.50],
-    ["TopMetal1", 2123.32, 1537.50],
-    ["TopMetal1", 2198.92, 37.50],
-    ["TopMetal1", 2198.92, 187.50],
-    ["TopMetal1", 2198.92, 337.50],
-    ["TopMetal1", 2198.92, 487.50],
-    ["TopMetal1", 2198.92, 637.50],
-    ["TopMetal1", 2198.92, 787.50],
-    ["TopMetal1", 2198.92, 937.50],
-    ["TopMetal1", 2198.92, 1087.50],
-    ["TopMetal1", 2198.92, 1237.50],
-    ["TopMetal1", 2198.92, 1387.50],
-    ["TopMetal1", 2198.92, 1537.50],
-    ["TopMetal1", 2274.52, 37.50],
-    ["TopMetal1", 2274.52, 187.50],
-    ["TopMetal1", 2274.52, 337.50],
-    ["TopMetal1", 2274.52, 487.50],
-    ["TopMetal1", 2274.52, 637.50],
-    ["TopMetal1", 2274.52, 787.50],
-    ["TopMetal1", 2274.52, 937.50],
-    ["TopMetal1", 2274.52, 1087.50],
-    ["TopMetal1", 2274.52, 1237.50],
-    ["TopMetal1", 2274.52, 1387.50],
-    ["TopMetal1", 2274.52, 1537.50],
+    ["TopMetal1", 77.80, 37.50],
+    ["TopMetal1", 77.80, 187.50],
+    ["TopMetal1", 77.80, 337.50],
+    ["TopMetal1", 77.80, 487.50],
+    ["TopMetal1", 77.80, 637.50],
+    ["TopMetal1", 77.80, 787.50],
+    ["TopMetal1", 77.80, 937.50],
+    ["TopMetal1", 77.80, 1087.50],
+    ["TopMetal1", 77.80, 1237.50],
+    ["TopMetal1", 77.80, 1387.50],
+    ["TopMetal1", 77.80, 1537.50],
+    ["TopMetal1", 153.40, 37.50],
+    ["TopMetal1", 153.40, 187.50],
+    ["TopMetal1", 153.40, 337.50],
+    ["TopMetal1", 153.40, 487.50],
+    ["TopMetal1", 153.40, 637.50],
+    ["TopMetal1", 153.40, 787.50],
+    ["TopMetal1", 153.40, 937.50],
+    ["TopMetal1", 153.40, 1087.50],
+    ["TopMetal1", 153.40, 1237.50],
+    ["TopMetal1", 153.40, 1387.50],
+    ["TopMetal1", 153.40, 1537.50],
+    ["TopMetal1", 229.00, 37.50],
+    ["TopMetal1", 229.00, 187.50],
+    ["TopMetal1", 229.00, 337.50],
+    ["TopMetal1", 229.00, 487.50],
+    ["TopMetal1", 229.00, 637.50],
+    ["TopMetal1", 229.00, 787.50],
+    ["TopMetal1", 229.00, 937.50],
+    ["TopMetal1", 229.00, 1087.50],
+    ["TopMetal1", 229.00, 1237.50],
+    ["TopMetal1", 229.00, 1387.50],
+    ["TopMetal1", 229.00, 1537.50],
+    ["TopMetal1", 304.60, 37.50],
+    ["TopMetal1", 304.60, 187.50],
+    ["TopMetal1", 304.60, 337.50],
+    ["TopMetal1", 304.60, 487.50],
+    ["TopMetal1", 304.60, 637.50],
+    ["TopMetal1", 304.60, 787.50],
+    ["TopMetal1", 304.60, 937.50],
+    ["TopMetal1", 304.60, 1087.50],
+    ["TopMetal1", 304.60, 1237.50],
+    ["TopMetal1", 304.60, 1387.50],
+    ["TopMetal1", 304.60, 1537.50],
+    ["TopMetal1", 380.20, 37.50],
+    ["TopMetal1", 380.20, 187.50],
+    ["TopMetal1", 380.20, 337.50],
+    ["TopMetal1", 380.20, 487.50],
+    ["TopMetal1", 380.20, 637.50],
+    ["TopMetal1", 380.20, 787.50],
+    ["TopMetal1", 380.20, 937.50],
+    ["TopMetal1", 380.20, 1087.50],
+    ["TopMetal1", 380.20, 1237.50],
+    ["TopMetal1", 380.20, 1387.50],
+    ["TopMetal1", 380.20, 1537.50],
+    ["TopMetal1", 455.80, 37.50],
+    ["TopMetal1", 455.80, 187.50],
+    ["TopMetal1", 455.80, 337.50],
+    ["TopMetal1", 455.80, 487.50],
+    ["TopMetal1", 455.80, 637.50],
+    ["TopMetal1", 455.80, 787.50],
+    ["TopMetal1", 455.80, 937.50],
+    ["TopMetal1", 455.80, 1087.50],
+    ["TopMetal1", 455.80, 1237.50],
+    ["TopMetal1", 455.80, 1387.50],
+    ["TopMetal1", 455.80, 1537.50],
+    ["TopMetal1", 531.40, 37.50],
+    ["TopMetal1", 531.40, 187.50],
+    ["TopMetal1", 531.40, 337.50],
+    ["TopMetal1", 531.40, 487.50],
+    ["TopMetal1", 531.40, 637.50],
+    ["TopMetal1", 531.40, 787.50],
+    ["TopMetal1", 531.40, 937.50],
+    ["TopMetal1", 531.40, 1087.50],
+    ["TopMetal1", 531.40, 1237.50],
+    ["TopMetal1", 531.40, 1387.50],
+    ["TopMetal1", 531.40, 1537.50],
+    ["TopMetal1", 607.00, 37.50],
+    ["TopMetal1", 607.00, 187.50],
+    ["TopMetal1", 607.00, 337.50],
+    ["TopMetal1", 607.00, 487.50],
+    ["TopMetal1", 607.00, 637.50],
+    ["TopMetal1", 607.00, 787.50],
+    ["TopMetal1", 607.00, 937.50],
+    ["TopMetal1", 607.00, 1087.50],
+    ["TopMetal1", 607.00, 1237.50],
+    ["TopMetal1", 607.00, 1387.50],
+    ["TopMetal1", 607.00, 1537.50],
+    ["TopMetal1", 682.60, 37.50],
+    ["TopMetal1", 682.60, 187.50],
+    ["TopMetal1", 682.60, 337.50],
+    ["TopMetal1", 682.60, 487.50],
+    ["TopMetal1", 682.60, 637.50],
+    ["TopMetal1", 682.60, 787.50],
+    ["TopMetal1", 682.60, 937.50],
+    ["TopMetal1", 682.60, 1087.50],
+    ["TopMetal1", 682.60, 1237.50],
+    ["TopMetal1", 682.60, 1387.50],
+    ["TopMetal1", 682.60, 1537.50],
+    ["TopMetal1", 758.20, 37.50],
+    ["TopMetal1", 758.20, 187.50],
+    ["TopMetal1", 758.20, 337.50],
+    ["TopMetal1", 758.20, 487.50],
+    ["TopMetal1", 758.20, 637.50],
+    ["TopMetal1", 758.20, 787.50],
+    ["TopMetal1", 758.20, 937.50],
+    ["TopMetal1", 758.20, 1087.50],
+    ["TopMetal1", 758.20, 1237.50],
+    ["TopMetal1", 758.20, 1387.50],
+    ["TopMetal1", 758.20, 1537.50],
+    ["TopMetal1", 833.80, 37.50],
+    ["TopMetal1", 833.80, 187.50],
+    ["TopMetal1", 833.80, 337.50],
+    ["TopMetal1", 833.80, 487.50],
+    ["TopMetal1", 833.80, 637.50],
+    ["TopMetal1", 833.80, 787.50],
+    ["TopMetal1", 833.80, 937.50],
+    ["TopMetal1", 833.80, 1087.50],
+    ["TopMetal1", 833.80, 1237.50],
+    ["TopMetal1", 833.80, 1387.50],
+    ["TopMetal1", 833.80, 1537.50],
+    ["TopMetal1", 909.40, 37.50],
+    ["TopMetal1", 909.40, 187.50],
+    ["TopMetal1", 909.40, 337.50],
+    ["TopMetal1", 909.40, 487.50],
+    ["TopMetal1", 909.40, 637.50],
+    ["TopMetal1", 909.40, 787.50],
+    ["TopMetal1", 909.40, 937.50],
+    ["TopMetal1", 909.40, 1087.50],
+    ["TopMetal1", 909.40, 1237.50],
+    ["TopMetal1", 909.40, 1387.50],
+    ["TopMetal1", 909.40, 1537.50],
+    ["TopMetal1", 985.00, 37.50],
+    ["TopMetal1", 985.00, 187.50],
+    ["TopMetal1", 985.00, 337.50],
+    ["TopMetal1", 985.00, 487.50],
+    ["TopMetal1", 985.00, 637.50],
+    ["TopMetal1", 985.00, 787.50],
+    ["TopMetal1", 985.00, 937.50],
+    ["TopMetal1", 985.00, 1087.50],
+    ["TopMetal1", 985.00, 1237.50],
+    ["TopMetal1", 985.00, 1387.50],
+    ["TopMetal1", 985.00, 1537.50],
+    ["TopMetal1", 1060.60, 37.50],
+    ["TopMetal1", 1060.60, 187.50],
+    ["TopMetal1", 1060.60, 337.50],
+    ["TopMetal1", 1060.60, 487.50],
+    ["TopMetal1", 1060.60, 637.50],
+    ["TopMetal1", 1060.60, 787.50],
+    ["TopMetal1", 1060.60, 937.50],
+    ["TopMetal1", 1060.60, 1087.50],
+    ["TopMetal1", 1060.60, 1237.50],
+    ["TopMetal1", 1060.60, 1387.50],
+    ["TopMetal1", 1060.60, 1537.50],
+    ["TopMetal1", 1136.20, 37.50],
+    ["TopMetal1", 1136.20, 187.50],
+    ["TopMetal1", 1136.20, 337.50],
+    ["TopMetal1", 1136.20, 487.50],
+    ["TopMetal1", 1136.20, 637.50],
+    ["TopMetal1", 1136.20, 787.50],
+    ["TopMetal1", 1136.20, 937.50],
+    ["TopMetal1", 1136.20, 1087.50],
+    ["TopMetal1", 1136.20, 1237.50],
+    ["TopMetal1", 1136.20, 1387.50],
+    ["TopMetal1", 1136.20, 1537.50],
+    ["TopMetal1", 1211.80, 37.50],
+    ["TopMetal1", 1211.80, 187.50],
+    ["TopMetal1", 1211.80, 337.50],
+    ["TopMetal1", 1211.80, 487.50],
+    ["TopMetal1", 1211.80, 637.50],
+    ["TopMetal1", 1211.80, 787.50],
+    ["TopMetal1", 1211.80, 937.50],
+    ["TopMetal1", 1211.80, 1087.50],
+    ["TopMetal1", 1211.80, 1237.50],
+    ["TopMetal1", 1211.80, 1387.50],
+    ["TopMetal1", 1211.80, 1537.50],
+    ["TopMetal1", 1287.40, 37.50],
+    ["TopMetal1", 1287.40, 187.50],
+    ["TopMetal1", 1287.40, 337.50],
+    ["TopMetal1", 1287.40, 487.50],
+    ["TopMetal1", 1287.40, 637.50],
+    ["TopMetal1", 1287.40, 787.50],
+    ["TopMetal1", 1287.40, 937.50],
+    ["TopMetal1", 1287.40, 1087.50],
+    ["TopMetal1", 1287.40, 1237.50],
+    ["TopMetal1", 1287.40, 1387.50],
+    ["TopMetal1", 1287.40, 1537.50],
+    ["TopMetal1", 1363.00, 37.50],
+    ["TopMetal1", 1363.00, 187.50],
+    ["TopMetal1", 1363.00, 337.50],
+    ["TopMetal1", 1363.00, 487.50],
+    ["TopMetal1", 1363.00, 637.50],
+    ["TopMetal1", 1363.00, 787.50],
+    ["TopMetal1", 1363.00, 937.50],
+    ["TopMetal1", 1363.00, 1087.50],
+    ["TopMetal1", 1363.00, 1237.50],
+    ["TopMetal1", 1363.00, 1387.50],
+    ["TopMetal1", 1363.00, 1537.50],
+    ["TopMetal1", 1438.60, 37.50],
+    ["TopMetal1", 1438.60, 187.50],
+    ["TopMetal1", 1438.60, 337.50],
+    ["TopMetal1", 1438.60, 487.50],
+    ["TopMetal1", 1438.60, 637.50],
+    ["TopMetal1", 1438.60, 787.50],
+    ["TopMetal1", 1438.60, 937.50],
+    ["TopMetal1", 1438.60, 1087.50],
+    ["TopMetal1", 1438.60, 1237.50],
+    ["TopMetal1", 1438.60, 1387.50],
+    ["TopMetal1", 1438.60, 1537.50],
+    ["TopMetal1", 1514.20, 37.50],
+    ["TopMetal1", 1514.20, 187.50],
+    ["TopMetal1", 1514.20, 337.50],
+    ["TopMetal1", 1514.20, 487.50],
+    ["TopMetal1", 1514.20, 637.50],
+    ["TopMetal1", 1514.20, 787.50],
+    ["TopMetal1", 1514.20, 937.50],
+    ["TopMetal1", 1514.20, 1087.50],
+    ["TopMetal1", 1514.20, 1237.50],
+    ["TopMetal1", 1514.20, 1387.50],
+    ["TopMetal1", 1514.20, 1537.50],
+    ["TopMetal1", 1589.80, 37.50],
+    ["TopMetal1", 1589.80, 187.50],
+    ["TopMetal1", 1589.80, 337.50],
+    ["TopMetal1", 1589.80, 487.50],
+    ["TopMetal1", 1589.80, 637.50],
+    ["TopMetal1", 1589.80, 787.50],
+    ["TopMetal1", 1589.80, 937.50],
+    ["TopMetal1", 1589.80, 1087.50],
+    ["TopMetal1", 1589.80, 1237.50],
+    ["TopMetal1", 1589.80, 1387.50],
+    ["TopMetal1", 1589.80, 1537.50],
+    ["TopMetal1", 1665.40, 37.50],
+    ["TopMetal1", 1665.40, 187.50],
+    ["TopMetal1", 1665.40, 337.50],
+    ["TopMetal1", 1665.40, 487.50],
+    ["TopMetal1", 1665.40, 637.50],
+    ["TopMetal1", 1665.40, 787.50],
+    ["TopMetal1", 1665.40, 937.50],
+    ["TopMetal1", 1665.40, 1087.50],
+    ["TopMetal1", 1665.40, 1237.50],
+    ["TopMetal1", 1665.40, 1387.50],
+    ["TopMetal1", 1665.40, 1537.50],
+    ["TopMetal1", 1741.00, 37.50],
+    ["TopMetal1", 1741.00, 187.50],
+    ["TopMetal1", 1741.00, 337.50],
+    ["TopMetal1", 1741.00, 487.50],
+    ["TopMetal1", 1741.00, 637.50],
+    ["TopMetal1", 1741.00, 787.50],
+    ["TopMetal1", 1741.00, 937.50],
+    ["TopMetal1", 1741.00, 1087.50],
+    ["TopMetal1", 1741.00, 1237.50],
+    ["TopMetal1", 1741.00, 1387.50],
+    ["TopMetal1", 1741.00, 1537.50],
+    ["TopMetal1", 1816.60, 37.50],
+    ["TopMetal1", 1816.60, 187.50],
+    ["TopMetal1", 1816.60, 337.50],
+    ["TopMetal1", 1816.60, 487.50],
+    ["TopMetal1", 1816.60, 637.50],
+    ["TopMetal1", 1816.60, 787.50],
+    ["TopMetal1", 1816.60, 937.50],
+    ["TopMetal1", 1816.60, 1087.50],
+    ["TopMetal1", 1816.60, 1237.50],
+    ["TopMetal1", 1816.60, 1387.50],
+    ["TopMetal1", 1816.60, 1537.50],
+    ["TopMetal1", 1892.20, 37.50],
+    ["TopMetal1", 1892.20, 187.50],
+    ["TopMetal1", 1892.20, 337.50],
+    ["TopMetal1", 1892.20, 487.50],
+    ["TopMetal1", 1892.20, 637.50],
+    ["TopMetal1", 1892.20, 787.50],
+    ["TopMetal1", 1892.20, 937.50],
+    ["TopMetal1", 1892.20, 1087.50],
+    ["TopMetal1", 1892.20, 1237.50],
+    ["TopMetal1", 1892.20, 1387.50],
+    ["TopMetal1", 1892.20, 1537.50],
+    ["TopMetal1", 1967.80, 37.50],
+    ["TopMetal1", 1967.80, 187.50],
+    ["TopMetal1", 1967.80, 337.50],
+    ["TopMetal1", 1967.80, 487.50],
+    ["TopMetal1", 1967.80, 637.50],
+    ["TopMetal1", 1967.80, 787.50],
+    ["TopMetal1", 1967.80, 937.50],
+    ["TopMetal1", 1967.80, 1087.50],
+    ["TopMetal1", 1967.80, 1237.50],
+    ["TopMetal1", 1967.80, 1387.50],
+    ["TopMetal1", 1967.80, 1537.50],
+    ["TopMetal1", 2043.40, 37.50],
+    ["TopMetal1", 2043.40, 187.50],
+    ["TopMetal1", 2043.40, 337.50],
+    ["TopMetal1", 2043.40, 487.50],
+    ["TopMetal1", 2043.40, 637.50],
+    ["TopMetal1", 2043.40, 787.50],
+    ["TopMetal1", 2043.40, 937.50],
+    ["TopMetal1", 2043.40, 1087.50],
+    ["TopMetal1", 2043.40, 1237.50],
+    ["TopMetal1", 2043.40, 1387.50],
+    ["TopMetal1", 2043.40, 1537.50],
+    ["TopMetal1", 2119.00, 37.50],
+    ["TopMetal1", 2119.00, 187.50],
+    ["TopMetal1", 2119.00, 337.50],
+    ["TopMetal1", 2119.00, 487.50],
+    ["TopMetal1", 2119.00, 637.50],
+    ["TopMetal1", 2119.00, 787.50],
+    ["TopMetal1", 2119.00, 937.50],
+    ["TopMetal1", 2119.00, 1087.50],
+    ["TopMetal1", 2119.00, 1237.50],
+    ["TopMetal1", 2119.00, 1387.50],
+    ["TopMetal1", 2119.00, 1537.50],
+    ["TopMetal1", 2194.60, 37.50],
+    ["TopMetal1", 2194.60, 187.50],
+    ["TopMetal1", 2194.60, 337.50],
+    ["TopMetal1", 2194.60, 487.50],
+    ["TopMetal1", 2194.60, 637.50],
+    ["TopMetal1", 2194.60, 787.50],
+    ["TopMetal1", 2194.60, 937.50],
+    ["TopMetal1", 2194.60, 1087.50],
+    ["TopMetal1", 2194.60, 1237.50],
+    ["TopMetal1", 2194.60, 1387.50],
+    ["TopMetal1", 2194.60, 1537.50],
+    ["TopMetal1", 2270.20, 37.50],
+    ["TopMetal1", 2270.20, 187.50],
+    ["TopMetal1", 2270.20, 337.50],
+    ["TopMetal1", 2270.20, 487.50],
+    ["TopMetal1", 2270.20, 637.50],
+    ["TopMetal1", 2270.20, 787.50],
+    ["TopMetal1", 2270.20, 937.50],
+    ["TopMetal1", 2270.20, 1087.50],
+    ["TopMetal1", 2270.20, 1237.50],
+    ["TopMetal1", 2270.20, 1387.50],
+    ["TopMetal1", 2270.20, 1537.50],
 ]
 sources.VSS = [
-    ["TopMetal1", 44.32, 112.50],
-    ["TopMetal1", 44.32, 262.50],
-    ["TopMetal1", 44.32, 412.50],
-    ["TopMetal1", 44.32, 562.50],
-    ["TopMetal1", 44.32, 712.50],
-    ["TopMetal1", 44.32, 862.50],
-    ["TopMetal1", 44.32, 1012.50],
-    ["TopMetal1", 44.32, 1162.50],
-    ["TopMetal1", 44.32, 1312.50],
-    ["TopMetal1", 44.32, 1462.50],
-    ["TopMetal1", 119.92, 112.50],
-    ["TopMetal1", 119.92, 262.50],
-    ["TopMetal1", 119.92, 412.50],
-    ["TopMetal1", 119.92, 562.50],
-    ["TopMetal1", 119.92, 712.50],
-    ["TopMetal1", 119.92, 862.50],
-    ["TopMetal1", 119.92, 1012.50],
-    ["TopMetal1", 119.92, 1162.50],
-    ["TopMetal1", 119.92, 1312.50],
-    ["TopMetal1", 119.92, 1462.50],
-    ["TopMetal1", 195.52, 112.50],
-    ["TopMetal1", 195.52, 262.50],
-    ["TopMetal1", 195.52, 412.50],
-    ["TopMetal1", 195.52, 562.50],
-    ["TopMetal1", 195.52, 712.50],
-    ["TopMetal1", 195.52, 862.50],
-    ["TopMetal1", 195.52, 1012.50],
-    ["TopMetal1", 195.52, 1162.50],
-    ["TopMetal1", 195.52, 1312.50],
-    ["TopMetal1", 195.52, 1462.50],
-    ["TopMetal1", 271.12, 112.50],
-    ["TopMetal1", 271.12, 262.50],
-    ["TopMetal1", 271.12, 412.50],
-    ["TopMetal1", 271.12, 562.50],
-    ["TopMetal1", 271.12, 712.50],
-    ["TopMetal1", 271.12, 862.50],
-    ["TopMetal1", 271.12, 1012.50],
-    ["TopMetal1", 271.12, 1162.50],
-    ["TopMetal1", 271.12, 1312.50],
-    ["TopMetal1", 271.12, 1462.50],
-    ["TopMetal1", 346.72, 112.50],
-    ["TopMetal1", 346.72, 262.50],
-    ["TopMetal1", 346.72, 412.50],
-    ["TopMetal1", 346.72, 562.50],
-    ["TopMetal1", 346.72, 712.50],
-    ["TopMetal1", 346.72, 862.50],
-    ["TopMetal1", 346.72, 1012.50],
-    ["TopMetal1", 346.72, 1162.50],
-    ["TopMetal1", 346.72, 1312.50],
-    ["TopMetal1", 346.72, 1462.50],
-    ["TopMetal1", 422.32, 112.50],
-    ["TopMetal1", 422.32, 262.50],
-    ["TopMetal1", 422.32, 412.50],
-    ["TopMetal1", 422.32, 562.50],
-    ["TopMetal1", 422.32, 712.50],
-    ["TopMetal1", 422.32, 862.50],
-    ["TopMetal1", 422.32, 1012.50],
-    ["TopMetal1", 422.32, 1162.50],
-    ["TopMetal1", 422.32, 1312.50],
-    ["TopMetal1", 422.32, 1462.50],
-    ["TopMetal1", 497.92, 112.50],
-    ["TopMetal1", 497.92, 262.50],
-    ["TopMetal1", 497.92, 412.50],
-    ["TopMetal1", 497.92, 562.50],
-    ["TopMetal1", 497.92, 712.50],
-    ["TopMetal1", 497.92, 862.50],
-    ["TopMetal1", 497.92, 1012.50],
-    ["TopMetal1", 497.92, 1162.50],
-    ["TopMetal1", 497.92, 1312.50],
-    ["TopMetal1", 497.92, 1462.50],
-    ["TopMetal1", 573.52, 112.50],
-    ["TopMetal1", 573.52, 262.50],
-    ["TopMetal1", 573.52, 412.50],
-    ["TopMetal1", 573.52, 562.50],
-    ["TopMetal1", 573.52, 712.50],
-    ["TopMetal1", 573.52, 862.50],
-    ["TopMetal1", 573.52, 1012.50],
-    ["TopMetal1", 573.52, 1162.50],
-    ["TopMetal1", 573.52, 1312.50],
-    ["TopMetal1", 573.52, 1462.50],
-    ["TopMetal1", 649.12, 112.50],
-    ["TopMetal1", 649.12, 262.50],
-    ["TopMetal1", 649.12, 412.50],
-    ["TopMetal1", 649.12, 562.50],
-    ["TopMetal1", 649.12, 712.50],
-    ["TopMetal1", 649.12, 862.50],
-    ["TopMetal1", 649.12, 1012.50],
-    ["TopMetal1", 649.12, 1162.50],
-    ["TopMetal1", 649.12, 1312.50],
-    ["TopMetal1", 649.12, 1462.50],
-    ["TopMetal1", 724.72, 112.50],
-    ["TopMetal1", 724.72, 262.50],
-    ["TopMetal1", 724.72, 412.50],
-    ["TopMetal1", 724.72, 562.50],
-    ["TopMetal1", 724.72, 712.50],
-    ["TopMetal1", 724.72, 862.50],
-    ["TopMetal1", 724.72, 1012.50],
-    ["TopMetal1", 724.72, 1162.50],
-    ["TopMetal1", 724.72, 1312.50],
-    ["TopMetal1", 724.72, 1462.50],
-    ["TopMetal1", 800.32, 112.50],
-    ["TopMetal1", 800.32, 262.50],
-    ["TopMetal1", 800.32, 412.50],
-    ["TopMetal1", 800.32, 562.50],
-    ["TopMetal1", 800.32, 712.50],
-    ["TopMetal1", 800.32, 862.50],
-    ["TopMetal1", 800.32, 1012.50],
-    ["TopMetal1", 800.32, 1162.50],
-    ["TopMetal1", 800.32, 1312.50],
-    ["TopMetal1", 800.32, 1462.50],
-    ["TopMetal1", 875.92, 112.50],
-    ["TopMetal1", 875.92, 262.50],
-    ["TopMetal1", 875.92, 412.50],
-    ["TopMetal1", 875.92, 562.50],
-    ["TopMetal1", 875.92, 712.50],
-    ["TopMetal1", 875.92, 862.50],
-    ["TopMetal1", 875.92, 1012.50],
-    ["TopMetal1", 875.92, 1162.50],
-    ["TopMetal1", 875.92, 1312.50],
-    ["TopMetal1", 875.92, 1462.50],
-    ["TopMetal1", 951.52, 112.50],
-    ["TopMetal1", 951.52, 262.50],
-    ["TopMetal1", 951.52, 412.50],
-    ["TopMetal1", 951.52, 562.50],
-    ["TopMetal1", 951.52, 712.50],
-    ["TopMetal1", 951.52, 862.50],
-    ["TopMetal1", 951.52, 1012.50],
-    ["TopMetal1", 951.52, 1162.50],
-    ["TopMetal1", 951.52, 1312.50],
-    ["TopMetal1", 951.52, 1462.50],
-    ["TopMetal1", 1027.12, 112.50],
-    ["TopMetal1", 1027.12, 262.50],
-    ["TopMetal1", 1027.12, 412.50],
-    ["TopMetal1", 1027.12, 562.50],
-    ["TopMetal1", 1027.12, 712.50],
-    ["TopMetal1", 1027.12, 862.50],
-    ["TopMetal1", 1027.12, 1012.50],
-    ["TopMetal1", 1027.12, 1162.50],
-    ["TopMetal1", 1027.12, 1312.50],
-    ["TopMetal1", 1027.12, 1462.50],
-    ["TopMetal1", 1102.72, 112.50],
-    ["TopMetal1", 1102.72, 262.50],
-    ["TopMetal1", 1102.72, 412.50],
-    ["TopMetal1", 1102.72, 562.50],
-    ["TopMetal1", 1102.72, 712.50],
-    ["TopMetal1", 1102.72, 862.50],
-    ["TopMetal1", 1102.72, 1012.50],
-    ["TopMetal1", 1102.72, 1162.50],
-    ["TopMetal1", 1102.72, 1312.50],
-    ["TopMetal1", 1102.72, 1462.50],
-    ["TopMetal1", 1178.32, 112.50],
-    ["TopMetal1", 1178.32, 262.50],
-    ["TopMetal1", 1178.32, 412.50],
-    ["TopMetal1", 1178.32, 562.50],
-    ["TopMetal1", 1178.32, 712.50],
-    ["TopMetal1", 1178.32, 862.50],
-    ["TopMetal1", 1178.32, 1012.50],
-    ["TopMetal1", 1178.32, 1162.50],
-    ["TopMetal1", 1178.32, 1312.50],
-    ["TopMetal1", 1178.32, 1462.50],
-    ["TopMetal1", 1253.92, 112.50],
-    ["TopMetal1", 1253.92, 262.50],
-    ["TopMetal1", 1253.92, 412.50],
-    ["TopMetal1", 1253.92, 562.50],
-    ["TopMetal1", 1253.92, 712.50],
-    ["TopMetal1", 1253.92, 862.50],
-    ["TopMetal1", 1253.92, 1012.50],
-    ["TopMetal1", 1253.92, 1162.50],
-    ["TopMetal1", 1253.92, 1312.50],
-    ["TopMetal1", 1253.92, 1462.50],
-    ["TopMetal1", 1329.52, 112.50],
-    ["TopMetal1", 1329.52, 262.50],
-    ["TopMetal1", 1329.52, 412.50],
-    ["TopMetal1", 1329.52, 562.50],
-    ["TopMetal1", 1329.52, 712.50],
-    ["TopMetal1", 1329.52, 862.50],
-    ["TopMetal1", 1329.52, 1012.50],
-    ["TopMetal1", 1329.52, 1162.50],
-    ["TopMetal1", 1329.52, 1312.50],
-    ["TopMetal1", 1329.52, 1462.50],
-    ["TopMetal1", 1405.12, 112.50],
-    ["TopMetal1", 1405.12, 262.50],
-    ["TopMetal1", 1405.12, 412.50],
-    ["TopMetal1", 1405.12, 562.50],
-    ["TopMetal1", 1405.12, 712.50],
-    ["TopMetal1", 1405.12, 862.50],
-    ["TopMetal1", 1405.12, 1012.50],
-    ["TopMetal1", 1405.12, 1162.50],
-    ["TopMetal1", 1405.12, 1312.50],
-    ["TopMetal1", 1405.12, 1462.50],
-    ["TopMetal1", 1480.72, 112.50],
-    ["TopMetal1", 1480.72, 262.50],
-    ["TopMetal1", 1480.72, 412.50],
-    ["TopMetal1", 1480.72, 562.50],
-    ["TopMetal1", 1480.72, 712.50],
-    ["TopMetal1", 1480.72, 862.50],
-    ["TopMetal1", 1480.72, 1012.50],
-    ["TopMetal1", 1480.72, 1162.50],
-    ["TopMetal1", 1480.72, 1312.50],
-    ["TopMetal1", 1480.72, 1462.50],
-    ["TopMetal1", 1556.32, 112.50],
-    ["TopMetal1", 1556.32, 262.50],
-    ["TopMetal1", 1556.32, 412.50],
-    ["TopMetal1", 1556.32, 562.50],
-    ["TopMetal1", 1556.32, 712.50],
-    ["TopMetal1", 1556.32, 862.50],
-    ["TopMetal1", 1556.32, 1012.50],
-    ["TopMetal1", 1556.32, 1162.50],
-    ["TopMetal1", 1556.32, 1312.50],
-    ["TopMetal1", 1556.32, 1462.50],
-    ["TopMetal1", 1631.92, 112.50],
-    ["TopMetal1", 1631.92, 262.50],
-    ["TopMetal1", 1631.92, 412.50],
-    ["TopMetal1", 1631.92, 562.50],
-    ["TopMetal1", 1631.92, 712.50],
-    ["TopMetal1", 1631.92, 862.50],
-    ["TopMetal1", 1631.92, 1012.50],
-    ["TopMetal1", 1631.92, 1162.50],
-    ["TopMetal1", 1631.92, 1312.50],
-    ["TopMetal1", 1631.92, 1462.50],
-    ["TopMetal1", 1707.52, 112.50],
-    ["TopMetal1", 1707.52, 262.50],
-    ["TopMetal1", 1707.52, 412.50],
-    ["TopMetal1", 1707.52, 562.50],
-    ["TopMetal1", 1707.52, 712.50],
-    ["TopMetal1", 1707.52, 862.50],
-    ["TopMetal1", 1707.52, 1012.50],
-    ["TopMetal1", 1707.52, 1162.50],
-    ["TopMetal1", 1707.52, 1312.50],
-    ["TopMetal1", 1707.52, 1462.50],
-    ["TopMetal1", 1783.12, 112.50],
-    ["TopMetal1", 1783.12, 262.50],
-    ["TopMetal1", 1783.12, 412.50],
-    ["TopMetal1", 1783.12, 562.50],
-    ["TopMetal1", 1783.12, 712.50],
-    ["TopMetal1", 1783.12, 862.50],
-    ["TopMetal1", 1783.12, 1012.50],
-    ["TopMetal1", 1783.12, 1162.50],
-    ["TopMetal1", 1783.12, 1312.50],
-    ["TopMetal1", 1783.12, 1462.50],
-    ["TopMetal1", 1858.72, 112.50],
-    ["TopMetal1", 1858.72, 262.50],
-    ["TopMetal1", 1858.72, 412.50],
-    ["TopMetal1", 1858.72, 562.50],
-    ["TopMetal1", 1858.72, 712.50],
-    ["TopMetal1", 1858.72, 862.50],
-    ["TopMetal1", 1858.72, 1012.50],
-    ["TopMetal1", 1858.72, 1162.50],
-    ["TopMetal1", 1858.72, 1312.50],
-    ["TopMetal1", 1858.72, 1462.50],
-    ["TopMetal1", 1934.32, 112.50],
-    ["TopMetal1", 1934.32, 262.50],
-    ["TopMetal1", 1934.32, 412.50],
-    ["TopMetal1", 1934.32, 562.50],
-    ["TopMetal1", 1934.32, 712.50],
-    ["TopMetal1", 1934.32, 862.50],
-    ["TopMetal1", 1934.32, 1012.50],
-    ["TopMetal1", 1934.32, 1162.50],
-    ["TopMetal1", 1934.32, 1312.50],
-    ["TopMetal1", 1934.32, 1462.50],
-    ["TopMetal1", 2009.92, 112.50],
-    ["TopMetal1", 2009.92, 262.50],
-    ["TopMetal1", 2009.92, 412.50],
-    ["TopMetal1", 2009.92, 562.50],
-    ["TopMetal1", 2009.92, 712.50],
-    ["TopMetal1", 2009.92, 862.50],
-    ["TopMetal1", 2009.92, 1012.50],
-    ["TopMetal1", 2009.92, 1162.50],
-    ["TopMetal1", 2009.92, 1312.50],
-    ["TopMetal1", 2009.92, 1462.50],
-    ["TopMetal1", 2085.52, 112.50],
-    ["TopMetal1", 2085.52, 262.50],
-    ["TopMetal1", 2085.52, 412.50],
-    ["TopMetal1", 2085.52, 562.50],
-    ["TopMetal1", 2085.52, 712.50],
-    ["TopMetal1", 2085.52, 862.50],
-    ["TopMetal1", 2085.52, 1012.50],
-    ["TopMetal1", 2085.52, 1162.50],
-    ["TopMetal1", 2085.52, 1312.50],
-    ["TopMetal1", 2085.52, 1462.50],
-    ["TopMetal1", 2161.12, 112.50],
-    ["TopMetal1", 2161.12, 262.50],
-    ["TopMetal1", 2161.12, 412.50],
-    ["TopMetal1", 2161.12, 562.50],
-    ["TopMetal1", 2161.12, 712.50],
-    ["TopMetal1", 2161.12, 862.50],
-    ["TopMetal1", 2161.12, 1012.50],
-    ["TopMetal1", 2161.12, 1162.50],
-    ["TopMetal1", 2161.12, 1312.50],
-    ["TopMetal1", 2161.12, 1462.50],
-    ["TopMetal1", 2236.72, 112.50],
-    ["TopMetal1", 2236.72, 262.50],
-    ["TopMetal1", 2236.72, 412.50],
-    ["TopMetal1", 2236.72, 562.50],
-    ["TopMetal1", 2236.72, 712.50],
-    ["TopMetal1", 2236.72, 862.50],
-    ["TopMetal1", 2236.72, 1012.50],
-    ["TopMetal1", 2236.72, 1162.50],
-    ["TopMetal1", 2236.72, 1312.50],
-    ["TopMetal1", 2236.72, 1462.50],
+    ["TopMetal1", 40.00, 112.50],
+    ["TopMetal1", 40.00, 262.50],
+    ["TopMetal1", 40.00, 412.50],
+    ["TopMetal1", 40.00, 562.50],
+    ["TopMetal1", 40.00, 712.50],
+    ["TopMetal1", 40.00, 862.50],
+    ["TopMetal1", 40.00, 1012.50],
+    ["TopMetal1", 40.00, 1162.50],
+    ["TopMetal1", 40.00, 1312.50],
+    ["TopMetal1", 40.00, 1462.50],
+    ["TopMetal1", 115.60, 112.50],
+    ["TopMetal1", 115.60, 262.50],
+    ["TopMetal1", 115.60, 412.50],
+    ["TopMetal1", 115.60, 562.50],
+    ["TopMetal1", 115.60, 712.50],
+    ["TopMetal1", 115.60, 862.50],
+    ["TopMetal1", 115.60, 1012.50],
+    ["TopMetal1", 115.60, 1162.50],
+    ["TopMetal1", 115.60, 1312.50],
+    ["TopMetal1", 115.60, 1462.50],
+    ["TopMetal1", 191.20, 112.50],
+    ["TopMetal1", 191.20, 262.50],
+    ["TopMetal1", 191.20, 412.50],
+    ["TopMetal1", 191.20, 562.50],
+    ["TopMetal1", 191.20, 712.50],
+    ["TopMetal1", 191.20, 862.50],
+    ["TopMetal1", 191.20, 1012.50],
+    ["TopMetal1", 191.20, 1162.50],
+    ["TopMetal1", 191.20, 1312.50],
+    ["TopMetal1", 191.20, 1462.50],
+    ["TopMetal1", 266.80, 112.50],
+    ["TopMetal1", 266.80, 262.50],
+    ["TopMetal1", 266.80, 412.50],
+    ["TopMetal1", 266.80, 562.50],
+    ["TopMetal1", 266.80, 712.50],
+    ["TopMetal1", 266.80, 862.50],
+    ["TopMetal1", 266.80, 1012.50],
+    ["TopMetal1", 266.80, 1162.50],
+    ["TopMetal1", 266.80, 1312.50],
+    ["TopMetal1", 266.80, 1462.50],
+    ["TopMetal1", 342.40, 112.50],
+    ["TopMetal1", 342.40, 262.50],
+    ["TopMetal1", 342.40, 412.50],
+    ["TopMetal1", 342.40, 562.50],
+    ["TopMetal1", 342.40, 712.50],
+    ["TopMetal1", 342.40, 862.50],
+    ["TopMetal1", 342.40, 1012.50],
+    ["TopMetal1", 342.40, 1162.50],
+    ["TopMetal1", 342.40, 1312.50],
+    ["TopMetal1", 342.40, 1462.50],
+    ["TopMetal1", 418.00, 112.50],
+    ["TopMetal1", 418.00, 262.50],
+    ["TopMetal1", 418.00, 412.50],
+    ["TopMetal1", 418.00, 562.50],
+    ["TopMetal1", 418.00, 712.50],
+    ["TopMetal1", 418.00, 862.50],
+    ["TopMetal1", 418.00, 1012.50],
+    ["TopMetal1", 418.00, 1162.50],
+    ["TopMetal1", 418.00, 1312.50],
+    ["TopMetal1", 418.00, 1462.50],
+    ["TopMetal1", 493.60, 112.50],
+    ["TopMetal1", 493.60, 262.50],
+    ["TopMetal1", 493.60, 412.50],
+    ["TopMetal1", 493.60, 562.50],
+    ["TopMetal1", 493.60, 712.50],
+    ["TopMetal1", 493.60, 862.50],
+    ["TopMetal1", 493.60, 1012.50],
+    ["TopMetal1", 493.60, 1162.50],
+    ["TopMetal1", 493.60, 1312.50],
+    ["TopMetal1", 493.60, 1462.50],
+    ["TopMetal1", 569.20, 112.50],
+    ["TopMetal1", 569.20, 262.50],
+    ["TopMetal1", 569.20, 412.50],
+    ["TopMetal1", 569.20, 562.50],
+    ["TopMetal1", 569.20, 712.50],
+    ["TopMetal1", 569.20, 862.50],
+    ["TopMetal1", 569.20, 1012.50],
+    ["TopMetal1", 569.20, 1162.50],
+    ["TopMetal1", 569.20, 1312.50],
+    ["TopMetal1", 569.20, 1462.50],
+    ["TopMetal1", 644.80, 112.50],
+    ["TopMetal1", 644.80, 262.50],
+    ["TopMetal1", 644.80, 412.50],
+    ["TopMetal1", 644.80, 562.50],
+    ["TopMetal1", 644.80, 712.50],
+    ["TopMetal1", 644.80, 862.50],
+    ["TopMetal1", 644.80, 1012.50],
+    ["TopMetal1", 644.80, 1162.50],
+    ["TopMetal1", 644.80, 1312.50],
+    ["TopMetal1", 644.80, 1462.50],
+    ["TopMetal1", 720.40, 112.50],
+    ["TopMetal1", 720.40, 262.50],
+    ["TopMetal1", 720.40, 412.50],
+    ["TopMetal1", 720.40, 562.50],
+    ["TopMetal1", 720.40, 712.50],
+    ["TopMetal1", 720.40, 862.50],
+    ["TopMetal1", 720.40, 1012.50],
+    ["TopMetal1", 720.40, 1162.50],
+    ["TopMetal1", 720.40, 1312.50],
+    ["TopMetal1", 720.40, 1462.50],
+    ["TopMetal1", 796.00, 112.50],
+    ["TopMetal1", 796.00, 262.50],
+    ["TopMetal1", 796.00, 412.50],
+    ["TopMetal1", 796.00, 562.50],
+    ["TopMetal1", 796.00, 712.50],
+    ["TopMetal1", 796.00, 862.50],
+    ["TopMetal1", 796.00, 1012.50],
+    ["TopMetal1", 796.00, 1162.50],
+    ["TopMetal1", 796.00, 1312.50],
+    ["TopMetal1", 796.00, 1462.50],
+    ["TopMetal1", 871.60, 112.50],
+    ["TopMetal1", 871.60, 262.50],
+    ["TopMetal1", 871.60, 412.50],
+    ["TopMetal1", 871.60, 562.50],
+    ["TopMetal1", 871.60, 712.50],
+    ["TopMetal1", 871.60, 862.50],
+    ["TopMetal1", 871.60, 1012.50],
+    ["TopMetal1", 871.60, 1162.50],
+    ["TopMetal1", 871.60, 1312.50],
+    ["TopMetal1", 871.60, 1462.50],
+    ["TopMetal1", 947.20, 112.50],
+    ["TopMetal1", 947.20, 262.50],
+    ["TopMetal1", 947.20, 412.50],
+    ["TopMetal1", 947.20, 562.50],
+    ["TopMetal1", 947.20, 712.50],
+    ["TopMetal1", 947.20, 862.50],
+    ["TopMetal1", 947.20, 1012.50],
+    ["TopMetal1", 947.20, 1162.50],
+    ["TopMetal1", 947.20, 1312.50],
+    ["TopMetal1", 947.20, 1462.50],
+    ["TopMetal1", 1022.80, 112.50],
+    ["TopMetal1", 1022.80, 262.50],
+    ["TopMetal1", 1022.80, 412.50],
+    ["TopMetal1", 1022.80, 562.50],
+    ["TopMetal1", 1022.80, 712.50],
+    ["TopMetal1", 1022.80, 862.50],
+    ["TopMetal1", 1022.80, 1012.50],
+    ["TopMetal1", 1022.80, 1162.50],
+    ["TopMetal1", 1022.80, 1312.50],
+    ["TopMetal1", 1022.80, 1462.50],
+    ["TopMetal1", 1098.40, 112.50],
+    ["TopMetal1", 1098.40, 262.50],
+    ["TopMetal1", 1098.40, 412.50],
+    ["TopMetal1", 1098.40, 562.50],
+    ["TopMetal1", 1098.40, 712.50],
+    ["TopMetal1", 1098.40, 862.50],
+    ["TopMetal1", 1098.40, 1012.50],
+    ["TopMetal1", 1098.40, 1162.50],
+    ["TopMetal1", 1098.40, 1312.50],
+    ["TopMetal1", 1098.40, 1462.50],
+    ["TopMetal1", 1174.00, 112.50],
+    ["TopMetal1", 1174.00, 262.50],
+    ["TopMetal1", 1174.00, 412.50],
+    ["TopMetal1", 1174.00, 562.50],
+    ["TopMetal1", 1174.00, 712.50],
+    ["TopMetal1", 1174.00, 862.50],
+    ["TopMetal1", 1174.00, 1012.50],
+    ["TopMetal1", 1174.00, 1162.50],
+    ["TopMetal1", 1174.00, 1312.50],
+    ["TopMetal1", 1174.00, 1462.50],
+    ["TopMetal1", 1249.60, 112.50],
+    ["TopMetal1", 1249.60, 262.50],
+    ["TopMetal1", 1249.60, 412.50],
+    ["TopMetal1", 1249.60, 562.50],
+    ["TopMetal1", 1249.60, 712.50],
+    ["TopMetal1", 1249.60, 862.50],
+    ["TopMetal1", 1249.60, 1012.50],
+    ["TopMetal1", 1249.60, 1162.50],
+    ["TopMetal1", 1249.60, 1312.50],
+    ["TopMetal1", 1249.60, 1462.50],
+    ["TopMetal1", 1325.20, 112.50],
+    ["TopMetal1", 1325.20, 262.50],
+    ["TopMetal1", 1325.20, 412.50],
+    ["TopMetal1", 1325.20, 562.50],
+    ["TopMetal1", 1325.20, 712.50],
+    ["TopMetal1", 1325.20, 862.50],
+    ["TopMetal1", 1325.20, 1012.50],
+    ["TopMetal1", 1325.20, 1162.50],
+    ["TopMetal1", 1325.20, 1312.50],
+    ["TopMetal1", 1325.20, 1462.50],
+    ["TopMetal1", 1400.80, 112.50],
+    ["TopMetal1", 1400.80, 262.50],
+    ["TopMetal1", 1400.80, 412.50],
+    ["TopMetal1", 1400.80, 562.50],
+    ["TopMetal1", 1400.80, 712.50],
+    ["TopMetal1", 1400.80, 862.50],
+    ["TopMetal1", 1400.80, 1012.50],
+    ["TopMetal1", 1400.80, 1162.50],
+    ["TopMetal1", 1400.80, 1312.50],
+    ["TopMetal1", 1400.80, 1462.50],
+    ["TopMetal1", 1476.40, 112.50],
+    ["TopMetal1", 1476.40, 262.50],
+    ["TopMetal1", 1476.40, 412.50],
+    ["TopMetal1", 1476.40, 562.50],
+    ["TopMetal1", 1476.40, 712.50],
+    ["TopMetal1", 1476.40, 862.50],
+    ["TopMetal1", 1476.40, 1012.50],
+    ["TopMetal1", 1476.40, 1162.50],
+    ["TopMetal1", 1476.40, 1312.50],
+    ["TopMetal1", 1476.40, 1462.50],
+    ["TopMetal1", 1552.00, 112.50],
+    ["TopMetal1", 1552.00, 262.50],
+    ["TopMetal1", 1552.00, 412.50],
+    ["TopMetal1", 1552.00, 562.50],
+    ["TopMetal1", 1552.00, 712.50],
+    ["TopMetal1", 1552.00, 862.50],
+    ["TopMetal1", 1552.00, 1012.50],
+    ["TopMetal1", 1552.00, 1162.50],
+    ["TopMetal1", 1552.00, 1312.50],
+    ["TopMetal1", 1552.00, 1462.50],
+    ["TopMetal1", 1627.60, 112.50],
+    ["TopMetal1", 1627.60, 262.50],
+    ["TopMetal1", 1627.60, 412.50],
+    ["TopMetal1", 1627.60, 562.50],
+    ["TopMetal1", 1627.60, 712.50],
+    ["TopMetal1", 1627.60, 862.50],
+    ["TopMetal1", 1627.60, 1012.50],
+    ["TopMetal1", 1627.60, 1162.50],
+    ["TopMetal1", 1627.60, 1312.50],
+    ["TopMetal1", 1627.60, 1462.50],
+    ["TopMetal1", 1703.20, 112.50],
+    ["TopMetal1", 1703.20, 262.50],
+    ["TopMetal1", 1703.20, 412.50],
+    ["TopMetal1", 1703.20, 562.50],
+    ["TopMetal1", 1703.20, 712.50],
+    ["TopMetal1", 1703.20, 862.50],
+    ["TopMetal1", 1703.20, 1012.50],
+    ["TopMetal1", 1703.20, 1162.50],
+    ["TopMetal1", 1703.20, 1312.50],
+    ["TopMetal1", 1703.20, 1462.50],
+    ["TopMetal1", 1778.80, 112.50],
+    ["TopMetal1", 1778.80, 262.50],
+    ["TopMetal1", 1778.80, 412.50],
+    ["TopMetal1", 1778.80, 562.50],
+    ["TopMetal1", 1778.80, 712.50],
+    ["TopMetal1", 1778.80, 862.50],
+    ["TopMetal1", 1778.80, 1012.50],
+    ["TopMetal1", 1778.80, 1162.50],
+    ["TopMetal1", 1778.80, 1312.50],
+    ["TopMetal1", 1778.80, 1462.50],
+    ["TopMetal1", 1854.40, 112.50],
+    ["TopMetal1", 1854.40, 262.50],
+    ["TopMetal1", 1854.40, 412.50],
+    ["TopMetal1", 1854.40, 562.50],
+    ["TopMetal1", 1854.40, 712.50],
+    ["TopMetal1", 1854.40, 862.50],
+    ["TopMetal1", 1854.40, 1012.50],
+    ["TopMetal1", 1854.40, 1162.50],
+    ["TopMetal1", 1854.40, 1312.50],
+    ["TopMetal1", 1854.40, 1462.50],
+    ["TopMetal1", 1930.00, 112.50],
+    ["TopMetal1", 1930.00, 262.50],
+    ["TopMetal1", 1930.00, 412.50],
+    ["TopMetal1", 1930.00, 562.50],
+    ["TopMetal1", 1930.00, 712.50],
+    ["TopMetal1", 1930.00, 862.50],
+    ["TopMetal1", 1930.00, 1012.50],
+    ["TopMetal1", 1930.00, 1162.50],
+    ["TopMetal1", 1930.00, 1312.50],
+    ["TopMetal1", 1930.00, 1462.50],
+    ["TopMetal1", 2005.60, 112.50],
+    ["TopMetal1", 2005.60, 262.50],
+    ["TopMetal1", 2005.60, 412.50],
+    ["TopMetal1", 2005.60, 562.50],
+    ["TopMetal1", 2005.60, 712.50],
+    ["TopMetal1", 2005.60, 862.50],
+    ["TopMetal1", 2005.60, 1012.50],
+    ["TopMetal1", 2005.60, 1162.50],
+    ["TopMetal1", 2005.60, 1312.50],
+    ["TopMetal1", 2005.60, 1462.50],
+    ["TopMetal1", 2081.20, 112.50],
+    ["TopMetal1", 2081.20, 262.50],
+    ["TopMetal1", 2081.20, 412.50],
+    ["TopMetal1", 2081.20, 562.50],
+    ["TopMetal1", 2081.20, 712.50],
+    ["TopMetal1", 2081.20, 862.50],
+    ["TopMetal1", 2081.20, 1012.50],
+    ["TopMetal1", 2081.20, 1162.50],
+    ["TopMetal1", 2081.20, 1312.50],
+    ["TopMetal1", 2081.20, 1462.50],
+    ["TopMetal1", 2156.80, 112.50],
+    ["TopMetal1", 2156.80, 262.50],
+    ["TopMetal1", 2156.80, 412.50],
+    ["TopMetal1", 2156.80, 562.50],
+    ["TopMetal1", 2156.80, 712.50],
+    ["TopMetal1", 2156.80, 862.50],
+    ["TopMetal1", 2156.80, 1012.50],
+    ["TopMetal1", 2156.80, 1162.50],
+    ["TopMetal1", 2156.80, 1312.50],
+    ["TopMetal1", 2156.80, 1462.50],
+    ["TopMetal1", 2232.40, 112.50],
+    ["TopMetal1", 2232.40, 262.50],
+    ["TopMetal1", 2232.40, 412.50],
+    ["TopMetal1", 2232.40, 562.50],
+    ["TopMetal1", 2232.40, 712.50],
+    ["TopMetal1", 2232.40, 862.50],
+    ["TopMetal1", 2232.40, 1012.50],
+    ["TopMetal1", 2232.40, 1162.50],
+    ["TopMetal1", 2232.40, 1312.50],
+    ["TopMetal1", 2232.40, 1462.50],
 ]

@@ -9,474 +9,474 @@ extra_rules = false
 # feed points below are written by flow/power_sources.py from the final DEF
 [power]
 sources.VDD = [
-    ["TopMetal1", 82.12, 37.50],
-    ["TopMetal1", 82.12, 187.50],
-    ["TopMetal1", 82.12, 337.50],
-    ["TopMetal1", 82.12, 487.50],
-    ["TopMetal1", 82.12, 637.50],
-    ["TopMetal1", 82.12, 787.50],
-    ["TopMetal1", 82.12, 937.50],
-    ["TopMetal1", 82.12, 1087.50],
-    ["TopMetal1", 82.12, 1237.50],
-    ["TopMetal1", 157.72, 37.50],
-    ["TopMetal1", 157.72, 187.50],
-    ["TopMetal1", 157.72, 337.50],
-    ["TopMetal1", 157.72, 487.50],
-    ["TopMetal1", 157.72, 637.50],
-    ["TopMetal1", 157.72, 787.50],
-    ["TopMetal1", 157.72, 937.50],
-    ["TopMetal1", 157.72, 1087.50],
-    ["TopMetal1", 157.72, 1237.50],
-    ["TopMetal1", 233.32, 37.50],
-    ["TopMetal1", 233.32, 187.50],
-    ["TopMetal1", 233.32, 337.50],
-    ["TopMetal1", 233.32, 487.50],
-    ["TopMetal1", 233.32, 637.50],
-    ["TopMetal1", 233.32, 787.50],
-    ["TopMetal1", 233.32, 937.50],
-    ["TopMetal1", 233.32, 1087.50],
-    ["TopMetal1", 233.32, 1237.50],
-    ["TopMetal1", 308.92, 37.50],
-    ["TopMetal1", 308.92, 187.50],
-    ["TopMetal1", 308.92, 337.50],
-    ["TopMetal1", 308.92, 487.50],
-    ["TopMetal1", 308.92, 637.50],
-    ["TopMetal1", 308.92, 787.50],
-    ["TopMetal1", 308.92, 937.50],
-    ["TopMetal1", 308.92, 1087.50],
-    ["TopMetal1", 308.92, 1237.50],
-    ["TopMetal1", 384.52, 37.50],
-    ["TopMetal1", 384.52, 187.50],
-    ["TopMetal1", 384.52, 337.50],
-    ["TopMetal1", 384.52, 487.50],
-    ["TopMetal1", 384.52, 637.50],
-    ["TopMetal1", 384.52, 787.50],
-    ["TopMetal1", 384.52, 937.50],
-    ["TopMetal1", 384.52, 1087.50],
-    ["TopMetal1", 384.52, 1237.50],
-    ["TopMetal1", 460.12, 37.50],
-    ["TopMetal1", 460.12, 187.50],
-    ["TopMetal1", 460.12, 337.50],
-    ["TopMetal1", 460.12, 487.50],
-    ["TopMetal1", 460.12, 637.50],
-    ["TopMetal1", 460.12, 787.50],
-    ["TopMetal1", 460.12, 937.50],
-    ["TopMetal1", 460.12, 1087.50],
-    ["TopMetal1", 460.12, 1237.50],
-    ["TopMetal1", 535.72, 37.50],
-    ["TopMetal1", 535.72, 187.50],
-    ["TopMetal1", 535.72, 337.50],
-    ["TopMetal1", 535.72, 487.50],
-    ["TopMetal1", 535.72, 637.50],
-    ["TopMetal1", 535.72, 787.50],
-    ["TopMetal1", 535.72, 937.50],
-    ["TopMetal1", 535.72, 1087.50],
-    ["TopMetal1", 535.72, 1237.50],
-    ["TopMetal1", 611.32, 37.50],
-    ["TopMetal1", 611.32, 187.50],
-    ["TopMetal1", 611.32, 337.50],
-    ["TopMetal1", 611.32, 487.50],
-    ["TopMetal1", 611.32, 637.50],
-    ["TopMetal1", 611.32, 787.50],
-    ["TopMetal1", 611.32, 937.50],
-    ["TopMetal1", 611.32, 1087.50],
-    ["TopMetal1", 611.32, 1237.50],
-    ["TopMetal1", 686.92, 37.50],
-    ["TopMetal1", 686.92, 187.50],
-    ["TopMetal1", 686.92, 337.50],
-    ["TopMetal1", 686.92, 487.50],
-    ["TopMetal1", 686.92, 637.50],
-    ["TopMetal1", 686.92, 787.50],
-    ["TopMetal1", 686.92, 937.50],
-    ["TopMetal1", 686.92, 1087.50],
-    ["TopMetal1", 686.92, 1237.50],
-    ["TopMetal1", 762.52, 37.50],
-    ["TopMetal1", 762.52, 187.50],
-    ["TopMetal1", 762.52, 337.50],
-    ["TopMetal1", 762.52, 487.50],
-    ["TopMetal1", 762.52, 637.50],
-    ["TopMetal1", 762.52, 787.50],
-    ["TopMetal1", 762.52, 937.50],
-    ["TopMetal1", 762.52, 1087.50],
-    ["TopMetal1", 762.52, 1237.50],
-    ["TopMetal1", 838.12, 37.50],
-    ["TopMetal1", 838.12, 187.50],
-    ["TopMetal1", 838.12, 337.50],
-    ["TopMetal1", 838.12, 487.50],
-    ["TopMetal1", 838.12, 637.50],
-    ["TopMetal1", 838.12, 787.50],
-    ["TopMetal1", 838.12, 937.50],
-    ["TopMetal1", 838.12, 1087.50],
-    ["TopMetal1", 838.12, 1237.50],
-    ["TopMetal1", 913.72, 37.50],
-    ["TopMetal1", 913.72, 187.50],
-    ["TopMetal1", 913.72, 337.50],
-    ["TopMetal1", 913.72, 487.50],
-    ["TopMetal1", 913.72, 637.50],
-    ["TopMetal1", 913.72, 787.50],
-    ["TopMetal1", 913.72, 937.50],
-    ["TopMetal1", 913.72, 1087.50],
-    ["TopMetal1", 913.72, 1237.50],
-    ["TopMetal1", 989.32, 37.50],
-    ["TopMetal1", 989.32, 187.50],
-    ["TopMetal1", 989.32, 337.50],
-    ["TopMetal1", 989.32, 487.50],
-    ["TopMetal1", 989.32, 637.50],
-    ["TopMetal1", 989.32, 787.50],
-    ["TopMetal1", 989.32, 937.50],
-    ["TopMetal1", 989.32, 1087.50],
-    ["TopMetal1", 989.32, 1237.50],
-    ["TopMetal1", 1064.92, 37.50],
-    ["TopMetal1", 1064.92, 187.50],
-    ["TopMetal1", 1064.92, 337.50],
-    ["TopMetal1", 1064.92, 487.50],
-    ["TopMetal1", 1064.92, 637.50],
-    ["TopMetal1", 1064.92, 787.50],
-    ["TopMetal1", 1064.92, 937.50],
-    ["TopMetal1", 1064.92, 1087.50],
-    ["TopMetal1", 1064.92, 1237.50],
-    ["TopMetal1", 1140.52, 37.50],
-    ["TopMetal1", 1140.52, 187.50],
-    ["TopMetal1", 1140.52, 337.50],
-    ["TopMetal1", 1140.52, 487.50],
-    ["TopMetal1", 1140.52, 637.50],
-    ["TopMetal1", 1140.52, 787.50],
-    ["TopMetal1", 1140.52, 937.50],
-    ["TopMetal1", 1140.52, 1087.50],
-    ["TopMetal1", 1140.52, 1237.50],
-    ["TopMetal1", 1216.12, 37.50],
-    ["TopMetal1", 1216.12, 187.50],
-    ["TopMetal1", 1216.12, 337.50],
-    ["TopMetal1", 1216.12, 487.50],
-    ["TopMetal1", 1216.12, 637.50],
-    ["TopMetal1", 1216.12, 787.50],
-    ["TopMetal1", 1216.12, 937.50],
-    ["TopMetal1", 1216.12, 1087.50],
-    ["TopMetal1", 1216.12, 1237.50],
-    ["TopMetal1", 1291.72, 37.50],
-    ["TopMetal1", 1291.72, 187.50],
-    ["TopMetal1", 1291.72, 337.50],
-    ["TopMetal1", 1291.72, 487.50],
-    ["TopMetal1", 1291.72, 637.50],
-    ["TopMetal1", 1291.72, 787.50],
-    ["TopMetal1", 1291.72, 937.50],
-    ["TopMetal1", 1291.72, 1087.50],
-    ["TopMetal1", 1291.72, 1237.50],
-    ["TopMetal1", 1367.32, 37.50],
-    ["TopMetal1", 1367.32, 187.50],
-    ["TopMetal1", 1367.32, 337.50],
-    ["TopMetal1", 1367.32, 487.50],
-    ["TopMetal1", 1367.32, 637.50],
-    ["TopMetal1", 1367.32, 787.50],
-    ["TopMetal1", 1367.32, 937.50],
-    ["TopMetal1", 1367.32, 1087.50],
-    ["TopMetal1", 1367.32, 1237.50],
-    ["TopMetal1", 1442.92, 37.50],
-    ["TopMetal1", 1442.92, 187.50],
-    ["TopMetal1", 1442.92, 337.50],
-    ["TopMetal1", 1442.92, 487.50],
-    ["TopMetal1", 1442.92, 637.50],
-    ["TopMetal1", 1442.92, 787.50],
-    ["TopMetal1", 1442.92, 937.50],
-    ["TopMetal1", 1442.92, 1087.50],
-    ["TopMetal1", 1442.92, 1237.50],
-    ["TopMetal1", 1518.52, 37.50],
-    ["TopMetal1", 1518.52, 187.50],
-    ["TopMetal1", 1518.52, 337.50],
-    ["TopMetal1", 1518.52, 487.50],
-    ["TopMetal1", 1518.52, 637.50],
-    ["TopMetal1", 1518.52, 787.50],
-    ["TopMetal1", 1518.52, 937.50],
-    ["TopMetal1", 1518.52, 1087.50],
-    ["TopMetal1", 1518.52, 1237.50],
-    ["TopMetal1", 1594.12, 37.50],
-    ["TopMetal1", 1594.12, 187.50],
-    ["TopMetal1", 1594.12, 337.50],
-    ["TopMetal1", 1594.12, 487.50],
-    ["TopMetal1", 1594.12, 637.50],
-    ["TopMetal1", 1594.12, 787.50],
-    ["TopMetal1", 1594.12, 937.50],
-    ["TopMetal1", 1594.12, 1087.50],
-    ["TopMetal1", 1594.12, 1237.50],
-    ["TopMetal1", 1669.72, 37.50],
-    ["TopMetal1", 1669.72, 187.50],
-    ["TopMetal1", 1669.72, 337.50],
-    ["TopMetal1", 1669.72, 487.50],
-    ["TopMetal1", 1669.72, 637.50],
-    ["TopMetal1", 1669.72, 787.50],
-    ["TopMetal1", 1669.72, 937.50],
-    ["TopMetal1", 1669.72, 1087.50],
-    ["TopMetal1", 1669.72, 1237.50],
-    ["TopMetal1", 1745.32, 37.50],
-    ["TopMetal1", 1745.32, 187.50],
-    ["TopMetal1", 1745.32, 337.50],
-    ["TopMetal1", 1745.32, 487.50],
-    ["TopMetal1", 1745.32, 637.50],
-    ["TopMetal1", 1745.32, 787.50],
-    ["TopMetal1", 1745.32, 937.50],
-    ["TopMetal1", 1745.32, 1087.50],
-    ["TopMetal1", 1745.32, 1237.50],
-    ["TopMetal1", 1820.92, 37.50],
-    ["TopMetal1", 1820.92, 187.50],
-    ["TopMetal1", 1820.92, 337.50],
-    ["TopMetal1", 1820.92, 487.50],
-    ["TopMetal1", 1820.92, 637.50],
-    ["TopMetal1", 1820.92, 787.50],
-    ["TopMetal1", 1820.92, 937.50],
-    ["TopMetal1", 1820.92, 1087.50],
-    ["TopMetal1", 1820.92, 1237.50],
-    ["TopMetal1", 1896.52, 37.50],
-    ["TopMetal1", 1896.52, 187.50],
-    ["TopMetal1", 1896.52, 337.50],
-    ["TopMetal1", 1896.52, 487.50],
-    ["TopMetal1", 1896.52, 637.50],
-    ["TopMetal1", 1896.52, 787.50],
-    ["TopMetal1", 1896.52, 937.50],
-    ["TopMetal1", 1896.52, 1087.50],
-    ["TopMetal1", 1896.52, 1237.50],
-    ["TopMetal1", 1972.12, 37.50],
-    ["TopMetal1", 1972.12, 187.50],
-    ["TopMetal1", 1972.12, 337.50],
-    ["TopMetal1", 1972.12, 487.50],
-    ["TopMetal1", 1972.12, 637.50],
-    ["TopMetal1", 1972.12, 787.50],
-    ["TopMetal1", 1972.12, 937.50],
-    ["TopMetal1", 1972.12, 1087.50],
-    ["TopMetal1", 1972.12, 1237.50],
+    ["TopMetal1", 73.96, 37.50],
+    ["TopMetal1", 73.96, 187.50],
+    ["TopMetal1", 73.96, 337.50],
+    ["TopMetal1", 73.96, 487.50],
+    ["TopMetal1", 73.96, 637.50],
+    ["TopMetal1", 73.96, 787.50],
+    ["TopMetal1", 73.96, 937.50],
+    ["TopMetal1", 73.96, 1087.50],
+    ["TopMetal1", 73.96, 1237.50],
+    ["TopMetal1", 149.56, 37.50],
+    ["TopMetal1", 149.56, 187.50],
+    ["TopMetal1", 149.56, 337.50],
+    ["TopMetal1", 149.56, 487.50],
+    ["TopMetal1", 149.56, 637.50],
+    ["TopMetal1", 149.56, 787.50],
+    ["TopMetal1", 149.56, 937.50],
+    ["TopMetal1", 149.56, 1087.50],
+    ["TopMetal1", 149.56, 1237.50],
+    ["TopMetal1", 225.16, 37.50],
+    ["TopMetal1", 225.16, 187.50],
+    ["TopMetal1", 225.16, 337.50],
+    ["TopMetal1", 225.16, 487.50],
+    ["TopMetal1", 225.16, 637.50],
+    ["TopMetal1", 225.16, 787.50],
+    ["TopMetal1", 225.16, 937.50],
+    ["TopMetal1", 225.16, 1087.50],
+    ["TopMetal1", 225.16, 1237.50],
+    ["TopMetal1", 300.76, 37.50],
+    ["TopMetal1", 300.76, 187.50],
+    ["TopMetal1", 300.76, 337.50],
+    ["TopMetal1", 300.76, 487.50],
+    ["TopMetal1", 300.76, 637.50],
+    ["TopMetal1", 300.76, 787.50],
+    ["TopMetal1", 300.76, 937.50],
+    ["TopMetal1", 300.76, 1087.50],
+    ["TopMetal1", 300.76, 1237.50],
+    ["TopMetal1", 376.36, 37.50],
+    ["TopMetal1", 376.36, 187.50],
+    ["TopMetal1", 376.36, 337.50],
+    ["TopMetal1", 376.36, 487.50],
+    ["TopMetal1", 376.36, 637.50],
+    ["TopMetal1", 376.36, 787.50],
+    ["TopMetal1", 376.36, 937.50],
+    ["TopMetal1", 376.36, 1087.50],
+    ["TopMetal1", 376.36, 1237.50],
+    ["TopMetal1", 451.96, 37.50],
+    ["TopMetal1", 451.96, 187.50],
+    ["TopMetal1", 451.96, 337.50],
+    ["TopMetal1", 451.96, 487.50],
+    ["TopMetal1", 451.96, 637.50],
+    ["TopMetal1", 451.96, 787.50],
+    ["TopMetal1", 451.96, 937.50],
+    ["TopMetal1", 451.96, 1087.50],
+    ["TopMetal1", 451.96, 1237.50],
+    ["TopMetal1", 527.56, 37.50],
+    ["TopMetal1", 527.56, 187.50],
+    ["TopMetal1", 527.56, 337.50],
+    ["TopMetal1", 527.56, 487.50],
+    ["TopMetal1", 527.56, 637.50],
+    ["TopMetal1", 527.56, 787.50],
+    ["TopMetal1", 527.56, 937.50],
+    ["TopMetal1", 527.56, 1087.50],
+    ["TopMetal1", 527.56, 1237.50],
+    ["TopMetal1", 603.16, 37.50],
+    ["TopMetal1", 603.16, 187.50],
+    ["TopMetal1", 603.16, 337.50],
+    ["TopMetal1", 603.16, 487.50],
+    ["TopMetal1", 603.16, 637.50],
+    ["TopMetal1", 603.16, 787.50],
+    ["TopMetal1", 603.16, 937.50],
+    ["TopMetal1", 603.16, 1087.50],
+    ["TopMetal1", 603.16, 1237.50],
+    ["TopMetal1", 678.76, 37.50],
+    ["TopMetal1", 678.76, 187.50],
+    ["TopMetal1", 678.76, 337.50],
+    ["TopMetal1", 678.76, 487.50],
+    ["TopMetal1", 678.76, 637.50],
+    ["TopMetal1", 678.76, 787.50],
+    ["TopMetal1", 678.76, 937.50],
+    ["TopMetal1", 678.76, 1087.50],
+    ["TopMetal1", 678.76, 1237.50],
+    ["TopMetal1", 754.36, 37.50],
+    ["TopMetal1", 754.36, 187.50],
+    ["TopMetal1", 754.36, 337.50],
+    ["TopMetal1", 754.36, 487.50],
+    ["TopMetal1", 754.36, 637.50],
+    ["TopMetal1", 754.36, 787.50],
+    ["TopMetal1", 754.36, 937.50],
+    ["TopMetal1", 754.36, 1087.50],
+    ["TopMetal1", 754.36, 1237.50],
+    ["TopMetal1", 829.96, 37.50],
+    ["TopMetal1", 829.96, 187.50],
+    ["TopMetal1", 829.96, 337.50],
+    ["TopMetal1", 829.96, 487.50],
+    ["TopMetal1", 829.96, 637.50],
+    ["TopMetal1", 829.96, 787.50],
+    ["TopMetal1", 829.96, 937.50],
+    ["TopMetal1", 829.96, 1087.50],
+    ["TopMetal1", 829.96, 1237.50],
+    ["TopMetal1", 905.56, 37.50],
+    ["TopMetal1", 905.56, 187.50],
+    ["TopMetal1", 905.56, 337.50],
+    ["TopMetal1", 905.56, 487.50],
+    ["TopMetal1", 905.56, 637.50],
+    ["TopMetal1", 905.56, 787.50],
+    ["TopMetal1", 905.56, 937.50],
+    ["TopMetal1", 905.56, 1087.50],
+    ["TopMetal1", 905.56, 1237.50],
+    ["TopMetal1", 981.16, 37.50],
+    ["TopMetal1", 981.16, 187.50],
+    ["TopMetal1", 981.16, 337.50],
+    ["TopMetal1", 981.16, 487.50],
+    ["TopMetal1", 981.16, 637.50],
+    ["TopMetal1", 981.16, 787.50],
+    ["TopMetal1", 981.16, 937.50],
+    ["TopMetal1", 981.16, 1087.50],
+    ["TopMetal1", 981.16, 1237.50],
+    ["TopMetal1", 1056.76, 37.50],
+    ["TopMetal1", 1056.76, 187.50],
+    ["TopMetal1", 1056.76, 337.50],
+    ["TopMetal1", 1056.76, 487.50],
+    ["TopMetal1", 1056.76, 637.50],
+    ["TopMetal1", 1056.76, 787.50],
+    ["TopMetal1", 1056.76, 937.50],
+    ["TopMetal1", 1056.76, 1087.50],
+    ["TopMetal1", 1056.76, 1237.50],
+    ["TopMetal1", 1132.36, 37.50],
+    ["TopMetal1", 1132.36, 187.50],
+    ["TopMetal1", 1132.36, 337.50],
+    ["TopMetal1", 1132.36, 487.50],
+    ["TopMetal1", 1132.36, 637.50],
+    ["TopMetal1", 1132.36, 787.50],
+    ["TopMetal1", 1132.36, 937.50],
+    ["TopMetal1", 1132.36, 1087.50],
+    ["TopMetal1", 1132.36, 1237.50],
+    ["TopMetal1", 1207.96, 37.50],
+    ["TopMetal1", 1207.96, 187.50],
+    ["TopMetal1", 1207.96, 337.50],
+    ["TopMetal1", 1207.96, 487.50],
+    ["TopMetal1", 1207.96, 637.50],
+    ["TopMetal1", 1207.96, 787.50],
+    ["TopMetal1", 1207.96, 937.50],
+    ["TopMetal1", 1207.96, 1087.50],
+    ["TopMetal1", 1207.96, 1237.50],
+    ["TopMetal1", 1283.56, 37.50],
+    ["TopMetal1", 1283.56, 187.50],
+    ["TopMetal1", 1283.56, 337.50],
+    ["TopMetal1", 1283.56, 487.50],
+    ["TopMetal1", 1283.56, 637.50],
+    ["TopMetal1", 1283.56, 787.50],
+    ["TopMetal1", 1283.56, 937.50],
+    ["TopMetal1", 1283.56, 1087.50],
+    ["TopMetal1", 1283.56, 1237.50],
+    ["TopMetal1", 1359.16, 37.50],
+    ["TopMetal1", 1359.16, 187.50],
+    ["TopMetal1", 1359.16, 337.50],
+    ["TopMetal1", 1359.16, 487.50],
+    ["TopMetal1", 1359.16, 637.50],
+    ["TopMetal1", 1359.16, 787.50],
+    ["TopMetal1", 1359.16, 937.50],
+    ["TopMetal1", 1359.16, 1087.50],
+    ["TopMetal1", 1359.16, 1237.50],
+    ["TopMetal1", 1434.76, 37.50],
+    ["TopMetal1", 1434.76, 187.50],
+    ["TopMetal1", 1434.76, 337.50],
+    ["TopMetal1", 1434.76, 487.50],
+    ["TopMetal1", 1434.76, 637.50],
+    ["TopMetal1", 1434.76, 787.50],
+    ["TopMetal1", 1434.76, 937.50],
+    ["TopMetal1", 1434.76, 1087.50],
+    ["TopMetal1", 1434.76, 1237.50],
+    ["TopMetal1", 1510.36, 37.50],
+    ["TopMetal1", 1510.36, 187.50],
+    ["TopMetal1", 1510.36, 337.50],
+    ["TopMetal1", 1510.36, 487.50],
+    ["TopMetal1", 1510.36, 637.50],
+    ["TopMetal1", 1510.36, 787.50],
+    ["TopMetal1", 1510.36, 937.50],
+    ["TopMetal1", 1510.36, 1087.50],
+    ["TopMetal1", 1510.36, 1237.50],
+    ["TopMetal1", 1585.96, 37.50],
+    ["TopMetal1", 1585.96, 187.50],
+    ["TopMetal1", 1585.96, 337.50],
+    ["TopMetal1", 1585.96, 487.50],
+    ["TopMetal1", 1585.96, 637.50],
+    ["TopMetal1", 1585.96, 787.50],
+    ["TopMetal1", 1585.96, 937.50],
+    ["TopMetal1", 1585.96, 1087.50],
+    ["TopMetal1", 1585.96, 1237.50],
+    ["TopMetal1", 1661.56, 37.50],
+    ["TopMetal1", 1661.56, 187.50],
+    ["TopMetal1", 1661.56, 337.50],
+    ["TopMetal1", 1661.56, 487.50],
+    ["TopMetal1", 1661.56, 637.50],
+    ["TopMetal1", 1661.56, 787.50],
+    ["TopMetal1", 1661.56, 937.50],
+    ["TopMetal1", 1661.56, 1087.50],
+    ["TopMetal1", 1661.56, 1237.50],
+    ["TopMetal1", 1737.16, 37.50],
+    ["TopMetal1", 1737.16, 187.50],
+    ["TopMetal1", 1737.16, 337.50],
+    ["TopMetal1", 1737.16, 487.50],
+    ["TopMetal1", 1737.16, 637.50],
+    ["TopMetal1", 1737.16, 787.50],
+    ["TopMetal1", 1737.16, 937.50],
+    ["TopMetal1", 1737.16, 1087.50],
+    ["TopMetal1", 1737.16, 1237.50],
+    ["TopMetal1", 1812.76, 37.50],
+    ["TopMetal1", 1812.76, 187.50],
+    ["TopMetal1", 1812.76, 337.50],
+    ["TopMetal1", 1812.76, 487.50],
+    ["TopMetal1", 1812.76, 637.50],
+    ["TopMetal1", 1812.76, 787.50],
+    ["TopMetal1", 1812.76, 937.50],
+    ["TopMetal1", 1812.76, 1087.50],
+    ["TopMetal1", 1812.76, 1237.50],
+    ["TopMetal1", 1888.36, 37.50],
+    ["TopMetal1", 1888.36, 187.50],
+    ["TopMetal1", 1888.36, 337.50],
+    ["TopMetal1", 1888.36, 487.50],
+    ["TopMetal1", 1888.36, 637.50],
+    ["TopMetal1", 1888.36, 787.50],
+    ["TopMetal1", 1888.36, 937.50],
+    ["TopMetal1", 1888.36, 1087.50],
+    ["TopMetal1", 1888.36, 1237.50],
+    ["TopMetal1", 1963.96, 37.50],
+    ["TopMetal1", 1963.96, 187.50],
+    ["TopMetal1", 1963.96, 337.50],
+    ["TopMetal1", 1963.96, 487.50],
+    ["TopMetal1", 1963.96, 637.50],
+    ["TopMetal1", 1963.96, 787.50],
+    ["TopMetal1", 1963.96, 937.50],
+    ["TopMetal1", 1963.96, 1087.50],
+    ["TopMetal1", 1963.96, 1237.50],
 ]
 sources.VSS = [
-    ["TopMetal1", 44.32, 112.50],
-    ["TopMetal1", 44.32, 262.50],
-    ["TopMetal1", 44.32, 412.50],
-    ["TopMetal1", 44.32, 562.50],
-    ["TopMetal1", 44.32, 712.50],
-    ["TopMetal1", 44.32, 862.50],
-    ["TopMetal1", 44.32, 1012.50],
-    ["TopMetal1", 44.32, 1162.50],
-    ["TopMetal1", 44.32, 1312.50],
-    ["TopMetal1", 119.92, 112.50],
-    ["TopMetal1", 119.92, 262.50],
-    ["TopMetal1", 119.92, 412.50],
-    ["TopMetal1", 119.92, 562.50],
-    ["TopMetal1", 119.92, 712.50],
-    ["TopMetal1", 119.92, 862.50],
-    ["TopMetal1", 119.92, 1012.50],
-    ["TopMetal1", 119.92, 1162.50],
-    ["TopMetal1", 119.92, 1312.50],
-    ["TopMetal1", 195.52, 112.50],
-    ["TopMetal1", 195.52, 262.50],
-    ["TopMetal1", 195.52, 412.50],
-    ["TopMetal1", 195.52, 562.50],
-    ["TopMetal1", 195.52, 712.50],
-    ["TopMetal1", 195.52, 862.50],
-    ["TopMetal1", 195.52, 1012.50],
-    ["TopMetal1", 195.52, 1162.50],
-    ["TopMetal1", 195.52, 1312.50],
-    ["TopMetal1", 271.12, 112.50],
-    ["TopMetal1", 271.12, 262.50],
-    ["TopMetal1", 271.12, 412.50],
-    ["TopMetal1", 271.12, 562.50],
-    ["TopMetal1", 271.12, 712.50],
-    ["TopMetal1", 271.12, 862.50],
-    ["TopMetal1", 271.12, 1012.50],
-    ["TopMetal1", 271.12, 1162.50],
-    ["TopMetal1", 271.12, 1312.50],
-    ["TopMetal1", 346.72, 112.50],
-    ["TopMetal1", 346.72, 262.50],
-    ["TopMetal1", 346.72, 412.50],
-    ["TopMetal1", 346.72, 562.50],
-    ["TopMetal1", 346.72, 712.50],
-    ["TopMetal1", 346.72, 862.50],
-    ["TopMetal1", 346.72, 1012.50],
-    ["TopMetal1", 346.72, 1162.50],
-    ["TopMetal1", 346.72, 1312.50],
-    ["TopMetal1", 422.32, 112.50],
-    ["TopMetal1", 422.32, 262.50],
-    ["TopMetal1", 422.32, 412.50],
-    ["TopMetal1", 422.32, 562.50],
-    ["TopMetal1", 422.32, 712.50],
-    ["TopMetal1", 422.32, 862.50],
-    ["TopMetal1", 422.32, 1012.50],
-    ["TopMetal1", 422.32, 1162.50],
-    ["TopMetal1", 422.32, 1312.50],
-    ["TopMetal1", 497.92, 112.50],
-    ["TopMetal1", 497.92, 262.50],
-    ["TopMetal1", 497.92, 412.50],
-    ["TopMetal1", 497.92, 562.50],
-    ["TopMetal1", 497.92, 712.50],
-    ["TopMetal1", 497.92, 862.50],
-    ["TopMetal1", 497.92, 1012.50],
-    ["TopMetal1", 497.92, 1162.50],
-    ["TopMetal1", 497.92, 1312.50],
-    ["TopMetal1", 573.52, 112.50],
-    ["TopMetal1", 573.52, 262.50],
-    ["TopMetal1", 573.52, 412.50],
-    ["TopMetal1", 573.52, 562.50],
-    ["TopMetal1", 573.52, 712.50],
-    ["TopMetal1", 573.52, 862.50],
-    ["TopMetal1", 573.52, 1012.50],
-    ["TopMetal1", 573.52, 1162.50],
-    ["TopMetal1", 573.52, 1312.50],
-    ["TopMetal1", 649.12, 112.50],
-    ["TopMetal1", 649.12, 262.50],
-    ["TopMetal1", 649.12, 412.50],
-    ["TopMetal1", 649.12, 562.50],
-    ["TopMetal1", 649.12, 712.50],
-    ["TopMetal1", 649.12, 862.50],
-    ["TopMetal1", 649.12, 1012.50],
-    ["TopMetal1", 649.12, 1162.50],
-    ["TopMetal1", 649.12, 1312.50],
-    ["TopMetal1", 724.72, 112.50],
-    ["TopMetal1", 724.72, 262.50],
-    ["TopMetal1", 724.72, 412.50],
-    ["TopMetal1", 724.72, 562.50],
-    ["TopMetal1", 724.72, 712.50],
-    ["TopMetal1", 724.72, 862.50],
-    ["TopMetal1", 724.72, 1012.50],
-    ["TopMetal1", 724.72, 1162.50],
-    ["TopMetal1", 724.72, 1312.50],
-    ["TopMetal1", 800.32, 112.50],
-    ["TopMetal1", 800.32, 262.50],
-    ["TopMetal1", 800.32, 412.50],
-    ["TopMetal1", 800.32, 562.50],
-    ["TopMetal1", 800.32, 712.50],
-    ["TopMetal1", 800.32, 862.50],
-    ["TopMetal1", 800.32, 1012.50],
-    ["TopMetal1", 800.32, 1162.50],
-    ["TopMetal1", 800.32, 1312.50],
-    ["TopMetal1", 875.92, 112.50],
-    ["TopMetal1", 875.92, 262.50],
-    ["TopMetal1", 875.92, 412.50],
-    ["TopMetal1", 875.92, 562.50],
-    ["TopMetal1", 875.92, 712.50],
-    ["TopMetal1", 875.92, 862.50],
-    ["TopMetal1", 875.92, 1012.50],
-    ["TopMetal1", 875.92, 1162.50],
-    ["TopMetal1", 875.92, 1312.50],
-    ["TopMetal1", 951.52, 112.50],
-    ["TopMetal1", 951.52, 262.50],
-    ["TopMetal1", 951.52, 412.50],
-    ["TopMetal1", 951.52, 562.50],
-    ["TopMetal1", 951.52, 712.50],
-    ["TopMetal1", 951.52, 862.50],
-    ["TopMetal1", 951.52, 1012.50],
-    ["TopMetal1", 951.52, 1162.50],
-    ["TopMetal1", 951.52, 1312.50],
-    ["TopMetal1", 1027.12, 112.50],
-    ["TopMetal1", 1027.12, 262.50],
-    ["TopMetal1", 1027.12, 412.50],
-    ["TopMetal1", 1027.12, 562.50],
-    ["TopMetal1", 1027.12, 712.50],
-    ["TopMetal1", 1027.12, 862.50],
-    ["TopMetal1", 1027.12, 1012.50],
-    ["TopMetal1", 1027.12, 1162.50],
-    ["TopMetal1", 1027.12, 1312.50],
-    ["TopMetal1", 1102.72, 112.50],
-    ["TopMetal1", 1102.72, 262.50],
-    ["TopMetal1", 1102.72, 412.50],
-    ["TopMetal1", 1102.72, 562.50],
-    ["TopMetal1", 1102.72, 712.50],
-    ["TopMetal1", 1102.72, 862.50],
-    ["TopMetal1", 1102.72, 1012.50],
-    ["TopMetal1", 1102.72, 1162.50],
-    ["TopMetal1", 1102.72, 1312.50],
-    ["TopMetal1", 1178.32, 112.50],
-    ["TopMetal1", 1178.32, 262.50],
-    ["TopMetal1", 1178.32, 412.50],
-    ["TopMetal1", 1178.32, 562.50],
-    ["TopMetal1", 1178.32, 712.50],
-    ["TopMetal1", 1178.32, 862.50],
-    ["TopMetal1", 1178.32, 1012.50],
-    ["TopMetal1", 1178.32, 1162.50],
-    ["TopMetal1", 1178.32, 1312.50],
-    ["TopMetal1", 1253.92, 112.50],
-    ["TopMetal1", 1253.92, 262.50],
-    ["TopMetal1", 1253.92, 412.50],
-    ["TopMetal1", 1253.92, 562.50],
-    ["TopMetal1", 1253.92, 712.50],
-    ["TopMetal1", 1253.92, 862.50],
-    ["TopMetal1", 1253.92, 1012.50],
-    ["TopMetal1", 1253.92, 1162.50],
-    ["TopMetal1", 1253.92, 1312.50],
-    ["TopMetal1", 1329.52, 112.50],
-    ["TopMetal1", 1329.52, 262.50],
-    ["TopMetal1", 1329.52, 412.50],
-    ["TopMetal1", 1329.52, 562.50],
-    ["TopMetal1", 1329.52, 712.50],
-    ["TopMetal1", 1329.52, 862.50],
-    ["TopMetal1", 1329.52, 1012.50],
-    ["TopMetal1", 1329.52, 1162.50],
-    ["TopMetal1", 1329.52, 1312.50],
-    ["TopMetal1", 1405.12, 112.50],
-    ["TopMetal1", 1405.12, 262.50],
-    ["TopMetal1", 1405.12, 412.50],
-    ["TopMetal1", 1405.12, 562.50],
-    ["TopMetal1", 1405.12, 712.50],
-    ["TopMetal1", 1405.12, 862.50],
-    ["TopMetal1", 1405.12, 1012.50],
-    ["TopMetal1", 1405.12, 1162.50],
-    ["TopMetal1", 1405.12, 1312.50],
-    ["TopMetal1", 1480.72, 112.50],
-    ["TopMetal1", 1480.72, 262.50],
-    ["TopMetal1", 1480.72, 412.50],
-    ["TopMetal1", 1480.72, 562.50],
-    ["TopMetal1", 1480.72, 712.50],
-    ["TopMetal1", 1480.72, 862.50],
-    ["TopMetal1", 1480.72, 1012.50],
-    ["TopMetal1", 1480.72, 1162.50],
-    ["TopMetal1", 1480.72, 1312.50],
-    ["TopMetal1", 1556.32, 112.50],
-    ["TopMetal1", 1556.32, 262.50],
-    ["TopMetal1", 1556.32, 412.50],
-    ["TopMetal1", 1556.32, 562.50],
-    ["TopMetal1", 1556.32, 712.50],
-    ["TopMetal1", 1556.32, 862.50],
-    ["TopMetal1", 1556.32, 1012.50],
-    ["TopMetal1", 1556.32, 1162.50],
-    ["TopMetal1", 1556.32, 1312.50],
-    ["TopMetal1", 1631.92, 112.50],
-    ["TopMetal1", 1631.92, 262.50],
-    ["TopMetal1", 1631.92, 412.50],
-    ["TopMetal1", 1631.92, 562.50],
-    ["TopMetal1", 1631.92, 712.50],
-    ["TopMetal1", 1631.92, 862.50],
-    ["TopMetal1", 1631.92, 1012.50],
-    ["TopMetal1", 1631.92, 1162.50],
-    ["TopMetal1", 1631.92, 1312.50],
-    ["TopMetal1", 1707.52, 112.50],
-    ["TopMetal1", 1707.52, 262.50],
-    ["TopMetal1", 1707.52, 412.50],
-    ["TopMetal1", 1707.52, 562.50],
-    ["TopMetal1", 1707.52, 712.50],
-    ["TopMetal1", 1707.52, 862.50],
-    ["TopMetal1", 1707.52, 1012.50],
-    ["TopMetal1", 1707.52, 1162.50],
-    ["TopMetal1", 1707.52, 1312.50],
-    ["TopMetal1", 1783.12, 112.50],
-    ["TopMetal1", 1783.12, 262.50],
-    ["TopMetal1", 1783.12, 412.50],
-    ["TopMetal1", 1783.12, 562.50],
-    ["TopMetal1", 1783.12, 712.50],
-    ["TopMetal1", 1783.12, 862.50],
-    ["TopMetal1", 1783.12, 1012.50],
-    ["TopMetal1", 1783.12, 1162.50],
-    ["TopMetal1", 1783.12, 1312.50],
-    ["TopMetal1", 1858.72, 112.50],
-    ["TopMetal1", 1858.72, 262.50],
-    ["TopMetal1", 1858.72, 412.50],
-    ["TopMetal1", 1858.72, 562.50],
-    ["TopMetal1", 1858.72, 712.50],
-    ["TopMetal1", 1858.72, 862.50],
-    ["TopMetal1", 1858.72, 1012.50],
-    ["TopMetal1", 1858.72, 1162.50],
-    ["TopMetal1", 1858.72, 1312.50],
-    ["TopMetal1", 1934.32, 112.50],
-    ["TopMetal1", 1934.32, 262.50],
-    ["TopMetal1", 1934.32, 412.50],
-    ["TopMetal1", 1934.32, 562.50],
-    ["TopMetal1", 1934.32, 712.50],
-    ["TopMetal1", 1934.32, 862.50],
-    ["TopMetal1", 1934.32, 1012.50],
-    ["TopMetal1", 1934.32, 1162.50],
-    ["TopMetal1", 1934.32, 1312.50],
+    ["TopMetal1", 36.16, 112.50],
+    ["TopMetal1", 36.16, 262.50],
+    ["TopMetal1", 36.16, 412.50],
+    ["TopMetal1", 36.16, 562.50],
+    ["TopMetal1", 36.16, 712.50],
+    ["TopMetal1", 36.16, 862.50],
+    ["TopMetal1", 36.16, 1012.50],
+    ["TopMetal1", 36.16, 1162.50],
+    ["TopMetal1", 36.16, 1312.50],
+    ["TopMetal1", 111.76, 112.50],
+    ["TopMetal1", 111.76, 262.50],
+    ["TopMetal1", 111.76, 412.50],
+    ["TopMetal1", 111.76, 562.50],
+    ["TopMetal1", 111.76, 712.50],
+    ["TopMetal1", 111.76, 862.50],
+    ["TopMetal1", 111.76, 1012.50],
+    ["TopMetal1", 111.76, 1162.50],
+    ["TopMetal1", 111.76, 1312.50],
+    ["TopMetal1", 187.36, 112.50],
+    ["TopMetal1", 187.36, 262.50],
+    ["TopMetal1", 187.36, 412.50],
+    ["TopMetal1", 187.36, 562.50],
+    ["TopMetal1", 187.36, 712.50],
+    ["TopMetal1", 187.36, 862.50],
+    ["TopMetal1", 187.36, 1012.50],
+    ["TopMetal1", 187.36, 1162.50],
+    ["TopMetal1", 187.36, 1312.50],
+    ["TopMetal1", 262.96, 112.50],
+    ["TopMetal1", 262.96, 262.50],
+    ["TopMetal1", 262.96, 412.50],
+    ["TopMetal1", 262.96, 562.50],
+    ["TopMetal1", 262.96, 712.50],
+    ["TopMetal1", 262.96, 862.50],
+    ["TopMetal1", 262.96, 1012.50],
+    ["TopMetal1", 262.96, 1162.50],
+    ["TopMetal1", 262.96, 1312.50],
+    ["TopMetal1", 338.56, 112.50],
+    ["TopMetal1", 338.56, 262.50],
+    ["TopMetal1", 338.56, 412.50],
+    ["TopMetal1", 338.56, 562.50],
+    ["TopMetal1", 338.56, 712.50],
+    ["TopMetal1", 338.56, 862.50],
+    ["TopMetal1", 338.56, 1012.50],
+    ["TopMetal1", 338.56, 1162.50],
+    ["TopMetal1", 338.56, 1312.50],
+    ["TopMetal1", 414.16, 112.50],
+    ["TopMetal1", 414.16, 262.50],
+    ["TopMetal1", 414.16, 412.50],
+    ["TopMetal1", 414.16, 562.50],
+    ["TopMetal1", 414.16, 712.50],
+    ["TopMetal1", 414.16, 862.50],
+    ["TopMetal1", 414.16, 1012.50],
+    ["TopMetal1", 414.16, 1162.50],
+    ["TopMetal1", 414.16, 1312.50],
+    ["TopMetal1", 489.76, 112.50],
+    ["TopMetal1", 489.76, 262.50],
+    ["TopMetal1", 489.76, 412.50],
+    ["TopMetal1", 489.76, 562.50],
+    ["TopMetal1", 489.76, 712.50],
+    ["TopMetal1", 489.76, 862.50],
+    ["TopMetal1", 489.76, 1012.50],
+    ["TopMetal1", 489.76, 1162.50],
+    ["TopMetal1", 489.76, 1312.50],
+    ["TopMetal1", 565.36, 112.50],
+    ["TopMetal1", 565.36, 262.50],
+    ["TopMetal1", 565.36, 412.50],
+    ["TopMetal1", 565.36, 562.50],
+    ["TopMetal1", 565.36, 712.50],
+    ["TopMetal1", 565.36, 862.50],
+    ["TopMetal1", 565.36, 1012.50],
+    ["TopMetal1", 565.36, 1162.50],
+    ["TopMetal1", 565.36, 1312.50],
+    ["TopMetal1", 640.96, 112.50],
+    ["TopMetal1", 640.96, 262.50],
+    ["TopMetal1", 640.96, 412.50],
+    ["TopMetal1", 640.96, 562.50],
+    ["TopMetal1", 640.96, 712.50],
+    ["TopMetal1", 640.96, 862.50],
+    ["TopMetal1", 640.96, 1012.50],
+    ["TopMetal1", 640.96, 1162.50],
+    ["TopMetal1", 640.96, 1312.50],
+    ["TopMetal1", 716.56, 112.50],
+    ["TopMetal1", 716.56, 262.50],
+    ["TopMetal1", 716.56, 412.50],
+    ["TopMetal1", 716.56, 562.50],
+    ["TopMetal1", 716.56, 712.50],
+    ["TopMetal1", 716.56, 862.50],
+    ["TopMetal1", 716.56, 1012.50],
+    ["TopMetal1", 716.56, 1162.50],
+    ["TopMetal1", 716.56, 1312.50],
+    ["TopMetal1", 792.16, 112.50],
+    ["TopMetal1", 792.16, 262.50],
+    ["TopMetal1", 792.16, 412.50],
+    ["TopMetal1", 792.16, 562.50],
+    ["TopMetal1", 792.16, 712.50],
+    ["TopMetal1", 792.16, 862.50],
+    ["TopMetal1", 792.16, 1012.50],
+    ["TopMetal1", 792.16, 1162.50],
+    ["TopMetal1", 792.16, 1312.50],
+    ["TopMetal1", 867.76, 112.50],
+    ["TopMetal1", 867.76, 262.50],
+    ["TopMetal1", 867.76, 412.50],
+    ["TopMetal1", 867.76, 562.50],
+    ["TopMetal1", 867.76, 712.50],
+    ["TopMetal1", 867.76, 862.50],
+    ["TopMetal1", 867.76, 1012.50],
+    ["TopMetal1", 867.76, 1162.50],
+    ["TopMetal1", 867.76, 1312.50],
+    ["TopMetal1", 943.36, 112.50],
+    ["TopMetal1", 943.36, 262.50],
+    ["TopMetal1", 943.36, 412.50],
+    ["TopMetal1", 943.36, 562.50],
+    ["TopMetal1", 943.36, 712.50],
+    ["TopMetal1", 943.36, 862.50],
+    ["TopMetal1", 943.36, 1012.50],
+    ["TopMetal1", 943.36, 1162.50],
+    ["TopMetal1", 943.36, 1312.50],
+    ["TopMetal1", 1018.96, 112.50],
+    ["TopMetal1", 1018.96, 262.50],
+    ["TopMetal1", 1018.96, 412.50],
+    ["TopMetal1", 1018.96, 562.50],
+    ["TopMetal1", 1018.96, 712.50],
+    ["TopMetal1", 1018.96, 862.50],
+    ["TopMetal1", 1018.96, 1012.50],
+    ["TopMetal1", 1018.96, 1162.50],
+    ["TopMetal1", 1018.96, 1312.50],
+    ["TopMetal1", 1094.56, 112.50],
+    ["TopMetal1", 1094.56, 262.50],
+    ["TopMetal1", 1094.56, 412.50],
+    ["TopMetal1", 1094.56, 562.50],
+    ["TopMetal1", 1094.56, 712.50],
+    ["TopMetal1", 1094.56, 862.50],
+    ["TopMetal1", 1094.56, 1012.50],
+    ["TopMetal1", 1094.56, 1162.50],
+    ["TopMetal1", 1094.56, 1312.50],
+    ["TopMetal1", 1170.16, 112.50],
+    ["TopMetal1", 1170.16, 262.50],
+    ["TopMetal1", 1170.16, 412.50],
+    ["TopMetal1", 1170.16, 562.50],
+    ["TopMetal1", 1170.16, 712.50],
+    ["TopMetal1", 1170.16, 862.50],
+    ["TopMetal1", 1170.16, 1012.50],
+    ["TopMetal1", 1170.16, 1162.50],
+    ["TopMetal1", 1170.16, 1312.50],
+    ["TopMetal1", 1245.76, 112.50],
+    ["TopMetal1", 1245.76, 262.50],
+    ["TopMetal1", 1245.76, 412.50],
+    ["TopMetal1", 1245.76, 562.50],
+    ["TopMetal1", 1245.76, 712.50],
+    ["TopMetal1", 1245.76, 862.50],
+    ["TopMetal1", 1245.76, 1012.50],
+    ["TopMetal1", 1245.76, 1162.50],
+    ["TopMetal1", 1245.76, 1312.50],
+    ["TopMetal1", 1321.36, 112.50],
+    ["TopMetal1", 1321.36, 262.50],
+    ["TopMetal1", 1321.36, 412.50],
+    ["TopMetal1", 1321.36, 562.50],
+    ["TopMetal1", 1321.36, 712.50],
+    ["TopMetal1", 1321.36, 862.50],
+    ["TopMetal1", 1321.36, 1012.50],
+    ["TopMetal1", 1321.36, 1162.50],
+    ["TopMetal1", 1321.36, 1312.50],
+    ["TopMetal1", 1396.96, 112.50],
+    ["TopMetal1", 1396.96, 262.50],
+    ["TopMetal1", 1396.96, 412.50],
+    ["TopMetal1", 1396.96, 562.50],
+    ["TopMetal1", 1396.96, 712.50],
+    ["TopMetal1", 1396.96, 862.50],
+    ["TopMetal1", 1396.96, 1012.50],
+    ["TopMetal1", 1396.96, 1162.50],
+    ["TopMetal1", 1396.96, 1312.50],
+    ["TopMetal1", 1472.56, 112.50],
+    ["TopMetal1", 1472.56, 262.50],
+    ["TopMetal1", 1472.56, 412.50],
+    ["TopMetal1", 1472.56, 562.50],
+    ["TopMetal1", 1472.56, 712.50],
+    ["TopMetal1", 1472.56, 862.50],
+    ["TopMetal1", 1472.56, 1012.50],
+    ["TopMetal1", 1472.56, 1162.50],
+    ["TopMetal1", 1472.56, 1312.50],
+    ["TopMetal1", 1548.16, 112.50],
+    ["TopMetal1", 1548.16, 262.50],
+    ["TopMetal1", 1548.16, 412.50],
+    ["TopMetal1", 1548.16, 562.50],
+    ["TopMetal1", 1548.16, 712.50],
+    ["TopMetal1", 1548.16, 862.50],
+    ["TopMetal1", 1548.16, 1012.50],
+    ["TopMetal1", 1548.16, 1162.50],
+    ["TopMetal1", 1548.16, 1312.50],
+    ["TopMetal1", 1623.76, 112.50],
+    ["TopMetal1", 1623.76, 262.50],
+    ["TopMetal1", 1623.76, 412.50],
+    ["TopMetal1", 1623.76, 562.50],
+    ["TopMetal1", 1623.76, 712.50],
+    ["TopMetal1", 1623.76, 862.50],
+    ["TopMetal1", 1623.76, 1012.50],
+    ["TopMetal1", 1623.76, 1162.50],
+    ["TopMetal1", 1623.76, 1312.50],
+    ["TopMetal1", 1699.36, 112.50],
+    ["TopMetal1", 1699.36, 262.50],
+    ["TopMetal1", 1699.36, 412.50],
+    ["TopMetal1", 1699.36, 562.50],
+    ["TopMetal1", 1699.36, 712.50],
+    ["TopMetal1", 1699.36, 862.50],
+    ["TopMetal1", 1699.36, 1012.50],
+    ["TopMetal1", 1699.36, 1162.50],
+    ["TopMetal1", 1699.36, 1312.50],
+    ["TopMetal1", 1774.96, 112.50],
+    ["TopMetal1", 1774.96, 262.50],
+    ["TopMetal1", 1774.96, 412.50],
+    ["TopMetal1", 1774.96, 562.50],
+    ["TopMetal1", 1774.96, 712.50],
+    ["TopMetal1", 1774.96, 862.50],
+    ["TopMetal1", 1774.96, 1012.50],
+    ["TopMetal1", 1774.96, 1162.50],
+    ["TopMetal1", 1774.96, 1312.50],
+    ["TopMetal1", 1850.56, 112.50],
+    ["TopMetal1", 1850.56, 262.50],
+    ["TopMetal1", 1850.56, 412.50],
+    ["TopMetal1", 1850.56, 562.50],
+    ["TopMetal1", 1850.56, 712.50],
+    ["TopMetal1", 1850.56, 862.50],
+    ["TopMetal1", 1850.56, 1012.50],
+    ["TopMetal1", 1850.56, 1162.50],
+    ["TopMetal1", 1850.56, 1312.50],
+    ["TopMetal1", 1926.16, 112.50],
+    ["TopMetal1", 1926.16, 262.50],
+    ["TopMetal1", 1926.16, 412.50],
+    ["TopMetal1", 1926.16, 562.50],
+    ["TopMetal1", 1926.16, 712.50],
+    ["TopMetal1", 1926.16, 862.50],
+    ["TopMetal1", 1926.16, 1012.50],
+    ["TopMetal1", 1926.16, 1162.50],
+    ["TopMetal1", 1926.16, 1312.50],
 ]
