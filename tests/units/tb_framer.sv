@@ -11,6 +11,7 @@ module tb_framer;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         rst_warn = 1'b0;
   logic [7:0]   row_grant = '0;
   logic         row_done = 1'b0;
   logic [2:0]   row_offset = '0;
