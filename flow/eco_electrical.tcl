@@ -113,11 +113,53 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
 
+# Any other driver whose routed loads see an edge over 0.65 ns takes the next size up. The sign-off's
+# maximum RC adds about a fifth to such an edge: an inverter that repair put on the test_mode net of two
+# clock gates read 0.79 ns there (run 121).
+proc upsize_slow_drivers {limit} {
+    set db [ord::get_db]
+    set upsized {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver NULL
+        set worst 0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            } elseif {[$term isInputSignal]} {
+                set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+                set slew [get_property $pin slew_max]
+                if {[string is double -strict $slew]} {
+                    set worst [expr {max($worst, $slew)}]
+                }
+            }
+        }
+        if {$driver eq "NULL" || $worst <= $limit || [lsearch -exact $upsized $driver] >= 0} {
+            continue
+        }
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(sg13g2_(?:inv|buf))_(\d+)$} $master - family drive]} {
+            continue
+        }
+        set larger [$db findMaster ${family}_[expr {2 * $drive}]]
+        if {$larger eq "NULL"} {
+            continue
+        }
+        puts [format "eco: %s from %s to %s, its loads at %.3f ns after the route" \
+            [$driver getName] $master [$larger getName] $worst]
+        $driver swapMaster $larger
+        lappend upsized $driver
+    }
+    return $upsized
+}
+
 # sized-down cells whose routed nets came out too slow take their size back, and the nets they touch
 # are routed again (flow/size_down.tcl)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set before [net_pins]
-set restored [size_down_recheck 0.6]
+set restored [concat [size_down_recheck 0.6] [upsize_slow_drivers 0.65]]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {[llength $restored] > 0} {
     global_route -start_incremental
