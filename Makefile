@@ -366,11 +366,13 @@ handoff: $(HANDOFF_DONE)
 # part runs, and any failure fails. The two grades of a revision are signed off side by side, the
 # revisions one after the other.
 SIGNOFF_THREADS = 7
+# SIGNOFF_FLAGS=--record writes each configuration's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 define signoff_grades
-	signoff run signoff/$(1).toml --release -j $(SIGNOFF_THREADS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1 & \
+	signoff run signoff/$(1).toml --release $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1 & \
 	grade_133=$$!; \
-	signoff run signoff/$(1)_160.toml --release -j $(SIGNOFF_THREADS) --out build/signoff/$(1)_160 > build/signoff/$(1)_160.log 2>&1 & \
+	signoff run signoff/$(1)_160.toml --release $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/$(1)_160 > build/signoff/$(1)_160.log 2>&1 & \
 	grade_160=$$!; \
 	wait $$grade_133 || status=1; wait $$grade_160 || status=1; \
 	tail -n 3 build/signoff/$(1).log build/signoff/$(1)_160.log;
@@ -399,7 +401,7 @@ signoff: $(BUILD)/final/dsf_top.odb $(ECO)/final/dsf_top.odb $(METAL)/final/dsf_
 	WORK=build/tests/four_state_metal tests/xprop/four_state.sh $(METAL)/final/dsf_top.v || status=1; \
 	LAYOUT_CHECK_DIR=build/layout_metal tests/layout/run.sh $(METAL)/final || status=1; \
 	python3 tests/layout/grid_frozen.py $(ECO)/final/dsf_top.def $(METAL)/final/dsf_top.def || status=1; \
-	signoff run signoff/dsf_deep.toml --release -j $(DEEP_SIGNOFF_THREADS) --out build/signoff/dsf_deep > build/signoff/dsf_deep.log 2>&1 \
+	signoff run signoff/dsf_deep.toml --release $(SIGNOFF_FLAGS) -j $(DEEP_SIGNOFF_THREADS) --out build/signoff/dsf_deep > build/signoff/dsf_deep.log 2>&1 \
 		|| status=1; \
 	tail -n 3 build/signoff/dsf_deep.log; \
 	DEEP=1 WORK=build/tests/scan_shift_deep tests/scan/scan_shift.sh $(DEEP_FINAL)/dsf_deep_top.v $(DEEP_FINAL)/chains.txt || status=1; \
@@ -407,7 +409,7 @@ signoff: $(BUILD)/final/dsf_top.odb $(ECO)/final/dsf_top.odb $(METAL)/final/dsf_
 	LAYOUT_DESIGN=dsf_deep_top LAYOUT_MACRO=$(DEEP_MACRO) LAYOUT_CHECK_DIR=build/layout_deep tests/layout/run.sh $(DEEP_FINAL) \
 		|| status=1; \
 	python3 tests/layout/grid_pattern.py $(BUILD)/final/dsf_top.def $(DEEP_FINAL)/dsf_deep_top.def || status=1; \
-	signoff run signoff/dsf_deep_eco.toml --release -j $(DEEP_SIGNOFF_THREADS) --out build/signoff/dsf_deep_eco \
+	signoff run signoff/dsf_deep_eco.toml --release $(SIGNOFF_FLAGS) -j $(DEEP_SIGNOFF_THREADS) --out build/signoff/dsf_deep_eco \
 		> build/signoff/dsf_deep_eco.log 2>&1 || status=1; \
 	tail -n 3 build/signoff/dsf_deep_eco.log; \
 	DEEP=1 WORK=build/tests/scan_shift_deep_eco tests/scan/scan_shift.sh $(DEEP_ECO_FINAL)/dsf_deep_top.v \
