@@ -4,8 +4,8 @@
 start = "build/dsf/final/dsf_top.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopMetal1", "TopVia1"]
-# names from the frozen check's snapshots of run 120e (runs/frozen_changes.py on its sign-off folder): gates
-# and repair buffers that the ECO swept as dead, the two cells that its legalisation moved, and the urgent
+# names from the frozen check's snapshots of run 122e (runs/frozen_changes.py on its sign-off folder): gates
+# and repair buffers that the ECO swept as dead, the five cells that its legalisation moved, and the urgent
 # flag, a new sink on a clock leaf. No clock pin changes driver and no cell joins the clock network, and
 # no spare cell is among them. They hold while the base and ECO flows stay deterministic at six threads.
 except = [
@@ -25,7 +25,10 @@ except = [
     "rebuffer3299",
     "rebuffer68931",
     "rebuffer70570",
+    "_26864_",
+    "_28872_",
     "rebuffer68896",
+    "rebuffer70786",
     "remap69147",
     "u_framer.row_urgent$_DFF_PP0_",
 ]
