@@ -24,9 +24,10 @@ by their master.
 Outline
 -------
 
-The specification fixes a 3:2 core at 56% utilisation, counted as standard
+The specification fixes a 3:2 outline at 56% utilisation, counted as standard
 cells without fill and decap plus macros, over the core area, inside its die
-area goal. The outline is frozen on the standard-cell area of a routed layout,
+area goal. The outline is the die, which the chip places (the GDS and the
+abstract's ``SIZE``). The outline is frozen on the standard-cell area of a routed layout,
 which holds the scan flops, the clock tree, the hold buffers, every repair and
 the spare groups. The figure is run 71's 712,143 um2, the routed cells of release 1.4
 after area recovery (section Area recovery).
@@ -37,38 +38,42 @@ The core is derived on the site grid of 0.48 x 3.78 um:
   macros of 784.48 x 118.78 um;
 * a 3:2 core of that area is 1,975.9 x 1,317.3 um, between 348 rows
   (1,315.44 um) and 349 rows (1,319.22 um);
-* 348 rows by 4,111 sites (1,973.28 um, 0.12 um off 3:2) is the nearest core
-  to 3:2 on the grid and puts the utilisation at 56.15%, inside the band of
-  56.0% within 0.3 points;
-* the die is the core plus 64 sites a side across (30.72 um) and 4 rows a side
-  upright (15.12 um), 2,034.72 x 1,345.68 um, 2,738,082 um2, inside the die
-  goal of at most 2,738,100 um2;
-* 349 rows of 4,123 sites would give a die of 2,753,546 um2, over the goal.
+* 348 rows by 4,111 sites (1,973.28 um) puts the utilisation at 56.15%,
+  inside the band of 56.0% within 0.3 points;
+* the die is the core plus 47 sites a side across (22.56 um) and 36 horizontal
+  tracks a side upright (15.12 um, four rows), 2,018.40 x 1,345.68 um,
+  2,716,121 um2, 0.12 um off 3:2 and inside the die goal of at most
+  2,738,100 um2;
+* 350 rows of 4,135 sites would give a die of 2,746,969 um2, over the goal.
 
-The die margin beside each column is twice as wide as the one above and below
-the core, because it is the only upright route past the banks on the west and
-east sides. At 15 um it overflowed the global route (runs 10 and 11).
+The margins keep the core on the track grids of both directions (0.48 um
+upright, 0.42 um across), and the height margin keeps the banks where they
+stand against the 7.2 um gcells. A height margin of 42 tracks with 55 sites
+across makes an exact 3:2 die, but it raised the stack by 2.52 um against the
+gcells and the global route overflowed at the west lower channel mouth (run
+110). The width margin is the only upright route past the banks on the west
+and east sides. At 15 um it overflowed the global route (runs 10 and 11).
 
 A step that sizes the core from a cell area tips between outlines on a few
 square microns (712,146 um2 gives 349 rows), and a maximum cannot reject a
 smaller wrong outline. So ``flow/outline.tcl`` builds the core from its row
 and site counts, and ``flow/outline_rule.tcl`` stops the step before placement unless
 
-* the core is within one site of 3:2: width less 1.5 times height at most
+* the die is within one site of 3:2: width less 1.5 times height at most
   0.48 um (4,111 sites: 0.12 um);
 * the die is within the specification's die area goal read from
-  ``signoff/dsf.limits.toml``, at most 2,738,100 um2, which admits 348 rows of
-  4,110 or 4,111 sites and nothing wider;
+  ``signoff/dsf.limits.toml``, at most 2,738,100 um2;
 * the utilisation predicted from a cell area that names its run (run 71's
   712,143 um2) lies within 56.0% and 0.3 points (56.15%).
 
 ``tests/floorplan/stops.sh``, a CI step, shows each stop failing on its own
-bad case: 4,109 sites (0.84 um off 3:2), release 1.3's cell figure of 729,057
-um2 (56.80%), 349 rows of 4,123 sites (die 2,753,546 um2) and 347 rows at 3:2
-(56.48%). The floorplan check holds the placed core to the same one-site
-aspect (a ratio tolerance of 0.01 let 349 rows of 4,096 to 4,109 sites
-through), and the script shows it failing on a copy of the placed layout
-whose rows are made a 349-row core of 4,100 sites.
+bad case: 4,109 sites (1.08 um off 3:2), release 1.3's cell figure of 729,057
+um2 (56.80%), 350 rows of 4,135 sites with that cell figure (die 2,746,969
+um2) and 347 rows at 3:2 (56.48%). No core inside the utilisation band at run
+71's cell figure reaches the goal with these margins. The floorplan check
+holds the placed die to the same one-site aspect, and the script shows it
+failing on a copy of the placed layout whose die is made release 1.9's
+2,034.72 x 1,345.68 um (1.512:1).
 
 .. list-table:: Outline of run 88
    :header-rows: 1
@@ -77,8 +82,8 @@ whose rows are made a 349-row core of 4,100 sites.
      - value
    * - core (3:2 within one site, 348 rows by 4,111 sites)
      - 1,973.28 x 1,315.44 um, 2,595,731 um2
-   * - die
-     - 2,034.72 x 1,345.68 um, 2,738,082 um2 (goal at most 2,738,100 um2)
+   * - die (run 122)
+     - 2,018.40 x 1,345.68 um, 2,716,121 um2 (goal at most 2,738,100 um2)
    * - standard cells without fill, macros
      - 711,502 um2, 745,444 um2
    * - utilisation
@@ -259,6 +264,14 @@ which signals can cross a macro. Each stack is two cuts wide (about 0.6 um),
 not as wide as the 3 um strap. Stacks of seven cuts on every row closed about
 seven Metal2 and seven Metal4 tracks under each strap, and the global route
 overflowed beside the channel mouths where straps stand (run 31).
+
+Every stack still takes a horizontal track a row on each layer it passes. In
+the mouth zone, where all of a channel's wires have joined, the global route
+overflowed at whichever strap stood there (runs 110 to 117). The hook
+``flow/pdn_channels.tcl`` therefore takes the rail stacks and their pads out of
+the gaps between each column's banks, from 250 um inside the inner edge to the
+end of the mouth's fan 43.2 um outside it. Those rails are fed by the straps
+further into the channel and in the central channel.
 
 The chip is expected to run horizontal TopMetal2 straps across the block, VDD
 and VSS alternating, each net every 150 um. The block is fed only where such a

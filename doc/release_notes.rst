@@ -5,8 +5,9 @@ A release of Porirua-DSF is a commit that its release run, a ``make signoff``
 from a clean checkout with an empty home folder and no environment but
 ``PATH``, rebuilds and signs off. Releases 1.0 to 1.5 build up the base block
 with its ECO and metal revisions, releases 1.6 and 1.7 add the derivative and
-its ECO revision, release 1.8 changes documents alone, and release 1.9 makes
-the hand-off views those of the sign-off. Releases 1.0 to 1.4 are described in
+its ECO revision, release 1.8 changes documents alone, release 1.9 makes
+the hand-off views those of the sign-off, and release 1.10 repairs ``FLUSH``
+and ``wch_data``, makes the die 3:2 and times ``scan_en`` in shift. Releases 1.0 to 1.4 are described in
 *Release notes of releases 1.0 to 1.4*.
 
 Release 1.5
@@ -414,3 +415,48 @@ feed points against each final DEF. Each is seen to fail on a bad copy.
      - as release 1.7's
      - ``cmp``-identical to release 1.8's, GDS equal with time stamps masked
        (runs 107 and 109)
+
+Release 1.10
+------------
+
+Release 1.10 is commit ``c2c47c5`` with later commits of documents and
+records. It is not signed off. A ``FLUSH`` now covers every record whose first
+beat was taken at the pins before it acts, where it followed the packer's own
+record position and lost records still in the stream buffer. ``wch_data`` no
+longer takes a beat at the edge at which the synchronised core reset clears
+``wch_valid``. The die margins are 47 sites and 36 tracks in the base and 55
+sites and 42 tracks in the derivative, so that both dies are within one site
+of 3:2, and the outline rule and floorplan check measure the die. The shift
+constraints time ``scan_en`` as an input. The power grid takes its rail vias
+out of the pin channels' mouth zones, and the routed repair sizes up drivers
+whose routed loads are slow. Every layout is new (*Runs 110 to 123: FLUSH,
+wch_data, the 3:2 die and scan_en*).
+
+.. list-table:: Release 1.9 and release 1.10
+   :header-rows: 1
+
+   * - figure
+     - release 1.9 (runs 88, 98, 109)
+     - release 1.10 (runs 119, 122, 123)
+   * - base die
+     - 2,034.72 x 1,345.68 um (1.512:1), 2,738,082 um2
+     - 2,018.40 x 1,345.68 um (0.12 um off 3:2), 2,716,121 um2
+   * - derivative die
+     - 2,329.44 x 1,542.24 um (1.510:1)
+     - 2,320.80 x 1,547.28 um (0.12 um off 3:2), 399 rows
+   * - base setup slack at 7.5 and 6.25 ns
+     - +1.434 and +0.184 ns
+     - +1.263 and +0.013 ns
+   * - derivative setup slack at 7.5 ns
+     - +0.478 ns
+     - +0.555 ns
+   * - utilisation, base and derivative
+     - 56.13% and 56.13%
+     - 56.64% and 56.37%, missed
+   * - longest tie net, base
+     - 100.0 um
+     - 100.8 um, missed
+   * - release run
+     - SIGNOFF PASS in all eight configurations, exit 0
+     - layouts rebuilt identical; the sign-off not run in full
+

@@ -14,7 +14,9 @@ and core_clk runs at 40 ns. ``test_mode`` opens the clock gates through their
 test pins and bypasses the reset synchronisers, so that all flops are clocked
 by core_clk and none is held in reset. A bit given on ``scan_in[i]`` before a
 rising edge appears on ``scan_out[i]`` after as many rising edges as chain
-``i`` has flops.
+``i`` has flops. The shift constraints hold ``test_mode`` at 1 by case
+analysis and time ``scan_en`` as an input at the shift budget of 16 ns, since
+it falls between the last shift edge and the capture edge.
 
 Replacement
 -----------
@@ -320,7 +322,8 @@ Not covered
 
 The simulations have no cell delays, so they do not test shift timing, hold
 between clock branches or the polarity of the lockup latches. Those rest on
-static timing in the shift mode, which sign-off runs. The capture cycle, ATPG and fault coverage
+static timing in the shift mode, which sign-off runs with ``scan_en`` timed as
+an input to every ``SCE`` pin. The capture cycle, ATPG and fault coverage
 are not tested. The four-state check looks only at the control outputs listed
 above, with idle inputs, and says nothing about the data outputs or about a
 start from random two-state values.

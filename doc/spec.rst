@@ -443,9 +443,11 @@ other edge.
 Modes
 ~~~~~
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
-``test_mode`` are 1, every clock gate is open through its test input, the
-synchronised resets follow the reset ports, and core_clk runs at 40 ns. There
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` is 1, every
+clock gate is open through its test input, the synchronised resets follow the
+reset ports, and core_clk runs at 40 ns. ``scan_en`` is timed there as an
+input with the shift budget, because it turns between the last shift edge and
+the capture edge at every scan flop. There
 are eight scan chains of equal length, within one flop, stitched by placement.
 A chain that crosses between the cfg_clk and core_clk branches gets a lockup
 latch (``sg13g2_dllrq_1``), and no chain ends on a synchroniser's first stage.

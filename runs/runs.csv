@@ -112,3 +112,17 @@ S1-S12,grt,not measured,not measured,not measured,1 to 141,not measured,not meas
 107,rebuild,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,make of the five final layouts from a clean clone of ad5761f (clock-tree message corrected): final DEFs and synthesized netlists identical to run 105; GDS equal with time stamps masked (runs/gds_compare.py); corner SPEFs equal to the sign-off's but for the date line; floorplan measurements on release 1.8's layouts
 108,signoff,0.000,0.000,0.080,0,0,724724,39534,not measured,not measured,42.578,make signoff with the hand-off views on release 1.8's layouts: SIGNOFF PASS for all eight configurations; every own check passes; flat correlation 32 comparisons at 0.000 ns; model correlation 16 comparisons within 5.7 ps; exit 0; figures of dsf_deep_eco as run 103; 2823 s
 109,release,0.000,0.000,0.080,0,0,724724,39534,not measured,not measured,42.578,make signoff from a clean checkout of a2953cd (release 1.9) with an empty environment: SIGNOFF PASS for all eight configurations; every own check passes including the hand-off checks (32 flat comparisons at 0.000 ns; 16 model comparisons within 5.7 ps; negative controls fail); exit 0; five final DEFs and synthesized netlists identical to run 105; GDS equal with time stamps masked; 3343 s; make handoff 3 s
+110,global route,not measured,not measured,not measured,43,not measured,not measured,not measured,not measured,not measured,not measured,wch_data repair; exact 3:2 die with 55 sites and 42 tracks; base 43 edges over at the west lower mouth after repairs; derivative 1
+111,global route,not measured,not measured,not measured,21,not measured,not measured,not measured,not measured,not measured,not measured,47 sites and 36 tracks; base 21 edges at the west lower mouth; derivative 1
+112,global route,not measured,not measured,not measured,0,not measured,not measured,not measured,not measured,not measured,not measured,release 1.9 rebuilt to the global route
+113,global route,not measured,not measured,not measured,11,not measured,not measured,not measured,not measured,not measured,not measured,release 1.9 with the wch_data repair alone; 11 edges at the west lower mouth
+114,global route,not measured,not measured,not measured,21,not measured,not measured,not measured,not measured,not measured,not measured,run 111 with 24 channel rows (21 edges) and with 23 (41)
+115,global route,not measured,not measured,not measured,20,not measured,not measured,not measured,not measured,not measured,not measured,run 111 with the TopMetal1 straps 10 um further west; the overflow followed the strap
+116,global route,not measured,not measured,not measured,3,not measured,not measured,not measured,not measured,not measured,not measured,run 111 without rail vias within 120 um of each mouth; derivative 0
+117,final,not measured,not measured,not measured,5,not measured,not measured,not measured,not measured,not measured,not measured,first build of the release RTL; derivative 42 edges; final report failed the supply connectivity check on floating pads
+118,global route,not measured,not measured,not measured,0,not measured,not measured,not measured,not measured,not measured,not measured,rail vias and pads out of the mouth zones; base trial with an empty size-down list (118; 118e; 118m); derivative 18 edges in the west margin
+119,final,not measured,not measured,0.088,1,not measured,727415,39769,not measured,not measured,not measured,derivative with 55 sites and 42 tracks; 399 rows; setup +0.555 ns; ECO revision 119e with 8 frozen exceptions
+120,final,not measured,not measured,not measured,0,not measured,724780,39618,not measured,not measured,not measured,base with the new size-down list (120; 120e; 120m)
+121,signoff,not measured,not measured,0.076,0,not measured,724780,39618,not measured,not measured,40.651,make signoff on runs 119 and 120: base 28 passed at each grade; failed electrical (0.79 ns at five SCE and buffer pins) and record; stopped after the base
+122,final,0.000,0.000,0.076,0,not measured,724780,39618,not measured,not measured,not measured,routed repair sizes up slow drivers (one inverter); base setup +1.263 and +0.013 ns; ECO and metal +0.040 ns at 6.25 ns; slack and electrical pass on all five layouts
+123,release,not measured,not measured,not measured,not measured,not measured,724780,39618,not measured,not measured,not measured,make signoff SIGNOFF_FLAGS=--record from a clean checkout of c2c47c5: layouts identical to runs 119 and 122; sign-off runs refused the record in a release run; utilisation and ties missed; 1193 s

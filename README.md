@@ -6,7 +6,7 @@ and 160 MHz. It packs host records from a 64-bit AXI4-Stream into sub data sets
 of 128 rows by 48 columns of 10-bit symbols, encodes every column with
 RS(128,112) over GF(2^10) and every row with a quasi-cyclic LDPC code, and
 sends each row as five 128-bit beats on a credit-based write channel. Eight
-256x64 SRAMs, placed flat with about 38,400 standard cells, hold two sub data
+256x64 SRAMs, placed flat with about 39,600 standard cells, hold two sub data
 sets. Software controls the block over AXI4-Lite.
 
 The same RTL also makes a derivative product, `dsf_deep` (block
@@ -20,10 +20,16 @@ power grid frozen. No metal revision of the derivative is made, and the urgent
 flag in `STATUS` stays with the base (*Porirua-DSF data set formatter*,
 sections Derivative with 512-word banks and ECO revision of the derivative).
 
-This page describes release 1.9, commit `a2953cd` with later commits of
-documents alone. It changes no layout and makes the hand-off views those that
-were signed off. Every figure below comes from the run named beside it, and
-*Release notes* compares each release with the one before.
+This page describes release 1.10, commit `c2c47c5` with later commits of
+documents and records. It repairs `FLUSH` for records already in the stream
+buffer and `wch_data` through a core reset, makes the delivered die 3:2, times
+`scan_en` in the shift mode, and makes every layout anew. Release 1.10 is not
+signed off: its layouts were rebuilt from a clean checkout (run 123), but the
+whole sign-off of each configuration has not been run on them, and the
+utilisation of all five layouts and the longest tie net of the base revisions
+miss their targets (`signoff/pending`). Every figure below comes from the run
+named beside it, and *Release notes* compares each release with the one
+before.
 
 ## Revisions
 
@@ -62,106 +68,73 @@ and the flow builds at 6.25 ns.
 
 ## Targets and results
 
-The figures come from the recorded sign-off runs of each layout
-(`runs/signoff.csv`) and from `tests/layout` on the same layouts. Every
-release run since run 101 rebuilt these layouts line for line from a clean
-checkout, and the five final DEFs and synthesized netlists of runs 105 to 109
-are `cmp`-identical, so every figure of a run outside `make signoff` carries
-over with its run.
+The figures come from the sign-off's checks and from `tests/layout` on the
+layouts of runs 119 and 122. Run 123, a `make signoff` from a clean checkout
+of `c2c47c5` with an empty environment, rebuilt the five final DEFs and the
+synthesized netlists `cmp`-identical to them, and ran the project's own checks;
+its sign-off runs stopped at once, because a release run may not write the
+record.
 The layout runs from run 01 on are listed in `runs/runs.csv`.
 
 The block is flat, so the sign-off's timing, in both modes at the slow,
 typical and fast corners with extracted parasitics, is its flat timing. The
 release sign-off checks DRC with the kit's main rules only, because the release
 bar leaves the extra rules out above 10,000 cells. The extra rules were run on
-the final GDS of every layout in runs of their own (runs 90, 100 and 104).
+release 1.9's GDS files (runs 90, 100 and 104), not on release 1.10's.
 
 ### Base, ECO and metal revisions
 
-![Layout of run 88, the base revision](doc/layout.png)
+![Layout of run 122, the base revision](doc/layout.png)
 
-| target | specification | base revision (run 88) | ECO revision (run 88e) | metal revision (run 88m) |
+| target | specification | base revision (run 122) | ECO revision (run 122e) | metal revision (run 122m) |
 | --- | --- | --- | --- | --- |
-| sign-off at `--release`, 133 MHz grade | SIGNOFF PASS | PASS, 30 passed (runs 89, 101, 103, 105, 106, 108 and 109) | PASS, 31 passed (the same runs) | PASS, 31 passed (the same runs) |
-| sign-off at `--release`, 160 MHz grade | SIGNOFF PASS | PASS, 30 passed (runs 89, 101, 103, 105, 106, 108 and 109) | PASS, 31 passed (the same runs) | PASS, 31 passed (the same runs) |
-| core clock at 7.5 ns, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty | met | setup slack +1.434 ns | +1.442 ns | +1.306 ns |
-| core clock at 6.25 ns, slow corner | met | setup slack +0.184 ns | +0.192 ns | +0.056 ns (the loop through the flag) |
-| hold, fast corner, 0.05 ns uncertainty, both grades | met | +0.081 ns | +0.081 ns | +0.081 ns |
-| reset recovery at 6.25 ns, slow corner | met | +2.953 ns | +2.952 ns | +2.951 ns |
-| scan shift at 25 MHz, both grades | met | setup +19.038 ns, hold +0.081 ns | the same | the same |
-| loop through the urgent flag at 6.25 ns and 7.5 ns (`runs/flag_paths.tcl`) | one cycle | | +0.254 ns, +1.504 ns | +0.056 ns, +1.306 ns |
-| urgent flag to the read data of `STATUS` bit 4 at 6.25 ns and 7.5 ns | met | | | setup +4.046 ns and +5.296 ns slow, hold +0.518 ns fast |
-| workload power at 133 MHz, typical corner | at most 42.0 mW | 39.80 mW | 39.81 mW | 40.08 mW |
-| workload power at 160 MHz, typical corner | at most 50.4 mW | 47.76 mW | 47.77 mW | 48.09 mW |
-| sub data set interval at full input rate, working credit limit of at least 11 plus the credit round trip | at most 1,200 cycles | 941 cycles (`workload`) | 935 cycles, 929 under credit pressure | 955 cycles, 958 under credit pressure |
-| standard cells | about 31,000 | 29,858 synthesized, 38,432 placed (1,230 spares) | 30,023 synthesized, 38,499 placed | 29,885 synthesized, the ECO revision's 38,499 placed |
-| utilisation, cells without fill plus macros over the core (`tests/layout`) | 56.0% within 0.3 points | 56.13% (711,502 um2) | 56.15% (712,083 um2) | 56.15% |
-| outline, die area | 3:2, at most 2,738,100 um2 | core of 348 rows by 4,111 sites, 1,973.28 x 1,315.44 um (0.12 um off 3:2); die 2,034.72 x 1,345.68 um, 2,738,082 um2 | the same | the same |
-| clock skew of the `core_clk` registers, slow corner (`tests/layout`, run 108) | the ECO's equal to the base's within 10 ps | 0.216 ns | 0.217 ns | 0.217 ns |
-| clock skew in the sign-off report (`clock_skew_ns`), slow corner | | 0.216 ns | 0.217 ns | 0.217 ns |
-| static IR drop per rail, 133 and 160 MHz | at most 3% | 0.16% and 0.19% (2.30 mV) | 0.16% and 0.19% | 0.16% and 0.19% |
-| DRC and LVS, kit decks without the extra rules (release bar) | clean | clean | clean | clean |
-| DRC with the kit's extra rules (`signoff/dsf_extra_drc.toml`, 862 rule categories in the nine reports of its decks) | clean | clean, 0 markers on run 89's GDS (run 90) | clean, 0 markers (run 90) | clean, 0 markers (run 90) |
-| change against the revision below | ECO: at most 150 cells added, 300 moved or resized; metal: none | | 79 added, 12 removed, 1 resized, 1 moved; no clock-network cell | 0 added, removed, resized or moved |
-| frozen macros, pins, clock tree and grid | unchanged | | sign-off frozen check passes with 14 exceptions (the change's cells and the flag); supply shapes unchanged | sign-off frozen check passes with the ECO revision's base layers, no exception |
-| tie nets (`tests/layout`) | | 786, the longest 100.0 um (bound 100 um) | the same | the same |
-| scan | eight chains within one flop | 762 and 763 flops, one lockup latch; 68 spare flops outside the chains | the new flop in chain 5 (763) | the ECO revision's chains |
-| port registers | at the pins | within 149 um of their pins | the same | the same |
-| coverage | 90% lines and branches | 100% lines, 99.1% branches | 100%, 99.1% | 100%, 99.1% |
-| mutants (run 109; verdicts that rest on a proof bounded in time can move between runs) | 26 of 30, 14 of 20 in control | 29 of 30 in runs 101 to 109 (30 of 30 in run 89), 19 of 20 | 30 of 30 (`turn[1]` set aside at both grades, proof out of time; equivalent in run 106), 19 of 20 | 30 of 30, 19 of 20 |
+| sign-off at `--release`, both grades | SIGNOFF PASS | not run in full for release 1.10 (open); run 121 on run 120's layout passed 28 checks at each grade and failed electrical and record | not run | not run |
+| core clock at 7.5 ns, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty (sign-off's slack check) | met | setup slack +1.263 ns | +1.290 ns | +1.290 ns |
+| core clock at 6.25 ns, slow corner | met | setup slack +0.013 ns | +0.040 ns | +0.040 ns |
+| hold, fast corner, 0.05 ns uncertainty | met | +0.076 ns | +0.076 ns | +0.076 ns |
+| transition limit 0.75 ns (sign-off's electrical check) | met | met (0.79 ns at five pins in run 121, mended in run 122) | met | met |
+| `scan_en` in scan shift at 25 MHz, setup at the slow corner and hold at the fast corner (sign-off's per-path table, run 121) | met | +20.094 ns and +0.722 ns over 6,111 `SCE` pins | not read | not read |
+| utilisation, cells without fill plus macros over the core (`tests/layout`, run 123) | 56.0% within 0.3 points | missed: 56.64% (724,780 um2) | missed: 56.67% | missed: 56.67% |
+| outline, die area | 3:2, at most 2,738,100 um2 | die 2,018.40 x 1,345.68 um, 2,716,121 um2, 0.12 um off 3:2; core of 348 rows by 4,111 sites, 1,973.28 x 1,315.44 um | the same | the same |
+| standard cells | about 31,000 | 39,618 placed | 39,704 placed | 39,704 placed |
+| clock skew of the `core_clk` registers, slow corner (`tests/layout`, run 123) | | 0.238 ns | 0.238 ns | 0.238 ns |
+| global route, gcell edges over the adjusted capacity, first route and after the repairs | none | 1 and 0 (run 118) | | |
+| tie nets (`tests/layout`, run 123) | within 100 um | missed: 764, the longest 100.8 um | missed: 765, 100.8 um | missed: 765, 100.8 um |
+| port registers (`tests/layout`, run 123) | within 150 um of their pins | stream 122.2 um, write channel 140.7 um, AXI4-Lite 70.1 um | the same | the same |
+| frozen macros, pins, clock tree and grid | unchanged | | frozen check passes with 22 exceptions (run 122e); supply shapes unchanged | supply shapes unchanged (run 123) |
+
+Release 1.10's layouts were not measured for power, IR drop, DRC, LVS,
+coverage, mutants and the flag paths; release 1.9's figures for its own layouts
+are in *Release notes*, section Release 1.9, and in the run records.
 
 The interval of 1,200 cycles is claimed at a working credit limit of at least
 11 plus the credit round trip (*Porirua-DSF data set formatter*, sections Throughput and Metal revision: urgent flag in STATUS). At the floor limit of 5 one row starts every 11 to 12
 cycles and a sub data set takes about 1,400 to 1,550 cycles.
-The metal change of run 88m is described in *Floorplan of the ECO and metal
+The metal change is described in *Floorplan of the ECO and metal
 revisions*, section Metal revision.
 
 ### Derivative and its ECO revision
 
-![Layout of run 98, the derivative](doc/layout_deep.png)
+![Layout of run 119, the derivative](doc/layout_deep.png)
 
-![Layout of run 102, the derivative's ECO revision](doc/layout_deep_eco.png)
+![Layout of run 119e, the derivative's ECO revision](doc/layout_deep_eco.png)
 
-The targets are those of `signoff/dsf_deep.limits.toml`. Power by class comes
-from `runs/power_classes.py` on the sign-off power tables of run 98 and of the
-base's run 88 at 133 MHz.
+The targets are those of `signoff/dsf_deep.limits.toml`.
 
-| target | specification | `dsf_deep` (run 98) | `dsf_deep_eco` (run 102) |
+| target | specification | `dsf_deep` (run 119) | `dsf_deep_eco` (run 119e) |
 | --- | --- | --- | --- |
-| sign-off at `--release`, 133 MHz | SIGNOFF PASS | PASS, 30 passed (runs 101, 103, 105, 106, 108 and 109) | PASS, 31 passed (runs 103, 105, 106, 108 and 109) |
-| core clock at 7.5 ns, slow corner, 5% OCV, 0.22 ns uncertainty | met | setup slack +0.478 ns (`u_packer.remaining` to `pad_bytes`); fast +2.591 ns | +0.470 ns |
-| SRAM read path at 7.5 ns, slow corner | met | +0.496 ns (bank 2), bank clocks 0.468 to 0.610 ns ahead of the register mean, inside the window of 0.172 to 0.982 ns derived on the first layout (run 91) | +0.496 ns (bank 2), bank clocks 0.469 to 0.610 ns ahead, inside run 91's window and its own of 0.284 to 1.387 ns |
-| arbiter loop (`runs/loop_slack.py`) | one cycle | +1.061 ns | +1.059 ns |
-| hold, fast corner, 0.05 ns uncertainty | met | +0.080 ns | +0.080 ns |
-| reset recovery, slow corner | met | +3.420 ns | +3.420 ns |
-| scan shift at 25 MHz | met | setup +18.712 ns, hold +0.080 ns | setup +19.100 ns, hold +0.080 ns |
-| workload power at 133 MHz, typical corner | at most 44.5 mW | 42.58 mW (base 39.80 mW) | 42.58 mW |
-| power by class: clock tree and gates | | 5.61 mW (base 5.56 mW) | 5.61 mW |
-| power by class: registers | | 15.98 mW (15.90 mW) | 15.98 mW |
-| power by class: SRAMs | | 9.43 mW (7.46 mW) | 9.43 mW |
-| power by class: repair buffers and trees | | 6.89 mW (6.27 mW) | 6.88 mW |
-| power by class: other logic | | 4.67 mW (4.62 mW) | 4.68 mW |
-| sub data sets held when a write-channel stall stops the stream (`FIGURE held_sets`) | at least 4 | 4 (base 2) | 4 (`urgent_slots`) |
-| sub data set interval at full input rate | at most 1,200 cycles | 941 cycles (`workload`) | 935 cycles (`workload`), 800 under credit pressure |
-| standard cells | at most 62,000 | 30,054 synthesized, 39,459 placed (1,662 spares) | 30,367 synthesized, 39,534 placed (1,662 spares, none used) |
-| standard-cell area without fill | | 724,076 um2 (base 711,502 um2) | 724,724 um2 |
-| utilisation (`tests/layout`) | 56.0% within 0.3 points | 56.13% (and 8 macros of 1,200,819 um2) | 56.15% |
-| outline, die area | 3:2, at most 3,592,600 um2 | core of 400 rows by 4,725 sites, 2,268.00 x 1,512.00 um (on 3:2); die 2,329.44 x 1,542.24 um, 3,592,556 um2 | the derivative's |
-| static IR drop | at most 3% | 0.14% (1.72 mV) | 0.14% (1.72 mV) |
-| clock skew of the `core_clk` registers, slow corner (`tests/layout`, run 108) | | 0.237 ns (base 0.216 ns) | 0.237 ns, within 10 ps of the derivative's |
-| clock skew in the sign-off report (`clock_skew_ns`), slow corner | | 0.237 ns (base 0.216 ns) | 0.237 ns |
-| global route, gcell edges over the adjusted capacity, first route and after the repairs | none | 0 and 0; detailed route clean | 0 (`runs/grt_overflow.tcl` on the final placement, since the ECO's own route is incremental); detailed route clean |
-| DRC and LVS, kit decks without the extra rules (release bar) | clean | clean | clean |
-| DRC with the kit's extra rules (`signoff/dsf_deep_extra_drc.toml`, `dsf_deep_eco_extra_drc.toml`) | clean | clean, 0 markers on run 98's GDS (run 100) | clean, 0 markers on run 103's GDS (run 104) |
-| tie nets (`tests/layout`) | within 100 um | 938, the longest 93.5 um | 938, the longest 93.5 um |
-| port registers (`tests/layout`) | within 150 um of their pins | stream 63.6 um, write channel 78.7 um, AXI4-Lite 52.8 um | the same |
-| supply grid (`tests/layout/grid_pattern.py`) | the base's pattern | TopMetal1 3.0 um every 75.6 um per net, 401 follow-pins for 400 rows, Metal5 straps at 20 um over every bank | run 98's supply shapes unchanged (`tests/layout/grid_frozen.py`, 52,411 shapes) |
-| scan | eight chains within one flop | 765 flops (chain 6: 766), one lockup latch; 92 spare flops outside the chains | the flag in chain 3 (766 flops), the others as run 98's |
-| change against the derivative (sign-off's frozen figures) | at most 150 cells added, 300 moved or resized | | 85 added, 10 removed, 0 resized, 0 moved; no clock-network cell, no spare used |
-| frozen macros, pins, clock tree and grid | unchanged | | frozen check passes with 11 exceptions (the 10 swept gates and the flag) |
-| loop through the urgent flag at 7.5 ns (`runs/flag_paths.tcl`) | one cycle | | +0.834 ns, into bank 3 `A_DIN[1]`; the flag's output net 243.2 um |
-| coverage | 90% lines and branches | 100% lines, 99.1% branches | 100% lines, 99.1% branches |
-| mutants (run 109; verdicts that rest on a proof bounded in time can move between runs) | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30 (1 proved equivalent), 19 of 20 |
+| sign-off at `--release`, 133 MHz | SIGNOFF PASS | not run in full for release 1.10 (open) | not run |
+| core clock at 7.5 ns, slow corner, 5% OCV, 0.22 ns uncertainty (sign-off's slack check) | met | setup slack +0.555 ns | +0.555 ns |
+| hold, fast corner, 0.05 ns uncertainty | met | +0.088 ns | +0.088 ns |
+| transition limit 0.75 ns (sign-off's electrical check) | met | met | met |
+| utilisation (`tests/layout`, run 123) | 56.0% within 0.3 points | missed: 56.37% (727,415 um2) on 399 rows | missed: 56.39% |
+| outline, die area | 3:2, at most 3,592,600 um2 | die 2,320.80 x 1,547.28 um, 3,590,927 um2, 0.12 um off 3:2; 399 rows by 4,725 sites, where 400 were planned | the derivative's |
+| clock skew of the `core_clk` registers, slow corner (`tests/layout`, run 123) | | 0.238 ns | 0.238 ns |
+| global route, gcell edges over the adjusted capacity, first route and after the repairs | none | missed: 1 and 1 (run 119) | |
+| tie nets (`tests/layout`, run 123) | within 100 um | 944, the longest 96.8 um | 944, the longest 96.8 um |
+| port registers (`tests/layout`, run 123) | within 150 um of their pins | stream 59.7 um, write channel 74.4 um, AXI4-Lite 58.9 um | the same |
+| supply grid (`tests/layout/grid_pattern.py`, run 123) | the base's pattern | passes; 400 follow-pins for 399 rows | supply shapes unchanged |
+| frozen macros, pins, clock tree and grid | unchanged | | frozen check passes with 8 exceptions (run 119e) |
 
 *Floorplan of the derivative*, section Results of the derivative, explains
 its area and power against the base's.
@@ -171,7 +144,11 @@ its area and power against the base's.
 `make signoff` compares the views of *Integration*, section Views, with the
 sign-off.
 
-| target | limit | result, all five layouts (run 108) |
+The hand-off checks ran in run 123, but the flat comparisons had no sign-off
+report to compare with, so they failed; the figures below are release 1.9's
+(run 108), on its layouts.
+
+| target | limit | result, release 1.9's five layouts (run 108) |
 | --- | --- | --- |
 | parasitics | the sign-off's extraction at slow, typical and fast | equal to the sign-off's files but for the date line (run 107) |
 | constraints | no outside file, budgets on the sign-off's reference pins | one SDC for each grade, mode and corner, 36 picks equal to the sign-off's |
@@ -181,14 +158,18 @@ sign-off.
 
 ## What is closed and what is open
 
-Closed are the three base revisions at both grades, the derivative and its ECO
-revision at 133 MHz, each from the specification, model, cases and testbench
-through the layout, the hand-off views (`make handoff`), which take the
-sign-off's parasitics and constraints and correlate with its timing, and a
-release sign-off that passes with the project's own checks. The flow's SPEF
-with the platform's via resistance is no longer read or shipped (run 108). The extra-rule DRC of every final
-GDS is clean (runs 90, 100 and 104). What each release closed is given in
-*Release notes* and in the run records.
+Release 1.10 closes the four repairs in the RTL, constraints and outline:
+a `FLUSH` covers every record whose first beat was taken before it acts,
+`wch_data` holds its last beat through a core reset, the delivered die is
+within one site of 3:2 in both products, and the shift mode times `scan_en`.
+Each has its test (the four flush cases, the data-hold check over the reset
+window, the outline stops on release 1.9's die) and every revision's bench and
+grant traces pass. The five layouts were made anew on it and rebuilt from a
+clean checkout. Their sign-off's slack and electrical checks pass at both
+grades, but the whole sign-off, the record of its figures and the hand-off
+correlation on them have not been run, and release 1.9's results for its own
+layouts (*Release notes*, section Release 1.9) do not carry over. Every ECO
+and metal script and patch is used by the new layouts.
 
 The ECO and metal revisions' RTL and testbench changes are the patches
 `eco/urgent_rows.patch` and `eco/metal_status.patch`, which `make` applies to
@@ -200,6 +181,24 @@ test that calls for it.
 
 Open:
 
+- The whole sign-off of release 1.10 at the release bars, with its figures
+  recorded in a run of their own, the hand-off correlation on it, and the
+  kit's extra DRC rules on the new GDS files.
+- Utilisation misses 56.0% within 0.3 points in all five layouts: 56.64% and
+  56.67% in the base revisions, whose cells grew to 724,780 um2 with this
+  release's RTL, outline and list of cells to size down, and 56.37% and 56.39%
+  in the derivative's, whose 42-track height margin is not a whole number of
+  rows, so its core has 399 rows in place of 400 (`signoff/pending`).
+- The longest tie net of the base revisions is 100.8 um, over the bound of
+  100 um (`signoff/pending`).
+- The derivative's global route ends its repairs one gcell edge over the
+  adjusted capacity (run 119), and its detailed route is clean.
+- The base's setup slack at 6.25 ns is +0.013 ns (+0.040 ns in the ECO and
+  metal revisions, run 122).
+- The sign-off's bench runs at most twelve runs a configuration, so only
+  `flush_slot_wait` is among the base's sign-off runs. The four flush cases run
+  in every revision in the testbench with `+test=` and in the grant-trace
+  tests of CI.
 - The derivative has no metal revision and no 160 MHz grade (no SRAM clock
   window at 6.25 ns). Its slot count and its macro are set apart, by `SLOTS`
   in `rtl/dsf_deep_top.sv` and by the define `DSF_DEEP` in `deep/design.json`.
@@ -228,29 +227,20 @@ Open:
   to 97). The routed repair's setup margin of 1.2 ns lies above the 512-word
   read paths (+0.50 to +0.77 ns), so the repair works on about 720 endpoints
   it cannot mend (no buffer kept in run 98, 458 in run 92 for 0.017 ns).
-- The held-sets figure is measured at the first stop of the stream only. The
-  testbench's check that write-channel data holds between beats, added for a
-  surviving mutant, states what the framer already did, and *Porirua-DSF
-  interface* states it as a rule of all revisions.
-- The metal revision's setup slack at 6.25 ns is +0.056 ns (run 88m), on the
-  loop through the urgent flag, which its spares lengthen by two gates. The
-  ECO revision has +0.254 ns there, and release 1.4's metal revision had
-  +0.245 ns. A later metal change on that loop has almost no time left at the
-  160 MHz grade.
-- The longest tie net is 100.0 um, at the bound (run 88, a bank read
-  register's tie, after its repair aimed at 95 um on the pins' centres).
-- The list of cells sized down (`flow/size_down.txt`, from trial runs 87, 87e
-  and 87m) and the ECO's frozen exceptions (run 88e) are cell names, which hold
+- The held-sets figure is measured at the first stop of the stream only.
+- The list of cells sized down (`flow/size_down.txt`, from trial runs 118,
+  118e and 118m) and the ECO's frozen exceptions (run 122e) are cell names, which hold
   while the flows stay deterministic at their pinned thread counts. A change
   ahead of the routed repair makes the list stale and stops the base flow, and
   `make size-down-list` makes it again from a trial built with an empty list.
   The base's trial area moved by 7,546 um2 between trial runs 82 and 86
   (712,671 and 720,217 um2), which differed only in the port registers' ties
-  and the tie repair's aim. The band of 56.0% within 0.3 points (700,400 to
-  715,900 um2) leaves the ECO revision 3,817 um2 in hand.
+  and the tie repair's aim.
+- The ECO's synthesis leaves the packer write counter's enable as
+  multiplexers, so those registers sit behind their base gate held open
+  (`flow/eco_golden.tcl`, run 122e).
 - The buffer trees' groups are full, so a load that an ECO adds to a tree leaf
-  needs a buffer of its own (two in run 88e, for the urgent flag's reset and
-  scan enable). The flag's clock comes from a leaf 239 um away.
+  needs a buffer of its own.
 - The flat comparison judges an input only where it starts an endpoint's
   worst path, and not at the typical corner.
 - The models hold no on-chip variation, and a chip that times the AXI4-Lite
@@ -258,9 +248,12 @@ Open:
   `core_clk` (*Integration*, section Timing models).
 - No project script measures the largest `A_DOUT` load, which keeps run 34's
   figure in *Floorplan*.
-- The RS encoder holds 245,936 um2 (34.6% of the standard cells, run 88), most
+- The RS encoder held 245,936 um2 (34.6% of the standard cells, run 88), most
   of it the lanes' words. Its storage has not been examined against the
   specification's cycle behaviour.
+- The packer's `zero_fill` match on the idle state, stuck at 1, survives the
+  base's draw since the `FLUSH` repair, because `flush_pending` is set only
+  where the packer is or stays idle (*Top-level testbench*, section Mutants).
 - One mutant of each revision's draw survives in run 88's sign-offs, bank 3's
   row request never reset, because no output that the specification allows
   can show it. The framer's inverted `turn[1]` constant, a survivor of release
@@ -335,8 +328,9 @@ KLayout, and the synthesis, layout, simulation and equivalence tools named in
 The run records of the later releases are *Runs 50 to 58: the 160 MHz speed
 grade*, *Runs 60 to 73: area recovery at 56% utilisation*, *Runs 80 to 90: the
 outline on the 56% rule*, *Runs 91 to 101: the derivative*, *Runs 102 to
-104: the derivative's ECO revision* and *Runs 107 to 109: hand-off views at
-the sign-off's parasitics and constraints*. The scripts beside them measure the area
+104: the derivative's ECO revision*, *Runs 107 to 109: hand-off views at
+the sign-off's parasitics and constraints* and *Runs 110 to 123: FLUSH,
+wch_data, the 3:2 die and scan_en*. The scripts beside them measure the area
 by class (`area_classes.py`), the cells to size down (`size_down.py`), the
 power by class (`power_classes.py`), the SRAM clock window
 (`sram_window.py`), the loop and flag paths (`flag_paths.tcl`), the flag's place
@@ -357,4 +351,5 @@ the overflow of a final placement (`grt_overflow.tcl`).
 | 1.6 | `c5901ca` | run 101 (layouts of runs 88, 88e, 88m and 98), extra-rule DRC run 100 | the derivative `dsf_deep` |
 | 1.7 | `4fc8b87`, documents up to `1463e5e` | run 103 (the layouts of release 1.6 and run 102), extra-rule DRC run 104 | the derivative's ECO revision `dsf_deep_eco` |
 | 1.8 | `3e3f172`, documents up to `fe81cdb` | run 106, identical to run 105 | the documents as a reference manual, with release notes and a citation check |
-| 1.9 | `a2953cd`, documents up to this page's commit | run 109, layouts as release 1.8's | hand-off views at the sign-off's parasitics and constraints, correlated with it |
+| 1.9 | `a2953cd`, documents up to `3d8a939` | run 109, layouts as release 1.8's | hand-off views at the sign-off's parasitics and constraints, correlated with it |
+| 1.10 | `c2c47c5`, documents and records up to this page's commit | run 123 (layouts of runs 119, 119e, 122, 122e and 122m), rebuilt from a clean checkout; whole sign-off not run | `FLUSH` and `wch_data` repairs, the 3:2 die, `scan_en` timed in shift; not signed off |
