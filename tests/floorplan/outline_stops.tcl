@@ -19,11 +19,11 @@ set goal [outline::die_goal [expr {[info exists ::env(STOPS_LIMITS)] ? $::env(ST
 
 # name, rows, sites, cell area, its run, the check that must stop it (empty: must pass)
 set cases {
-    {"planned core" 348 4111 712143.0 "run 71" ""}
-    {"aspect off by two sites" 348 4109 712143.0 "run 71" "off 3:2"}
-    {"release 1.3's cell figure" 348 4111 729057.0 "run 56" "utilisation"}
-    {"die over the goal" 350 4135 729057.0 "run 56" "over the goal"}
-    {"347 rows at 3:2" 347 4099 712143.0 "run 71" "utilisation"}
+    {"planned core" 350 4126 724780.0 "run 122" ""}
+    {"aspect off by two sites" 350 4124 724780.0 "run 122" "off 3:2"}
+    {"348 rows at 3:2" 348 4102 724780.0 "run 122" "utilisation"}
+    {"release 1.4's cell figure" 350 4126 712143.0 "run 71" "utilisation"}
+    {"die over the goal" 351 4138 724780.0 "run 122" "over the goal"}
 }
 if {[info exists ::env(STOPS_CASES)]} {
     set cases $::env(STOPS_CASES)

@@ -11,6 +11,10 @@ mkdir -p "$work"
 status=0
 
 tclsh tests/floorplan/outline_stops.tcl || status=1
+# release 1.10's 36-track bottom margin kept under the 350-row core is on the row grid; 28 tracks are not
+OUTLINE_MARGIN_SITES=47 OUTLINE_MARGIN_BOTTOM_TRACKS=28 OUTLINE_MARGIN_TOP_TRACKS=37 \
+    STOPS_CASES='{"bottom margin off the row grid" 350 4126 724780.0 "run 122" "whole number of rows"}' \
+    tclsh tests/floorplan/outline_stops.tcl || status=1
 
 if [ ! -f "$placed" ]; then
     echo "FAIL floorplan_aspect no placed DEF $placed"

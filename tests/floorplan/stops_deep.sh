@@ -14,14 +14,19 @@ mkdir -p "$work"
 status=0
 
 # name, rows, sites, cell area, its run, the check that must stop it (empty: must pass)
-OUTLINE_MARGIN_SITES=55 OUTLINE_MARGIN_TRACKS=42 STOPS_MACRO=$macro STOPS_LIMITS=signoff/dsf_deep.limits.toml STOPS_CASES='
-    {"planned core" 400 4725 724777.0 "run 91" ""}
-    {"aspect off by two sites" 400 4723 724777.0 "run 91" "off 3:2"}
-    {"398 rows at 3:2" 398 4701 724777.0 "run 91" "utilisation"}
-    {"399 rows at 3:2" 399 4713 724777.0 "run 91" "utilisation"}
+export OUTLINE_MARGIN_SITES=55 OUTLINE_MARGIN_BOTTOM_TRACKS=45 OUTLINE_MARGIN_TOP_TRACKS=39
+STOPS_MACRO=$macro STOPS_LIMITS=signoff/dsf_deep.limits.toml STOPS_CASES='
+    {"planned core" 400 4725 727415.0 "run 119" ""}
+    {"aspect off by two sites" 400 4723 727415.0 "run 119" "off 3:2"}
+    {"399 rows at 3:2" 399 4713 727415.0 "run 119" "utilisation"}
     {"the estimate ahead of the trial" 400 4725 705000.0 "estimate" "utilisation"}
-    {"die over the goal" 401 4737 724777.0 "run 91" "over the goal"}
+    {"die over the goal" 401 4737 727415.0 "run 119" "over the goal"}
 ' tclsh tests/floorplan/outline_stops.tcl || status=1
+# release 1.10's 42-track margin, off the row grid
+OUTLINE_MARGIN_BOTTOM_TRACKS=42 OUTLINE_MARGIN_TOP_TRACKS=42 STOPS_MACRO=$macro STOPS_LIMITS=signoff/dsf_deep.limits.toml \
+    STOPS_CASES='{"bottom margin off the row grid" 400 4725 727415.0 "run 119" "whole number of rows"}' \
+    tclsh tests/floorplan/outline_stops.tcl || status=1
+unset OUTLINE_MARGIN_SITES OUTLINE_MARGIN_BOTTOM_TRACKS OUTLINE_MARGIN_TOP_TRACKS
 
 if [ ! -f "$placed" ]; then
     echo "FAIL floorplan_deep no placed DEF $placed"
