@@ -10,8 +10,9 @@
 
 namespace eval tie_bound {
     variable bound 100.0
-    # the repair places by pin centres, the check measures the pins' boxes, a few microns more
-    variable target 95.0
+    # the repair places by pin centres, the check measures the pins' boxes, a few microns more, and the
+    # later repairs move the loads: a net served at 95 um read 100.8 um routed (run 122)
+    variable target 85.0
     variable reach 100.0
 }
 
