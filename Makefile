@@ -102,7 +102,7 @@ $(BUILD)/eco/inputs.sha256: $(BUILD)/route/done flow/eco_electrical.tcl flow/cut
 	$(hash_inputs)
 
 $(BUILD)/eco/done: $(BUILD)/eco/inputs.sha256
-	ECO_INPUT=$(RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(RESULTS)/5_route.odb ECO_SPEF=$(BUILD)/eco/eco.spef \
+	ECO_INPUT=$(RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(RESULTS)/5_route.odb ECO_SPEF=$(BUILD)/eco/eco.spef ECO_MASTERS=$(BUILD)/eco/masters.tsv \
 		ECO_DRC=$(BUILD)/eco/drc.rpt DSF_SDC=constraints/dsf_func.sdc FILL_CELLS="$(FILL_CELLS)" \
 		$(LAYOUT) flow/eco_electrical.tcl > $(BUILD)/eco/eco.log 2>&1 || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
 	grep -h "^eco:\|Number of violations\|^worst slack" $(BUILD)/eco/eco.log | tail -5
@@ -454,7 +454,7 @@ size-down-list: $(BUILD)/final/dsf_top_slow.spef $(ECO)/final/dsf_top_slow.spef 
 		SLACK_OUT=build/size_down/metal.tsv SLACK_LOOP='u_framer.row_urgent$$_DFF_PP0_' SLACK_LOOP_OUT=build/size_down/loop.txt \
 		$(LAYOUT) flow/size_down_slack.tcl > build/size_down/metal.log 2>&1 || { tail -20 build/size_down/metal.log; exit 1; }
 	python3 runs/size_down.py build/size_down/base.tsv build/size_down/eco.tsv build/size_down/metal.tsv \
-		build/size_down/loop.txt --margin $(SIZE_DOWN_MARGIN) --runs "$(SIZE_DOWN_RUNS)" -o flow/size_down.txt
+		--loop build/size_down/loop.txt --before $(BUILD)/eco/masters.tsv --margin $(SIZE_DOWN_MARGIN) --runs "$(SIZE_DOWN_RUNS)" -o flow/size_down.txt
 
 ci-flow: $(BUILD)/gplace/checks.log $(BUILD)/equivalence/verdict
 

@@ -82,6 +82,15 @@ tree_timing 1.2 3
 # The slew limit for sizing down is 0.5 ns: a buffer sized down to 0.6 ns on these wires read 0.632 ns
 # after the detailed route and 0.777 ns at the sign-off's maximum RC (run 69).
 unset_case_analysis [get_ports {scan_en test_mode}]
+# The masters at this point are written for the choice of the next list (runs/size_down.py --before):
+# a cell that a later step of a trial resizes is left out of it.
+if {[info exists ::env(ECO_MASTERS)]} {
+    set masters [open $::env(ECO_MASTERS) w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        puts $masters [join [list [$inst getName] [[$inst getMaster] getName]] "\t"]
+    }
+    close $masters
+}
 set size_down_list [expr {[info exists ::env(ECO_SIZE_DOWN)] ? $::env(ECO_SIZE_DOWN) : [file join [file dirname [info script]] size_down.txt]}]
 size_down $size_down_list 0.5 1.2
 set_case_analysis 0 [get_ports {scan_en test_mode}]

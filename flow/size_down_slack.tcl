@@ -3,9 +3,10 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+set macro [expr {[info exists ::env(DSF_MACRO)] ? $::env(DSF_MACRO) : "RM_IHPSG13_1P_256x64_c2_bm_bist"}]
+read_lef $platform/lef/$macro.lef
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $platform/lib/${macro}_slow_1p08V_125C.lib
 read_def $::env(SLACK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(DSF_SDC)

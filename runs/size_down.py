@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
-"""Cells of the base that the routed repair may size down to the family's smallest drive, from trial layouts.
+"""Cells of a layout that the routed repair may size down to the family's smallest drive, from trial layouts.
 
-Reads the slack tables of flow/size_down_slack.tcl for a trial base, its ECO and its metal
-revision, and the cells of the loop through the urgent flag in the metal revision. A cell is
-listed where it stands in all three layouts with the same master, its worst setup slack in each is
-above the margin, it is no clock, tie, spare or buffer-tree cell and not in the loop, and its
-family has a smaller drive. A missing or malformed table stops the script with exit 1.
+Reads the slack tables of flow/size_down_slack.tcl for a trial layout and the revisions built on
+it (the base, its ECO and its metal revision; the derivative and its ECO revision), and, with
+--loop, the cells of the loop through the urgent flag in the metal revision. A cell is listed
+where it stands in every layout with the same master, its worst setup slack in each is above the
+margin, it is no clock, tie, spare or buffer-tree cell and not in the loop, and its family has a
+smaller drive. With --before, the masters of the first layout where the routed repair
+sizes down (ECO_MASTERS of flow/eco_electrical.tcl), a cell is listed only if the later steps left its
+master as it was there, since the list is applied at that point. A missing or malformed table stops the script with exit 1.
 
-Usage: size_down.py BASE.tsv ECO.tsv METAL.tsv LOOP.txt --margin NS --runs TEXT -o LIST
+Usage: size_down.py FIRST.tsv OTHER.tsv... [--loop LOOP.txt] [--before MASTERS.tsv] --margin NS --runs TEXT -o LIST
 """
 import argparse
 import os
@@ -61,41 +64,58 @@ def read_lef_masters():
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
-    parser.add_argument("base")
-    parser.add_argument("eco")
-    parser.add_argument("metal")
-    parser.add_argument("loop")
+    parser.add_argument("tables", nargs="+")
+    parser.add_argument("--loop")
+    parser.add_argument("--before")
     parser.add_argument("--margin", type=float, required=True)
     parser.add_argument("--runs", required=True)
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
     try:
-        layouts = [read_table(path) for path in (arguments.base, arguments.eco, arguments.metal)]
-        if not os.path.isfile(arguments.loop):
-            raise Failure("no loop list at %s" % arguments.loop)
-        loop = {line.strip().replace("\\", "") for line in open(arguments.loop) if line.strip()}
-        if not loop:
-            raise Failure("%s: the loop through the flag holds no cell" % arguments.loop)
+        if len(arguments.tables) < 2:
+            raise Failure("one slack table; the list needs the layout and a revision built on it")
+        layouts = [read_table(path) for path in arguments.tables]
+        loop = set()
+        if arguments.loop is not None:
+            if not os.path.isfile(arguments.loop):
+                raise Failure("no loop list at %s" % arguments.loop)
+            loop = {line.strip().replace("\\", "") for line in open(arguments.loop) if line.strip()}
+            if not loop:
+                raise Failure("%s: the loop through the flag holds no cell" % arguments.loop)
+        before = None
+        if arguments.before is not None:
+            if not os.path.isfile(arguments.before):
+                raise Failure("no master table at %s" % arguments.before)
+            before = {}
+            for number, line in enumerate(open(arguments.before), 1):
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 2:
+                    raise Failure("%s:%d: %d fields, not 2" % (arguments.before, number, len(fields)))
+                before[fields[0]] = fields[1]
+            if not before:
+                raise Failure("%s: no cell" % arguments.before)
         sizes = read_lef_masters()
     except Failure as failure:
         print("size down: FAIL: %s" % failure, file=sys.stderr)
         return 1
 
-    base, eco, metal = layouts
+    base, others = layouts[0], layouts[1:]
     chosen = []
     gained = 0.0
     for name, (master, slack) in sorted(base.items()):
         if SKIP_NAME.match(name) or SKIP_MASTER.match(master) or name.replace("\\", "") in loop:
             continue
+        if before is not None and before.get(name) != master:
+            continue
         match = DRIVE.match(master)
         if not match or slack is None:
             continue
         slacks = [slack]
-        for other in (eco, metal):
+        for other in others:
             if name not in other or other[name][0] != master or other[name][1] is None:
                 break
             slacks.append(other[name][1])
-        if len(slacks) != 3 or min(slacks) <= arguments.margin:
+        if len(slacks) != len(layouts) or min(slacks) <= arguments.margin:
             continue
         family, drive = match.group(1), int(match.group(2))
         smaller = sorted(int(m.group(1)) for m in (re.match(re.escape(family) + r"_(\d+)$", cell) for cell in sizes)
