@@ -4,8 +4,8 @@
 start = "build/dsf/final/dsf_top.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopMetal1", "TopVia1"]
-# names from the frozen check's snapshots of run 122e (runs/frozen_changes.py on its sign-off folder): gates
-# and repair buffers that the ECO swept as dead, the five cells that its legalisation moved, and the urgent
+# names from the frozen check's snapshots of run 124e (runs/frozen_changes.py on its sign-off folder): gates
+# and repair buffers that the ECO swept as dead, the cell that its legalisation moved, and the urgent
 # flag, a new sink on a clock leaf. No clock pin changes driver and no cell joins the clock network, and
 # no spare cell is among them. They hold while the base and ECO flows stay deterministic at six threads.
 except = [
@@ -14,7 +14,6 @@ except = [
     "_25652_",
     "_25884_",
     "_26107_",
-    "_26330_",
     "_47471_",
     "_47472_",
     "_47476_",
@@ -22,14 +21,9 @@ except = [
     "_47480_",
     "_47482_",
     "_47484_",
-    "rebuffer3299",
-    "rebuffer68931",
-    "rebuffer70570",
-    "_26864_",
-    "_28872_",
-    "rebuffer68896",
-    "rebuffer70786",
-    "remap69147",
+    "rebuffer65703",
+    "remap67121",
+    "rebuffer70059",
     "u_framer.row_urgent$_DFF_PP0_",
 ]
 reason = "the ECO revision keeps the base's macros, pins, clock tree and power grid. The cells listed are the change itself, which the goals count; the Metal5 straps share their layer with signal wires, so a script of the project compares the supply nets' shapes"

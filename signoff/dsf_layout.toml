@@ -479,4 +479,13 @@ sources.VSS = [
     ["TopMetal1", 1926.16, 1012.50],
     ["TopMetal1", 1926.16, 1162.50],
     ["TopMetal1", 1926.16, 1312.50],
+    ["TopMetal1", 2001.76, 112.50],
+    ["TopMetal1", 2001.76, 262.50],
+    ["TopMetal1", 2001.76, 412.50],
+    ["TopMetal1", 2001.76, 562.50],
+    ["TopMetal1", 2001.76, 712.50],
+    ["TopMetal1", 2001.76, 862.50],
+    ["TopMetal1", 2001.76, 1012.50],
+    ["TopMetal1", 2001.76, 1162.50],
+    ["TopMetal1", 2001.76, 1312.50],
 ]
