@@ -16,15 +16,15 @@ status=0
 # name, rows, sites, cell area, its run, the check that must stop it (empty: must pass)
 export OUTLINE_MARGIN_SITES=55 OUTLINE_MARGIN_BOTTOM_TRACKS=45 OUTLINE_MARGIN_TOP_TRACKS=39
 STOPS_MACRO=$macro STOPS_LIMITS=signoff/dsf_deep.limits.toml STOPS_CASES='
-    {"planned core" 400 4725 727415.0 "run 119" ""}
-    {"aspect off by two sites" 400 4723 727415.0 "run 119" "off 3:2"}
-    {"399 rows at 3:2" 399 4713 727415.0 "run 119" "utilisation"}
-    {"the estimate ahead of the trial" 400 4725 705000.0 "estimate" "utilisation"}
-    {"die over the goal" 401 4737 727415.0 "run 119" "over the goal"}
+    {"planned core" 400 4726 728794.0 "run 128" ""}
+    {"aspect off by two sites" 400 4724 728794.0 "run 128" "off 3:2"}
+    {"399 rows at 3:2" 399 4713 728794.0 "run 128" "utilisation"}
+    {"the estimate ahead of the trial" 400 4726 705000.0 "estimate" "utilisation"}
+    {"die over the goal" 401 4737 728794.0 "run 128" "over the goal"}
 ' tclsh tests/floorplan/outline_stops.tcl || status=1
 # release 1.10's 42-track margin, off the row grid
 OUTLINE_MARGIN_BOTTOM_TRACKS=42 OUTLINE_MARGIN_TOP_TRACKS=42 STOPS_MACRO=$macro STOPS_LIMITS=signoff/dsf_deep.limits.toml \
-    STOPS_CASES='{"bottom margin off the row grid" 400 4725 727415.0 "run 119" "whole number of rows"}' \
+    STOPS_CASES='{"bottom margin off the row grid" 400 4726 728794.0 "run 128" "whole number of rows"}' \
     tclsh tests/floorplan/outline_stops.tcl || status=1
 unset OUTLINE_MARGIN_SITES OUTLINE_MARGIN_BOTTOM_TRACKS OUTLINE_MARGIN_TOP_TRACKS
 
