@@ -9,7 +9,7 @@ DEEP_REPORTS = $(DEEP_BUILD)/orfs/reports/ihp-sg13g2/dsf_deep/base
 DEEP_SCRIPTS = $(FLOW_SCRIPTS) flow/deep/config.mk flow/deep/outline.tcl flow/deep/pins.tcl flow/deep/floorplan.tcl
 
 .PHONY: deep-synth deep-floorplan deep-place deep-cts deep-grt deep-route deep-eco deep-final deep-ci-flow \
-	deep-check-floorplan deep-report deep-report-final deep-picture
+	deep-check-floorplan deep-report deep-report-final deep-picture deep-size-down-list
 
 deep-synth: $(DEEP_BUILD)/synth/$(DEEP_TOP).v
 
@@ -89,6 +89,7 @@ $(DEEP_BUILD)/eco/inputs.sha256: $(DEEP_BUILD)/route/done flow/eco_electrical.tc
 
 $(DEEP_BUILD)/eco/done: $(DEEP_BUILD)/eco/inputs.sha256
 	ECO_INPUT=$(DEEP_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(DEEP_RESULTS)/5_route.odb ECO_SPEF=$(DEEP_BUILD)/eco/eco.spef \
+		ECO_MASTERS=$(DEEP_BUILD)/eco/masters.tsv \
 		ECO_DRC=$(DEEP_BUILD)/eco/drc.rpt ECO_SIZE_DOWN=flow/deep/size_down.txt DSF_SDC=constraints/dsf_func.sdc \
 		FILL_CELLS="$(FILL_CELLS)" $(DEEP_LAYOUT) flow/eco_electrical.tcl > $(DEEP_BUILD)/eco/eco.log 2>&1 \
 		|| { tail -20 $(DEEP_BUILD)/eco/eco.log; exit 1; }
@@ -255,3 +256,20 @@ deep-eco-picture: $(DEEP_ECO)/final/$(DEEP_TOP).odb
 	cd $(DEEP_ECO)/final && PICTURE_DEF=$(DEEP_TOP).def PICTURE=layout.png DSF_MACRO=$(DEEP_MACRO) QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit -threads 2 $(CURDIR)/flow/picture.tcl > picture.log 2>&1 || { tail -20 picture.log; exit 1; }
 	convert $(DEEP_ECO)/final/layout.png -resize 1000x -colors 64 png8:doc/layout_deep_eco.png
+
+# The derivative's list of cells to size down, from a trial of the derivative and its ECO revision built
+# with an empty list, at the derivative's period (make DEEP_BUILD=... DEEP_ECO=... deep-size-down-list).
+# Its margin of 1.0 ns only chooses the cells to try: the size-down step keeps 1.2 ns of slack for each
+# cell it sizes, at its own point before the wires are routed again, where slacks differ from the
+# trial's final ones. At 1.5 ns the derivative's cells filled its core to 56.28% (run 126).
+DEEP_SIZE_DOWN_MARGIN = 1.0
+deep-size-down-list: $(DEEP_BUILD)/final/$(DEEP_TOP)_slow.spef $(DEEP_ECO)/final/$(DEEP_TOP)_slow.spef
+	mkdir -p build/size_down_deep
+	for revision in deep:$(DEEP_BUILD) deep_eco:$(DEEP_ECO); do \
+		name=$${revision%%:*}; folder=$${revision#*:}; \
+		SLACK_DEF=$$folder/final/$(DEEP_TOP).def SLACK_SPEF=$$folder/final/$(DEEP_TOP)_slow.spef DSF_SDC=constraints/dsf_func.sdc \
+		SLACK_OUT=build/size_down_deep/$$name.tsv $(DEEP_LAYOUT) flow/size_down_slack.tcl > build/size_down_deep/$$name.log 2>&1 \
+		|| { tail -20 build/size_down_deep/$$name.log; exit 1; }; \
+	done
+	python3 runs/size_down.py build/size_down_deep/deep.tsv build/size_down_deep/deep_eco.tsv \
+		--before $(DEEP_BUILD)/eco/masters.tsv --margin $(DEEP_SIZE_DOWN_MARGIN) --runs "$(SIZE_DOWN_RUNS)" -o flow/deep/size_down.txt
