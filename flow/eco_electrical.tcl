@@ -194,7 +194,34 @@ if {[llength $restored] > 0} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-if {[llength $restored] > 0} {
+
+# nets that a layout's own list names are routed again on the filled layout, where the sign-off's DRC
+# found a marker that the router's check does not see (ECO_REROUTE); a name the layout lacks stops
+set listed {}
+if {[info exists ::env(ECO_REROUTE)]} {
+    foreach line [split [read [open $::env(ECO_REROUTE)]] "\n"] {
+        if {[string trim $line] ne "" && [string index [string trim $line] 0] ne "#"} {
+            lappend listed [string trim $line]
+        }
+    }
+}
+if {[llength $listed] > 0} {
+    global_route -start_incremental
+    foreach name $listed {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: $name is not a net of this layout; the list of nets to route again is stale"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [llength $listed] listed nets routed again: [join $listed {, }]"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+}
+if {[llength $restored] > 0 || [llength $listed] > 0} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $::env(ECO_SPEF)
     foreach corner {slow fast} {
