@@ -195,33 +195,40 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# nets that a layout's own list names are routed again on the filled layout, where the sign-off's DRC
-# found a marker that the router's check does not see (ECO_REROUTE); a name the layout lacks stops
-set listed {}
-if {[info exists ::env(ECO_REROUTE)]} {
-    foreach line [split [read [open $::env(ECO_REROUTE)]] "\n"] {
-        if {[string trim $line] ne "" && [string index [string trim $line] 0] ne "#"} {
-            lappend listed [string trim $line]
+# Metal patches that a layout's own list gives, each a rectangle added to a net's wire on the filled
+# layout where the sign-off's DRC found a notch that the router's check does not see (ECO_PATCHES: net,
+# layer and the rectangle's corners in microns); a net the layout lacks stops the step
+if {[info exists ::env(ECO_PATCHES)]} {
+    set patches 0
+    foreach line [split [read [open $::env(ECO_PATCHES)]] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
         }
-    }
-}
-if {[llength $listed] > 0} {
-    global_route -start_incremental
-    foreach name $listed {
+        lassign $line name layer_name x1 y1 x2 y2
         set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "eco: $name is not a net of this layout; the list of nets to route again is stale"
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL" || $layer eq "NULL"} {
+            error "eco: no routed net $name or no layer $layer_name in this layout; the list of patches is stale"
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
+        set patch [odb::dbNet_create $block "${name}_patch"]
+        set wire [odb::dbWire_create $patch]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        $encoder newPath $layer ROUTED
+        $encoder addPoint [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+        $encoder addRect 0 0 [expr {[ord::microns_to_dbu $x2] - [ord::microns_to_dbu $x1]}] \
+            [expr {[ord::microns_to_dbu $y2] - [ord::microns_to_dbu $y1]}]
+        $encoder end
+        [$net getWire] append $wire
+        odb::dbWire_destroy $wire
+        odb::dbNet_destroy $patch
+        puts "eco: $layer_name patch $x1 $y1 $x2 $y2 on $name"
+        incr patches
     }
-    puts "eco: [llength $listed] listed nets routed again: [join $listed {, }]"
-    global_route -end_incremental
-    detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+    puts "eco: $patches patches"
 }
-if {[llength $restored] > 0 || [llength $listed] > 0} {
+if {[llength $restored] > 0} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $::env(ECO_SPEF)
     foreach corner {slow fast} {

@@ -84,13 +84,13 @@ $(DEEP_BUILD)/route/done: $(DEEP_BUILD)/route/inputs.sha256
 deep-eco: $(DEEP_BUILD)/eco/done
 
 $(DEEP_BUILD)/eco/inputs.sha256: $(DEEP_BUILD)/route/done flow/eco_electrical.tcl flow/cut_resistance.tcl flow/tree_size.tcl \
-		flow/size_down.tcl flow/deep/size_down.txt flow/deep/reroute.txt constraints/dsf_func.sdc FORCE
+		flow/size_down.tcl flow/deep/size_down.txt flow/deep/patches.txt constraints/dsf_func.sdc FORCE
 	$(hash_inputs)
 
 $(DEEP_BUILD)/eco/done: $(DEEP_BUILD)/eco/inputs.sha256
 	ECO_INPUT=$(DEEP_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(DEEP_RESULTS)/5_route.odb ECO_SPEF=$(DEEP_BUILD)/eco/eco.spef \
 		ECO_MASTERS=$(DEEP_BUILD)/eco/masters.tsv \
-		ECO_DRC=$(DEEP_BUILD)/eco/drc.rpt ECO_SIZE_DOWN=flow/deep/size_down.txt ECO_REROUTE=flow/deep/reroute.txt \
+		ECO_DRC=$(DEEP_BUILD)/eco/drc.rpt ECO_SIZE_DOWN=flow/deep/size_down.txt ECO_PATCHES=flow/deep/patches.txt \
 		DSF_SDC=constraints/dsf_func.sdc \
 		FILL_CELLS="$(FILL_CELLS)" $(DEEP_LAYOUT) flow/eco_electrical.tcl > $(DEEP_BUILD)/eco/eco.log 2>&1 \
 		|| { tail -20 $(DEEP_BUILD)/eco/eco.log; exit 1; }
