@@ -77,19 +77,18 @@ The three revisions of the base have the same outline, pins, macro places,
 clock tree and power grid, so any of them can stand in the same place of the
 chip. Their netlists, parasitics and timing views differ, and the ECO and metal
 revisions have one more flop than the base, in scan chain 5. The block
-measures 2,034.72 x 1,345.68 um (2,738,082 um2, run 88), the same in releases
-1.5 to 1.9. It is 4.32 um wider and 3.78 um taller than release 1.4's block
-(2,030.40 x 1,341.90 um) and 0.48 um wider than that of releases 1.2 and 1.3,
-with the same pin order and sides. A chip floorplan made for release 1.4 or
-earlier must therefore place the block and its pins again. The metal
+measures 2,025.60 x 1,350.30 um (2,735,168 um2, run 124), with the same pin
+order and sides as before. It is 9.12 um narrower and 4.62 um taller than the
+block of releases 1.5 to 1.9 (2,034.72 x 1,345.68 um), so a chip floorplan
+made for an earlier release must place the block and its pins again. The metal
 revision has the ECO revision's cells and fill in the same places and differs
 from it only in wiring on Metal1 to Metal5, so a chip built with the ECO
 revision's base layers takes it with new metal masks. From release 1.2 the base
 carries 1,230 spare cells for such changes (*Floorplan*, section Spare cells).
 
 The derivative has a larger outline of its own, with the base's pin sides, so
-it cannot stand in the base's place. Its die measures 2,329.44 x 1,542.24 um
-(3,592,556 um2, run 98), and its outline and pin positions are given in
+it cannot stand in the base's place. Its die measures 2,321.28 x 1,547.28 um
+(3,591,670 um2, run 131; releases 1.6 to 1.9: 2,329.44 x 1,542.24 um), and its outline and pin positions are given in
 *Floorplan of the derivative*, sections Outline of the derivative and Pins of
 the derivative. Its ECO revision is made on the derivative's layout with the
 macros, pins, clock tree and power grid left as they are, and it has the same
@@ -348,10 +347,10 @@ Timing budgets
 The port budgets are those of the specification, the same in nanoseconds in
 both grades, counted from the mean clock arrival at the block's registers
 (section Constraints). The arrival does not depend on the grade. The port
-registers sit within 149 um of their pins (run 88), so the budgets are spent
+registers sit within 143 um of their pins (run 124), so the budgets are spent
 outside the block. The derivative has the same budgets, counted from its own
-clock arrival. Its port registers stand at most 63.6 um (stream), 78.7 um
-(write channel) and 52.8 um (AXI4-Lite) from their pins (runs 98 and 102).
+clock arrival. Its port registers stand at most 59.7 um (stream), 74.4 um
+(write channel) and 57.0 um (AXI4-Lite) from their pins (run 131).
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +397,7 @@ supply pins, grid and goal, and the same figures (run 102).
 Scan
 ----
 
-The base block has eight scan chains of 762 or 763 flops (run 88), from
+The base block has eight scan chains of 763 or 764 flops (run 124), from
 ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` and ``test_mode`` held at 1
 while shifting at up to 25 MHz. ``test_mode`` opens every clock gate and bypasses the reset
 synchronisers. In functional use both must be held at 0. *Scan* gives the

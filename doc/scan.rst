@@ -81,8 +81,9 @@ Chains
 ------
 
 Chain lengths must not differ by more than one flop. The released base layout
-(run 88) has 6,102 flops in chains of 762 and 763 flops, with one lockup latch,
-and its 68 spare flops stand outside the chains. The table gives the chains of
+(run 124) has 6,111 flops in chains of 763 and 764 flops, with one lockup latch,
+and its 68 spare flops stand outside the chains; release 1.10's ``FLUSH``
+repair added nine. The table gives the chains of
 run 56 (release 1.3) at global placement, with the same 6,102 flops. The skid
 buffer's entries and the banks' request registers added 18 flops in release 1.3
 (6,084 in run 40).
