@@ -29,69 +29,69 @@ cells without fill and decap plus macros, over the core area, inside its die
 area goal. The outline is the die, which the chip places (the GDS and the
 abstract's ``SIZE``). The outline is frozen on the standard-cell area of a routed layout,
 which holds the scan flops, the clock tree, the hold buffers, every repair and
-the spare groups. The figure is run 71's 712,143 um2, the routed cells of release 1.4
-after area recovery (section Area recovery).
+the spare groups. The figure is run 122's 724,780 um2, the routed cells of
+release 1.10's RTL.
 
 The core is derived on the site grid of 0.48 x 3.78 um:
 
-* core area at 56%: (712,143 + 745,444) / 0.56 = 2,602,834 um2, with the eight
+* core area at 56%: (724,780 + 745,444) / 0.56 = 2,625,400 um2, with the eight
   macros of 784.48 x 118.78 um;
-* a 3:2 core of that area is 1,975.9 x 1,317.3 um, between 348 rows
-  (1,315.44 um) and 349 rows (1,319.22 um);
-* 348 rows by 4,111 sites (1,973.28 um) puts the utilisation at 56.15%,
-  inside the band of 56.0% within 0.3 points;
-* the die is the core plus 47 sites a side across (22.56 um) and 36 horizontal
-  tracks a side upright (15.12 um, four rows), 2,018.40 x 1,345.68 um,
-  2,716,121 um2, 0.12 um off 3:2 and inside the die goal of at most
-  2,738,100 um2;
-* 350 rows of 4,135 sites would give a die of 2,746,969 um2, over the goal.
+* 350 rows by 4,126 sites (1,980.48 x 1,323.00 um) puts the utilisation at
+  56.11%, inside the band of 56.0% within 0.3 points;
+* the die is the core plus 47 sites a side across (22.56 um), 27 horizontal
+  tracks below (11.34 um, three rows) and 38 above (15.96 um), 2,025.60 x
+  1,350.30 um, 2,735,168 um2, 0.15 um off 3:2 and inside the die goal of at
+  most 2,738,100 um2;
+* 348 rows at 3:2 hold those cells at 56.76%, and 351 rows give a die of
+  2,750,624 um2, over the goal.
 
 The margins keep the core on the track grids of both directions (0.48 um
-upright, 0.42 um across), and the height margin keeps the banks where they
-stand against the 7.2 um gcells. A height margin of 42 tracks with 55 sites
-across makes an exact 3:2 die, but it raised the stack by 2.52 um against the
-gcells and the global route overflowed at the west lower channel mouth (run
-110). The width margin is the only upright route past the banks on the west
-and east sides. At 15 um it overflowed the global route (runs 10 and 11).
+upright, 0.42 um across). Rows start on the die's row grid, so the bottom
+margin is a whole number of rows. Three rows keep the banks where they stood
+against the 7.2 um gcells on the earlier 348-row core: a stack 2.52 um higher
+overflowed the global route at the west lower channel mouth (run 110). The
+east column moves by 7.2 um, one gcell. The width margin is the only upright
+route past the banks on the west and east sides. At 15 um it overflowed the
+global route (runs 10 and 11).
 
 A step that sizes the core from a cell area tips between outlines on a few
-square microns (712,146 um2 gives 349 rows), and a maximum cannot reject a
-smaller wrong outline. So ``flow/outline.tcl`` builds the core from its row
-and site counts, and ``flow/outline_rule.tcl`` stops the step before placement unless
+square microns, and a maximum cannot reject a smaller wrong outline. So
+``flow/outline.tcl`` builds the core from its row and site counts, and
+``flow/outline_rule.tcl`` stops the step before placement unless
 
 * the die is within one site of 3:2: width less 1.5 times height at most
-  0.48 um (4,111 sites: 0.12 um);
+  0.48 um (4,126 sites: 0.15 um);
+* the bottom margin is a whole number of rows;
 * the die is within the specification's die area goal read from
   ``signoff/dsf.limits.toml``, at most 2,738,100 um2;
-* the utilisation predicted from a cell area that names its run (run 71's
-  712,143 um2) lies within 56.0% and 0.3 points (56.15%).
+* the utilisation predicted from a cell area that names its run (run 122's
+  724,780 um2) lies within 56.0% and 0.3 points (56.11%).
 
 ``tests/floorplan/stops.sh``, a CI step, shows each stop failing on its own
-bad case: 4,109 sites (1.08 um off 3:2), release 1.3's cell figure of 729,057
-um2 (56.80%), 350 rows of 4,135 sites with that cell figure (die 2,746,969
-um2) and 347 rows at 3:2 (56.48%). No core inside the utilisation band at run
-71's cell figure reaches the goal with these margins. The floorplan check
-holds the placed die to the same one-site aspect, and the script shows it
-failing on a copy of the placed layout whose die is made release 1.9's
-2,034.72 x 1,345.68 um (1.512:1).
+bad case: 4,124 sites (0.81 um off 3:2), 348 rows at 3:2 (56.76%), release
+1.4's cell figure of 712,143 um2 (55.63%), 351 rows (die 2,750,624 um2) and a
+bottom margin of 28 tracks (349 rows). The floorplan check holds the placed
+die to the same one-site aspect, and the script shows it failing on a copy of
+the placed layout whose die is made release 1.9's 2,034.72 x 1,345.68 um
+(1.512:1).
 
-.. list-table:: Outline of run 88
+.. list-table:: Outline of run 124
    :header-rows: 1
 
    * - item
      - value
-   * - core (3:2 within one site, 348 rows by 4,111 sites)
-     - 1,973.28 x 1,315.44 um, 2,595,731 um2
-   * - die (run 122)
-     - 2,018.40 x 1,345.68 um, 2,716,121 um2 (goal at most 2,738,100 um2)
+   * - core (350 rows by 4,126 sites)
+     - 1,980.48 x 1,323.00 um, 2,620,175 um2
+   * - die
+     - 2,025.60 x 1,350.30 um, 2,735,168 um2 (goal at most 2,738,100 um2)
    * - standard cells without fill, macros
-     - 711,502 um2, 745,444 um2
+     - 723,390 um2, 745,444 um2
    * - utilisation
-     - 56.13%; the band of 56.0% within 0.3 points holds 700,400 to
-       715,900 um2 of cells on this core
+     - 56.06%; the band of 56.0% within 0.3 points holds 713,993 to
+       729,714 um2 of cells on this core
 
-The trials of this outline are in the run record *Runs 80 to 90: the outline
-on the 56% rule*.
+The trials of this outline are in the run record *Runs 124 to 133: the
+350-row outline and the derivative's 400 rows*.
 
 Macros
 ------
@@ -719,8 +719,8 @@ measures hold the bound:
   longer side of their box and serves each half so. Every tie net is then
   held and every tie made firm, so that no later repair joins or moves it. The
   step stops if a tie net is over the bound after legalisation. The repair aims
-  at 95 um on the pins' centres, since the check measures the pins' boxes, a
-  few microns more (trial run 86 first stopped on a net of 100.5 um).
+  at 85 um on the pins' centres, since the check measures the pins' boxes and
+  later repairs move the loads (at 95 um a routed net read 100.8 um, run 122).
 
 .. list-table:: Ties of run 88
    :header-rows: 1
@@ -788,24 +788,20 @@ Four measures keep the area down:
 * Cells sized down after the routed repair. ``make size-down-list`` times the
   final layouts of a trial base, its ECO and its metal revision at 6.25 ns
   (``flow/size_down_slack.tcl``), and ``runs/size_down.py`` lists each cell
-  whose worst setup slack is above 1.5 ns in all three, with the same master,
-  outside the clock network, the trees, ties and spares and outside the logic
-  between the urgent flag and its neighbouring registers in the metal
-  revision. The margin is the ECO's own repair margin of 1.2 ns and the base
-  flow's setup margin of 0.3 ns, which one sizing step may use. In the routed
-  repair (``flow/size_down.tcl``) cells whose worst setup slack stayed above
-  the margin in trial base, ECO and metal layouts step down one drive at a time
-  while their loads see at most 0.5 ns and their slack stays above 1.2 ns. The
-  limit of 0.5 ns is 0.75 ns at the sign-off's maximum RC: in run 69, at
-  0.6 ns, a buffer's net read 0.632 ns after the detailed route and 0.777 ns at
-  sign-off. Run 88's list comes from trial runs 87, 87e and 87m: 2,643 cells
-  are listed, 1,277 are sized down and 4,890 um2 are gained.
+  whose worst setup slack is above 1.5 ns in all three, with the same master
+  there and where the step acts (``ECO_MASTERS``), outside the clock network,
+  trees, ties and spares and the logic around the urgent flag. In the routed
+  repair (``flow/size_down.tcl``) listed cells step down one drive at a time
+  while their loads see at most 0.5 ns and their slack stays above 1.2 ns (at
+  0.6 ns a net read 0.777 ns at sign-off, run 69). The base's list is empty:
+  run 124 fills its core to 56.06% without one, and the list from trial runs
+  124, 124e and 124m (up to 9,344 um2) would leave 55.7%.
 
 No limit or margin is given away for area: the transition limit, the repairs'
 setup margins (0.05 ns at placement, 0.3 ns after the tree, 1.2 ns on the
 routed wires) and the hold margin of 0.1 ns stand. A list names the cells of
-one netlist, so it must be made again from new trial layouts whenever the
-netlist or the flow changes; the size-down step stops on a listed cell that is
+one netlist, so it is made again from new trial layouts whenever the netlist
+or the flow changes; the size-down step stops on a listed cell that is
 missing or of another master. The measures and their trials are in the run
 record *Runs 60 to 73: area recovery at 56% utilisation*.
 
@@ -951,52 +947,48 @@ would need more inverters near the arbiter.
 Results
 -------
 
-Run 88 is signed off at both grades by the sign-off's ``dsf`` and ``dsf_160``
-configurations, each with SIGNOFF PASS and 30 checks passed in the release
-runs 101 and 103, whose final DEFs are those of run 88 line for line. The
-layout checks (``tests/layout``) and the scan shift and four-state simulations
-pass on it.
+Run 124 is signed off at both grades by the sign-off's ``dsf`` and ``dsf_160``
+configurations, each with SIGNOFF PASS and 29 checks passed in the recorded
+run 132. The layout checks (``tests/layout``) and the scan shift and
+four-state simulations pass on it.
 
-.. list-table:: Final layout of the base, run 88
+.. list-table:: Final layout of the base, run 124
    :header-rows: 1
 
    * - figure
      - value
    * - worst setup slack, slow corner, at 6.25 ns and 7.5 ns
-     - +0.184 and +1.434 ns
+     - +0.299 and +1.549 ns
    * - worst hold slack, fast corner, both grades
-     - +0.081 ns
+     - +0.086 ns
    * - reset recovery at 6.25 ns, slow corner
-     - +2.953 ns
+     - +2.819 ns
    * - workload power, typical corner, at 160 and 133 MHz
-     - 47.76 and 39.80 mW
+     - 47.80 and 39.83 mW
    * - static IR drop, worst rail, at 133 and 160 MHz
-     - 0.16% and 0.19%
-   * - clock tree, slow corner: mean register arrival on the sign-off's
-       extraction, skew by ``tests/layout`` (run 108) and in the sign-off
-       report
-     - 1.67 ns, 0.216 ns, 0.216 ns
-   * - SRAM leads, slow corner (``tests/layout``, run 108)
-     - 0.455 to 0.584 ns
+     - 0.34% and 0.40%
+   * - clock tree, slow corner: mean register arrival and skew
+       (``tests/layout``), skew in the sign-off report
+     - 1.719 ns, 0.220 ns, 0.220 ns
+   * - SRAM leads, slow corner (``tests/layout``)
+     - 0.362 to 0.486 ns
    * - cells without fill, area, utilisation
-     - 38,432, 711,502 um2, 56.13%
+     - 39,151, 723,390 um2, 56.06%
    * - die
-     - 2,034.72 x 1,345.68 um, 2,738,082 um2
+     - 2,025.60 x 1,350.30 um, 2,735,168 um2
    * - global route, gcell edges over the adjusted capacity, first and after
        the repairs
-     - 0 and 0
+     - 2 and 0
    * - detailed route and DRC violations
      - 0 and 0
-   * - DRC with the kit's extra rules, on run 89's GDS (run 90)
-     - 0 markers
    * - tie nets, longest
-     - 786, 100.0 um
+     - 764, 96.3 um
    * - farthest port register, stream, write channel and AXI4-Lite
-     - 130.3, 148.8 and 66.7 um
+     - 121.3, 142.4 and 74.8 um
 
-The worst setup path at 6.25 ns runs from ``s_axis_tkeep[1]`` into the
-packer's skid buffer, and the hold check's worst path runs from
-``u_rs_enc.g_lane[0].words[0][33]`` to bank 5 ``A_DIN``.
+The worst setup path at 6.25 ns runs from ``s_axis_tkeep[2]`` into the
+packer's skid buffer, and the hold check's worst path from ``s_axis_tuser[8]``
+into it.
 
 Every run is listed in ``runs/runs.csv``. ``doc/layout.png`` is drawn from the
 final DEF by ``make picture``.

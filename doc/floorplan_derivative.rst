@@ -16,12 +16,13 @@ is given here.
 The arrangement is the base's. Banks 0 to 3 form the west column and banks 4
 to 7 the east column, each a stack of two facing pairs around pin channels A
 and B, with the arbiter in the central channel, the packer at the stream pins
-and the framer at the write-channel pins. The final layout is run 98, which
-the release runs 101 and 103 rebuilt line for line. Its ECO revision
-``dsf_deep_eco`` is run 102, made on run 98 (section ECO revision of the
-derivative). The trials that led to these
-layouts are in the run records *Runs 91 to 101: the derivative* and *Runs 102
-to 104: the derivative's ECO revision*.
+and the framer at the write-channel pins. The final layout is run 131, and
+its ECO revision ``dsf_deep_eco`` is run 131e, made on run 131 (section ECO
+revision of the derivative). Figures of release 1.6's run 98 and of its ECO
+revision, run 102, name their run. The trials are in the
+run records *Runs 91 to 101: the derivative*, *Runs 102 to 104: the
+derivative's ECO revision* and *Runs 124 to 133: the 350-row outline and the
+derivative's 400 rows*.
 
 Outline of the derivative
 -------------------------
@@ -31,58 +32,57 @@ The outline follows the base's rule (*Floorplan*, section Outline).
 ``flow/outline_rule.tcl`` stops the step unless the die is within one site of
 3:2, the die is within the goal of ``signoff/dsf_deep.limits.toml`` (at most
 3,592,600 um2) and the predicted utilisation lies within 56.0% and 0.3 points.
-The die margins are 55 sites across (26.40 um) and 42 horizontal tracks up
-(17.64 um), and the eight macros take 1,200,819 um2. With the base's margins
-of 47 sites and 36 tracks the upright route past the west column, in the
-margin beside the lower pin channel, ended the global route's repairs 18 gcell
-edges over (run 118); the wider margin left one (run 119).
+The die margins are 55 sites across (26.40 um), five rows below (45
+horizontal tracks, 18.90 um) and 39 tracks above (16.38 um), and the eight
+macros take 1,200,819 um2. Rows start on the die's row grid, so the bottom
+margin is a whole number of rows: a 42-track margin left the core 399 rows
+(run 119). With the base's margins of 47 sites the upright route past the west
+column, in the margin beside the lower pin channel, ended the global route's
+repairs 18 gcell edges over (run 118); the wider margin left one (run 119).
 
-The cell area that the outline is sized for is that of run 91, the first
-routed layout of the derivative, on the smallest of the three cores near 3:2:
-724,777 um2 of standard cells without fill, spares included, above the
-estimate of 705,000 um2 made ahead of it. Three things account for the
-difference.
-The spares are 92 groups on this core against the base's 68 (21,105 um2
-against 15,618 um2), the repair buffers take 60,400 um2 against 49,823 um2 in
-run 88 on the longer wires of the wider die, and no cell is sized down (run 88
-gained 4,890 um2 that way).
+The cell area that the outline is sized for is that of run 128, the derivative
+built on 400 rows by 4,725 sites with its list of cells to size down: 728,794
+um2 of standard cells without fill, spares included. Its ECO revision held
+729,859 um2, 56.30%, 29 um2 over the band. One more site gives the core
+726 um2 and keeps the die within one site of 3:2.
 
 .. list-table:: Candidate cores of the derivative
    :header-rows: 1
 
    * - core, rows by sites
      - core (um)
-     - die (um2)
+     - die (um2), off 3:2 (um)
      - cells for 55.7%, 56.0% and 56.3% (um2)
-     - utilisation at run 91's 724,777 um2
-   * - 398 x 4,701
-     - 2,256.48 x 1,504.44
-     - 3,555,645
-     - 690,050; 700,234; 710,419
-     - 56.72%
+     - utilisation at run 128's 728,794 um2 and its ECO revision's 729,859 um2
    * - 399 x 4,713
      - 2,262.24 x 1,508.22
-     - 3,573,264
+     - 3,573,264, -0.21
      - 699,640; 709,876; 720,112
-     - 56.44%
+     - 56.55%, 56.59%
    * - 400 x 4,725
      - 2,268.00 x 1,512.00
-     - 3,590,927
-     - 709,254; 719,542; 729,829
-     - 56.15%
+     - 3,590,927, -0.12
+     - 709,254; 719,542; 729,830
+     - 56.27%, 56.30%
+   * - 400 x 4,726
+     - 2,268.48 x 1,512.00
+     - 3,591,670, +0.36
+     - 709,659; 719,948; 730,238
+     - 56.26%, 56.29%
 
-Only the 400-row core holds run 91's cells within the band, and 401 rows (4,737
-sites) would exceed the die goal. The core is therefore 400 rows by 4,725 sites,
-2,268.00 x 1,512.00 um, and the die is 2,320.80 x 1,547.28 um, 3,590,927 um2,
-0.12 um off 3:2. Run 98 lands at 724,076 um2,
-56.13%, inside the band of 709,254 to 729,829 um2 on this core.
+401 rows (4,737 sites) would exceed the die goal. The core is therefore 400
+rows by 4,726 sites, 2,268.48 x 1,512.00 um, and the die is 2,321.28 x
+1,547.28 um, 3,591,670 um2, 0.36 um off 3:2. The placement changed with the
+site, and run 129 lands at 726,596 um2 (56.19%) and its ECO revision at
+727,583 um2 (56.22%).
 
 ``tests/floorplan/stops_deep.sh`` shows the rule stopping on each bad case of
-the derivative: 400 rows of 4,723 sites (two sites off 3:2), 398 and 399 rows
-at run 91's area, 400 rows at the estimate of 705,000 um2 and 401 rows over
-the die goal. It also shows the floorplan check failing on a copy of the placed
-layout with release 1.9's die of 2,329.44 x 1,542.24 um (1.510:1) and on one
-with ``wch_valid`` beside bank 7, and passing on the placed DEF itself.
+the derivative: 400 rows of 4,724 sites (0.60 um off 3:2), 399 rows at run
+128's area, 400 rows at the estimate of 705,000 um2, 401 rows over the die
+goal and the 42-track bottom margin (399 rows). It also shows the floorplan
+check failing on a copy of the placed layout with release 1.9's die of
+2,329.44 x 1,542.24 um (1.510:1) and on one with ``wch_valid`` beside bank 7,
+and passing on the placed DEF itself.
 
 Stack of banks
 --------------
@@ -328,9 +328,19 @@ Routed repair of the derivative
 -------------------------------
 
 The routed repair runs the base's script with its margins (*Floorplan*,
-section Routed repair). Its size-down step reads the empty list ``flow/deep/size_down.txt``.
-The base's list names the base's cells, chosen on trial layouts of the three
-revisions at 6.25 ns, and it does not apply to the derivative's netlist.
+section Routed repair). Its size-down step reads its own list,
+``flow/deep/size_down.txt``, which ``make deep-size-down-list`` makes from a
+trial of the derivative and its ECO revision built with an empty list, timed
+at 7.5 ns. The list's margin of 1.0 ns only chooses the cells to try, since
+the step keeps 1.2 ns of slack for each cell it sizes at its own point, before
+the wires are routed again. Run 129's list comes from trial runs 129 and 129e
+(3,605 cells); 2,009 were sized down for 8,920 um2.
+
+The step then adds the metal patches of ``flow/deep/patches.txt`` on the filled
+layout. The one patch fills a 45 nm Metal2 notch that the tie net ``net434``
+leaves beside bank 2's ``A_BIST_DIN[63]`` pin, which the sign-off's DRC reads
+(M2.b) and the router's check, on the bank's abstract, does not (runs 129 to
+131).
 
 The setup pass aims at 1.2 ns of slack, for the long wires into the bank
 inputs. The 480 read paths keep +0.5 to +0.77 ns, set by the SRAM's access
@@ -360,58 +370,58 @@ the limit of 3%.
 Results of the derivative
 -------------------------
 
-Run 98 is signed off at 7.5 ns by ``signoff/dsf_deep.toml``, with SIGNOFF PASS
-and 30 checks passed in the release runs 101 and 103. The layout checks
+Run 131 is signed off at 7.5 ns by ``signoff/dsf_deep.toml``, with SIGNOFF
+PASS and 29 checks passed in the recorded run 132. The layout checks
 (``tests/layout/run.sh`` with the derivative's names), the floorplan check
 (``make deep-check-floorplan``) and the scan shift and four-state simulations
 pass on it. The layout check reads the parasitics of each corner as the
 sign-off extracts them, so its skew at the slow corner equals the sign-off
-report's 0.237 ns. ``make deep-ci-flow`` passes the flow checks after global
+report's 0.312 ns. ``make deep-ci-flow`` passes the flow checks after global
 placement and proves the placed netlist equivalent to the RTL.
 
-.. list-table:: Final layout of the derivative (run 98) at 7.5 ns
+.. list-table:: Final layout of the derivative (run 131) at 7.5 ns
    :header-rows: 1
 
    * - figure
-     - run 98
+     - run 131
    * - cells without fill, area, utilisation
-     - 39,459, 724,076 um2, 56.13%
+     - 40,187, 726,596 um2, 56.19%
    * - die
-     - 2,329.44 x 1,542.24 um, 3,592,556 um2
+     - 2,321.28 x 1,547.28 um, 3,591,670 um2
    * - worst setup slack, sign-off, slow, fast and typical corners
-     - +0.478, +2.591 and +1.887 ns
+     - +0.214, +2.580 and +1.880 ns
    * - worst hold slack, sign-off, fast and slow corners
-     - +0.080 and +0.298 ns
+     - +0.076 and +0.258 ns
    * - workload power at 133 MHz, typical corner
-     - 42.575 mW (goal at most 44.5 mW)
+     - 43.87 mW (goal at most 44.5 mW)
    * - static IR drop, worst rail
-     - 0.14%
-   * - arbiter loop (``runs/loop_slack.py``)
-     - +1.061 ns
+     - 0.54%
    * - global route, gcell edges over the adjusted capacity, first and after
-       the repairs
-     - 0; 0, 0, 0
-   * - detailed route violations
-     - 0
+       the repairs (run 129)
+     - 5 and 3
+   * - detailed route violations, sign-off DRC markers
+     - 0, 0 (with the one patch of ``flow/deep/patches.txt``)
    * - longest tie net (``tests/layout``)
-     - 93.5 um, of 938 tie nets
+     - 99.4 um, of 947 tie nets
    * - farthest port register, stream, write channel and AXI4-Lite
-     - 63.6, 78.7 and 52.8 um
-   * - clock skew, slow and fast corners (``tests/layout``, run 108)
-     - 0.237 and 0.127 ns
-   * - SRAM leads, slow corner (``runs/sram_window.py``)
-     - 0.468 to 0.610 ns
+     - 59.7, 74.4 and 57.0 um
+   * - clock skew, slow and fast corners (``tests/layout``)
+     - 0.312 and 0.159 ns
+   * - SRAM leads and common clock window, slow corner (``runs/sram_window.py``)
+     - 0.366 to 0.651 ns, window 0.264 to 1.183 ns
 
-The derivative's standard cells are 12,574 um2 above the base's. The difference
-lies in its 92 spare groups on the larger core (21,105 um2 against 15,618 um2),
-in repair buffers on the longer wires (60,028 um2 against 49,823 um2) and in
-the absence of a list of cells to size down (section Routed repair of the
-derivative). Its SRAMs draw 1.98 mW more than the base's at the workload, and
-the repair buffers 0.62 mW of the remaining 0.80 mW of the rise.
+The derivative's standard cells are 3,206 um2 above the base's. Its 92 spare
+groups on the larger core take 5,487 um2 more than the base's 68, its repair
+buffers on the longer wires more again, and its list of cells to size down
+gives back 8,920 um2 where the base's list is empty (section Routed repair of
+the derivative). Its clock tree brings the packer's registers about 0.12 ns
+after the RS encoder's, and hold repair took about 150 buffers more after the
+tree than in release 1.9's layout (run record *Runs 124 to 133: the 350-row
+outline and the derivative's 400 rows*).
 
-The worst setup path runs inside the packer, from
-``u_dsf.u_packer.remaining[15]`` to ``pad_bytes[31]`` through 22 gates, and the
-read path of bank 2 comes next. The worst hold path ends at a scan input.
+The worst setup path runs inside the packer, from ``u_dsf.u_packer.fill[2]``
+to ``acc[14]``, and the worst hold path from ``s_axis_tdata[6]`` into the
+packer's skid buffer.
 ``doc/layout_deep.png`` is drawn from the final DEF by ``make deep-picture``.
 The derivative's make targets are the base's stage names after ``deep-``
 (``deep-synth`` to ``deep-final``, ``deep-ci-flow``, ``deep-check-floorplan``,
@@ -576,80 +586,55 @@ flow's layers and iterations and the detailed wires taken off beforehand.
 Results of the derivative's ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run 102 is signed off at 7.5 ns by ``signoff/dsf_deep_eco.toml``, with SIGNOFF
-PASS and 31 checks passed in the release run 103, which rebuilt it with no
-recorded figure moved, and the kit's extra DRC rules
-find no marker on run 103's GDS (run 104). The layout checks with the
-derivative's names and the scan shift and four-state simulations pass on
-it. The arbiter loop is read with ``runs/loop_slack.py
---prefix u_dsf. --address-bits 9`` and the loop through the flag with
-``runs/flag_paths.tcl`` (``PATHS_PREFIX=u_dsf.``) at the slow corner.
+Run 131e is signed off at 7.5 ns by ``signoff/dsf_deep_eco.toml``, with
+SIGNOFF PASS and 30 checks passed in the recorded run 132. The layout checks
+with the derivative's names and the scan shift and four-state simulations pass
+on it. The loop through the flag is read with ``runs/flag_paths.tcl``
+(``PATHS_PREFIX=u_dsf.``) and the SRAM clock window with
+``runs/sram_window.py --prefix u_dsf.``, both at the slow corner on the
+sign-off's extraction.
 
-.. list-table:: Final layouts of the derivative (run 98) and of its ECO revision (run 102) at 7.5 ns
+.. list-table:: Final layouts of the derivative (run 131) and of its ECO revision (run 131e) at 7.5 ns
    :header-rows: 1
 
    * - figure
-     - run 98, derivative
-     - run 102, ECO
+     - run 131, derivative
+     - run 131e, ECO
    * - cells after synthesis
-     - 30,062
-     - 30,375
+     - 30,070
+     -
    * - cells without fill, area, utilisation
-     - 39,459, 724,076 um2, 56.13%
-     - 39,534, 724,724 um2, 56.15%
+     - 40,187, 726,596 um2, 56.19%
+     - 40,286, 727,583 um2, 56.22%
    * - worst setup slack, sign-off, slow corner
-     - +0.478 ns
-     - +0.470 ns
+     - +0.214 ns
+     - +0.353 ns
    * - worst hold slack, sign-off, fast corner
-     - +0.080 ns
-     - +0.080 ns
+     - +0.076 ns
+     - +0.076 ns
    * - workload power at 133 MHz, typical corner
-     - 42.575 mW
-     - 42.578 mW
-   * - arbiter loop
-     - +1.061 ns
-     - +1.059 ns
+     - 43.87 mW
+     - 43.89 mW
    * - loop through the urgent flag
      -
-     - +0.834 ns, to bank 3 ``A_DIN[1]``
-   * - worst read path
-     - +0.496 ns, bank 2
-     - +0.496 ns, bank 2
-   * - SRAM clock window, slow corner
-     - 0.284 to 1.775 ns
-     - 0.284 to 1.387 ns
-   * - SRAM leads, slow corner
-     - 0.468 to 0.610 ns
-     - 0.469 to 0.610 ns
-   * - clock skew, slow corner, by ``tests/layout`` (run 108) and in the
-       sign-off report
-     - 0.237 and 0.237 ns
-     - 0.237 and 0.237 ns
-   * - global route of the final placement, gcell edges over the adjusted
-       capacity (``runs/grt_overflow.tcl``)
-     - 0
-     - 0, the tightest gcell at 117%
-   * - part of the die above 100% of the gcell capacity
-     - 0.3%
-     - 0.3%
-   * - detailed route violations
-     - 0
-     - 0
+     - +0.941 ns, to bank 3 ``A_DIN[0]``
+   * - SRAM clock window and leads, slow corner
+     - 0.264 to 1.183 ns; 0.366 to 0.651 ns
+     - 0.264 to 1.050 ns; 0.366 to 0.651 ns
+   * - clock skew, slow corner, in the sign-off report
+     - 0.312 ns
+     - 0.316 ns
+   * - detailed route violations, sign-off DRC markers
+     - 0, 0
+     - 0, 0
    * - longest tie net (``tests/layout``)
-     - 93.5 um, of 938 tie nets
-     - 93.5 um, of 938 tie nets
+     - 99.4 um, of 947 tie nets
+     - 99.4 um, of 947 tie nets
    * - farthest port register, stream, write channel and AXI4-Lite
-     - 63.6, 78.7 and 52.8 um
-     - 63.6, 78.7 and 52.8 um
-   * - scan flops
-     - 6,121
-     - 6,122
+     - 59.7, 74.4 and 57.0 um
+     - 59.7, 74.4 and 57.0 um
 
-The loop through the flag keeps +0.834 ns, against +1.504 ns in the base's ECO
-at 7.5 ns (run 88e). The flag's path into bank 3 (``A_DIN[1]``) now sets the
-upper end of the SRAM clock window, which falls from 1.775 to 1.387 ns, and the
-lower end stays at 0.284 ns. The leads of run 102 lie inside that window and inside run
-91's window of 0.172 to 0.982 ns. The worst read path is unchanged.
-
-The workload power of run 102 is 42.578 mW, within 0.01 mW of run 98's in
-every class (``runs/power_classes.py``).
+The loop through the flag keeps +0.941 ns, against +1.539 ns in the base's ECO
+at 7.5 ns (run 124e). Its path into bank 3 sets the upper end of the SRAM
+clock window, which falls from 1.183 to 1.050 ns, and the lower end stays at
+0.264 ns; the leads lie inside it.

@@ -7,8 +7,9 @@ and the metal revision (*Porirua-DSF data set formatter*, section Metal
 revision: urgent flag in STATUS) on the ECO revision's final layout by
 rewiring alone. Both keep the base's macros, pins, pin order, outline, clock
 tree and power grid, which are described in *Floorplan*. Their final layouts
-are run 88e, made on the base of run 88, and run 88m, made on run 88e; the
-release runs 101 and 103 rebuilt both line for line.
+are run 124e, made on the base of run 124, and run 124m, made on run 124e.
+The tables of the ECO's and the metal change's steps give release 1.5's runs
+88e and 88m, made by the same scripts on the base of run 88.
 
 ECO revision
 ------------
@@ -247,74 +248,61 @@ pins, and it has a whole core_clk period.
 Results of the revisions
 ------------------------
 
-Runs 88e and 88m are signed off at both grades, each configuration with
-SIGNOFF PASS and 31 checks passed in the release runs 101 and 103, whose final
-DEFs are those of runs 88e and 88m line for line. The layout checks, the scan
-shift and four-state simulations through each revision's chains and the
-comparison of the supply grids pass on them. The loop through the flag is read
-with ``runs/flag_paths.tcl`` on the sign-off's extraction. The layout check
-reads the parasitics of each corner as the sign-off extracts them, so its skew
-equals the sign-off report's.
+Runs 124e and 124m are signed off at both grades, each configuration with
+SIGNOFF PASS and 30 checks passed in the recorded run 132. The layout checks,
+the scan shift and four-state simulations through each revision's chains and
+the comparison of the supply grids pass on them. The loop through the flag is
+read with ``runs/flag_paths.tcl`` on the sign-off's extraction.
 
-.. list-table:: Final layouts of the base (run 88), the ECO revision (run 88e) and the metal revision (run 88m)
+.. list-table:: Final layouts of the base (run 124), the ECO revision (run 124e) and the metal revision (run 124m)
    :header-rows: 1
 
    * - figure
-     - run 88, base
-     - run 88e, ECO
-     - run 88m, metal
+     - run 124, base
+     - run 124e, ECO
+     - run 124m, metal
    * - worst setup slack, slow corner, at 6.25 ns and 7.5 ns
-     - +0.184 and +1.434 ns
-     - +0.192 and +1.442 ns
-     - +0.056 and +1.306 ns
+     - +0.299 and +1.549 ns
+     - +0.289 and +1.539 ns
+     - +0.128 and +1.378 ns
    * - worst hold slack, fast corner, both grades
-     - +0.081 ns
-     - +0.081 ns
-     - +0.081 ns
+     - +0.086 ns
+     - +0.086 ns
+     - +0.086 ns
    * - loop through the urgent flag at 6.25 ns and 7.5 ns
      -
-     - +0.254 and +1.504 ns
-     - +0.056 and +1.306 ns
+     - +0.289 and +1.539 ns
+     - +0.128 and +1.378 ns
    * - flag to the read data of ``STATUS`` bit 4, setup at 6.25 ns and
        7.5 ns (slow), hold (fast)
      -
      -
-     - +4.046 and +5.296 ns, +0.518 ns
+     - +3.872 and +5.122 ns, +0.581 ns
    * - workload power, typical corner, at 160 and 133 MHz
-     - 47.76 and 39.80 mW
-     - 47.77 and 39.81 mW
-     - 48.09 and 40.08 mW
-   * - clock tree, slow corner: mean register arrival on the sign-off's
-       extraction, skew by ``tests/layout`` (run 108) and in the sign-off
-       report
-     - 1.67 ns, 0.216 ns, 0.216 ns
-     - 1.67 ns, 0.217 ns, 0.217 ns
-     - 1.67 ns, 0.217 ns, 0.217 ns
-   * - SRAM leads, slow corner (``tests/layout``, run 108)
-     - 0.455 to 0.584 ns
-     - 0.455 to 0.584 ns
-     - 0.455 to 0.584 ns
+     - 47.80 and 39.83 mW
+     - 47.83 and 39.86 mW
+     - 48.14 and 40.12 mW
+   * - clock skew, slow corner, in the sign-off report
+     - 0.220 ns
+     - 0.225 ns
+     - 0.226 ns
    * - cells without fill, area, utilisation
-     - 38,432, 711,502 um2, 56.13%
-     - 38,499, 712,083 um2, 56.15%
+     - 39,151, 723,390 um2, 56.06%
+     - 39,240, 724,098 um2, 56.09%
      - the ECO revision's
    * - die
-     - 2,034.72 x 1,345.68 um, 2,738,082 um2
+     - 2,025.60 x 1,350.30 um, 2,735,168 um2
      - the same
      - the same
    * - tie nets, longest (``tests/layout``)
-     - 786, 100.0 um
-     - 786, 100.0 um
-     - 786, 100.0 um
+     - 764, 96.3 um
+     - 765, 96.3 um
+     - 765, 96.3 um
    * - detailed route and DRC violations
      - 0 and 0
      - 0 and 0
      - 0 and 0
-   * - DRC with the kit's extra rules, on run 89's GDS (run 90)
-     - 0 markers
-     - 0 markers
-     - 0 markers
 
-The worst setup path at 6.25 ns of the ECO revision runs, like the base's,
-from ``s_axis_tkeep[1]`` into the packer's skid buffer, and that of the metal
-revision through the urgent flag to ``u_bank_arb.parity_ready[0]``.
+The worst setup path of the ECO and metal revisions at both grades is the
+loop through the urgent flag to bank 2's ``A_ADDR[3]``, and the base's runs
+from ``s_axis_tkeep[2]`` into the packer's skid buffer.

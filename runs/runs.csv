@@ -126,3 +126,12 @@ S1-S12,grt,not measured,not measured,not measured,1 to 141,not measured,not meas
 121,signoff,not measured,not measured,0.076,0,not measured,724780,39618,not measured,not measured,40.651,make signoff on runs 119 and 120: base 28 passed at each grade; failed electrical (0.79 ns at five SCE and buffer pins) and record; stopped after the base
 122,final,0.000,0.000,0.076,0,not measured,724780,39618,not measured,not measured,not measured,routed repair sizes up slow drivers (one inverter); base setup +1.263 and +0.013 ns; ECO and metal +0.040 ns at 6.25 ns; slack and electrical pass on all five layouts
 123,release,not measured,not measured,not measured,not measured,not measured,724780,39618,not measured,not measured,not measured,make signoff SIGNOFF_FLAGS=--record from a clean checkout of c2c47c5: layouts identical to runs 119 and 122; sign-off runs refused the record in a release run; utilisation and ties missed; 1193 s
+124,final,not measured,not measured,not measured,0,0,723390,39151,not measured,not measured,not measured,base on 350 rows by 4126 sites with 27 tracks below and 38 above; tie repair aims at 85 um; empty size-down list (124; 124e; 124m); utilisation 56.06%; longest tie 96.3 um; global route 2 edges first and 0 after the repairs
+125,final,not measured,not measured,not measured,not measured,not measured,736939,not measured,not measured,not measured,not measured,derivative trial on 400 rows (45 tracks below and 39 above) with an empty size-down list (125; 125e); 56.51%; 287 hold buffers after the tree
+126,final,not measured,not measured,not measured,not measured,not measured,729155,not measured,not measured,not measured,not measured,derivative with a size-down list at 1.5 ns from trial 125 (first try stale; list now taken where the step acts); 56.28% and ECO 56.31%
+127,final,not measured,not measured,not measured,not measured,not measured,728826,not measured,not measured,not measured,not measured,derivative list at 1.2 ns; 56.27% and ECO 56.30%
+128,final,not measured,not measured,not measured,not measured,not measured,728794,not measured,not measured,not measured,not measured,derivative list at 1.0 ns; 56.27% and ECO 56.30% (29 um2 over the band)
+129,final,not measured,not measured,0.076,3,1,726596,40187,not measured,not measured,43.870,derivative on 4726 sites: trial with an empty list (735340 um2) then the list from it at 1.0 ns; 56.19% and ECO 56.22%; sign-off DRC one Metal2 notch at bank 2 A_BIST_DIN[63]
+130,signoff,not measured,not measured,0.076,3,1,726596,40187,not measured,not measured,43.870,net434 routed again on the filled layout: the same notch
+131,final,0.000,0.000,0.076,3,0,726596,40187,not measured,0.941,43.870,derivative with a 45 x 20 nm Metal2 patch on net434 (131; 131e); DRC clean
+132,signoff,0.000,0.000,0.076,0,0,723390,39151,not measured,1.539,39.834,each configuration signed off in full with --record on runs 124 and 131: SIGNOFF PASS in all eight; base +1.549 and +0.299 ns; derivative +0.214 ns
