@@ -90,7 +90,7 @@ the placed layout whose die is made release 1.9's 2,034.72 x 1,345.68 um
      - 56.06%; the band of 56.0% within 0.3 points holds 713,993 to
        729,714 um2 of cells on this core
 
-The trials of this outline are in the run record *Runs 124 to 133: the
+The trials of this outline are in the run record *Runs 124 to 134: the
 350-row outline and the derivative's 400 rows*.
 
 Macros

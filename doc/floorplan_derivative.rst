@@ -21,7 +21,7 @@ its ECO revision ``dsf_deep_eco`` is run 131e, made on run 131 (section ECO
 revision of the derivative). Figures of release 1.6's run 98 and of its ECO
 revision, run 102, name their run. The trials are in the
 run records *Runs 91 to 101: the derivative*, *Runs 102 to 104: the
-derivative's ECO revision* and *Runs 124 to 133: the 350-row outline and the
+derivative's ECO revision* and *Runs 124 to 134: the 350-row outline and the
 derivative's 400 rows*.
 
 Outline of the derivative
@@ -416,7 +416,7 @@ buffers on the longer wires more again, and its list of cells to size down
 gives back 8,920 um2 where the base's list is empty (section Routed repair of
 the derivative). Its clock tree brings the packer's registers about 0.12 ns
 after the RS encoder's, and hold repair took about 150 buffers more after the
-tree than in release 1.9's layout (run record *Runs 124 to 133: the 350-row
+tree than in release 1.9's layout (run record *Runs 124 to 134: the 350-row
 outline and the derivative's 400 rows*).
 
 The worst setup path runs inside the packer, from ``u_dsf.u_packer.fill[2]``

@@ -419,44 +419,52 @@ feed points against each final DEF. Each is seen to fail on a bad copy.
 Release 1.10
 ------------
 
-Release 1.10 is commit ``c2c47c5`` with later commits of documents and
-records. It is not signed off. A ``FLUSH`` now covers every record whose first
-beat was taken at the pins before it acts, where it followed the packer's own
-record position and lost records still in the stream buffer. ``wch_data`` no
-longer takes a beat at the edge at which the synchronised core reset clears
-``wch_valid``. The die margins are 47 sites and 36 tracks in the base and 55
-sites and 42 tracks in the derivative, so that both dies are within one site
-of 3:2, and the outline rule and floorplan check measure the die. The shift
-constraints time ``scan_en`` as an input. The power grid takes its rail vias
-out of the pin channels' mouth zones, and the routed repair sizes up drivers
-whose routed loads are slow. Every layout is new (*Runs 110 to 123: FLUSH,
-wch_data, the 3:2 die and scan_en*).
+Release 1.10 is commit ``7d6274b`` with later commits of documents and
+records. A ``FLUSH`` now covers every record whose first beat was taken at the
+pins before it acts, where it followed the packer's own record position and
+lost records still in the stream buffer. ``wch_data`` no longer takes a beat at
+the edge at which the synchronised core reset clears ``wch_valid``. Both dies
+are within one site of 3:2 at 56% utilisation: the base's core has 350 rows by
+4,126 sites and the derivative's 400 rows by 4,726 sites, each with a bottom
+margin of whole rows, and the outline rule and floorplan check measure the
+die. The shift constraints time ``scan_en`` as an input. The power grid takes
+its rail vias out of the pin channels' mouth zones, the routed repair sizes up
+drivers whose routed loads are slow, tie nets are placed to 85 um, the
+derivative sizes cells down from a list of its own, and the routed repair adds
+a layout's listed metal patches. Every layout is new (*Runs 110 to 123: FLUSH,
+wch_data, the 3:2 die and scan_en* and *Runs 124 to 134: the 350-row outline
+and the derivative's 400 rows*).
 
 .. list-table:: Release 1.9 and release 1.10
    :header-rows: 1
 
    * - figure
      - release 1.9 (runs 88, 98, 109)
-     - release 1.10 (runs 119, 122, 123)
+     - release 1.10 (runs 124, 131, 132)
    * - base die
      - 2,034.72 x 1,345.68 um (1.512:1), 2,738,082 um2
-     - 2,018.40 x 1,345.68 um (0.12 um off 3:2), 2,716,121 um2
+     - 2,025.60 x 1,350.30 um (0.15 um off 3:2), 2,735,168 um2
    * - derivative die
      - 2,329.44 x 1,542.24 um (1.510:1)
-     - 2,320.80 x 1,547.28 um (0.12 um off 3:2), 399 rows
+     - 2,321.28 x 1,547.28 um (0.36 um off 3:2)
    * - base setup slack at 7.5 and 6.25 ns
      - +1.434 and +0.184 ns
-     - +1.263 and +0.013 ns
+     - +1.549 and +0.299 ns
    * - derivative setup slack at 7.5 ns
      - +0.478 ns
-     - +0.555 ns
+     - +0.214 ns
    * - utilisation, base and derivative
      - 56.13% and 56.13%
-     - 56.64% and 56.37%, missed
-   * - longest tie net, base
-     - 100.0 um
-     - 100.8 um, missed
+     - 56.06% and 56.19%
+   * - longest tie net, base and derivative
+     - 100.0 and 93.5 um
+     - 96.3 and 99.4 um
+   * - workload power at 133 MHz, base and derivative
+     - 39.80 and 42.58 mW
+     - 39.83 and 43.87 mW
    * - release run
      - SIGNOFF PASS in all eight configurations, exit 0
-     - layouts rebuilt identical; the sign-off not run in full
+     - SIGNOFF PASS in all eight configurations, layouts rebuilt identical;
+       exit 1 on the flat hand-off correlation (4 of 32 comparisons 0.2 to
+       0.5 ps over 5 ps, derivative scan inputs)
 

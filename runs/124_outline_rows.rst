@@ -1,4 +1,4 @@
-Runs 124 to 133: the 350-row outline and the derivative's 400 rows
+Runs 124 to 134: the 350-row outline and the derivative's 400 rows
 ===================================================================
 
 Release 1.10's first layouts (runs 119 and 122) missed two targets: the
@@ -153,3 +153,49 @@ repair now adds a layout's listed metal patches to a net's wire
 (``ECO_PATCHES``), and ``flow/deep/patches.txt`` fills this notch with a 45 x
 20 nm Metal2 rectangle on ``net434`` (run 131). The final DEF differs from run
 129's by that rectangle alone, and the ECO revision carries it.
+
+Recorded sign-off and release run
+---------------------------------
+
+Run 132 ran each of the eight configurations in full with ``--record``, two
+or three side by side, on runs 124 and 131 (the derivative's first recording,
+on run 129, failed DRC at the notch above): SIGNOFF PASS in all eight, and
+``runs/signoff.csv`` holds their figures.
+
+.. code-block:: text
+
+   dsf           period_ns=7.5  setup_slack_ns=1.54921  hold_slack_ns=0.08594  power_mw=39.8343
+   dsf_160       period_ns=6.25 setup_slack_ns=0.299206 hold_slack_ns=0.08594  power_mw=47.7989
+   dsf_eco       period_ns=7.5  setup_slack_ns=1.53916  hold_slack_ns=0.086057 power_mw=39.8571
+   dsf_eco_160   period_ns=6.25 setup_slack_ns=0.2892   hold_slack_ns=0.086057 power_mw=47.8264
+   dsf_metal     period_ns=7.5  setup_slack_ns=1.3778   hold_slack_ns=0.086057 power_mw=40.1168
+   dsf_metal_160 period_ns=6.25 setup_slack_ns=0.128    hold_slack_ns=0.086057 power_mw=48.138
+   dsf_deep      period_ns=7.5  setup_slack_ns=0.2138   hold_slack_ns=0.076014 power_mw=43.87
+   dsf_deep_eco  period_ns=7.5  setup_slack_ns=0.35265  hold_slack_ns=0.076232 power_mw=43.8881
+
+In the shift mode ``scan_en`` reaches its 6,111 ``SCE`` pins (6,112 in the ECO
+and metal revisions) with +19.988 ns of setup at the slow corner and +0.652 ns
+of hold at the fast corner (the sign-off's per-path table). The loop through
+the urgent flag keeps +1.539 ns (ECO) and +1.378 ns (metal) at 7.5 ns, +0.289
+and +0.128 ns at 6.25 ns, and +0.941 ns in the derivative's ECO revision
+(``runs/flag_paths.tcl``); the derivative's SRAM clock window is 0.264 to
+1.183 ns (1.050 ns in its ECO revision) with leads of 0.366 to 0.651 ns
+(``runs/sram_window.py``).
+
+Run 133 was ``make signoff`` from a clean checkout of ``7d6274b`` with an
+empty environment (114 minutes). It rebuilt the five final DEFs and the
+synthesized netlist ``cmp``-identical to the layouts of runs 124 and 131 and
+gave SIGNOFF PASS in all eight configurations at the release bars, the record
+check included. The project's own checks passed (scan shift, four-state,
+layout checks, supply grids, feed points, abstracts' antenna figures, the 16
+model comparisons and their negative controls) except the flat hand-off
+correlation, which missed its bound of 5 ps in 4 of its 32 comparisons: the
+hand-off views read ``scan_in[0]`` and ``scan_in[5]`` of the derivative and
+its ECO revision 5.2 to 5.5 ps above the sign-off at the slow corner, in both
+modes. The run ended with exit 1. The cause was not looked into.
+
+Run 134 ran the kit's extra DRC rules on the base's GDS
+(``signoff/dsf_extra_drc.toml --only drc``, one core, 7,647 s beside the
+release run): passed. The ECO's, metal's and derivative's GDS files were not
+checked with them; the derivative's run was stopped to leave the release run
+its cores.

@@ -20,16 +20,21 @@ power grid frozen. No metal revision of the derivative is made, and the urgent
 flag in `STATUS` stays with the base (*Porirua-DSF data set formatter*,
 sections Derivative with 512-word banks and ECO revision of the derivative).
 
-This page describes release 1.10, commit `c2c47c5` with later commits of
+This page describes release 1.10, commit `7d6274b` with later commits of
 documents and records. It repairs `FLUSH` for records already in the stream
-buffer and `wch_data` through a core reset, makes the delivered die 3:2, times
-`scan_en` in the shift mode, and makes every layout anew. Release 1.10 is not
-signed off: its layouts were rebuilt from a clean checkout (run 123), but the
-whole sign-off of each configuration has not been run on them, and the
-utilisation of all five layouts and the longest tie net of the base revisions
-miss their targets (`signoff/pending`). Every figure below comes from the run
-named beside it, and *Release notes* compares each release with the one
-before.
+buffer and `wch_data` through a core reset, makes the delivered die 3:2 at 56%
+utilisation, times `scan_en` in the shift mode, and makes every layout anew:
+runs 124 (the base, ECO and metal revisions) and 131 (the derivative and its
+ECO revision). Each configuration's whole sign-off ran with its figures
+recorded (run 132, SIGNOFF PASS in all eight). `make signoff` from a clean
+checkout of `7d6274b` with an empty environment (run 133) rebuilt the five
+final DEFs and the netlist `cmp`-identical to them and gave SIGNOFF PASS in
+all eight configurations at the release bars, with every recorded figure
+equal; it ended with exit 1, because the project's flat hand-off correlation
+missed its bound of 5 ps by up to 0.5 ps at two scan inputs of the derivative
+(open, below). Every figure below
+comes from the run named beside it, and *Release notes* compares each release
+with the one before.
 
 ## Revisions
 
@@ -68,44 +73,42 @@ and the flow builds at 6.25 ns.
 
 ## Targets and results
 
-The figures come from the sign-off's checks and from `tests/layout` on the
-layouts of runs 119 and 122. Run 123, a `make signoff` from a clean checkout
-of `c2c47c5` with an empty environment, rebuilt the five final DEFs and the
-synthesized netlists `cmp`-identical to them, and ran the project's own checks;
-its sign-off runs stopped at once, because a release run may not write the
-record.
-The layout runs from run 01 on are listed in `runs/runs.csv`.
+The figures come from the sign-off's recorded runs of run 132 and from
+`tests/layout` on the layouts of runs 124 and 131. The layout runs from run 01
+on are listed in `runs/runs.csv`, and `runs/signoff.csv` holds the recorded
+figures that CI and the release runs compare.
 
 The block is flat, so the sign-off's timing, in both modes at the slow,
 typical and fast corners with extracted parasitics, is its flat timing. The
 release sign-off checks DRC with the kit's main rules only, because the release
-bar leaves the extra rules out above 10,000 cells. The extra rules were run on
-release 1.9's GDS files (runs 90, 100 and 104), not on release 1.10's.
+bar leaves the extra rules out above 10,000 cells; the extra rules run in
+`signoff/dsf_extra_drc.toml` and its derivative twins with `--only drc`, and
+passed on the base's GDS (run 134).
 
 ### Base, ECO and metal revisions
 
-![Layout of run 122, the base revision](doc/layout.png)
+![Layout of run 124, the base revision](doc/layout.png)
 
-| target | specification | base revision (run 122) | ECO revision (run 122e) | metal revision (run 122m) |
+| target | specification | base revision (run 124) | ECO revision (run 124e) | metal revision (run 124m) |
 | --- | --- | --- | --- | --- |
-| sign-off at `--release`, both grades | SIGNOFF PASS | not run in full for release 1.10 (open); run 121 on run 120's layout passed 28 checks at each grade and failed electrical and record | not run | not run |
-| core clock at 7.5 ns, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty (sign-off's slack check) | met | setup slack +1.263 ns | +1.290 ns | +1.290 ns |
-| core clock at 6.25 ns, slow corner | met | setup slack +0.013 ns | +0.040 ns | +0.040 ns |
-| hold, fast corner, 0.05 ns uncertainty | met | +0.076 ns | +0.076 ns | +0.076 ns |
-| transition limit 0.75 ns (sign-off's electrical check) | met | met (0.79 ns at five pins in run 121, mended in run 122) | met | met |
-| `scan_en` in scan shift at 25 MHz, setup at the slow corner and hold at the fast corner (sign-off's per-path table, run 121) | met | +20.094 ns and +0.722 ns over 6,111 `SCE` pins | not read | not read |
-| utilisation, cells without fill plus macros over the core (`tests/layout`, run 123) | 56.0% within 0.3 points | missed: 56.64% (724,780 um2) | missed: 56.67% | missed: 56.67% |
-| outline, die area | 3:2, at most 2,738,100 um2 | die 2,018.40 x 1,345.68 um, 2,716,121 um2, 0.12 um off 3:2; core of 348 rows by 4,111 sites, 1,973.28 x 1,315.44 um | the same | the same |
-| standard cells | about 31,000 | 39,618 placed | 39,704 placed | 39,704 placed |
-| clock skew of the `core_clk` registers, slow corner (`tests/layout`, run 123) | | 0.238 ns | 0.238 ns | 0.238 ns |
-| global route, gcell edges over the adjusted capacity, first route and after the repairs | none | 1 and 0 (run 118) | | |
-| tie nets (`tests/layout`, run 123) | within 100 um | missed: 764, the longest 100.8 um | missed: 765, 100.8 um | missed: 765, 100.8 um |
-| port registers (`tests/layout`, run 123) | within 150 um of their pins | stream 122.2 um, write channel 140.7 um, AXI4-Lite 70.1 um | the same | the same |
-| frozen macros, pins, clock tree and grid | unchanged | | frozen check passes with 22 exceptions (run 122e); supply shapes unchanged | supply shapes unchanged (run 123) |
-
-Release 1.10's layouts were not measured for power, IR drop, DRC, LVS,
-coverage, mutants and the flag paths; release 1.9's figures for its own layouts
-are in *Release notes*, section Release 1.9, and in the run records.
+| sign-off at `--release`, both grades (run 133; recorded in run 132) | SIGNOFF PASS | PASS at 133 and 160 MHz | PASS at both | PASS at both |
+| core clock at 7.5 ns, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty (sign-off's slack check) | met | setup slack +1.549 ns | +1.539 ns | +1.378 ns |
+| core clock at 6.25 ns, slow corner | met | setup slack +0.299 ns | +0.289 ns | +0.128 ns |
+| hold, fast corner, 0.05 ns uncertainty | met | +0.086 ns | +0.086 ns | +0.086 ns |
+| transition limit 0.75 ns (sign-off's electrical check) | met | met | met | met |
+| `scan_en` in scan shift at 25 MHz, setup at the slow corner and hold at the fast corner (sign-off's per-path table) | met | +19.988 ns and +0.652 ns over 6,111 `SCE` pins | the same over 6,112 | the same over 6,112 |
+| workload power, typical corner, 133 and 160 MHz | at most 42.0 and 50.4 mW | 39.83 and 47.80 mW | 39.86 and 47.83 mW | 40.12 and 48.14 mW |
+| static IR drop at the chip's feed points, 133 and 160 MHz | at most 3% | 0.34% and 0.40% | 0.34% and 0.41% | 0.34% and 0.41% |
+| DRC (kit's main rules), LVS, antenna | clean | clean | clean | clean |
+| utilisation, cells without fill plus macros over the core (`tests/layout`) | 56.0% within 0.3 points | 56.06% (723,390 um2) | 56.09% (724,098 um2) | 56.09% |
+| outline, die area | 3:2, at most 2,738,100 um2 | die 2,025.60 x 1,350.30 um, 2,735,168 um2, 0.15 um off 3:2; core of 350 rows by 4,126 sites, 1,980.48 x 1,323.00 um | the same | the same |
+| standard cells | about 31,000 | 39,151 placed (30,228 from synthesis) | 39,240 placed | 39,240 placed |
+| clock skew of the `core_clk` registers, slow corner (sign-off) | | 0.220 ns | 0.225 ns | 0.226 ns |
+| global route, gcell edges over the adjusted capacity, first route and after the repairs | none | 2 and 0 | | |
+| tie nets (`tests/layout`) | within 100 um | 764, the longest 96.3 um | 765, 96.3 um | 765, 96.3 um |
+| port registers (`tests/layout`) | within 150 um of their pins | stream 121.3 um, write channel 142.4 um, AXI4-Lite 74.8 um | the same | the same |
+| frozen macros, pins, clock tree and grid | unchanged | | frozen check passes with 16 exceptions (run 124e); supply shapes unchanged | frozen check passes; every cell and the TopMetal1 grid unchanged |
+| line and branch coverage, mutants caught over all modules and in control (sign-off, 133 MHz) | | 100%, 99.09%; 28 and 19 of 30 and 20 | 100%, 99.09%; 27 and 19 | 100%, 99.09%; 28 and 19 |
 
 The interval of 1,200 cycles is claimed at a working credit limit of at least
 11 plus the credit round trip (*Porirua-DSF data set formatter*, sections Throughput and Metal revision: urgent flag in STATUS). At the floor limit of 5 one row starts every 11 to 12
@@ -115,26 +118,29 @@ revisions*, section Metal revision.
 
 ### Derivative and its ECO revision
 
-![Layout of run 119, the derivative](doc/layout_deep.png)
+![Layout of run 131, the derivative](doc/layout_deep.png)
 
-![Layout of run 119e, the derivative's ECO revision](doc/layout_deep_eco.png)
+![Layout of run 131e, the derivative's ECO revision](doc/layout_deep_eco.png)
 
 The targets are those of `signoff/dsf_deep.limits.toml`.
 
-| target | specification | `dsf_deep` (run 119) | `dsf_deep_eco` (run 119e) |
+| target | specification | `dsf_deep` (run 131) | `dsf_deep_eco` (run 131e) |
 | --- | --- | --- | --- |
-| sign-off at `--release`, 133 MHz | SIGNOFF PASS | not run in full for release 1.10 (open) | not run |
-| core clock at 7.5 ns, slow corner, 5% OCV, 0.22 ns uncertainty (sign-off's slack check) | met | setup slack +0.555 ns | +0.555 ns |
-| hold, fast corner, 0.05 ns uncertainty | met | +0.088 ns | +0.088 ns |
+| sign-off at `--release`, 133 MHz (run 133; recorded in run 132) | SIGNOFF PASS | PASS | PASS |
+| core clock at 7.5 ns, slow corner, 5% OCV, 0.22 ns uncertainty (sign-off's slack check) | met | setup slack +0.214 ns | +0.353 ns |
+| hold, fast corner, 0.05 ns uncertainty | met | +0.076 ns | +0.076 ns |
 | transition limit 0.75 ns (sign-off's electrical check) | met | met | met |
-| utilisation (`tests/layout`, run 123) | 56.0% within 0.3 points | missed: 56.37% (727,415 um2) on 399 rows | missed: 56.39% |
-| outline, die area | 3:2, at most 3,592,600 um2 | die 2,320.80 x 1,547.28 um, 3,590,927 um2, 0.12 um off 3:2; 399 rows by 4,725 sites, where 400 were planned | the derivative's |
-| clock skew of the `core_clk` registers, slow corner (`tests/layout`, run 123) | | 0.238 ns | 0.238 ns |
-| global route, gcell edges over the adjusted capacity, first route and after the repairs | none | missed: 1 and 1 (run 119) | |
-| tie nets (`tests/layout`, run 123) | within 100 um | 944, the longest 96.8 um | 944, the longest 96.8 um |
-| port registers (`tests/layout`, run 123) | within 150 um of their pins | stream 59.7 um, write channel 74.4 um, AXI4-Lite 58.9 um | the same |
-| supply grid (`tests/layout/grid_pattern.py`, run 123) | the base's pattern | passes; 400 follow-pins for 399 rows | supply shapes unchanged |
-| frozen macros, pins, clock tree and grid | unchanged | | frozen check passes with 8 exceptions (run 119e) |
+| workload power, typical corner | at most 44.5 mW | 43.87 mW | 43.89 mW |
+| static IR drop at the chip's feed points | at most 3% | 0.54% | 0.53% |
+| DRC (kit's main rules), LVS, antenna | clean | clean, with one Metal2 patch of the routed repair (`flow/deep/patches.txt`) | clean |
+| utilisation (`tests/layout`) | 56.0% within 0.3 points | 56.19% (726,596 um2) | 56.22% (727,583 um2) |
+| outline, die area | 3:2, at most 3,592,600 um2 | die 2,321.28 x 1,547.28 um, 3,591,670 um2, 0.36 um off 3:2; 400 rows by 4,726 sites | the derivative's |
+| clock skew of the `core_clk` registers, slow corner (sign-off) | | 0.312 ns | 0.316 ns |
+| global route, gcell edges over the adjusted capacity, first route and after the repairs | none | missed: 5 and 3 (run 129), in the west margin beside the lower channel; detailed route clean | |
+| tie nets (`tests/layout`) | within 100 um | 947, the longest 99.4 um | 947, 99.4 um |
+| port registers (`tests/layout`) | within 150 um of their pins | stream 59.7 um, write channel 74.4 um, AXI4-Lite 57.0 um | the same |
+| frozen macros, pins, clock tree and grid | unchanged | | frozen check passes with 31 exceptions (read on run 129e) |
+| mutants caught over all modules and in control (sign-off) | | 29 and 19 of 30 and 20 | 28 and 19 |
 
 *Floorplan of the derivative*, section Results of the derivative, explains
 its area and power against the base's.
@@ -144,17 +150,13 @@ its area and power against the base's.
 `make signoff` compares the views of *Integration*, section Views, with the
 sign-off.
 
-The hand-off checks ran in run 123, but the flat comparisons had no sign-off
-report to compare with, so they failed; the figures below are release 1.9's
-(run 108), on its layouts.
+The hand-off checks of run 133 on release 1.10's five layouts:
 
-| target | limit | result, release 1.9's five layouts (run 108) |
+| target | limit | result (run 133) |
 | --- | --- | --- |
-| parasitics | the sign-off's extraction at slow, typical and fast | equal to the sign-off's files but for the date line (run 107) |
-| constraints | no outside file, budgets on the sign-off's reference pins | one SDC for each grade, mode and corner, 36 picks equal to the sign-off's |
-| port slacks, flat with the hand-off views, slow and fast, both modes, 8 configurations | within 5 ps of the sign-off | 0.000 ns in 32 comparisons |
-| models against flat timing at unit derate, port groups and clock tree | within 20 ps | within 5.7 ps in 16 comparisons |
-| antenna figures on the abstract's signal pins | every pin | 341 of 341, equal to the kit's |
+| port slacks, flat with the hand-off views, slow and fast, both modes, 8 configurations | within 5 ps of the sign-off | 28 of 32 comparisons within the bound; missed in 4: `scan_in[0]` and `scan_in[5]` of the derivative and its ECO revision at the slow corner, 5.2 to 5.5 ps in both modes |
+| models against flat timing at unit derate, port groups and clock tree | within 20 ps | 16 of 16 comparisons pass; the negative controls fail as they must |
+| antenna figures on the abstract's signal pins | every pin | every pin of the five abstracts, equal to the kit's (`lef_antenna`) |
 
 ## What is closed and what is open
 
@@ -164,12 +166,11 @@ a `FLUSH` covers every record whose first beat was taken before it acts,
 within one site of 3:2 in both products, and the shift mode times `scan_en`.
 Each has its test (the four flush cases, the data-hold check over the reset
 window, the outline stops on release 1.9's die) and every revision's bench and
-grant traces pass. The five layouts were made anew on it and rebuilt from a
-clean checkout. Their sign-off's slack and electrical checks pass at both
-grades, but the whole sign-off, the record of its figures and the hand-off
-correlation on them have not been run, and release 1.9's results for its own
-layouts (*Release notes*, section Release 1.9) do not carry over. Every ECO
-and metal script and patch is used by the new layouts.
+grant traces pass. The five layouts were made anew on it at 56% utilisation,
+with every tie net within 100 um, and each configuration's whole sign-off
+passed with its figures recorded (run 132) and again at the release bars from
+a clean checkout (run 133). Every ECO and metal script and
+patch is used by the new layouts.
 
 The ECO and metal revisions' RTL and testbench changes are the patches
 `eco/urgent_rows.patch` and `eco/metal_status.patch`, which `make` applies to
@@ -181,20 +182,27 @@ test that calls for it.
 
 Open:
 
-- The whole sign-off of release 1.10 at the release bars, with its figures
-  recorded in a run of their own, the hand-off correlation on it, and the
-  kit's extra DRC rules on the new GDS files.
-- Utilisation misses 56.0% within 0.3 points in all five layouts: 56.64% and
-  56.67% in the base revisions, whose cells grew to 724,780 um2 with this
-  release's RTL, outline and list of cells to size down, and 56.37% and 56.39%
-  in the derivative's, whose 42-track height margin is not a whole number of
-  rows, so its core has 399 rows in place of 400 (`signoff/pending`).
-- The longest tie net of the base revisions is 100.8 um, over the bound of
-  100 um (`signoff/pending`).
-- The derivative's global route ends its repairs one gcell edge over the
-  adjusted capacity (run 119), and its detailed route is clean.
-- The base's setup slack at 6.25 ns is +0.013 ns (+0.040 ns in the ECO and
-  metal revisions, run 122).
+- The flat hand-off correlation misses its 5 ps bound at `scan_in[0]` and
+  `scan_in[5]` of the derivative and its ECO revision at the slow corner: the
+  hand-off views read those inputs' slack 5.2 to 5.5 ps above the sign-off, in
+  both modes (run 133). The cause has not been found; the other 28
+  comparisons, and all of the base revisions', pass.
+- The kit's extra DRC rules passed on the base's GDS of run 124
+  (`signoff/dsf_extra_drc.toml --only drc`, 7,647 s on one core) but were not
+  run on the ECO, metal and derivative GDS files of release 1.10 (release
+  1.9's passed them in runs 90, 100 and 104).
+- The derivative's global route ends its repairs three gcell edges over the
+  adjusted capacity in the west margin beside its lower channel (run 129), and
+  its detailed route is clean.
+- The sign-off's DRC reads the banks' pins from the GDS while the router reads
+  their abstracts, so a wire beside a bank pin can leave a notch that only the
+  sign-off sees. The derivative's one such notch is filled by a listed metal
+  patch (`flow/deep/patches.txt`, runs 129 to 131); a new layout needs its
+  list made again from its own sign-off.
+- The derivative's clock tree brings the packer's registers about 0.12 ns
+  after the RS encoder's (skew 0.312 ns against 0.238 ns in release 1.9's
+  run), and hold repair took about 150 buffers more after the tree (runs 125
+  and 129).
 - The sign-off's bench runs at most twelve runs a configuration, so only
   `flush_slot_wait` is among the base's sign-off runs. The four flush cases run
   in every revision in the testbench with `+test=` and in the grant-trace
@@ -207,38 +215,38 @@ Open:
   not a power of two (3, for example) passes that check with the 512-word
   banks. `SLOTS` must therefore be 2 or 4.
 - In the derivative's ECO revision the loop through the urgent flag keeps
-  +0.834 ns at 7.5 ns (the base ECO +1.504 ns), and its path into bank 3 sets
-  the upper end of the SRAM clock window (1.387 ns, 1.775 ns before the ECO).
-  The flag's data input carries the 417 um from the credit counters. A later
-  change on that loop, or a larger SRAM clock lead, has less room than in the
-  base (run 102).
+  +0.941 ns at 7.5 ns (the base ECO +1.539 ns), and its path into bank 3 sets
+  the upper end of the SRAM clock window (1.050 ns, 1.183 ns before the ECO;
+  leads 0.366 to 0.651 ns, run 131e). The flag's data input carries the long
+  wire from the credit counters. A later change on that loop, or a larger SRAM
+  clock lead, has less room than in the base.
 - The protocol model reaches the parity bound of 6 cycles with the urgent flag
   only at its size of four banks. The cases check the bound on the derivative
   ECO's two four-slot cases (longest wait 3 cycles), but no case drives a
   6-cycle wait in the design.
-- The derivative ECO's frozen exceptions (run 102) are cell names, which hold
-  while the derivative and its ECO stay deterministic at eight threads.
 - `urgent_slots` runs with a credit return delay of 2, because at the delay of
   4 used by `slot_limits` the flag is never set while four slots are held. The
   interval of the four-slot `credit_pressure` case (800 cycles) is paced by the
   row reader working off the sets held at the credit floor, not by the fill.
-- The derivative's cells (724,076 um2, run 98) lie 5,750 um2 under the top of
-  its utilisation band, and its trial runs moved by up to 6,400 um2 (runs 91
-  to 97). The routed repair's setup margin of 1.2 ns lies above the 512-word
-  read paths (+0.50 to +0.77 ns), so the repair works on about 720 endpoints
+- The derivative ECO's cells (727,583 um2, run 131) lie 2,655 um2 under the top
+  of its utilisation band, and its trials moved by up to 10,343 um2 with the
+  placement (736,939 um2 in run 125, 726,596 um2 in run 129). The routed
+  repair's setup margin of 1.2 ns lies above the 512-word read paths (+0.50 to +0.77 ns), so the repair works on about 720 endpoints
   it cannot mend (no buffer kept in run 98, 458 in run 92 for 0.017 ns).
 - The held-sets figure is measured at the first stop of the stream only.
-- The list of cells sized down (`flow/size_down.txt`, from trial runs 118,
-  118e and 118m) and the ECO's frozen exceptions (run 122e) are cell names, which hold
-  while the flows stay deterministic at their pinned thread counts. A change
-  ahead of the routed repair makes the list stale and stops the base flow, and
-  `make size-down-list` makes it again from a trial built with an empty list.
+- The derivative's list of cells sized down (`flow/deep/size_down.txt`, from
+  trial runs 129 and 129e), its metal patch and both ECO revisions' frozen
+  exceptions (runs 124e and 129e) are cell and net names, which hold while the
+  flows stay deterministic at their pinned thread counts. A change ahead of the
+  routed repair makes the list stale and stops the flow, and `make
+  deep-size-down-list` makes it again from a trial built with an empty list.
+  The base's list is empty, since its cells fill the core to 56.06% without one.
   The base's trial area moved by 7,546 um2 between trial runs 82 and 86
   (712,671 and 720,217 um2), which differed only in the port registers' ties
   and the tie repair's aim.
 - The ECO's synthesis leaves the packer write counter's enable as
   multiplexers, so those registers sit behind their base gate held open
-  (`flow/eco_golden.tcl`, run 122e).
+  (`flow/eco_golden.tcl`, runs 122e and 124e).
 - The buffer trees' groups are full, so a load that an ECO adds to a tree leaf
   needs a buffer of its own.
 - The flat comparison judges an input only where it starts an endpoint's
@@ -251,20 +259,15 @@ Open:
 - The RS encoder held 245,936 um2 (34.6% of the standard cells, run 88), most
   of it the lanes' words. Its storage has not been examined against the
   specification's cycle behaviour.
-- The packer's `zero_fill` match on the idle state, stuck at 1, survives the
-  base's draw since the `FLUSH` repair, because `flush_pending` is set only
-  where the packer is or stays idle (*Top-level testbench*, section Mutants).
-- One mutant of each revision's draw survives in run 88's sign-offs, bank 3's
-  row request never reset, because no output that the specification allows
-  can show it. The framer's inverted `turn[1]` constant, a survivor of release
-  1.4's base, is proved equivalent in all three in run 88. The reasons are
-  given in *Top-level testbench*, section Mutants.
-- Two mutants of the derivative's draw survive. One is `|parity_done` with bit
-  0 stuck at 1, which reloads the value that `groups` already holds (its proof
-  ran out of time), and the other is bank 2's read flag stuck at 1, which
-  changes no output. In the base's draw the framer's `turn[1]` constant
-  survives again in runs 101, 103, 105, 106, 108 and 109, its proof having run out of time where
-  release 1.5's finished.
+- Mutants survive that change no output (*Top-level testbench*, section
+  Mutants). In the base revisions' recorded sign-offs (run 132) the packer's
+  `zero_fill` match on the idle state, the framer's `|row_grant` mutant of
+  line 73 and bank 3's row request never reset survive in all six
+  configurations, and the framer's `turn[1]` constant of line 92 in three,
+  their proofs having run out of time or not applying. In the derivative's
+  draw `|parity_done` with bit 0 stuck at 1 and bank 2's read flag stuck at 1
+  survive, and in its ECO revision also the `turn[1]` constant in the select
+  of `turned_a`.
 - The sign-off's DRC does not check layer density, and the SRAMs are checked
   as the kit's black boxes. The block has no metal fill, and density is left
   to the chip's fill step.
@@ -352,4 +355,4 @@ the overflow of a final placement (`grt_overflow.tcl`).
 | 1.7 | `4fc8b87`, documents up to `1463e5e` | run 103 (the layouts of release 1.6 and run 102), extra-rule DRC run 104 | the derivative's ECO revision `dsf_deep_eco` |
 | 1.8 | `3e3f172`, documents up to `fe81cdb` | run 106, identical to run 105 | the documents as a reference manual, with release notes and a citation check |
 | 1.9 | `a2953cd`, documents up to `3d8a939` | run 109, layouts as release 1.8's | hand-off views at the sign-off's parasitics and constraints, correlated with it |
-| 1.10 | `c2c47c5`, documents and records up to this page's commit | run 123 (layouts of runs 119, 119e, 122, 122e and 122m), rebuilt from a clean checkout; whole sign-off not run | `FLUSH` and `wch_data` repairs, the 3:2 die, `scan_en` timed in shift; not signed off |
+| 1.10 | `7d6274b`, documents and records up to this page's commit | run 133 (layouts of runs 124, 124e, 124m, 131 and 131e): SIGNOFF PASS in all eight; hand-off flat correlation missed at two derivative inputs | `FLUSH` and `wch_data` repairs, the 3:2 die at 56%, `scan_en` timed in shift |
