@@ -312,7 +312,7 @@ DEEP_ECO_FINAL = build/deep_eco/final
 # corner, timing models and the abstract with its pins' antenna figures. The models are written with the
 # constraints of the grade the layout was built to.
 SRAM_MACRO = RM_IHPSG13_1P_256x64_c2_bm_bist
-HANDOFF_SCRIPTS = flow/handoff.sh flow/handoff_sdc.tcl flow/abstract.tcl flow/pin_antenna.py constraints/dsf_func.sdc \
+HANDOFF_SCRIPTS = flow/handoff.sh flow/handoff_netlist.tcl flow/handoff_sdc.tcl flow/abstract.tcl flow/pin_antenna.py constraints/dsf_func.sdc \
 	constraints/dsf_shift.sdc tools/tools.mk
 HANDOFF = HANDOFF_LAYOUT_TOOL="$(LAYOUT)" flow/handoff.sh
 

@@ -49,7 +49,10 @@ files carry its block name, ``dsf_deep_top``, in place of ``dsf_top``.
        pin (section Antenna figures)
    * - netlist
      - ``dsf_top.v``
-     - for flat timing of the chip, with the scan chains stitched
+     - for flat timing of the chip, with the scan chains stitched; every
+       cell with a signal pin, the antenna diodes (``sg13g2_antennanp``)
+       included, since their input pins load their nets; fill cells, which
+       have supply pins alone, left out
    * - parasitics
      - ``dsf_top_slow.spef``, ``dsf_top_typ.spef``, ``dsf_top_fast.spef``
      - the sign-off's extraction at each corner (section Parasitics)

@@ -16,7 +16,7 @@ cd "$root"
 
 rm -rf "$out"
 mkdir -p "$out/logs"
-cp "$final/$name.gds" "$final/$name.v" "$out/" || exit 1
+cp "$final/$name.gds" "$out/" || exit 1
 for corner in slow typ fast; do
     cp "$final/${name}_$corner.spef" "$out/" || exit 1
 done
@@ -45,8 +45,9 @@ finish() {
     return $status
 }
 
-# constraints for each grade and mode at each corner
+# the netlist, antenna diodes included, and the constraints for each grade and mode at each corner
 timer="openroad -exit -no_init -threads 1"
+HANDOFF_ODB=$final/$name.odb HANDOFF_NETLIST=$out/$name.v start "$out/logs/netlist.log" $timer flow/handoff_netlist.tcl
 for corner in slow typ fast; do
     for grade in "${grades[@]}"; do
         HANDOFF_CORNER=$corner HANDOFF_MACRO=$macro HANDOFF_ODB=$final/$name.odb HANDOFF_SPEF=$out/${name}_$corner.spef \
@@ -59,6 +60,7 @@ for corner in slow typ fast; do
         start "$out/logs/sdc_shift_$corner.log" $timer flow/handoff_sdc.tcl
 done
 finish || exit 1
+tail -n 1 "$out/logs/netlist.log"
 
 # Timing models, one session a corner, from that corner's parasitics and constraints. The model would count
 # the input ports' driving cell into every arc, so the constraints are read without it. The writer keeps the
