@@ -374,7 +374,7 @@ define signoff_grades
 	grade_133=$$!; \
 	signoff run signoff/$(1)_160.toml --release $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/$(1)_160 > build/signoff/$(1)_160.log 2>&1 & \
 	grade_160=$$!; \
-	wait $$grade_133 || status=1; wait $$grade_160 || status=1; \
+	wait $$grade_133 || failed "sign-off $(1)"; wait $$grade_160 || failed "sign-off $(1)_160"; \
 	tail -n 3 build/signoff/$(1).log build/signoff/$(1)_160.log;
 endef
 
@@ -386,56 +386,58 @@ signoff: $(BUILD)/final/dsf_top.odb $(ECO)/final/dsf_top.odb $(METAL)/final/dsf_
 		$(BUILD)/final/dsf_top_slow.spef $(ECO)/final/dsf_top_slow.spef $(METAL)/final/dsf_top_slow.spef \
 		$(DEEP_FINAL)/dsf_deep_top_slow.spef $(DEEP_ECO_FINAL)/dsf_deep_top_slow.spef $(HANDOFF_DONE)
 	mkdir -p build/signoff
-	status=0; \
+	status=0; failures=""; \
+	failed() { status=1; failures="$$failures$${failures:+, }$$1"; }; \
 	$(call signoff_grades,dsf) \
-	WORK=build/tests/scan_shift tests/scan/scan_shift.sh $(BUILD)/final/dsf_top.v $(RESULTS)/chains.txt || status=1; \
-	WORK=build/tests/four_state tests/xprop/four_state.sh $(BUILD)/final/dsf_top.v || status=1; \
-	LAYOUT_CHECK_DIR=build/layout tests/layout/run.sh $(BUILD)/final || status=1; \
+	WORK=build/tests/scan_shift tests/scan/scan_shift.sh $(BUILD)/final/dsf_top.v $(RESULTS)/chains.txt || failed "scan shift (base)"; \
+	WORK=build/tests/four_state tests/xprop/four_state.sh $(BUILD)/final/dsf_top.v || failed "four-state (base)"; \
+	LAYOUT_CHECK_DIR=build/layout tests/layout/run.sh $(BUILD)/final || failed "layout (base)"; \
 	$(call signoff_grades,dsf_eco) \
-	WORK=build/tests/scan_shift_eco tests/scan/scan_shift.sh $(ECO)/final/dsf_top.v $(ECO)/final/chains.txt || status=1; \
-	WORK=build/tests/four_state_eco tests/xprop/four_state.sh $(ECO)/final/dsf_top.v || status=1; \
-	LAYOUT_CHECK_DIR=build/layout_eco tests/layout/run.sh $(ECO)/final || status=1; \
-	python3 tests/layout/grid_frozen.py $(BUILD)/final/dsf_top.def $(ECO)/final/dsf_top.def || status=1; \
+	WORK=build/tests/scan_shift_eco tests/scan/scan_shift.sh $(ECO)/final/dsf_top.v $(ECO)/final/chains.txt || failed "scan shift (ECO)"; \
+	WORK=build/tests/four_state_eco tests/xprop/four_state.sh $(ECO)/final/dsf_top.v || failed "four-state (ECO)"; \
+	LAYOUT_CHECK_DIR=build/layout_eco tests/layout/run.sh $(ECO)/final || failed "layout (ECO)"; \
+	python3 tests/layout/grid_frozen.py $(BUILD)/final/dsf_top.def $(ECO)/final/dsf_top.def || failed "frozen grid (ECO)"; \
 	$(call signoff_grades,dsf_metal) \
-	WORK=build/tests/scan_shift_metal tests/scan/scan_shift.sh $(METAL)/final/dsf_top.v $(METAL)/final/chains.txt || status=1; \
-	WORK=build/tests/four_state_metal tests/xprop/four_state.sh $(METAL)/final/dsf_top.v || status=1; \
-	LAYOUT_CHECK_DIR=build/layout_metal tests/layout/run.sh $(METAL)/final || status=1; \
-	python3 tests/layout/grid_frozen.py $(ECO)/final/dsf_top.def $(METAL)/final/dsf_top.def || status=1; \
+	WORK=build/tests/scan_shift_metal tests/scan/scan_shift.sh $(METAL)/final/dsf_top.v $(METAL)/final/chains.txt || failed "scan shift (metal)"; \
+	WORK=build/tests/four_state_metal tests/xprop/four_state.sh $(METAL)/final/dsf_top.v || failed "four-state (metal)"; \
+	LAYOUT_CHECK_DIR=build/layout_metal tests/layout/run.sh $(METAL)/final || failed "layout (metal)"; \
+	python3 tests/layout/grid_frozen.py $(ECO)/final/dsf_top.def $(METAL)/final/dsf_top.def || failed "frozen grid (metal)"; \
 	signoff run signoff/dsf_deep.toml --release $(SIGNOFF_FLAGS) -j $(DEEP_SIGNOFF_THREADS) --out build/signoff/dsf_deep > build/signoff/dsf_deep.log 2>&1 \
-		|| status=1; \
+		|| failed "sign-off dsf_deep"; \
 	tail -n 3 build/signoff/dsf_deep.log; \
-	DEEP=1 WORK=build/tests/scan_shift_deep tests/scan/scan_shift.sh $(DEEP_FINAL)/dsf_deep_top.v $(DEEP_FINAL)/chains.txt || status=1; \
-	DEEP=1 WORK=build/tests/four_state_deep tests/xprop/four_state.sh $(DEEP_FINAL)/dsf_deep_top.v || status=1; \
+	DEEP=1 WORK=build/tests/scan_shift_deep tests/scan/scan_shift.sh $(DEEP_FINAL)/dsf_deep_top.v $(DEEP_FINAL)/chains.txt || failed "scan shift (derivative)"; \
+	DEEP=1 WORK=build/tests/four_state_deep tests/xprop/four_state.sh $(DEEP_FINAL)/dsf_deep_top.v || failed "four-state (derivative)"; \
 	LAYOUT_DESIGN=dsf_deep_top LAYOUT_MACRO=$(DEEP_MACRO) LAYOUT_CHECK_DIR=build/layout_deep tests/layout/run.sh $(DEEP_FINAL) \
-		|| status=1; \
-	python3 tests/layout/grid_pattern.py $(BUILD)/final/dsf_top.def $(DEEP_FINAL)/dsf_deep_top.def || status=1; \
+		|| failed "layout (derivative)"; \
+	python3 tests/layout/grid_pattern.py $(BUILD)/final/dsf_top.def $(DEEP_FINAL)/dsf_deep_top.def || failed "grid pattern (derivative)"; \
 	signoff run signoff/dsf_deep_eco.toml --release $(SIGNOFF_FLAGS) -j $(DEEP_SIGNOFF_THREADS) --out build/signoff/dsf_deep_eco \
-		> build/signoff/dsf_deep_eco.log 2>&1 || status=1; \
+		> build/signoff/dsf_deep_eco.log 2>&1 || failed "sign-off dsf_deep_eco"; \
 	tail -n 3 build/signoff/dsf_deep_eco.log; \
 	DEEP=1 WORK=build/tests/scan_shift_deep_eco tests/scan/scan_shift.sh $(DEEP_ECO_FINAL)/dsf_deep_top.v \
-		$(DEEP_ECO_FINAL)/chains.txt || status=1; \
-	DEEP=1 WORK=build/tests/four_state_deep_eco tests/xprop/four_state.sh $(DEEP_ECO_FINAL)/dsf_deep_top.v || status=1; \
+		$(DEEP_ECO_FINAL)/chains.txt || failed "scan shift (derivative ECO)"; \
+	DEEP=1 WORK=build/tests/four_state_deep_eco tests/xprop/four_state.sh $(DEEP_ECO_FINAL)/dsf_deep_top.v || failed "four-state (derivative ECO)"; \
 	LAYOUT_DESIGN=dsf_deep_top LAYOUT_MACRO=$(DEEP_MACRO) LAYOUT_CHECK_DIR=build/layout_deep_eco tests/layout/run.sh \
-		$(DEEP_ECO_FINAL) || status=1; \
-	python3 tests/layout/grid_frozen.py $(DEEP_FINAL)/dsf_deep_top.def $(DEEP_ECO_FINAL)/dsf_deep_top.def || status=1; \
+		$(DEEP_ECO_FINAL) || failed "layout (derivative ECO)"; \
+	python3 tests/layout/grid_frozen.py $(DEEP_FINAL)/dsf_deep_top.def $(DEEP_ECO_FINAL)/dsf_deep_top.def || failed "frozen grid (derivative ECO)"; \
 	for layout in $(BUILD)/final/dsf_top $(ECO)/final/dsf_top $(METAL)/final/dsf_top; do \
-		python3 tests/layout/power_sources_check.py $$layout.def signoff/dsf_layout.toml || status=1; \
+		python3 tests/layout/power_sources_check.py $$layout.def signoff/dsf_layout.toml || failed "feed points $$layout"; \
 	done; \
 	for layout in $(DEEP_FINAL)/dsf_deep_top $(DEEP_ECO_FINAL)/dsf_deep_top; do \
-		python3 tests/layout/power_sources_check.py $$layout.def signoff/dsf_deep_layout.toml || status=1; \
+		python3 tests/layout/power_sources_check.py $$layout.def signoff/dsf_deep_layout.toml || failed "feed points $$layout"; \
 	done; \
 	WORK=build/tests/power_sources tests/layout/power_sources_test.sh $(BUILD)/final/dsf_top.def signoff/dsf_layout.toml \
-		|| status=1; \
+		|| failed "feed-point check test"; \
 	for lef in $(BUILD)/handoff/dsf_top.lef $(ECO)/handoff/dsf_top.lef $(METAL)/handoff/dsf_top.lef \
 			build/deep/handoff/dsf_deep_top.lef build/deep_eco/handoff/dsf_deep_top.lef; do \
-		python3 tests/handoff/lef_antenna.py $$lef || status=1; \
+		python3 tests/handoff/lef_antenna.py $$lef || failed "antenna figures $$lef"; \
 	done; \
-	WORK=build/tests/lef_antenna tests/handoff/lef_antenna_test.sh $(BUILD)/handoff/dsf_top.lef || status=1; \
+	WORK=build/tests/lef_antenna tests/handoff/lef_antenna_test.sh $(BUILD)/handoff/dsf_top.lef || failed "antenna figures test"; \
 	mkdir -p build/handoff_check; \
-	FLAT_JOBS=8 tests/handoff/flat_run.sh > build/handoff_check/flat.log 2>&1 || status=1; \
-	grep -h "^FAIL\|negative\|^sessions" build/handoff_check/flat.log; \
-	tests/handoff/model_run.sh > build/handoff_check/model.log 2>&1 || status=1; \
+	FLAT_JOBS=8 tests/handoff/flat_run.sh > build/handoff_check/flat.log 2>&1 || failed "flat hand-off correlation"; \
+	grep -h "^FAIL\|negative\|^sessions\|^flat_run" build/handoff_check/flat.log; \
+	tests/handoff/model_run.sh > build/handoff_check/model.log 2>&1 || failed "model correlation"; \
 	grep -h "^FAIL\|^pass\|negative\|^model_run" build/handoff_check/model.log; \
+	if [ $$status = 0 ]; then echo "make signoff: pass"; else echo "make signoff: FAIL in $$failures"; fi; \
 	exit $$status
 
 # The list of cells that the routed repair sizes down is made from trial layouts of the three revisions

@@ -135,6 +135,7 @@ fi
 wait
 
 status=0
+passes=0
 finished() {
     local name=$1 code
     code=$(cat "$work/$name.log.status" 2>/dev/null || echo none)
@@ -156,13 +157,17 @@ for entry in "${comparisons[@]}"; do
     python3 "$tests/flat_correlation.py" "$work/$name.tsv" "$config" "$mode" "$corner" \
         > "$work/compare_${config}_${mode}_$corner.txt" 2>&1
     tail -n 1 "$work/compare_${config}_${mode}_$corner.txt"
-    grep -q "^pass flat_correlation $config $mode $corner$" "$work/compare_${config}_${mode}_$corner.txt" || status=1
+    if grep -q "^pass flat_correlation $config $mode $corner$" "$work/compare_${config}_${mode}_$corner.txt"; then
+        passes=$((passes + 1))
+    else
+        status=1
+    fi
 done
 
 # The control passes only when its session ran to the end, the copy differs from the original on
 # write-address lines alone, and the comparison fails on those ports.
 if [ "$negative" = 1 ]; then
-    result="pass negative control"
+    result="pass negative control: the derivative's slow SDC with the write-address -max budget cut to 7.0 ns is caught"
     if [ ! -f "$changed" ]; then
         result="FAIL negative control: no constraints at $original"
     elif ! diff "$original" "$changed" | grep '^[<>]' | grep -q s_axil_awaddr \
@@ -186,4 +191,10 @@ for file in "$work"/*.time; do
     [ -f "$file" ] && echo "$(basename "$file" .time): $(tail -n 1 "$file")"
 done > "$work/sessions.txt"
 echo "sessions: $(wc -l < "$work/sessions.txt"), times and peak memory in $work/sessions.txt"
+summary="$passes of ${#comparisons[@]} comparisons within 5 ps"
+if [ "$status" = 0 ]; then
+    echo "flat_run: pass ($summary, negative control caught)"
+else
+    echo "flat_run: FAIL ($summary)"
+fi
 exit $status

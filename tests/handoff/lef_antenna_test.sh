@@ -55,7 +55,7 @@ $check "$stripped" > "$work/stripped.log" 2>&1
 code=$?
 line=$(grep -m1 -F "FAIL lef_antenna $stripped pin $pin " "$work/stripped.log")
 if [ "$code" = 1 ] && [ -n "$line" ]; then
-    echo "pass lef_antenna_test stops on the copy without figures on $pin: ${line#FAIL lef_antenna $stripped }"
+    echo "pass lef_antenna_test negative control: the copy without figures on $pin is refused as it must be (${line#FAIL lef_antenna $stripped })"
 else
     echo "FAIL lef_antenna_test the copy without figures on $pin gave exit $code ($work/stripped.log)"
     status=1
@@ -67,7 +67,7 @@ for bad in tests/handoff/sample_bare.lef "$work/none.lef"; do
     code=$?
     line=$(grep -m1 -F "FAIL lef_antenna $bad " "$work/bad.log")
     if [ "$code" = 1 ] && [ -n "$line" ]; then
-        echo "pass lef_antenna_test stops on $bad: ${line#FAIL lef_antenna $bad }"
+        echo "pass lef_antenna_test negative control: $bad is refused as it must be (${line#FAIL lef_antenna $bad })"
     else
         echo "FAIL lef_antenna_test $bad gave exit $code ($work/bad.log)"
         status=1

@@ -47,7 +47,7 @@ check() {
         return
     fi
     python3 tests/handoff/model_correlation.py --model "$model" --harness "$folder/harness.tsv" \
-        --flat "$flat/${layout}_func_${grade}_$corner.tsv" --label "$config $corner, $model_corner model" \
+        --flat "$flat/${layout}_func_${grade}_$corner.tsv" --label "$config $corner, $model_corner model${options:+, harness $options}" \
         > "$folder/correlation.txt" 2>&1
     echo $? > "$folder/status"
 }
@@ -80,38 +80,51 @@ start "$unexcepted" dsf dsf dsf_top 133 slow slow --no-exceptions
 wait
 
 status=0
+passes=0
+misses=0
+controls=0
 for label in "${labels[@]}"; do
     folder=$work/$label
     result=$(cat "$folder/status" 2>/dev/null || echo 2)
     echo "== $label"
+    # A negative control's own verdict is a miss by design: its lines are shown indented, so that
+    # no line of it starts with FAIL.
+    indent=""
+    [ "$label" = "$negative" ] || [ "$label" = "$unexcepted" ] && indent="    control| "
     if [ "$result" = 2 ]; then
         for log in harness.log timing.log correlation.txt; do
-            [ -s "$folder/$log" ] && tail -5 "$folder/$log"
+            [ -s "$folder/$log" ] && tail -5 "$folder/$log" | sed "s/^/$indent/"
         done
     else
-        cat "$folder/correlation.txt"
+        sed "s/^/$indent/" "$folder/correlation.txt"
     fi
     if [ "$label" = "$negative" ]; then
         if [ "$result" = 1 ] && grep -q "differs by" "$folder/correlation.txt"; then
-            echo "negative control failed as it must"
+            echo "pass negative control $label: the typical model timed as the slow one is caught"
+            controls=$((controls + 1))
         else
-            echo "FAIL negative control: the typical model was not caught (status $result)"
+            echo "FAIL negative control $label: the typical model was not caught (status $result)"
             status=1
         fi
     elif [ "$label" = "$unexcepted" ]; then
         if [ "$result" = 1 ] && grep -q "axi4-lite input differs by" "$folder/correlation.txt"; then
-            echo "negative control failed as it must"
+            echo "pass negative control $label: the AXI4-Lite ports without their multicycle paths are caught"
+            controls=$((controls + 1))
         else
-            echo "FAIL negative control: the AXI4-Lite ports without their multicycle paths were not caught (status $result)"
+            echo "FAIL negative control $label: the AXI4-Lite ports without their multicycle paths were not caught (status $result)"
             status=1
         fi
     elif [ "$result" != 0 ]; then
+        misses=$((misses + 1))
         status=1
+    else
+        passes=$((passes + 1))
     fi
 done
+summary="$passes of $((passes + misses)) comparisons pass, $controls of 2 negative controls caught"
 if [ "$status" = 0 ]; then
-    echo "model_run: pass"
+    echo "model_run: pass ($summary)"
 else
-    echo "model_run: FAIL"
+    echo "model_run: FAIL ($summary)"
 fi
 exit $status

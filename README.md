@@ -300,7 +300,7 @@ the abstracts' antenna figures on a sample. The whole takes about 7 minutes
 | `make metal-final` | the metal revision on the ECO revision's final layout, final views in `build/metal/final/` |
 | `make deep-final` | the derivative from its synthesis to its final views in `build/deep/final/`, at 7.5 ns (stages `deep-synth` to `deep-final`) |
 | `make deep-eco-final` | the derivative's ECO revision on the derivative's routed layout, final views in `build/deep_eco/final/` (stages `deep-eco-source` to `deep-eco-final`) |
-| `make signoff` | the five layouts rebuilt as needed, their hand-off views, the sign-off of each base revision at both grades and of the derivative and its ECO at 133 MHz at the release bars, the project's own checks of each, and the hand-off checks (`tests/handoff/README.rst`) |
+| `make signoff` | the five layouts rebuilt as needed, their hand-off views, the sign-off of each base revision at both grades and of the derivative and its ECO at 133 MHz at the release bars, the project's own checks of each, and the hand-off checks (`tests/handoff/README.rst`); its last line is `make signoff: pass`, or `make signoff: FAIL in` with the checks that missed, and make then exits 2. Run it without `-j`: the stock flow's stages follow each other only in a serial make |
 | `make handoff` | GDS, LEF, netlist, and for each corner the SPEF, the Liberty model and the SDC of each grade and mode, in `build/NAME/handoff/` for `dsf`, `eco`, `metal`, `deep` and `deep_eco` |
 | `make picture`, `make deep-picture`, `make deep-eco-picture` | `doc/layout.png`, `doc/layout_deep.png` and `doc/layout_deep_eco.png` from the final layouts |
 | `make model` | the protocol models at two and four slots (not in CI) |
