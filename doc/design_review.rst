@@ -920,6 +920,14 @@ harness check fails without them. The abstract writer gives every signal pin
 its antenna figures, which ``flow/pin_antenna.py`` holds to the kit's cell
 figures on each pin's net.
 
+A third premise, that the flow's final netlist is the netlist the sign-off
+times, held until release 1.10. That netlist leaves out physical-only cells,
+the antenna diodes among them, and release 1.10's derivative has diodes on
+``scan_in[0]`` and ``scan_in[5]``, which flat timing with the hand-off views
+then read 5.2 to 5.5 ps faster than the sign-off (run 133). The hand-off
+netlist is now written from the final database with every cell that has a
+signal pin (``flow/handoff_netlist.tcl``, run 135).
+
 Suspected cases
 ---------------
 

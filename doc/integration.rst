@@ -155,7 +155,7 @@ file for each corner. In each revision the picks are the same in both grades
 and both modes, and each file gives the mean arrival in a comment beside the
 pin.
 
-.. list-table:: Mean clock arrival of the core_clk registers (ns), from the sign-off's reference line (run 108)
+.. list-table:: Mean clock arrival of the core_clk registers (ns), from the hand-off SDC's comment beside the pin (run 135)
    :header-rows: 1
 
    * - block
@@ -163,13 +163,16 @@ pin.
      - typical
      - fast
    * - base, ECO and metal revisions
-     - 1.673
-     - 1.062
-     - 0.712
+     - 1.719
+     - 1.101
+     - 0.739
    * - derivative and its ECO revision
-     - 1.870
-     - 1.198
-     - 0.810
+     - 1.752
+     - 1.116
+     - 0.752
+
+The ECO and metal revisions' means lie within 1 ps of the base's, and the
+derivative's ECO revision's within 2 ps of the derivative's.
 
 Flat timing
 ~~~~~~~~~~~
@@ -183,7 +186,7 @@ to each output) equals the sign-off's per-path report of the same layout, in
 both modes, at slow and fast, in all eight configurations. ``make signoff``
 holds them within 5 ps (``tests/handoff/flat_run.sh``).
 
-.. list-table:: Flat timing of the hand-off views against the sign-off (run 108)
+.. list-table:: Flat timing of the hand-off views against the sign-off (run 135)
    :header-rows: 1
 
    * - configurations
@@ -216,7 +219,8 @@ A chip that times the block by its model sees the clock insertion as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk``, the
 earliest and latest clock-pin arrival over the registers and SRAMs. These are
 not the mean arrival, since the SRAM clock pins lead the register mean by
-0.455 to 0.584 ns at slow (run 108). The mean is given in section Constraints.
+0.362 to 0.486 ns at slow in the base revisions and 0.366 to 0.651 ns in the
+derivative and its ECO revision (``tests/layout``, run 135). The mean is given in section Constraints.
 
 The models were checked in a harness, a top whose one cell is the model, with
 the hand-off SDC's budgets moved to the clock port by the reference pin's
@@ -226,7 +230,7 @@ in, each port group's worst slack agrees with flat timing at unit derate
 within 20 ps, as do the clock-tree figures with the flat earliest and latest
 clock-pin arrivals (``tests/handoff/model_run.sh``, in ``make signoff``).
 
-.. list-table:: Model against flat timing at unit derate (run 108)
+.. list-table:: Model against flat timing at unit derate (run 135)
    :header-rows: 1
 
    * - configurations
@@ -235,17 +239,17 @@ clock-pin arrivals (``tests/handoff/model_run.sh``, in ``make signoff``).
      - worst difference, clock tree
    * - base, ECO and metal revisions at 133 and 160 MHz
      - 12
-     - 4.4 ps
-     - 2.8 ps
+     - 7.4 ps
+     - 4.5 ps
    * - derivative and its ECO revision at 133 MHz
      - 4
-     - 5.7 ps
-     - 4.2 ps
+     - 5.9 ps
+     - 4.8 ps
 
 The check fails with the typical model timed as the slow one, which ``make
 signoff`` requires.
 
-.. list-table:: On-chip variation margin that the model leaves out (ns), base revision, flat slack with derates against without (run 108)
+.. list-table:: On-chip variation margin that the model leaves out (ns), base revision, flat slack with derates against without (run 135)
    :header-rows: 1
 
    * - port group
@@ -253,39 +257,39 @@ signoff`` requires.
      - hold, fast
    * - stream inputs (``s_axis_*``)
      - 0.261
-     - 0.078
+     - 0.083
    * - ``s_axis_tready``
-     - 0.049
-     - 0.019
+     - 0.043
+     - 0.018
    * - ``wch_credit``
-     - 0.185
-     - 0.077
+     - 0.191
+     - 0.079
    * - ``wch_data``, ``wch_valid``
-     - 0.046
+     - 0.043
      - 0.011
    * - ``core_rst_n``, ``cfg_rst_n``
-     - 0.190
-     - 0.079
+     - 0.197
+     - 0.084
    * - ``cfg_phase``
-     - 0.041
+     - 0.039
      - 0.015
    * - scan inputs
      - 0.209
-     - 0.081
+     - 0.083
    * - scan outputs
-     - 0.075
-     - 0.013
+     - 0.073
+     - 0.012
    * - AXI4-Lite inputs
-     - 0.198
-     - 0.027
+     - 0.189
+     - 0.026
    * - AXI4-Lite outputs
-     - 0.036
-     - 0.010
+     - 0.041
+     - 0.011
 
-The ECO and metal revisions' margins lie within 1 ps of the base's. The
+The ECO and metal revisions' margins lie within 3 ps of the base's. The
 derivative's are larger on its inputs, up to 0.312 ns on the stream at slow
-and 0.237 ns on the AXI4-Lite inputs, and its outputs' at most 0.076 ns
-(run 108).
+and 0.226 ns on the AXI4-Lite inputs, and its outputs' at most 0.109 ns, on
+the scan outputs (run 135).
 
 The AXI4-Lite ports are timed inside the block on cfg_clk, which the block
 makes from core_clk. The model gives them arcs on ``core_clk``, through the

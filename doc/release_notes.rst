@@ -7,7 +7,8 @@ from a clean checkout with an empty home folder and no environment but
 with its ECO and metal revisions, releases 1.6 and 1.7 add the derivative and
 its ECO revision, release 1.8 changes documents alone, release 1.9 makes
 the hand-off views those of the sign-off, and release 1.10 repairs ``FLUSH``
-and ``wch_data``, makes the die 3:2 and times ``scan_en`` in shift. Releases 1.0 to 1.4 are described in
+and ``wch_data``, makes the die 3:2 and times ``scan_en`` in shift, and
+release 1.11 puts the antenna diodes in the hand-off netlist. Releases 1.0 to 1.4 are described in
 *Release notes of releases 1.0 to 1.4*.
 
 Release 1.5
@@ -468,3 +469,38 @@ and the derivative's 400 rows*).
        exit 1 on the flat hand-off correlation (4 of 32 comparisons 0.2 to
        0.5 ps over 5 ps, derivative scan inputs)
 
+Release 1.11
+------------
+
+Release 1.11 is commit ``7041685`` with later commits of documents and
+records. Release 1.10's release run ended with exit 1 because flat timing with
+the hand-off views read ``scan_in[0]`` and ``scan_in[5]`` of the derivative and
+its ECO revision 5.2 to 5.5 ps above the sign-off at the slow corner. The
+hand-off netlist was the flow's final netlist, which leaves out physical-only
+cells, and so the antenna diodes on those two nets, whose input pins the
+sign-off counts. The hand-off netlist is now written from the final database
+with every cell that has a signal pin, fill cells alone left out. The summary
+of ``make signoff`` no longer prints a negative control's expected miss as a
+``FAIL`` line, and its last line names the checks that missed. The RTL,
+constraints, flow and layouts are release 1.10's (*Run 135: the hand-off
+netlist with its antenna diodes*).
+
+.. list-table:: Release 1.10 and release 1.11
+   :header-rows: 1
+
+   * - figure
+     - release 1.10 (run 133)
+     - release 1.11 (run 135)
+   * - sign-off at the release bars
+     - SIGNOFF PASS in all eight configurations, every recorded figure equal
+     - the same
+   * - flat hand-off correlation, 32 comparisons within 5 ps
+     - 28 pass; 4 miss by 0.2 to 0.5 ps (derivative ``scan_in[0]`` and
+       ``scan_in[5]``)
+     - 32 pass, every port 0.000 ns from the sign-off
+   * - model correlation, 16 comparisons within 20 ps
+     - 16 pass
+     - 16 pass
+   * - release run
+     - exit 1, 6,860 s
+     - ``make signoff: pass``, exit 0, 7,700 s

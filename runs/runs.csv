@@ -137,3 +137,4 @@ S1-S12,grt,not measured,not measured,not measured,1 to 141,not measured,not meas
 132,signoff,0.000,0.000,0.076,0,0,723390,39151,not measured,1.539,39.834,each configuration signed off in full with --record on runs 124 and 131: SIGNOFF PASS in all eight; base +1.549 and +0.299 ns; derivative +0.214 ns
 133,release,0.000,0.000,0.076,0,0,723390,39151,not measured,1.539,39.834,make signoff from a clean checkout of 7d6274b with an empty environment: SIGNOFF PASS for all eight configurations; layouts identical to runs 124 and 131; flat hand-off correlation missed in 4 of 32 comparisons (derivative scan_in[0] and scan_in[5] 5.2 to 5.5 ps); model correlation passes; exit 1; 6860 s
 134,signoff,not measured,not measured,not measured,not measured,0,723390,39151,not measured,not measured,not measured,extra DRC rules on run 124's base GDS: passed (7647 s on one core); not run on the other layouts
+135,release,0.000,0.000,0.076,0,0,723390,39151,not measured,1.539,39.834,make signoff from a clean checkout of 7041685 with an empty environment: hand-off netlist with its antenna diodes; SIGNOFF PASS for all eight configurations with every recorded figure equal; flat hand-off correlation 32 of 32 at 0.000 ns; model correlation 16 of 16; exit 0; 7700 s

@@ -20,19 +20,21 @@ power grid frozen. No metal revision of the derivative is made, and the urgent
 flag in `STATUS` stays with the base (*Porirua-DSF data set formatter*,
 sections Derivative with 512-word banks and ECO revision of the derivative).
 
-This page describes release 1.10, commit `7d6274b` with later commits of
-documents and records. It repairs `FLUSH` for records already in the stream
-buffer and `wch_data` through a core reset, makes the delivered die 3:2 at 56%
-utilisation, times `scan_en` in the shift mode, and makes every layout anew:
-runs 124 (the base, ECO and metal revisions) and 131 (the derivative and its
-ECO revision). Each configuration's whole sign-off ran with its figures
-recorded (run 132, SIGNOFF PASS in all eight). `make signoff` from a clean
-checkout of `7d6274b` with an empty environment (run 133) rebuilt the five
-final DEFs and the netlist `cmp`-identical to them and gave SIGNOFF PASS in
-all eight configurations at the release bars, with every recorded figure
-equal; it ended with exit 1, because the project's flat hand-off correlation
-missed its bound of 5 ps by up to 0.5 ps at two scan inputs of the derivative
-(open, below). Every figure below
+This page describes release 1.11, commit `7041685` with later commits of
+documents and records. Release 1.10 (commit `7d6274b`) repaired `FLUSH` for
+records already in the stream buffer and `wch_data` through a core reset, made
+the delivered die 3:2 at 56% utilisation, timed `scan_en` in the shift mode,
+and made every layout anew: runs 124 (the base, ECO and metal revisions) and
+131 (the derivative and its ECO revision), each configuration's whole sign-off
+recorded in run 132 (SIGNOFF PASS in all eight). Its release run ended with
+exit 1 on the project's flat hand-off correlation at two scan inputs of the
+derivative. Release 1.11 writes the hand-off netlist with the antenna diodes
+that the sign-off times, and makes the summary of `make signoff` name what
+missed. `make signoff` from a clean checkout of `7041685` with an empty
+environment (run 135) rebuilt the five layouts, gave SIGNOFF PASS in all eight
+configurations at the release bars with every recorded figure equal, passed
+every check of the project's own, and ended with `make signoff: pass` and
+exit 0. Every figure below
 comes from the run named beside it, and *Release notes* compares each release
 with the one before.
 
@@ -91,7 +93,7 @@ passed on the base's GDS (run 134).
 
 | target | specification | base revision (run 124) | ECO revision (run 124e) | metal revision (run 124m) |
 | --- | --- | --- | --- | --- |
-| sign-off at `--release`, both grades (run 133; recorded in run 132) | SIGNOFF PASS | PASS at 133 and 160 MHz | PASS at both | PASS at both |
+| sign-off at `--release`, both grades (runs 133 and 135; recorded in run 132) | SIGNOFF PASS | PASS at 133 and 160 MHz | PASS at both | PASS at both |
 | core clock at 7.5 ns, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty (sign-off's slack check) | met | setup slack +1.549 ns | +1.539 ns | +1.378 ns |
 | core clock at 6.25 ns, slow corner | met | setup slack +0.299 ns | +0.289 ns | +0.128 ns |
 | hold, fast corner, 0.05 ns uncertainty | met | +0.086 ns | +0.086 ns | +0.086 ns |
@@ -126,7 +128,7 @@ The targets are those of `signoff/dsf_deep.limits.toml`.
 
 | target | specification | `dsf_deep` (run 131) | `dsf_deep_eco` (run 131e) |
 | --- | --- | --- | --- |
-| sign-off at `--release`, 133 MHz (run 133; recorded in run 132) | SIGNOFF PASS | PASS | PASS |
+| sign-off at `--release`, 133 MHz (runs 133 and 135; recorded in run 132) | SIGNOFF PASS | PASS | PASS |
 | core clock at 7.5 ns, slow corner, 5% OCV, 0.22 ns uncertainty (sign-off's slack check) | met | setup slack +0.214 ns | +0.353 ns |
 | hold, fast corner, 0.05 ns uncertainty | met | +0.076 ns | +0.076 ns |
 | transition limit 0.75 ns (sign-off's electrical check) | met | met | met |
@@ -150,12 +152,13 @@ its area and power against the base's.
 `make signoff` compares the views of *Integration*, section Views, with the
 sign-off.
 
-The hand-off checks of run 133 on release 1.10's five layouts:
+The hand-off checks of run 135 on release 1.11's five layouts (those of runs
+124 and 131):
 
-| target | limit | result (run 133) |
+| target | limit | result (run 135) |
 | --- | --- | --- |
-| port slacks, flat with the hand-off views, slow and fast, both modes, 8 configurations | within 5 ps of the sign-off | 28 of 32 comparisons within the bound; missed in 4: `scan_in[0]` and `scan_in[5]` of the derivative and its ECO revision at the slow corner, 5.2 to 5.5 ps in both modes |
-| models against flat timing at unit derate, port groups and clock tree | within 20 ps | 16 of 16 comparisons pass; the negative controls fail as they must |
+| port slacks, flat with the hand-off views, slow and fast, both modes, 8 configurations | within 5 ps of the sign-off | 32 of 32 comparisons, every port 0.000 ns from the sign-off; the negative control fails as it must |
+| models against flat timing at unit derate, port groups and clock tree | within 20 ps | 16 of 16 comparisons pass (port groups 7.4 ps at most, clock tree 4.8 ps); the negative controls fail as they must |
 | antenna figures on the abstract's signal pins | every pin | every pin of the five abstracts, equal to the kit's (`lef_antenna`) |
 
 ## What is closed and what is open
@@ -169,7 +172,7 @@ window, the outline stops on release 1.9's die) and every revision's bench and
 grant traces pass. The five layouts were made anew on it at 56% utilisation,
 with every tie net within 100 um, and each configuration's whole sign-off
 passed with its figures recorded (run 132) and again at the release bars from
-a clean checkout (run 133). Every ECO and metal script and
+a clean checkout (runs 133 and 135). Every ECO and metal script and
 patch is used by the new layouts.
 
 The ECO and metal revisions' RTL and testbench changes are the patches
@@ -180,17 +183,19 @@ its cases are kept as they are, and the metal revision's cases
 change to `rtl/` must name in its commit the report, review finding or failing
 test that calls for it.
 
+Release 1.11 closes the flat hand-off correlation that release 1.10's
+release run missed at `scan_in[0]` and `scan_in[5]` of the derivative and its
+ECO revision (5.2 to 5.5 ps over the sign-off at the slow corner): the
+hand-off netlist left out the antenna diodes on those nets, which the sign-off
+times (*Run 135: the hand-off netlist with its antenna diodes*).
+
 Open:
 
-- The flat hand-off correlation misses its 5 ps bound at `scan_in[0]` and
-  `scan_in[5]` of the derivative and its ECO revision at the slow corner: the
-  hand-off views read those inputs' slack 5.2 to 5.5 ps above the sign-off, in
-  both modes (run 133). The cause has not been found; the other 28
-  comparisons, and all of the base revisions', pass.
 - The kit's extra DRC rules passed on the base's GDS of run 124
   (`signoff/dsf_extra_drc.toml --only drc`, 7,647 s on one core) but were not
-  run on the ECO, metal and derivative GDS files of release 1.10 (release
-  1.9's passed them in runs 90, 100 and 104).
+  run on the ECO, metal and derivative GDS files of releases 1.10 and 1.11,
+  whose layouts are the same (release 1.9's passed them in runs 90, 100 and
+  104).
 - The derivative's global route ends its repairs three gcell edges over the
   adjusted capacity in the west margin beside its lower channel (run 129), and
   its detailed route is clean.
@@ -332,8 +337,10 @@ The run records of the later releases are *Runs 50 to 58: the 160 MHz speed
 grade*, *Runs 60 to 73: area recovery at 56% utilisation*, *Runs 80 to 90: the
 outline on the 56% rule*, *Runs 91 to 101: the derivative*, *Runs 102 to
 104: the derivative's ECO revision*, *Runs 107 to 109: hand-off views at
-the sign-off's parasitics and constraints* and *Runs 110 to 123: FLUSH,
-wch_data, the 3:2 die and scan_en*. The scripts beside them measure the area
+the sign-off's parasitics and constraints*, *Runs 110 to 123: FLUSH,
+wch_data, the 3:2 die and scan_en*, *Runs 124 to 134: the 350-row outline and
+the derivative's 400 rows* and *Run 135: the hand-off netlist with its antenna
+diodes*. The scripts beside them measure the area
 by class (`area_classes.py`), the cells to size down (`size_down.py`), the
 power by class (`power_classes.py`), the SRAM clock window
 (`sram_window.py`), the loop and flag paths (`flag_paths.tcl`), the flag's place
@@ -355,4 +362,5 @@ the overflow of a final placement (`grt_overflow.tcl`).
 | 1.7 | `4fc8b87`, documents up to `1463e5e` | run 103 (the layouts of release 1.6 and run 102), extra-rule DRC run 104 | the derivative's ECO revision `dsf_deep_eco` |
 | 1.8 | `3e3f172`, documents up to `fe81cdb` | run 106, identical to run 105 | the documents as a reference manual, with release notes and a citation check |
 | 1.9 | `a2953cd`, documents up to `3d8a939` | run 109, layouts as release 1.8's | hand-off views at the sign-off's parasitics and constraints, correlated with it |
-| 1.10 | `7d6274b`, documents and records up to this page's commit | run 133 (layouts of runs 124, 124e, 124m, 131 and 131e): SIGNOFF PASS in all eight; hand-off flat correlation missed at two derivative inputs | `FLUSH` and `wch_data` repairs, the 3:2 die at 56%, `scan_en` timed in shift |
+| 1.10 | `7d6274b`, documents and records up to `2929f0d` | run 133 (layouts of runs 124, 124e, 124m, 131 and 131e): SIGNOFF PASS in all eight; hand-off flat correlation missed at two derivative inputs | `FLUSH` and `wch_data` repairs, the 3:2 die at 56%, `scan_en` timed in shift |
+| 1.11 | `7041685`, documents and records up to this page's commit | run 135 (layouts of release 1.10): SIGNOFF PASS in all eight, every hand-off check passes, exit 0 | the hand-off netlist with its antenna diodes; `make signoff` names what missed |
