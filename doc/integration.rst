@@ -315,14 +315,31 @@ Antenna figures
 ~~~~~~~~~~~~~~~
 
 Every signal pin of the abstract carries the figures that a chip's router and
-antenna check read: ``ANTENNAGATEAREA`` on the 161 inputs, the sum of the
-cell gate areas on the pin's net, and ``ANTENNADIFFAREA`` on the 180 outputs,
-the diffusion of the cell that drives the pin. The figures stand on the
+antenna check read. ``ANTENNAGATEAREA`` stands on the 161 inputs, the sum of
+the cell gate areas on the pin's net. ``ANTENNADIFFAREA`` stands on the 180
+outputs, the diffusion of the cell that drives the pin, and on any input whose
+net holds an antenna diode, the diode's diffusion. The figures stand on the
 highest layer that the pin's net uses inside the block, since the cells join
-the pin only once that layer is built. No pin's net holds an antenna diode, so
-no input has a diffusion area. The largest gate area is 0.967 um2
-(``test_mode``) in the base revisions and 1.451 um2 (``core_clk``) in the
-derivative, and the largest diffusion area 0.709 um2 (``cfg_phase``).
+the pin only once that layer is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revisions
+     - Figures
+     - Largest gate area
+     - Largest diffusion area
+   * - base, ECO, metal
+     - 341: 161 gate, 180 diffusion; no pin's net holds an antenna diode
+     - 1.451 um2 (``core_clk``)
+     - 0.709 um2 (``cfg_phase``)
+   * - derivative, derivative ECO
+     - 343: 161 gate, 182 diffusion; the nets of ``scan_in[0]`` and
+       ``scan_in[5]`` each hold an ``sg13g2_antennanp`` diode, so these two
+       inputs carry a diffusion area beside their gate area
+     - 1.451 um2 (``core_clk``)
+     - 2.015 um2 (``scan_in[0]`` and ``scan_in[5]``)
+
 ``flow/pin_antenna.py`` holds each figure to the sum of the kit's cell figures
 on the pin's net, and ``make signoff`` reads the abstracts back and fails on a
 signal pin without them.
